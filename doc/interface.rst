@@ -1,0 +1,589 @@
+Spoleto-TSU interface
+=====================
+
+Spoleto-TSU takes the pixel hits of one detector quadrant on four hit lanes,
+forms clusters per layer, and returns four-layer track seeds on one
+valid/ready stream. This note gives everything that can be seen at the ports
+and registers of the top level (``spoleto_tsu``) and of the seeding engine
+(``tsu_engine``). The reference model in ``model/`` implements the seed rules
+below, and the testbench checks the design against it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``clk``
+     - core clock, 881.7 MHz (1.134 ns), 22 cycles per crossing at 40.08 MHz
+   * - ``fabric_clk``
+     - fabric clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset, active low, asynchronous assertion and release
+   * - ``fabric_rst_n``
+     - fabric reset, active low, asynchronous assertion and release
+   * - ``scan_en``
+     - scan shift enable, 0 in functional operation
+
+Each reset is synchronized in its own domain by three flops and then acts
+synchronously. The least pulse is 32 ``clk`` cycles for ``rst_n`` and 8
+``fabric_clk`` cycles for ``fabric_rst_n``. Both clocks must run during a
+reset.
+
+Core reset alone
+   The distributor, the engines and the merge tree are cleared. Crossings in
+   flight are lost without a closing word. Configuration registers return to
+   their reset values (all zero). The fabric side answers every access to a
+   core register with an ERROR response from the cycle after the
+   synchronized core reset is seen by the fabric side until the bridge has
+   returned to idle after the reset ends.
+
+Fabric reset alone
+   The AHB slave and the fabric half of the bridge are cleared. The engines,
+   their configuration and all traffic keep running. A core register access
+   that was in progress on the core side completes there, and its answer is
+   discarded.
+
+While a reset is active, no port accepts a transfer: lane words and
+``crossing_valid`` are ignored, ``seed_valid`` is low, and ``hreadyout`` is
+high with an OKAY response.
+
+Restart after a core reset
+   The link receiver shares ``rst_n``. It keeps every ``laneN_valid`` and
+   ``crossing_valid`` low while ``rst_n`` is low and restarts every lane at a
+   crossing boundary. Lane words and ``crossing_valid`` pass through a
+   four-stage input pipeline that is not reset, so a transfer presented in
+   the first ``clk`` cycle with ``rst_n`` high reaches the distributor after
+   its synchronized reset has ended and is accepted. The first
+   ``crossing_valid`` after the reset announces crossing index 0. Lane words
+   that arrive before it are discarded and counted per lane.
+
+Restart after a fabric reset
+   The address phase register of the AHB slave is not reset. An address
+   phase presented in the first ``fabric_clk`` cycle with ``fabric_rst_n``
+   high is captured, and its data phase is held with ``hreadyout`` low until
+   the synchronized fabric reset has ended. It then completes normally. The
+   AHB master keeps ``htrans`` at IDLE while ``fabric_rst_n`` is low, as the
+   AHB-Lite protocol requires.
+
+Hit lanes
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``laneN_valid``
+     - 1
+     - a word is presented (N = 0 to 3 for layers 1 to 4)
+   * - ``laneN_last``
+     - 1
+     - the word is the last of its crossing on this lane
+   * - ``laneN_data``
+     - 32
+     - the lane word
+   * - ``crossing_valid``
+     - 1
+     - one pulse per crossing, in crossing order
+   * - ``crossing_number``
+     - 8
+     - the number of the announced crossing, valid with ``crossing_valid``
+
+The lanes are valid-only. Every crossing has at least one word on every
+lane. The words of one crossing are in non-decreasing phi order.
+``crossing_valid`` comes no later than the first word of the same crossing
+on any lane.
+
+.. list-table:: Lane word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 12:0
+     - ``phi``
+     - pixel column, 0 to 8191
+   * - 24:13
+     - ``z``
+     - pixel row, 0 to 4095
+   * - 28:25
+     - ``tot``
+     - time over threshold
+   * - 30:29
+     - reserved
+     - ignored on input
+   * - 31
+     - ``empty``
+     - the layer has no hit in this crossing; the other bits are ignored
+
+A word with ``empty`` set carries no hit. A layer without hits sends one
+empty word with ``laneN_last`` set. A hit whose ``tot`` is below the
+``TOT_THRESHOLD`` register is ignored.
+
+Clusters
+--------
+
+Each engine clusters the hits of every layer as they arrive. A layer keeps
+one open cluster with its least phi, its last phi and its least and greatest
+z. A hit joins the open cluster when its phi is at most one above the
+cluster's last phi and its z lies between the least z minus one and the
+greatest z plus one. Otherwise the open cluster is written and a new one
+opens with the hit. The last word of the crossing writes the open cluster.
+
+.. list-table:: Cluster record (28 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 13:0
+     - ``phi2``
+     - least phi plus last phi (half-pixel units)
+   * - 26:14
+     - ``z2``
+     - least z plus greatest z
+   * - 27
+     - ``multi``
+     - the cluster holds more than one hit
+
+Because the lanes are ordered in phi, records are written in non-decreasing
+``phi2``. A layer holds at most 64 records per crossing. Records beyond the
+64th are dropped and the crossing is marked truncated.
+
+Seeds
+-----
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (a floor
+division by a power of two). ``|x|`` is the absolute value.
+
+The search runs three stages over the sorted lists. Stage 1 takes the layer-1
+records in list order as candidates against the layer-2 list. Stage 2 takes
+the doublets of stage 1, in order, against the layer-3 list, and stage 3 takes
+the triplets of stage 2 against the layer-4 list. Every candidate carries the
+``phi2`` of its layer-1 record as its key, so the candidates of each stage
+are in non-decreasing key order.
+
+Window procedure
+   Every stage applies the same procedure with its half-width ``hw``. It keeps
+   a pointer ``ptr`` into its list (from 0), a history of at most
+   ``WINDOW_CAP`` = 8 records in list order, and ``evicted``, the ``phi2``
+   of the last record pushed out of the history (none at first). For each
+   candidate in order, with ``lo = key - hw`` and ``hi = key + hw``:
+
+   #. The candidate's window is truncated when ``evicted`` exists and is at
+      least ``lo``.
+   #. The history records with ``phi2`` of at least ``lo`` are scored, in
+      list order, and counted.
+   #. While ``ptr`` is inside the list: a record with ``phi2 < lo`` is
+      passed (``ptr`` advances); a record with ``phi2 > hi`` ends the
+      candidate; a record inside the window ends the candidate as truncated
+      if the count has reached ``WINDOW_CAP``, and otherwise is scored,
+      counted, pushed into the history (the oldest entry leaves when it holds
+      ``WINDOW_CAP``) and passed.
+   #. Of the scored records that are compatible, the one with the least
+      score is kept, the earliest in list order on a tie. A candidate with a
+      kept record gives one output; otherwise it gives none.
+
+   The result depends only on the lists, the candidates and the
+   configuration, never on timing.
+
+Stage 1 (doublets)
+   For a layer-1 record (``p1``, ``z1``) and a layer-2 record (``p2``,
+   ``z2``): ``dphi = p2 - p1``, ``dz = z2 - z1``, and
+   ``z0 = (z1 * (256 + R1) - z2 * R1) >>> 8``, with ``R1`` the stage-1
+   radius ratio. The pair is compatible when ``|z0 - 4096| <= Z0_LIMIT`` and
+   ``4 * lo_z <= dz <= 4 * hi_z``, where ``lo_z`` and ``hi_z`` are the signed
+   bytes of entry ``z1[12:9]`` of the stage-1 z-window table. The score is
+   ``|z0 - 4096|``. The doublet carries ``p1``, ``z1``, ``dphi``, ``dz``,
+   ``z0 - 4096`` and the truncated flag.
+
+Stages 2 and 3 (extension)
+   For a candidate and a record (``pn``, ``zn``) of layer 3 (stage 2) or 4
+   (stage 3), with the stage's ratio ``R``:
+   ``pe = p1 + ((dphi * R) >>> 8)``, ``ze = z1 + ((dz * R) >>> 8)``,
+   ``res = pn - pe`` and ``zres = zn - ze``. The pair is compatible when
+   ``|res| <= RESIDUAL_LIMIT`` and ``4 * lo_z <= zres <= 4 * hi_z``, from
+   entry ``z1[12:9]`` of the stage's table. The score is ``|res|``. The
+   output carries the candidate's fields, the residual of this layer, and
+   the truncated flag of the candidate or of this window.
+
+.. list-table:: Seed word (80 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 7:0
+     - ``crossing``
+     - crossing number
+   * - 8
+     - ``last``
+     - last word of the crossing
+   * - 9
+     - ``empty``
+     - the crossing gave no seed; every other seed field is 0
+   * - 10
+     - ``truncated``
+     - see below
+   * - 24:11
+     - ``phi1``
+     - ``p1``
+   * - 37:25
+     - ``z1``
+     - ``z1``
+   * - 49:38
+     - ``z0``
+     - ``z0 - 4096``, two's complement
+   * - 59:50
+     - ``dphi``
+     - ``dphi``, two's complement
+   * - 69:60
+     - ``dz``
+     - ``dz``, two's complement
+   * - 74:70
+     - ``res3``
+     - residual at layer 3, two's complement
+   * - 79:75
+     - ``res4``
+     - residual at layer 4, two's complement
+
+Seeds of a crossing leave in the order of their layer-1 records. The
+configuration must keep the fields in range: ``STAGE1_HALF_WIDTH`` at most
+511, every z-window byte between -127 and 127, ``Z0_LIMIT`` at most 2047 and
+each ``RESIDUAL_LIMIT`` at most 15. Outside these ranges the fields wrap.
+
+``truncated`` is set on every word of a crossing that lost a record to the
+64-record limit or was dropped, and on a seed whose window was truncated at
+any stage. A crossing without seeds gives one word with ``empty`` and
+``last`` set. A dropped crossing gives one word with ``empty``,
+``truncated`` and ``last`` set.
+
+Seed output
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``seed_valid``
+     - 1
+     - a seed word is presented
+   * - ``seed_data``
+     - 80
+     - the seed word
+   * - ``seed_ready``
+     - 1
+     - the track fitter accepts the word
+
+A word is transferred at each ``clk`` edge at which ``seed_valid`` and
+``seed_ready`` are both high. Once ``seed_valid`` is high, it and
+``seed_data`` hold until the transfer. Every crossing gives at least one
+word, crossings leave in announcement order, and every crossing's words are
+closed by one with ``last`` set.
+
+Throughput and overflow
+-----------------------
+
+The block accepts one word per lane per cycle. Crossing index ``k``
+(counted from 0 after the core reset) goes to engine ``k mod 8``, and to that
+engine's list buffer ``(k / 8) mod 2``. An engine finishes the search of a
+crossing within ``2N + 40`` cycles, counted from the later of the
+crossing's last lane word at the engine and the end of the engine's previous
+search, leaving out cycles in which the engine's output queue is full. N is
+the larger of the layer-1 and layer-2 record counts. Every list buffer is
+free before the first word of its next crossing reaches the engine, as long
+as the lanes stay within the lateness bound of the specification.
+
+Each lane has a 32-word FIFO in the distributor. A word waits there until
+its engine's buffer is free. When a word finds its FIFO full, its crossing is
+dropped on that lane: words already queued go on, the rest of the crossing
+is discarded, and one drop marker closes it. While drop markers wait for
+room, every crossing that starts on that lane is dropped as a whole. The
+engine treats a crossing as dropped when any lane closes it with a drop
+marker or when its number was lost, and returns one dropped-crossing word.
+
+The crossing-number queue holds 40 numbers. A crossing announced while the
+queue is full, or while lost crossings still wait for room in it, is lost:
+it is queued later with the number of the crossing queued before it plus one
+(modulo 256) and is dropped. Every dropped crossing is counted.
+
+Engine interface
+----------------
+
+The engine is a hardened partition placed eight times. Every data and
+control input is registered at its boundary, and every output comes from a
+register. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
+registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered twice inside
+   * - ``hit_valid``
+     - in
+     - 4
+     - a lane word for this engine, one bit per lane
+   * - ``hit_last``
+     - in
+     - 4
+     - the word closes its crossing on that lane
+   * - ``hit_data``
+     - in
+     - 128
+     - lane words, lane N on bits 32N+31:32N, shared by all engines
+   * - ``crossing_valid``
+     - in
+     - 1
+     - the number of this engine's next crossing
+   * - ``crossing_number``
+     - in
+     - 8
+     - its number
+   * - ``crossing_lost``
+     - in
+     - 1
+     - the number was lost; the crossing is dropped
+   * - ``load_ready``
+     - out
+     - 2
+     - list buffer A (bit 0) or B (bit 1) is free or loading
+   * - ``seed_valid``
+     - out
+     - 1
+     - a seed word (every cycle with it high is a transfer)
+   * - ``seed_data``
+     - out
+     - 80
+     - the seed word
+   * - ``seed_ready``
+     - in
+     - 1
+     - room for two more words
+   * - ``cfg_valid``
+     - in
+     - 1
+     - a register access
+   * - ``cfg_write``
+     - in
+     - 1
+     - write (broadcast to every engine) or read
+   * - ``cfg_select``
+     - in
+     - 1
+     - this engine answers the read
+   * - ``cfg_addr``
+     - in
+     - 10
+     - word address, ``haddr[11:2]``
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, 3 cycles after ``cfg_valid`` at the port, else 0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 2, 2
+     - scan
+
+Lane words
+   In ``hit_data`` a word with bit 31 and bit 30 set is a drop marker, made
+   by the distributor; it always has its ``hit_last`` bit set. Each lane
+   fills the engine's buffers in turn, A then B, switching after each word
+   with ``hit_last``.
+
+Crossing numbers
+   ``crossing_valid`` pulses once for each crossing of this engine, in the
+   same buffer order, no later than the crossing's first lane word.
+
+Buffers
+   A buffer is loaded once its four lanes have closed the crossing and its
+   number has arrived. ``load_ready`` for it then falls, for at least one
+   cycle, and rises when the search of that crossing has ended. Searches
+   take the buffers in turn. The distributor sends a lane's words only to a
+   buffer whose ``load_ready`` is high and which that lane has not closed
+   since ``load_ready`` last fell.
+
+Seed port
+   ``seed_ready`` is registered at the engine input. The engine presents a
+   word in cycle ``c`` only if ``seed_ready`` was high in cycle ``c - 2``.
+   A receiver that drives ``seed_ready`` high must be able to take a word in
+   each of the next two cycles.
+
+Register port
+   Writes are broadcast to every engine. For a read, the top sets
+   ``cfg_select`` of one engine only. Accesses come at most one every four
+   cycles.
+
+Registers
+---------
+
+The AHB-Lite port is a 32-bit slave on ``fabric_clk``. Byte addresses are
+``haddr[11:0]``. Every access must be a word (``hsize`` = 2) on a word
+address. An access of another size, to an address that is not a word
+address, to an address not listed, or a write to a read-only register,
+gets an ERROR response and changes nothing. Registers from 0x100 up live in
+the core domain. Their accesses take wait states while the request crosses
+to ``clk`` and back, and get an ERROR response while the core is in reset.
+Writes to configuration registers go to all engines at once, and reads of
+them return engine 0's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x5453_5501
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - the core is in reset, as seen by the fabric side
+   * - 0x008
+     - ``SCRATCH``
+     - RW
+     - 31:0
+     - fabric-side scratch register
+   * - 0x100
+     - ``TOT_THRESHOLD``
+     - RW
+     - 3:0
+     - least ``tot`` of a hit
+   * - 0x104
+     - ``STAGE1_HALF_WIDTH``
+     - RW
+     - 13:0
+     - stage-1 half-width in ``phi2`` units
+   * - 0x108
+     - ``STAGE1_RATIO``
+     - RW
+     - 9:0
+     - ``R1``, r1 / (r2 - r1) in units of 1/256
+   * - 0x10C
+     - ``Z0_LIMIT``
+     - RW
+     - 10:0
+     - beam-line window in ``z2`` units
+   * - 0x110
+     - ``STAGE2_HALF_WIDTH``
+     - RW
+     - 13:0
+     - stage-2 half-width
+   * - 0x114
+     - ``STAGE2_RATIO``
+     - RW
+     - 11:0
+     - (r3 - r1) / (r2 - r1) in units of 1/256
+   * - 0x118
+     - ``STAGE2_RESIDUAL_LIMIT``
+     - RW
+     - 3:0
+     - largest ``|res|`` at layer 3
+   * - 0x11C
+     - ``STAGE3_HALF_WIDTH``
+     - RW
+     - 13:0
+     - stage-3 half-width
+   * - 0x120
+     - ``STAGE3_RATIO``
+     - RW
+     - 11:0
+     - (r4 - r1) / (r2 - r1) in units of 1/256
+   * - 0x124
+     - ``STAGE3_RESIDUAL_LIMIT``
+     - RW
+     - 3:0
+     - largest ``|res|`` at layer 4
+   * - 0x140 + 4i
+     - ``STAGE1_ZWIN[i]``
+     - RW
+     - 15:0
+     - ``hi_z`` (15:8) and ``lo_z`` (7:0), signed, for z bin i = 0 to 15
+   * - 0x180 + 4i
+     - ``STAGE2_ZWIN[i]``
+     - RW
+     - 15:0
+     - as above, stage 2
+   * - 0x1C0 + 4i
+     - ``STAGE3_ZWIN[i]``
+     - RW
+     - 15:0
+     - as above, stage 3
+   * - 0x200 + 32e
+     - ``ENGINE_CROSSINGS[e]``
+     - RO
+     - 31:0
+     - crossings completed by engine e (e = 0 to 7)
+   * - 0x204 + 32e
+     - ``ENGINE_SEEDS[e]``
+     - RO
+     - 31:0
+     - seeds (not counting empty words) sent by engine e
+   * - 0x208 + 32e
+     - ``ENGINE_TRUNCATED[e]``
+     - RO
+     - 31:0
+     - crossings of engine e with ``truncated`` on any word
+   * - 0x20C + 32e
+     - ``ENGINE_DROPPED[e]``
+     - RO
+     - 31:0
+     - dropped crossings returned by engine e
+   * - 0x300 + 4N
+     - ``LANE_DISCARDED[N]``
+     - RO
+     - 31:0
+     - words of lane N discarded before the first ``crossing_valid``
+   * - 0x310 + 4N
+     - ``LANE_DROPPED[N]``
+     - RO
+     - 31:0
+     - crossings dropped on lane N
+   * - 0x320
+     - ``NUMBERS_LOST``
+     - RO
+     - 31:0
+     - crossings announced while the number queue was full
+   * - 0x330 + 4N
+     - ``LANE_WAITED[N]``
+     - RO
+     - 31:0
+     - crossings whose first word on lane N found its list buffer busy
+
+Counters wrap at 2^32 and clear on the core reset. Unused bits read as 0 and
+are ignored on write.
+
+Where requests meet
+   AHB transfers complete in order, one at a time. A configuration write
+   that completes (its response is given) before the first word of a
+   crossing reaches an engine is used for that whole crossing. A write during
+   a crossing's search gives that crossing any mix of old and new values.
+   A counter read returns its value before or after an increment of the
+   same cycle. A fabric reset during a core access abandons the response.
+   A core reset during a core access ends it with ERROR.

@@ -1,0 +1,24 @@
+kind = "block"
+kit = "asap7"
+cells = 52000                     # ceiling: twice the planned 26,000 instances
+
+[limits]
+ir_drop_pct = 0.7                 # the engine's share of the 2% static drop
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.134                 # 881.7 MHz
+uncertainty_ns = [0.008, 0.034]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.034]
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x28 = 1.2     # per SRAM at full activity
