@@ -169,13 +169,10 @@ are in non-decreasing key order.
 
 Window procedure
    Every stage applies the same procedure with its half-width ``hw``. It keeps
-   a pointer ``ptr`` into its list (from 0), a history of at most
-   ``WINDOW_CAP`` = 8 records in list order, and ``evicted``, the ``phi2``
-   of the last record pushed out of the history (none at first). For each
-   candidate in order, with ``lo = key - hw`` and ``hi = key + hw``:
+   a pointer ``ptr`` into its list (from 0) and a history of at most
+   ``WINDOW_CAP`` = 8 records in list order. For each candidate in order,
+   with ``lo = key - hw`` and ``hi = key + hw``:
 
-   #. The candidate's window is truncated when ``evicted`` exists and is at
-      least ``lo``.
    #. The history records with ``phi2`` of at least ``lo`` are scored, in
       list order, and counted.
    #. While ``ptr`` is inside the list: a record with ``phi2 < lo`` is
@@ -188,8 +185,12 @@ Window procedure
       score is kept, the earliest in list order on a tie. A candidate with a
       kept record gives one output; otherwise it gives none.
 
-   The result depends only on the lists, the candidates and the
-   configuration, never on timing.
+   A record leaves the history only when a record of a later window is
+   pushed, and then lies below that window, so the history always holds
+   every record of the current window that lies below ``ptr``. A window of
+   more than ``WINDOW_CAP`` records is therefore scored on its first
+   ``WINDOW_CAP`` records in list order. The result depends only on the
+   lists, the candidates and the configuration, never on timing.
 
 Stage 1 (doublets)
    For a layer-1 record (``p1``, ``z1``) and a layer-2 record (``p2``,
@@ -203,7 +204,8 @@ Stage 1 (doublets)
 
 Stages 2 and 3 (extension)
    For a candidate and a record (``pn``, ``zn``) of layer 3 (stage 2) or 4
-   (stage 3), with the stage's ratio ``R``:
+   (stage 3), with the stage's ratio ``R`` and ``dphi`` and ``dz`` as
+   carried in the doublet's 10-bit fields:
    ``pe = p1 + ((dphi * R) >>> 8)``, ``ze = z1 + ((dz * R) >>> 8)``,
    ``res = pn - pe`` and ``zres = zn - ze``. The pair is compatible when
    ``|res| <= RESIDUAL_LIMIT`` and ``4 * lo_z <= zres <= 4 * hi_z``, from
@@ -296,7 +298,7 @@ engine's list buffer ``(k / 8) mod 2``. An engine finishes the search of a
 crossing within ``2N + 40`` cycles, counted from the later of the
 crossing's last lane word at the engine and the end of the engine's previous
 search, leaving out cycles in which the engine's output queue is full. N is
-the larger of the layer-1 and layer-2 record counts. Every list buffer is
+the largest record count of the four layers. Every list buffer is
 free before the first word of its next crossing reaches the engine, as long
 as the lanes stay within the lateness bound of the specification.
 
