@@ -46,7 +46,7 @@ Fabric reset alone
    that was in progress on the core side completes there, and its answer is
    discarded.
 
-While a reset is active, no port accepts a transfer: lane words and
+While a reset pin is low, no port accepts a transfer: lane words and
 ``crossing_valid`` are ignored, ``seed_valid`` is low, and ``hreadyout`` is
 high with an OKAY response.
 
@@ -96,7 +96,8 @@ Hit lanes
 The lanes are valid-only. Every crossing has at least one word on every
 lane. The words of one crossing are in non-decreasing phi order.
 ``crossing_valid`` comes no later than the first word of the same crossing
-on any lane.
+on any lane, and no more than eight crossings ahead of the lane that is
+furthest behind.
 
 .. list-table:: Lane word
    :header-rows: 1
@@ -115,7 +116,7 @@ on any lane.
      - time over threshold
    * - 30:29
      - reserved
-     - ignored on input
+     - ignored on input, and cleared by the distributor
    * - 31
      - ``empty``
      - the layer has no hit in this crossing; the other bits are ignored
@@ -300,7 +301,8 @@ crossing's last lane word at the engine and the end of the engine's previous
 search, leaving out cycles in which the engine's output queue is full. N is
 the largest record count of the four layers. Every list buffer is
 free before the first word of its next crossing reaches the engine, as long
-as the lanes stay within the lateness bound of the specification.
+as no lane runs more than 140 cycles behind its crossing's 22-cycle slot
+(the Spoleto-TSU plan derives this bound).
 
 Each lane has a 32-word FIFO in the distributor. A word waits there until
 its engine's buffer is free. When a word finds its FIFO full, its crossing is
@@ -402,10 +404,14 @@ registered.
      - out
      - 32
      - read data, 3 cycles after ``cfg_valid`` at the port, else 0
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 
-     - 1, 2, 2
-     - scan
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 2
+     - scan shift enable and chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - chain outputs
 
 Lane words
    In ``hit_data`` a word with bit 31 and bit 30 set is a drop marker, made
@@ -418,6 +424,7 @@ Crossing numbers
    same buffer order, no later than the crossing's first lane word.
 
 Buffers
+   ``load_ready`` is low while the engine is in reset and rises with it.
    A buffer is loaded once its four lanes have closed the crossing and its
    number has arrived. ``load_ready`` for it then falls, for at least one
    cycle, and rises when the search of that crossing has ended. Searches
