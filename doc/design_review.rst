@@ -1,0 +1,233 @@
+Spoleto-TSU design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a case that broke the plan, with the fix that followed or the reason there
+is none, and the test or run that must show it. Rows DR-1 to DR-10 come from
+the review of the first plan. Rows DR-11 to DR-16 come from the review of the
+revised plan.
+
+A finding is high when legal traffic gives wrong, lost or late results, or a
+requirement is missed. It is medium when the failure needs traffic or a mode
+at the edge of the requirements, and low when only a margin is wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - DR-1
+     - 64 hits a layer at one phi with z apart give 64 records with one
+       ``phi2`` in every layer. Each stage holds its first candidate for 64
+       cycles before the next can start, about 255 cycles in all. A 20-track
+       jet after 44 spread hits needs 167 cycles before latencies.
+     - high
+     - A head scores at most ``WINDOW_CAP`` = 8 records and the history holds
+       8. An over-full window sets ``truncated``. The bound becomes
+       N1 + N2 + 2 caps + latencies.
+     - The co-located crossing and the jet as directed testbench cases under
+       the per-crossing bound assertion. The bound's derivation, see DR-11.
+     - fixed in the plan
+   * - DR-2
+     - 22 hits a layer, keys 5,000 and 6,000, stage-2 half-width 300, the
+       first track's layer-3 record at 5,100. While the doublet of key 5,000
+       is still being scored, stage 2 sees an empty queue, skips past
+       6,000 - 300 and passes 5,100. The doublet then finds its record gone.
+     - high
+     - The skip bound is the oldest key not yet delivered, in the upstream
+       head, its scoring pipeline or the queue.
+     - Sparse 22-hit crossings of clean four-layer tracks against the
+       reference model, where every track must give a seed.
+     - fixed in the plan
+   * - DR-3
+     - The core reset ends while lane 0 is inside a 30-hit crossing and lanes
+       1 to 3 are between crossings. Lane 0's tail is taken as a crossing and
+       paired with the next crossing of the other lanes, and every later
+       crossing stays one off. A number announced before the release shifts
+       all later numbers.
+     - high
+     - The link receiver shares ``rst_n`` and restarts every lane at a
+       crossing boundary. The first ``crossing_valid`` after the reset is
+       crossing index 0, and lane words before it are discarded and counted.
+     - The core reset released at every cycle offset within a crossing, with
+       random lane lengths, checking pairing and numbers against the model
+       for the next 50 crossings.
+     - fixed in the plan
+   * - DR-4
+     - ``seed_ready`` is held low until both buffers of every engine are busy,
+       then empty crossings follow. Each adds one word to every FIFO and one
+       number, so a 16-entry number queue fills when the FIFOs hold 16 of 32
+       words and later seeds carry wrong numbers. A kept ``last`` can also be
+       lost when a FIFO is full at a second crossing end.
+     - high
+     - The number queue holds 40. The overflow unit is a whole crossing on
+       all four lanes, framing and numbering are kept, and a dropped crossing
+       is flagged and counted.
+     - ``seed_ready`` low for 40 crossings, once with empty crossings and once
+       with 22 hits, then released, checking every number and pairing.
+     - fixed in the plan
+   * - DR-5
+     - Crossing k has 64 hits and may search until cycle 231. After seven
+       empty crossings, crossing k + 8 reaches the same engine at 176 with a
+       bound of 216 but cannot start before 231. A 22-hit crossing behind a
+       64-hit one also waits on a full seed queue for 130 cycles against 84.
+     - medium
+     - The bound counts from the later of the last word and the end of the
+       engine's previous search, and leaves out cycles with the seed queue
+       full. A separate assertion checks that each list buffer is free before
+       its next crossing's first word.
+     - A 64-hit crossing, seven empty ones and a light one on one engine, and
+       a 22, 64, 22 sequence with 14 or more seeds each.
+     - fixed in the plan
+   * - DR-6
+     - After seven 64-hit crossings the lanes are 294 cycles late. Crossing 0
+       (64 hits) and 15 one-word crossings bring crossing 16 to engine 0 at
+       cycle 79, while its buffer frees between 191 and 231. About 113 words
+       reach each FIFO meanwhile. Covering any lateness by depth alone needs
+       about 152 words a lane, beyond the top's budget.
+     - medium
+     - The plan derives the lateness under which no word is lost (147 cycles
+       with 32-word FIFOs), and the integration notes require 140 of the link
+       receiver. Beyond it, whole crossings are dropped as in DR-4.
+     - This burst on the testbench, counting dropped words and truncated
+       crossings, and the workload run reporting its largest lateness.
+     - fixed in the plan
+   * - DR-7
+     - With ``scan_en`` registered at the engine boundary, that flop loads
+       scan data in shift mode, so every scan enable and test enable inside
+       follows the shifted data. Off the chain it still lags the pin by a
+       cycle.
+     - medium
+     - ``clk``, ``scan_en`` and the scan ports bypass the boundary registers.
+       ``scan_en`` is a buffered tree, held at 0 by case analysis in ``func``.
+     - The scan shift simulation through all 17 chains on the engine and top
+       netlists, and the CI check that every scan enable and test enable
+       reaches ``scan_en`` through buffers only.
+     - fixed in the plan
+   * - DR-8
+     - Stage 3's half-width must cover the track's bend, about 450
+       half-pixels. With a layer-4 hit missing, the nearest other record is
+       typically 128 half-pixels from the extrapolation, and a 5-bit residual
+       wraps or clips.
+     - medium
+     - A residual limit per stage in the configuration, no wider than the
+       field, beyond which the candidate gives no output.
+     - A crossing with one layer-4 hit removed and another record 40
+       half-pixels from the extrapolation, expecting no seed.
+     - fixed in the plan
+   * - DR-9
+     - The notch's inner corner is exactly the middle engine's top-left
+       corner, so the channel mouths of lanes 0 and 1 and of lanes 2 and 3
+       touch at a point and are about 140 um apart by route. The two channel
+       segments there cannot hold all the lane FIFOs beside the broadcast and
+       a merge node.
+     - medium
+     - Two distributor halves, lanes 0 and 1 in the left channel and the
+       spine, lanes 2 and 3 in a 26 um strip along the top edge, each with its
+       own crossing counters and copy of ``load_ready``.
+     - Top-level global placement and global route, reading density and
+       overflow in those regions.
+     - fixed in the plan
+   * - DR-10
+     - With 5% OCV, 1134 - 34 - 50 - 1.05 x 240 leaves about 760 ps of logic,
+       not 800, and about 690 ps if the SRAM also slows like logic. The plan
+       stated the derate the wrong way round.
+     - low
+     - The plan gives the recomputed figures.
+     - Placed timing at the slow corner with OCV and the SRAM derate, reading
+       the recurrence path.
+     - fixed in the plan
+   * - DR-11
+     - Layer 1 at 1000 + 10i, layer 2 with 48 records below 980 and 16 at
+       1016 + 40j, layers 3 and 4 at 1004 + 10i, half-widths 20, 30 and 30.
+       Stage 1 passes the 48 low records first, so its first doublet leaves at
+       step 50. Stage 2 has nothing to skip before that and then needs 64
+       passes and 64 retirements, ending near step 178. The search takes about
+       200 cycles against the bound of 168 and the rotation of 176.
+     - high
+     - None yet. A read-ahead buffer in stages 2 and 3 is under study, and the
+       bound must be derived again for it. Results are not affected, only
+       time and the lateness margin.
+     - This crossing as a directed testbench case under the bound assertion,
+       kept as a listed miss while it fails.
+     - open
+   * - DR-12
+     - Every eighth crossing has 64 tracks and the others 15, 21 words a
+       crossing on average. Output is in crossing order, and the large
+       crossing's seeds come at its search's pace, so it holds the output for
+       about 120 cycles and the 105 small-crossing words follow. A period of
+       eight crossings needs about 225 output cycles against 176. The bound
+       leaves the output wait out, so it does not catch this.
+     - high
+     - None yet. A seed queue that holds a whole crossing would add about
+       3,900 flops to each engine, and leaving crossings out of order would
+       change the interface.
+     - The sustained workload run with this pattern, reporting cycles per
+       crossing and dropped crossings.
+     - open
+   * - DR-13
+     - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
+       1000, half-width 100 and extrapolation 1080. The cap scores the eight
+       low records, none within the residual limit, and ends the window
+       before 1080. The candidate gives no seed, so its ``truncated`` flag is
+       never seen and the loss is silent.
+     - medium
+     - None yet. Windows are centred on the key, which keeps candidates in
+       sweep order. Marking the crossing when a truncated window gives no
+       output would need a change to the interface.
+     - This window as a directed case against the reference model, showing no
+       seed and no flag.
+     - open
+   * - DR-14
+     - Two particles cross the same phi columns at different z, with hits
+       (100,50), (100,200), (101,50) and (101,200) in lane order. One open
+       cluster per layer closes at every hit, so four single-pixel records
+       replace two two-pixel clusters. A layer-1 split can give two seeds of
+       one track.
+     - low
+     - None. The rule is the interface's and the reference model follows it.
+       A second open cluster per layer would change the specification.
+     - These four hits as a directed case, expecting the four records that
+       the rule gives.
+     - open
+   * - DR-15
+     - A lane word, ``crossing_valid`` or AHB transfer presented in the first
+       cycle after a reset's release reached logic still held by the
+       synchronized reset. It was lost, and the AHB transfer was answered
+       OKAY.
+     - high
+     - Lane words and ``crossing_valid`` pass a four-stage input pipeline that
+       is not reset. The AHB address phase register is not reset, and the
+       data phase is held with wait states until the synchronized reset ends.
+     - Transfers presented in the first cycle after each reset's release,
+       alone and together, from a random start state.
+     - fixed in the plan
+   * - DR-16
+     - The lane FIFOs of the two distributor halves fill at different times,
+       so one half could drop a crossing that the other delivers, and the
+       engine would pair lanes from different crossings.
+     - high
+     - Each lane closes a dropped crossing with its own drop marker, and the
+       engine drops the crossing when any lane or the number queue says so.
+     - A run in which only lane 0's FIFO overflows, checking one dropped
+       word and the pairing of the crossings that follow.
+     - fixed in the plan
+
+No test or run in this table has been run at this revision. Rows move to
+"fixed in the design" when the RTL carries the fix and its test has passed.
+
+The first review did not reach these, and no later row covers them:
+
+- AHB size and address errors
+- lanes drifting more than eight crossings apart
+- the reset of the clock-gated configuration banks
+- IR drop, since the plan gave no strap pitch or bump pattern
+- the seed output path with the full clock insertion
+- channel track totals beside the left column (the plan now estimates the
+  spine's busiest cut at 94% of its free tracks)

@@ -1,0 +1,142 @@
+Spoleto-TSU integration notes
+=============================
+
+Spoleto-TSU takes the hits of its quadrant from the link receiver, which also
+occupies the notch of the block's L-shaped outline, and sends seeds to the
+track fitter. The fabric configures it over AHB-Lite. Its ports, formats and
+registers are defined in the Spoleto-TSU interface. The requirements below
+fall on the neighbours, and the block's margins rest on them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - ``clk``
+     - 1.134 ns (881.7 MHz, 22 times the crossing rate). The block allows
+       34 ps of setup and 8 ps of hold uncertainty.
+   * - ``fabric_clk``
+     - 4.0 ns (250 MHz), with no phase relation to ``clk``. The block allows
+       120 ps of setup and 8 ps of hold uncertainty.
+   * - ``rst_n``
+     - Asynchronous assertion and release, low for at least 32 ``clk``
+       cycles. Shared with the link receiver.
+   * - ``fabric_rst_n``
+     - Asynchronous assertion and release, low for at least 8 ``fabric_clk``
+       cycles.
+   * - ``scan_en``
+     - Held at 0 in functional operation. In scan shift it is 1 and both
+       clocks run at 10 ns (100 MHz).
+
+Both clocks must run during either reset. A shorter reset pulse is not
+guaranteed to clear the bridge between the clock domains, and the block may
+then answer register accesses late or with stale data.
+
+.. list-table:: Port timing in functional operation
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - ``laneN_valid``, ``laneN_last``, ``laneN_data``
+     - ``clk``
+     - input delay 400 ps
+   * - ``crossing_valid``, ``crossing_number``
+     - ``clk``
+     - input delay 450 ps
+   * - ``seed_ready``
+     - ``clk``
+     - input delay 570 ps
+   * - ``seed_valid``, ``seed_data``
+     - ``clk``
+     - output delay 570 ps
+   * - AHB inputs
+     - ``fabric_clk``
+     - input delay 2.0 ns
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``fabric_clk``
+     - output delay 2.0 ns
+
+Setup is closed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners.
+
+Link receiver
+-------------
+
+The receiver shares ``rst_n`` with the block. While ``rst_n`` is low it keeps
+every ``laneN_valid`` and ``crossing_valid`` low. After the reset it restarts
+every lane at a crossing boundary, and its first ``crossing_valid``
+announces crossing index 0.
+
+For every crossing the receiver must send:
+
+- at least one word on every lane, an empty word with ``laneN_last`` set for
+  a layer without hits
+- the words of each lane in non-decreasing phi
+- ``crossing_valid`` no later than the first word of the crossing on any
+  lane, and no more than eight crossings ahead of it
+
+The lanes may run late after large crossings, within a bound. Word ``i`` of
+crossing ``k`` on a lane (both from 0 after the reset) has lateness
+a - (t0 + 22k + i), where ``a`` is the cycle in which it is presented and t0
+is the latest cycle for which no word has negative lateness. **The
+lateness of every word must stay at or below 140 cycles.** The bound assumes
+at most 64 words a lane in a crossing, and every further word takes one cycle
+off it. Within the bound no lane word and no crossing number is lost. The
+bound rests on the engines' search time, which the Spoleto-TSU plan shows to
+run about 30 cycles long for some crossings (section Where the argument
+fails). Such crossings take the same amount off the margin.
+
+Beyond it the block stays framed and numbered but drops whole crossings. Each
+dropped crossing returns one word with ``empty``, ``truncated`` and ``last``
+set, and the drops are counted in ``LANE_DROPPED``, ``NUMBERS_LOST`` and
+``ENGINE_DROPPED``. ``LANE_WAITED`` counts the crossings that found their list
+buffer busy, which is the early sign of running close to the bound.
+
+AHB master
+----------
+
+- Keep ``htrans`` at IDLE while ``fabric_rst_n`` is low.
+- Make every access a word (``hsize`` = 2) on a word address. Anything else
+  gets an ERROR response and changes nothing.
+- Registers from 0x100 up are in the core domain. Their accesses take wait
+  states, and they get ERROR while the core is in reset. Read ``STATUS``
+  before configuring after a core reset.
+- Write the configuration before the lanes start, or while they are stopped.
+  A write that completes before a crossing's first word reaches an engine
+  applies to the whole crossing, but a crossing being searched during the
+  write can see a mix of old and new values.
+
+Track fitter
+------------
+
+The fitter takes words with ``seed_valid`` and ``seed_ready`` as the
+Spoleto-TSU interface describes, and may hold ``seed_ready`` low at any time.
+A wait is not free, however. Once the engines' seed queues are full their
+searches stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle
+of such a wait counts against the same 140-cycle margin as the lanes'
+lateness, so the fitter's waits and the lanes' lateness together must stay
+within it. The output carries one word a cycle, and at an average near 22
+seeds a crossing there is little spare rate to work off a backlog.
+
+Seeds leave in crossing order. A crossing with many seeds therefore holds
+back the crossings behind it, and a long-run pattern of one very large
+crossing in eight can exceed the output rate even below the average. This is
+open in the Spoleto-TSU plan, section Seed output.
+
+Placement
+---------
+
+- The link receiver occupies the top-left corner of the bounding box, about
+  142 by 95 um of the 414 by 237 um box.
+- Lanes 0 and 1 enter on the notch's lower edge, and lanes 2 and 3 on its
+  inner vertical edge.
+- Seeds leave on the bottom edge, below the channel between the middle and
+  right engine columns.
+- AHB, the crossing number and the clocks enter on the left edge.
+- The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
+  the chip's bumps, and the block's static drop limit of 2% is counted from
+  there.
