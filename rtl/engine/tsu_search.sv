@@ -1,0 +1,300 @@
+// Three-stage seed search over the four sorted cluster lists of one crossing.
+module tsu_search #(
+    parameter int QUEUE_DEPTH = 8,
+    parameter int WINDOW_CAP = 8
+) (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         start,
+    input  logic [6:0]   count1,
+    input  logic [6:0]   count2,
+    input  logic [6:0]   count3,
+    input  logic [6:0]   count4,
+    output logic         busy,
+    output logic         done,
+    output logic [3:0]   list_read,
+    output logic [5:0]   list_addr1,
+    output logic [5:0]   list_addr2,
+    output logic [5:0]   list_addr3,
+    output logic [5:0]   list_addr4,
+    // The multi flag (bit 27) of a record takes no part in the search.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [27:0]  list_data1,
+    input  logic [27:0]  list_data2,
+    input  logic [27:0]  list_data3,
+    input  logic [27:0]  list_data4,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic         result_valid,
+    input  logic         result_ready,
+    output logic [69:0]  result,
+    input  logic [13:0]  stage1_half_width,
+    input  logic [13:0]  stage2_half_width,
+    input  logic [13:0]  stage3_half_width,
+    input  logic [9:0]   stage1_ratio,
+    input  logic [11:0]  stage2_ratio,
+    input  logic [11:0]  stage3_ratio,
+    input  logic [10:0]  z0_limit,
+    input  logic [3:0]   stage2_residual_limit,
+    input  logic [3:0]   stage3_residual_limit,
+    input  logic [255:0] stage1_zwin,
+    input  logic [255:0] stage2_zwin,
+    input  logic [255:0] stage3_zwin
+);
+
+  localparam int PREFETCH_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 4;
+  localparam int QUEUE_USED_WIDTH = $clog2(QUEUE_DEPTH + 1);
+  localparam int OUTPUT_USED_WIDTH = $clog2(OUTPUT_DEPTH + 1);
+
+  // SEARCH CONTROL
+  logic stage3_drained;
+
+  assign done = busy && !start && stage3_drained && !result_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // LAYER-1 FETCH
+  logic [6:0] fetch_ptr;
+  logic       fetch_inflight;
+  logic       fetch_issue;
+  logic       fetch_drained;
+  logic [2:0] prefetch_used;
+  logic       prefetch_valid;
+  logic [27:0] prefetch_data;
+  logic       prefetch_pop;
+
+  assign fetch_issue = busy && !start && (fetch_ptr != count1)
+                    && (prefetch_used + 3'(fetch_inflight) < 3'(PREFETCH_DEPTH));
+  assign fetch_drained = busy && !start && (fetch_ptr == count1) && !fetch_inflight;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_ptr <= 7'd0;
+    end else if (fetch_issue) begin
+      fetch_ptr <= fetch_ptr + 7'd1;
+    end
+    fetch_inflight <= !rst && !start && fetch_issue;
+  end
+
+  assign list_read[0] = fetch_issue;
+  assign list_addr1 = fetch_ptr[5:0];
+
+  tsu_candidate_queue #(
+      .WIDTH(28),
+      .DEPTH(PREFETCH_DEPTH)
+  ) u_prefetch (
+      .clk(clk),
+      .rst(rst || start),
+      .push(fetch_inflight),
+      .push_data({list_data1[26:0], 1'b0}),
+      .pop(prefetch_pop),
+      .front_valid(prefetch_valid),
+      .front_data(prefetch_data),
+      .used(prefetch_used)
+  );
+
+  // STAGE 1: DOUBLETS AGAINST LAYER 2
+  logic                        stage1_pending_valid;
+  logic [13:0]                 stage1_pending_key;
+  logic                        stage1_drained;
+  logic                        stage1_out_valid;
+  logic [59:0]                 stage1_out_data;
+  logic                        queue2_valid;
+  logic [59:0]                 queue2_data;
+  logic                        queue2_pop;
+  logic [QUEUE_USED_WIDTH-1:0] queue2_used;
+
+  tsu_search_stage #(
+      .KIND(1),
+      .IN_WIDTH(28),
+      .OUT_WIDTH(60),
+      .WINDOW_CAP(WINDOW_CAP),
+      .DOWN_DEPTH(QUEUE_DEPTH),
+      .RATIO_WIDTH(10),
+      .LIMIT_WIDTH(11)
+  ) u_stage1 (
+      .clk(clk),
+      .rst(rst),
+      .start(start),
+      .list_count(count2),
+      .in_valid(prefetch_valid),
+      .in_data(prefetch_data),
+      .in_pop(prefetch_pop),
+      .upstream_key_valid(1'b0),
+      .upstream_key(14'd0),
+      .upstream_drained(fetch_drained),
+      .pending_valid(stage1_pending_valid),
+      .pending_key(stage1_pending_key),
+      .drained(stage1_drained),
+      .list_read(list_read[1]),
+      .list_addr(list_addr2),
+      .list_data(list_data2[26:0]),
+      .down_used(5'(queue2_used)),
+      .out_valid(stage1_out_valid),
+      .out_data(stage1_out_data),
+      .half_width(stage1_half_width),
+      .ratio(stage1_ratio),
+      .limit(z0_limit),
+      .zwin(stage1_zwin)
+  );
+
+  tsu_candidate_queue #(
+      .WIDTH(60),
+      .DEPTH(QUEUE_DEPTH)
+  ) u_queue2 (
+      .clk(clk),
+      .rst(rst || start),
+      .push(stage1_out_valid),
+      .push_data(stage1_out_data),
+      .pop(queue2_pop),
+      .front_valid(queue2_valid),
+      .front_data(queue2_data),
+      .used(queue2_used)
+  );
+
+  // STAGE 2: TRIPLETS AGAINST LAYER 3
+  logic                        stage2_pending_valid;
+  logic [13:0]                 stage2_pending_key;
+  logic                        stage2_drained;
+  logic                        stage2_out_valid;
+  logic [64:0]                 stage2_out_data;
+  logic                        queue3_valid;
+  logic [64:0]                 queue3_data;
+  logic                        queue3_pop;
+  logic [QUEUE_USED_WIDTH-1:0] queue3_used;
+
+  tsu_search_stage #(
+      .KIND(2),
+      .IN_WIDTH(60),
+      .OUT_WIDTH(65),
+      .WINDOW_CAP(WINDOW_CAP),
+      .DOWN_DEPTH(QUEUE_DEPTH),
+      .RATIO_WIDTH(12),
+      .LIMIT_WIDTH(4)
+  ) u_stage2 (
+      .clk(clk),
+      .rst(rst),
+      .start(start),
+      .list_count(count3),
+      .in_valid(queue2_valid),
+      .in_data(queue2_data),
+      .in_pop(queue2_pop),
+      .upstream_key_valid(stage1_pending_valid),
+      .upstream_key(stage1_pending_key),
+      .upstream_drained(stage1_drained),
+      .pending_valid(stage2_pending_valid),
+      .pending_key(stage2_pending_key),
+      .drained(stage2_drained),
+      .list_read(list_read[2]),
+      .list_addr(list_addr3),
+      .list_data(list_data3[26:0]),
+      .down_used(5'(queue3_used)),
+      .out_valid(stage2_out_valid),
+      .out_data(stage2_out_data),
+      .half_width(stage2_half_width),
+      .ratio(stage2_ratio),
+      .limit(stage2_residual_limit),
+      .zwin(stage2_zwin)
+  );
+
+  tsu_candidate_queue #(
+      .WIDTH(65),
+      .DEPTH(QUEUE_DEPTH)
+  ) u_queue3 (
+      .clk(clk),
+      .rst(rst || start),
+      .push(stage2_out_valid),
+      .push_data(stage2_out_data),
+      .pop(queue3_pop),
+      .front_valid(queue3_valid),
+      .front_data(queue3_data),
+      .used(queue3_used)
+  );
+
+  // STAGE 3: SEEDS AGAINST LAYER 4
+  logic                         stage3_out_valid;
+  logic [69:0]                  stage3_out_data;
+  logic [OUTPUT_USED_WIDTH-1:0] output_used;
+
+  tsu_search_stage #(
+      .KIND(2),
+      .IN_WIDTH(65),
+      .OUT_WIDTH(70),
+      .WINDOW_CAP(WINDOW_CAP),
+      .DOWN_DEPTH(OUTPUT_DEPTH),
+      .RATIO_WIDTH(12),
+      .LIMIT_WIDTH(4)
+  ) u_stage3 (
+      .clk(clk),
+      .rst(rst),
+      .start(start),
+      .list_count(count4),
+      .in_valid(queue3_valid),
+      .in_data(queue3_data),
+      .in_pop(queue3_pop),
+      .upstream_key_valid(stage2_pending_valid),
+      .upstream_key(stage2_pending_key),
+      .upstream_drained(stage2_drained),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .pending_valid(),
+      .pending_key(),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .drained(stage3_drained),
+      .list_read(list_read[3]),
+      .list_addr(list_addr4),
+      .list_data(list_data4[26:0]),
+      .down_used(5'(output_used)),
+      .out_valid(stage3_out_valid),
+      .out_data(stage3_out_data),
+      .half_width(stage3_half_width),
+      .ratio(stage3_ratio),
+      .limit(stage3_residual_limit),
+      .zwin(stage3_zwin)
+  );
+
+  // RESULT BUFFER
+  tsu_candidate_queue #(
+      .WIDTH(70),
+      .DEPTH(OUTPUT_DEPTH)
+  ) u_output (
+      .clk(clk),
+      .rst(rst || start),
+      .push(stage3_out_valid),
+      .push_data(stage3_out_data),
+      .pop(result_valid && result_ready),
+      .front_valid(result_valid),
+      .front_data(result),
+      .used(output_used)
+  );
+
+  // CYCLE BOUND
+  logic [7:0] elapsed;
+  logic [6:0] longest;
+  logic [8:0] bound;
+
+  assign longest = (count1 > count2) ? count1 : count2;
+  assign bound = {1'b0, longest, 1'b0} + 9'd34;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      elapsed <= 8'd0;
+    end else if (busy && !(result_valid && !result_ready) && elapsed != 8'hff) begin
+      elapsed <= elapsed + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !start && busy) begin
+      assert ({1'b0, elapsed} < bound);
+    end
+  end
+
+endmodule
