@@ -263,7 +263,9 @@ each ``RESIDUAL_LIMIT`` at most 15. Outside these ranges the fields wrap.
 64-record limit or was dropped, and on a seed whose window was truncated at
 any stage. A crossing without seeds gives one word with ``empty`` and
 ``last`` set. A dropped crossing gives one word with ``empty``,
-``truncated`` and ``last`` set.
+``truncated`` and ``last`` set. A crossing that lost records to the
+64-record limit and gave no seed gives the same word, so the two are told
+apart only by the counters.
 
 Seed output
 -----------
@@ -548,7 +550,8 @@ them return engine 0's copy.
      - ``ENGINE_CROSSINGS[e]``
      - RO
      - 31:0
-     - crossings completed by engine e (e = 0 to 7)
+     - crossings whose last word engine e has sent, dropped ones included
+       (e = 0 to 7)
    * - 0x204 + 32e
      - ``ENGINE_SEEDS[e]``
      - RO
