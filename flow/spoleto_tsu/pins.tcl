@@ -1,0 +1,104 @@
+source flow/common.tcl
+source flow/spoleto_tsu/settings.tcl
+
+set view_dir $build_dir/tsu_engine/views
+read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
+load_stage spoleto_tsu engines
+
+set block [ord::get_db_block]
+set site [find_site $site_name]
+set row_height [microns [$site getHeight]]
+set engine [[ord::get_db] findMaster $engine_master]
+set engine_width [microns [$engine getWidth]]
+set engine_height [microns [$engine getHeight]]
+set column_pitch [snap [expr {$engine_width + $vertical_channel}] $engine_pin_grid]
+set middle_y [expr {$engine_height + [snap $spine_channel $row_height]}]
+set upper_y [expr {$middle_y + $engine_height + round($upper_row_gap / $row_height) * $row_height}]
+set die [$block getDieArea]
+set die_height [microns [$die yMax]]
+set notch_x $column_pitch
+set notch_y [expr {$middle_y + $engine_height}]
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Puts the ports in name order on every second track of the layer between two points of an edge.
+# Side tells where the die lies from the edge: the pin reaches that far into it.
+proc place_pin_row {names layer_name low high edge side} {
+  global pin_depth
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set width [microns [$layer getWidth]]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set slots {}
+  set last {}
+  foreach track $tracks {
+    set position [microns $track]
+    if {$position - $width < $low || $position + $width > $high} {
+      continue
+    }
+    if {$last eq "" || $position - $last >= 2 * [microns [$layer getPitch]] - 1e-6} {
+      lappend slots $position
+      set last $position
+    }
+  }
+  if {[llength $slots] < [llength $names]} {
+    error "[llength $names] pins do not fit on $layer_name between $low and $high ([llength $slots] slots)"
+  }
+  set first [expr {([llength $slots] - [llength $names]) / 2}]
+  foreach name $names position [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
+    switch $side {
+      up { set location [list $position [expr {$edge + $pin_depth / 2}]]; set size [list $width $pin_depth] }
+      down { set location [list $position [expr {$edge - $pin_depth / 2}]]; set size [list $width $pin_depth] }
+      right { set location [list [expr {$edge + $pin_depth / 2}] $position]; set size [list $pin_depth $width] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+  }
+}
+
+# HIT LANES
+# Lanes 0 and 1 meet the notch's lower edge at the mouth of the channel between the left and
+# middle columns. Lanes 2 and 3 meet its inner vertical edge beside the top strip.
+set lanes_low [ports_matching {lane0_* lane1_*}]
+place_pin_row $lanes_low M5 $engine_width $notch_x $notch_y down
+set lanes_high [ports_matching {lane2_* lane3_*}]
+place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right
+
+# SEEDS
+set seeds [ports_matching {seed_*}]
+place_pin_row $seeds M5 [expr {$column_pitch + $engine_width}] [expr {2 * $column_pitch}] 0 up
+
+# LEFT EDGE
+# AHB, the crossing number, clocks and resets take M4 at the mouth of the spine, scan takes M6 there.
+set left [ports_matching {clk fabric_clk rst_n fabric_rst_n crossing_* h*}]
+place_pin_row $left M4 $engine_height $middle_y 0 right
+set scan [ports_matching {scan_*}]
+place_pin_row $scan M6 $engine_height $middle_y 0 right
+
+set placed [llength [concat $lanes_low $lanes_high $seeds $left $scan]]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$placed != $signal_ports} {
+  error "pin groups hold $placed ports, the netlist has $signal_ports"
+}
+
+save_stage spoleto_tsu pins

@@ -1,0 +1,2 @@
+set utilization 0.52
+proc size {} { return 1 }
