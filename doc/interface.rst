@@ -445,6 +445,74 @@ Register port
    ``cfg_select`` of one engine only. Accesses come at most one every four
    cycles.
 
+AHB-Lite and scan ports
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``hsel``
+     - in
+     - 1
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ``hwrite``
+     - in
+     - 1
+     - write
+   * - ``hsize``
+     - in
+     - 3
+     - transfer size, 2 (word) only
+   * - ``hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``hready``
+     - in
+     - 1
+     - the previous transfer on the bus has completed
+   * - ``hreadyout``
+     - out
+     - 1
+     - this slave's data phase completes
+   * - ``hresp``
+     - out
+     - 1
+     - ERROR when high
+   * - ``hrdata``
+     - out
+     - 32
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable for every chain and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 17
+     - chain inputs; chains 0 to 15 on ``clk`` (chain 2e + c passes
+       engine e's chain c), chain 16 on ``fabric_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - chain outputs
+
+A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high.
+BUSY and IDLE get a zero-wait OKAY response. An ERROR takes two cycles, the
+first with ``hreadyout`` low.
+
 Registers
 ---------
 

@@ -277,10 +277,14 @@ module tsu_search #(
 
   // CYCLE BOUND
   logic [7:0] elapsed;
+  logic [6:0] longest12;
+  logic [6:0] longest34;
   logic [6:0] longest;
   logic [8:0] bound;
 
-  assign longest = (count1 > count2) ? count1 : count2;
+  assign longest12 = (count1 > count2) ? count1 : count2;
+  assign longest34 = (count3 > count4) ? count3 : count4;
+  assign longest = (longest12 > longest34) ? longest12 : longest34;
   assign bound = {1'b0, longest, 1'b0} + 9'd34;
 
   always_ff @(posedge clk) begin

@@ -81,7 +81,6 @@ module tsu_search_stage #(
   logic [IN_WIDTH-1:0]    head_data;
   logic [AUX_WIDTH-1:0]   head_aux;
   logic [15:0]            head_zwin;
-  logic                   head_trunc;
   logic [13:0]            window_lo;        // the head's low bound, or the skip bound without a head
   logic [13:0]            window_hi;
   logic [COUNT_WIDTH-1:0] count;
@@ -153,36 +152,27 @@ module tsu_search_stage #(
   logic [WINDOW_CAP-1:0]       hist_valid;
   logic [WINDOW_CAP-1:0][13:0] hist_phi2;
   logic [WINDOW_CAP-1:0][12:0] hist_z;
-  logic                        evicted_valid;
-  logic [13:0]                 evicted;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       hist_valid <= '0;
-      evicted_valid <= 1'b0;
     end else if (record_push) begin
       hist_valid <= {hist_valid[WINDOW_CAP-2:0], 1'b1};
-      evicted_valid <= evicted_valid || hist_valid[WINDOW_CAP-1];
     end
     if (record_push) begin
       hist_phi2 <= {hist_phi2[WINDOW_CAP-2:0], record[13:0]};
       hist_z <= {hist_z[WINDOW_CAP-2:0], record[26:14]};
-      if (hist_valid[WINDOW_CAP-1]) begin
-        evicted <= hist_phi2[WINDOW_CAP-1];
-      end
     end
   end
 
-  // Count and truncation for the next head are taken on the history as it will
-  // stand once the record register has been pushed, because that push lands in
-  // the same cycle as the head load.
+  // The count for the next head is taken on the history as it will stand once
+  // the record register has been pushed, because that push lands in the same
+  // cycle as the head load.
   logic [COUNT_WIDTH-1:0] settled_count;
-  logic                   settled_trunc;
 
   always_comb begin
-    logic       lane_valid;
+    logic        lane_valid;
     logic [13:0] lane_phi2;
-    logic       dropping;
     settled_count = '0;
     for (int j = 0; j < WINDOW_CAP; j++) begin
       if (record_push) begin
@@ -195,12 +185,6 @@ module tsu_search_stage #(
       if (lane_valid && lane_phi2 >= cand_lo) begin
         settled_count = settled_count + 1'b1;
       end
-    end
-    dropping = record_push && hist_valid[WINDOW_CAP-1];
-    if (dropping) begin
-      settled_trunc = hist_phi2[WINDOW_CAP-1] >= cand_lo;
-    end else begin
-      settled_trunc = evicted_valid && evicted >= cand_lo;
     end
   end
 
@@ -226,7 +210,6 @@ module tsu_search_stage #(
       head_data <= cand_data;
       head_aux <= cand_aux;
       head_zwin <= cand_zwin;
-      head_trunc <= settled_trunc;
       window_lo <= cand_lo;
       window_hi <= cand_hi;
       count <= settled_count;
@@ -267,7 +250,7 @@ module tsu_search_stage #(
       a_valid <= retire_valid;
       b_valid <= a_valid;
     end
-    retire_data <= {head_data[IN_WIDTH-1:1], head_data[0] || head_trunc || cap_hit};
+    retire_data <= {head_data[IN_WIDTH-1:1], head_data[0] || cap_hit};
     retire_aux <= head_aux;
     retire_zwin <= head_zwin;
     retire_lo <= window_lo;
