@@ -1,0 +1,71 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+CELLS := $(BUILD)/cells
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all cells check-cells test-cells FORCE
+all: check-cells
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Its stamp
+# holds their hashes and settings, and is rewritten only when these differ.
+define refresh_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# APPROVED CELLS
+KIT_CELL_FILES = $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*) $(wildcard $(KIT)/lef/asap7sc7p5t_*.lef))
+CELL_LISTS := $(addprefix $(CELLS)/,approved.txt dont_use.txt slvt.txt physical.txt summary.txt)
+
+$(CELLS)/inputs.sha256: FORCE
+	@test -n "$(KIT_CELL_FILES)" || { echo "no ASAP7 cell files under $(KIT)"; exit 1; }
+	$(call refresh_stamp,scripts/approved_cells.py $(KIT_CELL_FILES),)
+
+$(CELL_LISTS) &: $(CELLS)/inputs.sha256
+	$(PYTHON) scripts/approved_cells.py --lib-dir $(KIT)/lib/NLDM --lef-dir $(KIT)/lef $(CELLS)
+
+cells: $(CELL_LISTS)
+
+# NETLIST CHECKS
+# Each level's netlist is held to the approved list and the SLVT share.
+NETLIST_LEVELS ?= tsu_engine spoleto_tsu
+CELL_CHECK = $(PYTHON) scripts/check_cells.py --cells $(CELLS) --allow fakeram7_64x28 --allow tsu_engine
+
+check-cells: $(CELL_LISTS)
+	@status=0; \
+	for level in $(NETLIST_LEVELS); do \
+	    netlist=$(BUILD)/$$level/synth/$$level.v; \
+	    echo "== $$netlist"; \
+	    $(CELL_CHECK) --top $$level $$netlist || status=1; \
+	done; \
+	exit $$status
+
+# Every bad input in tests/cases must be refused, for the reason it was written for.
+test-cells: $(CELL_LISTS)
+	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
+	expect() { \
+	    local code=$$1 pattern=$$2 netlist=$$3 seen=0; \
+	    $(CELL_CHECK) $$netlist > $$out/log 2>&1 || seen=$$?; \
+	    if [ $$seen -eq $$code ] && grep -q "$$pattern" $$out/log; then \
+	        echo "refused as expected: $$netlist ($$pattern)"; \
+	    else \
+	        echo "NOT refused as expected: $$netlist (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/log; status=1; \
+	    fi; \
+	}; \
+	expect 1 "FAIL list: 1 instance of AOI221x1_ASAP7_75t_R" tests/cases/cells_unapproved.v; \
+	expect 1 "FAIL list: 2 instances of HB1xp67_ASAP7_75t_R" tests/cases/cells_unapproved.v; \
+	expect 1 "FAIL list: 2 instances of DFFHQNx1_ASAP7_75t_SL" tests/cases/cells_unapproved.v; \
+	expect 1 "FAIL slvt: SLVT share 37.5%" tests/cases/cells_slvt_share.v; \
+	expect 2 "cannot read" tests/cases/cells_unreadable.v; \
+	expect 2 "cannot read" tests/cases/cells_missing.v; \
+	exit $$status
+
+include $(wildcard tools/*.mk)

@@ -1,0 +1,23 @@
+module cells_slvt_share(a, b, clk, y);
+  input a;
+  input b;
+  input clk;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  NAND2x1_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_SL u_inv_first (.A(n1), .Y(n2));
+  INVx1_ASAP7_75t_SL u_inv_second (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_R u_buffer (.A(n3), .Y(n4));
+  NOR2x1_ASAP7_75t_L u_nor (.A(n4), .B(a), .Y(n5));
+  INVx1_ASAP7_75t_R u_inv_third (.A(n5), .Y(n6));
+  AND2x2_ASAP7_75t_R u_and (.A(n6), .B(b), .Y(n7));
+  DFFHQNx1_ASAP7_75t_R u_flop (.CLK(clk), .D(n7), .QN(y));
+  fakeram7_64x28 u_ram (.clk(clk));
+  TAPCELL_ASAP7_75t_R u_tap ();
+endmodule
