@@ -1,0 +1,127 @@
+# LAYOUT STAGES
+# Each stage runs the router on one script of flow/ and keeps a hash of its inputs beside its
+# database. A stage runs again only when that hash changes, so dates never matter.
+
+LAYOUT_BUILD ?= build
+LAYOUT_THREADS := 4
+LAYOUT_TOOL := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+export BUILD_DIR := $(LAYOUT_BUILD)
+
+LAYOUT_COMMON := flow/common.tcl
+ENGINE_FLOW := $(LAYOUT_COMMON) flow/tsu_engine/settings.tcl
+TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl
+LAYOUT_SDC = $(wildcard constraints/*.sdc constraints/*.tcl)
+ENGINE_NETLIST := $(LAYOUT_BUILD)/tsu_engine/synth/tsu_engine.v
+TOP_NETLIST := $(LAYOUT_BUILD)/spoleto_tsu/synth/spoleto_tsu.v
+DONT_USE := $(LAYOUT_BUILD)/cells/dont_use.txt
+ENGINE_VIEWS := $(LAYOUT_BUILD)/tsu_engine/views
+
+# $(call layout_run,LEVEL,NAME,SCRIPT,INPUTS,OUTPUT[,ENVIRONMENT])
+# The output is removed before the run, so that a failed run never leaves a stale result behind.
+define layout_run
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs
+	@sums=$$(sha256sum $(3) $(4)) || { echo "$(1) $(2): missing input"; exit 1; }; \
+	hash=$$( { echo "$$sums"; $(LAYOUT_TOOL_VERSION); echo "$(6)"; } | sha256sum | cut -c1-64); \
+	stamp=$(LAYOUT_BUILD)/$(1)/logs/$(2).hash; \
+	if [ -f $(5) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $$stamp $(5); \
+	  echo "$(1) $(2): running $(3)"; \
+	  if ! $(6) /usr/bin/time -f "$(1) $(2): %e s wall, %M kB peak" -o $(LAYOUT_BUILD)/$(1)/logs/$(2).time \
+	      $(LAYOUT_TOOL) $(3) > $(LAYOUT_BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	    tail -n 20 $(LAYOUT_BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2): failed"; exit 1; \
+	  fi; \
+	  if grep -q '^\[ERROR' $(LAYOUT_BUILD)/$(1)/logs/$(2).log || [ ! -f $(5) ]; then \
+	    grep '^\[ERROR' $(LAYOUT_BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2): no $(5)"; exit 1; \
+	  fi; \
+	  cat $(LAYOUT_BUILD)/$(1)/logs/$(2).time; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+LAYOUT_TOOL_VERSION := laypnr --version
+
+# $(call layout_image,LEVEL,STAGE,EXTRA LEFS)
+define layout_image
+	@sums=$$(sha256sum scripts/layout_image.tcl $(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1)/$(2).def $(3)) || exit 1; \
+	hash=$$(echo "$$sums" | sha256sum | cut -c1-64); \
+	stamp=$(LAYOUT_BUILD)/$(1)/logs/$(2)_image.hash; \
+	if [ -f $(LAYOUT_BUILD)/$(1)/$(2).png ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	  echo "$(1) $(2) picture: inputs unchanged"; \
+	else \
+	  rm -f $$stamp $(LAYOUT_BUILD)/$(1)/$(2).png; \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_BUILD)/$(1)/$(2).def LAYOUT_IMAGE=$(LAYOUT_BUILD)/$(1)/$(2).png \
+	    LAYOUT_LEFS="$(3)" openroad -threads $(LAYOUT_THREADS) -no_init -exit scripts/layout_image.tcl \
+	    > $(LAYOUT_BUILD)/$(1)/logs/$(2)_image.log 2>&1 || { tail -n 20 $(LAYOUT_BUILD)/$(1)/logs/$(2)_image.log; exit 1; }; \
+	  [ -s $(LAYOUT_BUILD)/$(1)/$(2).png ] || { echo "$(1) $(2): no picture"; exit 1; }; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+.PHONY: place-engine views-engine place-top check-floorplan test-floorplan
+
+# ENGINE
+place-engine:
+	$(call layout_run,tsu_engine,floorplan,flow/tsu_engine/floorplan.tcl,$(ENGINE_FLOW) $(ENGINE_NETLIST),$(LAYOUT_BUILD)/tsu_engine/floorplan.def)
+	$(call layout_run,tsu_engine,macros,flow/tsu_engine/macros.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/floorplan.def,$(LAYOUT_BUILD)/tsu_engine/macros.def)
+	$(call layout_run,tsu_engine,pins,flow/tsu_engine/pins.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/macros.def,$(LAYOUT_BUILD)/tsu_engine/pins.def)
+	$(call layout_run,tsu_engine,power,flow/tsu_engine/power.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/pins.def,$(LAYOUT_BUILD)/tsu_engine/power.def)
+	$(call layout_run,tsu_engine,taps,flow/tsu_engine/taps.tcl,$(ENGINE_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/tsu_engine/power.def,$(LAYOUT_BUILD)/tsu_engine/taps.def)
+	$(call layout_run,tsu_engine,place,flow/tsu_engine/place.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/placed.def)
+	$(call layout_image,tsu_engine,placed,)
+	@cat $(LAYOUT_BUILD)/tsu_engine/reports/place_wns.rpt $(LAYOUT_BUILD)/tsu_engine/reports/place_tns.rpt
+
+views-engine: place-engine
+	$(call layout_run,tsu_engine,views_SS,flow/tsu_engine/views.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/placed.def $(LAYOUT_SDC),$(ENGINE_VIEWS)/tsu_engine_SS.lib,VIEW_CORNER=SS)
+	$(call layout_run,tsu_engine,views_TT,flow/tsu_engine/views.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/placed.def $(LAYOUT_SDC),$(ENGINE_VIEWS)/tsu_engine_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,tsu_engine,views_FF,flow/tsu_engine/views.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/placed.def $(LAYOUT_SDC),$(ENGINE_VIEWS)/tsu_engine_FF.lib,VIEW_CORNER=FF)
+	@test -s $(ENGINE_VIEWS)/tsu_engine.lef || { echo "tsu_engine views: no abstract"; exit 1; }
+
+# TOP
+TOP_VIEWS := $(ENGINE_VIEWS)/tsu_engine.lef $(ENGINE_VIEWS)/tsu_engine_SS.lib
+
+place-top:
+	$(call layout_run,spoleto_tsu,floorplan,flow/spoleto_tsu/floorplan.tcl,$(TOP_FLOW) $(TOP_NETLIST) $(TOP_VIEWS),$(LAYOUT_BUILD)/spoleto_tsu/floorplan.def)
+	$(call layout_run,spoleto_tsu,engines,flow/spoleto_tsu/engines.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/floorplan.def,$(LAYOUT_BUILD)/spoleto_tsu/engines.def)
+	$(call layout_run,spoleto_tsu,pins,flow/spoleto_tsu/pins.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/engines.def,$(LAYOUT_BUILD)/spoleto_tsu/pins.def)
+	$(call layout_run,spoleto_tsu,power,flow/spoleto_tsu/power.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/pins.def,$(LAYOUT_BUILD)/spoleto_tsu/power.def)
+	$(call layout_run,spoleto_tsu,taps,flow/spoleto_tsu/taps.tcl,$(TOP_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/spoleto_tsu/power.def,$(LAYOUT_BUILD)/spoleto_tsu/taps.def)
+	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def)
+	$(call layout_image,spoleto_tsu,placed,$(ENGINE_VIEWS)/tsu_engine.lef)
+	@cat $(LAYOUT_BUILD)/spoleto_tsu/reports/place_wns.rpt $(LAYOUT_BUILD)/spoleto_tsu/reports/place_tns.rpt
+
+# CHECKS
+check-floorplan:
+	python3 scripts/check_floorplan.py --level tsu_engine --def $(LAYOUT_BUILD)/tsu_engine/placed.def \
+	  --settings flow/tsu_engine/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef
+	python3 scripts/check_floorplan.py --level spoleto_tsu --def $(LAYOUT_BUILD)/spoleto_tsu/placed.def \
+	  --settings flow/spoleto_tsu/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef --lef $(ENGINE_VIEWS)/tsu_engine.lef
+
+# Each bad input in tests/cases must be refused, for the reason it was written for.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level tsu_engine --lef $(FLOW_HOME)/platforms/asap7/lef
+
+test-floorplan:
+	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
+	expect() { \
+	  local code=$$1 pattern=$$2 def=$$3 settings=$$4 seen=0; \
+	  $(FLOORPLAN_CHECK) --def $$def --settings $$settings > $$out/log 2>&1 || seen=$$?; \
+	  if [ $$seen -eq $$code ] && grep -q "$$pattern" $$out/log; then \
+	    echo "refused as expected: $$def ($$pattern)"; \
+	  else \
+	    echo "NOT refused as expected: $$def (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/log; status=1; \
+	  fi; \
+	}; \
+	bad=tests/cases/floorplan_engine_bad.def; settings=tests/cases/floorplan_engine_settings.tcl; \
+	expect 1 "FAIL aspect 2.60:1" $$bad $$settings; \
+	expect 1 "FAIL utilization 11.5%" $$bad $$settings; \
+	expect 1 "FAIL core sized for 70% utilization" $$bad $$settings; \
+	expect 1 "FAIL u_list_1.u_macro mirrored (MY)" $$bad $$settings; \
+	expect 1 "FAIL u_list_6.u_macro flush with the east core edge" $$bad $$settings; \
+	expect 1 "FAIL u_list_0.u_macro keep-out on the pin side" $$bad $$settings; \
+	expect 1 "FAIL 2 signal pins on the north edge, 2 elsewhere" $$bad $$settings; \
+	expect 1 "FAIL supply pins are M6 straps" $$bad $$settings; \
+	expect 1 "FAIL highest signal layer M7" $$bad $$settings; \
+	expect 2 "no DIEAREA" tests/cases/floorplan_engine_unreadable.def flow/tsu_engine/settings.tcl; \
+	expect 2 "cannot read 'proc" $$bad tests/cases/floorplan_settings_unreadable.tcl; \
+	exit $$status
