@@ -1,0 +1,141 @@
+// Node of the seed merge tree: passes whole crossings from its two children in turn, child A first.
+module tsu_merge_node #(
+    parameter bit ROOT = 1'b0
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        a_valid,
+    input  logic [79:0] a_data,
+    output logic        a_ready,
+    input  logic        b_valid,
+    input  logic [79:0] b_data,
+    output logic        b_ready,
+    output logic        out_valid,
+    output logic [79:0] out_data,
+    input  logic        out_ready
+);
+
+    // A child may send a word in cycle c when ready was high in c - 2, so each skid buffer must hold
+    // the two words in flight and one more for a full rate. The root holds one extra word because
+    // its ready does not count the pop of the same cycle, which depends on seed_ready.
+    localparam int DEPTH = ROOT ? 4 : 3;
+    localparam int COUNT_WIDTH = ROOT ? 3 : 2;
+
+    logic [1:0]                  in_valid;
+    logic [1:0][79:0]            in_data;
+    logic [1:0]                  in_ready;
+    logic [1:0]                  skid_pop;
+    logic [1:0][79:0]            skid_head;
+    logic [1:0][COUNT_WIDTH-1:0] skid_count;
+    logic [1:0]                  skid_empty;
+    logic [1:0]                  skid_full;
+    logic                        select;       // 0 while child A's crossing passes
+    logic                        take;
+
+    assign in_valid = {b_valid, a_valid};
+    assign in_data = {b_data, a_data};
+    assign a_ready = in_ready[0];
+    assign b_ready = in_ready[1];
+
+    // SKID BUFFERS
+    for (genvar i = 0; i < 2; i++) begin : g_input
+        logic                   ready_1;
+        logic                   ready_2;
+        logic [COUNT_WIDTH+1:0] committed;
+
+        tsu_fifo #(
+            .WIDTH       (80),
+            .DEPTH       (DEPTH),
+            .PTR_WIDTH   (2),
+            .COUNT_WIDTH (COUNT_WIDTH)
+        ) u_skid (
+            .clk       (clk),
+            .rst       (rst),
+            .push      (in_valid[i]),
+            .push_data (in_data[i]),
+            .pop       (skid_pop[i]),
+            .head      (skid_head[i]),
+            .count     (skid_count[i]),
+            .empty     (skid_empty[i]),
+            .full      (skid_full[i])
+        );
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                ready_1 <= 1'b0;
+                ready_2 <= 1'b0;
+            end else begin
+                ready_1 <= in_ready[i];
+                ready_2 <= ready_1;
+            end
+        end
+
+        // Words held, plus those that the last two ready cycles may still bring, plus this one.
+        if (ROOT) begin : g_plain
+            assign committed = (COUNT_WIDTH+2)'(skid_count[i]) + (COUNT_WIDTH+2)'(ready_1)
+                             + (COUNT_WIDTH+2)'(ready_2) + 1'b1;
+        end else begin : g_credit
+            assign committed = (COUNT_WIDTH+2)'(skid_count[i]) - (COUNT_WIDTH+2)'(skid_pop[i])
+                             + (COUNT_WIDTH+2)'(ready_1) + (COUNT_WIDTH+2)'(ready_2) + 1'b1;
+        end
+
+        assign in_ready[i] = committed <= (COUNT_WIDTH+2)'(DEPTH);
+
+        always_ff @(posedge clk) begin
+            if (!rst) begin
+                assert (!(in_valid[i] && skid_full[i] && !skid_pop[i]));
+            end
+        end
+    end
+
+    // CROSSING ORDER
+    assign skid_pop = {take & select, take & ~select};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            select <= 1'b0;
+        end else if (take && skid_head[select][8]) begin
+            select <= ~select;
+        end
+    end
+
+    // OUTPUT
+    if (ROOT) begin : g_stream
+        // seed_ready reaches only this output stage, never the ready of the children.
+        assign take = ~skid_empty[select] & (~out_valid | out_ready);
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                out_valid <= 1'b0;
+            end else if (take) begin
+                out_valid <= 1'b1;
+            end else if (out_ready) begin
+                out_valid <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (take) begin
+                out_data <= skid_head[select];
+            end
+        end
+    end else begin : g_port
+        logic parent_ready_1;
+        logic parent_ready_2;
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                parent_ready_1 <= 1'b0;
+                parent_ready_2 <= 1'b0;
+            end else begin
+                parent_ready_1 <= out_ready;
+                parent_ready_2 <= parent_ready_1;
+            end
+        end
+
+        assign take = parent_ready_2 & ~skid_empty[select];
+        assign out_valid = take;
+        assign out_data = skid_head[select];
+    end
+
+endmodule
