@@ -1,10 +1,11 @@
 source flow/common.tcl
+source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
 
 set view_dir $build_dir/tsu_engine/views
 read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
 load_stage spoleto_tsu taps
-read_sdc $constraints_dir/spoleto_tsu.func.sdc
+read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -21,6 +22,11 @@ repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# CHECKS
+check_constrained
+check_macros
+check_supplies {VDD VSS}
 
 # REPORTS
 set report_dir $build_dir/spoleto_tsu/reports

@@ -1,9 +1,10 @@
 source flow/common.tcl
+source flow/checks.tcl
 source flow/tsu_engine/settings.tcl
 
 read_libraries $corner
 load_stage tsu_engine taps
-read_sdc $constraints_dir/tsu_engine.func.sdc
+read_checked_sdc $constraints_dir/tsu_engine.func.sdc
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -20,6 +21,11 @@ repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# CHECKS
+check_constrained
+check_macros
+check_supplies {VDD VSS}
 
 # REPORTS
 set report_dir $build_dir/tsu_engine/reports
