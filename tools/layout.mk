@@ -7,7 +7,7 @@ LAYOUT_THREADS := 4
 LAYOUT_TOOL := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 export BUILD_DIR := $(LAYOUT_BUILD)
 
-LAYOUT_COMMON := flow/common.tcl
+LAYOUT_COMMON := flow/common.tcl flow/checks.tcl
 ENGINE_FLOW := $(LAYOUT_COMMON) flow/tsu_engine/settings.tcl
 TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl
 LAYOUT_SDC = $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -62,7 +62,7 @@ endef
 .PHONY: place-engine views-engine place-top check-floorplan test-floorplan
 
 # ENGINE
-place-engine:
+place-engine: synth-engine cells
 	$(call layout_run,tsu_engine,floorplan,flow/tsu_engine/floorplan.tcl,$(ENGINE_FLOW) $(ENGINE_NETLIST),$(LAYOUT_BUILD)/tsu_engine/floorplan.def)
 	$(call layout_run,tsu_engine,macros,flow/tsu_engine/macros.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/floorplan.def,$(LAYOUT_BUILD)/tsu_engine/macros.def)
 	$(call layout_run,tsu_engine,pins,flow/tsu_engine/pins.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/macros.def,$(LAYOUT_BUILD)/tsu_engine/pins.def)
@@ -81,7 +81,7 @@ views-engine: place-engine
 # TOP
 TOP_VIEWS := $(ENGINE_VIEWS)/tsu_engine.lef $(ENGINE_VIEWS)/tsu_engine_SS.lib
 
-place-top:
+place-top: synth-top views-engine
 	$(call layout_run,spoleto_tsu,floorplan,flow/spoleto_tsu/floorplan.tcl,$(TOP_FLOW) $(TOP_NETLIST) $(TOP_VIEWS),$(LAYOUT_BUILD)/spoleto_tsu/floorplan.def)
 	$(call layout_run,spoleto_tsu,engines,flow/spoleto_tsu/engines.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/floorplan.def,$(LAYOUT_BUILD)/spoleto_tsu/engines.def)
 	$(call layout_run,spoleto_tsu,pins,flow/spoleto_tsu/pins.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/engines.def,$(LAYOUT_BUILD)/spoleto_tsu/pins.def)
@@ -125,3 +125,11 @@ test-floorplan:
 	expect 2 "no DIEAREA" tests/cases/floorplan_engine_unreadable.def flow/tsu_engine/settings.tcl; \
 	expect 2 "cannot read 'proc" $$bad tests/cases/floorplan_settings_unreadable.tcl; \
 	exit $$status
+
+# FLOW CHECKS
+# The placement stages stop on an unmatched constraint, an unconstrained endpoint, an illegal macro or an
+# open supply; each of these is planted in a copy of the placed engine and must be refused.
+.PHONY: test-flow-checks
+test-flow-checks: place-engine
+	$(LAYOUT_TOOL) tests/cases/flow_checks.tcl > $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log; exit 1; }
+	grep -E '^(refused|flow checks)' $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log
