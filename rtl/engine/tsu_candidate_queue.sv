@@ -10,6 +10,8 @@ module tsu_candidate_queue #(
     input  logic                         pop,
     output logic                         front_valid,
     output logic [WIDTH-1:0]             front_data,
+    output logic                         second_valid,
+    output logic [13:0]                  second_key,     // bits 14:1 of the entry behind the front
     output logic [$clog2(DEPTH+1)-1:0]   used
 );
 
@@ -20,6 +22,7 @@ module tsu_candidate_queue #(
   logic [WIDTH-1:0]       slots [DEPTH];
   logic [INDEX_WIDTH-1:0] read_index;
   logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] second_index;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -51,6 +54,9 @@ module tsu_candidate_queue #(
 
   assign front_valid = (used != '0);
   assign front_data = slots[read_index];
+  assign second_index = (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
+  assign second_valid = (used > USED_WIDTH'(1));
+  assign second_key = slots[second_index][14:1];
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -3,13 +3,12 @@ module tsu_doublet_score #(
     parameter int WINDOW_CAP = 8
 ) (
     input  logic                            clk,
-    input  logic [WINDOW_CAP-1:0]           hist_valid,     // lane 0 is the newest record
+    input  logic [WINDOW_CAP-1:0]           member,         // lane inside the window, lane 0 newest
     input  logic [WINDOW_CAP-1:0][13:0]     hist_phi2,
     input  logic [WINDOW_CAP-1:0][12:0]     hist_z,
-    input  logic [WINDOW_CAP-1:0][22:0]     hist_product,   // z2 * R1
-    input  logic [13:0]                     lo,
+    input  logic [WINDOW_CAP-1:0][21:0]     hist_product,   // z2 * R1, modulo 2^22
     input  logic [12:0]                     z1,
-    input  logic [24:0]                     base,           // z1 * (256 + R1) - 4096 * 256
+    input  logic [21:0]                     base,           // z1 * (256 + R1) - 4096 * 256, modulo 2^22
     input  logic [7:0]                      lo_z,
     input  logic [7:0]                      hi_z,
     input  logic [10:0]                     z0_limit,
@@ -48,20 +47,19 @@ module tsu_doublet_score #(
     logic signed [13:0] dz_full;
     logic signed [13:0] dz_low;
     logic signed [13:0] dz_high;
-    logic signed [25:0] offset;
-    logic signed [17:0] z0_full;
-    logic signed [17:0] limit_pos;
-    logic signed [17:0] limit_neg;
+    logic [21:0]        offset;
+    logic signed [13:0] z0_full;
+    logic signed [13:0] limit_pos;
+    logic signed [13:0] limit_neg;
     dz_low = $signed({{4{lo_z[7]}}, lo_z, 2'b00});
     dz_high = $signed({{4{hi_z[7]}}, hi_z, 2'b00});
-    limit_pos = $signed({7'b0, z0_limit});
+    limit_pos = $signed({3'b0, z0_limit});
     limit_neg = -limit_pos;
     for (int j = 0; j < WINDOW_CAP; j++) begin
       dz_full = $signed({1'b0, hist_z[j]}) - $signed({1'b0, z1});
-      offset = $signed({base[24], base}) - $signed({3'b0, hist_product[j]});
-      z0_full = 18'(offset >>> 8);
-      lane_ok_d[j] = hist_valid[j]
-                   && (hist_phi2[j] >= lo)
+      offset = base - hist_product[j];
+      z0_full = $signed(14'(offset >> 8));
+      lane_ok_d[j] = member[j]
                    && (dz_full >= dz_low)
                    && (dz_full <= dz_high)
                    && (z0_full <= limit_pos)

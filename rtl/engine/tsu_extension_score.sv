@@ -3,10 +3,9 @@ module tsu_extension_score #(
     parameter int WINDOW_CAP = 8
 ) (
     input  logic                            clk,
-    input  logic [WINDOW_CAP-1:0]           hist_valid,     // lane 0 is the newest record
+    input  logic [WINDOW_CAP-1:0]           member,         // lane inside the window, lane 0 newest
     input  logic [WINDOW_CAP-1:0][13:0]     hist_phi2,
     input  logic [WINDOW_CAP-1:0][12:0]     hist_z,
-    input  logic [13:0]                     lo,
     input  logic [15:0]                     phi_expected,   // pe, two's complement
     input  logic [15:0]                     z_expected,     // ze, two's complement
     input  logic [7:0]                      lo_z,
@@ -47,8 +46,7 @@ module tsu_extension_score #(
     for (int j = 0; j < WINDOW_CAP; j++) begin
       phi_residual = $signed({3'b0, hist_phi2[j]}) - $signed({phi_expected[15], phi_expected});
       z_residual = $signed({4'b0, hist_z[j]}) - $signed({z_expected[15], z_expected});
-      lane_ok_d[j] = hist_valid[j]
-                   && (hist_phi2[j] >= lo)
+      lane_ok_d[j] = member[j]
                    && (phi_residual <= limit_pos)
                    && (phi_residual >= limit_neg)
                    && (z_residual >= z_low)
@@ -66,9 +64,6 @@ module tsu_extension_score #(
   end
 
   // TREE
-  logic       hit_d;
-  logic [4:0] residual_d;
-
   always_comb begin
     pick_t lanes [WINDOW_CAP];
     for (int j = 0; j < WINDOW_CAP; j++) begin
@@ -81,13 +76,8 @@ module tsu_extension_score #(
         lanes[i] = better(lanes[2 * i + 1], lanes[2 * i]);
       end
     end
-    hit_d = lanes[0].ok;
-    residual_d = lanes[0].residual;
-  end
-
-  always_ff @(posedge clk) begin
-    hit <= hit_d;
-    residual <= residual_d;
+    hit = lanes[0].ok;
+    residual = lanes[0].residual;
   end
 
 endmodule

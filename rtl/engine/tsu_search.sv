@@ -70,6 +70,8 @@ module tsu_search #(
   logic       prefetch_valid;
   logic [27:0] prefetch_data;
   logic       prefetch_pop;
+  logic       prefetch_second_valid;
+  logic [13:0] prefetch_second_key;
 
   assign fetch_issue = busy && !start && (fetch_ptr != count1)
                     && (prefetch_used + 3'(fetch_inflight) < 3'(PREFETCH_DEPTH));
@@ -98,6 +100,8 @@ module tsu_search #(
       .pop(prefetch_pop),
       .front_valid(prefetch_valid),
       .front_data(prefetch_data),
+      .second_valid(prefetch_second_valid),
+      .second_key(prefetch_second_key),
       .used(prefetch_used)
   );
 
@@ -110,6 +114,8 @@ module tsu_search #(
   logic                        queue2_valid;
   logic [59:0]                 queue2_data;
   logic                        queue2_pop;
+  logic                        queue2_second_valid;
+  logic [13:0]                 queue2_second_key;
   logic [QUEUE_USED_WIDTH-1:0] queue2_used;
 
   tsu_search_stage #(
@@ -127,6 +133,8 @@ module tsu_search #(
       .list_count(count2),
       .in_valid(prefetch_valid),
       .in_data(prefetch_data),
+      .in_second_valid(prefetch_second_valid),
+      .in_second_key(prefetch_second_key),
       .in_pop(prefetch_pop),
       .upstream_key_valid(1'b0),
       .upstream_key(14'd0),
@@ -157,6 +165,8 @@ module tsu_search #(
       .pop(queue2_pop),
       .front_valid(queue2_valid),
       .front_data(queue2_data),
+      .second_valid(queue2_second_valid),
+      .second_key(queue2_second_key),
       .used(queue2_used)
   );
 
@@ -169,6 +179,8 @@ module tsu_search #(
   logic                        queue3_valid;
   logic [64:0]                 queue3_data;
   logic                        queue3_pop;
+  logic                        queue3_second_valid;
+  logic [13:0]                 queue3_second_key;
   logic [QUEUE_USED_WIDTH-1:0] queue3_used;
 
   tsu_search_stage #(
@@ -186,6 +198,8 @@ module tsu_search #(
       .list_count(count3),
       .in_valid(queue2_valid),
       .in_data(queue2_data),
+      .in_second_valid(queue2_second_valid),
+      .in_second_key(queue2_second_key),
       .in_pop(queue2_pop),
       .upstream_key_valid(stage1_pending_valid),
       .upstream_key(stage1_pending_key),
@@ -216,6 +230,8 @@ module tsu_search #(
       .pop(queue3_pop),
       .front_valid(queue3_valid),
       .front_data(queue3_data),
+      .second_valid(queue3_second_valid),
+      .second_key(queue3_second_key),
       .used(queue3_used)
   );
 
@@ -239,6 +255,8 @@ module tsu_search #(
       .list_count(count4),
       .in_valid(queue3_valid),
       .in_data(queue3_data),
+      .in_second_valid(queue3_second_valid),
+      .in_second_key(queue3_second_key),
       .in_pop(queue3_pop),
       .upstream_key_valid(stage2_pending_valid),
       .upstream_key(stage2_pending_key),
@@ -272,6 +290,10 @@ module tsu_search #(
       .pop(result_valid && result_ready),
       .front_valid(result_valid),
       .front_data(result),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .second_valid(),
+      .second_key(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .used(output_used)
   );
 

@@ -14,6 +14,8 @@ module tsu_search_stage #(
     input  logic [6:0]            list_count,
     input  logic                  in_valid,
     input  logic [IN_WIDTH-1:0]   in_data,
+    input  logic                  in_second_valid,
+    input  logic [13:0]           in_second_key,
     output logic                  in_pop,
     input  logic                  upstream_key_valid,
     input  logic [13:0]           upstream_key,     // no later candidate has a smaller key
@@ -33,9 +35,8 @@ module tsu_search_stage #(
     input  logic [255:0]          zwin
 );
 
-  localparam int AUX_WIDTH = (KIND == 1) ? 25 : 32;
-  localparam int COUNT_WIDTH = $clog2(WINDOW_CAP + 1);
-  localparam logic [COUNT_WIDTH-1:0] CAP = COUNT_WIDTH'(WINDOW_CAP);
+  localparam int AUX_WIDTH = (KIND == 1) ? 22 : 32;
+  localparam int PART_WIDTH = (KIND == 1) ? 22 : 28;
 
   function automatic logic [13:0] window_low(input logic [13:0] key, input logic [13:0] width);
     return (key > width) ? key - width : 14'd0;
@@ -47,77 +48,92 @@ module tsu_search_stage #(
     return sum[14] ? 14'h3fff : sum[13:0];
   endfunction
 
-  // CANDIDATE SLOT
-  logic                 cand_valid;
-  logic [IN_WIDTH-1:0]  cand_data;
-  logic [13:0]          cand_lo;
-  logic [13:0]          cand_hi;
-  logic [AUX_WIDTH-1:0] cand_aux;
-  logic [15:0]          cand_zwin;
-  logic                 cand_load;
-  logic                 head_load;
-  logic [13:0]          front_key;
-
-  assign front_key = in_data[14:1];
-  assign cand_load = in_valid && (!cand_valid || head_load);
-  assign in_pop = cand_load;
-  assign cand_zwin = zwin[16 * cand_data[27:24] +: 16];
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      cand_valid <= 1'b0;
-    end else begin
-      cand_valid <= cand_load || (cand_valid && !head_load);
-    end
-    if (cand_load) begin
-      cand_data <= in_data;
-      cand_lo <= window_low(front_key, half_width);
-      cand_hi <= window_high(front_key, half_width);
-    end
-  end
-
-  // HEAD CANDIDATE
+  // WINDOWS
+  // The head and next windows move on the compare of this cycle. Candidate
+  // payloads follow one cycle later, so the queue pop, the products and the
+  // copies stay off the list_data path.
+  logic                   pop_pending;
+  logic                   take_valid;
+  logic [13:0]            take_key;
+  logic [13:0]            skip_lo;
+  logic                   next_valid;
+  logic [13:0]            next_lo;       // the next candidate's low bound, or the skip bound without one
+  logic [13:0]            next_hi;
   logic                   head_valid;
-  logic [IN_WIDTH-1:0]    head_data;
-  logic [AUX_WIDTH-1:0]   head_aux;
-  logic [15:0]            head_zwin;
-  logic [13:0]            window_lo;        // the head's low bound, or the skip bound without a head
-  logic [13:0]            window_hi;
-  logic [COUNT_WIDTH-1:0] count;
+  logic [13:0]            head_lo;
+  logic [13:0]            head_hi;
+  logic [WINDOW_CAP-1:0]  member;        // history lanes inside the head window
+  logic [WINDOW_CAP-1:0]  member_now;    // the same after the pending push
+  logic [WINDOW_CAP-1:0]  next_member;   // lanes inside the next window after the pending push
   logic                   count_full;
+  logic                   head_take;
+  logic                   next_take;
+  logic                   retire;
+
+  assign take_valid = pop_pending ? in_second_valid : in_valid;
+  assign take_key = pop_pending ? in_second_key : in_data[14:1];
+  assign skip_lo = upstream_key_valid ? window_low(upstream_key, half_width) : 14'd0;
+  assign head_take = next_valid && (!head_valid || retire);
+  assign next_take = take_valid && (!next_valid || head_take);
+  assign in_pop = pop_pending;
 
   // POINTER
   logic        running;
   logic        data_valid;
-  logic [5:0]  ptr;
-  logic [6:0]  ptr_plus;
+  logic [6:0]  ptr;
+  logic [6:0]  ptr_next;
+  logic        end_next;
   logic        at_end;
-  logic        below;
-  logic        above;
   logic        step_ok;
+  logic        below_head;
+  logic        above_head;
+  logic        below_next;
   logic        pass;
+  logic        score_head;
+  logic        score_next;
   logic        score;
   logic        advance;
-  logic        retire_want;
-  logic        retire;
-  logic        room;
   logic        cap_hit;
+  logic        room;
   logic        finished;
 
-  // The address mux is the end of the one-cycle SRAM recurrence. Only the window
-  // compare on the registered read data may feed its select.
-  assign below = list_data[13:0] < window_lo;
-  assign above = list_data[13:0] > window_hi;
+  // Only the window compares on the registered read data may reach the
+  // address mux, because that path closes the one-cycle SRAM recurrence.
+  assign below_head = list_data[13:0] < head_lo;
+  assign above_head = list_data[13:0] > head_hi;
+  assign below_next = list_data[13:0] < next_lo;
   assign step_ok = data_valid && !at_end;
-  assign pass = step_ok && below;
-  assign score = step_ok && head_valid && !below && !above && !count_full;
+  assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
+  assign retire = head_valid && room
+               && (at_end || (data_valid && !below_head && (above_head || count_full)));
+
+  // Extension stages also act for the next candidate in the cycle the head
+  // leaves. Stage 1 does not, because its final pick still reads the history
+  // a cycle after the lane checks.
+  assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
+  if (KIND == 1) begin : g_head_only
+    assign pass = step_ok && (head_valid ? below_head : below_next);
+    assign score_next = 1'b0;
+  end else begin : g_merged
+    logic above_next;
+    logic next_full;
+    logic head_vacant;
+
+    assign above_next = list_data[13:0] > next_hi;
+    assign next_full = next_member[WINDOW_CAP-1];
+    assign head_vacant = !head_valid || retire;
+    assign pass = step_ok && ((head_valid && below_head) || (head_vacant && below_next));
+    assign score_next = step_ok && head_vacant && next_valid && !below_next && !above_next
+                     && !next_full;
+  end
+  assign score = score_head || score_next;
   assign advance = pass || score;
-  assign cap_hit = step_ok && !below && !above && count_full;
-  assign retire_want = head_valid && (at_end || (data_valid && !below && (above || count_full)));
-  assign retire = retire_want && room;
-  assign list_addr = advance ? ptr_plus[5:0] : ptr;
+
+  assign ptr_next = ptr + 7'd1;
+  assign end_next = (ptr_next == list_count);
+  assign list_addr = advance ? ptr_next[5:0] : ptr[5:0];
   assign list_read = running;
-  assign finished = upstream_drained && !in_valid && !cand_valid && !head_valid;
+  assign finished = upstream_drained && !in_valid && !next_valid && !head_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,13 +145,37 @@ module tsu_search_stage #(
     end
     data_valid <= !rst && !start && running;
     if (start) begin
-      ptr <= 6'd0;
-      ptr_plus <= 7'd1;
+      ptr <= 7'd0;
       at_end <= (list_count == 7'd0);
     end else if (advance) begin
-      ptr <= ptr_plus[5:0];
-      ptr_plus <= ptr_plus + 7'd1;
-      at_end <= (ptr_plus == list_count);
+      ptr <= ptr_next;
+      at_end <= end_next;
+    end
+  end
+
+  // WINDOW UPDATE
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      pop_pending <= 1'b0;
+      next_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      pop_pending <= next_take;
+      next_valid <= next_take || (next_valid && !head_take);
+      head_valid <= head_take || (head_valid && !retire);
+    end
+    if (next_take) begin
+      next_lo <= window_low(take_key, half_width);
+      next_hi <= window_high(take_key, half_width);
+    end else if (!next_valid || head_take) begin
+      next_lo <= skip_lo;
+    end
+    if (head_take) begin
+      head_lo <= next_lo;
+      head_hi <= next_hi;
+      member <= next_member;
+    end else begin
+      member <= member_now;
     end
   end
 
@@ -165,111 +205,113 @@ module tsu_search_stage #(
     end
   end
 
-  // The count for the next head is taken on the history as it will stand once
-  // the record register has been pushed, because that push lands in the same
-  // cycle as the head load.
-  logic [COUNT_WIDTH-1:0] settled_count;
+  // WINDOW MEMBERSHIP
+  // The history is in list order, so the lanes inside a window are always the
+  // newest ones, and the window holds WINDOW_CAP records exactly when the
+  // oldest lane is inside. The record register is pushed in the same cycle as
+  // a head load, so both masks are taken on the history after that push.
+  assign member_now = record_push ? {member[WINDOW_CAP-2:0], 1'b1} : member;
+  assign count_full = member_now[WINDOW_CAP-1];
 
   always_comb begin
-    logic        lane_valid;
-    logic [13:0] lane_phi2;
-    settled_count = '0;
+    logic [WINDOW_CAP-1:0] reached;
     for (int j = 0; j < WINDOW_CAP; j++) begin
-      if (record_push) begin
-        lane_valid = (j == 0) ? 1'b1 : hist_valid[(j == 0) ? 0 : j - 1];
-        lane_phi2 = (j == 0) ? record[13:0] : hist_phi2[(j == 0) ? 0 : j - 1];
-      end else begin
-        lane_valid = hist_valid[j];
-        lane_phi2 = hist_phi2[j];
-      end
-      if (lane_valid && lane_phi2 >= cand_lo) begin
-        settled_count = settled_count + 1'b1;
-      end
+      reached[j] = hist_valid[j] && hist_phi2[j] >= next_lo;
+    end
+    if (record_push) begin
+      next_member = {reached[WINDOW_CAP-2:0], record[13:0] >= next_lo};
+    end else begin
+      next_member = reached;
     end
   end
 
-  // SKIP BOUND
-  logic        skip_key_valid;
-  logic [13:0] skip_key;
-  logic [13:0] skip_lo;
-
-  assign skip_key_valid = in_valid || upstream_key_valid;
-  assign skip_key = in_valid ? front_key : upstream_key;
-  assign skip_lo = skip_key_valid ? window_low(skip_key, half_width) : 14'd0;
-
-  // HEAD UPDATE
-  assign head_load = cand_valid && (!head_valid || retire);
+  // CANDIDATE PAYLOADS
+  logic                  head_take_late;
+  logic                  retire_late;
+  logic                  cap_late;
+  logic [WINDOW_CAP-1:0] retire_member;
+  logic [IN_WIDTH-1:0]   next_data;
+  logic [PART_WIDTH-1:0] next_part;
+  logic [PART_WIDTH-1:0] take_part;
+  logic [IN_WIDTH-1:0]   head_data;
+  logic [AUX_WIDTH-1:0]  head_aux;
+  logic [AUX_WIDTH-1:0]  next_aux;
+  logic [15:0]           head_zwin;
+  logic                  next_data_valid;
+  logic                  head_data_valid;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      head_valid <= 1'b0;
+      head_take_late <= 1'b0;
+      retire_late <= 1'b0;
+      next_data_valid <= 1'b0;
+      head_data_valid <= 1'b0;
     end else begin
-      head_valid <= head_load || (head_valid && !retire);
+      head_take_late <= head_take;
+      retire_late <= retire;
+      next_data_valid <= next_valid;
+      head_data_valid <= head_valid;
     end
-    if (head_load) begin
-      head_data <= cand_data;
-      head_aux <= cand_aux;
-      head_zwin <= cand_zwin;
-      window_lo <= cand_lo;
-      window_hi <= cand_hi;
-      count <= settled_count;
-      count_full <= (settled_count == CAP);
-    end else begin
-      if (!head_valid || retire) begin
-        window_lo <= skip_lo;
-      end
-      if (score) begin
-        count <= count + 1'b1;
-        count_full <= (count == CAP - 1'b1);
-      end
+    cap_late <= cap_hit;
+    retire_member <= member_now;
+    if (pop_pending) begin
+      next_data <= in_data;
+      next_part <= take_part;
+    end
+    if (head_take_late) begin
+      head_data <= next_data;
+      head_aux <= next_aux;
+      head_zwin <= zwin[16 * next_data[27:24] +: 16];
     end
   end
 
   // SCORING PIPELINE
-  logic                 retire_valid;
-  logic [IN_WIDTH-1:0]  retire_data;
-  logic [AUX_WIDTH-1:0] retire_aux;
-  logic [15:0]          retire_zwin;
-  logic [13:0]          retire_lo;
-  logic                 a_valid;
-  logic [IN_WIDTH-1:0]  a_data;
-  logic                 b_valid;
-  logic [IN_WIDTH-1:0]  b_data;
-  logic [5:0]           occupancy;
+  // Doublets take one cycle more than extensions to pick their best record.
+  localparam int LATE_STAGES = (KIND == 1) ? 2 : 1;
 
-  assign occupancy = {1'b0, down_used} + 6'(retire_valid) + 6'(a_valid) + 6'(b_valid);
+  logic [LATE_STAGES-1:0]               late_valid;
+  logic [LATE_STAGES-1:0][IN_WIDTH-1:0] late_data;
+  logic [IN_WIDTH-1:0]                  out_candidate;
+  logic [5:0]                           occupancy;
+
+  always_comb begin
+    occupancy = {1'b0, down_used} + 6'(retire_late);
+    for (int i = 0; i < LATE_STAGES; i++) begin
+      occupancy = occupancy + 6'(late_valid[i]);
+    end
+  end
+
   assign room = occupancy < 6'(DOWN_DEPTH);
+  assign out_candidate = late_data[LATE_STAGES-1];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      retire_valid <= 1'b0;
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
+      late_valid <= '0;
     end else begin
-      retire_valid <= retire;
-      a_valid <= retire_valid;
-      b_valid <= a_valid;
+      late_valid[0] <= retire_late;
+      for (int i = 1; i < LATE_STAGES; i++) begin
+        late_valid[i] <= late_valid[i-1];
+      end
     end
-    retire_data <= {head_data[IN_WIDTH-1:1], head_data[0] || cap_hit};
-    retire_aux <= head_aux;
-    retire_zwin <= head_zwin;
-    retire_lo <= window_lo;
-    a_data <= retire_data;
-    b_data <= a_data;
+    late_data[0] <= {head_data[IN_WIDTH-1:1], head_data[0] || cap_late};
+    for (int i = 1; i < LATE_STAGES; i++) begin
+      late_data[i] <= late_data[i-1];
+    end
   end
 
   // KIND SPECIFIC
   logic hit;
 
   if (KIND == 1) begin : g_doublet
-    logic [WINDOW_CAP-1:0][22:0] hist_product;
-    logic [22:0]                 record_product;
-    logic [23:0]                 base_product;
+    logic [WINDOW_CAP-1:0][21:0] hist_product;
+    logic [21:0]                 record_product;
 
-    assign base_product = {11'd0, cand_data[27:15]} * (24'd256 + 24'(ratio));
-    assign cand_aux = {1'b0, base_product} - 25'd1048576;
+    // Products are kept modulo 2^22. A compatible pair has |dz| <= 512, so
+    // z0 - 4096 lies within 14 signed bits and the low 22 bits decide it.
+    assign take_part = 22'({13'd0, in_data[27:15]} * {16'd0, ratio});
+    assign next_aux = {next_data[27:15], 8'd0} + next_part - 22'h100000;
 
-    assign record_product = {10'd0, record[26:14]} * 23'(ratio);
+    assign record_product = 22'({13'd0, record[26:14]} * {16'd0, ratio});
 
     always_ff @(posedge clk) begin
       if (record_push) begin
@@ -285,34 +327,35 @@ module tsu_search_stage #(
         .WINDOW_CAP(WINDOW_CAP)
     ) u_score (
         .clk(clk),
-        .hist_valid(hist_valid),
+        .member(retire_member),
         .hist_phi2(hist_phi2),
         .hist_z(hist_z),
         .hist_product(hist_product),
-        .lo(retire_lo),
-        .z1(retire_data[27:15]),
-        .base(retire_aux),
-        .lo_z(retire_zwin[7:0]),
-        .hi_z(retire_zwin[15:8]),
+        .z1(head_data[27:15]),
+        .base(head_aux),
+        .lo_z(head_zwin[7:0]),
+        .hi_z(head_zwin[15:8]),
         .z0_limit(limit),
-        .late_p1(b_data[10:1]),
-        .late_z1(b_data[24:15]),
+        .late_p1(out_candidate[10:1]),
+        .late_z1(out_candidate[24:15]),
         .hit(hit),
         .z0(z0),
         .dphi(dphi),
         .dz(dz)
     );
 
-    assign out_data = {dz, dphi, z0, b_data};
+    assign out_data = {dz, dphi, z0, out_candidate};
   end else begin : g_extension
-    logic signed [12:0] ratio_signed;
-    logic signed [23:0] phi_sum;
-    logic signed [23:0] z_sum;
+    logic signed [21:0] phi_product;
+    logic signed [21:0] z_product;
 
-    assign ratio_signed = $signed({1'b0, ratio});
-    assign phi_sum = $signed({2'b0, cand_data[14:1], 8'b0}) + $signed(cand_data[49:40]) * ratio_signed;
-    assign z_sum = $signed({3'b0, cand_data[27:15], 8'b0}) + $signed(cand_data[59:50]) * ratio_signed;
-    assign cand_aux = {16'(z_sum >>> 8), 16'(phi_sum >>> 8)};
+    assign phi_product = $signed(in_data[49:40]) * $signed({1'b0, ratio});
+    assign z_product = $signed(in_data[59:50]) * $signed({1'b0, ratio});
+    assign take_part = {14'(z_product >>> 8), 14'(phi_product >>> 8)};
+
+    // p1 * 256 has no low bits, so only the product's upper bits reach pe and ze.
+    assign next_aux[15:0] = {2'b0, next_data[14:1]} + {{2{next_part[13]}}, next_part[13:0]};
+    assign next_aux[31:16] = {3'b0, next_data[27:15]} + {{2{next_part[27]}}, next_part[27:14]};
 
     logic [4:0] residual;
 
@@ -320,57 +363,67 @@ module tsu_search_stage #(
         .WINDOW_CAP(WINDOW_CAP)
     ) u_score (
         .clk(clk),
-        .hist_valid(hist_valid),
+        .member(retire_member),
         .hist_phi2(hist_phi2),
         .hist_z(hist_z),
-        .lo(retire_lo),
-        .phi_expected(retire_aux[15:0]),
-        .z_expected(retire_aux[31:16]),
-        .lo_z(retire_zwin[7:0]),
-        .hi_z(retire_zwin[15:8]),
+        .phi_expected(head_aux[15:0]),
+        .z_expected(head_aux[31:16]),
+        .lo_z(head_zwin[7:0]),
+        .hi_z(head_zwin[15:8]),
         .residual_limit(limit),
         .hit(hit),
         .residual(residual)
     );
 
-    assign out_data = {residual, b_data};
+    assign out_data = {residual, out_candidate};
   end
 
-  assign out_valid = b_valid && hit;
+  assign out_valid = late_valid[LATE_STAGES-1] && hit;
 
   // UPSTREAM VIEW FOR THE NEXT STAGE
+  logic        pending_valid_d;
+  logic [13:0] pending_key_d;
+
+  always_comb begin
+    pending_valid_d = head_data_valid || next_data_valid || in_valid || upstream_key_valid;
+    if (head_data_valid) begin
+      pending_key_d = head_data[14:1];
+    end else if (next_data_valid) begin
+      pending_key_d = next_data[14:1];
+    end else if (in_valid) begin
+      pending_key_d = in_data[14:1];
+    end else begin
+      pending_key_d = upstream_key;
+    end
+    for (int i = 0; i < LATE_STAGES; i++) begin
+      if (late_valid[i]) begin
+        pending_valid_d = 1'b1;
+        pending_key_d = late_data[i][14:1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       pending_valid <= 1'b0;
       drained <= 1'b0;
     end else begin
-      pending_valid <= b_valid || a_valid || retire_valid || head_valid || cand_valid
-                    || in_valid || upstream_key_valid;
-      drained <= upstream_drained && !in_valid && !cand_valid && !head_valid
-              && !retire_valid && !a_valid && !b_valid;
+      pending_valid <= pending_valid_d;
+      drained <= upstream_drained && !in_valid && !next_valid && !head_valid
+              && !next_data_valid && !head_data_valid && (late_valid == '0);
     end
-    if (b_valid) begin
-      pending_key <= b_data[14:1];
-    end else if (a_valid) begin
-      pending_key <= a_data[14:1];
-    end else if (retire_valid) begin
-      pending_key <= retire_data[14:1];
-    end else if (head_valid) begin
-      pending_key <= head_data[14:1];
-    end else if (cand_valid) begin
-      pending_key <= cand_data[14:1];
-    end else if (in_valid) begin
-      pending_key <= front_key;
-    end else begin
-      pending_key <= upstream_key;
-    end
+    pending_key <= pending_key_d;
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst && head_valid) begin
-      assert (count <= CAP);
-      assert (count_full == (count == CAP));
+      for (int j = 0; j < WINDOW_CAP; j++) begin
+        assert (member[j] == (hist_valid[j] && hist_phi2[j] >= head_lo));
+      end
+    end
+    if (!rst && retire_late) begin
+      assert (head_data_valid);
     end
   end
 
