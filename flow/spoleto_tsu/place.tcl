@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/scan_stitch.tcl
 source flow/spoleto_tsu/settings.tcl
 
 set view_dir $build_dir/tsu_engine/views
@@ -14,6 +15,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Repair would give every scan input a tie cell of its own, so the SI ties are held as they are until stitching.
 set_dont_touch [get_nets scan_tie_low_*]
 global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_top_chains $engine_master
 
 # REPAIR
 estimate_parasitics -placement
