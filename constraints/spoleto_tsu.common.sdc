@@ -51,20 +51,23 @@ set_output_delay {*}$fabric -max 2000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # SCAN PORTS
-# Chains 0 to 15 run on clk and chain 16 on fabric_clk. The tester gets half of each period.
+# Chains 0 to 15 run on clk and chain 16 on fabric_clk. In shift the tester gets half of each
+# period. In func the scan ports carry nothing, so they keep a tenth, which leaves the chain ends
+# of the engines far from the scan pins the rest of the cycle.
+set scan_share [expr {$scan_shift ? 0.5 : 0.1}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max [expr {$clk_period / 2.0}] [get_ports $core_scan_in]
+set_input_delay {*}$core -max [expr {$clk_period * $scan_share}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max [expr {$clk_period / 2.0}] [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {$clk_period * $scan_share}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric -max [expr {$fabric_period * $scan_share}] [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$fabric -max [expr {$fabric_period / 2.0}] [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric -max [expr {$fabric_period * $scan_share}] [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
 
 # CLOCK DOMAIN CROSSINGS

@@ -36,11 +36,30 @@ initialize_floorplan -site $site_name -die_area $outline -core_area $outline
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# NOTCH EDGE ROW
+# The straps end on the notch's lower edge, so the upper rail of the row just under it gets no via
+# left of the notch's inner corner. That row is cut back to start at the corner.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != [dbu $notch_y] || [$box xMin] >= [dbu $notch_x]} {
+    continue
+  }
+  set row_site [$row getSite]
+  set site_step [$row_site getWidth]
+  set start [expr {int(ceil(double([dbu $notch_x]) / $site_step)) * $site_step}]
+  set sites [expr {([$box xMax] - $start) / $site_step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $start [$box yMin] $orient HORIZONTAL $sites $site_step
+  puts [format "row %s cut back to start at %.3f um" $name [microns $start]]
+}
+
 # LINK RECEIVER
 # The notch lies outside the die, and is blocked for placement and on every routing layer as well,
 # so that no step that works on the bounding box can use it. The routing blockage stands back from
 # the notch edges by a little more than the widest spacing rule, to keep the lane pins there legal.
-set block [ord::get_db_block]
 odb::dbBlockage_create $block [dbu 0] [dbu $notch_y] [dbu $notch_x] [dbu $die_height]
 set setback 0.2
 foreach layer [[ord::get_db_tech] getLayers] {
