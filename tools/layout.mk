@@ -68,7 +68,7 @@ place-engine: synth-engine cells
 	$(call layout_run,tsu_engine,pins,flow/tsu_engine/pins.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/macros.def,$(LAYOUT_BUILD)/tsu_engine/pins.def)
 	$(call layout_run,tsu_engine,power,flow/tsu_engine/power.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/pins.def,$(LAYOUT_BUILD)/tsu_engine/power.def)
 	$(call layout_run,tsu_engine,taps,flow/tsu_engine/taps.tcl,$(ENGINE_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/tsu_engine/power.def,$(LAYOUT_BUILD)/tsu_engine/taps.def)
-	$(call layout_run,tsu_engine,place,flow/tsu_engine/place.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/placed.def)
+	$(call layout_run,tsu_engine,place,flow/tsu_engine/place.tcl,$(ENGINE_FLOW) flow/scan_stitch.tcl $(LAYOUT_BUILD)/tsu_engine/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/placed.def)
 	$(call layout_image,tsu_engine,placed,)
 	@cat $(LAYOUT_BUILD)/tsu_engine/reports/place_wns.rpt $(LAYOUT_BUILD)/tsu_engine/reports/place_tns.rpt
 
@@ -87,14 +87,19 @@ place-top: synth-top views-engine
 	$(call layout_run,spoleto_tsu,pins,flow/spoleto_tsu/pins.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/engines.def,$(LAYOUT_BUILD)/spoleto_tsu/pins.def)
 	$(call layout_run,spoleto_tsu,power,flow/spoleto_tsu/power.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/pins.def,$(LAYOUT_BUILD)/spoleto_tsu/power.def)
 	$(call layout_run,spoleto_tsu,taps,flow/spoleto_tsu/taps.tcl,$(TOP_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/spoleto_tsu/power.def,$(LAYOUT_BUILD)/spoleto_tsu/taps.def)
-	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def)
+	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) flow/scan_stitch.tcl $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def)
 	$(call layout_image,spoleto_tsu,placed,$(ENGINE_VIEWS)/tsu_engine.lef)
 	@cat $(LAYOUT_BUILD)/spoleto_tsu/reports/place_wns.rpt $(LAYOUT_BUILD)/spoleto_tsu/reports/place_tns.rpt
 
 # CHECKS
-check-floorplan:
+.PHONY: check-floorplan-engine check-floorplan-top
+check-floorplan: check-floorplan-engine check-floorplan-top
+
+check-floorplan-engine:
 	python3 scripts/check_floorplan.py --level tsu_engine --def $(LAYOUT_BUILD)/tsu_engine/placed.def \
 	  --settings flow/tsu_engine/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef
+
+check-floorplan-top:
 	python3 scripts/check_floorplan.py --level spoleto_tsu --def $(LAYOUT_BUILD)/spoleto_tsu/placed.def \
 	  --settings flow/spoleto_tsu/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef --lef $(ENGINE_VIEWS)/tsu_engine.lef
 
