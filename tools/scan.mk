@@ -52,8 +52,13 @@ scan-sim-top: scan-netlist-engine scan-netlist-top $(SCAN_MODELS)/models.f
 	  +chains=$(TOP_SCAN)/chains.txt +engine_chains=$(ENGINE_SCAN)/chains.txt)
 
 # CHECKS
-check-scan: scan-netlist-engine scan-netlist-top
+.PHONY: check-scan-engine check-scan-top
+check-scan: check-scan-engine check-scan-top
+
+check-scan-engine: scan-netlist-engine
 	$(SCAN_CHECK) --level tsu_engine --netlist $(ENGINE_SCAN)/tsu_engine.v --chains $(ENGINE_SCAN)/chains.txt
+
+check-scan-top: scan-netlist-engine scan-netlist-top
 	$(SCAN_CHECK) --level spoleto_tsu --netlist $(TOP_SCAN)/spoleto_tsu.v --chains $(TOP_SCAN)/chains.txt \
 	  --lef $(ENGINE_VIEWS)/tsu_engine.lef
 
