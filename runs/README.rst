@@ -1,0 +1,117 @@
+Runs
+====
+
+Each row is one run of the flow on a committed state of the sources. Slack is
+setup at the slow corner (SS) in ps, with the 5% OCV derates and the 10% SRAM
+derate of the constraints. Before the clock tree the clocks are ideal and the
+wires are estimated. Area is the cell area reported by the placer, macros
+included. A record below each run that decided something gives the paths and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - b375b6e
+     - engine
+     - synthesis
+     - -72
+     - 
+     - 
+     - 
+     - 
+     - 4,619
+     - `r01_first_synthesis`_
+   * - r01
+     - b375b6e
+     - top
+     - synthesis
+     - -51
+     - 
+     - 
+     - 
+     - 
+     - 5,534
+     - `r01_first_synthesis`_
+   * - r02
+     - b375b6e
+     - engine
+     - global placement
+     - +57.3
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+     - `r02_first_placement`_
+   * - r02
+     - b375b6e
+     - top
+     - global placement
+     - +33.0
+     - 0
+     - not timed
+     - 
+     - 
+     - 
+     - `r02_first_placement`_
+   * - r03
+     - f83060f
+     - engine
+     - global placement
+     - +3.5
+     - 0
+     - not timed
+     - 
+     - 
+     - 5,143
+     - `r03_search_pipeline`_
+   * - r03
+     - f83060f
+     - top
+     - global placement (stopped by its checks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r03_search_pipeline`_
+   * - r04
+     - 13a58b5
+     - engine
+     - global placement, scan stitched
+     - +13.1
+     - 0
+     - not timed
+     - 
+     - 
+     - 5,133
+     - `r04_scan_stitched`_
+   * - r04
+     - 13a58b5
+     - top
+     - global placement, scan stitched
+     - -26.8
+     - -26.8
+     - not timed
+     - 
+     - 
+     - 88,805
+     - `r04_scan_stitched`_
+
+.. _r01_first_synthesis: r01_first_synthesis.rst
+.. _r02_first_placement: r02_first_placement.rst
+.. _r03_search_pipeline: r03_search_pipeline.rst
+.. _r04_scan_stitched: r04_scan_stitched.rst
