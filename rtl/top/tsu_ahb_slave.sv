@@ -41,8 +41,9 @@ module tsu_ahb_slave (
 
     // ADDRESS PHASE
     // Not reset, so that an address phase in the first cycle after fabric_rst_n rises is kept
-    // until the synchronized reset ends. The age lets a phase that was captured before the reset
-    // go after three cycles, so hreadyout returns high during a reset.
+    // until the synchronized reset ends. The age counts the cycles a phase has waited, so a phase
+    // captured before fabric_rst_n fell is already three cycles old when the synchronized reset
+    // acts, and hreadyout returns high at once.
     logic        phase_valid;
     logic [11:0] phase_addr;
     logic        phase_write;
@@ -56,7 +57,7 @@ module tsu_ahb_slave (
             phase_write <= hwrite;
             phase_word <= hsize == 3'd2;
             phase_age <= '0;
-        end else if (rst && phase_age != 2'd3) begin
+        end else if (phase_age != 2'd3) begin
             phase_age <= phase_age + 1'b1;
         end
     end

@@ -66,6 +66,7 @@ module tsu_dist_half #(
             .in_fields    (lane_fields[n]),
             .started      (started),
             .buffer_ready (buffer_ready),
+            .engines_up   (wake_count == 4'd15),
             .out_valid    (out_valid[n]),
             .out_last     (out_last[n]),
             .out_engine   (out_engine[n]),

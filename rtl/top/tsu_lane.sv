@@ -8,6 +8,7 @@ module tsu_lane (
     input  logic [28:0] in_fields,       // phi, z and tot
     input  logic        started,         // first crossing_valid seen, this cycle included
     input  logic [15:0] buffer_ready,    // bit 8b+e is buffer b of engine e
+    input  logic        engines_up,      // the engines have left the core reset
     output logic        out_valid,
     output logic        out_last,
     output logic [2:0]  out_engine,
@@ -134,7 +135,7 @@ module tsu_lane (
         end else begin
             discard_event <= in_valid & ~started;
             drop_event <= new_marker;
-            wait_event <= first & (~buffer_ready[in_index] | closed[in_index]);
+            wait_event <= first & engines_up & (~buffer_ready[in_index] | closed[in_index]);
             if (discard_event) begin
                 discarded <= discarded + 1'b1;
             end
