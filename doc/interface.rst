@@ -35,10 +35,12 @@ reset.
 Core reset alone
    The distributor, the engines and the merge tree are cleared. Crossings in
    flight are lost without a closing word. Configuration registers return to
-   their reset values (all zero). The fabric side answers every access to a
-   core register with an ERROR response from the cycle after the
-   synchronized core reset is seen by the fabric side until the bridge has
-   returned to idle after the reset ends.
+   their reset values (all zero). The fabric side sees the core reset within
+   20 ns of ``rst_n`` falling (three ``clk`` flops, two ``fabric_clk`` flops
+   and a register). From then until the bridge has returned to idle after the
+   reset ends, it answers every access to a core register with an ERROR
+   response, and ``STATUS`` bit 0 is set. A core access that completes before
+   the fabric side sees the reset completes normally.
 
 Fabric reset alone
    The AHB slave and the fabric half of the bridge are cleared. The engines,
@@ -48,7 +50,11 @@ Fabric reset alone
 
 While a reset pin is low, no port accepts a transfer: lane words and
 ``crossing_valid`` are ignored, ``seed_valid`` is low, and ``hreadyout`` is
-high with an OKAY response.
+high with an OKAY response. Each of these takes effect once the reset has
+passed its synchronizer: by the 8th ``clk`` cycle after ``rst_n`` falls for
+``seed_valid``, and by the 5th ``fabric_clk`` cycle after ``fabric_rst_n``
+falls for ``hreadyout``, which also ends a transfer under way without a
+response.
 
 Restart after a core reset
    The link receiver shares ``rst_n``. It keeps every ``laneN_valid`` and
@@ -228,7 +234,7 @@ Stages 2 and 3 (extension)
      - last word of the crossing
    * - 9
      - ``empty``
-     - the crossing gave no seed; every other seed field is 0
+     - the crossing gave no seed; ``phi1`` to ``res4`` are 0
    * - 10
      - ``truncated``
      - see below
@@ -548,7 +554,7 @@ them return engine 0's copy.
      - ``SCRATCH``
      - RW
      - 31:0
-     - fabric-side scratch register
+     - fabric-side scratch register, 0 after the fabric reset
    * - 0x100
      - ``TOT_THRESHOLD``
      - RW
@@ -629,7 +635,8 @@ them return engine 0's copy.
      - ``ENGINE_TRUNCATED[e]``
      - RO
      - 31:0
-     - crossings of engine e with ``truncated`` on any word
+     - crossings of engine e with ``truncated`` on any word, dropped ones
+       included
    * - 0x20C + 32e
      - ``ENGINE_DROPPED[e]``
      - RO
@@ -644,17 +651,20 @@ them return engine 0's copy.
      - ``LANE_DROPPED[N]``
      - RO
      - 31:0
-     - crossings dropped on lane N
+     - crossings dropped on lane N, counted when the drop marker is made
    * - 0x320
      - ``NUMBERS_LOST``
      - RO
      - 31:0
-     - crossings announced while the number queue was full
+     - lost crossing numbers (announced while the queue was full or while
+       lost crossings waited for room)
    * - 0x330 + 4N
      - ``LANE_WAITED[N]``
      - RO
      - 31:0
-     - crossings whose first word on lane N found its list buffer busy
+     - crossings whose first word on lane N, on entering the distributor,
+       found its list buffer busy (not counting the wait for the engines to
+       leave a core reset)
 
 Counters wrap at 2^32 and clear on the core reset. Unused bits read as 0 and
 are ignored on write.
