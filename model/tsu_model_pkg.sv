@@ -1,0 +1,454 @@
+package tsu_model_pkg;
+
+  localparam int WINDOW_CAP = 8;
+  localparam int LIST_DEPTH = 64;
+  localparam int LAYERS = 4;
+
+  typedef logic [27:0] record_t;
+  typedef logic [79:0] seed_word_t;
+
+  // one stage output on its way to the next stage
+  typedef struct packed {
+    int p1;
+    int z1;
+    int dphi;
+    int dz;
+    int z0;
+    int res3;
+    int res4;
+    bit truncated;
+  } candidate_t;
+
+  // REGISTER MAP
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_SCRATCH = 12'h008;
+  localparam logic [11:0] ADDR_TOT_THRESHOLD = 12'h100;
+  localparam logic [11:0] ADDR_STAGE1_HALF_WIDTH = 12'h104;
+  localparam logic [11:0] ADDR_STAGE1_RATIO = 12'h108;
+  localparam logic [11:0] ADDR_Z0_LIMIT = 12'h10C;
+  localparam logic [11:0] ADDR_STAGE2_HALF_WIDTH = 12'h110;
+  localparam logic [11:0] ADDR_STAGE2_RATIO = 12'h114;
+  localparam logic [11:0] ADDR_STAGE2_RESIDUAL_LIMIT = 12'h118;
+  localparam logic [11:0] ADDR_STAGE3_HALF_WIDTH = 12'h11C;
+  localparam logic [11:0] ADDR_STAGE3_RATIO = 12'h120;
+  localparam logic [11:0] ADDR_STAGE3_RESIDUAL_LIMIT = 12'h124;
+  localparam logic [11:0] ADDR_STAGE1_ZWIN = 12'h140;
+  localparam logic [11:0] ADDR_STAGE2_ZWIN = 12'h180;
+  localparam logic [11:0] ADDR_STAGE3_ZWIN = 12'h1C0;
+  localparam logic [11:0] ADDR_ENGINE_CROSSINGS = 12'h200;
+  localparam logic [11:0] ADDR_ENGINE_SEEDS = 12'h204;
+  localparam logic [11:0] ADDR_ENGINE_TRUNCATED = 12'h208;
+  localparam logic [11:0] ADDR_ENGINE_DROPPED = 12'h20C;
+  localparam logic [11:0] ADDR_LANE_DISCARDED = 12'h300;
+  localparam logic [11:0] ADDR_LANE_DROPPED = 12'h310;
+  localparam logic [11:0] ADDR_NUMBERS_LOST = 12'h320;
+  localparam logic [11:0] ADDR_LANE_WAITED = 12'h330;
+
+  localparam logic [31:0] ID_VALUE = 32'h5453_5501;
+
+  // Mask of the writable bits of a configuration register, 0 for any other address.
+  function automatic logic [31:0] config_mask(logic [11:0] address);
+    if (address >= ADDR_STAGE1_ZWIN && address < 12'h200 && address[1:0] == 2'b00)
+      return 32'h0000_FFFF;
+    case (address)
+      ADDR_TOT_THRESHOLD: return 32'h0000_000F;
+      ADDR_STAGE1_HALF_WIDTH: return 32'h0000_3FFF;
+      ADDR_STAGE1_RATIO: return 32'h0000_03FF;
+      ADDR_Z0_LIMIT: return 32'h0000_07FF;
+      ADDR_STAGE2_HALF_WIDTH: return 32'h0000_3FFF;
+      ADDR_STAGE2_RATIO: return 32'h0000_0FFF;
+      ADDR_STAGE2_RESIDUAL_LIMIT: return 32'h0000_000F;
+      ADDR_STAGE3_HALF_WIDTH: return 32'h0000_3FFF;
+      ADDR_STAGE3_RATIO: return 32'h0000_0FFF;
+      ADDR_STAGE3_RESIDUAL_LIMIT: return 32'h0000_000F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config_register(logic [11:0] address);
+    return config_mask(address) != 32'h0;
+  endfunction
+
+  // Read-only status registers of the core domain.
+  function automatic bit is_status_register(logic [11:0] address);
+    if (address[1:0] != 2'b00)
+      return 0;
+    if (address >= 12'h200 && address < 12'h300)
+      return address[4:0] <= 5'h0C;
+    if (address >= ADDR_LANE_DISCARDED && address < 12'h320)
+      return 1;
+    if (address == ADDR_NUMBERS_LOST)
+      return 1;
+    if (address >= ADDR_LANE_WAITED && address < 12'h340)
+      return 1;
+    return 0;
+  endfunction
+
+  // CONFIGURATION
+
+  class tsu_config;
+    logic [31:0] value [logic [11:0]];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      value.delete();
+    endfunction
+
+    function void write(logic [11:0] address, logic [31:0] data);
+      if (is_config_register(address))
+        value[address] = data & config_mask(address);
+    endfunction
+
+    function logic [31:0] read(logic [11:0] address);
+      if (value.exists(address))
+        return value[address];
+      return 32'h0;
+    endfunction
+
+    function void copy_from(tsu_config other);
+      value = other.value;
+    endfunction
+
+    function int tot_threshold();
+      return int'(read(ADDR_TOT_THRESHOLD));
+    endfunction
+
+    // stage 1 to 3
+    function int half_width(int stage);
+      case (stage)
+        1: return int'(read(ADDR_STAGE1_HALF_WIDTH));
+        2: return int'(read(ADDR_STAGE2_HALF_WIDTH));
+        default: return int'(read(ADDR_STAGE3_HALF_WIDTH));
+      endcase
+    endfunction
+
+    function int ratio(int stage);
+      case (stage)
+        1: return int'(read(ADDR_STAGE1_RATIO));
+        2: return int'(read(ADDR_STAGE2_RATIO));
+        default: return int'(read(ADDR_STAGE3_RATIO));
+      endcase
+    endfunction
+
+    function int z0_limit();
+      return int'(read(ADDR_Z0_LIMIT));
+    endfunction
+
+    function int residual_limit(int stage);
+      if (stage == 2)
+        return int'(read(ADDR_STAGE2_RESIDUAL_LIMIT));
+      return int'(read(ADDR_STAGE3_RESIDUAL_LIMIT));
+    endfunction
+
+    function logic [11:0] zwin_address(int stage, int bin);
+      logic [11:0] base;
+      case (stage)
+        1: base = ADDR_STAGE1_ZWIN;
+        2: base = ADDR_STAGE2_ZWIN;
+        default: base = ADDR_STAGE3_ZWIN;
+      endcase
+      return base + 12'(4 * bin);
+    endfunction
+
+    function int zwin_lo(int stage, int bin);
+      logic [31:0] entry = read(zwin_address(stage, bin));
+      return int'($signed(entry[7:0]));
+    endfunction
+
+    function int zwin_hi(int stage, int bin);
+      logic [31:0] entry = read(zwin_address(stage, bin));
+      return int'($signed(entry[15:8]));
+    endfunction
+  endclass
+
+  // RECORD FIELDS
+
+  function automatic int record_phi2(record_t record);
+    return int'(record[13:0]);
+  endfunction
+
+  function automatic int record_z2(record_t record);
+    return int'(record[26:14]);
+  endfunction
+
+  function automatic int absolute(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int z_bin(int z1);
+    return (z1 >> 9) & 15;
+  endfunction
+
+  function automatic bit z_in_window(tsu_config cfg, int stage, int z1, int residual);
+    int bin = z_bin(z1);
+    return residual >= 4 * cfg.zwin_lo(stage, bin) && residual <= 4 * cfg.zwin_hi(stage, bin);
+  endfunction
+
+  // Seed word with its crossing number, last and empty bits cleared.
+  function automatic seed_word_t pack_seed(candidate_t seed);
+    seed_word_t word = '0;
+    word[10] = seed.truncated;
+    word[24:11] = 14'(seed.p1);
+    word[37:25] = 13'(seed.z1);
+    word[49:38] = 12'(seed.z0);
+    word[59:50] = 10'(seed.dphi);
+    word[69:60] = 10'(seed.dz);
+    word[74:70] = 5'(seed.res3);
+    word[79:75] = 5'(seed.res4);
+    return word;
+  endfunction
+
+  function automatic seed_word_t dropped_word(logic [7:0] number);
+    seed_word_t word = '0;
+    word[7:0] = number;
+    word[8] = 1'b1;
+    word[9] = 1'b1;
+    word[10] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic bit is_dropped_word(seed_word_t word);
+    return word[8] && word[9] && word[10] && word[79:11] == '0;
+  endfunction
+
+  // CROSSING
+
+  class tsu_crossing;
+    logic [31:0] lane_words [LAYERS][$];
+    logic [7:0] number;
+    record_t lists [LAYERS][$];
+    bit truncated;
+    int hit_count [LAYERS];
+    candidate_t doublets [$];
+    candidate_t triplets [$];
+    candidate_t seeds [$];
+    seed_word_t words [$];
+
+    function new();
+      number = 8'h0;
+      truncated = 0;
+    endfunction
+
+    function void add_word(int layer, logic [31:0] word);
+      lane_words[layer].push_back(word);
+    endfunction
+
+    // A layer with no word gets its empty marker.
+    function void close_lanes();
+      for (int layer = 0; layer < LAYERS; layer++)
+        if (lane_words[layer].size() == 0)
+          lane_words[layer].push_back(32'h8000_0000);
+    endfunction
+
+    function int word_count(int layer);
+      return lane_words[layer].size();
+    endfunction
+
+    function void cluster(tsu_config cfg);
+      truncated = 0;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        bit open = 0;
+        int first_phi = 0;
+        int last_phi = 0;
+        int least_z = 0;
+        int greatest_z = 0;
+        int hits = 0;
+        lists[layer] = {};
+        hit_count[layer] = 0;
+        for (int index = 0; index < lane_words[layer].size(); index++) begin
+          logic [31:0] word = lane_words[layer][index];
+          int phi = int'(word[12:0]);
+          int z = int'(word[24:13]);
+          int tot = int'(word[28:25]);
+          if (!word[31] && tot >= cfg.tot_threshold()) begin
+            hit_count[layer]++;
+            if (open && phi <= last_phi + 1 && z >= least_z - 1 && z <= greatest_z + 1) begin
+              last_phi = phi;
+              if (z < least_z)
+                least_z = z;
+              if (z > greatest_z)
+                greatest_z = z;
+              hits++;
+            end else begin
+              if (open)
+                write_record(layer, first_phi, last_phi, least_z, greatest_z, hits);
+              open = 1;
+              first_phi = phi;
+              last_phi = phi;
+              least_z = z;
+              greatest_z = z;
+              hits = 1;
+            end
+          end
+        end
+        if (open)
+          write_record(layer, first_phi, last_phi, least_z, greatest_z, hits);
+      end
+    endfunction
+
+    function void write_record(int layer, int first_phi, int last_phi, int least_z, int greatest_z, int hits);
+      record_t record;
+      if (lists[layer].size() >= LIST_DEPTH) begin
+        truncated = 1;
+        return;
+      end
+      record[13:0] = 14'(first_phi + last_phi);
+      record[26:14] = 13'(least_z + greatest_z);
+      record[27] = hits > 1;
+      lists[layer].push_back(record);
+    endfunction
+
+    // Stage 1 compares layer 1 with layer 2, stages 2 and 3 extend to layers 3 and 4.
+    function void score(tsu_config cfg, int stage, candidate_t candidate, record_t record,
+                        output bit compatible, output int score_value, output candidate_t result);
+      int pn = record_phi2(record);
+      int zn = record_z2(record);
+      result = candidate;
+      if (stage == 1) begin
+        int r1 = cfg.ratio(1);
+        int dphi = pn - candidate.p1;
+        int dz = zn - candidate.z1;
+        int z0 = (candidate.z1 * (256 + r1) - zn * r1) >>> 8;
+        score_value = absolute(z0 - 4096);
+        compatible = score_value <= cfg.z0_limit() && z_in_window(cfg, 1, candidate.z1, dz);
+        result.dphi = dphi;
+        result.dz = dz;
+        result.z0 = z0 - 4096;
+      end else begin
+        int ratio = cfg.ratio(stage);
+        int pe = candidate.p1 + ((candidate.dphi * ratio) >>> 8);
+        int ze = candidate.z1 + ((candidate.dz * ratio) >>> 8);
+        int residual = pn - pe;
+        int z_residual = zn - ze;
+        score_value = absolute(residual);
+        compatible = score_value <= cfg.residual_limit(stage) && z_in_window(cfg, stage, candidate.z1, z_residual);
+        if (stage == 2)
+          result.res3 = residual;
+        else
+          result.res4 = residual;
+      end
+    endfunction
+
+    function void run_stage(tsu_config cfg, int stage, candidate_t inputs [$], output candidate_t outputs [$]);
+      record_t list [$] = lists[stage];
+      int half_width = cfg.half_width(stage);
+      int pointer = 0;
+      int history [$];
+      bit have_evicted = 0;
+      int evicted = 0;
+      outputs = {};
+      foreach (inputs[c]) begin
+        candidate_t candidate = inputs[c];
+        int lo = candidate.p1 - half_width;
+        int hi = candidate.p1 + half_width;
+        bit window_truncated = have_evicted && evicted >= lo;
+        int count = 0;
+        bit found = 0;
+        int best_score = 0;
+        candidate_t best;
+        bit compatible;
+        int score_value;
+        candidate_t result;
+
+        // history first
+        foreach (history[h]) begin
+          if (record_phi2(list[history[h]]) >= lo) begin
+            count++;
+            score(cfg, stage, candidate, list[history[h]], compatible, score_value, result);
+            if (compatible && (!found || score_value < best_score)) begin
+              found = 1;
+              best_score = score_value;
+              best = result;
+            end
+          end
+        end
+
+        // then the list from the pointer
+        while (pointer < list.size()) begin
+          int phi2 = record_phi2(list[pointer]);
+          if (phi2 < lo) begin
+            pointer++;
+          end else if (phi2 > hi) begin
+            break;
+          end else if (count >= WINDOW_CAP) begin
+            window_truncated = 1;
+            break;
+          end else begin
+            count++;
+            score(cfg, stage, candidate, list[pointer], compatible, score_value, result);
+            if (compatible && (!found || score_value < best_score)) begin
+              found = 1;
+              best_score = score_value;
+              best = result;
+            end
+            history.push_back(pointer);
+            if (history.size() > WINDOW_CAP) begin
+              evicted = record_phi2(list[history.pop_front()]);
+              have_evicted = 1;
+            end
+            pointer++;
+          end
+        end
+
+        if (found) begin
+          best.truncated = candidate.truncated | window_truncated;
+          outputs.push_back(best);
+        end
+      end
+    endfunction
+
+    function void search(tsu_config cfg);
+      candidate_t candidates [$];
+      for (int index = 0; index < lists[0].size(); index++) begin
+        candidate_t candidate = '0;
+        candidate.p1 = record_phi2(lists[0][index]);
+        candidate.z1 = record_z2(lists[0][index]);
+        candidates.push_back(candidate);
+      end
+      run_stage(cfg, 1, candidates, doublets);
+      run_stage(cfg, 2, doublets, triplets);
+      run_stage(cfg, 3, triplets, seeds);
+    endfunction
+
+    // Clusters, searches and fills words with the expected output of the crossing.
+    function void evaluate(tsu_config cfg);
+      cluster(cfg);
+      search(cfg);
+      words = {};
+      foreach (seeds[index]) begin
+        seed_word_t word = pack_seed(seeds[index]);
+        word[7:0] = number;
+        word[10] = word[10] | truncated;
+        words.push_back(word);
+      end
+      if (words.size() == 0) begin
+        seed_word_t word = '0;
+        word[7:0] = number;
+        word[9] = 1'b1;
+        word[10] = truncated;
+        words.push_back(word);
+      end
+      words[words.size() - 1][8] = 1'b1;
+    endfunction
+
+    function int seed_count();
+      return seeds.size();
+    endfunction
+
+  endclass
+
+  // WORD FIELDS
+
+  function automatic string describe(seed_word_t word);
+    return $sformatf("%020h (n=%0d last=%0d empty=%0d trunc=%0d phi1=%0d z1=%0d z0=%0d dphi=%0d dz=%0d res3=%0d res4=%0d)",
+                     word, word[7:0], word[8], word[9], word[10], word[24:11], word[37:25],
+                     $signed(word[49:38]), $signed(word[59:50]), $signed(word[69:60]),
+                     $signed(word[74:70]), $signed(word[79:75]));
+  endfunction
+
+endpackage

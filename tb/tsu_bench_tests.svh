@@ -1,0 +1,851 @@
+  // Lane lateness under which no crossing finds its list buffer busy (Spoleto-TSU plan, section Lane
+  // lateness and overflow: a word waits at most the lateness less 116 cycles).
+  localparam int NO_WAIT_LATENESS = 116;
+
+  // CROSSING SHAPES
+
+  function automatic tsu_crossing colocated_crossing(int phi);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      for (int index = 0; index < 64; index++)
+        crossing.add_word(layer, make_hit(phi, 1088 + 30 * index, 15));
+    return crossing;
+  endfunction
+
+  // 44 hits spread below the jet, then 20 tracks within a few columns.
+  function automatic tsu_crossing jet_crossing(int phi);
+    tsu_track tracks [$];
+    int words_per_layer [4] = '{64, 64, 64, 64};
+    for (int t = 0; t < 20; t++) begin
+      tsu_track track = traffic.make_track(phi + random.range(0, 40), random.range(-20, 20), random.range(-1, 1),
+                                           2048 + random.range(-60, 60), random.range(-100, 100));
+      for (int layer = 0; layer < 4; layer++)
+        track.width[layer] = 1;
+      tracks.push_back(track);
+    end
+    return traffic.build(tracks, words_per_layer, 0, phi - 200);
+  endfunction
+
+  // Tracks on a grid of keys with no other hit, one seed each.
+  function automatic tsu_crossing clean_tracks(int phi0 [$], int slope [$], int words);
+    tsu_track tracks [$];
+    int words_per_layer [4];
+    foreach (phi0[t]) begin
+      tsu_track track = traffic.make_track(phi0[t], slope[t], random.range(-1, 1), 2048 + random.range(-60, 60),
+                                           random.range(-100, 100));
+      for (int layer = 0; layer < 4; layer++)
+        track.width[layer] = 1;
+      tracks.push_back(track);
+    end
+    for (int layer = 0; layer < 4; layer++)
+      words_per_layer[layer] = words;
+    return traffic.build(tracks, words_per_layer);
+  endfunction
+
+  function automatic tsu_crossing dense_tracks(int count, int spacing, int max_slope);
+    int phi0 [$];
+    int slope [$];
+    for (int t = 0; t < count; t++) begin
+      phi0.push_back(100 + spacing * t + random.range(0, spacing / 4));
+      slope.push_back(random.range(-max_slope, max_slope));
+    end
+    return clean_tracks(phi0, slope, 0);
+  endfunction
+
+  // Straight tracks at z 2048 that seed under the reset value of every register.
+  function automatic tsu_crossing zero_config_crossing(int lengths [4], int track_count);
+    tsu_crossing crossing = new();
+    int phi [$];
+    for (int t = 0; t < track_count; t++)
+      phi.push_back(1000 + 1500 * t + random.range(0, 1000));
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      foreach (phi[t])
+        words.push_back(make_hit(phi[t], 2048, 15));
+      while (words.size() < lengths[layer])
+        words.push_back(make_hit(random.range(0, 8191), random.range(0, 4095), random.range(0, 15)));
+      sort_by_phi(words);
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
+  // Tracks sit in the same columns on every layer, so a zero configuration pairs them.
+  function automatic tsu_crossing zero_config_random(int max_length);
+    int lengths [4];
+    int tracks = random.range(0, 3);
+    for (int layer = 0; layer < 4; layer++)
+      lengths[layer] = random.range(1, max_length);
+    return zero_config_crossing(lengths, tracks);
+  endfunction
+
+  // A case file holds one hit a line: layer, phi, z and tot in hex.
+  task automatic read_case(string name, output tsu_crossing crossing);
+    int fields [0:1023];
+    for (int index = 0; index < 1024; index++)
+      fields[index] = -1;
+    $readmemh({"tests/cases/", name, ".hex"}, fields);
+    crossing = new();
+    for (int index = 0; index + 3 < 1024 && fields[index] >= 0; index += 4)
+      crossing.add_word(fields[index], make_hit(fields[index + 1], fields[index + 2], fields[index + 3]));
+    if (fields[0] < 0)
+      fail($sformatf("case file %s could not be read", name));
+    crossing.close_lanes();
+  endtask
+
+  function automatic tsu_crossing light_crossing();
+    return traffic.physics(10, 6, random.range(1, 4));
+  endfunction
+
+  task automatic load_physics(int half_width1 = 220, int half_width2 = 420, int half_width3 = 630);
+    tsu_config cfg = new();
+    physics_config(cfg, half_width1, half_width2, half_width3);
+    load_config(cfg);
+  endtask
+
+  task automatic expect_seeds(tsu_crossing crossing, int least, string what);
+    if (crossing.seed_count() < least)
+      fail($sformatf("%s: the model gives %0d seeds, the case needs %0d", what, crossing.seed_count(), least));
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    load_physics();
+    ready_percent = 95;
+    for (int k = 0; k < 400; k++) begin
+      if (k % 16 == 9)
+        send(traffic.physics(64, 0, 8));
+      else
+        send(traffic.physics(19, 8, random.range(3, 8)));
+    end
+    wait_drained();
+    report_figure(16);
+    check_counters("workload", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // DENSE WINDOWS
+
+  task automatic test_dr1();
+    load_physics();
+    for (int k = 0; k < 8; k++)
+      send(light_crossing());
+    send(colocated_crossing(4000));
+    for (int k = 0; k < 7; k++)
+      send(light_crossing());
+    send(jet_crossing(4000));
+    send(colocated_crossing(300));
+    send(jet_crossing(7000));
+    for (int k = 0; k < 5; k++)
+      send(light_crossing());
+    send(colocated_crossing(8000));
+    for (int k = 0; k < 7; k++)
+      send(traffic.physics(19, 4, 4));
+    send(jet_crossing(2500));
+    for (int k = 0; k < 12; k++)
+      send(light_crossing());
+    wait_drained();
+    check_counters("dr1", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // SPARSE TRACKS
+
+  task automatic test_dr2();
+    load_physics(130, 300, 420);
+    for (int k = 0; k < 40; k++) begin
+      int phi0 [$];
+      int slope [$];
+      tsu_crossing crossing;
+      phi0.push_back(2500);
+      slope.push_back(25);
+      phi0.push_back(3000);
+      slope.push_back(random.range(-60, 60));
+      for (int t = 0; t < 20; t++) begin
+        int spread = t < 6 ? 100 + 330 * t : 3400 + 330 * (t - 6);
+        phi0.push_back(spread + random.range(0, 40));
+        slope.push_back(random.range(-60, 60));
+      end
+      phi0.sort();
+      crossing = clean_tracks(phi0, slope, 22);
+      send(crossing);
+      expect_seeds(crossing, 22, "dr2");
+    end
+    wait_drained();
+    check_counters("dr2", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // CORE RESET AT EVERY OFFSET
+
+  task automatic test_dr3();
+    number_stride = 7;
+    for (int offset = 0; offset < 22; offset++) begin
+      int lengths [4] = '{30, random.range(1, 4), random.range(1, 4), random.range(1, 4)};
+      int boundary;
+      for (int k = 0; k < 3; k++)
+        send(zero_config_random(30));
+      send(zero_config_crossing(lengths, 1));
+      boundary = next_slot - 22;
+      while (cycle < boundary + 10)
+        @(posedge clk);
+
+      // release so that the next slot boundary lies offset cycles later
+      core_reset_begin(CORE_RESET_CYCLES + (22 - (CORE_RESET_CYCLES + 10 + offset) % 22) % 22);
+      next_slot = reset_release + offset;
+      for (int k = 0; k < 50; k++)
+        send(zero_config_random(36));
+      core_reset_end();
+      wait_drained();
+      if (completed < 50 * (offset + 1))
+        fail($sformatf("dr3: offset %0d, only %0d crossings completed", offset, completed));
+    end
+    check_counters("dr3", 0);
+  endtask
+
+  // OUTPUT STALL
+
+  task automatic stall_phase(bit with_hits);
+    ready_low_cycles = 40 * 22;
+    for (int k = 0; k < 40; k++)
+      send(with_hits ? traffic.physics(22, 0, 6) : traffic.empty_crossing(), 22, 1);
+    for (int k = 0; k < 16; k++)
+      send(traffic.physics(19, 6, 5), 22, 1);
+    for (int k = 0; k < 24; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_drained(40000);
+  endtask
+
+  task automatic test_dr4();
+    number_stride = 5;
+    lost_ok = 1;
+    load_physics();
+    stall_phase(0);
+    $display("dr4: empty crossings, %0d dropped and %0d lost so far", dropped_seen, lost_seen);
+    stall_phase(1);
+    $display("dr4: crossings of 22 hits, %0d dropped and %0d lost so far", dropped_seen, lost_seen);
+    check_counters("dr4", 0);
+  endtask
+
+  // SEARCH BOUND
+
+  task automatic test_dr5();
+    tsu_crossing crossing;
+    load_physics();
+    for (int round = 0; round < 2; round++) begin
+      send(traffic.physics(64, 0, 12));
+      for (int k = 0; k < 7; k++)
+        send(traffic.empty_crossing());
+      send(light_crossing());
+      for (int k = 0; k < 7; k++)
+        send(light_crossing());
+    end
+    for (int round = 0; round < 4; round++) begin
+      crossing = dense_tracks(15, 480, 60);
+      send(crossing);
+      expect_seeds(crossing, 14, "dr5 22-hit crossing");
+      crossing = dense_tracks(64, 125, 20);
+      send(crossing);
+      expect_seeds(crossing, 14, "dr5 64-hit crossing");
+      crossing = dense_tracks(15, 480, 60);
+      send(crossing);
+      expect_seeds(crossing, 14, "dr5 22-hit crossing");
+      for (int k = 0; k < 3; k++)
+        send(light_crossing());
+    end
+    for (int k = 0; k < 10; k++)
+      send(light_crossing());
+    wait_drained();
+    check_counters("dr5", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // LATE LANES
+
+  task automatic test_dr6();
+    int burst_end;
+    load_physics();
+    for (int k = 0; k < 8; k++)
+      send(light_crossing());
+    for (int k = 0; k < 8; k++)
+      send(traffic.physics(64, 0, 8), 22, 1);
+    for (int k = 0; k < 15; k++)
+      send(traffic.empty_crossing(), 22, 1);
+    for (int k = 0; k < 16; k++)
+      send(light_crossing(), 22, 1);
+    for (int k = 0; k < 16; k++)
+      send(light_crossing());
+    wait_drained();
+    $display("dr6: %0d crossings dropped holding %0d lane words, %0d truncated, largest lateness %0d cycles",
+             dropped_seen, words_in_dropped, truncated_seen, max_lateness);
+    check_counters("dr6", 0);
+  endtask
+
+  // RESIDUAL LIMITS
+
+  // The first track of each crossing has its layer-3 or layer-4 record moved by a number of half-pixels,
+  // on both sides of the residual limits (12 at layer 3, 15 at layer 4).
+  task automatic test_dr8();
+    int layers [$] = '{3, 3, 3, 3, 3, 3, 3, 2, 2, 2, 2};
+    int shifts [$] = '{40, 14, 16, 15, -15, 17, -16, 12, 13, -12, -13};
+    bit seeded [$] = '{0, 1, 0, 1, 1, 0, 0, 1, 0, 1, 0};
+    load_physics();
+    for (int k = 0; k < 33; k++) begin
+      tsu_track tracks [$];
+      int words_per_layer [4] = '{0, 0, 0, 0};
+      tsu_crossing crossing;
+      int variant = k % layers.size();
+      int layer = layers[variant];
+      int shift = shifts[variant];
+      for (int t = 0; t < 6; t++) begin
+        tsu_track track = traffic.make_track(300 + 1200 * t + random.range(0, 200), random.range(-60, 60), 0,
+                                             2048 + random.range(-60, 60), random.range(-100, 100));
+        for (int index = 0; index < 4; index++)
+          track.width[index] = 1;
+        tracks.push_back(track);
+      end
+
+      // an odd shift is a two-pixel cluster whose phi2 is one above twice its first column
+      if (shift % 2 == 0) begin
+        tracks[0].phi[layer] += shift / 2;
+      end else begin
+        tracks[0].phi[layer] += (shift - 1) / 2;
+        tracks[0].width[layer] = 2;
+      end
+      crossing = traffic.build(tracks, words_per_layer);
+      send(crossing);
+      if (crossing.seed_count() != (seeded[variant] ? 6 : 5))
+        fail($sformatf("dr8: the model gives %0d seeds for a layer-%0d record %0d half-pixels off", crossing.seed_count(),
+                       layer + 1, shift));
+    end
+    wait_drained();
+    check_counters("dr8", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // FURTHER CASES
+
+  function automatic tsu_crossing late_doublet_crossing();
+    tsu_crossing crossing = new();
+    for (int i = 0; i < 64; i++)
+      crossing.add_word(0, make_hit(500 + 5 * i, 2048, 15));
+    for (int m = 0; m < 48; m++)
+      crossing.add_word(1, make_hit(10 * m, 2048, 15));
+    for (int j = 0; j < 16; j++)
+      crossing.add_word(1, make_hit(508 + 20 * j, 2048, 15));
+    for (int i = 0; i < 64; i++)
+      crossing.add_word(2, make_hit(502 + 5 * i, 2048, 15));
+    for (int i = 0; i < 64; i++)
+      crossing.add_word(3, make_hit(502 + 5 * i, 2048, 15));
+    return crossing;
+  endfunction
+
+  task automatic late_doublets();
+    tsu_config cfg = new();
+    tsu_crossing crossing;
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 30);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 30);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+    for (int k = 0; k < 4; k++) begin
+      crossing = late_doublet_crossing();
+      send(crossing);
+    end
+    $display("review: late doublets, the model gives %0d seeds", crossing.seed_count());
+    wait_drained();
+  endtask
+
+  // Output-bound traffic may run the lanes past their bound, so drops are allowed and reported.
+  task automatic sustained_output();
+    int first = completion_cycle.size();
+    int dropped = dropped_seen;
+    load_physics(60, 100, 150);
+    for (int k = 0; k < 64; k++) begin
+      tsu_crossing crossing = dense_tracks(k % 8 == 0 ? 64 : 15, k % 8 == 0 ? 125 : 500, k % 8 == 0 ? 15 : 20);
+      send(crossing, 22, 1);
+      expect_seeds(crossing, k % 8 == 0 ? 64 : 15, "review sustained output");
+    end
+    wait_drained();
+    $display("review: sustained output, %0.2f cycles between completions, %0d crossings dropped, largest lateness %0d",
+             slope(first + 8, 0), dropped_seen - dropped, max_lateness);
+  endtask
+
+  task automatic window_beyond_cap();
+    tsu_config cfg = new();
+    tsu_crossing crossing;
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RATIO, 256);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 256);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+    read_case("window_beyond_cap", crossing);
+    send(crossing);
+    if (crossing.seed_count() != 0 || crossing.triplets.size() != 1)
+      fail("review: the model does not reproduce the window beyond the cap");
+    wait_drained();
+  endtask
+
+  task automatic shared_columns();
+    tsu_config cfg = new();
+    tsu_crossing crossing;
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 4);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 4);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 2);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 4);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 2);
+    load_config(cfg);
+    read_case("shared_columns", crossing);
+    send(crossing);
+    $display("review: shared columns at z 50 and 200 give %0d records on layer 1 and %0d seeds",
+             crossing.lists[0].size(), crossing.seed_count());
+    read_case("shared_columns_central", crossing);
+    send(crossing);
+    $display("review: shared columns at z 2000 and 2150 give %0d records on layer 1 and %0d seeds",
+             crossing.lists[0].size(), crossing.seed_count());
+    wait_drained();
+  endtask
+
+  task automatic one_lane_drop();
+    load_physics();
+    ready_low_cycles = 40 * 22;
+    for (int k = 0; k < 32; k++)
+      send(traffic.physics(22, 0, 6), 22, 1);
+    begin
+      tsu_crossing crossing = new();
+      for (int index = 0; index < 64; index++)
+        crossing.add_word(0, make_hit(100 * index, 2048, 15));
+      crossing.add_word(1, make_hit(10, 2048, 15));
+      crossing.add_word(2, make_hit(10, 2048, 15));
+      crossing.add_word(2, make_hit(20, 2048, 15));
+      crossing.add_word(3, make_hit(10, 2048, 15));
+      send(crossing, 22, 1);
+    end
+    for (int k = 0; k < 24; k++)
+      send(traffic.physics(20, 0, 6), 22, 1);
+    wait_drained(40000);
+    $display("review: one-lane overload, %0d crossings came back dropped", dropped_seen);
+    for (int k = 0; k < 8; k++)
+      send(light_crossing());
+    wait_drained();
+  endtask
+
+  task automatic test_review();
+    late_doublets();
+    sustained_output();
+    window_beyond_cap();
+    shared_columns();
+    one_lane_drop();
+    check_counters("review", 0);
+  endtask
+
+  // RESETS
+
+  task automatic check_reset_values(string what);
+    logic [31:0] values [$];
+    check_config(what);
+    read_counters(values);
+    foreach (values[index])
+      if (values[index] != 0)
+        fail($sformatf("%s: status counter %0d reads %0d after the core reset", what, index, values[index]));
+  endtask
+
+  // Core reset in mid-traffic, with register checks while it lasts.
+  task automatic core_reset_in_traffic();
+    logic [31:0] data;
+    bit error;
+    bit first_error;
+    tsu_crossing crossing;
+    int lengths [4] = '{3, 3, 3, 3};
+    for (int k = 0; k < 12; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_cycles(130);
+    fork
+      core_reset_until_release(96);
+      begin
+        repeat (4) @(posedge fabric_clk);
+        read_register(ADDR_STATUS, data);
+        if (data !== 32'h1)
+          fail($sformatf("resets: STATUS reads 0x%08h during the core reset", data));
+        ahb_access(0, ADDR_STAGE1_RATIO, '0, data, error);
+        if (!error)
+          fail("resets: a core register read during the core reset did not get ERROR");
+        expect_register(ADDR_SCRATCH, 32'hA5A5_5A5A, "resets: SCRATCH through the core reset");
+      end
+    join
+
+    // a crossing and a register write in the first cycle after the release
+    crossing = zero_config_crossing(lengths, 1);
+    next_slot = reset_release;
+    send(crossing);
+    @(posedge clk);
+    ahb_clear();
+    ahb_add(1, ADDR_STAGE1_ZWIN, 32'h0000_1234);
+    ahb_run(1);
+    first_error = ahb_error[0];
+    $display("resets: write in the first cycle after the core reset got %s after %0d wait states",
+             first_error ? "ERROR" : "OKAY", ahb_waits[0]);
+    wait_core_ready();
+    if (!first_error)
+      active_cfg.write(ADDR_STAGE1_ZWIN, 32'h0000_1234);
+    wait_drained();
+    check_config("resets: configuration after the core reset");
+    check_counters("resets: after the core reset", 0);
+  endtask
+
+  task automatic fabric_reset_in_traffic();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    write_register(ADDR_SCRATCH, 32'h0BAD_F00D);
+    for (int k = 0; k < 30; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_cycles(100);
+
+    // a core read abandoned by the fabric reset
+    fork
+      ahb_access(0, ADDR_ENGINE_CROSSINGS, '0, data, error);
+      begin
+        repeat (2) @(posedge fabric_clk);
+        fabric_reset();
+      end
+    join
+    fabric_reset_until_release();
+    send(traffic.physics(19, 6, 5));
+    @(negedge fabric_clk);
+    ahb_clear();
+    ahb_add(0, ADDR_ID);
+    ahb_run(1);
+    if (ahb_error[0] || ahb_rdata[0] !== ID_VALUE)
+      fail($sformatf("resets: ID read in the first cycle after the fabric reset gave 0x%08h, error %0d",
+                     ahb_rdata[0], ahb_error[0]));
+    $display("resets: read in the first cycle after the fabric reset took %0d wait states", ahb_waits[0]);
+    expect_register(ADDR_SCRATCH, 32'h0, "resets: SCRATCH after the fabric reset");
+
+    fabric_reset_until_release();
+    @(negedge fabric_clk);
+    ahb_clear();
+    ahb_add(1, ADDR_SCRATCH, 32'h1357_9BDF);
+    ahb_run(1);
+    if (ahb_error[0])
+      fail("resets: SCRATCH write in the first cycle after the fabric reset got ERROR");
+    expect_register(ADDR_SCRATCH, 32'h1357_9BDF, "resets: SCRATCH written in the first cycle");
+    wait_drained();
+    check_config("resets: configuration after the fabric reset");
+    check_counters("resets: after the fabric reset", 0);
+
+    // a core write in the first cycle, with the lanes idle
+    fabric_reset_until_release();
+    @(negedge fabric_clk);
+    ahb_clear();
+    ahb_add(1, ADDR_STAGE1_ZWIN + 12'h4, 32'h0000_3C3C);
+    ahb_run(1);
+    if (ahb_error[0])
+      fail("resets: core write in the first cycle after the fabric reset got ERROR");
+    active_cfg.write(ADDR_STAGE1_ZWIN + 12'h4, 32'h0000_3C3C);
+    check_config("resets: core write in the first cycle after the fabric reset");
+  endtask
+
+  task automatic both_resets_in_traffic();
+    for (int k = 0; k < 10; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_cycles(120);
+    fork
+      core_reset();
+      fabric_reset();
+    join
+    send_stray(1, 3);
+    send_stray(3, 2);
+    next_slot = cycle + 20;
+    wait_core_ready();
+    load_physics();
+    for (int k = 0; k < 10; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_drained();
+    check_counters("resets: after both resets", 0);
+  endtask
+
+  // One reset or both at each fabric cycle of a core register write or read.
+  task automatic resets_across_transfer(int kind, bit write);
+    logic [31:0] data;
+    logic [31:0] previous_value;
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    int waits;
+    realtime asserted;
+    realtime finished;
+    int span;
+    string name = kind == 0 ? "core" : (kind == 1 ? "fabric" : "both");
+    write_register(ADDR_STAGE2_HALF_WIDTH, 32'h0000_0155);
+    ahb_clear();
+    ahb_add(write, ADDR_STAGE2_HALF_WIDTH, 32'h0000_0AAA);
+    ahb_run();
+    span = ahb_waits[0] + 2;
+    for (int offset = 0; offset <= span; offset++) begin
+      write_register(ADDR_STAGE2_HALF_WIDTH, 32'h0000_0155);
+      previous_value = 32'h0000_0155;
+      fork
+        begin
+          ahb_clear();
+          ahb_add(write, ADDR_STAGE2_HALF_WIDTH, 32'(offset + 1));
+          ahb_run();
+          finished = $realtime;
+          error = ahb_error[0];
+          abandoned = ahb_abandoned[0];
+          waits = ahb_waits[0];
+          rdata = ahb_rdata[0];
+        end
+        begin
+          repeat (offset + 1) @(posedge fabric_clk);
+          if (kind != 1) begin
+            @(posedge clk);
+            fork
+              core_reset();
+              if (kind == 2)
+                fabric_reset();
+            join
+          end else begin
+            fabric_reset();
+          end
+        end
+      join
+      if (kind != 0 && !fabric_rst_n)
+        @(posedge fabric_rst_n);
+      if (kind != 1)
+        wait_core_ready();
+      else
+        repeat (12) @(posedge fabric_clk);
+      asserted = kind == 1 ? fabric_reset_time : core_reset_time;
+      read_register(ADDR_STAGE2_HALF_WIDTH, data);
+      $display("resets: %s reset at offset %0d of a %s: %s after %0d wait states, %0.1f ns after the reset edge",
+               name, offset, write ? "write" : "read", abandoned ? "abandoned" : (error ? "ERROR" : "OKAY"), waits,
+               finished - asserted);
+      if (kind != 1 && data !== 32'h0)
+        fail($sformatf("resets: %s reset at offset %0d of a %s left STAGE2_HALF_WIDTH at 0x%08h", name, offset,
+                       write ? "write" : "read", data));
+      if (kind == 1 && data !== previous_value && !(write && data === 32'(offset + 1)))
+        fail($sformatf("resets: fabric reset at offset %0d of a %s left STAGE2_HALF_WIDTH at 0x%08h", offset,
+                       write ? "write" : "read", data));
+      if (kind != 0 && !abandoned && finished > asserted + 4.0)
+        fail($sformatf("resets: the master did not abandon the transfer at the fabric reset (offset %0d)", offset));
+
+      // A core reset that the fabric side can have seen (three core flops, two fabric flops and the
+      // response register, 20 ns at most) must end the access with ERROR, and a read that ends OKAY
+      // returns the value from before the reset.
+      if (kind == 0 && !error && finished > asserted + 20.0)
+        fail($sformatf("resets: a %s ended OKAY %0.1f ns after the core reset was asserted (offset %0d)",
+                       write ? "write" : "read", finished - asserted, offset));
+      if (kind == 0 && !error && !write && rdata !== previous_value)
+        fail($sformatf("resets: a read across a core reset returned 0x%08h with OKAY (offset %0d)", rdata, offset));
+
+      // the bridge takes the next access normally
+      write_register(ADDR_STAGE2_HALF_WIDTH, 32'h0000_0321);
+      expect_register(ADDR_STAGE2_HALF_WIDTH, 32'h0000_0321, $sformatf("resets: access after a %s reset", name));
+    end
+    active_cfg.clear();
+  endtask
+
+  task automatic test_resets();
+    check_reset_values("resets: after start-up");
+    expect_register(ADDR_ID, ID_VALUE, "resets: ID");
+    write_register(ADDR_SCRATCH, 32'hA5A5_5A5A);
+    load_physics();
+    core_reset_in_traffic();
+    load_physics();
+    fabric_reset_in_traffic();
+    both_resets_in_traffic();
+    for (int kind = 0; kind < 3; kind++) begin
+      resets_across_transfer(kind, 1);
+      if (kind != 2)
+        resets_across_transfer(kind, 0);
+    end
+    core_reset();
+    wait_core_ready();
+    check_reset_values("resets: after the transfer resets");
+    load_physics();
+    for (int k = 0; k < 10; k++)
+      send(traffic.physics(19, 6, 5));
+    wait_drained();
+    check_counters("resets: final", 0);
+  endtask
+
+  // REGISTERS
+
+  task automatic test_ahb();
+    logic [11:0] addresses [$];
+    logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h210, 12'h21C, 12'h2FC, 12'h324,
+                                   12'h328, 12'h340, 12'h3FC, 12'h400, 12'hFFC};
+    logic [11:0] read_only [$] = '{12'h000, 12'h004, 12'h200, 12'h204, 12'h208, 12'h2EC, 12'h300, 12'h30C,
+                                    12'h310, 12'h320, 12'h330, 12'h33C};
+    logic [31:0] data;
+    bit error;
+
+    // fabric registers
+    expect_register(ADDR_ID, ID_VALUE, "ahb: ID");
+    expect_register(ADDR_STATUS, 32'h0, "ahb: STATUS");
+    foreach (read_only[index])
+      expect_register(read_only[index], read_only[index] == ADDR_ID ? ID_VALUE : 32'h0, "ahb: reset value");
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      logic [31:0] value = pattern == 0 ? 32'hFFFF_FFFF : (pattern == 1 ? 32'h0 : 32'h1234_5678);
+      write_register(ADDR_SCRATCH, value);
+      expect_register(ADDR_SCRATCH, value, "ahb: SCRATCH");
+    end
+
+    // configuration read-back
+    config_addresses(addresses);
+    foreach (addresses[index]) begin
+      write_register(addresses[index], 32'hFFFF_FFFF);
+      active_cfg.write(addresses[index], 32'hFFFF_FFFF);
+    end
+    check_config("ahb: all ones");
+    foreach (addresses[index]) begin
+      logic [31:0] value = random.next();
+      write_register(addresses[index], value);
+      active_cfg.write(addresses[index], value);
+    end
+    check_config("ahb: random values");
+    $display("ahb: a core register access took up to %0d wait states", max_core_waits);
+    if (max_core_waits == 0)
+      fail("ahb: core register accesses took no wait state");
+
+    // ERROR cases change nothing
+    write_register(ADDR_SCRATCH, 32'h5555_AAAA);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1, ADDR_SCRATCH, 3'(size), "ahb: size");
+        expect_error(0, ADDR_SCRATCH, 3'(size), "ahb: size");
+        expect_error(1, ADDR_STAGE1_RATIO, 3'(size), "ahb: size");
+        expect_error(0, ADDR_STAGE1_RATIO, 3'(size), "ahb: size");
+        expect_error(0, ADDR_ENGINE_SEEDS, 3'(size), "ahb: size");
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1, 12'(ADDR_SCRATCH + offset), 3'd2, "ahb: unaligned");
+      expect_error(0, 12'(ADDR_ID + offset), 3'd2, "ahb: unaligned");
+      expect_error(1, 12'(ADDR_STAGE1_RATIO + offset), 3'd2, "ahb: unaligned");
+      expect_error(0, 12'(ADDR_LANE_WAITED + offset), 3'd2, "ahb: unaligned");
+    end
+    foreach (unmapped[index]) begin
+      expect_error(0, unmapped[index], 3'd2, "ahb: unmapped");
+      expect_error(1, unmapped[index], 3'd2, "ahb: unmapped");
+    end
+    foreach (read_only[index])
+      expect_error(1, read_only[index], 3'd2, "ahb: read-only");
+    expect_register(ADDR_SCRATCH, 32'h5555_AAAA, "ahb: SCRATCH after ERROR accesses");
+    check_config("ahb: configuration after ERROR accesses");
+    foreach (read_only[index])
+      expect_register(read_only[index], read_only[index] == ADDR_ID ? ID_VALUE : 32'h0, "ahb: after ERROR writes");
+
+    // transfers back to back, an ERROR among them
+    ahb_clear();
+    ahb_add(1, ADDR_SCRATCH, 32'hCAFE_0001);
+    ahb_add(0, ADDR_SCRATCH);
+    ahb_add(1, ADDR_STAGE1_RATIO, 32'h0000_0123);
+    ahb_add(0, ADDR_STAGE1_RATIO);
+    ahb_add(0, 12'h00C);
+    ahb_add(0, ADDR_ID);
+    ahb_add(1, ADDR_STAGE3_ZWIN, 32'h0000_8181);
+    ahb_add(0, ADDR_STAGE3_ZWIN);
+    ahb_add(0, ADDR_SCRATCH);
+    ahb_run();
+    if (ahb_rdata[1] !== 32'hCAFE_0001 || ahb_rdata[3] !== 32'h0000_0123 || ahb_rdata[5] !== ID_VALUE ||
+        ahb_rdata[7] !== 32'h0000_8181 || ahb_rdata[8] !== 32'hCAFE_0001)
+      fail($sformatf("ahb: back-to-back reads gave %h %h %h %h %h", ahb_rdata[1], ahb_rdata[3], ahb_rdata[5],
+                     ahb_rdata[7], ahb_rdata[8]));
+    foreach (ahb_error[index])
+      if (ahb_error[index] != (index == 4))
+        fail($sformatf("ahb: back-to-back transfer %0d got the wrong response", index));
+    active_cfg.write(ADDR_STAGE1_RATIO, 32'h0000_0123);
+    active_cfg.write(ADDR_STAGE3_ZWIN, 32'h0000_8181);
+
+    // a transfer that this slave must not take
+    @(negedge fabric_clk);
+    bus_stall = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = ADDR_SCRATCH;
+    hsize = 3'd2;
+    @(negedge fabric_clk);
+    bus_stall = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'hDEAD_BEEF;
+    @(negedge fabric_clk);
+    htrans = 2'b10;
+    @(negedge fabric_clk);
+    htrans = 2'b00;
+    @(negedge fabric_clk);
+    expect_register(ADDR_SCRATCH, 32'hCAFE_0001, "ahb: SCRATCH after transfers not for this slave");
+
+    // counters against the seed port
+    load_physics();
+    for (int k = 0; k < 24; k++)
+      send(traffic.physics(19, 8, 5));
+    for (int k = 0; k < 6; k++) begin
+      read_register(ADDR_ENGINE_CROSSINGS, data);
+      wait_cycles(60);
+    end
+    wait_drained();
+    check_counters("ahb", max_lateness <= NO_WAIT_LATENESS);
+    ahb_access(0, ADDR_STATUS, '0, data, error);
+    if (error || data !== 32'h0)
+      fail("ahb: STATUS after traffic");
+  endtask
+
+  // RANDOM
+
+  task automatic random_traffic(int count);
+    for (int k = 0; k < count; k++) begin
+      int kind = random.range(0, 99);
+      traffic.max_slope_phi = random.range(0, 150);
+      traffic.wide_percent = random.range(0, 40);
+      traffic.max_curvature = random.range(0, 2);
+      if (kind < 5)
+        send(traffic.empty_crossing(), 22, 1);
+      else if (kind < 12)
+        send(traffic.physics(64, 0, random.range(0, 30)), 22, 1);
+      else
+        send(traffic.physics(random.range(1, 30), 10, random.range(0, 10)), 22, 1);
+    end
+  endtask
+
+  task automatic test_random();
+    tsu_config cfg = new();
+    number_stride = random.range(1, 255);
+    lost_ok = 1;
+    for (int round = 0; round < 3; round++) begin
+      random_config(cfg, random);
+      load_config(cfg);
+      ready_percent = random.range(60, 100);
+      random_traffic(80);
+      wait_drained(40000);
+      $display("random: round %0d, %0d seeds and %0d dropped crossings so far", round, seeds_seen, dropped_seen);
+    end
+    ready_percent = 100;
+    check_counters("random", 0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "dr1_dense": test_dr1();
+      "dr2_sparse": test_dr2();
+      "dr3_core_reset": test_dr3();
+      "dr4_stall": test_dr4();
+      "dr5_sequence": test_dr5();
+      "dr6_burst": test_dr6();
+      "dr8_residual": test_dr8();
+      "review": test_review();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
