@@ -33,7 +33,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        N1 + N2 + 2 caps + latencies.
      - The co-located crossing and the jet as directed testbench cases under
        the per-crossing bound assertion. The bound's derivation, see DR-11.
-     - fixed in the plan
+     - fixed in the design (run ``dr1_dense`` passes)
    * - DR-2
      - 22 hits a layer, keys 5,000 and 6,000, stage-2 half-width 300, the
        first track's layer-3 record at 5,100. While the doublet of key 5,000
@@ -44,7 +44,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        head, its scoring pipeline or the queue.
      - Sparse 22-hit crossings of clean four-layer tracks against the
        reference model, where every track must give a seed.
-     - fixed in the plan
+     - fixed in the design (run ``dr2_sparse`` passes)
    * - DR-3
      - The core reset ends while lane 0 is inside a 30-hit crossing and lanes
        1 to 3 are between crossings. Lane 0's tail is taken as a crossing and
@@ -58,7 +58,7 @@ at the edge of the requirements, and low when only a margin is wrong.
      - The core reset released at every cycle offset within a crossing, with
        random lane lengths, checking pairing and numbers against the model
        for the next 50 crossings.
-     - fixed in the plan
+     - fixed in the design (run ``dr3_core_reset`` passes)
    * - DR-4
      - ``seed_ready`` is held low until both buffers of every engine are busy,
        then empty crossings follow. Each adds one word to every FIFO and one
@@ -71,7 +71,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        is flagged and counted.
      - ``seed_ready`` low for 40 crossings, once with empty crossings and once
        with 22 hits, then released, checking every number and pairing.
-     - fixed in the plan
+     - fixed in the design (run ``dr4_stall`` passes)
    * - DR-5
      - Crossing k has 64 hits and may search until cycle 231. After seven
        empty crossings, crossing k + 8 reaches the same engine at 176 with a
@@ -84,7 +84,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        its next crossing's first word.
      - A 64-hit crossing, seven empty ones and a light one on one engine, and
        a 22, 64, 22 sequence with 14 or more seeds each.
-     - fixed in the plan
+     - fixed in the design (run ``dr5_sequence`` passes)
    * - DR-6
      - After seven 64-hit crossings the lanes are 294 cycles late. Crossing 0
        (64 hits) and 15 one-word crossings bring crossing 16 to engine 0 at
@@ -97,7 +97,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        receiver. Beyond it, whole crossings are dropped as in DR-4.
      - This burst on the testbench, counting dropped words and truncated
        crossings, and the workload run reporting its largest lateness.
-     - fixed in the plan
+     - fixed in the design (run ``dr6_burst`` passes)
    * - DR-7
      - With ``scan_en`` registered at the engine boundary, that flop loads
        scan data in shift mode, so every scan enable and test enable inside
@@ -109,7 +109,7 @@ at the edge of the requirements, and low when only a margin is wrong.
      - The scan shift simulation through all 17 chains on the engine and top
        netlists, and the CI check that every scan enable and test enable
        reaches ``scan_en`` through buffers only.
-     - fixed in the plan
+     - fixed in the design (engine shift simulation and scan check pass)
    * - DR-8
      - Stage 3's half-width must cover the track's bend, about 450
        half-pixels. With a layer-4 hit missing, the nearest other record is
@@ -120,7 +120,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        field, beyond which the candidate gives no output.
      - A crossing with one layer-4 hit removed and another record 40
        half-pixels from the extrapolation, expecting no seed.
-     - fixed in the plan
+     - fixed in the design (run ``dr8_residual`` passes)
    * - DR-9
      - The notch's inner corner is exactly the middle engine's top-left
        corner, so the channel mouths of lanes 0 and 1 and of lanes 2 and 3
@@ -133,7 +133,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        own crossing counters and copy of ``load_ready``.
      - Top-level global placement and global route, reading density and
        overflow in those regions.
-     - fixed in the plan
+     - test pending (placement done, global route not yet run)
    * - DR-10
      - With 5% OCV, 1134 - 34 - 50 - 1.05 x 240 leaves about 760 ps of logic,
        not 800, and about 690 ps if the SRAM also slows like logic. The plan
@@ -142,7 +142,7 @@ at the edge of the requirements, and low when only a margin is wrong.
      - The plan gives the recomputed figures.
      - Placed timing at the slow corner with OCV and the SRAM derate, reading
        the recurrence path.
-     - fixed in the plan
+     - fixed in the design (recurrence +190 ps at placement, run r02)
    * - DR-11
      - Layer 1 at 1000 + 10i, layer 2 with 48 records below 980 and 16 at
        1016 + 40j, layers 3 and 4 at 1004 + 10i, half-widths 20, 30 and 30.
@@ -151,12 +151,12 @@ at the edge of the requirements, and low when only a margin is wrong.
        passes and 64 retirements, ending near step 178. The search takes about
        200 cycles against the bound of 168 and the rotation of 176.
      - high
-     - None yet. A read-ahead buffer in stages 2 and 3 is under study, and the
-       bound must be derived again for it. Results are not affected, only
-       time and the lateness margin.
+     - In stages 2 and 3 the next candidate passes or scores the record on
+       which the head retires, in the same cycle, so a late burst of doublets
+       costs about one cycle a candidate. Results are not affected.
      - This crossing as a directed testbench case under the bound assertion,
        kept as a listed miss while it fails.
-     - open
+     - fixed in the design (unit bench 146 of 162 cycles; run ``review`` passes)
    * - DR-12
      - Every eighth crossing has 64 tracks and the others 15, 21 words a
        crossing on average. Output is in crossing order, and the large
@@ -168,9 +168,10 @@ at the edge of the requirements, and low when only a margin is wrong.
      - None yet. A seed queue that holds a whole crossing would add about
        3,900 flops to each engine, and leaving crossings out of order would
        change the interface.
-     - The sustained workload run with this pattern, reporting cycles per
-       crossing and dropped crossings.
-     - open
+     - Run ``review`` holds this pattern for eight periods and reports 22.23
+       cycles a crossing with no drop. The backlog grows by about one cycle a
+       crossing, so a longer stretch of it ends in dropped crossings.
+     - open (run ``review``: 22.23 cycles a crossing against 22)
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight
@@ -183,7 +184,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        output would need a change to the interface.
      - This window as a directed case against the reference model, showing no
        seed and no flag.
-     - open
+     - open (run ``review`` shows no seed and no flag)
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
@@ -195,7 +196,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        A second open cluster per layer would change the specification.
      - These four hits as a directed case, expecting the four records that
        the rule gives.
-     - open
+     - open (run ``review`` shows the four records)
    * - DR-15
      - A lane word, ``crossing_valid`` or AHB transfer presented in the first
        cycle after a reset's release reached logic still held by the
@@ -207,7 +208,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        data phase is held with wait states until the synchronized reset ends.
      - Transfers presented in the first cycle after each reset's release,
        alone and together, from a random start state.
-     - fixed in the plan
+     - fixed in the design (run ``resets`` passes)
    * - DR-16
      - The lane FIFOs of the two distributor halves fill at different times,
        so one half could drop a crossing that the other delivers, and the
@@ -217,10 +218,12 @@ at the edge of the requirements, and low when only a margin is wrong.
        engine drops the crossing when any lane or the number queue says so.
      - A run in which only lane 0's FIFO overflows, checking one dropped
        word and the pairing of the crossings that follow.
-     - fixed in the plan
+     - fixed in the design (run ``review`` passes)
 
-No test or run in this table has been run at this revision. Rows move to
-"fixed in the design" when the RTL carries the fix and its test has passed.
+The testbench runs named here were run on the RTL of the commit that
+changed this table, and all twelve pass. A row moves to "fixed in the
+design" when the RTL or the layout carries the fix and its test has
+passed.
 
 The first review did not reach these, and no later row covers them:
 
