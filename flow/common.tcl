@@ -44,7 +44,7 @@ proc liberty_files {corner} {
   return $files
 }
 
-proc read_libraries {corner {extra_lefs {}} {extra_libs {}}} {
+proc read_lefs {extra_lefs} {
   global tech_lef cell_lefs platform_dir sram_master
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -54,8 +54,28 @@ proc read_libraries {corner {extra_lefs {}} {extra_libs {}}} {
   foreach lef $extra_lefs {
     read_lef $lef
   }
+}
+
+proc read_libraries {corner {extra_lefs {}} {extra_libs {}}} {
+  read_lefs $extra_lefs
   foreach lib [concat [liberty_files $corner] $extra_libs] {
     read_liberty $lib
+  }
+}
+
+# From the clock tree on, setup and hold are repaired at the slow and fast corners together.
+# Extra Liberty is given as a dictionary from corner to files.
+proc read_corner_libraries {corners {extra_lefs {}} {extra_libs {}}} {
+  read_lefs $extra_lefs
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [liberty_files $corner]
+    if {[dict exists $extra_libs $corner]} {
+      lappend files {*}[dict get $extra_libs $corner]
+    }
+    foreach lib $files {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -121,4 +141,53 @@ proc find_site {name} {
     }
   }
   error "no site $name in the LEF libraries"
+}
+
+# STAGE SUMMARY
+# Cell counts leave the taps and fill aside. Slacks and TNS are in the timer's unit (ps), one line a corner.
+proc physical_cell {master} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+}
+
+# The netlist of a finished level leaves fill out, and keeps the taps as the placed netlist does.
+proc final_fill_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $name] && $name ni $masters} {
+      lappend masters $name
+    }
+  }
+  return $masters
+}
+
+proc report_stage {corners path} {
+  set cells 0
+  set physical 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[physical_cell [$inst getMaster]]} {
+      incr physical
+    } else {
+      incr cells
+    }
+  }
+  set lines [list "cells $cells (taps and fill $physical)"]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_clock_skew -corner $corner -digits 1
+    report_clock_latency -corner $corner -include_internal_latency -digits 1
+    lappend lines "== $corner clocks" [string trim [sta::redirect_string_end]]
+  }
+  set handle [open $path w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  puts [join $lines "\n"]
 }

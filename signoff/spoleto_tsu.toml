@@ -57,9 +57,117 @@ model = ["model/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "tsu_engine"
-lef = "build/tsu_engine/views/tsu_engine.lef"
+lef = "build/tsu_engine/handoff/tsu_engine.lef"
 gds = "build/tsu_engine/final.gds"
-lib = { slow = "build/tsu_engine/views/tsu_engine_SS.lib", typical = "build/tsu_engine/views/tsu_engine_TT.lib", fast = "build/tsu_engine/views/tsu_engine_FF.lib" }
+lib = { slow = "build/tsu_engine/handoff/tsu_engine_SS.lib", typical = "build/tsu_engine/handoff/tsu_engine_TT.lib", fast = "build/tsu_engine/handoff/tsu_engine_FF.lib" }
+
+# POWER
+# An assumption about the package: a 16 um bump of each supply every 43.2 um each way, on every
+# second M9 strap of its net, the VSS grid offset by half a pitch from the VDD grid. M9 is thin,
+# so each bump is given as three points along its strap under the pad rather than one.
+[power]
+sources.VDD = [
+  ["M9", 8.6, 15.6], ["M9", 8.6, 21.6], ["M9", 8.6, 27.6],
+  ["M9", 8.6, 58.8], ["M9", 8.6, 64.8], ["M9", 8.6, 70.8],
+  ["M9", 8.6, 102.0], ["M9", 8.6, 108.0], ["M9", 8.6, 114.0],
+  ["M9", 51.8, 15.6], ["M9", 51.8, 21.6], ["M9", 51.8, 27.6],
+  ["M9", 51.8, 58.8], ["M9", 51.8, 64.8], ["M9", 51.8, 70.8],
+  ["M9", 51.8, 102.0], ["M9", 51.8, 108.0], ["M9", 51.8, 114.0],
+  ["M9", 95.0, 15.6], ["M9", 95.0, 21.6], ["M9", 95.0, 27.6],
+  ["M9", 95.0, 58.8], ["M9", 95.0, 64.8], ["M9", 95.0, 70.8],
+  ["M9", 95.0, 102.0], ["M9", 95.0, 108.0], ["M9", 95.0, 114.0],
+  ["M9", 138.2, 15.6], ["M9", 138.2, 21.6], ["M9", 138.2, 27.6],
+  ["M9", 138.2, 58.8], ["M9", 138.2, 64.8], ["M9", 138.2, 70.8],
+  ["M9", 138.2, 102.0], ["M9", 138.2, 108.0], ["M9", 138.2, 114.0],
+  ["M9", 181.4, 15.6], ["M9", 181.4, 21.6], ["M9", 181.4, 27.6],
+  ["M9", 181.4, 58.8], ["M9", 181.4, 64.8], ["M9", 181.4, 70.8],
+  ["M9", 181.4, 102.0], ["M9", 181.4, 108.0], ["M9", 181.4, 114.0],
+  ["M9", 181.4, 145.2], ["M9", 181.4, 151.2], ["M9", 181.4, 157.2],
+  ["M9", 181.4, 188.4], ["M9", 181.4, 194.4], ["M9", 181.4, 200.4],
+  ["M9", 181.4, 231.6], ["M9", 181.4, 237.6], ["M9", 181.4, 243.6],
+  ["M9", 224.6, 15.6], ["M9", 224.6, 21.6], ["M9", 224.6, 27.6],
+  ["M9", 224.6, 58.8], ["M9", 224.6, 64.8], ["M9", 224.6, 70.8],
+  ["M9", 224.6, 102.0], ["M9", 224.6, 108.0], ["M9", 224.6, 114.0],
+  ["M9", 224.6, 145.2], ["M9", 224.6, 151.2], ["M9", 224.6, 157.2],
+  ["M9", 224.6, 188.4], ["M9", 224.6, 194.4], ["M9", 224.6, 200.4],
+  ["M9", 224.6, 231.6], ["M9", 224.6, 237.6], ["M9", 224.6, 243.6],
+  ["M9", 267.8, 15.6], ["M9", 267.8, 21.6], ["M9", 267.8, 27.6],
+  ["M9", 267.8, 58.8], ["M9", 267.8, 64.8], ["M9", 267.8, 70.8],
+  ["M9", 267.8, 102.0], ["M9", 267.8, 108.0], ["M9", 267.8, 114.0],
+  ["M9", 267.8, 145.2], ["M9", 267.8, 151.2], ["M9", 267.8, 157.2],
+  ["M9", 267.8, 188.4], ["M9", 267.8, 194.4], ["M9", 267.8, 200.4],
+  ["M9", 267.8, 231.6], ["M9", 267.8, 237.6], ["M9", 267.8, 243.6],
+  ["M9", 311.0, 15.6], ["M9", 311.0, 21.6], ["M9", 311.0, 27.6],
+  ["M9", 311.0, 58.8], ["M9", 311.0, 64.8], ["M9", 311.0, 70.8],
+  ["M9", 311.0, 102.0], ["M9", 311.0, 108.0], ["M9", 311.0, 114.0],
+  ["M9", 311.0, 145.2], ["M9", 311.0, 151.2], ["M9", 311.0, 157.2],
+  ["M9", 311.0, 188.4], ["M9", 311.0, 194.4], ["M9", 311.0, 200.4],
+  ["M9", 311.0, 231.6], ["M9", 311.0, 237.6], ["M9", 311.0, 243.6],
+  ["M9", 354.2, 15.6], ["M9", 354.2, 21.6], ["M9", 354.2, 27.6],
+  ["M9", 354.2, 58.8], ["M9", 354.2, 64.8], ["M9", 354.2, 70.8],
+  ["M9", 354.2, 102.0], ["M9", 354.2, 108.0], ["M9", 354.2, 114.0],
+  ["M9", 354.2, 145.2], ["M9", 354.2, 151.2], ["M9", 354.2, 157.2],
+  ["M9", 354.2, 188.4], ["M9", 354.2, 194.4], ["M9", 354.2, 200.4],
+  ["M9", 354.2, 231.6], ["M9", 354.2, 237.6], ["M9", 354.2, 243.6],
+  ["M9", 397.4, 15.6], ["M9", 397.4, 21.6], ["M9", 397.4, 27.6],
+  ["M9", 397.4, 58.8], ["M9", 397.4, 64.8], ["M9", 397.4, 70.8],
+  ["M9", 397.4, 102.0], ["M9", 397.4, 108.0], ["M9", 397.4, 114.0],
+  ["M9", 397.4, 145.2], ["M9", 397.4, 151.2], ["M9", 397.4, 157.2],
+  ["M9", 397.4, 188.4], ["M9", 397.4, 194.4], ["M9", 397.4, 200.4],
+  ["M9", 397.4, 231.6], ["M9", 397.4, 237.6], ["M9", 397.4, 243.6],
+  ["M9", 440.6, 15.6], ["M9", 440.6, 21.6], ["M9", 440.6, 27.6],
+  ["M9", 440.6, 58.8], ["M9", 440.6, 64.8], ["M9", 440.6, 70.8],
+  ["M9", 440.6, 102.0], ["M9", 440.6, 108.0], ["M9", 440.6, 114.0],
+  ["M9", 440.6, 145.2], ["M9", 440.6, 151.2], ["M9", 440.6, 157.2],
+  ["M9", 440.6, 188.4], ["M9", 440.6, 194.4], ["M9", 440.6, 200.4],
+  ["M9", 440.6, 231.6], ["M9", 440.6, 237.6], ["M9", 440.6, 243.6],
+]
+sources.VSS = [
+  ["M9", 27.0, 37.2], ["M9", 27.0, 43.2], ["M9", 27.0, 49.2],
+  ["M9", 27.0, 80.4], ["M9", 27.0, 86.4], ["M9", 27.0, 92.4],
+  ["M9", 27.0, 123.6], ["M9", 27.0, 129.6], ["M9", 27.0, 135.6],
+  ["M9", 70.2, 37.2], ["M9", 70.2, 43.2], ["M9", 70.2, 49.2],
+  ["M9", 70.2, 80.4], ["M9", 70.2, 86.4], ["M9", 70.2, 92.4],
+  ["M9", 70.2, 123.6], ["M9", 70.2, 129.6], ["M9", 70.2, 135.6],
+  ["M9", 113.4, 37.2], ["M9", 113.4, 43.2], ["M9", 113.4, 49.2],
+  ["M9", 113.4, 80.4], ["M9", 113.4, 86.4], ["M9", 113.4, 92.4],
+  ["M9", 113.4, 123.6], ["M9", 113.4, 129.6], ["M9", 113.4, 135.6],
+  ["M9", 156.6, 37.2], ["M9", 156.6, 43.2], ["M9", 156.6, 49.2],
+  ["M9", 156.6, 80.4], ["M9", 156.6, 86.4], ["M9", 156.6, 92.4],
+  ["M9", 156.6, 123.6], ["M9", 156.6, 129.6], ["M9", 156.6, 135.6],
+  ["M9", 156.6, 166.8], ["M9", 156.6, 172.8], ["M9", 156.6, 178.8],
+  ["M9", 156.6, 210.0], ["M9", 156.6, 216.0], ["M9", 156.6, 222.0],
+  ["M9", 199.8, 37.2], ["M9", 199.8, 43.2], ["M9", 199.8, 49.2],
+  ["M9", 199.8, 80.4], ["M9", 199.8, 86.4], ["M9", 199.8, 92.4],
+  ["M9", 199.8, 123.6], ["M9", 199.8, 129.6], ["M9", 199.8, 135.6],
+  ["M9", 199.8, 166.8], ["M9", 199.8, 172.8], ["M9", 199.8, 178.8],
+  ["M9", 199.8, 210.0], ["M9", 199.8, 216.0], ["M9", 199.8, 222.0],
+  ["M9", 243.0, 37.2], ["M9", 243.0, 43.2], ["M9", 243.0, 49.2],
+  ["M9", 243.0, 80.4], ["M9", 243.0, 86.4], ["M9", 243.0, 92.4],
+  ["M9", 243.0, 123.6], ["M9", 243.0, 129.6], ["M9", 243.0, 135.6],
+  ["M9", 243.0, 166.8], ["M9", 243.0, 172.8], ["M9", 243.0, 178.8],
+  ["M9", 243.0, 210.0], ["M9", 243.0, 216.0], ["M9", 243.0, 222.0],
+  ["M9", 286.2, 37.2], ["M9", 286.2, 43.2], ["M9", 286.2, 49.2],
+  ["M9", 286.2, 80.4], ["M9", 286.2, 86.4], ["M9", 286.2, 92.4],
+  ["M9", 286.2, 123.6], ["M9", 286.2, 129.6], ["M9", 286.2, 135.6],
+  ["M9", 286.2, 166.8], ["M9", 286.2, 172.8], ["M9", 286.2, 178.8],
+  ["M9", 286.2, 210.0], ["M9", 286.2, 216.0], ["M9", 286.2, 222.0],
+  ["M9", 329.4, 37.2], ["M9", 329.4, 43.2], ["M9", 329.4, 49.2],
+  ["M9", 329.4, 80.4], ["M9", 329.4, 86.4], ["M9", 329.4, 92.4],
+  ["M9", 329.4, 123.6], ["M9", 329.4, 129.6], ["M9", 329.4, 135.6],
+  ["M9", 329.4, 166.8], ["M9", 329.4, 172.8], ["M9", 329.4, 178.8],
+  ["M9", 329.4, 210.0], ["M9", 329.4, 216.0], ["M9", 329.4, 222.0],
+  ["M9", 372.6, 37.2], ["M9", 372.6, 43.2], ["M9", 372.6, 49.2],
+  ["M9", 372.6, 80.4], ["M9", 372.6, 86.4], ["M9", 372.6, 92.4],
+  ["M9", 372.6, 123.6], ["M9", 372.6, 129.6], ["M9", 372.6, 135.6],
+  ["M9", 372.6, 166.8], ["M9", 372.6, 172.8], ["M9", 372.6, 178.8],
+  ["M9", 372.6, 210.0], ["M9", 372.6, 216.0], ["M9", 372.6, 222.0],
+  ["M9", 415.8, 37.2], ["M9", 415.8, 43.2], ["M9", 415.8, 49.2],
+  ["M9", 415.8, 80.4], ["M9", 415.8, 86.4], ["M9", 415.8, 92.4],
+  ["M9", 415.8, 123.6], ["M9", 415.8, 129.6], ["M9", 415.8, 135.6],
+  ["M9", 415.8, 166.8], ["M9", 415.8, 172.8], ["M9", 415.8, 178.8],
+  ["M9", 415.8, 210.0], ["M9", 415.8, 216.0], ["M9", 415.8, 222.0],
+]
 
 # CROSSINGS
 [[crossing]]

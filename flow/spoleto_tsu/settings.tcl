@@ -33,3 +33,21 @@ set tie_group_size 16
 # PLACEMENT
 set place_density 0.6
 set corner SS
+
+# CLOCK TREE
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30                ;# ps
+set hold_margin 4                    ;# ps
+
+# ROUTING
+set min_clock_layer M4
+set route_adjustment 0.2
+set route_iterations 1               ;# bounds the run while the spine overflows
+
+# FILL
+# Fill follows the threshold of its neighbours, so each flavour needs its own.
+set decap_cells {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

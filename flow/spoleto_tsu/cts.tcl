@@ -1,0 +1,54 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/spoleto_tsu/settings.tcl
+
+# The engines come in by their routed views, whose Liberty carries each engine's own insertion delay.
+# The tree builder reads it, so the engines' clock pins are reached that much earlier than the top's registers.
+set handoff_dir $build_dir/tsu_engine/handoff
+read_corner_libraries $timing_corners [list $handoff_dir/tsu_engine.lef] \
+  [dict create SS $handoff_dir/tsu_engine_SS.lib FF $handoff_dir/tsu_engine_FF.lib]
+load_stage spoleto_tsu placed
+read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+apply_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set report_dir $build_dir/spoleto_tsu/reports
+file mkdir $report_dir
+
+# PORT BUFFERS
+# The clocks and scan_en, which is held by case analysis, are left out.
+buffer_ports
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
+estimate_parasitics -placement
+report_stage $timing_corners $report_dir/cts_tree.rpt
+
+# REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# CHECKS
+# With two corners loaded the timer counts the unused inputs (htrans[0] and the reserved lane bits)
+# as open endpoints, so the constraint check stays with the placement stage, which has one corner.
+check_macros
+check_supplies {VDD VSS}
+
+# REPORTS
+report_stage $timing_corners $report_dir/cts.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
+
+save_stage spoleto_tsu cts
