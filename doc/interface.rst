@@ -513,7 +513,8 @@ AHB-Lite and scan ports
    * - ``scan_out``
      - out
      - 17
-     - chain outputs
+     - chain outputs; with ``scan_en`` low each shows the last flop of its
+       chain, which no reset loads, and carries nothing
 
 A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high.
 BUSY and IDLE get a zero-wait OKAY response. An ERROR takes two cycles, the
