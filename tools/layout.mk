@@ -138,3 +138,68 @@ test-floorplan:
 test-flow-checks: place-engine
 	$(LAYOUT_TOOL) tests/cases/flow_checks.tcl > $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log; exit 1; }
 	grep -E '^(refused|flow checks)' $(LAYOUT_BUILD)/tsu_engine/logs/flow_checks.log
+
+# CLOCK TREE, ROUTING AND GDS
+# The GDS is streamed from the final DEF by KLayout, with the kit's cells merged in as instances
+# and the routed engine's own GDS at the top. The list RAM has no layout in the platform and stays empty.
+KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_64x28.lef
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+HANDOFF := $(LAYOUT_BUILD)/tsu_engine/handoff
+HANDOFF_VIEWS := $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib $(HANDOFF)/tsu_engine_FF.lib
+
+# $(call gds_merge,LEVEL,EXTRA LEFS,EXTRA GDS)
+define gds_merge
+	@sums=$$(sha256sum scripts/gds_merge.py $(LAYOUT_BUILD)/$(1)/final.def $(2) $(3)) || exit 1; \
+	hash=$$(echo "$$sums" | sha256sum | cut -c1-64); \
+	stamp=$(LAYOUT_BUILD)/$(1)/logs/gds.hash; \
+	if [ -f $(LAYOUT_BUILD)/$(1)/final.gds ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	  echo "$(1) gds: inputs unchanged"; \
+	else \
+	  rm -f $$stamp $(LAYOUT_BUILD)/$(1)/final.gds; \
+	  /usr/bin/time -f "$(1) gds: %e s wall, %M kB peak" -o $(LAYOUT_BUILD)/$(1)/logs/gds.time \
+	    $(PYTHON) scripts/gds_merge.py --def $(LAYOUT_BUILD)/$(1)/final.def --tech $(KLAYOUT_TECH) \
+	    $(addprefix --lef ,$(GDS_LEFS) $(2)) $(addprefix --gds ,$(GDS_CELLS) $(3)) --empty 'fakeram7_*' \
+	    --out $(LAYOUT_BUILD)/$(1)/final.gds > $(LAYOUT_BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_BUILD)/$(1)/logs/gds.log; exit 1; }; \
+	  grep "^gds merge" $(LAYOUT_BUILD)/$(1)/logs/gds.log; cat $(LAYOUT_BUILD)/$(1)/logs/gds.time; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+.PHONY: route-engine final-engine handoff-engine route-top final-top
+
+# ENGINE
+route-engine: place-engine
+	$(call layout_run,tsu_engine,cts,flow/tsu_engine/cts.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/placed.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/cts.def)
+	$(call layout_run,tsu_engine,route,flow/tsu_engine/route.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/cts.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/routed.def)
+	@head -n 3 $(LAYOUT_BUILD)/tsu_engine/reports/route_repaired.rpt
+
+final-engine: route-engine
+	$(call layout_run,tsu_engine,finish,flow/tsu_engine/finish.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/routed.def $(LAYOUT_SDC),$(LAYOUT_BUILD)/tsu_engine/final.def)
+	$(call gds_merge,tsu_engine,,)
+	$(call layout_image,tsu_engine,final,)
+	$(call layout_run,tsu_engine,parasitics,flow/tsu_engine/parasitics.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_SDC),$(LAYOUT_BUILD)/tsu_engine/final_SS.spef)
+	@head -n 3 $(LAYOUT_BUILD)/tsu_engine/reports/final.rpt
+
+# Each corner's view is written in a session of its own.
+handoff-engine: final-engine
+	$(call layout_run,tsu_engine,handoff_SS,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_SS.lib,VIEW_CORNER=SS)
+	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
+	@test -s $(HANDOFF)/tsu_engine.lef && test -s $(HANDOFF)/tsu_engine.v || { echo "tsu_engine hand-off: no abstract or netlist"; exit 1; }
+
+# TOP
+route-top: place-top handoff-engine
+	$(call layout_run,spoleto_tsu,cts,flow/spoleto_tsu/cts.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/placed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/cts.def)
+	$(call layout_run,spoleto_tsu,route,flow/spoleto_tsu/route.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/cts.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/routed.def)
+	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/route_global.rpt
+
+final-top: route-top
+	$(call layout_run,spoleto_tsu,finish,flow/spoleto_tsu/finish.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final.def)
+	$(call gds_merge,spoleto_tsu,$(HANDOFF)/tsu_engine.lef,$(LAYOUT_BUILD)/tsu_engine/final.gds)
+	$(call layout_image,spoleto_tsu,final,$(HANDOFF)/tsu_engine.lef)
+	$(call layout_run,spoleto_tsu,parasitics,flow/spoleto_tsu/parasitics.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/final.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef)
+	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/final.rpt

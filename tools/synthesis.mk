@@ -26,7 +26,7 @@ ENGINE_SDC ?= constraints/tsu_engine.func.sdc
 ENGINE_SYNTH_INPUTS = tools/synthesize.tcl $(ENGINE_SDC) $(dir $(ENGINE_SDC))tsu_engine.common.sdc \
     $(CELLS)/dont_use.txt $(ENGINE_RTL) $(SYNTH_LIBS)
 
-.PHONY: synth-engine synth-top eqcheck-engine
+.PHONY: synth-engine synth-top equiv-engine
 
 # $(call synthesize,TOP,FOLDER,SOURCES,SDC,BLACKBOXES,PARAMETERS,ALLOWED MACROS)
 define synthesize
@@ -74,7 +74,7 @@ synth-top: $(TOP_SYNTH)/spoleto_tsu.v
 EQ_DIR = $(realpath $(BUILD))/tsu_engine/eqcheck
 EQ_BUDGET_S ?= 3600
 
-eqcheck-engine: $(ENGINE_SYNTH)/tsu_engine.v
+equiv-engine: $(ENGINE_SYNTH)/tsu_engine.v
 	@echo "equivalence of $< against the RTL in $(EQ_DIR)"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/inputs
@@ -97,8 +97,8 @@ eqcheck-engine: $(ENGINE_SYNTH)/tsu_engine.v
 EQ_PLACED_DIR = $(realpath $(BUILD))/tsu_engine/eqcheck_placed
 PLACED_ENGINE_NETLIST = $(BUILD)/tsu_engine/scan/tsu_engine.v
 
-.PHONY: eqcheck-engine-placed
-eqcheck-engine-placed: scan-netlist-engine
+.PHONY: equiv-engine-placed
+equiv-engine-placed: scan-netlist-engine
 	@echo "equivalence of $(PLACED_ENGINE_NETLIST) against the RTL in $(EQ_PLACED_DIR)"
 	@rm -rf $(EQ_PLACED_DIR)
 	@mkdir -p $(EQ_PLACED_DIR)/inputs
