@@ -69,3 +69,23 @@ test-cells: $(CELL_LISTS)
 	exit $$status
 
 include $(wildcard tools/*.mk)
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-layout ci-early
+ci: ci-function ci-layout ci-early
+
+# The engine is tested where it stands, by the top's testbench, so one run of the bench and its
+# mutants serves both levels; the engine's own run checks its configuration and lock.
+ci-function:
+	$(SIGNOFF) run signoff/tsu_engine.toml --only lock,design --out $(CI_OUT)/engine_function
+	$(SIGNOFF) run signoff/spoleto_tsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+
+ci-layout: test-cells test-floorplan test-scan place-engine check-floorplan-engine check-scan-engine scan-sim-engine \
+	test-flow-checks equiv-engine-placed synth-top check-cells
+
+ci-early: place-engine views-engine synth-top
+	$(SIGNOFF) run signoff/tsu_engine.toml --early $(BUILD)/tsu_engine/placed.def --out $(CI_OUT)/engine_early
+	$(SIGNOFF) run signoff/spoleto_tsu.toml --early $(BUILD)/spoleto_tsu/synth/spoleto_tsu.v --out $(CI_OUT)/top_early
