@@ -188,6 +188,17 @@ reason = "held by the sender until the handshake completes, and taken only after
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and each engine's scan inputs then come from the last flop of the top's share of its chain"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ start a transfer alike, and BUSY and IDLE alike"
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_data[29]", "lane0_data[30]", "lane1_data[29]", "lane1_data[30]", "lane2_data[29]", "lane2_data[30]", "lane3_data[29]", "lane3_data[30]"]
+reason = "bits 30:29 of a lane word are reserved and ignored on input"
