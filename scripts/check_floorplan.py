@@ -34,10 +34,10 @@ def read_settings(path):
         text = re.sub(r";\s*#.*$", "", line).strip()
         if not text or text.startswith("#"):
             continue
-        match = re.fullmatch(r"set\s+(\w+)\s+(\S+)", text)
+        match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
         if not match:
             raise Unreadable(f"{path}:{number}: cannot read '{line.strip()}'")
-        values[match.group(1)] = match.group(2)
+        values[match.group(1)] = match.group(2).strip("{}")
     return values
 
 
