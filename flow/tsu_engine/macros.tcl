@@ -28,15 +28,19 @@ set ram_width [microns [$master getWidth]]
 set ram_height [microns [$master getHeight]]
 
 # STACKS
-# Both stacks are centred on the core height and listed from north to south. The foot of the stack
-# is snapped to a common multiple of the row height and the M4 pitch, so that the RAM pins lie on tracks.
-set stack_height [expr {4 * $ram_height}]
+# Both stacks are centred on the core height and listed from north to south. Each RAM foot is snapped
+# to a common multiple of the row height, the M4 pitch and the M6 strap pitch, so that the RAM pins lie
+# on tracks and every RAM has the same supply pair of M6 straps across its middle.
+# The RAMs stand apart because, abutted, the router could not reach rd_out[0], 48 nm above the foot of
+# its RAM, without breaking M4 spacing to the RAM below.
+set ram_pitch [expr {$ram_height + $ram_gap}]
+set stack_height [expr {3 * $ram_pitch + $ram_height}]
 set stack_ly [snap [expr {($core_ly + $core_uy - $stack_height) / 2}] $macro_y_grid]
 set stack_uy [expr {$stack_ly + $stack_height}]
 set west_x $core_lx
 set east_x [expr {$core_ux - $ram_width}]
 for {set i 0} {$i < 4} {incr i} {
-  set y [expr {$stack_uy - ($i + 1) * $ram_height}]
+  set y [expr {$stack_uy - $i * $ram_pitch - $ram_height}]
   place_macro -macro_name [lindex $rams $i] -location [list $west_x $y] -orientation $west_orientation -exact
   place_macro -macro_name [lindex $rams [expr {$i + 4}]] -location [list $east_x $y] -orientation $east_orientation -exact
 }
@@ -61,6 +65,8 @@ set blockage [odb::dbBlockage_create $block [dbu [expr {$east_strip_ux - $macro_
 $blockage setSoft
 
 # ROWS
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Rows are cut up to the middle of each gap between RAMs. Rows left in a gap would lie under the
+# stack's hard keep-out, with taps at their ends that no legalizer accepts there.
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {max($macro_halo, $ram_gap / 2)}]
 
 save_stage tsu_engine macros

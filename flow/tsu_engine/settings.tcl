@@ -7,7 +7,8 @@ set max_routing_layer M6
 
 # MACROS
 set macro_halo 1.08
-set macro_y_grid 2.16                ;# rows of 0.27 and M4 tracks of 0.048
+set ram_gap 4.8                      ;# between RAMs in a stack, so that the RAM pitch is 10.8
+set macro_y_grid 10.8                ;# rows of 0.27, M4 tracks of 0.048 and M6 pairs of 5.4
 set macro_pin_keepout 4.32           ;# soft, beyond the halo on the pin side
 set west_orientation MY
 set east_orientation R0
@@ -21,7 +22,7 @@ set clock_slot 2.0
 # POWER
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set sram_strap_width 0.216
@@ -41,7 +42,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30                ;# ps
-set hold_margin 6                    ;# ps, for the slack that flat timing takes off at the top
+set hold_margin 10                   ;# ps, for the slack that flat timing takes off at the top
 
 # ROUTING
 set min_clock_layer M4
