@@ -1,4 +1,4 @@
-// Flop-based FIFO whose head word is read straight from storage.
+// Flop-based FIFO whose head word is read straight from storage through a one-hot select.
 module tsu_fifo #(
     parameter int WIDTH = 8,
     parameter int DEPTH = 4,
@@ -18,7 +18,7 @@ module tsu_fifo #(
 
     logic [WIDTH-1:0]       storage [DEPTH];
     logic [PTR_WIDTH-1:0]   write_ptr;
-    logic [PTR_WIDTH-1:0]   read_ptr;
+    logic [DEPTH-1:0]       read_select;     // one-hot read pointer
     logic [COUNT_WIDTH-1:0] count_next;
 
     // STORAGE
@@ -28,7 +28,14 @@ module tsu_fifo #(
         end
     end
 
-    assign head = storage[read_ptr];
+    // The read is an AND-OR over the storage rather than a decoded index, so the head of a deep
+    // FIFO spread over a channel costs no decoder in front of the mux.
+    always_comb begin
+        head = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            head = head | (storage[entry] & {WIDTH{read_select[entry]}});
+        end
+    end
 
     // POINTERS AND FLAGS
     assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
@@ -36,7 +43,7 @@ module tsu_fifo #(
     always_ff @(posedge clk) begin
         if (rst) begin
             write_ptr <= '0;
-            read_ptr <= '0;
+            read_select <= DEPTH'(1);
             count <= '0;
             empty <= 1'b1;
             full <= 1'b0;
@@ -45,7 +52,7 @@ module tsu_fifo #(
                 write_ptr <= (write_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
             end
             if (pop) begin
-                read_ptr <= (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
             count <= count_next;
             empty <= count_next == '0;
