@@ -86,9 +86,10 @@ is the latest cycle for which no word has negative lateness. **The
 lateness of every word must stay at or below 140 cycles.** The bound assumes
 at most 64 words a lane in a crossing, and every further word takes one cycle
 off it. Within the bound no lane word and no crossing number is lost. The
-bound rests on the engines' search time, which the Spoleto-TSU plan shows to
-run about 30 cycles long for some crossings (section Where the argument
-fails). Such crossings take the same amount off the margin.
+bound rests on the engines' search time, which the testbench asserts on
+every crossing but which the Spoleto-TSU plan derives only as an estimate
+(section Where the argument fails). A crossing whose search ran past it
+would take the difference off the margin.
 
 Beyond it the block stays framed and numbered but drops whole crossings. Each
 dropped crossing returns one word with ``empty``, ``truncated`` and ``last``

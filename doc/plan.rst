@@ -196,31 +196,33 @@ one retirement, and the first needs three records. Stage 2 therefore takes
 and ends near step 178. Stage 3 sees the same pattern on layer 4 at the same
 rate and ends a few steps after stage 2.
 
-The stages need about 180 steps where the argument allows 144 (128 + 16).
-With the same 24 cycles of latency the search ends about 200 cycles after the
-crossing's last word, against a bound of 168 and beyond the 176-cycle
-rotation. **The bound does not hold for every input of up to 64 records a
-layer.** This is open item DR-11 of the Spoleto-TSU design review. The
-figures above are counted by hand. The testbench case for this crossing has
-not been run yet.
+In that form the stages needed about 180 steps where the argument allows 144
+(128 + 16), and the search ended about 200 cycles after the crossing's last
+word, against a bound of 168 and beyond the 176-cycle rotation. This was
+DR-11 of the Spoleto-TSU design review.
 
-What follows from it:
+The design now closes it in stages 2 and 3. When the head retires on a
+record above its window, the next candidate compares the same record with
+its own window in the same cycle and passes or scores it there, so a
+retirement no longer costs a step of its own. Stage 2 then takes one step a
+doublet in this crossing, 64 steps from step 50, and ends near step 114,
+with stage 3 a few steps behind. The unit's own bench measures 146 cycles
+against its 2N + 34 = 162, and the testbench's ``review`` run passes this
+crossing under the engine's bound assertion. Stage 1 keeps the two-step
+form, because its best pick still reads the history a cycle after the lane
+checks, and its N1 + N2 steps are the base of the bound in any case.
+
+What still holds from this:
 
 - Results are not affected, because the window procedure does not depend on
   timing.
-- The testbench assertion of the per-crossing bound will fail on this
-  crossing. It stays in as a listed miss until the design changes.
-- Every cycle past the bound comes off the lane lateness margin derived
-  below, so for crossings like this one the margin falls from 147 to about
-  115 cycles.
-- The only bound we can show today is the serial one. In every cycle some
+- The bound is asserted on every crossing of every testbench run, with N the
+  largest record count of the four layers. The argument above is an
+  estimate, not a proof: the smallest margin seen over random traffic in the
+  unit's bench is 6 cycles.
+- The only bound we can prove today is the serial one. In every cycle some
   stage takes a step or a latency is running, so a search ends within
   (N1 + N2) + (N1 + N3) + (N1 + N4) + 24 cycles, 408 at 64 records a layer.
-
-The change under study is a read-ahead buffer in stages 2 and 3. It would let
-an idle stage fetch the records at and above its skip bound, and let a stage
-pass a record and retire its head in the same cycle. The bound has to be
-derived again for it before it is adopted.
 
 Lane lateness and overflow
 --------------------------
@@ -536,8 +538,13 @@ each stack blocks about 17.6 by 29 um, 1,020 um² for the two. The wider halo
 keeps other logic back from the pins, so that the hold buffers can be placed
 right at them. Each SRAM input needs about 50 ps of hold at every corner,
 about five buffers. The total of
-8,590 um² at 2:1 is 131 by 65.5 um. We plan 130 by 65 um (8,450 um², 53%
-utilization) and resize after the first synthesis.
+8,590 um² at 2:1 is 131 by 65.5 um. We planned 130 by 65 um (8,450 um², 53%
+utilization) and resized after the first synthesis. The layout sizes the
+core from the netlist's cell area, flops counted at their scan twins, at 52%
+and 2:1. At run r05 that gives 138.7 by 69.4 um (140.9 by 71.6 um die), and
+the RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
+so that no RAM pin wire runs into the spacing of the RAM below and each RAM
+has a strap pair across it.
 
 - The stacks stand at the west and east edges, flush with the core edge,
   with their pins (all on the macro's left edge, on M4) facing the logic
@@ -699,9 +706,10 @@ whose enable is a write to the bank or the reset.
 Power grid
 ----------
 
-- The engine has M1 rails, with M5 and M6 straps over the whole block. The
-  M6 straps are the supply pins of the engine, and the macros connect to the
-  straps.
+- The engine has M1 rails, with M5 straps at a 2.7 um pitch and M6 straps at
+  5.4 um over the whole block, and a denser macro grid over each RAM. The
+  M6 straps are the supply pins of the engine. Run r05 measured 0.64% drop
+  on VDD and 0.66% on VSS against 0.7%.
 - The top has M7 straps that join the engines' M6 straps, and an M8 and M9
   mesh fed at the chip's bumps.
 
@@ -709,7 +717,10 @@ The static drop limit of 2% is shared as 0.7% in the engine and 1.3% at the
 top, because the drops of the two levels add. The engine gets the smaller
 share because its straps compete with its signals on M5 and M6, while M8 and
 M9 at the top carry power alone. The eight SRAMs, counted at 1.2 mW each,
-are a large part of the load of an engine on the grid. Strap pitches and widths
+are a large part of the load of an engine on the grid. Note that the
+sign-off adds those 1.2 mW to the 2.5 mW that the RAM's Liberty gives at the
+workload's activity, so each RAM is drawn at 3.7 mW there, and the measured
+drop is the higher for it. Strap pitches and widths
 are chosen in the layout scripts, with their reasons there.
 
 Open items
@@ -718,14 +729,16 @@ Open items
 The Spoleto-TSU design review lists every finding with its test. These are
 open at this revision:
 
-- The search bound fails on a late burst of doublets (DR-11). A read-ahead
-  buffer in stages 2 and 3 is under study.
 - In-order output with eight-entry seed queues does not keep pace with one
   64-track crossing in eight (DR-12).
 - A truncated window that gives no seed loses its match without a flag
   (DR-13).
 - One open cluster per layer splits the clusters of particles that share phi
   columns (DR-14).
-- The spine's busiest cut is estimated at 94% of its free tracks.
-- Every size, time and margin in this note is derived by hand or estimated.
-  None comes from a synthesis, layout or simulation run yet.
+- The spine overflowed on the horizontal layers in the top's first routing
+  run (run r06 records the cause and the floorplan change).
+- The engine is about 4% and the top more than twice the planned instance
+  count (run r01). The merge tree's skid buffers and the lane FIFOs are the
+  largest shares at the top.
+- Sizes, times and margins in this note are derived by hand unless a run is
+  named beside them.
