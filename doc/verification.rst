@@ -12,12 +12,15 @@ words of a crossing. It has no notion of time.
 How the testbench works
 -----------------------
 
-- The link announces crossing ``k`` with ``crossing_valid`` in its 22-cycle
-  slot and sends each lane's words back to back from that cycle on. A large
-  crossing therefore leaves the lanes late, as a real link would.
+- The link announces crossing ``k`` with ``crossing_valid`` in its slot
+  (22 cycles apart unless a run asks for more) and sends each lane's words
+  back to back from that cycle on. A large crossing therefore leaves the
+  lanes late, as a real link would.
 - The model evaluates each crossing when it is announced, with the
   configuration that the testbench last wrote. We only change the
-  configuration while the lanes are idle and the design has drained.
+  configuration while the lanes are idle and the design has drained. Every
+  load is read back over AHB before the traffic starts, so a read that an
+  engine mistakes for a write spoils the seeds that follow.
 - The seed monitor compares every transferred word with the model, crossing
   by crossing, in announcement order: number, order, ``last``, ``empty``,
   ``truncated`` and every seed field. It also checks that ``seed_valid`` and
@@ -36,11 +39,16 @@ How the testbench works
 - The AHB master drives and samples at the falling edge of ``fabric_clk``,
   half a cycle away from the slave, so that no simulator can order it against
   the slave's own edge. Resets, the lanes and ``seed_ready`` are driven from
-  ``always`` blocks on ``clk`` and ``fabric_clk`` for the same reason.
+  ``always`` blocks on ``clk`` and ``fabric_clk`` for the same reason. In the
+  data phase of a read the master drives a random ``hwdata``, which must
+  change nothing.
 - The traffic comes from a generator of its own (xorshift, seeded by
-  ``+seed``), so a run draws the same crossings whatever the simulator does to
-  ``$urandom``. Every testbench variable is set before it is read, because
-  the gate-level runs fill uninitialised variables at random.
+  ``+seed``). ``seed_ready`` and the read-phase ``hwdata`` have generators of
+  their own, and every draw is a statement of its own, because the order in
+  which a simulator evaluates the arguments of one call is not defined. A run
+  therefore draws the same crossings in every simulator. Every testbench
+  variable is set before it is read, because the gate-level runs fill
+  uninitialised variables at random.
 
 Track geometry
 ~~~~~~~~~~~~~~
@@ -53,6 +61,13 @@ layer and two-pixel clusters give residuals up to 9 half-pixels. The stage-1
 z-window of each bin is set from the vertex spread, and stages 2 and 3 accept
 a z residual of ±8. Noise hits are uniform in phi and z with a random ``tot``
 (``TOT_THRESHOLD`` is 3).
+
+The scored-window crossings of ``dr1_dense`` leave this geometry. Stages 2
+and 3 get ratio 0, so that every doublet meets the layer-3 and layer-4 hits
+placed at its own key, and stage 1 alone decides ``z0``, ``dphi`` and ``dz``.
+The layer-1 z is chosen to put ``z0 - 4096`` anywhere between 100 and 2000
+on either side, and the layer-2 hits of one window differ by a few pixels in
+z, so their scores nearly tie.
 
 Numbers used by the checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,14 +125,21 @@ column names the row of the Spoleto-TSU design review that the run covers.
    * - ``dr1_dense``
      - 64 hits a layer in one column with z 30 pixels apart, and jets of 20
        tracks within 40 columns after 44 spread hits, on the same and on
-       different engines
-     - every word and the counters, with the search-bound assertion of the
-       RTL active
+       different engines; four crossings with 66 to 78 clusters on one
+       layer, some of them grown downwards in z; 64 scored-window crossings
+       in four configurations and 16 close-key crossings (below)
+     - every word and the counters, list truncation in the model, at least
+       300 seeds from the scored windows, seven seeds from each close-key
+       crossing, with the search-bound assertion of the RTL active
      - DR-1
    * - ``dr2_sparse``
      - 40 crossings of 22 clean tracks, keys 5,000 and 6,000, the first with
-       its layer-3 record at 5,100, stage-2 half-width 300
-     - every word, and 22 seeds in every crossing
+       its layer-3 record at 5,100, stage-2 half-width 300, and in each a hit
+       one below ``TOT_THRESHOLD`` beside one track and a hit at it beside
+       another; then 16 crossings of 12 tracks, repeated three times in the
+       same engines and list buffers with layer 2, 3 or 4 empty
+     - every word, 22 seeds in each of the first 40 crossings, and no seed
+       from the repeats, which the records left in the buffers would give
      - DR-2
    * - ``dr3_core_reset``
      - a core reset in the middle of a 30-hit lane-0 crossing, released at
@@ -127,8 +149,10 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-3
    * - ``dr4_stall``
      - ``seed_ready`` low for 40 crossings, once empty and once with 22 hits,
-       then released; crossing numbers in steps of 5
-     - every word, dropped and lost numbers, the counters
+       then for 100 crossings behind eight crossings of 64 seeds, which
+       overflows the crossing-number queue; crossing numbers in steps of 5
+     - every word, dropped and lost numbers, at least one lost number, the
+       counters
      - DR-4
    * - ``dr5_sequence``
      - a 64-hit crossing, seven empty ones and a light one on the same engine,
@@ -150,8 +174,8 @@ column names the row of the Spoleto-TSU design review that the run covers.
    * - ``review``
      - the late doublet burst, every eighth crossing with 64 tracks and the
        others with 15, the stage-3 window beyond the cap, two particles in
-       the same columns, and a crossing of 64 words on lane 0 and 2 on lane 2
-       while the lane-0 FIFO is full
+       the same columns, and for each lane in turn a crossing of 64 words on
+       that lane and one or two on the others while its FIFO is full
      - every word or dropped word, the counters, the output rate and drops of
        the sustained pattern
      - DR-11 to DR-14, DR-16
@@ -168,8 +192,9 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-3, DR-15
    * - ``ahb``
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
-       ones and random values, every ERROR case, back-to-back transfers, a
-       transfer with ``hready`` low and one with ``hsel`` low, traffic
+       ones and random values, every ERROR case, incrementing bursts of
+       NONSEQ and SEQ transfers, back-to-back transfers, a transfer with
+       ``hready`` low and one with ``hsel`` low, traffic
      - read-back with the unused bits at 0, ERROR as a two-cycle response
        that changes nothing, wait states on core registers, the counters
      -
@@ -180,16 +205,43 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - every word or dropped word and the counters
      -
 
+The scored-window crossings of ``dr1_dense`` come in four rounds of 16, one
+every 64 cycles:
+
+- Each crossing has seven layer-1 hits, 12 to 40 columns apart, and up to
+  eight layer-2 hits two columns apart in each window. The best layer-2 hit
+  is placed at a position that turns with the candidate, so it passes
+  through every lane of the stage-1 history on every engine.
+- About a third of the layer-1 hits get a partner 40 pixels away in z, in
+  the same column or one or two columns on, which gives two candidates with
+  equal or close keys.
+- The rounds use ``R1`` = 768, then 512 to 1023, 64 to 511 and 0 to 1023,
+  with ``Z0_LIMIT`` at 2047 in the first two. The second round sets the
+  stage-2 and stage-3 half-widths to 6, below the residual limit of 15, so
+  that a record just outside a window would still be compatible.
+- The last two rounds give every z bin of every stage its own window, drawn
+  from open (±127), ±1, 0 to 2 and -2 to 0, and the layer-3 and layer-4 hits
+  lie up to 3 pixels from the layer-1 z.
+
+The close-key crossings follow, with ``seed_ready`` high 70% of the time so
+that candidates queue up in stage 3. Each has seven pairs of layer-1 hits in
+the same or the next column, 40 pixels apart in z. The stage-3 half-width is
+6 and every stage-3 z window is ±1. Only the first hit of a pair seeds from
+the layer-4 hits inside its window. A layer-4 hit five columns on, at the
+z of the second hit, lies outside the window but within the residual limit
+of 15, so the second hit of a pair must give no seed.
+
 The four directed crossings that are given hit by hit are kept in
 ``tests/cases/`` (layer, phi, z and ``tot`` in hex, one hit a line).
 
 Results
 -------
 
-These are the results of the RTL of this revision, built with Verilator 5.046
-(``--binary --timing``) from the files of ``design.json`` and run from the
-repository root with ``+period_ns=1.134``. The simulator ran the same twelve
-runs from ``tb/files.f`` with the same outcome.
+These are the results of the RTL and testbench of this revision, built with
+Verilator 5.046 (``--binary --timing``) from the files of ``design.json`` and
+run from the repository root with ``+period_ns=1.134``. The simulator ran the
+same twelve runs from ``tb/files.f`` and gave the same crossings, words,
+seeds, drops and cycle counts in every run.
 
 .. list-table::
    :header-rows: 1
@@ -201,89 +253,208 @@ runs from ``tb/files.f`` with the same outcome.
      - notes
    * - ``workload``
      - pass
-     - 12,904
+     - 15,066
      - 400
      - ``FIGURE cycles_per_crossing 21.99``, largest lateness 116 cycles,
        ``LANE_WAITED`` 0
    * - ``dr1_dense``
      - pass
-     - 5,052
-     - 45
-     - largest lateness 145 cycles, no drop
+     - 30,551
+     - 133
+     - 416 seeds from the scored windows and 112 from the close keys, 48
+       truncated crossings, largest lateness 145 cycles, no drop
    * - ``dr2_sparse``
      - pass
-     - 4,957
-     - 40
-     - 880 seeds
+     - 8,502
+     - 104
+     - 1,072 seeds, none from the 48 repeats with an empty layer
    * - ``dr3_core_reset``
      - pass
-     - 31,888
-     - 1,188 announced, 1,107 completed
-     - the 81 others were in flight at a reset
+     - 32,036
+     - 1,188 announced, 1,110 completed
+     - the 78 others were in flight at a reset
    * - ``dr4_stall``
      - pass
-     - 7,694
-     - 160
-     - no drop with empty crossings, 9 dropped with 22 hits, no number lost
+     - 13,433
+     - 300
+     - no drop with empty crossings, 9 dropped with 22 hits, 8 dropped and
+       60 numbers lost in the long stall, ``NUMBERS_LOST`` 60
    * - ``dr5_sequence``
      - pass
-     - 5,493
+     - 7,659
      - 66
      - largest lateness 44 cycles
    * - ``dr6_burst``
      - pass
-     - 5,426
+     - 7,599
      - 63
      - 6 crossings dropped (229 lane words), largest lateness 336 cycles
    * - ``dr8_residual``
      - pass
-     - 4,756
+     - 6,925
      - 33
      - 180 seeds
    * - ``review``
      - pass
-     - 14,389
-     - 136
+     - 36,551
+     - 331
      - 64 seeds from each late doublet burst; the sustained pattern ran at
        22.23 cycles a crossing with no drop and a largest lateness of 126
        cycles; no seed beyond the cap; four records and four seeds from the
-       shared columns at z 2000 and 2150; 20 crossings dropped around the
-       lane-0 overload, 20 on lane 0 and 8 on each other lane
+       shared columns at z 2000 and 2150; 20 crossings dropped around each
+       lane's overload, 20 on the overloaded lane and 8 on each other lane
    * - ``resets``
-     - **fail**
-     - 45,574
-     - 64
-     - ``hreadyout`` low during the fabric reset, see below
+     - pass
+     - 54,509
+     - 64 announced, 56 completed
+     - the 8 others were in flight at a reset
    * - ``ahb``
      - pass
-     - 17,677
+     - 20,026
      - 24
      - core register accesses take up to 8 wait states
    * - ``random``
      - pass
-     - 12,417
+     - 18,657
      - 240
-     - 178 seeds, 9 truncated crossings, no drop
+     - 274 seeds (45, 226 and 3 in the three rounds), 25 truncated
+       crossings, no drop
 
-All twelve runs together took about 6 seconds in Verilator, after a build of
-about 3 minutes. The figure of the ``workload`` run is the least-squares slope
-of completion cycle against crossing index from crossing 16 on, each
-completion taken less its crossing's lane lateness. Without that correction
-the slope is 22.03, because the link, loaded to 98%, ends the run later than
-it starts it.
+All twelve runs together took 5.2 seconds in Verilator in the sign-off's
+``bench`` check, after a build of about 2 minutes. The figure of the ``workload`` run is the
+least-squares slope of completion cycle against crossing index from crossing
+16 on, each completion taken less its crossing's lane lateness. Without that
+correction the slope is 22.02, because the link, loaded to 98%, ends the run
+later than it starts it.
+
+Mutation and coverage
+---------------------
+
+These figures come from the sign-off's ``mutants`` check (the default draw
+and ``--seed 2``) and its ``coverage`` check, run on this revision. The
+"before" column is the same check on the testbench of the previous revision.
+The only code that no run reaches is the two ``default`` arms of the read
+decoder in ``tsu_engine_config``. The AHB slave refuses every address that
+would lead there, so no input can reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - before
+     - now
+   * - mutants, default draw, all modules
+     - 26 of 30
+     - 25 of 30
+     - 30 of 30
+   * - mutants, default draw, control logic
+     - 14 of 20
+     - 16 of 20
+     - 16 of 20
+   * - mutants, ``--seed 2``, all modules
+     - 26 of 30
+     - 22 of 30
+     - 27 of 30
+   * - mutants, ``--seed 2``, control logic
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+   * - line coverage
+     - 90%
+     - 98.6%
+     - 99.8% (890 of 892)
+   * - branch coverage
+     - 90%
+     - 98.2%
+     - 99.5% (376 of 378)
+
+Each survivor of the earlier draws got a test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answered by
+   * - ``lane_z0`` bit 10 of a stage-1 history lane
+     - the scored windows of ``dr1_dense``, with ``|z0 - 4096|`` up to 2000
+       and the best record in every lane
+   * - bit 3 of a score in the best-of tree
+     - the near-tied scores of the same crossings
+   * - bit 0 of one engine's ``TOT_THRESHOLD``
+     - the hits just below and at the threshold in ``dr2_sparse``, which move
+       a seed on every engine
+   * - the lost-number condition of the number queue
+     - the long stall of ``dr4_stall``
+   * - the empty-list test of a search stage
+     - the repeats with an empty layer in ``dr2_sparse``
+   * - the next-window test of an extension stage
+     - the close-key crossings of ``dr1_dense``
+   * - SEQ transfers of the AHB slave
+     - the bursts of ``ahb``
+   * - a drop marker on one lane of one engine
+     - the overload of each lane in turn in ``review``
+   * - the clock-gate enable of one z-window register
+     - the per-bin z windows of the scored windows
+   * - an engine that takes register reads for writes
+     - the read-back after every configuration load, with random ``hwdata``
+
+The survivors that remain have no test, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - why no test shows it
+   * - default, control
+     - ``below_head`` taken as 0 in the retire condition of stage 1
+       (``tsu_search_stage.sv``)
+     - The lists are sorted, and the history holds only records before the
+       pointer. A pointer record below the head window therefore leaves no
+       history lane inside it, so ``count_full`` is 0 and the term has no
+       effect. Only lanes out of phi order, which the interface forbids,
+       could reach it.
+   * - default, control
+     - the capture condition of ``bridge_addr``, ``bridge_write`` and
+       ``bridge_wdata`` held at 1 (``tsu_ahb_slave.sv``)
+     - The registers then follow the address phase and ``hwdata`` in every
+       cycle. Neither changes during the data phase of a core access, and
+       the core side takes the request within three ``clk`` cycles of
+       ``bridge_req`` rising, which is before the next ``fabric_clk`` edge.
+   * - default, control
+     - the ``multi`` flag of the clusterer never set
+       (``tsu_clusterer.sv``)
+     - Bit 27 of a record is written into the list RAM but never read by
+       the search, and no seed field or counter carries it.
+   * - default, control
+     - the list RAM enabled while idle (``tsu_list_ram.sv``)
+     - Read data is gated by the search select and used only when the stage
+       expects it, so only power changes.
+   * - ``--seed 2``
+     - bit 29 of a ``LANE_DROPPED`` counter and bit 31 of a
+       ``LANE_WAITED`` counter (``tsu_lane.sv``)
+     - These need 2^29 and 2^31 events.
+   * - ``--seed 2``
+     - bit 11 of ``NUMBERS_LOST`` on its way to the bridge
+       (``spoleto_tsu.sv``)
+     - This needs 2,048 lost numbers, about 45,000 cycles of stalled traffic
+       at one crossing every 22 cycles. No run goes that far.
+   * - ``--seed 2``
+     - ``data_valid`` of stage 2 set in the cycle of ``start`` or reset
+       (``tsu_search_stage.sv``)
+     - A search starts only after every stage has drained, when ``running``
+       is already low. After a reset, ``start`` clears whatever the extra
+       cycle disturbed.
+   * - ``--seed 2``
+     - ``finished`` of stage 3 never true (``tsu_search_stage.sv``)
+     - The stage then goes on reading its list after the search. The reads
+       are ignored and ``drained`` does not use ``finished``, so only power
+       changes.
 
 Misses and open points
 ----------------------
 
-- The ``resets`` run fails with 34 errors, all of one kind. When a fabric
-  reset arrives while a transfer is in its address or data phase,
-  ``hreadyout`` stays low for about three cycles after the synchronized reset
-  has taken effect. The interface specification requires ``hreadyout`` high
-  with OKAY while a reset is active. The run stays in as a listed miss.
-- The random configurations give few seeds (26 and 31 in the first two of
-  three rounds), because a random ratio or a narrow window stops most tracks.
-  The random run therefore checks the empty and truncated paths far more than
-  the seed fields.
 - ``ENGINE_TRUNCATED`` is checked on the reading that a dropped crossing,
   whose word has ``truncated`` set, counts as truncated too.
 - ``SCRATCH`` is expected to read 0 after a fabric reset. The interface
@@ -295,10 +466,18 @@ Misses and open points
   have seen it.
 - After a core reset, the crossing presented in the first cycle is counted
   once in ``LANE_WAITED`` on every lane. It completes correctly.
+- The random configurations still give few seeds in some rounds (3 in the
+  third), because a random ratio or a narrow window stops most tracks.
 - The testbench does not assert the search bound or the free list buffer
   itself. Both are assertions inside the RTL, which would fail the run.
 - The testbench does not predict which crossings are dropped, only that a
   dropped crossing comes back as one correct dropped word, and that no
   crossing is dropped in the runs within the lateness bound.
-- Scan shift, clock gating with ``scan_en`` high and gate-level runs are not
-  covered here.
+- Verilator 5.046 gives 0 for a function call inside an array literal that
+  initialises an automatic variable. The testbench sets such arrays element
+  by element. Before this was found, the lanes 1 to 3 of ``dr3_core_reset``
+  carried one word where one to four were meant.
+- The mutants listed above as survivors have no test.
+- The ``gatesim`` check was not run on this testbench, because it needs the
+  netlists. Scan shift and clock gating with ``scan_en`` high are not covered
+  here.

@@ -111,6 +111,8 @@ module spoleto_tsu_tb;
   int cycle = 0;
   int watchdog_cycles = 200000;
   tsu_random random;
+  tsu_random ready_random;                        // seed_ready alone, so its draws never shift the traffic
+  tsu_random bus_random;                          // hwdata during reads
   tsu_traffic traffic;
   tsu_config active_cfg;
 
@@ -396,7 +398,7 @@ module spoleto_tsu_tb;
     end else if (ready_percent >= 100) begin
       seed_ready <= 1'b1;
     end else begin
-      seed_ready <= random.chance(ready_percent);
+      seed_ready <= ready_random.chance(ready_percent);
     end
   end
 
@@ -426,6 +428,7 @@ module spoleto_tsu_tb;
   // AHB MASTER
 
   bit ahb_write [$];
+  logic [1:0] ahb_trans [$];
   logic [11:0] ahb_address [$];
   logic [31:0] ahb_wdata [$];
   logic [2:0] ahb_size [$];
@@ -437,6 +440,7 @@ module spoleto_tsu_tb;
 
   task automatic ahb_clear();
     ahb_write.delete();
+    ahb_trans.delete();
     ahb_address.delete();
     ahb_wdata.delete();
     ahb_size.delete();
@@ -446,8 +450,10 @@ module spoleto_tsu_tb;
     ahb_waits.delete();
   endtask
 
-  task automatic ahb_add(bit write, logic [11:0] address, logic [31:0] data = '0, logic [2:0] size = 3'd2);
+  task automatic ahb_add(bit write, logic [11:0] address, logic [31:0] data = '0, logic [2:0] size = 3'd2,
+                         logic [1:0] trans = 2'b10);
     ahb_write.push_back(write);
+    ahb_trans.push_back(trans);
     ahb_address.push_back(address);
     ahb_wdata.push_back(data);
     ahb_size.push_back(size);
@@ -459,7 +465,7 @@ module spoleto_tsu_tb;
 
   task automatic ahb_drive_address(int index);
     hsel = 1'b1;
-    htrans = 2'b10;
+    htrans = ahb_trans[index];
     haddr = ahb_address[index];
     hwrite = ahb_write[index];
     hsize = ahb_size[index];
@@ -515,7 +521,8 @@ module spoleto_tsu_tb;
         waited = 0;
         if (data_phase < 0)
           break;
-        hwdata = ahb_wdata[data_phase];
+        // a read's data phase carries whatever the bus last held, which must change nothing
+        hwdata = ahb_write[data_phase] ? ahb_wdata[data_phase] : bus_random.next();
         pending = data_phase + 1 < ahb_write.size() ? data_phase + 1 : -1;
         if (pending >= 0)
           ahb_drive_address(pending);
@@ -590,7 +597,16 @@ module spoleto_tsu_tb;
       addresses.push_back(12'(address));
   endfunction
 
-  // Writes the registers that differ from the reset value, then takes the values for the model.
+  task automatic check_config(string what);
+    logic [11:0] addresses [$];
+    config_addresses(addresses);
+    foreach (addresses[index])
+      expect_register(addresses[index], active_cfg.read(addresses[index]), what);
+  endtask
+
+  // Writes the registers that differ from the values in use, takes the values for the model and reads
+  // every register back. The reads come before the traffic on purpose, so that an engine that takes a
+  // read for a write spoils the seeds that follow.
   task automatic load_config(tsu_config cfg);
     logic [11:0] addresses [$];
     config_addresses(addresses);
@@ -598,13 +614,7 @@ module spoleto_tsu_tb;
       if (cfg.read(addresses[index]) != active_cfg.read(addresses[index]))
         write_register(addresses[index], cfg.read(addresses[index]));
     active_cfg.copy_from(cfg);
-  endtask
-
-  task automatic check_config(string what);
-    logic [11:0] addresses [$];
-    config_addresses(addresses);
-    foreach (addresses[index])
-      expect_register(addresses[index], active_cfg.read(addresses[index]), what);
+    check_config("read-back after loading");
   endtask
 
   // STATUS COUNTERS
@@ -726,11 +736,14 @@ module spoleto_tsu_tb;
   endtask
 
   // Both resets at their least length from whatever state the design starts in.
+  // The design's own assertions are held off until both resets have acted, because the gate-level
+  // runs start from random and all-ones states in which the synchronized resets are not yet asserted.
   task automatic start_up();
     clear_tallies();
     while (cycle <= reset_release || fabric_cycle <= fabric_reset_release)
       @(negedge clk);
     wait_core_ready();
+    $asserton;
   endtask
 
   // REPORT
@@ -782,9 +795,12 @@ module spoleto_tsu_tb;
   `include "tsu_bench_tests.svh"
 
   initial begin
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
+    ready_random = new(seed + 7919);
+    bus_random = new(seed + 104729);
     traffic = new(random);
     active_cfg = new();
     start_up();

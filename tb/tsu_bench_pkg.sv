@@ -72,6 +72,7 @@ package tsu_bench_pkg;
     int z [4];
     int width [4];
     bit present [4];
+    int edge_tot [4];               // tot of one more hit in the next column, -1 for none
 
     function new();
       for (int layer = 0; layer < 4; layer++) begin
@@ -79,7 +80,12 @@ package tsu_bench_pkg;
         z[layer] = 0;
         width[layer] = 1;
         present[layer] = 1;
+        edge_tot[layer] = -1;
       end
+    endfunction
+
+    function int hits(int layer);
+      return width[layer] + (edge_tot[layer] >= 0 ? 1 : 0);
     endfunction
   endclass
 
@@ -110,6 +116,22 @@ package tsu_bench_pkg;
       return track;
     endfunction
 
+    // A single-pixel track near the beam line. Each draw has its own statement, because the order of the
+    // draws in an argument list is up to the simulator.
+    function tsu_track line_track(int phi0, int slope_phi, int curvature_limit);
+      tsu_track track;
+      int curvature;
+      int vertex;
+      int slope_z;
+      curvature = random.range(-curvature_limit, curvature_limit);
+      vertex = 2048 + random.range(-60, 60);
+      slope_z = random.range(-100, 100);
+      track = make_track(phi0, slope_phi, curvature, vertex, slope_z);
+      for (int layer = 0; layer < 4; layer++)
+        track.width[layer] = 1;
+      return track;
+    endfunction
+
     function tsu_track random_track(int phi_lo, int phi_hi);
       int slope_phi = random.range(-max_slope_phi, max_slope_phi);
       int curvature = random.range(-max_curvature, max_curvature);
@@ -123,15 +145,23 @@ package tsu_bench_pkg;
     function int add_track_hits(ref logic [31:0] words [$], input tsu_track track, input int layer);
       int phi = track.phi[layer];
       int z = track.z[layer];
-      if (!track.present[layer] || phi < 0 || phi + track.width[layer] > 8191 || z < 0 || z > 4095)
+      if (!track.present[layer] || phi < 0 || phi + track.hits(layer) > 8191 || z < 0 || z > 4095)
         return 0;
       for (int column = 0; column < track.width[layer]; column++)
         words.push_back(make_hit(phi + column, z, random.range(4, 15)));
-      return track.width[layer];
+      if (track.edge_tot[layer] >= 0)
+        words.push_back(make_hit(phi + track.width[layer], z, track.edge_tot[layer]));
+      return track.hits(layer);
     endfunction
 
     function logic [31:0] noise_hit(int phi_lo, int phi_hi);
-      return make_hit(random.range(phi_lo, phi_hi), random.range(0, 4095), random.range(0, 15));
+      int phi;
+      int z;
+      int tot;
+      phi = random.range(phi_lo, phi_hi);
+      z = random.range(0, 4095);
+      tot = random.range(0, 15);
+      return make_hit(phi, z, tot);
     endfunction
 
     // Tracks first, then noise up to the word count of each layer, capped at 64 words.
@@ -140,7 +170,7 @@ package tsu_bench_pkg;
       for (int layer = 0; layer < 4; layer++) begin
         logic [31:0] words [$];
         foreach (tracks[t])
-          if (words.size() + tracks[t].width[layer] <= 64)
+          if (words.size() + tracks[t].hits(layer) <= 64)
             void'(add_track_hits(words, tracks[t], layer));
         while (words.size() < words_per_layer[layer])
           words.push_back(noise_hit(noise_lo, noise_hi));
@@ -201,9 +231,13 @@ package tsu_bench_pkg;
 
   // Values anywhere in the stated ranges, most of them near the track geometry so that seeds still form.
   function automatic void random_config(tsu_config cfg, tsu_random random);
-    physics_config(cfg, random.chance(70) ? random.range(220, 511) : random.range(0, 511),
-                   random.chance(20) ? random.range(0, 16383) : random.range(0, 1200),
-                   random.chance(20) ? random.range(0, 16383) : random.range(0, 1600));
+    int half_width1;
+    int half_width2;
+    int half_width3;
+    half_width1 = random.chance(70) ? random.range(220, 511) : random.range(0, 511);
+    half_width2 = random.chance(20) ? random.range(0, 16383) : random.range(0, 1200);
+    half_width3 = random.chance(20) ? random.range(0, 16383) : random.range(0, 1600);
+    physics_config(cfg, half_width1, half_width2, half_width3);
     cfg.write(ADDR_TOT_THRESHOLD, 32'(random.range(0, 6)));
     cfg.write(ADDR_Z0_LIMIT, 32'(random.chance(80) ? random.range(150, 2047) : random.range(0, 2047)));
     cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 32'(random.chance(70) ? random.range(8, 15) : random.range(0, 15)));

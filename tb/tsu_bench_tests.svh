@@ -17,26 +17,29 @@
     tsu_track tracks [$];
     int words_per_layer [4] = '{64, 64, 64, 64};
     for (int t = 0; t < 20; t++) begin
-      tsu_track track = traffic.make_track(phi + random.range(0, 40), random.range(-20, 20), random.range(-1, 1),
-                                           2048 + random.range(-60, 60), random.range(-100, 100));
-      for (int layer = 0; layer < 4; layer++)
-        track.width[layer] = 1;
-      tracks.push_back(track);
+      int phi0;
+      int slope;
+      phi0 = phi + random.range(0, 40);
+      slope = random.range(-20, 20);
+      tracks.push_back(traffic.line_track(phi0, slope, 1));
     end
     return traffic.build(tracks, words_per_layer, 0, phi - 200);
   endfunction
 
-  // Tracks on a grid of keys with no other hit, one seed each.
-  function automatic tsu_crossing clean_tracks(int phi0 [$], int slope [$], int words);
+  // Tracks on a grid of keys with no other hit, one seed each. Optionally the first track gets a hit
+  // one below TOT_THRESHOLD in its next column on below_layer, and the second one at the threshold on
+  // at_layer, so that a wrong threshold in any engine moves a seed.
+  function automatic tsu_crossing clean_tracks(int phi0 [$], int slope [$], int words, int below_layer = -1,
+                                               int at_layer = -1);
     tsu_track tracks [$];
     int words_per_layer [4];
-    foreach (phi0[t]) begin
-      tsu_track track = traffic.make_track(phi0[t], slope[t], random.range(-1, 1), 2048 + random.range(-60, 60),
-                                           random.range(-100, 100));
-      for (int layer = 0; layer < 4; layer++)
-        track.width[layer] = 1;
-      tracks.push_back(track);
-    end
+    int threshold = active_cfg.tot_threshold();
+    foreach (phi0[t])
+      tracks.push_back(traffic.line_track(phi0[t], slope[t], 1));
+    if (below_layer >= 0 && threshold > 0)
+      tracks[0].edge_tot[below_layer] = threshold - 1;
+    if (at_layer >= 0 && tracks.size() > 1)
+      tracks[1].edge_tot[at_layer] = threshold;
     for (int layer = 0; layer < 4; layer++)
       words_per_layer[layer] = words;
     return traffic.build(tracks, words_per_layer);
@@ -63,7 +66,7 @@
       foreach (phi[t])
         words.push_back(make_hit(phi[t], 2048, 15));
       while (words.size() < lengths[layer])
-        words.push_back(make_hit(random.range(0, 8191), random.range(0, 4095), random.range(0, 15)));
+        words.push_back(traffic.noise_hit(0, 8191));
       sort_by_phi(words);
       foreach (words[index])
         crossing.add_word(layer, words[index]);
@@ -147,12 +150,214 @@
     for (int k = 0; k < 12; k++)
       send(light_crossing());
     wait_drained();
+
+    // overfull layers on two engines
+    for (int layer = 0; layer < 4; layer++) begin
+      tsu_crossing crossing = overfull_crossing(layer, 66 + 4 * layer);
+      send(crossing, 120);
+      if (!crossing.truncated)
+        fail("dr1: the model does not truncate an overfull layer");
+      send(light_crossing());
+    end
+    wait_drained();
+
+    scored_windows();
+    close_keys();
     check_counters("dr1", max_lateness <= NO_WAIT_LATENESS);
   endtask
 
+  // SCORED WINDOWS
+
+  // Stages 2 and 3 have ratio 0, so every doublet meets its own layer-3 and layer-4 hits and stage 1
+  // alone decides z0, dphi and dz. With narrow set, the extension half-width is below the residual
+  // limit, so a record just outside a window would still be compatible. With per_bin set, each z bin of
+  // each stage gets its own window, tight or open.
+  task automatic load_window_config(int ratio, int z0_limit, int extension_half_width, bit per_bin);
+    tsu_config cfg = new();
+    logic [15:0] shapes [4] = '{16'h7F81, 16'h01FF, 16'h0200, 16'h00FE};
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_STAGE1_RATIO, 32'(ratio));
+    cfg.write(ADDR_Z0_LIMIT, 32'(z0_limit));
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 32'(extension_half_width));
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 32'(extension_half_width));
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int stage = 1; stage <= 3; stage++)
+      for (int bin = 0; bin < 16; bin++)
+        cfg.write(cfg.zwin_address(stage, bin), {16'h0, per_bin ? shapes[random.range(0, 3)] : shapes[0]});
+    load_config(cfg);
+  endtask
+
+  // Seven layer-1 hits, each with up to eight layer-2 hits two columns apart in its window. The layer-1
+  // z puts z0 - 4096 anywhere within 2000, and the layer-2 z values differ by a few pixels, so the scores
+  // nearly tie. The best record is placed at a position that rotates with the candidate, which walks it
+  // through every lane of the history. Some layer-1 hits get a partner 40 pixels away in z, in the same
+  // or a nearby column, which gives two candidates with equal or close keys.
+  function automatic tsu_crossing scored_window_crossing(int turn);
+    tsu_crossing crossing = new();
+    logic [31:0] words [4][$];
+    int phi = random.range(100, 300);
+    for (int c = 0; c < 7; c++) begin
+      int offset;
+      int z;
+      int count;
+      int best;
+      int spread;
+      int start;
+      offset = random.range(100, 2000);
+      if (random.chance(50))
+        offset = -offset;
+      z = (4096 + offset) / 2;
+      count = random.chance(70) ? 8 : random.range(2, 7);
+      best = (turn + c) % count;
+      spread = random.range(1, 4);
+      start = random.range(-7, -6);
+      words[0].push_back(make_hit(phi, z, 15));
+      if (random.chance(30))
+        words[0].push_back(make_hit(phi + random.range(0, 2), z + 40, 15));
+      for (int j = 0; j < count; j++) begin
+        int shift = random.range(-spread, spread - 1);
+        if (j == best || random.chance(10))
+          shift = spread;
+        // z0 falls as the layer-2 z rises, so the best record lies furthest towards the beam line
+        words[1].push_back(make_hit(phi - 8 + 2 * j, z + (offset > 0 ? shift : -shift), 15));
+      end
+      for (int layer = 2; layer < 4; layer++)
+        for (int e = start + 2 * random.range(0, 3); e <= 7; e += 2 * random.range(1, 3))
+          words[layer].push_back(make_hit(phi + e, z + random.range(-3, 3), 15));
+      phi += random.range(12, 40);
+    end
+    for (int layer = 0; layer < 4; layer++) begin
+      sort_by_phi(words[layer]);
+      for (int index = 0; index < words[layer].size(); index++)
+        crossing.add_word(layer, words[layer][index]);
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
+  task automatic scored_windows();
+    int ratios [4];
+    int limits [4];
+    int widths [4];
+    int seeds = 0;
+    ratios[0] = 768;
+    ratios[1] = random.range(512, 1023);
+    ratios[2] = random.range(64, 511);
+    ratios[3] = random.range(0, 1023);
+    limits[0] = 2047;
+    limits[1] = 2047;
+    limits[2] = random.range(1200, 2047);
+    limits[3] = random.range(600, 2047);
+    widths[0] = 16;
+    widths[1] = 6;
+    widths[2] = 16;
+    widths[3] = random.range(4, 16);
+    for (int round = 0; round < 4; round++) begin
+      load_window_config(ratios[round], limits[round], widths[round], round >= 2);
+      for (int k = 0; k < 16; k++) begin
+        tsu_crossing crossing = scored_window_crossing(16 * round + k);
+        send(crossing, 64);
+        seeds += crossing.seed_count();
+      end
+      wait_drained();
+      $display("dr1: scored windows, round %0d, %0d seeds so far", round, seeds);
+    end
+    if (seeds < 300)
+      fail($sformatf("dr1: the scored windows give only %0d seeds", seeds));
+  endtask
+
+  // Pairs of layer-1 hits in the same or the next column, 40 pixels apart in z. Tight stage-3 z windows
+  // let only the first of a pair seed from the layer-4 hits inside the window. The layer-4 hit five
+  // columns on, at the second hit's z, lies just outside the window but within the residual limit, so
+  // the second of the pair must not seed from it either.
+  function automatic tsu_crossing close_key_crossing();
+    tsu_crossing crossing = new();
+    logic [31:0] words [4][$];
+    int phi = random.range(100, 300);
+    for (int c = 0; c < 7; c++) begin
+      int z = 2048 + random.range(-100, 100);
+      int partner = z + 40;
+      words[0].push_back(make_hit(phi, z, 15));
+      words[0].push_back(make_hit(phi + random.range(0, 1), partner, 15));
+      words[1].push_back(make_hit(phi - 2, z, 15));
+      words[1].push_back(make_hit(phi + 2, partner, 15));
+      words[2].push_back(make_hit(phi - 1, z, 15));
+      words[2].push_back(make_hit(phi + 1, partner, 15));
+      for (int e = -3; e <= 3; e += 2)
+        words[3].push_back(make_hit(phi + e, z, 15));
+      words[3].push_back(make_hit(phi + 5, partner, 15));
+      phi += random.range(12, 40);
+    end
+    for (int layer = 0; layer < 4; layer++) begin
+      sort_by_phi(words[layer]);
+      for (int index = 0; index < words[layer].size(); index++)
+        crossing.add_word(layer, words[layer][index]);
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
+  task automatic close_keys();
+    tsu_config cfg = new();
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_STAGE1_RATIO, 768);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 16);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 6);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int bin = 0; bin < 16; bin++) begin
+      cfg.write(cfg.zwin_address(1, bin), 32'h0000_7F81);
+      cfg.write(cfg.zwin_address(2, bin), 32'h0000_7F81);
+      cfg.write(cfg.zwin_address(3, bin), 32'h0000_01FF);
+    end
+    load_config(cfg);
+    ready_percent = 70;
+    for (int k = 0; k < 16; k++) begin
+      tsu_crossing crossing = close_key_crossing();
+      send(crossing, 40);
+      if (crossing.seed_count() != 7 || crossing.triplets.size() != 14)
+        fail($sformatf("dr1: the model gives %0d triplets and %0d seeds for seven close pairs", crossing.triplets.size(),
+                       crossing.seed_count()));
+    end
+    wait_drained();
+    ready_percent = 100;
+  endtask
+
+  // More than 64 clusters on one layer, and clusters that grow downwards in z.
+  function automatic tsu_crossing overfull_crossing(int layer, int clusters);
+    tsu_crossing crossing = new();
+    for (int l = 0; l < 4; l++) begin
+      int count = l == layer ? clusters : 20;
+      for (int index = 0; index < count; index++) begin
+        int phi = 100 + 90 * index;
+        int z = 2048 + 3 * index;
+        crossing.add_word(l, make_hit(phi, z, 15));
+        if (index % 4 == 1) begin
+          crossing.add_word(l, make_hit(phi, z - 1, 15));
+          crossing.add_word(l, make_hit(phi + 1, z - 2, 15));
+        end
+      end
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
   // SPARSE TRACKS
 
+  function automatic tsu_crossing without_layer(tsu_crossing source, int layer);
+    tsu_crossing crossing = new();
+    for (int l = 0; l < 4; l++)
+      if (l != layer)
+        for (int index = 0; index < source.word_count(l); index++)
+          crossing.add_word(l, source.lane_words[l][index]);
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
   task automatic test_dr2();
+    tsu_crossing full [$];
     load_physics(130, 300, 420);
     for (int k = 0; k < 40; k++) begin
       int phi0 [$];
@@ -168,10 +373,32 @@
         slope.push_back(random.range(-60, 60));
       end
       phi0.sort();
-      crossing = clean_tracks(phi0, slope, 22);
+      crossing = clean_tracks(phi0, slope, 22, k % 4, (k + 2) % 4);
       send(crossing);
       expect_seeds(crossing, 22, "dr2");
     end
+
+    // The crossings are repeated in the same engines and list buffers, 16 crossings apart, with layer 2,
+    // then 3, then 4 empty. The search must not read the records that the buffer still holds.
+    for (int k = 0; k < 16; k++) begin
+      int phi0 [$];
+      int slope [$];
+      for (int t = 0; t < 12; t++) begin
+        phi0.push_back(200 + 640 * t + random.range(0, 100));
+        slope.push_back(random.range(-60, 60));
+      end
+      full.push_back(clean_tracks(phi0, slope, 0));
+      send(full[k]);
+      expect_seeds(full[k], 12, "dr2 full crossing");
+    end
+    for (int layer = 1; layer < 4; layer++)
+      for (int k = 0; k < 16; k++) begin
+        tsu_crossing crossing = without_layer(full[k], layer);
+        send(crossing);
+        if (crossing.seed_count() != 0 || (layer > 1 && crossing.doublets.size() == 0))
+          fail($sformatf("dr2: the model gives %0d seeds and %0d doublets without layer %0d", crossing.seed_count(),
+                         crossing.doublets.size(), layer + 1));
+      end
     wait_drained();
     check_counters("dr2", max_lateness <= NO_WAIT_LATENESS);
   endtask
@@ -181,8 +408,12 @@
   task automatic test_dr3();
     number_stride = 7;
     for (int offset = 0; offset < 22; offset++) begin
-      int lengths [4] = '{30, random.range(1, 4), random.range(1, 4), random.range(1, 4)};
+      int lengths [4];
       int boundary;
+      // set one by one, because the simulator loses function calls inside an array literal
+      lengths[0] = 30;
+      for (int lane = 1; lane < 4; lane++)
+        lengths[lane] = random.range(1, 4);
       for (int k = 0; k < 3; k++)
         send(zero_config_random(30));
       send(zero_config_crossing(lengths, 1));
@@ -205,12 +436,18 @@
 
   // OUTPUT STALL
 
-  task automatic stall_phase(bit with_hits);
-    ready_low_cycles = 40 * 22;
-    for (int k = 0; k < 40; k++)
-      send(with_hits ? traffic.physics(22, 0, 6) : traffic.empty_crossing(), 22, 1);
+  // With dense set, eight crossings of 64 seeds first fill the output queues of all engines.
+  task automatic stall_phase(bit with_hits, int stalled = 40, bit dense = 0);
+    ready_low_cycles = stalled * 22;
+    for (int k = 0; k < stalled; k++)
+      if (dense && k < 8)
+        send(dense_tracks(64, 125, 15), 22, 1);
+      else
+        send(with_hits ? traffic.physics(22, 0, 6) : traffic.empty_crossing(), 22, 1);
     for (int k = 0; k < 16; k++)
       send(traffic.physics(19, 6, 5), 22, 1);
+    if (dense)
+      wait_drained(40000);
     for (int k = 0; k < 24; k++)
       send(traffic.physics(19, 6, 5));
     wait_drained(40000);
@@ -224,6 +461,12 @@
     $display("dr4: empty crossings, %0d dropped and %0d lost so far", dropped_seen, lost_seen);
     stall_phase(1);
     $display("dr4: crossings of 22 hits, %0d dropped and %0d lost so far", dropped_seen, lost_seen);
+
+    // long enough to fill the crossing-number queue behind the full list buffers
+    stall_phase(0, 100, 1);
+    $display("dr4: long stall, %0d dropped and %0d lost so far", dropped_seen, lost_seen);
+    if (lost_seen == 0)
+      fail("dr4: the long stall lost no crossing number");
     check_counters("dr4", 0);
   endtask
 
@@ -297,11 +540,11 @@
       int layer = layers[variant];
       int shift = shifts[variant];
       for (int t = 0; t < 6; t++) begin
-        tsu_track track = traffic.make_track(300 + 1200 * t + random.range(0, 200), random.range(-60, 60), 0,
-                                             2048 + random.range(-60, 60), random.range(-100, 100));
-        for (int index = 0; index < 4; index++)
-          track.width[index] = 1;
-        tracks.push_back(track);
+        int phi0;
+        int slope;
+        phi0 = 300 + 1200 * t + random.range(0, 200);
+        slope = random.range(-60, 60);
+        tracks.push_back(traffic.line_track(phi0, slope, 0));
       end
 
       // an odd shift is a two-pixel cluster whose phi2 is one above twice its first column
@@ -412,25 +655,28 @@
     wait_drained();
   endtask
 
-  task automatic one_lane_drop();
+  // One lane overloaded by a crossing of 64 words while the list buffers are full, so that some crossings
+  // are dropped on that lane alone.
+  task automatic one_lane_drop(int lane);
+    tsu_crossing crossing = new();
+    int dropped = dropped_seen;
     load_physics();
     ready_low_cycles = 40 * 22;
     for (int k = 0; k < 32; k++)
       send(traffic.physics(22, 0, 6), 22, 1);
-    begin
-      tsu_crossing crossing = new();
-      for (int index = 0; index < 64; index++)
-        crossing.add_word(0, make_hit(100 * index, 2048, 15));
-      crossing.add_word(1, make_hit(10, 2048, 15));
-      crossing.add_word(2, make_hit(10, 2048, 15));
-      crossing.add_word(2, make_hit(20, 2048, 15));
-      crossing.add_word(3, make_hit(10, 2048, 15));
-      send(crossing, 22, 1);
-    end
+    for (int index = 0; index < 64; index++)
+      crossing.add_word(lane, make_hit(100 * index, 2048, 15));
+    for (int l = 0; l < 4; l++)
+      if (l != lane) begin
+        crossing.add_word(l, make_hit(10, 2048, 15));
+        if (l == (lane + 2) % 4)
+          crossing.add_word(l, make_hit(20, 2048, 15));
+      end
+    send(crossing, 22, 1);
     for (int k = 0; k < 24; k++)
       send(traffic.physics(20, 0, 6), 22, 1);
     wait_drained(40000);
-    $display("review: one-lane overload, %0d crossings came back dropped", dropped_seen);
+    $display("review: lane-%0d overload, %0d crossings came back dropped", lane, dropped_seen - dropped);
     for (int k = 0; k < 8; k++)
       send(light_crossing());
     wait_drained();
@@ -441,7 +687,8 @@
     sustained_output();
     window_beyond_cap();
     shared_columns();
-    one_lane_drop();
+    for (int lane = 0; lane < 4; lane++)
+      one_lane_drop(lane);
     check_counters("review", 0);
   endtask
 
@@ -742,6 +989,29 @@
     foreach (read_only[index])
       expect_register(read_only[index], read_only[index] == ADDR_ID ? ID_VALUE : 32'h0, "ahb: after ERROR writes");
 
+    // an incrementing burst, NONSEQ then SEQ, through fabric and core registers
+    ahb_clear();
+    ahb_add(1, ADDR_STAGE1_HALF_WIDTH, 32'h0000_0111);
+    ahb_add(1, ADDR_STAGE1_RATIO, 32'h0000_0222, 3'd2, 2'b11);
+    ahb_add(1, ADDR_Z0_LIMIT, 32'h0000_0333, 3'd2, 2'b11);
+    ahb_add(0, ADDR_ID);
+    ahb_add(0, ADDR_STATUS, '0, 3'd2, 2'b11);
+    ahb_add(0, ADDR_SCRATCH, '0, 3'd2, 2'b11);
+    ahb_add(0, ADDR_STAGE1_HALF_WIDTH);
+    ahb_add(0, ADDR_STAGE1_RATIO, '0, 3'd2, 2'b11);
+    ahb_add(0, ADDR_Z0_LIMIT, '0, 3'd2, 2'b11);
+    ahb_run();
+    if (ahb_rdata[3] !== ID_VALUE || ahb_rdata[4] !== 32'h0 || ahb_rdata[5] !== 32'h5555_AAAA ||
+        ahb_rdata[6] !== 32'h0000_0111 || ahb_rdata[7] !== 32'h0000_0222 || ahb_rdata[8] !== 32'h0000_0333)
+      fail($sformatf("ahb: burst reads gave %h %h %h %h %h %h", ahb_rdata[3], ahb_rdata[4], ahb_rdata[5], ahb_rdata[6],
+                     ahb_rdata[7], ahb_rdata[8]));
+    foreach (ahb_error[index])
+      if (ahb_error[index])
+        fail($sformatf("ahb: burst transfer %0d got ERROR", index));
+    active_cfg.write(ADDR_STAGE1_HALF_WIDTH, 32'h0000_0111);
+    active_cfg.write(ADDR_STAGE1_RATIO, 32'h0000_0222);
+    active_cfg.write(ADDR_Z0_LIMIT, 32'h0000_0333);
+
     // transfers back to back, an ERROR among them
     ahb_clear();
     ahb_add(1, ADDR_SCRATCH, 32'hCAFE_0001);
@@ -811,8 +1081,11 @@
         send(traffic.empty_crossing(), 22, 1);
       else if (kind < 12)
         send(traffic.physics(64, 0, random.range(0, 30)), 22, 1);
-      else
-        send(traffic.physics(random.range(1, 30), 10, random.range(0, 10)), 22, 1);
+      else begin
+        int mean_hits;
+        mean_hits = random.range(1, 30);
+        send(traffic.physics(mean_hits, 10, random.range(0, 10)), 22, 1);
+      end
     end
   endtask
 
