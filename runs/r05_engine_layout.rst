@@ -184,3 +184,26 @@ Open and unchecked
   12,782 to 19,738. Most of the rise is V4.M5.AUX.2 (3,912 to 7,972) and
   V2.M3.AUX.2 (1,940 to 3,970), which doubled with the via stacks of the
   denser M5 straps. Sign-off does not count them.
+
+Sign-off on 714f386
+-------------------
+
+A third full run, on the same layout with the testbench that holds the
+design's assertions off until reset has acted and answers the surviving
+mutants, gave the engine's first pass (build/signoff/tsu_engine, recorded in
+runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 320 s
+   PASS  ir           2 of 2 items passed, 457 s
+   PASS  drc          3 of 3 items passed, 560 s
+   PASS  gatesim      24 of 24 items passed, 583 s
+   PASS  mutants      2 of 2 items passed, 654 s
+   figures: setup_slack_ns=0.044283 hold_slack_ns=0.008957 power_mw=38.282 synth_cells=25553
+   SIGNOFF PASS tsu_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The RTL comparison rests partly on random cycles: 87 of 19,341 compare
+points (the stage-1 history products) were not proved and passed 20,000
+random cycles. Power and drop are estimates, because the RAM has only the
+Liberty figure and the 1.2 mW of the specification added to it.
