@@ -77,11 +77,11 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-function ci-layout ci-early
 ci: ci-function ci-layout ci-early
 
-# The engine is tested where it stands, by the top's testbench, so one run of the bench and its
-# mutants serves both levels; the engine's own run checks its configuration and lock.
+# The engine is tested where it stands, by the top's testbench, so one run of the bench, its
+# coverage and its mutants serves both levels; the engine's own run checks its configuration and lock.
 ci-function:
 	$(SIGNOFF) run signoff/tsu_engine.toml --only lock,design --out $(CI_OUT)/engine_function
-	$(SIGNOFF) run signoff/spoleto_tsu.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	$(SIGNOFF) run signoff/spoleto_tsu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 ci-layout: test-cells test-floorplan test-scan place-engine check-floorplan-engine check-scan-engine scan-sim-engine \
 	test-flow-checks equiv-engine-placed synth-top check-cells
