@@ -9,8 +9,8 @@ BUILD := build
 CELLS := $(BUILD)/cells
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all cells check-cells test-cells FORCE
-all: check-cells
+.PHONY: all cells check-cells test-cells FORCE signoff signoff-levels signoff-scripts
+all: final-engine handoff-engine final-top check-cells
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp
@@ -89,3 +89,15 @@ ci-layout: test-cells test-floorplan test-scan place-engine check-floorplan-engi
 ci-early: place-engine views-engine synth-top
 	$(SIGNOFF) run signoff/tsu_engine.toml --early $(BUILD)/tsu_engine/placed.def --out $(CI_OUT)/engine_early
 	$(SIGNOFF) run signoff/spoleto_tsu.toml --early $(BUILD)/spoleto_tsu/synth/spoleto_tsu.v --out $(CI_OUT)/top_early
+
+# FULL SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on each, then the project's own checks
+# of what it does not judge. Run with -k to see every miss in one pass.
+signoff: signoff-levels signoff-scripts
+
+signoff-levels: all
+	$(SIGNOFF) run signoff/tsu_engine.toml -j 4
+	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4
+
+signoff-scripts: all
+	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures
