@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/constrained.tcl
 
 # The engines come in by their routed views, whose Liberty carries each engine's own insertion delay.
 # The tree builder reads it, so the engines' clock pins are reached that much earlier than the top's registers.
@@ -39,8 +40,7 @@ check_placement
 estimate_parasitics -placement
 
 # CHECKS
-# With two corners loaded the timer counts the unused inputs (htrans[0] and the reserved lane bits)
-# as open endpoints, so the constraint check stays with the placement stage, which has one corner.
+check_constrained_reads
 check_macros
 check_supplies {VDD VSS}
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/geometry.tcl
 
 set view_dir $build_dir/tsu_engine/views
 read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
@@ -8,26 +9,12 @@ link_design spoleto_tsu
 
 # GRID OF ENGINES
 # Three columns and three rows of engines, less the top-left slot that the link receiver takes.
-# Column pitch is kept on the engine pin grid so that the copies' pins stay on tracks.
-set site [find_site $site_name]
-set row_height [microns [$site getHeight]]
-set engine [[ord::get_db] findMaster $engine_master]
-set engine_width [microns [$engine getWidth]]
-set engine_height [microns [$engine getHeight]]
-
-set column_pitch [snap [expr {$engine_width + $vertical_channel}] $engine_pin_grid]
-set spine [snap $spine_channel $row_height]
-set gap [expr {round($upper_row_gap / $row_height) * $row_height}]
-set strip [expr {round($top_strip / $row_height) * $row_height}]
-set middle_y [expr {$engine_height + $spine}]
-set upper_y [expr {$middle_y + $engine_height + $gap}]
-
-set die_width [expr {2 * $column_pitch + $engine_width}]
-set die_height [expr {$upper_y + $engine_height + $strip}]
-set notch_x $column_pitch
-set notch_y [expr {$middle_y + $engine_height}]
-puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, channels %.3f (vertical) %.3f (spine)" \
-  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] [expr {$column_pitch - $engine_width}] $spine]
+# A strip along the south edge takes the pins of the lower row, which faces it.
+set grid [engine_grid]
+dict with grid {}
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, channels %.3f (vertical) %.3f (spine), strips %.3f (south) %.3f (north)" \
+  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] [expr {$column_pitch - $engine_width}] \
+  [expr {$middle_y - $lower_y - $engine_height}] $lower_y [expr {$die_height - $upper_y - $engine_height}]]
 
 # OUTLINE
 set outline [list 0 0 $die_width 0 $die_width $die_height $notch_x $die_height $notch_x $notch_y 0 $notch_y]
@@ -36,13 +23,13 @@ initialize_floorplan -site $site_name -die_area $outline -core_area $outline
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# NOTCH EDGE ROW
-# The straps end on the notch's lower edge, so the upper rail of the row just under it gets no via
-# left of the notch's inner corner. That row is cut back to start at the corner.
+# NOTCH EDGE ROWS
+# The straps end on the notch's lower edge, and the grid cannot reach the rails of the rows within
+# a halo under it left of the notch's inner corner. Those rows are cut back to start at the corner.
 set block [ord::get_db_block]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] != [dbu $notch_y] || [$box xMin] >= [dbu $notch_x]} {
+  if {[$box yMax] > [dbu $notch_y] || [$box yMax] <= [dbu [expr {$notch_y - $engine_halo}]] || [$box xMin] >= [dbu $notch_x]} {
     continue
   }
   set row_site [$row getSite]

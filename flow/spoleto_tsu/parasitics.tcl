@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/constrained.tcl
 
 set handoff_dir $build_dir/tsu_engine/handoff
 read_corner_libraries $timing_corners [list $handoff_dir/tsu_engine.lef] \
@@ -21,6 +22,9 @@ foreach corner {TT FF} {
   file copy -force $build_dir/spoleto_tsu/final_SS.spef $build_dir/spoleto_tsu/final_$corner.spef
 }
 read_spef $build_dir/spoleto_tsu/final_SS.spef
+
+# CHECKS
+check_constrained_reads
 
 # REPORTS
 report_stage $timing_corners $report_dir/final.rpt

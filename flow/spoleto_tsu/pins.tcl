@@ -1,23 +1,14 @@
 source flow/common.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/geometry.tcl
 
 set view_dir $build_dir/tsu_engine/views
 read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
 load_stage spoleto_tsu engines
 
 set block [ord::get_db_block]
-set site [find_site $site_name]
-set row_height [microns [$site getHeight]]
-set engine [[ord::get_db] findMaster $engine_master]
-set engine_width [microns [$engine getWidth]]
-set engine_height [microns [$engine getHeight]]
-set column_pitch [snap [expr {$engine_width + $vertical_channel}] $engine_pin_grid]
-set middle_y [expr {$engine_height + [snap $spine_channel $row_height]}]
-set upper_y [expr {$middle_y + $engine_height + round($upper_row_gap / $row_height) * $row_height}]
-set die [$block getDieArea]
-set die_height [microns [$die yMax]]
-set notch_x $column_pitch
-set notch_y [expr {$middle_y + $engine_height}]
+set grid [engine_grid]
+dict with grid {}
 
 proc ports_matching {patterns} {
   set names {}
@@ -32,9 +23,9 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Puts the ports in name order on every second track of the layer between two points of an edge.
-# Side tells where the die lies from the edge: the pin reaches that far into it.
-proc place_pin_row {names layer_name low high edge side} {
+# Puts the ports in name order on every step-th track of the layer between two points of an edge.
+# Side tells where the die lies from the edge: the pin reaches that far into it, starting inset from the edge.
+proc place_pin_row {names layer_name low high edge side {step 2} {inset 0}} {
   global pin_depth
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -52,7 +43,7 @@ proc place_pin_row {names layer_name low high edge side} {
     if {$position - $width < $low || $position + $width > $high} {
       continue
     }
-    if {$last eq "" || $position - $last >= 2 * [microns [$layer getPitch]] - 1e-6} {
+    if {$last eq "" || $position - $last >= $step * [microns [$layer getPitch]] - 1e-6} {
       lappend slots $position
       set last $position
     }
@@ -63,9 +54,9 @@ proc place_pin_row {names layer_name low high edge side} {
   set first [expr {([llength $slots] - [llength $names]) / 2}]
   foreach name $names position [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
     switch $side {
-      up { set location [list $position [expr {$edge + $pin_depth / 2}]]; set size [list $width $pin_depth] }
-      down { set location [list $position [expr {$edge - $pin_depth / 2}]]; set size [list $width $pin_depth] }
-      right { set location [list [expr {$edge + $pin_depth / 2}] $position]; set size [list $pin_depth $width] }
+      up { set location [list $position [expr {$edge + $inset + $pin_depth / 2}]]; set size [list $width $pin_depth] }
+      down { set location [list $position [expr {$edge - $inset - $pin_depth / 2}]]; set size [list $width $pin_depth] }
+      right { set location [list [expr {$edge + $inset + $pin_depth / 2}] $position]; set size [list $pin_depth $width] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
   }
@@ -74,10 +65,13 @@ proc place_pin_row {names layer_name low high edge side} {
 # HIT LANES
 # Lanes 0 and 1 meet the notch's lower edge at the mouth of the channel between the left and
 # middle columns. Lanes 2 and 3 meet its inner vertical edge beside the top strip.
+# The router takes the notch for an obstruction, which a pin that touches its edge shorts and
+# whose line end keep-out reaches into it. These pins stop short of the notch by the inset, and
+# the lane 0 and 1 pins take every third M5 track to leave room for the vias beside them.
 set lanes_low [ports_matching {lane0_* lane1_*}]
-place_pin_row $lanes_low M5 $engine_width $notch_x $notch_y down
+place_pin_row $lanes_low M5 $engine_width $notch_x $notch_y down 3 $notch_pin_inset
 set lanes_high [ports_matching {lane2_* lane3_*}]
-place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right
+place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right 2 $notch_pin_inset
 
 # SEEDS
 set seeds [ports_matching {seed_*}]
@@ -86,9 +80,10 @@ place_pin_row $seeds M5 [expr {$column_pitch + $engine_width}] [expr {2 * $colum
 # LEFT EDGE
 # AHB, the crossing number, clocks and resets take M4 at the mouth of the spine, scan takes M6 there.
 set left [ports_matching {clk fabric_clk rst_n fabric_rst_n crossing_* h*}]
-place_pin_row $left M4 $engine_height $middle_y 0 right
+set spine_low [expr {$lower_y + $engine_height}]
+place_pin_row $left M4 $spine_low $middle_y 0 right
 set scan [ports_matching {scan_*}]
-place_pin_row $scan M6 $engine_height $middle_y 0 right
+place_pin_row $scan M6 $spine_low $middle_y 0 right
 
 set placed [llength [concat $lanes_low $lanes_high $seeds $left $scan]]
 set signal_ports 0

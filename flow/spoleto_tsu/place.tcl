@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/scan_stitch.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/geometry.tcl
 
 set view_dir $build_dir/tsu_engine/views
 read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
@@ -11,10 +12,49 @@ source $platform_dir/setRC.tcl
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# LANE 0 AND 1 PORT STAGE
+# Left free, the placer draws the first stage of these lanes over the notch into the north strip,
+# 80 um from the pins and behind an engine, so that stage is held to the mouth of the left channel.
+set grid [engine_grid]
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block lane_low_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {[dict get $grid engine_width] + $engine_halo}]] \
+  [dbu [expr {[dict get $grid notch_y] - $port_stage_depth}]] [dbu [dict get $grid notch_x]] [dbu [dict get $grid notch_y]]
+set group [odb::dbGroup_create $region lane_low_ports]
+foreach inst [get_cells -quiet {u_lane_pipe_low.stages[0]*}] {
+  $group addInst [sta::sta_to_db_inst $inst]
+}
+if {[llength [$group getInsts]] != 64} {
+  error "lane 0 and 1 port stage has [llength [$group getInsts]] registers, expected 64"
+}
+
+# CHANNEL DENSITY
+# Cells in the spine and the vertical channels take the tracks that the engine pins need,
+# so these carry a partial blockage and the strips take the rest. The lane 0 and 1 port stage
+# is left out of it, because the detailed placer does not fit a fenced group under one. The
+# blockages act on global placement alone: the detailed placer takes them as hard, taps included.
+dict with grid {}
+set spine_low [expr {$lower_y + $engine_height}]
+set channel_blockages {}
+set trunk_x [expr {$column_pitch + $engine_width}]
+foreach {box density} [list \
+  [list 0 $spine_low $die_width $middle_y] $channel_density \
+  [list $engine_width $lower_y $column_pitch [expr {$notch_y - $port_stage_depth}]] $channel_density \
+  [list $trunk_x $lower_y [expr {2 * $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
+  lassign $box x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setMaxDensity [expr {100 * $density}]
+  lappend channel_blockages $blockage
+}
+
 # GLOBAL PLACEMENT
 # Repair would give every scan input a tie cell of its own, so the SI ties are held as they are until stitching.
 set_dont_touch [get_nets scan_tie_low_*]
 global_placement -timing_driven -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # SCAN CHAINS
 stitch_top_chains $engine_master

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
+source flow/spoleto_tsu/constrained.tcl
 
 set handoff_dir $build_dir/tsu_engine/handoff
 read_corner_libraries $timing_corners [list $handoff_dir/tsu_engine.lef] \
@@ -20,15 +21,29 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # GLOBAL ROUTE
-# The spine and the strip are the only ways across the engines on the horizontal layers, and they
-# overflow. The route goes on with the overflow so that detailed routing shows where and how much.
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $timing_corners $report_dir/route_global.rpt
 
 # REPAIR
-# Repair on routes that detour round the overflow only adds buffers (22,000 in one trial, and 600 ps
-# of setup lost), and these crowd the same channels. It is left out until the floorplan routes.
+# Only the global routes show the scan enable nets that reach the lane 0 and 1 port stage round the
+# notch, whose slew breaks the limit. repair_design here also buffers most nets into or over an
+# engine against crosstalk, which no limit asks for: about 11,000 buffers and 90 ps of setup at the
+# slow corner, with slack still in hand.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage $timing_corners $report_dir/route_repaired.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/route_hold.rpt
+check_constrained_reads
 
 # FILL
 # Decap cells carry M1 shapes of their own, so every row is filled ahead of detailed routing,
@@ -38,7 +53,7 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # CHECKS
 check_macros

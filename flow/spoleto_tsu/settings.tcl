@@ -4,27 +4,33 @@ set vertical_channel 12.0            ;# upper bound, snapped down to the pin gri
 set spine_channel 12.0               ;# upper bound, snapped down to whole rows
 set upper_row_gap 4.0
 set top_strip 26.0
+set bottom_strip 21.6                ;# along the die's south edge, faced by the lower row
 set min_routing_layer M2
 set max_routing_layer M7
 set engine_pin_grid 0.432            ;# sites of 0.054 and M5 tracks of 0.048
 
 # ENGINES
 set engine_halo 1.08
-set lower_orientation R0
+set lower_orientation MX
 set middle_orientation MX
 set upper_orientation R0
 
 # PINS
 set pin_depth 0.5
+set notch_pin_inset 0.072            ;# more than the M4 and M5 line end keep-out of 0.048
 
 # POWER
 set rail_width 0.018
 set m7_strap_width 0.544
+set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 21.6
-set m9_strap_width 1.6
-set m9_strap_pitch 21.6
+set core_m7_offset 2.7
+set m8_strap_width 1.7
+set m8_strap_spacing 1.0             ;# for straps across the die
+set m8_strap_pitch 5.4
+set m9_strap_width 1.7
+set m9_strap_spacing 1.0
+set m9_strap_pitch 5.4
 
 # TAPS
 set tap_distance 20
@@ -32,6 +38,9 @@ set tie_group_size 16
 
 # PLACEMENT
 set place_density 0.6
+set channel_density 0.4              ;# most cell area in the spine and the left channel
+set trunk_density 0.15               ;# the trunk also carries everything between the strips
+set port_stage_depth 10.8            ;# lane 0 and 1 port registers stay this close to the notch
 set corner SS
 
 # CLOCK TREE
@@ -39,13 +48,13 @@ set timing_corners {SS FF}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 30                ;# ps
+set clock_max_skew 60                ;# ps, above the 50 or so that the tree keeps back for routing
 set hold_margin 4                    ;# ps
 
 # ROUTING
 set min_clock_layer M4
 set route_adjustment 0.2
-set route_iterations 1               ;# bounds the run while the spine overflows
+set route_time_limit 2400            ;# s, a route that has not closed by then is stopped
 
 # FILL
 # Fill follows the threshold of its neighbours, so each flavour needs its own.
