@@ -9,7 +9,7 @@ export BUILD_DIR := $(LAYOUT_BUILD)
 
 LAYOUT_COMMON := flow/common.tcl flow/checks.tcl
 ENGINE_FLOW := $(LAYOUT_COMMON) flow/tsu_engine/settings.tcl
-TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl
+TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl flow/spoleto_tsu/geometry.tcl flow/spoleto_tsu/constrained.tcl
 LAYOUT_SDC = $(wildcard constraints/*.sdc constraints/*.tcl)
 ENGINE_NETLIST := $(LAYOUT_BUILD)/tsu_engine/synth/tsu_engine.v
 TOP_NETLIST := $(LAYOUT_BUILD)/spoleto_tsu/synth/spoleto_tsu.v
@@ -65,7 +65,7 @@ endef
 place-engine: synth-engine cells
 	$(call layout_run,tsu_engine,floorplan,flow/tsu_engine/floorplan.tcl,$(ENGINE_FLOW) $(ENGINE_NETLIST),$(LAYOUT_BUILD)/tsu_engine/floorplan.def)
 	$(call layout_run,tsu_engine,macros,flow/tsu_engine/macros.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/floorplan.def,$(LAYOUT_BUILD)/tsu_engine/macros.def)
-	$(call layout_run,tsu_engine,pins,flow/tsu_engine/pins.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/macros.def,$(LAYOUT_BUILD)/tsu_engine/pins.def)
+	$(call layout_run,tsu_engine,pins,flow/tsu_engine/pins.tcl,$(ENGINE_FLOW) flow/tsu_engine/pin_positions.tcl $(LAYOUT_BUILD)/tsu_engine/macros.def,$(LAYOUT_BUILD)/tsu_engine/pins.def)
 	$(call layout_run,tsu_engine,power,flow/tsu_engine/power.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/pins.def,$(LAYOUT_BUILD)/tsu_engine/power.def)
 	$(call layout_run,tsu_engine,taps,flow/tsu_engine/taps.tcl,$(ENGINE_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/tsu_engine/power.def,$(LAYOUT_BUILD)/tsu_engine/taps.def)
 	$(call layout_run,tsu_engine,place,flow/tsu_engine/place.tcl,$(ENGINE_FLOW) flow/scan_stitch.tcl $(LAYOUT_BUILD)/tsu_engine/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/tsu_engine/placed.def)
@@ -195,7 +195,8 @@ handoff-engine: final-engine
 route-top: place-top handoff-engine
 	$(call layout_run,spoleto_tsu,cts,flow/spoleto_tsu/cts.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/placed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/cts.def)
 	$(call layout_run,spoleto_tsu,route,flow/spoleto_tsu/route.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/cts.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/routed.def)
-	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/route_global.rpt
+	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/route_repaired.rpt
+	@grep -E '^\[(INFO DRT-0199|WARNING DRT-99)' $(LAYOUT_BUILD)/spoleto_tsu/logs/route.log | tail -n 2
 
 final-top: route-top
 	$(call layout_run,spoleto_tsu,finish,flow/spoleto_tsu/finish.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final.def)
