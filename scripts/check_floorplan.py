@@ -18,6 +18,7 @@ ENGINE = "tsu_engine"
 TOP_LAYER = {"tsu_engine": "M6", "spoleto_tsu": "M7"}
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EPS = 1e-3
+NOTCH_PIN_INSET = 0.1
 
 
 class Unreadable(Exception):
@@ -270,7 +271,8 @@ def check_top(design, settings, sizes, report):
     rows = sorted({round(box[1], 3) for box in boxes.values()})
     report.check(len(rows) == 3, f"engines stand in {len(rows)} rows, expected 3")
     if len(rows) == 3:
-        expected = {rows[0]: "N", rows[1]: "FS", rows[2]: "N"}
+        # The lower row faces the south strip and the middle row the spine, both mirrored.
+        expected = {rows[0]: "FS", rows[1]: "FS", rows[2]: "N"}
         for engine in engines:
             if engine["name"] in boxes:
                 want = expected[round(boxes[engine["name"]][1], 3)]
@@ -295,24 +297,26 @@ def check_top(design, settings, sizes, report):
         spine = (rows[0] + height, rows[1])
         strip = (rows[2] + height, die[3])
 
-        def on_edge(pin, axis, value, low, high):
+        def on_edge(pin, axis, value, low, high, reach):
             for layer, lx, ly, ux, uy in pin["rects"]:
                 edge = (lx, ux) if axis == "x" else (ly, uy)
                 span = (ly, uy) if axis == "x" else (lx, ux)
-                if min(abs(edge[0] - value), abs(edge[1] - value)) < EPS and span[0] >= low - EPS and span[1] <= high + EPS:
+                if min(abs(edge[0] - value), abs(edge[1] - value)) < reach and span[0] >= low - EPS and span[1] <= high + EPS:
                     return True
             return False
 
+        # Lane pins stand up to 0.1 um inside the notch edges, because the router takes the notch
+        # for an obstruction and a pin that touches it cannot be reached.
         groups = [
-            (r"lane[01]_", "y", notch_y, mouth_low, "the notch's lower edge at the channel mouth"),
-            (r"lane[23]_", "x", notch_x, strip, "the notch's inner edge beside the top strip"),
-            (r"seed_", "y", die[1], mouth_seed, "the bottom edge between the middle and right columns"),
-            (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], spine, "the left edge at the spine"),
+            (r"lane[01]_", "y", notch_y, mouth_low, "the notch's lower edge at the channel mouth", NOTCH_PIN_INSET),
+            (r"lane[23]_", "x", notch_x, strip, "the notch's inner edge beside the top strip", NOTCH_PIN_INSET),
+            (r"seed_", "y", die[1], mouth_seed, "the bottom edge between the middle and right columns", EPS),
+            (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], spine, "the left edge at the spine", EPS),
         ]
         pins = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND")]
-        for pattern, axis, value, (low, high), where in groups:
+        for pattern, axis, value, (low, high), where, reach in groups:
             members = [p for p in pins if re.match(pattern, p["name"].split("[")[0] if "[" in p["name"] else p["name"])]
-            wrong = [p["name"] for p in members if not on_edge(p, axis, value, low, high)]
+            wrong = [p["name"] for p in members if not on_edge(p, axis, value, low, high, reach)]
             report.check(members and not wrong, f"{len(members)} pins /{pattern}/ on {where}" +
                          (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
     check_routing(report, settings, "spoleto_tsu")
