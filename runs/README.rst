@@ -110,8 +110,32 @@ the fix.
      - 
      - 88,805
      - `r04_scan_stitched`_
+   * - r05
+     - 714f386
+     - engine
+     - sign-off (SIGNOFF PASS)
+     - +44.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 4,574
+     - `r05_engine_layout`_
+   * - r06
+     - 7fc63e2
+     - top
+     - sign-off (open: drop, DRC, equivalence of the engines' scan inputs)
+     - +85.2
+     - 0
+     - +11.3
+     - 271 tracks (0.1%)
+     - 801
+     - 
+     - `r06_top_routing`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_search_pipeline: r03_search_pipeline.rst
 .. _r04_scan_stitched: r04_scan_stitched.rst
+.. _r05_engine_layout: r05_engine_layout.rst
+.. _r06_top_routing: r06_top_routing.rst
