@@ -133,7 +133,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        own crossing counters and copy of ``load_ready``.
      - Top-level global placement and global route, reading density and
        overflow in those regions.
-     - test pending (placement done, global route not yet run)
+     - fixed in the design (run r06: the top routes with no marker once the lower row faces a strip of its own)
    * - DR-10
      - With 5% OCV, 1134 - 34 - 50 - 1.05 x 240 leaves about 760 ps of logic,
        not 800, and about 690 ps if the SRAM also slows like logic. The plan
@@ -230,7 +230,9 @@ The first review did not reach these, and no later row covers them:
 - AHB size and address errors
 - lanes drifting more than eight crossings apart
 - the reset of the clock-gated configuration banks
-- IR drop, since the plan gave no strap pitch or bump pattern
+- IR drop, since the plan gave no strap pitch or bump pattern (run r06 now
+  measures 3.02% at the top against 1.3%, on an assumed bump pattern)
 - the seed output path with the full clock insertion
-- channel track totals beside the left column (the plan now estimates the
-  spine's busiest cut at 94% of its free tracks)
+- channel track totals beside the left column (run r06 found the spine
+  overflowing with six engines facing it, and moved the lower row to a
+  strip of its own)
