@@ -612,6 +612,14 @@ With 130 by 65 um engines and 12 um channels:
      - 142 to 237
      - blocked on every layer
 
+The table gives the plan as first drawn. At run r06 the six engines that
+faced the spine overflowed it in global routing, so the lower row is now
+mirrored to face a 21.6 um strip along the south edge, which is no channel
+between engines. Only the middle row faces the spine. With the engines of
+run r05 (140.9 by 71.6 um) the die is 445.9 by 278.1 um, the channels stay
+at 11.88 um (spine) and 11.61 um (vertical), and the notch is 152.5 by 101.5
+um.
+
 - Lanes 0 and 1 enter on the notch's lower edge at the mouth of the left
   channel. Lanes 2 and 3 enter on the notch's inner vertical edge at the top
   strip. Each half of the distributor sits where its lanes enter.
