@@ -131,13 +131,22 @@ open in the Spoleto-TSU plan, section Seed output.
 Placement
 ---------
 
-- The link receiver occupies the top-left corner of the bounding box, about
-  142 by 95 um of the 414 by 237 um box.
+- The link receiver occupies the top-left corner of the bounding box, 152.5
+  by 101.5 um of the 445.9 by 278.1 um box (run r06).
 - Lanes 0 and 1 enter on the notch's lower edge, and lanes 2 and 3 on its
-  inner vertical edge.
+  inner vertical edge. Each lane pin stands 0.072 um inside the block's
+  edge, because a pin that touches the notch cannot be reached by the
+  router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and
   right engine columns.
 - AHB, the crossing number and the clocks enter on the left edge.
 - The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
   the chip's bumps, and the block's static drop limit of 2% is counted from
   there.
+- The static drop is analysed on an assumed bump pattern: a 16 um bump of
+  each supply every 43.2 um in both directions over the block, the VSS bumps
+  offset by half a pitch from the VDD bumps, each fed on the M9 straps of
+  its net that lie under the pad. The sign-off configuration lists the
+  points. With it the top drops 3.0% against its 1.3% share (run r06), so
+  the package needs a closer pitch, or the block a stronger feed into the
+  engines, before the share is met.
