@@ -209,3 +209,31 @@ Open
   the scan ports listed as inserted at the layout stage include
   ``u_engine_*/scan_in*``, which sign-off reports as matching no port of the
   final netlist. That entry was not changed in this run.
+
+Sign-off with the recorded figures
+----------------------------------
+
+The full run on this layout that wrote the top's row of runs/signoff.csv
+(sources 7fc63e2, with the scan-port entry of the configuration restored)
+ended:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 376 s
+           fail macros: 16 of 1576 macro inputs differ from the synthesised netlist: u_engine_7/scan_in[0], ...
+   FAIL  rtl          5 of 6 items passed, 446 s
+   FAIL  ir           drop/VDD: 3.0226 % (at most 1.3), 21.2 mV at u_engine_4
+                      drop/VSS: 2.4301 % (at most 1.3), 17 mV at u_engine_4
+   FAIL  drc          rule/M4.W.3: 776, rule/V1.S.3: 25
+   PASS  mutants      2 of 2 items passed, 1579 s
+   PASS  levels       1 of 1 items passed
+   figures: setup_slack_ns=0.085204 hold_slack_ns=0.011329 power_mw=327.66 synth_cells=36639
+   SIGNOFF FAIL spoleto_tsu (not signed off): 25 passed; failed: equiv, rtl, ir, drc
+
+The four misses stand in signoff/pending with these figures, so the next run
+reads OPEN. The equivalence miss comes from the chain order: each core chain
+passes the top's share of flops before its engine, so the final netlist feeds
+every engine's ``scan_in`` from a top flop where the RTL feeds it from the
+port. With ``scan_en`` at 0 neither is read. Reordering each chain to pass its
+engine first, as the plan describes, keeps the engines' inputs as the RTL has
+them.
