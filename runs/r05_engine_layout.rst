@@ -162,7 +162,7 @@ Open and unchecked
   RAM now shows the same drop, so a further step would be more M5 over the
   RAMs or wider straps there. The figure includes the double count of RAM
   power, and it was not rerun with the 1.2 mW left out.
-- The estimate of the drop used while choosing the grid (laypnr's
+- The estimate of the drop used while choosing the grid (the router's
   analyze_power_grid with the kit's sheet resistances) read 2.6 to 3.0 mV
   where sign-off reads 4.5 mV. It ranked the variants correctly, but it is
   not a substitute for the sign-off check.
