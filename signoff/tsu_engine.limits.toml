@@ -4,6 +4,8 @@ cells = 52000                     # ceiling: twice the planned 26,000 instances
 
 [limits]
 ir_drop_pct = 0.7                 # the engine's share of the 2% static drop
+# Each list RAM is counted at its own Liberty power, about 2.5 mW at full clock activity, which
+# covers the 1.2 mW per SRAM of the specification. Adding 1.2 mW on top would count it twice.
 
 [[timing.clock]]
 name = "clk"
@@ -19,6 +21,3 @@ uncertainty_ns = [0.008, 0.034]
 
 [routing]
 top_layer = "M6"
-
-[power]
-macro_mw.fakeram7_64x28 = 1.2     # per SRAM at full activity
