@@ -25,10 +25,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # CORE
+# The free core, less the RAM stacks and their hard halos as the utilization measure counts them, is
+# sized for the cell area that the final layout will hold at the target utilization.
 set site [find_site $site_name]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set master [[ord::get_db] findMaster $sram_master]
+set ram_width [microns [$master getWidth]]
+set ram_height [microns [$master getHeight]]
+set stack_height [expr {4 * $ram_height + 3 * $ram_gap + 2 * $macro_halo}]
+set stack_area [expr {2 * ($ram_width + $macro_halo) * $stack_height}]
+set free_area [expr {$cell_area * $layout_growth / $utilization}]
+set core_area [expr {$free_area + $stack_area}]
+puts [format "free area %.1f um2 for the cells, %.1f um2 under the RAM stacks" $free_area $stack_area]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]

@@ -18,9 +18,11 @@ foreach name [lsort -dictionary $names] {
     error "port $name has no single pin shape"
   }
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  lappend lines [format "place_pin -pin_name {%s} -layer %s -location {%.3f %.3f} -pin_size {%.3f %.3f}" $name \
-    [[$box getTechLayer] getName] \
-    [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
+  if {[$box yMax] != [[$block getDieArea] yMax]} {
+    error "port $name is not on the north edge"
+  }
+  lappend lines [format "place_pin -pin_name {%s} -layer %s -location \[list %.3f \$north_pin_y\] -pin_size {%.3f %.3f}" \
+    $name [[$box getTechLayer] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
     [microns [$box getDX]] [microns [$box getDY]]]
 }
 set handle [open flow/tsu_engine/pin_positions.tcl w]

@@ -1,315 +1,315 @@
 # Written by flow/tsu_engine/pin_freeze.tcl from the pins stage database; do not edit.
-place_pin -pin_name {cfg_addr[0]} -layer M5 -location {54.828 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[1]} -layer M5 -location {54.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[2]} -layer M5 -location {55.404 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[3]} -layer M5 -location {55.596 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[4]} -layer M5 -location {55.116 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[5]} -layer M5 -location {55.212 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[6]} -layer M5 -location {54.444 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[7]} -layer M5 -location {55.020 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[8]} -layer M5 -location {55.692 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[9]} -layer M5 -location {55.500 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[0]} -layer M5 -location {58.380 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[1]} -layer M5 -location {58.284 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[2]} -layer M5 -location {57.612 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[3]} -layer M5 -location {56.556 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[4]} -layer M5 -location {59.340 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[5]} -layer M5 -location {59.148 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[6]} -layer M5 -location {58.476 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[7]} -layer M5 -location {59.436 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[8]} -layer M5 -location {58.956 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[9]} -layer M5 -location {53.292 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[10]} -layer M5 -location {59.052 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[11]} -layer M5 -location {57.708 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[12]} -layer M5 -location {54.636 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[13]} -layer M5 -location {55.308 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[14]} -layer M5 -location {57.324 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[15]} -layer M5 -location {57.132 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[16]} -layer M5 -location {47.916 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[17]} -layer M5 -location {46.956 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[18]} -layer M5 -location {47.052 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[19]} -layer M5 -location {46.188 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[20]} -layer M5 -location {44.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[21]} -layer M5 -location {45.036 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[22]} -layer M5 -location {45.132 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[23]} -layer M5 -location {45.900 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[24]} -layer M5 -location {48.012 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[25]} -layer M5 -location {48.780 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[26]} -layer M5 -location {49.644 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[27]} -layer M5 -location {50.508 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[28]} -layer M5 -location {51.276 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[29]} -layer M5 -location {52.524 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[30]} -layer M5 -location {52.044 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[31]} -layer M5 -location {53.388 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_select} -layer M5 -location {57.036 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_valid} -layer M5 -location {56.460 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[0]} -layer M5 -location {58.572 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[1]} -layer M5 -location {40.236 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[2]} -layer M5 -location {59.532 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[3]} -layer M5 -location {58.860 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[4]} -layer M5 -location {59.244 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[5]} -layer M5 -location {59.628 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[6]} -layer M5 -location {42.156 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[7]} -layer M5 -location {42.636 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[8]} -layer M5 -location {41.676 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[9]} -layer M5 -location {41.388 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[10]} -layer M5 -location {42.252 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[11]} -layer M5 -location {54.156 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[12]} -layer M5 -location {58.668 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[13]} -layer M5 -location {41.292 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[14]} -layer M5 -location {58.188 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[15]} -layer M5 -location {56.268 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[16]} -layer M5 -location {68.460 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[17]} -layer M5 -location {68.364 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[18]} -layer M5 -location {68.268 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[19]} -layer M5 -location {68.172 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[20]} -layer M5 -location {68.076 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[21]} -layer M5 -location {34.668 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[22]} -layer M5 -location {34.572 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[23]} -layer M5 -location {34.476 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[24]} -layer M5 -location {34.380 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[25]} -layer M5 -location {34.284 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[26]} -layer M5 -location {34.188 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[27]} -layer M5 -location {34.092 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[28]} -layer M5 -location {33.996 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[29]} -layer M5 -location {33.900 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[30]} -layer M5 -location {33.804 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[31]} -layer M5 -location {33.708 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_write} -layer M5 -location {56.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {clk} -layer M5 -location {71.436 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_lost} -layer M5 -location {78.636 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[0]} -layer M5 -location {76.716 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[1]} -layer M5 -location {75.372 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[2]} -layer M5 -location {71.532 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[3]} -layer M5 -location {71.916 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[4]} -layer M5 -location {78.540 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[5]} -layer M5 -location {77.964 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[6]} -layer M5 -location {72.684 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[7]} -layer M5 -location {74.028 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_valid} -layer M5 -location {78.444 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[0]} -layer M5 -location {17.484 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[1]} -layer M5 -location {17.580 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[2]} -layer M5 -location {17.196 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[3]} -layer M5 -location {16.812 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[4]} -layer M5 -location {16.524 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[5]} -layer M5 -location {15.756 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[6]} -layer M5 -location {15.180 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[7]} -layer M5 -location {14.412 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[8]} -layer M5 -location {13.836 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[9]} -layer M5 -location {13.548 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[10]} -layer M5 -location {13.452 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[11]} -layer M5 -location {14.124 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[12]} -layer M5 -location {14.316 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[13]} -layer M5 -location {11.532 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[14]} -layer M5 -location {11.052 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[15]} -layer M5 -location {10.956 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[16]} -layer M5 -location {9.996 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[17]} -layer M5 -location {9.804 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[18]} -layer M5 -location {9.324 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[19]} -layer M5 -location {9.420 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[20]} -layer M5 -location {9.612 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[21]} -layer M5 -location {10.092 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[22]} -layer M5 -location {11.244 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[23]} -layer M5 -location {11.820 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[24]} -layer M5 -location {12.300 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[25]} -layer M5 -location {17.772 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[26]} -layer M5 -location {17.676 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[27]} -layer M5 -location {17.388 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[28]} -layer M5 -location {17.292 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[29]} -layer M5 -location {2.028 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[30]} -layer M5 -location {17.100 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[31]} -layer M5 -location {17.004 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[32]} -layer M5 -location {18.252 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[33]} -layer M5 -location {18.444 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[34]} -layer M5 -location {18.636 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[35]} -layer M5 -location {19.308 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[36]} -layer M5 -location {19.596 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[37]} -layer M5 -location {20.076 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[38]} -layer M5 -location {20.652 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[39]} -layer M5 -location {20.364 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[40]} -layer M5 -location {20.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[41]} -layer M5 -location {20.460 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[42]} -layer M5 -location {20.748 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[43]} -layer M5 -location {20.556 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[44]} -layer M5 -location {20.172 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[45]} -layer M5 -location {17.868 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[46]} -layer M5 -location {17.964 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[47]} -layer M5 -location {18.060 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[48]} -layer M5 -location {18.156 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[49]} -layer M5 -location {18.348 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[50]} -layer M5 -location {18.540 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[51]} -layer M5 -location {18.732 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[52]} -layer M5 -location {18.828 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[53]} -layer M5 -location {18.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[54]} -layer M5 -location {19.020 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[55]} -layer M5 -location {19.116 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[56]} -layer M5 -location {19.212 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[57]} -layer M5 -location {25.068 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[58]} -layer M5 -location {24.876 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[59]} -layer M5 -location {23.916 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[60]} -layer M5 -location {23.820 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[61]} -layer M5 -location {33.516 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[62]} -layer M5 -location {23.340 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[63]} -layer M5 -location {23.148 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[64]} -layer M5 -location {117.420 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[65]} -layer M5 -location {117.228 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[66]} -layer M5 -location {117.324 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[67]} -layer M5 -location {117.516 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[68]} -layer M5 -location {117.612 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[69]} -layer M5 -location {118.188 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[70]} -layer M5 -location {118.572 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[71]} -layer M5 -location {119.340 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[72]} -layer M5 -location {120.012 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[73]} -layer M5 -location {120.396 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[74]} -layer M5 -location {120.492 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[75]} -layer M5 -location {120.588 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[76]} -layer M5 -location {120.300 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[77]} -layer M5 -location {123.756 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[78]} -layer M5 -location {124.620 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[79]} -layer M5 -location {124.812 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[80]} -layer M5 -location {125.100 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[81]} -layer M5 -location {124.908 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[82]} -layer M5 -location {124.140 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[83]} -layer M5 -location {122.700 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[84]} -layer M5 -location {122.604 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[85]} -layer M5 -location {121.932 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[86]} -layer M5 -location {120.876 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[87]} -layer M5 -location {120.780 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[88]} -layer M5 -location {120.972 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[89]} -layer M5 -location {115.308 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[90]} -layer M5 -location {115.500 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[91]} -layer M5 -location {116.460 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[92]} -layer M5 -location {116.076 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[93]} -layer M5 -location {111.660 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[94]} -layer M5 -location {114.828 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[95]} -layer M5 -location {114.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[96]} -layer M5 -location {127.500 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[97]} -layer M5 -location {127.308 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[98]} -layer M5 -location {127.116 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[99]} -layer M5 -location {126.732 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[100]} -layer M5 -location {126.252 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[101]} -layer M5 -location {126.060 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[102]} -layer M5 -location {125.292 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[103]} -layer M5 -location {125.388 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[104]} -layer M5 -location {125.484 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[105]} -layer M5 -location {125.580 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[106]} -layer M5 -location {125.676 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[107]} -layer M5 -location {125.772 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[108]} -layer M5 -location {125.868 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[109]} -layer M5 -location {128.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[110]} -layer M5 -location {129.036 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[111]} -layer M5 -location {129.228 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[112]} -layer M5 -location {129.900 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[113]} -layer M5 -location {130.092 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[114]} -layer M5 -location {129.708 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[115]} -layer M5 -location {129.132 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[116]} -layer M5 -location {128.844 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[117]} -layer M5 -location {127.884 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[118]} -layer M5 -location {127.404 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[119]} -layer M5 -location {127.020 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[120]} -layer M5 -location {127.212 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[121]} -layer M5 -location {125.964 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[122]} -layer M5 -location {126.156 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[123]} -layer M5 -location {126.348 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[124]} -layer M5 -location {126.444 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[125]} -layer M5 -location {138.540 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[126]} -layer M5 -location {126.540 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[127]} -layer M5 -location {126.636 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[0]} -layer M5 -location {16.908 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[1]} -layer M5 -location {22.860 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[2]} -layer M5 -location {115.692 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[3]} -layer M5 -location {126.828 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[0]} -layer M5 -location {16.716 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[1]} -layer M5 -location {22.764 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[2]} -layer M5 -location {115.212 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[3]} -layer M5 -location {126.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {load_ready[0]} -layer M5 -location {71.628 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {load_ready[1]} -layer M5 -location {71.724 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {rst_n} -layer M5 -location {71.820 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_en} -layer M5 -location {72.204 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[0]} -layer M5 -location {78.252 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[1]} -layer M5 -location {78.156 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[0]} -layer M5 -location {72.012 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[1]} -layer M5 -location {72.108 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[0]} -layer M5 -location {81.420 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[1]} -layer M5 -location {80.556 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[2]} -layer M5 -location {78.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[3]} -layer M5 -location {79.308 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[4]} -layer M5 -location {84.972 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[5]} -layer M5 -location {82.572 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[6]} -layer M5 -location {80.364 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[7]} -layer M5 -location {80.460 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[8]} -layer M5 -location {80.748 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[9]} -layer M5 -location {80.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[10]} -layer M5 -location {78.732 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[11]} -layer M5 -location {106.668 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[12]} -layer M5 -location {101.100 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[13]} -layer M5 -location {98.220 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[14]} -layer M5 -location {106.476 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[15]} -layer M5 -location {100.620 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[16]} -layer M5 -location {103.500 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[17]} -layer M5 -location {105.132 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[18]} -layer M5 -location {108.300 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[19]} -layer M5 -location {101.772 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[20]} -layer M5 -location {100.044 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[21]} -layer M5 -location {108.492 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[22]} -layer M5 -location {107.436 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[23]} -layer M5 -location {108.396 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[24]} -layer M5 -location {102.348 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[25]} -layer M5 -location {106.188 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[26]} -layer M5 -location {86.508 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[27]} -layer M5 -location {86.604 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[28]} -layer M5 -location {83.628 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[29]} -layer M5 -location {78.828 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[30]} -layer M5 -location {95.148 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[31]} -layer M5 -location {97.356 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[32]} -layer M5 -location {104.172 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[33]} -layer M5 -location {92.268 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[34]} -layer M5 -location {79.020 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[35]} -layer M5 -location {80.652 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[36]} -layer M5 -location {79.116 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[37]} -layer M5 -location {98.700 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[38]} -layer M5 -location {79.212 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[39]} -layer M5 -location {80.844 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[40]} -layer M5 -location {79.404 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[41]} -layer M5 -location {79.500 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[42]} -layer M5 -location {79.596 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[43]} -layer M5 -location {79.692 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[44]} -layer M5 -location {79.884 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[45]} -layer M5 -location {79.788 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[46]} -layer M5 -location {79.980 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[47]} -layer M5 -location {80.076 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[48]} -layer M5 -location {80.172 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[49]} -layer M5 -location {80.268 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[50]} -layer M5 -location {82.380 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[51]} -layer M5 -location {83.916 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[52]} -layer M5 -location {87.660 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[53]} -layer M5 -location {90.348 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[54]} -layer M5 -location {92.172 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[55]} -layer M5 -location {99.180 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[56]} -layer M5 -location {87.564 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[57]} -layer M5 -location {85.836 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[58]} -layer M5 -location {95.820 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[59]} -layer M5 -location {92.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[60]} -layer M5 -location {82.092 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[61]} -layer M5 -location {85.068 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[62]} -layer M5 -location {96.972 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[63]} -layer M5 -location {106.764 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[64]} -layer M5 -location {89.292 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[65]} -layer M5 -location {97.068 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[66]} -layer M5 -location {105.228 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[67]} -layer M5 -location {106.860 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[68]} -layer M5 -location {93.420 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[69]} -layer M5 -location {100.716 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[70]} -layer M5 -location {92.844 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[71]} -layer M5 -location {90.924 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[72]} -layer M5 -location {89.484 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[73]} -layer M5 -location {94.380 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[74]} -layer M5 -location {89.580 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[75]} -layer M5 -location {104.940 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[76]} -layer M5 -location {107.244 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[77]} -layer M5 -location {108.780 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[78]} -layer M5 -location {108.876 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[79]} -layer M5 -location {107.724 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_ready} -layer M5 -location {81.036 71.508} -pin_size {0.024 0.084}
-place_pin -pin_name {seed_valid} -layer M5 -location {81.132 71.508} -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[0]} -layer M5 -location [list 54.828 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[1]} -layer M5 -location [list 54.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[2]} -layer M5 -location [list 55.404 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[3]} -layer M5 -location [list 55.596 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[4]} -layer M5 -location [list 55.116 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[5]} -layer M5 -location [list 55.212 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[6]} -layer M5 -location [list 54.444 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[7]} -layer M5 -location [list 55.020 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[8]} -layer M5 -location [list 55.692 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[9]} -layer M5 -location [list 55.500 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[0]} -layer M5 -location [list 58.380 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[1]} -layer M5 -location [list 58.284 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[2]} -layer M5 -location [list 57.612 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[3]} -layer M5 -location [list 56.556 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[4]} -layer M5 -location [list 59.340 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[5]} -layer M5 -location [list 59.148 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[6]} -layer M5 -location [list 58.476 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[7]} -layer M5 -location [list 59.436 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[8]} -layer M5 -location [list 58.956 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[9]} -layer M5 -location [list 53.292 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[10]} -layer M5 -location [list 59.052 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[11]} -layer M5 -location [list 57.708 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[12]} -layer M5 -location [list 54.636 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[13]} -layer M5 -location [list 55.308 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[14]} -layer M5 -location [list 57.324 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[15]} -layer M5 -location [list 57.132 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[16]} -layer M5 -location [list 47.916 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[17]} -layer M5 -location [list 46.956 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[18]} -layer M5 -location [list 47.052 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[19]} -layer M5 -location [list 46.188 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[20]} -layer M5 -location [list 44.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[21]} -layer M5 -location [list 45.036 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[22]} -layer M5 -location [list 45.132 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[23]} -layer M5 -location [list 45.900 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[24]} -layer M5 -location [list 48.012 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[25]} -layer M5 -location [list 48.780 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[26]} -layer M5 -location [list 49.644 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[27]} -layer M5 -location [list 50.508 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[28]} -layer M5 -location [list 51.276 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[29]} -layer M5 -location [list 52.524 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[30]} -layer M5 -location [list 52.044 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[31]} -layer M5 -location [list 53.388 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_select} -layer M5 -location [list 57.036 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_valid} -layer M5 -location [list 56.460 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[0]} -layer M5 -location [list 58.572 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[1]} -layer M5 -location [list 40.236 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[2]} -layer M5 -location [list 59.532 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[3]} -layer M5 -location [list 58.860 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[4]} -layer M5 -location [list 59.244 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[5]} -layer M5 -location [list 59.628 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[6]} -layer M5 -location [list 42.156 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[7]} -layer M5 -location [list 42.636 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[8]} -layer M5 -location [list 41.676 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[9]} -layer M5 -location [list 41.388 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[10]} -layer M5 -location [list 42.252 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[11]} -layer M5 -location [list 54.156 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[12]} -layer M5 -location [list 58.668 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[13]} -layer M5 -location [list 41.292 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[14]} -layer M5 -location [list 58.188 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[15]} -layer M5 -location [list 56.268 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[16]} -layer M5 -location [list 68.460 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[17]} -layer M5 -location [list 68.364 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[18]} -layer M5 -location [list 68.268 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[19]} -layer M5 -location [list 68.172 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[20]} -layer M5 -location [list 68.076 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[21]} -layer M5 -location [list 34.668 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[22]} -layer M5 -location [list 34.572 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[23]} -layer M5 -location [list 34.476 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[24]} -layer M5 -location [list 34.380 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[25]} -layer M5 -location [list 34.284 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[26]} -layer M5 -location [list 34.188 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[27]} -layer M5 -location [list 34.092 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[28]} -layer M5 -location [list 33.996 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[29]} -layer M5 -location [list 33.900 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[30]} -layer M5 -location [list 33.804 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[31]} -layer M5 -location [list 33.708 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_write} -layer M5 -location [list 56.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {clk} -layer M5 -location [list 71.436 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_lost} -layer M5 -location [list 78.636 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[0]} -layer M5 -location [list 76.716 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[1]} -layer M5 -location [list 75.372 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[2]} -layer M5 -location [list 71.532 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[3]} -layer M5 -location [list 71.916 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[4]} -layer M5 -location [list 78.540 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[5]} -layer M5 -location [list 77.964 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[6]} -layer M5 -location [list 72.684 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[7]} -layer M5 -location [list 74.028 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_valid} -layer M5 -location [list 78.444 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[0]} -layer M5 -location [list 17.484 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[1]} -layer M5 -location [list 17.580 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[2]} -layer M5 -location [list 17.196 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[3]} -layer M5 -location [list 16.812 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[4]} -layer M5 -location [list 16.524 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[5]} -layer M5 -location [list 15.756 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[6]} -layer M5 -location [list 15.180 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[7]} -layer M5 -location [list 14.412 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[8]} -layer M5 -location [list 13.836 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[9]} -layer M5 -location [list 13.548 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[10]} -layer M5 -location [list 13.452 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[11]} -layer M5 -location [list 14.124 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[12]} -layer M5 -location [list 14.316 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[13]} -layer M5 -location [list 11.532 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[14]} -layer M5 -location [list 11.052 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[15]} -layer M5 -location [list 10.956 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[16]} -layer M5 -location [list 9.996 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[17]} -layer M5 -location [list 9.804 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[18]} -layer M5 -location [list 9.324 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[19]} -layer M5 -location [list 9.420 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[20]} -layer M5 -location [list 9.612 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[21]} -layer M5 -location [list 10.092 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[22]} -layer M5 -location [list 11.244 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[23]} -layer M5 -location [list 11.820 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[24]} -layer M5 -location [list 12.300 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[25]} -layer M5 -location [list 17.772 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[26]} -layer M5 -location [list 17.676 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[27]} -layer M5 -location [list 17.388 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[28]} -layer M5 -location [list 17.292 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[29]} -layer M5 -location [list 2.028 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[30]} -layer M5 -location [list 17.100 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[31]} -layer M5 -location [list 17.004 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[32]} -layer M5 -location [list 18.252 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[33]} -layer M5 -location [list 18.444 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[34]} -layer M5 -location [list 18.636 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[35]} -layer M5 -location [list 19.308 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[36]} -layer M5 -location [list 19.596 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[37]} -layer M5 -location [list 20.076 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[38]} -layer M5 -location [list 20.652 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[39]} -layer M5 -location [list 20.364 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[40]} -layer M5 -location [list 20.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[41]} -layer M5 -location [list 20.460 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[42]} -layer M5 -location [list 20.748 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[43]} -layer M5 -location [list 20.556 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[44]} -layer M5 -location [list 20.172 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[45]} -layer M5 -location [list 17.868 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[46]} -layer M5 -location [list 17.964 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[47]} -layer M5 -location [list 18.060 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[48]} -layer M5 -location [list 18.156 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[49]} -layer M5 -location [list 18.348 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[50]} -layer M5 -location [list 18.540 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[51]} -layer M5 -location [list 18.732 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[52]} -layer M5 -location [list 18.828 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[53]} -layer M5 -location [list 18.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[54]} -layer M5 -location [list 19.020 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[55]} -layer M5 -location [list 19.116 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[56]} -layer M5 -location [list 19.212 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[57]} -layer M5 -location [list 25.068 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[58]} -layer M5 -location [list 24.876 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[59]} -layer M5 -location [list 23.916 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[60]} -layer M5 -location [list 23.820 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[61]} -layer M5 -location [list 33.516 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[62]} -layer M5 -location [list 23.340 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[63]} -layer M5 -location [list 23.148 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[64]} -layer M5 -location [list 117.420 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[65]} -layer M5 -location [list 117.228 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[66]} -layer M5 -location [list 117.324 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[67]} -layer M5 -location [list 117.516 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[68]} -layer M5 -location [list 117.612 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[69]} -layer M5 -location [list 118.188 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[70]} -layer M5 -location [list 118.572 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[71]} -layer M5 -location [list 119.340 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[72]} -layer M5 -location [list 120.012 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[73]} -layer M5 -location [list 120.396 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[74]} -layer M5 -location [list 120.492 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[75]} -layer M5 -location [list 120.588 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[76]} -layer M5 -location [list 120.300 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[77]} -layer M5 -location [list 123.756 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[78]} -layer M5 -location [list 124.620 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[79]} -layer M5 -location [list 124.812 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[80]} -layer M5 -location [list 125.100 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[81]} -layer M5 -location [list 124.908 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[82]} -layer M5 -location [list 124.140 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[83]} -layer M5 -location [list 122.700 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[84]} -layer M5 -location [list 122.604 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[85]} -layer M5 -location [list 121.932 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[86]} -layer M5 -location [list 120.876 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[87]} -layer M5 -location [list 120.780 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[88]} -layer M5 -location [list 120.972 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[89]} -layer M5 -location [list 115.308 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[90]} -layer M5 -location [list 115.500 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[91]} -layer M5 -location [list 116.460 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[92]} -layer M5 -location [list 116.076 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[93]} -layer M5 -location [list 111.660 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[94]} -layer M5 -location [list 114.828 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[95]} -layer M5 -location [list 114.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[96]} -layer M5 -location [list 127.500 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[97]} -layer M5 -location [list 127.308 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[98]} -layer M5 -location [list 127.116 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[99]} -layer M5 -location [list 126.732 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[100]} -layer M5 -location [list 126.252 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[101]} -layer M5 -location [list 126.060 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[102]} -layer M5 -location [list 125.292 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[103]} -layer M5 -location [list 125.388 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[104]} -layer M5 -location [list 125.484 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[105]} -layer M5 -location [list 125.580 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[106]} -layer M5 -location [list 125.676 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[107]} -layer M5 -location [list 125.772 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[108]} -layer M5 -location [list 125.868 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[109]} -layer M5 -location [list 128.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[110]} -layer M5 -location [list 129.036 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[111]} -layer M5 -location [list 129.228 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[112]} -layer M5 -location [list 129.900 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[113]} -layer M5 -location [list 130.092 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[114]} -layer M5 -location [list 129.708 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[115]} -layer M5 -location [list 129.132 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[116]} -layer M5 -location [list 128.844 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[117]} -layer M5 -location [list 127.884 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[118]} -layer M5 -location [list 127.404 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[119]} -layer M5 -location [list 127.020 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[120]} -layer M5 -location [list 127.212 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[121]} -layer M5 -location [list 125.964 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[122]} -layer M5 -location [list 126.156 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[123]} -layer M5 -location [list 126.348 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[124]} -layer M5 -location [list 126.444 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[125]} -layer M5 -location [list 138.540 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[126]} -layer M5 -location [list 126.540 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[127]} -layer M5 -location [list 126.636 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[0]} -layer M5 -location [list 16.908 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[1]} -layer M5 -location [list 22.860 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[2]} -layer M5 -location [list 115.692 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[3]} -layer M5 -location [list 126.828 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[0]} -layer M5 -location [list 16.716 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[1]} -layer M5 -location [list 22.764 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[2]} -layer M5 -location [list 115.212 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[3]} -layer M5 -location [list 126.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {load_ready[0]} -layer M5 -location [list 71.628 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {load_ready[1]} -layer M5 -location [list 71.724 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {rst_n} -layer M5 -location [list 71.820 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_en} -layer M5 -location [list 72.204 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_in[0]} -layer M5 -location [list 78.252 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_in[1]} -layer M5 -location [list 78.156 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_out[0]} -layer M5 -location [list 72.012 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_out[1]} -layer M5 -location [list 72.108 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[0]} -layer M5 -location [list 81.420 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[1]} -layer M5 -location [list 80.556 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[2]} -layer M5 -location [list 78.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[3]} -layer M5 -location [list 79.308 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[4]} -layer M5 -location [list 84.972 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[5]} -layer M5 -location [list 82.572 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[6]} -layer M5 -location [list 80.364 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[7]} -layer M5 -location [list 80.460 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[8]} -layer M5 -location [list 80.748 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[9]} -layer M5 -location [list 80.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[10]} -layer M5 -location [list 78.732 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[11]} -layer M5 -location [list 106.668 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[12]} -layer M5 -location [list 101.100 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[13]} -layer M5 -location [list 98.220 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[14]} -layer M5 -location [list 106.476 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[15]} -layer M5 -location [list 100.620 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[16]} -layer M5 -location [list 103.500 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[17]} -layer M5 -location [list 105.132 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[18]} -layer M5 -location [list 108.300 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[19]} -layer M5 -location [list 101.772 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[20]} -layer M5 -location [list 100.044 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[21]} -layer M5 -location [list 108.492 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[22]} -layer M5 -location [list 107.436 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[23]} -layer M5 -location [list 108.396 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[24]} -layer M5 -location [list 102.348 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[25]} -layer M5 -location [list 106.188 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[26]} -layer M5 -location [list 86.508 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[27]} -layer M5 -location [list 86.604 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[28]} -layer M5 -location [list 83.628 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[29]} -layer M5 -location [list 78.828 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[30]} -layer M5 -location [list 95.148 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[31]} -layer M5 -location [list 97.356 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[32]} -layer M5 -location [list 104.172 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[33]} -layer M5 -location [list 92.268 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[34]} -layer M5 -location [list 79.020 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[35]} -layer M5 -location [list 80.652 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[36]} -layer M5 -location [list 79.116 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[37]} -layer M5 -location [list 98.700 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[38]} -layer M5 -location [list 79.212 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[39]} -layer M5 -location [list 80.844 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[40]} -layer M5 -location [list 79.404 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[41]} -layer M5 -location [list 79.500 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[42]} -layer M5 -location [list 79.596 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[43]} -layer M5 -location [list 79.692 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[44]} -layer M5 -location [list 79.884 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[45]} -layer M5 -location [list 79.788 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[46]} -layer M5 -location [list 79.980 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[47]} -layer M5 -location [list 80.076 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[48]} -layer M5 -location [list 80.172 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[49]} -layer M5 -location [list 80.268 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[50]} -layer M5 -location [list 82.380 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[51]} -layer M5 -location [list 83.916 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[52]} -layer M5 -location [list 87.660 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[53]} -layer M5 -location [list 90.348 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[54]} -layer M5 -location [list 92.172 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[55]} -layer M5 -location [list 99.180 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[56]} -layer M5 -location [list 87.564 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[57]} -layer M5 -location [list 85.836 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[58]} -layer M5 -location [list 95.820 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[59]} -layer M5 -location [list 92.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[60]} -layer M5 -location [list 82.092 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[61]} -layer M5 -location [list 85.068 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[62]} -layer M5 -location [list 96.972 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[63]} -layer M5 -location [list 106.764 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[64]} -layer M5 -location [list 89.292 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[65]} -layer M5 -location [list 97.068 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[66]} -layer M5 -location [list 105.228 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[67]} -layer M5 -location [list 106.860 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[68]} -layer M5 -location [list 93.420 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[69]} -layer M5 -location [list 100.716 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[70]} -layer M5 -location [list 92.844 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[71]} -layer M5 -location [list 90.924 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[72]} -layer M5 -location [list 89.484 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[73]} -layer M5 -location [list 94.380 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[74]} -layer M5 -location [list 89.580 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[75]} -layer M5 -location [list 104.940 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[76]} -layer M5 -location [list 107.244 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[77]} -layer M5 -location [list 108.780 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[78]} -layer M5 -location [list 108.876 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[79]} -layer M5 -location [list 107.724 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_ready} -layer M5 -location [list 81.036 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_valid} -layer M5 -location [list 81.132 $north_pin_y] -pin_size {0.024 0.084}

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # place_pins chose them with the RAMs abutted, in groups along the north edge: lanes 0 and 1 and the
 # register port west of the clock at the middle, then control, seeds and lanes 2 and 3 east of it.
 # Any new placement of the RAMs would move them. pin_freeze.tcl writes the file from a pins database.
+# Each pin keeps its x and sits on the north edge of the present outline, which follows the cell area.
+set north_pin_y [expr {[microns [[$block getDieArea] yMax]] - 0.084 / 2}]
 source flow/tsu_engine/pin_positions.tcl
 
 set signal_ports 0

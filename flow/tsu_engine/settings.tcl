@@ -1,5 +1,6 @@
 # FLOORPLAN
 set utilization 0.52
+set layout_growth 1.064              ;# final over synthesized cell area, scan twins counted, in run r05
 set aspect_ratio 0.5                 ;# core height over width
 set core_margin 1.08                 ;# four rows, twenty sites
 set min_routing_layer M2
