@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
 source flow/spoleto_tsu/constrained.tcl
+source flow/spoleto_tsu/scan_enable.tcl
 
 # The engines come in by their routed views, whose Liberty carries each engine's own insertion delay.
 # The tree builder reads it, so the engines' clock pins are reached that much earlier than the top's registers.
@@ -14,6 +15,11 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Settings of the router's own, where the make include gives them
+if {[info exists ::env(ROUTER_HOOK)]} {
+  source $::env(ROUTER_HOOK)
+}
 
 set report_dir $build_dir/spoleto_tsu/reports
 file mkdir $report_dir
@@ -32,7 +38,10 @@ estimate_parasitics -placement
 report_stage $timing_corners $report_dir/cts_tree.rpt
 
 # REPAIR
-repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -50,5 +59,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_scan_enable_tree $report_dir/cts_scan_enable.rpt
 
 save_stage spoleto_tsu cts

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/scan_stitch.tcl
 source flow/spoleto_tsu/settings.tcl
 source flow/spoleto_tsu/geometry.tcl
+source flow/spoleto_tsu/scan_enable.tcl
 
 set view_dir $build_dir/tsu_engine/views
 read_libraries $corner [list $view_dir/tsu_engine.lef] [list $view_dir/tsu_engine_SS.lib]
@@ -11,6 +12,11 @@ read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
 source $platform_dir/setRC.tcl
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Settings of the router's own, where the make include gives them
+if {[info exists ::env(ROUTER_HOOK)]} {
+  source $::env(ROUTER_HOOK)
+}
 
 # LANE 0 AND 1 PORT STAGE
 # Left free, the placer draws the first stage of these lanes over the notch into the north strip,
@@ -50,18 +56,44 @@ foreach {box density} [list \
 
 # GLOBAL PLACEMENT
 # Repair would give every scan input a tie cell of its own, so the SI ties are held as they are until stitching.
+# The nets of the scan ports are held through global placement, which would otherwise put inverter
+# pairs on them. The stitch follows them to the engines' chains through buffers alone, and the
+# scan enable tree is built on the bare scan_en net.
 set_dont_touch [get_nets scan_tie_low_*]
+set scan_port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in\[|out\[|en$)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 1
+    lappend scan_port_nets [$bterm getName]
+  }
+}
 global_placement -timing_driven -density $place_density
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
+}
+foreach port $scan_port_nets {
+  [[$block findBTerm $port] getNet] setDoNotTouch 0
 }
 
 # SCAN CHAINS
 stitch_top_chains $engine_master
 
+set report_dir $build_dir/spoleto_tsu/reports
+file mkdir $report_dir
+
+# SCAN ENABLE TREE
+# Global placement leaves some flops over the engines, so the flops are legalized first and the
+# tree is built to where they stand.
+detailed_placement
+build_scan_enable_tree $report_dir/scan_enable.rpt
+
 # REPAIR
+# Slew, load and fanout are repaired only where the timer lists a violation.
 estimate_parasitics -placement
-repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+  repair_design
+}
 repair_timing -setup
 detailed_placement
 check_placement
@@ -73,8 +105,6 @@ check_macros
 check_supplies {VDD VSS}
 
 # REPORTS
-set report_dir $build_dir/spoleto_tsu/reports
-file mkdir $report_dir
 report_worst_slack -max > $report_dir/place_wns.rpt
 report_tns > $report_dir/place_tns.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
@@ -83,5 +113,6 @@ report_design_area > $report_dir/place_area.rpt
 report_worst_slack -max
 report_tns
 report_design_area
+report_scan_enable_tree $report_dir/place_scan_enable.rpt
 
 save_stage spoleto_tsu placed

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/spoleto_tsu/settings.tcl
 source flow/spoleto_tsu/constrained.tcl
+source flow/spoleto_tsu/scan_enable.tcl
 
 set handoff_dir $build_dir/tsu_engine/handoff
 read_corner_libraries $timing_corners [list $handoff_dir/tsu_engine.lef] \
@@ -12,6 +13,11 @@ read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 apply_dont_use
+
+# Settings of the router's own, where the make include gives them
+if {[info exists ::env(ROUTER_HOOK)]} {
+  source $::env(ROUTER_HOOK)
+}
 
 set report_dir $build_dir/spoleto_tsu/reports
 file mkdir $report_dir
@@ -26,12 +32,12 @@ estimate_parasitics -global_routing
 report_stage $timing_corners $report_dir/route_global.rpt
 
 # REPAIR
-# Only the global routes show the scan enable nets that reach the lane 0 and 1 port stage round the
-# notch, whose slew breaks the limit. repair_design here also buffers most nets into or over an
-# engine against crosstalk, which no limit asks for: about 11,000 buffers and 90 ps of setup at the
-# slow corner, with slack still in hand.
+# Slew, load and fanout are repaired only where the timer lists a violation on the global routes.
 global_route -start_incremental
-repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -44,6 +50,7 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_hold.rpt
 check_constrained_reads
+report_scan_enable_tree $report_dir/route_scan_enable.rpt
 
 # FILL
 # Decap cells carry M1 shapes of their own, so every row is filled ahead of detailed routing,

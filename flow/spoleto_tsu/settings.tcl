@@ -43,6 +43,13 @@ set trunk_density 0.15               ;# the trunk also carries everything betwee
 set port_stage_depth 10.8            ;# lane 0 and 1 port registers stay this close to the notch
 set corner SS
 
+# SCAN ENABLE TREE
+set scan_enable_tap_pitch 36.0       ;# um along a channel or strip between taps
+set scan_enable_leaf_fanout 32
+set scan_enable_root_cell BUFx12f_ASAP7_75t_R
+set scan_enable_tap_cell BUFx12f_ASAP7_75t_R
+set scan_enable_leaf_cell BUFx4_ASAP7_75t_R
+
 # CLOCK TREE
 set timing_corners {SS FF}
 set clock_wire_layer M5
