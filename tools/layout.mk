@@ -10,6 +10,8 @@ export BUILD_DIR := $(LAYOUT_BUILD)
 LAYOUT_COMMON := flow/common.tcl flow/checks.tcl
 ENGINE_FLOW := $(LAYOUT_COMMON) flow/tsu_engine/settings.tcl
 TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl flow/spoleto_tsu/geometry.tcl flow/spoleto_tsu/constrained.tcl
+# Router settings of the top's repair stages, which the stage scripts source when given
+TOP_HOOK := tools/router_top.tcl
 LAYOUT_SDC = $(wildcard constraints/*.sdc constraints/*.tcl)
 ENGINE_NETLIST := $(LAYOUT_BUILD)/tsu_engine/synth/tsu_engine.v
 TOP_NETLIST := $(LAYOUT_BUILD)/spoleto_tsu/synth/spoleto_tsu.v
@@ -87,7 +89,7 @@ place-top: synth-top views-engine
 	$(call layout_run,spoleto_tsu,pins,flow/spoleto_tsu/pins.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/engines.def,$(LAYOUT_BUILD)/spoleto_tsu/pins.def)
 	$(call layout_run,spoleto_tsu,power,flow/spoleto_tsu/power.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/pins.def,$(LAYOUT_BUILD)/spoleto_tsu/power.def)
 	$(call layout_run,spoleto_tsu,taps,flow/spoleto_tsu/taps.tcl,$(TOP_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/spoleto_tsu/power.def,$(LAYOUT_BUILD)/spoleto_tsu/taps.def)
-	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) flow/scan_stitch.tcl $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def)
+	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) $(TOP_HOOK) flow/scan_stitch.tcl flow/spoleto_tsu/scan_enable.tcl $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def,ROUTER_HOOK=$(TOP_HOOK))
 	$(call layout_image,spoleto_tsu,placed,$(ENGINE_VIEWS)/tsu_engine.lef)
 	@cat $(LAYOUT_BUILD)/spoleto_tsu/reports/place_wns.rpt $(LAYOUT_BUILD)/spoleto_tsu/reports/place_tns.rpt
 
@@ -193,8 +195,8 @@ handoff-engine: final-engine
 
 # TOP
 route-top: place-top handoff-engine
-	$(call layout_run,spoleto_tsu,cts,flow/spoleto_tsu/cts.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/placed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/cts.def)
-	$(call layout_run,spoleto_tsu,route,flow/spoleto_tsu/route.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/cts.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/routed.def)
+	$(call layout_run,spoleto_tsu,cts,flow/spoleto_tsu/cts.tcl,$(TOP_FLOW) $(TOP_HOOK) flow/spoleto_tsu/scan_enable.tcl $(LAYOUT_BUILD)/spoleto_tsu/placed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/cts.def,ROUTER_HOOK=$(TOP_HOOK))
+	$(call layout_run,spoleto_tsu,route,flow/spoleto_tsu/route.tcl,$(TOP_FLOW) $(TOP_HOOK) flow/spoleto_tsu/scan_enable.tcl $(LAYOUT_BUILD)/spoleto_tsu/cts.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/routed.def,ROUTER_HOOK=$(TOP_HOOK))
 	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/route_repaired.rpt
 	@grep -E '^\[(INFO DRT-0199|WARNING DRT-99)' $(LAYOUT_BUILD)/spoleto_tsu/logs/route.log | tail -n 2
 
