@@ -50,6 +50,27 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_hold.rpt
 check_constrained_reads
+
+# BUFFERS BY KIND
+# Each step names its buffers, so the kinds are told apart by name.
+set kinds [dict create repair 0 hold 0 clock_tree 0 scan_enable_tree 0 ports 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch -glob [$inst getName] {
+    scan_enable_* { dict incr kinds scan_enable_tree }
+    clkbuf* { dict incr kinds clock_tree }
+    hold* { dict incr kinds hold }
+    input* - output* { dict incr kinds ports }
+    default { dict incr kinds repair }
+  }
+}
+set handle [open $report_dir/route_buffers.rpt w]
+dict for {kind count} $kinds {
+  puts $handle "$kind $count"
+}
+close $handle
 report_scan_enable_tree $report_dir/route_scan_enable.rpt
 
 # FILL

@@ -217,6 +217,8 @@ proc report_scan_enable_tree {path} {
   unset_case_analysis [get_ports scan_en]
   set worst 0
   set worst_pin {}
+  set latest 0
+  set latest_pin {}
   set largest 0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -230,10 +232,16 @@ proc report_scan_enable_tree {path} {
         continue
       }
       incr loads
-      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      set pin [get_pins [$iterm getName]]
+      set slew [get_property $pin slew_max]
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [$iterm getName]
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [$iterm getName]
       }
     }
     set largest [expr {max($largest, $loads)}]
@@ -245,7 +253,7 @@ proc report_scan_enable_tree {path} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set violators [string trim [sta::redirect_string_end]]
   set lines [list [format "scan enable tree: %d buffers, largest fanout %d, worst slew %.1f ps at %s" \
-    $count $largest $worst $worst_pin]]
+    $count $largest $worst $worst_pin] [format "latest arrival %.1f ps after the pin at %s" $latest $latest_pin]]
   if {$violators eq ""} {
     lappend lines "no slew, load or fanout violation with scan_en free"
   } else {
@@ -254,5 +262,5 @@ proc report_scan_enable_tree {path} {
   set handle [open $path w]
   puts $handle [join $lines "\n"]
   close $handle
-  puts [lindex $lines 0]
+  puts [join [lrange $lines 0 1] "\n"]
 }
