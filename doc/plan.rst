@@ -701,15 +701,74 @@ location after global placement. The RTL has no scan logic beyond the ports.
 All resets inside are synchronous, so a reset synchronizer on a chain only
 changes a D input that the scan mux ignores during shift.
 
-``scan_en`` is not registered at the engine boundary. It drives a buffered
-tree to every scan enable and every clock gate's test enable, and it is held
-at 0 by case analysis in ``func``. The engine and top trees are balanced to
-the engine's insertion delay, so a chain passing from an engine to the top's
-flops needs no lockup latch. Its hold is timed in ``shift``.
+``scan_en`` is registered nowhere, at either level. A registered copy would
+be a scan flop like any other, so in ``shift`` it would load chain data and
+pass it on to every scan enable behind it, and off the chains it would still
+lag the pin by a cycle (DR-7). In the engine it drives a buffered tree to
+every scan enable and every clock gate's test enable. It is held by case
+analysis in both modes (0 in ``func``, 1 in ``shift``), so the timer checks no
+slew or load limit on its tree. The layout stages of the top lift that case
+analysis to report the tree's slews.
+
+The engine and top clock trees are balanced to the engine's insertion delay,
+so a chain passing from an engine to the top's flops needs no lockup latch.
+Its hold is timed in ``shift``.
 
 The clock gates are ICG cells (not SLVT) behind ``tsu_clock_gate``, with
 ``scan_en`` on the test enable. They gate the engine's configuration banks,
 whose enable is a write to the bank or the reset.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+At the top ``scan_en`` reaches 11,061 SE pins and the ``scan_en`` pins of the
+eight engines. The placement stage builds a buffer tree for it once the flops
+are placed and legalized, and the later repairs leave that tree alone.
+
+- A root buffer stands at the pin, at the mouth of the spine.
+- Taps stand in chains along the centre lines of the spine, the two vertical
+  channels and the two strips, at most 36 um apart. The spine feeds both
+  channels where they meet it. The left channel feeds the south strip west of
+  the midpoint between the channels, and the trunk feeds the rest of it and
+  the whole north strip.
+- Each tap drives the next tap on its line, the engine pins on its stretch
+  and the leaves of the flops of its own channel or strip that lie nearest to
+  it along the line.
+- A leaf drives at most 32 SE pins. A tap's flops are halved along the longer
+  side of their box until each group fits.
+
+The top's horizontal wires cannot cross an engine, and the tree's lines keep
+every one of its wires inside a channel or a strip. Before this tree, repair
+buffered ``scan_en`` by its own rules into chains up to 36 buffers deep, and
+the nets that reached the lane 0 and 1 port stage round the notch broke the
+slew limit once routed (run r06).
+
+.. list-table:: Sizing at SS
+   :header-rows: 1
+
+   * - part
+     - cell
+     - load
+   * - leaf
+     - ``BUFx4`` (RVT)
+     - 32 SE pins at 1.0 fF and up to about 40 um of wire at 0.17 fF/um,
+       about 40 fF against the cell's limit of 184 fF
+   * - tap
+     - ``BUFx12f`` (RVT)
+     - up to about 34 leaves at 0.5 fF, the next tap at 2.2 fF, an engine pin
+       at 3.7 fF and the wire of its stretch, under 60 fF
+   * - root
+     - ``BUFx12f`` (RVT)
+     - the first tap of the spine
+
+The strips hold the densest flops, about 16 per micron of strip length in
+the north strip, so a tap's stretch of 30 um there averages about 15 leaves.
+The SE pin's limit is 320 ps. Run r07 built 1 root, 53 taps and 491 leaves
+(545 buffers), with a largest fanout of 34. On its global routes at SS the
+worst slew at an SE pin is 168.4 ps, and the latest SE pin switches 1.08 ns
+after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
+1.01 ns. ``scan_en`` must therefore settle 1.1 ns before the next clock edge
+after it changes, which a 10 ns shift period allows.
 
 Power grid
 ----------
