@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. Each row below
 is a case that broke the plan, with the fix that followed or the reason there
 is none, and the test or run that must show it. Rows DR-1 to DR-10 come from
 the review of the first plan. Rows DR-11 to DR-16 come from the review of the
-revised plan.
+revised plan. Rows DR-17 to DR-22 come from the review of the change to the
+output order, the extension stages and the clusterers.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -219,6 +220,103 @@ at the edge of the requirements, and low when only a margin is wrong.
      - A run in which only lane 0's FIFO overflows, checking one dropped
        word and the pairing of the crossings that follow.
      - fixed in the design (run ``review`` passes)
+   * - DR-17
+     - The clusterer section adds 1 + h cycles to the first row of the
+       latency table (h, 0 to 6, records left in the store after the closing
+       cycle), but the table, the cap derivation and the interface still use
+       26 cycles and 2N + 40. A layer ending on a cluster at z 50 through
+       phi 200 to 207, beside single hits at z 1000 and 1010 in alternate
+       columns, leaves h = 6. A 64-record crossing at the stage bound whose
+       last lane ends so takes 128 + 14 + 33 = 175 cycles against 168, and
+       every crossing at the bound misses 2N + 40 by at least one cycle. The
+       lateness budget falls from 147 to 140 cycles, so the 7 cycles kept
+       for broadcast stages are gone.
+     - medium
+     - Count the row as 7 + h, give the engine bound in the interface as
+       2N + 47 and redo the lateness chain. Keeping 7 cycles for broadcast
+       stages then needs 7 more words in each lane FIFO. With 27 cycles the
+       cap derivation gives 6, so a cap of 7 rests on the bound assertion.
+     - To be added: the DR-11 crossing with its last lane ending on the
+       layer above (h = 6), under the bound assertion.
+     - open
+   * - DR-18
+     - With ``WINDOW_CAP`` at 7, a queue of depth 6 is one entry short of the
+       cap. By the plan's rule of two cycles for each missing entry on each
+       inner queue the bound is 2N + 44, not 2N + 48. With DR-17 it is
+       2N + 51 at h = 6, which is 179 cycles at N = 64 and beyond the
+       176-cycle rotation, so depth 6 no longer fits.
+     - low
+     - Correct the figure, and take depth 6 off the range unless the store
+       drain leaves the bound.
+     - None at depth 8. A depth-6 build would need the DR-17 case under the
+       bound assertion.
+     - open
+   * - DR-19
+     - A cluster at z 50 with a hit in every column from phi 100, beside
+       single hits at z 1000 and 1010 in alternate columns (two words a
+       column). A record is written only once its ``phi2`` is below
+       lo + c - 1 of the long cluster, so the singles of the upper half of its
+       span wait in the store. Ending the layer at phi 109 (20 hits), four
+       records wait when the three open clusters close, and the single of
+       column 109 (``phi2`` 218) is lost. Running on to phi 114, the single
+       of column 112 is lost at the first hit of column 114. The plan sizes
+       the store for short clusters only.
+     - medium
+     - No store size ends the wait, because the record order itself holds
+       these records back while the long cluster is open. Write the open
+       clusters from their places at the end of the crossing, merged in
+       order with the store, which removes the loss at the last column. The
+       plan should state that a cluster open over k columns beside a line of
+       single hits holds back about k / 2 records, and that loss starts at a
+       span of 15 columns.
+     - To be added: this layer ending at phi 109 and at phi 114, against the
+       reference model, expecting the lost records and ``truncated``.
+     - open
+   * - DR-20
+     - The limits of the clusterer do not say whether a word whose ``tot`` is
+       below ``TOT_THRESHOLD`` is a hit. Take a cluster at z 50 from phi 96
+       to 101 and a single hit at phi 99 (``phi2`` 198, waiting in the store
+       at c = 101), then a word below the threshold at phi 105. If that word
+       moves c in step 1 but closes nothing in step 2, the next word writes
+       198 before the long cluster's 197, and the list is out of order. Read
+       either way throughout, the order holds.
+     - low
+     - State that such a word is a word without a hit, so that only steps 1
+       and 4 apply to it and c does not move.
+     - To be added: this case against the reference model.
+     - open
+   * - DR-21
+     - Engines 0 to 7 have each sent the first seed of crossings 40 to 47
+       when ``rst_n`` falls. The core reset ends all eight without a
+       ``last`` word, but the receiver rules say only that a crossing is
+       assembled by its ``crossing`` field and complete at its ``last`` word.
+       A receiver that follows them keeps 40 to 47 open, and the next
+       crossings numbered 40 to 47 after the reset are joined to the stale
+       words and delivered with extra seeds. Before the change at most one
+       crossing could be open.
+     - medium
+     - State under Seed output that a core reset ends every open crossing
+       without its ``last`` word, and that the receiver must then discard
+       its open crossings, so it must see the core reset.
+     - To be added to run ``resets``: a core reset while eight crossings are
+       open, with the receiver model discarding them and checking every
+       crossing after the reset.
+     - open
+   * - DR-22
+     - Under the new cluster rule every cluster of one ``phi2`` has a hit in
+       its centre column, so those clusters are open together and a layer
+       holds at most four records of one ``phi2``. The plan's 218-cycle
+       crossing (64 layer-1 records at one ``phi2`` K) and DR-1's 64 hits at
+       one phi can no longer be made at the lanes, and DR-1's run now gives
+       four records a layer and no longer loads the search.
+     - low
+     - Rewrite both at a reachable density, for example 64 layer-1 single
+       hits in 32 columns at two z values, keys 2c over a span of 62. Stage
+       2's skip bound moves only with the keys, so the 218-cycle mechanism
+       stays. The original lists stay on the search unit's own bench.
+     - To be added: the rewritten cases under the bound assertion, and run
+       ``dr1_dense`` read again against its new records.
+     - open
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the
@@ -236,3 +334,38 @@ The first review did not reach these, and no later row covers them:
 - channel track totals beside the left column (run r06 found the spine
   overflowing with six engines facing it, and moved the lower row to a
   strip of its own)
+
+The review of the output, search and clusterer change worked these cases
+through the plan and the interface, and they held:
+
+- Crossings ``k`` and ``k + 8`` never overlap, and at most eight crossings
+  are open, because each engine sends its words in crossing order.
+- An engine holds at most 20 words between its search and the pins, so
+  open crossings lie within 8 x (``QUEUE_DEPTH`` + 14) crossings, 176 at
+  depth 8 and 240 at depth 16, and their 8-bit numbers never coincide.
+- A crossing gives at most as many words as it has layer-1 lane words.
+- One 64-track crossing in eight with 15 in the others gives 169 words in
+  176 output cycles, counted by period.
+- The write test of the store keeps the list sorted, and the two-particle
+  case of DR-14 gives two records of two hits in every lane order.
+- The store of one crossing is written out before the next crossing's
+  first word reaches the second stage, with one cycle to spare at h = 6.
+- Every record from ``lo`` up to ``ptr`` has been pushed, so the history
+  test finds every record evicted from a scoring window, and a head never
+  evicts a record that it has counted.
+- The latency table adds to 26 cycles and gives 168 at N = 64 and a cap
+  of 7, before the clusterer drain of DR-17.
+- A fabric reset alone leaves the seed output untouched.
+
+It did not reach these:
+
+- the output over 64 rotations cycle by cycle, where the skid buffers'
+  ready loop could leave the output idle while an engine still searches.
+  With one 64-track crossing in eight and 16 in the others (22 on average)
+  the output carries 176 words in 176 cycles, so any such idle cycle is
+  never made up. The sustained run should hold both patterns for 64
+  rotations and report the cycles that each search waits on its seed queue.
+- when the list buffer of a dropped crossing is freed, on which the
+  176-crossing window also rests
+- the widths of ``pe``, ``lo`` and ``hi`` when ``pe`` lies outside 0 to
+  16383
