@@ -116,17 +116,30 @@ Track fitter
 
 The fitter takes words with ``seed_valid`` and ``seed_ready`` as the
 Spoleto-TSU interface describes, and may hold ``seed_ready`` low at any time.
-A wait is not free, however. Once the engines' seed queues are full their
-searches stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle
-of such a wait counts against the same 140-cycle margin as the lanes'
-lateness, so the fitter's waits and the lanes' lateness together must stay
-within it. The output carries one word a cycle, and at an average near 22
-seeds a crossing there is little spare rate to work off a backlog.
+The eight engines send their seeds through a merge tree that passes one word
+a cycle and takes its inputs in turn, so the words of different crossings
+interleave on the stream. The fitter must assemble crossings itself:
 
-Seeds leave in crossing order. A crossing with many seeds therefore holds
-back the crossings behind it, and a long-run pattern of one very large
-crossing in eight can exceed the output rate even below the average. This is
-open in the Spoleto-TSU plan, section Seed output.
+- Keep one open crossing for each ``crossing`` field seen without its
+  ``last`` word, and append each word to the crossing with its field, in
+  arrival order. That is the crossing's own order.
+- Take a crossing as complete at its word with ``last`` set. An empty or
+  dropped crossing arrives as that one word.
+- Expect at most eight open crossings at once, each with up to 64 seeds.
+  Their crossing indices span at most 176 crossings, so an 8-bit number never
+  returns to an open crossing while the link receiver numbers crossings
+  consecutively.
+- Expect crossings to close out of announcement order. Only crossings eight
+  apart (the same engine) keep their order.
+
+A wait is not free. Once the engines' seed queues are full their searches
+stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle of such
+a wait counts against the same 140-cycle margin as the lanes' lateness, so the
+fitter's waits and the lanes' lateness together must stay within it. The
+output carries one word a cycle, and at an average near 22 seeds a crossing
+there is little spare rate to work off a backlog. A crossing never gives more
+words than it has layer-1 lane words, so without waits the output keeps pace
+with the lanes.
 
 Placement
 ---------

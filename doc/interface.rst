@@ -294,9 +294,29 @@ Seed output
 
 A word is transferred at each ``clk`` edge at which ``seed_valid`` and
 ``seed_ready`` are both high. Once ``seed_valid`` is high, it and
-``seed_data`` hold until the transfer. Every crossing gives at least one
-word, crossings leave in announcement order, and every crossing's words are
-closed by one with ``last`` set.
+``seed_data`` hold until the transfer.
+
+The words of different crossings may interleave. A crossing is open from its
+first word until its word with ``last`` set. The receiver may rely on these
+rules:
+
+- Every announced crossing gives at least one word. Exactly one of its words
+  has ``last`` set, and it is the crossing's final word. An empty or dropped
+  crossing gives that one word alone.
+- The words of one crossing leave in the order given under Seeds, though not
+  necessarily back to back.
+- Crossings ``k`` and ``k + 8`` (crossing indices, the same engine) do not
+  overlap: the ``last`` word of ``k`` leaves before the first word of
+  ``k + 8``.
+- At most eight crossings are open at once.
+- The open crossings lie within 176 consecutive crossing indices. While the
+  link receiver numbers crossings consecutively modulo 256, no two open
+  crossings have the same ``crossing`` field.
+
+Nothing else about the order is fixed. Crossings may close in any other
+order than their announcement, and up to 175 later crossings can close
+before an earlier one. A receiver assembles each crossing from the words
+with its ``crossing`` field and takes it as complete at its ``last`` word.
 
 Throughput and overflow
 -----------------------

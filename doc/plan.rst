@@ -6,7 +6,8 @@ from them. Four hit lanes, one per layer, feed a lane distributor that hands
 whole crossings in turn to eight identical seeding engines. Each engine
 clusters its hits, keeps them in sorted lists in SRAM and runs three chained
 search stages that build doublets, triplets and finally four-layer seeds. A
-merge tree returns the seeds in crossing order on one valid/ready stream.
+merge tree returns the seeds on one valid/ready stream, where the words of
+different crossings may interleave.
 Window tables and radius ratios are loaded over AHB-Lite on the fabric clock.
 Everything seen at the ports and registers is fixed in the Spoleto-TSU
 interface.
@@ -76,7 +77,7 @@ Crossings go to the engines in turn, so each engine sees one crossing every
      - register stages on ``hit_data``, the strobes and the configuration bus
    * - merge tree (``tsu_merge_node``, 7)
      - pairs (0,4), (2,6), (1,5) and (3,7), then two nodes, then the root,
-       so that every node alternates whole crossings
+       each passing one word a cycle and taking its inputs in turn
    * - AHB slave (``tsu_ahb_slave``)
      - ``ID``, ``STATUS``, ``SCRATCH``, error responses, wait states
    * - clock-domain bridge
@@ -276,19 +277,77 @@ counted per lane and per engine.
 Seed output
 ~~~~~~~~~~~
 
-The output carries one word a cycle and each merge node passes one word a
-cycle, so the stream keeps pace while the words of a crossing average under
-22 and no crossing holds the stream for long. Crossings leave in order, and
-the seeds of a large crossing come at the pace of its search, about one every
-two cycles. When every eighth crossing has 64 tracks and the others 15, the
-average is 21 words, but the large crossing holds the output for about 120
-cycles (eight words already queued, then 56 at two cycles each), and the 105
-words of the seven small ones can only follow it. A
-period of eight crossings then needs about 225 output cycles against 176,
-even if every small crossing's words were ready. The lanes fall further
-behind each period until crossings are dropped. This is open item DR-12. The
-search bound leaves this wait out by definition, so the bound is not what
-catches it. The sustained workload run with this pattern will show it.
+Every merge node passes one word a cycle. When both of its skid buffers hold
+a word it takes them in turn, word by word, and otherwise it takes the one
+that holds a word. No node reads the crossing number or the ``last`` bit, so
+the words of different crossings interleave at ``seed_data``. All words of a
+crossing come from one engine, which sends its crossings one after another,
+and no skid buffer reorders, so each crossing keeps its own word order and
+ends with its ``last`` word. A word takes 4 cycles from the engine's seed
+port to the pins when nothing is ahead of it.
+
+The output keeps pace for this reason:
+
+- A crossing gives at most as many words as it has layer-1 lane words. Each
+  layer-1 record gives at most one seed and holds at least one hit, and a
+  crossing without seeds gives one word but has at least one word on every
+  lane.
+- Lane 0 carries one word a cycle. Within the lateness bound the first word
+  of crossing ``k`` arrives no earlier than t0 + 22k, and that of crossing
+  ``k + n`` no later than t0 + 22(k + n) + Λ. Crossings ``k`` to ``k + n - 1``
+  therefore have at most 22n + Λ layer-1 words, and as many output words at
+  most.
+- The output carries one word a cycle while ``seed_ready`` is high, and no
+  node idles while one of its inputs holds a word and its parent has room.
+  The output is idle only when no word waits in the tree.
+
+Over any run of n crossings the output thus has 22n cycles for at most
+22n + Λ words. It can fall behind only as far as the lanes themselves can,
+and a backlog does not grow from one rotation to the next. The in-order tree
+lacked the third point. Its root waited on the child that held the next
+crossing while the other child's buffers were full, and with one 64-track
+crossing in eight and 15 tracks in the others a period of eight crossings
+needed about 225 output cycles. Passed as they come, the 64 + 7 x 15 = 169
+words of that period fit its 176 cycles.
+
+Round robin serves an input that holds a word at least once in every two
+words of its node. An engine whose words wait therefore gets at least one
+output word in eight, and every cycle that the other seven leave unused. Its
+search waits on a full seed queue only in cycles in which the output carries
+another engine's word. In the pattern above the seven small crossings of a
+period take 105 of its 176 output cycles, so the large crossing's 64 seeds
+leave within its own rotation. Its search is held only while its seeds come
+faster than the output cycles that the others leave free. The worst case
+of the share argument is weaker. With the other seven engines all holding
+words, each further word of a stalled search costs up to eight cycles, and we
+have no tighter bound for every input within the envelope.
+
+Such a wait keeps the crossing's list buffer busy, so it takes from the
+lateness margin in the same way as a wait of the fitter. It depends on the
+other engines and on ``seed_ready``, not on the crossing, so the search bound
+still leaves out the cycles in which stage 3 waits on a full seed queue.
+
+Between its search and the pins an engine holds at most 20 words: 8 in its
+seed queue, the held result, 3 in the skid buffer of its pair node, 3 in that
+of the next node, 4 in the root's and 1 in the output register. This sets
+what the fitter may count on:
+
+- At most eight crossings are open on the output at once (first word sent,
+  ``last`` word not yet), one per engine, because each engine's words leave
+  in its own crossing order.
+- While crossing ``k`` is open, at most 19 words of its engine stand behind
+  its ``last`` word, each of a different crossing at worst, so the engine has
+  searched no crossing after ``k + 152`` and may be searching ``k + 160`` and
+  holding ``k + 168``. The buffer for ``k + 176`` is not free, and the lanes
+  are in crossing order, so no crossing after ``k + 175`` reaches any engine.
+  Open crossings therefore lie within 176 consecutive crossings, 8 x
+  (``QUEUE_DEPTH`` + 14) at other depths and at most 240 at depth 16. Their
+  8-bit numbers never coincide while the link numbers crossings
+  consecutively.
+- Once its search has ended, a crossing's ``last`` word has at most 19 words
+  of its engine ahead of it. The 20 words leave within about 8 x 20 = 160
+  cycles while ``seed_ready`` is high. Up to 175 later crossings can close
+  before it.
 
 Resets
 ------
@@ -484,46 +543,74 @@ other instance, about one ``NAND2x1``.
    :header-rows: 1
 
    * - unit
-     - flops
-     - instances
-     - cell area (um²)
-     - first synthesis
+     - planned flops
+     - planned instances
+     - synthesized flops
+     - synthesized cells
    * - lane FIFOs and crossing queue, two halves
      - 4,550
      - 9,400
-     - 2,090
-     - from the first synthesis
+     - 5,517
+     - 20,282
+   * - input pipeline
+     - 
+     - 
+     - 551
+     - 1,102
    * - broadcast repeaters
      - 700
      - 1,200
-     - 300
-     - from the first synthesis
+     - 988
+     - 2,210
    * - merge tree, seven nodes with skid buffers
      - 1,200
      - 2,600
-     - 560
-     - from the first synthesis
+     - 3,764
+     - 13,923
    * - AHB slave, bridge, configuration master, resets
      - 450
      - 1,300
-     - 240
-     - from the first synthesis
+     - 241
+     - 807
+   * - top-level glue
+     - 
+     - 
+     - 
+     - 44
    * - clock tree and repair buffers
      - 
      - 2,000
-     - 180
-     - from the first synthesis
+     - 
+     - 
    * - total
      - 6,900
      - 16,500
-     - 3,360
-     - from the first synthesis
+     - 11,061
+     - 38,368
 
-The lane FIFOs are most of the top. Four lanes of 32 words of 33 bits (data
-and ``last``) are 4,224 flops, and the 40-entry number queue adds 360. The
-whole design comes to about 8 x 26,500 + 16,500 = 228,500 instances and 64
-macros. ``QUEUE_DEPTH`` is the main size lever of the engine. It will be set
-at the first synthesis to bring the engine nearest 26,000 instances.
+The top synthesizes to 36,639 cells with the in-order tree (run r06) and to
+36,280 with the round-robin tree, flat and without the engines. The split by
+unit comes from a synthesis of the round-robin revision with each unit kept
+as its own module, which adds 4.7% at the module borders (38,368 cells). The
+in-order tree gave 13,904 cells in the same split, so the change of
+arbitration moves the tree by 19 cells and the flat total by less than the
+spread between synthesis runs.
+
+The skid buffers and the lane FIFOs are most of the top. Both are flop arrays
+with a write-enable mux, an inverter on the flop output and an AND-OR read,
+about 3.8 cells a stored bit. The merge tree holds 44 skid words of 80 bits
+(two of three in each of six nodes and two of four at the root) and the
+80-bit output register, 3,600 flops, and 164 flops of pointers, counts,
+credits and turn flags. The skid depth comes from the two-cycle ready loop
+between nodes and does not depend on the arbitration. The lanes hold four
+FIFOs of 32 words of 33 bits (4,224 flops) and the number queue 40 entries of
+9 bits (360), and per-lane counters make most of the rest. The plan counted
+the tree at 1,200 flops because it took one skid word per input, and the
+lanes without their counters. With the engine at its planned 26,500, the
+whole design comes to about 8 x 26,500 + 36,300 = 248,300 instances and 64
+macros, before the top's clock tree and repair. ``QUEUE_DEPTH`` is the main
+size lever of the engine. It will be set at the first synthesis to bring the
+engine nearest 26,000 instances.
 
 Floorplan
 ---------
@@ -623,9 +710,8 @@ um.
 - Lanes 0 and 1 enter on the notch's lower edge at the mouth of the left
   channel. Lanes 2 and 3 enter on the notch's inner vertical edge at the top
   strip. Each half of the distributor sits where its lanes enter.
-- Engines pair by crossing. The pairs (0,4), (2,6), (1,5) and (3,7) sit in
-  the left, middle and right columns (lower and middle rows) and in the upper
-  row.
+- The merge pairs (0,4), (2,6), (1,5) and (3,7) sit in the left, middle
+  and right columns (lower and middle rows) and in the upper row.
 - Seeds leave the bottom edge at the mouth of the trunk, below the root.
 - AHB, the crossing number and the clocks enter on the left edge at the
   mouth of the spine.
