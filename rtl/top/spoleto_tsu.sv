@@ -635,8 +635,8 @@ module spoleto_tsu (
     assign scan_out[16] = 1'b0;
 
     // SEED MERGE TREE
-    // Engines pair by crossing, (0,4), (2,6), (1,5) and (3,7), so every node alternates whole
-    // crossings between its children.
+    // The pairs (0,4), (2,6), (1,5) and (3,7) follow the engine columns. No node keeps crossing
+    // order, so the words of different crossings may interleave at seed_data.
     logic [3:0]       leaf_valid;
     logic [3:0][79:0] leaf_data;
     logic [3:0]       leaf_ready;

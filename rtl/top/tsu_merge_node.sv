@@ -1,4 +1,4 @@
-// Node of the seed merge tree: passes whole crossings from its two children in turn, child A first.
+// Node of the seed merge tree: passes one word a cycle from its two children, in turn when both hold one.
 module tsu_merge_node #(
     parameter bit ROOT = 1'b0
 ) (
@@ -29,7 +29,9 @@ module tsu_merge_node #(
     logic [1:0][COUNT_WIDTH-1:0] skid_count;
     logic [1:0]                  skid_empty;
     logic [1:0]                  skid_full;
-    logic                        select;       // 0 while child A's crossing passes
+    logic [1:0]                  holding;
+    logic                        turn;         // child B goes first when both hold a word
+    logic                        select;       // child whose word passes this cycle
     logic                        take;
 
     assign in_valid = {b_valid, a_valid};
@@ -88,21 +90,23 @@ module tsu_merge_node #(
         end
     end
 
-    // CROSSING ORDER
+    // ROUND ROBIN
+    assign holding = ~skid_empty;
+    assign select = holding[1] & (~holding[0] | turn);
     assign skid_pop = {take & select, take & ~select};
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            select <= 1'b0;
-        end else if (take && skid_head[select][8]) begin
-            select <= ~select;
+            turn <= 1'b0;
+        end else if (take) begin
+            turn <= ~select;
         end
     end
 
     // OUTPUT
     if (ROOT) begin : g_stream
         // seed_ready reaches only this output stage, never the ready of the children.
-        assign take = ~skid_empty[select] & (~out_valid | out_ready);
+        assign take = (|holding) & (~out_valid | out_ready);
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -133,7 +137,7 @@ module tsu_merge_node #(
             end
         end
 
-        assign take = parent_ready_2 & ~skid_empty[select];
+        assign take = parent_ready_2 & (|holding);
         assign out_valid = take;
         assign out_data = skid_head[select];
     end
