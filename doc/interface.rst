@@ -313,6 +313,12 @@ rules:
   link receiver numbers crossings consecutively modulo 256, no two open
   crossings have the same ``crossing`` field.
 
+A lost crossing carries the number queued before it plus one (section
+Throughput and overflow). Under consecutive numbering that is its own
+number. Under any other numbering its dropped word can carry the field of
+another open crossing, and the receiver can then no longer tell the two
+apart by the field alone.
+
 Nothing else about the order is fixed. Crossings may close in any other
 order than their announcement, and up to 175 later crossings can close
 before an earlier one. A receiver assembles each crossing from the words
