@@ -175,29 +175,54 @@ the triplets of stage 2 against the layer-4 list. Every candidate carries the
 are in non-decreasing key order.
 
 Window procedure
-   Every stage applies the same procedure with its half-width ``hw``. It keeps
-   a pointer ``ptr`` into its list (from 0) and a history of at most
-   ``WINDOW_CAP`` = 8 records in list order. For each candidate in order,
-   with ``lo = key - hw`` and ``hi = key + hw``:
+   Every stage keeps a pointer ``ptr`` into its list (from 0), a history of
+   at most ``HISTORY_DEPTH`` = 8 records in list order, and the ``phi2`` of
+   the last record that left the history (none at the start of a search).
+   ``WINDOW_CAP`` is 7. For each candidate in order, with the stage's
+   half-width ``hw``, ``klo = key - hw`` and ``khi = key + hw``, the stage
+   sets a scoring window ``lo`` to ``hi``. Records have ``phi2`` from 0 to
+   16382, so ``klo`` and ``khi`` may equally be taken as clipped to 0 and
+   16383. Stage 1 uses ``lo = klo`` and
+   ``hi = khi``. Stages 2 and 3 use the extrapolation ``pe`` below and the
+   stage's ``RESIDUAL_LIMIT``, written ``lim``:
+   ``hi = min(pe + lim, khi)`` and ``lo = min(max(pe - lim, klo), hi + 1)``.
+   The window is empty when ``lo = hi + 1``.
 
-   #. The history records with ``phi2`` of at least ``lo`` are scored, in
-      list order, and counted.
-   #. While ``ptr`` is inside the list: a record with ``phi2 < lo`` is
-      passed (``ptr`` advances); a record with ``phi2 > hi`` ends the
-      candidate; a record inside the window ends the candidate as truncated
-      if the count has reached ``WINDOW_CAP``, and otherwise is scored,
-      counted, pushed into the history (the oldest entry leaves when it holds
-      ``WINDOW_CAP``) and passed.
+   #. The candidate has lost records if its window is not empty, a record
+      has left the history, and that record's ``phi2`` is at least ``lo``.
+   #. The history records with ``lo <= phi2 <= hi`` are scored, in list
+      order, and counted.
+   #. While ``ptr`` is inside the list, with ``r`` the ``phi2`` of the
+      record at ``ptr``:
+
+      - ``r > hi`` ends the candidate.
+      - ``r < klo`` is passed (``ptr`` advances).
+      - Otherwise, if the count has reached ``WINDOW_CAP``, the candidate
+        ends, and has lost records unless its window is empty.
+      - Otherwise the record is taken: it is scored if ``r >= lo``, counted,
+        pushed into the history (the oldest entry leaves when it holds
+        ``HISTORY_DEPTH``) and passed.
+
    #. Of the scored records that are compatible, the one with the least
       score is kept, the earliest in list order on a tie. A candidate with a
       kept record gives one output; otherwise it gives none.
 
-   A record leaves the history only when a record of a later window is
-   pushed, and then lies below that window, so the history always holds
-   every record of the current window that lies below ``ptr``. A window of
-   more than ``WINDOW_CAP`` records is therefore scored on its first
-   ``WINDOW_CAP`` records in list order. The result depends only on the
-   lists, the candidates and the configuration, never on timing.
+   In stage 1 every taken record is scored. In stages 2 and 3 a record below
+   ``lo`` and at or above ``klo`` is taken without being scored, because a
+   later candidate with a lower ``pe`` may score it from the history. A
+   candidate with an empty window scores nothing and never loses records.
+   The result depends only on the lists, the candidates and the
+   configuration, never on timing.
+
+   Loss then starts at these occupancies. The cap ends a candidate with
+   loss when the history records in its scoring window, together with the
+   records at or above ``klo`` from ``ptr`` up to ``hi``, number more than
+   7. Every record from ``lo`` (at least ``klo``) up to ``ptr`` has been
+   pushed, so the history test finds loss exactly when more than 8 records
+   lie between ``lo`` and ``ptr``. Both tests may mark a candidate that
+   would have found nothing more. A record that lies beyond ``khi`` or
+   below ``klo`` is never scored and its absence is not marked, so the
+   half-widths must cover ``pe`` plus or minus ``lim``.
 
 Stage 1 (doublets)
    For a layer-1 record (``p1``, ``z1``) and a layer-2 record (``p2``,
@@ -218,7 +243,8 @@ Stages 2 and 3 (extension)
    ``|res| <= RESIDUAL_LIMIT`` and ``4 * lo_z <= zres <= 4 * hi_z``, from
    entry ``z1[12:9]`` of the stage's table. The score is ``|res|``. The
    output carries the candidate's fields, the residual of this layer, and
-   the truncated flag of the candidate or of this window.
+   the truncated flag, set when the candidate carried it or lost records
+   in this stage.
 
 .. list-table:: Seed word (80 bits)
    :header-rows: 1
@@ -266,12 +292,14 @@ configuration must keep the fields in range: ``STAGE1_HALF_WIDTH`` at most
 each ``RESIDUAL_LIMIT`` at most 15. Outside these ranges the fields wrap.
 
 ``truncated`` is set on every word of a crossing that lost a record to the
-64-record limit or was dropped, and on a seed whose window was truncated at
-any stage. A crossing without seeds gives one word with ``empty`` and
-``last`` set. A dropped crossing gives one word with ``empty``,
-``truncated`` and ``last`` set. A crossing that lost records to the
-64-record limit and gave no seed gives the same word, so the two are told
-apart only by the counters.
+64-record limit or was dropped, and on a seed whose candidate lost records
+at any stage. It is also set on the last word of a crossing in which any
+candidate of any stage lost records (window loss), whether that candidate
+gave an output or not. A crossing without seeds gives one word with
+``empty`` and ``last`` set. A dropped crossing gives one word with
+``empty``, ``truncated`` and ``last`` set. A crossing that lost records to
+the 64-record limit or to window loss and gave no seed gives the same word,
+so these are told apart only by the counters.
 
 Seed output
 -----------
@@ -643,6 +671,12 @@ them return engine 0's copy.
      - RO
      - 31:0
      - dropped crossings returned by engine e
+   * - 0x210 + 32e
+     - ``ENGINE_WINDOW_LOSS[e]``
+     - RO
+     - 31:0
+     - crossings of engine e with window loss, counted when their last word
+       is sent (also counted in ``ENGINE_TRUNCATED[e]``)
    * - 0x300 + 4N
      - ``LANE_DISCARDED[N]``
      - RO

@@ -93,26 +93,125 @@ bit 30 set would otherwise reach the engine looking like a drop marker.
 Search stages
 -------------
 
-The three stages are one design. Each cycle a stage compares the record at
-its pointer with the window of its head candidate. A record below the window
-is passed. A record inside it is scored, pushed into the history and passed,
-unless the head has already counted ``WINDOW_CAP`` records, in which case the
-head retires as truncated. A record above the window, or the end of the
-list, retires the head. When a candidate reaches the head, the history
-records inside its window are scored in parallel, so a head change costs no
-cycle. The window bounds of the next candidate are computed into registers
-before it reaches the head, and stages 2 and 3 compute the extrapolated phi
-and z once per candidate in the same way.
+The three stages are one design with two scoring rules. Each cycle a stage
+compares the record at its pointer with the window of its head candidate,
+moves the pointer or retires the head, and pushes the records it takes into
+a history of ``HISTORY_DEPTH`` entries. When a candidate reaches the head,
+the history records inside its window are scored in parallel, so a head
+change costs no cycle. Every record a head scores stays in the history until
+it retires, and the best pick reads them there.
+
+Stage 1 scores its key window, key plus or minus the half-width (``klo`` to
+``khi``). A record below it is passed. A record inside it is scored and
+pushed, unless the head has already counted ``WINDOW_CAP`` records (history
+records in the window included), in which case the head retires. A record
+above the window, or the end of the list, retires the head.
+
+Stages 2 and 3 forward the hit nearest the extrapolated phi ``pe``, so they
+score what is nearest ``pe`` first. A record further than the residual limit
+R from ``pe`` can never be accepted, so the scoring window is ``pe - R`` to
+``pe + R``, clipped to the key window ``klo`` to ``khi``:
+
+- ``hi = min(pe + R, khi)``
+- ``lo = min(max(pe - R, klo), hi + 1)``, so the window is empty when
+  ``lo = hi + 1``
+
+With a head present, a record below ``klo`` is passed. A record from ``klo``
+up to ``hi`` is taken: it is pushed into the history and counted, scored if
+it lies at or above ``lo``, and passed. A record below ``lo`` is taken too,
+because a later candidate with a lower ``pe`` may need it. The count starts
+at the number of history records inside the scoring window. Once it has
+reached ``WINDOW_CAP``, the next record at or below ``hi`` retires the head.
+A record above ``hi``, or the end of the list, retires it as well. When the
+head retires on a record above its window, the next candidate compares the
+same record with its own window in the same cycle and passes or takes it
+there (DR-11).
 
 A stage without a head candidate passes every record below the oldest key
 still on its way to it, less its own half-width. The oldest key is the
-upstream stage's head, its scoring pipeline or the queue between them. No
-later candidate can reach such a record, because keys arrive in
-non-decreasing order. For the same reason a skip bound that is one cycle old
-is safe, and we register it.
+upstream stage's head, its scoring pipeline, the queue between them, or a
+candidate waiting for its window. No later candidate can reach such a
+record, because keys arrive in non-decreasing order and ``lo`` never lies
+below ``klo`` unless the window is empty. For the same reason a skip bound
+that is one cycle old is safe, and we register it.
 
-``WINDOW_CAP`` is 8 and the history holds 8 records. ``QUEUE_DEPTH`` is
-planned at 8 and will be set between 6 and 16 at the first synthesis.
+The window bounds of the next candidate are computed into registers before
+it reaches the head. In stages 2 and 3 this takes one cycle more than in
+stage 1, since ``pe`` needs the ratio product: a candidate leaves the queue
+with its products into a prepare register, and its ``pe``, ``lo``, ``hi``
+and ``klo`` are registered in the next cycle.
+
+Window loss
+~~~~~~~~~~~
+
+A head has lost records, in any stage, when either of these holds:
+
+- it retires on the cap, that is with ``WINDOW_CAP`` counted and a record at
+  the pointer at or below its window's high edge
+- the last record evicted from the history lies at or above its window's low
+  edge (``lo`` in stages 2 and 3, ``klo`` in stage 1) when it reaches the
+  head
+
+Each stage keeps the ``phi2`` of the last evicted record for the second test.
+A candidate whose scoring window is empty has nothing to lose and never
+sets the flag.
+A candidate that has lost records sets the crossing's window-loss flag,
+whether it gives an output or not. The flag sets ``truncated`` on the
+crossing's last word, or on its empty word, and counts the crossing in the
+engine's ``ENGINE_WINDOW_LOSS`` register. An output of such a candidate also
+carries ``truncated`` on its own word, as before.
+
+In stages 2 and 3 the two tests give these occupancies, at which loss
+starts:
+
+- Cap. A head loses records when the history records in its scoring window
+  and the records from the pointer up to ``hi`` that lie at or above
+  ``klo`` number more than 7. When the pointer already stands at ``lo``,
+  which is the usual case behind a candidate with a higher ``pe``, this is
+  more than 7 records within the 2R + 1 values of ``phi2`` around ``pe``.
+- History. Every record from ``lo`` up to the pointer has been pushed, in
+  list order, so the last evicted record lies at or above ``lo`` exactly
+  when more than 8 records lie between ``lo`` and the pointer.
+
+In stage 1 loss starts at more than 7 records in the key window, or more
+than 8 records between ``klo`` and the pointer.
+
+Both tests may flag a head that lost nothing: the cap test does not read
+past the record it stops on, and the history test keeps only the last
+evicted record. Neither misses a loss. A best match is still missed without
+a flag when ``pe`` lies within R of the key window's edge and the record
+lies beyond that edge, because the key window clips the scoring window. The
+half-widths must cover the extrapolation for that reason.
+
+Sizes
+~~~~~
+
+``WINDOW_CAP`` is 7 and the history holds 8 records (``HISTORY_DEPTH``).
+``QUEUE_DEPTH`` is 8.
+
+- The cap sets how far a head may hold its stage, and enters the search
+  time below as two caps. With the latencies of 26 cycles, N1 + N2 +
+  2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives ``WINDOW_CAP`` <= 7.
+- The cap counts every record a head takes from the key window, passed ones
+  included. Counting only the scored records would let one late candidate
+  pass up to 64 records below ``lo``, which no skip can remove (see the
+  next section).
+- The best pick scores a head's records from the history at retirement, so
+  the history must hold every record the head counted, at least
+  ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
+
+Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
+the z product). The cap itself costs a 3-bit counter per stage.
+
+The estimate of the change, counted by hand from the registers it adds:
+each extension stage gains a window slot (the candidate, its ``pe`` and
+``ze``, and three bounds, about 110 flops), a 3-bit count, ``klo`` at the
+head and the evicted ``phi2``, about 145 flops, and every stage keeps its
+evicted ``phi2`` (15). With the crossing flag, a bit on each seed-queue
+entry and the 32-bit counter, the engine gains about 350 flops. The second
+bound compare on every history lane and the bounds arithmetic add about
+1,000 other instances, so about 1,350 in all. The synthesis figures follow
+in the engine budget.
 
 Search time
 ~~~~~~~~~~~
@@ -124,16 +223,19 @@ queue is full. It passes each layer-2 record at most once
 and retires each layer-1 record once, so it needs at most N1 + N2 steps.
 
 For stages 2 and 3 the plan relies on the cap and the skip rule. A head takes
-at most ``WINDOW_CAP`` records before it retires, and an idle stage skips
-ahead of the candidates still to come. The argument is that these keep
+at most ``WINDOW_CAP`` records from its key window before it retires, passed
+and scored ones alike, and passes records below the key window as an idle
+stage would skip them. An idle stage skips ahead of the candidates still to
+come. The argument is that these keep
 stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
 one capped window after stage 1, and stage 3 at most one after stage 2. With
 the pipeline latencies below, the search ends within
 
-   N1 + N2 + 2 ``WINDOW_CAP`` + 24 <= 2N + 40 cycles
+   N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 cycles
 
-at ``QUEUE_DEPTH`` = 8, where N is the larger of N1 and N2. At N = 64 that is
-168 of the 176 cycles of the rotation.
+at ``QUEUE_DEPTH`` = 8 and ``WINDOW_CAP`` = 7, where N is the larger of N1
+and N2. At N = 64 that is 128 + 14 + 26 = 168 of the 176 cycles of the
+rotation, and a cap of 8 would give 170.
 
 .. list-table:: Latencies in the bound (``QUEUE_DEPTH`` = 8)
    :header-rows: 1
@@ -147,14 +249,18 @@ at ``QUEUE_DEPTH`` = 8, where N is the larger of N1 and N2. At N = 64 that is
      - 3
    * - stage 1 retirement to a doublet in the stage-2 queue
      - 4
+   * - stage-2 queue to the head's window (products, then ``pe`` and bounds)
+     - 1
    * - stage 2 retirement to a triplet in the stage-3 queue
      - 4
+   * - stage-3 queue to the head's window
+     - 1
    * - stage 3 retirement to a result in the seed queue
      - 4
    * - last result accepted to the end of the search
      - 3
    * - total
-     - 24
+     - 26
 
 The search unit alone is held to 2N + 34 cycles from its start. A queue
 shallower than ``WINDOW_CAP`` can hold the upstream stage while the stage
@@ -222,7 +328,38 @@ What still holds from this:
   unit's bench is 6 cycles.
 - The only bound we can prove today is the serial one. In every cycle some
   stage takes a step or a latency is running, so a search ends within
-  (N1 + N2) + (N1 + N3) + (N1 + N4) + 24 cycles, 408 at 64 records a layer.
+  (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 cycles, 410 at 64 records a layer.
+
+Scoring near the extrapolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stages 2 and 3 now begin their scoring at ``lo`` rather than at ``klo``, and
+the records between the two are passed by the head. The skip rule cannot
+pass them for an idle stage, because it knows only the keys still to come,
+not their ``pe``. Had the cap counted scored records only, this crossing
+would break the bound:
+
+- layer 1: 64 records at one ``phi2`` K, with z values that make only the
+  last one compatible with layer 2
+- layer 2: 63 records below K - ``hw1`` and one at K + 100
+- layer 3: 64 records from K - ``hw2`` up to K + ``hw2`` - R - 1, with
+  ratio and half-width such that the doublet's ``pe`` is K + ``hw2``
+
+Stage 1 passes the 63 low records, takes the last one and retires its 64
+candidates, 128 steps, and its one doublet leaves at the end. Stage 2 has been idle with
+its skip bound at K - ``hw2`` the whole time, so the doublet's head then
+passes all 64 layer-3 records before its window, and the search takes
+about 128 + 64 + 26 = 218 cycles against 168. With the cap counting passed
+records, the head retires after 7 of them and marks the crossing, and the
+search stays within the argument above.
+
+The argument is still an estimate. A head takes at most ``WINDOW_CAP``
+records of its key window, and records below it are the ones an idle stage
+would have skipped, so the per-candidate work is what it was with windows
+centred on the key. What the change adds is the one-cycle prepare register
+in stages 2 and 3, which is in the latency table. The bound stays asserted
+on every crossing of every testbench run, this crossing included once the
+testbench carries it.
 
 Lane lateness and overflow
 --------------------------
@@ -739,8 +876,9 @@ open at this revision:
 
 - In-order output with eight-entry seed queues does not keep pace with one
   64-track crossing in eight (DR-12).
-- A truncated window that gives no seed loses its match without a flag
-  (DR-13).
+- Stages 2 and 3 now score nearest the extrapolation and mark every window
+  loss on the crossing (DR-13). The item stays open until the testbench
+  carries the case.
 - One open cluster per layer splits the clusters of particles that share phi
   columns (DR-14).
 - The spine overflowed on the horizontal layers in the top's first routing
