@@ -1,6 +1,7 @@
 package tsu_model_pkg;
 
-  localparam int WINDOW_CAP = 8;
+  localparam int WINDOW_CAP = 7;
+  localparam int HISTORY_DEPTH = 8;
   localparam int LIST_DEPTH = 64;
   localparam int LAYERS = 4;
 
@@ -41,6 +42,7 @@ package tsu_model_pkg;
   localparam logic [11:0] ADDR_ENGINE_SEEDS = 12'h204;
   localparam logic [11:0] ADDR_ENGINE_TRUNCATED = 12'h208;
   localparam logic [11:0] ADDR_ENGINE_DROPPED = 12'h20C;
+  localparam logic [11:0] ADDR_ENGINE_WINDOW_LOSS = 12'h210;
   localparam logic [11:0] ADDR_LANE_DISCARDED = 12'h300;
   localparam logic [11:0] ADDR_LANE_DROPPED = 12'h310;
   localparam logic [11:0] ADDR_NUMBERS_LOST = 12'h320;
@@ -76,7 +78,7 @@ package tsu_model_pkg;
     if (address[1:0] != 2'b00)
       return 0;
     if (address >= 12'h200 && address < 12'h300)
-      return address[4:0] <= 5'h0C;
+      return address[4:0] <= 5'h10;
     if (address >= ADDR_LANE_DISCARDED && address < 12'h320)
       return 1;
     if (address == ADDR_NUMBERS_LOST)
@@ -223,6 +225,7 @@ package tsu_model_pkg;
     logic [7:0] number;
     record_t lists [LAYERS][$];
     bit truncated;
+    bit window_loss;                  // a candidate of some stage lost window records
     int hit_count [LAYERS];
     candidate_t doublets [$];
     candidate_t triplets [$];
@@ -232,6 +235,7 @@ package tsu_model_pkg;
     function new();
       number = 8'h0;
       truncated = 0;
+      window_loss = 0;
     endfunction
 
     function void add_word(int layer, logic [31:0] word);
@@ -334,6 +338,22 @@ package tsu_model_pkg;
       end
     endfunction
 
+    // Stage 1 scores the key window; stages 2 and 3 score pe plus or minus the residual limit inside it.
+    function void scoring_window(tsu_config cfg, int stage, candidate_t candidate, int key_lo, int key_hi,
+                                 output int lo, output int hi);
+      if (stage == 1) begin
+        lo = key_lo;
+        hi = key_hi;
+      end else begin
+        int limit = cfg.residual_limit(stage);
+        int pe = candidate.p1 + ((candidate.dphi * cfg.ratio(stage)) >>> 8);
+        hi = pe + limit < key_hi ? pe + limit : key_hi;
+        lo = pe - limit > key_lo ? pe - limit : key_lo;
+        if (lo > hi + 1)
+          lo = hi + 1;
+      end
+    endfunction
+
     function void run_stage(tsu_config cfg, int stage, candidate_t inputs [$], output candidate_t outputs [$]);
       record_t list [$] = lists[stage];
       int half_width = cfg.half_width(stage);
@@ -344,9 +364,12 @@ package tsu_model_pkg;
       outputs = {};
       foreach (inputs[c]) begin
         candidate_t candidate = inputs[c];
-        int lo = candidate.p1 - half_width;
-        int hi = candidate.p1 + half_width;
-        bit window_truncated = have_evicted && evicted >= lo;
+        int key_lo = candidate.p1 - half_width;
+        int key_hi = candidate.p1 + half_width;
+        int lo;
+        int hi;
+        bit empty;
+        bit lost;
         int count = 0;
         bit found = 0;
         int best_score = 0;
@@ -355,9 +378,14 @@ package tsu_model_pkg;
         int score_value;
         candidate_t result;
 
+        scoring_window(cfg, stage, candidate, key_lo, key_hi, lo, hi);
+        empty = lo > hi;
+        lost = !empty && have_evicted && evicted >= lo;
+
         // history first
         foreach (history[h]) begin
-          if (record_phi2(list[history[h]]) >= lo) begin
+          int phi2 = record_phi2(list[history[h]]);
+          if (phi2 >= lo && phi2 <= hi) begin
             count++;
             score(cfg, stage, candidate, list[history[h]], compatible, score_value, result);
             if (compatible && (!found || score_value < best_score)) begin
@@ -371,32 +399,36 @@ package tsu_model_pkg;
         // then the list from the pointer
         while (pointer < list.size()) begin
           int phi2 = record_phi2(list[pointer]);
-          if (phi2 < lo) begin
+          if (phi2 > hi)
+            break;
+          if (phi2 < key_lo) begin
             pointer++;
-          end else if (phi2 > hi) begin
+            continue;
+          end
+          if (count >= WINDOW_CAP) begin
+            lost |= !empty;
             break;
-          end else if (count >= WINDOW_CAP) begin
-            window_truncated = 1;
-            break;
-          end else begin
-            count++;
+          end
+          count++;
+          if (phi2 >= lo) begin
             score(cfg, stage, candidate, list[pointer], compatible, score_value, result);
             if (compatible && (!found || score_value < best_score)) begin
               found = 1;
               best_score = score_value;
               best = result;
             end
-            history.push_back(pointer);
-            if (history.size() > WINDOW_CAP) begin
-              evicted = record_phi2(list[history.pop_front()]);
-              have_evicted = 1;
-            end
-            pointer++;
           end
+          history.push_back(pointer);
+          if (history.size() > HISTORY_DEPTH) begin
+            evicted = record_phi2(list[history.pop_front()]);
+            have_evicted = 1;
+          end
+          pointer++;
         end
 
+        window_loss |= lost;
         if (found) begin
-          best.truncated = candidate.truncated | window_truncated;
+          best.truncated = candidate.truncated | lost;
           outputs.push_back(best);
         end
       end
@@ -404,6 +436,7 @@ package tsu_model_pkg;
 
     function void search(tsu_config cfg);
       candidate_t candidates [$];
+      window_loss = 0;
       for (int index = 0; index < lists[0].size(); index++) begin
         candidate_t candidate = '0;
         candidate.p1 = record_phi2(lists[0][index]);
@@ -434,6 +467,7 @@ package tsu_model_pkg;
         words.push_back(word);
       end
       words[words.size() - 1][8] = 1'b1;
+      words[words.size() - 1][10] |= window_loss;
     endfunction
 
     function int seed_count();
