@@ -1,12 +1,12 @@
 // Scores the stage-1 history of layer-2 records against one retired layer-1 candidate.
 module tsu_doublet_score #(
-    parameter int WINDOW_CAP = 8
+    parameter int HISTORY_DEPTH = 8
 ) (
     input  logic                            clk,
-    input  logic [WINDOW_CAP-1:0]           member,         // lane inside the window, lane 0 newest
-    input  logic [WINDOW_CAP-1:0][13:0]     hist_phi2,
-    input  logic [WINDOW_CAP-1:0][12:0]     hist_z,
-    input  logic [WINDOW_CAP-1:0][21:0]     hist_product,   // z2 * R1, modulo 2^22
+    input  logic [HISTORY_DEPTH-1:0]           member,         // lane inside the window, lane 0 newest
+    input  logic [HISTORY_DEPTH-1:0][13:0]     hist_phi2,
+    input  logic [HISTORY_DEPTH-1:0][12:0]     hist_z,
+    input  logic [HISTORY_DEPTH-1:0][21:0]     hist_product,   // z2 * R1, modulo 2^22
     input  logic [12:0]                     z1,
     input  logic [21:0]                     base,           // z1 * (256 + R1) - 4096 * 256, modulo 2^22
     input  logic [7:0]                      lo_z,
@@ -20,7 +20,7 @@ module tsu_doublet_score #(
     output logic [9:0]                      dz
 );
 
-  localparam int HALF = WINDOW_CAP / 2;
+  localparam int HALF = HISTORY_DEPTH / 2;
 
   // Only the low ten bits of dphi and dz reach the seed, so the finalists carry
   // ten bits of phi2 and z.
@@ -40,8 +40,8 @@ module tsu_doublet_score #(
   endfunction
 
   // LANE CHECKS
-  logic [WINDOW_CAP-1:0]       lane_ok_d;
-  logic [WINDOW_CAP-1:0][11:0] lane_z0_d;
+  logic [HISTORY_DEPTH-1:0]       lane_ok_d;
+  logic [HISTORY_DEPTH-1:0][11:0] lane_z0_d;
 
   always_comb begin
     logic signed [13:0] dz_full;
@@ -55,7 +55,7 @@ module tsu_doublet_score #(
     dz_high = $signed({{4{hi_z[7]}}, hi_z, 2'b00});
     limit_pos = $signed({3'b0, z0_limit});
     limit_neg = -limit_pos;
-    for (int j = 0; j < WINDOW_CAP; j++) begin
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
       dz_full = $signed({1'b0, hist_z[j]}) - $signed({1'b0, z1});
       offset = base - hist_product[j];
       z0_full = $signed(14'(offset >> 8));
@@ -68,8 +68,8 @@ module tsu_doublet_score #(
     end
   end
 
-  logic [WINDOW_CAP-1:0]       lane_ok;
-  logic [WINDOW_CAP-1:0][11:0] lane_z0;
+  logic [HISTORY_DEPTH-1:0]       lane_ok;
+  logic [HISTORY_DEPTH-1:0][11:0] lane_z0;
 
   always_ff @(posedge clk) begin
     lane_ok <= lane_ok_d;
@@ -81,8 +81,8 @@ module tsu_doublet_score #(
   pick_t newer_best_d;
 
   always_comb begin
-    pick_t lanes [WINDOW_CAP];
-    for (int j = 0; j < WINDOW_CAP; j++) begin
+    pick_t lanes [HISTORY_DEPTH];
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
       lanes[j].ok = lane_ok[j];
       lanes[j].score = lane_z0[j][11] ? 11'(-lane_z0[j]) : lane_z0[j][10:0];
       lanes[j].z0 = lane_z0[j];

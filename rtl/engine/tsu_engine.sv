@@ -1,7 +1,7 @@
 // Seeding engine: clusters one crossing's hits per layer, searches the lists and returns the seeds.
 module tsu_engine #(
     parameter int QUEUE_DEPTH = 8,
-    parameter int WINDOW_CAP = 8
+    parameter int WINDOW_CAP = 7
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -99,6 +99,7 @@ module tsu_engine #(
     logic [255:0] stage2_zwin;
     logic [255:0] stage3_zwin;
     logic         seed_dropped;
+    logic         seed_window_loss;
 
     tsu_engine_config u_config (
         .clk                   (clk),
@@ -115,6 +116,7 @@ module tsu_engine #(
         .sent_empty            (seed_data[9]),
         .sent_truncated        (seed_data[10]),
         .sent_dropped          (seed_dropped),
+        .sent_window_loss      (seed_window_loss),
         .tot_threshold         (tot_threshold),
         .stage1_half_width     (stage1_half_width),
         .stage1_ratio          (stage1_ratio),
@@ -233,6 +235,7 @@ module tsu_engine #(
     logic        result_valid;
     logic        result_ready;
     logic [69:0] result;
+    logic        window_loss;
 
     tsu_search #(
         .QUEUE_DEPTH (QUEUE_DEPTH),
@@ -259,6 +262,7 @@ module tsu_engine #(
         .result_valid          (result_valid),
         .result_ready          (result_ready),
         .result                (result),
+        .window_loss           (window_loss),
         .stage1_half_width     (stage1_half_width),
         .stage2_half_width     (stage2_half_width),
         .stage3_half_width     (stage3_half_width),
@@ -283,6 +287,7 @@ module tsu_engine #(
         .result_ready       (result_ready),
         .result             (result),
         .search_done        (search_done),
+        .window_loss        (window_loss),
         .crossing_number    (output_number),
         .crossing_truncated (output_truncated),
         .drop_request       (drop_request),
@@ -292,7 +297,8 @@ module tsu_engine #(
         .seed_ready         (seed_ready),
         .seed_valid         (seed_valid),
         .seed_data          (seed_data),
-        .seed_dropped       (seed_dropped)
+        .seed_dropped       (seed_dropped),
+        .seed_window_loss   (seed_window_loss)
     );
 
     // SEARCH TIME BOUND

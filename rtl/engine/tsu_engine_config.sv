@@ -14,6 +14,7 @@ module tsu_engine_config (
     input  logic         sent_empty,
     input  logic         sent_truncated,
     input  logic         sent_dropped,
+    input  logic         sent_window_loss,
     output logic [3:0]   tot_threshold,
     output logic [13:0]  stage1_half_width,
     output logic [9:0]   stage1_ratio,
@@ -144,6 +145,7 @@ module tsu_engine_config (
     logic [31:0] seeds_count;
     logic [31:0] truncated_count;
     logic [31:0] dropped_count;
+    logic [31:0] window_loss_count;
     logic        truncated_seen;                // a word of the open crossing had truncated set
 
     always_ff @(posedge clk) begin
@@ -152,6 +154,7 @@ module tsu_engine_config (
             seeds_count <= '0;
             truncated_count <= '0;
             dropped_count <= '0;
+            window_loss_count <= '0;
             truncated_seen <= 1'b0;
         end else if (sent_valid) begin
             if (sent_last) begin
@@ -162,6 +165,9 @@ module tsu_engine_config (
                 end
                 if (sent_dropped) begin
                     dropped_count <= dropped_count + 32'd1;
+                end
+                if (sent_window_loss) begin
+                    window_loss_count <= window_loss_count + 32'd1;
                 end
             end else begin
                 truncated_seen <= truncated_seen | sent_truncated;
@@ -208,6 +214,7 @@ module tsu_engine_config (
                 3'd1: read_value = seeds_count;
                 3'd2: read_value = truncated_count;
                 3'd3: read_value = dropped_count;
+                3'd4: read_value = window_loss_count;
                 default: read_value = '0;
             endcase
         end

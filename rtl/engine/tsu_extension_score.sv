@@ -1,11 +1,11 @@
 // Scores a stage history of layer-3 or layer-4 records against one retired candidate.
 module tsu_extension_score #(
-    parameter int WINDOW_CAP = 8
+    parameter int HISTORY_DEPTH = 8
 ) (
     input  logic                            clk,
-    input  logic [WINDOW_CAP-1:0]           member,         // lane inside the window, lane 0 newest
-    input  logic [WINDOW_CAP-1:0][13:0]     hist_phi2,
-    input  logic [WINDOW_CAP-1:0][12:0]     hist_z,
+    input  logic [HISTORY_DEPTH-1:0]           member,         // lane inside the window, lane 0 newest
+    input  logic [HISTORY_DEPTH-1:0][13:0]     hist_phi2,
+    input  logic [HISTORY_DEPTH-1:0][12:0]     hist_z,
     input  logic [15:0]                     phi_expected,   // pe, two's complement
     input  logic [15:0]                     z_expected,     // ze, two's complement
     input  logic [7:0]                      lo_z,
@@ -29,8 +29,8 @@ module tsu_extension_score #(
   endfunction
 
   // LANE CHECKS
-  logic [WINDOW_CAP-1:0]      lane_ok_d;
-  logic [WINDOW_CAP-1:0][4:0] lane_residual_d;
+  logic [HISTORY_DEPTH-1:0]      lane_ok_d;
+  logic [HISTORY_DEPTH-1:0][4:0] lane_residual_d;
 
   always_comb begin
     logic signed [16:0] phi_residual;
@@ -43,7 +43,7 @@ module tsu_extension_score #(
     z_high = $signed({{7{hi_z[7]}}, hi_z, 2'b00});
     limit_pos = $signed({13'b0, residual_limit});
     limit_neg = -limit_pos;
-    for (int j = 0; j < WINDOW_CAP; j++) begin
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
       phi_residual = $signed({3'b0, hist_phi2[j]}) - $signed({phi_expected[15], phi_expected});
       z_residual = $signed({4'b0, hist_z[j]}) - $signed({z_expected[15], z_expected});
       lane_ok_d[j] = member[j]
@@ -55,8 +55,8 @@ module tsu_extension_score #(
     end
   end
 
-  logic [WINDOW_CAP-1:0]      lane_ok;
-  logic [WINDOW_CAP-1:0][4:0] lane_residual;
+  logic [HISTORY_DEPTH-1:0]      lane_ok;
+  logic [HISTORY_DEPTH-1:0][4:0] lane_residual;
 
   always_ff @(posedge clk) begin
     lane_ok <= lane_ok_d;
@@ -65,13 +65,13 @@ module tsu_extension_score #(
 
   // TREE
   always_comb begin
-    pick_t lanes [WINDOW_CAP];
-    for (int j = 0; j < WINDOW_CAP; j++) begin
+    pick_t lanes [HISTORY_DEPTH];
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
       lanes[j].ok = lane_ok[j];
       lanes[j].score = lane_residual[j][4] ? 4'(-lane_residual[j]) : lane_residual[j][3:0];
       lanes[j].residual = lane_residual[j];
     end
-    for (int width = WINDOW_CAP; width > 1; width = width / 2) begin
+    for (int width = HISTORY_DEPTH; width > 1; width = width / 2) begin
       for (int i = 0; i < width / 2; i++) begin
         lanes[i] = better(lanes[2 * i + 1], lanes[2 * i]);
       end

@@ -1,7 +1,8 @@
 // Three-stage seed search over the four sorted cluster lists of one crossing.
 module tsu_search #(
     parameter int QUEUE_DEPTH = 8,
-    parameter int WINDOW_CAP = 8
+    parameter int WINDOW_CAP = 7,
+    parameter int HISTORY_DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -27,6 +28,7 @@ module tsu_search #(
     output logic         result_valid,
     input  logic         result_ready,
     output logic [69:0]  result,
+    output logic         window_loss,       // a candidate of this search lost window records
     input  logic [13:0]  stage1_half_width,
     input  logic [13:0]  stage2_half_width,
     input  logic [13:0]  stage3_half_width,
@@ -58,6 +60,17 @@ module tsu_search #(
       busy <= 1'b1;
     end else if (done) begin
       busy <= 1'b0;
+    end
+  end
+
+  // WINDOW LOSS
+  logic [2:0] stage_lost;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      window_loss <= 1'b0;
+    end else if (|stage_lost) begin
+      window_loss <= 1'b1;
     end
   end
 
@@ -123,6 +136,7 @@ module tsu_search #(
       .IN_WIDTH(28),
       .OUT_WIDTH(60),
       .WINDOW_CAP(WINDOW_CAP),
+      .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(QUEUE_DEPTH),
       .RATIO_WIDTH(10),
       .LIMIT_WIDTH(11)
@@ -146,6 +160,7 @@ module tsu_search #(
       .list_addr(list_addr2),
       .list_data(list_data2[26:0]),
       .down_used(5'(queue2_used)),
+      .lost(stage_lost[0]),
       .out_valid(stage1_out_valid),
       .out_data(stage1_out_data),
       .half_width(stage1_half_width),
@@ -188,6 +203,7 @@ module tsu_search #(
       .IN_WIDTH(60),
       .OUT_WIDTH(65),
       .WINDOW_CAP(WINDOW_CAP),
+      .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(QUEUE_DEPTH),
       .RATIO_WIDTH(12),
       .LIMIT_WIDTH(4)
@@ -211,6 +227,7 @@ module tsu_search #(
       .list_addr(list_addr3),
       .list_data(list_data3[26:0]),
       .down_used(5'(queue3_used)),
+      .lost(stage_lost[1]),
       .out_valid(stage2_out_valid),
       .out_data(stage2_out_data),
       .half_width(stage2_half_width),
@@ -245,6 +262,7 @@ module tsu_search #(
       .IN_WIDTH(65),
       .OUT_WIDTH(70),
       .WINDOW_CAP(WINDOW_CAP),
+      .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(OUTPUT_DEPTH),
       .RATIO_WIDTH(12),
       .LIMIT_WIDTH(4)
@@ -270,6 +288,7 @@ module tsu_search #(
       .list_addr(list_addr4),
       .list_data(list_data4[26:0]),
       .down_used(5'(output_used)),
+      .lost(stage_lost[2]),
       .out_valid(stage3_out_valid),
       .out_data(stage3_out_data),
       .half_width(stage3_half_width),

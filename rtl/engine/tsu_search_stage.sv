@@ -3,7 +3,8 @@ module tsu_search_stage #(
     parameter int KIND = 1,               // 1 scores doublets, 2 extends by one layer
     parameter int IN_WIDTH = 28,
     parameter int OUT_WIDTH = 60,
-    parameter int WINDOW_CAP = 8,
+    parameter int WINDOW_CAP = 7,
+    parameter int HISTORY_DEPTH = 8,
     parameter int DOWN_DEPTH = 8,
     parameter int RATIO_WIDTH = 10,
     parameter int LIMIT_WIDTH = 11
@@ -29,6 +30,7 @@ module tsu_search_stage #(
     input  logic [4:0]            down_used,
     output logic                  out_valid,
     output logic [OUT_WIDTH-1:0]  out_data,
+    output logic                  lost,             // a retired candidate lost window records
     input  logic [13:0]           half_width,
     input  logic [RATIO_WIDTH-1:0] ratio,
     input  logic [LIMIT_WIDTH-1:0] limit,
@@ -49,33 +51,26 @@ module tsu_search_stage #(
   endfunction
 
   // WINDOWS
-  // The head and next windows move on the compare of this cycle. Candidate
-  // payloads follow one cycle later, so the queue pop, the products and the
-  // copies stay off the list_data path.
-  logic                   pop_pending;
-  logic                   take_valid;
-  logic [13:0]            take_key;
-  logic [13:0]            skip_lo;
-  logic                   next_valid;
-  logic [13:0]            next_lo;       // the next candidate's low bound, or the skip bound without one
-  logic [13:0]            next_hi;
-  logic                   head_valid;
-  logic [13:0]            head_lo;
-  logic [13:0]            head_hi;
-  logic [WINDOW_CAP-1:0]  member;        // history lanes inside the head window
-  logic [WINDOW_CAP-1:0]  member_now;    // the same after the pending push
-  logic [WINDOW_CAP-1:0]  next_member;   // lanes inside the next window after the pending push
-  logic                   count_full;
-  logic                   head_take;
-  logic                   next_take;
-  logic                   retire;
+  logic                      next_valid;
+  logic [13:0]               next_lo;      // the next candidate's low bound, or the skip bound without one
+  logic [13:0]               next_hi;
+  logic                      head_valid;
+  logic [13:0]               head_lo;
+  logic [13:0]               head_hi;
+  logic [HISTORY_DEPTH-1:0]  member;       // history lanes lanes_in the head window
+  logic [HISTORY_DEPTH-1:0]  member_now;   // the same after the pending push
+  logic [HISTORY_DEPTH-1:0]  next_member;  // lanes lanes_in the next window after the pending push
+  logic                      next_empty;   // the next window can lose nothing
+  logic                      next_stop;    // the next window is empty below its key window
+  logic                      next_count_full;
+  logic [13:0]               next_key_lo;
+  logic [13:0]               head_key_lo;
+  logic                      head_empty;
+  logic                      count_full;
+  logic                      head_take;
+  logic                      retire;
 
-  assign take_valid = pop_pending ? in_second_valid : in_valid;
-  assign take_key = pop_pending ? in_second_key : in_data[14:1];
-  assign skip_lo = upstream_key_valid ? window_low(upstream_key, half_width) : 14'd0;
   assign head_take = next_valid && (!head_valid || retire);
-  assign next_take = take_valid && (!next_valid || head_take);
-  assign in_pop = pop_pending;
 
   // POINTER
   logic        running;
@@ -103,37 +98,58 @@ module tsu_search_stage #(
   assign above_head = list_data[13:0] > head_hi;
   assign below_next = list_data[13:0] < next_lo;
   assign step_ok = data_valid && !at_end;
-  assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
-  assign retire = head_valid && room
-               && (at_end || (data_valid && !below_head && (above_head || count_full)));
 
-  // Extension stages also act for the next candidate in the cycle the head
-  // leaves. Stage 1 does not, because its final pick still reads the history
-  // a cycle after the lane checks.
-  assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
+  // A record taken from the key window is pushed into the history; in stage 1
+  // that is exactly a scored record.
+  logic take;
+  logic take_next;
+  logic scored;
+
   if (KIND == 1) begin : g_head_only
+    // Stage 1 does not act for the next candidate in the cycle the head
+    // leaves, because its final pick still reads the history a cycle after
+    // the lane checks.
+    assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
+    assign retire = head_valid && room
+                 && (at_end || (data_valid && !below_head && (above_head || count_full)));
     assign pass = step_ok && (head_valid ? below_head : below_next);
+    assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
     assign score_next = 1'b0;
+    assign take = score_head;
+    assign take_next = 1'b0;
   end else begin : g_merged
     logic above_next;
     logic next_full;
     logic head_vacant;
+    logic under_head_key;
+    logic under_next_key;
 
+    // A full head retires on the record at its pointer, which lies at or above
+    // its key window's low edge, with loss unless the record is above the window.
     assign above_next = list_data[13:0] > next_hi;
-    assign next_full = next_member[WINDOW_CAP-1];
+    assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
-    assign pass = step_ok && ((head_valid && below_head) || (head_vacant && below_next));
-    assign score_next = step_ok && head_vacant && next_valid && !below_next && !above_next
-                     && !next_full;
+    assign cap_hit = step_ok && head_valid && count_full && !above_head && !head_empty;
+    assign retire = head_valid && room && (at_end || (data_valid && (above_head || count_full)));
+    assign pass = step_ok && ((head_valid && below_head && !count_full) || (head_vacant && below_next));
+    assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
+    assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
+
+    // These compares only feed the history push, never the address.
+    assign under_head_key = list_data[13:0] < head_key_lo;
+    assign under_next_key = list_data[13:0] < next_key_lo;
+    assign take_next = step_ok && head_vacant && next_valid && !next_full && !above_next && !under_next_key;
+    assign take = (step_ok && head_valid && !count_full && !above_head && !under_head_key) || take_next;
   end
   assign score = score_head || score_next;
+  assign scored = score;
   assign advance = pass || score;
 
   assign ptr_next = ptr + 7'd1;
   assign end_next = (ptr_next == list_count);
   assign list_addr = advance ? ptr_next[5:0] : ptr[5:0];
   assign list_read = running;
-  assign finished = upstream_drained && !in_valid && !next_valid && !head_valid;
+  assign finished = upstream_drained && !in_valid && !head_valid && !front_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,116 +169,380 @@ module tsu_search_stage #(
     end
   end
 
-  // WINDOW UPDATE
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      pop_pending <= 1'b0;
-      next_valid <= 1'b0;
-      head_valid <= 1'b0;
-    end else begin
-      pop_pending <= next_take;
-      next_valid <= next_take || (next_valid && !head_take);
-      head_valid <= head_take || (head_valid && !retire);
-    end
-    if (next_take) begin
-      next_lo <= window_low(take_key, half_width);
-      next_hi <= window_high(take_key, half_width);
-    end else if (!next_valid || head_take) begin
-      next_lo <= skip_lo;
-    end
-    if (head_take) begin
-      head_lo <= next_lo;
-      head_hi <= next_hi;
-      member <= next_member;
-    end else begin
-      member <= member_now;
-    end
-  end
-
   // RECORD REGISTER
   logic        record_push;
+  logic        record_scored;
   logic [26:0] record;
 
   always_ff @(posedge clk) begin
-    record_push <= !rst && !start && score;
+    record_push <= !rst && !start && take;
+    record_scored <= scored;
     record <= list_data;
   end
 
   // HISTORY
-  logic [WINDOW_CAP-1:0]       hist_valid;
-  logic [WINDOW_CAP-1:0][13:0] hist_phi2;
-  logic [WINDOW_CAP-1:0][12:0] hist_z;
+  logic [HISTORY_DEPTH-1:0]       hist_valid;
+  logic [HISTORY_DEPTH-1:0][13:0] hist_phi2;
+  logic [HISTORY_DEPTH-1:0][12:0] hist_z;
+  logic                           evicted_valid;
+  logic [13:0]                    evicted;      // phi2 of the last record to leave the history
+  logic                           evicting;
+  logic                           evicted_valid_now;
+  logic [13:0]                    evicted_now;
+  logic                           next_evict_loss;
+
+  assign evicting = record_push && hist_valid[HISTORY_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       hist_valid <= '0;
+      evicted_valid <= 1'b0;
     end else if (record_push) begin
-      hist_valid <= {hist_valid[WINDOW_CAP-2:0], 1'b1};
+      hist_valid <= {hist_valid[HISTORY_DEPTH-2:0], 1'b1};
+      evicted_valid <= evicted_valid || hist_valid[HISTORY_DEPTH-1];
     end
     if (record_push) begin
-      hist_phi2 <= {hist_phi2[WINDOW_CAP-2:0], record[13:0]};
-      hist_z <= {hist_z[WINDOW_CAP-2:0], record[26:14]};
+      hist_phi2 <= {hist_phi2[HISTORY_DEPTH-2:0], record[13:0]};
+      hist_z <= {hist_z[HISTORY_DEPTH-2:0], record[26:14]};
+    end
+    if (evicting) begin
+      evicted <= hist_phi2[HISTORY_DEPTH-1];
     end
   end
+
+  // The next candidate sees the history after the pending push.
+  assign evicted_valid_now = evicted_valid || evicting;
+  assign evicted_now = evicting ? hist_phi2[HISTORY_DEPTH-1] : evicted;
+  assign next_evict_loss = evicted_valid_now && (evicted_now >= next_lo) && !next_empty;
 
   // WINDOW MEMBERSHIP
-  // The history is in list order, so the lanes inside a window are always the
-  // newest ones, and the window holds WINDOW_CAP records exactly when the
-  // oldest lane is inside. The record register is pushed in the same cycle as
-  // a head load, so both masks are taken on the history after that push.
-  assign member_now = record_push ? {member[WINDOW_CAP-2:0], 1'b1} : member;
-  assign count_full = member_now[WINDOW_CAP-1];
+  // The record register is pushed in the same cycle as a head load, so both
+  // masks are taken on the history after that push.
+  assign member_now = record_push ? {member[HISTORY_DEPTH-2:0], record_scored} : member;
 
-  always_comb begin
-    logic [WINDOW_CAP-1:0] reached;
-    for (int j = 0; j < WINDOW_CAP; j++) begin
-      reached[j] = hist_valid[j] && hist_phi2[j] >= next_lo;
+  // CANDIDATE FRONT ENDS
+  logic                      retire_late;
+  logic                      cap_late;
+  logic                      evict_late;
+  logic                      head_evict_loss;
+  logic [HISTORY_DEPTH-1:0]  retire_member;
+  logic [PART_WIDTH-1:0]     take_part;
+  logic [IN_WIDTH-1:0]       retired_data;    // the candidate that retired a cycle ago
+  logic [AUX_WIDTH-1:0]      retired_aux;
+  logic [15:0]               retired_zwin;
+  logic                      front_pending_valid;
+  logic [13:0]               front_pending_key;
+  logic                      front_busy;
+
+  if (KIND == 1) begin : g_key_front
+    // The head and next windows move on the compare of this cycle. Candidate
+    // payloads follow one cycle later, so the queue pop, the products and the
+    // copies stay off the list_data path.
+    logic                  pop_pending;
+    logic                  take_valid;
+    logic [13:0]           take_key;
+    logic [13:0]           skip_lo;
+    logic                  next_take;
+    logic                  head_take_late;
+    logic [IN_WIDTH-1:0]   next_data;
+    logic [PART_WIDTH-1:0] next_part;
+    logic [IN_WIDTH-1:0]   head_data;
+    logic [AUX_WIDTH-1:0]  head_aux;
+    logic [AUX_WIDTH-1:0]  next_aux;
+    logic [15:0]           head_zwin;
+    logic                  next_data_valid;
+    logic                  head_data_valid;
+    logic [HISTORY_DEPTH-1:0] reached;
+
+    assign take_valid = pop_pending ? in_second_valid : in_valid;
+    assign take_key = pop_pending ? in_second_key : in_data[14:1];
+    assign skip_lo = upstream_key_valid ? window_low(upstream_key, half_width) : 14'd0;
+    assign next_take = take_valid && (!next_valid || head_take);
+    assign in_pop = pop_pending;
+    assign next_empty = 1'b0;
+    assign next_stop = 1'b0;
+    assign next_count_full = 1'b0;
+    assign next_key_lo = next_lo;
+    assign head_key_lo = head_lo;
+    assign head_empty = 1'b0;
+
+    // The history is in list order and holds only scored records, so the
+    // lanes lanes_in a window are always the newest ones, and the window holds
+    // WINDOW_CAP records exactly when that lane is lanes_in.
+    assign count_full = member_now[WINDOW_CAP-1];
+
+    always_comb begin
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        reached[j] = hist_valid[j] && hist_phi2[j] >= next_lo;
+      end
+      if (record_push) begin
+        next_member = {reached[HISTORY_DEPTH-2:0], record[13:0] >= next_lo};
+      end else begin
+        next_member = reached;
+      end
     end
-    if (record_push) begin
-      next_member = {reached[WINDOW_CAP-2:0], record[13:0] >= next_lo};
-    end else begin
-      next_member = reached;
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        pop_pending <= 1'b0;
+        next_valid <= 1'b0;
+        head_valid <= 1'b0;
+      end else begin
+        pop_pending <= next_take;
+        next_valid <= next_take || (next_valid && !head_take);
+        head_valid <= head_take || (head_valid && !retire);
+      end
+      if (next_take) begin
+        next_lo <= window_low(take_key, half_width);
+        next_hi <= window_high(take_key, half_width);
+      end else if (!next_valid || head_take) begin
+        next_lo <= skip_lo;
+      end
+      if (head_take) begin
+        head_lo <= next_lo;
+        head_hi <= next_hi;
+        member <= next_member;
+        head_evict_loss <= next_evict_loss;
+      end else begin
+        member <= member_now;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        head_take_late <= 1'b0;
+        next_data_valid <= 1'b0;
+        head_data_valid <= 1'b0;
+      end else begin
+        head_take_late <= head_take;
+        next_data_valid <= next_valid;
+        head_data_valid <= head_valid;
+      end
+      if (pop_pending) begin
+        next_data <= in_data;
+        next_part <= take_part;
+      end
+      if (head_take_late) begin
+        head_data <= next_data;
+        head_aux <= next_aux;
+        head_zwin <= zwin[16 * next_data[27:24] +: 16];
+      end
+    end
+
+    // Products are kept modulo 2^22. A compatible pair has |dz| <= 512, so
+    // z0 - 4096 lies lanes_now 14 signed bits and the low 22 bits decide it.
+    assign take_part = 22'({13'd0, in_data[27:15]} * {16'd0, ratio});
+    assign next_aux = {next_data[27:15], 8'd0} + next_part - 22'h100000;
+
+    // Payloads lag the windows by a cycle, so they still hold the retired head.
+    assign retired_data = head_data;
+    assign retired_aux = head_aux;
+    assign retired_zwin = head_zwin;
+
+    assign front_busy = next_valid || next_data_valid || head_data_valid;
+    always_comb begin
+      front_pending_valid = 1'b1;
+      if (head_data_valid) begin
+        front_pending_key = head_data[14:1];
+      end else if (next_data_valid) begin
+        front_pending_key = next_data[14:1];
+      end else begin
+        front_pending_valid = 1'b0;
+        front_pending_key = next_data[14:1];
+      end
+    end
+  end else begin : g_extension_front
+    // A candidate leaves the queue with its ratio products into the prepare
+    // register, and its pe and window bounds are registered in the next cycle.
+    logic                  prepare_valid;
+    logic [IN_WIDTH-1:0]   prepare_data;
+    logic [PART_WIDTH-1:0] prepare_part;
+    logic                  prepare_move;
+    logic                  pop;
+    logic [15:0]           pe;
+    logic [15:0]           ze;
+    logic [13:0]           key_lo;
+    logic [13:0]           key_hi;
+    logic signed [16:0]    pe_minus;
+    logic signed [16:0]    pe_plus;
+    logic                  empty_below;
+    logic                  empty_above;
+    logic [13:0]           window_lo;
+    logic [13:0]           window_hi;
+    logic [13:0]           skip_lo;
+    logic [13:0]           oldest_key;
+    logic                  oldest_valid;
+    logic [IN_WIDTH-1:0]   next_data;
+    logic [AUX_WIDTH-1:0]  next_aux;
+    logic [IN_WIDTH-1:0]   head_data;
+    logic [AUX_WIDTH-1:0]  head_aux;
+    logic [15:0]           head_zwin;
+    logic signed [21:0]    phi_product;
+    logic signed [21:0]    z_product;
+    logic [3:0]            count;
+    logic [3:0]            next_count;
+    logic [3:0]            count_next;
+    logic [HISTORY_DEPTH-1:0] lanes_in;
+    logic [IN_WIDTH-1:0]   retired_data_q;
+    logic [AUX_WIDTH-1:0]  retired_aux_q;
+    logic [15:0]           retired_zwin_q;
+
+    assign prepare_move = prepare_valid && (!next_valid || head_take);
+    assign pop = in_valid && (!prepare_valid || prepare_move);
+    assign in_pop = pop;
+
+    // WINDOW BOUNDS
+    // p1 * 256 has no low bits, so only the product's upper bits reach pe and ze.
+    assign pe = {2'b0, prepare_data[14:1]} + {{2{prepare_part[13]}}, prepare_part[13:0]};
+    assign ze = {3'b0, prepare_data[27:15]} + {{2{prepare_part[27]}}, prepare_part[27:14]};
+    assign key_lo = window_low(prepare_data[14:1], half_width);
+    assign key_hi = window_high(prepare_data[14:1], half_width);
+    assign pe_minus = $signed({pe[15], pe}) - $signed({13'd0, limit});
+    assign pe_plus = $signed({pe[15], pe}) + $signed({13'd0, limit});
+    assign empty_below = pe_plus < $signed({3'b0, key_lo});
+    assign empty_above = pe_minus > $signed({3'b0, key_hi});
+
+    // Records never exceed 16382, so 16383 serves as a low bound above them all.
+    always_comb begin
+      window_hi = (pe_plus < $signed({3'b0, key_hi})) ? pe_plus[13:0] : key_hi;
+      if (empty_below) begin
+        window_lo = key_lo;
+      end else if (empty_above) begin
+        window_lo = (key_hi == 14'h3fff) ? key_hi : key_hi + 14'd1;
+      end else if (pe_minus > $signed({3'b0, key_lo})) begin
+        window_lo = pe_minus[13:0];
+      end else begin
+        window_lo = key_lo;
+      end
+    end
+
+    // SKIP BOUND
+    // The oldest key on its way is in the prepare register, the queue, or upstream.
+    always_comb begin
+      oldest_valid = 1'b1;
+      if (prepare_valid) begin
+        oldest_key = prepare_data[14:1];
+      end else if (in_valid) begin
+        oldest_key = in_data[14:1];
+      end else begin
+        oldest_valid = upstream_key_valid;
+        oldest_key = upstream_key;
+      end
+    end
+
+    assign skip_lo = oldest_valid ? window_low(oldest_key, half_width) : 14'd0;
+
+    // MEMBERSHIP AND COUNT
+    always_comb begin
+      logic [HISTORY_DEPTH-1:0] lanes_now;
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        lanes_now[j] = hist_valid[j] && hist_phi2[j] >= next_lo && hist_phi2[j] <= next_hi;
+      end
+      if (record_push) begin
+        lanes_in = {lanes_now[HISTORY_DEPTH-2:0], record[13:0] >= next_lo && record[13:0] <= next_hi};
+      end else begin
+        lanes_in = lanes_now;
+      end
+      next_member = next_empty ? '0 : lanes_in;
+      next_count = '0;
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        next_count = next_count + 4'(next_member[j]);
+      end
+    end
+
+    assign next_count_full = next_count >= 4'(WINDOW_CAP);
+
+    always_comb begin
+      if (head_take) begin
+        count_next = next_count + 4'(take_next);
+      end else begin
+        count_next = count + 4'(take);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        prepare_valid <= 1'b0;
+        next_valid <= 1'b0;
+        head_valid <= 1'b0;
+      end else begin
+        prepare_valid <= pop || (prepare_valid && !prepare_move);
+        next_valid <= prepare_move || (next_valid && !head_take);
+        head_valid <= head_take || (head_valid && !retire);
+      end
+      if (pop) begin
+        prepare_data <= in_data;
+        prepare_part <= take_part;
+      end
+      if (prepare_move) begin
+        next_data <= prepare_data;
+        next_aux <= {ze, pe};
+        next_lo <= window_lo;
+        next_hi <= window_hi;
+        next_key_lo <= key_lo;
+        next_empty <= empty_below || empty_above;
+        next_stop <= empty_below;
+      end else if (!next_valid || head_take) begin
+        next_lo <= skip_lo;
+      end
+      if (head_take) begin
+        head_data <= next_data;
+        head_aux <= next_aux;
+        head_zwin <= zwin[16 * next_data[27:24] +: 16];
+        head_lo <= next_lo;
+        head_hi <= next_hi;
+        head_key_lo <= next_key_lo;
+        head_empty <= next_empty;
+        head_evict_loss <= next_evict_loss;
+        member <= next_member;
+      end else begin
+        member <= member_now;
+      end
+      count <= count_next;
+      count_full <= (head_take && next_stop) || (!head_take && count_full) || (count_next >= 4'(WINDOW_CAP));
+      if (retire) begin
+        retired_data_q <= head_data;
+        retired_aux_q <= head_aux;
+        retired_zwin_q <= head_zwin;
+      end
+    end
+
+    assign phi_product = $signed(in_data[49:40]) * $signed({1'b0, ratio});
+    assign z_product = $signed(in_data[59:50]) * $signed({1'b0, ratio});
+    assign take_part = {14'(z_product >>> 8), 14'(phi_product >>> 8)};
+
+    // The head's payload moves on when it retires, so scoring reads a copy.
+    assign retired_data = retired_data_q;
+    assign retired_aux = retired_aux_q;
+    assign retired_zwin = retired_zwin_q;
+
+    assign front_busy = prepare_valid || next_valid || retire_late;
+    always_comb begin
+      front_pending_valid = 1'b1;
+      if (retire_late) begin
+        front_pending_key = retired_data_q[14:1];
+      end else if (head_valid) begin
+        front_pending_key = head_data[14:1];
+      end else if (next_valid) begin
+        front_pending_key = next_data[14:1];
+      end else if (prepare_valid) begin
+        front_pending_key = prepare_data[14:1];
+      end else begin
+        front_pending_valid = 1'b0;
+        front_pending_key = prepare_data[14:1];
+      end
     end
   end
-
-  // CANDIDATE PAYLOADS
-  logic                  head_take_late;
-  logic                  retire_late;
-  logic                  cap_late;
-  logic [WINDOW_CAP-1:0] retire_member;
-  logic [IN_WIDTH-1:0]   next_data;
-  logic [PART_WIDTH-1:0] next_part;
-  logic [PART_WIDTH-1:0] take_part;
-  logic [IN_WIDTH-1:0]   head_data;
-  logic [AUX_WIDTH-1:0]  head_aux;
-  logic [AUX_WIDTH-1:0]  next_aux;
-  logic [15:0]           head_zwin;
-  logic                  next_data_valid;
-  logic                  head_data_valid;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      head_take_late <= 1'b0;
       retire_late <= 1'b0;
-      next_data_valid <= 1'b0;
-      head_data_valid <= 1'b0;
     end else begin
-      head_take_late <= head_take;
       retire_late <= retire;
-      next_data_valid <= next_valid;
-      head_data_valid <= head_valid;
     end
     cap_late <= cap_hit;
+    evict_late <= head_evict_loss;
     retire_member <= member_now;
-    if (pop_pending) begin
-      next_data <= in_data;
-      next_part <= take_part;
-    end
-    if (head_take_late) begin
-      head_data <= next_data;
-      head_aux <= next_aux;
-      head_zwin <= zwin[16 * next_data[27:24] +: 16];
-    end
   end
 
   // SCORING PIPELINE
@@ -273,6 +553,7 @@ module tsu_search_stage #(
   logic [LATE_STAGES-1:0][IN_WIDTH-1:0] late_data;
   logic [IN_WIDTH-1:0]                  out_candidate;
   logic [5:0]                           occupancy;
+  logic                                 retired_loss;
 
   always_comb begin
     occupancy = {1'b0, down_used} + 6'(retire_late);
@@ -283,17 +564,20 @@ module tsu_search_stage #(
 
   assign room = occupancy < 6'(DOWN_DEPTH);
   assign out_candidate = late_data[LATE_STAGES-1];
+  assign retired_loss = cap_late || evict_late;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       late_valid <= '0;
+      lost <= 1'b0;
     end else begin
       late_valid[0] <= retire_late;
       for (int i = 1; i < LATE_STAGES; i++) begin
         late_valid[i] <= late_valid[i-1];
       end
+      lost <= retire_late && retired_loss;
     end
-    late_data[0] <= {head_data[IN_WIDTH-1:1], head_data[0] || cap_late};
+    late_data[0] <= {retired_data[IN_WIDTH-1:1], retired_data[0] || retired_loss};
     for (int i = 1; i < LATE_STAGES; i++) begin
       late_data[i] <= late_data[i-1];
     end
@@ -303,19 +587,14 @@ module tsu_search_stage #(
   logic hit;
 
   if (KIND == 1) begin : g_doublet
-    logic [WINDOW_CAP-1:0][21:0] hist_product;
+    logic [HISTORY_DEPTH-1:0][21:0] hist_product;
     logic [21:0]                 record_product;
-
-    // Products are kept modulo 2^22. A compatible pair has |dz| <= 512, so
-    // z0 - 4096 lies within 14 signed bits and the low 22 bits decide it.
-    assign take_part = 22'({13'd0, in_data[27:15]} * {16'd0, ratio});
-    assign next_aux = {next_data[27:15], 8'd0} + next_part - 22'h100000;
 
     assign record_product = 22'({13'd0, record[26:14]} * {16'd0, ratio});
 
     always_ff @(posedge clk) begin
       if (record_push) begin
-        hist_product <= {hist_product[WINDOW_CAP-2:0], record_product};
+        hist_product <= {hist_product[HISTORY_DEPTH-2:0], record_product};
       end
     end
 
@@ -324,17 +603,17 @@ module tsu_search_stage #(
     logic [9:0]  dz;
 
     tsu_doublet_score #(
-        .WINDOW_CAP(WINDOW_CAP)
+        .HISTORY_DEPTH(HISTORY_DEPTH)
     ) u_score (
         .clk(clk),
         .member(retire_member),
         .hist_phi2(hist_phi2),
         .hist_z(hist_z),
         .hist_product(hist_product),
-        .z1(head_data[27:15]),
-        .base(head_aux),
-        .lo_z(head_zwin[7:0]),
-        .hi_z(head_zwin[15:8]),
+        .z1(retired_data[27:15]),
+        .base(retired_aux),
+        .lo_z(retired_zwin[7:0]),
+        .hi_z(retired_zwin[15:8]),
         .z0_limit(limit),
         .late_p1(out_candidate[10:1]),
         .late_z1(out_candidate[24:15]),
@@ -346,30 +625,19 @@ module tsu_search_stage #(
 
     assign out_data = {dz, dphi, z0, out_candidate};
   end else begin : g_extension
-    logic signed [21:0] phi_product;
-    logic signed [21:0] z_product;
-
-    assign phi_product = $signed(in_data[49:40]) * $signed({1'b0, ratio});
-    assign z_product = $signed(in_data[59:50]) * $signed({1'b0, ratio});
-    assign take_part = {14'(z_product >>> 8), 14'(phi_product >>> 8)};
-
-    // p1 * 256 has no low bits, so only the product's upper bits reach pe and ze.
-    assign next_aux[15:0] = {2'b0, next_data[14:1]} + {{2{next_part[13]}}, next_part[13:0]};
-    assign next_aux[31:16] = {3'b0, next_data[27:15]} + {{2{next_part[27]}}, next_part[27:14]};
-
     logic [4:0] residual;
 
     tsu_extension_score #(
-        .WINDOW_CAP(WINDOW_CAP)
+        .HISTORY_DEPTH(HISTORY_DEPTH)
     ) u_score (
         .clk(clk),
         .member(retire_member),
         .hist_phi2(hist_phi2),
         .hist_z(hist_z),
-        .phi_expected(head_aux[15:0]),
-        .z_expected(head_aux[31:16]),
-        .lo_z(head_zwin[7:0]),
-        .hi_z(head_zwin[15:8]),
+        .phi_expected(retired_aux[15:0]),
+        .z_expected(retired_aux[31:16]),
+        .lo_z(retired_zwin[7:0]),
+        .hi_z(retired_zwin[15:8]),
         .residual_limit(limit),
         .hit(hit),
         .residual(residual)
@@ -385,11 +653,9 @@ module tsu_search_stage #(
   logic [13:0] pending_key_d;
 
   always_comb begin
-    pending_valid_d = head_data_valid || next_data_valid || in_valid || upstream_key_valid;
-    if (head_data_valid) begin
-      pending_key_d = head_data[14:1];
-    end else if (next_data_valid) begin
-      pending_key_d = next_data[14:1];
+    pending_valid_d = front_pending_valid || in_valid || upstream_key_valid;
+    if (front_pending_valid) begin
+      pending_key_d = front_pending_key;
     end else if (in_valid) begin
       pending_key_d = in_data[14:1];
     end else begin
@@ -409,8 +675,7 @@ module tsu_search_stage #(
       drained <= 1'b0;
     end else begin
       pending_valid <= pending_valid_d;
-      drained <= upstream_drained && !in_valid && !next_valid && !head_valid
-              && !next_data_valid && !head_data_valid && (late_valid == '0);
+      drained <= upstream_drained && !in_valid && !head_valid && !front_busy && (late_valid == '0);
     end
     pending_key <= pending_key_d;
   end
@@ -418,12 +683,10 @@ module tsu_search_stage #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst && head_valid) begin
-      for (int j = 0; j < WINDOW_CAP; j++) begin
-        assert (member[j] == (hist_valid[j] && hist_phi2[j] >= head_lo));
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        assert (member[j] == (hist_valid[j] && !head_empty && hist_phi2[j] >= head_lo
+                              && (KIND == 1 || hist_phi2[j] <= head_hi)));
       end
-    end
-    if (!rst && retire_late) begin
-      assert (head_data_valid);
     end
   end
 

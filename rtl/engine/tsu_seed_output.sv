@@ -8,6 +8,7 @@ module tsu_seed_output #(
     output logic        result_ready,
     input  logic [69:0] result,
     input  logic        search_done,
+    input  logic        window_loss,          // with search_done: the crossing lost window records
     input  logic [7:0]  crossing_number,
     input  logic        crossing_truncated,
     input  logic        drop_request,
@@ -17,20 +18,21 @@ module tsu_seed_output #(
     input  logic        seed_ready,
     output logic        seed_valid,
     output logic [79:0] seed_data,
-    output logic        seed_dropped          // with seed_valid: a dropped-crossing word
+    output logic        seed_dropped,         // with seed_valid: a dropped-crossing word
+    output logic        seed_window_loss      // with seed_valid: the last word of a crossing with window loss
 );
 
     localparam int POINTER_WIDTH = (QUEUE_DEPTH > 1) ? $clog2(QUEUE_DEPTH) : 1;
 
     // SEED QUEUE
-    logic [80:0]              entry [QUEUE_DEPTH];
+    logic [81:0]              entry [QUEUE_DEPTH];
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH:0]   fill;
     logic                     room;
     logic                     push;
     logic                     pop;
-    logic [80:0]              push_entry;
+    logic [81:0]              push_entry;
 
     // HELD RESULT
     // The newest result is held back until the next one or the end of the search shows
@@ -38,6 +40,7 @@ module tsu_seed_output #(
     logic        hold_valid;
     logic [69:0] hold_result;
     logic        end_pending;
+    logic        loss_pending;
     logic        seed_ready_q;
 
     logic accept;
@@ -66,13 +69,15 @@ module tsu_seed_output #(
         push_entry[7:0] = crossing_number;
         if (push_held | push_last) begin
             push_entry[79:11] = hold_result[69:1];
-            push_entry[10] = hold_result[0] | crossing_truncated;
+            push_entry[10] = hold_result[0] | crossing_truncated | (push_last & loss_pending);
             push_entry[8] = push_last;
+            push_entry[81] = push_last & loss_pending;
         end else begin
-            push_entry[10] = crossing_truncated | push_drop;
+            push_entry[10] = crossing_truncated | push_drop | (push_empty & loss_pending);
             push_entry[9] = 1'b1;
             push_entry[8] = 1'b1;
             push_entry[80] = push_drop;
+            push_entry[81] = push_empty & loss_pending;
         end
     end
 
@@ -97,6 +102,9 @@ module tsu_seed_output #(
     always_ff @(posedge clk) begin
         if (accept) begin
             hold_result <= result;
+        end
+        if (search_done) begin
+            loss_pending <= window_loss;
         end
     end
 
@@ -142,6 +150,7 @@ module tsu_seed_output #(
         if (pop) begin
             seed_data <= entry[read_pointer][79:0];
             seed_dropped <= entry[read_pointer][80];
+            seed_window_loss <= entry[read_pointer][81];
         end
     end
 

@@ -74,7 +74,7 @@ module tsu_ahb_slave (
 
     assign fabric_reg = (phase_addr[11:4] == 8'h00) & (phase_addr[3:2] != 2'd3);
     assign config_reg = (phase_addr[11:8] == 4'h1) & ((phase_addr[7:6] != 2'd0) | (phase_addr[5:2] <= 4'd9));
-    assign engine_reg = (phase_addr[11:8] == 4'h2) & ~phase_addr[4];
+    assign engine_reg = (phase_addr[11:8] == 4'h2) & (~phase_addr[4] | (phase_addr[3:2] == 2'd0));
     assign lane_reg = (phase_addr[11:6] == 6'b0011_00) & ((phase_addr[5:4] != 2'd2) | (phase_addr[3:2] == 2'd0));
     assign core_reg = config_reg | engine_reg | lane_reg;
     assign writable = config_reg | (phase_addr[11:2] == 10'd2);
