@@ -203,15 +203,50 @@ Sizes
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
 the z product). The cap itself costs a 3-bit counter per stage.
 
-The estimate of the change, counted by hand from the registers it adds:
-each extension stage gains a window slot (the candidate, its ``pe`` and
-``ze``, and three bounds, about 110 flops), a 3-bit count, ``klo`` at the
-head and the evicted ``phi2``, about 145 flops, and every stage keeps its
-evicted ``phi2`` (15). With the crossing flag, a bit on each seed-queue
-entry and the 32-bit counter, the engine gains about 350 flops. The second
-bound compare on every history lane and the bounds arithmetic add about
-1,000 other instances, so about 1,350 in all. The synthesis figures follow
-in the engine budget.
+Synthesis of the engine at this change, against the same synthesis of the
+engine before it (slow corner, ideal clocks and fan-out wires, before
+repair), gives the size of the change. Logic cells are flattened, so only
+flops can be read per unit:
+
+.. list-table:: Search unit size
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - stage 1 flops
+     - 900
+     - 919
+   * - stage 2 flops
+     - 663
+     - 915
+   * - stage 3 flops
+     - 663
+     - 925
+   * - configuration and status flops
+     - 1,090
+     - 1,122
+   * - seed output flops
+     - 813
+     - 823
+   * - engine flops
+     - 6,310
+     - 6,886
+   * - engine cells
+     - 25,561
+     - 27,745
+   * - worst slack (ps)
+     - -54.2
+     - -60.5
+
+The change adds 576 flops and 1,608 other cells, 2,184 in all, against a
+hand count of about 350 flops and 1,350 cells. Most of the difference is
+the retired-candidate copy that scoring reads in stages 2 and 3 (payload,
+``pe``, ``ze`` and z window, about 125 flops a stage), because the head now
+takes its payload in the cycle it arrives. Before the change the worst path
+ran from the stage-3 head to its lane checks. After it, the worst path runs
+from the stage-2 queue's read index through the ratio products into the
+prepare register.
 
 Search time
 ~~~~~~~~~~~
