@@ -311,6 +311,8 @@ module tsu_engine #(
     logic [7:0] search_origin;
     logic [7:0] search_limit;
     logic [6:0] search_larger;
+    logic [6:0] larger12;
+    logic [6:0] larger34;
     logic [1:0] last_word_into;
 
     always_comb begin
@@ -320,7 +322,9 @@ module tsu_engine #(
     end
 
     assign search_origin = (word_age[search_buffer] < end_age) ? word_age[search_buffer] : end_age;
-    assign search_larger = (search_count[0] > search_count[1]) ? search_count[0] : search_count[1];
+    assign larger12 = (search_count[0] > search_count[1]) ? search_count[0] : search_count[1];
+    assign larger34 = (search_count[2] > search_count[3]) ? search_count[2] : search_count[3];
+    assign search_larger = (larger12 > larger34) ? larger12 : larger34;
     assign search_limit = 8'd40 + {search_larger, 1'b0};
 
     always_ff @(posedge clk) begin
