@@ -21,16 +21,26 @@ How the testbench works
   configuration while the lanes are idle and the design has drained. Every
   load is read back over AHB before the traffic starts, so a read that an
   engine mistakes for a write spoils the seeds that follow.
-- The seed monitor compares every transferred word with the model, crossing
-  by crossing, in announcement order: number, order, ``last``, ``empty``,
-  ``truncated`` and every seed field. It also checks that ``seed_valid`` and
-  ``seed_data`` hold until the transfer and that ``seed_valid`` is low and
-  known while the core reset is active.
+- The seed monitor keeps one entry for every announced crossing and takes
+  each transferred word by its crossing number. Crossings may interleave
+  word by word. A word whose number has no open crossing opens the oldest
+  waiting crossing whose first word it is. Each crossing's words must then
+  arrive in order and equal the model's (``last``, ``empty``, ``truncated``
+  and every seed field), and its word with ``last`` set closes it, after
+  exactly its own words. A word that belongs to no crossing in flight, a
+  crossing that comes back twice or never, and a crossing that starts while
+  another of the same number is still open are errors.
+- The monitor also checks that ``seed_valid`` and ``seed_data`` hold until
+  the transfer and that ``seed_valid`` is low and known while the core reset
+  is active.
 - Which crossings are dropped depends on timing, which the model does not
   describe. In the runs that overload the block on purpose, a crossing may
   come back as one dropped word (``empty``, ``truncated`` and ``last``) with
-  its own number, or with the previous number plus one when its number was
-  lost. In every other run a dropped word is a mismatch.
+  its own number, or, when its number was lost, with the number of the
+  crossing queued before it plus one. Because that crossing may itself be
+  lost or still on its way, every number that the crossings still waiting
+  ahead of it allow is accepted. In every other run a dropped word is an
+  error.
 - At the end of a run the status counters are read over AHB and compared
   with what the seed port showed. ``ENGINE_*`` must match exactly.
   ``LANE_DROPPED`` is bounded by the dropped words seen, ``NUMBERS_LOST``
@@ -94,6 +104,9 @@ Numbers used by the checks
    * - ``LANE_WAITED`` expected 0
      - largest lane lateness of 116 cycles or less
      - the Spoleto-TSU plan, section Lane lateness and overflow
+   * - lane word at the pins to the engine port
+     - at least 7 ``clk`` cycles
+     - the Spoleto-TSU plan, section Lane lateness and overflow
    * - watchdog
      - 200,000 ``clk`` cycles
      - every run ends well before it
@@ -101,6 +114,28 @@ Numbers used by the checks
 Lateness is measured as in the Spoleto-TSU integration notes, for the first
 word of each crossing against its slot. The link sends words back to back,
 so later words have the same lateness.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``FIGURE cycles_per_crossing`` is the rate that the design sustains, not the
+rate that the link offers. We count an engine busy with a crossing from the
+crossing's last lane word at the engine port (its last word at the pins plus
+7 cycles) to the transfer of its closing word at the seed port. That span
+holds the search, any wait for the engine's previous crossing, and the time
+its seeds wait for the output, but no time in which the engine waits for a
+late link. Spans of one engine that overlap count once. Each engine's busy
+cycles are divided by the number of its crossings, and the busiest engine's
+figure, divided by the eight engines of the rotation, is the cycles per
+crossing sustained. A design that keeps pace reads below 22 by its margin.
+One that falls behind keeps its engines busy from one crossing to the next
+and reads above 22. A dropped crossing ends the span measured, because the
+work it drops would otherwise show as spare time.
+
+The ``workload`` run prints this figure as the worse of its two parts, and
+``FIGURE completion_slope`` as the larger least-squares slope of closing
+cycle against announcement index, from the 16th crossing of each part on.
+The slope is 22 for any design that keeps pace with the link.
 
 Runs
 ----
@@ -118,10 +153,12 @@ column names the row of the Spoleto-TSU design review that the run covers.
    * - ``workload``
      - 400 crossings, one every 22 cycles, 19 ± 8 hits a layer with 3 to 8
        tracks, every 16th crossing at 64 hits (21.7 words a lane on
-       average), ``seed_ready`` high 95% of the time
-     - every word, the counters, ``LANE_WAITED`` = 0 while the lateness stays
-       within 116 cycles, and the throughput figure
-     - DR-6 (lateness)
+       average), ``seed_ready`` high 95% of the time; then the output
+       pattern for 64 rotations (512 crossings): one crossing of 64 clean
+       tracks in eight and 15 in the others, with ``seed_ready`` always high
+     - every word, no drop, the counters, ``LANE_WAITED`` = 0 while the
+       lateness stays within 116 cycles, and the throughput figure
+     - DR-6 (lateness), DR-12
    * - ``dr1_dense``
      - 64 hits a layer in one column with z 30 pixels apart, and jets of 20
        tracks within 40 columns after 44 spread hits, on the same and on

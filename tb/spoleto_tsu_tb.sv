@@ -147,7 +147,6 @@ module spoleto_tsu_tb;
   int number_stride = 1;
   int announced = 0;
   int max_lateness = 0;
-  int crossing_lateness [$];
   int expected_discarded [4];
   int lane_words_sent = 0;
   tsu_crossing link_crossing;
@@ -186,8 +185,7 @@ module spoleto_tsu_tb;
             link_entry.index = announced;
             lane_queue[layer].push_back(link_entry);
           end
-        expect_crossing(link_crossing, link_drop_ok);
-        crossing_lateness.push_back(0);
+        expect_crossing(link_crossing, link_slot, link_drop_ok);
         announced++;
       end
       for (int layer = 0; layer < 4; layer++) begin
@@ -199,8 +197,10 @@ module spoleto_tsu_tb;
           lane_words_sent++;
           if (link_entry.first && cycle - link_entry.slot > max_lateness)
             max_lateness = cycle - link_entry.slot;
-          if (link_entry.first && cycle - link_entry.slot > crossing_lateness[link_entry.index])
-            crossing_lateness[link_entry.index] = cycle - link_entry.slot;
+          if (link_entry.index >= 0 && link_entry.first && cycle - link_entry.slot > sent_lateness[link_entry.index])
+            sent_lateness[link_entry.index] = cycle - link_entry.slot;
+          if (link_entry.index >= 0 && link_entry.last && cycle > sent_last_word[link_entry.index])
+            sent_last_word[link_entry.index] = cycle;
         end
       end
     end
@@ -248,6 +248,7 @@ module spoleto_tsu_tb;
       entry.last = index == count - 1;
       entry.word = make_hit(100 + index, 2048, 15);
       entry.slot = cycle;
+      entry.index = -1;
       lane_queue[layer].push_back(entry);
     end
     expected_discarded[layer] += count;
@@ -259,31 +260,62 @@ module spoleto_tsu_tb;
 
   // SEED MONITOR
 
-  tsu_crossing expected [$];
-  bit expected_drop_ok [$];
-  int word_index = 0;
-  int crossing_index = 0;
-  logic [7:0] last_number = '0;
+  // Every announced crossing keeps its entry, by announcement index, for the scoreboard and the figures.
+  localparam int WAITING = 0;
+  localparam int OPEN = 1;
+  localparam int CLOSED = 2;
+  localparam int FLUSHED = 3;                     // in flight at a core reset
+
+  tsu_crossing sent [$];
+  bit sent_drop_ok [$];
+  int sent_slot [$];
+  int sent_engine [$];
+  int sent_state [$];
+  int sent_word [$];                              // words of the crossing seen so far
+  bit sent_truncated [$];
+  bit sent_dropped [$];
+  bit sent_lost [$];                              // came back dropped under a lost number
+  logic [7:0] sent_output_number [$];
+  int sent_lateness [$];                          // of the crossing's first lane words
+  int sent_last_word [$];                         // cycle of its last lane word at the pins
+  int sent_close [$];                             // cycle of its closing word at the seed port
+  int open_crossing [256];                        // open crossing of each number, -1 for none
+  int first_waiting = 0;
+  int reset_base = 0;                             // first crossing after the core reset
+  int since_reset = 0;                            // crossings announced since the core reset
+  int outstanding = 0;
   bit lost_ok = 0;
   int completed = 0;
-  int completion_cycle [$];
   int dropped_seen = 0;
   int lost_seen = 0;
   int truncated_seen = 0;
   int seeds_seen = 0;
   int words_seen = 0;
   int words_in_dropped = 0;
+  int most_open = 0;
   int engine_crossings [8];
   int engine_seeds [8];
   int engine_truncated [8];
   int engine_dropped [8];
-  bit crossing_had_truncated = 0;
   bit previous_stall = 0;
   logic [79:0] previous_data = '0;
 
-  task automatic expect_crossing(tsu_crossing crossing, bit drop_ok);
-    expected.push_back(crossing);
-    expected_drop_ok.push_back(drop_ok);
+  task automatic expect_crossing(tsu_crossing crossing, int slot, bit drop_ok);
+    sent.push_back(crossing);
+    sent_drop_ok.push_back(drop_ok);
+    sent_slot.push_back(slot);
+    sent_engine.push_back(since_reset % 8);
+    sent_state.push_back(WAITING);
+    sent_word.push_back(0);
+    sent_truncated.push_back(0);
+    sent_dropped.push_back(0);
+    sent_lost.push_back(0);
+    sent_output_number.push_back(crossing.number);
+    sent_lateness.push_back(0);
+    sent_last_word.push_back(cycle);
+    sent_close.push_back(0);
+    since_reset++;
+    outstanding++;
   endtask
 
   task automatic clear_tallies();
@@ -295,77 +327,205 @@ module spoleto_tsu_tb;
     end
     for (int layer = 0; layer < 4; layer++)
       expected_discarded[layer] = 0;
-    crossing_index = 0;
-    word_index = 0;
-    crossing_had_truncated = 0;
   endtask
 
-  task automatic close_crossing(logic [79:0] word, bit dropped);
-    int engine = crossing_index % 8;
+  // Crossings in flight at a core reset are lost without a closing word.
+  task automatic flush_crossings();
+    for (int index = first_waiting; index < sent.size(); index++)
+      if (sent_state[index] == WAITING || sent_state[index] == OPEN)
+        sent_state[index] = FLUSHED;
+    for (int number = 0; number < 256; number++)
+      open_crossing[number] = -1;
+    first_waiting = sent.size();
+    reset_base = sent.size();
+    since_reset = 0;
+    outstanding = 0;
+  endtask
+
+  // A crossing whose number was lost is queued with the number of the crossing queued before it plus one.
+  // That crossing may itself be lost or not yet back, so every number that the crossings still waiting
+  // ahead of it allow is accepted.
+  function automatic bit lost_number_fits(int index, logic [7:0] number);
+    for (int earlier = index - 1; earlier >= reset_base; earlier--) begin
+      logic [7:0] base = sent_lost[earlier] ? sent_output_number[earlier] : sent[earlier].number;
+      if (number == base + 8'(index - earlier))
+        return 1;
+      if (sent_state[earlier] != WAITING)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  // Crossing k + 8 goes to the engine of crossing k and may open only once k has closed.
+  function automatic bit engine_free(int index);
+    return index - 8 < reset_base || sent_state[index - 8] == CLOSED;
+  endfunction
+
+  // The oldest waiting crossing that a word can open: one whose first word it is, else one that may come
+  // back dropped with this number, else any of the same number, so that the mismatch is reported
+  // against it. Crossings whose engine is free come first, which settles a dropped word whose lost
+  // number equals the number of another crossing in flight.
+  function automatic int find_waiting(logic [79:0] word, output bit dropped, output bit lost);
+    dropped = 0;
+    lost = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = first_waiting; index < sent.size(); index++)
+        if (sent_state[index] == WAITING && (pass == 1 || engine_free(index)) && word === sent[index].words[0])
+          return index;
+      if (is_dropped_word(word))
+        for (int index = first_waiting; index < sent.size(); index++)
+          if (sent_state[index] == WAITING && (pass == 1 || engine_free(index))) begin
+            if (word[7:0] == sent[index].number) begin
+              dropped = 1;
+              return index;
+            end
+            if (lost_ok && lost_number_fits(index, word[7:0])) begin
+              dropped = 1;
+              lost = 1;
+              return index;
+            end
+          end
+    end
+    for (int index = first_waiting; index < sent.size(); index++)
+      if (sent_state[index] == WAITING && word[7:0] == sent[index].number)
+        return index;
+    return -1;
+  endfunction
+
+  // Rules of the open crossings at the seed port, checked as a crossing opens.
+  task automatic check_opening(int index);
+    int oldest = index;
+    if (!engine_free(index))
+      fail($sformatf("crossing %0d opens before crossing %0d of the same engine has closed", index, index - 8));
+    for (int number = 0; number < 256; number++)
+      if (open_crossing[number] >= 0 && open_crossing[number] < oldest)
+        oldest = open_crossing[number];
+    if (index - oldest >= 176)
+      fail($sformatf("crossing %0d opens while crossing %0d is still open", index, oldest));
+    if (open_count() > 8)
+      fail($sformatf("%0d crossings are open at once", open_count()));
+  endtask
+
+  task automatic close_crossing(int index, logic [79:0] word, bit dropped);
+    int engine = sent_engine[index];
     engine_crossings[engine]++;
     if (dropped)
       engine_dropped[engine]++;
-    if (crossing_had_truncated || word[10])
+    if (sent_truncated[index] || word[10]) begin
       engine_truncated[engine]++;
-    if (crossing_had_truncated || word[10])
       truncated_seen++;
-    last_number = word[7:0];
-    void'(expected.pop_front());
-    void'(expected_drop_ok.pop_front());
-    completion_cycle.push_back(cycle);
-    crossing_index++;
+    end
+    sent_state[index] = CLOSED;
+    sent_close[index] = cycle;
+    if (open_crossing[word[7:0]] == index)
+      open_crossing[word[7:0]] = -1;
+    while (first_waiting < sent.size() && sent_state[first_waiting] != WAITING && sent_state[first_waiting] != OPEN)
+      first_waiting++;
+    outstanding--;
     completed++;
-    word_index = 0;
-    crossing_had_truncated = 0;
   endtask
+
+  function automatic int open_count();
+    int count = 0;
+    for (int number = 0; number < 256; number++)
+      if (open_crossing[number] >= 0)
+        count++;
+    return count;
+  endfunction
 
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
+    int index;
+    int position;
+    bit dropped;
+    bit lost;
     words_seen++;
-    if (expected.size() == 0) begin
-      fail($sformatf("unexpected seed word %s", describe(word)));
-      return;
-    end
-    crossing = expected[0];
-    if (word_index == 0 && is_dropped_word(word) && expected_drop_ok[0] && word !== crossing.words[0]) begin
-      if (word[7:0] == crossing.number) begin
-        dropped_seen++;
-      end else if (lost_ok && word[7:0] == last_number + 8'd1) begin
-        lost_seen++;
-      end else begin
-        fail($sformatf("crossing %0d: dropped word with number %0d, expected %0d or lost %0d",
-                       crossing_index, word[7:0], crossing.number, last_number + 8'd1));
+    index = open_crossing[word[7:0]];
+
+    // a word of no open crossing opens one
+    if (index < 0) begin
+      index = find_waiting(word, dropped, lost);
+      if (index < 0) begin
+        fail($sformatf("seed word of no crossing in flight: %s", describe(word)));
+        return;
       end
-      words_in_dropped += crossing.word_count(0) + crossing.word_count(1) + crossing.word_count(2) + crossing.word_count(3);
-      close_crossing(word, 1);
-      return;
+      if (dropped) begin
+        if (!sent_drop_ok[index])
+          fail($sformatf("crossing %0d (number %0d) came back dropped", index, sent[index].number));
+        check_opening(index);
+        sent_dropped[index] = 1;
+        sent_lost[index] = lost;
+        sent_output_number[index] = word[7:0];
+        if (lost)
+          lost_seen++;
+        else
+          dropped_seen++;
+        for (int layer = 0; layer < 4; layer++)
+          words_in_dropped += sent[index].word_count(layer);
+        close_crossing(index, word, 1);
+        return;
+      end
+      sent_state[index] = OPEN;
+      open_crossing[word[7:0]] = index;
+      check_opening(index);
+      if (open_count() > most_open)
+        most_open = open_count();
     end
-    if (word_index >= crossing.words.size()) begin
-      fail($sformatf("crossing %0d (number %0d): extra word %0d %s", crossing_index, crossing.number, word_index, describe(word)));
-    end else if (word !== crossing.words[word_index]) begin
-      fail($sformatf("crossing %0d (number %0d) word %0d of %0d:\n    expected %s\n    seen     %s",
-                     crossing_index, crossing.number, word_index, crossing.words.size(),
-                     describe(crossing.words[word_index]), describe(word)));
+
+    // the next word of an open crossing
+    crossing = sent[index];
+    position = sent_word[index];
+    if (position >= crossing.words.size()) begin
+      fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));
+    end else if (word !== crossing.words[position]) begin
+      bit shared = 0;
+      for (int other = first_waiting; other < sent.size(); other++)
+        if (sent_state[other] == WAITING && word === sent[other].words[0])
+          shared = 1;
+      if (shared)
+        fail($sformatf("crossing %0d (number %0d) is still open at word %0d of %0d when another crossing of that number starts: %s",
+                       index, crossing.number, position, crossing.words.size(), describe(word)));
+      else
+        fail($sformatf("crossing %0d (number %0d) word %0d of %0d:\n    expected %s\n    seen     %s", index,
+                       crossing.number, position, crossing.words.size(), describe(crossing.words[position]),
+                       describe(word)));
     end
-    if (!word[9])
-      engine_seeds[crossing_index % 8]++;
-    if (!word[9])
+    if (!word[9]) begin
+      engine_seeds[sent_engine[index]]++;
       seeds_seen++;
+    end
     if (word[10])
-      crossing_had_truncated = 1;
-    word_index++;
+      sent_truncated[index] = 1;
+    sent_word[index]++;
     if (word[8]) begin
-      if (word_index < crossing.words.size())
-        fail($sformatf("crossing %0d (number %0d): closed after %0d of %0d words", crossing_index, crossing.number,
-                       word_index, crossing.words.size()));
-      close_crossing(word, 0);
+      if (sent_word[index] < crossing.words.size())
+        fail($sformatf("crossing %0d (number %0d): closed after %0d of %0d words", index, crossing.number,
+                       sent_word[index], crossing.words.size()));
+      close_crossing(index, word, 0);
     end
   endtask
 
+  // Crossings that are announced and neither closed nor lost to a reset.
+  task automatic check_all_closed(string what);
+    int missing = 0;
+    for (int index = first_waiting; index < sent.size(); index++)
+      if (sent_state[index] == WAITING || sent_state[index] == OPEN) begin
+        if (missing < 4)
+          fail($sformatf("%s: crossing %0d (number %0d) %s", what, index, sent[index].number,
+                         sent_state[index] == OPEN ? "was never closed" : "never came back"));
+        missing++;
+      end
+    if (missing > 4)
+      fail($sformatf("%s: %0d crossings in all did not close", what, missing));
+  endtask
+
+  initial
+    for (int number = 0; number < 256; number++)
+      open_crossing[number] = -1;
+
   always @(posedge clk) begin
     if (cycle == reset_start) begin
-      expected.delete();
-      expected_drop_ok.delete();
+      flush_crossings();
       clear_tallies();
       dropped_seen = 0;
       lost_seen = 0;
@@ -621,10 +781,10 @@ module spoleto_tsu_tb;
 
   task automatic wait_drained(int limit = 20000);
     int start = cycle;
-    while (!(link_idle() && expected.size() == 0)) begin
+    while (!(link_idle() && outstanding == 0)) begin
       @(posedge clk);
       if (cycle - start > limit) begin
-        fail($sformatf("%0d crossings never completed", expected.size() + schedule.size()));
+        fail($sformatf("%0d crossings never completed", outstanding + schedule.size()));
         return;
       end
     end
@@ -748,43 +908,92 @@ module spoleto_tsu_tb;
 
   // REPORT
 
-  function automatic real slope(int first, bit less_lateness);
-    int last = completion_cycle.size() - 1;
-    real count = real'(last - first + 1);
+  // A lane word reaches the engine port no earlier than 7 cycles after the pins: four input stages, the
+  // FIFO and two broadcast stages.
+  localparam int LANE_TO_ENGINE = 7;
+
+  // Announcement index of the next crossing given to send.
+  function automatic int next_index();
+    return announced + schedule.size();
+  endfunction
+
+  // Least-squares slope of closing cycle against announcement index.
+  function automatic real completion_slope(int first, int last);
+    real count = 0.0;
     real mean_index = 0.0;
     real mean_cycle = 0.0;
     real covariance = 0.0;
     real variance = 0.0;
-    for (int index = first; index <= last; index++) begin
-      mean_index += real'(index) / count;
-      mean_cycle += real'(completion_cycle[index] - (less_lateness ? crossing_lateness[index] : 0)) / count;
-    end
-    for (int index = first; index <= last; index++) begin
-      covariance += (real'(index) - mean_index)
-                    * (real'(completion_cycle[index] - (less_lateness ? crossing_lateness[index] : 0)) - mean_cycle);
-      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
-    end
+    for (int index = first; index <= last; index++)
+      if (sent_state[index] == CLOSED) begin
+        count += 1.0;
+        mean_index += real'(index);
+        mean_cycle += real'(sent_close[index]);
+      end
+    mean_index /= count;
+    mean_cycle /= count;
+    for (int index = first; index <= last; index++)
+      if (sent_state[index] == CLOSED) begin
+        covariance += (real'(index) - mean_index) * (real'(sent_close[index]) - mean_cycle);
+        variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+      end
     return covariance / variance;
   endfunction
 
-  // Least-squares slope of completion cycle against crossing index. Each completion is taken less the
-  // lateness of its crossing's first lane word, so that the figure measures the design and not the
-  // backlog of a link that runs nearly full. Counts start with the run, which has no core reset.
-  task automatic report_figure(int first);
-    if (completion_cycle.size() - first < 16) begin
-      fail("too few crossings for the throughput figure");
-      return;
+  // Cycles in which an engine is busy with crossings first to last, per crossing of its own. A crossing
+  // keeps its engine busy from its last lane word at the engine port to its closing word at the seed
+  // port, so a search that waits for the engine's previous one, and seeds that wait for the output,
+  // count, and a link that is late does not. Overlapping spans count once.
+  function automatic real engine_busy(int engine, int first, int last, output int count);
+    int busy = 0;
+    int covered = 0;
+    count = 0;
+    for (int index = first; index <= last; index++)
+      if (sent_state[index] == CLOSED && sent_engine[index] == engine) begin
+        int start = sent_last_word[index] + LANE_TO_ENGINE;
+        if (start < covered)
+          start = covered;
+        if (sent_close[index] > start)
+          busy += sent_close[index] - start;
+        if (sent_close[index] > covered)
+          covered = sent_close[index];
+        count++;
+      end
+    return count > 0 ? real'(busy) / real'(count) : 0.0;
+  endfunction
+
+  // Cycles per crossing that the design sustains over crossings first to last: the busiest engine's
+  // cycles per crossing, shared by the eight engines in rotation. A dropped crossing ends the span
+  // measured, because the work it drops would otherwise show as spare time.
+  function automatic real sustained_rate(string what, int first, int last);
+    real worst = 0.0;
+    string line = "";
+    for (int index = first; index <= last; index++)
+      if (sent_dropped[index]) begin
+        $display("%s: crossing %0d came back dropped, and the figure ends before it", what, index);
+        last = index - 1;
+        break;
+      end
+    for (int engine = 0; engine < 8; engine++) begin
+      int count;
+      real busy = engine_busy(engine, first, last, count);
+      line = {line, $sformatf(" %0.1f", busy)};
+      if (busy > worst)
+        worst = busy;
     end
-    $display("%s: %0.2f cycles between completions over crossings %0d to %0d, %0.2f less lane lateness", test_name,
-             slope(first, 0), first, completion_cycle.size() - 1, slope(first, 1));
-    $display("FIGURE cycles_per_crossing %0.2f", slope(first, 1));
-  endtask
+    $display("%s: busy cycles per crossing of each engine over crossings %0d to %0d:%s", what, first, last, line);
+
+    $display("%s: %0.2f cycles per crossing sustained, %0.2f between completions", what, worst / 8.0,
+             completion_slope(first, last));
+    return worst / 8.0;
+  endfunction
 
   task automatic finish_run();
+    check_all_closed(test_name);
     $display("%s: %0d crossings announced, %0d completed, %0d words, %0d seeds, %0d truncated, %0d dropped, %0d lost",
              test_name, announced, completed, words_seen, seeds_seen, truncated_seen, dropped_seen, lost_seen);
-    $display("%s: largest lateness %0d cycles, %0d lane words, %0d cycles, %0d errors",
-             test_name, max_lateness, lane_words_sent, cycle, errors);
+    $display("%s: largest lateness %0d cycles, at most %0d crossings open at the seed port, %0d lane words, %0d cycles, %0d errors",
+             test_name, max_lateness, most_open, lane_words_sent, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

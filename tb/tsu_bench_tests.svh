@@ -115,17 +115,48 @@
 
   // WORKLOAD
 
+  // One crossing of 64 clean tracks in eight and 15 in the others. The big ones all go to the first
+  // engine of the rotation, and the pattern fills the lanes and the seed port to 96%.
+  task automatic output_pattern(int count, bit drop_ok);
+    load_physics(60, 100, 150);
+    for (int k = 0; k < count; k++) begin
+      tsu_crossing crossing = dense_tracks(k % 8 == 0 ? 64 : 15, k % 8 == 0 ? 125 : 500, k % 8 == 0 ? 15 : 20);
+      send(crossing, 22, drop_ok);
+      expect_seeds(crossing, k % 8 == 0 ? 64 : 15, "output pattern");
+    end
+  endtask
+
+  // Physics traffic first, then the output pattern for 64 rotations. The figure is the worse of the two.
   task automatic test_workload();
+    int first [2];
+    int last [2];
+    real rate [2];
+    real slope [2];
     load_physics();
     ready_percent = 95;
+    first[0] = next_index();
     for (int k = 0; k < 400; k++) begin
       if (k % 16 == 9)
         send(traffic.physics(64, 0, 8));
       else
         send(traffic.physics(19, 8, random.range(3, 8)));
     end
+    last[0] = next_index() - 1;
     wait_drained();
-    report_figure(16);
+
+    // the pattern loads the seed port to 96%, so the fitter takes every word
+    ready_percent = 100;
+    first[1] = next_index();
+    output_pattern(512, 0);
+    last[1] = next_index() - 1;
+    wait_drained();
+
+    rate[0] = sustained_rate("workload, physics traffic", first[0], last[0]);
+    rate[1] = sustained_rate("workload, output pattern", first[1], last[1]);
+    slope[0] = completion_slope(first[0] + 16, last[0]);
+    slope[1] = completion_slope(first[1] + 16, last[1]);
+    $display("FIGURE cycles_per_crossing %0.2f", rate[0] > rate[1] ? rate[0] : rate[1]);
+    $display("FIGURE completion_slope %0.2f", slope[0] > slope[1] ? slope[0] : slope[1]);
     check_counters("workload", max_lateness <= NO_WAIT_LATENESS);
   endtask
 
@@ -598,19 +629,15 @@
     wait_drained();
   endtask
 
-  // Output-bound traffic may run the lanes past their bound, so drops are allowed and reported.
+  // The output pattern must pass with no drop and keep pace with one crossing every 22 cycles.
   task automatic sustained_output();
-    int first = completion_cycle.size();
-    int dropped = dropped_seen;
-    load_physics(60, 100, 150);
-    for (int k = 0; k < 64; k++) begin
-      tsu_crossing crossing = dense_tracks(k % 8 == 0 ? 64 : 15, k % 8 == 0 ? 125 : 500, k % 8 == 0 ? 15 : 20);
-      send(crossing, 22, 1);
-      expect_seeds(crossing, k % 8 == 0 ? 64 : 15, "review sustained output");
-    end
+    int first = next_index();
+    real rate;
+    output_pattern(64, 0);
     wait_drained();
-    $display("review: sustained output, %0.2f cycles between completions, %0d crossings dropped, largest lateness %0d",
-             slope(first + 8, 0), dropped_seen - dropped, max_lateness);
+    rate = sustained_rate("review: output pattern", first, next_index() - 1);
+    if (rate > 22.0)
+      fail($sformatf("review: the output pattern is sustained at %0.2f cycles per crossing", rate));
   endtask
 
   task automatic window_beyond_cap();
@@ -927,9 +954,9 @@
 
   task automatic test_ahb();
     logic [11:0] addresses [$];
-    logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h210, 12'h21C, 12'h2FC, 12'h324,
+    logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h214, 12'h21C, 12'h2FC, 12'h324,
                                    12'h328, 12'h340, 12'h3FC, 12'h400, 12'hFFC};
-    logic [11:0] read_only [$] = '{12'h000, 12'h004, 12'h200, 12'h204, 12'h208, 12'h2EC, 12'h300, 12'h30C,
+    logic [11:0] read_only [$] = '{12'h000, 12'h004, 12'h200, 12'h204, 12'h208, 12'h210, 12'h2EC, 12'h300, 12'h30C,
                                     12'h310, 12'h320, 12'h330, 12'h33C};
     logic [31:0] data;
     bit error;
