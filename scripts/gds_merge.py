@@ -13,7 +13,8 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file whose LEF/DEF layer map is used")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--gds", action="append", default=[], help="layout of cells and blocks, in any order")
-    parser.add_argument("--empty", action="append", default=[], help="cells that have no layout and stay empty (glob)")
+    parser.add_argument("--pins-only", dest="pins_only", action="append", default=[],
+                        help="cells that have no layout, drawn as the metal of their LEF pins (glob)")
     parser.add_argument("--out", required=True, help="GDS to write")
     return parser.parse_args()
 
@@ -21,6 +22,46 @@ def parse_arguments():
 def fail(message):
     print(f"gds merge: {message}", file=sys.stderr)
     sys.exit(2)
+
+
+def draw_lef_pins(layout, cells, technology, lef_files):
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in lef_files[:1]]
+    config.produce_lef_pins = True
+    config.produce_lef_labels = False
+    config.produce_obstructions = False
+    config.produce_cell_outlines = False
+    suffix = config.lef_pins_suffix
+    layer_map = config.layer_map.dup()
+    options.lefdef_config = config
+
+    abstracts = db.Layout()
+    for path in lef_files[1:]:
+        abstracts.read(os.path.abspath(path), options)
+
+    # Pins are read onto the pin purpose of each layer; they are drawn on its routing purpose.
+    targets = {}
+    for index in abstracts.layer_indexes():
+        name = abstracts.get_info(index).name
+        if not name.endswith(suffix):
+            continue
+        logical = layer_map.logical(db.LayerInfo(name[: -len(suffix)]))
+        if logical < 0:
+            fail(f"no drawing layer for the LEF pin layer {name}")
+        targets[index] = layout.layer(layer_map.mapping(logical))
+
+    for cell in cells:
+        abstract = abstracts.cell(cell.name)
+        if abstract is None:
+            fail(f"no LEF macro for {cell.name}")
+        count = 0
+        for source, target in targets.items():
+            for shape in abstract.shapes(source).each():
+                cell.shapes(target).insert(shape.dpolygon)
+                count += 1
+        if count == 0:
+            fail(f"the LEF macro {cell.name} has no pin shapes")
 
 
 def main():
@@ -69,14 +110,17 @@ def main():
         fail("the design's cell is not the only top cell after the merge")
 
     # CELLS WITHOUT LAYOUT
+    # A macro that the kit ships without layout is drawn as the metal of its LEF pins, which is how
+    # the sign-off takes it where it is placed. Left empty, the supply vias that land on its M4 pins
+    # are cut off from them once the block is placed in a level above, and each breaks M4.W.3.
     missing = []
-    empty = []
+    drawn = []
     for index in layout.top_cell().each_child_cell():
         cell = layout.cell(index)
         if cell.is_ghost_cell():
-            if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in args.empty):
+            if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in args.pins_only):
                 cell.ghost_cell = False
-                empty.append(cell.name)
+                drawn.append(cell)
             else:
                 missing.append(cell.name)
     for cell in layout.each_cell():
@@ -84,10 +128,13 @@ def main():
             missing.append(cell.name)
     if missing:
         fail(f"no layout for {len(missing)} cell(s): {', '.join(sorted(missing)[:10])}")
+    if drawn:
+        draw_lef_pins(layout, drawn, technology, args.lef)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     layout.write(args.out)
-    print(f"gds merge: {top_name} with {len(wanted)} cells under it, {len(empty)} left empty ({', '.join(sorted(empty))}), written to {args.out}")
+    names = ", ".join(sorted(cell.name for cell in drawn)) or "none"
+    print(f"gds merge: {top_name} with {len(wanted)} cells under it, {len(drawn)} drawn from their LEF pins ({names}), written to {args.out}")
 
 
 if __name__ == "__main__":
