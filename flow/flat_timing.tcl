@@ -94,6 +94,61 @@ read_checked_sdc $constraints_dir/spoleto_tsu.$mode.sdc
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 
+# PATH NAMES
+# A path is named by its ends and by the engine boundaries that its own pins cross. The
+# boundary pin is the engine's port on the net that joins the two levels.
+proc owner_of {name} {
+  if {[regexp {^(u_engine_[0-9]+)/} $name -> engine]} {
+    return $engine
+  }
+  return top
+}
+
+proc boundary_pin {engine pins} {
+  foreach pin $pins {
+    foreach object [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set name [get_full_name $object]
+      if {[get_property $object is_hierarchical] && [string match $engine/* $name]} {
+        return $name
+      }
+    }
+  }
+  error "no port of $engine on the nets of [lmap pin $pins {get_full_name $pin}]"
+}
+
+proc describe_path {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  set finish [get_full_name [get_property $end endpoint]]
+  set crossings {}
+  set last_pin {}
+  set last_owner {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set owner [owner_of [get_full_name $pin]]
+    if {$last_pin ne "" && $owner ne $last_owner} {
+      if {$last_owner ne "top"} {
+        lappend crossings "out of $last_owner at [boundary_pin $last_owner [list $last_pin $pin]]"
+      }
+      if {$owner ne "top"} {
+        lappend crossings "into $owner at [boundary_pin $owner [list $last_pin $pin]]"
+      }
+    }
+    set last_pin $pin
+    set last_owner $owner
+  }
+  if {$last_pin eq ""} {
+    error "no pins on the path from $start to $finish"
+  }
+  if {[llength $crossings] > 0} {
+    set where [join $crossings ", "]
+  } elseif {$last_owner eq "top"} {
+    set where "within the top, through no engine"
+  } else {
+    set where "inside $last_owner, across no boundary"
+  }
+  return "$start to $finish, $where"
+}
+
 # SLACK
 proc figure {command pattern} {
   sta::redirect_string_begin
@@ -105,15 +160,26 @@ proc figure {command pattern} {
   return $value
 }
 
+# The worst path is found apart from the figure and must give the same slack, so that the
+# path named is the one that sets it.
 set misses 0
 foreach {check side} {setup max hold min} {
   set worst [figure "report_worst_slack -$side -digits 2" "worst slack $side"]
   set total [figure "report_tns -$side -digits 2" "tns $side"]
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "no $check path found"
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  if {abs($slack - $worst) > 0.01} {
+    error [format "the worst %s path found has %.2f ps, but the worst slack is %.2f ps" $check $slack $worst]
+  }
   set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
   if {$worst < 0} {
     incr misses
   }
-  puts "$verdict flat $mode $corner $check: worst slack $worst ps, TNS $total ps"
+  puts "$verdict flat $mode $corner $check: worst slack $worst ps, TNS $total ps, [describe_path $end]"
 }
 
 # CLOCK INSERTION
@@ -141,10 +207,8 @@ foreach {direction pins} [list "into the engines" $inputs "out of the engines" [
       error "no $check path found $direction"
     }
     set end [lindex $ends 0]
-    set start [get_full_name [get_property $end startpoint]]
-    set finish [get_full_name [get_property $end endpoint]]
-    puts [format "crossing flat %s %s %s %s: worst slack %.2f ps, %s to %s" $mode $corner $check $direction \
-      [get_property $end slack] $start $finish]
+    puts [format "crossing flat %s %s %s %s: worst slack %.2f ps, %s" $mode $corner $check $direction \
+      [get_property $end slack] [describe_path $end]]
     report_checks -through [get_pins $pins] -path_delay $side -group_path_count $path_count \
       -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
   }
