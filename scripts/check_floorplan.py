@@ -18,7 +18,8 @@ ENGINE = "tsu_engine"
 TOP_LAYER = {"tsu_engine": "M6", "spoleto_tsu": "M7"}
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EPS = 1e-3
-NOTCH_PIN_INSET = 0.1
+ROW_HEIGHT = 0.27
+NOTCH_PIN_INSET = 0.072
 
 
 class Unreadable(Exception):
@@ -277,6 +278,17 @@ def check_top(design, settings, sizes, report):
             if engine["name"] in boxes:
                 want = expected[round(boxes[engine["name"]][1], 3)]
                 report.check(engine["orient"] == want, f"{engine['name']} orientation {engine['orient']}, expected {want}")
+
+        # Strips and the gap are whole rows, so each may differ from its setting by half a row.
+        height = max(box[3] - box[1] for box in boxes.values())
+        regions = [
+            ("south strip under the lower row", rows[0] - die[1], "bottom_strip"),
+            ("gap between the middle and upper rows", rows[2] - rows[1] - height, "upper_row_gap"),
+            ("top strip over the upper row", die[3] - rows[2] - height, "top_strip"),
+        ]
+        for where, size, name in regions:
+            wanted = float(settings[name])
+            report.check(abs(size - wanted) <= ROW_HEIGHT / 2 + EPS, f"{where} {size:.3f} um, set for {wanted} um")
     for name, box in boxes.items():
         report.check(inside(box, die) and not (box[0] < notch[2] - EPS and box[3] > notch[1] + EPS),
                      f"{name} inside the die and clear of the notch")
@@ -297,26 +309,31 @@ def check_top(design, settings, sizes, report):
         spine = (rows[0] + height, rows[1])
         strip = (rows[2] + height, die[3])
 
-        def on_edge(pin, axis, value, low, high, reach):
+        # A pin lies on the die side of its edge (inward is +1 where the die lies at greater x or y)
+        # with its near end exactly the inset away from the edge.
+        def on_edge(pin, axis, value, inward, low, high, inset):
             for layer, lx, ly, ux, uy in pin["rects"]:
                 edge = (lx, ux) if axis == "x" else (ly, uy)
                 span = (ly, uy) if axis == "x" else (lx, ux)
-                if min(abs(edge[0] - value), abs(edge[1] - value)) < reach and span[0] >= low - EPS and span[1] <= high + EPS:
+                depth = sorted((position - value) * inward for position in edge)
+                if abs(depth[0] - inset) < EPS and span[0] >= low - EPS and span[1] <= high + EPS:
                     return True
             return False
 
-        # Lane pins stand up to 0.1 um inside the notch edges, because the router takes the notch
-        # for an obstruction and a pin that touches it cannot be reached.
+        # Lane pins stand just inside the notch edges, because the router takes the notch for an
+        # obstruction and a pin that touches it cannot be reached. The receiver is told the inset.
+        inset = float(settings["notch_pin_inset"])
+        report.check(abs(inset - NOTCH_PIN_INSET) < EPS, f"lane pins set in {inset} um from the notch, target {NOTCH_PIN_INSET} um")
         groups = [
-            (r"lane[01]_", "y", notch_y, mouth_low, "the notch's lower edge at the channel mouth", NOTCH_PIN_INSET),
-            (r"lane[23]_", "x", notch_x, strip, "the notch's inner edge beside the top strip", NOTCH_PIN_INSET),
-            (r"seed_", "y", die[1], mouth_seed, "the bottom edge between the middle and right columns", EPS),
-            (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], spine, "the left edge at the spine", EPS),
+            (r"lane[01]_", "y", notch_y, -1, mouth_low, "the notch's lower edge at the channel mouth", NOTCH_PIN_INSET),
+            (r"lane[23]_", "x", notch_x, 1, strip, "the notch's inner edge beside the top strip", NOTCH_PIN_INSET),
+            (r"seed_", "y", die[1], 1, mouth_seed, "the bottom edge between the middle and right columns", 0.0),
+            (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], 1, spine, "the left edge at the spine", 0.0),
         ]
         pins = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND")]
-        for pattern, axis, value, (low, high), where, reach in groups:
+        for pattern, axis, value, inward, (low, high), where, depth in groups:
             members = [p for p in pins if re.match(pattern, p["name"].split("[")[0] if "[" in p["name"] else p["name"])]
-            wrong = [p["name"] for p in members if not on_edge(p, axis, value, low, high, reach)]
+            wrong = [p["name"] for p in members if not on_edge(p, axis, value, inward, low, high, depth)]
             report.check(members and not wrong, f"{len(members)} pins /{pattern}/ on {where}" +
                          (f", {len(wrong)} elsewhere such as {wrong[0]}" if wrong else ""))
     check_routing(report, settings, "spoleto_tsu")
