@@ -104,13 +104,13 @@ check-floorplan-top:
 	  --settings flow/spoleto_tsu/settings.tcl --lef $(FLOW_HOME)/platforms/asap7/lef --lef $(ENGINE_VIEWS)/tsu_engine.lef
 
 # Each bad input in tests/cases must be refused, for the reason it was written for.
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level tsu_engine --lef $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(FLOW_HOME)/platforms/asap7/lef --lef tests/cases/measure_engine_block.lef
 
 test-floorplan:
 	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
 	expect() { \
-	  local code=$$1 pattern=$$2 def=$$3 settings=$$4 seen=0; \
-	  $(FLOORPLAN_CHECK) --def $$def --settings $$settings > $$out/log 2>&1 || seen=$$?; \
+	  local code=$$1 pattern=$$2 def=$$3 settings=$$4 level=$${5:-tsu_engine} seen=0; \
+	  $(FLOORPLAN_CHECK) --level $$level --def $$def --settings $$settings > $$out/log 2>&1 || seen=$$?; \
 	  if [ $$seen -eq $$code ] && grep -q "$$pattern" $$out/log; then \
 	    echo "refused as expected: $$def ($$pattern)"; \
 	  else \
@@ -129,6 +129,16 @@ test-floorplan:
 	expect 1 "FAIL highest signal layer M7" $$bad $$settings; \
 	expect 2 "no DIEAREA" tests/cases/floorplan_engine_unreadable.def flow/tsu_engine/settings.tcl; \
 	expect 2 "cannot read 'proc" $$bad tests/cases/floorplan_settings_unreadable.tcl; \
+	bad=tests/cases/floorplan_top_bad.def; settings=tests/cases/floorplan_top_settings.tcl; \
+	expect 1 "FAIL notch is a routing blockage on M7" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL u_engine_0 orientation N, expected FS" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL top strip over the upper row 36.000 um" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL channel 18.000 um east of u_engine_3" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL lane pins set in 0.1 um from the notch" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL 2 pins /lane\[01\]_/ .*such as lane0_valid" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL 2 pins /lane\[23\]_/ .*such as lane2_valid" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL 2 pins /seed_/ .*such as seed_valid" $$bad $$settings spoleto_tsu; \
+	expect 2 "cannot check .*bottom_strip" $$bad tests/cases/floorplan_engine_settings.tcl spoleto_tsu; \
 	exit $$status
 
 # FLOW CHECKS
