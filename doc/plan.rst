@@ -561,15 +561,25 @@ Top
 
 The link receiver takes the top-left corner of the bounding box, so the
 top is an L. The engines stand on a three-by-three grid less that corner.
-With 130 by 65 um engines and 12 um channels:
+We first drew it with 130 by 65 um engines and 12 um channels, a 414 by 237
+um box in which the lower and middle rows both faced the spine. In global
+routing of run r06 those six engines overflowed the spine, so the lower row
+is now mirrored to face a strip of its own along the south edge, and only
+the middle row faces the spine. With the engines of run r05 (140.886 by
+71.55 um) the grid is built as follows:
 
-- The width is 3 x 130 + 2 x 12 = 414 um.
-- The height is 237 um. The lower band has two rows with the spine between
-  them (2 x 65 + 12), the upper row stands 4 um above the middle row
-  (4 + 65), and a 26 um strip runs along the top edge.
-- The notch is the left column with its channel (130 + 12 = 142 um, 34% of
-  the width) by the upper row, its gap and the strip (65 + 4 + 26 = 95 um,
-  40% of the height).
+- Columns stand 152.496 um apart, the engine width and 12 um snapped down to
+  the engine pin grid of 0.432 um, so the vertical channels are 11.61 um.
+  The width is 3 x 140.886 + 2 x 11.61 = 445.878 um.
+- The strips, the spine and the gap are whole rows of 0.27 um: a 21.6 um
+  south strip, an 11.88 um spine, a 4.05 um gap and a 25.92 um top strip.
+  The height is 21.6 + 3 x 71.55 + 11.88 + 4.05 + 25.92 = 278.1 um.
+- The notch is the left column with its channel (152.496 um, 34% of the
+  width) by the gap, the upper row and the top strip (101.52 um, 37% of the
+  height).
+
+The table gives the regions as built. The units named are where most of
+their registers were placed at run r06.
 
 .. list-table:: Top regions (origin at the bottom-left corner, um)
    :header-rows: 1
@@ -578,47 +588,52 @@ With 130 by 65 um engines and 12 um channels:
      - x
      - y
      - holds
-   * - lower row, R0, pins north
-     - 0 to 414, three engines
-     - 0 to 65
-     - engines
+   * - south strip
+     - 0 to 445.878
+     - 0 to 21.6
+     - six of the seven merge nodes with the root beside the trunk's mouth,
+       the broadcast repeaters of the lower row, the crossing-number queue,
+       the AHB slave, the configuration master and the resets
+   * - lower row, mirrored, pins south
+     - 0 to 445.878, three engines
+     - 21.6 to 93.15
+     - engines 0, 2 and 1
    * - spine
-     - 0 to 414
-     - 65 to 77
-     - broadcast repeaters, pair merge nodes of three columns, the lanes 0
-       and 1 half next to the left channel
+     - 0 to 445.878
+     - 93.15 to 105.03
+     - the broadcast repeaters of the middle row, part of the lanes 0 and 1
+       half
    * - middle row, mirrored, pins south
-     - 0 to 414, three engines
-     - 77 to 142
-     - engines
+     - 0 to 445.878, three engines
+     - 105.03 to 176.58
+     - engines 4, 6 and 5
+   * - gap
+     - 152.496 to 445.878
+     - 176.58 to 180.63
+     - no rows
    * - upper row, R0, pins north
-     - 142 to 414, two engines
-     - 146 to 211
-     - engines
+     - 152.496 to 445.878, two engines
+     - 180.63 to 252.18
+     - engines 3 and 7
    * - top strip
-     - 142 to 414
-     - 211 to 237
-     - the lanes 2 and 3 half, the upper pair's merge node
+     - 152.496 to 445.878
+     - 252.18 to 278.1
+     - the lanes 2 and 3 half, most of both lane input pipelines, part of
+       the lanes 0 and 1 half, the upper pair's merge node
    * - left vertical channel
-     - 130 to 142
-     - 0 to 142
-     - the lanes 0 and 1 half and the crossing-number queue at its mouth
+     - 140.886 to 152.496
+     - 21.6 to 176.58
+     - part of the lanes 0 and 1 half and of its input pipeline, below the
+       lane 0 and 1 pins at its mouth
    * - trunk
-     - 272 to 284
-     - 0 to 211
-     - the upper merge nodes, the root at its bottom
+     - 293.382 to 304.992
+     - 21.6 to 252.18
+     - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 142
-     - 142 to 237
-     - blocked on every layer
-
-The table gives the plan as first drawn. At run r06 the six engines that
-faced the spine overflowed it in global routing, so the lower row is now
-mirrored to face a 21.6 um strip along the south edge, which is no channel
-between engines. Only the middle row faces the spine. With the engines of
-run r05 (140.9 by 71.6 um) the die is 445.9 by 278.1 um, the channels stay
-at 11.88 um (spine) and 11.61 um (vertical), and the notch is 152.5 by 101.5
-um.
+     - 0 to 152.496
+     - 176.58 to 278.1
+     - blocked for placement, and on every routing layer from 0.2 um inside
+       its edges
 
 - Lanes 0 and 1 enter on the notch's lower edge at the mouth of the left
   channel. Lanes 2 and 3 enter on the notch's inner vertical edge at the top
