@@ -295,8 +295,8 @@ proc link_chain {order in_net} {
   return $net
 }
 
-# The synthesized netlist ties an unstitched scan_out low. That cone is removed and the port
-# moves to the chain's last QN net.
+# The port leaves what drove it in the synthesized netlist (a tie cell, or an engine's scan
+# output through buffers). Whatever is left without a load is removed.
 proc drive_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set old [$bterm getNet]
@@ -324,7 +324,7 @@ proc write_chain_list {level lines} {
   global build_dir
   file mkdir $build_dir/$level/scan
   set handle [open $build_dir/$level/scan/chains.txt w]
-  puts $handle "# Written by flow/scan_stitch.tcl at placement: chain, flops, clock, where the chain leaves."
+  puts $handle "# Written by flow/scan_stitch.tcl at placement: chain, flops of this level, clock, what feeds the first of them."
   puts $handle [join $lines "\n"]
   close $handle
 }
@@ -367,7 +367,7 @@ proc stitch_engine_chains {} {
     set order [synchronizers_first $order $synchronizers]
     set last [link_chain $order [[$block findBTerm $in_port] getNet]]
     drive_port $out_port $last
-    lappend lines "$chain [llength $order] clk $out_port"
+    lappend lines "$chain [llength $order] clk $in_port"
     incr chain
   }
   remove_scan_ties
@@ -376,8 +376,9 @@ proc stitch_engine_chains {} {
 }
 
 # TOP
-# Chain 2e + c runs through a share of the top's own clk flops taken near engine e, then
-# through the engine's chain c. Chain 16 holds every fabric_clk flop.
+# Chain 2e + c enters engine e's chain c straight from its port, as the RTL has it, and then
+# runs from the engine's scan output through a share of the top's own clk flops taken near the
+# engine to the chain's output port. Chain 16 holds every fabric_clk flop.
 proc stitch_top_chains {engine_master} {
   set block [ord::get_db_block]
   set flops [scan_flops]
@@ -399,13 +400,13 @@ proc stitch_top_chains {engine_master} {
       continue
     }
     for {set c 0} {$c < 2} {incr c} {
-      set in_pin [$inst findITerm scan_in\[$c\]]
-      set in_port [port_behind $in_pin]
-      set out_port [port_ahead [$inst findITerm scan_out\[$c\]]]
+      set in_port [port_behind [$inst findITerm scan_in\[$c\]]]
+      set out_pin [$inst findITerm scan_out\[$c\]]
+      set out_port [port_ahead $out_pin]
       if {![regexp {^scan_in\[(\d+)\]$} $in_port -> chain] || $out_port ne "scan_out\[$chain\]"} {
         error "[$inst getName] chain $c joins $in_port to $out_port"
       }
-      dict set engines $chain [list $inst $c $in_pin]
+      dict set engines $chain [list $inst $c $out_pin]
     }
   }
   if {[lsort -integer [dict keys $engines]] ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}} {
@@ -413,8 +414,8 @@ proc stitch_top_chains {engine_master} {
   }
 
   # Shares near each engine
-  # Flop and engine pairs are taken nearest first, while the engine still has room for two
-  # even shares. The two chains of an engine then split its flops in walk order.
+  # Flop and engine pairs are taken nearest first, while the engine still has room for its two
+  # even shares.
   set count [llength $core_flops]
   set room [dict create]
   set pairs {}
@@ -441,27 +442,36 @@ proc stitch_top_chains {engine_master} {
     dict lappend groups $engine $flop
   }
 
+  # Each engine's group is cut at x into its two shares, and each share is walked from the
+  # engine's scan output towards its output port.
   set lines {}
   for {set chain 0} {$chain < 16} {incr chain 2} {
-    lassign [dict get $engines $chain] inst c pin
+    set inst [lindex [dict get $engines $chain] 0]
     if {[lindex [dict get $engines [expr {$chain + 1}]] 0] ne $inst} {
       error "chains $chain and [expr {$chain + 1}] do not pass the same engine"
     }
-    set point [centre [$pin getBBox]]
-    set walk [chain_order [dict get $groups [$inst getName]] $point $point]
+    set keyed {}
+    foreach flop [dict get $groups [$inst getName]] {
+      lappend keyed [list [lindex [centre [$flop getBBox]] 0] $flop]
+    }
+    set group {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lappend group [lindex $entry 1]
+    }
     set first [expr {$count / 16 + ($chain < $count % 16)}]
-    set shares [list [lreverse [lrange $walk 0 [expr {$first - 1}]]] [lrange $walk $first end]]
-    foreach offset {0 1} order $shares {
+    set shares [list [lrange $group 0 [expr {$first - 1}]] [lrange $group $first end]]
+    foreach offset {0 1} share $shares {
       set number [expr {$chain + $offset}]
       lassign [dict get $engines $number] inst c pin
+      set out_port scan_out\[$number\]
+      set order [chain_order $share [centre [$pin getBBox]] [port_point $out_port]]
       set order [synchronizers_first $order $synchronizers]
-      set in_net [[$block findBTerm scan_in\[$number\]] getNet]
-      set old [$pin getNet]
-      $pin disconnect
-      remove_dead_cone $old
-      set last [link_chain $order $in_net]
-      $pin connect $last
-      lappend lines "$number [llength $order] clk [$inst getName]/scan_in\[$c\]"
+      # The engine output gets a net of its own, so that no inner net keeps the port's name.
+      set net [odb::dbNet_create $block scan_[$inst getName]_out_$c]
+      connect_pin $pin $net
+      set last [link_chain $order $net]
+      drive_port $out_port $last
+      lappend lines "$number [llength $order] clk [$inst getName]/scan_out\[$c\]"
     }
   }
 
@@ -469,9 +479,9 @@ proc stitch_top_chains {engine_master} {
   set order [synchronizers_first $order $synchronizers]
   set last [link_chain $order [[$block findBTerm scan_in\[16\]] getNet]]
   drive_port scan_out\[16\] $last
-  lappend lines "16 [llength $order] fabric_clk scan_out\[16\]"
+  lappend lines "16 [llength $order] fabric_clk scan_in\[16\]"
 
   remove_scan_ties
   write_chain_list spoleto_tsu $lines
-  puts "scan stitch: [llength $core_flops] clk flops on 16 shares, [llength $fabric_flops] fabric_clk flops on chain 16"
+  puts "scan stitch: [llength $core_flops] clk flops on 16 shares after the engines, [llength $fabric_flops] fabric_clk flops on chain 16"
 }

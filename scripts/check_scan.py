@@ -320,7 +320,8 @@ class Report:
 
 
 def read_chain_list(path):
-    counts = {}
+    """Flop count and feeding port or engine pin of each chain."""
+    entries = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -331,8 +332,8 @@ def read_chain_list(path):
         words = line.split()
         if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
             raise Unreadable(f"{path}: cannot read '{line}'")
-        counts[int(words[0])] = int(words[1])
-    return counts
+        entries[int(words[0])] = (int(words[1]), words[3])
+    return entries
 
 
 def check(level, graph, rtl_dir, chain_list, report):
@@ -405,18 +406,22 @@ def check(level, graph, rtl_dir, chain_list, report):
     scan_ins = sorted((port for port in netlist.ports if re.fullmatch(r"scan_in\[\d+\]", port)),
                       key=lambda port: int(port[8:-1]))
     report.check(len(scan_ins) == expected, f"{len(scan_ins)} scan inputs, target {expected}")
+    # Each chain is followed from its port through flops and engine chains to where it leaves.
     on_chain = {}
     chains = {}
+    entered = set()
     for port in scan_ins:
         chain = int(port[8:-1])
         order = []
+        engines = []             # (block, chain of the block, flops of this level before it)
         inversions = 0
         net = netlist.find(port)
+        last = port
         end = None
         while True:
             sinks = graph.scan_sinks(net, blocks)
             if len(sinks) != 1:
-                end = f"{len(sinks)} scan loads after {order[-1] if order else port}"
+                end = f"{len(sinks)} scan loads after {last}"
                 break
             (sink, extra) = sinks[0]
             inversions += extra
@@ -424,57 +429,75 @@ def check(level, graph, rtl_dir, chain_list, report):
                 end = sink[1]
                 break
             if sink[0] in blocks:
-                end = f"{sink[0]}/{sink[1]}"
-                break
+                pin = f"{sink[0]}/{sink[1]}"
+                if pin in entered:
+                    end = f"{pin} again (an engine chain on two chains)"
+                    break
+                entered.add(pin)
+                number = int(sink[1][8:-1])
+                engines.append((sink[0], number, len(order)))
+                last = f"{sink[0]}/scan_out[{number}]"
+                net = graph.net(sink[0], f"scan_out[{number}]")
+                if net is None:
+                    end = f"{last} open"
+                    break
+                continue
             if sink[0] in on_chain:
                 end = f"{sink[0]} again (a loop or a flop on two chains)"
                 break
             on_chain[sink[0]] = chain
             order.append(sink[0])
             inversions += 1
+            last = sink[0]
             net = graph.net(sink[0], "QN")
             if net is None:
                 end = f"{sink[0]} with QN open"
                 break
-        chains[chain] = (order, end, inversions)
+        chains[chain] = (order, engines, end, inversions)
 
-    for chain, (order, end, inversions) in sorted(chains.items()):
+    for chain, (order, engines, end, inversions) in sorted(chains.items()):
         clocks = sorted({clock_of.get(name, "?") for name in order})
-        print(f"     chain {chain}: {len(order)} flops on {', '.join(clocks) or 'no clock'}, "
+        passes = "".join(f"enters {block}/scan_in[{number}] after {before} flops, " for block, number, before in engines)
+        print(f"     chain {chain}: {passes}{len(order)} flops on {', '.join(clocks) or 'no clock'}, "
               f"{inversions} inversions, leaves at {end}")
 
     off_chain = [name for name in flops if name not in on_chain]
     report.check(not off_chain, f"every scan flop on a chain ({len(off_chain)} on none)", off_chain)
 
-    # Chain ends and domains
+    # Chain ends, engines and domains
+    # A core chain of the top must enter its own engine chain before any flop of the top, so
+    # that every engine scan input is fed from its port as in the RTL.
     misses = []
-    for chain, (order, end, inversions) in sorted(chains.items()):
+    for chain, (order, engines, end, inversions) in sorted(chains.items()):
         if (inversions - len(order)) % 2:
             misses.append(f"chain {chain} passes an odd number of inverters between its flops")
-        block = re.fullmatch(r"(\S+)/scan_in\[(\d)\]", end)
         if level == TOP and chain < 16:
             clock = "clk"
-            number = re.search(r"(\d+)\D*$", block.group(1)) if block else None
-            if not number or chain != 2 * int(number.group(1)) + int(block.group(2)):
-                misses.append(f"chain {chain} leaves at {end}, not at the scan input of its engine")
-            else:
-                source = graph.scan_sinks(graph.net(block.group(1), f"scan_out[{block.group(2)}]"), blocks)
-                if [sink for sink, _ in source] != [("port", f"scan_out[{chain}]")]:
-                    misses.append(f"chain {chain}: {block.group(1)}/scan_out[{block.group(2)}] does not reach scan_out[{chain}] alone")
+            own = f"u_engine_{chain // 2}/scan_in[{chain % 2}]"
+            if not engines:
+                misses.append(f"chain {chain} passes no engine, where {own} is expected first")
+            for block, number, before in engines:
+                pin = f"{block}/scan_in[{number}]"
+                if pin != own:
+                    misses.append(f"chain {chain} passes {pin}, where {own} is expected")
+                elif before:
+                    misses.append(f"chain {chain} passes {before} flops of the top before {pin}")
         else:
             clock = "fabric_clk" if level == TOP else "clk"
-            if end != f"scan_out[{chain}]":
-                misses.append(f"chain {chain} leaves at {end}, not at scan_out[{chain}]")
-            elif order and order[-1] in first_stages:
-                misses.append(f"chain {chain} ends on the synchronizer first stage {order[-1]}")
+            for block, number, before in engines:
+                misses.append(f"chain {chain} passes {block}/scan_in[{number}], which only a core chain of the top may")
+        if end != f"scan_out[{chain}]":
+            misses.append(f"chain {chain} leaves at {end}, not at scan_out[{chain}]")
+        elif order and order[-1] in first_stages:
+            misses.append(f"chain {chain} ends on the synchronizer first stage {order[-1]}")
         strangers = [name for name in order if clock_of.get(name) != clock]
         if strangers:
             misses.append(f"chain {chain} holds {len(strangers)} flops not on {clock}, such as {strangers[0]} "
                           f"({clock_of.get(strangers[0], 'untraced')})")
         if not order:
             misses.append(f"chain {chain} holds no flop")
-    report.check(not misses, "chains leave at their ports or engines, keep to one clock, invert once a flop "
-                 "and end on no synchronizer first stage", misses, limit=64)
+    report.check(not misses, "chains pass their own engine chain first, leave at their ports, keep to one clock, "
+                 "invert once a flop and end on no synchronizer first stage", misses, limit=64)
 
     # Balance
     lengths = [len(chains[chain][0]) for chain in sorted(chains) if level == ENGINE or chain < 16]
@@ -485,10 +508,14 @@ def check(level, graph, rtl_dir, chain_list, report):
 
     # Chain list from the stitching
     if chain_list is not None:
-        counts = read_chain_list(chain_list)
-        differ = [f"chain {chain}: {counts.get(chain)} listed, {len(chains[chain][0])} traced"
-                  for chain in sorted(set(chains) | set(counts))
-                  if chain not in chains or counts.get(chain) != len(chains[chain][0])]
+        listed = read_chain_list(chain_list)
+        traced = {}
+        for chain, (order, engines, _, _) in chains.items():
+            feed = f"{engines[-1][0]}/scan_out[{engines[-1][1]}]" if engines else f"scan_in[{chain}]"
+            traced[chain] = (len(order), feed)
+        differ = [f"chain {chain}: {listed.get(chain)} listed, {traced.get(chain)} traced"
+                  for chain in sorted(set(traced) | set(listed))
+                  if listed.get(chain) != traced.get(chain)]
         report.check(not differ, f"{chain_list} agrees with the traced chains", differ)
 
 

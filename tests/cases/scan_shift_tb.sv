@@ -39,44 +39,47 @@ module scan_shift_tb;
 
   // CHAIN LISTS
   int flops[int];
-  string exits[int];
+  string feeds[int];
   int engine_flops[int];
-  string engine_exits[int];
+  string engine_feeds[int];
   int length[CHAINS];
 
-  task automatic read_chain_list(input string path, ref int counts[int], ref string leaves[int]);
+  task automatic read_chain_list(input string path, ref int counts[int], ref string sources[int]);
     int handle;
     int chain;
     int count;
     string line;
     string clock_name;
-    string leave;
+    string source;
     handle = $fopen(path, "r");
     if (handle == 0)
       $fatal(1, "cannot open the chain list %s", path);
     while ($fgets(line, handle)) begin
       if (line.len() <= 1 || line[0] == "#")
         continue;
-      if ($sscanf(line, "%d %d %s %s", chain, count, clock_name, leave) != 4)
+      if ($sscanf(line, "%d %d %s %s", chain, count, clock_name, source) != 4)
         $fatal(1, "%s: cannot read '%s'", path, line);
       counts[chain] = count;
-      leaves[chain] = leave;
+      sources[chain] = source;
     end
     $fclose(handle);
   endtask
 
+  // A core chain of the top passes its engine's chain before the top's own flops.
   function automatic int chain_length(int chain);
     int engine;
     int engine_chain;
     if (!flops.exists(chain))
       $fatal(1, "chain %0d is not in the chain list", chain);
-    if ($sscanf(exits[chain], "u_engine_%d/scan_in[%d]", engine, engine_chain) == 2) begin
+    if ($sscanf(feeds[chain], "u_engine_%d/scan_out[%d]", engine, engine_chain) == 2) begin
       if (!engine_flops.exists(engine_chain))
-        $fatal(1, "chain %0d continues into engine chain %0d, which the engine list lacks", chain, engine_chain);
-      return flops[chain] + engine_flops[engine_chain];
+        $fatal(1, "chain %0d follows engine chain %0d, which the engine list lacks", chain, engine_chain);
+      if (engine_feeds[engine_chain] != $sformatf("scan_in[%0d]", engine_chain))
+        $fatal(1, "engine chain %0d is fed from %s", engine_chain, engine_feeds[engine_chain]);
+      return engine_flops[engine_chain] + flops[chain];
     end
-    if (exits[chain] != $sformatf("scan_out[%0d]", chain))
-      $fatal(1, "chain %0d leaves at %s", chain, exits[chain]);
+    if (feeds[chain] != $sformatf("scan_in[%0d]", chain))
+      $fatal(1, "chain %0d is fed from %s", chain, feeds[chain]);
     return flops[chain];
   endfunction
 
@@ -112,9 +115,9 @@ module scan_shift_tb;
 
     if (!$value$plusargs("chains=%s", path))
       $fatal(1, "no +chains=FILE");
-    read_chain_list(path, flops, exits);
+    read_chain_list(path, flops, feeds);
     if ($value$plusargs("engine_chains=%s", path))
-      read_chain_list(path, engine_flops, engine_exits);
+      read_chain_list(path, engine_flops, engine_feeds);
     if (flops.num() != CHAINS)
       $fatal(1, "the chain list holds %0d chains, the netlist has %0d", flops.num(), CHAINS);
 
