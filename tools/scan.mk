@@ -1,5 +1,6 @@
 # SCAN
-# The placed netlist of each level is written by the router and shifted through in the simulator.
+# The placed netlist of each level is written by the router and checked. The shift simulation
+# runs on the engine's placed netlist, and on the final netlists of both levels for the top.
 
 SCAN_SIM := poppy sim -nospecify --threads 4 --build-threads 4
 SCAN_CELLS := $(KIT)/verilog/stdcell
@@ -9,6 +10,7 @@ TOP_SCAN := $(LAYOUT_BUILD)/spoleto_tsu/scan
 SCAN_CHECK = $(PYTHON) scripts/check_scan.py --lef $(KIT)/lef --rtl rtl
 
 .PHONY: scan-netlist-engine scan-netlist-top scan-sim-engine scan-sim-top check-scan test-scan
+TOP_FINAL := $(LAYOUT_BUILD)/spoleto_tsu/final.v
 
 # NETLISTS
 scan-netlist-engine: place-engine
@@ -47,13 +49,14 @@ endef
 scan-sim-engine: scan-netlist-engine $(SCAN_MODELS)/models.f
 	$(call scan_sim,$(ENGINE_SCAN)/sim.log,$(ENGINE_SCAN)/tsu_engine.v +chains=$(ENGINE_SCAN)/chains.txt)
 
-scan-sim-top: scan-netlist-engine scan-netlist-top $(SCAN_MODELS)/models.f
-	$(call scan_sim,$(TOP_SCAN)/sim.log,-D SCAN_TOP $(TOP_SCAN)/spoleto_tsu.v $(ENGINE_SCAN)/tsu_engine.v \
+# The chain lists come from the stitching at placement; the routed netlists add only buffers.
+scan-sim-top: final-top scan-netlist-engine $(SCAN_MODELS)/models.f
+	$(call scan_sim,$(TOP_SCAN)/sim.log,-D SCAN_TOP $(TOP_FINAL) $(HANDOFF)/tsu_engine.v \
 	  +chains=$(TOP_SCAN)/chains.txt +engine_chains=$(ENGINE_SCAN)/chains.txt)
 
 # CHECKS
-.PHONY: check-scan-engine check-scan-top
-check-scan: check-scan-engine check-scan-top
+.PHONY: check-scan-engine check-scan-top check-scan-final-top
+check-scan: check-scan-engine check-scan-top check-scan-final-top
 
 check-scan-engine: scan-netlist-engine
 	$(SCAN_CHECK) --level tsu_engine --netlist $(ENGINE_SCAN)/tsu_engine.v --chains $(ENGINE_SCAN)/chains.txt
@@ -61,6 +64,9 @@ check-scan-engine: scan-netlist-engine
 check-scan-top: scan-netlist-engine scan-netlist-top
 	$(SCAN_CHECK) --level spoleto_tsu --netlist $(TOP_SCAN)/spoleto_tsu.v --chains $(TOP_SCAN)/chains.txt \
 	  --lef $(ENGINE_VIEWS)/tsu_engine.lef
+
+check-scan-final-top: final-top
+	$(SCAN_CHECK) --level spoleto_tsu --netlist $(TOP_FINAL) --chains $(TOP_SCAN)/chains.txt --lef $(HANDOFF)/tsu_engine.lef
 
 # REFUSALS
 # A copy of the engine netlist with the first scan input tied low must fail the shift test,
@@ -77,8 +83,8 @@ test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
 	  echo "NOT refused as expected: cut chain (exit $$seen)"; tail -n 20 $$out/cut.log; status=1; \
 	fi; \
 	expect() { \
-	  local code=$$1 pattern=$$2 level=$$3 netlist=$$4 seen=0; \
-	  $(SCAN_CHECK) --level $$level --netlist $$netlist > $$out/check.log 2>&1 || seen=$$?; \
+	  local code=$$1 pattern=$$2 level=$$3 netlist=$$4 seen=0; shift 4; \
+	  $(SCAN_CHECK) --level $$level --netlist $$netlist "$$@" > $$out/check.log 2>&1 || seen=$$?; \
 	  if [ $$seen -eq $$code ] && grep -qF "$$pattern" $$out/check.log; then \
 	    echo "refused as expected: $$netlist ($$pattern)"; \
 	  else \
@@ -92,10 +98,15 @@ test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
 	expect 1 "chain 1 leaves at 2 scan loads after u_flop_c, not at scan_out[1]" tsu_engine $$bad; \
 	expect 1 "chain 1 holds 1 flops not on clk, such as u_flop_c (test_clk)" tsu_engine $$bad; \
 	expect 1 "FAIL every scan flop on a chain (3 on none)" tsu_engine $$bad; \
-	bad=tests/cases/scan_top_bad.v; \
-	expect 1 "chain 16 ends on the synchronizer first stage u_fabric_reset.stages[0]" spoleto_tsu $$bad; \
-	expect 1 "chain 0 leaves at scan_out[0], not at the scan input of its engine" spoleto_tsu $$bad; \
-	expect 1 "FAIL core shares of 0 to 3 flops, at most one apart" spoleto_tsu $$bad; \
+	bad=tests/cases/scan_top_bad.v; block=tests/cases/scan_engine_block.lef; \
+	expect 1 "chain 0 passes 2 flops of the top before u_engine_0/scan_in[0]" spoleto_tsu $$bad --lef $$block; \
+	expect 1 "chain 1 ends on the synchronizer first stage u_config.u_req_sync.meta" spoleto_tsu $$bad --lef $$block; \
+	expect 1 "chain 2 passes u_engine_1/scan_in[1], where u_engine_1/scan_in[0] is expected" spoleto_tsu $$bad --lef $$block; \
+	expect 1 "chain 16 ends on the synchronizer first stage u_fabric_reset.stages[0]" spoleto_tsu $$bad --lef $$block; \
+	expect 1 "FAIL core shares of 0 to 2 flops, at most one apart" spoleto_tsu $$bad --lef $$block; \
+	expect 1 "chain 1: (2, 'u_engine_0/scan_in[1]') listed, (2, 'u_engine_0/scan_out[1]') traced" spoleto_tsu $$bad \
+	  --lef $$block --chains tests/cases/scan_top_bad_chains.txt; \
+	expect 2 "cannot read: no LEF for tsu_engine" spoleto_tsu $$bad; \
 	expect 2 "cannot read: no LEF for MYSTERY_CELL" tsu_engine tests/cases/scan_unreadable.v; \
 	expect 2 "cannot read" tsu_engine tests/cases/scan_missing.v; \
 	exit $$status
