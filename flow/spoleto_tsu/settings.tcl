@@ -21,10 +21,14 @@ set notch_pin_inset 0.072            ;# more than the M4 and M5 line end keep-ou
 
 # POWER
 set rail_width 0.018
-set m7_strap_width 0.544
+set m7_strap_width 0.544              ;# over the engines
 set m7_strap_spacing 0.544
-set m7_strap_pitch 10.8
-set core_m7_offset 2.7
+set engine_m7_pitch 5.4
+set m7_strap_pitch 10.8              ;# two rail pairs in each period
+set m7_rail_strap_width 0.288
+set m7_rail_strap_spacing 0.288
+set m7_rail_strap_inset 0.1
+set pin_stack_margin 0.2
 set m8_strap_width 1.7
 set m8_strap_spacing 1.0             ;# for straps across the die
 set m8_strap_pitch 5.4
