@@ -166,13 +166,16 @@ at the edge of the requirements, and low when only a margin is wrong.
        eight crossings needs about 225 output cycles against 176. The bound
        leaves the output wait out, so it does not catch this.
      - high
-     - None yet. A seed queue that holds a whole crossing would add about
-       3,900 flops to each engine, and leaving crossings out of order would
-       change the interface.
-     - Run ``review`` holds this pattern for eight periods and reports 22.23
-       cycles a crossing with no drop. The backlog grows by about one cycle a
-       crossing, so a longer stretch of it ends in dropped crossings.
-     - open (run ``review``: 22.23 cycles a crossing against 22)
+     - The merge tree no longer keeps crossing order. Every node passes one
+       word a cycle and takes its children in turn, so no engine waits on
+       another's crossing. The fitter assembles crossings by number (the
+       Spoleto-TSU interface, section Seed output).
+     - The ``workload`` run holds this pattern for 64 rotations with no drop.
+       The ``review`` run measures the rate that the design sustains on it.
+     - open. No crossing is dropped in 64 rotations, but the engine that
+       takes every 64-track crossing is busy about 182 cycles a crossing, so
+       the rate read is 22.80 cycles a crossing in ``review`` and 22.10 in
+       ``workload`` against 22
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight
@@ -180,12 +183,18 @@ at the edge of the requirements, and low when only a margin is wrong.
        before 1080. The candidate gives no seed, so its ``truncated`` flag is
        never seen and the loss is silent.
      - medium
-     - None yet. Windows are centred on the key, which keeps candidates in
-       sweep order. Marking the crossing when a truncated window gives no
-       output would need a change to the interface.
-     - This window as a directed case against the reference model, showing no
-       seed and no flag.
-     - open (run ``review`` shows no seed and no flag)
+     - Stages 2 and 3 score a window of the residual limit around the
+       extrapolation, clipped to the key window. A head that retires on the
+       cap, or finds a record evicted from the history at or above its
+       window, marks the crossing: ``truncated`` on its last or empty word
+       and a count in ``ENGINE_WINDOW_LOSS``. The cap of 7 counts every record
+       taken from the key window, so the bound of 2N + 40 holds.
+     - This window as a directed case in run ``review``, expecting no seed
+       and the crossing's flag.
+     - open. The loss is now seen at the ports, but this case still gives no
+       seed: the eight records below the window fill the cap before 1080. A
+       forward jump through a coarse list index is specified on a branch and
+       not built
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
@@ -193,10 +202,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        replace two two-pixel clusters. A layer-1 split can give two seeds of
        one track.
      - low
-     - None. The rule is the interface's and the reference model follows it.
-       A second open cluster per layer would change the specification.
+     - Several open clusters per layer, merged when a hit joins them, and a
+       small ordered store that writes records in ``phi2`` order. The design
+       was worked through and reviewed (DR-17 to DR-20), but is not built at
+       this revision, because the store's drain adds up to seven cycles to
+       the search bound (DR-17).
      - These four hits as a directed case, expecting the four records that
-       the rule gives.
+       the present rule gives.
      - open (run ``review`` shows the four records)
    * - DR-15
      - A lane word, ``crossing_valid`` or AHB transfer presented in the first

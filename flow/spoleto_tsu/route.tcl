@@ -27,7 +27,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# The rail feed's via stacks leave the spine short of horizontal tracks where it meets the left
+# vertical channel, and the global router ends there with overflow. The detailed router clears it,
+# so the overflow is reported here and judged by the router's markers and the sign-off's DRC.
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_stage $timing_corners $report_dir/route_global.rpt
 
