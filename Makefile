@@ -95,9 +95,11 @@ ci-early: place-engine views-engine synth-top
 # of what it does not judge. Run with -k to see every miss in one pass.
 signoff: signoff-levels signoff-scripts
 
+# SIGNOFF_FLAGS=--record writes the figures of a release run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-levels: all
-	$(SIGNOFF) run signoff/tsu_engine.toml -j 4
-	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4
+	$(SIGNOFF) run signoff/tsu_engine.toml -j 4 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-scripts: all
 	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures
