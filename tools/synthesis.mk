@@ -45,7 +45,7 @@ define synthesize
 	    --report $(2)/cell_counts.txt --top $(1) $(2)/$(1).v
 endef
 
-$(ENGINE_SYNTH)/inputs.sha256: FORCE
+$(ENGINE_SYNTH)/inputs.sha256: FORCE $(CELL_LISTS)
 	$(call refresh_stamp,$(ENGINE_SYNTH_INPUTS),$(SYNTH_FLAVOURS) $(SYNTH_EFFORT) $(ENGINE_PARAMETERS) $(GATESYN))
 
 $(ENGINE_SYNTH)/tsu_engine.v: $(ENGINE_SYNTH)/inputs.sha256 $(CELL_LISTS)
@@ -60,7 +60,7 @@ TOP_SDC ?= constraints/spoleto_tsu.func.sdc
 TOP_SYNTH_INPUTS = tools/synthesize.tcl $(TOP_SDC) $(dir $(TOP_SDC))spoleto_tsu.common.sdc \
     $(CELLS)/dont_use.txt $(TOP_RTL) $(SYNTH_LIBS)
 
-$(TOP_SYNTH)/inputs.sha256: FORCE
+$(TOP_SYNTH)/inputs.sha256: FORCE $(CELL_LISTS)
 	$(call refresh_stamp,$(TOP_SYNTH_INPUTS),$(SYNTH_FLAVOURS) $(SYNTH_EFFORT) $(GATESYN))
 
 $(TOP_SYNTH)/spoleto_tsu.v: $(TOP_SYNTH)/inputs.sha256 $(CELL_LISTS)
