@@ -154,7 +154,7 @@ test-flow-checks: place-engine
 # CLOCK TREE, ROUTING AND GDS
 # The GDS is streamed from the final DEF by KLayout, with the kit's cells merged in as instances
 # and the routed engine's own GDS at the top. The list RAM has no layout in the platform and is drawn
-# as the metal of its LEF supply pins, on which the engine's supply vias land.
+# as the metal of its LEF pins, as the sign-off takes it.
 KLAYOUT_TECH := $(KIT)/KLayout/asap7.lyt
 GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_64x28.lef
@@ -174,7 +174,7 @@ define gds_merge
 	  rm -f $$stamp $(LAYOUT_BUILD)/$(1)/final.gds; \
 	  /usr/bin/time -f "$(1) gds: %e s wall, %M kB peak" -o $(LAYOUT_BUILD)/$(1)/logs/gds.time \
 	    $(PYTHON) scripts/gds_merge.py --def $(LAYOUT_BUILD)/$(1)/final.def --tech $(KLAYOUT_TECH) \
-	    $(addprefix --lef ,$(GDS_LEFS) $(2)) $(addprefix --gds ,$(GDS_CELLS) $(3)) --supply-pins 'fakeram7_*' \
+	    $(addprefix --lef ,$(GDS_LEFS) $(2)) $(addprefix --gds ,$(GDS_CELLS) $(3)) --pins-only 'fakeram7_*' \
 	    --out $(LAYOUT_BUILD)/$(1)/final.gds > $(LAYOUT_BUILD)/$(1)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_BUILD)/$(1)/logs/gds.log; exit 1; }; \
 	  grep "^gds merge" $(LAYOUT_BUILD)/$(1)/logs/gds.log; cat $(LAYOUT_BUILD)/$(1)/logs/gds.time; \
