@@ -13,8 +13,8 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file whose LEF/DEF layer map is used")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--gds", action="append", default=[], help="layout of cells and blocks, in any order")
-    parser.add_argument("--supply-pins", dest="supply_pins", action="append", default=[],
-                        help="cells that have no layout, drawn as the metal of their LEF supply pins (glob)")
+    parser.add_argument("--pins-only", dest="pins_only", action="append", default=[],
+                        help="cells that have no layout, drawn as the metal of their LEF pins (glob)")
     parser.add_argument("--out", required=True, help="GDS to write")
     return parser.parse_args()
 
@@ -24,52 +24,44 @@ def fail(message):
     sys.exit(2)
 
 
-def read_supply_pins(lef_files, names):
-    """Rectangles of the POWER and GROUND pins of the named macros, as (layer, x1, y1, x2, y2)."""
-    pins = {}
-    for path in lef_files:
-        macro = pin = layer = None
-        supply = False
-        for line in open(path, errors="replace"):
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1] if words[1] in names else None
-            elif macro is None:
-                continue
-            elif words[0] == "PIN":
-                pin, supply = words[1], False
-            elif words[:2] == ["END", macro]:
-                macro = None
-            elif pin is None:
-                continue
-            elif words[:2] == ["END", pin]:
-                pin = None
-            elif words[0] == "USE":
-                supply = words[1] in ("POWER", "GROUND")
-            elif words[0] == "LAYER":
-                layer = words[1]
-            elif supply and words[0] == "RECT":
-                pins.setdefault(macro, []).append((layer, *[float(word) for word in words[-4:]]))
-            elif supply and words[0] == "POLYGON":
-                fail(f"{path}: cannot draw the polygon of supply pin {pin} of {macro}")
-    return pins
-
-
-def draw_supply_pins(layout, cells, technology, lef_files):
+def draw_lef_pins(layout, cells, technology, lef_files):
     options = technology.load_layout_options
     config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in lef_files[:1]]
+    config.produce_lef_pins = True
+    config.produce_lef_labels = False
+    config.produce_obstructions = False
+    config.produce_cell_outlines = False
+    suffix = config.lef_pins_suffix
     layer_map = config.layer_map.dup()
-    pins = read_supply_pins(lef_files, {cell.name for cell in cells})
+    options.lefdef_config = config
+
+    abstracts = db.Layout()
+    for path in lef_files[1:]:
+        abstracts.read(os.path.abspath(path), options)
+
+    # Pins are read onto the pin purpose of each layer; they are drawn on its routing purpose.
+    targets = {}
+    for index in abstracts.layer_indexes():
+        name = abstracts.get_info(index).name
+        if not name.endswith(suffix):
+            continue
+        logical = layer_map.logical(db.LayerInfo(name[: -len(suffix)]))
+        if logical < 0:
+            fail(f"no drawing layer for the LEF pin layer {name}")
+        targets[index] = layout.layer(layer_map.mapping(logical))
+
     for cell in cells:
-        if not pins.get(cell.name):
-            fail(f"no LEF supply pins for {cell.name}")
-        for layer, x1, y1, x2, y2 in pins[cell.name]:
-            logical = layer_map.logical(db.LayerInfo(layer))
-            if logical < 0:
-                fail(f"no drawing layer for {layer}, a supply pin layer of {cell.name}")
-            cell.shapes(layout.layer(layer_map.mapping(logical))).insert(db.DBox(x1, y1, x2, y2))
+        abstract = abstracts.cell(cell.name)
+        if abstract is None:
+            fail(f"no LEF macro for {cell.name}")
+        count = 0
+        for source, target in targets.items():
+            for shape in abstract.shapes(source).each():
+                cell.shapes(target).insert(shape.dpolygon)
+                count += 1
+        if count == 0:
+            fail(f"the LEF macro {cell.name} has no pin shapes")
 
 
 def main():
@@ -118,17 +110,15 @@ def main():
         fail("the design's cell is not the only top cell after the merge")
 
     # CELLS WITHOUT LAYOUT
-    # A macro that the kit ships without layout is drawn as the metal of its LEF supply pins. Left
-    # empty, the block's supply vias onto those pins stand alone as short M4 pads, which break
-    # M4.W.3 once the block is placed in a level above, where its GDS is read as it is. Signal pins
-    # stay undrawn: the router's own wires reach them, and a pin drawn alone where no wire does is
-    # narrower than M4's least width.
+    # A macro that the kit ships without layout is drawn as the metal of its LEF pins, which is how
+    # the sign-off takes it where it is placed. Left empty, the supply vias that land on its M4 pins
+    # are cut off from them once the block is placed in a level above, and each breaks M4.W.3.
     missing = []
     drawn = []
     for index in layout.top_cell().each_child_cell():
         cell = layout.cell(index)
         if cell.is_ghost_cell():
-            if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in args.supply_pins):
+            if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in args.pins_only):
                 cell.ghost_cell = False
                 drawn.append(cell)
             else:
@@ -139,12 +129,12 @@ def main():
     if missing:
         fail(f"no layout for {len(missing)} cell(s): {', '.join(sorted(missing)[:10])}")
     if drawn:
-        draw_supply_pins(layout, drawn, technology, args.lef)
+        draw_lef_pins(layout, drawn, technology, args.lef)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     layout.write(args.out)
     names = ", ".join(sorted(cell.name for cell in drawn)) or "none"
-    print(f"gds merge: {top_name} with {len(wanted)} cells under it, {len(drawn)} drawn as their LEF supply pins ({names}), written to {args.out}")
+    print(f"gds merge: {top_name} with {len(wanted)} cells under it, {len(drawn)} drawn from their LEF pins ({names}), written to {args.out}")
 
 
 if __name__ == "__main__":
