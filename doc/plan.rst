@@ -667,6 +667,10 @@ filled from that run. We count 0.3645 um² for each flop (``SDFHx1`` in the
 kit LEF, since every flop becomes a scan flop) and 0.088 um² for every
 other instance, about one ``NAND2x1``.
 
+The engine is synthesized flat, so only the stages' flops and the totals
+can be told apart in the netlist. The extension window of DR-13 added 576
+flops and 1,608 other cells.
+
 .. list-table:: Engine budget
    :header-rows: 1
 
@@ -674,42 +678,42 @@ other instance, about one ``NAND2x1``.
      - flops
      - instances
      - cell area (um²)
-     - first synthesis
+     - synthesized at this revision
    * - lane input and clusterers
      - 500
      - 1,800
      - 300
-     - from the first synthesis
+     - not split
    * - list RAM wrappers
      - 100
      - 600
      - 80
-     - from the first synthesis
+     - not split
    * - three search stages, eight-entry histories
      - 1,700
      - 10,500
      - 1,390
-     - from the first synthesis
+     - 919, 915 and 925 flops
    * - queues at depth 8
      - 1,900
      - 4,200
      - 900
-     - from the first synthesis
+     - not split
    * - configuration, control, status
      - 1,600
      - 4,400
      - 830
-     - from the first synthesis
+     - not split
    * - clock tree, hold and repair buffers
      - 
      - 5,000
      - 440
-     - from the first synthesis
+     - not split
    * - total, with eight macros
      - 5,800
      - 26,500
      - 3,930
-     - from the first synthesis
+     - 6,886 flops, 27,745 cells, 4,784 um²
 
 .. list-table:: Top budget
    :header-rows: 1
@@ -800,8 +804,14 @@ about five buffers. The total of
 8,590 um² at 2:1 is 131 by 65.5 um. We planned 130 by 65 um (8,450 um², 53%
 utilization) and resized after the first synthesis. The layout sizes the
 core from the netlist's cell area, flops counted at their scan twins, at 52%
-and 2:1. At run r05 that gives 138.7 by 69.4 um (140.9 by 71.6 um die), and
-the RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
+and 2:1. At run r05 that gave 138.7 by 69.4 um (140.9 by 71.6 um die) and
+54.8% by the utilization measure, which leaves the RAM stacks and their
+halos out of the area and counts the cells of the final layout. The
+floorplan now sizes the free core in the same way, for the synthesized cell
+area grown by the 6.4% that r05 added from synthesis to the final layout.
+At this revision that gives a 147.4 by 73.7 um core (149.6 by 75.9 um die,
+11,349 um²) and 51.9% in run r08. The frozen pins keep their x and move to
+the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
 
@@ -1069,13 +1079,16 @@ Open items
 The Spoleto-TSU design review lists every finding with its test. These are
 open at this revision:
 
-- In-order output with eight-entry seed queues does not keep pace with one
-  64-track crossing in eight (DR-12).
-- Stages 2 and 3 now score nearest the extrapolation and mark every window
-  loss on the crossing (DR-13). The item stays open until the testbench
-  carries the case.
+- The output keeps pace with one 64-track crossing in eight for 64
+  rotations with no drop, but the engine that takes every such crossing is
+  busy about 182 cycles a crossing, so the rate that the design sustains
+  reads 22.10 cycles a crossing in the ``workload`` run against 22 (DR-12).
+- Stages 2 and 3 score around the extrapolation and mark every window loss
+  on the crossing, but a window with seven or more records below the
+  extrapolation still gives no seed (DR-13).
 - One open cluster per layer splits the clusters of particles that share phi
-  columns (DR-14).
+  columns (DR-14). The order-free clusterer was reviewed (DR-17 to DR-20)
+  and is not built.
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine is about 4% and the top more than twice the planned instance
