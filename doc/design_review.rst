@@ -193,8 +193,11 @@ at the edge of the requirements, and low when only a margin is wrong.
        and the crossing's flag.
      - open. The loss is now seen at the ports, but this case still gives no
        seed: the eight records below the window fill the cap before 1080. A
-       forward jump through a coarse list index is specified on a branch and
-       not built
+       forward jump through a coarse list index (32 buckets of 512) forwarded
+       1080 in a trial, but its rule depended on how far the idle skip had
+       moved the pointer, so the hardware and the model disagreed in seven
+       runs, and it is not built. A rule that compares index entries only is
+       the next attempt
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
@@ -204,9 +207,11 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - Several open clusters per layer, merged when a hit joins them, and a
        small ordered store that writes records in ``phi2`` order. The design
-       was worked through and reviewed (DR-17 to DR-20), but is not built at
-       this revision, because the store's drain adds up to seven cycles to
-       the search bound (DR-17).
+       was specified, modelled and built on a branch with four places and a
+       six-record store, and reviewed (DR-17 to DR-20). It is not taken at
+       this revision: the engine grew from 25,561 to 43,779 synthesized cells,
+       and the store's drain put a ``dr1_dense`` crossing 2 cycles over the
+       bound.
      - These four hits as a directed case, expecting the four records that
        the present rule gives.
      - open (run ``review`` shows the four records)
