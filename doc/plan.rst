@@ -690,13 +690,21 @@ Every flop becomes a scan flop (``SDFH``, which has only an inverted output,
 so the chains invert). Flops are swapped after the floorplan and stitched by
 location after global placement. The RTL has no scan logic beyond the ports.
 
-- The engine has two chains of about 2,900 flops each.
+- The engine has two chains of 3,155 flops each.
 - The top has 17 chains. Chains 0 to 15 are on ``clk``, and chain ``2e + c``
   is chain ``c`` of engine ``e`` followed by a sixteenth share of the top's
-  own core flops, about 420, so each is about 3,300 flops long. Chain 16 is
-  on ``fabric_clk`` and holds the fabric flops, about 150.
-- No chain ends on the first stage of a synchronizer.
-- At 100 MHz the longest chain shifts in about 33 us.
+  own core flops (682 or 683), so each is 3,837 or 3,838 flops long. Chain 16
+  is on ``fabric_clk`` and holds the 136 fabric flops. The counts are those
+  of run r07.
+- Each engine's ``scan_in`` pins are driven from the top's ``scan_in`` ports
+  as in the RTL. The top's share starts at the engine's ``scan_out`` pin and
+  ends at the chain's ``scan_out`` port, so no top flop stands ahead of an
+  engine and the engines' inputs compare equal to the RTL.
+- Each share is taken from the top's flops nearest its engine's scan pins and
+  is walked from the engine towards the scan ports.
+- No chain ends on the first stage of a synchronizer. Synchronizer flops are
+  stitched at the head of their share.
+- At 100 MHz the longest chain shifts in about 38 us.
 
 All resets inside are synchronous, so a reset synchronizer on a chain only
 changes a D input that the scan mux ignores during shift.
