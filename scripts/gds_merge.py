@@ -24,7 +24,72 @@ def fail(message):
     sys.exit(2)
 
 
-def draw_lef_pins(layout, cells, technology, lef_files):
+def read_connected_pins(def_file, masters):
+    """Pins of the named masters on a net that joins them to some other pin, by master."""
+    instances = {}
+    connected = {master: set() for master in masters}
+    section = None
+    statement = []
+    for line in open(def_file, errors="replace"):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("COMPONENTS", "NETS") and len(words) > 1:
+            section = words[0]
+            continue
+        if words[0] == "END":
+            section = None
+            continue
+        if section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in masters:
+            instances[words[1]] = words[2]
+        elif section == "NETS":
+            statement.extend(words)
+            if words[-1] != ";":
+                continue
+            ends = [(statement[index + 1], statement[index + 2]) for index in range(len(statement) - 3)
+                    if statement[index] == "(" and statement[index + 3] == ")"
+                    and not statement[index + 1].lstrip("-").isdigit() and statement[index + 1] != "*"]
+            statement = []
+            if len(ends) < 2:
+                continue
+            for instance, pin in ends:
+                if instance in instances:
+                    connected[instances[instance]].add(pin)
+    return connected
+
+
+def pin_names(lef_files, masters):
+    """Name of every LEF pin rectangle of the named masters, keyed by master, layer and box, and the
+    supply pins of each master."""
+    names = {}
+    supply = set()
+    for path in lef_files:
+        macro = pin = layer = None
+        for line in open(path, errors="replace"):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] if words[1] in masters else None
+            elif macro is None:
+                continue
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[:2] == ["END", macro]:
+                macro = None
+            elif pin is not None and words[:2] == ["END", pin]:
+                pin = None
+            elif pin is not None and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                supply.add((macro, pin))
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                box = tuple(round(float(word) * 1000) for word in words[-4:])
+                names[(macro, layer, box)] = pin
+    return names, supply
+
+
+def draw_lef_pins(layout, cells, technology, lef_files, def_file):
     options = technology.load_layout_options
     config = options.lefdef_config
     config.lef_files = [os.path.abspath(path) for path in lef_files[:1]]
@@ -51,13 +116,26 @@ def draw_lef_pins(layout, cells, technology, lef_files):
             fail(f"no drawing layer for the LEF pin layer {name}")
         targets[index] = layout.layer(layer_map.mapping(logical))
 
+    # A pin that no net reaches, such as an unread RAM output, is left out. Drawn alone it is a
+    # short stub narrower than the layer's least width, since no wire lands on it.
+    masters = {cell.name for cell in cells}
+    connected = read_connected_pins(def_file, masters)
+    names, supply = pin_names(lef_files[1:], masters)
     for cell in cells:
         abstract = abstracts.cell(cell.name)
         if abstract is None:
             fail(f"no LEF macro for {cell.name}")
         count = 0
         for source, target in targets.items():
+            layer = abstracts.get_info(source).name[: -len(suffix)]
             for shape in abstract.shapes(source).each():
+                box = shape.dbbox()
+                key = (cell.name, layer, tuple(round(value * 1000) for value in (box.left, box.bottom, box.right, box.top)))
+                pin = names.get(key)
+                if pin is None:
+                    fail(f"a pin shape of {cell.name} on {layer} at {box} has no LEF pin name")
+                if pin not in connected[cell.name] and (cell.name, pin) not in supply:
+                    continue
                 cell.shapes(target).insert(shape.dpolygon)
                 count += 1
         if count == 0:
@@ -129,7 +207,7 @@ def main():
     if missing:
         fail(f"no layout for {len(missing)} cell(s): {', '.join(sorted(missing)[:10])}")
     if drawn:
-        draw_lef_pins(layout, drawn, technology, args.lef)
+        draw_lef_pins(layout, drawn, technology, args.lef, args.def_file)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     layout.write(args.out)
