@@ -21,7 +21,7 @@ foreach name [lsort -dictionary $names] {
   if {[$box yMax] != [[$block getDieArea] yMax]} {
     error "port $name is not on the north edge"
   }
-  lappend lines [format "place_pin -pin_name {%s} -layer %s -location \[list %.3f \$north_pin_y\] -pin_size {%.3f %.3f}" \
+  lappend lines [format "place_pin -pin_name {%s} -layer %s -location \[list \[expr {%.3f + \$pin_shift}\] \$north_pin_y\] -pin_size {%.3f %.3f}" \
     $name [[$box getTechLayer] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
     [microns [$box getDX]] [microns [$box getDY]]]
 }

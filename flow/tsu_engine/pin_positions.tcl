@@ -1,315 +1,315 @@
 # Written by flow/tsu_engine/pin_freeze.tcl from the pins stage database; do not edit.
-place_pin -pin_name {cfg_addr[0]} -layer M5 -location [list 54.828 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[1]} -layer M5 -location [list 54.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[2]} -layer M5 -location [list 55.404 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[3]} -layer M5 -location [list 55.596 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[4]} -layer M5 -location [list 55.116 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[5]} -layer M5 -location [list 55.212 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[6]} -layer M5 -location [list 54.444 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[7]} -layer M5 -location [list 55.020 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[8]} -layer M5 -location [list 55.692 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_addr[9]} -layer M5 -location [list 55.500 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[0]} -layer M5 -location [list 58.380 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[1]} -layer M5 -location [list 58.284 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[2]} -layer M5 -location [list 57.612 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[3]} -layer M5 -location [list 56.556 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[4]} -layer M5 -location [list 59.340 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[5]} -layer M5 -location [list 59.148 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[6]} -layer M5 -location [list 58.476 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[7]} -layer M5 -location [list 59.436 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[8]} -layer M5 -location [list 58.956 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[9]} -layer M5 -location [list 53.292 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[10]} -layer M5 -location [list 59.052 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[11]} -layer M5 -location [list 57.708 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[12]} -layer M5 -location [list 54.636 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[13]} -layer M5 -location [list 55.308 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[14]} -layer M5 -location [list 57.324 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[15]} -layer M5 -location [list 57.132 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[16]} -layer M5 -location [list 47.916 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[17]} -layer M5 -location [list 46.956 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[18]} -layer M5 -location [list 47.052 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[19]} -layer M5 -location [list 46.188 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[20]} -layer M5 -location [list 44.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[21]} -layer M5 -location [list 45.036 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[22]} -layer M5 -location [list 45.132 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[23]} -layer M5 -location [list 45.900 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[24]} -layer M5 -location [list 48.012 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[25]} -layer M5 -location [list 48.780 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[26]} -layer M5 -location [list 49.644 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[27]} -layer M5 -location [list 50.508 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[28]} -layer M5 -location [list 51.276 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[29]} -layer M5 -location [list 52.524 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[30]} -layer M5 -location [list 52.044 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_rdata[31]} -layer M5 -location [list 53.388 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_select} -layer M5 -location [list 57.036 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_valid} -layer M5 -location [list 56.460 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[0]} -layer M5 -location [list 58.572 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[1]} -layer M5 -location [list 40.236 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[2]} -layer M5 -location [list 59.532 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[3]} -layer M5 -location [list 58.860 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[4]} -layer M5 -location [list 59.244 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[5]} -layer M5 -location [list 59.628 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[6]} -layer M5 -location [list 42.156 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[7]} -layer M5 -location [list 42.636 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[8]} -layer M5 -location [list 41.676 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[9]} -layer M5 -location [list 41.388 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[10]} -layer M5 -location [list 42.252 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[11]} -layer M5 -location [list 54.156 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[12]} -layer M5 -location [list 58.668 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[13]} -layer M5 -location [list 41.292 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[14]} -layer M5 -location [list 58.188 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[15]} -layer M5 -location [list 56.268 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[16]} -layer M5 -location [list 68.460 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[17]} -layer M5 -location [list 68.364 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[18]} -layer M5 -location [list 68.268 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[19]} -layer M5 -location [list 68.172 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[20]} -layer M5 -location [list 68.076 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[21]} -layer M5 -location [list 34.668 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[22]} -layer M5 -location [list 34.572 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[23]} -layer M5 -location [list 34.476 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[24]} -layer M5 -location [list 34.380 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[25]} -layer M5 -location [list 34.284 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[26]} -layer M5 -location [list 34.188 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[27]} -layer M5 -location [list 34.092 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[28]} -layer M5 -location [list 33.996 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[29]} -layer M5 -location [list 33.900 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[30]} -layer M5 -location [list 33.804 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_wdata[31]} -layer M5 -location [list 33.708 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {cfg_write} -layer M5 -location [list 56.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {clk} -layer M5 -location [list 71.436 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_lost} -layer M5 -location [list 78.636 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[0]} -layer M5 -location [list 76.716 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[1]} -layer M5 -location [list 75.372 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[2]} -layer M5 -location [list 71.532 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[3]} -layer M5 -location [list 71.916 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[4]} -layer M5 -location [list 78.540 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[5]} -layer M5 -location [list 77.964 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[6]} -layer M5 -location [list 72.684 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_number[7]} -layer M5 -location [list 74.028 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {crossing_valid} -layer M5 -location [list 78.444 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[0]} -layer M5 -location [list 17.484 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[1]} -layer M5 -location [list 17.580 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[2]} -layer M5 -location [list 17.196 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[3]} -layer M5 -location [list 16.812 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[4]} -layer M5 -location [list 16.524 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[5]} -layer M5 -location [list 15.756 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[6]} -layer M5 -location [list 15.180 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[7]} -layer M5 -location [list 14.412 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[8]} -layer M5 -location [list 13.836 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[9]} -layer M5 -location [list 13.548 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[10]} -layer M5 -location [list 13.452 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[11]} -layer M5 -location [list 14.124 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[12]} -layer M5 -location [list 14.316 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[13]} -layer M5 -location [list 11.532 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[14]} -layer M5 -location [list 11.052 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[15]} -layer M5 -location [list 10.956 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[16]} -layer M5 -location [list 9.996 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[17]} -layer M5 -location [list 9.804 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[18]} -layer M5 -location [list 9.324 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[19]} -layer M5 -location [list 9.420 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[20]} -layer M5 -location [list 9.612 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[21]} -layer M5 -location [list 10.092 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[22]} -layer M5 -location [list 11.244 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[23]} -layer M5 -location [list 11.820 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[24]} -layer M5 -location [list 12.300 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[25]} -layer M5 -location [list 17.772 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[26]} -layer M5 -location [list 17.676 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[27]} -layer M5 -location [list 17.388 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[28]} -layer M5 -location [list 17.292 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[29]} -layer M5 -location [list 2.028 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[30]} -layer M5 -location [list 17.100 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[31]} -layer M5 -location [list 17.004 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[32]} -layer M5 -location [list 18.252 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[33]} -layer M5 -location [list 18.444 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[34]} -layer M5 -location [list 18.636 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[35]} -layer M5 -location [list 19.308 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[36]} -layer M5 -location [list 19.596 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[37]} -layer M5 -location [list 20.076 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[38]} -layer M5 -location [list 20.652 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[39]} -layer M5 -location [list 20.364 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[40]} -layer M5 -location [list 20.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[41]} -layer M5 -location [list 20.460 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[42]} -layer M5 -location [list 20.748 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[43]} -layer M5 -location [list 20.556 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[44]} -layer M5 -location [list 20.172 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[45]} -layer M5 -location [list 17.868 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[46]} -layer M5 -location [list 17.964 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[47]} -layer M5 -location [list 18.060 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[48]} -layer M5 -location [list 18.156 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[49]} -layer M5 -location [list 18.348 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[50]} -layer M5 -location [list 18.540 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[51]} -layer M5 -location [list 18.732 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[52]} -layer M5 -location [list 18.828 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[53]} -layer M5 -location [list 18.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[54]} -layer M5 -location [list 19.020 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[55]} -layer M5 -location [list 19.116 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[56]} -layer M5 -location [list 19.212 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[57]} -layer M5 -location [list 25.068 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[58]} -layer M5 -location [list 24.876 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[59]} -layer M5 -location [list 23.916 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[60]} -layer M5 -location [list 23.820 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[61]} -layer M5 -location [list 33.516 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[62]} -layer M5 -location [list 23.340 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[63]} -layer M5 -location [list 23.148 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[64]} -layer M5 -location [list 117.420 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[65]} -layer M5 -location [list 117.228 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[66]} -layer M5 -location [list 117.324 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[67]} -layer M5 -location [list 117.516 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[68]} -layer M5 -location [list 117.612 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[69]} -layer M5 -location [list 118.188 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[70]} -layer M5 -location [list 118.572 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[71]} -layer M5 -location [list 119.340 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[72]} -layer M5 -location [list 120.012 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[73]} -layer M5 -location [list 120.396 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[74]} -layer M5 -location [list 120.492 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[75]} -layer M5 -location [list 120.588 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[76]} -layer M5 -location [list 120.300 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[77]} -layer M5 -location [list 123.756 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[78]} -layer M5 -location [list 124.620 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[79]} -layer M5 -location [list 124.812 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[80]} -layer M5 -location [list 125.100 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[81]} -layer M5 -location [list 124.908 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[82]} -layer M5 -location [list 124.140 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[83]} -layer M5 -location [list 122.700 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[84]} -layer M5 -location [list 122.604 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[85]} -layer M5 -location [list 121.932 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[86]} -layer M5 -location [list 120.876 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[87]} -layer M5 -location [list 120.780 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[88]} -layer M5 -location [list 120.972 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[89]} -layer M5 -location [list 115.308 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[90]} -layer M5 -location [list 115.500 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[91]} -layer M5 -location [list 116.460 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[92]} -layer M5 -location [list 116.076 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[93]} -layer M5 -location [list 111.660 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[94]} -layer M5 -location [list 114.828 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[95]} -layer M5 -location [list 114.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[96]} -layer M5 -location [list 127.500 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[97]} -layer M5 -location [list 127.308 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[98]} -layer M5 -location [list 127.116 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[99]} -layer M5 -location [list 126.732 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[100]} -layer M5 -location [list 126.252 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[101]} -layer M5 -location [list 126.060 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[102]} -layer M5 -location [list 125.292 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[103]} -layer M5 -location [list 125.388 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[104]} -layer M5 -location [list 125.484 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[105]} -layer M5 -location [list 125.580 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[106]} -layer M5 -location [list 125.676 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[107]} -layer M5 -location [list 125.772 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[108]} -layer M5 -location [list 125.868 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[109]} -layer M5 -location [list 128.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[110]} -layer M5 -location [list 129.036 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[111]} -layer M5 -location [list 129.228 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[112]} -layer M5 -location [list 129.900 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[113]} -layer M5 -location [list 130.092 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[114]} -layer M5 -location [list 129.708 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[115]} -layer M5 -location [list 129.132 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[116]} -layer M5 -location [list 128.844 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[117]} -layer M5 -location [list 127.884 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[118]} -layer M5 -location [list 127.404 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[119]} -layer M5 -location [list 127.020 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[120]} -layer M5 -location [list 127.212 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[121]} -layer M5 -location [list 125.964 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[122]} -layer M5 -location [list 126.156 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[123]} -layer M5 -location [list 126.348 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[124]} -layer M5 -location [list 126.444 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[125]} -layer M5 -location [list 138.540 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[126]} -layer M5 -location [list 126.540 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_data[127]} -layer M5 -location [list 126.636 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[0]} -layer M5 -location [list 16.908 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[1]} -layer M5 -location [list 22.860 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[2]} -layer M5 -location [list 115.692 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_last[3]} -layer M5 -location [list 126.828 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[0]} -layer M5 -location [list 16.716 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[1]} -layer M5 -location [list 22.764 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[2]} -layer M5 -location [list 115.212 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {hit_valid[3]} -layer M5 -location [list 126.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {load_ready[0]} -layer M5 -location [list 71.628 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {load_ready[1]} -layer M5 -location [list 71.724 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {rst_n} -layer M5 -location [list 71.820 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {scan_en} -layer M5 -location [list 72.204 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[0]} -layer M5 -location [list 78.252 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {scan_in[1]} -layer M5 -location [list 78.156 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[0]} -layer M5 -location [list 72.012 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {scan_out[1]} -layer M5 -location [list 72.108 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[0]} -layer M5 -location [list 81.420 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[1]} -layer M5 -location [list 80.556 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[2]} -layer M5 -location [list 78.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[3]} -layer M5 -location [list 79.308 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[4]} -layer M5 -location [list 84.972 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[5]} -layer M5 -location [list 82.572 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[6]} -layer M5 -location [list 80.364 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[7]} -layer M5 -location [list 80.460 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[8]} -layer M5 -location [list 80.748 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[9]} -layer M5 -location [list 80.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[10]} -layer M5 -location [list 78.732 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[11]} -layer M5 -location [list 106.668 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[12]} -layer M5 -location [list 101.100 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[13]} -layer M5 -location [list 98.220 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[14]} -layer M5 -location [list 106.476 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[15]} -layer M5 -location [list 100.620 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[16]} -layer M5 -location [list 103.500 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[17]} -layer M5 -location [list 105.132 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[18]} -layer M5 -location [list 108.300 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[19]} -layer M5 -location [list 101.772 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[20]} -layer M5 -location [list 100.044 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[21]} -layer M5 -location [list 108.492 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[22]} -layer M5 -location [list 107.436 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[23]} -layer M5 -location [list 108.396 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[24]} -layer M5 -location [list 102.348 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[25]} -layer M5 -location [list 106.188 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[26]} -layer M5 -location [list 86.508 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[27]} -layer M5 -location [list 86.604 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[28]} -layer M5 -location [list 83.628 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[29]} -layer M5 -location [list 78.828 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[30]} -layer M5 -location [list 95.148 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[31]} -layer M5 -location [list 97.356 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[32]} -layer M5 -location [list 104.172 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[33]} -layer M5 -location [list 92.268 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[34]} -layer M5 -location [list 79.020 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[35]} -layer M5 -location [list 80.652 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[36]} -layer M5 -location [list 79.116 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[37]} -layer M5 -location [list 98.700 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[38]} -layer M5 -location [list 79.212 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[39]} -layer M5 -location [list 80.844 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[40]} -layer M5 -location [list 79.404 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[41]} -layer M5 -location [list 79.500 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[42]} -layer M5 -location [list 79.596 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[43]} -layer M5 -location [list 79.692 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[44]} -layer M5 -location [list 79.884 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[45]} -layer M5 -location [list 79.788 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[46]} -layer M5 -location [list 79.980 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[47]} -layer M5 -location [list 80.076 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[48]} -layer M5 -location [list 80.172 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[49]} -layer M5 -location [list 80.268 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[50]} -layer M5 -location [list 82.380 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[51]} -layer M5 -location [list 83.916 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[52]} -layer M5 -location [list 87.660 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[53]} -layer M5 -location [list 90.348 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[54]} -layer M5 -location [list 92.172 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[55]} -layer M5 -location [list 99.180 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[56]} -layer M5 -location [list 87.564 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[57]} -layer M5 -location [list 85.836 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[58]} -layer M5 -location [list 95.820 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[59]} -layer M5 -location [list 92.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[60]} -layer M5 -location [list 82.092 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[61]} -layer M5 -location [list 85.068 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[62]} -layer M5 -location [list 96.972 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[63]} -layer M5 -location [list 106.764 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[64]} -layer M5 -location [list 89.292 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[65]} -layer M5 -location [list 97.068 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[66]} -layer M5 -location [list 105.228 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[67]} -layer M5 -location [list 106.860 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[68]} -layer M5 -location [list 93.420 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[69]} -layer M5 -location [list 100.716 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[70]} -layer M5 -location [list 92.844 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[71]} -layer M5 -location [list 90.924 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[72]} -layer M5 -location [list 89.484 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[73]} -layer M5 -location [list 94.380 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[74]} -layer M5 -location [list 89.580 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[75]} -layer M5 -location [list 104.940 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[76]} -layer M5 -location [list 107.244 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[77]} -layer M5 -location [list 108.780 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[78]} -layer M5 -location [list 108.876 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_data[79]} -layer M5 -location [list 107.724 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_ready} -layer M5 -location [list 81.036 $north_pin_y] -pin_size {0.024 0.084}
-place_pin -pin_name {seed_valid} -layer M5 -location [list 81.132 $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[0]} -layer M5 -location [list [expr {54.828 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[1]} -layer M5 -location [list [expr {54.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[2]} -layer M5 -location [list [expr {55.404 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[3]} -layer M5 -location [list [expr {55.596 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[4]} -layer M5 -location [list [expr {55.116 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[5]} -layer M5 -location [list [expr {55.212 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[6]} -layer M5 -location [list [expr {54.444 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[7]} -layer M5 -location [list [expr {55.020 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[8]} -layer M5 -location [list [expr {55.692 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_addr[9]} -layer M5 -location [list [expr {55.500 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[0]} -layer M5 -location [list [expr {58.380 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[1]} -layer M5 -location [list [expr {58.284 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[2]} -layer M5 -location [list [expr {57.612 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[3]} -layer M5 -location [list [expr {56.556 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[4]} -layer M5 -location [list [expr {59.340 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[5]} -layer M5 -location [list [expr {59.148 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[6]} -layer M5 -location [list [expr {58.476 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[7]} -layer M5 -location [list [expr {59.436 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[8]} -layer M5 -location [list [expr {58.956 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[9]} -layer M5 -location [list [expr {53.292 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[10]} -layer M5 -location [list [expr {59.052 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[11]} -layer M5 -location [list [expr {57.708 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[12]} -layer M5 -location [list [expr {54.636 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[13]} -layer M5 -location [list [expr {55.308 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[14]} -layer M5 -location [list [expr {57.324 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[15]} -layer M5 -location [list [expr {57.132 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[16]} -layer M5 -location [list [expr {47.916 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[17]} -layer M5 -location [list [expr {46.956 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[18]} -layer M5 -location [list [expr {47.052 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[19]} -layer M5 -location [list [expr {46.188 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[20]} -layer M5 -location [list [expr {44.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[21]} -layer M5 -location [list [expr {45.036 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[22]} -layer M5 -location [list [expr {45.132 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[23]} -layer M5 -location [list [expr {45.900 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[24]} -layer M5 -location [list [expr {48.012 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[25]} -layer M5 -location [list [expr {48.780 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[26]} -layer M5 -location [list [expr {49.644 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[27]} -layer M5 -location [list [expr {50.508 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[28]} -layer M5 -location [list [expr {51.276 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[29]} -layer M5 -location [list [expr {52.524 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[30]} -layer M5 -location [list [expr {52.044 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_rdata[31]} -layer M5 -location [list [expr {53.388 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_select} -layer M5 -location [list [expr {57.036 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_valid} -layer M5 -location [list [expr {56.460 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[0]} -layer M5 -location [list [expr {58.572 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[1]} -layer M5 -location [list [expr {40.236 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[2]} -layer M5 -location [list [expr {59.532 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[3]} -layer M5 -location [list [expr {58.860 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[4]} -layer M5 -location [list [expr {59.244 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[5]} -layer M5 -location [list [expr {59.628 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[6]} -layer M5 -location [list [expr {42.156 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[7]} -layer M5 -location [list [expr {42.636 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[8]} -layer M5 -location [list [expr {41.676 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[9]} -layer M5 -location [list [expr {41.388 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[10]} -layer M5 -location [list [expr {42.252 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[11]} -layer M5 -location [list [expr {54.156 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[12]} -layer M5 -location [list [expr {58.668 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[13]} -layer M5 -location [list [expr {41.292 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[14]} -layer M5 -location [list [expr {58.188 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[15]} -layer M5 -location [list [expr {56.268 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[16]} -layer M5 -location [list [expr {68.460 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[17]} -layer M5 -location [list [expr {68.364 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[18]} -layer M5 -location [list [expr {68.268 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[19]} -layer M5 -location [list [expr {68.172 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[20]} -layer M5 -location [list [expr {68.076 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[21]} -layer M5 -location [list [expr {34.668 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[22]} -layer M5 -location [list [expr {34.572 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[23]} -layer M5 -location [list [expr {34.476 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[24]} -layer M5 -location [list [expr {34.380 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[25]} -layer M5 -location [list [expr {34.284 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[26]} -layer M5 -location [list [expr {34.188 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[27]} -layer M5 -location [list [expr {34.092 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[28]} -layer M5 -location [list [expr {33.996 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[29]} -layer M5 -location [list [expr {33.900 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[30]} -layer M5 -location [list [expr {33.804 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_wdata[31]} -layer M5 -location [list [expr {33.708 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {cfg_write} -layer M5 -location [list [expr {56.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {clk} -layer M5 -location [list [expr {71.436 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_lost} -layer M5 -location [list [expr {78.636 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[0]} -layer M5 -location [list [expr {76.716 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[1]} -layer M5 -location [list [expr {75.372 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[2]} -layer M5 -location [list [expr {71.532 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[3]} -layer M5 -location [list [expr {71.916 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[4]} -layer M5 -location [list [expr {78.540 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[5]} -layer M5 -location [list [expr {77.964 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[6]} -layer M5 -location [list [expr {72.684 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_number[7]} -layer M5 -location [list [expr {74.028 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {crossing_valid} -layer M5 -location [list [expr {78.444 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[0]} -layer M5 -location [list [expr {17.484 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[1]} -layer M5 -location [list [expr {17.580 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[2]} -layer M5 -location [list [expr {17.196 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[3]} -layer M5 -location [list [expr {16.812 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[4]} -layer M5 -location [list [expr {16.524 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[5]} -layer M5 -location [list [expr {15.756 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[6]} -layer M5 -location [list [expr {15.180 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[7]} -layer M5 -location [list [expr {14.412 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[8]} -layer M5 -location [list [expr {13.836 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[9]} -layer M5 -location [list [expr {13.548 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[10]} -layer M5 -location [list [expr {13.452 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[11]} -layer M5 -location [list [expr {14.124 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[12]} -layer M5 -location [list [expr {14.316 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[13]} -layer M5 -location [list [expr {11.532 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[14]} -layer M5 -location [list [expr {11.052 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[15]} -layer M5 -location [list [expr {10.956 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[16]} -layer M5 -location [list [expr {9.996 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[17]} -layer M5 -location [list [expr {9.804 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[18]} -layer M5 -location [list [expr {9.324 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[19]} -layer M5 -location [list [expr {9.420 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[20]} -layer M5 -location [list [expr {9.612 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[21]} -layer M5 -location [list [expr {10.092 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[22]} -layer M5 -location [list [expr {11.244 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[23]} -layer M5 -location [list [expr {11.820 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[24]} -layer M5 -location [list [expr {12.300 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[25]} -layer M5 -location [list [expr {17.772 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[26]} -layer M5 -location [list [expr {17.676 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[27]} -layer M5 -location [list [expr {17.388 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[28]} -layer M5 -location [list [expr {17.292 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[29]} -layer M5 -location [list [expr {2.028 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[30]} -layer M5 -location [list [expr {17.100 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[31]} -layer M5 -location [list [expr {17.004 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[32]} -layer M5 -location [list [expr {18.252 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[33]} -layer M5 -location [list [expr {18.444 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[34]} -layer M5 -location [list [expr {18.636 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[35]} -layer M5 -location [list [expr {19.308 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[36]} -layer M5 -location [list [expr {19.596 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[37]} -layer M5 -location [list [expr {20.076 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[38]} -layer M5 -location [list [expr {20.652 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[39]} -layer M5 -location [list [expr {20.364 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[40]} -layer M5 -location [list [expr {20.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[41]} -layer M5 -location [list [expr {20.460 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[42]} -layer M5 -location [list [expr {20.748 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[43]} -layer M5 -location [list [expr {20.556 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[44]} -layer M5 -location [list [expr {20.172 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[45]} -layer M5 -location [list [expr {17.868 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[46]} -layer M5 -location [list [expr {17.964 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[47]} -layer M5 -location [list [expr {18.060 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[48]} -layer M5 -location [list [expr {18.156 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[49]} -layer M5 -location [list [expr {18.348 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[50]} -layer M5 -location [list [expr {18.540 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[51]} -layer M5 -location [list [expr {18.732 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[52]} -layer M5 -location [list [expr {18.828 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[53]} -layer M5 -location [list [expr {18.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[54]} -layer M5 -location [list [expr {19.020 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[55]} -layer M5 -location [list [expr {19.116 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[56]} -layer M5 -location [list [expr {19.212 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[57]} -layer M5 -location [list [expr {25.068 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[58]} -layer M5 -location [list [expr {24.876 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[59]} -layer M5 -location [list [expr {23.916 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[60]} -layer M5 -location [list [expr {23.820 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[61]} -layer M5 -location [list [expr {33.516 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[62]} -layer M5 -location [list [expr {23.340 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[63]} -layer M5 -location [list [expr {23.148 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[64]} -layer M5 -location [list [expr {117.420 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[65]} -layer M5 -location [list [expr {117.228 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[66]} -layer M5 -location [list [expr {117.324 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[67]} -layer M5 -location [list [expr {117.516 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[68]} -layer M5 -location [list [expr {117.612 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[69]} -layer M5 -location [list [expr {118.188 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[70]} -layer M5 -location [list [expr {118.572 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[71]} -layer M5 -location [list [expr {119.340 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[72]} -layer M5 -location [list [expr {120.012 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[73]} -layer M5 -location [list [expr {120.396 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[74]} -layer M5 -location [list [expr {120.492 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[75]} -layer M5 -location [list [expr {120.588 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[76]} -layer M5 -location [list [expr {120.300 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[77]} -layer M5 -location [list [expr {123.756 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[78]} -layer M5 -location [list [expr {124.620 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[79]} -layer M5 -location [list [expr {124.812 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[80]} -layer M5 -location [list [expr {125.100 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[81]} -layer M5 -location [list [expr {124.908 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[82]} -layer M5 -location [list [expr {124.140 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[83]} -layer M5 -location [list [expr {122.700 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[84]} -layer M5 -location [list [expr {122.604 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[85]} -layer M5 -location [list [expr {121.932 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[86]} -layer M5 -location [list [expr {120.876 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[87]} -layer M5 -location [list [expr {120.780 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[88]} -layer M5 -location [list [expr {120.972 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[89]} -layer M5 -location [list [expr {115.308 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[90]} -layer M5 -location [list [expr {115.500 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[91]} -layer M5 -location [list [expr {116.460 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[92]} -layer M5 -location [list [expr {116.076 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[93]} -layer M5 -location [list [expr {111.660 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[94]} -layer M5 -location [list [expr {114.828 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[95]} -layer M5 -location [list [expr {114.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[96]} -layer M5 -location [list [expr {127.500 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[97]} -layer M5 -location [list [expr {127.308 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[98]} -layer M5 -location [list [expr {127.116 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[99]} -layer M5 -location [list [expr {126.732 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[100]} -layer M5 -location [list [expr {126.252 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[101]} -layer M5 -location [list [expr {126.060 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[102]} -layer M5 -location [list [expr {125.292 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[103]} -layer M5 -location [list [expr {125.388 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[104]} -layer M5 -location [list [expr {125.484 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[105]} -layer M5 -location [list [expr {125.580 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[106]} -layer M5 -location [list [expr {125.676 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[107]} -layer M5 -location [list [expr {125.772 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[108]} -layer M5 -location [list [expr {125.868 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[109]} -layer M5 -location [list [expr {128.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[110]} -layer M5 -location [list [expr {129.036 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[111]} -layer M5 -location [list [expr {129.228 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[112]} -layer M5 -location [list [expr {129.900 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[113]} -layer M5 -location [list [expr {130.092 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[114]} -layer M5 -location [list [expr {129.708 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[115]} -layer M5 -location [list [expr {129.132 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[116]} -layer M5 -location [list [expr {128.844 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[117]} -layer M5 -location [list [expr {127.884 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[118]} -layer M5 -location [list [expr {127.404 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[119]} -layer M5 -location [list [expr {127.020 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[120]} -layer M5 -location [list [expr {127.212 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[121]} -layer M5 -location [list [expr {125.964 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[122]} -layer M5 -location [list [expr {126.156 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[123]} -layer M5 -location [list [expr {126.348 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[124]} -layer M5 -location [list [expr {126.444 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[125]} -layer M5 -location [list [expr {138.540 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[126]} -layer M5 -location [list [expr {126.540 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_data[127]} -layer M5 -location [list [expr {126.636 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[0]} -layer M5 -location [list [expr {16.908 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[1]} -layer M5 -location [list [expr {22.860 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[2]} -layer M5 -location [list [expr {115.692 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_last[3]} -layer M5 -location [list [expr {126.828 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[0]} -layer M5 -location [list [expr {16.716 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[1]} -layer M5 -location [list [expr {22.764 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[2]} -layer M5 -location [list [expr {115.212 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {hit_valid[3]} -layer M5 -location [list [expr {126.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {load_ready[0]} -layer M5 -location [list [expr {71.628 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {load_ready[1]} -layer M5 -location [list [expr {71.724 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {rst_n} -layer M5 -location [list [expr {71.820 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_en} -layer M5 -location [list [expr {72.204 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_in[0]} -layer M5 -location [list [expr {78.252 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_in[1]} -layer M5 -location [list [expr {78.156 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_out[0]} -layer M5 -location [list [expr {72.012 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {scan_out[1]} -layer M5 -location [list [expr {72.108 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[0]} -layer M5 -location [list [expr {81.420 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[1]} -layer M5 -location [list [expr {80.556 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[2]} -layer M5 -location [list [expr {78.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[3]} -layer M5 -location [list [expr {79.308 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[4]} -layer M5 -location [list [expr {84.972 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[5]} -layer M5 -location [list [expr {82.572 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[6]} -layer M5 -location [list [expr {80.364 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[7]} -layer M5 -location [list [expr {80.460 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[8]} -layer M5 -location [list [expr {80.748 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[9]} -layer M5 -location [list [expr {80.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[10]} -layer M5 -location [list [expr {78.732 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[11]} -layer M5 -location [list [expr {106.668 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[12]} -layer M5 -location [list [expr {101.100 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[13]} -layer M5 -location [list [expr {98.220 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[14]} -layer M5 -location [list [expr {106.476 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[15]} -layer M5 -location [list [expr {100.620 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[16]} -layer M5 -location [list [expr {103.500 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[17]} -layer M5 -location [list [expr {105.132 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[18]} -layer M5 -location [list [expr {108.300 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[19]} -layer M5 -location [list [expr {101.772 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[20]} -layer M5 -location [list [expr {100.044 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[21]} -layer M5 -location [list [expr {108.492 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[22]} -layer M5 -location [list [expr {107.436 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[23]} -layer M5 -location [list [expr {108.396 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[24]} -layer M5 -location [list [expr {102.348 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[25]} -layer M5 -location [list [expr {106.188 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[26]} -layer M5 -location [list [expr {86.508 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[27]} -layer M5 -location [list [expr {86.604 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[28]} -layer M5 -location [list [expr {83.628 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[29]} -layer M5 -location [list [expr {78.828 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[30]} -layer M5 -location [list [expr {95.148 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[31]} -layer M5 -location [list [expr {97.356 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[32]} -layer M5 -location [list [expr {104.172 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[33]} -layer M5 -location [list [expr {92.268 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[34]} -layer M5 -location [list [expr {79.020 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[35]} -layer M5 -location [list [expr {80.652 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[36]} -layer M5 -location [list [expr {79.116 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[37]} -layer M5 -location [list [expr {98.700 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[38]} -layer M5 -location [list [expr {79.212 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[39]} -layer M5 -location [list [expr {80.844 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[40]} -layer M5 -location [list [expr {79.404 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[41]} -layer M5 -location [list [expr {79.500 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[42]} -layer M5 -location [list [expr {79.596 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[43]} -layer M5 -location [list [expr {79.692 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[44]} -layer M5 -location [list [expr {79.884 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[45]} -layer M5 -location [list [expr {79.788 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[46]} -layer M5 -location [list [expr {79.980 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[47]} -layer M5 -location [list [expr {80.076 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[48]} -layer M5 -location [list [expr {80.172 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[49]} -layer M5 -location [list [expr {80.268 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[50]} -layer M5 -location [list [expr {82.380 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[51]} -layer M5 -location [list [expr {83.916 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[52]} -layer M5 -location [list [expr {87.660 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[53]} -layer M5 -location [list [expr {90.348 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[54]} -layer M5 -location [list [expr {92.172 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[55]} -layer M5 -location [list [expr {99.180 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[56]} -layer M5 -location [list [expr {87.564 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[57]} -layer M5 -location [list [expr {85.836 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[58]} -layer M5 -location [list [expr {95.820 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[59]} -layer M5 -location [list [expr {92.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[60]} -layer M5 -location [list [expr {82.092 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[61]} -layer M5 -location [list [expr {85.068 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[62]} -layer M5 -location [list [expr {96.972 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[63]} -layer M5 -location [list [expr {106.764 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[64]} -layer M5 -location [list [expr {89.292 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[65]} -layer M5 -location [list [expr {97.068 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[66]} -layer M5 -location [list [expr {105.228 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[67]} -layer M5 -location [list [expr {106.860 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[68]} -layer M5 -location [list [expr {93.420 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[69]} -layer M5 -location [list [expr {100.716 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[70]} -layer M5 -location [list [expr {92.844 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[71]} -layer M5 -location [list [expr {90.924 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[72]} -layer M5 -location [list [expr {89.484 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[73]} -layer M5 -location [list [expr {94.380 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[74]} -layer M5 -location [list [expr {89.580 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[75]} -layer M5 -location [list [expr {104.940 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[76]} -layer M5 -location [list [expr {107.244 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[77]} -layer M5 -location [list [expr {108.780 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[78]} -layer M5 -location [list [expr {108.876 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_data[79]} -layer M5 -location [list [expr {107.724 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_ready} -layer M5 -location [list [expr {81.036 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}
+place_pin -pin_name {seed_valid} -layer M5 -location [list [expr {81.132 + $pin_shift}] $north_pin_y] -pin_size {0.024 0.084}

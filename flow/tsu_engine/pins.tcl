@@ -12,7 +12,19 @@ set block [ord::get_db_block]
 # register port west of the clock at the middle, then control, seeds and lanes 2 and 3 east of it.
 # Any new placement of the RAMs would move them. pin_freeze.tcl writes the file from a pins database.
 # Each pin keeps its x and sits on the north edge of the present outline, which follows the cell area.
+# The whole row moves by whole M5 tracks so that the clock stays at the middle of the edge.
 set north_pin_y [expr {[microns [[$block getDieArea] yMax]] - 0.084 / 2}]
+set handle [open flow/tsu_engine/pin_positions.tcl]
+set positions [read $handle]
+close $handle
+if {![regexp {pin_name \{clk\} -layer M5 -location \[list \[expr \{([0-9.]+)} $positions -> frozen_clock_x]} {
+  error "no frozen position for clk"
+}
+set die [$block getDieArea]
+set edge_middle [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set m5_pitch 0.048
+set pin_shift [expr {round(($edge_middle - $frozen_clock_x) / $m5_pitch) * $m5_pitch}]
+puts [format "frozen pins moved %.3f um east" $pin_shift]
 source flow/tsu_engine/pin_positions.tcl
 
 set signal_ports 0
