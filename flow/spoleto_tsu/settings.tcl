@@ -22,7 +22,7 @@ set notch_pin_inset 0.072            ;# more than the M4 and M5 line end keep-ou
 # POWER
 set rail_width 0.018
 set m7_strap_width 0.544              ;# over the engines
-set m7_strap_spacing 0.544
+set m7_strap_spacing 0.096             ;# as the engine's own M6 pairs
 set engine_m7_pitch 5.4
 set m7_strap_pitch 10.8              ;# two rail pairs in each period
 set m7_rail_strap_width 0.288
