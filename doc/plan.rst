@@ -716,20 +716,42 @@ Power grid
 
 - The engine has M1 rails, with M5 straps at a 2.7 um pitch and M6 straps at
   5.4 um over the whole block, and a denser macro grid over each RAM. The
-  M6 straps are the supply pins of the engine. Run r05 measured 0.64% drop
-  on VDD and 0.66% on VSS against 0.7%.
-- The top has M7 straps that join the engines' M6 straps, and an M8 and M9
-  mesh fed at the chip's bumps.
+  M6 straps (0.288 um, a VDD and a VSS strap every 5.4 um) are the supply
+  pins of the engine. Run r07 measured 0.43% drop on VDD and 0.45% on VSS
+  against 0.7%.
+- The top's M8 and M9 carry power alone: 1.7 um straps of each net every
+  5.4 um, fed at the chip's bumps on M9.
+- Over each engine, M7 holds a VDD and VSS pair of 0.544 um straps, 0.096 um
+  apart, every 5.4 um, the engine's own strap pitch, and one pair straddles
+  the engine's centre line. Each strap joins every M6 pin strap of its net
+  below and every M8 strap of its net above.
+- In the channels and strips, M7 holds two pairs of 0.288 um straps in every
+  10.8 um. One pair lies just inside the left edge of both vertical channels
+  and one just inside their right edge, so every row of a channel is fed
+  from both ends. The M1 rails rise to these straps through stacks with a
+  single V1 cut, as in the engine.
 
 The static drop limit of 2% is shared as 0.7% in the engine and 1.3% at the
 top, because the drops of the two levels add. The engine gets the smaller
 share because its straps compete with its signals on M5 and M6, while M8 and
-M9 at the top carry power alone. The eight SRAMs, counted at 1.2 mW each,
-are a large part of the load of an engine on the grid. Note that the
-sign-off adds those 1.2 mW to the 2.5 mW that the RAM's Liberty gives at the
-workload's activity, so each RAM is drawn at 3.7 mW there, and the measured
-drop is the higher for it. Strap pitches and widths
-are chosen in the layout scripts, with their reasons there.
+M9 at the top carry power alone. Each RAM counts at its Liberty power, about
+2.5 mW at full clock activity, which covers the target of 1.2 mW per SRAM.
+An engine then draws 28.7 mW (41 mA at 0.7 V), of which the eight RAMs take
+20.0 mW (run r07).
+
+We size the top's M7 from how the drop analysis draws an engine. It takes
+the engine's current at the middle of each of its 13 M6 pin straps per net,
+3.2 mA each, and a 0.288 um M6 strap has 1.3 ohm per um. The centre pair
+leaves 0.32 um between that point and the nearest strap of each net, about
+1.1 mV on each net. With pairs every 10.8 um, as in run r06, the nearest
+VDD strap was 3.5 um away and its share dropped 12.3 mV there.
+
+The rails of a vertical channel are 9.5 um long between the engines' halos,
+and 0.018 um of M1 has 70 ohm per um. A clock buffer of 21 uA at the far end
+of a rail fed from one edge drops 11.6 mV (run r06). Fed from both edges,
+no cell lies more than 2.1 um beyond the last strap, which gives 3.1 mV for
+the same buffer. Rail stacks within 0.2 um of a block pin are removed,
+because the router cannot reach the pin past their landings.
 
 Open items
 ----------
