@@ -132,6 +132,17 @@ the fix.
      - 801
      - 
      - `r06_top_routing`_
+   * - r07
+     - 6ce117f
+     - top
+     - sign-off, slack and electrical only
+     - +150.5
+     - 0
+     - +9.2
+     - 10 tracks
+     - not run (0 router markers)
+     - 87,828
+     - `r07_top_buffers`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -139,3 +150,4 @@ the fix.
 .. _r04_scan_stitched: r04_scan_stitched.rst
 .. _r05_engine_layout: r05_engine_layout.rst
 .. _r06_top_routing: r06_top_routing.rst
+.. _r07_top_buffers: r07_top_buffers.rst

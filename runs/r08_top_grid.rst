@@ -1,4 +1,4 @@
-r07: the top's grid meets its drop share
+r08: the top's grid meets its drop share
 ========================================
 
 This run rebuilds the top's power grid from the voltage maps of run r06 and
@@ -73,8 +73,8 @@ after a whole run of the engine's sign-off, which passed every check but
 
    * - figure
      - r06
-     - r07 A
-     - r07 B
+     - r08 A
+     - r08 B
    * - power (sign-off)
      - 327.7 mW
      - 250.9 mW
@@ -135,7 +135,7 @@ column's centre line lies 1 um from a VDD bump and the others 19 to 21 um.
 The worst VSS point is a clock buffer in the south strip. Every region of
 standard cells now reads under 7.3 mV.
 
-.. image:: r07_top_grid.png
+.. image:: r08_top_grid.png
 
 The picture is the final DEF of attempt B drawn at 0.8 um a pixel by
 ``scripts/layout_image.tcl``, reduced to 64 colours. The M8 and M9 straps
