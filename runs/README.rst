@@ -143,6 +143,17 @@ the fix.
      - not run (0 router markers)
      - 87,828
      - `r07_top_buffers`_
+   * - r08
+     - b273907
+     - top
+     - routed; power, drop, slack, routing and DRC of the sign-off
+     - +78.1
+     - 0
+     - +9.2
+     - 0.1% of the die, tightest 114%
+     - 700 (M4.W.3)
+     - 
+     - `r08_top_grid`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -151,3 +162,4 @@ the fix.
 .. _r05_engine_layout: r05_engine_layout.rst
 .. _r06_top_routing: r06_top_routing.rst
 .. _r07_top_buffers: r07_top_buffers.rst
+.. _r08_top_grid: r08_top_grid.rst
