@@ -5,7 +5,7 @@ source flow/spoleto_tsu/settings.tcl
 set handoff_dir $build_dir/tsu_engine/handoff
 read_corner_libraries $timing_corners [list $handoff_dir/tsu_engine.lef] \
   [dict create SS $handoff_dir/tsu_engine_SS.lib FF $handoff_dir/tsu_engine_FF.lib]
-load_stage spoleto_tsu routed
+load_stage spoleto_tsu eco
 
 # FINAL DATABASE
 # The database and the DEF are written in a session that extracts nothing, because extraction
