@@ -212,7 +212,8 @@ route-top: place-top handoff-engine
 	@grep -E '^\[(INFO DRT-0199|WARNING DRT-99)' $(LAYOUT_BUILD)/spoleto_tsu/logs/route.log | tail -n 2
 
 final-top: route-top
-	$(call layout_run,spoleto_tsu,finish,flow/spoleto_tsu/finish.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final.def)
+	$(call layout_run,spoleto_tsu,eco,flow/spoleto_tsu/eco.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/eco.def)
+	$(call layout_run,spoleto_tsu,finish,flow/spoleto_tsu/finish.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/eco.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final.def)
 	$(call gds_merge,spoleto_tsu,$(HANDOFF)/tsu_engine.lef,$(LAYOUT_BUILD)/tsu_engine/final.gds)
 	$(call layout_image,spoleto_tsu,final,$(HANDOFF)/tsu_engine.lef)
 	$(call layout_run,spoleto_tsu,parasitics,flow/spoleto_tsu/parasitics.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/final.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef)
