@@ -154,6 +154,39 @@ the fix.
      - 700 (M4.W.3)
      - 
      - `r08_top_grid`_
+   * - r09
+     - 1771a12
+     - engine
+     - sign-off from a clean checkout (SIGNOFF PASS)
+     - +37.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,993
+     - `r09_release`_
+   * - r09
+     - 1771a12
+     - top
+     - sign-off from a clean checkout (FAIL: drop, slew; goal open)
+     - +74.7
+     - 0
+     - +6.0
+     - 688 tracks at global route, 0 after detailed
+     - 0
+     - 
+     - `r09_release`_
+   * - r10
+     - 845d45b
+     - top
+     - ECO stage; electrical, slack, routing, power and drop only
+     - +59.9 (flow)
+     - 0
+     - +6.8 (flow)
+     - 
+     - 0 router markers
+     - 
+     - `r10_eco_bumps`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -163,3 +196,5 @@ the fix.
 .. _r06_top_routing: r06_top_routing.rst
 .. _r07_top_buffers: r07_top_buffers.rst
 .. _r08_top_grid: r08_top_grid.rst
+.. _r09_release: r09_release.rst
+.. _r10_eco_bumps: r10_eco_bumps.rst
