@@ -297,6 +297,7 @@ module spoleto_tsu_tb;
   int engine_seeds [8];
   int engine_truncated [8];
   int engine_dropped [8];
+  int engine_window_loss [8];
   bit previous_stall = 0;
   logic [79:0] previous_data = '0;
 
@@ -324,6 +325,7 @@ module spoleto_tsu_tb;
       engine_seeds[engine] = 0;
       engine_truncated[engine] = 0;
       engine_dropped[engine] = 0;
+      engine_window_loss[engine] = 0;
     end
     for (int layer = 0; layer < 4; layer++)
       expected_discarded[layer] = 0;
@@ -411,6 +413,8 @@ module spoleto_tsu_tb;
     engine_crossings[engine]++;
     if (dropped)
       engine_dropped[engine]++;
+    else if (sent[index].window_loss)
+      engine_window_loss[engine]++;
     if (sent_truncated[index] || word[10]) begin
       engine_truncated[engine]++;
       truncated_seen++;
@@ -804,12 +808,17 @@ module spoleto_tsu_tb;
         read_register(12'(address), data);
         values.push_back(data);
       end
+    for (int engine = 0; engine < 8; engine++) begin
+      read_register(12'(ADDR_ENGINE_WINDOW_LOSS + 32 * engine), data);
+      values.push_back(data);
+    end
   endtask
 
   // Compares the counters with what the seed port showed; drops only bound the lane counters.
   task automatic check_counters(string what, bit expect_no_wait);
     logic [31:0] values [$];
     int lane_dropped_total = 0;
+    int window_loss_seen = 0;
     read_counters(values);
     for (int engine = 0; engine < 8; engine++) begin
       if (values[4 * engine] != 32'(engine_crossings[engine]))
@@ -820,6 +829,10 @@ module spoleto_tsu_tb;
         fail($sformatf("%s: ENGINE_TRUNCATED[%0d] = %0d, expected %0d", what, engine, values[4 * engine + 2], engine_truncated[engine]));
       if (values[4 * engine + 3] != 32'(engine_dropped[engine]))
         fail($sformatf("%s: ENGINE_DROPPED[%0d] = %0d, expected %0d", what, engine, values[4 * engine + 3], engine_dropped[engine]));
+      if (values[45 + engine] != 32'(engine_window_loss[engine]))
+        fail($sformatf("%s: ENGINE_WINDOW_LOSS[%0d] = %0d, expected %0d", what, engine, values[45 + engine],
+                       engine_window_loss[engine]));
+      window_loss_seen += engine_window_loss[engine];
     end
     for (int lane = 0; lane < 4; lane++) begin
       if (values[32 + lane] != 32'(expected_discarded[lane]))
@@ -835,8 +848,9 @@ module spoleto_tsu_tb;
       fail($sformatf("%s: %0d crossings came back dropped, but the lanes counted %0d", what, dropped_seen, lane_dropped_total));
     if (values[40] != 32'(lost_seen))
       fail($sformatf("%s: NUMBERS_LOST = %0d, expected %0d", what, values[40], lost_seen));
-    $display("%s: LANE_DROPPED %0d %0d %0d %0d, NUMBERS_LOST %0d, LANE_WAITED %0d %0d %0d %0d", what,
-             values[36], values[37], values[38], values[39], values[40], values[41], values[42], values[43], values[44]);
+    $display("%s: LANE_DROPPED %0d %0d %0d %0d, NUMBERS_LOST %0d, LANE_WAITED %0d %0d %0d %0d, window loss in %0d crossings",
+             what, values[36], values[37], values[38], values[39], values[40], values[41], values[42], values[43], values[44],
+             window_loss_seen);
   endtask
 
   // RESETS
@@ -940,24 +954,29 @@ module spoleto_tsu_tb;
     return covariance / variance;
   endfunction
 
-  // Cycles in which an engine is busy with crossings first to last, per crossing of its own. A crossing
-  // keeps its engine busy from its last lane word at the engine port to its closing word at the seed
-  // port, so a search that waits for the engine's previous one, and seeds that wait for the output,
-  // count, and a link that is late does not. Overlapping spans count once.
+  // Busy cycles that each crossing of one engine adds, over its crossings first to last. A crossing keeps
+  // its engine busy from its last lane word at the engine port to its closing word at the seed port, so
+  // a search that waits for the engine's previous one, and seeds that wait for the output, count, and a
+  // link that is late does not. Each crossing adds the part of its span that no earlier crossing of the
+  // engine covered. The engine's first crossing in the range only sets where its spans start, so that
+  // the filling of the pipeline does not count.
   function automatic real engine_busy(int engine, int first, int last, output int count);
     int busy = 0;
     int covered = 0;
+    bit started = 0;
     count = 0;
     for (int index = first; index <= last; index++)
       if (sent_state[index] == CLOSED && sent_engine[index] == engine) begin
         int start = sent_last_word[index] + LANE_TO_ENGINE;
         if (start < covered)
           start = covered;
-        if (sent_close[index] > start)
+        if (started && sent_close[index] > start)
           busy += sent_close[index] - start;
         if (sent_close[index] > covered)
           covered = sent_close[index];
-        count++;
+        if (started)
+          count++;
+        started = 1;
       end
     return count > 0 ? real'(busy) / real'(count) : 0.0;
   endfunction

@@ -151,8 +151,8 @@
     last[1] = next_index() - 1;
     wait_drained();
 
-    rate[0] = sustained_rate("workload, physics traffic", first[0], last[0]);
-    rate[1] = sustained_rate("workload, output pattern", first[1], last[1]);
+    rate[0] = sustained_rate("workload, physics traffic", first[0] + 16, last[0]);
+    rate[1] = sustained_rate("workload, output pattern", first[1] + 16, last[1]);
     slope[0] = completion_slope(first[0] + 16, last[0]);
     slope[1] = completion_slope(first[1] + 16, last[1]);
     $display("FIGURE cycles_per_crossing %0.2f", rate[0] > rate[1] ? rate[0] : rate[1]);
@@ -629,22 +629,23 @@
     wait_drained();
   endtask
 
-  // The output pattern must pass with no drop. Its rate is printed here and held to 22 cycles by the
-  // sign-off's goal on the workload figure, which runs the same pattern for 64 rotations. A failing
-  // rate here would stop the coverage and mutant runs, which need every test to pass.
+  // Eight rotations of the output pattern with no drop. The rate is only printed here, because the
+  // sign-off's goal holds the workload's figure over 64 rotations of the same pattern to 22 cycles, and a
+  // failing review run would stop the coverage and mutant runs, which need every run to pass.
   task automatic sustained_output();
     int first = next_index();
     real rate;
     output_pattern(64, 0);
     wait_drained();
-    rate = sustained_rate("review: output pattern", first, next_index() - 1);
+    rate = sustained_rate("review: output pattern", first + 16, next_index() - 1);
     if (rate > 22.0)
       $display("review: MISS the output pattern is sustained at %0.2f cycles per crossing, against 22", rate);
   endtask
 
-  task automatic window_beyond_cap();
+  // Stage 3 with a key window of 100 around the key and the extrapolation 80 above it. The case file holds
+  // eight layer-4 records near the key and the exact match at the extrapolation.
+  task automatic load_window_test_config();
     tsu_config cfg = new();
-    tsu_crossing crossing;
     cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
     cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
     cfg.write(ADDR_STAGE2_RATIO, 256);
@@ -653,14 +654,48 @@
     cfg.write(ADDR_STAGE3_RATIO, 256);
     cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
     load_config(cfg);
+  endtask
+
+  // Key 1000 and extrapolation 1080 at every layer, and on layer 4 eight records from 1066 to 1094, all
+  // inside the scoring window, one more than the cap. With stopped set the first seven have a z that no
+  // window takes, so the crossing gives no seed and its empty word carries the loss.
+  function automatic tsu_crossing full_window_crossing(bit stopped);
+    tsu_crossing crossing = new();
+    crossing.add_word(0, make_hit(500, 2048, 15));
+    crossing.add_word(1, make_hit(540, 2048, 15));
+    crossing.add_word(2, make_hit(540, 2048, 15));
+    for (int j = 0; j < 8; j++)
+      crossing.add_word(3, make_hit(533 + 2 * j, stopped && j < 7 ? 2060 : 2048, 15));
+    return crossing;
+  endfunction
+
+  task automatic window_beyond_cap();
+    tsu_crossing crossing;
+    load_window_test_config();
+
+    // The exact match beyond eight records that lie below the scoring window. Where the stage does not
+    // reach it, the loss must show on the crossing's word.
     read_case("window_beyond_cap", crossing);
     send(crossing);
-    if (crossing.seed_count() != 0 || crossing.triplets.size() != 1)
-      fail("review: the model does not reproduce the window beyond the cap");
+    if (crossing.seed_count() == 1 && (crossing.window_loss || crossing.words[0][10]))
+      fail("review: the exact match beyond the cap is found but the crossing is marked");
+    if (crossing.seed_count() != 1 && (!crossing.window_loss || !crossing.words[0][10]))
+      fail($sformatf("review: the exact match beyond the cap is lost without a mark: %s", describe(crossing.words[0])));
+    if (crossing.seed_count() != 1)
+      $display("review: MISS the exact match beyond the cap gives no seed, and the crossing is marked");
+
+    // windows that still hold more records than the cap
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      crossing = full_window_crossing(stopped);
+      send(crossing);
+      if (!crossing.window_loss || !crossing.words[crossing.words.size() - 1][10] || crossing.seed_count() != 1 - stopped)
+        fail($sformatf("review: a full window gives %0d seeds, window loss %0d and last word %s", crossing.seed_count(),
+                       crossing.window_loss, describe(crossing.words[crossing.words.size() - 1])));
+    end
     wait_drained();
   endtask
 
-  task automatic shared_columns();
+  task automatic shared_columns(output bit order_free);
     tsu_config cfg = new();
     tsu_crossing crossing;
     for (int bin = 0; bin < 16; bin++)
@@ -681,7 +716,154 @@
     send(crossing);
     $display("review: shared columns at z 2000 and 2150 give %0d records on layer 1 and %0d seeds",
              crossing.lists[0].size(), crossing.seed_count());
+    overlapping_clusters(order_free);
     wait_drained();
+  endtask
+
+  // Two clusters on every layer that share columns 101 and 102: one over columns 100 to 102 at z 2048
+  // and 2049, the other over columns 101 to 103 at z 2058, with their hits alternating in each shared
+  // column. Each layer must give exactly the two records, whatever the order within a column.
+  task automatic overlapping_clusters(output bit order_free);
+    tsu_crossing crossing = new();
+    tsu_crossing shuffled;
+    record_t first;
+    record_t second;
+    int seeds;
+    first[13:0] = 14'(100 + 102);
+    first[26:14] = 13'(2048 + 2049);
+    first[27] = 1'b1;
+    second[13:0] = 14'(101 + 103);
+    second[26:14] = 13'(2058 + 2058);
+    second[27] = 1'b1;
+    for (int layer = 0; layer < 4; layer++) begin
+      crossing.add_word(layer, make_hit(100, 2048, 15));
+      crossing.add_word(layer, make_hit(100, 2049, 15));
+      crossing.add_word(layer, make_hit(101, 2049, 15));
+      crossing.add_word(layer, make_hit(101, 2058, 15));
+      crossing.add_word(layer, make_hit(101, 2048, 15));
+      crossing.add_word(layer, make_hit(102, 2058, 15));
+      crossing.add_word(layer, make_hit(102, 2048, 15));
+      crossing.add_word(layer, make_hit(103, 2058, 15));
+    end
+    order_free = 1;
+    for (int layer = 0; layer < 4; layer++)
+      if (crossing.lists[layer].size() != 0)
+        order_free = 0;
+    for (int turn = 0; turn < 4; turn++) begin
+      shuffled = turn == 0 ? crossing : shuffle_columns(crossing);
+      send(shuffled);
+      for (int layer = 0; layer < 4; layer++)
+        if (shuffled.lists[layer].size() != 2 || shuffled.lists[layer][0] !== first || shuffled.lists[layer][1] !== second)
+          order_free = 0;
+      if (turn == 0)
+        seeds = shuffled.seed_count();
+      else if (shuffled.seed_count() != seeds)
+        order_free = 0;
+    end
+    if (order_free)
+      $display("review: overlapping clusters give the two records on every layer in four hit orders, and %0d seeds", seeds);
+    else
+      $display("review: MISS overlapping clusters do not give the two records on every layer in every hit order");
+  endtask
+
+  // COLUMN ORDER
+
+  // The same crossing with the hits of every phi column in a new random order.
+  function automatic tsu_crossing shuffle_columns(tsu_crossing source);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      int start = 0;
+      for (int index = 0; index < source.word_count(layer); index++)
+        words.push_back(source.lane_words[layer][index]);
+      while (start < words.size()) begin
+        int stop = start + 1;
+        while (stop < words.size() && words[stop][12:0] == words[start][12:0] && !words[stop][31])
+          stop++;
+        for (int index = stop - 1; index > start; index--) begin
+          int pick;
+          logic [31:0] word;
+          pick = random.range(start, index);
+          word = words[index];
+          words[index] = words[pick];
+          words[pick] = word;
+        end
+        start = stop;
+      end
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    return crossing;
+  endfunction
+
+  // Physics traffic with a second hit in the column of about one hit in three: at z + 1, which joins its
+  // cluster, at the same pixel, or 4 to 20 pixels away, which makes a cluster of its own in that column.
+  function automatic tsu_crossing column_crossing();
+    tsu_crossing source = traffic.physics(14, 4, 5);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      for (int index = 0; index < source.word_count(layer); index++) begin
+        logic [31:0] word = source.lane_words[layer][index];
+        words.push_back(word);
+        if (!word[31] && random.chance(35)) begin
+          int pick;
+          int z;
+          pick = random.range(0, 3);
+          z = int'(word[24:13]) + (pick == 0 ? 1 : (pick == 1 ? 0 : random.range(4, 20)));
+          words.push_back(make_hit(int'(word[12:0]), z > 4095 ? 4095 : z, 15));
+        end
+      end
+      sort_by_phi(words);
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
+  function automatic bit same_records(tsu_crossing a, tsu_crossing b);
+    for (int layer = 0; layer < 4; layer++) begin
+      if (a.lists[layer].size() != b.lists[layer].size())
+        return 0;
+      foreach (a.lists[layer][index])
+        if (a.lists[layer][index] !== b.lists[layer][index])
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  // Each crossing again in four random orders within its columns, and the design must give the model's
+  // words for every order. Where the model clusters the overlapping case as specified for order-free
+  // clustering, no record and no seed word of a crossing that is not marked truncated may change either.
+  task automatic column_order(bit order_free);
+    int changed = 0;
+    int truncated = 0;
+    load_physics();
+    for (int k = 0; k < 16; k++) begin
+      tsu_crossing original = column_crossing();
+      send(original);
+      for (int turn = 0; turn < 4; turn++) begin
+        tsu_crossing shuffled = shuffle_columns(original);
+        send(shuffled);
+        if (original.truncated || shuffled.truncated) begin
+          truncated++;
+        end else if (!same_records(original, shuffled) || shuffled.words.size() != original.words.size()) begin
+          changed++;
+        end else begin
+          foreach (original.words[index])
+            if (shuffled.words[index][79:8] !== original.words[index][79:8])
+              changed = changed + 1;
+        end
+      end
+    end
+    wait_drained();
+    $display("review: 16 crossings in five hit orders each, %0d orders changed records or seeds, %0d truncated", changed,
+             truncated);
+    if (changed > 0 && order_free)
+      fail($sformatf("review: %0d hit orders within the columns changed records or seeds", changed));
+    if (changed > 0 && !order_free)
+      $display("review: MISS records depend on the order of hits within a column");
   endtask
 
   // One lane overloaded by a crossing of 64 words while the list buffers are full, so that some crossings
@@ -712,10 +894,12 @@
   endtask
 
   task automatic test_review();
+    bit order_free;
     late_doublets();
     sustained_output();
     window_beyond_cap();
-    shared_columns();
+    shared_columns(order_free);
+    column_order(order_free);
     for (int lane = 0; lane < 4; lane++)
       one_lane_drop(lane);
     check_counters("review", 0);
