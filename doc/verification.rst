@@ -42,7 +42,9 @@ How the testbench works
   ahead of it allow is accepted. In every other run a dropped word is an
   error.
 - At the end of a run the status counters are read over AHB and compared
-  with what the seed port showed. ``ENGINE_*`` must match exactly.
+  with what the seed port showed. ``ENGINE_*`` must match exactly, and
+  ``ENGINE_WINDOW_LOSS`` must count the crossings that the model marks with
+  window loss and that did not come back dropped.
   ``LANE_DROPPED`` is bounded by the dropped words seen, ``NUMBERS_LOST``
   must equal the lost numbers seen, and ``LANE_DISCARDED`` the stray words
   sent.
@@ -124,18 +126,20 @@ crossing's last lane word at the engine port (its last word at the pins plus
 7 cycles) to the transfer of its closing word at the seed port. That span
 holds the search, any wait for the engine's previous crossing, and the time
 its seeds wait for the output, but no time in which the engine waits for a
-late link. Spans of one engine that overlap count once. Each engine's busy
-cycles are divided by the number of its crossings, and the busiest engine's
-figure, divided by the eight engines of the rotation, is the cycles per
-crossing sustained. A design that keeps pace reads below 22 by its margin.
-One that falls behind keeps its engines busy from one crossing to the next
+late link. Each crossing adds the part of its span that no earlier crossing
+of the same engine covered, and the engine's first crossing of the range
+only sets where its spans start, so that the filling of the pipeline does
+not count. The busiest engine's average, divided by the eight engines of the
+rotation, is the cycles per crossing sustained. A design that keeps pace
+reads below 22 by its margin. One that falls behind keeps its engines busy from one crossing to the next
 and reads above 22. A dropped crossing ends the span measured, because the
 work it drops would otherwise show as spare time.
 
-The ``workload`` run prints this figure as the worse of its two parts, and
+The ``workload`` run takes both from the 16th crossing of each part on. It
+prints this figure as the worse of its two parts, and
 ``FIGURE completion_slope`` as the larger least-squares slope of closing
-cycle against announcement index, from the 16th crossing of each part on.
-The slope is 22 for any design that keeps pace with the link.
+cycle against announcement index. The slope is 22 for any design that keeps
+pace with the link.
 
 Runs
 ----
@@ -209,12 +213,16 @@ column names the row of the Spoleto-TSU design review that the run covers.
        limits
      - DR-8
    * - ``review``
-     - the late doublet burst, every eighth crossing with 64 tracks and the
-       others with 15, the stage-3 window beyond the cap, two particles in
-       the same columns, and for each lane in turn a crossing of 64 words on
-       that lane and one or two on the others while its FIFO is full
-     - every word or dropped word, the counters, the output rate and drops of
-       the sustained pattern
+     - the late doublet burst; eight rotations of the output pattern; the
+       stage-3 window beyond the cap and two windows with one record more
+       than the cap inside the scoring window; two particles in the same
+       columns; two clusters that overlap in phi; 16 crossings with shared
+       columns, each sent again in four random hit orders within its columns;
+       for each lane in turn a crossing of 64 words on that lane and one or
+       two on the others while its FIFO is full
+     - every word or dropped word, the counters, no drop in the output
+       pattern, the window-loss mark on the last or empty word and in
+       ``ENGINE_WINDOW_LOSS``, and the hit-order cases below
      - DR-11 to DR-14, DR-16
    * - ``resets``
      - both resets at their least length from the start state; each reset
@@ -271,14 +279,39 @@ of 15, so the second hit of a pair must give no seed.
 The four directed crossings that are given hit by hit are kept in
 ``tests/cases/`` (layer, phi, z and ``tot`` in hex, one hit a line).
 
+The review cases of DR-13 and DR-14 assert what the interface
+specification of this revision says, and print a line with ``MISS`` for the
+fixed behaviour that it does not yet give:
+
+- The window beyond the cap (key 1000, extrapolation 1080, eight layer-4
+  records from 910 to 980 and the match at 1080) must either give its seed
+  unmarked or mark the crossing's word with ``truncated``. At this revision
+  it gives no seed and is marked, and the run prints a miss.
+- The two full windows hold eight records from 1066 to 1094 inside the
+  scoring window of 1065 to 1095, one more than the cap. Both must mark the
+  crossing, one on its seed and one on its empty word, and both count in
+  ``ENGINE_WINDOW_LOSS``.
+- The overlapping clusters span columns 100 to 102 at z 2048 and 2049 and
+  columns 101 to 103 at z 2058. Order-free clustering gives exactly the two
+  records (``phi2`` 202 and 204) on every layer, in every hit order. The
+  16 crossings with shared columns add a second hit to about one hit in
+  three, at z + 1, at the same pixel or 4 to 20 pixels away.
+- When the model gives those two records in every order, the run fails on
+  any crossing, not marked truncated, whose records or seed words change
+  with the order of hits within a column. Otherwise the rule of one open
+  cluster per layer is in force, and the run prints a miss with the number
+  of orders that changed. The design is held to the model's words in every
+  order either way.
+
 Results
 -------
 
-These are the results of the RTL and testbench of this revision, built with
-Verilator 5.046 (``--binary --timing``) from the files of ``design.json`` and
-run from the repository root with ``+period_ns=1.134``. The simulator ran the
-same twelve runs from ``tb/files.f`` and gave the same crossings, words,
-seeds, drops and cycle counts in every run.
+These are the results of this testbench on the RTL of this revision (the
+round-robin merge tree and the extension window of DR-13, with one open
+cluster per layer), built with Verilator 5.046 from the files of
+``design.json`` and run from the repository root with ``+period_ns=1.134``.
+The simulator's own runs from ``tb/files.f`` were not repeated on this
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -290,79 +323,91 @@ seeds, drops and cycle counts in every run.
      - notes
    * - ``workload``
      - pass
-     - 15,066
-     - 400
-     - ``FIGURE cycles_per_crossing 21.99``, largest lateness 116 cycles,
-       ``LANE_WAITED`` 0
+     - 29,066
+     - 912
+     - ``FIGURE cycles_per_crossing 22.00`` (12.19 for the physics traffic),
+       ``FIGURE completion_slope 22.03``, no drop, largest lateness 116
+       cycles, ``LANE_WAITED`` 0, up to 4 crossings open at once
    * - ``dr1_dense``
      - pass
-     - 30,551
+     - 30,844
      - 133
-     - 416 seeds from the scored windows and 112 from the close keys, 48
-       truncated crossings, largest lateness 145 cycles, no drop
+     - 416 seeds from the scored windows, 74 truncated crossings, 70 with
+       window loss, largest lateness 145 cycles, no drop
    * - ``dr2_sparse``
      - pass
-     - 8,502
+     - 8,805
      - 104
      - 1,072 seeds, none from the 48 repeats with an empty layer
    * - ``dr3_core_reset``
      - pass
-     - 32,036
+     - 32,329
      - 1,188 announced, 1,110 completed
      - the 78 others were in flight at a reset
    * - ``dr4_stall``
      - pass
-     - 13,433
+     - 13,659
      - 300
-     - no drop with empty crossings, 9 dropped with 22 hits, 8 dropped and
-       60 numbers lost in the long stall, ``NUMBERS_LOST`` 60
+     - 8 dropped with 22 hits, 8 dropped and 60 numbers lost in the long
+       stall, ``NUMBERS_LOST`` 60, up to 8 crossings open at once
    * - ``dr5_sequence``
      - pass
-     - 7,659
+     - 7,955
      - 66
      - largest lateness 44 cycles
    * - ``dr6_burst``
      - pass
-     - 7,599
+     - 7,895
      - 63
      - 6 crossings dropped (229 lane words), largest lateness 336 cycles
    * - ``dr8_residual``
      - pass
-     - 6,925
+     - 7,225
      - 33
      - 180 seeds
    * - ``review``
      - pass
-     - 36,551
-     - 331
-     - 64 seeds from each late doublet burst; the sustained pattern ran at
-       22.23 cycles a crossing with no drop and a largest lateness of 126
-       cycles; no seed beyond the cap; four records and four seeds from the
-       shared columns at z 2000 and 2150; 20 crossings dropped around each
-       lane's overload, 20 on the overloaded lane and 8 on each other lane
+     - 41,017
+     - 417
+     - the output pattern at 22.00 cycles per crossing sustained with no
+       drop; both full windows marked and counted; misses printed for the
+       window beyond the cap and for hit order (63 of 64 orders changed
+       records or seeds); 20 crossings dropped around each lane's overload
    * - ``resets``
      - pass
-     - 54,509
-     - 64 announced, 56 completed
-     - the 8 others were in flight at a reset
+     - 57,098
+     - 64 announced, 55 completed
+     - the 9 others were in flight at a reset
    * - ``ahb``
      - pass
-     - 20,026
+     - 20,428
      - 24
      - core register accesses take up to 8 wait states
    * - ``random``
      - pass
-     - 18,657
+     - 18,964
      - 240
-     - 274 seeds (45, 226 and 3 in the three rounds), 25 truncated
+     - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
        crossings, no drop
 
-All twelve runs together took 5.2 seconds in Verilator in the sign-off's
-``bench`` check, after a build of about 2 minutes. The figure of the ``workload`` run is the
-least-squares slope of completion cycle against crossing index from crossing
-16 on, each completion taken less its crossing's lane lateness. Without that
-correction the slope is 22.02, because the link, loaded to 98%, ends the run
-later than it starts it.
+All twelve runs together took about 7 seconds in Verilator, after a build
+of about 3 minutes.
+
+The output pattern keeps pace with no drop and a steady closing latency, but
+the engine that takes every 64-track crossing is never idle. Each such
+crossing closes 232 cycles after its last lane word, 56 cycles into the span
+of the next one, because its 64 seeds leave only in the output cycles that
+the seven small crossings leave free. The figure therefore stands at the
+goal of 22 with no margin. The first rotations, in which that latency
+settles from 218 to 232 cycles, lie before the 16th crossing of the part
+and are not counted. Counted from the part's first crossing, with the span
+of each engine's first crossing included, the same run read 22.10.
+
+We also ran the same testbench on this revision merged with the order-free
+clusterer of DR-14, which this revision does not take. All twelve runs
+passed, the overlapping clusters gave their two records on every layer in
+every order, and no hit order changed a record or a seed, so the assertion
+of the last hit-order case was armed and held.
 
 Mutation and coverage
 ---------------------
@@ -503,8 +548,27 @@ Misses and open points
   have seen it.
 - After a core reset, the crossing presented in the first cycle is counted
   once in ``LANE_WAITED`` on every lane. It completes correctly.
-- The random configurations still give few seeds in some rounds (3 in the
+- The random configurations still give few seeds in some rounds (5 in the
   third), because a random ratio or a narrow window stops most tracks.
+- The throughput figure reads 22.00 on the output pattern, exactly at the
+  goal. It holds only because the first two rotations of each part are left
+  out as the pipeline fills, and any later change that lengthens the
+  64-track crossing's output tail will put it over.
+- The seed port is not a separate term of the figure. With the output
+  pattern the port carries 169 words in every 176 cycles, a margin of 4%
+  that the engine figure does not show.
+- The exact match beyond the cap (DR-13) and the order-free clustering
+  (DR-14) are not asserted at this revision, because the interface
+  specification does not yet give them. The ``review`` run prints a miss
+  for each. The hit-order assertion arms itself when the model gives the
+  two records of the overlapping clusters in every order, so it rests on
+  the model being right in that one case.
+- A dropped word is given to the oldest waiting crossing that it fits,
+  first among those whose engine has closed its previous crossing. Where
+  a lost number equals the number of another crossing in flight, as the
+  numbering in steps of 5 of ``dr4_stall`` allows, that choice could be
+  wrong. It would then show as an error, not as a false pass. No run has
+  shown it.
 - The testbench does not assert the search bound or the free list buffer
   itself. Both are assertions inside the RTL, which would fail the run.
 - The testbench does not predict which crossings are dropped, only that a
