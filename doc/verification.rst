@@ -310,8 +310,8 @@ These are the results of this testbench on the RTL of this revision (the
 round-robin merge tree and the extension window of DR-13, with one open
 cluster per layer), built with Verilator 5.046 from the files of
 ``design.json`` and run from the repository root with ``+period_ns=1.134``.
-The simulator's own runs from ``tb/files.f`` were not repeated on this
-revision.
+The simulator ran the same twelve runs from ``tb/files.f`` and gave the same
+crossings, words, seeds, drops and cycle counts in every run.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +400,9 @@ of the next one, because its 64 seeds leave only in the output cycles that
 the seven small crossings leave free. The figure therefore stands at the
 goal of 22 with no margin. The first rotations, in which that latency
 settles from 218 to 232 cycles, lie before the 16th crossing of the part
-and are not counted. Counted from the part's first crossing, with the span
-of each engine's first crossing included, the same run read 22.10.
+and are not counted. The earlier form of the figure, counted from each
+part's first crossing with the span of each engine's first crossing
+included, read 22.10 on the same RTL.
 
 We also ran the same testbench on this revision merged with the order-free
 clusterer of DR-14, which this revision does not take. All twelve runs

@@ -135,6 +135,26 @@ module spoleto_tsu_tb;
     int index;
   } lane_entry_t;
 
+  // Every announced crossing keeps its entry, by announcement index, for the scoreboard and the figures.
+  localparam int WAITING = 0;
+  localparam int OPEN = 1;
+  localparam int CLOSED = 2;
+  localparam int FLUSHED = 3;                     // in flight at a core reset
+
+  tsu_crossing sent [$];
+  bit sent_drop_ok [$];
+  int sent_slot [$];
+  int sent_engine [$];
+  int sent_state [$];
+  int sent_word [$];                              // words of the crossing seen so far
+  bit sent_truncated [$];
+  bit sent_dropped [$];
+  bit sent_lost [$];                              // came back dropped under a lost number
+  logic [7:0] sent_output_number [$];
+  int sent_lateness [$];                          // of the crossing's first lane words
+  int sent_last_word [$];                         // cycle of its last lane word at the pins
+  int sent_close [$];                             // cycle of its closing word at the seed port
+
   tsu_crossing schedule [$];
   int schedule_slot [$];
   bit schedule_drop_ok [$];
@@ -260,25 +280,6 @@ module spoleto_tsu_tb;
 
   // SEED MONITOR
 
-  // Every announced crossing keeps its entry, by announcement index, for the scoreboard and the figures.
-  localparam int WAITING = 0;
-  localparam int OPEN = 1;
-  localparam int CLOSED = 2;
-  localparam int FLUSHED = 3;                     // in flight at a core reset
-
-  tsu_crossing sent [$];
-  bit sent_drop_ok [$];
-  int sent_slot [$];
-  int sent_engine [$];
-  int sent_state [$];
-  int sent_word [$];                              // words of the crossing seen so far
-  bit sent_truncated [$];
-  bit sent_dropped [$];
-  bit sent_lost [$];                              // came back dropped under a lost number
-  logic [7:0] sent_output_number [$];
-  int sent_lateness [$];                          // of the crossing's first lane words
-  int sent_last_word [$];                         // cycle of its last lane word at the pins
-  int sent_close [$];                             // cycle of its closing word at the seed port
   int open_crossing [256];                        // open crossing of each number, -1 for none
   int first_waiting = 0;
   int reset_base = 0;                             // first crossing after the core reset

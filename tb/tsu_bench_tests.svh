@@ -826,7 +826,7 @@
     for (int layer = 0; layer < 4; layer++) begin
       if (a.lists[layer].size() != b.lists[layer].size())
         return 0;
-      foreach (a.lists[layer][index])
+      for (int index = 0; index < a.lists[layer].size(); index++)
         if (a.lists[layer][index] !== b.lists[layer][index])
           return 0;
     end
