@@ -669,6 +669,91 @@
     return crossing;
   endfunction
 
+  // Four candidates with keys 1000 to 1012 whose layer-2 records at 1060, 1070, 1080 and 1002 set the
+  // extrapolation of stages 2 and 3 (ratios of 256). In stage 3 the first two push nine records into
+  // the history, which evicts the filler at 1000. The third candidate scores from the history alone and
+  // pushes nothing, so the fourth reaches the head some cycles after the eviction, with its window from
+  // 987 to 1017. Its history loss is the only one that marks the crossing.
+  function automatic tsu_crossing history_loss_crossing();
+    tsu_crossing crossing = new();
+    int phi [4] = '{530, 535, 540, 501};
+    int z [4] = '{2048, 2052, 2060, 2068};
+    int filler [7] = '{500, 510, 515, 520, 541, 542, 550};
+    for (int c = 0; c < 4; c++)
+      crossing.add_word(0, make_hit(500 + 2 * c, c == 3 ? 2058 : 2048 + 2 * c + (c == 2 ? 2 : 0), 15));
+    for (int layer = 1; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      for (int c = 0; c < 4; c++)
+        if (layer < 3 || c < 3)
+          words.push_back(make_hit(phi[c], z[c], 15));
+      if (layer == 3)
+        for (int f = 0; f < 7; f++)
+          words.push_back(make_hit(filler[f], 3000 + 10 * f, 15));
+      sort_by_phi(words);
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    return crossing;
+  endfunction
+
+  task automatic history_loss();
+    tsu_config cfg = new();
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE1_RATIO, 256);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RATIO, 256);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 256);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+
+    // once on every engine
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = history_loss_crossing();
+      send(crossing);
+      if (!crossing.window_loss || crossing.seed_count() != 3 || crossing.words[0][10] || !crossing.words[2][10])
+        fail($sformatf("review: the stage-3 history loss gives %0d seeds and window loss %0d", crossing.seed_count(),
+                       crossing.window_loss));
+    end
+    wait_drained();
+  endtask
+
+  // Stage 2 with ratio 0, so each window is its key plus or minus 15. The first candidate (key 1000) scores
+  // seven layer-3 records from 990 to 1002 and retires on 1016. The second (key 1004) finds the same seven
+  // in its history, so its count is at the cap when it reaches the head, and 1016 ends it with loss.
+  task automatic cap_at_head();
+    tsu_config cfg = new();
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = new();
+      crossing.add_word(0, make_hit(500, 2048, 15));
+      crossing.add_word(0, make_hit(502, 2048, 15));
+      crossing.add_word(1, make_hit(501, 2048, 15));
+      for (int j = 0; j < 7; j++)
+        crossing.add_word(2, make_hit(495 + j, j % 2 == 0 ? 2048 : 2052, 15));
+      crossing.add_word(2, make_hit(508, 2048, 15));
+      crossing.add_word(3, make_hit(501, 2048, 15));
+      send(crossing);
+      if (!crossing.window_loss || !crossing.words[crossing.words.size() - 1][10])
+        fail($sformatf("review: a count at the cap at the head gives window loss %0d", crossing.window_loss));
+    end
+    wait_drained();
+  endtask
+
   task automatic window_beyond_cap();
     tsu_crossing crossing;
     load_window_test_config();
@@ -898,6 +983,8 @@
     late_doublets();
     sustained_output();
     window_beyond_cap();
+    history_loss();
+    cap_at_head();
     shared_columns(order_free);
     column_order(order_free);
     for (int lane = 0; lane < 4; lane++)
