@@ -214,8 +214,9 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-8
    * - ``review``
      - the late doublet burst; eight rotations of the output pattern; the
-       stage-3 window beyond the cap and two windows with one record more
-       than the cap inside the scoring window; two particles in the same
+       stage-3 window beyond the cap, two windows with one record more
+       than the cap inside the scoring window, a stage-3 history loss and a
+       stage-2 count at the cap at the head; two particles in the same
        columns; two clusters that overlap in phi; 16 crossings with shared
        columns, each sent again in four random hit orders within its columns;
        for each lane in turn a crossing of 64 words on that lane and one or
@@ -291,6 +292,15 @@ fixed behaviour that it does not yet give:
   scoring window of 1065 to 1095, one more than the cap. Both must mark the
   crossing, one on its seed and one on its empty word, and both count in
   ``ENGINE_WINDOW_LOSS``.
+- In the stage-3 history loss, two candidates push nine layer-4 records and
+  evict the one at 1000, a third pushes nothing, and a fourth with its
+  window from 987 to 1017 reaches the head some cycles after the eviction.
+  Only its loss marks the crossing, which still gives three seeds.
+- In stage 2 with ratio 0, a first candidate scores seven records and
+  retires, and the next one finds all seven in its history, so its count is
+  at the cap when it reaches the head and its first new record ends it with
+  loss.
+- Each of the last two crossings is sent eight times, once to every engine.
 - The overlapping clusters span columns 100 to 102 at z 2048 and 2049 and
   columns 101 to 103 at z 2058. Order-free clustering gives exactly the two
   records (``phi2`` 202 and 204) on every layer, in every hit order. The
@@ -367,10 +377,11 @@ crossings, words, seeds, drops and cycle counts in every run.
      - 180 seeds
    * - ``review``
      - pass
-     - 41,017
-     - 417
+     - 45,941
+     - 433
      - the output pattern at 22.00 cycles per crossing sustained with no
-       drop; both full windows marked and counted; misses printed for the
+       drop; both full windows, the history loss and the cap at the head
+       marked and counted (20 crossings with window loss); misses printed for the
        window beyond the cap and for hit order (63 of 64 orders changed
        records or seeds); 20 crossings dropped around each lane's overload
    * - ``resets``
@@ -390,7 +401,7 @@ crossings, words, seeds, drops and cycle counts in every run.
      - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
        crossings, no drop
 
-All twelve runs together took about 7 seconds in Verilator, after a build
+All twelve runs together took 35 seconds in the sign-off's ``bench`` check, after a build
 of about 3 minutes.
 
 The output pattern keeps pace with no drop and a steady closing latency, but
@@ -413,9 +424,11 @@ of the last hit-order case was armed and held.
 Mutation and coverage
 ---------------------
 
-These figures come from the sign-off's ``mutants`` check (the default draw
-and ``--seed 2``) and its ``coverage`` check, run on this revision. The
-"before" column is the same check on the testbench of the previous revision.
+These figures come from the sign-off's ``mutants`` check and its
+``coverage`` check. The "before" column is the previous revision's. The
+"now" column is this revision's RTL, whose merge tree and extension stages
+changed, so the default draw is a new one. The ``--seed 2`` draw was not run
+on this revision, and its row keeps the previous figures.
 The only code that no run reaches is the two ``default`` arms of the read
 decoder in ``tsu_engine_config``. The AHB slave refuses every address that
 would lead there, so no input can reach them.
@@ -429,28 +442,28 @@ would lead there, so no input can reach them.
      - now
    * - mutants, default draw, all modules
      - 26 of 30
-     - 25 of 30
      - 30 of 30
+     - 29 of 30
    * - mutants, default draw, control logic
      - 14 of 20
      - 16 of 20
      - 16 of 20
    * - mutants, ``--seed 2``, all modules
      - 26 of 30
-     - 22 of 30
      - 27 of 30
+     - not run
    * - mutants, ``--seed 2``, control logic
      - 14 of 20
      - 18 of 20
-     - 18 of 20
+     - not run
    * - line coverage
      - 90%
-     - 98.6%
      - 99.8% (890 of 892)
+     - 99.8% (1,013 of 1,015)
    * - branch coverage
      - 90%
-     - 98.2%
      - 99.5% (376 of 378)
+     - 99.5% (428 of 430)
 
 Each survivor of the earlier draws got a test:
 
@@ -481,6 +494,11 @@ Each survivor of the earlier draws got a test:
      - the per-bin z windows of the scored windows
    * - an engine that takes register reads for writes
      - the read-back after every configuration load, with random ``hwdata``
+   * - ``evicted_valid`` stuck at 0 in the history-loss test of stage 3
+     - the stage-3 history loss of ``review``, sent once to every engine
+   * - ``next_count_full`` stuck at 0 in stage 2
+     - the stage-2 count at the cap at the head in ``review``, sent once to
+       every engine
 
 The survivors that remain have no test, for these reasons:
 
@@ -490,6 +508,15 @@ The survivors that remain have no test, for these reasons:
    * - draw
      - mutant
      - why no test shows it
+   * - default, all
+     - ``turn`` of the (3,7) merge node taken as ``select`` instead of its
+       inverse (``tsu_merge_node.sv``)
+     - The node then serves engine 7 first whenever both hold a word. Any
+       interleaving is allowed at the seed port, so this shows only as
+       timing. A case that saturated the output with 64-track crossings and
+       the fitter ready 70% of the time did not show it either: it dropped
+       most crossings and lost numbers, and never held more than three
+       crossings open.
    * - default, control
      - ``below_head`` taken as 0 in the retire condition of stage 1
        (``tsu_search_stage.sv``)
