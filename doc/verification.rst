@@ -401,8 +401,8 @@ crossings, words, seeds, drops and cycle counts in every run.
      - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
        crossings, no drop
 
-All twelve runs together took 35 seconds in the sign-off's ``bench`` check, after a build
-of about 3 minutes.
+The sign-off's ``bench`` check passed all twelve runs in 35 seconds. Our
+own Verilator build of the testbench takes about 3 minutes.
 
 The output pattern keeps pace with no drop and a steady closing latency, but
 the engine that takes every 64-track crossing is never idle. Each such
