@@ -10,6 +10,10 @@ load_stage spoleto_tsu routed
 set ::clock_tree_built 1
 read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
 source $platform_dir/setRC.tcl
+
+# The router's extraction read up to 17% less slew than the sign-off's on the same wires (run r11,
+# 313 ps against 366 ps on one lane pipeline net), so this stage holds slew to a tighter limit.
+set_max_transition $eco_max_slew [current_design]
 set_wire_rc -clock -layer $clock_wire_layer
 apply_dont_use
 
@@ -20,14 +24,26 @@ set block [ord::get_db_block]
 # EXTRACTED SLEW
 # Detailed routing detours some nets of the crowded left channel well beyond their global routes,
 # so slew and load are read again on the extracted wires, and only those nets are repaired.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/spoleto_tsu/eco_routed.spef
-read_spef $build_dir/spoleto_tsu/eco_routed.spef
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before.rpt
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# Repair sizes its buffers on estimates, not on the extracted wires. The placement estimate saw the
+# lane 0 and 1 pipeline nets at 200 ps where extraction read 388 ps (run r10), since detailed routing
+# took them round the upper engine; the global-route estimate follows the guides and read 386 ps.
+# So repair works on the global-route estimate, and a round repeats while extraction still lists
+# violations, up to eco_rounds.
+proc extract_and_count {report} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/spoleto_tsu/eco_routed.spef
+  read_spef $build_dir/spoleto_tsu/eco_routed.spef
+  report_check_types -max_slew -max_capacitance -violators > $report
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set violations [extract_and_count $report_dir/eco_before.rpt]
 puts "eco: $violations slew and load violations on the extracted routes"
 
-if {$violations > 0} {
+set round 0
+while {$violations > 0 && $round < $eco_rounds} {
+  incr round
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -35,6 +51,7 @@ if {$violations > 0} {
 
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -global_routing
   repair_design
   detailed_placement
   check_placement
@@ -59,7 +76,7 @@ if {$violations > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
+  puts "eco round $round: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion
 
   filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
@@ -67,12 +84,10 @@ if {$violations > 0} {
   check_placement
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/spoleto_tsu/eco_routed.spef
-  read_spef $build_dir/spoleto_tsu/eco_routed.spef
-  report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_after.rpt
-  puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and load violations left"
+  set violations [extract_and_count $report_dir/eco_round$round.rpt]
+  puts "eco round $round: $violations slew and load violations left"
 }
+file copy -force $report_dir/eco_[expr {$round > 0 ? "round$round" : "before"}].rpt $report_dir/eco_after.rpt
 
 # CHECKS
 check_macros

@@ -45,6 +45,30 @@ foreach offset $rail_offsets {
   add_pdn_stripe -grid core -layer M7 -width $m7_rail_strap_width -spacing $m7_rail_strap_spacing \
     -pitch $m7_strap_pitch -offset $offset
 }
+# NORTH STRIP AT THE NOTCH
+# The lane 2 and 3 pins sit on the notch's east edge, and the rail stacks of the periodic VDD strap
+# beside them are taken out for pin access, while the next VSS strap stands 8.4 um in. Those rows
+# carry the lanes' input buffers, and in run r10 they dropped 12.2 mV on VDD and 16.0 mV on VSS,
+# the worst of the die. One more pair, clear of the pins by the distance below, feeds them; it
+# runs the full height of the core like the others, and pdngen cuts it at the engines.
+set notch_pin_x 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] < [dbu [expr {[dict get $grid notch_x] + 1.0}]] && [$box yMin] >= [dbu [dict get $grid notch_y]]} {
+        set notch_pin_x [expr {max($notch_pin_x, [$box xMax])}]
+      }
+    }
+  }
+}
+if {$notch_pin_x == 0} {
+  error "no pins found on the notch's east edge"
+}
+set core_x [microns [[$block getCoreArea] xMin]]
+set notch_pair_offset [expr {[microns $notch_pin_x] + $notch_strap_clearance + $half_strap - $core_x}]
+add_pdn_stripe -grid core -layer M7 -width $m7_rail_strap_width -spacing $m7_rail_strap_spacing \
+  -pitch $m7_strap_pitch -offset $notch_pair_offset -number_of_straps 1
+puts "notch pair: VSS strap centre at [format %.3f [expr {$core_x + $notch_pair_offset}]] um"
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset 5.4
 # Default V6 arrays at the top of the rail stacks stand closer than the spacing rule allows. Under a
