@@ -15,7 +15,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 REPORT_LIMIT = 5
 
 
@@ -197,6 +197,21 @@ def read_netlist(path):
     return netlist
 
 
+def repeater_of(master, pins, instance):
+    """Input pin, output pin and polarity of a buffer or inverter, None for any other cell."""
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+    outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+    if len(inputs) != 1 or len(outputs) != 1:
+        return None
+    # Any other cell of one input and one output stops the check, because a chain traced into
+    # it would end there and read as broken.
+    if INVERTER.match(master):
+        return inputs[0], outputs[0], 1
+    if BUFFER.match(master):
+        return inputs[0], outputs[0], 0
+    raise Unreadable(f"{master} has one input and one output but is not a known buffer or inverter ({instance})")
+
+
 class Graph:
     """Drivers and loads of every net, with the pin directions from the LEF."""
 
@@ -204,6 +219,7 @@ class Graph:
         self.netlist = netlist
         self.driver = {}
         self.loads = {}
+        self.repeaters = {}      # master -> (input pin, output pin, inverts)
         for port, direction in netlist.ports.items():
             net = netlist.find(port)
             if direction == "INPUT":
@@ -213,6 +229,8 @@ class Graph:
         for instance, (master, pins) in netlist.instances.items():
             if master not in directions:
                 raise Unreadable(f"no LEF for {master} ({instance})")
+            if master not in self.repeaters:
+                self.repeaters[master] = repeater_of(master, directions[master], instance)
             for pin, net in pins.items():
                 direction = directions[master].get(pin)
                 if direction is None:
@@ -226,6 +244,9 @@ class Graph:
     def master(self, instance):
         return self.netlist.instances[instance][0]
 
+    def repeater(self, instance):
+        return self.repeaters[self.master(instance)]
+
     def net(self, instance, pin):
         net = self.netlist.instances[instance][1].get(pin)
         return None if net is None else self.netlist.find(net)
@@ -238,11 +259,10 @@ class Graph:
             if source is None or source[0] == "port":
                 return source, inversions
             master = self.master(source[0])
-            if BUFFER.match(master):
-                net = self.net(source[0], "A")
-            elif INVERTER.match(master):
-                inversions += 1
-                net = self.net(source[0], "A")
+            repeater = self.repeater(source[0])
+            if repeater and source[1] == repeater[1]:
+                inversions += repeater[2]
+                net = self.net(source[0], repeater[0])
             elif through_gates and CLOCK_GATE.match(master):
                 net = self.net(source[0], "CLK")
             else:
@@ -268,14 +288,15 @@ class Graph:
                     continue
                 instance, pin = load
                 master = self.master(instance)
+                repeater = self.repeater(instance)
                 if SCAN_FLOP.match(master) and pin == "SI":
                     sinks.append((load, inversions))
                 elif instance in blocks and pin.startswith("scan_in["):
                     sinks.append((load, inversions))
-                elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
-                    output = self.net(instance, "Y")
+                elif repeater and pin == repeater[0]:
+                    output = self.net(instance, repeater[1])
                     if output is not None:
-                        stack.append((output, inversions + bool(INVERTER.match(master))))
+                        stack.append((output, inversions + repeater[2]))
         return sinks
 
 
@@ -370,9 +391,10 @@ def check(level, graph, rtl_dir, chain_list, report):
         loads = graph.loads.get(net, [])
         fanout = max(fanout, len(loads))
         for instance, pin in loads:
-            if instance != "port" and pin == "A" and (BUFFER.match(graph.master(instance)) or INVERTER.match(graph.master(instance))):
+            repeater = graph.repeater(instance) if instance != "port" else None
+            if repeater and pin == repeater[0]:
                 stages += 1
-                queue.append(graph.net(instance, "Y"))
+                queue.append(graph.net(instance, repeater[1]))
     print(f"     scan_en tree: {stages} buffers and inverters, largest fanout {fanout}")
 
     # Clocks
