@@ -69,9 +69,8 @@ check-scan-final-top: final-top
 	$(SCAN_CHECK) --level spoleto_tsu --netlist $(TOP_FINAL) --chains $(TOP_SCAN)/chains.txt --lef $(HANDOFF)/tsu_engine.lef
 
 # REFUSALS
-# A copy of the engine netlist with the first scan input tied low must fail the shift test,
-# and each bad netlist in tests/cases must be refused by the scan check for its planted fault.
-test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
+# A copy of the engine netlist with the first scan input tied low must fail the shift test.
+test-scan: test-scan-check scan-netlist-engine $(SCAN_MODELS)/models.f
 	@out=$(ENGINE_SCAN)/refusals; rm -rf $$out; mkdir -p $$out; status=0; \
 	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(ENGINE_SCAN)/tsu_engine.v > $$out/cut.v; \
 	if cmp -s $(ENGINE_SCAN)/tsu_engine.v $$out/cut.v; then echo "no scan input to cut"; exit 1; fi; \
@@ -82,13 +81,20 @@ test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
 	else \
 	  echo "NOT refused as expected: cut chain (exit $$seen)"; tail -n 20 $$out/cut.log; status=1; \
 	fi; \
+	exit $$status
+
+# Each bad netlist in tests/cases must be refused by the scan check for its planted fault, and
+# the netlist whose chains pass clock inverters must pass. It needs no layout run.
+.PHONY: test-scan-check
+test-scan-check:
+	@out=$(LAYOUT_BUILD)/scan_check_tests; rm -rf $$out; mkdir -p $$out; status=0; \
 	expect() { \
 	  local code=$$1 pattern=$$2 level=$$3 netlist=$$4 seen=0; shift 4; \
 	  $(SCAN_CHECK) --level $$level --netlist $$netlist "$$@" > $$out/check.log 2>&1 || seen=$$?; \
 	  if [ $$seen -eq $$code ] && grep -qF "$$pattern" $$out/check.log; then \
-	    echo "refused as expected: $$netlist ($$pattern)"; \
+	    echo "as expected: $$netlist ($$pattern)"; \
 	  else \
-	    echo "NOT refused as expected: $$netlist (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/check.log; status=1; \
+	    echo "NOT as expected: $$netlist (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/check.log; status=1; \
 	  fi; \
 	}; \
 	bad=tests/cases/scan_engine_bad.v; \
@@ -98,6 +104,10 @@ test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
 	expect 1 "chain 1 leaves at 2 scan loads after u_flop_c, not at scan_out[1]" tsu_engine $$bad; \
 	expect 1 "chain 1 holds 1 flops not on clk, such as u_flop_c (test_clk)" tsu_engine $$bad; \
 	expect 1 "FAIL every scan flop on a chain (3 on none)" tsu_engine $$bad; \
+	expect 0 "tsu_engine: 0 target(s) missed" tsu_engine tests/cases/scan_engine_repeaters.v; \
+	bad=tests/cases/scan_engine_broken.v; \
+	expect 1 "chain 0 passes an odd number of inverters between its flops" tsu_engine $$bad; \
+	expect 1 "chain 1 leaves at 0 scan loads after u_flop_d, not at scan_out[1]" tsu_engine $$bad; \
 	bad=tests/cases/scan_top_bad.v; block=tests/cases/scan_engine_block.lef; \
 	expect 1 "chain 0 passes 2 flops of the top before u_engine_0/scan_in[0]" spoleto_tsu $$bad --lef $$block; \
 	expect 1 "chain 1 ends on the synchronizer first stage u_config.u_req_sync.meta" spoleto_tsu $$bad --lef $$block; \
@@ -108,5 +118,7 @@ test-scan: scan-netlist-engine $(SCAN_MODELS)/models.f
 	  --lef $$block --chains tests/cases/scan_top_bad_chains.txt; \
 	expect 2 "cannot read: no LEF for tsu_engine" spoleto_tsu $$bad; \
 	expect 2 "cannot read: no LEF for MYSTERY_CELL" tsu_engine tests/cases/scan_unreadable.v; \
+	expect 2 "cannot read: DLY4x1_TEST has one input and one output but is not a known buffer or inverter" \
+	  tsu_engine tests/cases/scan_repeater_unknown.v --lef tests/cases/scan_repeater.lef; \
 	expect 2 "cannot read" tsu_engine tests/cases/scan_missing.v; \
 	exit $$status
