@@ -562,6 +562,84 @@ The survivors that remain have no test, for these reasons:
        are ignored and ``drained`` does not use ``finished``, so only power
        changes.
 
+Scan
+----
+
+Scan is checked on the gate-level netlists by two scripts of our own, which
+read the same netlist in different ways and must agree.
+
+- The shift simulation (``make scan-sim-engine``, ``make scan-sim-top``)
+  holds ``scan_en`` high, clocks both clocks at 100 MHz and shifts a
+  pseudo-random pattern into every ``scan_in`` port. Each bit must leave
+  the chain's ``scan_out`` port after exactly as many cycles as the chain
+  lists of the stitching give flops, inverted when that count is odd. It
+  runs on the engine's placed netlist and on the final netlists of both
+  levels for the top.
+- The scan check (``make check-scan``) reads the netlist as a graph with the
+  pin directions of the LEF and holds it to the scan rules of the
+  Spoleto-TSU specification (section "Scan and clock gating"). It follows
+  every chain from its ``scan_in`` port to the next ``SI`` pin, engine
+  ``scan_in`` pin or ``scan_out`` port, and counts inversions on the way.
+
+The check takes every cell with one signal input and one signal output in
+its LEF as a repeater that it can trace through. ``INV`` and ``CKINV`` cells
+invert, ``BUF`` and ``HB`` cells do not. Any other cell of that shape stops
+the check as unreadable (exit 2), because a chain traced into it would look
+broken. Before this rule the check knew inverters by the prefix ``INV``
+alone. In run r09 the timing repair after placement put a ``CKINVDCx20``
+clock inverter on the tails of chains 7 and 13 of the top. On chain 7 it
+resized an inverter (``INVx1`` when placed, ``INVx4`` after the clock tree,
+``CKINVDCx20`` in the final netlist). On chain 13 the repair at the
+clock-tree stage moved the path to the port behind a ``CKINVDCx20`` that
+had fed logic only. The
+check therefore passed the placed netlist and ended both chains of the final
+netlist at their last flop, while the simulation passed them. These are the
+tails of the two chains in the final top netlist of run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - last flop of the chain
+     - cells from its ``QN`` to the port
+   * - 7
+     - ``u_group_middle.hit_data[76]``
+     - ``INVx2``, ``INVx2``, ``BUFx10``, ``CKINVDCx20``, ``INVx4``,
+       ``INVx2``, ``INVx2``, ``BUFx2`` (6 inversions)
+   * - 13
+     - ``u_dist_low.g_lane[0].u_lane.u_fifo.count[1]``
+     - ``CKINVDCx20``, ``BUFx2``, ``INVx2``, ``INVx2``, ``INVx2``,
+       ``BUFx2`` (4 inversions)
+
+``make test-scan-check`` runs the check on the netlists in ``tests/cases/``
+and needs no layout run. Each bad netlist must be refused for its planted
+fault, and ``scan_engine_repeaters.v``, whose chains and scan enable pass
+clock inverters, must pass. ``scan_engine_broken.v`` holds the broken
+counterparts, a chain that ends at a gate behind its clock inverter and a
+single clock inverter between two flops. ``make test-scan`` adds a copy of
+the engine netlist with its first scan input tied low, which the shift
+simulation must fail.
+
+These are the results on the netlists of run r09. The shift simulation of
+the final top netlist was run again on the copied netlist, with the same
+result as the run's own log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - scan check
+     - shift simulation
+   * - engine, placed
+     - pass, 2 chains of 3,443 flops
+     - pass, 2 chains, 3,699 cycles
+   * - top, placed
+     - pass, 17 chains, top shares of 682 and 683 flops
+     - not run
+   * - top, final
+     - pass, 17 chains, top shares of 682 and 683 flops
+     - pass, 17 chains, 4,382 cycles
+
 Misses and open points
 ----------------------
 
