@@ -13,7 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis $scan_shift [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views for the chip are written with port drivers left out, because they would count into every arc.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ON-CHIP VARIATION
