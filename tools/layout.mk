@@ -182,7 +182,7 @@ define gds_merge
 	fi
 endef
 
-.PHONY: route-engine final-engine handoff-engine route-top final-top
+.PHONY: route-engine final-engine handoff-engine route-top final-top handoff-top
 
 # ENGINE
 route-engine: place-engine
@@ -218,3 +218,14 @@ final-top: route-top
 	$(call layout_image,spoleto_tsu,final,$(HANDOFF)/tsu_engine.lef)
 	$(call layout_run,spoleto_tsu,parasitics,flow/spoleto_tsu/parasitics.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/final.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef)
 	@head -n 3 $(LAYOUT_BUILD)/spoleto_tsu/reports/final.rpt
+
+# Each corner's view of the top is written in a session of its own, on that corner's engine view.
+TOP_HANDOFF := $(LAYOUT_BUILD)/spoleto_tsu/handoff
+TOP_FINAL_DEF := $(LAYOUT_BUILD)/spoleto_tsu/final.def
+
+handoff-top: final-top
+	$(call layout_run,spoleto_tsu,handoff_SS,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_SS.lib,VIEW_CORNER=SS)
+	$(call layout_run,spoleto_tsu,handoff_TT,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_TT.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_TT.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,spoleto_tsu,handoff_FF,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_FF.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_FF.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_FF.lib,VIEW_CORNER=FF)
+	@test -s $(TOP_HANDOFF)/spoleto_tsu.lef && test -s $(TOP_HANDOFF)/spoleto_tsu.v || { echo "spoleto_tsu hand-off: no abstract or netlist"; exit 1; }
+	@grep -h -E '^(timing model|spoleto_tsu)' $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_SS.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_TT.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_FF.log
