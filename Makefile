@@ -10,7 +10,7 @@ CELLS := $(BUILD)/cells
 KIT := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all cells check-cells test-cells FORCE signoff signoff-levels signoff-scripts
-all: final-engine handoff-engine final-top check-cells
+all: final-engine handoff-engine final-top handoff-top check-cells
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp

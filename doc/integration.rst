@@ -166,3 +166,86 @@ Placement
   columns, 19 to 21 um from the nearest VDD bump, where those of the middle
   column lie 1 um from one. A sparser pattern, or one shifted against the
   engines, must be analysed again before it is accepted.
+
+Hand-off views
+--------------
+
+``make all`` writes the top's views to build/spoleto_tsu/handoff/ from the
+final database (``make handoff-top`` alone), next to the engine's in
+build/tsu_engine/handoff/. The chip needs both, because the top's netlist and
+SPEF hold the eight engines as instances of ``tsu_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``spoleto_tsu.lef``
+     - abstract of the L-shaped block in its 472.716 by 291.06 um bounding
+       box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
+       stubs on the west and east edges), and an obstruction on every layer
+       from the wells to M9
+   * - ``spoleto_tsu_SS.lib``, ``spoleto_tsu_TT.lib``, ``spoleto_tsu_FF.lib``
+     - timing model of each corner
+   * - ``spoleto_tsu_SS.spef``, ``spoleto_tsu_TT.spef``, ``spoleto_tsu_FF.spef``
+     - parasitics of the top level. The PDK has one set of extraction rules,
+       so the three files are the same.
+   * - ``spoleto_tsu.v``
+     - the final netlist without fill
+
+We wrote them as follows:
+
+- Each Liberty view comes from a session of its own, with one corner's cell
+  libraries and the engine's view of that corner. With several corners
+  loaded, the fast view would take the slow clock-to-output and hide hold
+  misses at the chip.
+- The functional constraints are read with the clocks propagated and
+  without the drivers on the input ports, because the model would otherwise
+  fold the clock port's driver into every arc.
+- ``scan_en`` is released from its case analysis, so that it gets setup and
+  hold arcs against both clocks. The scan inputs and outputs have arcs in
+  either case. Releasing it changed no other arc of the SS view.
+- The model leaves out exceptions given with ``-to``, which are the bounds
+  between the two clocks. No port path crosses between the clocks: every
+  data port has arcs to one clock only, and ``scan_en``, which reaches both,
+  is static in each mode.
+- The abstract writer obstructs the whole bounding box. The stage cuts each
+  obstruction back to the two rectangles of the L, keeping the writer's
+  0.027 um margin, so the notch stays free for the link receiver.
+- ``rst_n`` and ``fabric_rst_n`` have setup arcs only, because the
+  constraints cut hold on them.
+
+The stage reads each view back and stops when a port or either clock has no
+arc. Only the inputs that nothing reads are exempt: ``htrans[0]`` and bits 29
+and 30 of every ``laneN_data``.
+
+Clock-to-output includes the block's own clock insertion delay, which the
+views carry as clock tree path arcs on ``clk`` and ``fabric_clk``. The port
+budgets count from the mean arrival at the registers, so the chip's clock
+tree must bring ``clk`` to the block's pin earlier, by this insertion, than
+to the registers that the ports face outside. These figures are read from
+the views of the run r09 database, at 20 ps input slew and 5 fF load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, rising (ps)
+     - ``clk`` to ``seed_valid``, max / min (ps)
+     - ``fabric_clk`` to ``hreadyout`` (ps)
+     - ``seed_ready`` setup / hold (ps)
+   * - SS
+     - 484.9
+     - 645.7 / 606.6
+     - 697.8
+     - -76.9 / 331.3
+   * - TT
+     - 373.2
+     - 472.3 / 448.5
+     - 477.7
+     - -84.3 / 259.9
+   * - FF
+     - 310.1
+     - 373.8 / 358.0
+     - 353.4
+     - -85.1 / 224.7
