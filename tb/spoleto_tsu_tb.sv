@@ -294,6 +294,7 @@ module spoleto_tsu_tb;
   int words_seen = 0;
   int words_in_dropped = 0;
   int most_open = 0;
+  int open_at_reset [$];                          // crossings discarded open at the last core reset
   int engine_crossings [8];
   int engine_seeds [8];
   int engine_truncated [8];
@@ -332,11 +333,17 @@ module spoleto_tsu_tb;
       expected_discarded[layer] = 0;
   endtask
 
-  // Crossings in flight at a core reset are lost without a closing word.
+  // Crossings in flight at a core reset are lost without a closing word. Like the fitter, the monitor
+  // discards every crossing that it holds open, so that no later crossing of the same number is joined
+  // to its words.
   task automatic flush_crossings();
-    for (int index = first_waiting; index < sent.size(); index++)
+    open_at_reset.delete();
+    for (int index = first_waiting; index < sent.size(); index++) begin
+      if (sent_state[index] == OPEN)
+        open_at_reset.push_back(index);
       if (sent_state[index] == WAITING || sent_state[index] == OPEN)
         sent_state[index] = FLUSHED;
+    end
     for (int number = 0; number < 256; number++)
       open_crossing[number] = -1;
     first_waiting = sent.size();

@@ -1118,6 +1118,56 @@
     check_counters("resets: after both resets", 0);
   endtask
 
+  // Engines 0 to 7 each hold a crossing of 64 seeds, numbered 40 to 47, behind a stalled output. Once the
+  // output runs, every engine sends its first seed and the core reset comes with all eight crossings open.
+  // The crossings after the reset reuse the numbers 40 to 55, so a word left over from before the reset
+  // would be taken into one of them.
+  task automatic reset_with_open_crossings();
+    int waited = 0;
+    int closed_before;
+    core_reset();
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    number_next = 40;
+    ready_low_cycles = 400;
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = dense_tracks(64, 125, 15);
+      send(crossing);
+      expect_seeds(crossing, 64, "resets: open crossings");
+    end
+    while (ready_low_cycles > 0 || (open_count() < 8 && waited < 200)) begin
+      @(negedge clk);
+      if (ready_low_cycles == 0)
+        waited++;
+    end
+    for (int engine = 0; engine < 8; engine++)
+      if (sent_state[reset_base + engine] != OPEN)
+        fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset", 40 + engine, engine));
+
+    core_reset();
+    if (open_at_reset.size() != 8)
+      fail($sformatf("resets: %0d crossings were open at the core reset, expected 8", open_at_reset.size()));
+    $display("resets: %0d crossings open at the core reset, after %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d words",
+             open_at_reset.size(), sent_word[open_at_reset[0]], sent_word[open_at_reset[1]], sent_word[open_at_reset[2]],
+             sent_word[open_at_reset[3]], sent_word[open_at_reset[4]], sent_word[open_at_reset[5]],
+             sent_word[open_at_reset[6]], sent_word[open_at_reset[7]]);
+
+    // the same numbers again, with the output interleaving them
+    closed_before = completed;
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    number_next = 40;
+    ready_percent = 70;
+    for (int k = 0; k < 16; k++)
+      send(k % 2 == 0 ? dense_tracks(64, 125, 15) : dense_tracks(15, 500, 20));
+    wait_drained(40000);
+    ready_percent = 100;
+    if (completed - closed_before != 16)
+      fail($sformatf("resets: %0d of the 16 crossings after the reset with open crossings completed",
+                     completed - closed_before));
+    check_counters("resets: after the reset with open crossings", 0);
+  endtask
+
   // One reset or both at each fabric cycle of a core register write or read.
   task automatic resets_across_transfer(int kind, bit write);
     logic [31:0] data;
@@ -1208,6 +1258,7 @@
     load_physics();
     fabric_reset_in_traffic();
     both_resets_in_traffic();
+    reset_with_open_crossings();
     for (int kind = 0; kind < 3; kind++) begin
       resets_across_transfer(kind, 1);
       if (kind != 2)
