@@ -131,6 +131,11 @@ interleave on the stream. The fitter must assemble crossings itself:
   consecutively.
 - Expect crossings to close out of announcement order. Only crossings eight
   apart (the same engine) keep their order.
+- Watch the block's core reset ``rst_n``. A core reset ends every open
+  crossing without its ``last`` word, up to eight of them at once. Discard
+  them all when ``rst_n`` falls, together with any word taken while it is
+  low. A crossing kept open across the reset would be joined to the first
+  crossing after it with the same number.
 
 A wait is not free. Once the engines' seed queues are full their searches
 stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle of such

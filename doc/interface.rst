@@ -352,6 +352,12 @@ order than their announcement, and up to 175 later crossings can close
 before an earlier one. A receiver assembles each crossing from the words
 with its ``crossing`` field and takes it as complete at its ``last`` word.
 
+A core reset ends every open crossing without its ``last`` word. Up to
+eight crossings can be open at that moment, one per engine, and the
+crossings after the reset may reuse their numbers. The receiver must
+therefore see the core reset. It discards every crossing that it holds open
+when ``rst_n`` falls, and every word that it takes while ``rst_n`` is low.
+
 Throughput and overflow
 -----------------------
 

@@ -295,6 +295,17 @@ module spoleto_tsu_tb;
   int words_in_dropped = 0;
   int most_open = 0;
   int open_at_reset [$];                          // crossings discarded open at the last core reset
+
+  // Each merge node takes its two inputs in turn while both hold a word, so an engine whose words wait
+  // gets one word in eight at the pins. While eight crossings are open and share_check is set, every
+  // SHARE_WINDOW words in a row must hold at least SHARE_LEAST of each engine. The margin allows for
+  // an engine whose seeds come late.
+  localparam int SHARE_WINDOW = 32;
+  localparam int SHARE_LEAST = 2;
+  bit share_check = 0;
+  int share_engine [$];                           // engine of each word since all eight opened
+  int share_windows = 0;
+  int share_least = SHARE_WINDOW;
   int engine_crossings [8];
   int engine_seeds [8];
   int engine_truncated [8];
@@ -445,6 +456,30 @@ module spoleto_tsu_tb;
     return count;
   endfunction
 
+  task automatic check_share(int engine);
+    int count [8];
+    if (open_count() < 8) begin
+      share_engine.delete();
+      return;
+    end
+    share_engine.push_back(engine);
+    if (share_engine.size() < SHARE_WINDOW)
+      return;
+    for (int e = 0; e < 8; e++)
+      count[e] = 0;
+    foreach (share_engine[position])
+      count[share_engine[position]]++;
+    share_windows++;
+    for (int e = 0; e < 8; e++) begin
+      if (count[e] < share_least)
+        share_least = count[e];
+      if (count[e] < SHARE_LEAST)
+        fail($sformatf("engine %0d has %0d of the last %0d words while eight crossings are open", e, count[e],
+                       SHARE_WINDOW));
+    end
+    void'(share_engine.pop_front());
+  endtask
+
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
     int index;
@@ -486,6 +521,8 @@ module spoleto_tsu_tb;
 
     // the next word of an open crossing
     crossing = sent[index];
+    if (share_check)
+      check_share(sent_engine[index]);
     position = sent_word[index];
     if (position >= crossing.words.size()) begin
       fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));

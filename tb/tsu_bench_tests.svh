@@ -592,7 +592,44 @@
                        layer + 1, shift));
     end
     wait_drained();
+    z_window_edges();
+    wait_drained();
     check_counters("dr8", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // Stage 2 and 3 z windows from -2 to 16 (zres from -8 to 64 half-pixels), with the first track's
+  // layer-3 or layer-4 hit moved in z by whole pixels to both sides of each edge. A clean track has zres
+  // 0, so a move of d pixels gives zres 2d.
+  task automatic z_window_edges();
+    tsu_config cfg = new();
+    int layers [$] = '{2, 2, 2, 2, 3, 3, 3, 3, 3, 3};
+    int shifts [$] = '{32, 33, -4, -5, 32, 33, 9, -1, -4, -5};
+    bit seeded [$] = '{1, 0, 1, 0, 1, 0, 1, 1, 1, 0};
+    physics_config(cfg, 220, 420, 630);
+    for (int bin = 0; bin < 16; bin++) begin
+      cfg.write(cfg.zwin_address(2, bin), {16'h0, 8'(16), 8'(-2)});
+      cfg.write(cfg.zwin_address(3, bin), {16'h0, 8'(16), 8'(-2)});
+    end
+    load_config(cfg);
+    for (int k = 0; k < 20; k++) begin
+      tsu_track tracks [$];
+      int words_per_layer [4] = '{0, 0, 0, 0};
+      tsu_crossing crossing;
+      int variant = k % layers.size();
+      for (int t = 0; t < 6; t++) begin
+        int phi0;
+        int slope;
+        phi0 = 300 + 1200 * t + random.range(0, 200);
+        slope = random.range(-60, 60);
+        tracks.push_back(traffic.line_track(phi0, slope, 0));
+      end
+      tracks[0].z[layers[variant]] += shifts[variant];
+      crossing = traffic.build(tracks, words_per_layer);
+      send(crossing);
+      if (crossing.seed_count() != (seeded[variant] ? 6 : 5))
+        fail($sformatf("dr8: the model gives %0d seeds for a layer-%0d hit %0d pixels off in z", crossing.seed_count(),
+                       layers[variant] + 1, shifts[variant]));
+    end
   endtask
 
   // FURTHER CASES
@@ -1119,27 +1156,36 @@
   endtask
 
   // Engines 0 to 7 each hold a crossing of 64 seeds, numbered 40 to 47, behind a stalled output. Once the
-  // output runs, every engine sends its first seed and the core reset comes with all eight crossings open.
-  // The crossings after the reset reuse the numbers 40 to 55, so a word left over from before the reset
-  // would be taken into one of them.
+  // output runs, each engine has a word at the pins in every eight, and the core reset comes with all
+  // eight crossings open. The crossings after the reset reuse the numbers 40 to 55, so a word left over
+  // from before the reset would be taken into one of them.
   task automatic reset_with_open_crossings();
     int waited = 0;
     int closed_before;
+    int words_before;
     core_reset();
     wait_core_ready();
     load_physics(60, 100, 150);
     number_next = 40;
-    ready_low_cycles = 400;
+    ready_low_cycles = 700;
     for (int k = 0; k < 8; k++) begin
       tsu_crossing crossing = dense_tracks(64, 125, 15);
       send(crossing);
       expect_seeds(crossing, 64, "resets: open crossings");
     end
-    while (ready_low_cycles > 0 || (open_count() < 8 && waited < 200)) begin
+    while (ready_low_cycles > 0)
       @(negedge clk);
-      if (ready_low_cycles == 0)
-        waited++;
+    words_before = words_seen;
+    share_check = 1;
+    while (words_seen - words_before < 96 && waited < 400) begin
+      @(negedge clk);
+      waited++;
     end
+    share_check = 0;
+    $display("resets: %0d windows of %0d words with eight crossings open, each engine at least %0d words in each",
+             share_windows, SHARE_WINDOW, share_least);
+    if (share_windows < 32)
+      fail($sformatf("resets: only %0d windows of %0d words with eight crossings open", share_windows, SHARE_WINDOW));
     for (int engine = 0; engine < 8; engine++)
       if (sent_state[reset_base + engine] != OPEN)
         fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset", 40 + engine, engine));
