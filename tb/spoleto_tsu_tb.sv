@@ -303,6 +303,8 @@ module spoleto_tsu_tb;
   localparam int SHARE_WINDOW = 32;
   localparam int SHARE_LEAST = 2;
   bit share_check = 0;
+  bit record_engines = 0;
+  int word_engine [$];                            // engine of each word while record_engines is set
   int share_engine [$];                           // engine of each word since all eight opened
   int share_windows = 0;
   int share_least = SHARE_WINDOW;
@@ -523,6 +525,8 @@ module spoleto_tsu_tb;
     crossing = sent[index];
     if (share_check)
       check_share(sent_engine[index]);
+    if (record_engines)
+      word_engine.push_back(sent_engine[index]);
     position = sent_word[index];
     if (position >= crossing.words.size()) begin
       fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));

@@ -2,6 +2,11 @@
   // lateness and overflow: a word waits at most the lateness less 116 cycles).
   localparam int NO_WAIT_LATENESS = 116;
 
+  // Longest run of one engine's words while both engines of a merge node hold words. Up to 8 words have
+  // passed the pair node when the output starts (the next node's skid buffer, the root's and the output
+  // register), in whatever order the stall left them, and alternate words follow.
+  localparam int PAIR_RUN = 8;
+
   // CROSSING SHAPES
 
   function automatic tsu_crossing colocated_crossing(int phi);
@@ -1214,6 +1219,48 @@
     check_counters("resets: after the reset with open crossings", 0);
   endtask
 
+  // Engines 3 and 7 share a merge node and each hold a crossing of 64 seeds behind a stalled output,
+  // while the other engines give one empty word each. Once the output runs, only that node has words,
+  // so it passes one in every cycle, and it must take its two inputs in turn while both hold one.
+  task automatic pair_turns();
+    int pair [2] = '{3, 7};
+    int longest = 0;
+    int length = 0;
+    int previous = -1;
+    int counted = 0;
+    core_reset();
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    ready_low_cycles = 700;
+    for (int k = 0; k < 8; k++)
+      send(k % 4 == 3 ? dense_tracks(64, 125, 15) : traffic.empty_crossing());
+    while (ready_low_cycles > 0)
+      @(negedge clk);
+    word_engine.delete();
+    record_engines = 1;
+    while (word_engine.size() < 64)
+      @(negedge clk);
+    record_engines = 0;
+
+    // runs of one engine among the node's words, while both crossings still have words to come
+    foreach (word_engine[position])
+      if (word_engine[position] == pair[0] || word_engine[position] == pair[1]) begin
+        length = word_engine[position] == previous ? length + 1 : 1;
+        previous = word_engine[position];
+        if (length > longest)
+          longest = length;
+        counted++;
+        if (counted == 48)
+          break;
+      end
+    $display("resets: engines 3 and 7 sent at most %0d words in a row of %0d", longest, counted);
+    if (longest > PAIR_RUN)
+      fail($sformatf("resets: engine %0d sent %0d words in a row while both engines of its merge node held words",
+                     previous, longest));
+    wait_drained();
+    check_counters("resets: merge node turns", 0);
+  endtask
+
   // One reset or both at each fabric cycle of a core register write or read.
   task automatic resets_across_transfer(int kind, bit write);
     logic [31:0] data;
@@ -1305,6 +1352,7 @@
     fabric_reset_in_traffic();
     both_resets_in_traffic();
     reset_with_open_crossings();
+    pair_turns();
     for (int kind = 0; kind < 3; kind++) begin
       resets_across_transfer(kind, 1);
       if (kind != 2)
