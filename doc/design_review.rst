@@ -312,13 +312,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        words and delivered with extra seeds. Before the change at most one
        crossing could be open.
      - medium
-     - State under Seed output that a core reset ends every open crossing
-       without its ``last`` word, and that the receiver must then discard
-       its open crossings, so it must see the core reset.
-     - To be added to run ``resets``: a core reset while eight crossings are
-       open, with the receiver model discarding them and checking every
-       crossing after the reset.
-     - open
+     - The Spoleto-TSU interface (section Seed output) and the integration
+       notes (section Track fitter) now state that a core reset ends every open crossing
+       without its ``last`` word, and that the fitter must see ``rst_n`` and
+       discard its open crossings and the words taken while it is low.
+     - Run ``resets``: crossings 40 to 47 open on engines 0 to 7 at a core
+       reset, the monitor discarding them, then 16 crossings numbered 40 to
+       55 checked against the reference model. A monitor that kept its open
+       crossings failed the run.
+     - fixed in the specification (run ``resets`` passes)
    * - DR-22
      - Under the new cluster rule every cluster of one ``phi2`` has a hit in
        its centre column, so those clusters are open together and a layer

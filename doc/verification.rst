@@ -33,6 +33,14 @@ How the testbench works
 - The monitor also checks that ``seed_valid`` and ``seed_data`` hold until
   the transfer and that ``seed_valid`` is low and known while the core reset
   is active.
+- At a core reset the monitor does what the fitter must. It discards every
+  crossing that it holds open, ignores the words transferred while
+  ``rst_n`` is low, and takes the crossings after the reset afresh, so a
+  word left over from before the reset fails the crossing of that number.
+- Every merge node takes its two inputs in turn while both hold a word, so
+  an engine whose words wait gets one output word in eight. Where a run
+  asks for it, the monitor holds each engine to at least 2 of every 32
+  words in a row while eight crossings are open.
 - Which crossings are dropped depends on timing, which the model does not
   describe. In the runs that overload the block on purpose, a crossing may
   come back as one dropped word (``empty``, ``truncated`` and ``last``) with
@@ -109,6 +117,16 @@ Numbers used by the checks
    * - lane word at the pins to the engine port
      - at least 7 ``clk`` cycles
      - the Spoleto-TSU plan, section Lane lateness and overflow
+   * - words of each engine while eight crossings are open
+     - at least 2 in every 32 words in a row
+     - one in eight by the round robin of the Spoleto-TSU plan, section Seed
+       output, with room for a seed that comes late
+   * - words of one engine in a row while both engines of a merge node
+       hold words and no other engine does
+     - at most 8 of the first 48 of the node
+     - alternate words, after up to 8 words that passed the node before
+       the output started (the next node's skid buffer, the root's and the
+       output register)
    * - watchdog
      - 200,000 ``clk`` cycles
      - every run ends well before it
@@ -208,9 +226,11 @@ column names the row of the Spoleto-TSU design review that the run covers.
    * - ``dr8_residual``
      - six clean tracks a crossing, the first with its layer-3 or layer-4
        record moved 12 to 40 half-pixels, on both sides of each residual
-       limit
+       limit; then 20 crossings with the stage-2 and stage-3 z windows at
+       -2 to 16 (``zres`` from -8 to 64) and the first track's layer-3 or
+       layer-4 hit moved in z by -5, -4, -1, 9, 32 or 33 pixels
      - every word, and that the model seeds exactly the tracks within the
-       limits
+       limits and the windows
      - DR-8
    * - ``review``
      - the late doublet burst; eight rotations of the output pattern; the
@@ -229,13 +249,21 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - both resets at their least length from the start state; each reset
        alone and both together in mid-traffic; a crossing and an AHB access in
        the first cycle after each release; stray lane words before the first
-       ``crossing_valid``; a reset at every ``fabric_clk`` cycle of a core
-       register write and read
+       ``crossing_valid``; eight crossings of 64 seeds, numbered 40 to 47,
+       held behind ``seed_ready`` low for 700 cycles, then 96 words with all
+       eight open and a core reset, then 16 crossings numbered 40 to 55
+       with ``seed_ready`` high 70% of the time; crossings of 64 seeds on
+       engines 3 and 7 and empty ones on the others behind a stalled
+       output, then the output running; a reset at every ``fabric_clk``
+       cycle of a core register write and read
      - configuration and counters at their reset values, ``STATUS``, ERROR
        during the core reset, ``SCRATCH`` and the configuration kept across
        the resets that must keep them, ``LANE_DISCARDED``, ``hreadyout``
-       during the fabric reset, and a normal access after every reset
-     - DR-3, DR-15
+       during the fabric reset, and a normal access after every reset; each
+       engine's share of the output while eight crossings are open, all
+       eight open at the reset, every word of the 16 crossings after it, and
+       the turns of the (3,7) merge node
+     - DR-3, DR-15, DR-21
    * - ``ahb``
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
        ones and random values, every ERROR case, incrementing bursts of
@@ -321,7 +349,10 @@ round-robin merge tree and the extension window of DR-13, with one open
 cluster per layer), built with Verilator 5.046 from the files of
 ``design.json`` and run from the repository root with ``+period_ns=1.134``.
 The simulator ran the same twelve runs from ``tb/files.f`` and gave the same
-crossings, words, seeds, drops and cycle counts in every run.
+crossings, words, seeds, drops and cycle counts in every run. After the
+additions to ``dr8_residual`` and ``resets`` we ran those two again in the
+simulator, with the same result. The other ten runs drive and print exactly
+what they did before.
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +403,10 @@ crossings, words, seeds, drops and cycle counts in every run.
      - 6 crossings dropped (229 lane words), largest lateness 336 cycles
    * - ``dr8_residual``
      - pass
-     - 7,225
-     - 33
-     - 180 seeds
+     - 11,098
+     - 53
+     - 292 seeds, 180 of them in the first 33 crossings and 112 at the
+       z-window edges
    * - ``review``
      - pass
      - 45,941
@@ -386,9 +418,12 @@ crossings, words, seeds, drops and cycle counts in every run.
        records or seeds); 20 crossings dropped around each lane's overload
    * - ``resets``
      - pass
-     - 57,098
-     - 64 announced, 55 completed
-     - the 9 others were in flight at a reset
+     - 76,262
+     - 96 announced, 79 completed
+     - the 17 others were in flight at a reset, 8 of them open at the seed
+       port (after 17, 16, 12, 12, 10, 10, 10 and 10 words); 41 windows of
+       32 words with eight crossings open, each with at least 4 words of
+       every engine; at most 5 words of engine 3 or 7 in a row
    * - ``ahb``
      - pass
      - 20,428
@@ -401,7 +436,8 @@ crossings, words, seeds, drops and cycle counts in every run.
      - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
        crossings, no drop
 
-The sign-off's ``bench`` check passed all twelve runs in 35 seconds. Our
+The sign-off's ``bench`` check passed all twelve runs (run folder
+``build/so_bench``). The check took 41 seconds, 8.8 of them in simulation. Our
 own Verilator build of the testbench takes about 3 minutes.
 
 The output pattern keeps pace with no drop and a steady closing latency, but
@@ -424,14 +460,20 @@ of the last hit-order case was armed and held.
 Mutation and coverage
 ---------------------
 
-These figures come from the sign-off's ``mutants`` check and its
-``coverage`` check. The "before" column is the previous revision's. The
-"now" column is this revision's RTL, whose merge tree and extension stages
-changed, so the default draw is a new one. The ``--seed 2`` draw was not run
-on this revision, and its row keeps the previous figures.
-The only code that no run reaches is the two ``default`` arms of the read
-decoder in ``tsu_engine_config``. The AHB slave refuses every address that
-would lead there, so no input can reach them.
+These figures come from the sign-off's ``mutants`` and ``coverage``
+checks, run on the RTL of this revision (unchanged since the RTL freeze)
+with the default draw. The engine's check draws its mutants from
+``tsu_engine`` alone and runs them in the top's testbench, every copy of the
+engine mutated. "Before" is the release run r09 for the engine and the
+previous revision of this testbench for the top. "After" is this revision
+of the testbench, in the run folders ``build/so_mut_engine`` and
+``build/so_mut_top``. The ``--seed 2`` draw was last run two revisions ago
+(27 of 30 and 18 of 20) and was not run again. Coverage comes from the run
+folder ``build/so_bench``. The only code that no run reaches is the two
+``default`` arms of the read decoder in ``tsu_engine_config``. The AHB slave
+refuses every address that would lead there, so no input can reach them.
+In both top-level draws one mutant, the test enable of a z-window clock
+gate, was set aside by the sign-off's rule for scan mode and redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -439,30 +481,30 @@ would lead there, so no input can reach them.
    * - check
      - bar
      - before
-     - now
-   * - mutants, default draw, all modules
+     - after
+   * - engine mutants, all modules
      - 26 of 30
-     - 30 of 30
-     - 29 of 30
-   * - mutants, default draw, control logic
-     - 14 of 20
-     - 16 of 20
-     - 16 of 20
-   * - mutants, ``--seed 2``, all modules
      - 26 of 30
      - 27 of 30
-     - not run
-   * - mutants, ``--seed 2``, control logic
+   * - engine mutants, control logic
      - 14 of 20
-     - 18 of 20
-     - not run
+     - 19 of 20
+     - 20 of 20
+   * - top mutants, all modules
+     - 26 of 30
+     - 29 of 30
+     - 30 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 16 of 20
    * - line coverage
      - 90%
-     - 99.8% (890 of 892)
+     - 99.8% (1,013 of 1,015)
      - 99.8% (1,013 of 1,015)
    * - branch coverage
      - 90%
-     - 99.5% (376 of 378)
+     - 99.5% (428 of 430)
      - 99.5% (428 of 430)
 
 Each survivor of the earlier draws got a test:
@@ -499,6 +541,14 @@ Each survivor of the earlier draws got a test:
    * - ``next_count_full`` stuck at 0 in stage 2
      - the stage-2 count at the cap at the head in ``review``, sent once to
        every engine
+   * - bit 12 of the stage-3 z window of a retired candidate stuck at 0
+       (``hi_z`` bit 4, ``tsu_search_stage.sv``)
+     - the z-window edges of ``dr8_residual``, with ``hi_z`` at 16 and a
+       layer-4 hit 9 and 32 pixels up
+   * - ``turn`` of the (3,7) merge node taken from ``select`` instead of its
+       inverse (``tsu_merge_node.sv``)
+     - the merge node turns of ``resets``, where the node passes a word in
+       every cycle
 
 The survivors that remain have no test, for these reasons:
 
@@ -508,16 +558,36 @@ The survivors that remain have no test, for these reasons:
    * - draw
      - mutant
      - why no test shows it
-   * - default, all
-     - ``turn`` of the (3,7) merge node taken as ``select`` instead of its
-       inverse (``tsu_merge_node.sv``)
-     - The node then serves engine 7 first whenever both hold a word. Any
-       interleaving is allowed at the seed port, so this shows only as
-       timing. A case that saturated the output with 64-track crossings and
-       the fitter ready 70% of the time did not show it either: it dropped
-       most crossings and lost numbers, and never held more than three
-       crossings open.
-   * - default, control
+   * - engine, all
+     - the reset of ``drop_request`` lost (``tsu_buffer_control.sv``)
+     - No difference at the ports is possible under a core reset of the
+       least length. In the second cycle of the engine's reset the seed
+       queue is empty, so a pending dropped word is pushed and its
+       ``drop_done`` clears ``drop_request`` through the normal path, which
+       cannot set it again while the buffers are cleared. The engine's reset
+       lasts at least 32 cycles. The dropped word pushed during the reset is
+       discarded with the rest of the queue.
+   * - engine, all
+     - the test ``res >= -RESIDUAL_LIMIT`` of stage 3 held true
+       (``tsu_extension_score.sv``)
+     - Equivalent. By the window procedure of the interface specification
+       a record is scored only at or above ``lo``, and ``lo`` is at least
+       ``pe - lim``, so every scored record already meets the lower residual
+       limit. The history lanes that reach the test are exactly those inside
+       the candidate's window.
+   * - engine, all
+     - ``count_full`` taken as 0 in the pass term of stage 3
+       (``tsu_search_stage.sv``)
+     - This changes timing only, and only to be earlier. The term matters
+       when a full head waits for room in the seed queue with the record at
+       the pointer below its window. That happens only for a window that
+       lies wholly below the key window (``count_full`` set on arrival),
+       because a count that reached the cap holds records that the pointer
+       has already passed. The mutant then passes records below the head's
+       ``klo``, which no later candidate can take, so the seeds are the same
+       and the search ends no later. The specification bounds the search
+       time from above only, so no test can fail an earlier end.
+   * - top, control
      - ``below_head`` taken as 0 in the retire condition of stage 1
        (``tsu_search_stage.sv``)
      - The lists are sorted, and the history holds only records before the
@@ -525,19 +595,19 @@ The survivors that remain have no test, for these reasons:
        history lane inside it, so ``count_full`` is 0 and the term has no
        effect. Only lanes out of phi order, which the interface forbids,
        could reach it.
-   * - default, control
+   * - top, control
      - the capture condition of ``bridge_addr``, ``bridge_write`` and
        ``bridge_wdata`` held at 1 (``tsu_ahb_slave.sv``)
      - The registers then follow the address phase and ``hwdata`` in every
        cycle. Neither changes during the data phase of a core access, and
        the core side takes the request within three ``clk`` cycles of
        ``bridge_req`` rising, which is before the next ``fabric_clk`` edge.
-   * - default, control
+   * - top, control
      - the ``multi`` flag of the clusterer never set
        (``tsu_clusterer.sv``)
      - Bit 27 of a record is written into the list RAM but never read by
        the search, and no seed field or counter carries it.
-   * - default, control
+   * - top, control
      - the list RAM enabled while idle (``tsu_list_ram.sv``)
      - Read data is gated by the search select and used only when the stage
        expects it, so only power changes.
@@ -606,7 +676,13 @@ Misses and open points
   initialises an automatic variable. The testbench sets such arrays element
   by element. Before this was found, the lanes 1 to 3 of ``dr3_core_reset``
   carried one word where one to four were meant.
-- The mutants listed above as survivors have no test.
+- The mutants listed above as survivors have no test. The three engine
+  survivors rest on the arguments given there, which the sign-off's own
+  proof did not decide, and the one that only ends a wait earlier is not
+  equivalent in timing.
+- The output share and merge node checks leave room (2 of every 32 words,
+  8 words in a row), so a node that took its inputs unevenly but not
+  persistently would pass them.
 - The ``gatesim`` check was not run on this testbench, because it needs the
   netlists. Scan shift and clock gating with ``scan_en`` high are not covered
   here.
