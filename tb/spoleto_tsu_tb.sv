@@ -294,6 +294,20 @@ module spoleto_tsu_tb;
   int words_seen = 0;
   int words_in_dropped = 0;
   int most_open = 0;
+  int open_at_reset [$];                          // crossings discarded open at the last core reset
+
+  // Each merge node takes its two inputs in turn while both hold a word, so an engine whose words wait
+  // gets one word in eight at the pins. While eight crossings are open and share_check is set, every
+  // SHARE_WINDOW words in a row must hold at least SHARE_LEAST of each engine. The margin allows for
+  // an engine whose seeds come late.
+  localparam int SHARE_WINDOW = 32;
+  localparam int SHARE_LEAST = 2;
+  bit share_check = 0;
+  bit record_engines = 0;
+  int word_engine [$];                            // engine of each word while record_engines is set
+  int share_engine [$];                           // engine of each word since all eight opened
+  int share_windows = 0;
+  int share_least = SHARE_WINDOW;
   int engine_crossings [8];
   int engine_seeds [8];
   int engine_truncated [8];
@@ -332,11 +346,17 @@ module spoleto_tsu_tb;
       expected_discarded[layer] = 0;
   endtask
 
-  // Crossings in flight at a core reset are lost without a closing word.
+  // Crossings in flight at a core reset are lost without a closing word. Like the fitter, the monitor
+  // discards every crossing that it holds open, so that no later crossing of the same number is joined
+  // to its words.
   task automatic flush_crossings();
-    for (int index = first_waiting; index < sent.size(); index++)
+    open_at_reset.delete();
+    for (int index = first_waiting; index < sent.size(); index++) begin
+      if (sent_state[index] == OPEN)
+        open_at_reset.push_back(index);
       if (sent_state[index] == WAITING || sent_state[index] == OPEN)
         sent_state[index] = FLUSHED;
+    end
     for (int number = 0; number < 256; number++)
       open_crossing[number] = -1;
     first_waiting = sent.size();
@@ -438,6 +458,30 @@ module spoleto_tsu_tb;
     return count;
   endfunction
 
+  task automatic check_share(int engine);
+    int count [8];
+    if (open_count() < 8) begin
+      share_engine.delete();
+      return;
+    end
+    share_engine.push_back(engine);
+    if (share_engine.size() < SHARE_WINDOW)
+      return;
+    for (int e = 0; e < 8; e++)
+      count[e] = 0;
+    foreach (share_engine[position])
+      count[share_engine[position]]++;
+    share_windows++;
+    for (int e = 0; e < 8; e++) begin
+      if (count[e] < share_least)
+        share_least = count[e];
+      if (count[e] < SHARE_LEAST)
+        fail($sformatf("engine %0d has %0d of the last %0d words while eight crossings are open", e, count[e],
+                       SHARE_WINDOW));
+    end
+    void'(share_engine.pop_front());
+  endtask
+
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
     int index;
@@ -479,6 +523,10 @@ module spoleto_tsu_tb;
 
     // the next word of an open crossing
     crossing = sent[index];
+    if (share_check)
+      check_share(sent_engine[index]);
+    if (record_engines)
+      word_engine.push_back(sent_engine[index]);
     position = sent_word[index];
     if (position >= crossing.words.size()) begin
       fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));

@@ -2,6 +2,11 @@
   // lateness and overflow: a word waits at most the lateness less 116 cycles).
   localparam int NO_WAIT_LATENESS = 116;
 
+  // Longest run of one engine's words while both engines of a merge node hold words. Up to 8 words have
+  // passed the pair node when the output starts (the next node's skid buffer, the root's and the output
+  // register), in whatever order the stall left them, and alternate words follow.
+  localparam int PAIR_RUN = 8;
+
   // CROSSING SHAPES
 
   function automatic tsu_crossing colocated_crossing(int phi);
@@ -592,7 +597,44 @@
                        layer + 1, shift));
     end
     wait_drained();
+    z_window_edges();
+    wait_drained();
     check_counters("dr8", max_lateness <= NO_WAIT_LATENESS);
+  endtask
+
+  // Stage 2 and 3 z windows from -2 to 16 (zres from -8 to 64 half-pixels), with the first track's
+  // layer-3 or layer-4 hit moved in z by whole pixels to both sides of each edge. A clean track has zres
+  // 0, so a move of d pixels gives zres 2d.
+  task automatic z_window_edges();
+    tsu_config cfg = new();
+    int layers [$] = '{2, 2, 2, 2, 3, 3, 3, 3, 3, 3};
+    int shifts [$] = '{32, 33, -4, -5, 32, 33, 9, -1, -4, -5};
+    bit seeded [$] = '{1, 0, 1, 0, 1, 0, 1, 1, 1, 0};
+    physics_config(cfg, 220, 420, 630);
+    for (int bin = 0; bin < 16; bin++) begin
+      cfg.write(cfg.zwin_address(2, bin), {16'h0, 8'(16), 8'(-2)});
+      cfg.write(cfg.zwin_address(3, bin), {16'h0, 8'(16), 8'(-2)});
+    end
+    load_config(cfg);
+    for (int k = 0; k < 20; k++) begin
+      tsu_track tracks [$];
+      int words_per_layer [4] = '{0, 0, 0, 0};
+      tsu_crossing crossing;
+      int variant = k % layers.size();
+      for (int t = 0; t < 6; t++) begin
+        int phi0;
+        int slope;
+        phi0 = 300 + 1200 * t + random.range(0, 200);
+        slope = random.range(-60, 60);
+        tracks.push_back(traffic.line_track(phi0, slope, 0));
+      end
+      tracks[0].z[layers[variant]] += shifts[variant];
+      crossing = traffic.build(tracks, words_per_layer);
+      send(crossing);
+      if (crossing.seed_count() != (seeded[variant] ? 6 : 5))
+        fail($sformatf("dr8: the model gives %0d seeds for a layer-%0d hit %0d pixels off in z", crossing.seed_count(),
+                       layers[variant] + 1, shifts[variant]));
+    end
   endtask
 
   // FURTHER CASES
@@ -1118,6 +1160,107 @@
     check_counters("resets: after both resets", 0);
   endtask
 
+  // Engines 0 to 7 each hold a crossing of 64 seeds, numbered 40 to 47, behind a stalled output. Once the
+  // output runs, each engine has a word at the pins in every eight, and the core reset comes with all
+  // eight crossings open. The crossings after the reset reuse the numbers 40 to 55, so a word left over
+  // from before the reset would be taken into one of them.
+  task automatic reset_with_open_crossings();
+    int waited = 0;
+    int closed_before;
+    int words_before;
+    core_reset();
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    number_next = 40;
+    ready_low_cycles = 700;
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = dense_tracks(64, 125, 15);
+      send(crossing);
+      expect_seeds(crossing, 64, "resets: open crossings");
+    end
+    while (ready_low_cycles > 0)
+      @(negedge clk);
+    words_before = words_seen;
+    share_check = 1;
+    while (words_seen - words_before < 96 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    share_check = 0;
+    $display("resets: %0d windows of %0d words with eight crossings open, each engine at least %0d words in each",
+             share_windows, SHARE_WINDOW, share_least);
+    if (share_windows < 32)
+      fail($sformatf("resets: only %0d windows of %0d words with eight crossings open", share_windows, SHARE_WINDOW));
+    for (int engine = 0; engine < 8; engine++)
+      if (sent_state[reset_base + engine] != OPEN)
+        fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset", 40 + engine, engine));
+
+    core_reset();
+    if (open_at_reset.size() != 8)
+      fail($sformatf("resets: %0d crossings were open at the core reset, expected 8", open_at_reset.size()));
+    $display("resets: %0d crossings open at the core reset, after %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d words",
+             open_at_reset.size(), sent_word[open_at_reset[0]], sent_word[open_at_reset[1]], sent_word[open_at_reset[2]],
+             sent_word[open_at_reset[3]], sent_word[open_at_reset[4]], sent_word[open_at_reset[5]],
+             sent_word[open_at_reset[6]], sent_word[open_at_reset[7]]);
+
+    // the same numbers again, with the output interleaving them
+    closed_before = completed;
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    number_next = 40;
+    ready_percent = 70;
+    for (int k = 0; k < 16; k++)
+      send(k % 2 == 0 ? dense_tracks(64, 125, 15) : dense_tracks(15, 500, 20));
+    wait_drained(40000);
+    ready_percent = 100;
+    if (completed - closed_before != 16)
+      fail($sformatf("resets: %0d of the 16 crossings after the reset with open crossings completed",
+                     completed - closed_before));
+    check_counters("resets: after the reset with open crossings", 0);
+  endtask
+
+  // Engines 3 and 7 share a merge node and each hold a crossing of 64 seeds behind a stalled output,
+  // while the other engines give one empty word each. Once the output runs, only that node has words,
+  // so it passes one in every cycle, and it must take its two inputs in turn while both hold one.
+  task automatic pair_turns();
+    int pair [2] = '{3, 7};
+    int longest = 0;
+    int length = 0;
+    int previous = -1;
+    int counted = 0;
+    core_reset();
+    wait_core_ready();
+    load_physics(60, 100, 150);
+    ready_low_cycles = 700;
+    for (int k = 0; k < 8; k++)
+      send(k % 4 == 3 ? dense_tracks(64, 125, 15) : traffic.empty_crossing());
+    while (ready_low_cycles > 0)
+      @(negedge clk);
+    word_engine.delete();
+    record_engines = 1;
+    while (word_engine.size() < 64)
+      @(negedge clk);
+    record_engines = 0;
+
+    // runs of one engine among the node's words, while both crossings still have words to come
+    foreach (word_engine[position])
+      if (word_engine[position] == pair[0] || word_engine[position] == pair[1]) begin
+        length = word_engine[position] == previous ? length + 1 : 1;
+        previous = word_engine[position];
+        if (length > longest)
+          longest = length;
+        counted++;
+        if (counted == 48)
+          break;
+      end
+    $display("resets: engines 3 and 7 sent at most %0d words in a row of %0d", longest, counted);
+    if (longest > PAIR_RUN)
+      fail($sformatf("resets: engine %0d sent %0d words in a row while both engines of its merge node held words",
+                     previous, longest));
+    wait_drained();
+    check_counters("resets: merge node turns", 0);
+  endtask
+
   // One reset or both at each fabric cycle of a core register write or read.
   task automatic resets_across_transfer(int kind, bit write);
     logic [31:0] data;
@@ -1208,6 +1351,8 @@
     load_physics();
     fabric_reset_in_traffic();
     both_resets_in_traffic();
+    reset_with_open_crossings();
+    pair_turns();
     for (int kind = 0; kind < 3; kind++) begin
       resets_across_transfer(kind, 1);
       if (kind != 2)
