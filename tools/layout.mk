@@ -12,6 +12,8 @@ ENGINE_FLOW := $(LAYOUT_COMMON) flow/tsu_engine/settings.tcl
 TOP_FLOW := $(LAYOUT_COMMON) flow/spoleto_tsu/settings.tcl flow/spoleto_tsu/geometry.tcl flow/spoleto_tsu/constrained.tcl
 # Router settings of the top's repair stages, which the stage scripts source when given
 TOP_HOOK := tools/router_top.tcl
+# The router's own repair on extracted wires, which the ECO stage sources when given
+ECO_HOOK := tools/router_eco.tcl
 LAYOUT_SDC = $(wildcard constraints/*.sdc constraints/*.tcl)
 ENGINE_NETLIST := $(LAYOUT_BUILD)/tsu_engine/synth/tsu_engine.v
 TOP_NETLIST := $(LAYOUT_BUILD)/spoleto_tsu/synth/spoleto_tsu.v
@@ -212,7 +214,7 @@ route-top: place-top handoff-engine
 	@grep -E '^\[(INFO DRT-0199|WARNING DRT-99)' $(LAYOUT_BUILD)/spoleto_tsu/logs/route.log | tail -n 2
 
 final-top: route-top
-	$(call layout_run,spoleto_tsu,eco,flow/spoleto_tsu/eco.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/eco.def)
+	$(call layout_run,spoleto_tsu,eco,flow/spoleto_tsu/eco.tcl,$(TOP_FLOW) $(ECO_HOOK) $(LAYOUT_BUILD)/spoleto_tsu/routed.def $(HANDOFF_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/eco.def,ROUTER_ECO_HOOK=$(ECO_HOOK))
 	$(call layout_run,spoleto_tsu,finish,flow/spoleto_tsu/finish.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/eco.def $(HANDOFF_VIEWS) $(LAYOUT_SDC),$(LAYOUT_BUILD)/spoleto_tsu/final.def)
 	$(call gds_merge,spoleto_tsu,$(HANDOFF)/tsu_engine.lef,$(LAYOUT_BUILD)/tsu_engine/final.gds)
 	$(call layout_image,spoleto_tsu,final,$(HANDOFF)/tsu_engine.lef)
