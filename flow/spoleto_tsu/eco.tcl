@@ -24,11 +24,9 @@ set block [ord::get_db_block]
 # EXTRACTED SLEW
 # Detailed routing detours some nets of the crowded left channel well beyond their global routes,
 # so slew and load are read again on the extracted wires, and only those nets are repaired.
-# Repair sizes its buffers on estimates, not on the extracted wires. The placement estimate saw the
-# lane 0 and 1 pipeline nets at 200 ps where extraction read 388 ps (run r10), since detailed routing
-# took them round the upper engine; the global-route estimate follows the guides and read 386 ps.
-# So repair works on the global-route estimate, and a round repeats while extraction still lists
-# violations, up to eco_rounds.
+# The stage holds slew to a tighter limit than the cells', and without the router's own repair it
+# runs repair_design on the global-route estimate, which follows the guides of detoured nets where the
+# placement estimate does not (run r10: 386 and 200 ps against 388 ps extracted), for up to eco_rounds.
 proc extract_and_count {report} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -41,53 +39,61 @@ proc extract_and_count {report} {
 set violations [extract_and_count $report_dir/eco_before.rpt]
 puts "eco: $violations slew and load violations on the extracted routes"
 
-set round 0
-while {$violations > 0 && $round < $eco_rounds} {
-  incr round
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  repair_design
-  detailed_placement
-  check_placement
-
-  # Wires of every net on a new, moved or resized cell are redone.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
+# The router's own repair on extracted wires, where the make include gives it, takes the place of
+# the rounds below, since repair_design sizes buffers on estimates that can miss a detour.
+if {[info exists ::env(ROUTER_ECO_HOOK)]} {
+  source $::env(ROUTER_ECO_HOOK)
+  set violations [extract_and_count $report_dir/eco_after.rpt]
+  puts "eco: $violations slew and load violations left"
+} else {
+  set round 0
+  while {$violations > 0 && $round < $eco_rounds} {
+    incr round
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+
+    remove_fillers
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design
+    detailed_placement
+    check_placement
+
+    # Wires of every net on a new, moved or resized cell are redone.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
       }
     }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    puts "eco round $round: [dict size $touched] nets rerouted"
+    global_route -end_incremental -allow_congestion
+
+    filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+    check_placement
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+    set violations [extract_and_count $report_dir/eco_round$round.rpt]
+    puts "eco round $round: $violations slew and load violations left"
   }
-  puts "eco round $round: [dict size $touched] nets rerouted"
-  global_route -end_incremental -allow_congestion
-
-  filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
-  global_connect
-  check_placement
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-
-  set violations [extract_and_count $report_dir/eco_round$round.rpt]
-  puts "eco round $round: $violations slew and load violations left"
+  file copy -force $report_dir/eco_[expr {$round > 0 ? "round$round" : "before"}].rpt $report_dir/eco_after.rpt
 }
-file copy -force $report_dir/eco_[expr {$round > 0 ? "round$round" : "before"}].rpt $report_dir/eco_after.rpt
 
 # CHECKS
 check_macros
