@@ -313,6 +313,48 @@ indexes (layers 3 and 4, two buffers) hold 788 flops, and each extension
 stage adds a 7-bit target, a skip mark of 6 bits and 2 control flops. Track
 hits cluster, so the losses in the table are estimates.
 
+Synthesis and placement of the engine with the jump, against the release
+sources (run r09), with the same settings as below:
+
+.. list-table:: Jump index size
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - list RAM flops, layers 3 and 4
+     - 4
+     - 792
+   * - stage 2 flops
+     - 915
+     - 930
+   * - stage 3 flops
+     - 925
+     - 940
+   * - engine flops
+     - 6,886
+     - 7,704
+   * - engine cells
+     - 27,745
+     - 30,946
+   * - worst slack after synthesis (ps)
+     - -60.5
+     - -65.4
+   * - worst slack after placement (ps)
+     - 16.9
+     - 17.5
+   * - engine die (um)
+     - 149.6 x 75.9
+     - 156.9 x 79.7
+
+Each index flop has a load multiplexer and an inverter beside it, so the
+818 flops bring 3,201 cells. The floorplan sizes the die from the cell area,
+which grows by 12%. The worst path after synthesis is still the stage-2
+ratio product into the prepare register. The merge recurrence now shows at
+-58 ps before repair, from ``next_lo`` through the history compares and the
+count to the SRAM address. After placement the worst path runs from the
+stage-2 queue's read index into the prepare register.
+
 Synthesis of the engine at this change, against the same synthesis of the
 engine before it (slow corner, ideal clocks and fan-out wires, before
 repair), gives the size of the change. Logic cells are flattened, so only
