@@ -188,19 +188,16 @@ at the edge of the requirements, and low when only a margin is wrong.
        cap, or finds a record evicted from the history at or above its
        window, marks the crossing: ``truncated`` on its last or empty word
        and a count in ``ENGINE_WINDOW_LOSS``. The cap of 7 counts every record
-       taken from the key window, so the bound of 2N + 40 holds. Layers 3
-       and 4 keep an index of the first record of each 512-value bucket of
-       ``phi2``. After its first taken record a head jumps to the entry of
-       its window's bucket when that lies a cap or more ahead, which happens
-       only where the cap would end it with loss. The decision uses the
-       pointer after that record and the index entry, so it does not depend
-       on how far the idle skip moved the pointer.
-     - This window as a directed case in run ``review``, expecting one seed
-       with ``res4`` = 0, no ``truncated`` flag and no window loss.
-     - closed. The case gives its seed without loss. A window with seven
-       records between its first taken record and the bucket edge, and the
-       match beyond, still loses the match, flagged (the Spoleto-TSU plan,
-       section Window loss)
+       taken from the key window, so the bound of 2N + 40 holds.
+     - This window as a directed case in run ``review``, expecting no seed
+       and the crossing's flag.
+     - open. The loss is now seen at the ports, but this case still gives no
+       seed: the eight records below the window fill the cap before 1080. A
+       forward jump through a coarse list index (32 buckets of 512) forwarded
+       1080 in a trial, but its rule depended on how far the idle skip had
+       moved the pointer, so the hardware and the model disagreed in seven
+       runs, and it is not built. A rule that compares index entries only is
+       the next attempt
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
