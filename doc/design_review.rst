@@ -193,11 +193,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        and the crossing's flag.
      - open. The loss is now seen at the ports, but this case still gives no
        seed: the eight records below the window fill the cap before 1080. A
-       forward jump through a coarse list index (32 buckets of 512) forwarded
-       1080 in a trial, but its rule depended on how far the idle skip had
-       moved the pointer, so the hardware and the model disagreed in seven
-       runs, and it is not built. A rule that compares index entries only is
-       the next attempt
+       forward jump through a coarse phi2 index of layers 3 and 4 (32 buckets
+       of 512, decided from the index entry of the window's bucket and the
+       pointer after the first taken record) was specified, modelled and built
+       on a branch. There the case gives its seed with no flag, all twelve
+       runs pass, and window losses in run ``random`` fall from 31 to 14
+       crossings. It is not taken at this revision: the index adds about 800
+       flops, the engine at 52% grows to about 156.9 by 79.7 um, and the top's
+       detailed route with that engine ends with 102 markers on M6 and M7
+       along the engines' lower edges, not yet traced
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open

@@ -187,6 +187,17 @@ the fix.
      - 0 router markers
      - 
      - `r10_eco_bumps`_
+   * - r11
+     - d52745f, 10e6687
+     - top
+     - sign-off in the working build (engines at 0 W); ECO on extracted wires
+     - +152.8
+     - 0
+     - +4.0
+     - 
+     - 0
+     - 
+     - `r11_notch_eco`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -198,3 +209,4 @@ the fix.
 .. _r08_top_grid: r08_top_grid.rst
 .. _r09_release: r09_release.rst
 .. _r10_eco_bumps: r10_eco_bumps.rst
+.. _r11_notch_eco: r11_notch_eco.rst
