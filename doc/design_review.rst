@@ -199,9 +199,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        on a branch. There the case gives its seed with no flag, all twelve
        runs pass, and window losses in run ``random`` fall from 31 to 14
        crossings. It is not taken at this revision: the index adds about 800
-       flops, the engine at 52% grows to about 156.9 by 79.7 um, and the top's
-       detailed route with that engine ends with 102 markers on M6 and M7
-       along the engines' lower edges, not yet traced
+       flops, and the engine at 52% grows to about 156.9 by 79.7 um. The
+       top's route with that engine ended with 102 markers where crossings on
+       M7 land beside rail straps that ran to within 0.072 um of an engine
+       edge; with the straps kept 0.54 um off the engines' north and south
+       edges it routes clean. That engine meets timing and drop, but its
+       mutant check reads 25 of 30, with two survivors in the index, so the
+       change waits for those tests
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open

@@ -198,6 +198,17 @@ the fix.
      - 0
      - 
      - `r11_notch_eco`_
+   * - r12
+     - 26e80a0
+     - both
+     - sign-off from a clean checkout (engine PASS, top OPEN on drop)
+     - +37.3 / +152.3
+     - 0
+     - +8.7 / +4.0
+     - 
+     - 0
+     - 
+     - `r12_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -210,3 +221,4 @@ the fix.
 .. _r09_release: r09_release.rst
 .. _r10_eco_bumps: r10_eco_bumps.rst
 .. _r11_notch_eco: r11_notch_eco.rst
+.. _r12_release: r12_release.rst

@@ -74,7 +74,11 @@ The forward jump of DR-13 (branch only) grows the engine to about 156.9 by
 but the top's detailed route ends with 102 markers (50 shorts on M7, 19 on
 M6, 10 V6 cut spacing), along the engines' lower edges and near the notch,
 and the ECO stage's extraction stops on the shorts. The change was taken
-back out of main for this release and the cause is not traced.
+back out of main for this release. Traced afterwards on a branch: the taller
+engine put an M8 strap across the middle row's south edge, so the spine's
+rail strap ran to 0.072 um of the engine, and crossings coming down from M7
+there had no legal landing. Kept 0.54 um off the engines' north and south
+edges, the straps let that top route to 0 markers. That fix is not on main.
 
 .. image:: r11_top_final.png
    :alt: the routed top of the working build with the notch pair
