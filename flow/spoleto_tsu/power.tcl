@@ -32,15 +32,21 @@ foreach column {1 2} {
   lappend right_edges [expr {fmod($right, $m7_strap_pitch)}]
 }
 set half_strap [expr {$m7_rail_strap_width / 2}]
+# An offset beyond the pitch would drop the pair beside the west edge, so both are taken modulo it.
 set rail_offsets [list \
-  [expr {[tcl::mathfunc::max {*}$left_edges] + $m7_rail_strap_inset + $half_strap}] \
-  [expr {[tcl::mathfunc::min {*}$right_edges] + $m7_strap_pitch - $m7_rail_strap_inset - $half_strap \
-    - $m7_rail_strap_width - $m7_rail_strap_spacing}]]
+  [expr {fmod([tcl::mathfunc::max {*}$left_edges] + $m7_rail_strap_inset + $half_strap, $m7_strap_pitch)}] \
+  [expr {fmod([tcl::mathfunc::min {*}$right_edges] + $m7_strap_pitch - $m7_rail_strap_inset - $half_strap \
+    - $m7_rail_strap_width - $m7_rail_strap_spacing, $m7_strap_pitch)}]]
+puts "rail pair offsets: [join [lmap offset $rail_offsets {format %.3f $offset}] { }] um"
 
 # CORE GRID
 # M8 and M9 carry power alone and form the mesh that the bumps feed; M9 straps are the supply pins.
 define_pdn_grid -name core -pins M9
+# Rows between M7 straps up to 8.3 um apart are fed along their rails, and one M1 rail under two
+# clock-tree buffers dropped 6.6 mV more than its neighbours (run r12). An M2 rail on every M1 rail,
+# joined along its length, halves that resistance.
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach offset $rail_offsets {
   add_pdn_stripe -grid core -layer M7 -width $m7_rail_strap_width -spacing $m7_rail_strap_spacing \
     -pitch $m7_strap_pitch -offset $offset
@@ -73,7 +79,8 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_sp
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset 5.4
 # Default V6 arrays at the top of the rail stacks stand closer than the spacing rule allows. Under a
 # 0.288 um strap pdngen would also pick a single bar cut, so only square cuts are allowed.
-add_pdn_connect -grid core -layers {M1 M7} -cut_pitch 0.078 -dont_use_vias {M7_M6widePWR.*}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays here break the cut spacing rules of V8.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -135,7 +142,7 @@ foreach inst [$block getInsts] {
 }
 
 # RAIL STACKS AT THE PINS
-# Stacks from the M1 rails to M7 are removed within a margin of a block pin. The second rail pair
+# Stacks from the M2 rails to M7 are removed within a margin of a block pin. The second rail pair
 # of the trunk crosses the seed pins at the bottom edge, and its M5 landing shorted them.
 set keepouts {}
 foreach bterm [$block getBTerms] {
@@ -159,7 +166,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
-      if {[[$via getTopLayer] getRoutingLevel] > 7} {
+      # The M1 to M2 arrays run the length of a row and carry no stack.
+      if {[[$via getTopLayer] getRoutingLevel] > 7 || [[$via getBottomLayer] getRoutingLevel] == 1} {
         continue
       }
       lappend stack $box
@@ -193,43 +201,5 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "$removed rail vias removed beside block pins"
-
-# SINGLE V1 UNDER THE STRAPS
-# Each row of V1 cuts that pdngen puts under an M7 strap becomes one cut in the middle of the stack.
-# The outer cuts of a row had an M2 end-cap of 5 nm, so a signal via on the next M2 track within
-# 30 nm of their corner broke V1.S.3, as in the engine.
-set tech [ord::get_db_tech]
-set params [odb::dbViaParams]
-$params setBottomLayer [$tech findLayer M1]
-$params setCutLayer [$tech findLayer V1]
-$params setTopLayer [$tech findLayer M2]
-$params setXCutSize [dbu 0.018]
-$params setYCutSize [dbu 0.018]
-$params setXTopEnclosure [dbu 0.002]
-$params setNumCutRows 1
-$params setNumCutCols 1
-set single_via [odb::dbVia_create $block rail_via1_single]
-$single_via setViaParams $params
-
-set replaced 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    set rows {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M1"} {
-        lappend rows $box
-      }
-    }
-    foreach box $rows {
-      set x [$box xCenter]
-      set y [$box yCenter]
-      set type [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $single_via $x $y $type
-      incr replaced
-    }
-  }
-}
-puts "$replaced V1 rows under the straps reduced to one cut"
 
 save_stage spoleto_tsu power
