@@ -202,8 +202,8 @@ final-engine: route-engine
 # Each corner's view is written in a session of its own.
 handoff-engine: final-engine
 	$(call layout_run,tsu_engine,handoff_SS,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_SS.lib,VIEW_CORNER=SS)
-	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
-	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
+	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_TT.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_FF.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
 	@test -s $(HANDOFF)/tsu_engine.lef && test -s $(HANDOFF)/tsu_engine.v || { echo "tsu_engine hand-off: no abstract or netlist"; exit 1; }
 
 # TOP
