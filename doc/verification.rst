@@ -313,9 +313,9 @@ specification of this revision says, and print a line with ``MISS`` for the
 fixed behaviour that it does not yet give:
 
 - The window beyond the cap (key 1000, extrapolation 1080, eight layer-4
-  records from 910 to 980 and the match at 1080) must either give its seed
-  unmarked or mark the crossing's word with ``truncated``. At this revision
-  it gives no seed and is marked, and the run prints a miss.
+  records from 910 to 980 and the match at 1080) must give exactly one seed
+  with ``res4`` = 0, key 1000, no ``truncated`` flag and no window loss.
+  Stage 3 jumps from its first taken record to the bucket edge at 1024.
 - The two full windows hold eight records from 1066 to 1094 inside the
   scoring window of 1065 to 1095, one more than the cap. Both must mark the
   crossing, one on its seed and one on its empty word, and both count in
@@ -733,10 +733,13 @@ Misses and open points
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
-- The exact match beyond the cap (DR-13) and the order-free clustering
-  (DR-14) are not asserted at this revision, because the interface
-  specification does not yet give them. The ``review`` run prints a miss
-  for each. The hit-order assertion arms itself when the model gives the
+- The order-free clustering (DR-14) is not asserted at this revision,
+  because the interface specification does not yet give it. The ``review``
+  run prints a miss for it. The exact match beyond the cap (DR-13) is
+  asserted only where the forward jump reaches it. A window with seven
+  records between its first taken record and the bucket edge still loses
+  the match, flagged, as the interface specification allows. The hit-order
+  assertion arms itself when the model gives the
   two records of the overlapping clusters in every order, so it rests on
   the model being right in that one case.
 - A dropped word is given to the oldest waiting crossing that it fits,

@@ -800,16 +800,14 @@
     tsu_crossing crossing;
     load_window_test_config();
 
-    // The exact match beyond eight records that lie below the scoring window. Where the stage does not
-    // reach it, the loss must show on the crossing's word.
+    // The exact match beyond eight records that lie below the scoring window. Stage 3 jumps over them to
+    // the bucket edge at 1024, so the crossing gives the seed with res4 = 0 and no loss.
     read_case("window_beyond_cap", crossing);
     send(crossing);
-    if (crossing.seed_count() == 1 && (crossing.window_loss || crossing.words[0][10]))
-      fail("review: the exact match beyond the cap is found but the crossing is marked");
-    if (crossing.seed_count() != 1 && (!crossing.window_loss || !crossing.words[0][10]))
-      fail($sformatf("review: the exact match beyond the cap is lost without a mark: %s", describe(crossing.words[0])));
-    if (crossing.seed_count() != 1)
-      $display("review: MISS the exact match beyond the cap gives no seed, and the crossing is marked");
+    if (crossing.seed_count() != 1 || crossing.window_loss || crossing.words[0][10] || crossing.words[0][9]
+        || crossing.words[0][24:11] != 14'd1000 || crossing.words[0][79:75] != 5'd0)
+      fail($sformatf("review: the exact match beyond the cap gives %0d seeds, window loss %0d and %s",
+                     crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
 
     // windows that still hold more records than the cap
     for (int stopped = 0; stopped < 2; stopped++) begin
