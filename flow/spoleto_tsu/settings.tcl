@@ -29,6 +29,7 @@ set m7_rail_strap_width 0.288
 set m7_rail_strap_spacing 0.288
 set m7_rail_strap_inset 0.1
 set pin_stack_margin 0.2
+set rail_strap_landing 0.54          ;# core straps end this far from an engine's north and south edges
 set notch_strap_clearance 1.7       ;# um from the notch pins' east end to the extra M7 pair
 set m8_strap_width 1.7
 set m8_strap_spacing 1.0             ;# for straps across the die
