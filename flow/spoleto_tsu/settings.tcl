@@ -69,7 +69,7 @@ set min_clock_layer M4
 set route_adjustment 0.2
 set route_time_limit 2400            ;# s, a route that has not closed by then is stopped
 set eco_rounds 3                      ;# ECO rounds after routing while extraction lists slew or load violations
-set eco_max_slew 256                  ;# ps, 80% of the cells' 320 ps limit, for the ECO stage alone
+set eco_max_slew 224                  ;# ps, 70% of the cells' 320 ps limit, for the ECO stage alone
 
 # FILL
 # Fill follows the threshold of its neighbours, so each flavour needs its own.
