@@ -965,8 +965,9 @@ and 2:1. At run r05 that gave 138.7 by 69.4 um (140.9 by 71.6 um die) and
 halos out of the area and counts the cells of the final layout. The
 floorplan now sizes the free core in the same way, for the synthesized cell
 area grown by the 6.4% that r05 added from synthesis to the final layout.
-At this revision that gives a 147.4 by 73.7 um core (149.6 by 75.9 um die,
-11,349 um²) and 51.9% in run r08. The frozen pins keep their x and move to
+With DR-13's index that gives a 154.8 by 77.5 um core (156.9 by 79.7 um die,
+12,499 um²) and 51.7% in run r14 (147.4 by 73.7 um and 51.9% without it, in
+run r08). The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
