@@ -209,6 +209,17 @@ the fix.
      - 0
      - 
      - `r12_release`_
+   * - r13
+     - 4e8097f
+     - both
+     - sign-off from a clean checkout (both levels SIGNOFF PASS)
+     - +37.3 / +75.3
+     - 0
+     - +8.7 / +9.2
+     - 
+     - 0
+     - 
+     - `r13_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -222,3 +233,4 @@ the fix.
 .. _r10_eco_bumps: r10_eco_bumps.rst
 .. _r11_notch_eco: r11_notch_eco.rst
 .. _r12_release: r12_release.rst
+.. _r13_release: r13_release.rst

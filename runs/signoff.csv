@@ -1,19 +1,19 @@
 name,figure,value
 spoleto_tsu,bench_completion_slope,22.03
 spoleto_tsu,bench_cycles_per_crossing,22
-spoleto_tsu,cell_area_um2,7324.13
+spoleto_tsu,cell_area_um2,7252.47
 spoleto_tsu,core_area_um2,137589
 spoleto_tsu,die_area_um2,137589
 spoleto_tsu,excepted_endpoints,376
 spoleto_tsu,exceptions,7
-spoleto_tsu,hold_slack_ns,0.003971
+spoleto_tsu,hold_slack_ns,0.009203
 spoleto_tsu,max_delays_ns,11.134
 spoleto_tsu,period_ns,1.134
-spoleto_tsu,power_mw,267.93
-spoleto_tsu,setup_slack_ns,0.152269
+spoleto_tsu,power_mw,267.975
+spoleto_tsu,setup_slack_ns,0.07529
 spoleto_tsu,synth_cells,35424
 spoleto_tsu,timed_endpoints,47300
-spoleto_tsu,wire_length_um,717375
+spoleto_tsu,wire_length_um,723736
 tsu_engine,bench_completion_slope,22.03
 tsu_engine,bench_cycles_per_crossing,22
 tsu_engine,cell_area_um2,4992.6
