@@ -188,22 +188,24 @@ at the edge of the requirements, and low when only a margin is wrong.
        cap, or finds a record evicted from the history at or above its
        window, marks the crossing: ``truncated`` on its last or empty word
        and a count in ``ENGINE_WINDOW_LOSS``. The cap of 7 counts every record
-       taken from the key window, so the bound of 2N + 40 holds. Layers 3
-       and 4 keep an index of the first record of each 512-value bucket of
-       ``phi2``. After its first taken record a head jumps to the entry of
-       its window's bucket when that lies a cap or more ahead, which happens
-       only where the cap would end it with loss. The decision uses the
-       pointer after that record and the index entry, so it does not depend
-       on how far the idle skip moved the pointer.
-     - This window as a directed case in run ``review``, expecting one seed
-       with ``res4`` = 0, no ``truncated`` flag and no window loss.
-     - fixed in the design (run ``review`` passes). A window with seven
-       records between its first taken record and the bucket edge, and the
-       match beyond, still loses the match, flagged (the Spoleto-TSU plan,
-       section Window loss). The index adds about 800 flops and grows the
-       engine to about 156.9 by 79.7 um. The top routes clean with that
-       engine only when its rail straps are kept 0.54 um off the engines'
-       north and south edges, which the top's grid now does (run r14)
+       taken from the key window, so the bound of 2N + 40 holds.
+     - This window as a directed case in run ``review``, expecting no seed
+       and the crossing's flag.
+     - open. The loss is now seen at the ports, but this case still gives no
+       seed: the eight records below the window fill the cap before 1080. A
+       forward jump through a coarse phi2 index of layers 3 and 4 (32 buckets
+       of 512, decided from the index entry of the window's bucket and the
+       pointer after the first taken record) was specified, modelled and built
+       on a branch. There the case gives its seed with no flag, all twelve
+       runs pass, and window losses in run ``random`` fall from 31 to 14
+       crossings. It is not taken at this revision: the index adds about 800
+       flops, and the engine at 52% grows to about 156.9 by 79.7 um. The
+       top's route with that engine ended with 102 markers where crossings on
+       M7 land beside rail straps that ran to within 0.072 um of an engine
+       edge; with the straps kept 0.54 um off the engines' north and south
+       edges it routes clean. That engine meets timing and drop, but its
+       mutant check reads 25 of 30, with two survivors in the index, so the
+       change waits for those tests
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
