@@ -172,10 +172,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        Spoleto-TSU interface, section Seed output).
      - The ``workload`` run holds this pattern for 64 rotations with no drop.
        The ``review`` run measures the rate that the design sustains on it.
-     - open. No crossing is dropped in 64 rotations, but the engine that
-       takes every 64-track crossing is busy about 182 cycles a crossing, so
-       the rate read is 22.80 cycles a crossing in ``review`` and 22.10 in
-       ``workload`` against 22
+     - met without margin. No crossing is dropped in 64 rotations, and the
+       rate that the design sustains reads 22.00 cycles a crossing in
+       ``workload`` against 22 (run r13)
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight
@@ -198,14 +197,14 @@ at the edge of the requirements, and low when only a margin is wrong.
        pointer after the first taken record) was specified, modelled and built
        on a branch. There the case gives its seed with no flag, all twelve
        runs pass, and window losses in run ``random`` fall from 31 to 14
-       crossings. It is not taken at this revision: the index adds about 800
-       flops, and the engine at 52% grows to about 156.9 by 79.7 um. The
-       top's route with that engine ended with 102 markers where crossings on
-       M7 land beside rail straps that ran to within 0.072 um of an engine
-       edge; with the straps kept 0.54 um off the engines' north and south
-       edges it routes clean. That engine meets timing and drop, but its
-       mutant check reads 25 of 30, with two survivors in the index, so the
-       change waits for those tests
+       crossings. It is not taken at this revision. The index adds 818
+       flops and grows the engine to 156.924 by 79.65 um. With review cases
+       for the index and the held cap, that engine signs off with 27 of 30
+       mutants caught (run r14), and the top routes clean once its straps
+       stop 0.54 um short of the engines' north and south edges. The top then
+       fails sign-off on the slew of two nets that cross the engines on M7
+       beside the notch's inner corner (r14, r15), so the change waits for a
+       fix of those routes
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open

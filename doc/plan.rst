@@ -1110,9 +1110,9 @@ The Spoleto-TSU design review lists every finding with its test. These are
 open at this revision:
 
 - The output keeps pace with one 64-track crossing in eight for 64
-  rotations with no drop, but the engine that takes every such crossing is
-  busy about 182 cycles a crossing, so the rate that the design sustains
-  reads 22.10 cycles a crossing in the ``workload`` run against 22 (DR-12).
+  rotations with no drop, and the rate that the design sustains reads 22.00
+  cycles a crossing in the ``workload`` run (r13), exactly the 22 of the
+  requirement, so there is no margin (DR-12).
 - Stages 2 and 3 score around the extrapolation and mark every window loss
   on the crossing, but a window with seven or more records below the
   extrapolation still gives no seed (DR-13).

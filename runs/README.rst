@@ -220,6 +220,28 @@ the fix.
      - 0
      - 
      - `r13_release`_
+   * - r14
+     - 113e599
+     - both
+     - sign-off from a clean checkout, stopped (engine PASS, top FAIL: slew, 1 pin)
+     - +22.2 / 
+     - 0
+     - +9.1 / 
+     - 
+     - 0 router markers (377 before the strap clearance)
+     - 
+     - `r14_dr13_top`_
+   * - r15
+     - 97ab5bb
+     - top
+     - layout from a clean checkout and the electrical check (FAIL: slew, 2 pins)
+     - +84.9 (flow)
+     - 0
+     - +8.5 (flow)
+     - 
+     - 0 router markers
+     - 
+     - `r15_dr13_eco`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -234,3 +256,5 @@ the fix.
 .. _r11_notch_eco: r11_notch_eco.rst
 .. _r12_release: r12_release.rst
 .. _r13_release: r13_release.rst
+.. _r14_dr13_top: r14_dr13_top.rst
+.. _r15_dr13_eco: r15_dr13_eco.rst
