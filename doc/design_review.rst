@@ -187,24 +187,22 @@ at the edge of the requirements, and low when only a margin is wrong.
        cap, or finds a record evicted from the history at or above its
        window, marks the crossing: ``truncated`` on its last or empty word
        and a count in ``ENGINE_WINDOW_LOSS``. The cap of 7 counts every record
-       taken from the key window, so the bound of 2N + 40 holds.
-     - This window as a directed case in run ``review``, expecting no seed
-       and the crossing's flag.
-     - open. The loss is now seen at the ports, but this case still gives no
-       seed: the eight records below the window fill the cap before 1080. A
-       forward jump through a coarse phi2 index of layers 3 and 4 (32 buckets
-       of 512, decided from the index entry of the window's bucket and the
-       pointer after the first taken record) was specified, modelled and built
-       on a branch. There the case gives its seed with no flag, all twelve
-       runs pass, and window losses in run ``random`` fall from 31 to 14
-       crossings. It is not taken at this revision. The index adds 818
-       flops and grows the engine to 156.924 by 79.65 um. With review cases
-       for the index and the held cap, that engine signs off with 27 of 30
-       mutants caught (run r14), and the top routes clean once its straps
-       stop 0.54 um short of the engines' north and south edges. The top then
-       fails sign-off on the slew of two nets that cross the engines on M7
-       beside the notch's inner corner (r14, r15), so the change waits for a
-       fix of those routes
+       taken from the key window, so the bound of 2N + 40 holds. Layers 3
+       and 4 keep an index of the first record of each 512-value bucket of
+       ``phi2``. After its first taken record a head jumps to the entry of
+       its window's bucket when that lies a cap or more ahead, which happens
+       only where the cap would end it with loss. The decision uses the
+       pointer after that record and the index entry, so it does not depend
+       on how far the idle skip moved the pointer.
+     - This window as a directed case in run ``review``, expecting one seed
+       with ``res4`` = 0, no ``truncated`` flag and no window loss.
+     - fixed in the design (run ``review`` passes). A window with seven
+       records between its first taken record and the bucket edge, and the
+       match beyond, still loses the match, flagged (the Spoleto-TSU plan,
+       section Window loss). The index adds about 800 flops and grows the
+       engine to about 156.9 by 79.7 um. The top routes clean with that
+       engine only when its rail straps are kept 0.54 um off the engines'
+       north and south edges, which the top's grid now does (run r14)
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open

@@ -186,7 +186,7 @@ SPEF hold the eight engines as instances of ``tsu_engine``.
    * - file
      - contents
    * - ``spoleto_tsu.lef``
-     - abstract of the L-shaped block in its 472.716 by 291.06 um bounding
+     - abstract of the L-shaped block in its 494.748 by 302.4 um bounding
        box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
        stubs on the west and east edges), and an obstruction on every layer
        from the wells to M9

@@ -178,6 +178,7 @@ Window procedure
    Every stage keeps a pointer ``ptr`` into its list (from 0), a history of
    at most ``HISTORY_DEPTH`` = 8 records in list order, and the ``phi2`` of
    the last record that left the history (none at the start of a search).
+   Stages 2 and 3 also keep a skip mark (none at the start of a search).
    ``WINDOW_CAP`` is 7. For each candidate in order, with the stage's
    half-width ``hw``, ``klo = key - hw`` and ``khi = key + hw``, the stage
    sets a scoring window ``lo`` to ``hi``. Records have ``phi2`` from 0 to
@@ -188,8 +189,9 @@ Window procedure
    ``hi = min(pe + lim, khi)`` and ``lo = min(max(pe - lim, klo), hi + 1)``.
    The window is empty when ``lo = hi + 1``.
 
-   #. The candidate has lost records if its window is not empty, a record
-      has left the history, and that record's ``phi2`` is at least ``lo``.
+   #. The candidate has lost records if its window is not empty and either
+      a record has left the history with ``phi2`` at least ``lo``, or the
+      skip mark lies above ``lo``.
    #. The history records with ``lo <= phi2 <= hi`` are scored, in list
       order, and counted.
    #. While ``ptr`` is inside the list, with ``r`` the ``phi2`` of the
@@ -202,6 +204,13 @@ Window procedure
       - Otherwise the record is taken: it is scored if ``r >= lo``, counted,
         pushed into the history (the oldest entry leaves when it holds
         ``HISTORY_DEPTH``) and passed.
+      - In stages 2 and 3, after the candidate's first taken record, with
+        ``b = 512 * floor(lo / 512)`` and ``t`` the position of the first
+        record with ``phi2 >= b`` (the list length if there is none): if the
+        window is not empty and ``t >= ptr + 7``, the candidate jumps.
+        ``ptr`` becomes ``t``, the count grows by one and the skip mark
+        becomes ``b``. The records jumped over are neither taken nor
+        scored.
 
    #. Of the scored records that are compatible, the one with the least
       score is kept, the earliest in list order on a tie. A candidate with a
@@ -219,10 +228,17 @@ Window procedure
    records at or above ``klo`` from ``ptr`` up to ``hi``, number more than
    7. Every record from ``lo`` (at least ``klo``) up to ``ptr`` has been
    pushed, so the history test finds loss exactly when more than 8 records
-   lie between ``lo`` and ``ptr``. Both tests may mark a candidate that
-   would have found nothing more. A record that lies beyond ``khi`` or
-   below ``klo`` is never scored and its absence is not marked, so the
-   half-widths must cover ``pe`` plus or minus ``lim``.
+   lie between ``lo`` and ``ptr``. A jump happens only where the cap would
+   otherwise end the candidate with loss on a record below ``b``. With
+   ``a`` records from the first taken one up to ``b`` and ``c`` records
+   from ``b`` up to ``hi``, a candidate with ``a >= 8`` jumps and then
+   loses records when ``c > 5``. It holds no history record in its window,
+   since such a record lies at or above ``b``. A later candidate whose ``lo`` lies below the skip mark is
+   marked whether or not it needed a record that was jumped over. These
+   tests may mark a candidate that would have found nothing more. A record
+   that lies beyond ``khi`` or below ``klo`` is never scored and its absence
+   is not marked, so the half-widths must cover ``pe`` plus or minus
+   ``lim``.
 
 Stage 1 (doublets)
    For a layer-1 record (``p1``, ``z1``) and a layer-2 record (``p2``,

@@ -142,6 +142,56 @@ stage 1, since ``pe`` needs the ratio product: a candidate leaves the queue
 with its products into a prepare register, and its ``pe``, ``lo``, ``hi``
 and ``klo`` are registered in the next cycle.
 
+Forward jump
+~~~~~~~~~~~~
+
+A head whose ``lo`` lies far above the pointer would spend its cap on
+records below ``lo`` and retire before it reaches ``pe``. Stages 2 and 3
+therefore jump over such records with a coarse index of their list. The
+index cuts ``phi2`` into 32 buckets of 512 values (``phi2[13:9]``), and
+entry k holds the position of the first record at or above 512k, or the
+list length when there is none. Each list of layers 3 and 4 has its own
+index in each buffer. Records are written in ``phi2`` order, so the write
+to position p sets the entries from the bucket after the previous record's
+up to the record's own bucket to p, and the write to position 0 starts the
+index afresh.
+
+For a head with bucket edge ``b = 512 * floor(lo / 512)``, which never lies
+above ``lo``, the target ``t`` is the index entry of ``b``. In the cycle
+after the head has taken its first record from the list, with ``ptr`` as
+that record left it, the head jumps when its scoring window is not empty
+and ``t >= ptr + WINDOW_CAP``.
+
+A history record inside the window lies at or above ``b``, so a head that
+holds one has already passed ``t`` and never jumps. A head that jumps has
+therefore counted its first record only, and the walk would fill the cap
+with the next ``WINDOW_CAP - 1`` records, all below ``b``. A jump sets the
+pointer to ``t``, adds one to the count and takes that cycle, which leaves
+the head ``WINDOW_CAP - 2`` records from ``b`` on. The records jumped over lie below ``b`` and so below ``lo``, and the
+head would never have scored them. They enter no history. The stage keeps
+``b`` as its skip mark, and a later candidate whose window is not empty and
+whose ``lo`` lies below the mark has lost records, as after an eviction.
+
+The decision does not depend on timing. Before its first take a head's
+pointer may stand anywhere among the records below ``klo``, depending on
+how far the stage skipped while idle, but its first taken record is the
+first one at or above ``klo`` from where the previous candidate left the
+pointer. After that record ``ptr`` and the count are the same in any
+timing, and ``t`` is an index entry. A candidate reads its entry into a
+register when it reaches the head, with its registered ``lo`` as the
+select. The decision is registered in the cycle of the first take, from
+that register and the pointer, so the jump itself is a flop. The address is
+``ptr + 1`` when the record compare advances the pointer, ``t`` in a jump
+cycle and ``ptr`` otherwise. The jump only masks the compares, so the
+compare still selects last and the merge recurrence keeps its one compare.
+
+The walk from the first taken record to ``t`` would take every record on
+the way, since all lie from ``klo`` up to below ``b``. When
+``t >= ptr + WINDOW_CAP``, the cap is full on such a record, which is at or
+below ``hi``, and without the jump the head retires with loss. A head
+therefore jumps only where it would otherwise have lost records, and a
+crossing without window loss gives the same words as without the index.
+
 Window loss
 ~~~~~~~~~~~
 
@@ -151,6 +201,8 @@ A head has lost records, in any stage, when either of these holds:
   the pointer at or below its window's high edge
 - the last record evicted from the history lies at or above its window's low
   edge (``lo`` in stages 2 and 3, ``klo`` in stage 1) when it reaches the
+  head
+- in stages 2 and 3, its ``lo`` lies below the skip mark when it reaches the
   head
 
 Each stage keeps the ``phi2`` of the last evicted record for the second test.
@@ -162,7 +214,7 @@ crossing's last word, or on its empty word, and counts the crossing in the
 engine's ``ENGINE_WINDOW_LOSS`` register. An output of such a candidate also
 carries ``truncated`` on its own word, as before.
 
-In stages 2 and 3 the two tests give these occupancies, at which loss
+In stages 2 and 3 the tests and the jump give these occupancies, at which loss
 starts:
 
 - Cap. A head loses records when the history records in its scoring window
@@ -173,16 +225,30 @@ starts:
 - History. Every record from ``lo`` up to the pointer has been pushed, in
   list order, so the last evicted record lies at or above ``lo`` exactly
   when more than 8 records lie between ``lo`` and the pointer.
+- Jump. Take h history records in the window, a records from the head's
+  first taken record up to ``b``, and c records from ``b`` up to ``hi``.
+  With a >= 8 (h is then 0) the head jumps, and loses records when c > 5.
+  Otherwise it walks, and loses records when a + c + h > 7 as before. The
+  span from ``b`` to ``hi`` holds at most 511 + 2R + 1 values.
+- Skip mark. A later candidate whose ``lo`` lies below the mark is flagged,
+  whether or not a record it needed was jumped over.
+
+The window loss case of the design review (DR-13) has h = 0, a = 8 and
+c = 1. The head takes 910, jumps from position 1 to position 8 and scores
+1080, so the crossing gives its seed without loss. With seven records below
+``lo`` instead of eight (a = 7), the head walks and retires on the cap
+before 1080, and the crossing is flagged.
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
 
-Both tests may flag a head that lost nothing: the cap test does not read
-past the record it stops on, and the history test keeps only the last
-evicted record. Neither misses a loss. A best match is still missed without
-a flag when ``pe`` lies within R of the key window's edge and the record
-lies beyond that edge, because the key window clips the scoring window. The
-half-widths must cover the extrapolation for that reason.
+The tests may flag a head that lost nothing: the cap test does not read
+past the record it stops on, the history test keeps only the last evicted
+record, and the skip mark keeps only the edge. None misses a loss. A best
+match is still missed without a flag when ``pe`` lies within R of the key
+window's edge and the record lies beyond that edge, because the key window
+clips the scoring window. The half-widths must cover the extrapolation for
+that reason.
 
 Sizes
 ~~~~~
@@ -203,6 +269,91 @@ Sizes
 
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
 the z product). The cap itself costs a 3-bit counter per stage.
+
+The bucket size of the jump index sets how far a head still walks after a
+jump. It then holds 2 counts and must take every record from ``b`` up to
+``hi``, a span of up to S + 2R values for buckets of S values, so it loses
+records when more than 5 lie in the span. We take N records spread evenly
+over the 16,383 values of ``phi2``, R = 15 and a Poisson count in the span,
+with ``lo`` at the top of its bucket or anywhere in it:
+
+.. list-table:: Jump index bucket
+   :header-rows: 1
+
+   * - bucket S
+     - entries
+     - flops an index
+     - loss after a jump, N = 64, ``lo`` at the top
+     - the same, ``lo`` anywhere
+     - the same at N = 22
+   * - 256
+     - 64
+     - 390
+     - 0.10%
+     - 0.019%
+     - below 0.001%
+   * - 512
+     - 32
+     - 197
+     - 2.1%
+     - 0.41%
+     - 0.002%
+   * - 1024
+     - 16
+     - 100
+     - 23%
+     - 5.6%
+     - 0.058%
+
+We take 512. Buckets of 1024 lose about one jumped head in eighteen in a
+full crossing, and buckets of 256 double the index where 512 already keeps
+the loss below 0.5%. An index holds a 6-bit position for each bucket and the 5-bit bucket of the
+last record written, which tells the filled entries from the rest. The four
+indexes (layers 3 and 4, two buffers) hold 788 flops, and each extension
+stage adds a 7-bit target, a skip mark of 6 bits and 2 control flops. Track
+hits cluster, so the losses in the table are estimates.
+
+Synthesis and placement of the engine with the jump, against the release
+sources (run r09), with the same settings as below:
+
+.. list-table:: Jump index size
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - list RAM flops, layers 3 and 4
+     - 4
+     - 792
+   * - stage 2 flops
+     - 915
+     - 930
+   * - stage 3 flops
+     - 925
+     - 940
+   * - engine flops
+     - 6,886
+     - 7,704
+   * - engine cells
+     - 27,745
+     - 30,946
+   * - worst slack after synthesis (ps)
+     - -60.5
+     - -65.4
+   * - worst slack after placement (ps)
+     - 16.9
+     - 17.5
+   * - engine die (um)
+     - 149.6 x 75.9
+     - 156.9 x 79.7
+
+Each index flop has a load multiplexer and an inverter beside it, so the
+818 flops bring 3,201 cells. The floorplan sizes the die from the cell area,
+which grows by 12%. The worst path after synthesis is still the stage-2
+ratio product into the prepare register. The merge recurrence now shows at
+-58 ps before repair, from ``next_lo`` through the history compares and the
+count to the SRAM address. After placement the worst path runs from the
+stage-2 queue's read index into the prepare register.
 
 Synthesis of the engine at this change, against the same synthesis of the
 engine before it (slow corner, ideal clocks and fan-out wires, before
@@ -261,7 +412,10 @@ and retires each layer-1 record once, so it needs at most N1 + N2 steps.
 For stages 2 and 3 the plan relies on the cap and the skip rule. A head takes
 at most ``WINDOW_CAP`` records from its key window before it retires, passed
 and scored ones alike, and passes records below the key window as an idle
-stage would skip them. An idle stage skips ahead of the candidates still to
+stage would skip them. A jump counts as one of those records and takes one
+cycle, and it happens only where the walk would have taken
+``WINDOW_CAP - 1`` more records, so it never costs more cycles than the
+walk it replaces. An idle stage skips ahead of the candidates still to
 come. The argument is that these keep
 stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
 one capped window after stage 1, and stage 3 at most one after stage 2. With
@@ -387,7 +541,9 @@ its skip bound at K - ``hw2`` the whole time, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
 about 128 + 64 + 26 = 218 cycles against 168. With the cap counting passed
 records, the head retires after 7 of them and marks the crossing, and the
-search stays within the argument above.
+search stays within the argument above. Where more than a cap of those
+records lies below the bucket edge under ``lo``, the head jumps over them
+in one cycle instead (see Forward jump).
 
 The argument is still an estimate. A head takes at most ``WINDOW_CAP``
 records of its key window, and records below it are the ones an idle stage
@@ -809,8 +965,9 @@ and 2:1. At run r05 that gave 138.7 by 69.4 um (140.9 by 71.6 um die) and
 halos out of the area and counts the cells of the final layout. The
 floorplan now sizes the free core in the same way, for the synthesized cell
 area grown by the 6.4% that r05 added from synthesis to the final layout.
-At this revision that gives a 147.4 by 73.7 um core (149.6 by 75.9 um die,
-11,349 um²) and 51.9% in run r08. The frozen pins keep their x and move to
+With DR-13's index that gives a 154.8 by 77.5 um core (156.9 by 79.7 um die,
+12,499 um²) and 51.7% in run r14 (147.4 by 73.7 um and 51.9% without it, in
+run r08). The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
@@ -1113,9 +1270,12 @@ open at this revision:
   rotations with no drop, and the rate that the design sustains reads 22.00
   cycles a crossing in the ``workload`` run (r13), exactly the 22 of the
   requirement, so there is no margin (DR-12).
-- Stages 2 and 3 score around the extrapolation and mark every window loss
-  on the crossing, but a window with seven or more records below the
-  extrapolation still gives no seed (DR-13).
+- Stages 2 and 3 score around the extrapolation, jump over records that
+  the cap cannot reach and mark every window loss on the crossing. A head
+  still loses its best match, flagged, when the records below the bucket
+  edge under its ``lo`` are too few to jump over but fill the cap together
+  with its window, as with seven records below 1024 in the review case
+  (DR-13).
 - One open cluster per layer splits the clusters of particles that share phi
   columns (DR-14). The order-free clusterer was reviewed (DR-17 to DR-20)
   and is not built.

@@ -234,9 +234,10 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-8
    * - ``review``
      - the late doublet burst; eight rotations of the output pattern; the
-       stage-3 window beyond the cap, two windows with one record more
-       than the cap inside the scoring window, a stage-3 history loss and a
-       stage-2 count at the cap at the head; two particles in the same
+       stage-3 window beyond the cap, the jump index cases below, two
+       windows with one record more than the cap inside the scoring window,
+       a stage-3 history loss and a stage-2 count at the cap at the head;
+       two particles in the same
        columns; two clusters that overlap in phi; 16 crossings with shared
        columns, each sent again in four random hit orders within its columns;
        for each lane in turn a crossing of 64 words on that lane and one or
@@ -313,9 +314,27 @@ specification of this revision says, and print a line with ``MISS`` for the
 fixed behaviour that it does not yet give:
 
 - The window beyond the cap (key 1000, extrapolation 1080, eight layer-4
-  records from 910 to 980 and the match at 1080) must either give its seed
-  unmarked or mark the crossing's word with ``truncated``. At this revision
-  it gives no seed and is marked, and the run prints a miss.
+  records from 910 to 980 and the match at 1080) must give exactly one seed
+  with ``res4`` = 0, key 1000, no ``truncated`` flag and no window loss.
+  Stage 3 jumps from its first taken record to the bucket edge at 1024.
+- A stage-2 window in bucket 19 (key 9700, extrapolation 9780) has eight
+  layer-3 records from 9610 to 9680 below the bucket edge at 9728, the
+  exact match at position 8 and two records above the window. It is sent
+  twice to every engine, so both buffers are read, and each time must give
+  one seed with ``res3`` = 0 and no window loss.
+- With a stage-2 half-width of 1200, a crossing whose layer-3 list holds
+  only eight records from 910 to 980 puts the head's bucket (4) past the
+  list's last one (1). The head must jump to the list end and retire
+  without loss. Crossings with a layer-3 record in bucket 4 are sent first
+  on both buffers of every engine, so the index entry of bucket 4 is stale
+  and would stop the jump if it were read.
+- With ``seed_ready`` held low for 400 cycles, a crossing of straight tracks
+  210 apart in ``phi2`` is followed by a head (key 12250, window 12315 to
+  12345) that counts seven layer-4 records from 12160 to 12220 and reaches
+  the cap on 12290, below its window, with nothing in the window. The head
+  must wait there and retire on the cap with loss. It waits only when the
+  tracks before it just fill the output path, which takes 24 tracks at this
+  revision, so the run sweeps 20 to 28.
 - The two full windows hold eight records from 1066 to 1094 inside the
   scoring window of 1065 to 1095, one more than the cap. Both must mark the
   crossing, one on its seed and one on its empty word, and both count in
@@ -345,14 +364,16 @@ Results
 -------
 
 These are the results of this testbench on the RTL of this revision (the
-round-robin merge tree and the extension window of DR-13, with one open
-cluster per layer), built with Verilator 5.046 from the files of
-``design.json`` and run from the repository root with ``+period_ns=1.134``.
-The simulator ran the same twelve runs from ``tb/files.f`` and gave the same
-crossings, words, seeds, drops and cycle counts in every run. After the
-additions to ``dr8_residual`` and ``resets`` we ran those two again in the
-simulator, with the same result. The other ten runs drive and print exactly
-what they did before.
+round-robin merge tree and the extension window of DR-13 with its forward
+jump, with one open cluster per layer), built with Verilator 5.046 by the
+sign-off's ``bench`` check (run folder ``build/so_engine_tests``) and run
+from the repository root with ``+period_ns=1.134``. Only ``review`` and
+``random`` changed with the jump and the new cases. The other ten runs
+give exactly the figures of the revision without the jump.
+
+The simulator ran the twelve runs from ``tb/files.f`` on the revision
+without the jump and gave the same crossings, words, seeds, drops and cycle
+counts in every run. It has not been run on this revision.
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +430,13 @@ what they did before.
        z-window edges
    * - ``review``
      - pass
-     - 45,941
-     - 433
+     - 57,888
+     - 490
      - the output pattern at 22.00 cycles per crossing sustained with no
-       drop; both full windows, the history loss and the cap at the head
-       marked and counted (20 crossings with window loss); misses printed for the
-       window beyond the cap and for hit order (63 of 64 orders changed
+       drop; the window beyond the cap and both jump index cases give their
+       seeds without loss; both full windows, the history loss, the cap at
+       the head and the nine held caps marked and counted (28 crossings with
+       window loss); a miss printed for hit order (63 of 64 orders changed
        records or seeds); 20 crossings dropped around each lane's overload
    * - ``resets``
      - pass
@@ -433,12 +455,11 @@ what they did before.
      - pass
      - 18,964
      - 240
-     - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
+     - 300 seeds (64, 231 and 5 in the three rounds), 14 truncated
        crossings, no drop
 
-The sign-off's ``bench`` check passed all twelve runs (run folder
-``build/so_bench``). The check took 41 seconds, 8.8 of them in simulation. Our
-own Verilator build of the testbench takes about 3 minutes.
+The sign-off's ``bench`` check passed all twelve runs. Together they ran
+for 27 seconds of wall time, 4.5 of them in ``review``.
 
 The output pattern keeps pace with no drop and a steady closing latency, but
 the engine that takes every 64-track crossing is never idle. Each such
@@ -461,19 +482,19 @@ Mutation and coverage
 ---------------------
 
 These figures come from the sign-off's ``mutants`` and ``coverage``
-checks, run on the RTL of this revision (unchanged since the RTL freeze)
-with the default draw. The engine's check draws its mutants from
-``tsu_engine`` alone and runs them in the top's testbench, every copy of the
-engine mutated. "Before" is the release run r09 for the engine and the
-previous revision of this testbench for the top. "After" is this revision
-of the testbench, in the run folders ``build/so_mut_engine`` and
-``build/so_mut_top``. The ``--seed 2`` draw was last run two revisions ago
-(27 of 30 and 18 of 20) and was not run again. Coverage comes from the run
-folder ``build/so_bench``. The only code that no run reaches is the two
-``default`` arms of the read decoder in ``tsu_engine_config``. The AHB slave
-refuses every address that would lead there, so no input can reach them.
-In both top-level draws one mutant, the test enable of a z-window clock
-gate, was set aside by the sign-off's rule for scan mode and redrawn.
+checks, run on the RTL of this revision (with DR-13's forward jump) with the
+default draw. The engine's check draws its mutants from ``tsu_engine``
+alone and runs them in the top's testbench, every copy of the engine
+mutated. "Before" is the jump with the testbench of the previous revision,
+in the run folders ``build/so_engine_function`` and
+``build/so_top_function``. "After" adds the jump index and held-cap cases
+of ``review``, in the run folder ``build/so_engine_tests``. The top's check
+was not run again with them, and the ``--seed 2`` draw was not run on this
+revision. The only code that no run reaches is the two ``default`` arms of
+the read decoder in ``tsu_engine_config``. The AHB slave refuses every
+address that would lead there, so no input can reach them. In the
+top-level draw one mutant, the test enable of a z-window clock gate, was
+set aside by the sign-off's rule for scan mode and redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -484,28 +505,36 @@ gate, was set aside by the sign-off's rule for scan mode and redrawn.
      - after
    * - engine mutants, all modules
      - 26 of 30
-     - 26 of 30
+     - 25 of 30
      - 27 of 30
    * - engine mutants, control logic
      - 14 of 20
-     - 19 of 20
+     - 20 of 20
      - 20 of 20
    * - top mutants, all modules
      - 26 of 30
-     - 29 of 30
      - 30 of 30
+     - not run
    * - top mutants, control logic
      - 14 of 20
      - 16 of 20
-     - 16 of 20
-   * - line coverage
+     - not run
+   * - engine line coverage
      - 90%
-     - 99.8% (1,013 of 1,015)
-     - 99.8% (1,013 of 1,015)
-   * - branch coverage
+     - 99.7% (716 of 718)
+     - 99.7% (716 of 718)
+   * - engine branch coverage
      - 90%
-     - 99.5% (428 of 430)
-     - 99.5% (428 of 430)
+     - 99.4% (318 of 320)
+     - 99.4% (318 of 320)
+   * - top line coverage
+     - 90%
+     - 99.8% (1,044 of 1,046)
+     - not run
+   * - top branch coverage
+     - 90%
+     - 99.6% (450 of 452)
+     - not run
 
 Each survivor of the earlier draws got a test:
 
@@ -549,6 +578,17 @@ Each survivor of the earlier draws got a test:
        inverse (``tsu_merge_node.sv``)
      - the merge node turns of ``resets``, where the node passes a word in
        every cycle
+   * - ``count_full`` taken as 0 in the pass term of stage 3
+       (``tsu_search_stage.sv``)
+     - the held cap of ``review``. This one was argued earlier to change
+       timing only, but a head can also fill its cap on records between
+       ``klo`` and ``lo`` and then wait for room. The mutant walks on past the
+       record it stopped on while it waits, and the head retires without
+       its loss
+   * - bit 2 of the last bucket of a stage-2 list in buffer 1 held at 1
+       (``index_last``, ``tsu_list_ram.sv``)
+     - the jump past the last bucket of ``review``, where the mutant reads
+       a stale index entry
 
 The survivors that remain have no test, for these reasons:
 
@@ -576,17 +616,14 @@ The survivors that remain have no test, for these reasons:
        limit. The history lanes that reach the test are exactly those inside
        the candidate's window.
    * - engine, all
-     - ``count_full`` taken as 0 in the pass term of stage 3
-       (``tsu_search_stage.sv``)
-     - This changes timing only, and only to be earlier. The term matters
-       when a full head waits for room in the seed queue with the record at
-       the pointer below its window. That happens only for a window that
-       lies wholly below the key window (``count_full`` set on arrival),
-       because a count that reached the cap holds records that the pointer
-       has already passed. The mutant then passes records below the head's
-       ``klo``, which no later candidate can take, so the seeds are the same
-       and the search ends no later. The specification bounds the search
-       time from above only, so no test can fail an earlier end.
+     - bit 1 of entry 19 of the stage-2 jump index in buffer 0 inverted at
+       its register output (``position``, ``tsu_list_ram.sv``)
+     - Not equivalent, and not yet tested. The inverted output also feeds
+       the register's hold path, so the stored bit flips in every cycle
+       without a write. The stage-2 jump in bucket 19 reads the entry in
+       the same phase on every send, where it holds the true value. A case
+       that reads it in both phases, for example with one record more on
+       layer 3 in half of the sends, should catch it, but has not been run.
    * - top, control
      - ``below_head`` taken as 0 in the retire condition of stage 1
        (``tsu_search_stage.sv``)
@@ -733,10 +770,13 @@ Misses and open points
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
-- The exact match beyond the cap (DR-13) and the order-free clustering
-  (DR-14) are not asserted at this revision, because the interface
-  specification does not yet give them. The ``review`` run prints a miss
-  for each. The hit-order assertion arms itself when the model gives the
+- The order-free clustering (DR-14) is not asserted at this revision,
+  because the interface specification does not yet give it. The ``review``
+  run prints a miss for it. The exact match beyond the cap (DR-13) is
+  asserted only where the forward jump reaches it. A window with seven
+  records between its first taken record and the bucket edge still loses
+  the match, flagged, as the interface specification allows. The hit-order
+  assertion arms itself when the model gives the
   two records of the overlapping clusters in every order, so it rests on
   the model being right in that one case.
 - A dropped word is given to the oldest waiting crossing that it fits,
@@ -754,10 +794,13 @@ Misses and open points
   initialises an automatic variable. The testbench sets such arrays element
   by element. Before this was found, the lanes 1 to 3 of ``dr3_core_reset``
   carried one word where one to four were meant.
-- The mutants listed above as survivors have no test. The three engine
-  survivors rest on the arguments given there, which the sign-off's own
-  proof did not decide, and the one that only ends a wait earlier is not
-  equivalent in timing.
+- The mutants listed above as survivors have no test. Two of the three
+  engine survivors rest on the arguments given there, which the sign-off's
+  own proof did not decide. The third, in the jump index, can be shown and
+  is a listed miss.
+- The held-cap case of ``review`` depends on the depth of the output path.
+  A change that deepens it by more than four words moves the waiting head
+  out of the swept range, and the case then passes without testing it.
 - The output share and merge node checks leave room (2 of every 32 words,
   8 words in a row), so a node that took its inputs unevenly but not
   persistently would pass them.

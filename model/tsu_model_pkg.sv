@@ -2,6 +2,7 @@ package tsu_model_pkg;
 
   localparam int WINDOW_CAP = 7;
   localparam int HISTORY_DEPTH = 8;
+  localparam int INDEX_BUCKET = 512;
   localparam int LIST_DEPTH = 64;
   localparam int LAYERS = 4;
 
@@ -354,6 +355,14 @@ package tsu_model_pkg;
       end
     endfunction
 
+    // Position of the first record at or above phi2, or the list length.
+    function int first_at_or_above(record_t list [$], int phi2);
+      foreach (list[index])
+        if (record_phi2(list[index]) >= phi2)
+          return index;
+      return list.size();
+    endfunction
+
     function void run_stage(tsu_config cfg, int stage, candidate_t inputs [$], output candidate_t outputs [$]);
       record_t list [$] = lists[stage];
       int half_width = cfg.half_width(stage);
@@ -361,15 +370,19 @@ package tsu_model_pkg;
       int history [$];
       bit have_evicted = 0;
       int evicted = 0;
+      bit have_skip = 0;
+      int skip_mark = 0;
       outputs = {};
       foreach (inputs[c]) begin
         candidate_t candidate = inputs[c];
-        int key_lo = candidate.p1 - half_width;
-        int key_hi = candidate.p1 + half_width;
+        int key_lo = candidate.p1 > half_width ? candidate.p1 - half_width : 0;
+        int key_hi = candidate.p1 + half_width < 16383 ? candidate.p1 + half_width : 16383;
         int lo;
         int hi;
         bit empty;
         bit lost;
+        bit first = 1;
+        int bucket_edge;
         int count = 0;
         bit found = 0;
         int best_score = 0;
@@ -380,7 +393,8 @@ package tsu_model_pkg;
 
         scoring_window(cfg, stage, candidate, key_lo, key_hi, lo, hi);
         empty = lo > hi;
-        lost = !empty && have_evicted && evicted >= lo;
+        lost = !empty && ((have_evicted && evicted >= lo) || (have_skip && lo < skip_mark));
+        bucket_edge = (lo / INDEX_BUCKET) * INDEX_BUCKET;
 
         // history first
         foreach (history[h]) begin
@@ -424,6 +438,18 @@ package tsu_model_pkg;
             have_evicted = 1;
           end
           pointer++;
+
+          // jump when the walk would fill the cap below lo's bucket
+          if (stage != 1 && first && !empty) begin
+            int target = first_at_or_above(list, bucket_edge);
+            if (target >= pointer + WINDOW_CAP) begin
+              pointer = target;
+              count++;
+              have_skip = 1;
+              skip_mark = bucket_edge;
+            end
+          end
+          first = 0;
         end
 
         window_loss |= lost;

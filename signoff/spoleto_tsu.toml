@@ -84,22 +84,25 @@ sources.VDD = [
   ["M9", 391.5, 15.6], ["M9", 391.5, 21.6], ["M9", 391.5, 27.6], ["M9", 396.9, 15.6], ["M9", 396.9, 21.6], ["M9", 396.9, 27.6],
   ["M9", 402.3, 15.6], ["M9", 402.3, 21.6], ["M9", 402.3, 27.6], ["M9", 434.7, 15.6], ["M9", 434.7, 21.6], ["M9", 434.7, 27.6],
   ["M9", 440.1, 15.6], ["M9", 440.1, 21.6], ["M9", 440.1, 27.6], ["M9", 445.5, 15.6], ["M9", 445.5, 21.6], ["M9", 445.5, 27.6],
-  ["M9", 8.1, 58.8], ["M9", 8.1, 64.8], ["M9", 8.1, 70.8], ["M9", 13.5, 58.8], ["M9", 13.5, 64.8], ["M9", 13.5, 70.8],
-  ["M9", 45.9, 58.8], ["M9", 45.9, 64.8], ["M9", 45.9, 70.8], ["M9", 51.3, 58.8], ["M9", 51.3, 64.8], ["M9", 51.3, 70.8],
-  ["M9", 56.7, 58.8], ["M9", 56.7, 64.8], ["M9", 56.7, 70.8], ["M9", 89.1, 58.8], ["M9", 89.1, 64.8], ["M9", 89.1, 70.8],
-  ["M9", 94.5, 58.8], ["M9", 94.5, 64.8], ["M9", 94.5, 70.8], ["M9", 99.9, 58.8], ["M9", 99.9, 64.8], ["M9", 99.9, 70.8],
-  ["M9", 132.3, 58.8], ["M9", 132.3, 64.8], ["M9", 132.3, 70.8], ["M9", 137.7, 58.8], ["M9", 137.7, 64.8], ["M9", 137.7, 70.8],
-  ["M9", 143.1, 58.8], ["M9", 143.1, 64.8], ["M9", 143.1, 70.8], ["M9", 175.5, 58.8], ["M9", 175.5, 64.8], ["M9", 175.5, 70.8],
-  ["M9", 180.9, 58.8], ["M9", 180.9, 64.8], ["M9", 180.9, 70.8], ["M9", 186.3, 58.8], ["M9", 186.3, 64.8], ["M9", 186.3, 70.8],
-  ["M9", 218.7, 58.8], ["M9", 218.7, 64.8], ["M9", 218.7, 70.8], ["M9", 224.1, 58.8], ["M9", 224.1, 64.8], ["M9", 224.1, 70.8],
-  ["M9", 229.5, 58.8], ["M9", 229.5, 64.8], ["M9", 229.5, 70.8], ["M9", 261.9, 58.8], ["M9", 261.9, 64.8], ["M9", 261.9, 70.8],
-  ["M9", 267.3, 58.8], ["M9", 267.3, 64.8], ["M9", 267.3, 70.8], ["M9", 272.7, 58.8], ["M9", 272.7, 64.8], ["M9", 272.7, 70.8],
-  ["M9", 305.1, 58.8], ["M9", 305.1, 64.8], ["M9", 305.1, 70.8], ["M9", 310.5, 58.8], ["M9", 310.5, 64.8], ["M9", 310.5, 70.8],
-  ["M9", 315.9, 58.8], ["M9", 315.9, 64.8], ["M9", 315.9, 70.8], ["M9", 348.3, 58.8], ["M9", 348.3, 64.8], ["M9", 348.3, 70.8],
-  ["M9", 353.7, 58.8], ["M9", 353.7, 64.8], ["M9", 353.7, 70.8], ["M9", 359.1, 58.8], ["M9", 359.1, 64.8], ["M9", 359.1, 70.8],
-  ["M9", 391.5, 58.8], ["M9", 391.5, 64.8], ["M9", 391.5, 70.8], ["M9", 396.9, 58.8], ["M9", 396.9, 64.8], ["M9", 396.9, 70.8],
-  ["M9", 402.3, 58.8], ["M9", 402.3, 64.8], ["M9", 402.3, 70.8], ["M9", 434.7, 58.8], ["M9", 434.7, 64.8], ["M9", 434.7, 70.8],
-  ["M9", 440.1, 58.8], ["M9", 440.1, 64.8], ["M9", 440.1, 70.8], ["M9", 445.5, 58.8], ["M9", 445.5, 64.8], ["M9", 445.5, 70.8],
+  ["M9", 477.9, 15.6], ["M9", 477.9, 21.6], ["M9", 477.9, 27.6], ["M9", 483.3, 15.6], ["M9", 483.3, 21.6], ["M9", 483.3, 27.6],
+  ["M9", 488.7, 15.6], ["M9", 488.7, 21.6], ["M9", 488.7, 27.6], ["M9", 8.1, 58.8], ["M9", 8.1, 64.8], ["M9", 8.1, 70.8],
+  ["M9", 13.5, 58.8], ["M9", 13.5, 64.8], ["M9", 13.5, 70.8], ["M9", 45.9, 58.8], ["M9", 45.9, 64.8], ["M9", 45.9, 70.8],
+  ["M9", 51.3, 58.8], ["M9", 51.3, 64.8], ["M9", 51.3, 70.8], ["M9", 56.7, 58.8], ["M9", 56.7, 64.8], ["M9", 56.7, 70.8],
+  ["M9", 89.1, 58.8], ["M9", 89.1, 64.8], ["M9", 89.1, 70.8], ["M9", 94.5, 58.8], ["M9", 94.5, 64.8], ["M9", 94.5, 70.8],
+  ["M9", 99.9, 58.8], ["M9", 99.9, 64.8], ["M9", 99.9, 70.8], ["M9", 132.3, 58.8], ["M9", 132.3, 64.8], ["M9", 132.3, 70.8],
+  ["M9", 137.7, 58.8], ["M9", 137.7, 64.8], ["M9", 137.7, 70.8], ["M9", 143.1, 58.8], ["M9", 143.1, 64.8], ["M9", 143.1, 70.8],
+  ["M9", 175.5, 58.8], ["M9", 175.5, 64.8], ["M9", 175.5, 70.8], ["M9", 180.9, 58.8], ["M9", 180.9, 64.8], ["M9", 180.9, 70.8],
+  ["M9", 186.3, 58.8], ["M9", 186.3, 64.8], ["M9", 186.3, 70.8], ["M9", 218.7, 58.8], ["M9", 218.7, 64.8], ["M9", 218.7, 70.8],
+  ["M9", 224.1, 58.8], ["M9", 224.1, 64.8], ["M9", 224.1, 70.8], ["M9", 229.5, 58.8], ["M9", 229.5, 64.8], ["M9", 229.5, 70.8],
+  ["M9", 261.9, 58.8], ["M9", 261.9, 64.8], ["M9", 261.9, 70.8], ["M9", 267.3, 58.8], ["M9", 267.3, 64.8], ["M9", 267.3, 70.8],
+  ["M9", 272.7, 58.8], ["M9", 272.7, 64.8], ["M9", 272.7, 70.8], ["M9", 305.1, 58.8], ["M9", 305.1, 64.8], ["M9", 305.1, 70.8],
+  ["M9", 310.5, 58.8], ["M9", 310.5, 64.8], ["M9", 310.5, 70.8], ["M9", 315.9, 58.8], ["M9", 315.9, 64.8], ["M9", 315.9, 70.8],
+  ["M9", 348.3, 58.8], ["M9", 348.3, 64.8], ["M9", 348.3, 70.8], ["M9", 353.7, 58.8], ["M9", 353.7, 64.8], ["M9", 353.7, 70.8],
+  ["M9", 359.1, 58.8], ["M9", 359.1, 64.8], ["M9", 359.1, 70.8], ["M9", 391.5, 58.8], ["M9", 391.5, 64.8], ["M9", 391.5, 70.8],
+  ["M9", 396.9, 58.8], ["M9", 396.9, 64.8], ["M9", 396.9, 70.8], ["M9", 402.3, 58.8], ["M9", 402.3, 64.8], ["M9", 402.3, 70.8],
+  ["M9", 434.7, 58.8], ["M9", 434.7, 64.8], ["M9", 434.7, 70.8], ["M9", 440.1, 58.8], ["M9", 440.1, 64.8], ["M9", 440.1, 70.8],
+  ["M9", 445.5, 58.8], ["M9", 445.5, 64.8], ["M9", 445.5, 70.8], ["M9", 477.9, 58.8], ["M9", 477.9, 64.8], ["M9", 477.9, 70.8],
+  ["M9", 483.3, 58.8], ["M9", 483.3, 64.8], ["M9", 483.3, 70.8], ["M9", 488.7, 58.8], ["M9", 488.7, 64.8], ["M9", 488.7, 70.8],
   ["M9", 8.1, 102.0], ["M9", 8.1, 108.0], ["M9", 8.1, 114.0], ["M9", 13.5, 102.0], ["M9", 13.5, 108.0], ["M9", 13.5, 114.0],
   ["M9", 45.9, 102.0], ["M9", 45.9, 108.0], ["M9", 45.9, 114.0], ["M9", 51.3, 102.0], ["M9", 51.3, 108.0], ["M9", 51.3, 114.0],
   ["M9", 56.7, 102.0], ["M9", 56.7, 108.0], ["M9", 56.7, 114.0], ["M9", 89.1, 102.0], ["M9", 89.1, 108.0], ["M9", 89.1, 114.0],
@@ -116,22 +119,25 @@ sources.VDD = [
   ["M9", 391.5, 102.0], ["M9", 391.5, 108.0], ["M9", 391.5, 114.0], ["M9", 396.9, 102.0], ["M9", 396.9, 108.0], ["M9", 396.9, 114.0],
   ["M9", 402.3, 102.0], ["M9", 402.3, 108.0], ["M9", 402.3, 114.0], ["M9", 434.7, 102.0], ["M9", 434.7, 108.0], ["M9", 434.7, 114.0],
   ["M9", 440.1, 102.0], ["M9", 440.1, 108.0], ["M9", 440.1, 114.0], ["M9", 445.5, 102.0], ["M9", 445.5, 108.0], ["M9", 445.5, 114.0],
-  ["M9", 8.1, 145.2], ["M9", 8.1, 151.2], ["M9", 8.1, 157.2], ["M9", 13.5, 145.2], ["M9", 13.5, 151.2], ["M9", 13.5, 157.2],
-  ["M9", 45.9, 145.2], ["M9", 45.9, 151.2], ["M9", 45.9, 157.2], ["M9", 51.3, 145.2], ["M9", 51.3, 151.2], ["M9", 51.3, 157.2],
-  ["M9", 56.7, 145.2], ["M9", 56.7, 151.2], ["M9", 56.7, 157.2], ["M9", 89.1, 145.2], ["M9", 89.1, 151.2], ["M9", 89.1, 157.2],
-  ["M9", 94.5, 145.2], ["M9", 94.5, 151.2], ["M9", 94.5, 157.2], ["M9", 99.9, 145.2], ["M9", 99.9, 151.2], ["M9", 99.9, 157.2],
-  ["M9", 132.3, 145.2], ["M9", 132.3, 151.2], ["M9", 132.3, 157.2], ["M9", 137.7, 145.2], ["M9", 137.7, 151.2], ["M9", 137.7, 157.2],
-  ["M9", 143.1, 145.2], ["M9", 143.1, 151.2], ["M9", 143.1, 157.2], ["M9", 175.5, 145.2], ["M9", 175.5, 151.2], ["M9", 175.5, 157.2],
-  ["M9", 180.9, 145.2], ["M9", 180.9, 151.2], ["M9", 180.9, 157.2], ["M9", 186.3, 145.2], ["M9", 186.3, 151.2], ["M9", 186.3, 157.2],
-  ["M9", 218.7, 145.2], ["M9", 218.7, 151.2], ["M9", 218.7, 157.2], ["M9", 224.1, 145.2], ["M9", 224.1, 151.2], ["M9", 224.1, 157.2],
-  ["M9", 229.5, 145.2], ["M9", 229.5, 151.2], ["M9", 229.5, 157.2], ["M9", 261.9, 145.2], ["M9", 261.9, 151.2], ["M9", 261.9, 157.2],
-  ["M9", 267.3, 145.2], ["M9", 267.3, 151.2], ["M9", 267.3, 157.2], ["M9", 272.7, 145.2], ["M9", 272.7, 151.2], ["M9", 272.7, 157.2],
-  ["M9", 305.1, 145.2], ["M9", 305.1, 151.2], ["M9", 305.1, 157.2], ["M9", 310.5, 145.2], ["M9", 310.5, 151.2], ["M9", 310.5, 157.2],
-  ["M9", 315.9, 145.2], ["M9", 315.9, 151.2], ["M9", 315.9, 157.2], ["M9", 348.3, 145.2], ["M9", 348.3, 151.2], ["M9", 348.3, 157.2],
-  ["M9", 353.7, 145.2], ["M9", 353.7, 151.2], ["M9", 353.7, 157.2], ["M9", 359.1, 145.2], ["M9", 359.1, 151.2], ["M9", 359.1, 157.2],
-  ["M9", 391.5, 145.2], ["M9", 391.5, 151.2], ["M9", 391.5, 157.2], ["M9", 396.9, 145.2], ["M9", 396.9, 151.2], ["M9", 396.9, 157.2],
-  ["M9", 402.3, 145.2], ["M9", 402.3, 151.2], ["M9", 402.3, 157.2], ["M9", 434.7, 145.2], ["M9", 434.7, 151.2], ["M9", 434.7, 157.2],
-  ["M9", 440.1, 145.2], ["M9", 440.1, 151.2], ["M9", 440.1, 157.2], ["M9", 445.5, 145.2], ["M9", 445.5, 151.2], ["M9", 445.5, 157.2],
+  ["M9", 477.9, 102.0], ["M9", 477.9, 108.0], ["M9", 477.9, 114.0], ["M9", 483.3, 102.0], ["M9", 483.3, 108.0], ["M9", 483.3, 114.0],
+  ["M9", 488.7, 102.0], ["M9", 488.7, 108.0], ["M9", 488.7, 114.0], ["M9", 8.1, 145.2], ["M9", 8.1, 151.2], ["M9", 8.1, 157.2],
+  ["M9", 13.5, 145.2], ["M9", 13.5, 151.2], ["M9", 13.5, 157.2], ["M9", 45.9, 145.2], ["M9", 45.9, 151.2], ["M9", 45.9, 157.2],
+  ["M9", 51.3, 145.2], ["M9", 51.3, 151.2], ["M9", 51.3, 157.2], ["M9", 56.7, 145.2], ["M9", 56.7, 151.2], ["M9", 56.7, 157.2],
+  ["M9", 89.1, 145.2], ["M9", 89.1, 151.2], ["M9", 89.1, 157.2], ["M9", 94.5, 145.2], ["M9", 94.5, 151.2], ["M9", 94.5, 157.2],
+  ["M9", 99.9, 145.2], ["M9", 99.9, 151.2], ["M9", 99.9, 157.2], ["M9", 132.3, 145.2], ["M9", 132.3, 151.2], ["M9", 132.3, 157.2],
+  ["M9", 137.7, 145.2], ["M9", 137.7, 151.2], ["M9", 137.7, 157.2], ["M9", 143.1, 145.2], ["M9", 143.1, 151.2], ["M9", 143.1, 157.2],
+  ["M9", 175.5, 145.2], ["M9", 175.5, 151.2], ["M9", 175.5, 157.2], ["M9", 180.9, 145.2], ["M9", 180.9, 151.2], ["M9", 180.9, 157.2],
+  ["M9", 186.3, 145.2], ["M9", 186.3, 151.2], ["M9", 186.3, 157.2], ["M9", 218.7, 145.2], ["M9", 218.7, 151.2], ["M9", 218.7, 157.2],
+  ["M9", 224.1, 145.2], ["M9", 224.1, 151.2], ["M9", 224.1, 157.2], ["M9", 229.5, 145.2], ["M9", 229.5, 151.2], ["M9", 229.5, 157.2],
+  ["M9", 261.9, 145.2], ["M9", 261.9, 151.2], ["M9", 261.9, 157.2], ["M9", 267.3, 145.2], ["M9", 267.3, 151.2], ["M9", 267.3, 157.2],
+  ["M9", 272.7, 145.2], ["M9", 272.7, 151.2], ["M9", 272.7, 157.2], ["M9", 305.1, 145.2], ["M9", 305.1, 151.2], ["M9", 305.1, 157.2],
+  ["M9", 310.5, 145.2], ["M9", 310.5, 151.2], ["M9", 310.5, 157.2], ["M9", 315.9, 145.2], ["M9", 315.9, 151.2], ["M9", 315.9, 157.2],
+  ["M9", 348.3, 145.2], ["M9", 348.3, 151.2], ["M9", 348.3, 157.2], ["M9", 353.7, 145.2], ["M9", 353.7, 151.2], ["M9", 353.7, 157.2],
+  ["M9", 359.1, 145.2], ["M9", 359.1, 151.2], ["M9", 359.1, 157.2], ["M9", 391.5, 145.2], ["M9", 391.5, 151.2], ["M9", 391.5, 157.2],
+  ["M9", 396.9, 145.2], ["M9", 396.9, 151.2], ["M9", 396.9, 157.2], ["M9", 402.3, 145.2], ["M9", 402.3, 151.2], ["M9", 402.3, 157.2],
+  ["M9", 434.7, 145.2], ["M9", 434.7, 151.2], ["M9", 434.7, 157.2], ["M9", 440.1, 145.2], ["M9", 440.1, 151.2], ["M9", 440.1, 157.2],
+  ["M9", 445.5, 145.2], ["M9", 445.5, 151.2], ["M9", 445.5, 157.2], ["M9", 477.9, 145.2], ["M9", 477.9, 151.2], ["M9", 477.9, 157.2],
+  ["M9", 483.3, 145.2], ["M9", 483.3, 151.2], ["M9", 483.3, 157.2], ["M9", 488.7, 145.2], ["M9", 488.7, 151.2], ["M9", 488.7, 157.2],
   ["M9", 175.5, 188.4], ["M9", 175.5, 194.4], ["M9", 175.5, 200.4], ["M9", 180.9, 188.4], ["M9", 180.9, 194.4], ["M9", 180.9, 200.4],
   ["M9", 186.3, 188.4], ["M9", 186.3, 194.4], ["M9", 186.3, 200.4], ["M9", 218.7, 188.4], ["M9", 218.7, 194.4], ["M9", 218.7, 200.4],
   ["M9", 224.1, 188.4], ["M9", 224.1, 194.4], ["M9", 224.1, 200.4], ["M9", 229.5, 188.4], ["M9", 229.5, 194.4], ["M9", 229.5, 200.4],
@@ -142,17 +148,20 @@ sources.VDD = [
   ["M9", 359.1, 188.4], ["M9", 359.1, 194.4], ["M9", 359.1, 200.4], ["M9", 391.5, 188.4], ["M9", 391.5, 194.4], ["M9", 391.5, 200.4],
   ["M9", 396.9, 188.4], ["M9", 396.9, 194.4], ["M9", 396.9, 200.4], ["M9", 402.3, 188.4], ["M9", 402.3, 194.4], ["M9", 402.3, 200.4],
   ["M9", 434.7, 188.4], ["M9", 434.7, 194.4], ["M9", 434.7, 200.4], ["M9", 440.1, 188.4], ["M9", 440.1, 194.4], ["M9", 440.1, 200.4],
-  ["M9", 445.5, 188.4], ["M9", 445.5, 194.4], ["M9", 445.5, 200.4], ["M9", 175.5, 231.6], ["M9", 175.5, 237.6], ["M9", 175.5, 243.6],
-  ["M9", 180.9, 231.6], ["M9", 180.9, 237.6], ["M9", 180.9, 243.6], ["M9", 186.3, 231.6], ["M9", 186.3, 237.6], ["M9", 186.3, 243.6],
-  ["M9", 218.7, 231.6], ["M9", 218.7, 237.6], ["M9", 218.7, 243.6], ["M9", 224.1, 231.6], ["M9", 224.1, 237.6], ["M9", 224.1, 243.6],
-  ["M9", 229.5, 231.6], ["M9", 229.5, 237.6], ["M9", 229.5, 243.6], ["M9", 261.9, 231.6], ["M9", 261.9, 237.6], ["M9", 261.9, 243.6],
-  ["M9", 267.3, 231.6], ["M9", 267.3, 237.6], ["M9", 267.3, 243.6], ["M9", 272.7, 231.6], ["M9", 272.7, 237.6], ["M9", 272.7, 243.6],
-  ["M9", 305.1, 231.6], ["M9", 305.1, 237.6], ["M9", 305.1, 243.6], ["M9", 310.5, 231.6], ["M9", 310.5, 237.6], ["M9", 310.5, 243.6],
-  ["M9", 315.9, 231.6], ["M9", 315.9, 237.6], ["M9", 315.9, 243.6], ["M9", 348.3, 231.6], ["M9", 348.3, 237.6], ["M9", 348.3, 243.6],
-  ["M9", 353.7, 231.6], ["M9", 353.7, 237.6], ["M9", 353.7, 243.6], ["M9", 359.1, 231.6], ["M9", 359.1, 237.6], ["M9", 359.1, 243.6],
-  ["M9", 391.5, 231.6], ["M9", 391.5, 237.6], ["M9", 391.5, 243.6], ["M9", 396.9, 231.6], ["M9", 396.9, 237.6], ["M9", 396.9, 243.6],
-  ["M9", 402.3, 231.6], ["M9", 402.3, 237.6], ["M9", 402.3, 243.6], ["M9", 434.7, 231.6], ["M9", 434.7, 237.6], ["M9", 434.7, 243.6],
-  ["M9", 440.1, 231.6], ["M9", 440.1, 237.6], ["M9", 440.1, 243.6], ["M9", 445.5, 231.6], ["M9", 445.5, 237.6], ["M9", 445.5, 243.6],
+  ["M9", 445.5, 188.4], ["M9", 445.5, 194.4], ["M9", 445.5, 200.4], ["M9", 477.9, 188.4], ["M9", 477.9, 194.4], ["M9", 477.9, 200.4],
+  ["M9", 483.3, 188.4], ["M9", 483.3, 194.4], ["M9", 483.3, 200.4], ["M9", 488.7, 188.4], ["M9", 488.7, 194.4], ["M9", 488.7, 200.4],
+  ["M9", 175.5, 231.6], ["M9", 175.5, 237.6], ["M9", 175.5, 243.6], ["M9", 180.9, 231.6], ["M9", 180.9, 237.6], ["M9", 180.9, 243.6],
+  ["M9", 186.3, 231.6], ["M9", 186.3, 237.6], ["M9", 186.3, 243.6], ["M9", 218.7, 231.6], ["M9", 218.7, 237.6], ["M9", 218.7, 243.6],
+  ["M9", 224.1, 231.6], ["M9", 224.1, 237.6], ["M9", 224.1, 243.6], ["M9", 229.5, 231.6], ["M9", 229.5, 237.6], ["M9", 229.5, 243.6],
+  ["M9", 261.9, 231.6], ["M9", 261.9, 237.6], ["M9", 261.9, 243.6], ["M9", 267.3, 231.6], ["M9", 267.3, 237.6], ["M9", 267.3, 243.6],
+  ["M9", 272.7, 231.6], ["M9", 272.7, 237.6], ["M9", 272.7, 243.6], ["M9", 305.1, 231.6], ["M9", 305.1, 237.6], ["M9", 305.1, 243.6],
+  ["M9", 310.5, 231.6], ["M9", 310.5, 237.6], ["M9", 310.5, 243.6], ["M9", 315.9, 231.6], ["M9", 315.9, 237.6], ["M9", 315.9, 243.6],
+  ["M9", 348.3, 231.6], ["M9", 348.3, 237.6], ["M9", 348.3, 243.6], ["M9", 353.7, 231.6], ["M9", 353.7, 237.6], ["M9", 353.7, 243.6],
+  ["M9", 359.1, 231.6], ["M9", 359.1, 237.6], ["M9", 359.1, 243.6], ["M9", 391.5, 231.6], ["M9", 391.5, 237.6], ["M9", 391.5, 243.6],
+  ["M9", 396.9, 231.6], ["M9", 396.9, 237.6], ["M9", 396.9, 243.6], ["M9", 402.3, 231.6], ["M9", 402.3, 237.6], ["M9", 402.3, 243.6],
+  ["M9", 434.7, 231.6], ["M9", 434.7, 237.6], ["M9", 434.7, 243.6], ["M9", 440.1, 231.6], ["M9", 440.1, 237.6], ["M9", 440.1, 243.6],
+  ["M9", 445.5, 231.6], ["M9", 445.5, 237.6], ["M9", 445.5, 243.6], ["M9", 477.9, 231.6], ["M9", 477.9, 237.6], ["M9", 477.9, 243.6],
+  ["M9", 483.3, 231.6], ["M9", 483.3, 237.6], ["M9", 483.3, 243.6], ["M9", 488.7, 231.6], ["M9", 488.7, 237.6], ["M9", 488.7, 243.6],
   ["M9", 175.5, 274.8], ["M9", 175.5, 280.8], ["M9", 175.5, 286.8], ["M9", 180.9, 274.8], ["M9", 180.9, 280.8], ["M9", 180.9, 286.8],
   ["M9", 186.3, 274.8], ["M9", 186.3, 280.8], ["M9", 186.3, 286.8], ["M9", 218.7, 274.8], ["M9", 218.7, 280.8], ["M9", 218.7, 286.8],
   ["M9", 224.1, 274.8], ["M9", 224.1, 280.8], ["M9", 224.1, 286.8], ["M9", 229.5, 274.8], ["M9", 229.5, 280.8], ["M9", 229.5, 286.8],
@@ -163,7 +172,8 @@ sources.VDD = [
   ["M9", 359.1, 274.8], ["M9", 359.1, 280.8], ["M9", 359.1, 286.8], ["M9", 391.5, 274.8], ["M9", 391.5, 280.8], ["M9", 391.5, 286.8],
   ["M9", 396.9, 274.8], ["M9", 396.9, 280.8], ["M9", 396.9, 286.8], ["M9", 402.3, 274.8], ["M9", 402.3, 280.8], ["M9", 402.3, 286.8],
   ["M9", 434.7, 274.8], ["M9", 434.7, 280.8], ["M9", 434.7, 286.8], ["M9", 440.1, 274.8], ["M9", 440.1, 280.8], ["M9", 440.1, 286.8],
-  ["M9", 445.5, 274.8], ["M9", 445.5, 280.8], ["M9", 445.5, 286.8],
+  ["M9", 445.5, 274.8], ["M9", 445.5, 280.8], ["M9", 445.5, 286.8], ["M9", 477.9, 274.8], ["M9", 477.9, 280.8], ["M9", 477.9, 286.8],
+  ["M9", 483.3, 274.8], ["M9", 483.3, 280.8], ["M9", 483.3, 286.8], ["M9", 488.7, 274.8], ["M9", 488.7, 280.8], ["M9", 488.7, 286.8],
 ]
 sources.VSS = [
   ["M9", 21.6, 37.2], ["M9", 21.6, 43.2], ["M9", 21.6, 49.2], ["M9", 27.0, 37.2], ["M9", 27.0, 43.2], ["M9", 27.0, 49.2],

@@ -686,10 +686,10 @@
 
   // Stage 3 with a key window of 100 around the key and the extrapolation 80 above it. The case file holds
   // eight layer-4 records near the key and the exact match at the extrapolation.
-  task automatic load_window_test_config();
+  task automatic load_window_test_config(int stage2_half_width = 100);
     tsu_config cfg = new();
     cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
-    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, stage2_half_width);
     cfg.write(ADDR_STAGE2_RATIO, 256);
     cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
     cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
@@ -800,16 +800,14 @@
     tsu_crossing crossing;
     load_window_test_config();
 
-    // The exact match beyond eight records that lie below the scoring window. Where the stage does not
-    // reach it, the loss must show on the crossing's word.
+    // The exact match beyond eight records that lie below the scoring window. Stage 3 jumps over them to
+    // the bucket edge at 1024, so the crossing gives the seed with res4 = 0 and no loss.
     read_case("window_beyond_cap", crossing);
     send(crossing);
-    if (crossing.seed_count() == 1 && (crossing.window_loss || crossing.words[0][10]))
-      fail("review: the exact match beyond the cap is found but the crossing is marked");
-    if (crossing.seed_count() != 1 && (!crossing.window_loss || !crossing.words[0][10]))
-      fail($sformatf("review: the exact match beyond the cap is lost without a mark: %s", describe(crossing.words[0])));
-    if (crossing.seed_count() != 1)
-      $display("review: MISS the exact match beyond the cap gives no seed, and the crossing is marked");
+    if (crossing.seed_count() != 1 || crossing.window_loss || crossing.words[0][10] || crossing.words[0][9]
+        || crossing.words[0][24:11] != 14'd1000 || crossing.words[0][79:75] != 5'd0)
+      fail($sformatf("review: the exact match beyond the cap gives %0d seeds, window loss %0d and %s",
+                     crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
 
     // windows that still hold more records than the cap
     for (int stopped = 0; stopped < 2; stopped++) begin
@@ -820,6 +818,102 @@
                        crossing.window_loss, describe(crossing.words[crossing.words.size() - 1])));
     end
     wait_drained();
+  endtask
+
+  // Stage 2 with its window in bucket 19, which starts at 9728. Eight layer-3 records from 9610 to 9680
+  // lie below the edge, the exact match at 9780 is the first record above it, at position 8, and two more
+  // lie above the window. The jump lands on the match only if entry 19 of the index reads 8.
+  function automatic tsu_crossing far_bucket_crossing();
+    tsu_crossing crossing = new();
+    crossing.add_word(0, make_hit(4850, 2048, 15));
+    crossing.add_word(1, make_hit(4890, 2048, 15));
+    for (int j = 0; j < 8; j++)
+      crossing.add_word(2, make_hit(4805 + 5 * j, 2048, 15));
+    crossing.add_word(2, make_hit(4890, 2048, 15));
+    crossing.add_word(2, make_hit(4925, 2048, 15));
+    crossing.add_word(2, make_hit(4930, 2048, 15));
+    crossing.add_word(3, make_hit(4890, 2048, 15));
+    return crossing;
+  endfunction
+
+  // Key 2100 and extrapolation 2180 with a stage-2 half-width of 1200. With primed set the layer-3 list
+  // holds the match alone, in bucket 4. Otherwise it holds eight records from 910 to 980, all in bucket 1,
+  // so the head's bucket lies past the list's last one and the jump goes to the list end.
+  function automatic tsu_crossing past_last_bucket_crossing(bit primed);
+    tsu_crossing crossing = new();
+    crossing.add_word(0, make_hit(1050, 2048, 15));
+    crossing.add_word(1, make_hit(1090, 2048, 15));
+    if (primed)
+      crossing.add_word(2, make_hit(1090, 2048, 15));
+    else
+      for (int j = 0; j < 8; j++)
+        crossing.add_word(2, make_hit(455 + 5 * j, 2048, 15));
+    crossing.add_word(3, make_hit(1090, 2048, 15));
+    return crossing;
+  endfunction
+
+  task automatic jump_index();
+    tsu_crossing crossing;
+    load_window_test_config();
+
+    // twice on every engine, so both buffers
+    for (int k = 0; k < 16; k++) begin
+      crossing = far_bucket_crossing();
+      send(crossing);
+      if (crossing.seed_count() != 1 || crossing.window_loss || crossing.words[0][74:70] != 5'd0)
+        fail($sformatf("review: the stage-2 jump in bucket 19 gives %0d seeds, window loss %0d and %s",
+                       crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
+    end
+    wait_drained();
+
+    // An index entry past the last record's bucket is stale. The primed crossings leave entry 4 of both
+    // buffers of every engine at 0, which would hold the head back from the jump and end it on the cap.
+    load_window_test_config(1200);
+    for (int k = 0; k < 32; k++) begin
+      crossing = past_last_bucket_crossing(k < 16);
+      send(crossing);
+      if (crossing.seed_count() != (k < 16 ? 1 : 0) || crossing.window_loss || crossing.words[0][10])
+        fail($sformatf("review: the jump past the last bucket gives %0d seeds, window loss %0d and %s",
+                       crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
+    end
+    wait_drained();
+  endtask
+
+  // Stage 3 while the seed port is held. Straight tracks 210 apart in phi2 come first and fill the output
+  // path. Then a head with key 12250 and window 12315 to 12345 counts seven layer-4 records from 12160 to
+  // 12220 and reaches the cap on 12290, below its window, with nothing in the window.
+  function automatic tsu_crossing stalled_cap_crossing(int tracks);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      for (int t = 0; t < tracks; t++)
+        crossing.add_word(layer, make_hit(100 + 105 * t, 2048, 15));
+    crossing.add_word(0, make_hit(6125, 2048, 15));
+    crossing.add_word(1, make_hit(6165, 2048, 15));
+    crossing.add_word(2, make_hit(6165, 2048, 15));
+    for (int j = 0; j < 7; j++)
+      crossing.add_word(3, make_hit(6080 + 5 * j, 2048, 15));
+    crossing.add_word(3, make_hit(6145, 2048, 15));
+    crossing.add_word(3, make_hit(6150, 2048, 15));
+    return crossing;
+  endfunction
+
+  // The head must keep its pointer on 12290 while it waits for room, and retire on the cap with loss.
+  // It waits there only when the tracks before it just fill the output path, which takes 24 of them at
+  // this revision, so a range around that is swept.
+  localparam int STALLED_CAP_FIRST = 20;
+  localparam int STALLED_CAP_LAST = 28;
+
+  task automatic stalled_cap();
+    load_window_test_config();
+    for (int tracks = STALLED_CAP_FIRST; tracks <= STALLED_CAP_LAST; tracks++) begin
+      tsu_crossing crossing = stalled_cap_crossing(tracks);
+      send(crossing);
+      ready_low_cycles = 400;
+      if (crossing.seed_count() != tracks || !crossing.window_loss)
+        fail($sformatf("review: the model gives %0d seeds and window loss %0d for the held cap with %0d tracks",
+                       crossing.seed_count(), crossing.window_loss, tracks));
+      wait_drained();
+    end
   endtask
 
   task automatic shared_columns(output bit order_free);
@@ -1025,6 +1119,8 @@
     late_doublets();
     sustained_output();
     window_beyond_cap();
+    jump_index();
+    stalled_cap();
     history_loss();
     cap_at_head();
     shared_columns(order_free);

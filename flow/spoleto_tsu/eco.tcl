@@ -11,8 +11,10 @@ set ::clock_tree_built 1
 read_checked_sdc $constraints_dir/spoleto_tsu.func.sdc
 source $platform_dir/setRC.tcl
 
-# The router's extraction read up to 17% less slew than the sign-off's on the same wires (run r11,
-# 313 ps against 366 ps on one lane pipeline net), so this stage holds slew to a tighter limit.
+# The router's extraction reads less slew than the sign-off's on the same wires: 17% less on one lane
+# pipeline net in run r11 (313 ps against 366 ps), and a quarter less on a 165 um M7 crossing of a
+# lane pipeline net over the engines in run r14 (at most 256 ps against 340 ps). This stage therefore
+# holds slew to a tighter limit.
 set_max_transition $eco_max_slew [current_design]
 set_wire_rc -clock -layer $clock_wire_layer
 apply_dont_use

@@ -101,7 +101,9 @@ foreach column {0 1 2} {
       lappend names [$inst getName]
     }
   }
-  define_pdn_grid -name engine_$column -macro -instances $names
+  # Core straps that ran up to an engine's north or south edge left the top's M7 crossings no room to
+  # land beside it, and the route ended with 377 markers there, so the straps stop short.
+  define_pdn_grid -name engine_$column -macro -instances $names -halo [list 0 $rail_strap_landing 0 $rail_strap_landing]
   add_pdn_stripe -grid engine_$column -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $engine_m7_pitch -offset $engine_offset
   add_pdn_connect -grid engine_$column -layers {M6 M7} -cut_pitch 0.078

@@ -29,6 +29,7 @@ set m7_rail_strap_width 0.288
 set m7_rail_strap_spacing 0.288
 set m7_rail_strap_inset 0.1
 set pin_stack_margin 0.2
+set rail_strap_landing 0.54          ;# core straps end this far from an engine's north and south edges
 set notch_strap_clearance 1.7       ;# um from the notch pins' east end to the extra M7 pair
 set m8_strap_width 1.7
 set m8_strap_spacing 1.0             ;# for straps across the die
@@ -68,7 +69,7 @@ set min_clock_layer M4
 set route_adjustment 0.2
 set route_time_limit 2400            ;# s, a route that has not closed by then is stopped
 set eco_rounds 3                      ;# ECO rounds after routing while extraction lists slew or load violations
-set eco_max_slew 256                  ;# ps, 80% of the cells' 320 ps limit, for the ECO stage alone
+set eco_max_slew 224                  ;# ps, 70% of the cells' 320 ps limit, for the ECO stage alone
 
 # FILL
 # Fill follows the threshold of its neighbours, so each flavour needs its own.

@@ -212,10 +212,17 @@ module tsu_engine #(
     logic [5:0]  list_addr [4];
     logic [27:0] list_data [4];
     logic [27:0] ram_data [4][2];
+    logic [191:0] list_position [4];
+    logic [4:0]   list_last [4];
+    logic [191:0] ram_position [4][2];
+    logic [4:0]   ram_last [4][2];
 
+    // Only the lists of stages 2 and 3 keep a jump index.
     for (genvar l = 0; l < 4; l++) begin : g_layer
         for (genvar b = 0; b < 2; b++) begin : g_buffer
-            tsu_list_ram u_list_ram (
+            tsu_list_ram #(
+                .INDEXED (l >= 2)
+            ) u_list_ram (
                 .clk                (clk),
                 .search_select_next (search_select_next[b]),
                 .read_enable        (list_read[l]),
@@ -223,11 +230,15 @@ module tsu_engine #(
                 .write_enable       (cluster_write[l][b]),
                 .write_address      (cluster_address[l]),
                 .write_data         (cluster_data[l]),
-                .read_data          (ram_data[l][b])
+                .read_data          (ram_data[l][b]),
+                .index_position     (ram_position[l][b]),
+                .index_last         (ram_last[l][b])
             );
         end
 
         assign list_data[l] = ram_data[l][0] | ram_data[l][1];
+        assign list_position[l] = ram_position[l][0] | ram_position[l][1];
+        assign list_last[l] = ram_last[l][0] | ram_last[l][1];
     end
 
     // SEARCH
@@ -259,6 +270,10 @@ module tsu_engine #(
         .list_data2            (list_data[1]),
         .list_data3            (list_data[2]),
         .list_data4            (list_data[3]),
+        .list_position3        (list_position[2]),
+        .list_position4        (list_position[3]),
+        .list_last3            (list_last[2]),
+        .list_last4            (list_last[3]),
         .result_valid          (result_valid),
         .result_ready          (result_ready),
         .result                (result),

@@ -27,6 +27,8 @@ module tsu_search_stage #(
     output logic                  list_read,
     output logic [5:0]            list_addr,
     input  logic [26:0]           list_data,
+    input  logic [191:0]          list_position,    // jump index of the list, unused in stage 1
+    input  logic [4:0]            list_last,
     input  logic [4:0]            down_used,
     output logic                  out_valid,
     output logic [OUT_WIDTH-1:0]  out_data,
@@ -91,6 +93,8 @@ module tsu_search_stage #(
   logic        cap_hit;
   logic        room;
   logic        finished;
+  logic        jump;          // the head moves its pointer to its index entry this cycle
+  logic [6:0]  jump_target;
 
   // Only the window compares on the registered read data may reach the
   // address mux, because that path closes the one-cycle SRAM recurrence.
@@ -102,6 +106,7 @@ module tsu_search_stage #(
   // A record taken from the key window is pushed into the history; in stage 1
   // that is exactly a scored record.
   logic take;
+  logic take_head;
   logic take_next;
   logic scored;
 
@@ -115,6 +120,7 @@ module tsu_search_stage #(
     assign pass = step_ok && (head_valid ? below_head : below_next);
     assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
     assign score_next = 1'b0;
+    assign take_head = score_head;
     assign take = score_head;
     assign take_next = 1'b0;
   end else begin : g_merged
@@ -131,7 +137,8 @@ module tsu_search_stage #(
     assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && count_full && !above_head && !head_empty;
     assign retire = head_valid && room && (at_end || (data_valid && (above_head || count_full)));
-    assign pass = step_ok && ((head_valid && below_head && !count_full) || (head_vacant && below_next));
+    // A jump comes from registers alone, so it only masks the record compares.
+    assign pass = step_ok && !jump && ((head_valid && below_head && !count_full) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
     assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
 
@@ -139,7 +146,8 @@ module tsu_search_stage #(
     assign under_head_key = list_data[13:0] < head_key_lo;
     assign under_next_key = list_data[13:0] < next_key_lo;
     assign take_next = step_ok && head_vacant && next_valid && !next_full && !above_next && !under_next_key;
-    assign take = (step_ok && head_valid && !count_full && !above_head && !under_head_key) || take_next;
+    assign take_head = step_ok && !jump && head_valid && !count_full && !above_head && !under_head_key;
+    assign take = take_head || take_next;
   end
   assign score = score_head || score_next;
   assign scored = score;
@@ -147,7 +155,7 @@ module tsu_search_stage #(
 
   assign ptr_next = ptr + 7'd1;
   assign end_next = (ptr_next == list_count);
-  assign list_addr = advance ? ptr_next[5:0] : ptr[5:0];
+  assign list_addr = advance ? ptr_next[5:0] : (jump ? jump_target[5:0] : ptr[5:0]);
   assign list_read = running;
   assign finished = upstream_drained && !in_valid && !head_valid && !front_busy;
 
@@ -166,6 +174,9 @@ module tsu_search_stage #(
     end else if (advance) begin
       ptr <= ptr_next;
       at_end <= end_next;
+    end else if (jump) begin
+      ptr <= jump_target;
+      at_end <= (jump_target == list_count);
     end
   end
 
@@ -190,6 +201,7 @@ module tsu_search_stage #(
   logic                           evicted_valid_now;
   logic [13:0]                    evicted_now;
   logic                           next_evict_loss;
+  logic                           next_skip_loss;
 
   assign evicting = record_push && hist_valid[HISTORY_DEPTH-1];
 
@@ -213,7 +225,7 @@ module tsu_search_stage #(
   // The next candidate sees the history after the pending push.
   assign evicted_valid_now = evicted_valid || evicting;
   assign evicted_now = evicting ? hist_phi2[HISTORY_DEPTH-1] : evicted;
-  assign next_evict_loss = evicted_valid_now && (evicted_now >= next_lo) && !next_empty;
+  assign next_evict_loss = !next_empty && ((evicted_valid_now && evicted_now >= next_lo) || next_skip_loss);
 
   // WINDOW MEMBERSHIP
   // The record register is pushed in the same cycle as a head load, so both
@@ -265,6 +277,9 @@ module tsu_search_stage #(
     assign next_key_lo = next_lo;
     assign head_key_lo = head_lo;
     assign head_empty = 1'b0;
+    assign jump = 1'b0;
+    assign jump_target = ptr;
+    assign next_skip_loss = 1'b0;
 
     // The history is in list order and holds only scored records, so the
     // lanes lanes_in a window are always the newest ones, and the window holds
@@ -386,6 +401,14 @@ module tsu_search_stage #(
     logic [IN_WIDTH-1:0]   retired_data_q;
     logic [AUX_WIDTH-1:0]  retired_aux_q;
     logic [15:0]           retired_zwin_q;
+    logic [6:0]            next_target;
+    logic [6:0]            head_target;
+    logic                  head_fresh;    // the head has taken no record from the list
+    logic                  next_far;
+    logic                  head_far;
+    logic                  jump_q;
+    logic                  skip_valid;
+    logic [4:0]            skip_bucket;   // records below this bucket may have been jumped over
 
     assign prepare_move = prepare_valid && (!next_valid || head_take);
     assign pop = in_valid && (!prepare_valid || prepare_move);
@@ -452,11 +475,50 @@ module tsu_search_stage #(
 
     assign next_count_full = next_count >= 4'(WINDOW_CAP);
 
+    // JUMP
+    // An entry past the last record's bucket is not filled, and stands for the list end.
+    // The test is taken in the cycle of the first take, against the pointer before it, so
+    // that the jump itself is a register.
+    assign next_target = (next_lo[13:9] <= list_last) ? {1'b0, list_position[6 * next_lo[13:9] +: 6]} : list_count;
+    assign next_far = !next_empty && ({1'b0, next_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
+    assign head_far = !head_empty && ({1'b0, head_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
+    assign jump = jump_q;
+    assign jump_target = head_target;
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        jump_q <= 1'b0;
+      end else if (head_take) begin
+        jump_q <= take_next && next_far;
+      end else begin
+        jump_q <= head_fresh && take_head && head_far;
+      end
+      if (head_take) begin
+        head_fresh <= !take_next;
+      end else if (take_head) begin
+        head_fresh <= 1'b0;
+      end
+    end
+
+    // SKIP MARK
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        skip_valid <= 1'b0;
+      end else if (jump) begin
+        skip_valid <= 1'b1;
+      end
+      if (jump) begin
+        skip_bucket <= head_lo[13:9];
+      end
+    end
+
+    assign next_skip_loss = skip_valid && (next_lo[13:9] < skip_bucket);
+
     always_comb begin
       if (head_take) begin
         count_next = next_count + 4'(take_next);
       end else begin
-        count_next = count + 4'(take);
+        count_next = count + 4'(take) + 4'(jump);
       end
     end
 
@@ -494,6 +556,7 @@ module tsu_search_stage #(
         head_key_lo <= next_key_lo;
         head_empty <= next_empty;
         head_evict_loss <= next_evict_loss;
+        head_target <= next_target;
         member <= next_member;
       end else begin
         member <= member_now;
@@ -682,6 +745,9 @@ module tsu_search_stage #(
 
   // CHECKS
   always_ff @(posedge clk) begin
+    if (!rst && jump) begin
+      assert (head_valid && !advance && !retire && !take && jump_target > ptr);
+    end
     if (!rst && head_valid) begin
       for (int j = 0; j < HISTORY_DEPTH; j++) begin
         assert (member[j] == (hist_valid[j] && !head_empty && hist_phi2[j] >= head_lo
