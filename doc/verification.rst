@@ -759,8 +759,11 @@ The survivors that remain have no test, for these reasons:
        more than one word stored, the decision sees that side's next
        crossing 8 away from its own, which can let an even word pass first.
        The root case of ``resets`` was meant to show it (fields 64 and 68)
-       but passed with the mutant in ``build/d12_function2``. We have not
-       found why, so this is a listed miss.
+       but passed with the mutant in ``build/d12_function2``. A hand copy of
+       the mutant in our own build, with the nodes' assertions on, stops on
+       the root's assertion in the second (3,7) stall of ``resets``, so the
+       order does change there. The port checks, which compare only the two
+       crossings of each stall, do not see it. This is a listed miss.
    * - top, control
      - ``order_none`` bit 0 held at 1 in the (3,7) node
        (``tsu_merge_node.sv``)
