@@ -184,7 +184,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        rate that the design sustains reads 20.38 cycles a crossing in
        ``workload`` against 22 (sign-off run ``build/d12_function2``, 22.00
        with the round-robin tree in run r13). The age window on which the
-       order rests is derived in the Spoleto-TSU plan, not checked
+       order rests is derived in the Spoleto-TSU plan, not checked, and the
+       order of service assumes crossing numbers that count up (DR-23)
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight
