@@ -304,7 +304,11 @@ def check_top(design, settings, sizes, report):
         columns = sorted({round(box[0], 3) for box in boxes.values()})
         width = max(box[2] - box[0] for box in boxes.values())
         height = max(box[3] - box[1] for box in boxes.values())
-        mouth_low = (columns[0] + width, columns[1])
+        # The notch ends at the left column's east edge, so that the left channel runs on along it to
+        # the top strip and no net between the channel and the strip has to cross the engines.
+        report.check(abs(notch_x - (columns[0] + width)) < EPS,
+                     f"notch's inner edge at {notch_x:.3f} um, on the left column's east edge at {columns[0] + width:.3f} um")
+        low_lanes = (notch_y, notch_y + float(settings["low_lane_pins"]))
         mouth_seed = (columns[1] + width, columns[2])
         spine = (rows[0] + height, rows[1])
         strip = (rows[2] + height, die[3])
@@ -325,7 +329,7 @@ def check_top(design, settings, sizes, report):
         inset = float(settings["notch_pin_inset"])
         report.check(abs(inset - NOTCH_PIN_INSET) < EPS, f"lane pins set in {inset} um from the notch, target {NOTCH_PIN_INSET} um")
         groups = [
-            (r"lane[01]_", "y", notch_y, -1, mouth_low, "the notch's lower edge at the channel mouth", NOTCH_PIN_INSET),
+            (r"lane[01]_", "x", notch_x, 1, low_lanes, "the notch's inner edge above its corner", NOTCH_PIN_INSET),
             (r"lane[23]_", "x", notch_x, 1, strip, "the notch's inner edge beside the top strip", NOTCH_PIN_INSET),
             (r"seed_", "y", die[1], 1, mouth_seed, "the bottom edge between the middle and right columns", 0.0),
             (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], 1, spine, "the left edge at the spine", 0.0),

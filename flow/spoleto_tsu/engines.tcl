@@ -43,17 +43,27 @@ if {[llength $placed] != 8} {
 }
 
 # ROWS
-# The gap between the middle and upper rows touches the left channel only at the notch's corner,
-# so a cell there reaches the channel mouth by a long way round. Its rows are taken out.
+# The gap between the middle and upper rows holds no cells, so its rows are taken out. The left
+# channel keeps its rows where it passes the gap.
 cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
+set channel_end [dbu [expr {$column_pitch - $engine_halo}]]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [dbu $notch_y] && [$box yMax] <= [dbu $upper_y]} {
-    odb::dbRow_destroy $row
-    incr removed
+  if {[$box yMin] < [dbu $notch_y] || [$box yMax] > [dbu $upper_y]} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set site_step [$row_site getWidth]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  incr removed
+  if {[$box xMin] < $channel_end} {
+    set sites [expr {($channel_end - [$box xMin]) / $site_step}]
+    odb::dbRow_create $block $name $row_site [$box xMin] [$box yMin] $orient HORIZONTAL $sites $site_step
   }
 }
-puts "$removed rows taken out of the gap"
+puts "$removed rows cut back to the left channel in the gap"
 
 save_stage spoleto_tsu engines

@@ -63,13 +63,13 @@ proc place_pin_row {names layer_name low high edge side {step 2} {inset 0}} {
 }
 
 # HIT LANES
-# Lanes 0 and 1 meet the notch's lower edge at the mouth of the channel between the left and
-# middle columns. Lanes 2 and 3 meet its inner vertical edge beside the top strip.
-# The router takes the notch for an obstruction, which a pin that touches its edge shorts and
-# whose line end keep-out reaches into it. These pins stop short of the notch by the inset, and
-# the lane 0 and 1 pins take every third M5 track to leave room for the vias beside them.
+# Both groups meet the notch's inner edge, which the left channel runs along. Lanes 0 and 1 enter
+# at its foot, where the channel passes the gap above the middle row, and lanes 2 and 3 beside the
+# top strip. The router takes the notch for an obstruction, which a pin that touches its edge shorts
+# and whose line end keep-out reaches into it. These pins stop short of the notch by the inset, and
+# the lane 0 and 1 pins take every third M4 track to leave room for the vias beside them.
 set lanes_low [ports_matching {lane0_* lane1_*}]
-place_pin_row $lanes_low M5 $engine_width $notch_x $notch_y down 3 $notch_pin_inset
+place_pin_row $lanes_low M4 $notch_y [expr {$notch_y + $low_lane_pins}] $notch_x right 3 $notch_pin_inset
 set lanes_high [ports_matching {lane2_* lane3_*}]
 place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right 2 $notch_pin_inset
 

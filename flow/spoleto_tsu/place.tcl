@@ -19,14 +19,15 @@ if {[info exists ::env(ROUTER_HOOK)]} {
 }
 
 # LANE 0 AND 1 PORT STAGE
-# Left free, the placer draws the first stage of these lanes over the notch into the north strip,
-# 80 um from the pins and behind an engine, so that stage is held to the mouth of the left channel.
+# Left free, the placer draws the first stage of these lanes up the channel into the north strip,
+# 80 um from the pins, so that stage is held beside its pins.
 set grid [engine_grid]
 set block [ord::get_db_block]
 set region [odb::dbRegion_create $block lane_low_ports]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu [expr {[dict get $grid engine_width] + $engine_halo}]] \
-  [dbu [expr {[dict get $grid notch_y] - $port_stage_depth}]] [dbu [dict get $grid notch_x]] [dbu [dict get $grid notch_y]]
+  [dbu [dict get $grid notch_y]] [dbu [expr {[dict get $grid column_pitch] - $engine_halo}]] \
+  [dbu [expr {[dict get $grid notch_y] + $low_lane_pins}]]
 set group [odb::dbGroup_create $region lane_low_ports]
 foreach inst [get_cells -quiet {u_lane_pipe_low.stages[0]*}] {
   $group addInst [sta::sta_to_db_inst $inst]
@@ -46,7 +47,7 @@ set channel_blockages {}
 set trunk_x [expr {$column_pitch + $engine_width}]
 foreach {box density} [list \
   [list 0 $spine_low $die_width $middle_y] $channel_density \
-  [list $engine_width $lower_y $column_pitch [expr {$notch_y - $port_stage_depth}]] $channel_density \
+  [list $engine_width $lower_y $column_pitch $notch_y] $channel_density \
   [list $trunk_x $lower_y [expr {2 * $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]

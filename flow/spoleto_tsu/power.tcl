@@ -51,30 +51,6 @@ foreach offset $rail_offsets {
   add_pdn_stripe -grid core -layer M7 -width $m7_rail_strap_width -spacing $m7_rail_strap_spacing \
     -pitch $m7_strap_pitch -offset $offset
 }
-# NORTH STRIP AT THE NOTCH
-# The lane 2 and 3 pins sit on the notch's east edge, and the rail stacks of the periodic VDD strap
-# beside them are taken out for pin access, while the next VSS strap stands 8.4 um in. Those rows
-# carry the lanes' input buffers, and in run r10 they dropped 12.2 mV on VDD and 16.0 mV on VSS,
-# the worst of the die. One more pair, clear of the pins by the distance below, feeds them; it
-# runs the full height of the core like the others, and pdngen cuts it at the engines.
-set notch_pin_x 0
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box xMin] < [dbu [expr {[dict get $grid notch_x] + 1.0}]] && [$box yMin] >= [dbu [dict get $grid notch_y]]} {
-        set notch_pin_x [expr {max($notch_pin_x, [$box xMax])}]
-      }
-    }
-  }
-}
-if {$notch_pin_x == 0} {
-  error "no pins found on the notch's east edge"
-}
-set core_x [microns [[$block getCoreArea] xMin]]
-set notch_pair_offset [expr {[microns $notch_pin_x] + $notch_strap_clearance + $half_strap - $core_x}]
-add_pdn_stripe -grid core -layer M7 -width $m7_rail_strap_width -spacing $m7_rail_strap_spacing \
-  -pitch $m7_strap_pitch -offset $notch_pair_offset -number_of_straps 1
-puts "notch pair: VSS strap centre at [format %.3f [expr {$core_x + $notch_pair_offset}]] um"
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset 5.4
 # Default V6 arrays at the top of the rail stacks stand closer than the spacing rule allows. Under a
@@ -145,7 +121,12 @@ foreach inst [$block getInsts] {
 
 # RAIL STACKS AT THE PINS
 # Stacks from the M2 rails to M7 are removed within a margin of a block pin. The second rail pair
-# of the trunk crosses the seed pins at the bottom edge, and its M5 landing shorted them.
+# of the trunk crosses the seed pins at the bottom edge, and its M5 landing shorted them. The lane
+# pins on the notch's edge face the channel's first rail pair 0.6 um away, and its stacks walled
+# them in, so there the margin reaches past that pair. Those rows are fed from the channel's
+# second pair, 5.5 um further east.
+set notch_x [dict get $grid notch_x]
+set notch_y [dict get $grid notch_y]
 set keepouts {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -153,8 +134,12 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
+      set east $pin_stack_margin
+      if {[$box xMin] < [dbu [expr {$notch_x + 1.0}]] && [$box yMin] >= [dbu $notch_y]} {
+        set east $notch_stack_clearance
+      }
       lappend keepouts [list [expr {[$box xMin] - [dbu $pin_stack_margin]}] [expr {[$box yMin] - [dbu $pin_stack_margin]}] \
-        [expr {[$box xMax] + [dbu $pin_stack_margin]}] [expr {[$box yMax] + [dbu $pin_stack_margin]}]]
+        [expr {[$box xMax] + [dbu $east]}] [expr {[$box yMax] + [dbu $pin_stack_margin]}]]
     }
   }
 }

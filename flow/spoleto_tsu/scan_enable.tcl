@@ -69,7 +69,7 @@ proc build_scan_enable_tree {report_path} {
       set region north
     } elseif {$y >= $lower_y + $engine_height - $margin && $y <= $middle_y + $margin} {
       set region spine
-    } elseif {$x >= $engine_width && $x <= $column_pitch && $y <= $notch_y} {
+    } elseif {$x >= $engine_width && $x <= $column_pitch} {
       set region left
     } elseif {$x >= $column_pitch + $engine_width && $x <= 2 * $column_pitch} {
       set region trunk
@@ -85,7 +85,7 @@ proc build_scan_enable_tree {report_path} {
   set lines [list \
     [list spine root 0 $spine_y $die_width $spine_y spine -$open $open] \
     [list left_low spine $left_x $spine_y $left_x $lower_y left -$open $spine_y] \
-    [list left_high spine $left_x $spine_y $left_x $notch_y left $spine_y $open] \
+    [list left_high spine $left_x $spine_y $left_x $core_top left $spine_y $open] \
     [list trunk_low spine $trunk_x $spine_y $trunk_x $lower_y trunk -$open $spine_y] \
     [list trunk_high spine $trunk_x $spine_y $trunk_x $core_top trunk $spine_y $open] \
     [list south_west left_low $left_x $south_y 0 $south_y south -$open $left_x] \

@@ -18,6 +18,7 @@ set upper_orientation R0
 # PINS
 set pin_depth 0.5
 set notch_pin_inset 0.072            ;# more than the M4 and M5 line end keep-out of 0.048
+set low_lane_pins 12.0               ;# um of the notch's inner edge above its corner for lanes 0 and 1
 
 # POWER
 set rail_width 0.018
@@ -30,7 +31,7 @@ set m7_rail_strap_spacing 0.288
 set m7_rail_strap_inset 0.1
 set pin_stack_margin 0.2
 set rail_strap_landing 0.54          ;# core straps end this far from an engine's north and south edges
-set notch_strap_clearance 1.7       ;# um from the notch pins' east end to the extra M7 pair
+set notch_stack_clearance 1.7        ;# um east of a notch pin without rail stacks
 set m8_strap_width 1.7
 set m8_strap_spacing 1.0             ;# for straps across the die
 set m8_strap_pitch 5.4
@@ -46,7 +47,6 @@ set tie_group_size 16
 set place_density 0.6
 set channel_density 0.4              ;# most cell area in the spine and the left channel
 set trunk_density 0.15               ;# the trunk also carries everything between the strips
-set port_stage_depth 10.8            ;# lane 0 and 1 port registers stay this close to the notch
 set corner SS
 
 # SCAN ENABLE TREE

@@ -11,3 +11,4 @@ set max_routing_layer M7
 # PINS
 set pin_depth 0.5
 set notch_pin_inset 0.1
+set low_lane_pins 12.0
