@@ -138,6 +138,7 @@ test-floorplan:
 	expect 1 "FAIL u_engine_0 orientation N, expected FS" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL top strip over the upper row 36.000 um" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL channel 18.000 um east of u_engine_3" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL notch's inner edge at 142.000 um, on the left column's east edge at 130.000 um" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL lane pins set in 0.1 um from the notch" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL 2 pins /lane\[01\]_/ .*such as lane0_valid" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL 2 pins /lane\[23\]_/ .*such as lane2_valid" $$bad $$settings spoleto_tsu; \
