@@ -149,10 +149,11 @@ with the lanes.
 Placement
 ---------
 
-- The link receiver occupies the top-left corner of the bounding box, 152.5
-  by 101.5 um of the 445.9 by 278.1 um box (run r06).
-- Lanes 0 and 1 enter on the notch's lower edge, and lanes 2 and 3 on its
-  inner vertical edge. Each lane pin stands 0.072 um inside the block's
+- The link receiver occupies the top-left corner of the bounding box, 156.9
+  by 109.6 um of the 494.7 by 302.4 um box.
+- All lane pins are on the notch's inner vertical edge: lanes 0 and 1 in the
+  12 um above its corner, and lanes 2 and 3 beside the top strip, in the top
+  25.9 um. Each lane pin stands 0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and

@@ -1125,12 +1125,27 @@ the middle row faces the spine. With the engines of run r05 (140.886 by
 - The strips, the spine and the gap are whole rows of 0.27 um: a 21.6 um
   south strip, an 11.88 um spine, a 4.05 um gap and a 25.92 um top strip.
   The height is 21.6 + 3 x 71.55 + 11.88 + 4.05 + 25.92 = 278.1 um.
-- The notch is the left column with its channel (152.496 um, 34% of the
+- The notch was the left column with its channel (152.496 um, 34% of the
   width) by the gap, the upper row and the top strip (101.52 um, 37% of the
   height).
 
-The table gives the regions as built. The units named are where most of
-their registers were placed at run r06.
+The notch first took the left column with its channel, so that its inner
+corner was the middle engine's top-left corner. The left channel then met the
+gap and the top strip only at that corner, and every net between the channel
+and the strip crossed both engine rows on M7 with no place for a repeater.
+With DR-13's larger engine two such nets broke the slew limit at sign-off
+(363 and 326 ps against 320 ps, run r15), and buffers in the gap did not
+route (run r16). The notch now ends at the left column's east edge, so the
+left channel runs on along its inner edge to the top strip. It gives up
+11.988 um of the notch's width (31.7% of the box instead of 34.1%), and both
+lane groups enter on that edge. The figure of about 35% in the requirements
+is the receiver's share, and we take the routing of the top over the last
+points of it.
+
+The table gives the regions as built with DR-13's engine (156.924 by
+79.65 um, columns 168.912 um apart). The units named are where most of
+their registers were placed at run r06, and the left channel's upper part
+at run r18.
 
 .. list-table:: Top regions (origin at the bottom-left corner, um)
    :header-rows: 1
@@ -1140,55 +1155,56 @@ their registers were placed at run r06.
      - y
      - holds
    * - south strip
-     - 0 to 445.878
+     - 0 to 494.748
      - 0 to 21.6
      - six of the seven merge nodes with the root beside the trunk's mouth,
        the broadcast repeaters of the lower row, the crossing-number queue,
        the AHB slave, the configuration master and the resets
    * - lower row, mirrored, pins south
-     - 0 to 445.878, three engines
-     - 21.6 to 93.15
+     - 0 to 494.748, three engines
+     - 21.6 to 101.25
      - engines 0, 2 and 1
    * - spine
-     - 0 to 445.878
-     - 93.15 to 105.03
+     - 0 to 494.748
+     - 101.25 to 113.13
      - the broadcast repeaters of the middle row, part of the lanes 0 and 1
        half
    * - middle row, mirrored, pins south
-     - 0 to 445.878, three engines
-     - 105.03 to 176.58
+     - 0 to 494.748, three engines
+     - 113.13 to 192.78
      - engines 4, 6 and 5
    * - gap
-     - 152.496 to 445.878
-     - 176.58 to 180.63
+     - 168.912 to 494.748
+     - 192.78 to 196.83
      - no rows
    * - upper row, R0, pins north
-     - 152.496 to 445.878, two engines
-     - 180.63 to 252.18
+     - 168.912 to 494.748, two engines
+     - 196.83 to 276.48
      - engines 3 and 7
    * - top strip
-     - 152.496 to 445.878
-     - 252.18 to 278.1
+     - 156.924 to 494.748
+     - 276.48 to 302.4
      - the lanes 2 and 3 half, most of both lane input pipelines, part of
        the lanes 0 and 1 half, the upper pair's merge node
    * - left vertical channel
-     - 140.886 to 152.496
-     - 21.6 to 176.58
-     - part of the lanes 0 and 1 half and of its input pipeline, below the
-       lane 0 and 1 pins at its mouth
+     - 156.924 to 168.912
+     - 21.6 to 276.48
+     - part of the lanes 0 and 1 half and of its input pipeline, with the
+       lane 0 and 1 pins and their port stage where it passes the gap
    * - trunk
-     - 293.382 to 304.992
-     - 21.6 to 252.18
+     - 325.836 to 337.824
+     - 21.6 to 276.48
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 152.496
-     - 176.58 to 278.1
+     - 0 to 156.924
+     - 192.78 to 302.4
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
-- Lanes 0 and 1 enter on the notch's lower edge at the mouth of the left
-  channel. Lanes 2 and 3 enter on the notch's inner vertical edge at the top
-  strip. Each half of the distributor sits where its lanes enter.
+- Lanes 0 and 1 enter on the notch's inner edge in the 12 um above its
+  corner, where the left channel passes the gap. Lanes 2 and 3 enter on the
+  same edge at the top strip. Each half of the distributor sits where its
+  lanes enter, and the channel joins them.
 - The merge pairs (0,4), (2,6), (1,5) and (3,7) sit in the left, middle
   and right columns (lower and middle rows) and in the upper row.
 - Seeds leave the bottom edge at the mouth of the trunk, below the root.
