@@ -11,6 +11,7 @@ module tsu_fifo #(
     input  logic [WIDTH-1:0]       push_data,
     input  logic                   pop,
     output logic [WIDTH-1:0]       head,
+    output logic [WIDTH-1:0]       next_head,  // entry behind the head, valid when count > 1
     output logic [COUNT_WIDTH-1:0] count,
     output logic                   empty,
     output logic                   full
@@ -19,6 +20,7 @@ module tsu_fifo #(
     logic [WIDTH-1:0]       storage [DEPTH];
     logic [PTR_WIDTH-1:0]   write_ptr;
     logic [DEPTH-1:0]       read_select;     // one-hot read pointer
+    logic [DEPTH-1:0]       next_select;
     logic [COUNT_WIDTH-1:0] count_next;
 
     // STORAGE
@@ -37,6 +39,15 @@ module tsu_fifo #(
         end
     end
 
+    assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+
+    always_comb begin
+        next_head = '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            next_head = next_head | (storage[entry] & {WIDTH{next_select[entry]}});
+        end
+    end
+
     // POINTERS AND FLAGS
     assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
 
@@ -52,7 +63,7 @@ module tsu_fifo #(
                 write_ptr <= (write_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
             end
             if (pop) begin
-                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+                read_select <= next_select;
             end
             count <= count_next;
             empty <= count_next == '0;

@@ -34,6 +34,7 @@ module tsu_number_queue (
         .push_data (fifo_in),
         .pop       (fifo_pop),
         .head      (head),
+        .next_head (),
         .count     (unused_fifo_count),
         .empty     (fifo_empty),
         .full      (fifo_full)
