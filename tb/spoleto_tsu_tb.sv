@@ -294,14 +294,13 @@ module spoleto_tsu_tb;
   int words_seen = 0;
   int words_in_dropped = 0;
   int most_open = 0;
+  int widest_open = 0;                            // largest index distance from an opening crossing to the oldest open one
   int open_at_reset [$];                          // crossings discarded open at the last core reset
 
-  // Each merge node takes its two inputs in turn while both hold a word, so an engine whose words wait
-  // gets one word in eight at the pins. While eight crossings are open and share_check is set, every
-  // SHARE_WINDOW words in a row must hold at least SHARE_LEAST of each engine. The margin allows for
-  // an engine whose seeds come late.
+  // While eight crossings are open and share_check is set, the least share of each engine in every
+  // SHARE_WINDOW words in a row is measured. The merge nodes pass the older crossing first, so no share is
+  // promised and the figure is only printed.
   localparam int SHARE_WINDOW = 32;
-  localparam int SHARE_LEAST = 2;
   bit share_check = 0;
   bit record_engines = 0;
   int word_engine [$];                            // engine of each word while record_engines is set
@@ -423,6 +422,8 @@ module spoleto_tsu_tb;
     for (int number = 0; number < 256; number++)
       if (open_crossing[number] >= 0 && open_crossing[number] < oldest)
         oldest = open_crossing[number];
+    if (index - oldest > widest_open)
+      widest_open = index - oldest;
     if (index - oldest >= 176)
       fail($sformatf("crossing %0d opens while crossing %0d is still open", index, oldest));
     if (open_count() > 8)
@@ -472,13 +473,9 @@ module spoleto_tsu_tb;
     foreach (share_engine[position])
       count[share_engine[position]]++;
     share_windows++;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < 8; e++)
       if (count[e] < share_least)
         share_least = count[e];
-      if (count[e] < SHARE_LEAST)
-        fail($sformatf("engine %0d has %0d of the last %0d words while eight crossings are open", e, count[e],
-                       SHARE_WINDOW));
-    end
     void'(share_engine.pop_front());
   endtask
 
@@ -1062,6 +1059,7 @@ module spoleto_tsu_tb;
              test_name, announced, completed, words_seen, seeds_seen, truncated_seen, dropped_seen, lost_seen);
     $display("%s: largest lateness %0d cycles, at most %0d crossings open at the seed port, %0d lane words, %0d cycles, %0d errors",
              test_name, max_lateness, most_open, lane_words_sent, cycle, errors);
+    $display("%s: an opening crossing lay at most %0d indices after the oldest open one", test_name, widest_open);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1160,10 +1160,11 @@
     check_counters("resets: after both resets", 0);
   endtask
 
-  // Engines 0 to 7 each hold a crossing of 64 seeds, numbered 40 to 47, behind a stalled output. Once the
-  // output runs, each engine has a word at the pins in every eight, and the core reset comes with all
-  // eight crossings open. The crossings after the reset reuse the numbers 40 to 55, so a word left over
-  // from before the reset would be taken into one of them.
+  // Engines 0 to 7 each hold a crossing of 64 seeds behind a stalled output, and the core reset comes
+  // with all eight crossings open. Consecutive numbers would send the crossings out one after another,
+  // oldest first, so they are numbered 40 up in steps of 32: the two crossings of every pair node lie 128
+  // apart and are taken in turn, and the nodes above mix the rest. The 16 crossings after the reset reuse
+  // the same eight numbers, so a word left over from before the reset would be taken into one of them.
   task automatic reset_with_open_crossings();
     int waited = 0;
     int closed_before;
@@ -1172,12 +1173,14 @@
     wait_core_ready();
     load_physics(60, 100, 150);
     number_next = 40;
+    number_stride = 32;
     ready_low_cycles = 700;
     for (int k = 0; k < 8; k++) begin
       tsu_crossing crossing = dense_tracks(64, 125, 15);
       send(crossing);
       expect_seeds(crossing, 64, "resets: open crossings");
     end
+    number_stride = 1;
     while (ready_low_cycles > 0)
       @(negedge clk);
     words_before = words_seen;
@@ -1193,7 +1196,8 @@
       fail($sformatf("resets: only %0d windows of %0d words with eight crossings open", share_windows, SHARE_WINDOW));
     for (int engine = 0; engine < 8; engine++)
       if (sent_state[reset_base + engine] != OPEN)
-        fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset", 40 + engine, engine));
+        fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset",
+                       sent[reset_base + engine].number, engine));
 
     core_reset();
     if (open_at_reset.size() != 8)
@@ -1208,9 +1212,11 @@
     wait_core_ready();
     load_physics(60, 100, 150);
     number_next = 40;
+    number_stride = 32;
     ready_percent = 70;
     for (int k = 0; k < 16; k++)
       send(k % 2 == 0 ? dense_tracks(64, 125, 15) : dense_tracks(15, 500, 20));
+    number_stride = 1;
     wait_drained(40000);
     ready_percent = 100;
     if (completed - closed_before != 16)
@@ -1219,46 +1225,110 @@
     check_counters("resets: after the reset with open crossings", 0);
   endtask
 
-  // Engines 3 and 7 share a merge node and each hold a crossing of 64 seeds behind a stalled output,
-  // while the other engines give one empty word each. Once the output runs, only that node has words,
-  // so it passes one in every cycle, and it must take its two inputs in turn while both hold one.
-  task automatic pair_turns();
-    int pair [2] = '{3, 7};
-    int longest = 0;
-    int length = 0;
-    int previous = -1;
-    int counted = 0;
+  // Engines 3 and 7 share a merge node. Each holds a crossing behind a stalled output, while the other
+  // engines give one empty word each with numbers far from the pair's. Once the output runs, the engine
+  // of every word of the pair is recorded in the order of the seed port.
+  task automatic pair_stall(int seeds_3, int seeds_7, int number_3, int number_7, output int pair_words [$]);
     core_reset();
     wait_core_ready();
     load_physics(60, 100, 150);
     ready_low_cycles = 700;
-    for (int k = 0; k < 8; k++)
-      send(k % 4 == 3 ? dense_tracks(64, 125, 15) : traffic.empty_crossing());
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing;
+      number_next = k == 3 ? number_3 : k == 7 ? number_7 : 200 + k;
+      if (k == 3)
+        crossing = dense_tracks(seeds_3, 125, 15);
+      else if (k == 7)
+        crossing = dense_tracks(seeds_7, 125, 15);
+      else
+        crossing = traffic.empty_crossing();
+      send(crossing);
+      if (k % 4 == 3)
+        expect_seeds(crossing, k == 3 ? seeds_3 : seeds_7, "resets: merge node order");
+    end
     while (ready_low_cycles > 0)
       @(negedge clk);
     word_engine.delete();
     record_engines = 1;
-    while (word_engine.size() < 64)
+    while (word_engine.size() < seeds_3 + seeds_7 + 6)
       @(negedge clk);
     record_engines = 0;
-
-    // runs of one engine among the node's words, while both crossings still have words to come
+    pair_words.delete();
     foreach (word_engine[position])
-      if (word_engine[position] == pair[0] || word_engine[position] == pair[1]) begin
-        length = word_engine[position] == previous ? length + 1 : 1;
-        previous = word_engine[position];
-        if (length > longest)
-          longest = length;
-        counted++;
-        if (counted == 48)
-          break;
-      end
-    $display("resets: engines 3 and 7 sent at most %0d words in a row of %0d", longest, counted);
+      if (word_engine[position] == 3 || word_engine[position] == 7)
+        pair_words.push_back(word_engine[position]);
+    wait_drained();
+    check_counters("resets: merge node order", 0);
+  endtask
+
+  // Fields 128 apart are neither older, so the node must take its two inputs in turn while both hold
+  // one. It passes a word in every cycle, because only this node has words.
+  task automatic pair_turns();
+    int pair_words [$];
+    int longest = 0;
+    int length = 0;
+    int previous = -1;
+    pair_stall(64, 64, 60, 188, pair_words);
+    for (int position = 0; position < 48; position++) begin
+      length = pair_words[position] == previous ? length + 1 : 1;
+      previous = pair_words[position];
+      if (length > longest)
+        longest = length;
+    end
+    $display("resets: engines 3 and 7 sent at most %0d words in a row of 48", longest);
     if (longest > PAIR_RUN)
       fail($sformatf("resets: engine %0d sent %0d words in a row while both engines of its merge node held words",
                      previous, longest));
-    wait_drained();
-    check_counters("resets: merge node turns", 0);
+  endtask
+
+  // The node passes the older crossing's word first, by the serial order of the 8-bit fields. With
+  // consecutive numbers crossing 3 is older and leaves whole before crossing 7. With the field of
+  // crossing 7 five below that of crossing 3, crossing 7 overtakes: its words leave in one run, after
+  // the words of crossing 3 that had passed the node during the stall and before the rest. Each
+  // crossing's remaining words wait in its engine's seed queue, so the older input never runs dry.
+  task automatic pair_ages();
+    int pair_words [$];
+    int first_7;
+    int last_7;
+    int leading = 0;
+    int within_run = 0;
+    int trailing = 0;
+
+    pair_stall(12, 10, 63, 67, pair_words);
+    first_7 = pair_words.size();
+    foreach (pair_words[position])
+      if (pair_words[position] == 7 && position < first_7)
+        first_7 = position;
+    for (int position = first_7; position < pair_words.size(); position++)
+      if (pair_words[position] == 3)
+        trailing++;
+    $display("resets: with crossing 3 older, %0d of its words follow the first word of crossing 7", trailing);
+    if (trailing != 0)
+      fail($sformatf("resets: %0d words of the older crossing 3 left after the first word of crossing 7", trailing));
+
+    pair_stall(12, 10, 70, 65, pair_words);
+    first_7 = pair_words.size();
+    last_7 = -1;
+    foreach (pair_words[position])
+      if (pair_words[position] == 7) begin
+        if (position < first_7)
+          first_7 = position;
+        last_7 = position;
+      end
+    foreach (pair_words[position])
+      if (pair_words[position] == 3) begin
+        if (position < first_7)
+          leading++;
+        else if (position < last_7)
+          within_run++;
+        else
+          trailing++;
+      end
+    $display("resets: with crossing 7 older by its field, crossing 3 sent %0d words before its run, %0d within and %0d after",
+             leading, within_run, trailing);
+    if (within_run != 0 || trailing == 0)
+      fail($sformatf("resets: crossing 7, older by its field, did not overtake crossing 3 in one run (%0d words of 3 within it, %0d after)",
+                     within_run, trailing));
   endtask
 
   // One reset or both at each fabric cycle of a core register write or read.
@@ -1353,6 +1423,7 @@
     both_resets_in_traffic();
     reset_with_open_crossings();
     pair_turns();
+    pair_ages();
     for (int kind = 0; kind < 3; kind++) begin
       resets_across_transfer(kind, 1);
       if (kind != 2)
