@@ -1225,37 +1225,41 @@
     check_counters("resets: after the reset with open crossings", 0);
   endtask
 
-  // Engines 3 and 7 share a merge node. Each holds a crossing behind a stalled output, while the other
-  // engines give one empty word each with numbers far from the pair's. Once the output runs, the engine
-  // of every word of the pair is recorded in the order of the seed port.
-  task automatic pair_stall(int seeds_3, int seeds_7, int number_3, int number_7, output int pair_words [$]);
+  // Two engines hold a crossing each behind a stalled output, while the other engines give one empty word
+  // each, numbered just after the first of the two so that they are younger than both. Once the output
+  // runs with seed_ready high ready percent of the time, the engine of every word of the two is recorded
+  // in the order of the seed port.
+  task automatic pair_stall(int engine_a, int engine_b, int seeds_a, int seeds_b, int number_a, int number_b,
+                            int ready, output int pair_words [$]);
     core_reset();
     wait_core_ready();
     load_physics(60, 100, 150);
     ready_low_cycles = 700;
     for (int k = 0; k < 8; k++) begin
       tsu_crossing crossing;
-      number_next = k == 3 ? number_3 : k == 7 ? number_7 : 200 + k;
-      if (k == 3)
-        crossing = dense_tracks(seeds_3, 125, 15);
-      else if (k == 7)
-        crossing = dense_tracks(seeds_7, 125, 15);
+      number_next = k == engine_a ? number_a : k == engine_b ? number_b : number_a + 16 + k;
+      if (k == engine_a)
+        crossing = dense_tracks(seeds_a, 125, 15);
+      else if (k == engine_b)
+        crossing = dense_tracks(seeds_b, 125, 15);
       else
         crossing = traffic.empty_crossing();
       send(crossing);
-      if (k % 4 == 3)
-        expect_seeds(crossing, k == 3 ? seeds_3 : seeds_7, "resets: merge node order");
+      if (k == engine_a || k == engine_b)
+        expect_seeds(crossing, k == engine_a ? seeds_a : seeds_b, "resets: merge node order");
     end
     while (ready_low_cycles > 0)
       @(negedge clk);
+    ready_percent = ready;
     word_engine.delete();
     record_engines = 1;
-    while (word_engine.size() < seeds_3 + seeds_7 + 6)
+    while (word_engine.size() < seeds_a + seeds_b + 6)
       @(negedge clk);
     record_engines = 0;
+    ready_percent = 100;
     pair_words.delete();
     foreach (word_engine[position])
-      if (word_engine[position] == 3 || word_engine[position] == 7)
+      if (word_engine[position] == engine_a || word_engine[position] == engine_b)
         pair_words.push_back(word_engine[position]);
     wait_drained();
     check_counters("resets: merge node order", 0);
@@ -1268,7 +1272,7 @@
     int longest = 0;
     int length = 0;
     int previous = -1;
-    pair_stall(64, 64, 60, 188, pair_words);
+    pair_stall(3, 7, 64, 64, 60, 188, 100, pair_words);
     for (int position = 0; position < 48; position++) begin
       length = pair_words[position] == previous ? length + 1 : 1;
       previous = pair_words[position];
@@ -1281,54 +1285,51 @@
                      previous, longest));
   endtask
 
-  // The node passes the older crossing's word first, by the serial order of the 8-bit fields. With
-  // consecutive numbers crossing 3 is older and leaves whole before crossing 7. With the field of
-  // crossing 7 five below that of crossing 3, crossing 7 overtakes: its words leave in one run, after
-  // the words of crossing 3 that had passed the node during the stall and before the rest. Each
-  // crossing's remaining words wait in its engine's seed queue, so the older input never runs dry.
-  task automatic pair_ages();
-    int pair_words [$];
-    int first_7;
-    int last_7;
+  // The older crossing's words, from its first word at the port to its last, must come in one run that
+  // no word of the younger one interrupts, and the younger one must still have words after that run.
+  // Words of the younger one that had passed the node before the output started may come first.
+  task automatic check_older_run(int pair_words [$], int older, int younger, string what);
+    int first = pair_words.size();
+    int last = -1;
     int leading = 0;
     int within_run = 0;
     int trailing = 0;
-
-    pair_stall(12, 10, 63, 67, pair_words);
-    first_7 = pair_words.size();
     foreach (pair_words[position])
-      if (pair_words[position] == 7 && position < first_7)
-        first_7 = position;
-    for (int position = first_7; position < pair_words.size(); position++)
-      if (pair_words[position] == 3)
-        trailing++;
-    $display("resets: with crossing 3 older, %0d of its words follow the first word of crossing 7", trailing);
-    if (trailing != 0)
-      fail($sformatf("resets: %0d words of the older crossing 3 left after the first word of crossing 7", trailing));
-
-    pair_stall(12, 10, 70, 65, pair_words);
-    first_7 = pair_words.size();
-    last_7 = -1;
-    foreach (pair_words[position])
-      if (pair_words[position] == 7) begin
-        if (position < first_7)
-          first_7 = position;
-        last_7 = position;
+      if (pair_words[position] == older) begin
+        if (position < first)
+          first = position;
+        last = position;
       end
     foreach (pair_words[position])
-      if (pair_words[position] == 3) begin
-        if (position < first_7)
+      if (pair_words[position] == younger) begin
+        if (position < first)
           leading++;
-        else if (position < last_7)
+        else if (position < last)
           within_run++;
         else
           trailing++;
       end
-    $display("resets: with crossing 7 older by its field, crossing 3 sent %0d words before its run, %0d within and %0d after",
-             leading, within_run, trailing);
+    $display("resets: %s: engine %0d sent %0d words before the run of engine %0d, %0d within and %0d after",
+             what, younger, leading, older, within_run, trailing);
     if (within_run != 0 || trailing == 0)
-      fail($sformatf("resets: crossing 7, older by its field, did not overtake crossing 3 in one run (%0d words of 3 within it, %0d after)",
-                     within_run, trailing));
+      fail($sformatf("resets: %s: the older crossing on engine %0d did not leave in one run ahead of engine %0d",
+                     what, older, younger));
+  endtask
+
+  // Each node passes the older crossing's word first, by the serial order of the 8-bit fields. With
+  // consecutive numbers crossing 3 is older and leaves whole before crossing 7. With the field of
+  // crossing 7 five below that of crossing 3, crossing 7 overtakes. At the root, crossing 1 (odd half)
+  // with a field four below that of crossing 0 (even half) overtakes it in the same way. The output
+  // runs half the time, so that the nodes also decide in cycles without a pop. Each crossing's words
+  // wait in its engine's seed queue and the skid buffers, so the older input never runs dry.
+  task automatic pair_ages();
+    int pair_words [$];
+    pair_stall(3, 7, 12, 10, 63, 67, 50, pair_words);
+    check_older_run(pair_words, 3, 7, "(3,7) node, consecutive numbers");
+    pair_stall(3, 7, 12, 10, 70, 65, 50, pair_words);
+    check_older_run(pair_words, 7, 3, "(3,7) node, crossing 7 older by its field");
+    pair_stall(0, 1, 12, 10, 68, 64, 50, pair_words);
+    check_older_run(pair_words, 1, 0, "root, crossing 1 older by its field");
   endtask
 
   // One reset or both at each fabric cycle of a core register write or read.
