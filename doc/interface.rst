@@ -347,10 +347,21 @@ number. Under any other numbering its dropped word can carry the field of
 another open crossing, and the receiver can then no longer tell the two
 apart by the field alone.
 
-Nothing else about the order is fixed. Crossings may close in any other
-order than their announcement, and up to 175 later crossings can close
-before an earlier one. A receiver assembles each crossing from the words
-with its ``crossing`` field and takes it as complete at its ``last`` word.
+Where words of several crossings wait, the design passes the older
+crossing's word first. Crossing ``a`` is older than crossing ``b`` when
+(b - a) mod 256 lies from 1 to 127, on the ``crossing`` fields. Words whose
+fields are equal or exactly 128 apart are taken in turn. This is the order
+of service of each merge node (the Spoleto-TSU plan, section Seed output),
+which follows the announcement order while the link numbers crossings
+consecutively and the output keeps up. Under any other numbering, or after
+a long hold of ``seed_ready``, only the order of service changes, and the
+rules above still hold.
+
+The receiver must not rely on that order. Nothing else about it is fixed.
+Crossings may close in any other order than their announcement, and up to
+175 later crossings can close before an earlier one. A receiver assembles
+each crossing from the words with its ``crossing`` field and takes it as
+complete at its ``last`` word.
 
 A core reset ends every open crossing without its ``last`` word. Up to
 eight crossings can be open at that moment, one per engine, and the

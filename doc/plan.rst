@@ -77,7 +77,7 @@ Crossings go to the engines in turn, so each engine sees one crossing every
      - register stages on ``hit_data``, the strobes and the configuration bus
    * - merge tree (``tsu_merge_node``, 7)
      - pairs (0,4), (2,6), (1,5) and (3,7), then two nodes, then the root,
-       each passing one word a cycle and taking its inputs in turn
+       each passing one word a cycle, the older crossing's first
    * - AHB slave (``tsu_ahb_slave``)
      - ``ID``, ``STATUS``, ``SCRATCH``, error responses, wait states
    * - clock-domain bridge
@@ -450,13 +450,21 @@ Seed output
 ~~~~~~~~~~~
 
 Every merge node passes one word a cycle. When both of its skid buffers hold
-a word it takes them in turn, word by word, and otherwise it takes the one
-that holds a word. No node reads the crossing number or the ``last`` bit, so
-the words of different crossings interleave at ``seed_data``. All words of a
-crossing come from one engine, which sends its crossings one after another,
-and no skid buffer reorders, so each crossing keeps its own word order and
-ends with its ``last`` word. A word takes 4 cycles from the engine's seed
-port to the pins when nothing is ahead of it.
+a word it passes the word of the older crossing, and when neither crossing
+is older it takes the two buffers in turn. When only one buffer holds a word
+it passes that one. The node reads only the ``crossing`` field (bits 7:0 of
+the seed word) of the two head words. Crossing ``a`` is older than crossing
+``b`` when (b - a) mod 256 lies from 1 to 127, the serial-number comparison
+of the 8-bit field. Equal fields, and fields exactly 128 apart, are neither
+older, so the node takes them in turn. In simulation every node asserts
+that it never passes a word while the other head is older by this rule.
+
+All words of a crossing come from one engine, which sends its crossings one
+after another, and no skid buffer reorders, so each crossing keeps its own
+word order and ends with its ``last`` word. The words of different crossings
+still interleave at ``seed_data``, because a younger crossing's word passes
+whenever no older one waits at the same node. A word takes 4 cycles from the
+engine's seed port to the pins when nothing is ahead of it.
 
 The output keeps pace for this reason:
 
@@ -475,29 +483,129 @@ The output keeps pace for this reason:
 
 Over any run of n crossings the output thus has 22n cycles for at most
 22n + Λ words. It can fall behind only as far as the lanes themselves can,
-and a backlog does not grow from one rotation to the next. The in-order tree
-lacked the third point. Its root waited on the child that held the next
-crossing while the other child's buffers were full, and with one 64-track
-crossing in eight and 15 tracks in the others a period of eight crossings
-needed about 225 output cycles. Passed as they come, the 64 + 7 x 15 = 169
-words of that period fit its 176 cycles.
+and a backlog does not grow from one rotation to the next. These points
+hold for any order of service that passes a word whenever one waits.
 
-Round robin serves an input that holds a word at least once in every two
-words of its node. An engine whose words wait therefore gets at least one
-output word in eight, and every cycle that the other seven leave unused. Its
-search waits on a full seed queue only in cycles in which the output carries
-another engine's word. In the pattern above the seven small crossings of a
-period take 105 of its 176 output cycles, so the large crossing's 64 seeds
-leave within its own rotation. Its search is held only while its seeds come
-faster than the output cycles that the others leave free. The worst case
-of the share argument is weaker. With the other seven engines all holding
-words, each further word of a stalled search costs up to eight cycles, and we
-have no tighter bound for every input within the envelope.
+Order of service
+""""""""""""""""
 
-Such a wait keeps the crossing's list buffer busy, so it takes from the
-lateness margin in the same way as a wait of the fitter. It depends on the
-other engines and on ``seed_ready``, not on the crossing, so the search bound
-still leaves out the cycles in which stage 3 waits on a full seed queue.
+The order decides how long each crossing holds its engine. We first took
+the children in turn, word by word. With one 64-track crossing in eight and
+15 tracks in the others, the 64 + 7 x 15 = 169 words of a period fit its 176
+output cycles, but the large crossing's seeds then leave only in the cycles
+that the seven small crossings leave free. That crossing closed about 232
+cycles after its last lane word, so its engine was never idle and the
+throughput figure read 22.00 against 22 in run r13 (DR-12).
+
+Oldest first gives the large crossing ``k`` the output whenever it has a
+word, because the small crossings that compete with it are younger. The
+older small crossings ``k - 7`` to ``k - 1`` have closed before its first
+seed. Crossing ``k - 1`` is announced 22 cycles before ``k``, its 15 seeds
+come about 2 x 15 + 26 cycles after its 15 lane words, and the first seed
+of ``k`` comes only after its own 64 lane words and the search latency.
+The search of ``k`` therefore never waits on a full seed queue, and the
+crossing closes 4 cycles after its search ends. Its engine is busy for
+
+- at most 2N + 40 + 4 = 172 cycles of its 176 at N = 64, by the search
+  bound, which gives a figure of at most 172 / 8 = 21.5
+- about N1 + N2 + 26 + 4 = 158 cycles for clean tracks, where stage 1 takes
+  one step a record and the extension stages follow within their
+  latencies, which gives about 19.75
+
+The small crossings take the cycles that the large one leaves free. Its
+search makes a seed about every second cycle, so each small crossing of
+15 words closes within a few tens of cycles of its search, far inside its
+engine's 176 cycles, and the busiest engine remains the one with the large
+crossing. The completion slope stays at 22, the link's rate.
+
+A word now waits only for words of older crossings and for the few words
+that were ahead of it in a skid buffer. An engine whose crossing is the
+oldest waiting one has its words passed at every node, so its search waits
+on a full seed queue only while the fitter holds ``seed_ready`` low or
+older words are still on their way. A young crossing waits longer than
+under turns, but within the lateness bound the words of all older crossings
+are at most 22n + Λ as above, so the wait is bounded by the backlog. Such a
+wait keeps the crossing's list buffer busy and takes from the lateness
+margin like a wait of the fitter. It depends on the other crossings and on
+``seed_ready``, not on the crossing itself, so the search bound still leaves
+out the cycles in which stage 3 waits on a full seed queue.
+
+Age window
+""""""""""
+
+A node compares only its two head words. The serial-number comparison gives
+the announcement order when the link numbers crossings consecutively modulo
+256 and the two crossings lie less than 128 indices apart. We derive when
+that holds for any two words in the tree at once.
+
+Take a word U of crossing ``u`` on engine ``e``. U enters the engine's seed
+queue while the search of ``u`` runs, or with its last result. A dropped
+crossing holds its list buffer until its one word is pushed, so its word
+enters in the same way. At that moment the buffer of ``u`` is not yet free,
+so crossing ``u + 16`` has not reached engine ``e``. The distributor hands
+crossings to the engines in index order on every lane, so no crossing after
+``u + 15`` has reached any engine, and every word in the engines and the
+tree belongs to a crossing of ``u + 15`` or earlier.
+
+From then on a word passes ahead of U at a node only if it is older than U,
+or older than a word that was ahead of U in the same skid buffer, or is
+passed while U's side of the node is still empty as U climbs. The last case
+puts at most one skid buffer's depth of words ahead of U at each level. By
+induction over the levels, every word that reaches the pins before U
+belongs to a crossing of ``u + 15`` or earlier, apart from at most 10
+such words. These are at most:
+
+- the 117 words that the seed queues, held results, skid buffers and output
+  register can hold (8 x 9 + 6 x 2 x 3 + 2 x 4 + 1)
+- the seeds of crossings still searched or loaded, at most two per engine and
+  64 each, 1,024 words
+
+U therefore leaves within about 1,150 transfers at the seed port. This
+step takes the few words that pass while U's side of a node is empty to be
+of crossings already in the engines when U entered, which holds while U
+climbs at the rate of its skid buffers. It is an estimate, not a proof.
+The node's own assertion checks the rule on the fields, not this window.
+
+A word of crossing ``u + 128`` or later can only exist once crossing
+``u + 120`` has reached engine ``e``, that is once the search of ``u + 104``
+has ended. Its lane words arrive no earlier than t0 + 22(u + 104), while U
+entered the seed queue no later than the end of the search of ``u``, at
+t0 + 22u + Λ + 238 (section Lane lateness and overflow). With Λ at most 147
+there are at least 2,288 - 147 - 238 = 1,903 cycles in between. The
+comparison is therefore exact whenever the lanes keep within the lateness
+bound and the fitter takes at least 1,150 words in any 1,903 cycles, that
+is with ``seed_ready`` high about 60% of the time. On the output pattern
+above the tree holds words of at most about 16 consecutive crossings.
+
+Capacity alone does not give the window. An engine holds at most 20 words
+between its search and the pins, so U can have 19 words of its engine
+behind it, each of a different crossing, and crossings up to ``u + 175`` can
+reach the engines while U waits (see below). That needs the fitter to hold
+the output far beyond the lateness bound, where crossings are dropped.
+
+Beyond the derivation a node can take a younger word for an older one. Only
+the order of service changes, which the Spoleto-TSU interface leaves free.
+No word is lost, duplicated or reordered within its crossing, because the
+comparison only chooses which skid buffer pops. No input is held for good
+either. A head is passed over only while the other side's fields lie in the
+127 numbers before its own, and each engine's numbers move on, so the head
+waits at most for the words of 127 numbers from the other side.
+
+Special cases:
+
+- Dropped crossings return one word in their engine's crossing order, with
+  their own number, and count as above.
+- A crossing whose number was lost carries the number of the crossing queued
+  before it plus one, which under consecutive numbering is its own.
+- A core reset clears the engines, the distributor and every skid buffer,
+  so no word from before the reset is compared with one after it. Crossing
+  indices restart at 0, and the link may restart its numbers anywhere.
+- Numbers that are not consecutive (repeated, skipped or in steps, as the
+  interface allows) only change which word a node passes first. Equal fields
+  are taken in turn.
+
+Output bounds
+"""""""""""""
 
 Between its search and the pins an engine holds at most 20 words: 8 in its
 seed queue, the held result, 3 in the skid buffer of its pair node, 3 in that
@@ -517,9 +625,9 @@ what the fitter may count on:
   8-bit numbers never coincide while the link numbers crossings
   consecutively.
 - Once its search has ended, a crossing's ``last`` word has at most 19 words
-  of its engine ahead of it. The 20 words leave within about 8 x 20 = 160
-  cycles while ``seed_ready`` is high. Up to 175 later crossings can close
-  before it.
+  of its engine ahead of it, and every other word that passes before it is
+  older or was ahead of it in a skid buffer. Up to 175 later crossings can
+  still close before it, for example while the fitter holds the output.
 
 Resets
 ------
