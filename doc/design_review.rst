@@ -7,7 +7,10 @@ is a case that broke the plan, with the fix that followed or the reason there
 is none, and the test or run that must show it. Rows DR-1 to DR-10 come from
 the review of the first plan. Rows DR-11 to DR-16 come from the review of the
 revised plan. Rows DR-17 to DR-22 come from the review of the change to the
-output order, the extension stages and the clusterers.
+output order, the extension stages and the clusterers. Rows DR-23 to DR-26
+come from the review of oldest-first merging, worked from the requirements
+and the changed plan alone. The cases that held there are listed after the
+table.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -344,6 +347,60 @@ at the edge of the requirements, and low when only a margin is wrong.
        ``dr1_dense`` read again against its new records.
      - open
 
+   * - DR-23
+     - The link numbers crossings downwards (crossing k carries -k mod 256),
+       which the interface allowed. Every node then serves the youngest
+       crossing first. In 24 crossings of 11, 11, 1, 17, 6, 64, 64, 64, 15,
+       18, 12, 19, 2, 2, 8, 15, 19, 10, 9, 6, 17, 12, 64 and 17 hits, with a
+       largest lateness of 126 cycles and ``seed_ready`` always high, the
+       search of crossing 6 waits 177 cycles on its seed queue, crossing 22
+       finds its buffer busy and its lane FIFO would need 81 words, so the
+       crossing is dropped. Constant numbering gives the turn order of the
+       old tree, with up to 40 words in a FIFO in random traffic.
+     - medium
+     - Either tag every seed word inside the block with the distributor's
+       own crossing index (9 bits) and compare that, which is exact for any
+       numbering, or state consecutive numbering counting up as a condition
+       on the link receiver and give the throughput only under it.
+     - To be added: the down-counting sequence above as a directed case,
+       expecting no drop with the chosen fix.
+     - open
+   * - DR-24
+     - The plan states that a search never waits on a full seed queue under
+       oldest-first merging. With three 64-hit crossings and six of one hit
+       (period 9, average 22, lateness 126) the younger large crossings wait
+       up to 10 cycles, and random traffic within the bound shows waits of
+       54 cycles. The lateness chain counts no output wait.
+     - low
+     - Give the figure for the workload pattern only, and either bound the
+       output wait and add it to the lateness chain, or derive the lateness
+       margin by crossing size.
+     - To be added: the period-9 sequence under the bound and lateness
+       checks.
+     - open
+   * - DR-25
+     - The age window rests on the fitter taking output about 60% of the
+       time, derived from a bound that assumes no output wait. With clean
+       22-track crossings on full lanes and ``seed_ready`` high three cycles
+       in five, the seed queues fill and search ends fall far behind that
+       bound, so the 60% figure does not follow.
+     - low
+     - State the condition as an output that keeps up with the lanes, or
+       make the window exact with the index tag of DR-23.
+     - None yet. Outside the window only the order of service changes.
+     - open
+   * - DR-26
+     - The interface says that where words of several crossings wait, the
+       older crossing's word passes first. Three words of crossing 12 climb
+       into the middle node's skid buffer while the other side is empty, and
+       crossing 8's word then arrives behind them. A node compares its heads
+       only, so crossing 12 leaves first.
+     - low
+     - State the rule per node, with the skid buffer exception, and keep
+       the order free at the port.
+     - None. The node assertion checks the rule at the heads.
+     - open
+
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the
 design" when the RTL or the layout carries the fix and its test has
@@ -360,6 +417,24 @@ The first review did not reach these, and no later row covers them:
 - channel track totals beside the left column (run r06 found the spine
   overflowing with six engines facing it, and moved the lower row to a
   strip of its own)
+
+The review of oldest-first merging worked these cases through the changed
+plan, and they held:
+
+- The tree's storage (117 words, 20 on each engine's path) and the number
+  window of 8 x (``QUEUE_DEPTH`` + 14) crossings, under 256 at depths 6 to 16.
+- On the DR-12 pattern with numbers counting up, the older small crossings
+  close before the large crossing's first seed, and the large crossing never
+  waits on its seed queue (a cycle model of the plan gives 162 cycles from
+  its last lane word to its close, against the plan's bound of 172).
+- The serial comparison, with ties and fields 128 apart taken in turn,
+  loses, duplicates and reorders no word within its crossing.
+- A core reset alone clears the tree, a fabric reset alone leaves it, and
+  both together act as the core reset.
+
+It did not reach the skid buffers' two-cycle ready loop at full rate, the
+timing of the 8-bit compare at 881.7 MHz, or words 128 or more apart
+meeting while the fitter holds the output.
 
 The review of the output, search and clusterer change worked these cases
 through the plan and the interface, and they held:
