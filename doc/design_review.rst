@@ -170,14 +170,22 @@ at the edge of the requirements, and low when only a margin is wrong.
        leaves the output wait out, so it does not catch this.
      - high
      - The merge tree no longer keeps crossing order. Every node passes one
-       word a cycle and takes its children in turn, so no engine waits on
-       another's crossing. The fitter assembles crossings by number (the
-       Spoleto-TSU interface, section Seed output).
-     - The ``workload`` run holds this pattern for 64 rotations with no drop.
-       The ``review`` run measures the rate that the design sustains on it.
-     - met without margin. No crossing is dropped in 64 rotations, and the
-       rate that the design sustains reads 22.00 cycles a crossing in
-       ``workload`` against 22 (run r13)
+       word a cycle, the older crossing's word first by the serial order of
+       the 8-bit crossing field, and takes its children in turn only when
+       neither is older. The large crossing's seeds then leave as its search
+       makes them, and no engine waits on a younger crossing. The fitter
+       assembles crossings by number (the Spoleto-TSU interface, section
+       Seed output).
+     - The ``workload`` run holds this pattern for 64 rotations with no drop
+       and gives the rate that the design sustains, and ``review`` holds it
+       for eight. The ``resets`` run reads the node order at the seed port,
+       and every node asserts it in simulation.
+     - fixed in the design. No crossing is dropped in 64 rotations, and the
+       rate that the design sustains reads 20.38 cycles a crossing in
+       ``workload`` against 22 (run r17, 22.00 with the round-robin tree in
+       run r13). The age window on which the order rests is derived in the
+       Spoleto-TSU plan, not checked, and the order of service assumes
+       crossing numbers that count up (DR-23)
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight

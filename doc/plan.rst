@@ -518,6 +518,18 @@ search makes a seed about every second cycle, so each small crossing of
 engine's 176 cycles, and the busiest engine remains the one with the large
 crossing. The completion slope stays at 22, the link's rate.
 
+The decision is registered. Each node forms it for the three outcomes of a
+cycle (no pop, a pop of either child) from its skid heads, the words behind
+them and an arriving word, and the pop only picks one result. The select
+that drives the parent's skid buffer across the channel therefore still
+comes from flops, and ``seed_ready`` reaches only the last multiplexer. The
+subtraction stays on the path of a word that arrives into an empty skid
+buffer, which ends at the decision flop of the parent. Global placement of
+the top at commit 4509c7c times the worst merge-tree path, from the pair
+node (2,6) into the decision flop of its parent, at +98 ps at the slow
+corner, against +265 ps for the worst merge-tree path of the round-robin
+tree, which ran from ``seed_ready`` into the root.
+
 A word now waits only for words of older crossings and for the few words
 that were ahead of it in a skid buffer. An engine whose crossing is the
 oldest waiting one has its words passed at every node, so its search waits
@@ -880,6 +892,11 @@ in-order tree gave 13,904 cells in the same split, so the change of
 arbitration moves the tree by 19 cells and the flat total by less than the
 spread between synthesis runs.
 
+Oldest-first merging adds 14 decision flops and, in each node, three 8-bit
+subtractions and the head multiplexers that feed them. The flat synthesis of
+the top grows from 35,424 to 37,263 standard cells (5.2%), with 11,075
+registers where it had 11,061.
+
 The skid buffers and the lane FIFOs are most of the top. Both are flop arrays
 with a write-enable mux, an inverter on the flop output and an AND-OR read,
 about 3.8 cells a stored bit. The merge tree holds 44 skid words of 80 bits
@@ -1218,9 +1235,11 @@ The Spoleto-TSU design review lists every finding with its test. These are
 open at this revision:
 
 - The output keeps pace with one 64-track crossing in eight for 64
-  rotations with no drop, and the rate that the design sustains reads 22.00
-  cycles a crossing in the ``workload`` run (r13), exactly the 22 of the
-  requirement, so there is no margin (DR-12).
+  rotations with no drop. With oldest-first merging the rate that the
+  design sustains reads 20.38 cycles a crossing in the ``workload`` run,
+  against 22 (DR-12, 22.00 with the round-robin tree in run r13). The order
+  of service assumes crossing numbers that count up (DR-23), and the age
+  window that the merge nodes rely on is estimated above, not proven.
 - Stages 2 and 3 score around the extrapolation and mark every window loss
   on the crossing, but a window with seven or more records below the
   extrapolation still gives no seed (DR-13).

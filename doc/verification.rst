@@ -37,10 +37,11 @@ How the testbench works
   crossing that it holds open, ignores the words transferred while
   ``rst_n`` is low, and takes the crossings after the reset afresh, so a
   word left over from before the reset fails the crossing of that number.
-- Every merge node takes its two inputs in turn while both hold a word, so
-  an engine whose words wait gets one output word in eight. Where a run
-  asks for it, the monitor holds each engine to at least 2 of every 32
-  words in a row while eight crossings are open.
+- Every merge node passes the older crossing's word first and takes its
+  two inputs in turn only when neither crossing is older. The order is not
+  visible at the seed port in general, so the nodes assert the rule
+  themselves in simulation, and the ``resets`` run reads it at the port in
+  four stalls where the order is fixed (below).
 - Which crossings are dropped depends on timing, which the model does not
   describe. In the runs that overload the block on purpose, a crossing may
   come back as one dropped word (``empty``, ``truncated`` and ``last``) with
@@ -117,12 +118,8 @@ Numbers used by the checks
    * - lane word at the pins to the engine port
      - at least 7 ``clk`` cycles
      - the Spoleto-TSU plan, section Lane lateness and overflow
-   * - words of each engine while eight crossings are open
-     - at least 2 in every 32 words in a row
-     - one in eight by the round robin of the Spoleto-TSU plan, section Seed
-       output, with room for a seed that comes late
    * - words of one engine in a row while both engines of a merge node
-       hold words and no other engine does
+       hold words with fields 128 apart and no other engine does
      - at most 8 of the first 48 of the node
      - alternate words, after up to 8 words that passed the node before
        the output started (the next node's skid buffer, the root's and the
@@ -249,20 +246,26 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - both resets at their least length from the start state; each reset
        alone and both together in mid-traffic; a crossing and an AHB access in
        the first cycle after each release; stray lane words before the first
-       ``crossing_valid``; eight crossings of 64 seeds, numbered 40 to 47,
-       held behind ``seed_ready`` low for 700 cycles, then 96 words with all
-       eight open and a core reset, then 16 crossings numbered 40 to 55
-       with ``seed_ready`` high 70% of the time; crossings of 64 seeds on
-       engines 3 and 7 and empty ones on the others behind a stalled
-       output, then the output running; a reset at every ``fabric_clk``
-       cycle of a core register write and read
+       ``crossing_valid``; eight crossings of 64 seeds, numbered from 40 in
+       steps of 32, held behind ``seed_ready`` low for 700 cycles, then 96
+       words with all eight open and a core reset, then 16 crossings with
+       the same eight numbers and ``seed_ready`` high 70% of the time;
+       crossings on engines 3 and 7 and empty ones on the others behind a
+       stalled output, then the output running, three times (64 seeds each
+       with fields 128 apart, 12 and 10 seeds with consecutive numbers, and
+       the same with the field of crossing 7 five below that of crossing 3),
+       and crossings on engines 0 and 1 with the field of crossing 1 four
+       below, the last three with ``seed_ready`` high half the time;
+       a reset at every ``fabric_clk`` cycle of a core register write and
+       read
      - configuration and counters at their reset values, ``STATUS``, ERROR
        during the core reset, ``SCRATCH`` and the configuration kept across
        the resets that must keep them, ``LANE_DISCARDED``, ``hreadyout``
-       during the fabric reset, and a normal access after every reset; each
-       engine's share of the output while eight crossings are open, all
-       eight open at the reset, every word of the 16 crossings after it, and
-       the turns of the (3,7) merge node
+       during the fabric reset, and a normal access after every reset; all
+       eight crossings open at the reset, every word of the 16 crossings
+       after it, at the (3,7) merge node its turns, and at that node and at
+       the root the older crossing by its field leaving in one run that no
+       word of the younger interrupts
      - DR-3, DR-15, DR-21
    * - ``ahb``
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
@@ -344,15 +347,16 @@ fixed behaviour that it does not yet give:
 Results
 -------
 
-These are the results of this testbench on the RTL of this revision (the
-round-robin merge tree and the extension window of DR-13, with one open
+These are the results of this testbench on the RTL of this revision
+(oldest-first merge nodes and the extension window of DR-13, with one open
 cluster per layer), built with Verilator 5.046 from the files of
 ``design.json`` and run from the repository root with ``+period_ns=1.134``.
-The simulator ran the same twelve runs from ``tb/files.f`` and gave the same
-crossings, words, seeds, drops and cycle counts in every run. After the
-additions to ``dr8_residual`` and ``resets`` we ran those two again in the
-simulator, with the same result. The other ten runs drive and print exactly
-what they did before.
+The sign-off's ``bench`` check passed the same twelve runs in the run folder
+``build/m12_function``. Against the round-robin tree, only ``workload``,
+``review``, ``dr4_stall`` and ``resets`` changed, and ``dr2_sparse`` has at
+most 3 crossings open at once where it had 4. The other runs give exactly
+the figures of the round-robin tree. The simulator has not been run on this
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +368,9 @@ what they did before.
      - notes
    * - ``workload``
      - pass
-     - 29,066
+     - 29,052
      - 912
-     - ``FIGURE cycles_per_crossing 22.00`` (12.19 for the physics traffic),
+     - ``FIGURE cycles_per_crossing 20.38`` (12.17 for the physics traffic),
        ``FIGURE completion_slope 22.03``, no drop, largest lateness 116
        cycles, ``LANE_WAITED`` 0, up to 4 crossings open at once
    * - ``dr1_dense``
@@ -389,8 +393,9 @@ what they did before.
      - pass
      - 13,659
      - 300
-     - 8 dropped with 22 hits, 8 dropped and 60 numbers lost in the long
-       stall, ``NUMBERS_LOST`` 60, up to 8 crossings open at once
+     - 17 dropped (16 with the round-robin tree) and 60 numbers lost,
+       ``NUMBERS_LOST`` 60, up to 5 crossings open at once (8 before), an
+       opening crossing at most 12 indices after the oldest open one
    * - ``dr5_sequence``
      - pass
      - 7,955
@@ -409,21 +414,27 @@ what they did before.
        z-window edges
    * - ``review``
      - pass
-     - 45,941
+     - 45,913
      - 433
-     - the output pattern at 22.00 cycles per crossing sustained with no
-       drop; both full windows, the history loss and the cap at the head
+     - the output pattern at 20.38 cycles per crossing sustained with no
+       drop (22.00 with the round-robin tree), 21.78 between completions;
+       both full windows, the history loss and the cap at the head
        marked and counted (20 crossings with window loss); misses printed for the
        window beyond the cap and for hit order (63 of 64 orders changed
        records or seeds); 20 crossings dropped around each lane's overload
    * - ``resets``
      - pass
-     - 76,262
-     - 96 announced, 79 completed
+     - 97,627
+     - 120 announced, 103 completed
      - the 17 others were in flight at a reset, 8 of them open at the seed
        port (after 17, 16, 12, 12, 10, 10, 10 and 10 words); 41 windows of
        32 words with eight crossings open, each with at least 4 words of
-       every engine; at most 5 words of engine 3 or 7 in a row
+       every engine (printed, no longer checked); at most 5 words of engine
+       3 or 7 in a row at fields 128 apart; the older crossing's run with no
+       word of the younger within it at the (3,7) node with consecutive
+       numbers (0 words before, 10 after), with crossing 7 older by its
+       field (6 words before, those already past the node, and 6 after) and
+       at the root (1 before, 11 after)
    * - ``ahb``
      - pass
      - 20,428
@@ -436,26 +447,78 @@ what they did before.
      - 295 seeds (59, 231 and 5 in the three rounds), 31 truncated
        crossings, no drop
 
-The sign-off's ``bench`` check passed all twelve runs (run folder
-``build/so_bench``). The check took 41 seconds, 8.8 of them in simulation. Our
-own Verilator build of the testbench takes about 3 minutes.
+The sign-off's ``bench`` check passed all twelve runs in
+``build/m12_function``, where they ran for 129 seconds of wall time while
+two layout runs loaded the machine. That is over the 40 seconds that the
+runs should keep to, so the time needs to be read again on an idle machine.
 
-The output pattern keeps pace with no drop and a steady closing latency, but
-the engine that takes every 64-track crossing is never idle. Each such
-crossing closes 232 cycles after its last lane word, 56 cycles into the span
-of the next one, because its 64 seeds leave only in the output cycles that
-the seven small crossings leave free. The figure therefore stands at the
-goal of 22 with no margin. The first rotations, in which that latency
-settles from 218 to 232 cycles, lie before the 16th crossing of the part
-and are not counted. The earlier form of the figure, counted from each
-part's first crossing with the span of each engine's first crossing
-included, read 22.10 on the same RTL.
+With the round-robin tree the engine that took every 64-track crossing was
+never idle. Each such crossing closed 232 cycles after its last lane word,
+because its 64 seeds left only in the output cycles that the seven small
+crossings left free, and the figure stood at 22.00. With oldest-first
+merging the large crossing is the oldest one waiting while its seeds come,
+so they pass every node as they are made. Its engine is now busy 163 cycles
+of every 176, the span from its last lane word at the engine port to its
+closing word, and the small crossings' engines 71 to 107 cycles, as they
+wait behind it. The plan expected about 158 cycles and at most 172 from the
+search bound. The output still carries the same 169 words in each period of
+176 cycles.
 
-We also ran the same testbench on this revision merged with the order-free
-clusterer of DR-14, which this revision does not take. All twelve runs
+.. list-table:: Throughput figure, round-robin and oldest-first trees
+   :header-rows: 1
+
+   * - run and part
+     - round robin
+     - oldest first
+   * - ``workload``, ``FIGURE cycles_per_crossing``
+     - 22.00
+     - 20.38
+   * - ``workload``, ``FIGURE completion_slope``
+     - 22.03
+     - 22.03
+   * - ``workload``, output pattern, busiest engine
+     - 176.0 cycles a crossing
+     - 163.0 cycles a crossing
+   * - ``workload``, physics traffic
+     - 12.19, slope 22.03
+     - 12.17, slope 22.03
+   * - ``workload``, output pattern slope
+     - 21.99
+     - 22.00
+   * - ``review``, output pattern
+     - 22.00, slope 21.46
+     - 20.38, slope 21.78
+
+Both columns come from our own builds of the testbench (Verilator 5.046,
+``+period_ns=1.134``), the round-robin one on the sources of the revision
+before the change. The completion slope follows the link's 22 cycles in
+both, because the output keeps pace in both; only the span for which each
+engine is held has changed.
+
+Every run now prints how far an opening crossing lay, in announcement
+indices, from the oldest crossing still open. The largest is 15, in
+``dr6_burst``, and 12 in the long stall of ``dr4_stall``, far inside the
+127 that the merge nodes' age comparison needs. This reads open crossings
+only, not every word in the tree, so it supports the age window of the
+Spoleto-TSU plan (section Seed output) but does not check it.
+
+The nodes' assertion was seen to fail on a broken node. With the arriving
+word left out of the age decision (the head of an empty skid buffer taken
+in its place), ``workload``, ``review`` and ``resets`` each stopped on the
+assertion in the root node, in the first of them at 5,222 ns:
+
+.. code-block:: text
+
+   [5222000] %Error: tsu_merge_node.sv:153: Assertion failed in spoleto_tsu_tb.dut.u_merge_root: 'assert' failed.
+
+The node was then restored, and all twelve runs pass with it.
+
+We also ran the testbench on the round-robin revision merged with the
+order-free clusterer of DR-14, which neither revision takes. All twelve runs
 passed, the overlapping clusters gave their two records on every layer in
 every order, and no hit order changed a record or a seed, so the assertion
-of the last hit-order case was armed and held.
+of the last hit-order case was armed and held. That merge has not been run
+with oldest-first merging.
 
 Mutation and coverage
 ---------------------
@@ -506,6 +569,35 @@ gate, was set aside by the sign-off's rule for scan mode and redrawn.
      - 90%
      - 99.5% (428 of 430)
      - 99.5% (428 of 430)
+
+With oldest-first merging we ran the top's check again, with the default
+draw and the new cases of ``resets`` (the root case and the drains at half
+rate), in the run folder ``build/m12_function``. Two survivors lie in the
+merge tree, and the new cases do not answer them (see the survivors below).
+
+.. list-table:: Top check, round-robin and oldest-first trees
+   :header-rows: 1
+
+   * - check
+     - bar
+     - round robin
+     - oldest first
+   * - top mutants, all modules
+     - 26 of 30
+     - 30 of 30
+     - 29 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 15 of 20
+   * - top line coverage
+     - 90%
+     - 99.8% (1,013 of 1,015)
+     - 99.8% (1,036 of 1,038)
+   * - top branch coverage
+     - 90%
+     - 99.5% (428 of 430)
+     - 99.5% (437 of 439)
 
 Each survivor of the earlier draws got a test:
 
@@ -611,6 +703,29 @@ The survivors that remain have no test, for these reasons:
      - the list RAM enabled while idle (``tsu_list_ram.sv``)
      - Read data is gated by the search select and used only when the stage
        expects it, so only power changes.
+   * - top, all
+     - bit 3 of the entry behind the head, read for the age decision of
+       the root's odd side (``next_head``, ``tsu_fifo.sv``)
+     - Not equivalent, and not yet tested. After the odd side pops with
+       more than one word stored, the decision sees that side's next
+       crossing 8 away from its own, which can let an even word pass first.
+       The root case of ``resets`` was meant to show it (fields 64 and 68)
+       but passed with the mutant in ``build/m12_function``. A hand copy of
+       the mutant in our own build of the previous revision, with the nodes'
+       assertions on, stops on the root's assertion in the second (3,7)
+       stall of ``resets``, so the order does change there. The port checks,
+       which compare only the two crossings of each stall, do not see it.
+       This is a listed miss.
+   * - top, control
+     - ``order_none`` bit 0 held at 1 in the (3,7) node
+       (``tsu_merge_node.sv``)
+     - Not equivalent, and not yet tested. After a cycle without a pop the
+       node takes A to be older. While B is older, ``b_older`` still
+       selects B, so the mutant shows only on fields that tie, after a
+       cycle without a pop. The turn case of ``resets`` runs the output at
+       full rate, where the node pops in every cycle. The same case with
+       ``seed_ready`` high half the time and strict alternation after the
+       first 8 words should catch it, but has not been run.
    * - ``--seed 2``
      - bit 29 of a ``LANE_DROPPED`` counter and bit 31 of a
        ``LANE_WAITED`` counter (``tsu_lane.sv``)
@@ -726,10 +841,10 @@ Misses and open points
   once in ``LANE_WAITED`` on every lane. It completes correctly.
 - The random configurations still give few seeds in some rounds (5 in the
   third), because a random ratio or a narrow window stops most tracks.
-- The throughput figure reads 22.00 on the output pattern, exactly at the
-  goal. It holds only because the first two rotations of each part are left
-  out as the pipeline fills, and any later change that lengthens the
-  64-track crossing's output tail will put it over.
+- The throughput figure reads 20.38 on the output pattern, 7% under the
+  goal of 22. The margin rests on the merge nodes passing the older crossing
+  first. The small crossings' engines now wait up to 107 cycles of 176 for
+  the large one, which the figure does not count against the busiest engine.
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
@@ -757,10 +872,21 @@ Misses and open points
 - The mutants listed above as survivors have no test. The three engine
   survivors rest on the arguments given there, which the sign-off's own
   proof did not decide, and the one that only ends a wait earlier is not
-  equivalent in timing.
-- The output share and merge node checks leave room (2 of every 32 words,
-  8 words in a row), so a node that took its inputs unevenly but not
-  persistently would pass them.
+  equivalent in timing. So are the two merge-tree survivors of the top's
+  draw with oldest-first merging (the root's ``next_head`` bit and the (3,7)
+  node's decision after a cycle without a pop). The top's ``--seed 2`` draw
+  and the engine's check were not run with oldest-first merging.
+- The order of service is read at the seed port only in the four stalls of
+  ``resets``, at the (3,7) node and the root. Elsewhere it rests on the nodes' own
+  assertion, which checks the rule on the 8-bit fields and so cannot see a
+  wrong order caused by fields 128 or more crossings apart. The age window
+  of the Spoleto-TSU plan is derived and estimated there, not checked.
+  The engine share while eight crossings are open is printed, not checked,
+  since no share is specified any more, and the turn check at fields 128
+  apart leaves room (8 words in a row).
+- The nodes' assertion is removed with the other assertions when the
+  sign-off draws mutants, so it catches no mutant. The mutants of the age
+  decision are caught, where they are, by the port checks of ``resets``.
 - The ``gatesim`` check was not run on this testbench, because it needs the
   netlists. Scan shift and clock gating with ``scan_en`` high are not covered
   here.
