@@ -242,6 +242,17 @@ the fix.
      - 0 router markers
      - 
      - `r15_dr13_eco`_
+   * - r16
+     - 1a2b8dc
+     - top
+     - detailed route of trial a of nine, none closed
+     - +109.1 (global routes)
+     - 0
+     - +9.4 (FF, global routes)
+     - 
+     - 2 router markers at the notch's corner
+     - 
+     - `r16_dr13_gap`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -258,3 +269,4 @@ the fix.
 .. _r13_release: r13_release.rst
 .. _r14_dr13_top: r14_dr13_top.rst
 .. _r15_dr13_eco: r15_dr13_eco.rst
+.. _r16_dr13_gap: r16_dr13_gap.rst
