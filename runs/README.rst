@@ -253,6 +253,17 @@ the fix.
      - 2 router markers at the notch's corner
      - 
      - `r16_dr13_gap`_
+   * - r17
+     - c88628c
+     - both
+     - sign-off from a clean checkout (PASS at both levels)
+     - +37.3 engine, +90.3 top
+     - 0
+     - +8.7 engine, +9.5 top
+     - 
+     - 0
+     - 
+     - `r17_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -270,3 +281,4 @@ the fix.
 .. _r14_dr13_top: r14_dr13_top.rst
 .. _r15_dr13_eco: r15_dr13_eco.rst
 .. _r16_dr13_gap: r16_dr13_gap.rst
+.. _r17_release: r17_release.rst
