@@ -640,6 +640,35 @@ survived again, with the same figures, so the new cases do not answer them
      - 99.6% (459 of 461)
      - 99.6% (459 of 461)
 
+With oldest-first merging we ran the top's check again, with the default
+draw and the new cases of ``resets`` (the root case and the drains at half
+rate), in the run folder ``build/m12_function``. Two survivors lie in the
+merge tree, and the new cases do not answer them (see the survivors below).
+
+.. list-table:: Top check, round-robin and oldest-first trees
+   :header-rows: 1
+
+   * - check
+     - bar
+     - round robin
+     - oldest first
+   * - top mutants, all modules
+     - 26 of 30
+     - 30 of 30
+     - 29 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 16 of 20
+     - 15 of 20
+   * - top line coverage
+     - 90%
+     - 99.8% (1,013 of 1,015)
+     - 99.8% (1,036 of 1,038)
+   * - top branch coverage
+     - 90%
+     - 99.5% (428 of 430)
+     - 99.5% (437 of 439)
+
 Each survivor of the earlier draws got a test:
 
 .. list-table::
