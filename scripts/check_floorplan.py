@@ -20,6 +20,11 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EPS = 1e-3
 ROW_HEIGHT = 0.27
 NOTCH_PIN_INSET = 0.072
+# The link receiver's corner: about 35% of the bounding box's width and 40% of its height
+NOTCH_SHARE = (0.35, 0.40)
+NOTCH_SHARE_TOLERANCE = 0.05
+# Lanes 0 and 1 enter beside the notch's corner, at the mouth of the left channel
+LOW_LANE_REACH = 20.0
 
 
 class Unreadable(Exception):
@@ -255,6 +260,10 @@ def check_top(design, settings, sizes, report):
     notch_x, notch_y = corner[0]
     notch = (die[0], notch_y, notch_x, die[3])
     report.check(notch_x <= die[2] / 2 and notch_y >= die[3] / 2, f"notch at the top-left, {notch_x:.2f} x {die[3] - notch_y:.2f} um")
+    shares = ((notch_x - die[0]) / (die[2] - die[0]), (die[3] - notch_y) / (die[3] - die[1]))
+    for share, wanted, side in zip(shares, NOTCH_SHARE, ("width", "height")):
+        report.check(abs(share - wanted) <= NOTCH_SHARE_TOLERANCE + EPS,
+                     f"notch takes {100 * share:.1f}% of the box's {side}, about {100 * wanted:.0f}% wanted")
     report.check(any(inside((notch[0], notch[1] + 0.5, notch[2] - 0.5, notch[3]), b["box"]) for b in design["blockages"] if not b["soft"]),
                  "notch is a placement blockage")
     for layer in ROUTING_LAYERS:
@@ -308,7 +317,9 @@ def check_top(design, settings, sizes, report):
         # the top strip and no net between the channel and the strip has to cross the engines.
         report.check(abs(notch_x - (columns[0] + width)) < EPS,
                      f"notch's inner edge at {notch_x:.3f} um, on the left column's east edge at {columns[0] + width:.3f} um")
-        low_lanes = (notch_y, notch_y + float(settings["low_lane_pins"]))
+        reach = float(settings["low_lane_pins"])
+        report.check(reach <= LOW_LANE_REACH + EPS, f"lanes 0 and 1 within {reach} um of the notch's corner, at most {LOW_LANE_REACH:.0f} um")
+        low_lanes = (notch_x - reach, notch_x)
         mouth_seed = (columns[1] + width, columns[2])
         spine = (rows[0] + height, rows[1])
         strip = (rows[2] + height, die[3])
@@ -329,7 +340,7 @@ def check_top(design, settings, sizes, report):
         inset = float(settings["notch_pin_inset"])
         report.check(abs(inset - NOTCH_PIN_INSET) < EPS, f"lane pins set in {inset} um from the notch, target {NOTCH_PIN_INSET} um")
         groups = [
-            (r"lane[01]_", "x", notch_x, 1, low_lanes, "the notch's inner edge above its corner", NOTCH_PIN_INSET),
+            (r"lane[01]_", "y", notch_y, -1, low_lanes, "the notch's lower edge beside its corner", NOTCH_PIN_INSET),
             (r"lane[23]_", "x", notch_x, 1, strip, "the notch's inner edge beside the top strip", NOTCH_PIN_INSET),
             (r"seed_", "y", die[1], 1, mouth_seed, "the bottom edge between the middle and right columns", 0.0),
             (r"(h\w+|crossing_\w+|clk|fabric_clk|rst_n|fabric_rst_n)$", "x", die[0], 1, spine, "the left edge at the spine", 0.0),

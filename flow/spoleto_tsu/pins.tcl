@@ -25,7 +25,8 @@ proc ports_matching {patterns} {
 
 # Puts the ports in name order on every step-th track of the layer between two points of an edge.
 # Side tells where the die lies from the edge: the pin reaches that far into it, starting inset from the edge.
-proc place_pin_row {names layer_name low high edge side {step 2} {inset 0}} {
+# Tracks within the avoided intervals of the edge are skipped.
+proc place_pin_row {names layer_name low high edge side {step 2} {inset 0} {avoid {}}} {
   global pin_depth
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -41,6 +42,16 @@ proc place_pin_row {names layer_name low high edge side {step 2} {inset 0}} {
   foreach track $tracks {
     set position [microns $track]
     if {$position - $width < $low || $position + $width > $high} {
+      continue
+    }
+    set blocked 0
+    foreach interval $avoid {
+      lassign $interval avoid_low avoid_high
+      if {$position + $width > $avoid_low && $position - $width < $avoid_high} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
       continue
     }
     if {$last eq "" || $position - $last >= $step * [microns [$layer getPitch]] - 1e-6} {
@@ -63,13 +74,20 @@ proc place_pin_row {names layer_name low high edge side {step 2} {inset 0}} {
 }
 
 # HIT LANES
-# Both groups meet the notch's inner edge, which the left channel runs along. Lanes 0 and 1 enter
-# at its foot, where the channel passes the gap above the middle row, and lanes 2 and 3 beside the
-# top strip. The router takes the notch for an obstruction, which a pin that touches its edge shorts
-# and whose line end keep-out reaches into it. These pins stop short of the notch by the inset, and
-# the lane 0 and 1 pins take every third M4 track to leave room for the vias beside them.
+# Lanes 0 and 1 meet the notch's lower edge beside its corner, and lanes 2 and 3 its inner edge
+# beside the top strip. The lower edge lies on the left column's middle engine, so lanes 0 and 1
+# take M7, which crosses that engine down to the spine, on tracks clear of the engine's M7 strap
+# pairs. The router takes the notch for an obstruction, which a pin that touches its edge shorts
+# and whose line end keep-out reaches into it, so these pins stop short of the notch by the inset.
+set pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+set strap_offset [expr {fmod($engine_width / 2 - ($m7_strap_width + $m7_strap_spacing) / 2, $engine_m7_pitch)}]
+set straps {}
+for {set centre $strap_offset} {$centre < $engine_width} {set centre [expr {$centre + $engine_m7_pitch}]} {
+  set left [expr {$centre - $m7_strap_width / 2}]
+  lappend straps [list [expr {$left - $lane_pin_strap_margin}] [expr {$left + $pair_width + $lane_pin_strap_margin}]]
+}
 set lanes_low [ports_matching {lane0_* lane1_*}]
-place_pin_row $lanes_low M4 $notch_y [expr {$notch_y + $low_lane_pins}] $notch_x right 3 $notch_pin_inset
+place_pin_row $lanes_low M7 [expr {$notch_x - $low_lane_pins}] $notch_x $notch_y down 2 $notch_pin_inset $straps
 set lanes_high [ports_matching {lane2_* lane3_*}]
 place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right 2 $notch_pin_inset
 

@@ -19,15 +19,18 @@ if {[info exists ::env(ROUTER_HOOK)]} {
 }
 
 # LANE 0 AND 1 PORT STAGE
-# Left free, the placer draws the first stage of these lanes up the channel into the north strip,
-# 80 um from the pins, so that stage is held beside its pins.
+# The pins' M7 wires cross the middle engine of the left column, and the first stage of these lanes
+# is held in the spine where they come down, beside the left channel. Left free, the placer draws it
+# into the north strip, 80 um from the pins.
 set grid [engine_grid]
 set block [ord::get_db_block]
+dict with grid {}
+set spine_low [expr {$lower_y + $engine_height}]
+set port_box [list [expr {$notch_x - $low_lane_pins}] [expr {$spine_low + $engine_halo}] \
+  [expr {$column_pitch - $engine_halo}] [expr {$middle_y - $engine_halo}]]
 set region [odb::dbRegion_create $block lane_low_ports]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu [expr {[dict get $grid engine_width] + $engine_halo}]] \
-  [dbu [dict get $grid notch_y]] [dbu [expr {[dict get $grid column_pitch] - $engine_halo}]] \
-  [dbu [expr {[dict get $grid notch_y] + $low_lane_pins}]]
+odb::dbBox_create $region {*}[lmap value $port_box {dbu $value}]
 set group [odb::dbGroup_create $region lane_low_ports]
 foreach inst [get_cells -quiet {u_lane_pipe_low.stages[0]*}] {
   $group addInst [sta::sta_to_db_inst $inst]
@@ -41,13 +44,13 @@ if {[llength [$group getInsts]] != 64} {
 # so these carry a partial blockage and the strips take the rest. The lane 0 and 1 port stage
 # is left out of it, because the detailed placer does not fit a fenced group under one. The
 # blockages act on global placement alone: the detailed placer takes them as hard, taps included.
-dict with grid {}
-set spine_low [expr {$lower_y + $engine_height}]
 set channel_blockages {}
 set trunk_x [expr {$column_pitch + $engine_width}]
 foreach {box density} [list \
-  [list 0 $spine_low $die_width $middle_y] $channel_density \
-  [list $engine_width $lower_y $column_pitch $notch_y] $channel_density \
+  [list 0 $spine_low [lindex $port_box 0] $middle_y] $channel_density \
+  [list [lindex $port_box 2] $spine_low $die_width $middle_y] $channel_density \
+  [list $engine_width $lower_y $column_pitch $spine_low] $channel_density \
+  [list $engine_width $middle_y $column_pitch $notch_y] $channel_density \
   [list $trunk_x $lower_y [expr {2 * $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]

@@ -121,10 +121,9 @@ foreach inst [$block getInsts] {
 
 # RAIL STACKS AT THE PINS
 # Stacks from the M2 rails to M7 are removed within a margin of a block pin. The second rail pair
-# of the trunk crosses the seed pins at the bottom edge, and its M5 landing shorted them. The lane
-# pins on the notch's edge face the channel's first rail pair 0.6 um away, and its stacks walled
-# them in, so there the margin reaches past that pair. Those rows are fed from the channel's
-# second pair, 5.5 um further east.
+# of the trunk crosses the seed pins at the bottom edge, and its M5 landing shorted them. The lane 2
+# and 3 pins on the notch's inner edge face the channel's first rail pair 0.6 um away, and its stacks
+# walled them in, so there the margin reaches past that pair.
 set notch_x [dict get $grid notch_x]
 set notch_y [dict get $grid notch_y]
 set keepouts {}

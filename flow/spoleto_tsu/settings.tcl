@@ -18,7 +18,8 @@ set upper_orientation R0
 # PINS
 set pin_depth 0.5
 set notch_pin_inset 0.072            ;# more than the M4 and M5 line end keep-out of 0.048
-set low_lane_pins 12.0               ;# um of the notch's inner edge above its corner for lanes 0 and 1
+set low_lane_pins 16.0               ;# um of the notch's lower edge west of its corner for lanes 0 and 1
+set lane_pin_strap_margin 0.3        ;# um between a lane 0 or 1 pin and the engine's M7 straps
 
 # POWER
 set rail_width 0.018
