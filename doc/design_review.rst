@@ -10,7 +10,9 @@ revised plan. Rows DR-17 to DR-22 come from the review of the change to the
 output order, the extension stages and the clusterers. Rows DR-23 to DR-26
 come from the review of oldest-first merging, worked from the requirements
 and the changed plan alone. The cases that held there are listed after the
-table.
+table. Rows DR-27 to DR-34 belong to the order-free clusterer, which is not
+taken at this revision (commit 9f713ed). Rows DR-35 to DR-40 come from the
+review of the left channel run on past the notch, worked in the same way.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -406,6 +408,80 @@ at the edge of the requirements, and low when only a margin is wrong.
        the order free at the port.
      - None. The node assertion checks the rule at the heads.
      - open
+   * - DR-35
+     - With the notch ended at the left column's east edge, all 136 lane pins
+       stood on the notch's inner vertical edge (lanes 0 and 1 from 193.8 to
+       203.5 um, lanes 2 and 3 from 286.2 to 292.7 um). The requirement that
+       the lanes enter on the notch's two inner edges was no longer met, and
+       the floorplan check held the layout to the change.
+     - high
+     - Lanes 0 and 1 return to the notch's lower edge within 16 um of its
+       corner, as M7 pins on tracks clear of the engine's M7 straps, and
+       cross the middle engine of the left column to their port stage in the
+       spine. The floorplan check requires lanes 0 and 1 on the lower edge
+       and at most 20 um from the corner.
+     - The floorplan check, which refuses a settings file that places lanes
+       0 and 1 80 um from the corner, and the layout through sign-off.
+     - fixed in the design (run r19)
+   * - DR-36
+     - The notch takes 156.924 of 494.748 um, 31.7% of the bounding box's
+       width, against about 35%, and 109.62 of 302.4 um, 36.2% of its height,
+       against about 40%. The receiver gets 17,202 um², 82% of the 20,946 um²
+       that the figures of the requirements give.
+     - high
+     - None in the design at this revision. Keeping the notch at the column
+       pitch brings back the crossings of both engine rows that failed slew
+       in runs r15 and r16. A narrower notch needs the block owner's
+       agreement, or a wider die with a strip west of the lower band. The
+       floorplan check now measures the share against the requirements'
+       figures, within five points.
+     - The floorplan check, which refuses a notch of 14.3% of the width.
+     - open
+   * - DR-37
+     - The rail stacks beside the lane pins on the notch's inner edge are
+       removed up to 1.7 um east of the pins, and the extra M7 pair that fed
+       those rows in run r10 was taken out, so the rows are fed from 6.2 um
+       (VSS) and 6.8 um (VDD) away. About 4.9 mV, 0.7%, is expected there
+       with the M2 rail, and the plan gave no figure.
+     - medium
+     - The plan gives the figure. Run r18, with lanes 0 and 1 on that edge as
+       well, read the worst drop of the die in those rows, 0.73% on VDD and
+       0.76% on VSS, within the top's 1.3%.
+     - The sign-off's drop check on the routed top.
+     - fixed in the plan (run r18); run r19 reads it with lanes 0 and 1 on
+       the lower edge
+   * - DR-38
+     - The hand-off abstract obstructs the whole block on every layer with
+       a 0.027 um margin, so the 0.072 um strip between the notch's edge and
+       each lane pin is obstructed on the pin's layer, and the receiver's
+       wire to the pin overlaps the obstruction. This was so before the
+       change.
+     - high
+     - The hand-off stage opens the obstruction on each lane pin's layer from
+       the notch's edge to the pin's far end, one spacing wide on each side,
+       and stops when a lane pin lies on no notch edge or when the openings
+       do not reach both pin layers.
+     - The hand-off stage's own count of openings, in every run of it.
+     - fixed in the design (run r19)
+   * - DR-39
+     - The floorplan check tested the notch only for lying in the top-left
+       quarter, so a notch of 10% of the width passed, and it read the lane 0
+       and 1 window from the flow's own setting.
+     - low
+     - The check measures the notch's share of the box against 35% and 40%
+       within five points, and limits the lane 0 and 1 window to 20 um from
+       the corner by a constant of its own.
+     - Two refusal cases in the floorplan check's tests.
+     - fixed
+   * - DR-40
+     - The plan said that every channel row is fed from both ends and that
+       no cell lies more than 2.1 um beyond the last strap, and gave the top
+       strip as 7,070 um². With DR-13's engine the left channel's second
+       pair stands 4.0 um from the east row end, and the strip is 8,756 um².
+     - low
+     - Correct the figures in the plan.
+     - None, a statement.
+     - fixed in the plan
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -151,9 +151,10 @@ Placement
 
 - The link receiver occupies the top-left corner of the bounding box, 156.9
   by 109.6 um of the 494.7 by 302.4 um box.
-- All lane pins are on the notch's inner vertical edge: lanes 0 and 1 in the
-  12 um above its corner, and lanes 2 and 3 beside the top strip, in the top
-  25.9 um. Each lane pin stands 0.072 um inside the block's
+- Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
+  its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
+  beside the top strip in the top 25.9 um of the block. Each lane pin stands
+  0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and
@@ -217,7 +218,10 @@ We wrote them as follows:
   is static in each mode.
 - The abstract writer obstructs the whole bounding box. The stage cuts each
   obstruction back to the two rectangles of the L, keeping the writer's
-  0.027 um margin, so the notch stays free for the link receiver.
+  0.027 um margin, so the notch stays free for the link receiver. On the
+  layer of each lane pin it then opens the obstruction from the notch's edge
+  to the pin's far end, one spacing wide on each side, so that the
+  receiver's wire can cross the 0.072 um strip to the pin.
 - ``rst_n`` and ``fabric_rst_n`` have setup arcs only, because the
   constraints cut hold on them.
 

@@ -1136,11 +1136,18 @@ and the strip crossed both engine rows on M7 with no place for a repeater.
 With DR-13's larger engine two such nets broke the slew limit at sign-off
 (363 and 326 ps against 320 ps, run r15), and buffers in the gap did not
 route (run r16). The notch now ends at the left column's east edge, so the
-left channel runs on along its inner edge to the top strip. It gives up
-11.988 um of the notch's width (31.7% of the box instead of 34.1%), and both
-lane groups enter on that edge. The figure of about 35% in the requirements
-is the receiver's share, and we take the routing of the top over the last
-points of it.
+left channel runs on along its inner edge to the top strip, and the nets
+between the two halves of the distributor and the two engine bands stay in
+channels. The notch gives up 11.988 um of its width for this, so it takes
+31.7% of the box's width instead of 34.1%, against about 35% in the
+requirements, and 36.2% of its height against about 40%. That shortfall is
+open (DR-36).
+
+The notch's lower edge now lies on the left column's middle engine. Lanes 0
+and 1 keep to it, beside the corner, as M7 pins on tracks clear of the
+engine's M7 straps. Their wires cross that engine on M7 to the spine, where
+their port stage is held, next to the foot of the left channel. Lanes 2 and
+3 stay on the inner edge beside the top strip.
 
 The table gives the regions as built with DR-13's engine (156.924 by
 79.65 um, columns 168.912 um apart). The units named are where most of
@@ -1168,7 +1175,7 @@ at run r18.
      - 0 to 494.748
      - 101.25 to 113.13
      - the broadcast repeaters of the middle row, part of the lanes 0 and 1
-       half
+       half, and their port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
      - 0 to 494.748, three engines
      - 113.13 to 192.78
@@ -1189,8 +1196,9 @@ at run r18.
    * - left vertical channel
      - 156.924 to 168.912
      - 21.6 to 276.48
-     - part of the lanes 0 and 1 half and of its input pipeline, with the
-       lane 0 and 1 pins and their port stage where it passes the gap
+     - part of the lanes 0 and 1 half and of its input pipeline, and the
+       wires between the two halves and between the distributor and the
+       upper row
    * - trunk
      - 325.836 to 337.824
      - 21.6 to 276.48
@@ -1201,10 +1209,10 @@ at run r18.
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
-- Lanes 0 and 1 enter on the notch's inner edge in the 12 um above its
-  corner, where the left channel passes the gap. Lanes 2 and 3 enter on the
-  same edge at the top strip. Each half of the distributor sits where its
-  lanes enter, and the channel joins them.
+- Lanes 0 and 1 enter on the notch's lower edge within 16 um of its corner,
+  on M7 across the left column's middle engine. Lanes 2 and 3 enter on the
+  notch's inner edge at the top strip. Each half of the distributor sits
+  where its lanes enter, and the left channel joins them.
 - The merge pairs (0,4), (2,6), (1,5) and (3,7) sit in the left, middle
   and right columns (lower and middle rows) and in the upper row.
 - Seeds leave the bottom edge at the mouth of the trunk, below the root.
@@ -1217,7 +1225,8 @@ at run r18.
   add latency rather than setting the period.
 
 The top strip holds about 1,100 um² of cells (the lanes 2 and 3 half, the
-upper pair's node and its repeaters) in 7,070 um², about 16%. The spine is
+upper pair's node and its repeaters) in 7,070 um², about 16% (run r06; the
+strip is 8,756 um² with DR-13's engine). The spine is
 the routing risk. Horizontal wires of the top can run only in the spine, the
 strip and the gap, because engines are crossed only vertically. Across the
 spine's busiest cut, between the left and middle columns, we count about 360
@@ -1374,10 +1383,10 @@ Power grid
   the engine's centre line. Each strap joins every M6 pin strap of its net
   below and every M8 strap of its net above.
 - In the channels and strips, M7 holds two pairs of 0.288 um straps in every
-  10.8 um. One pair lies just inside the left edge of both vertical channels
-  and one just inside their right edge, so every row of a channel is fed
-  from both ends. The M1 rails rise to these straps through stacks with a
-  single V1 cut, as in the engine.
+  10.8 um. Their offsets are set so that one pair lies just inside the left
+  edge of both vertical channels and the other as near their right edge as
+  the common pitch allows. The M1 rails rise to these straps through stacks
+  with a single V1 cut, as in the engine.
 
 The static drop limit of 2% is shared as 0.7% in the engine and 1.3% at the
 top, because the drops of the two levels add. The engine gets the smaller
@@ -1396,10 +1405,17 @@ VDD strap was 3.5 um away and its share dropped 12.3 mV there.
 
 The rails of a vertical channel are 9.5 um long between the engines' halos,
 and 0.018 um of M1 has 70 ohm per um. A clock buffer of 21 uA at the far end
-of a rail fed from one edge drops 11.6 mV (run r06). Fed from both edges,
-no cell lies more than 2.1 um beyond the last strap, which gives 3.1 mV for
-the same buffer. Rail stacks within 0.2 um of a block pin are removed,
-because the router cannot reach the pin past their landings.
+of a rail fed from one edge drops 11.6 mV (run r06). With DR-13's engine the
+left channel's second pair stands 4.0 um from the channel's east row end,
+and so does the trunk's first pair from its west row end, which gives about
+5.8 mV on M1 alone for the same buffer and half that with the M2 rail. Rail
+stacks within 0.2 um of a block pin are removed, because the router cannot
+reach the pin past their landings. Beside the lane 2 and 3 pins on the
+notch's inner edge the channel's first pair stands 0.6 um away, and its
+stacks are removed up to 1.7 um east of the pins, so those rows are fed from
+the second pair, 6.2 um (VSS) and 6.8 um (VDD) from the row ends. Run r18,
+with the lane 0 and 1 pins there as well, read the worst drop of the die in
+those rows at the corner, 0.73% on VDD and 0.76% on VSS, within 1.3%.
 
 Open items
 ----------
