@@ -265,6 +265,29 @@ the fix.
      - 
      - `r17_release`_
 
+   * - r18
+     - 9678edf
+     - top
+     - sign-off in a working tree (every design check passed; levels and record not applicable there)
+     - +105.1
+     - 0
+     - +10.6
+     - 123 tracks
+     - 0
+     - 
+     - `r18_notch_channel`_
+   * - r19
+     - 05d0dcb
+     - both
+     - sign-off from a clean checkout (PASS at both levels)
+     - +22.2 engine, +88.0 top
+     - 0
+     - +9.1 engine, +6.8 top
+     - 1,091 tracks (top)
+     - 0
+     - 
+     - `r19_release`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_search_pipeline: r03_search_pipeline.rst
@@ -282,3 +305,5 @@ the fix.
 .. _r15_dr13_eco: r15_dr13_eco.rst
 .. _r16_dr13_gap: r16_dr13_gap.rst
 .. _r17_release: r17_release.rst
+.. _r18_notch_channel: r18_notch_channel.rst
+.. _r19_release: r19_release.rst
