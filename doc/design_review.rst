@@ -215,7 +215,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        section Window loss). The index adds about 800 flops and grows the
        engine to about 156.9 by 79.7 um. The top routes clean with that
        engine only when its rail straps are kept 0.54 um off the engines'
-       north and south edges, which the top's grid now does (run r14)
+       north and south edges, which the top's grid now does (run r14). Both
+       levels sign off with it once the left channel runs on past the notch
+       (run r19)
    * - DR-14
      - Two particles cross the same phi columns at different z, with hits
        (100,50), (100,200), (101,50) and (101,200) in lane order. One open
