@@ -134,12 +134,27 @@ empty word with ``laneN_last`` set. A hit whose ``tot`` is below the
 Clusters
 --------
 
-Each engine clusters the hits of every layer as they arrive. A layer keeps
-one open cluster with its least phi, its last phi and its least and greatest
-z. A hit joins the open cluster when its phi is at most one above the
-cluster's last phi and its z lies between the least z minus one and the
-greatest z plus one. Otherwise the open cluster is written and a new one
-opens with the hit. The last word of the crossing writes the open cluster.
+Each engine clusters the hits of every layer as they arrive. A hit is a
+word without ``empty`` whose ``tot`` is at least ``TOT_THRESHOLD``. A word
+without a hit changes no cluster, but a last word still ends the crossing.
+The column of a hit is its phi.
+
+A cluster has its least phi, last phi, least z and greatest z. It is open at
+a hit in column p while its last phi is p or p - 1, and closed from then on.
+For each hit (p, z) in lane order:
+
+#. Every cluster whose last phi is below p - 1 closes.
+#. The hit joins every open cluster whose least z minus one is at most z
+   and whose greatest z plus one is at least z. It never joins more than
+   two.
+#. A hit that joins one cluster becomes part of it (last phi p, z range
+   widened to z). A hit that joins two merges them into one cluster with
+   the hit.
+#. A hit that joins none opens a cluster of its own, unless the place limit
+   below loses it.
+
+The last word of the crossing closes every cluster. Each cluster gives one
+record.
 
 .. list-table:: Cluster record (28 bits)
    :header-rows: 1
@@ -157,9 +172,25 @@ opens with the hit. The last word of the crossing writes the open cluster.
      - ``multi``
      - the cluster holds more than one hit
 
-Because the lanes are ordered in phi, records are written in non-decreasing
-``phi2``. A layer holds at most 64 records per crossing. Records beyond the
-64th are dropped and the crossing is marked truncated.
+A layer's list holds its records in increasing order of ``phi2``, then
+``z2``, then ``multi``. Records that agree in all three are equal. While no
+hit is lost, the records and their order do not depend on the order of the
+hits within a column.
+
+Limits
+   A layer holds at most 64 records per crossing. The 64 first in list order
+   are kept, the others are dropped and the crossing is marked truncated.
+
+   A hit that joins no open cluster is lost when n + max(0, h - 4) >= 4. Here n is
+   the number of clusters open after the previous hit of the crossing,
+   counting those that the present hit closes, and h is the number of
+   records of clusters closed at earlier hits whose ``phi2`` is at least the
+   least value of least phi plus last phi over the clusters that stay open
+   at this hit (h is 0 when none stays open). A lost hit opens and joins
+   nothing, and the crossing is marked truncated. Loss therefore starts
+   with four clusters open at once, or with fewer open and more than four
+   records held back behind an open cluster (the Spoleto-TSU plan, section
+   Clusterer, gives the occupancies).
 
 Seeds
 -----
@@ -308,8 +339,8 @@ configuration must keep the fields in range: ``STAGE1_HALF_WIDTH`` at most
 each ``RESIDUAL_LIMIT`` at most 15. Outside these ranges the fields wrap.
 
 ``truncated`` is set on every word of a crossing that lost a record to the
-64-record limit or was dropped, and on a seed whose candidate lost records
-at any stage. It is also set on the last word of a crossing in which any
+64-record limit, lost a hit to the clusterer's place limit, or was dropped,
+and on a seed whose candidate lost records at any stage. It is also set on the last word of a crossing in which any
 candidate of any stage lost records (window loss), whether that candidate
 gave an output or not. A crossing without seeds gives one word with
 ``empty`` and ``last`` set. A dropped crossing gives one word with
@@ -380,10 +411,14 @@ Throughput and overflow
 The block accepts one word per lane per cycle. Crossing index ``k``
 (counted from 0 after the core reset) goes to engine ``k mod 8``, and to that
 engine's list buffer ``(k / 8) mod 2``. An engine finishes the search of a
-crossing within ``2N + 40`` cycles, counted from the later of the
+crossing within ``2N + 40 + d`` cycles, counted from the later of the
 crossing's last lane word at the engine and the end of the engine's previous
 search, leaving out cycles in which the engine's output queue is full. N is
-the largest record count of the four layers. Every list buffer is
+the largest record count of the four layers. d is the largest over the four
+layers of max(0, p - 2), where p is the number of records that the layer
+still has to write once its last word is taken (its clusters open after the
+last hit and its records held back), so d is at most 6. The design is held
+to ``2N + 40`` on every crossing by an assertion. Every list buffer is
 free before the first word of its next crossing reaches the engine, as long
 as no lane runs more than 140 cycles behind its crossing's 22-cycle slot
 (the Spoleto-TSU plan derives this bound).

@@ -35,8 +35,9 @@ Crossings go to the engines in turn, so each engine sees one crossing every
      - function
    * - lane input and clusterers
      - ``tsu_clusterer`` (4)
-     - boundary registers, ``tot`` filter, one open cluster per layer, the
-       64-record limit, record writes into the buffer being loaded
+     - boundary registers, ``tot`` filter, four open places per layer with
+       join and merge, a four-record ordered store, the 64-record limit,
+       record writes in key order into the buffer being loaded
    * - list RAMs
      - ``tsu_list_ram`` (8)
      - one ``fakeram7_64x28`` per layer and buffer, with the address mux in
@@ -90,6 +91,228 @@ Crossings go to the engines in turn, so each engine sees one crossing every
 The distributor must clear bit 30 of every lane word it takes from the pins.
 Bits 30 and 29 are reserved and ignored on input, but an ``empty`` word with
 bit 30 set would otherwise reach the engine looking like a drop marker.
+
+Clusterer
+---------
+
+Each lane has its own clusterer between the boundary register and the lists
+of its layer. It keeps up to four open clusters in places, merges the ones
+that a hit joins, and writes the finished records into the list in key
+order through a small ordered store. The rules below make the records
+independent of the order of hits within a phi column, which one open
+cluster per layer did not give (DR-14).
+
+Hits and columns
+~~~~~~~~~~~~~~~~
+
+A hit is a lane word without ``empty`` whose ``tot`` is at least
+``TOT_THRESHOLD``. Any other word has no hit. It joins, opens and closes
+nothing and leaves the column where it was, although a last word still ends
+the crossing (DR-20).
+
+The column of a hit is its phi. The lane is in phi order, so a hit lies in
+the column of the previous hit, in the next one, or further on. A cluster is
+open at a hit in column p while its last phi is p or p - 1. Each place keeps
+two bits for this, whether its last phi is the current column and whether
+it is the current column or the one before, so the test needs no compare of
+phi per place. Once a cluster is no longer open it never will be again, and
+its record is final. We call it closed.
+
+Each place holds:
+
+- the least phi and ``phi2`` so far (least phi plus last phi)
+- the least z minus one and the greatest z plus one, so that the join test
+  compares the hit's z directly
+- ``multi`` and the two column bits
+- its age against the other places (six bits for the four places)
+
+Join and merge
+~~~~~~~~~~~~~~
+
+A hit (p, z) joins every open cluster for which z lies from its least z
+minus one to its greatest z plus one.
+
+- It joins none. It opens a cluster in a free place, with ``phi2`` = 2p and
+  z range z to z.
+- It joins one. That cluster's ``phi2`` becomes its least phi plus p, and
+  its z range grows to take z.
+- It joins two. The two clusters and the hit become one cluster in the place
+  of the older one, and the younger place is freed.
+
+A hit never joins three clusters. The z ranges of open clusters are
+disjoint and at least one row apart: a hit that opens a cluster lies more
+than one row from every open range, and a hit that joins or merges makes a
+range that is the union of the ranges it joined and its own row, which
+touch. A row within one row of two ranges therefore lies in the one-row gap
+between them, and no third range fits there. In a merge the lower cluster
+gives the least z and the upper one the greatest z.
+
+Least phi never falls along a lane, so of two places the older has the
+smaller or equal least phi, and a merge keeps the older place's least phi.
+Its new ``phi2`` is that least phi plus p, computed for every place in the
+same cycle as the compares.
+
+The join test, the merge and the choice of a free place form the clusterer's
+recurrence, one hit a cycle: the hit's z against each place's two bounds,
+then the update of the places. Writing out records reads the places but
+never feeds the next join.
+
+Order within a column
+~~~~~~~~~~~~~~~~~~~~~
+
+Within one column the clusters that come out are the connected groups of
+this relation:
+
+- a hit and a cluster open before the column are linked when the hit lies
+  within one row of the cluster's range
+- two hits of the column are linked when their z differ by at most one
+
+A hit that arrives links to every earlier member of a group whose range it
+touches, because a group's range is the union of its members' ranges and
+rows, which touch one another. The merge rule joins exactly those groups.
+Clusters open before the column are never linked to each other directly.
+The groups of a column therefore do not depend on the order of its hits,
+and neither does what each place holds after the column. By induction over
+the columns, the clusters of a layer and their records do not depend on the
+order of hits within a column. This holds while no limit below is reached.
+
+Record order
+~~~~~~~~~~~~
+
+The list is sorted by key, which is ``phi2``, then ``z2``, then ``multi``.
+Two records of equal key are equal, so the order of the list is fixed.
+
+A closed record may be written once no other cluster can still end with a
+smaller or equal key. An open cluster ends with a ``phi2`` at least its
+``phi2`` so far, which is its bound. A cluster that opens later starts at
+``phi2`` 2c or more, where c is the current column, and a closed record has
+``phi2`` at most 2c - 4. The record is therefore written when it is the
+least of the closed records still waiting and its ``phi2`` lies below the
+bound of every open cluster. One that has to wait for an open cluster is
+held back. Bounds only grow, so a record that is held back now was held
+back at every earlier cycle.
+
+The store holds four records sorted by key. In each cycle the clusterer
+writes at most one record, the smaller of the store's head and the least
+closed record still in a place, when it meets the rule above. A closed
+record in a place that is not written moves into the store when the store
+has room or writes its head in the same cycle. The least closed record in
+a place is found from the key order of the places, which is registered. A
+place's key does not change once it has closed, so the registered order is
+exact for closed places. The bounds of open places are compared in the
+cycle itself.
+
+When the last word of the crossing has been taken, every place is closed.
+The records in the places and in the store are then written out merged in
+key order, one a cycle, from the cycle after the clusterer has taken the
+last word (DR-19).
+
+Limits
+~~~~~~
+
+The 64-record limit is kept. Records are written in key order, so a layer
+with more than 64 records keeps the 64 lowest keys and is marked truncated.
+
+A hit that joins no open cluster needs a free place. A place is taken by an
+open cluster or by a closed record that has not moved on, and a closed
+record stays in its place only while it is held back and the store holds
+four held-back records. A place that is freed in a cycle is free from the
+next one, and a cluster that the present hit closes still holds its place
+in that hit's cycle. With n clusters open after the previous hit (those
+that the present hit closes included) and h records held back (closed at
+earlier hits, with ``phi2`` at or above the least bound of the clusters
+that stay open), the hit is lost when
+
+   n + max(0, h - 4) >= 4
+
+The lost hit still sets the column. The crossing is marked ``truncated``
+on every word and counted in ``ENGINE_TRUNCATED``. The rule depends on the
+order of the hits and not on the gaps between the words, so the reference
+model gives the design's records exactly, loss included. A record is never
+lost from the store.
+
+Loss starts at these occupancies:
+
+- four clusters open after one hit, for the next hit if it joins none of
+  them, even when that hit closes them all
+- one long cluster open with two others, at a fifth held-back record
+- one long cluster open with one other, at a sixth held-back record
+- one long cluster open alone, at a seventh held-back record
+
+A held-back record r lies inside the span of the open cluster L that holds
+it back. With c the current column, L's last phi is at least c - 1 and r's
+at most c - 2, and r's ``phi2`` is at least L's least phi plus c - 1, so
+r's least phi lies above L's and its last phi at or above the middle of
+L's span. In DR-19's case, a cluster at z 50 with a hit in every column
+from phi 100 and one single hit a column after it at z 1000 and 1010 in
+turn, the long cluster holds back about half the singles of its span less
+one. Each single's hit finds two clusters open, so loss starts at the sixth
+held-back record, with the single of column 114. Ending the layer at phi
+112 or 113 leaves three clusters open and five records held back, p = 8,
+without loss.
+
+Where the limit is reached the records depend on the hit order again, but
+such a crossing is marked truncated.
+
+Drain at the crossing end
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With p records still to be written after the last word (the clusters open
+after the last hit and the held-back records), the writes take the p cycles
+that follow the clusterer's cycle of the last word. The lane reports its close to
+the buffer control with its second-to-last write. The buffer control
+registers the close and then the RAM select, so the list RAM stays with
+the loader for one cycle after the close and takes the last write there.
+The first row of the latency table is therefore 6 cycles while p <= 2, and
+6 + (p - 2) above that. Four places and four store entries give p <= 8, so
+the drain adds d = max(0, p - 2) <= 6 cycles, taken on the lane that closes
+last.
+
+The next crossing of the same engine cannot meet the drain. Crossing k + 8
+follows crossing k on each lane behind at least one word of each of the
+seven crossings between them, so its first word reaches the clusterer at
+least eight cycles after the last word of k, and the eighth record of k is
+written in that cycle. The clusterer asserts that no hit arrives while an
+earlier crossing still has records to write.
+
+The search bound with the drain is
+
+   N1 + N2 + 2 ``WINDOW_CAP`` + 26 + d <= 2N + 40 + d
+
+We checked the argument that the drain costs no more than the layer saves,
+with N counted in hits as in the requirements. A held-back record lies in
+the second half of the span of a long open cluster, which has a hit in
+every column of its span, so such a layer has fewer records than hits. In
+DR-19's case ending at phi 112 the long cluster saves 12 records for 5
+held-back ones, and in the cases we worked through the held-back records
+never outnumbered the records saved. We have not proved that for every
+arrangement of clusters, and the argument fails outright in two ways:
+
+- Open clusters hold nothing back. A layer whose last column holds three or
+  four single hits at z apart has p = 3 or 4 and as many records as hits,
+  so d is 1 or 2 with nothing saved.
+- Only N1 and N2 enter the bound. A drain on layer 3 or 4 adds d while N1
+  and N2 can stand at N.
+
+The DR-11 crossing (N1 = N2 = 64) whose layer-4 lane ends on four single
+hits in one column is an example: 128 + 14 + 26 + 2 = 170 cycles against
+168. With layer 4 ending as DR-19's case at phi 112, p = 8, d = 6 and the
+estimate is 174. The estimate is therefore 2N + 40 + d, at most
+2N + 46 or 174 cycles at N = 64, which is still inside the rotation of 176.
+The requirement of 2N + 40 stays asserted on every crossing of every
+testbench run, and the review run carries both cases (DR-17).
+
+Sizes
+~~~~~
+
+Four places keep the two particles of DR-14, two overlapping clusters and
+two particles beside a long cluster apart. Each place is 57 flops and the
+store is four records of 28 bits. With P places and S entries p <= P + S, so
+every place and every entry adds one cycle to the worst drain. The
+clusterer's recurrence is the z compare of four places and the update of
+their fields, and the write-out (the places' key order, their bounds
+against the store head and the least closed record, and the store's
+insertion compare) runs beside it.
 
 Search stages
 -------------
@@ -259,6 +482,8 @@ Sizes
 - The cap sets how far a head may hold its stage, and enters the search
   time below as two caps. With the latencies of 26 cycles, N1 + N2 +
   2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives ``WINDOW_CAP`` <= 7.
+  A clusterer drain of d cycles takes d / 2 off that, so on a crossing with
+  a drain the cap of 7 rests on the bound assertion.
 - The cap counts every record a head takes from the key window, passed ones
   included. Counting only the scored records would let one late candidate
   pass up to 64 records below ``lo``, which no skip can remove (see the
@@ -424,8 +649,10 @@ the pipeline latencies below, the search ends within
    N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 cycles
 
 at ``QUEUE_DEPTH`` = 8 and ``WINDOW_CAP`` = 7, where N is the larger of N1
-and N2. At N = 64 that is 128 + 14 + 26 = 168 of the 176 cycles of the
-rotation, and a cap of 8 would give 170.
+and N2, and the clusterers' drain adds d <= 6 to this (section Drain at the
+crossing end). At N = 64 that is 128 + 14 + 26 = 168 of the 176 cycles of
+the rotation, or 174 with the longest drain, and a cap of 8 would give 170
+and 176.
 
 .. list-table:: Latencies in the bound (``QUEUE_DEPTH`` = 8)
    :header-rows: 1
@@ -433,8 +660,11 @@ rotation, and a cap of 8 would give 170.
    * - part
      - cycles
    * - last lane word at the engine port to search start (boundary register,
-       close of the open cluster, last record write, buffer closed)
+       the last hit's join, the first record write, buffer closed), with p
+       <= 2 records left at the last word
      - 6
+   * - each further record left at the last word (d = p - 2, at most 6)
+     - d
    * - first list reads and the first head's bounds
      - 3
    * - stage 1 retirement to a doublet in the stage-2 queue
@@ -450,13 +680,17 @@ rotation, and a cap of 8 would give 170.
    * - last result accepted to the end of the search
      - 3
    * - total
-     - 26
+     - 26 + d
 
 The search unit alone is held to 2N + 34 cycles from its start. A queue
 shallower than ``WINDOW_CAP`` can hold the upstream stage while the stage
 after it works a capped window. Each missing entry costs up to two cycles
-(one pass and one retirement) on each of the two inner queues, so depth 6
-gives 2N + 48.
+(one pass and one retirement) on each of the two inner queues. With
+``WINDOW_CAP`` at 7 a queue of depth 6 is one entry short, so depth 6 gives
+2N + 44, and 2N + 50 with the longest drain, which is 178 cycles at N = 64
+and beyond the rotation. Depth 7 gives 2N + 48 with the drain, exactly the
+rotation, and takes two cycles off the lateness bound below. Depth 8 is
+therefore the least that fits (DR-18).
 
 The bound is counted from the later of the crossing's last lane word at the
 engine and the end of the engine's previous search, and it leaves out cycles
@@ -523,21 +757,27 @@ What still holds from this:
 Scoring near the extrapolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The clusterer keeps at most four clusters open, so a list holds at most four
+records of one ``phi2`` and the case below is built at a density that the
+lanes can carry (DR-22).
+
 Stages 2 and 3 now begin their scoring at ``lo`` rather than at ``klo``, and
 the records between the two are passed by the head. The skip rule cannot
 pass them for an idle stage, because it knows only the keys still to come,
 not their ``pe``. Had the cap counted scored records only, this crossing
 would break the bound:
 
-- layer 1: 64 records at one ``phi2`` K, with z values that make only the
-  last one compatible with layer 2
-- layer 2: 63 records below K - ``hw1`` and one at K + 100
+- layer 1: 64 single hits, two in each of the 32 columns K / 2 - 62 to
+  K / 2 in steps of two and far apart in z, so the keys run from K - 124 to
+  K, with z values that make only the last one compatible with layer 2
+- layer 2: 63 records below K - 124 - ``hw1`` and one at K + 100
 - layer 3: 64 records from K - ``hw2`` up to K + ``hw2`` - R - 1, with
   ratio and half-width such that the doublet's ``pe`` is K + ``hw2``
 
 Stage 1 passes the 63 low records, takes the last one and retires its 64
 candidates, 128 steps, and its one doublet leaves at the end. Stage 2 has been idle with
-its skip bound at K - ``hw2`` the whole time, so the doublet's head then
+its skip bound at most K - ``hw2`` the whole time, since that bound moves
+only with the keys, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
 about 128 + 64 + 26 = 218 cycles against 168. With the cap counting passed
 records, the head retires after 7 of them and marks the crossing, and the
@@ -573,24 +813,26 @@ crossing ``j`` and L\ :sub:`j` its last word at the engine port:
 
 - L\ :sub:`j` <= t0 + 22j + 63 + Λ + 7, for at most 64 words a lane. The 7
   cycles are the four input stages, the FIFO and two broadcast stages.
-- S\ :sub:`j` <= max(L\ :sub:`j`, S\ :sub:`j-8`) + 168, from the search
-  bound. By induction over ``j`` this gives S\ :sub:`j` <= t0 + 22j + Λ + 238,
-  because the same bound for the engine's previous search lies 176 cycles
-  earlier and 168 is less than 176.
+- S\ :sub:`j` <= max(L\ :sub:`j`, S\ :sub:`j-8`) + 174, from the search
+  bound with the longest clusterer drain (168 + 6). By induction over ``j``
+  this gives S\ :sub:`j` <= t0 + 22j + Λ + 244, because the same bound for
+  the engine's previous search lies 176 cycles earlier and 174 is less than
+  176.
 - The distributor sees the buffer free two cycles after that, through the
   channel register and its own copy of ``load_ready``, at
-  t0 + 22(k - 16) + Λ + 240 = t0 + 22k + Λ - 112.
+  t0 + 22(k - 16) + Λ + 246 = t0 + 22k + Λ - 106.
 - The first word of crossing ``k`` enters its FIFO no earlier than
-  t0 + 22k + 4, so it waits at most W = Λ - 116 cycles.
+  t0 + 22k + 4, so it waits at most W = Λ - 110 cycles.
 
 Every later word of the lane waits at most W cycles in the same way, and
 words enter at most one a cycle and leave one a cycle once free. A word
 therefore leaves within W + 1 cycles of entering, and the FIFO never holds
 more than W + 1 words. With 32 words no word is lost while W <= 31, that is
-while Λ <= 147 cycles. Each further FIFO word buys one cycle and each cycle
+while Λ <= 141 cycles. Each further FIFO word buys one cycle and each cycle
 of search time costs one. The Spoleto-TSU integration notes require 140
-cycles of the link receiver, which keeps 7 cycles for broadcast stages that
-the top's layout may still add.
+cycles of the link receiver. Without the drain the bound is 147 cycles, so
+the drain takes six of the seven cycles that were kept for broadcast stages
+that the top's layout may still add, and one is left.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -1276,9 +1518,10 @@ open at this revision:
   edge under its ``lo`` are too few to jump over but fill the cap together
   with its window, as with seven records below 1024 in the review case
   (DR-13).
-- One open cluster per layer splits the clusters of particles that share phi
-  columns (DR-14). The order-free clusterer was reviewed (DR-17 to DR-20)
-  and is not built.
+- The clusterer's drain adds up to 6 cycles to the search bound's estimate
+  (2N + 46), and the requirement of 2N + 40 rests on the bound assertion
+  alone. The lateness bound keeps one cycle above the 140 of the
+  integration notes (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine is about 4% and the top more than twice the planned instance
