@@ -5,6 +5,8 @@ package tsu_model_pkg;
   localparam int INDEX_BUCKET = 512;
   localparam int LIST_DEPTH = 64;
   localparam int LAYERS = 4;
+  localparam int PLACES = 4;
+  localparam int STORE_DEPTH = 4;
 
   typedef logic [27:0] record_t;
   typedef logic [79:0] seed_word_t;
@@ -169,6 +171,15 @@ package tsu_model_pkg;
     endfunction
   endclass
 
+  // one cluster still open on its layer
+  typedef struct {
+    int least_phi;
+    int last_phi;
+    int least_z;
+    int greatest_z;
+    int hits;
+  } open_cluster_t;
+
   // RECORD FIELDS
 
   function automatic int record_phi2(record_t record);
@@ -177,6 +188,19 @@ package tsu_model_pkg;
 
   function automatic int record_z2(record_t record);
     return int'(record[26:14]);
+  endfunction
+
+  // List order: phi2, then z2, then multi.
+  function automatic logic [27:0] record_key(record_t record);
+    return {record[13:0], record[26:14], record[27]};
+  endfunction
+
+  function automatic record_t cluster_record(open_cluster_t cluster);
+    record_t record;
+    record[13:0] = 14'(cluster.least_phi + cluster.last_phi);
+    record[26:14] = 13'(cluster.least_z + cluster.greatest_z);
+    record[27] = cluster.hits > 1;
+    return record;
   endfunction
 
   function automatic int absolute(int value);
@@ -227,6 +251,7 @@ package tsu_model_pkg;
     record_t lists [LAYERS][$];
     bit truncated;
     bit window_loss;                  // a candidate of some stage lost window records
+    bit cluster_lost;                 // a clusterer lost a hit for want of a place
     int hit_count [LAYERS];
     candidate_t doublets [$];
     candidate_t triplets [$];
@@ -237,6 +262,7 @@ package tsu_model_pkg;
       number = 8'h0;
       truncated = 0;
       window_loss = 0;
+      cluster_lost = 0;
     endfunction
 
     function void add_word(int layer, logic [31:0] word);
@@ -254,15 +280,15 @@ package tsu_model_pkg;
       return lane_words[layer].size();
     endfunction
 
+    // Four places of open clusters and a store of four held-back records. A hit that joins no open
+    // cluster is lost when the clusters open after the previous hit, with the held-back records
+    // beyond the store, fill the four places.
     function void cluster(tsu_config cfg);
       truncated = 0;
+      cluster_lost = 0;
       for (int layer = 0; layer < LAYERS; layer++) begin
-        bit open = 0;
-        int first_phi = 0;
-        int last_phi = 0;
-        int least_z = 0;
-        int greatest_z = 0;
-        int hits = 0;
+        open_cluster_t open [$];                // oldest first
+        record_t closed [$];
         lists[layer] = {};
         hit_count[layer] = 0;
         for (int index = 0; index < lane_words[layer].size(); index++) begin
@@ -270,42 +296,95 @@ package tsu_model_pkg;
           int phi = int'(word[12:0]);
           int z = int'(word[24:13]);
           int tot = int'(word[28:25]);
-          if (!word[31] && tot >= cfg.tot_threshold()) begin
-            hit_count[layer]++;
-            if (open && phi <= last_phi + 1 && z >= least_z - 1 && z <= greatest_z + 1) begin
-              last_phi = phi;
-              if (z < least_z)
-                least_z = z;
-              if (z > greatest_z)
-                greatest_z = z;
-              hits++;
+          int open_before;
+          int bound;
+          int held;
+          int joined [$];
+          record_t closing [$];
+          if (word[31] || tot < cfg.tot_threshold())
+            continue;
+          hit_count[layer]++;
+          open_before = open.size();
+
+          // clusters that this column closes
+          for (int position = open.size() - 1; position >= 0; position--)
+            if (open[position].last_phi < phi - 1) begin
+              closing.push_front(cluster_record(open[position]));
+              open.delete(position);
+            end
+
+          // records held back behind the clusters that stay open
+          held = 0;
+          if (open.size() > 0) begin
+            bound = open[0].least_phi + open[0].last_phi;
+            foreach (open[position])
+              if (open[position].least_phi + open[position].last_phi < bound)
+                bound = open[position].least_phi + open[position].last_phi;
+            foreach (closed[position])
+              if (record_phi2(closed[position]) >= bound)
+                held++;
+          end
+          foreach (closing[position])
+            closed.push_back(closing[position]);
+
+          // join and merge
+          foreach (open[position])
+            if (z >= open[position].least_z - 1 && z <= open[position].greatest_z + 1)
+              joined.push_back(position);
+          if (joined.size() > 2)
+            $fatal(1, "model: a hit joins %0d open clusters", joined.size());
+          if (joined.size() == 0) begin
+            if (open_before + (held > STORE_DEPTH ? held - STORE_DEPTH : 0) >= PLACES) begin
+              cluster_lost = 1;
             end else begin
-              if (open)
-                write_record(layer, first_phi, last_phi, least_z, greatest_z, hits);
-              open = 1;
-              first_phi = phi;
-              last_phi = phi;
-              least_z = z;
-              greatest_z = z;
-              hits = 1;
+              open_cluster_t fresh;
+              fresh.least_phi = phi;
+              fresh.last_phi = phi;
+              fresh.least_z = z;
+              fresh.greatest_z = z;
+              fresh.hits = 1;
+              open.push_back(fresh);
+            end
+          end else begin
+            int target = joined[0];
+            open[target].last_phi = phi;
+            open[target].hits++;
+            if (z < open[target].least_z)
+              open[target].least_z = z;
+            if (z > open[target].greatest_z)
+              open[target].greatest_z = z;
+            if (joined.size() == 2) begin
+              open_cluster_t younger = open[joined[1]];
+              if (younger.least_z < open[target].least_z)
+                open[target].least_z = younger.least_z;
+              if (younger.greatest_z > open[target].greatest_z)
+                open[target].greatest_z = younger.greatest_z;
+              open[target].hits += younger.hits;
+              open.delete(joined[1]);
             end
           end
         end
-        if (open)
-          write_record(layer, first_phi, last_phi, least_z, greatest_z, hits);
-      end
-    endfunction
 
-    function void write_record(int layer, int first_phi, int last_phi, int least_z, int greatest_z, int hits);
-      record_t record;
-      if (lists[layer].size() >= LIST_DEPTH) begin
-        truncated = 1;
-        return;
+        // crossing end, then the list in key order
+        foreach (open[position])
+          closed.push_back(cluster_record(open[position]));
+        for (int position = 1; position < closed.size(); position++) begin
+          record_t record = closed[position];
+          int slot = position;
+          while (slot > 0 && record_key(closed[slot - 1]) > record_key(record)) begin
+            closed[slot] = closed[slot - 1];
+            slot--;
+          end
+          closed[slot] = record;
+        end
+        foreach (closed[position])
+          if (lists[layer].size() < LIST_DEPTH)
+            lists[layer].push_back(closed[position]);
+          else
+            truncated = 1;
       end
-      record[13:0] = 14'(first_phi + last_phi);
-      record[26:14] = 13'(least_z + greatest_z);
-      record[27] = hits > 1;
-      lists[layer].push_back(record);
+      if (cluster_lost)
+        truncated = 1;
     endfunction
 
     // Stage 1 compares layer 1 with layer 2, stages 2 and 3 extend to layers 3 and 4.
