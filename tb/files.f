@@ -4,6 +4,7 @@ rtl/common/tsu_reset_sync.sv
 rtl/common/tsu_sync.sv
 rtl/engine/tsu_buffer_control.sv
 rtl/engine/tsu_candidate_queue.sv
+rtl/engine/tsu_cluster_store.sv
 rtl/engine/tsu_clusterer.sv
 rtl/engine/tsu_config_bank.sv
 rtl/engine/tsu_doublet_score.sv

@@ -1,4 +1,4 @@
-// Clusters the hits of one layer and writes the records into the list of the buffer being loaded.
+// Clusters the hits of one layer and writes the records in key order into the buffer being loaded.
 module tsu_clusterer (
     input  logic        clk,
     input  logic        rst,
@@ -21,108 +21,371 @@ module tsu_clusterer (
     output logic        close_dropped
 );
 
-    // OPEN CLUSTER
-    // The bounds are kept one step out (least phi minus one, last phi plus one, z range
-    // widened by one) so that the join test compares registers against the word directly.
-    // Phi never falls along a lane, so the hit that opens a cluster holds its least phi.
-    logic               open;
-    logic signed [13:0] phi_low;              // least phi - 1
-    logic [13:0]        phi_high;             // last phi + 1
-    logic signed [12:0] z_low;                // least z - 1
-    logic [12:0]        z_high;               // greatest z + 1
-    logic               multi;
+    localparam int PLACES = 4;
+    localparam int STORE_DEPTH = 4;
+    localparam int PAIRS = PLACES * (PLACES - 1) / 2;
 
-    logic [6:0] count;
-    logic       truncated;
-    logic       dropped;
-    logic       flush;
-    logic       flush_record;
-    logic       flush_buffer;
+    // Pair (i, j) with i < j in the age and order vectors.
+    function automatic int pair(int i, int j);
+        return i * (2 * PLACES - i - 1) / 2 + (j - i - 1);
+    endfunction
 
-    logic        hit;
-    logic        join_cluster;
-    logic        store_old;
-    logic        store_flush;
-    logic        store;
-    logic [13:0] record_phi2;
-    logic [12:0] record_z2;
+    // PLACES
+    // The z bounds are kept one row out (least z - 1, greatest z + 1) so that the join test
+    // compares the hit directly. A place is open while recent is set: its last phi is the
+    // column of the previous hit (current) or the one before.
+    logic [PLACES - 1:0] occupied;
+    logic [PLACES - 1:0] current;
+    logic [PLACES - 1:0] recent;
+    logic [PLACES - 1:0] multi;
+    logic [12:0]         least_phi [PLACES];
+    logic [13:0]         phi2 [PLACES];
+    logic signed [12:0]  z_low [PLACES];
+    logic [12:0]         z_high [PLACES];
+    logic [12:0]         z2 [PLACES];
+    logic [PAIRS - 1:0]  older;               // the lower place of the pair is the older
+
+    logic [12:0] column;                      // phi of the previous hit
+    logic [12:0] column_next;
+    logic        ending;                      // the crossing's last word is in, records drain
+    logic        close_sent;
+    logic        flush_buffer;
+    logic        truncated;
+    logic        dropped;
+    logic [6:0]  written;
+
+    // HIT
+    logic               hit;
+    logic               same_column;
+    logic               next_column;
+    logic [12:0]        z_word;
+    logic signed [12:0] z_below;
+    logic [12:0]        z_above;
+
+    assign hit = word_valid & ~word_empty & (word_tot >= tot_threshold);
+    assign same_column = word_phi == column;
+    assign next_column = word_phi == column_next;
+    assign z_word = {1'b0, word_z};
+    assign z_below = $signed(z_word) - 13'sd1;
+    assign z_above = z_word + 13'd1;
+
+    // OPEN, CLOSING AND CLOSED PLACES
+    logic [PLACES - 1:0] live;
+    logic [PLACES - 1:0] dead;
+    logic [PLACES - 1:0] dying;
+    logic [PLACES - 1:0] keep;
+
+    always_comb begin
+        for (int i = 0; i < PLACES; i++) begin
+            live[i] = occupied[i] & recent[i] & ~ending;
+            dead[i] = occupied[i] & ~live[i];
+            dying[i] = live[i] & hit & ~(same_column | (next_column & current[i]));
+            keep[i] = live[i] & ~dying[i];
+        end
+    end
 
     // JOIN TEST
-    assign hit = word_valid & ~word_empty & (word_tot >= tot_threshold);
+    logic [PLACES - 1:0] match;
+    logic [PLACES - 1:0] extends_low;
+    logic [PLACES - 1:0] extends_high;
+    logic [PLACES - 1:0] target;
+    logic                merge;
 
-    assign join_cluster = open
-                        & ({1'b0, word_phi} <= phi_high)
-                        & ($signed({1'b0, word_z}) >= z_low)
-                        & ({1'b0, word_z} <= z_high);
+    always_comb begin
+        for (int i = 0; i < PLACES; i++) begin
+            match[i] = hit & keep[i] & ($signed(z_word) >= z_low[i]) & (z_word <= z_high[i]);
+            extends_low[i] = $signed(z_word) == z_low[i];
+            extends_high[i] = z_word == z_high[i];
+        end
+    end
 
-    assign record_phi2 = phi_high + phi_low;
-    assign record_z2 = z_high + z_low;
+    assign merge = (match & (match - PLACES'(1))) != '0;
 
-    // The open cluster is written when a hit does not join it. A last word leaves its
-    // cluster for the next cycle's flush, which always falls on the first word of the next
-    // crossing, so the two writes never meet.
-    assign store_old = hit & ~join_cluster & open;
-    assign store_flush = flush & flush_record;
-    assign store = (store_old | store_flush) & ~count[6];
+    // The older of two matching places keeps the merged cluster.
+    always_comb begin
+        for (int i = 0; i < PLACES; i++) begin
+            target[i] = match[i];
+            for (int j = 0; j < PLACES; j++) begin
+                if (j < i && match[j] && older[pair(j, i)]) begin
+                    target[i] = 1'b0;
+                end
+                if (j > i && match[j] && !older[pair(i, j)]) begin
+                    target[i] = 1'b0;
+                end
+            end
+        end
+    end
 
-    // CLUSTER STATE
+    // MERGED BOUNDS
+    // In a merge the hit lies in the one-row gap, so the place that the hit extends downwards
+    // is the upper one and takes the other's low bound, and the reverse for the high bound.
+    logic signed [12:0] other_low [PLACES];
+    logic [12:0]        other_high [PLACES];
+    logic signed [12:0] new_low [PLACES];
+    logic [12:0]        new_high [PLACES];
+
+    always_comb begin
+        for (int i = 0; i < PLACES; i++) begin
+            other_low[i] = '0;
+            other_high[i] = '0;
+            for (int j = 0; j < PLACES; j++) begin
+                if (j != i) begin
+                    other_low[i] = other_low[i] | ({13{match[j]}} & z_low[j]);
+                    other_high[i] = other_high[i] | ({13{match[j]}} & z_high[j]);
+                end
+            end
+            new_low[i] = extends_low[i] ? (merge ? other_low[i] : z_below) : z_low[i];
+            new_high[i] = extends_high[i] ? (merge ? other_high[i] : z_above) : z_high[i];
+        end
+    end
+
+    // KEY ORDER OF THE PLACES
+    // A closed place keeps its key, so only closed places are ranked here. Equal keys go by
+    // place index.
+    logic [27:0]         key [PLACES];
+    logic [PLACES - 1:0] ahead [PLACES];      // ahead[i][j]: place i goes before place j
+    logic [PLACES - 1:0] phi2_below [PLACES]; // phi2_below[i][j]: phi2 of i below phi2 of j
+    logic [PLACES - 1:0] first_closed;
+
+    logic [PAIRS - 1:0] pair_phi2_below;     // the lower place's phi2 lies below the other's
+    logic [PAIRS - 1:0] pair_phi2_equal;
+    logic [PAIRS - 1:0] pair_rest_below;     // the same for z2 and multi
+    logic [PAIRS - 1:0] pair_rest_equal;
+
+    always_comb begin
+        for (int i = 0; i < PLACES; i++) begin
+            key[i] = {phi2[i], z2[i], multi[i]};
+        end
+        for (int i = 0; i < PLACES; i++) begin
+            for (int j = i + 1; j < PLACES; j++) begin
+                pair_phi2_below[pair(i, j)] = phi2[i] < phi2[j];
+                pair_phi2_equal[pair(i, j)] = phi2[i] == phi2[j];
+                pair_rest_below[pair(i, j)] = key[i][13:0] < key[j][13:0];
+                pair_rest_equal[pair(i, j)] = key[i][13:0] == key[j][13:0];
+            end
+        end
+        for (int i = 0; i < PLACES; i++) begin
+            ahead[i][i] = 1'b1;
+            phi2_below[i][i] = 1'b0;
+            for (int j = i + 1; j < PLACES; j++) begin
+                ahead[i][j] = pair_phi2_below[pair(i, j)] | (pair_phi2_equal[pair(i, j)] & (pair_rest_below[pair(i, j)] | pair_rest_equal[pair(i, j)]));
+                ahead[j][i] = ~ahead[i][j];
+                phi2_below[i][j] = pair_phi2_below[pair(i, j)];
+                phi2_below[j][i] = ~pair_phi2_below[pair(i, j)] & ~pair_phi2_equal[pair(i, j)];
+            end
+        end
+        for (int i = 0; i < PLACES; i++) begin
+            first_closed[i] = dead[i];
+            for (int j = 0; j < PLACES; j++) begin
+                if (j != i && dead[j] && !ahead[i][j]) begin
+                    first_closed[i] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // WRITE-OUT
+    // The next record is the smaller of the store's head and the first closed place, and it
+    // goes out only below the bound of every place that stays open through this cycle's hit.
+    logic [27:0] closed_record;
+    logic        closed_clear;               // the first closed place lies below every open bound
+    logic        head_clear;
+    logic        have_closed;
+    logic        have_head;
+    logic        closed_first;
+    logic        write_closed;
+    logic        write_head;
+    logic        insert;
+    logic        write_record;
+    logic [27:0] record;
+    logic [PLACES - 1:0] leave;
+
+    logic [27:0] head;
+    logic [2:0]  stored;
+    logic        candidate_first;
+
+    logic [PLACES - 1:0] below_open;         // place i lies below the bound of every open place
+
+    always_comb begin
+        closed_record = '0;
+        closed_clear = 1'b0;
+        head_clear = 1'b1;
+        for (int i = 0; i < PLACES; i++) begin
+            below_open[i] = 1'b1;
+            for (int j = 0; j < PLACES; j++) begin
+                if (j != i && keep[j] && !phi2_below[i][j]) begin
+                    below_open[i] = 1'b0;
+                end
+            end
+            closed_record = closed_record | ({28{first_closed[i]}} & {multi[i], z2[i], phi2[i]});
+            closed_clear = closed_clear | (first_closed[i] & below_open[i]);
+            if (keep[i] && !(head[13:0] < phi2[i])) begin
+                head_clear = 1'b0;
+            end
+        end
+    end
+
+    assign have_closed = dead != '0;
+    assign have_head = stored != '0;
+    assign closed_first = have_closed & candidate_first;
+    assign write_closed = closed_first & closed_clear;
+    assign write_head = have_head & ~closed_first & head_clear;
+    assign insert = have_closed & ~write_closed & ((int'(stored) < STORE_DEPTH) | write_head);
+    assign leave = first_closed & {PLACES{write_closed | insert}};
+    assign write_record = write_closed | write_head;
+    assign record = write_closed ? closed_record : head;
+
+    tsu_cluster_store #(
+        .DEPTH (STORE_DEPTH)
+    ) u_store (
+        .clk             (clk),
+        .rst             (rst),
+        .candidate       (closed_record),
+        .insert          (insert),
+        .pop             (write_head),
+        .head            (head),
+        .count           (stored),
+        .candidate_first (candidate_first)
+    );
+
+    // PLACE FOR A NEW CLUSTER
+    // A place that a closing cluster leaves in this cycle is free for the hit, but one that
+    // this hit closes is not.
+    logic [PLACES - 1:0] free;
+    logic [PLACES - 1:0] allocate;
+    logic                need_place;
+    logic                lost;
+
+    assign need_place = hit & (match == '0);
+    assign free = ~occupied | leave;
+
+    always_comb begin
+        allocate = '0;
+        for (int i = PLACES - 1; i >= 0; i--) begin
+            if (free[i]) begin
+                allocate = '0;
+                allocate[i] = need_place;
+            end
+        end
+    end
+
+    assign lost = need_place & (free == '0);
+
+    // PLACE UPDATE
     always_ff @(posedge clk) begin
-        if (hit) begin
-            if (join_cluster) begin
-                phi_high <= {1'b0, word_phi} + 14'd1;
-                multi <= 1'b1;
-                if ($signed({1'b0, word_z}) == z_low) begin
-                    z_low <= $signed({1'b0, word_z}) - 13'sd1;
-                end
-                if ({1'b0, word_z} == z_high) begin
-                    z_high <= {1'b0, word_z} + 13'd1;
-                end
-            end else begin
-                phi_low <= $signed({1'b0, word_phi}) - 14'sd1;
-                phi_high <= {1'b0, word_phi} + 14'd1;
-                z_low <= $signed({1'b0, word_z}) - 13'sd1;
-                z_high <= {1'b0, word_z} + 13'd1;
-                multi <= 1'b0;
+        for (int i = 0; i < PLACES; i++) begin
+            if (allocate[i]) begin
+                least_phi[i] <= word_phi;
+                phi2[i] <= {word_phi, 1'b0};
+                z_low[i] <= z_below;
+                z_high[i] <= z_above;
+                z2[i] <= {word_z, 1'b0};
+                multi[i] <= 1'b0;
+            end else if (target[i]) begin
+                phi2[i] <= {1'b0, least_phi[i]} + {1'b0, word_phi};
+                z_low[i] <= new_low[i];
+                z_high[i] <= new_high[i];
+                z2[i] <= new_high[i] + new_low[i];
+                multi[i] <= 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            open <= 1'b0;
-            flush <= 1'b0;
-            flush_record <= 1'b0;
+            occupied <= '0;
+            current <= '0;
+            recent <= '0;
+            older <= '0;
+        end else begin
+            for (int i = 0; i < PLACES; i++) begin
+                if (allocate[i] || target[i]) begin
+                    occupied[i] <= 1'b1;
+                    current[i] <= 1'b1;
+                    recent[i] <= 1'b1;
+                end else begin
+                    if (match[i] || leave[i]) begin
+                        occupied[i] <= 1'b0;
+                    end
+                    if (hit && !same_column) begin
+                        recent[i] <= next_column & current[i];
+                        current[i] <= 1'b0;
+                    end
+                end
+            end
+            for (int i = 0; i < PLACES; i++) begin
+                for (int j = i + 1; j < PLACES; j++) begin
+                    if (allocate[j]) begin
+                        older[pair(i, j)] <= 1'b1;
+                    end else if (allocate[i]) begin
+                        older[pair(i, j)] <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    // COLUMN
+    // A lost hit still moves the column.
+    always_ff @(posedge clk) begin
+        if (hit) begin
+            column <= word_phi;
+            column_next <= word_phi + 13'd1;
+        end
+    end
+
+    // CROSSING END
+    // Once the last word is in, every place is closed and one record goes out each cycle. The
+    // lane closes with its second-to-last write, because the list RAM stays with the loader for
+    // one cycle after the buffer control sees the close.
+    logic [3:0] pending;
+    logic [7:0] total;
+    logic       close_now;
+    logic       finish;
+    logic       write_buffer;
+
+    assign pending = 4'($countones(occupied)) + {1'b0, stored};
+    assign total = {1'b0, written} + {4'd0, pending};
+    assign close_now = ending & ~close_sent & (pending <= 4'd2);
+    assign finish = ending & (pending <= 4'd1);
+    assign write_buffer = ending ? flush_buffer : load_buffer;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ending <= 1'b0;
+            close_sent <= 1'b0;
             flush_buffer <= 1'b0;
             load_buffer <= 1'b0;
         end else begin
-            flush <= word_valid & word_last;
-            if (word_valid & word_last) begin
-                open <= 1'b0;
-                flush_record <= open | hit;
+            if (word_valid && word_last) begin
+                ending <= 1'b1;
                 flush_buffer <= load_buffer;
                 load_buffer <= ~load_buffer;
-            end else if (hit) begin
-                open <= 1'b1;
+            end else if (finish) begin
+                ending <= 1'b0;
             end
+            close_sent <= (close_sent | close_now) & ~finish;
         end
     end
 
     // RECORD COUNT AND FLAGS
     always_ff @(posedge clk) begin
         if (rst) begin
-            count <= '0;
+            written <= '0;
             truncated <= 1'b0;
             dropped <= 1'b0;
         end else begin
-            if (flush) begin
-                count <= '0;
-                truncated <= 1'b0;
-            end else if (store) begin
-                count <= count + 7'd1;
-            end else if (store_old) begin
-                truncated <= 1'b1;
+            if (finish) begin
+                written <= '0;
+                truncated <= lost;
+                dropped <= word_valid & word_drop;
+            end else begin
+                if (write_record && !written[6]) begin
+                    written <= written + 7'd1;
+                end
+                truncated <= truncated | lost | (write_record & written[6]);
+                dropped <= dropped | (word_valid & word_drop);
             end
-            dropped <= (dropped & ~flush) | (word_valid & word_drop);
         end
     end
 
@@ -132,21 +395,24 @@ module tsu_clusterer (
             write_enable <= '0;
             close_valid <= 1'b0;
         end else begin
-            write_enable[0] <= store & ~(flush ? flush_buffer : load_buffer);
-            write_enable[1] <= store & (flush ? flush_buffer : load_buffer);
-            close_valid <= flush;
+            write_enable[0] <= write_record & ~written[6] & ~write_buffer;
+            write_enable[1] <= write_record & ~written[6] & write_buffer;
+            close_valid <= close_now;
         end
     end
 
     always_ff @(posedge clk) begin
-        write_address <= count[5:0];
-        write_data <= {multi, record_z2, record_phi2};
+        write_address <= written[5:0];
+        write_data <= record;
         close_buffer <= flush_buffer;
-        close_count <= count + {6'd0, store_flush & ~count[6]};
-        close_truncated <= truncated | (store_flush & count[6]);
+        close_count <= (total > 8'd64) ? 7'd64 : total[6:0];
+        close_truncated <= truncated | (total > 8'd64);
         close_dropped <= dropped;
     end
 
-    never_both_writes : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store_old && flush));
+    at_most_two_joins : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        $countones(match) <= 2);
+    no_word_while_draining : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        word_valid |-> !(ending && pending > 4'd1));
 
 endmodule
