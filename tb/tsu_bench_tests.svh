@@ -9,7 +9,20 @@
 
   // CROSSING SHAPES
 
+  // 64 single hits a layer, two in each of 32 columns two apart and far apart in z, so the keys run
+  // over 124 values of phi2 in pairs. Four places hold at most four clusters of one phi2, so DR-1's 64
+  // hits in one column can no longer reach the lists.
   function automatic tsu_crossing colocated_crossing(int phi);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      for (int index = 0; index < 64; index++)
+        crossing.add_word(layer, make_hit(phi + 2 * (index / 2), index % 2 == 0 ? 1088 : 2048, 15));
+    return crossing;
+  endfunction
+
+  // DR-1's 64 hits in one column, 30 rows apart. The first four open the four places and every
+  // later hit is lost.
+  function automatic tsu_crossing one_column_crossing(int phi);
     tsu_crossing crossing = new();
     for (int layer = 0; layer < 4; layer++)
       for (int index = 0; index < 64; index++)
@@ -180,6 +193,13 @@
     for (int k = 0; k < 5; k++)
       send(light_crossing());
     send(colocated_crossing(8000));
+    begin
+      tsu_crossing crossing = one_column_crossing(5000);
+      send(crossing);
+      if (!crossing.truncated || !crossing.cluster_lost || crossing.lists[0].size() != 4)
+        fail($sformatf("dr1: the model keeps %0d records of 64 hits in one column, truncated %0d",
+                       crossing.lists[0].size(), crossing.truncated));
+    end
     for (int k = 0; k < 7; k++)
       send(traffic.physics(19, 4, 4));
     send(jet_crossing(2500));
@@ -668,8 +688,39 @@
       send(crossing);
     end
     $display("review: late doublets, the model gives %0d seeds", crossing.seed_count());
+    for (int variant = 0; variant < 3; variant++)
+      for (int k = 0; k < 2; k++)
+        send(late_doublet_drain(variant));
     wait_drained();
   endtask
+
+  // The late doublets with records left to write at a lane's last word (DR-17): layer 4 ends on four
+  // single hits in one column (two cycles of drain), layers 3 and 4 end on DR-19's long cluster through
+  // column 912 (eight records left, six cycles), or layer 1 ends on four single hits in one column.
+  function automatic tsu_crossing late_doublet_drain(int variant);
+    tsu_crossing crossing = new();
+    for (int i = 0; i < 64; i++)
+      if (variant != 2 || i < 60)
+        crossing.add_word(0, make_hit(500 + 5 * i, 2048, 15));
+    if (variant == 2)
+      for (int z = 0; z < 4; z++)
+        crossing.add_word(0, make_hit(800, 2048 + 100 * z, 15));
+    for (int m = 0; m < 48; m++)
+      crossing.add_word(1, make_hit(10 * m, 2048, 15));
+    for (int j = 0; j < 16; j++)
+      crossing.add_word(1, make_hit(508 + 20 * j, 2048, 15));
+    for (int layer = 2; layer < 4; layer++) begin
+      int count = variant == 1 ? 38 : (variant == 0 && layer == 3 ? 60 : 64);
+      for (int i = 0; i < count; i++)
+        crossing.add_word(layer, make_hit(502 + 5 * i, 2048, 15));
+      if (variant == 1)
+        add_long_cluster(crossing, layer, 900, 912);
+      if (variant == 0 && layer == 3)
+        for (int z = 0; z < 4; z++)
+          crossing.add_word(layer, make_hit(830, 2048 + 100 * z, 15));
+    end
+    return crossing;
+  endfunction
 
   // Eight rotations of the output pattern with no drop. The rate is only printed here, because the
   // sign-off's goal holds the workload's figure over 64 rotations of the same pattern to 22 cycles, and a
@@ -916,9 +967,11 @@
     end
   endtask
 
-  task automatic shared_columns(output bit order_free);
+  // The two particles of DR-14 through columns 100 and 101 at z 50 and 200 (and again at z 2000 and
+  // 2150, where they seed), in all four orders within the two columns. Every layer must give two
+  // two-pixel records in every order.
+  task automatic shared_columns();
     tsu_config cfg = new();
-    tsu_crossing crossing;
     for (int bin = 0; bin < 16; bin++)
       for (int stage = 1; stage <= 3; stage++)
         cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
@@ -929,22 +982,41 @@
     cfg.write(ADDR_STAGE3_HALF_WIDTH, 4);
     cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 2);
     load_config(cfg);
-    read_case("shared_columns", crossing);
-    send(crossing);
-    $display("review: shared columns at z 50 and 200 give %0d records on layer 1 and %0d seeds",
-             crossing.lists[0].size(), crossing.seed_count());
-    read_case("shared_columns_central", crossing);
-    send(crossing);
-    $display("review: shared columns at z 2000 and 2150 give %0d records on layer 1 and %0d seeds",
-             crossing.lists[0].size(), crossing.seed_count());
-    overlapping_clusters(order_free);
+    for (int pair = 0; pair < 2; pair++) begin
+      int low = pair == 0 ? 50 : 2000;
+      int high = pair == 0 ? 200 : 2150;
+      int seeds = -1;
+      for (int order = 0; order < 4; order++) begin
+        tsu_crossing crossing = new();
+        for (int layer = 0; layer < 4; layer++)
+          for (int column = 100; column <= 101; column++) begin
+            bit swapped;
+            swapped = order[column - 100];
+            crossing.add_word(layer, make_hit(column, swapped ? high : low, 15));
+            crossing.add_word(layer, make_hit(column, swapped ? low : high, 15));
+          end
+        send(crossing);
+        for (int layer = 0; layer < 4; layer++)
+          if (crossing.lists[layer].size() != 2 || crossing.lists[layer][0] !== {1'b1, 13'(2 * low), 14'd201}
+              || crossing.lists[layer][1] !== {1'b1, 13'(2 * high), 14'd201})
+            fail($sformatf("review: the two particles at z %0d and %0d in order %0d give %0d records on layer %0d",
+                           low, high, order, crossing.lists[layer].size(), layer + 1));
+        if (seeds >= 0 && crossing.seed_count() != seeds)
+          fail($sformatf("review: the two particles at z %0d and %0d give %0d seeds in order %0d and %0d in order 0",
+                         low, high, crossing.seed_count(), order, seeds));
+        seeds = crossing.seed_count();
+      end
+      $display("review: two particles at z %0d and %0d give two two-pixel records a layer in four orders, %0d seeds",
+               low, high, seeds);
+    end
+    overlapping_clusters();
     wait_drained();
   endtask
 
   // Two clusters on every layer that share columns 101 and 102: one over columns 100 to 102 at z 2048
   // and 2049, the other over columns 101 to 103 at z 2058, with their hits alternating in each shared
   // column. Each layer must give exactly the two records, whatever the order within a column.
-  task automatic overlapping_clusters(output bit order_free);
+  task automatic overlapping_clusters();
     tsu_crossing crossing = new();
     tsu_crossing shuffled;
     record_t first;
@@ -966,25 +1038,75 @@
       crossing.add_word(layer, make_hit(102, 2048, 15));
       crossing.add_word(layer, make_hit(103, 2058, 15));
     end
-    order_free = 1;
-    for (int layer = 0; layer < 4; layer++)
-      if (crossing.lists[layer].size() != 0)
-        order_free = 0;
     for (int turn = 0; turn < 4; turn++) begin
       shuffled = turn == 0 ? crossing : shuffle_columns(crossing);
       send(shuffled);
       for (int layer = 0; layer < 4; layer++)
         if (shuffled.lists[layer].size() != 2 || shuffled.lists[layer][0] !== first || shuffled.lists[layer][1] !== second)
-          order_free = 0;
+          fail($sformatf("review: overlapping clusters give %0d records on layer %0d in order %0d",
+                         shuffled.lists[layer].size(), layer + 1, turn));
       if (turn == 0)
         seeds = shuffled.seed_count();
       else if (shuffled.seed_count() != seeds)
-        order_free = 0;
+        fail("review: overlapping clusters give different seeds in another hit order");
     end
-    if (order_free)
-      $display("review: overlapping clusters give the two records on every layer in four hit orders, and %0d seeds", seeds);
-    else
-      $display("review: MISS overlapping clusters do not give the two records on every layer in every hit order");
+    $display("review: overlapping clusters give the two records on every layer in four hit orders, and %0d seeds", seeds);
+  endtask
+
+  // CLUSTERER LIMITS
+
+  // The long cluster of DR-19: a hit at z 50 in every column from first through last, each followed by
+  // a single hit at z 1000 or 1010 in turn.
+  function automatic void add_long_cluster(tsu_crossing crossing, int layer, int first, int last);
+    for (int column = first; column <= last; column++) begin
+      crossing.add_word(layer, make_hit(column, 50, 15));
+      crossing.add_word(layer, make_hit(column, column % 2 == 0 ? 1000 : 1010, 15));
+    end
+  endfunction
+
+  // DR-19's layer ending at columns 109, 112 and 114 on every layer: the first two keep every record,
+  // with six and eight records left at the last word, and the third loses the single hit of column 114.
+  // Then DR-20's word below the threshold beside a record held back.
+  task automatic clusterer_limits();
+    int ends [3];
+    tsu_crossing crossing;
+    ends[0] = 109;
+    ends[1] = 112;
+    ends[2] = 114;
+    load_physics();
+    foreach (ends[e]) begin
+      crossing = new();
+      for (int layer = 0; layer < 4; layer++)
+        add_long_cluster(crossing, layer, 100, ends[e]);
+      send(crossing);
+      if (ends[e] < 114 && (crossing.truncated || crossing.lists[0].size() != ends[e] - 98))
+        fail($sformatf("review: the long cluster through column %0d gives %0d records, truncated %0d", ends[e],
+                       crossing.lists[0].size(), crossing.truncated));
+      if (ends[e] == 114 && !(crossing.truncated && crossing.cluster_lost))
+        fail("review: the long cluster through column 114 loses no hit in the model");
+      $display("review: the long cluster through column %0d gives %0d records a layer, truncated %0d", ends[e],
+               crossing.lists[0].size(), crossing.truncated);
+    end
+
+    // DR-20: the single of column 99 waits behind the cluster over columns 96 to 101, and the word
+    // below the threshold at column 105 must close nothing.
+    crossing = new();
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int column = 96; column <= 101; column++) begin
+        crossing.add_word(layer, make_hit(column, 50, 15));
+        if (column == 99)
+          crossing.add_word(layer, make_hit(column, 1000, 15));
+      end
+      crossing.add_word(layer, make_hit(105, 2000, active_cfg.tot_threshold() - 1));
+      crossing.add_word(layer, make_hit(106, 3000, 15));
+    end
+    send(crossing);
+    for (int layer = 0; layer < 4; layer++)
+      if (crossing.lists[layer].size() != 3 || crossing.lists[layer][0] !== {1'b1, 13'd100, 14'd197}
+          || crossing.lists[layer][1] !== {1'b0, 13'd2000, 14'd198} || crossing.lists[layer][2] !== {1'b0, 13'd6000, 14'd212})
+        fail($sformatf("review: the word below the threshold beside a held-back record gives %0d records on layer %0d",
+                       crossing.lists[layer].size(), layer + 1));
+    wait_drained();
   endtask
 
   // COLUMN ORDER
@@ -1054,10 +1176,10 @@
     return 1;
   endfunction
 
-  // Each crossing again in four random orders within its columns, and the design must give the model's
-  // words for every order. Where the model clusters the overlapping case as specified for order-free
-  // clustering, no record and no seed word of a crossing that is not marked truncated may change either.
-  task automatic column_order(bit order_free);
+  // Each crossing again in four random orders within its columns. The design must give the model's words
+  // for every order, and no record or seed word of a crossing that is not truncated may change with the
+  // order.
+  task automatic column_order();
     int changed = 0;
     int truncated = 0;
     load_physics();
@@ -1081,10 +1203,8 @@
     wait_drained();
     $display("review: 16 crossings in five hit orders each, %0d orders changed records or seeds, %0d truncated", changed,
              truncated);
-    if (changed > 0 && order_free)
+    if (changed > 0)
       fail($sformatf("review: %0d hit orders within the columns changed records or seeds", changed));
-    if (changed > 0 && !order_free)
-      $display("review: MISS records depend on the order of hits within a column");
   endtask
 
   // One lane overloaded by a crossing of 64 words while the list buffers are full, so that some crossings
@@ -1115,7 +1235,6 @@
   endtask
 
   task automatic test_review();
-    bit order_free;
     late_doublets();
     sustained_output();
     window_beyond_cap();
@@ -1123,8 +1242,9 @@
     stalled_cap();
     history_loss();
     cap_at_head();
-    shared_columns(order_free);
-    column_order(order_free);
+    shared_columns();
+    column_order();
+    clusterer_limits();
     for (int lane = 0; lane < 4; lane++)
       one_lane_drop(lane);
     check_counters("review", 0);
