@@ -1010,7 +1010,46 @@
                low, high, seeds);
     end
     overlapping_clusters();
+    merging_clusters();
     wait_drained();
+  endtask
+
+  // Two clusters that one hit merges, in every order within the columns. In column 100 the hits at z 50
+  // and 52 open two clusters and the hit at 51 between them merges them. Across columns, a cluster
+  // from column 99 at z 50 and one from column 100 at z 54 grow towards each other and the hit at z 52 in
+  // column 102 merges them. A single hit in column 90 holds the first place until column 99 closes it,
+  // so the younger cluster takes the lower place and the merge must keep the older one's least phi.
+  task automatic merging_clusters();
+    for (int order = 0; order < 6; order++) begin
+      tsu_crossing crossing = new();
+      int rows [3];
+      rows[0] = 50;
+      rows[1] = 52;
+      rows[2] = 51;
+      for (int step = 0; step < order; step++) begin
+        int row = rows[step % 3];
+        rows[step % 3] = rows[(step + 1) % 3];
+        rows[(step + 1) % 3] = row;
+      end
+      for (int layer = 0; layer < 4; layer++) begin
+        crossing.add_word(layer, make_hit(90, 500, 15));
+        crossing.add_word(layer, make_hit(99, 50, 15));
+        crossing.add_word(layer, make_hit(100, order[0] ? 54 : 50, 15));
+        crossing.add_word(layer, make_hit(100, order[0] ? 50 : 54, 15));
+        crossing.add_word(layer, make_hit(101, order[1] ? 53 : 51, 15));
+        crossing.add_word(layer, make_hit(101, order[1] ? 51 : 53, 15));
+        crossing.add_word(layer, make_hit(102, 52, 15));
+        for (int k = 0; k < 3; k++)
+          crossing.add_word(layer, make_hit(200, rows[k], 15));
+      end
+      send(crossing);
+      for (int layer = 0; layer < 4; layer++)
+        if (crossing.lists[layer].size() != 3 || crossing.lists[layer][0] !== {1'b0, 13'd1000, 14'd180}
+            || crossing.lists[layer][1] !== {1'b1, 13'd104, 14'd201} || crossing.lists[layer][2] !== {1'b1, 13'd102, 14'd400})
+          fail($sformatf("review: merging clusters in order %0d give %0d records on layer %0d", order,
+                         crossing.lists[layer].size(), layer + 1));
+    end
+    $display("review: merging clusters give one record for each merge in six hit orders");
   endtask
 
   // Two clusters on every layer that share columns 101 and 102: one over columns 100 to 102 at z 2048
