@@ -1789,6 +1789,52 @@
     end
   endtask
 
+  // A long cluster on every layer with up to two single hits a column beside it, at rows that keep the
+  // singles of neighbouring columns apart, some of them two pixels high, in a random order within each
+  // column. The singles in the later half of the span are held back, equal phi2 meets different z2, and
+  // all four places and the store fill; some crossings end with records held back and some close them
+  // first with a hit further on.
+  function automatic tsu_crossing held_back_crossing();
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      int first;
+      int span;
+      int row;
+      first = random.range(100, 7000);
+      span = random.range(6, 13);
+      row = random.range(100, 3900);
+      for (int column = first; column < first + span; column++) begin
+        logic [31:0] hits [$];
+        int singles;
+        singles = random.range(0, 1) + (random.chance(20) ? 1 : 0);
+        hits.push_back(make_hit(column, row, 15));
+        for (int k = 0; k < singles; k++) begin
+          int z;
+          z = row + 10 * (column % 2 + 1) + 20 * k;
+          hits.push_back(make_hit(column, z, 15));
+          if (random.chance(30))
+            hits.push_back(make_hit(column, z + 1, 15));
+        end
+        for (int index = hits.size() - 1; index > 0; index--) begin
+          int pick;
+          logic [31:0] word;
+          pick = random.range(0, index);
+          word = hits[index];
+          hits[index] = hits[pick];
+          hits[pick] = word;
+        end
+        foreach (hits[index])
+          words.push_back(hits[index]);
+      end
+      if (random.chance(50))
+        words.push_back(make_hit(first + span + random.range(1, 4), random.range(0, 4095), 15));
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    return crossing;
+  endfunction
+
   task automatic test_random();
     tsu_config cfg = new();
     number_stride = random.range(1, 255);
@@ -1802,6 +1848,9 @@
       $display("random: round %0d, %0d seeds and %0d dropped crossings so far", round, seeds_seen, dropped_seen);
     end
     ready_percent = 100;
+    for (int k = 0; k < 32; k++)
+      send(held_back_crossing());
+    wait_drained();
     check_counters("random", 0);
   endtask
 
