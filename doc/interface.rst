@@ -182,11 +182,10 @@ Limits
    are kept, the others are dropped and the crossing is marked truncated.
 
    A hit that joins no open cluster is lost when n + max(0, h - 4) >= 4. Here n is
-   the number of clusters open after the previous hit of the crossing,
-   counting those that the present hit closes, and h is the number of
-   records of clusters closed at earlier hits whose ``phi2`` is at least the
-   least value of least phi plus last phi over the clusters that stay open
-   at this hit (h is 0 when none stays open). A lost hit opens and joins
+   the number of clusters that stay open after step 1, and h is the number
+   of records of clusters closed at this or earlier hits whose ``phi2`` is
+   at least the least value of least phi plus last phi over those n
+   clusters (h is 0 when n is 0). A lost hit opens and joins
    nothing, and the crossing is marked truncated. Loss therefore starts
    with four clusters open at once, or with fewer open and more than four
    records held back behind an open cluster (the Spoleto-TSU plan, section

@@ -196,10 +196,11 @@ The store holds four records sorted by key. In each cycle the clusterer
 writes at most one record, the smaller of the store's head and the least
 closed record still in a place, when it meets the rule above. A closed
 record in a place that is not written moves into the store when the store
-has room or writes its head in the same cycle. The least closed record in
-a place is found from the key order of the places, which is registered. A
-place's key does not change once it has closed, so the registered order is
-exact for closed places. The bounds of open places are compared in the
+has room or writes its head in the same cycle. The closed records in
+places include those of the clusters that the present hit closes, because
+such a record can tie with or lie below a waiting one. The least of them is
+found from the key order of the places, whose keys do not change once the
+cluster has closed. The bounds of the open places are compared in the
 cycle itself.
 
 When the last word of the crossing has been taken, every place is closed.
@@ -216,12 +217,11 @@ with more than 64 records keeps the 64 lowest keys and is marked truncated.
 A hit that joins no open cluster needs a free place. A place is taken by an
 open cluster or by a closed record that has not moved on, and a closed
 record stays in its place only while it is held back and the store holds
-four held-back records. A place that is freed in a cycle is free from the
-next one, and a cluster that the present hit closes still holds its place
-in that hit's cycle. With n clusters open after the previous hit (those
-that the present hit closes included) and h records held back (closed at
-earlier hits, with ``phi2`` at or above the least bound of the clusters
-that stay open), the hit is lost when
+four held-back records. In each cycle the least closed record in a place
+leaves it, written or into the store, unless both are held back, and the
+hit may take that place. With n clusters that stay open at the hit and h
+records held back (closed at this or earlier hits, with ``phi2`` at or
+above the least bound of the clusters that stay open), the hit is lost when
 
    n + max(0, h - 4) >= 4
 
@@ -233,8 +233,7 @@ lost from the store.
 
 Loss starts at these occupancies:
 
-- four clusters open after one hit, for the next hit if it joins none of
-  them, even when that hit closes them all
+- four clusters that stay open, for a hit that joins none of them
 - one long cluster open with two others, at a fifth held-back record
 - one long cluster open with one other, at a sixth held-back record
 - one long cluster open alone, at a seventh held-back record
@@ -313,6 +312,46 @@ clusterer's recurrence is the z compare of four places and the update of
 their fields, and the write-out (the places' key order, their bounds
 against the store head and the least closed record, and the store's
 insertion compare) runs beside it.
+
+Synthesis at the slow corner gives these sizes (ideal clocks, before
+repair). The clusterer alone was synthesized with a clock of 1134 ps and
+100 ps at its ports. The smaller clusterers were trial builds of the same
+RTL with the constants changed, and are not specified.
+
+.. list-table:: Clusterer size
+   :header-rows: 1
+
+   * - build
+     - flops
+     - cells
+   * - one clusterer, four places and four store entries
+     - 487
+     - 3,168
+   * - trial, four places and two store entries
+     - 430
+     - 2,788
+   * - trial, three places and two store entries
+     - 357
+     - 2,194
+   * - engine with the one-cluster rule
+     - 7,704
+     - 30,946
+   * - engine with four order-free clusterers
+     - 9,188
+     - 41,805
+
+The engine grows by 10,859 cells, about 2,700 a clusterer, against an aim
+of 1,500. Most of it is the places' fields with their update muxes, the key
+order of the places (six compares of 28 bits) and the store's insertion
+compares and shifts. The clusterer's worst path after synthesis runs from a
+place's ``phi2`` through the key order, the choice of the place that
+leaves, the free place and the merged bounds to ``z_low``, at -152 ps
+before repair. After placement the clusterer's worst path runs from the
+boundary register's z into a place's ``z2`` at +52 ps, and the engine's
+worst, +34.2 ps, lies in stage 1. The engine's placement, with
+the floorplan sized from this netlist at 52%, gives a 176.3 by 89.4 um die
+(from 156.9 by 79.7 um) and 50.0% utilization by the project's measure.
+The top's grid is drawn for the smaller engine and has not been redrawn.
 
 Search stages
 -------------
@@ -752,7 +791,8 @@ What still holds from this:
   unit's bench is 6 cycles.
 - The only bound we can prove today is the serial one. In every cycle some
   stage takes a step or a latency is running, so a search ends within
-  (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 cycles, 410 at 64 records a layer.
+  (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 + d cycles, 410 at 64 records a
+  layer without a drain.
 
 Scoring near the extrapolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
