@@ -281,8 +281,8 @@ package tsu_model_pkg;
     endfunction
 
     // Four places of open clusters and a store of four held-back records. A hit that joins no open
-    // cluster is lost when the clusters open after the previous hit, with the held-back records
-    // beyond the store, fill the four places.
+    // cluster is lost when the clusters that stay open, with the held-back records beyond the store,
+    // fill the four places.
     function void cluster(tsu_config cfg);
       truncated = 0;
       cluster_lost = 0;
@@ -296,7 +296,6 @@ package tsu_model_pkg;
           int phi = int'(word[12:0]);
           int z = int'(word[24:13]);
           int tot = int'(word[28:25]);
-          int open_before;
           int bound;
           int held;
           int joined [$];
@@ -304,7 +303,6 @@ package tsu_model_pkg;
           if (word[31] || tot < cfg.tot_threshold())
             continue;
           hit_count[layer]++;
-          open_before = open.size();
 
           // clusters that this column closes
           for (int position = open.size() - 1; position >= 0; position--)
@@ -314,6 +312,8 @@ package tsu_model_pkg;
             end
 
           // records held back behind the clusters that stay open
+          foreach (closing[position])
+            closed.push_back(closing[position]);
           held = 0;
           if (open.size() > 0) begin
             bound = open[0].least_phi + open[0].last_phi;
@@ -324,8 +324,6 @@ package tsu_model_pkg;
               if (record_phi2(closed[position]) >= bound)
                 held++;
           end
-          foreach (closing[position])
-            closed.push_back(closing[position]);
 
           // join and merge
           foreach (open[position])
@@ -334,7 +332,7 @@ package tsu_model_pkg;
           if (joined.size() > 2)
             $fatal(1, "model: a hit joins %0d open clusters", joined.size());
           if (joined.size() == 0) begin
-            if (open_before + (held > STORE_DEPTH ? held - STORE_DEPTH : 0) >= PLACES) begin
+            if (open.size() + (held > STORE_DEPTH ? held - STORE_DEPTH : 0) >= PLACES) begin
               cluster_lost = 1;
             end else begin
               open_cluster_t fresh;
