@@ -140,12 +140,13 @@ module tsu_clusterer (
     end
 
     // KEY ORDER OF THE PLACES
-    // A closed place keeps its key, so only closed places are ranked here. Equal keys go by
-    // place index.
+    // A closed place keeps its key, and so does one that this hit closes, so only those are
+    // ranked here. Equal keys go by place index.
     logic [27:0]         key [PLACES];
     logic [PLACES - 1:0] ahead [PLACES];      // ahead[i][j]: place i goes before place j
     logic [PLACES - 1:0] phi2_below [PLACES]; // phi2_below[i][j]: phi2 of i below phi2 of j
     logic [PLACES - 1:0] first_closed;
+    logic [PLACES - 1:0] closing;            // closed, or closed by this cycle's hit
 
     logic [PAIRS - 1:0] pair_phi2_below;     // the lower place's phi2 lies below the other's
     logic [PAIRS - 1:0] pair_phi2_equal;
@@ -175,9 +176,12 @@ module tsu_clusterer (
             end
         end
         for (int i = 0; i < PLACES; i++) begin
-            first_closed[i] = dead[i];
+            closing[i] = dead[i] | dying[i];
+        end
+        for (int i = 0; i < PLACES; i++) begin
+            first_closed[i] = closing[i];
             for (int j = 0; j < PLACES; j++) begin
-                if (j != i && dead[j] && !ahead[i][j]) begin
+                if (j != i && closing[j] && !ahead[i][j]) begin
                     first_closed[i] = 1'b0;
                 end
             end
@@ -225,7 +229,7 @@ module tsu_clusterer (
         end
     end
 
-    assign have_closed = dead != '0;
+    assign have_closed = closing != '0;
     assign have_head = stored != '0;
     assign closed_first = have_closed & candidate_first;
     assign write_closed = closed_first & closed_clear;
@@ -249,8 +253,7 @@ module tsu_clusterer (
     );
 
     // PLACE FOR A NEW CLUSTER
-    // A place that a closing cluster leaves in this cycle is free for the hit, but one that
-    // this hit closes is not.
+    // A place whose closed cluster leaves in this cycle is free for the hit.
     logic [PLACES - 1:0] free;
     logic [PLACES - 1:0] allocate;
     logic                need_place;
