@@ -1017,7 +1017,7 @@
   // Two clusters that one hit merges, in every order within the columns. In column 100 the hits at z 50
   // and 52 open two clusters and the hit at 51 between them merges them. Across columns, a cluster
   // from column 99 at z 50 and one from column 100 at z 54 grow towards each other and the hit at z 52 in
-  // column 102 merges them. A single hit in column 90 holds the first place until column 99 closes it,
+  // column 102 merges them. A single hit in column 98 holds the first place until column 100 closes it,
   // so the younger cluster takes the lower place and the merge must keep the older one's least phi.
   task automatic merging_clusters();
     for (int order = 0; order < 6; order++) begin
@@ -1032,7 +1032,7 @@
         rows[(step + 1) % 3] = row;
       end
       for (int layer = 0; layer < 4; layer++) begin
-        crossing.add_word(layer, make_hit(90, 500, 15));
+        crossing.add_word(layer, make_hit(98, 500, 15));
         crossing.add_word(layer, make_hit(99, 50, 15));
         crossing.add_word(layer, make_hit(100, order[0] ? 54 : 50, 15));
         crossing.add_word(layer, make_hit(100, order[0] ? 50 : 54, 15));
@@ -1044,7 +1044,7 @@
       end
       send(crossing);
       for (int layer = 0; layer < 4; layer++)
-        if (crossing.lists[layer].size() != 3 || crossing.lists[layer][0] !== {1'b0, 13'd1000, 14'd180}
+        if (crossing.lists[layer].size() != 3 || crossing.lists[layer][0] !== {1'b0, 13'd1000, 14'd196}
             || crossing.lists[layer][1] !== {1'b1, 13'd104, 14'd201} || crossing.lists[layer][2] !== {1'b1, 13'd102, 14'd400})
           fail($sformatf("review: merging clusters in order %0d give %0d records on layer %0d", order,
                          crossing.lists[layer].size(), layer + 1));
@@ -1789,51 +1789,61 @@
     end
   endtask
 
-  // A long cluster on every layer with up to two single hits a column beside it, at rows that keep the
-  // singles of neighbouring columns apart, some of them two pixels high, in a random order within each
-  // column. The singles in the later half of the span are held back, equal phi2 meets different z2, and
-  // all four places and the store fill; some crossings end with records held back and some close them
-  // first with a hit further on.
+  // A long cluster with up to two single hits a column beside it, at rows that keep the singles of
+  // neighbouring columns apart, some of them two pixels high, in a random order within each column, the
+  // same on every layer. The singles in the later half of the span are held back, equal phi2 meets
+  // different z2, and all four places and the store fill; some crossings end with records held back and
+  // some close them first with a hit further on. Under the configuration of held_back_config every
+  // record seeds from its copies on the other layers, so a record that is wrong or out of order in any
+  // list loses or moves a seed.
   function automatic tsu_crossing held_back_crossing();
     tsu_crossing crossing = new();
-    for (int layer = 0; layer < 4; layer++) begin
-      logic [31:0] words [$];
-      int first;
-      int span;
-      int row;
-      first = random.range(100, 7000);
-      span = random.range(6, 13);
-      row = random.range(100, 3900);
-      for (int column = first; column < first + span; column++) begin
-        logic [31:0] hits [$];
-        int singles;
-        singles = random.range(0, 1) + (random.chance(20) ? 1 : 0);
-        hits.push_back(make_hit(column, row, 15));
-        for (int k = 0; k < singles; k++) begin
-          int z;
-          z = row + 10 * (column % 2 + 1) + 20 * k;
-          hits.push_back(make_hit(column, z, 15));
-          if (random.chance(30))
-            hits.push_back(make_hit(column, z + 1, 15));
-        end
-        for (int index = hits.size() - 1; index > 0; index--) begin
-          int pick;
-          logic [31:0] word;
-          pick = random.range(0, index);
-          word = hits[index];
-          hits[index] = hits[pick];
-          hits[pick] = word;
-        end
-        foreach (hits[index])
-          words.push_back(hits[index]);
+    logic [31:0] words [$];
+    int first;
+    int span;
+    int row;
+    first = random.range(100, 7000);
+    span = random.range(6, 13);
+    row = random.range(1100, 2900);
+    for (int column = first; column < first + span; column++) begin
+      logic [31:0] hits [$];
+      int singles;
+      singles = random.range(0, 1) + (random.chance(20) ? 1 : 0);
+      hits.push_back(make_hit(column, row, 15));
+      for (int k = 0; k < singles; k++) begin
+        int z;
+        z = row + 10 * (column % 2 + 1) + 20 * k;
+        hits.push_back(make_hit(column, z, 15));
+        if (random.chance(30))
+          hits.push_back(make_hit(column, z + 1, 15));
       end
-      if (random.chance(50))
-        words.push_back(make_hit(first + span + random.range(1, 4), random.range(0, 4095), 15));
+      for (int index = hits.size() - 1; index > 0; index--) begin
+        int pick;
+        logic [31:0] word;
+        pick = random.range(0, index);
+        word = hits[index];
+        hits[index] = hits[pick];
+        hits[pick] = word;
+      end
+      foreach (hits[index])
+        words.push_back(hits[index]);
+    end
+    if (random.chance(50))
+      words.push_back(make_hit(first + span + random.range(1, 4), random.range(1100, 2900), 15));
+    for (int layer = 0; layer < 4; layer++)
       foreach (words[index])
         crossing.add_word(layer, words[index]);
-    end
     return crossing;
   endfunction
+
+  // Exact phi2 windows, ratios of 0 and z windows of 0, so a layer-1 record pairs only with the records
+  // of the other layers that have its phi2 and z2, and the beam-line window takes every z2 from 2049 to
+  // 6143.
+  task automatic held_back_config();
+    tsu_config cfg = new();
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    load_config(cfg);
+  endtask
 
   task automatic test_random();
     tsu_config cfg = new();
@@ -1848,8 +1858,14 @@
       $display("random: round %0d, %0d seeds and %0d dropped crossings so far", round, seeds_seen, dropped_seen);
     end
     ready_percent = 100;
-    for (int k = 0; k < 32; k++)
-      send(held_back_crossing());
+    held_back_config();
+    for (int k = 0; k < 32; k++) begin
+      tsu_crossing crossing = held_back_crossing();
+      send(crossing);
+      if (!crossing.truncated && crossing.seed_count() != crossing.lists[0].size())
+        fail($sformatf("random: a held-back crossing gives %0d seeds for %0d records", crossing.seed_count(),
+                       crossing.lists[0].size()));
+    end
     wait_drained();
     check_counters("random", 0);
   endtask
