@@ -1836,6 +1836,51 @@
     return crossing;
   endfunction
 
+  // A long cluster and two waves of three short clusters beside it, at rows 15 apart, each over one to
+  // three columns from a random start, in a random order within each column and the same on every layer.
+  // All four places fill in turn and their clusters close in every order of phi2 and z2.
+  function automatic tsu_crossing four_cluster_crossing();
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    int first;
+    int row;
+    int start [7];
+    int stop [7];
+    first = random.range(100, 7000);
+    row = random.range(1100, 2800);
+    start[0] = first;
+    stop[0] = first + random.range(2, 9);
+    for (int k = 1; k < 7; k++) begin
+      start[k] = first + random.range(0, 2) + (k > 3 ? 4 : 0);
+      stop[k] = start[k] + random.range(0, 2);
+    end
+    for (int column = first; column <= first + 9; column++) begin
+      logic [31:0] hits [$];
+      for (int k = 0; k < 7; k++)
+        if (column >= start[k] && column <= stop[k]) begin
+          hits.push_back(make_hit(column, row + 15 * (k > 3 ? k - 3 : k), 15));
+          if (random.chance(25))
+            hits.push_back(make_hit(column, row + 15 * (k > 3 ? k - 3 : k) + 1, 15));
+        end
+      for (int index = hits.size() - 1; index > 0; index--) begin
+        int pick;
+        logic [31:0] word;
+        pick = random.range(0, index);
+        word = hits[index];
+        hits[index] = hits[pick];
+        hits[pick] = word;
+      end
+      foreach (hits[index])
+        words.push_back(hits[index]);
+    end
+    if (words.size() == 0 || random.chance(50))
+      words.push_back(make_hit(first + 12, random.range(1100, 2900), 15));
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
   // Exact phi2 windows, ratios of 0 and z windows of 0, so a layer-1 record pairs only with the records
   // of the other layers that have its phi2 and z2, and the beam-line window takes every z2 from 2049 to
   // 6143.
@@ -1859,8 +1904,8 @@
     end
     ready_percent = 100;
     held_back_config();
-    for (int k = 0; k < 32; k++) begin
-      tsu_crossing crossing = held_back_crossing();
+    for (int k = 0; k < 64; k++) begin
+      tsu_crossing crossing = k % 2 == 0 ? held_back_crossing() : four_cluster_crossing();
       send(crossing);
       if (!crossing.truncated && crossing.seed_count() != crossing.lists[0].size())
         fail($sformatf("random: a held-back crossing gives %0d seeds for %0d records", crossing.seed_count(),
