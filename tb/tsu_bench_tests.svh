@@ -1793,7 +1793,9 @@
   // neighbouring columns apart, some of them two pixels high, in a random order within each column, the
   // same on every layer. The singles in the later half of the span are held back, equal phi2 meets
   // different z2, and all four places and the store fill; some crossings end with records held back and
-  // some close them first with a hit further on. Under the configuration of held_back_config every
+  // some close them first with a hit further on. Up to three single hits in the column before hold the
+  // lower places while the long cluster opens, so that it lands in any place and the singles beside it
+  // take places below and above it. Under the configuration of held_back_config every
   // record seeds from its copies on the other layers, so a record that is wrong or out of order in any
   // list loses or moves a seed.
   function automatic tsu_crossing held_back_crossing();
@@ -1804,7 +1806,9 @@
     int row;
     first = random.range(100, 7000);
     span = random.range(6, 13);
-    row = random.range(1100, 2900);
+    row = random.range(1100, 2700);
+    for (int k = random.range(0, 3); k > 0; k--)
+      words.push_back(make_hit(first - 1, row + 190 + 10 * k, 15));
     for (int column = first; column < first + span; column++) begin
       logic [31:0] hits [$];
       int singles;
