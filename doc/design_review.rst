@@ -32,8 +32,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - A head scores at most ``WINDOW_CAP`` = 8 records and the history holds
        8. An over-full window sets ``truncated``. The bound becomes
        N1 + N2 + 2 caps + latencies.
-     - The co-located crossing and the jet as directed testbench cases under
-       the per-crossing bound assertion. The bound's derivation, see DR-11.
+     - The co-located crossing, at the density that four open clusters
+       allow (DR-22), and the jet as directed testbench cases under the
+       per-crossing bound assertion. The bound's derivation, see DR-11.
      - fixed in the design (run ``dr1_dense`` passes)
    * - DR-2
      - 22 hits a layer, keys 5,000 and 6,000, stage-2 half-width 300, the
@@ -210,16 +211,20 @@ at the edge of the requirements, and low when only a margin is wrong.
        replace two two-pixel clusters. A layer-1 split can give two seeds of
        one track.
      - low
-     - Several open clusters per layer, merged when a hit joins them, and a
-       small ordered store that writes records in ``phi2`` order. The design
-       was specified, modelled and built on a branch with four places and a
-       six-record store, and reviewed (DR-17 to DR-20). It is not taken at
-       this revision: the engine grew from 25,561 to 43,779 synthesized cells,
-       and the store's drain put a ``dr1_dense`` crossing 2 cycles over the
-       bound.
-     - These four hits as a directed case, expecting the four records that
-       the present rule gives.
-     - open (run ``review`` shows the four records)
+     - Four places of open clusters per layer, merged when a hit joins two,
+       a four-record store sorted by key, and write-out of the least closed
+       record below the bound of every open cluster (the Spoleto-TSU plan,
+       section Clusterer). The engine grows from 30,946 to 41,287 synthesized
+       cells, about 2,600 a clusterer against an aim of 1,500, and its
+       placed die from 156.9 by 79.7 to 176.1 by 89.4 um.
+     - These four hits in all four orders within their columns, expecting two
+       two-pixel records on every layer. Two clusters merged by one hit, in
+       six orders. 16 random crossings with shared columns, each in four more
+       column orders, expecting the same records and seeds. That check failed
+       on the one-cluster rule (63 of 64 orders changed). 64 crossings of
+       long and short clusters in run ``random`` in which every record
+       seeds.
+     - fixed in the design (run ``review`` passes)
    * - DR-15
      - A lane word, ``crossing_valid`` or AHB transfer presented in the first
        cycle after a reset's release reached logic still held by the
@@ -258,9 +263,17 @@ at the edge of the requirements, and low when only a margin is wrong.
        2N + 47 and redo the lateness chain. Keeping 7 cycles for broadcast
        stages then needs 7 more words in each lane FIFO. With 27 cycles the
        cap derivation gives 6, so a cap of 7 rests on the bound assertion.
-     - To be added: the DR-11 crossing with its last lane ending on the
-       layer above (h = 6), under the bound assertion.
-     - open
+     - The late-doublet crossing of DR-11 with layer 4 ending on four single
+       hits in one column, with layers 3 and 4 ending on DR-19's long cluster
+       (p = 8) and with layer 1 ending on four single hits, in run
+       ``review`` under the bound assertion.
+     - fixed in the specification: the first latency row is 6 + d with
+       d = max(0, p - 2) <= 6, the estimate is 2N + 46, the lateness bound
+       141 cycles, and the interface gives 2N + 40 + d. The requirement of
+       2N + 40 rests on the assertion, which holds on every crossing: the
+       drain cases take 152 to 155 cycles against 168, and the smallest
+       margin over the twelve runs is 7 cycles, on a crossing of nine
+       records a layer with a long drain
    * - DR-18
      - With ``WINDOW_CAP`` at 7, a queue of depth 6 is one entry short of the
        cap. By the plan's rule of two cycles for each missing entry on each
@@ -272,7 +285,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        drain leaves the bound.
      - None at depth 8. A depth-6 build would need the DR-17 case under the
        bound assertion.
-     - open
+     - fixed in the specification: 2N + 44, or 2N + 50 with the drain, so
+       depth 8 is the least that fits
    * - DR-19
      - A cluster at z 50 with a hit in every column from phi 100, beside
        single hits at z 1000 and 1010 in alternate columns (two words a
@@ -291,9 +305,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        plan should state that a cluster open over k columns beside a line of
        single hits holds back about k / 2 records, and that loss starts at a
        span of 15 columns.
-     - To be added: this layer ending at phi 109 and at phi 114, against the
-       reference model, expecting the lost records and ``truncated``.
-     - open
+     - This layer ending at phi 109, 112 and 114 on every layer against the
+       reference model, expecting every record at 109 and 112 and the lost
+       hit and ``truncated`` at 114.
+     - fixed in the design: the open clusters are written from their places
+       in key order with the store, no record is lost from the store, and a
+       hit is lost only by the place rule, which the interface states with
+       its occupancies. Loss starts at column 114 (run ``review`` passes)
    * - DR-20
      - The limits of the clusterer do not say whether a word whose ``tot`` is
        below ``TOT_THRESHOLD`` is a hit. Take a cluster at z 50 from phi 96
@@ -305,8 +323,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - State that such a word is a word without a hit, so that only steps 1
        and 4 apply to it and c does not move.
-     - To be added: this case against the reference model.
-     - open
+     - This case on every layer against the reference model, expecting the
+       records 197, 198 and 212 in that order.
+     - fixed in the design (run ``review`` passes)
    * - DR-21
      - Engines 0 to 7 have each sent the first seed of crossings 40 to 47
        when ``rst_n`` falls. The core reset ends all eight without a
@@ -338,9 +357,12 @@ at the edge of the requirements, and low when only a margin is wrong.
        hits in 32 columns at two z values, keys 2c over a span of 62. Stage
        2's skip bound moves only with the keys, so the 218-cycle mechanism
        stays. The original lists stay on the search unit's own bench.
-     - To be added: the rewritten cases under the bound assertion, and run
-       ``dr1_dense`` read again against its new records.
-     - open
+     - DR-1's case as 64 single hits a layer in 32 columns at two z values,
+       and the 64 hits in one column kept once, expecting four records a layer
+       and ``truncated``, in run ``dr1_dense`` under the bound assertion.
+     - fixed in the design for DR-1's case (run ``dr1_dense`` passes). The
+       plan's 218-cycle case is rewritten in the plan at the reachable
+       density, but the testbench does not carry it
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -181,15 +181,15 @@ Limits
    A layer holds at most 64 records per crossing. The 64 first in list order
    are kept, the others are dropped and the crossing is marked truncated.
 
-   A hit that joins no open cluster is lost when n + max(0, h - 4) >= 4. Here n is
-   the number of clusters that stay open after step 1, and h is the number
-   of records of clusters closed at this or earlier hits whose ``phi2`` is
-   at least the least value of least phi plus last phi over those n
-   clusters (h is 0 when n is 0). A lost hit opens and joins
-   nothing, and the crossing is marked truncated. Loss therefore starts
-   with four clusters open at once, or with fewer open and more than four
-   records held back behind an open cluster (the Spoleto-TSU plan, section
-   Clusterer, gives the occupancies).
+   A hit that joins no open cluster is lost when n + max(0, h - 4) >= 4. Here
+   n is the number of clusters that stay open after step 1, and h is the
+   number of records of clusters closed at this or earlier hits whose
+   ``phi2`` is at least the least value of least phi plus last phi over those
+   n clusters (h is 0 when n is 0). A lost hit opens and joins nothing, and
+   the crossing is marked truncated. Loss therefore starts with four clusters
+   open at once, or with fewer open and more than four records held back
+   behind an open cluster (the Spoleto-TSU plan, section Clusterer, gives the
+   occupancies).
 
 Seeds
 -----

@@ -338,18 +338,18 @@ RTL with the constants changed, and are not specified.
      - 30,946
    * - engine with four order-free clusterers
      - 9,188
-     - 41,805
+     - 41,287
 
-The engine grows by 10,859 cells, about 2,700 a clusterer, against an aim
+The engine grows by 10,341 cells, about 2,600 a clusterer, against an aim
 of 1,500. Most of it is the places' fields with their update muxes, the key
 order of the places (six compares of 28 bits) and the store's insertion
-compares and shifts. The clusterer's worst path after synthesis runs from a
-place's ``phi2`` through the key order, the choice of the place that
-leaves, the free place and the merged bounds to ``z_low``, at -152 ps
-before repair. After placement the clusterer's worst path runs from the
-boundary register's z into a place's ``z2`` at +52 ps, and the engine's
-worst, +34.2 ps, lies in stage 1. The engine's placement, with
-the floorplan sized from this netlist at 52%, gives a 176.3 by 89.4 um die
+compares and shifts. The engine's worst path after synthesis runs from the
+boundary register's phi through the column step, the choice of the place
+that leaves, the free place and the merged bounds to a place's ``z_high``,
+at -153 ps before repair. After placement the clusterer's worst path, from
+the boundary register into a place's ``phi2``, has +49.0 ps, and the
+engine's worst, +17.6 ps, lies in stage 3. The engine's placement, with
+the floorplan sized from this netlist at 52%, gives a 176.1 by 89.4 um die
 (from 156.9 by 79.7 um) and 50.0% utilization by the project's measure.
 The top's grid is drawn for the smaller engine and has not been redrawn.
 

@@ -182,15 +182,17 @@ column names the row of the Spoleto-TSU design review that the run covers.
        lateness stays within 116 cycles, and the throughput figure
      - DR-6 (lateness), DR-12
    * - ``dr1_dense``
-     - 64 hits a layer in one column with z 30 pixels apart, and jets of 20
+     - 64 single hits a layer in 32 columns two apart at two z values, once
+       64 hits a layer in one column with z 30 pixels apart, and jets of 20
        tracks within 40 columns after 44 spread hits, on the same and on
        different engines; four crossings with 66 to 78 clusters on one
        layer, some of them grown downwards in z; 64 scored-window crossings
        in four configurations and 16 close-key crossings (below)
-     - every word and the counters, list truncation in the model, at least
+     - every word and the counters, list truncation in the model, four
+       records a layer and ``truncated`` for the hits in one column, at least
        300 seeds from the scored windows, seven seeds from each close-key
        crossing, with the search-bound assertion of the RTL active
-     - DR-1
+     - DR-1, DR-22
    * - ``dr2_sparse``
      - 40 crossings of 22 clean tracks, keys 5,000 and 6,000, the first with
        its layer-3 record at 5,100, stage-2 half-width 300, and in each a hit
@@ -233,19 +235,21 @@ column names the row of the Spoleto-TSU design review that the run covers.
        limits and the windows
      - DR-8
    * - ``review``
-     - the late doublet burst; eight rotations of the output pattern; the
+     - the late doublet burst, and the same with the drains of DR-17; eight
+       rotations of the output pattern; the
        stage-3 window beyond the cap, the jump index cases below, two
        windows with one record more than the cap inside the scoring window,
        a stage-3 history loss and a stage-2 count at the cap at the head;
-       two particles in the same
-       columns; two clusters that overlap in phi; 16 crossings with shared
+       two particles in the same columns in four orders; two clusters that
+       overlap in phi; two merges in six orders; 16 crossings with shared
        columns, each sent again in four random hit orders within its columns;
+       DR-19's long cluster and DR-20's word below the threshold;
        for each lane in turn a crossing of 64 words on that lane and one or
        two on the others while its FIFO is full
      - every word or dropped word, the counters, no drop in the output
        pattern, the window-loss mark on the last or empty word and in
        ``ENGINE_WINDOW_LOSS``, and the hit-order cases below
-     - DR-11 to DR-14, DR-16
+     - DR-11 to DR-14, DR-16, DR-17, DR-19, DR-20
    * - ``resets``
      - both resets at their least length from the start state; each reset
        alone and both together in mid-traffic; a crossing and an AHB access in
@@ -276,9 +280,15 @@ column names the row of the Spoleto-TSU design review that the run covers.
    * - ``random``
      - three random configurations within the stated ranges, mostly near the
        track geometry, with random traffic (empty, 64-hit and mixed crossings,
-       slopes, cluster widths) and ``seed_ready`` high 60 to 100% of the time
-     - every word or dropped word and the counters
-     -
+       slopes, cluster widths) and ``seed_ready`` high 60 to 100% of the time;
+       then 64 clusterer crossings, eight to each engine, the same on every
+       layer, in random orders within the columns: a long cluster of 6 to
+       13 columns with up to two single hits a column beside it, or a long
+       cluster with two waves of three short clusters beside it, under
+       exact ``phi2`` windows and z windows of 0
+     - every word or dropped word and the counters, and one seed for every
+       record of a clusterer crossing that is not truncated
+     - DR-14, DR-19
 
 The scored-window crossings of ``dr1_dense`` come in four rounds of 16, one
 every 64 cycles:
@@ -306,12 +316,12 @@ the layer-4 hits inside its window. A layer-4 hit five columns on, at the
 z of the second hit, lies outside the window but within the residual limit
 of 15, so the second hit of a pair must give no seed.
 
-The four directed crossings that are given hit by hit are kept in
-``tests/cases/`` (layer, phi, z and ``tot`` in hex, one hit a line).
+The window beyond the cap is given hit by hit in ``tests/cases/`` (layer,
+phi, z and ``tot`` in hex, one hit a line). The clusterer cases are built
+in the testbench.
 
-The review cases of DR-13 and DR-14 assert what the interface
-specification of this revision says, and print a line with ``MISS`` for the
-fixed behaviour that it does not yet give:
+The review cases of DR-13 and DR-14 and of the clusterer assert what the
+interface specification of this revision says:
 
 - The window beyond the cap (key 1000, extrapolation 1080, eight layer-4
   records from 910 to 980 and the match at 1080) must give exactly one seed
@@ -348,32 +358,64 @@ fixed behaviour that it does not yet give:
   at the cap when it reaches the head and its first new record ends it with
   loss.
 - Each of the last two crossings is sent eight times, once to every engine.
+- DR-14's two particles cross columns 100 and 101 at z 50 and 200, and
+  again at z 2000 and 2150, where they seed. In each of the four orders
+  within the two columns every layer must give exactly two two-pixel
+  records (``phi2`` 201), and the seeds must not change.
 - The overlapping clusters span columns 100 to 102 at z 2048 and 2049 and
-  columns 101 to 103 at z 2058. Order-free clustering gives exactly the two
-  records (``phi2`` 202 and 204) on every layer, in every hit order. The
-  16 crossings with shared columns add a second hit to about one hit in
-  three, at z + 1, at the same pixel or 4 to 20 pixels away.
-- When the model gives those two records in every order, the run fails on
-  any crossing, not marked truncated, whose records or seed words change
-  with the order of hits within a column. Otherwise the rule of one open
-  cluster per layer is in force, and the run prints a miss with the number
-  of orders that changed. The design is held to the model's words in every
-  order either way.
+  columns 101 to 103 at z 2058. Every layer must give exactly the two
+  records (``phi2`` 202 and 204) in four hit orders.
+- Two merges, in six orders. In column 200 the hits at z 50 and 52 open
+  two clusters that the hit at 51 merges. Across columns, clusters from
+  column 99 at z 50 and from column 100 at z 54 grow towards each other
+  and the hit at z 52 in column 102 merges them. A single hit in column 98
+  holds the first place until column 100 closes it, so the younger cluster
+  takes the lower place, and the merged record must keep the older one's
+  least phi (``phi2`` 201).
+- The permutation check takes 16 physics crossings that add a second hit
+  to about one hit in three, at z + 1, at the same pixel or 4 to 20 pixels
+  away, and sends each again in four random orders within its columns. The
+  run fails on any crossing, not marked truncated, whose records or seed
+  words change with the order. The design is held to the model's words in
+  every order. On a copy of the repository with the model and clusterer of
+  the one-cluster rule, the check failed with 63 of 64 orders changed, and
+  the DR-14 and merge cases failed as well.
+- DR-17's drains: the late-doublet crossing with layer 4 ending on four
+  single hits in one column, with layers 3 and 4 ending on DR-19's long
+  cluster through column 912 (eight records left at the last word), and
+  with layer 1 ending on four single hits, each sent twice under the bound
+  assertion.
+- DR-19's long cluster (z 50 in every column from 100, a single hit at z
+  1000 or 1010 after it in each column) ends at column 109, 112 and 114 on
+  every layer. The model must keep all 11 and 14 records of the first two
+  and lose a hit, with ``truncated``, in the third.
+- DR-20: a cluster at z 50 over columns 96 to 101, a single hit at z 1000 in
+  column 99, a word below ``TOT_THRESHOLD`` in column 105 and a hit in
+  column 106 must give the records 197, 198 and 212 in that order.
 
 Results
 -------
 
 These are the results of this testbench on the RTL of this revision (the
-round-robin merge tree and the extension window of DR-13 with its forward
-jump, with one open cluster per layer), built with Verilator 5.046 by the
-sign-off's ``bench`` check (run folder ``build/so_engine_tests``) and run
-from the repository root with ``+period_ns=1.134``. Only ``review`` and
-``random`` changed with the jump and the new cases. The other ten runs
-give exactly the figures of the revision without the jump.
+round-robin merge tree, the extension window of DR-13 with its forward
+jump, and the order-free clusterer), built with Verilator 5.046 by the
+sign-off's ``bench`` check (run folder ``build/d14_function``) and run
+from the repository root with ``+period_ns=1.134``. With the order-free
+clusterer ``dr1_dense``, ``review`` and ``random`` changed. The other
+nine runs give exactly the figures of the one-cluster rule.
 
-The simulator ran the twelve runs from ``tb/files.f`` on the revision
-without the jump and gave the same crossings, words, seeds, drops and cycle
-counts in every run. It has not been run on this revision.
+The simulator named in the tools notes ran the twelve runs from
+``tb/files.f`` on the revision without the jump and gave the same
+crossings, words, seeds, drops and cycle counts in every run. It has not
+been run on this revision.
+
+The margin of the search-bound assertion was read on a copy of this RTL
+that prints the bound and the search time of every search, with the
+testbench of 17f430e (32 clusterer crossings in ``random``). The smallest
+margin over the twelve runs is 7 cycles, on a held-back crossing of
+``random`` with nine records a layer and a long drain (51 of 58 cycles).
+Of the crossings at N = 64 the late-doublet crossing of DR-11 is closest,
+153 cycles against 168, and its drain variants take 152 to 155 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -392,10 +434,10 @@ counts in every run. It has not been run on this revision.
        cycles, ``LANE_WAITED`` 0, up to 4 crossings open at once
    * - ``dr1_dense``
      - pass
-     - 30,844
-     - 133
-     - 416 seeds from the scored windows, 74 truncated crossings, 70 with
-       window loss, largest lateness 145 cycles, no drop
+     - 30,911
+     - 134
+     - 416 seeds from the scored windows, 75 truncated crossings, 70 with
+       window loss, largest lateness 187 cycles, no drop
    * - ``dr2_sparse``
      - pass
      - 8,805
@@ -430,14 +472,17 @@ counts in every run. It has not been run on this revision.
        z-window edges
    * - ``review``
      - pass
-     - 57,888
-     - 490
+     - 60,865
+     - 512
      - the output pattern at 22.00 cycles per crossing sustained with no
        drop; the window beyond the cap and both jump index cases give their
        seeds without loss; both full windows, the history loss, the cap at
-       the head and the nine held caps marked and counted (28 crossings with
-       window loss); a miss printed for hit order (63 of 64 orders changed
-       records or seeds); 20 crossings dropped around each lane's overload
+       the head and the nine held caps marked and counted (31 crossings with
+       window loss); two two-pixel records a layer from DR-14's particles
+       and the overlapping clusters, and both merges, in every order; no
+       hit order changed a record or seed; the long cluster keeps 11 and 14
+       records and loses a hit at column 114; 20 crossings dropped around
+       each lane's overload
    * - ``resets``
      - pass
      - 76,262
@@ -453,13 +498,14 @@ counts in every run. It has not been run on this revision.
      - core register accesses take up to 8 wait states
    * - ``random``
      - pass
-     - 18,964
-     - 240
-     - 300 seeds (64, 231 and 5 in the three rounds), 14 truncated
-       crossings, no drop
+     - 24,777
+     - 304
+     - 831 seeds (64, 231 and 5 in the three rounds, 531 from the 64
+       clusterer crossings), 19 truncated crossings (5 of the clusterer
+       crossings by the place rule), no drop
 
 The sign-off's ``bench`` check passed all twelve runs. Together they ran
-for 27 seconds of wall time, 4.5 of them in ``review``.
+for 43 seconds of wall time, against the check's guide of 40 seconds.
 
 The output pattern keeps pace with no drop and a steady closing latency, but
 the engine that takes every 64-track crossing is never idle. Each such
@@ -472,11 +518,6 @@ and are not counted. The earlier form of the figure, counted from each
 part's first crossing with the span of each engine's first crossing
 included, read 22.10 on the same RTL.
 
-We also ran the same testbench on this revision merged with the order-free
-clusterer of DR-14, which this revision does not take. All twelve runs
-passed, the overlapping clusters gave their two records on every layer in
-every order, and no hit order changed a record or a seed, so the assertion
-of the last hit-order case was armed and held.
 
 Mutation and coverage
 ---------------------
@@ -669,6 +710,105 @@ The survivors that remain have no test, for these reasons:
        are ignored and ``drained`` does not use ``finished``, so only power
        changes.
 
+Order-free clusterer draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``mutants`` check draws from every module with the default draw,
+so the clusterer's mutants each sit in one lane of one engine. These draws
+ran on the order-free clusterer (run folder ``build/d14_function``, each
+run emptying the last). The engine's own draw and ``--seed 2`` were not
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit of the run
+     - testbench
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - 6985fd4
+     - the clusterer cases of ``review``
+     - 27 of 30
+     - 12 of 20 (fail)
+   * - 7a0f025
+     - with 32 crossings with held-back records in ``random``
+     - 27 of 30
+     - 13 of 20 (fail)
+   * - 17f430e
+     - the same crossings on every layer, every record seeding, after the
+       fix below
+     - 28 of 30
+     - 14 of 20
+   * - a731047
+     - 64 clusterer crossings, eight to each engine
+     - 28 of 30
+     - 14 of 20
+   * - 47602a0
+     - the long cluster opened behind up to three single hits
+     - 28 of 30
+     - 14 of 20
+
+The first draw left six clusterer mutants alive in the store's shifts, the
+key order of the places and the write test. They change a list's order,
+which the earlier crossings did not carry to a seed. The held-back
+crossings of ``random`` were then given the same hits on every layer under
+exact ``phi2`` windows, so that every record of a list seeds from its
+copies and a record out of order loses its seed. That version found a
+fault in the clusterer itself. A closed record was written while a record
+of equal or lower key closed at the same hit, because the places that a
+hit closes were neither candidates to leave nor bounds. They are now
+candidates, and the place-loss rule counts the clusters that stay open.
+The testbench and model changed with the specification, and the fault no
+longer shows.
+
+The survivors of the last draw in the new code, and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test shows it
+   * - bit 3 of ``pending`` taken as 0 in ``total`` (``tsu_clusterer.sv``)
+     - Equivalent. ``total`` feeds only ``close_count`` and
+       ``close_truncated``, which the buffer control reads with
+       ``close_valid``, and the close is taken only in a cycle with at most
+       two records pending, where bit 3 is 0.
+   * - ``move`` of store entry 3 taken on every insertion
+       (``shifted[2]`` held at 1, ``tsu_cluster_store.sv``)
+     - Equivalent. Entry 3 then takes entry 2 where it should keep its own
+       value only when the candidate lands behind entry 3, which needs a
+       full store without a pop, and the clusterer never inserts then.
+   * - ``goes_ahead[3]`` held at 1 after a pop (``tsu_cluster_store.sv``)
+     - Not equivalent, and not tested. It puts a candidate ahead of entry 3
+       when the store is full, writes its head and takes a candidate larger
+       than all four entries in the same cycle. That needs five held-back
+       records at once in the one lane of the one engine that is mutated,
+       which the clusterer crossings of ``random`` did not reach. It is a
+       listed miss.
+   * - the compare of one pair of places in the key order or the write test
+       (``phi2_below``, ``tsu_clusterer.sv``, two mutants)
+     - Not equivalent, and not tested. Each sits in one unrolled pair of
+       places of one lane of one engine, and shows only when those two
+       places hold a closed record and an open cluster with the order of
+       their ``phi2`` deciding the write. The same kind of mutant in another
+       pair was caught in one draw and survived in the next as the random
+       crossings changed, so the clusterer crossings reach such pairs only
+       by chance. They are listed misses. A directed case that puts a
+       held-back record and its long cluster in every pair of places on
+       every engine would answer them.
+   * - the test enable of one z-window clock gate held at 0
+       (``tsu_clock_gate.sv``)
+     - It shows only with ``scan_en`` high, which the testbench holds at 0.
+       The sign-off's rule for scan mode set it aside in the earlier draws,
+       but did not run in these, because the design is too large for its
+       analysis.
+
+The other two survivors of this draw, ``below_head`` of stage 1 and the
+capture of the AHB bridge registers, are argued in the tables above.
+Coverage reaches every line and branch of the clusterer and the store. The
+only code that no run reaches is still the two ``default`` arms of the
+read decoder in ``tsu_engine_config``.
+
 Scan
 ----
 
@@ -770,15 +910,32 @@ Misses and open points
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
-- The order-free clustering (DR-14) is not asserted at this revision,
-  because the interface specification does not yet give it. The ``review``
-  run prints a miss for it. The exact match beyond the cap (DR-13) is
-  asserted only where the forward jump reaches it. A window with seven
-  records between its first taken record and the bucket edge still loses
-  the match, flagged, as the interface specification allows. The hit-order
-  assertion arms itself when the model gives the
-  two records of the overlapping clusters in every order, so it rests on
-  the model being right in that one case.
+- The exact match beyond the cap (DR-13) is asserted only where the
+  forward jump reaches it. A window with seven records between its first
+  taken record and the bucket edge still loses the match, flagged, as the
+  interface specification allows.
+- The permutation check compares the model's records across orders and
+  holds the design to the model in each order, so a fault that the model
+  and the clusterer share would pass it. The directed DR-14, overlap and
+  merge cases fix their records by hand.
+- The place-loss rule is checked against the model on DR-1's hits in one
+  column, DR-19's layer ending at column 114 and the truncated clusterer
+  crossings of ``random``. Their lane words come back to back, so no run
+  sends a held-back record count at the store's limit together with gaps
+  between the words, which the rule says must not matter.
+- Three clusterer mutants of the last draw have no test: the store's
+  insertion behind a full store with a pop, and two compares of one pair of
+  places (see Order-free clusterer draws). The control draw passes at its
+  bar, 14 of 20, with no margin.
+- The clusterer was not checked by the gate-level runs, by equivalence or
+  by the simulator named in the tools notes at this revision.
+- ``LANE_WAITED`` is expected to be 0 up to a lateness of 116 cycles, the
+  figure of the bound without the clusterers' drain. With the longest drain
+  the derived figure is 110 cycles, so the ``workload`` run, whose largest
+  lateness is 116, now rests on its own drains being short.
+- The twelve runs take 43 seconds together in the sign-off's ``bench``
+  check, over its 40-second guide, mostly because of the clusterer cases
+  added to ``review`` and ``random``.
 - A dropped word is given to the oldest waiting crossing that it fits,
   first among those whose engine has closed its previous crossing. Where
   a lost number equals the number of another crossing in flight, as the
