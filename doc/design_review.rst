@@ -7,7 +7,9 @@ is a case that broke the plan, with the fix that followed or the reason there
 is none, and the test or run that must show it. Rows DR-1 to DR-10 come from
 the review of the first plan. Rows DR-11 to DR-16 come from the review of the
 revised plan. Rows DR-17 to DR-22 come from the review of the change to the
-output order, the extension stages and the clusterers.
+output order, the extension stages and the clusterers. Rows DR-27 to DR-34
+come from the review of the order-free clusterer's specification (its first
+revision), worked from the requirements and the changed plan alone.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -363,6 +365,88 @@ at the edge of the requirements, and low when only a margin is wrong.
      - fixed in the design for DR-1's case (run ``dr1_dense`` passes). The
        plan's 218-cycle case is rewritten in the plan at the reachable
        density, but the testbench does not carry it
+
+   * - DR-27
+     - The DR-19 layer ending at phi 112, then one hit at (200, 500), 26
+       hits. The interface's place-limit rule counts three clusters closed
+       by that hit and none held open, so the hit is kept. In the plan's
+       hardware the closing clusters still hold their places in that cycle
+       and the fourth holds a held-back record, so the hit is lost and the
+       layer truncated. A cycle model of the plan disagreed with the rule on
+       1,482 of 60,000 random dense layers.
+     - medium
+     - Measure the held-back records against every cluster open after the
+       previous hit, or let a place freed in a cycle take that cycle's hit.
+     - To be added: this layer against the reference model.
+     - open. The rule was changed after the review (clusters that the hit
+       closes now leave in its cycle); the case has not been run since
+   * - DR-28
+     - The drain count ``p`` leaves out clusters that the last hit itself
+       closes and records it releases. Hits (10,100), (10,200), (10,300) and
+       last (12,500) give p = 1 by the definition and four records to write,
+       so a checker of 2N + 40 + d flags a correct design.
+     - low
+     - Define p as the records still in places or in the store once the
+       last word is taken.
+     - To be added: this layer with the per-crossing bound check.
+     - open
+   * - DR-29
+     - The DR-11 crossing (64 records on layers 1 and 2) with layer 4 ending
+       on four single hits in one column takes 170 cycles by the plan's
+       estimate, and 174 with the DR-19 ending, against 168 from the
+       requirement's 2N + 40.
+     - medium
+     - Start the search when layers 1 and 2 and the number are in, and hold
+       the reads of stages 2 and 3 until their own list has closed. A drain
+       on layers 1 and 2 remains and must be stated as a miss if kept.
+     - To be added: both endings under the bound assertion.
+     - open. The bench's worst crossing at N = 64 takes 155 of 168 cycles,
+       but these endings are not in it
+   * - DR-30
+     - The queue-depth figures contradict the plan's own cost rule, and with
+       the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
+       rotation that the requirement leaves room for.
+     - medium
+     - Settle the cost rule, recompute depths 6 and 7, and state the lost
+       range or remove it with the fix of DR-29.
+     - None at depth 8.
+     - open
+   * - DR-31
+     - The size table and the scan chain figures were not updated for the
+       change: four places and a four-record store add about 1,150 flops.
+     - low
+     - Add the clusterer to the size table and resize the engine, the top
+       grid and the scan figures.
+     - Synthesis: 41,287 engine cells against 30,946 before.
+     - open
+   * - DR-32
+     - Hits (10,100), (10,200), (10,300), (10,400), then (500,100). All
+       four places still hold the clusters that the fifth hit closes, so the
+       hit is lost and the layer truncated with an empty store.
+     - medium
+     - Let a place written or moved in a cycle take that cycle's hit, or
+       state the limit and measure how often it occurs.
+     - To be added: this layer against the reference model.
+     - open. The change after the review that lets closing clusters leave in
+       the hit's cycle may remove it; not run
+   * - DR-33
+     - Hits (5,100), (5,200), (5,300), then (6,10), (6,12), (6,11) lose
+       (6,12) and give z2 = 21, while the order (6,10), (6,11), (6,12) loses
+       nothing and gives z2 = 22. Loss at the place limit depends on the hit
+       order within a column.
+     - low
+     - Test it and state it beside the order-free claim, which holds only
+       while no hit is lost.
+     - To be added.
+     - open
+   * - DR-34
+     - A ``TOT_THRESHOLD`` write that lands while a crossing is loading has
+       no stated outcome, and some crossing is always loading.
+     - low
+     - Sample the threshold at each crossing's first word, or state that
+       any mix may result.
+     - None.
+     - open
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the
