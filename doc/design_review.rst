@@ -10,8 +10,8 @@ revised plan. Rows DR-17 to DR-22 come from the review of the change to the
 output order, the extension stages and the clusterers. Rows DR-23 to DR-26
 come from the review of oldest-first merging, worked from the requirements
 and the changed plan alone. The cases that held there are listed after the
-table. Rows DR-27 to DR-34 belong to the order-free clusterer, which is not
-taken at this revision (commit 9f713ed). Rows DR-35 to DR-40 come from the
+table. Rows DR-27 to DR-34 come from the review of the order-free
+clusterer's specification (its first revision). Rows DR-35 to DR-40 come from the
 review of the left channel run on past the notch, worked in the same way.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
@@ -37,8 +37,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - A head scores at most ``WINDOW_CAP`` = 8 records and the history holds
        8. An over-full window sets ``truncated``. The bound becomes
        N1 + N2 + 2 caps + latencies.
-     - The co-located crossing and the jet as directed testbench cases under
-       the per-crossing bound assertion. The bound's derivation, see DR-11.
+     - The co-located crossing, at the density that four open clusters
+       allow (DR-22), and the jet as directed testbench cases under the
+       per-crossing bound assertion. The bound's derivation, see DR-11.
      - fixed in the design (run ``dr1_dense`` passes)
    * - DR-2
      - 22 hits a layer, keys 5,000 and 6,000, stage-2 half-width 300, the
@@ -225,16 +226,20 @@ at the edge of the requirements, and low when only a margin is wrong.
        replace two two-pixel clusters. A layer-1 split can give two seeds of
        one track.
      - low
-     - Several open clusters per layer, merged when a hit joins them, and a
-       small ordered store that writes records in ``phi2`` order. The design
-       was specified, modelled and built on a branch with four places and a
-       six-record store, and reviewed (DR-17 to DR-20). It is not taken at
-       this revision: the engine grew from 25,561 to 43,779 synthesized cells,
-       and the store's drain put a ``dr1_dense`` crossing 2 cycles over the
-       bound.
-     - These four hits as a directed case, expecting the four records that
-       the present rule gives.
-     - open (run ``review`` shows the four records)
+     - Four places of open clusters per layer, merged when a hit joins two,
+       a four-record store sorted by key, and write-out of the least closed
+       record below the bound of every open cluster (the Spoleto-TSU plan,
+       section Clusterer). The engine grows from 30,946 to 41,287 synthesized
+       cells, about 2,600 a clusterer against an aim of 1,500, and its
+       placed die from 156.9 by 79.7 to 176.1 by 89.4 um.
+     - These four hits in all four orders within their columns, expecting two
+       two-pixel records on every layer. Two clusters merged by one hit, in
+       six orders. 16 random crossings with shared columns, each in four more
+       column orders, expecting the same records and seeds. That check failed
+       on the one-cluster rule (63 of 64 orders changed). 64 crossings of
+       long and short clusters in run ``random`` in which every record
+       seeds.
+     - fixed in the design (run ``review`` passes)
    * - DR-15
      - A lane word, ``crossing_valid`` or AHB transfer presented in the first
        cycle after a reset's release reached logic still held by the
@@ -273,9 +278,17 @@ at the edge of the requirements, and low when only a margin is wrong.
        2N + 47 and redo the lateness chain. Keeping 7 cycles for broadcast
        stages then needs 7 more words in each lane FIFO. With 27 cycles the
        cap derivation gives 6, so a cap of 7 rests on the bound assertion.
-     - To be added: the DR-11 crossing with its last lane ending on the
-       layer above (h = 6), under the bound assertion.
-     - open
+     - The late-doublet crossing of DR-11 with layer 4 ending on four single
+       hits in one column, with layers 3 and 4 ending on DR-19's long cluster
+       (p = 8) and with layer 1 ending on four single hits, in run
+       ``review`` under the bound assertion.
+     - fixed in the specification: the first latency row is 6 + d with
+       d = max(0, p - 2) <= 6, the estimate is 2N + 46, the lateness bound
+       141 cycles, and the interface gives 2N + 40 + d. The requirement of
+       2N + 40 rests on the assertion, which holds on every crossing: the
+       drain cases take 152 to 155 cycles against 168, and the smallest
+       margin over the twelve runs is 7 cycles, on a crossing of nine
+       records a layer with a long drain
    * - DR-18
      - With ``WINDOW_CAP`` at 7, a queue of depth 6 is one entry short of the
        cap. By the plan's rule of two cycles for each missing entry on each
@@ -287,7 +300,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        drain leaves the bound.
      - None at depth 8. A depth-6 build would need the DR-17 case under the
        bound assertion.
-     - open
+     - fixed in the specification: 2N + 44, or 2N + 50 with the drain, so
+       depth 8 is the least that fits
    * - DR-19
      - A cluster at z 50 with a hit in every column from phi 100, beside
        single hits at z 1000 and 1010 in alternate columns (two words a
@@ -306,9 +320,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        plan should state that a cluster open over k columns beside a line of
        single hits holds back about k / 2 records, and that loss starts at a
        span of 15 columns.
-     - To be added: this layer ending at phi 109 and at phi 114, against the
-       reference model, expecting the lost records and ``truncated``.
-     - open
+     - This layer ending at phi 109, 112 and 114 on every layer against the
+       reference model, expecting every record at 109 and 112 and the lost
+       hit and ``truncated`` at 114.
+     - fixed in the design: the open clusters are written from their places
+       in key order with the store, no record is lost from the store, and a
+       hit is lost only by the place rule, which the interface states with
+       its occupancies. Loss starts at column 114 (run ``review`` passes)
    * - DR-20
      - The limits of the clusterer do not say whether a word whose ``tot`` is
        below ``TOT_THRESHOLD`` is a hit. Take a cluster at z 50 from phi 96
@@ -320,8 +338,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - State that such a word is a word without a hit, so that only steps 1
        and 4 apply to it and c does not move.
-     - To be added: this case against the reference model.
-     - open
+     - This case on every layer against the reference model, expecting the
+       records 197, 198 and 212 in that order.
+     - fixed in the design (run ``review`` passes)
    * - DR-21
      - Engines 0 to 7 have each sent the first seed of crossings 40 to 47
        when ``rst_n`` falls. The core reset ends all eight without a
@@ -353,8 +372,93 @@ at the edge of the requirements, and low when only a margin is wrong.
        hits in 32 columns at two z values, keys 2c over a span of 62. Stage
        2's skip bound moves only with the keys, so the 218-cycle mechanism
        stays. The original lists stay on the search unit's own bench.
-     - To be added: the rewritten cases under the bound assertion, and run
-       ``dr1_dense`` read again against its new records.
+     - DR-1's case as 64 single hits a layer in 32 columns at two z values,
+       and the 64 hits in one column kept once, expecting four records a layer
+       and ``truncated``, in run ``dr1_dense`` under the bound assertion.
+     - fixed in the design for DR-1's case (run ``dr1_dense`` passes). The
+       plan's 218-cycle case is rewritten in the plan at the reachable
+       density, but the testbench does not carry it
+
+   * - DR-27
+     - The DR-19 layer ending at phi 112, then one hit at (200, 500), 26
+       hits. The interface's place-limit rule counts three clusters closed
+       by that hit and none held open, so the hit is kept. In the plan's
+       hardware the closing clusters still hold their places in that cycle
+       and the fourth holds a held-back record, so the hit is lost and the
+       layer truncated. A cycle model of the plan disagreed with the rule on
+       1,482 of 60,000 random dense layers.
+     - medium
+     - Measure the held-back records against every cluster open after the
+       previous hit, or let a place freed in a cycle take that cycle's hit.
+     - To be added: this layer against the reference model.
+     - open. The rule was changed after the review (clusters that the hit
+       closes now leave in its cycle); the case has not been run since
+   * - DR-28
+     - The drain count ``p`` leaves out clusters that the last hit itself
+       closes and records it releases. Hits (10,100), (10,200), (10,300) and
+       last (12,500) give p = 1 by the definition and four records to write,
+       so a checker of 2N + 40 + d flags a correct design.
+     - low
+     - Define p as the records still in places or in the store once the
+       last word is taken.
+     - To be added: this layer with the per-crossing bound check.
+     - open
+   * - DR-29
+     - The DR-11 crossing (64 records on layers 1 and 2) with layer 4 ending
+       on four single hits in one column takes 170 cycles by the plan's
+       estimate, and 174 with the DR-19 ending, against 168 from the
+       requirement's 2N + 40.
+     - medium
+     - Start the search when layers 1 and 2 and the number are in, and hold
+       the reads of stages 2 and 3 until their own list has closed. A drain
+       on layers 1 and 2 remains and must be stated as a miss if kept.
+     - To be added: both endings under the bound assertion.
+     - open. The bench's worst crossing at N = 64 takes 155 of 168 cycles,
+       but these endings are not in it
+   * - DR-30
+     - The queue-depth figures contradict the plan's own cost rule, and with
+       the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
+       rotation that the requirement leaves room for.
+     - medium
+     - Settle the cost rule, recompute depths 6 and 7, and state the lost
+       range or remove it with the fix of DR-29.
+     - None at depth 8.
+     - open
+   * - DR-31
+     - The size table and the scan chain figures were not updated for the
+       change: four places and a four-record store add about 1,150 flops.
+     - low
+     - Add the clusterer to the size table and resize the engine, the top
+       grid and the scan figures.
+     - Synthesis: 41,287 engine cells against 30,946 before.
+     - open
+   * - DR-32
+     - Hits (10,100), (10,200), (10,300), (10,400), then (500,100). All
+       four places still hold the clusters that the fifth hit closes, so the
+       hit is lost and the layer truncated with an empty store.
+     - medium
+     - Let a place written or moved in a cycle take that cycle's hit, or
+       state the limit and measure how often it occurs.
+     - To be added: this layer against the reference model.
+     - open. The change after the review that lets closing clusters leave in
+       the hit's cycle may remove it; not run
+   * - DR-33
+     - Hits (5,100), (5,200), (5,300), then (6,10), (6,12), (6,11) lose
+       (6,12) and give z2 = 21, while the order (6,10), (6,11), (6,12) loses
+       nothing and gives z2 = 22. Loss at the place limit depends on the hit
+       order within a column.
+     - low
+     - Test it and state it beside the order-free claim, which holds only
+       while no hit is lost.
+     - To be added.
+     - open
+   * - DR-34
+     - A ``TOT_THRESHOLD`` write that lands while a crossing is loading has
+       no stated outcome, and some crossing is always loading.
+     - low
+     - Sample the threshold at each crossing's first word, or state that
+       any mix may result.
+     - None.
      - open
 
    * - DR-23
