@@ -363,21 +363,21 @@ number. Under any other numbering its dropped word can carry the field of
 another open crossing, and the receiver can then no longer tell the two
 apart by the field alone.
 
-Where words of several crossings wait, the design passes the older
-crossing's word first. Crossing ``a`` is older than crossing ``b`` when
-(b - a) mod 256 lies from 1 to 127, on the ``crossing`` fields. Words whose
-fields are equal or exactly 128 apart are taken in turn. This is the order
-of service of each merge node (the Spoleto-TSU plan, section Seed output),
-which follows the announcement order while the link numbers crossings
-consecutively and the output keeps up. Under any other numbering, or after
-a long hold of ``seed_ready``, only the order of service changes, and the
-rules above still hold.
-
-The receiver must not rely on that order. Nothing else about it is fixed.
-Crossings may close in any other order than their announcement, and up to
+The order between crossings is left free, and the receiver must not rely on
+it. Crossings may close in another order than their announcement, and up to
 175 later crossings can close before an earlier one. A receiver assembles
 each crossing from the words with its ``crossing`` field and takes it as
 complete at its ``last`` word.
+
+For reference, the design orders words at each merge node, not at the port.
+Every node passes one word a cycle, and of the two words at the heads of its
+inputs it passes the one of the earlier crossing index. The index is carried
+inside the block beside each word (the Spoleto-TSU plan, section Seed
+output) and is not part of ``seed_data``, so the order of service is the
+same for any numbering of the link. A word that a node passed while its
+other input was empty stays ahead of every word that the node passes after
+it, including words of earlier crossings. A later crossing's word can
+therefore leave before an earlier one's even while both wait in the block.
 
 A core reset ends every open crossing without its ``last`` word. Up to
 eight crossings can be open at that moment, one per engine, and the

@@ -77,7 +77,8 @@ Crossings go to the engines in turn, so each engine sees one crossing every
      - register stages on ``hit_data``, the strobes and the configuration bus
    * - merge tree (``tsu_merge_node``, 7)
      - pairs (0,4), (2,6), (1,5) and (3,7), then two nodes, then the root,
-       each passing one word a cycle, the older crossing's first
+       each passing one word a cycle, the earlier crossing's first by a
+       9-bit crossing tag that the pair nodes form
    * - AHB slave (``tsu_ahb_slave``)
      - ``ID``, ``STATUS``, ``SCRATCH``, error responses, wait states
    * - clock-domain bridge
@@ -606,21 +607,28 @@ Seed output
 ~~~~~~~~~~~
 
 Every merge node passes one word a cycle. When both of its skid buffers hold
-a word it passes the word of the older crossing, and when neither crossing
-is older it takes the two buffers in turn. When only one buffer holds a word
-it passes that one. The node reads only the ``crossing`` field (bits 7:0 of
-the seed word) of the two head words. Crossing ``a`` is older than crossing
-``b`` when (b - a) mod 256 lies from 1 to 127, the serial-number comparison
-of the 8-bit field. Equal fields, and fields exactly 128 apart, are neither
-older, so the node takes them in turn. In simulation every node asserts
-that it never passes a word while the other head is older by this rule.
+a word it passes the word of the earlier crossing, and when only one buffer
+holds a word it passes that one. Earlier means the earlier crossing index
+(counted from the core reset), which every word carries inside the block as
+a 9-bit crossing tag beside its 80 bits (section Crossing tag below). The
+node never reads the ``crossing`` field, so the order of service is the same
+for any numbering of the link. In simulation every node asserts that it
+never passes a word while the other head carries an earlier tag.
+
+The rule holds per node, between its two head words. A node that holds a
+word on one side only passes it, and every word that the node passes later
+queues behind it in the parent's skid buffer, whatever its crossing. A word
+of a later crossing therefore stays ahead of an earlier crossing's word that
+reached the node after it, and can reach the pins first (DR-26). The order
+at the seed port is left free (the Spoleto-TSU interface, section Seed
+output).
 
 All words of a crossing come from one engine, which sends its crossings one
 after another, and no skid buffer reorders, so each crossing keeps its own
 word order and ends with its ``last`` word. The words of different crossings
-still interleave at ``seed_data``, because a younger crossing's word passes
-whenever no older one waits at the same node. A word takes 4 cycles from the
-engine's seed port to the pins when nothing is ahead of it.
+still interleave at ``seed_data``, because a later crossing's word passes
+whenever no earlier one waits at the same node. A word takes 4 cycles from
+the engine's seed port to the pins when nothing is ahead of it.
 
 The output keeps pace for this reason:
 
@@ -653,14 +661,14 @@ that the seven small crossings leave free. That crossing closed about 232
 cycles after its last lane word, so its engine was never idle and the
 throughput figure read 22.00 against 22 in run r13 (DR-12).
 
-Oldest first gives the large crossing ``k`` the output whenever it has a
-word, because the small crossings that compete with it are younger. The
-older small crossings ``k - 7`` to ``k - 1`` have closed before its first
-seed. Crossing ``k - 1`` is announced 22 cycles before ``k``, its 15 seeds
+Passing the earlier crossing first gives the large crossing ``k`` the
+output whenever it has a word, because the small crossings that compete
+with it are later. The earlier small crossings ``k - 7`` to ``k - 1`` have
+closed before its first seed. Crossing ``k - 1`` is announced 22 cycles before ``k``, its 15 seeds
 come about 2 x 15 + 26 cycles after its 15 lane words, and the first seed
 of ``k`` comes only after its own 64 lane words and the search latency.
-The search of ``k`` therefore never waits on a full seed queue, and the
-crossing closes 4 cycles after its search ends. Its engine is busy for
+On this pattern the search of ``k`` therefore never waits on a full seed
+queue, and the crossing closes 4 cycles after its search ends. Its engine is busy for
 
 - at most 2N + 40 + 4 = 172 cycles of its 176 at N = 64, by the search
   bound, which gives a figure of at most 172 / 8 = 21.5
@@ -675,8 +683,8 @@ engine's 176 cycles, and the busiest engine remains the one with the large
 crossing. The completion slope stays at 22, the link's rate.
 
 The decision is registered. Each node forms it for the three outcomes of a
-cycle (no pop, a pop of either child) from its skid heads, the words behind
-them and an arriving word, and the pop only picks one result. The select
+cycle (no pop, a pop of either child) from the tags of its skid heads, the
+tags behind them and an arriving tag, and the pop only picks one result. The select
 that drives the parent's skid buffer across the channel therefore still
 comes from flops, and ``seed_ready`` reaches only the last multiplexer. The
 subtraction stays on the path of a word that arrives into an empty skid
@@ -686,91 +694,98 @@ node (2,6) into the decision flop of its parent, at +98 ps at the slow
 corner, against +265 ps for the worst merge-tree path of the round-robin
 tree, which ran from ``seed_ready`` into the root.
 
-A word now waits only for words of older crossings and for the few words
+A word waits only for words of earlier crossings and for the few words
 that were ahead of it in a skid buffer. An engine whose crossing is the
-oldest waiting one has its words passed at every node, so its search waits
+earliest waiting one has its words passed at every node, so its search waits
 on a full seed queue only while the fitter holds ``seed_ready`` low or
-older words are still on their way. A young crossing waits longer than
-under turns, but within the lateness bound the words of all older crossings
-are at most 22n + Λ as above, so the wait is bounded by the backlog. Such a
+earlier words are still on their way. A later crossing waits longer than
+under turns, but within the lateness bound the words of all earlier
+crossings are at most 22n + Λ as above, so the wait is bounded by the
+backlog. Such a
 wait keeps the crossing's list buffer busy and takes from the lateness
 margin like a wait of the fitter. It depends on the other crossings and on
 ``seed_ready``, not on the crossing itself, so the search bound still leaves
 out the cycles in which stage 3 waits on a full seed queue.
 
-Age window
-""""""""""
+Other patterns within the lateness bound do make a search wait on its seed
+queue with ``seed_ready`` high. With three 64-hit crossings and six of one
+hit in every nine (22 hits a crossing on average, lateness 126 cycles) the
+later large crossings wait behind the earlier one's seeds (DR-24). The
+lateness chain counts no such wait, so every cycle of it comes out of the
+margin between the 147 cycles derived there and the 140 that the
+integration notes require.
 
-A node compares only its two head words. The serial-number comparison gives
-the announcement order when the link numbers crossings consecutively modulo
-256 and the two crossings lie less than 128 indices apart. We derive when
-that holds for any two words in the tree at once.
+Crossing tag
+""""""""""""
 
-Take a word U of crossing ``u`` on engine ``e``. U enters the engine's seed
-queue while the search of ``u`` runs, or with its last result. A dropped
-crossing holds its list buffer until its one word is pushed, so its word
-enters in the same way. At that moment the buffer of ``u`` is not yet free,
-so crossing ``u + 16`` has not reached engine ``e``. The distributor hands
-crossings to the engines in index order on every lane, so no crossing after
-``u + 15`` has reached any engine, and every word in the engines and the
-tree belongs to a crossing of ``u + 15`` or earlier.
+Inside the block every seed word carries a 9-bit tag from the engine's seed
+port to the root, where it is dropped. The tag is the word's crossing index
+modulo 512. It is formed where the engine's word enters its pair node, from
+a counter per engine that the core reset clears.
 
-From then on a word passes ahead of U at a node only if it is older than U,
-or older than a word that was ahead of U in the same skid buffer, or is
-passed while U's side of the node is still empty as U climbs. The last case
-puts at most one skid buffer's depth of words ahead of U at each level. By
-induction over the levels, every word that reaches the pins before U
-belongs to a crossing of ``u + 15`` or earlier, apart from at most 10
-such words. These are at most:
+.. list-table:: Crossing tag (9 bits)
+   :header-rows: 1
 
-- the 117 words that the seed queues, held results, skid buffers and output
-  register can hold (8 x 9 + 6 x 2 x 3 + 2 x 4 + 1)
-- the seeds of crossings still searched or loaded, at most two per engine and
-  64 each, 1,024 words
+   * - bits
+     - field
+     - description
+   * - 2:0
+     - engine
+     - the engine that sent the word
+   * - 8:3
+     - closed
+     - closing words (``last`` set) that this engine has sent into the tree
+       since the core reset, modulo 64
 
-U therefore leaves within about 1,150 transfers at the seed port. This
-step takes the few words that pass while U's side of a node is empty to be
-of crossings already in the engines when U entered, which holds while U
-climbs at the rate of its skid buffers. It is an estimate, not a proof.
-The node's own assertion checks the rule on the fields, not this window.
+The tag equals the index for these reasons:
 
-A word of crossing ``u + 128`` or later can only exist once crossing
-``u + 120`` has reached engine ``e``, that is once the search of ``u + 104``
-has ended. Its lane words arrive no earlier than t0 + 22(u + 104), while U
-entered the seed queue no later than the end of the search of ``u``, at
-t0 + 22u + Λ + 238 (section Lane lateness and overflow). With Λ at most 147
-there are at least 2,288 - 147 - 238 = 1,903 cycles in between. The
-comparison is therefore exact whenever the lanes keep within the lateness
-bound and the fitter takes at least 1,150 words in any 1,903 cycles, that
-is with ``seed_ready`` high about 60% of the time. On the output pattern
-above the tree holds words of at most about 16 consecutive crossings.
+- The distributor hands crossing ``k`` to engine ``k mod 8``, so the j-th
+  crossing of engine ``e`` after a core reset has index 8j + e.
+- Every crossing handed to an engine gives at least one word and exactly one
+  closing word, its last (the last seed, the empty word or the dropped
+  word). A crossing whose number was lost is still handed to its engine and
+  gives its dropped word.
+- An engine sends its crossings' words in crossing order. Before the first
+  word of its j-th crossing exactly j closing words have left it, and none
+  of that crossing's words but the last is a closing word.
+- A core reset clears the counters and the skid buffers together. The
+  engines enter and leave their own reset three cycles after the top's
+  logic, so words that they send in the first three cycles of the top's
+  reset are lost with the skid buffers, and they send nothing in the three
+  cycles after the top is released. The first word counted after a reset
+  is a word of crossing ``e`` on engine ``e``, with tag ``e``.
 
-Capacity alone does not give the window. An engine holds at most 20 words
-between its search and the pins, so U can have 19 words of its engine
-behind it, each of a different crossing, and crossings up to ``u + 175`` can
-reach the engines while U waits (see below). That needs the fitter to hold
-the output far beyond the lateness bound, where crossings are dropped.
+A node takes tag ``a`` as earlier than tag ``b`` when (b - a) mod 512 lies
+from 1 to 255. It passes B's word when B's tag is earlier and A's word
+otherwise. This is the order of the crossing indices whenever the two words
+lie fewer than 256 crossings apart, and that always holds:
 
-Beyond the derivation a node can take a younger word for an older one. Only
-the order of service changes, which the Spoleto-TSU interface leaves free.
-No word is lost, duplicated or reordered within its crossing, because the
-comparison only chooses which skid buffer pops. No input is held for good
-either. A head is passed over only while the other side's fields lie in the
-127 numbers before its own, and each engine's numbers move on, so the head
-waits at most for the words of 127 numbers from the other side.
+- Let ``k`` be the earliest crossing with a word still between its engine's
+  search and the pins. Its engine holds at most 20 words there (section
+  Output bounds), so at most 19 stand behind that word, each closing a
+  different crossing at worst, up to ``k + 152``. The engine may also be
+  searching ``k + 160`` and holding ``k + 168`` in its other list buffer.
+- A dropped crossing keeps its list buffer until its one word is pushed, so
+  it counts like any other. The buffer that ``k + 176`` needs is therefore
+  not free, and since every lane is in crossing order no crossing after
+  ``k + 175`` has reached any engine.
+- Every word in the engines' seed paths and the tree thus belongs to one of
+  176 consecutive crossings, 8 x (``QUEUE_DEPTH`` + 14) at other depths and
+  240 at depth 16. A core reset empties the tree, so the argument starts
+  afresh.
 
-Special cases:
+Eight bits would cover only 128 crossings, which is why the tag has nine.
+Different engines never carry the same tag, and two tags in the tree are
+never 256 apart, so no tie can occur and a node keeps no turn flag. The
+order is exact for any numbering of the link (counting down, repeated or in
+steps), any lateness and any hold of ``seed_ready``. The seed port does not
+carry the tag, and the fitter still assembles crossings by the ``crossing``
+field.
 
-- Dropped crossings return one word in their engine's crossing order, with
-  their own number, and count as above.
-- A crossing whose number was lost carries the number of the crossing queued
-  before it plus one, which under consecutive numbering is its own.
-- A core reset clears the engines, the distributor and every skid buffer,
-  so no word from before the reset is compared with one after it. Crossing
-  indices restart at 0, and the link may restart its numbers anywhere.
-- Numbers that are not consecutive (repeated, skipped or in steps, as the
-  interface allows) only change which word a node passes first. Equal fields
-  are taken in turn.
+No word is lost, duplicated or reordered within its crossing under any
+order, because the comparison only chooses which skid buffer pops. No input
+is held for good either, because an earlier crossing always ends with its
+closing word and the later one then passes.
 
 Output bounds
 """""""""""""
@@ -794,7 +809,7 @@ what the fitter may count on:
   consecutively.
 - Once its search has ended, a crossing's ``last`` word has at most 19 words
   of its engine ahead of it, and every other word that passes before it is
-  older or was ahead of it in a skid buffer. Up to 175 later crossings can
+  of an earlier crossing or was ahead of it in a skid buffer. Up to 175 later crossings can
   still close before it, for example while the fitter holds the output.
 
 Resets
@@ -1395,8 +1410,10 @@ open at this revision:
   rotations with no drop. With oldest-first merging the rate that the
   design sustains reads 20.38 cycles a crossing in the ``workload`` run of
   sign-off run ``build/d12_function2``, against 22 (DR-12, 22.00 with the
-  round-robin tree in run r13). The age window that the merge nodes rely on
-  is estimated above, not proven.
+  round-robin tree in run r13).
+- A search can wait on its seed queue behind earlier crossings' seeds with
+  ``seed_ready`` high, and the lateness chain does not count that wait
+  (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump over records that
   the cap cannot reach and mark every window loss on the crossing. A head
   still loses its best match, flagged, when the records below the bucket
