@@ -634,14 +634,34 @@ module spoleto_tsu (
     assign unused_scan_in = scan_in[16];
     assign scan_out[16] = 1'b0;
 
+    // CROSSING TAGS
+    // A word's tag is its crossing index modulo 512: the closing words that its engine has sent since
+    // the core reset, then the engine number. The seed port does not carry it.
+    logic [7:0][5:0] engine_closed;
+    logic [7:0][8:0] engine_seed_tag;
+
+    for (genvar e = 0; e < 8; e++) begin : g_tag
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                engine_closed[e] <= '0;
+            end else if (engine_seed_valid[e] && engine_seed_data[e][8]) begin
+                engine_closed[e] <= engine_closed[e] + 1'b1;
+            end
+        end
+
+        assign engine_seed_tag[e] = {engine_closed[e], 3'(e)};
+    end
+
     // SEED MERGE TREE
     // The pairs (0,4), (2,6), (1,5) and (3,7) follow the engine columns. No node keeps crossing
     // order, so the words of different crossings may interleave at seed_data.
     logic [3:0]       leaf_valid;
     logic [3:0][79:0] leaf_data;
+    logic [3:0][8:0]  leaf_tag;
     logic [3:0]       leaf_ready;
     logic [1:0]       half_valid;
     logic [1:0][79:0] half_data;
+    logic [1:0][8:0]  half_tag;
     logic [1:0]       half_ready;
 
     tsu_merge_node u_merge_0_4 (
@@ -649,12 +669,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (engine_seed_valid[0]),
         .a_data    (engine_seed_data[0]),
+        .a_tag     (engine_seed_tag[0]),
         .a_ready   (engine_seed_ready[0]),
         .b_valid   (engine_seed_valid[4]),
         .b_data    (engine_seed_data[4]),
+        .b_tag     (engine_seed_tag[4]),
         .b_ready   (engine_seed_ready[4]),
         .out_valid (leaf_valid[0]),
         .out_data  (leaf_data[0]),
+        .out_tag   (leaf_tag[0]),
         .out_ready (leaf_ready[0])
     );
 
@@ -663,12 +686,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (engine_seed_valid[2]),
         .a_data    (engine_seed_data[2]),
+        .a_tag     (engine_seed_tag[2]),
         .a_ready   (engine_seed_ready[2]),
         .b_valid   (engine_seed_valid[6]),
         .b_data    (engine_seed_data[6]),
+        .b_tag     (engine_seed_tag[6]),
         .b_ready   (engine_seed_ready[6]),
         .out_valid (leaf_valid[1]),
         .out_data  (leaf_data[1]),
+        .out_tag   (leaf_tag[1]),
         .out_ready (leaf_ready[1])
     );
 
@@ -677,12 +703,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (engine_seed_valid[1]),
         .a_data    (engine_seed_data[1]),
+        .a_tag     (engine_seed_tag[1]),
         .a_ready   (engine_seed_ready[1]),
         .b_valid   (engine_seed_valid[5]),
         .b_data    (engine_seed_data[5]),
+        .b_tag     (engine_seed_tag[5]),
         .b_ready   (engine_seed_ready[5]),
         .out_valid (leaf_valid[2]),
         .out_data  (leaf_data[2]),
+        .out_tag   (leaf_tag[2]),
         .out_ready (leaf_ready[2])
     );
 
@@ -691,12 +720,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (engine_seed_valid[3]),
         .a_data    (engine_seed_data[3]),
+        .a_tag     (engine_seed_tag[3]),
         .a_ready   (engine_seed_ready[3]),
         .b_valid   (engine_seed_valid[7]),
         .b_data    (engine_seed_data[7]),
+        .b_tag     (engine_seed_tag[7]),
         .b_ready   (engine_seed_ready[7]),
         .out_valid (leaf_valid[3]),
         .out_data  (leaf_data[3]),
+        .out_tag   (leaf_tag[3]),
         .out_ready (leaf_ready[3])
     );
 
@@ -705,12 +737,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (leaf_valid[0]),
         .a_data    (leaf_data[0]),
+        .a_tag     (leaf_tag[0]),
         .a_ready   (leaf_ready[0]),
         .b_valid   (leaf_valid[1]),
         .b_data    (leaf_data[1]),
+        .b_tag     (leaf_tag[1]),
         .b_ready   (leaf_ready[1]),
         .out_valid (half_valid[0]),
         .out_data  (half_data[0]),
+        .out_tag   (half_tag[0]),
         .out_ready (half_ready[0])
     );
 
@@ -719,12 +754,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (leaf_valid[2]),
         .a_data    (leaf_data[2]),
+        .a_tag     (leaf_tag[2]),
         .a_ready   (leaf_ready[2]),
         .b_valid   (leaf_valid[3]),
         .b_data    (leaf_data[3]),
+        .b_tag     (leaf_tag[3]),
         .b_ready   (leaf_ready[3]),
         .out_valid (half_valid[1]),
         .out_data  (half_data[1]),
+        .out_tag   (half_tag[1]),
         .out_ready (half_ready[1])
     );
 
@@ -735,12 +773,15 @@ module spoleto_tsu (
         .rst       (rst),
         .a_valid   (half_valid[0]),
         .a_data    (half_data[0]),
+        .a_tag     (half_tag[0]),
         .a_ready   (half_ready[0]),
         .b_valid   (half_valid[1]),
         .b_data    (half_data[1]),
+        .b_tag     (half_tag[1]),
         .b_ready   (half_ready[1]),
         .out_valid (seed_valid),
         .out_data  (seed_data),
+        .out_tag   (),
         .out_ready (seed_ready)
     );
 

@@ -1,4 +1,4 @@
-// Node of the seed merge tree: passes one word a cycle from its two children, the older crossing's first.
+// Node of the seed merge tree: passes one word a cycle from its two children, the earlier crossing's first.
 module tsu_merge_node #(
     parameter bit ROOT = 1'b0
 ) (
@@ -6,12 +6,15 @@ module tsu_merge_node #(
     input  logic        rst,
     input  logic        a_valid,
     input  logic [79:0] a_data,
+    input  logic [8:0]  a_tag,
     output logic        a_ready,
     input  logic        b_valid,
     input  logic [79:0] b_data,
+    input  logic [8:0]  b_tag,
     output logic        b_ready,
     output logic        out_valid,
     output logic [79:0] out_data,
+    output logic [8:0]  out_tag,       // not used at the root
     input  logic        out_ready
 );
 
@@ -22,37 +25,35 @@ module tsu_merge_node #(
     localparam int COUNT_WIDTH = ROOT ? 3 : 2;
 
     logic [1:0]                  in_valid;
-    logic [1:0][79:0]            in_data;
+    logic [1:0][88:0]            in_entry;     // {tag, word}
     logic [1:0]                  in_ready;
     logic [1:0]                  skid_pop;
-    logic [1:0][79:0]            skid_head;
-    logic [1:0][79:0]            skid_next;
+    logic [1:0][88:0]            skid_head;
+    logic [1:0][88:0]            skid_next;
     logic [1:0][COUNT_WIDTH-1:0] skid_count;
     logic [1:0]                  skid_empty;
     logic [1:0]                  skid_full;
     logic [1:0]                  holding;
-    logic [1:0][7:0]             kept;         // crossing at the head in the next cycle if no pop
-    logic [1:0][7:0]             popped;       // the same if this child pops
-    logic [1:0]                  order_none;   // {b older, a older} for each outcome of this cycle
-    logic [1:0]                  order_a;
-    logic [1:0]                  order_b;
-    logic [1:0]                  order_now;
-    logic                        a_older;      // registered for the heads of this cycle
-    logic                        b_older;
-    logic                        turn;         // child B goes first when neither is older
+    logic [1:0][8:0]             kept;         // tag at the head in the next cycle if no pop
+    logic [1:0][8:0]             popped;       // the same if this child pops
+    logic                        order_none;   // B earlier, for each outcome of this cycle
+    logic                        order_a;
+    logic                        order_b;
+    logic                        b_first;      // registered for the heads of this cycle
     logic                        select;       // child whose word passes this cycle
+    logic [8:0]                  head_distance;
     logic                        take;
 
-    // Returns {b older, a older} for the crossing fields a and b. Crossing a is older when (b - a) mod 256
-    // lies from 1 to 127, and b when it lies from 129 to 255.
-    function automatic logic [1:0] age_order(input logic [7:0] a, input logic [7:0] b);
-        logic [7:0] distance;
+    // Tag b is earlier than tag a when (a - b) mod 512 lies from 1 to 255. Tags in the tree lie within
+    // 176 crossings of each other and differ in their engine bits, so the test needs only the sign bit.
+    function automatic logic b_earlier(input logic [8:0] a, input logic [8:0] b);
+        logic [8:0] distance;
         distance = b - a;
-        return {distance[7] && distance[6:0] != 7'd0, !distance[7] && distance[6:0] != 7'd0};
+        return distance[8];
     endfunction
 
     assign in_valid = {b_valid, a_valid};
-    assign in_data = {b_data, a_data};
+    assign in_entry = {b_tag, b_data, a_tag, a_data};
     assign a_ready = in_ready[0];
     assign b_ready = in_ready[1];
 
@@ -63,7 +64,7 @@ module tsu_merge_node #(
         logic [COUNT_WIDTH+1:0] committed;
 
         tsu_fifo #(
-            .WIDTH       (80),
+            .WIDTH       (89),
             .DEPTH       (DEPTH),
             .PTR_WIDTH   (2),
             .COUNT_WIDTH (COUNT_WIDTH)
@@ -71,7 +72,7 @@ module tsu_merge_node #(
             .clk       (clk),
             .rst       (rst),
             .push      (in_valid[i]),
-            .push_data (in_data[i]),
+            .push_data (in_entry[i]),
             .pop       (skid_pop[i]),
             .head      (skid_head[i]),
             .next_head (skid_next[i]),
@@ -108,50 +109,41 @@ module tsu_merge_node #(
         end
     end
 
-    // AGE ORDER
+    // CROSSING ORDER
     // The decision is registered for the heads of the next cycle, so the select that drives the parent's
     // skid buffer comes from flops. It is formed for each outcome of this cycle (no pop, A pops, B pops)
     // and the pop only picks one, which keeps seed_ready and the select off the subtraction. A word that
-    // arrives into an empty buffer enters the comparison from in_data.
+    // arrives into an empty buffer enters the comparison from its input tag.
     for (genvar i = 0; i < 2; i++) begin : g_next
-        assign kept[i] = skid_empty[i] ? in_data[i][7:0] : skid_head[i][7:0];
-        assign popped[i] = skid_count[i] > (COUNT_WIDTH)'(1) ? skid_next[i][7:0] : in_data[i][7:0];
+        assign kept[i] = skid_empty[i] ? in_entry[i][88:80] : skid_head[i][88:80];
+        assign popped[i] = skid_count[i] > (COUNT_WIDTH)'(1) ? skid_next[i][88:80] : in_entry[i][88:80];
     end
 
-    assign order_none = age_order(kept[0], kept[1]);
-    assign order_a = age_order(popped[0], kept[1]);
-    assign order_b = age_order(kept[0], popped[1]);
+    assign order_none = b_earlier(kept[0], kept[1]);
+    assign order_a = b_earlier(popped[0], kept[1]);
+    assign order_b = b_earlier(kept[0], popped[1]);
 
     always_ff @(posedge clk) begin
         if (skid_pop[0]) begin
-            {b_older, a_older} <= order_a;
+            b_first <= order_a;
         end else if (skid_pop[1]) begin
-            {b_older, a_older} <= order_b;
+            b_first <= order_b;
         end else begin
-            {b_older, a_older} <= order_none;
+            b_first <= order_none;
         end
     end
 
     assign holding = ~skid_empty;
-    assign select = holding[1] & (~holding[0] | b_older | (~a_older & turn));
+    assign select = holding[1] & (~holding[0] | b_first);
     assign skid_pop = {take & select, take & ~select};
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            turn <= 1'b0;
-        end else if (take) begin
-            turn <= ~select;
-        end
-    end
-
-    // The registered decision must match the heads it is used with.
-    assign order_now = age_order(skid_head[0][7:0], skid_head[1][7:0]);
+    // The registered decision must pass the earlier of the two heads, which never tie.
+    assign head_distance = skid_head[1][88:80] - skid_head[0][88:80];
 
     always_ff @(posedge clk) begin
         if (!rst && take && (&holding)) begin
-            assert (!(order_now[0] && select));
-            assert (!(order_now[1] && !select));
-            assert ((|order_now) || select == turn);
+            assert (select == b_earlier(skid_head[0][88:80], skid_head[1][88:80]));
+            assert (head_distance[7:0] != 8'd0);
         end
     end
 
@@ -172,9 +164,11 @@ module tsu_merge_node #(
 
         always_ff @(posedge clk) begin
             if (take) begin
-                out_data <= skid_head[select];
+                out_data <= skid_head[select][79:0];
             end
         end
+
+        assign out_tag = skid_head[select][88:80];
     end else begin : g_port
         logic parent_ready_1;
         logic parent_ready_2;
@@ -191,7 +185,8 @@ module tsu_merge_node #(
 
         assign take = parent_ready_2 & (|holding);
         assign out_valid = take;
-        assign out_data = skid_head[select];
+        assign out_data = skid_head[select][79:0];
+        assign out_tag = skid_head[select][88:80];
     end
 
 endmodule
