@@ -2,11 +2,6 @@
   // lateness and overflow: a word waits at most the lateness less 116 cycles).
   localparam int NO_WAIT_LATENESS = 116;
 
-  // Longest run of one engine's words while both engines of a merge node hold words. Up to 8 words have
-  // passed the pair node when the output starts (the next node's skid buffer, the root's and the output
-  // register), in whatever order the stall left them, and alternate words follow.
-  localparam int PAIR_RUN = 8;
-
   // CROSSING SHAPES
 
   function automatic tsu_crossing colocated_crossing(int phi);
@@ -684,6 +679,104 @@
       $display("review: MISS the output pattern is sustained at %0.2f cycles per crossing, against 22", rate);
   endtask
 
+  // LINK NUMBERING
+
+  // Clean tracks, one seed each, spread over the sensor.
+  function automatic tsu_crossing clean_crossing(int tracks);
+    return dense_tracks(tracks, tracks > 16 ? 8000 / tracks : 500, 15);
+  endfunction
+
+  function automatic tsu_crossing copy_lanes(tsu_crossing source);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      for (int index = 0; index < source.word_count(layer); index++)
+        crossing.add_word(layer, source.lane_words[layer][index]);
+    return crossing;
+  endfunction
+
+  // Sends the crossings from an index that is a multiple of 16, so that every pass uses the same engines
+  // and list buffers, numbered from 0 in steps of stride. Returns, for each crossing, the cycles from its
+  // slot to its closing word and the lateness of its first lane words.
+  task automatic numbered_pass(tsu_crossing crossings [$], int stride, output int spans [$], output int lateness);
+    int first;
+    while ((since_reset + schedule.size()) % 16 != 0)
+      send(traffic.empty_crossing());
+    wait_drained();
+    number_next = 0;
+    number_stride = stride;
+    first = next_index();
+    foreach (crossings[k])
+      send(copy_lanes(crossings[k]));
+    number_stride = 1;
+    wait_drained();
+    spans.delete();
+    lateness = 0;
+    for (int index = first; index < first + crossings.size(); index++) begin
+      spans.push_back(sent_state[index] == CLOSED ? sent_close[index] - sent_slot[index] : -1);
+      if (sent_lateness[index] > lateness)
+        lateness = sent_lateness[index];
+    end
+  endtask
+
+  // The DR-23 sequence, once with numbers counting up and once counting down (crossing k carries -k mod
+  // 256). The merge order must not depend on the numbers, so every crossing must close in the same cycle
+  // of its slot in both passes, with no drop.
+  task automatic link_numbering();
+    int tracks [24] = '{11, 11, 1, 17, 6, 64, 64, 64, 15, 18, 12, 19, 2, 2, 8, 15, 19, 10, 9, 6, 17, 12, 64, 17};
+    tsu_crossing crossings [$];
+    int up [$];
+    int down [$];
+    int up_lateness;
+    int down_lateness;
+    int differ = 0;
+    int longest = 0;
+    load_physics(60, 100, 150);
+    ready_percent = 100;
+    foreach (tracks[k]) begin
+      tsu_crossing crossing = clean_crossing(tracks[k]);
+      crossing.evaluate(active_cfg);
+      expect_seeds(crossing, tracks[k], "review: link numbering");
+      crossings.push_back(crossing);
+    end
+    numbered_pass(crossings, 1, up, up_lateness);
+    numbered_pass(crossings, -1, down, down_lateness);
+    foreach (up[k]) begin
+      if (up[k] != down[k])
+        differ++;
+      if (down[k] > longest)
+        longest = down[k];
+    end
+    $display("review: DR-23 sequence, largest lateness %0d cycles counting up and %0d counting down, slot to close at most %0d cycles",
+             up_lateness, down_lateness, longest);
+    if (differ != 0)
+      fail($sformatf("review: %0d of %0d crossings of the DR-23 sequence close at another cycle when numbers count down",
+                     differ, up.size()));
+  endtask
+
+  // The DR-24 pattern: three 64-hit crossings and six of one hit in every nine, 22 hits a crossing on
+  // average and a lateness of 126 cycles, with the search-bound assertions active and no drop allowed.
+  task automatic period_nine();
+    int first = next_index();
+    int lateness = 0;
+    int longest = 0;
+    load_physics(60, 100, 150);
+    ready_percent = 100;
+    for (int k = 0; k < 72; k++) begin
+      tsu_crossing crossing = clean_crossing(k % 9 < 3 ? 64 : 1);
+      send(crossing);
+      expect_seeds(crossing, k % 9 < 3 ? 64 : 1, "review: period nine");
+    end
+    wait_drained();
+    for (int index = first; index < next_index(); index++) begin
+      if (sent_lateness[index] > lateness)
+        lateness = sent_lateness[index];
+      if (sent[index].words.size() == 64 && sent_close[index] - sent_last_word[index] - LANE_TO_ENGINE > longest)
+        longest = sent_close[index] - sent_last_word[index] - LANE_TO_ENGINE;
+    end
+    $display("review: DR-24 pattern, largest lateness %0d cycles, a 64-hit crossing closes at most %0d cycles after its last lane word at the engine",
+             lateness, longest);
+  endtask
+
   // Stage 3 with a key window of 100 around the key and the extrapolation 80 above it. The case file holds
   // eight layer-4 records near the key and the exact match at the extrapolation.
   task automatic load_window_test_config(int stage2_half_width = 100);
@@ -1118,6 +1211,8 @@
     bit order_free;
     late_doublets();
     sustained_output();
+    link_numbering();
+    period_nine();
     window_beyond_cap();
     jump_index();
     stalled_cap();
@@ -1256,11 +1351,10 @@
     check_counters("resets: after both resets", 0);
   endtask
 
-  // Engines 0 to 7 each hold a crossing of 64 seeds behind a stalled output, and the core reset comes
-  // with all eight crossings open. Consecutive numbers would send the crossings out one after another,
-  // oldest first, so they are numbered 40 up in steps of 32: the two crossings of every pair node lie 128
-  // apart and are taken in turn, and the nodes above mix the rest. The 16 crossings after the reset reuse
-  // the same eight numbers, so a word left over from before the reset would be taken into one of them.
+  // Engines 0 to 7 each hold a crossing of 64 seeds behind a stalled output, numbered 40 up in steps of
+  // 32, and the core reset comes after 96 words, with the crossings that have opened by then still open.
+  // The 16 crossings after the reset reuse the same eight numbers, so a word left over from before the
+  // reset would be taken into one of them.
   task automatic reset_with_open_crossings();
     int waited = 0;
     int closed_before;
@@ -1288,20 +1382,17 @@
     share_check = 0;
     $display("resets: %0d windows of %0d words with eight crossings open, each engine at least %0d words in each",
              share_windows, SHARE_WINDOW, share_least);
-    if (share_windows < 32)
-      fail($sformatf("resets: only %0d windows of %0d words with eight crossings open", share_windows, SHARE_WINDOW));
-    for (int engine = 0; engine < 8; engine++)
-      if (sent_state[reset_base + engine] != OPEN)
-        fail($sformatf("resets: crossing %0d of engine %0d is not open before the reset",
-                       sent[reset_base + engine].number, engine));
 
+    // The earliest crossings take the output while their words wait, so only two of the eight open here.
     core_reset();
-    if (open_at_reset.size() != 8)
-      fail($sformatf("resets: %0d crossings were open at the core reset, expected 8", open_at_reset.size()));
-    $display("resets: %0d crossings open at the core reset, after %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d words",
-             open_at_reset.size(), sent_word[open_at_reset[0]], sent_word[open_at_reset[1]], sent_word[open_at_reset[2]],
-             sent_word[open_at_reset[3]], sent_word[open_at_reset[4]], sent_word[open_at_reset[5]],
-             sent_word[open_at_reset[6]], sent_word[open_at_reset[7]]);
+    if (open_at_reset.size() < 2)
+      fail($sformatf("resets: %0d crossings were open at the core reset, expected at least 2", open_at_reset.size()));
+    begin
+      string line = "";
+      foreach (open_at_reset[position])
+        line = {line, $sformatf(" %0d", sent_word[open_at_reset[position]])};
+      $display("resets: %0d crossings open at the core reset, after these words:%s", open_at_reset.size(), line);
+    end
 
     // the same numbers again, with the output interleaving them
     closed_before = completed;
@@ -1361,26 +1452,6 @@
     check_counters("resets: merge node order", 0);
   endtask
 
-  // Fields 128 apart are neither older, so the node must take its two inputs in turn while both hold
-  // one. It passes a word in every cycle, because only this node has words.
-  task automatic pair_turns();
-    int pair_words [$];
-    int longest = 0;
-    int length = 0;
-    int previous = -1;
-    pair_stall(3, 7, 64, 64, 60, 188, 100, pair_words);
-    for (int position = 0; position < 48; position++) begin
-      length = pair_words[position] == previous ? length + 1 : 1;
-      previous = pair_words[position];
-      if (length > longest)
-        longest = length;
-    end
-    $display("resets: engines 3 and 7 sent at most %0d words in a row of 48", longest);
-    if (longest > PAIR_RUN)
-      fail($sformatf("resets: engine %0d sent %0d words in a row while both engines of its merge node held words",
-                     previous, longest));
-  endtask
-
   // The older crossing's words, from its first word at the port to its last, must come in one run that
   // no word of the younger one interrupts, and the younger one must still have words after that run.
   // Words of the younger one that had passed the node before the output started may come first.
@@ -1412,20 +1483,23 @@
                      what, older, younger));
   endtask
 
-  // Each node passes the older crossing's word first, by the serial order of the 8-bit fields. With
-  // consecutive numbers crossing 3 is older and leaves whole before crossing 7. With the field of
-  // crossing 7 five below that of crossing 3, crossing 7 overtakes. At the root, crossing 1 (odd half)
-  // with a field four below that of crossing 0 (even half) overtakes it in the same way. The output
-  // runs half the time, so that the nodes also decide in cycles without a pop. Each crossing's words
-  // wait in its engine's seed queue and the skid buffers, so the older input never runs dry.
+  // Each node passes the word of the earlier crossing index first, whatever the 8-bit fields say. Crossing
+  // 3 must leave whole before crossing 7 with the fields 128 apart, with consecutive numbers, and with the
+  // field of crossing 7 five below that of crossing 3, which the serial order of the fields would take as
+  // older. At the root, crossing 0 (even half) must leave before crossing 1 (odd half) whose field is four
+  // below its own. The output runs half the time in all but the first case, so that the nodes also decide
+  // in cycles without a pop. Each crossing's words wait in its engine's seed queue and the skid buffers,
+  // so the earlier input never runs dry.
   task automatic pair_ages();
     int pair_words [$];
+    pair_stall(3, 7, 12, 10, 60, 188, 100, pair_words);
+    check_older_run(pair_words, 3, 7, "(3,7) node, fields 128 apart");
     pair_stall(3, 7, 12, 10, 63, 67, 50, pair_words);
     check_older_run(pair_words, 3, 7, "(3,7) node, consecutive numbers");
     pair_stall(3, 7, 12, 10, 70, 65, 50, pair_words);
-    check_older_run(pair_words, 7, 3, "(3,7) node, crossing 7 older by its field");
+    check_older_run(pair_words, 3, 7, "(3,7) node, crossing 7 older by its field");
     pair_stall(0, 1, 12, 10, 68, 64, 50, pair_words);
-    check_older_run(pair_words, 1, 0, "root, crossing 1 older by its field");
+    check_older_run(pair_words, 0, 1, "root, crossing 1 older by its field");
   endtask
 
   // One reset or both at each fabric cycle of a core register write or read.
@@ -1519,7 +1593,6 @@
     fabric_reset_in_traffic();
     both_resets_in_traffic();
     reset_with_open_crossings();
-    pair_turns();
     pair_ages();
     for (int kind = 0; kind < 3; kind++) begin
       resets_across_transfer(kind, 1);
