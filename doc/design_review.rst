@@ -183,9 +183,8 @@ at the edge of the requirements, and low when only a margin is wrong.
      - fixed in the design. No crossing is dropped in 64 rotations, and the
        rate that the design sustains reads 20.38 cycles a crossing in
        ``workload`` against 22 (sign-off run ``build/d12_function2``, 22.00
-       with the round-robin tree in run r13). The age window on which the
-       order rests is derived in the Spoleto-TSU plan, not checked, and the
-       order of service assumes crossing numbers that count up (DR-23)
+       with the round-robin tree in run r13), and again 20.38 with the
+       crossing tag of DR-23 in ``build/d23_function2``
    * - DR-13
      - A stage-3 window holds 910 to 980 in steps of 10 and then 1080, with key
        1000, half-width 100 and extrapolation 1080. The cap scores the eight
@@ -364,13 +363,19 @@ at the edge of the requirements, and low when only a margin is wrong.
        crossing is dropped. Constant numbering gives the turn order of the
        old tree, with up to 40 words in a FIFO in random traffic.
      - medium
-     - Either tag every seed word inside the block with the distributor's
-       own crossing index (9 bits) and compare that, which is exact for any
-       numbering, or state consecutive numbering counting up as a condition
-       on the link receiver and give the throughput only under it.
-     - To be added: the down-counting sequence above as a directed case,
-       expecting no drop with the chosen fix.
-     - open
+     - Every word carries a 9-bit crossing tag inside the block (its
+       engine's count of closing words and the engine number, that is the
+       crossing index modulo 512), and the nodes compare tags instead of the
+       field. The plan derives it exact for any numbering from the rotation,
+       the one closing word per crossing, the two list buffers, drops and
+       the core reset. The seed port does not carry the tag.
+     - Run ``review`` sends the sequence counting up and counting down and
+       requires every crossing to close in the same cycle of its slot, with
+       no drop. The ``resets`` stalls require the earlier index first
+       whatever the fields.
+     - fixed in the design (sign-off run ``build/d23_function2``: both
+       passes identical, lateness 126 cycles, no drop). The case was not
+       run on the RTL before the tag, so it has not been seen to fail
    * - DR-24
      - The plan states that a search never waits on a full seed queue under
        oldest-first merging. With three 64-hit crossings and six of one hit
@@ -381,9 +386,12 @@ at the edge of the requirements, and low when only a margin is wrong.
      - Give the figure for the workload pattern only, and either bound the
        output wait and add it to the lateness chain, or derive the lateness
        margin by crossing size.
-     - To be added: the period-9 sequence under the bound and lateness
-       checks.
-     - open
+     - Run ``review`` sends eight periods of the sequence under the
+       search-bound assertions, with no drop allowed.
+     - open. The case passes (``build/d23_function2``, lateness 126 cycles),
+       but a 64-hit crossing closes up to 274 cycles after its last lane
+       word at the engine, and the plan neither bounds that wait nor adds
+       it to the lateness chain
    * - DR-25
      - The age window rests on the fitter taking output about 60% of the
        time, derived from a bound that assumes no output wait. With clean
@@ -393,8 +401,11 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - State the condition as an output that keeps up with the lanes, or
        make the window exact with the index tag of DR-23.
-     - None yet. Outside the window only the order of service changes.
-     - open
+     - The derivation of the tag in the Spoleto-TSU plan, which no longer
+       depends on the fitter's rate. The nodes assert that two heads never
+       tie.
+     - fixed in the design by DR-23's tag (derived, not checked beyond the
+       node assertions)
    * - DR-26
      - The interface says that where words of several crossings wait, the
        older crossing's word passes first. Three words of crossing 12 climb
@@ -405,7 +416,8 @@ at the edge of the requirements, and low when only a margin is wrong.
      - State the rule per node, with the skid buffer exception, and keep
        the order free at the port.
      - None. The node assertion checks the rule at the heads.
-     - open
+     - fixed in the specification (the Spoleto-TSU interface, section Seed
+       output)
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

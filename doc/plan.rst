@@ -692,7 +692,12 @@ buffer, which ends at the decision flop of the parent. Global placement of
 the top at commit 4509c7c times the worst merge-tree path, from the pair
 node (2,6) into the decision flop of its parent, at +98 ps at the slow
 corner, against +265 ps for the worst merge-tree path of the round-robin
-tree, which ran from ``seed_ready`` into the root.
+tree, which ran from ``seed_ready`` into the root. With the crossing tag
+each node keeps one decision flop, formed from the sign of a 9-bit
+difference. Global placement of the top at commit 549c769 times the worst
+merge-tree path, from the skid buffer of the even node into the root's
+decision flop, at +144.9 ps, and the top's worst path at +99.6 ps (a
+distributor path, +77.2 ps before the tag).
 
 A word waits only for words of earlier crossings and for the few words
 that were ahead of it in a skid buffer. An engine whose crossing is the
@@ -1066,7 +1071,11 @@ spread between synthesis runs.
 Oldest-first merging adds 14 decision flops and, in each node, three 8-bit
 subtractions and the head multiplexers that feed them. The flat synthesis of
 the top grows from 35,424 to 37,263 standard cells (5.2%), with 11,075
-registers where it had 11,061.
+registers where it had 11,061. The crossing tag adds 9 bits to each of the
+44 skid words and a 6-bit counter per engine, and removes the tie test and
+one decision flop and the turn flag of every node. The top then
+synthesizes to 37,700 cells (37,692 standard cells) with 11,505 registers,
+at commit 549c769.
 
 The skid buffers and the lane FIFOs are most of the top. Both are flop arrays
 with a write-enable mux, an inverter on the flop output and an AND-OR read,

@@ -37,11 +37,12 @@ How the testbench works
   crossing that it holds open, ignores the words transferred while
   ``rst_n`` is low, and takes the crossings after the reset afresh, so a
   word left over from before the reset fails the crossing of that number.
-- Every merge node passes the older crossing's word first and takes its
-  two inputs in turn only when neither crossing is older. The order is not
-  visible at the seed port in general, so the nodes assert the rule
-  themselves in simulation, and the ``resets`` run reads it at the port in
-  four stalls where the order is fixed (below).
+- Every merge node passes the word of the earlier crossing index first, by
+  a tag that the seed port does not carry. The order is not visible at the
+  port in general, so the nodes assert the rule themselves in simulation,
+  the ``resets`` run reads it at the port in four stalls where it is fixed,
+  and ``review`` requires the same closing cycles under numbers counting up
+  and down (below).
 - Which crossings are dropped depends on timing, which the model does not
   describe. In the runs that overload the block on purpose, a crossing may
   come back as one dropped word (``empty``, ``truncated`` and ``last``) with
@@ -118,12 +119,6 @@ Numbers used by the checks
    * - lane word at the pins to the engine port
      - at least 7 ``clk`` cycles
      - the Spoleto-TSU plan, section Lane lateness and overflow
-   * - words of one engine in a row while both engines of a merge node
-       hold words with fields 128 apart and no other engine does
-     - at most 8 of the first 48 of the node
-     - alternate words, after up to 8 words that passed the node before
-       the output started (the next node's skid buffer, the root's and the
-       output register)
    * - watchdog
      - 200,000 ``clk`` cycles
      - every run ends well before it
@@ -238,11 +233,14 @@ column names the row of the Spoleto-TSU design review that the run covers.
        columns; two clusters that overlap in phi; 16 crossings with shared
        columns, each sent again in four random hit orders within its columns;
        for each lane in turn a crossing of 64 words on that lane and one or
-       two on the others while its FIFO is full
+       two on the others while its FIFO is full; the DR-23 sequence of 24
+       crossings of clean tracks, once numbered up and once down from 0, and
+       eight periods of DR-24's three 64-hit crossings and six of one hit
      - every word or dropped word, the counters, no drop in the output
        pattern, the window-loss mark on the last or empty word and in
-       ``ENGINE_WINDOW_LOSS``, and the hit-order cases below
-     - DR-11 to DR-14, DR-16
+       ``ENGINE_WINDOW_LOSS``, the hit-order cases below, and no drop and the
+       same cycle from slot to close for every crossing in both numberings
+     - DR-11 to DR-14, DR-16, DR-23, DR-24
    * - ``resets``
      - both resets at their least length from the start state; each reset
        alone and both together in mid-traffic; a crossing and an AHB access in
@@ -252,21 +250,21 @@ column names the row of the Spoleto-TSU design review that the run covers.
        words with all eight open and a core reset, then 16 crossings with
        the same eight numbers and ``seed_ready`` high 70% of the time;
        crossings on engines 3 and 7 and empty ones on the others behind a
-       stalled output, then the output running, three times (64 seeds each
-       with fields 128 apart, 12 and 10 seeds with consecutive numbers, and
-       the same with the field of crossing 7 five below that of crossing 3),
-       and crossings on engines 0 and 1 with the field of crossing 1 four
-       below, the last three with ``seed_ready`` high half the time;
+       stalled output, then the output running, three times (12 and 10
+       seeds with fields 128 apart, with consecutive numbers, and with the
+       field of crossing 7 five below that of crossing 3), and crossings on
+       engines 0 and 1 with the field of crossing 1 four below, the last
+       three with ``seed_ready`` high half the time;
        a reset at every ``fabric_clk`` cycle of a core register write and
        read
      - configuration and counters at their reset values, ``STATUS``, ERROR
        during the core reset, ``SCRATCH`` and the configuration kept across
        the resets that must keep them, ``LANE_DISCARDED``, ``hreadyout``
-       during the fabric reset, and a normal access after every reset; all
-       eight crossings open at the reset, every word of the 16 crossings
-       after it, at the (3,7) merge node its turns, and at that node and at
-       the root the older crossing by its field leaving in one run that no
-       word of the younger interrupts
+       during the fabric reset, and a normal access after every reset; at
+       least two crossings open at the reset, every word of the 16 crossings
+       after it, and at the (3,7) node and at the root the earlier crossing
+       index leaving in one run that no word of the later one interrupts,
+       whatever the fields
      - DR-3, DR-15, DR-21
    * - ``ahb``
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
@@ -546,6 +544,36 @@ every order, and no hit order changed a record or a seed, so the assertion
 of the last hit-order case was armed and held. That merge has not been run
 with oldest-first merging.
 
+With the crossing tag of DR-23 the sign-off's ``bench`` check passed all
+twelve runs in the run folder ``build/d23_function2``, 28.9 seconds of
+simulation together. ``workload`` gives ``FIGURE cycles_per_crossing
+20.38`` and ``FIGURE completion_slope 22.03`` as before. In ``review`` the
+DR-23 sequence closes every crossing in the same cycle of its slot under
+both numberings, with a largest lateness of 126 cycles and no drop. The
+DR-24 pattern passes with no drop at a lateness of 126 cycles, but a 64-hit
+crossing closes up to 274 cycles after its last lane word at the engine,
+which the search bound of 172 does not cover because it leaves out the
+wait on the seed queue. In ``resets`` two crossings are open at the core
+reset (after 59 and 38 words), where the field comparison had eight,
+because the earliest crossings now hold the output while their words wait.
+The first run of the check, ``build/d23_function``, failed ``resets`` on
+exactly these expectations (two open instead of eight, and six words of
+engine 7 inside the run of engine 3 with 64 seeds each at full rate, where
+engine 3's queue ran dry), and the cases were changed as listed above.
+
+The node assertion was seen to fail on a broken node. With the arriving
+tag left out of the decision (the head of an empty skid buffer taken in its
+place), in a copy of the sources built on its own, ``workload`` stopped on
+the assertion in the root node at 5,222 ns:
+
+.. code-block:: text
+
+   [5222000] %Error: tsu_merge_node.sv:145: Assertion failed in spoleto_tsu_tb.dut.u_merge_root: 'assert' failed.
+
+The sources of the branch were not changed for this. The DR-23 case of
+``review`` has not been run on the RTL before the tag, so it has not been
+seen to fail.
+
 Mutation and coverage
 ---------------------
 
@@ -639,6 +667,19 @@ survived again, with the same figures, so the new cases do not answer them
      - 99.6% (450 of 452)
      - 99.6% (459 of 461)
      - 99.6% (459 of 461)
+
+The draw on the RTL with the crossing tag (``build/d23_function2``, default
+draw) caught 28 of 30 mutants in all modules and 16 of 20 in control logic,
+with line coverage 99.8% and branch coverage 99.6%. The two merge-tree
+survivors of the previous draw named code that the tag replaced and were
+not drawn again. One new survivor lies in the tree: bit 5 of engine 1's
+count of closing words held at 1 at the adder input (``engine_closed``,
+``spoleto_tsu.sv``). It changes only the order of service after that
+engine's first closing words, and the port cases of ``resets`` read the
+order only on the first crossings after a reset. A stall case placed after
+some 32 crossings per engine should catch it, but has not been written.
+The other new survivor, ``next_count`` bit 2 of stage 3 in an engine
+(``tsu_search_stage.sv``), has not been analysed.
 
 Each survivor of the earlier draws got a test:
 
@@ -923,21 +964,20 @@ Misses and open points
 - The mutants listed above as survivors have no test. Two of the three
   engine survivors rest on the arguments given there, which the sign-off's
   own proof did not decide. The third, in the jump index, can be shown and
-  is a listed miss. So are the two merge-tree survivors of the top's draw
-  with oldest-first merging (the root's ``next_head`` bit and the (3,7)
-  node's decision after a cycle without a pop). The top's ``--seed 2`` draw
+  is a listed miss. The top's ``--seed 2`` draw
   and the engine's check were not run with oldest-first merging.
 - The held-cap case of ``review`` depends on the depth of the output path.
   A change that deepens it by more than four words moves the waiting head
   out of the swept range, and the case then passes without testing it.
 - The order of service is read at the seed port only in the four stalls of
-  ``resets``, at the (3,7) node and the root. Elsewhere it rests on the nodes' own
-  assertion, which checks the rule on the 8-bit fields and so cannot see a
-  wrong order caused by fields 128 or more crossings apart. The age window
-  of the Spoleto-TSU plan is derived and estimated there, not checked.
-  The engine share while eight crossings are open is printed, not checked,
-  since no share is specified any more, and the turn check at fields 128
-  apart leaves room (8 words in a row).
+  ``resets`` and, as closing cycles, in the two numberings of the DR-23
+  sequence. Elsewhere it rests on the nodes' own assertion. The tag's
+  window of 176 crossings is derived in the Spoleto-TSU plan, not checked.
+- The reset with open crossings (DR-21) now has two crossings open at the
+  reset instead of eight. The engine share is printed, not checked.
+- The root's and the (3,7) node's survivors of the earlier draw are gone
+  with the code they named. The tag counter's survivor above is a listed
+  miss.
 - The nodes' assertion is removed with the other assertions when the
   sign-off draws mutants, so it catches no mutant. The mutants of the age
   decision are caught, where they are, by the port checks of ``resets``.
