@@ -378,6 +378,72 @@ at the edge of the requirements, and low when only a margin is wrong.
        plan's 218-cycle case is rewritten in the plan at the reachable
        density, but the testbench does not carry it
 
+   * - DR-23
+     - The link numbers crossings downwards (crossing k carries -k mod 256),
+       which the interface allowed. Every node then serves the youngest
+       crossing first. In 24 crossings of 11, 11, 1, 17, 6, 64, 64, 64, 15,
+       18, 12, 19, 2, 2, 8, 15, 19, 10, 9, 6, 17, 12, 64 and 17 hits, with a
+       largest lateness of 126 cycles and ``seed_ready`` always high, the
+       search of crossing 6 waits 177 cycles on its seed queue, crossing 22
+       finds its buffer busy and its lane FIFO would need 81 words, so the
+       crossing is dropped. Constant numbering gives the turn order of the
+       old tree, with up to 40 words in a FIFO in random traffic.
+     - medium
+     - Every word carries a 9-bit crossing tag inside the block (its
+       engine's count of closing words and the engine number, that is the
+       crossing index modulo 512), and the nodes compare tags instead of the
+       field. The plan derives it exact for any numbering from the rotation,
+       the one closing word per crossing, the two list buffers, drops and
+       the core reset. The seed port does not carry the tag.
+     - Run ``review`` sends the sequence counting up and counting down and
+       requires every crossing to close in the same cycle of its slot, with
+       no drop. The ``resets`` stalls require the earlier index first
+       whatever the fields.
+     - fixed in the design (sign-off run ``build/d23_function2``: both
+       passes identical, lateness 126 cycles, no drop). The case was not
+       run on the RTL before the tag, so it has not been seen to fail
+   * - DR-24
+     - The plan states that a search never waits on a full seed queue under
+       oldest-first merging. With three 64-hit crossings and six of one hit
+       (period 9, average 22, lateness 126) the younger large crossings wait
+       up to 10 cycles, and random traffic within the bound shows waits of
+       54 cycles. The lateness chain counts no output wait.
+     - low
+     - Give the figure for the workload pattern only, and either bound the
+       output wait and add it to the lateness chain, or derive the lateness
+       margin by crossing size.
+     - Run ``review`` sends eight periods of the sequence under the
+       search-bound assertions, with no drop allowed.
+     - open. The case passes (``build/d23_function2``, lateness 126 cycles),
+       but a 64-hit crossing closes up to 274 cycles after its last lane
+       word at the engine, and the plan neither bounds that wait nor adds
+       it to the lateness chain
+   * - DR-25
+     - The age window rests on the fitter taking output about 60% of the
+       time, derived from a bound that assumes no output wait. With clean
+       22-track crossings on full lanes and ``seed_ready`` high three cycles
+       in five, the seed queues fill and search ends fall far behind that
+       bound, so the 60% figure does not follow.
+     - low
+     - State the condition as an output that keeps up with the lanes, or
+       make the window exact with the index tag of DR-23.
+     - The derivation of the tag in the Spoleto-TSU plan, which no longer
+       depends on the fitter's rate. The nodes assert that two heads never
+       tie.
+     - fixed in the design by DR-23's tag (derived, not checked beyond the
+       node assertions)
+   * - DR-26
+     - The interface says that where words of several crossings wait, the
+       older crossing's word passes first. Three words of crossing 12 climb
+       into the middle node's skid buffer while the other side is empty, and
+       crossing 8's word then arrives behind them. A node compares its heads
+       only, so crossing 12 leaves first.
+     - low
+     - State the rule per node, with the skid buffer exception, and keep
+       the order free at the port.
+     - None. The node assertion checks the rule at the heads.
+     - fixed in the specification (the Spoleto-TSU interface, section Seed
+       output)
    * - DR-27
      - The DR-19 layer ending at phi 112, then one hit at (200, 500), 26
        hits. The interface's place-limit rule counts three clusters closed
@@ -460,72 +526,6 @@ at the edge of the requirements, and low when only a margin is wrong.
      - None.
      - open
 
-   * - DR-23
-     - The link numbers crossings downwards (crossing k carries -k mod 256),
-       which the interface allowed. Every node then serves the youngest
-       crossing first. In 24 crossings of 11, 11, 1, 17, 6, 64, 64, 64, 15,
-       18, 12, 19, 2, 2, 8, 15, 19, 10, 9, 6, 17, 12, 64 and 17 hits, with a
-       largest lateness of 126 cycles and ``seed_ready`` always high, the
-       search of crossing 6 waits 177 cycles on its seed queue, crossing 22
-       finds its buffer busy and its lane FIFO would need 81 words, so the
-       crossing is dropped. Constant numbering gives the turn order of the
-       old tree, with up to 40 words in a FIFO in random traffic.
-     - medium
-     - Every word carries a 9-bit crossing tag inside the block (its
-       engine's count of closing words and the engine number, that is the
-       crossing index modulo 512), and the nodes compare tags instead of the
-       field. The plan derives it exact for any numbering from the rotation,
-       the one closing word per crossing, the two list buffers, drops and
-       the core reset. The seed port does not carry the tag.
-     - Run ``review`` sends the sequence counting up and counting down and
-       requires every crossing to close in the same cycle of its slot, with
-       no drop. The ``resets`` stalls require the earlier index first
-       whatever the fields.
-     - fixed in the design (sign-off run ``build/d23_function2``: both
-       passes identical, lateness 126 cycles, no drop). The case was not
-       run on the RTL before the tag, so it has not been seen to fail
-   * - DR-24
-     - The plan states that a search never waits on a full seed queue under
-       oldest-first merging. With three 64-hit crossings and six of one hit
-       (period 9, average 22, lateness 126) the younger large crossings wait
-       up to 10 cycles, and random traffic within the bound shows waits of
-       54 cycles. The lateness chain counts no output wait.
-     - low
-     - Give the figure for the workload pattern only, and either bound the
-       output wait and add it to the lateness chain, or derive the lateness
-       margin by crossing size.
-     - Run ``review`` sends eight periods of the sequence under the
-       search-bound assertions, with no drop allowed.
-     - open. The case passes (``build/d23_function2``, lateness 126 cycles),
-       but a 64-hit crossing closes up to 274 cycles after its last lane
-       word at the engine, and the plan neither bounds that wait nor adds
-       it to the lateness chain
-   * - DR-25
-     - The age window rests on the fitter taking output about 60% of the
-       time, derived from a bound that assumes no output wait. With clean
-       22-track crossings on full lanes and ``seed_ready`` high three cycles
-       in five, the seed queues fill and search ends fall far behind that
-       bound, so the 60% figure does not follow.
-     - low
-     - State the condition as an output that keeps up with the lanes, or
-       make the window exact with the index tag of DR-23.
-     - The derivation of the tag in the Spoleto-TSU plan, which no longer
-       depends on the fitter's rate. The nodes assert that two heads never
-       tie.
-     - fixed in the design by DR-23's tag (derived, not checked beyond the
-       node assertions)
-   * - DR-26
-     - The interface says that where words of several crossings wait, the
-       older crossing's word passes first. Three words of crossing 12 climb
-       into the middle node's skid buffer while the other side is empty, and
-       crossing 8's word then arrives behind them. A node compares its heads
-       only, so crossing 12 leaves first.
-     - low
-     - State the rule per node, with the skid buffer exception, and keep
-       the order free at the port.
-     - None. The node assertion checks the rule at the heads.
-     - fixed in the specification (the Spoleto-TSU interface, section Seed
-       output)
    * - DR-35
      - With the notch ended at the left column's east edge, all 136 lane pins
        stood on the notch's inner vertical edge (lanes 0 and 1 from 193.8 to
