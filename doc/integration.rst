@@ -117,8 +117,11 @@ Track fitter
 The fitter takes words with ``seed_valid`` and ``seed_ready`` as the
 Spoleto-TSU interface describes, and may hold ``seed_ready`` low at any time.
 The eight engines send their seeds through a merge tree that passes one word
-a cycle, the older crossing's word first, so the words of different
-crossings interleave on the stream. The fitter must assemble crossings itself:
+a cycle. At each node the word of the earlier announced crossing goes first,
+by an index that the block keeps inside and never sends, so the order does
+not depend on the link's numbering. Words of different crossings still
+interleave on the stream, and a word that has passed a node stays ahead of
+later arrivals there. The fitter must assemble crossings itself:
 
 - Keep one open crossing for each ``crossing`` field seen without its
   ``last`` word, and append each word to the crossing with its field, in
