@@ -134,6 +134,7 @@ module tsu_engine #(
 
     // CLUSTERERS
     logic [3:0]  lane_buffer;
+    logic [3:0]  lane_threshold [4];
     logic [1:0]  cluster_write [4];
     logic [5:0]  cluster_address [4];
     logic [27:0] cluster_data [4];
@@ -154,7 +155,7 @@ module tsu_engine #(
             .word_tot        (lane_tot[l]),
             .word_z          (lane_z[l]),
             .word_phi        (lane_phi[l]),
-            .tot_threshold   (tot_threshold),
+            .tot_threshold   (lane_threshold[l]),
             .load_buffer     (lane_buffer[l]),
             .write_enable    (cluster_write[l]),
             .write_address   (cluster_address[l]),
@@ -165,6 +166,56 @@ module tsu_engine #(
             .close_truncated (close_truncated[l]),
             .close_dropped   (close_dropped[l])
         );
+    end
+
+    // THRESHOLD PER CROSSING
+    // Each buffer keeps TOT_THRESHOLD as it stood in the cycle before the first word of its
+    // crossing reached a clusterer, so a write during loading never splits a crossing. The
+    // lane's copy is registered from the next cycle's values to keep a mux out of the hit test.
+    logic [1:0] buffer_waiting;               // no word of the buffer's next crossing yet
+    logic [1:0] buffer_entered;
+    logic [1:0] buffer_left;                  // every lane loads the other buffer
+    logic [3:0] buffer_threshold [2];
+    logic [3:0] buffer_threshold_next [2];
+    logic [3:0] lane_buffer_next;
+
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            buffer_entered[b] = 1'b0;
+            buffer_left[b] = 1'b1;
+            for (int l = 0; l < 4; l++) begin
+                if (lane_valid[l] && lane_buffer[l] == b[0]) begin
+                    buffer_entered[b] = 1'b1;
+                end
+                if (lane_buffer[l] == b[0]) begin
+                    buffer_left[b] = 1'b0;
+                end
+            end
+            buffer_threshold_next[b] = buffer_threshold[b];
+            if (buffer_waiting[b] && !buffer_entered[b]) begin
+                buffer_threshold_next[b] = tot_threshold;
+            end
+        end
+        for (int l = 0; l < 4; l++) begin
+            lane_buffer_next[l] = lane_buffer[l] ^ (lane_valid[l] & lane_last[l]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            buffer_waiting <= 2'b11;
+        end else begin
+            buffer_waiting <= (buffer_waiting | buffer_left) & ~buffer_entered;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < 2; b++) begin
+            buffer_threshold[b] <= buffer_threshold_next[b];
+        end
+        for (int l = 0; l < 4; l++) begin
+            lane_threshold[l] <= buffer_threshold_next[lane_buffer_next[l]];
+        end
     end
 
     // BUFFER CONTROL
