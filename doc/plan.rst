@@ -175,7 +175,16 @@ Clusters open before the column are never linked to each other directly.
 The groups of a column therefore do not depend on the order of its hits,
 and neither does what each place holds after the column. By induction over
 the columns, the clusters of a layer and their records do not depend on the
-order of hits within a column. This holds while no limit below is reached.
+order of hits within a column.
+
+This holds only while no hit is lost at the place limit (section Limits).
+Take single hits at (5, 100), (5, 200) and (5, 300), which stay open into
+column 6, followed by (6, 10), (6, 11) and (6, 12). In that order the three
+hits of column 6 form one cluster with ``z2`` = 22 and nothing is lost. In
+the order (6, 10), (6, 12), (6, 11) the hit at z 12 finds four clusters open
+and is lost, and the cluster ends with ``z2`` = 21 on a truncated crossing
+(DR-33). The 64-record limit keeps the lowest keys and does not depend on
+the order.
 
 Record order
 ~~~~~~~~~~~~
@@ -216,11 +225,13 @@ The 64-record limit is kept. Records are written in key order, so a layer
 with more than 64 records keeps the 64 lowest keys and is marked truncated.
 
 A hit that joins no open cluster needs a free place. A place is taken by an
-open cluster or by a closed record that has not moved on, and a closed
-record stays in its place only while it is held back and the store holds
-four held-back records. In each cycle the least closed record in a place
-leaves it, written or into the store, unless both are held back, and the
-hit may take that place. With n clusters that stay open at the hit and h
+open cluster or by a closed record that has not moved on. In each cycle the
+least closed record in a place leaves it, written or into the store, unless
+it is held back and the store holds four held-back records, and the hit of
+that cycle may take the place it leaves. Clusters that the hit itself
+closes count as closed here. A record that is not held back can wait in a
+place for a few cycles after one hit closes several clusters, but a place
+then leaves in every cycle, so such a wait never costs a hit its place. With n clusters that stay open at the hit and h
 records held back (closed at this or earlier hits, with ``phi2`` at or
 above the least bound of the clusters that stay open), the hit is lost when
 
@@ -229,7 +240,26 @@ above the least bound of the clusters that stay open), the hit is lost when
 The lost hit still sets the column. The crossing is marked ``truncated``
 on every word and counted in ``ENGINE_TRUNCATED``. The rule depends on the
 order of the hits and not on the gaps between the words, so the reference
-model gives the design's records exactly, loss included. A record is never
+model gives the design's records exactly, loss included.
+
+Two cases show the cycle at the limit:
+
+- Hits (10, 100), (10, 200), (10, 300), (10, 400), then (500, 100) (DR-32).
+  The fifth hit closes all four clusters. Nothing stays open, so none is
+  held back, the least of the four is written in that cycle and the hit
+  takes its place. The other three are written in the next three cycles.
+- DR-19's layer ending at phi 112, then (200, 500) (DR-27). The last hit
+  closes the three open clusters, with five records held back behind the
+  long one until then. With no cluster left open, h is 0, one record is
+  written and the hit takes its place.
+
+Neither loses a hit. We compared the clusterer with the reference model in a
+directed simulation of the clusterer alone, outside the testbench. Both
+cases, DR-19's endings at phi 109, 112, 113 and 114, DR-33's two orders and
+60,011 random layers of 4 to 64 hits (37,108 of them with a lost hit, half
+of them with idle cycles between words) gave the same records and the same
+loss. The comparison found four differences when the model's rule was
+changed to n + max(0, h - 3) >= 4. A record is never
 lost from the store.
 
 Loss starts at these occupancies:
@@ -257,9 +287,15 @@ such a crossing is marked truncated.
 Drain at the crossing end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With p records still to be written after the last word (the clusters open
-after the last hit and the held-back records), the writes take the p cycles
-that follow the clusterer's cycle of the last word. The lane reports its close to
+We call p the number of records still in the places or in the store at the
+end of the clusterer's cycle of the last word. It counts the clusters open
+after the last hit, the clusters that the last hit closed and the held-back
+records, less the one record that this cycle may write (DR-28). With hits
+(10, 100), (10, 200), (10, 300) and a last hit (12, 500), the last hit
+closes three clusters and opens one. One record is written in its cycle, so
+p = 3.
+
+The p records are written in the p cycles that follow. The lane reports its close to
 the buffer control with its second-to-last write. The buffer control
 registers the close and then the RAM select, so the list RAM stays with
 the loader for one cycle after the close and takes the last write there.
@@ -275,18 +311,22 @@ least eight cycles after the last word of k, and the eighth record of k is
 written in that cycle. The clusterer asserts that no hit arrives while an
 earlier crossing still has records to write.
 
-The search bound with the drain is
+The time from the last lane word to the search start is therefore exactly
+6 + d cycles, with d = max(0, p - 2) of the lane that closes last. The
+directed simulation of section Limits also counted the writes. Each of its
+60,011 layers wrote exactly p records after its last word, and its close
+came p cycles after the last word.
+
+The search time after the start rests on the estimate of section Search
+time, N1 + N2 + 2 ``WINDOW_CAP`` + 20 cycles. With the drain, the bound
+from the last lane word becomes
 
    N1 + N2 + 2 ``WINDOW_CAP`` + 26 + d <= 2N + 40 + d
 
-We checked the argument that the drain costs no more than the layer saves,
-with N counted in hits as in the requirements. A held-back record lies in
-the second half of the span of a long open cluster, which has a hit in
-every column of its span, so such a layer has fewer records than hits. In
-DR-19's case ending at phi 112 the long cluster saves 12 records for 5
-held-back ones, and in the cases we worked through the held-back records
-never outnumbered the records saved. We have not proved that for every
-arrangement of clusters, and the argument fails outright in two ways:
+The drain is not paid for by the layer. N counts hits, as in the
+requirements, and a held-back record lies in the second half of the span of
+a long open cluster, which has fewer records than hits. That saving is
+absent in two cases:
 
 - Open clusters hold nothing back. A layer whose last column holds three or
   four single hits at z apart has p = 3 or 4 and as many records as hits,
@@ -295,12 +335,32 @@ arrangement of clusters, and the argument fails outright in two ways:
   and N2 can stand at N.
 
 The DR-11 crossing (N1 = N2 = 64) whose layer-4 lane ends on four single
-hits in one column is an example: 128 + 14 + 26 + 2 = 170 cycles against
-168. With layer 4 ending as DR-19's case at phi 112, p = 8, d = 6 and the
-estimate is 174. The estimate is therefore 2N + 40 + d, at most
-2N + 46 or 174 cycles at N = 64, which is still inside the rotation of 176.
-The requirement of 2N + 40 stays asserted on every crossing of every
-testbench run, and the review run carries both cases (DR-17).
+hits in one column takes 128 + 14 + 26 + 2 = 170 cycles by the estimate,
+and 174 with layer 4 ending as DR-19's case at phi 112 (p = 8, d = 6).
+
+The estimate of the search itself does not hold either (DR-29). A directed
+simulation of the engine alone, outside the testbench, sent the DR-11
+crossing with half-widths 20, 30 and 30 and residual limits of 15, layers 1
+and 2 as in section Where the argument fails, and layers 3 and 4 drawn at
+random around the layer-1 keys:
+
+- up to four single hits a column, 2 to 7 columns apart, from phi 497 to 503
+- each layer ending on four single hits in one column, on four single hits
+  in four columns, or on DR-19's long cluster over 13 columns
+- 64 hits on every layer, all four lanes ending in the same cycle
+
+Of 6,000 such crossings, 839 ended their search more than 168 cycles after
+the last lane word, and the latest at 180, which is beyond the 176-cycle
+rotation. That crossing starts its search 11 cycles after its last word,
+with d = 6 on layer 4, and searches for about 169 cycles, against the 162
+of the estimate. With d = 1 the latest took 169 cycles. The search after
+stage 1 takes longer than the estimate allows, so no change to the drain
+alone brings the engine within 2N + 40. Starting the
+search once layers 1 and 2 and the number are in would hide a drain of
+layers 3 and 4. It would also start searches whose layer 3 or 4 can still
+close with a drop marker, which the seed output cannot take back. The
+requirement of 2N + 40 is asserted on every crossing of every testbench
+run, and it fails on these crossings.
 
 Sizes
 ~~~~~
@@ -315,9 +375,11 @@ against the store head and the least closed record, and the store's
 insertion compare) runs beside it.
 
 Synthesis at the slow corner gives these sizes (ideal clocks, before
-repair). The clusterer alone was synthesized with a clock of 1134 ps and
-100 ps at its ports. The smaller clusterers were trial builds of the same
-RTL with the constants changed, and are not specified.
+repair). The clusterer alone was synthesized with the engine's synthesis
+script, a clock of 1134 ps and 100 ps at its ports. The smaller clusterers
+were trial builds of the same RTL with the constants changed, and are not
+specified. The first and last rows are from synthesis at this revision, the
+others from the trials at the change.
 
 .. list-table:: Clusterer size
    :header-rows: 1
@@ -327,7 +389,7 @@ RTL with the constants changed, and are not specified.
      - cells
    * - one clusterer, four places and four store entries
      - 487
-     - 3,168
+     - 3,248
    * - trial, four places and two store entries
      - 430
      - 2,788
@@ -340,6 +402,9 @@ RTL with the constants changed, and are not specified.
    * - engine with four order-free clusterers
      - 9,188
      - 41,287
+   * - the same with the threshold kept per crossing (DR-34)
+     - 9,214
+     - 41,683
 
 The engine grows by 10,341 cells, about 2,600 a clusterer, against an aim
 of 1,500. Most of it is the places' fields with their update muxes, the key
@@ -353,6 +418,15 @@ engine's worst, +17.6 ps, lies in stage 3. The engine's placement, with
 the floorplan sized from this netlist at 52%, gives a 176.1 by 89.4 um die
 (from 156.9 by 79.7 um) and 50.0% utilization by the project's measure.
 The top's grid is drawn for the smaller engine and has not been redrawn.
+
+Synthesized alone, a clusterer has 3,248 cells and 431.0 um², so the four
+take about 31% of the engine's cells, 21% of its flops and 26% of its
+6,728 um². Keeping the threshold per crossing adds 26 flops (a copy per
+buffer and a registered copy per lane). The rest of its 396 cells is the
+spread between synthesis runs, and the area grows by 0.3%. The engine's
+worst path after synthesis still runs from the boundary register's phi into
+the clusterer's places, at -150.4 ps before repair (-153.4 ps before the
+change, into the store), and it does not pass the threshold.
 
 Search stages
 -------------
@@ -724,13 +798,38 @@ and 176.
 
 The search unit alone is held to 2N + 34 cycles from its start. A queue
 shallower than ``WINDOW_CAP`` can hold the upstream stage while the stage
-after it works a capped window. Each missing entry costs up to two cycles
-(one pass and one retirement) on each of the two inner queues. With
-``WINDOW_CAP`` at 7 a queue of depth 6 is one entry short, so depth 6 gives
-2N + 44, and 2N + 50 with the longest drain, which is 178 cycles at N = 64
-and beyond the rotation. Depth 7 gives 2N + 48 with the drain, exactly the
-rotation, and takes two cycles off the lateness bound below. Depth 8 is
-therefore the least that fits (DR-18).
+after it works a capped window. We count the cost of a depth D as follows:
+
+- Only entries short of the cap cost time, m = max(0, ``WINDOW_CAP`` - D)
+  on each of the two inner queues. A queue of ``WINDOW_CAP`` entries or
+  more never holds the upstream stage behind one capped window.
+- Each missing entry costs up to two cycles (one pass and one retirement)
+  on each inner queue, so the estimate grows by 4m.
+
+The estimate from the last lane word is then 2N + 40 + 4m + d, with d <= 6.
+
+.. list-table:: Queue depth and the search estimate at N = 64
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - m
+     - without drain
+     - with the longest drain
+   * - 6
+     - 1
+     - 2N + 44, 172 cycles
+     - 2N + 50, 178 cycles
+   * - 7 to 16
+     - 0
+     - 2N + 40, 168 cycles
+     - 2N + 46, 174 cycles
+
+Depths 7 to 16 keep the 176-cycle rotation by the estimate, and depth 6
+does not once a drain is counted. The requirements expect 2N + 48 at six
+entries. By the rule above it is 2N + 44 without a drain, but the drain
+takes it past the rotation (DR-18, DR-30). We keep depth 8. Note that the
+estimate itself is exceeded by the crossings of section Drain at the
+crossing end, so these figures hold only as far as that estimate does.
 
 The bound is counted from the later of the crossing's last lane word at the
 engine and the end of the engine's previous search, and it leaves out cycles
@@ -1245,9 +1344,12 @@ filled from that run. We count 0.3645 um² for each flop (``SDFHx1`` in the
 kit LEF, since every flop becomes a scan flop) and 0.088 um² for every
 other instance, about one ``NAND2x1``.
 
-The engine is synthesized flat, so only the stages' flops and the totals
+The engine is synthesized flat, so only the units' flops and the totals
 can be told apart in the netlist. The extension window of DR-13 added 576
-flops and 1,608 other cells.
+flops and 1,608 other cells. The last column comes from ``make
+synth-engine`` at this revision, with the order-free clusterers and the
+threshold kept per crossing. The clusterer's cells come from a synthesis of
+one clusterer alone (section Clusterer, Sizes).
 
 .. list-table:: Engine budget
    :header-rows: 1
@@ -1261,27 +1363,28 @@ flops and 1,608 other cells.
      - 500
      - 1,800
      - 300
-     - not split
+     - 2,096 flops, 1,948 of them in the clusterers, and about 13,000
+       cells in four clusterers synthesized alone
    * - list RAM wrappers
      - 100
      - 600
      - 80
-     - not split
+     - 796 flops, nearly all in the jump indexes
    * - three search stages, eight-entry histories
      - 1,700
      - 10,500
      - 1,390
-     - 919, 915 and 925 flops
-   * - queues at depth 8
+     - 919, 930 and 940 flops
+   * - queues at depth 8, with the prefetch, result and seed queues
      - 1,900
      - 4,200
      - 900
-     - not split
+     - 2,249 flops
    * - configuration, control, status
      - 1,600
      - 4,400
      - 830
-     - not split
+     - 1,284 flops
    * - clock tree, hold and repair buffers
      - 
      - 5,000
@@ -1291,7 +1394,7 @@ flops and 1,608 other cells.
      - 5,800
      - 26,500
      - 3,930
-     - 6,886 flops, 27,745 cells, 4,784 um²
+     - 9,214 flops, 41,683 cells, 6,728 um²
 
 .. list-table:: Top budget
    :header-rows: 1
@@ -1586,12 +1689,13 @@ Every flop becomes a scan flop (``SDFH``, which has only an inverted output,
 so the chains invert). Flops are swapped after the floorplan and stitched by
 location after global placement. The RTL has no scan logic beyond the ports.
 
-- The engine has two chains of 3,155 flops each.
+- The engine has two chains of 4,607 flops each.
 - The top has 17 chains. Chains 0 to 15 are on ``clk``, and chain ``2e + c``
   is chain ``c`` of engine ``e`` followed by a sixteenth share of the top's
-  own core flops (682 or 683), so each is 3,837 or 3,838 flops long. Chain 16
-  is on ``fabric_clk`` and holds the 136 fabric flops. The counts are those
-  of run r07.
+  own core flops (710 or 711), so each is 5,317 or 5,318 flops long. Chain 16
+  is on ``fabric_clk`` and holds the 136 fabric flops. The counts come from
+  the synthesis of both levels at this revision (9,214 engine flops, and
+  11,505 top flops of which 136 are on ``fabric_clk``, as in run r07).
 - Each engine's ``scan_in`` pins are driven from the top's ``scan_in`` ports
   as in the RTL. The top's share starts at the engine's ``scan_out`` pin and
   ends at the chain's ``scan_out`` port, so no top flop stands ahead of an
@@ -1600,7 +1704,7 @@ location after global placement. The RTL has no scan logic beyond the ports.
   is walked from the engine towards the scan ports.
 - No chain ends on the first stage of a synchronizer. Synchronizer flops are
   stitched at the head of their share.
-- At 100 MHz the longest chain shifts in about 38 us.
+- At 100 MHz the longest chain shifts in about 53 us.
 
 All resets inside are synchronous, so a reset synchronizer on a chain only
 changes a D input that the scan mux ignores during shift.
@@ -1743,10 +1847,12 @@ open at this revision:
   edge under its ``lo`` are too few to jump over but fill the cap together
   with its window, as with seven records below 1024 in the review case
   (DR-13).
-- The clusterer's drain adds up to 6 cycles to the search bound's estimate
-  (2N + 46), and the requirement of 2N + 40 rests on the bound assertion
-  alone. The lateness bound keeps one cycle above the 140 of the
-  integration notes (DR-17).
+- The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
+  cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
+  more than the estimate allows. Crossings with random layers 3 and 4 take
+  up to 180 cycles from the last lane word (section Drain at the crossing
+  end, DR-29). The lateness bound keeps one cycle above the 140 of the
+  integration notes only while the estimate of 174 holds (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine is about 4% and the top more than twice the planned instance
