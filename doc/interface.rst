@@ -175,7 +175,8 @@ record.
 A layer's list holds its records in increasing order of ``phi2``, then
 ``z2``, then ``multi``. Records that agree in all three are equal. While no
 hit is lost, the records and their order do not depend on the order of the
-hits within a column.
+hits within a column. Whether a hit is lost can depend on that order, and
+so can the records of a crossing that lost one.
 
 Limits
    A layer holds at most 64 records per crossing. The 64 first in list order
@@ -185,11 +186,19 @@ Limits
    n is the number of clusters that stay open after step 1, and h is the
    number of records of clusters closed at this or earlier hits whose
    ``phi2`` is at least the least value of least phi plus last phi over those
-   n clusters (h is 0 when n is 0). A lost hit opens and joins nothing, and
-   the crossing is marked truncated. Loss therefore starts with four clusters
-   open at once, or with fewer open and more than four records held back
-   behind an open cluster (the Spoleto-TSU plan, section Clusterer, gives the
-   occupancies).
+   n clusters (h is 0 when n is 0). Clusters that the hit closes in step 1
+   count in h and never in n, so a hit that closes every open cluster is
+   never lost. Loss therefore starts with four clusters open at once, or
+   with fewer open and more than four records held back behind an open
+   cluster (the Spoleto-TSU plan, section Clusterer, gives the occupancies).
+   The rule depends only on the order of the hits, not on the cycles
+   between lane words.
+
+   A lost hit opens and joins nothing and gives no record, and the other
+   hits of the layer are clustered as if it had not been sent. At the ports
+   the loss shows only as ``truncated`` on every word of the crossing and
+   one count in ``ENGINE_TRUNCATED``. Hits (10, 100), (10, 200), (10, 300),
+   (10, 400) and (500, 100) lose nothing and give five records.
 
 Seeds
 -----
@@ -426,9 +435,14 @@ crossing's last lane word at the engine and the end of the engine's previous
 search, leaving out cycles in which the engine's output queue is full. N is
 the largest record count of the four layers. d is the largest over the four
 layers of max(0, p - 2), where p is the number of records that the layer
-still has to write once its last word is taken (its clusters open after the
-last hit and its records held back), so d is at most 6. The design is held
-to ``2N + 40`` on every crossing by an assertion. Every list buffer is
+holds in its places and its store at the end of the cycle in which its
+clusterer takes the last word. p counts the clusters still open, those that
+the last hit closed and the held-back records, less the one record written
+in that cycle, so d is at most 6. Hits (10, 100), (10, 200), (10, 300) and
+a last hit (12, 500) give p = 3. The requirement is ``2N + 40``, and the
+design asserts it on every crossing. The design does not meet it for every
+input at N = 64 (the Spoleto-TSU plan, section Drain at the crossing end,
+gives crossings of up to 180 cycles). Every list buffer is
 free before the first word of its next crossing reaches the engine, as long
 as no lane runs more than 140 cycles behind its crossing's 22-cycle slot
 (the Spoleto-TSU plan derives this bound).
@@ -800,8 +814,13 @@ are ignored on write.
 Where requests meet
    AHB transfers complete in order, one at a time. A configuration write
    that completes (its response is given) before the first word of a
-   crossing reaches an engine is used for that whole crossing. A write during
-   a crossing's search gives that crossing any mix of old and new values.
+   crossing reaches an engine is used for that whole crossing.
+   ``TOT_THRESHOLD`` is taken once per crossing, as it stands when the
+   crossing's first lane word, on any lane, reaches the engine, and applies
+   to every layer of the crossing. A write to it that completes while the
+   crossing loads gives the crossing either the old or the new value on all
+   four layers. A write to any other configuration register during a
+   crossing's search gives that crossing any mix of old and new values.
    A counter read returns its value before or after an increment of the
    same cycle. A fabric reset during a core access abandons the response.
    A core reset during a core access ends it with ERROR.
