@@ -353,9 +353,21 @@ Of 6,000 such crossings, 839 ended their search more than 168 cycles after
 the last lane word, and the latest at 180, which is beyond the 176-cycle
 rotation. That crossing starts its search 11 cycles after its last word,
 with d = 6 on layer 4, and searches for about 169 cycles, against the 162
-of the estimate. With d = 1 the latest took 169 cycles. The search after
-stage 1 takes longer than the estimate allows, so no change to the drain
-alone brings the engine within 2N + 40. Starting the
+of the estimate. With d = 1 the latest took 169 cycles.
+
+A cycle trace of the 180-cycle crossing shows where the estimate fails.
+Layers 3 and 4 lie from phi 497 to 731 and 497 to 609, below most of the
+layer-1 keys, with up to four records a column. Stage 1 takes its 128 steps
+over 152 cycles, because it is held for 24 cycles by a full stage-2 queue.
+Stage 2 is held in turn by a full stage-3 queue. Stage 3 takes a step for
+each of its 52 records and for each of its 48 triplets, 20 of them in the
+same cycle, and cannot skip any record while the first keys are still on
+their way. The stages therefore do not follow stage 1 within one capped
+window each. Their steps add up behind the first 48 passes of stage 1. A
+deeper queue does not remove it: the same 4,000 crossings at depth 16
+still gave 137 above 168 and a latest search of 176 cycles, against 500
+and 180 at depth 8. The fault lies in the search, so no change to the
+drain alone brings the engine within 2N + 40. Starting the
 search once layers 1 and 2 and the number are in would hide a drain of
 layers 3 and 4. It would also start searches whose layer 3 or 4 can still
 close with a drop marker, which the seed output cannot take back. The
