@@ -256,7 +256,7 @@ Two cases show the cycle at the limit:
 Neither loses a hit. We compared the clusterer with the reference model in a
 directed simulation of the clusterer alone, outside the testbench. Both
 cases, DR-19's endings at phi 109, 112, 113 and 114, DR-33's two orders and
-60,011 random layers of 4 to 64 hits (37,108 of them with a lost hit, half
+60,000 random layers of 4 to 64 hits (37,106 of them with a lost hit, half
 of them with idle cycles between words) gave the same records and the same
 loss. The comparison found four differences when the model's rule was
 changed to n + max(0, h - 3) >= 4. A record is never
@@ -314,8 +314,8 @@ earlier crossing still has records to write.
 The time from the last lane word to the search start is therefore exactly
 6 + d cycles, with d = max(0, p - 2) of the lane that closes last. The
 directed simulation of section Limits also counted the writes. Each of its
-60,011 layers wrote exactly p records after its last word, and its close
-came p cycles after the last word.
+layers wrote exactly p records after its last word, and its close came p
+cycles after the last word.
 
 The search time after the start rests on the estimate of section Search
 time, N1 + N2 + 2 ``WINDOW_CAP`` + 20 cycles. With the drain, the bound
@@ -344,7 +344,8 @@ crossing with half-widths 20, 30 and 30 and residual limits of 15, layers 1
 and 2 as in section Where the argument fails, and layers 3 and 4 drawn at
 random around the layer-1 keys:
 
-- up to four single hits a column, 2 to 7 columns apart, from phi 497 to 503
+- up to four single hits a column, columns 2 to 7 apart, the first between
+  phi 497 and 503
 - each layer ending on four single hits in one column, on four single hits
   in four columns, or on DR-19's long cluster over 13 columns
 - 64 hits on every layer, all four lanes ending in the same cycle
