@@ -154,3 +154,19 @@ test-measures: $(CELL_LISTS)
 	  echo "refused as expected: flat timing without a SPEF"; \
 	else echo "NOT refused as expected: flat timing without a SPEF (exit $$seen)"; cat $$out/log; status=1; fi; \
 	exit $$status
+
+# SEARCH BOUND
+# The engine alone on dense 64-hit crossings. Every search must end within its bound, and every
+# crossing sent must end a search; the simulator's exit code and the summary line both decide.
+SEARCH_BOUND_DIR := $(BUILD)/search_bound
+SEARCH_BOUND_SOURCES := tests/cases/search_bound_tb.sv $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv)) \
+  model/fakeram7_64x28.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: search-bound
+search-bound:
+	@mkdir -p $(SEARCH_BOUND_DIR); seen=0; \
+	$(CHECK_SIM) --top search_bound_tb $(SEARCH_BOUND_SOURCES) > $(SEARCH_BOUND_DIR)/run.log 2>&1 || seen=$$?; \
+	summary=$$(grep "^search_bound: [0-9]* searches" $(SEARCH_BOUND_DIR)/run.log); \
+	echo "$${summary:-search_bound: no summary line in $(SEARCH_BOUND_DIR)/run.log}"; \
+	if [ $$seen -eq 0 ] && echo "$$summary" | grep -q ", 0 over their bound,"; then echo "search-bound: PASS"; \
+	else echo "search-bound: FAIL (exit $$seen)"; grep -m 5 "over their bound\|ERROR\|FATAL" $(SEARCH_BOUND_DIR)/run.log; exit 1; fi
