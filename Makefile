@@ -102,4 +102,4 @@ signoff-levels: all
 	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-scripts: all
-	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures
+	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound

@@ -1,0 +1,230 @@
+// Engine alone on dense 64-hit crossings, with each search time read against its bound.
+`timescale 1ns / 1ps
+
+module search_bound_tb;
+
+  localparam int RANDOM_CROSSINGS = 400;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] hit_valid = '0;
+  logic [3:0] hit_last = '0;
+  logic [127:0] hit_data = '0;
+  logic crossing_valid = 1'b0;
+  logic [7:0] crossing_number = '0;
+  logic crossing_lost = 1'b0;
+  logic [1:0] load_ready;
+  logic seed_valid;
+  logic [79:0] seed_data;
+  logic seed_ready = 1'b1;
+  logic cfg_valid = 1'b0;
+  logic cfg_write = 1'b0;
+  logic cfg_select = 1'b0;
+  logic [9:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [1:0] scan_in = '0;
+  logic [1:0] scan_out;
+
+  tsu_engine dut (.*);
+
+  always #0.567 clk = ~clk;
+
+  // SEARCH TIMES
+  string current_name;
+  string worst_name = "none";
+  int worst_time = 0;
+  int worst_limit = 0;
+  int searches = 0;
+  int over = 0;
+
+  always @(posedge clk) begin
+    if (dut.search_done) begin
+      searches++;
+      $display("search_bound: %s took %0d cycles, bound %0d", current_name, dut.search_time, dut.search_limit);
+      if (dut.search_time > dut.search_limit) over++;
+      if (dut.search_time > worst_time) begin
+        worst_time = dut.search_time;
+        worst_limit = dut.search_limit;
+        worst_name = current_name;
+      end
+    end
+  end
+
+  // LANE CONTENT
+  int lane_phi [4][$];
+  int lane_z [4][$];
+  int crossings_sent = 0;
+
+  task automatic clear_crossing();
+    for (int l = 0; l < 4; l++) begin
+      lane_phi[l] = {};
+      lane_z[l] = {};
+    end
+  endtask
+
+  task automatic hit(int layer, int phi, int z);
+    lane_phi[layer].push_back(phi);
+    lane_z[layer].push_back(z);
+  endtask
+
+  task automatic write_register(int address, int value);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = 10'(address >> 2);
+    cfg_wdata = value;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // All four lanes start together and carry one word a cycle.
+  task automatic send_crossing(string name);
+    int longest = 0;
+    int buffer = crossings_sent % 2;
+    current_name = name;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_phi[l].size() > longest) longest = lane_phi[l].size();
+    end
+    while (!load_ready[buffer]) @(negedge clk);
+    @(negedge clk);
+    crossing_valid = 1'b1;
+    crossing_number = 8'(crossings_sent);
+    @(negedge clk);
+    crossing_valid = 1'b0;
+    for (int t = 0; t < longest; t++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (t < lane_phi[l].size()) begin
+          hit_valid[l] = 1'b1;
+          hit_last[l] = (t == lane_phi[l].size() - 1);
+          hit_data[32*l +: 32] = {3'b000, 4'd15, 12'(lane_z[l][t]), 13'(lane_phi[l][t])};
+        end else begin
+          hit_valid[l] = 1'b0;
+          hit_last[l] = 1'b0;
+        end
+      end
+      @(negedge clk);
+    end
+    hit_valid = '0;
+    hit_last = '0;
+    crossings_sent++;
+    repeat (400) @(negedge clk);
+  endtask
+
+  // CROSSING SHAPES
+  // Layers 1 and 2 of the late-doublet crossing: 64 keys 5 apart, and layer 2 mostly below them.
+  task automatic late_doublets();
+    clear_crossing();
+    for (int i = 0; i < 64; i++) hit(0, 500 + 5 * i, 2048);
+    for (int i = 0; i < 48; i++) hit(1, 10 * i, 2048);
+    for (int i = 0; i < 16; i++) hit(1, 508 + 20 * i, 2048);
+  endtask
+
+  task automatic spread_singles(int layer, int count);
+    for (int i = 0; i < count; i++) hit(layer, 502 + 5 * i, 2048);
+  endtask
+
+  task automatic column_of_four(int layer, int phi);
+    for (int i = 0; i < 4; i++) hit(layer, phi, 2048 + 100 * i);
+  endtask
+
+  // Two pixels a column over 13 columns, z alternating 1000 and 1010 beside a z 50 row.
+  task automatic long_cluster(int layer, int first);
+    for (int column = first; column <= first + 12; column++) begin
+      hit(layer, column, 50);
+      hit(layer, column, column % 2 == 0 ? 1000 : 1010);
+    end
+  endtask
+
+  int unsigned state = 32'd12345;
+
+  function automatic int draw(int low, int high);
+    state = state * 32'd1664525 + 32'd1013904223;
+    return low + int'((state >> 8) % (high - low + 1));
+  endfunction
+
+  // Layers 3 and 4 drawn around the keys: up to four hits a column, then one of four endings.
+  task automatic random_crossing(int index);
+    late_doublets();
+    for (int l = 2; l < 4; l++) begin
+      int ending = draw(0, 3);
+      int count = ending == 2 ? 38 : 60;
+      int in_column = 0;
+      int phi = 497 + draw(0, 6);
+      for (int i = 0; i < count; i++) begin
+        hit(l, phi, 2048 + 100 * in_column);
+        if (draw(0, 3) == 0 && in_column < 3) begin
+          in_column++;
+        end else begin
+          in_column = 0;
+          phi += draw(2, 7);
+        end
+      end
+      case (ending)
+        0: for (int i = 0; i < 4; i++) hit(l, phi + 2 + 5 * i, 2048);
+        1: column_of_four(l, phi + 2);
+        2: long_cluster(l, phi + 2);
+        default: for (int i = 0; i < 4; i++) hit(l, phi + 2 + 5 * i, 2048 + 300 * i);
+      endcase
+    end
+    send_crossing($sformatf("random crossing %0d", index));
+  endtask
+
+  // The longest search seen in review, 180 cycles.
+  task automatic review_crossing();
+    int layer3 [][] = '{
+      '{498, 2}, '{502, 1}, '{505, 1}, '{507, 1}, '{511, 1}, '{514, 2}, '{521, 2}, '{526, 1}, '{533, 1},
+      '{535, 1}, '{540, 1}, '{544, 1}, '{551, 1}, '{557, 1}, '{562, 1}, '{566, 1}, '{573, 1}, '{580, 1},
+      '{585, 3}, '{592, 1}, '{594, 1}, '{600, 1}, '{607, 1}, '{610, 1}, '{612, 1}, '{614, 1}, '{620, 1},
+      '{626, 2}, '{630, 2}, '{634, 1}, '{641, 1}, '{645, 1}, '{652, 1}, '{659, 1}, '{662, 1}, '{669, 1},
+      '{674, 2}, '{680, 2}, '{686, 2}, '{689, 1}, '{696, 1}, '{701, 1}, '{704, 2}, '{710, 2}, '{716, 2},
+      '{723, 1}, '{726, 1}, '{731, 4}};
+    int layer4 [][] = '{
+      '{497, 1}, '{500, 2}, '{505, 2}, '{507, 1}, '{510, 1}, '{512, 1}, '{517, 1}, '{523, 4}, '{527, 1},
+      '{530, 1}, '{537, 1}, '{542, 1}, '{544, 2}, '{546, 2}, '{550, 1}, '{553, 1}, '{556, 1}, '{560, 1},
+      '{566, 1}, '{570, 2}, '{577, 3}, '{583, 2}, '{586, 4}, '{590, 1}};
+    late_doublets();
+    foreach (layer3[i]) for (int k = 0; k < layer3[i][1]; k++) hit(2, layer3[i][0], 2048 + 100 * k);
+    foreach (layer4[i]) for (int k = 0; k < layer4[i][1]; k++) hit(3, layer4[i][0], 2048 + 100 * k);
+    long_cluster(3, 597);
+    send_crossing("review crossing");
+  endtask
+
+  // RUN
+  initial begin
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+
+    write_register(12'h104, 20);
+    write_register(12'h110, 30);
+    write_register(12'h11C, 30);
+    write_register(12'h118, 15);
+    write_register(12'h124, 15);
+
+    late_doublets();
+    spread_singles(2, 64);
+    spread_singles(3, 64);
+    send_crossing("late doublets");
+
+    late_doublets();
+    spread_singles(2, 64);
+    spread_singles(3, 38);
+    long_cluster(3, 700);
+    send_crossing("late doublets, layer 4 ending on a long cluster");
+
+    review_crossing();
+
+    for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
+
+    $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
+             searches, over, worst_time, worst_limit, worst_name);
+    if (searches != crossings_sent) $error("search_bound: %0d crossings sent, %0d searches seen", crossings_sent, searches);
+    if (over != 0) $error("search_bound: %0d searches over their bound", over);
+    $finish;
+  end
+
+endmodule
