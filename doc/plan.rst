@@ -946,6 +946,175 @@ in stages 2 and 3, which is in the latency table. The bound stays asserted
 on every crossing of every testbench run, this crossing included once the
 testbench carries it.
 
+Where the search time goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We counted every cycle of each stage in the simulator on the crossings of
+``make search-bound`` at this revision, with a monitor of the stage controls
+that is not kept in the repository. A stage cycle falls in one of these
+classes:
+
+- a record step (a pass or a take) with the head kept
+- a retirement merged with the next candidate's step on the same record
+- a retirement alone, for one of the reasons in the table below
+- a wait with no candidate, on a record that the skip rule may not pass
+- a hold, where the head would retire but the queue below has no room
+
+The review crossing of that testbench, the 180-cycle crossing of section
+Drain at the crossing end, ends its search 180 cycles after its last lane
+word.
+The search starts 11 cycles after that word (d = 6 on layer 4) and takes
+169 cycles.
+
+.. list-table:: Stage cycles of the review crossing
+   :header-rows: 1
+
+   * - class
+     - stage 1
+     - stage 2
+     - stage 3
+   * - wait with no candidate
+     - 2
+     - 57
+     - 67
+   * - passes below the window
+     - 48
+     - 0
+     - 0
+   * - takes into the window with the head kept
+     - 16
+     - 24
+     - 32
+   * - retirements merged with a step
+     - 0
+     - 40
+     - 20
+   * - alone, record above the next window too
+     - 45
+     - 5
+     - 2
+   * - alone, next candidate would have acted (stage 1)
+     - 15
+     - 0
+     - 0
+   * - alone, next window full
+     - 0
+     - 0
+     - 1
+   * - alone, at the list end
+     - 4
+     - 19
+     - 25
+   * - alone, on the cap
+     - 0
+     - 0
+     - 0
+   * - held by a full queue
+     - 24
+     - 18
+     - 0
+   * - idle before its first read, after its last retirement, or between
+       candidates at the list end
+     - 15
+     - 6
+     - 22
+   * - last retirement (cycle of the search)
+     - 154
+     - 163
+     - 153
+
+Stage 2 sets the end. Its first record (996) lies inside the key window of
+the first key (970 to 1030), so it waits until the first doublet reaches it
+in cycle 58, after the 48 passes of stage 1. From then on it is never
+without a candidate. Its 106 cycles up to its last retirement in cycle 163
+are 88 steps and 18 cycles held by the stage-3 queue. The scoring pipeline
+and the drained flags add 6 cycles. Stage 3 walks its 52 records from cycle
+68 to 122 at one record a cycle and fills its queue, which is where the 18
+held cycles of stage 2 come from. Stage 1 is held for 24 cycles because
+stage 2 takes its doublets more slowly than stage 1 makes them.
+
+The 56 drawn crossings over the bound show the same cost in another order.
+Stage 2 starts in cycle 58 in all of them and takes 84 to 97 steps, on
+average 28.5 takes with the head kept, 26.9 merged retirements, 33.3
+retirements at the list end, 3.3 on a record above the next window and 0.4
+on the cap. It walks its records while stage 1 is held for 14 to 24 cycles
+by the full stage-2 queue, and reaches its list end well before stage 1
+ends. From there it retires the rest one a cycle behind stage 1, and it
+retires last, 7 to 9 cycles after stage 1, in every one of them. The end is
+then stage 1's 128 steps plus the cycles it was held while stage 2 walked.
+
+The cost is therefore stage 2's own work, which begins only after the
+passes of stage 1 that yield no doublet. With P such passes, R records
+stepped in stage 2, C candidates and M merged retirements, stage 2 ends no
+earlier than about P + 9 + R + C - M cycles into the search (57 + 88 = 145
+in the review crossing, 163 with its holds). The stage-1 base of the
+estimate is N1 + N2, of which N1 + N2 - P steps remain once stage 2 can
+start. Nothing bounds R + C - M by N1 + N2 - P, and in the review crossing
+it is 88 against 80.
+
+Two crossings of our own make the gap wider. Both keep layers 1 and 2 of
+the review crossing, with 64 hits on every layer:
+
+- Clumps. Layers 3 and 4 each hold 16 columns of four single hits, z 100
+  apart, with the columns 14 to 26 apart in phi and the first at phi 490 to
+  510. All 42 such crossings miss the bound, the latest at 191 cycles
+  (search start 7 cycles after the last word). There stage 2 takes 112
+  steps after its wait (48 takes with the head kept, 16 merged, 45 alone
+  above the next window and 3 at the list end). Stage 3 takes another 112
+  (64 takes with the head kept, none merged, 30 alone above the next
+  window, 15 with no next candidate and 3 at the list end). Stage 3
+  retires last in 29 of the 42 and stage 2 in the rest.
+- Dense singles. Layers 3 and 4 each hold 64 single hits 2 apart in phi from
+  phi 490. The search ends 178 cycles after the last word. Stage 2 takes
+  its 64 records in the windows of the first 22 doublets and then retires
+  42 candidates at the list end.
+
+We checked three small changes against these counts before building any of
+them:
+
+- Stage 1 acting for the next candidate in the cycle its head leaves, as
+  stages 2 and 3 do. It removes at most the 15 retirements of that class,
+  all after the 48 passes. In the review crossing stage 2 still has 19
+  candidates to retire when it reaches its list end in cycle 145, and
+  retires them one a cycle, so the end does not move. In the drawn
+  crossings stage 1 sets the end, and the retirements of this class after
+  its last hold would cover the excess in 52 of the 56 by this count (not
+  simulated). It does nothing for the worst clump crossing, whose stage 3
+  retires last, 28 cycles after stage 1.
+- A retirement on the cap or at the list end handing its cycle to the next
+  candidate. In stages 2 and 3 a head retiring on the cap already lets the
+  next candidate take or pass the same record, and no such retirement stood
+  alone in the review crossing. At the list end there is no record to hand
+  on, and the queue pop, the window registers and the scoring pipeline
+  move one candidate a cycle, so these retirements already run at the rate
+  the front end allows. In the drawn crossings they follow stage 1 by the
+  latency of one queue.
+- A skip rule that lets stage 3 pass records sooner. The record at the
+  pointer of stage 3 during its 67 idle cycles (994) lies inside the first
+  key's window, and stage 3 passes no record in the review or clump
+  crossings, so no rule that keeps the records a later key can reach would
+  pass anything. Stage 3 also does not end the search in any drawn
+  crossing over the bound.
+
+A queue depth of 16, which the requirements allow, removes most of the
+holds. With it the review crossing takes 167 cycles, 8 of the 400 drawn
+crossings still miss the bound (the latest at 170 cycles), the dense
+crossing takes 174 and the clump crossing still takes 191.
+
+None of these changes is sound, so the design is unchanged and DR-29 stays
+open. A fix has to bound the work of stages 2 and 3 after their first
+candidate by what stage 1 has left. Two forms would do it, and both change
+the architecture and go through the design review first:
+
+- retiring two candidates a cycle at the list end or above the next window,
+  with a second scoring lane in stages 2 and 3
+- walking the layer-3 and layer-4 lists against the layer-1 keys from the
+  start of the search, so that each candidate's start position is known
+  when it arrives
+
+Until then the serial bound of section Where the argument fails (410
+cycles at 64 records a layer) is the only one we can prove.
+
 Lane lateness and overflow
 --------------------------
 
@@ -1863,8 +2032,9 @@ open at this revision:
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. Crossings with random layers 3 and 4 take
-  up to 180 cycles from the last lane word (section Drain at the crossing
-  end, DR-29). The lateness bound keeps one cycle above the 140 of the
+  up to 180 cycles from the last lane word, and layers 3 and 4 in clumps of
+  four up to 191 (sections Drain at the crossing end and Where the search
+  time goes, DR-29). The lateness bound keeps one cycle above the 140 of the
   integration notes only while the estimate of 174 holds (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
