@@ -1099,12 +1099,13 @@ them:
 A queue depth of 16, which the requirements allow, removes most of the
 holds. With it the review crossing takes 167 cycles, 8 of the 400 drawn
 crossings still miss the bound (the latest at 170 cycles), the dense
-crossing takes 174 and the clump crossing still takes 191.
+crossing takes 174 and the worst clump crossing still takes 191.
 
 None of these changes is sound, so the design is unchanged and DR-29 stays
 open. A fix has to bound the work of stages 2 and 3 after their first
-candidate by what stage 1 has left. Two forms would do it, and both change
-the architecture and go through the design review first:
+candidate by what stage 1 has left. Two forms might do it. Neither has a
+derived bound yet, and both change the architecture, so they go through the
+design review first:
 
 - retiring two candidates a cycle at the list end or above the next window,
   with a second scoring lane in stages 2 and 3
