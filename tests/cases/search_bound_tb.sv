@@ -173,7 +173,23 @@ module search_bound_tb;
     send_crossing($sformatf("random crossing %0d", index));
   endtask
 
-  // The longest search seen in review, 180 cycles.
+  // Layers 3 and 4 as 16 columns of four hits each, a fixed gap apart.
+  task automatic clump_crossing(int first, int gap);
+    late_doublets();
+    for (int m = 0; m < 16; m++) column_of_four(2, first + gap * m);
+    for (int m = 0; m < 16; m++) column_of_four(3, first + gap * m);
+    send_crossing($sformatf("clumps from %0d every %0d", first, gap));
+  endtask
+
+  // Layers 3 and 4 as 64 single hits a fixed step apart.
+  task automatic dense_crossing(int first, int step);
+    late_doublets();
+    for (int i = 0; i < 64; i++) hit(2, first + step * i, 2048);
+    for (int i = 0; i < 64; i++) hit(3, first + step * i, 2048);
+    send_crossing($sformatf("dense from %0d every %0d", first, step));
+  endtask
+
+  // The longest search of the first drawn crossings, 180 cycles.
   task automatic review_crossing();
     int layer3 [][] = '{
       '{498, 2}, '{502, 1}, '{505, 1}, '{507, 1}, '{511, 1}, '{514, 2}, '{521, 2}, '{526, 1}, '{533, 1},
@@ -217,6 +233,9 @@ module search_bound_tb;
     send_crossing("late doublets, layer 4 ending on a long cluster");
 
     review_crossing();
+    clump_crossing(490, 22);
+    clump_crossing(510, 20);
+    dense_crossing(490, 2);
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
 
