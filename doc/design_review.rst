@@ -472,14 +472,27 @@ at the edge of the requirements, and low when only a margin is wrong.
      - The DR-11 crossing (64 records on layers 1 and 2) with layer 4 ending
        on four single hits in one column takes 170 cycles by the plan's
        estimate, and 174 with the DR-19 ending, against 168 from the
-       requirement's 2N + 40.
-     - medium
-     - Start the search when layers 1 and 2 and the number are in, and hold
-       the reads of stages 2 and 3 until their own list has closed. A drain
-       on layers 1 and 2 remains and must be stated as a miss if kept.
-     - To be added: both endings under the bound assertion.
-     - open. The bench's worst crossing at N = 64 takes 155 of 168 cycles,
-       but these endings are not in it
+       requirement's 2N + 40. Simulated, the estimate of the search itself
+       fails too. With layers 1 and 2 as in DR-11 and layers 3 and 4 as 16
+       columns of four hits every 22 from phi 490, the search ends 191
+       cycles after the last lane word, past the 176-cycle rotation. Of 400
+       drawn crossings of that kind 56 end past 168, the longest at 180. The
+       one-cluster clusterer of 05d0dcb gives 189 on the same crossing, so
+       the fault is older than the change.
+     - high
+     - None at this revision. Stage 2 cannot start before stage 1 has passed
+       the layer-2 records below the first key, and it then takes a step
+       for each record and for most retirements while a full queue to stage
+       3 holds it, so it ends more than a capped window after stage 1 (the
+       Spoleto-TSU plan, section Where the search time goes). A deeper queue,
+       stage 1 acting for its next candidate, handing the cycle on at the cap
+       or the list's end, and a wider skip in stage 3 were each worked
+       against the cycle trace and none bounds every input. A second scoring
+       lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
+       keys from the start, needs its own review.
+     - ``make search-bound``, the engine alone on 406 dense crossings, which
+       fails with 59 over the bound (signoff/pending, ``search_bound``).
+     - open
    * - DR-30
      - The queue-depth figures contradict the plan's own cost rule, and with
        the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
