@@ -415,7 +415,10 @@ module tsu_clusterer (
 
     at_most_two_joins : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         $countones(match) <= 2);
-    no_word_while_draining : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    // The next crossing's first word may arrive with the drain's last write. Every place counts
+    // as closed while ending is set, so its hit never holds that record back, and the record
+    // still goes to flush_buffer.
+    word_only_at_last_drain_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         word_valid |-> !(ending && pending > 4'd1));
 
 endmodule
