@@ -433,19 +433,35 @@ engine's list buffer ``(k / 8) mod 2``. An engine finishes the search of a
 crossing within ``2N + 40 + d`` cycles, counted from the later of the
 crossing's last lane word at the engine and the end of the engine's previous
 search, leaving out cycles in which the engine's output queue is full. N is
-the largest record count of the four layers. d is the largest over the four
-layers of max(0, p - 2), where p is the number of records that the layer
-holds in its places and its store at the end of the cycle in which its
-clusterer takes the last word. p counts the clusters still open, those that
-the last hit closed and the held-back records, less the one record written
-in that cycle, so d is at most 6. Hits (10, 100), (10, 200), (10, 300) and
-a last hit (12, 500) give p = 3. The requirement is ``2N + 40``, and the
-design asserts it on every crossing. The design does not meet it for every
+the number of hits on the crossing's largest layer. d is the largest over
+the four layers of max(0, p - 2), where p is the number of records left in
+the layer's places and store at the end of the cycle in which its clusterer
+takes the last word. p is at most 8, so d is at most 6. Examples:
+
+- hits (10, 100), (10, 200), (10, 300) and a last hit (12, 500) give p = 3
+- hits (10, 100), (10, 200), (10, 300), (10, 400), (12, 100) and a last hit
+  (12, 200) give p = 4
+- a layer of one empty word gives p = 0
+
+The first word of an engine's next crossing can reach it in the cycle of
+the previous crossing's last record write, when a lane of that crossing
+ends with p = 8 and the seven crossings in between send one word each on
+it. Each crossing's lists still hold exactly its own records.
+
+The requirement is ``2N + 40``. The design asserts it on every crossing
+with its largest record count in place of N, which is never looser because
+a record holds at least one hit. The design does not meet it for every
 input at N = 64 (the Spoleto-TSU plan, section Drain at the crossing end,
-gives crossings of up to 180 cycles). Every list buffer is
-free before the first word of its next crossing reaches the engine, as long
-as no lane runs more than 140 cycles behind its crossing's 22-cycle slot
-(the Spoleto-TSU plan derives this bound).
+gives crossings of up to 180 cycles).
+
+Every list buffer is free before the first word of its next crossing
+reaches the engine, as long as every search ends within ``2N + 40 + d``
+cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
+slot. With the searches that the design makes today this holds up to 134
+cycles for a single search of 180 cycles. A run of searches over 176 cycles
+on one engine lets the wait grow from one rotation to the next, and for such
+traffic no lateness bound holds (the Spoleto-TSU plan, section Lane lateness
+and overflow).
 
 Each lane has a 32-word FIFO in the distributor. A word waits there until
 its engine's buffer is free. When a word finds its FIFO full, its crossing is

@@ -155,8 +155,12 @@ same cycle as the compares.
 
 The join test, the merge and the choice of a free place form the clusterer's
 recurrence, one hit a cycle: the hit's z against each place's two bounds,
-then the update of the places. Writing out records reads the places but
-never feeds the next join.
+then the update of the places. Write-out feeds that update. A place whose
+closed record leaves in a cycle is free for that cycle's hit, so the column
+step, the key order of the closing places, the bound test and the store's
+compare all lie in front of the choice of the free place and the load of its
+fields. That path is the clusterer's longest after synthesis (section
+Sizes).
 
 Order within a column
 ~~~~~~~~~~~~~~~~~~~~~
@@ -287,35 +291,77 @@ such a crossing is marked truncated.
 Drain at the crossing end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We call p the number of records still in the places or in the store at the
-end of the clusterer's cycle of the last word. It counts the clusters open
-after the last hit, the clusters that the last hit closed and the held-back
-records, less the one record that this cycle may write (DR-28). With hits
-(10, 100), (10, 200), (10, 300) and a last hit (12, 500), the last hit
-closes three clusters and opens one. One record is written in its cycle, so
-p = 3.
+We call p the number of records left in the places and in the store at the
+end of the clusterer's cycle of the last word (cycle T). It is defined by
+that count alone. Records that are closed but not yet written are part of
+it, so it cannot be read off the clusters open after the last hit (DR-28).
+Four places and four store entries give p <= 8. Some layers:
 
-The p records are written in the p cycles that follow. The lane reports its close to
-the buffer control with its second-to-last write. The buffer control
-registers the close and then the RAM select, so the list RAM stays with
-the loader for one cycle after the close and takes the last write there.
-The first row of the latency table is therefore 6 cycles while p <= 2, and
-6 + (p - 2) above that. Four places and four store entries give p <= 8, so
-the drain adds d = max(0, p - 2) <= 6 cycles, taken on the lane that closes
-last.
+.. list-table:: Records left at the last word
+   :header-rows: 1
 
-The next crossing of the same engine cannot meet the drain. Crossing k + 8
-follows crossing k on each lane behind at least one word of each of the
-seven crossings between them, so its first word reaches the clusterer at
-least eight cycles after the last word of k, and the eighth record of k is
-written in that cycle. The clusterer asserts that no hit arrives while an
-earlier crossing still has records to write.
+   * - layer
+     - p
+     - d
+   * - (10, 100), (10, 200), (10, 300), last (12, 500)
+     - 3
+     - 1
+   * - (10, 100), (10, 200), (10, 300), (10, 400), (12, 100), last (12, 200)
+     - 4
+     - 2
+   * - DR-19's layer, last word at phi 112
+     - 8
+     - 6
+   * - DR-19's layer to phi 112, then (200, 500), last (200, 600)
+     - 8
+     - 6
+   * - only an empty word
+     - 0
+     - 0
 
-The time from the last lane word to the search start is therefore exactly
-6 + d cycles, with d = max(0, p - 2) of the lane that closes last. The
-directed simulation of section Limits also counted the writes. Each of its
-layers wrote exactly p records after its last word, and its close came p
-cycles after the last word.
+The clusterer writes the p records in cycles T + 1 to T + p, one a cycle,
+and each write reaches the list RAM a cycle later. Its close reaches the
+buffer control in cycle T + max(2, p), which for p >= 2 is the cycle of the
+second-to-last write at the RAM. The buffer control registers the close and
+then the RAM select, so the list RAM stays with the loader for one cycle
+after the close and takes the last write there. The drain therefore adds
+d = max(0, p - 2) <= 6 cycles, taken on the lane that closes last.
+
+The next crossing of the same engine can meet the drain, but only at its
+last write. Crossing k + 8 follows crossing k on each lane behind at least
+one word of each of the seven crossings between them, so its first word
+reaches the clusterer in cycle T + 8 or later. At p = 8 that is the cycle of
+the eighth write. While the drain runs, every place counts as closed and
+writes go to the draining crossing's buffer, so the new hit takes a place of
+its own, holds nothing back, and k's last record still lands in k's list.
+From the next cycle the new crossing's places are open and its writes go to
+the other buffer. The clusterer asserts that no word arrives while more than
+one record of the earlier crossing is left.
+
+We ran this case on the engine alone in a directed simulation outside the
+testbench. At the engine's port, lane 0 carries:
+
+- crossing k: (100, 50), then (c, 50) and (c, 1000) for odd c or (c, 1010)
+  for even c, for c = 101 to 112, 25 words with ``last`` on (112, 1010)
+- seven idle cycles, where the lane carries the words of crossings k + 1 to
+  k + 7 to other engines
+- crossing k + 8: (0, 10), (1, 11), (3, 500) and (3, 700) with ``last``
+
+The other lanes carry one word each in both crossings. Crossing k wrote its
+13 records into its buffer, and the last one reached the RAM in the cycle
+after k + 8's first word reached the clusterer. Crossing k + 8 wrote its 3
+records into the other buffer. Both lists equal
+the reference model's. The same held with (0, 10) as k + 8's only word and
+with the DR-27 ending of the table above. With six idle cycles instead of
+seven, an input that the distributor never makes, the assertion fires and
+the last record of k reaches the RAM after the search has taken it.
+
+The buffer control asserts ``search_start`` 5 + d cycles after the port
+cycle of the last lane word, and the search works from the next cycle, so
+the first row of the latency table is 6 + d. The same simulation measured
+5 cycles at p = 1 and 2, 6 at p = 3, 7 at p = 4 and 11 at p = 8. The
+directed simulation of section Limits also counted the writes, and each of
+its layers wrote exactly p records after its last word.
 
 The search time after the start rests on the estimate of section Search
 time, N1 + N2 + 2 ``WINDOW_CAP`` + 20 cycles. With the drain, the bound
@@ -323,10 +369,9 @@ from the last lane word becomes
 
    N1 + N2 + 2 ``WINDOW_CAP`` + 26 + d <= 2N + 40 + d
 
-The drain is not paid for by the layer. N counts hits, as in the
-requirements, and a held-back record lies in the second half of the span of
-a long open cluster, which has fewer records than hits. That saving is
-absent in two cases:
+The drain is not paid for by the layer. A held-back record lies in the
+second half of the span of a long open cluster, which has fewer records than
+hits, but that saving is absent in two cases:
 
 - Open clusters hold nothing back. A layer whose last column holds three or
   four single hits at z apart has p = 3 or 4 and as many records as hits,
@@ -338,9 +383,9 @@ The DR-11 crossing (N1 = N2 = 64) whose layer-4 lane ends on four single
 hits in one column takes 128 + 14 + 26 + 2 = 170 cycles by the estimate,
 and 174 with layer 4 ending as DR-19's case at phi 112 (p = 8, d = 6).
 
-The estimate of the search itself does not hold either (DR-29). A directed
-simulation of the engine alone, outside the testbench, sent the DR-11
-crossing with half-widths 20, 30 and 30 and residual limits of 15, layers 1
+The estimate of the search itself does not hold either (DR-29). ``make
+search-bound`` simulates the engine alone, outside the testbench, on the
+DR-11 crossing with half-widths 20, 30 and 30 and residual limits of 15, layers 1
 and 2 as in section Where the argument fails, and layers 3 and 4 drawn at
 random around the layer-1 keys:
 
@@ -350,11 +395,11 @@ random around the layer-1 keys:
   in four columns, or on DR-19's long cluster over 13 columns
 - 64 hits on every layer, all four lanes ending in the same cycle
 
-Of 6,000 such crossings, 839 ended their search more than 168 cycles after
-the last lane word, and the latest at 180, which is beyond the 176-cycle
-rotation. That crossing starts its search 11 cycles after its last word,
-with d = 6 on layer 4, and searches for about 169 cycles, against the 162
-of the estimate. With d = 1 the latest took 169 cycles.
+It runs 400 such crossings after three directed ones. At this revision 55 of the 400 end their search more than 168 cycles after
+the last lane word, the latest at 177. The directed crossing below ends at
+180, beyond the 176-cycle rotation. Its layer 4 ends on DR-19's long
+cluster (d = 6), so ``search_start`` comes 11 cycles after its last word,
+and the search ends 169 cycles later, against 163 by the estimate.
 
 A cycle trace of the 180-cycle crossing shows where the estimate fails.
 Layers 3 and 4 lie from phi 497 to 731 and 497 to 609, below most of the
@@ -365,9 +410,10 @@ each of its 52 records and for each of its 48 triplets, 20 of them in the
 same cycle, and cannot skip any record while the first keys are still on
 their way. The stages therefore do not follow stage 1 within one capped
 window each. Their steps add up behind the first 48 passes of stage 1. A
-deeper queue does not remove it: the same 4,000 crossings at depth 16
-still gave 137 above 168 and a latest search of 176 cycles, against 500
-and 180 at depth 8. The fault lies in the search, so no change to the
+deeper queue does not remove it. The crossings of ``make search-bound``
+run at ``QUEUE_DEPTH`` = 16 (a trial outside the project's checks) still
+give 8 of 400 above 168 and a latest search of 170 cycles, with 167 for
+the directed crossing. The fault lies in the search, so no change to the
 drain alone brings the engine within 2N + 40. Starting the
 search once layers 1 and 2 and the number are in would hide a drain of
 layers 3 and 4. It would also start searches whose layer 3 or 4 can still
@@ -422,15 +468,36 @@ others from the trials at the change.
 The engine grows by 10,341 cells, about 2,600 a clusterer, against an aim
 of 1,500. Most of it is the places' fields with their update muxes, the key
 order of the places (six compares of 28 bits) and the store's insertion
-compares and shifts. The engine's worst path after synthesis runs from the
-boundary register's phi through the column step, the choice of the place
-that leaves, the free place and the merged bounds to a place's ``z_high``,
-at -153 ps before repair. After placement the clusterer's worst path, from
-the boundary register into a place's ``phi2``, has +49.0 ps, and the
-engine's worst, +17.6 ps, lies in stage 3. The engine's placement, with
-the floorplan sized from this netlist at 52%, gives a 176.1 by 89.4 um die
-(from 156.9 by 79.7 um) and 50.0% utilization by the project's measure.
-The top's grid is drawn for the smaller engine and has not been redrawn.
+compares and shifts.
+
+The engine's worst path after synthesis runs from the boundary register's
+phi through the column step, the choice of the place that leaves and the
+free place into a place's ``z2``, at -150.4 ps before repair (``make
+synth-engine`` at this revision, with ideal clocks). Write-out therefore
+does feed the place update (section Join and merge). Placement repairs it.
+We timed the clusterer's paths on the placed engine of ``make
+place-engine`` at this revision (global placement, repair and detailed
+placement, ideal clocks, placement parasitics, slow corner):
+
+.. list-table:: Clusterer paths after placement
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - lane z through the join test and the merged bounds into ``z2``,
+       the clusterer's worst
+     - +56.6
+   * - lane phi into ``z2``, the synthesis worst path above
+     - +69.8
+   * - into ``z_high``
+     - +126.2
+   * - engine's worst, stage 2 history into its score
+     - +16.4
+
+The engine's placement, with the floorplan sized from this netlist at 52%,
+gives a 176.1 by 89.4 um die (from 156.9 by 79.7 um) and 50.0% utilization
+by the project's measure. The top's grid is drawn for the smaller engine
+and has not been redrawn.
 
 Synthesized alone, a clusterer has 3,248 cells and 431.0 um², so the four
 take about 31% of the engine's cells, 21% of its flops and 26% of its
@@ -440,6 +507,12 @@ spread between synthesis runs, and the area grows by 0.3%. The engine's
 worst path after synthesis still runs from the boundary register's phi into
 the clusterer's places, at -150.4 ps before repair (-153.4 ps before the
 change, into the store), and it does not pass the threshold.
+
+From synthesis to placement the engine grows from 41,675 standard cells
+(6,125.6 um² without the macros) to 43,723 (6,957.6 um²), 4.9% more cells
+and 13.6% more cell area, and the placement adds 1,873 tap cells. Much of
+the area is the scan flops that replace the synthesized ones. These figures
+are from placement, before the clock tree, hold repair and routing.
 
 Search stages
 -------------
@@ -775,9 +848,10 @@ the pipeline latencies below, the search ends within
 
    N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 cycles
 
-at ``QUEUE_DEPTH`` = 8 and ``WINDOW_CAP`` = 7, where N is the larger of N1
-and N2, and the clusterers' drain adds d <= 6 to this (section Drain at the
-crossing end). At N = 64 that is 128 + 14 + 26 = 168 of the 176 cycles of
+at ``QUEUE_DEPTH`` = 8 and ``WINDOW_CAP`` = 7, and the clusterers' drain
+adds d <= 6 to this (section Drain at the crossing end). N is the
+requirements' count, the hits on the crossing's largest layer. A record
+holds at least one hit, so N1 + N2 <= 2N. At N = 64 that is 128 + 14 + 26 = 168 of the 176 cycles of
 the rotation, or 174 with the longest drain, and a cap of 8 would give 170
 and 176.
 
@@ -786,9 +860,10 @@ and 176.
 
    * - part
      - cycles
-   * - last lane word at the engine port to search start (boundary register,
-       the last hit's join, the first record write, buffer closed), with p
-       <= 2 records left at the last word
+   * - last lane word at the engine port to the first cycle of the search
+       (boundary register, the last hit's join, the first record write,
+       buffer closed, ``search_start``), with p <= 2 records left at the
+       last word
      - 6
    * - each further record left at the last word (d = p - 2, at most 6)
      - d
@@ -898,10 +973,12 @@ What still holds from this:
 
 - Results are not affected, because the window procedure does not depend on
   timing.
-- The bound is asserted on every crossing of every testbench run, with N the
-  largest record count of the four layers. The argument above is an
-  estimate, not a proof: the smallest margin seen over random traffic in the
-  unit's bench is 6 cycles.
+- The bound is asserted on every crossing of every testbench run. The
+  engine keeps no hit count, so the assertion takes the largest record
+  count of the four layers for N. Records never outnumber hits, so the
+  asserted bound is never looser than the requirement. The argument above
+  is an estimate, not a proof: the smallest margin seen over random traffic
+  in the unit's bench is 6 cycles.
 - The only bound we can prove today is the serial one. In every cycle some
   stage takes a step or a latency is running, so a search ends within
   (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 + d cycles, 410 at 64 records a
@@ -964,28 +1041,36 @@ Crossing ``k`` uses the buffer that crossing ``k - 16`` used, which frees when
 that crossing's search ends. With S\ :sub:`j` the end of the search of
 crossing ``j`` and L\ :sub:`j` its last word at the engine port:
 
-- L\ :sub:`j` <= t0 + 22j + 63 + Λ + 7, for at most 64 words a lane. The 7
-  cycles are the four input stages, the FIFO and two broadcast stages.
+- L\ :sub:`j` <= t0 + 22j + 63 + Λ + 8, for at most 64 words a lane. The 8
+  cycles are the registers from the pins to the engine port: the four input
+  stages, the FIFO, the dispatch register and two broadcast stages.
 - S\ :sub:`j` <= max(L\ :sub:`j`, S\ :sub:`j-8`) + 174, from the search
   bound with the longest clusterer drain (168 + 6). By induction over ``j``
-  this gives S\ :sub:`j` <= t0 + 22j + Λ + 244, because the same bound for
+  this gives S\ :sub:`j` <= t0 + 22j + Λ + 245, because the same bound for
   the engine's previous search lies 176 cycles earlier and 174 is less than
   176.
 - The distributor sees the buffer free two cycles after that, through the
   channel register and its own copy of ``load_ready``, at
-  t0 + 22(k - 16) + Λ + 246 = t0 + 22k + Λ - 106.
+  t0 + 22(k - 16) + Λ + 247 = t0 + 22k + Λ - 105.
 - The first word of crossing ``k`` enters its FIFO no earlier than
-  t0 + 22k + 4, so it waits at most W = Λ - 110 cycles.
+  t0 + 22k + 4, so it waits at most W = Λ - 109 cycles.
 
 Every later word of the lane waits at most W cycles in the same way, and
 words enter at most one a cycle and leave one a cycle once free. A word
 therefore leaves within W + 1 cycles of entering, and the FIFO never holds
 more than W + 1 words. With 32 words no word is lost while W <= 31, that is
-while Λ <= 141 cycles. Each further FIFO word buys one cycle and each cycle
+while Λ <= 140 cycles. Each further FIFO word buys one cycle and each cycle
 of search time costs one. The Spoleto-TSU integration notes require 140
-cycles of the link receiver. Without the drain the bound is 147 cycles, so
-the drain takes six of the seven cycles that were kept for broadcast stages
-that the top's layout may still add, and one is left.
+cycles of the link receiver, so the margin is zero. Without the drain the
+bound is 146 cycles. The drain takes all six cycles that were kept for
+broadcast stages that the top's layout may still add.
+
+The chain holds only while every search meets its estimate. The design
+does not (section Drain at the crossing end, DR-29). A single search of 180
+cycles from the last lane word, six over the 174 above, gives
+W = Λ - 103 and a bound of Λ <= 134 cycles. Searches over 176 cycles that
+follow one another on the same engine break the induction, so for them the
+chain gives no bound at all.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -1064,11 +1149,16 @@ of ``k`` comes only after its own 64 lane words and the search latency.
 On this pattern the search of ``k`` therefore never waits on a full seed
 queue, and the crossing closes 4 cycles after its search ends. Its engine is busy for
 
-- at most 2N + 40 + 4 = 172 cycles of its 176 at N = 64, by the search
-  bound, which gives a figure of at most 172 / 8 = 21.5
+- at most 2N + 40 + d + 4 cycles by the search bound, 172 of its 176 at
+  N = 64 without a drain and 178 with the longest (d = 6), which give
+  figures of at most 21.5 and 22.25
 - about N1 + N2 + 26 + 4 = 158 cycles for clean tracks, where stage 1 takes
   one step a record and the extension stages follow within their
   latencies, which gives about 19.75
+
+With the longest drain the bound no longer shows that the output keeps
+pace, because 178 cycles exceed the rotation, and the search itself can
+exceed the bound (DR-29). The figure in section Open items is measured.
 
 The small crossings take the cycles that the large one leaves free. Its
 search makes a seed about every second cycle, so each small crossing of
@@ -1111,8 +1201,9 @@ queue with ``seed_ready`` high. With three 64-hit crossings and six of one
 hit in every nine (22 hits a crossing on average, lateness 126 cycles) the
 later large crossings wait behind the earlier one's seeds (DR-24). The
 lateness chain counts no such wait, so every cycle of it comes out of the
-margin between the 147 cycles derived there and the 140 that the
-integration notes require.
+margin between the bound derived there and the 140 cycles that the
+integration notes require. That margin is 6 cycles without a drain (146)
+and none with the longest drain (140).
 
 Crossing tag
 """"""""""""
@@ -1485,11 +1576,17 @@ between nodes and does not depend on the arbitration. The lanes hold four
 FIFOs of 32 words of 33 bits (4,224 flops) and the number queue 40 entries of
 9 bits (360), and per-lane counters make most of the rest. The plan counted
 the tree at 1,200 flops because it took one skid word per input, and the
-lanes without their counters. With the engine at its planned 26,500, the
-whole design comes to about 8 x 26,500 + 36,300 = 248,300 instances and 64
-macros, before the top's clock tree and repair. ``QUEUE_DEPTH`` is the main
-size lever of the engine. It will be set at the first synthesis to bring the
-engine nearest 26,000 instances.
+lanes without their counters.
+
+``make synth-engine`` and ``make synth-top`` at this revision give 41,683
+and 37,700 cells, the same as above. The whole design then comes to
+8 x 41,683 + 37,700 = 371,164 cells with the 64 macros, before placement,
+the clock trees and repair, against about 224,000 placed instances in the
+requirements. Placement adds about 3,900 instances to each engine (section
+Clusterer, Sizes). The engine is 57% over its budget of 26,500, and the
+order-free clusterers alone add 10,341 cells. ``QUEUE_DEPTH`` stays at 8
+for the search bound (section Search time), so it no longer serves to
+size the engine.
 
 Floorplan
 ---------
@@ -1742,8 +1839,9 @@ whose enable is a write to the bank or the reset.
 Scan enable tree
 ~~~~~~~~~~~~~~~~
 
-At the top ``scan_en`` reaches 11,061 SE pins and the ``scan_en`` pins of the
-eight engines. The placement stage builds a buffer tree for it once the flops
+At the top ``scan_en`` reaches 11,505 SE pins and the ``scan_en`` pins of the
+eight engines. Every flop of the top's synthesized netlist at this revision
+is one of the 11,505 ``DFFHQN`` cells, and each becomes a scan flop. The placement stage builds a buffer tree for it once the flops
 are placed and legalized, and the later repairs leave that tree alone.
 
 - A root buffer stands at the pin, at the mouth of the spine.
@@ -1784,7 +1882,8 @@ slew limit once routed (run r06).
 
 The strips hold the densest flops, about 16 per micron of strip length in
 the north strip, so a tap's stretch of 30 um there averages about 15 leaves.
-The SE pin's limit is 320 ps. Run r07 built 1 root, 53 taps and 491 leaves
+The SE pin's limit is 320 ps. Run r07, with 11,061 SE pins at the top,
+built 1 root, 53 taps and 491 leaves
 (545 buffers), with a largest fanout of 34. On its global routes at SS the
 worst slew at an SE pin is 168.4 ps, and the latest SE pin switches 1.08 ns
 after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
@@ -1862,14 +1961,17 @@ open at this revision:
   (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
-  more than the estimate allows. Crossings with random layers 3 and 4 take
-  up to 180 cycles from the last lane word (section Drain at the crossing
-  end, DR-29). The lateness bound keeps one cycle above the 140 of the
-  integration notes only while the estimate of 174 holds (DR-17).
+  more than the estimate allows. In ``make search-bound`` 55 of 400
+  crossings with random layers 3 and 4 end their search more than 168
+  cycles after the last lane word, up to 177, and a directed one at 180
+  (section Drain at the crossing end, DR-29). The lateness bound meets the 140 cycles of the integration
+  notes with no cycle to spare, and only while the estimate of 174 holds. A
+  single search of 180 cycles brings it to 134 (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
-- The engine is about 4% and the top more than twice the planned instance
-  count (run r01). The merge tree's skid buffers and the lane FIFOs are the
+- The engine synthesizes to 41,683 cells against the 26,500 planned (57%
+  more) and the top to 37,700 against 16,500, 371,164 cells in all against
+  about 224,000 in the requirements (section Size). The merge tree's skid buffers and the lane FIFOs are the
   largest shares at the top.
 - Sizes, times and margins in this note are derived by hand unless a run is
   named beside them.
