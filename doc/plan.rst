@@ -487,7 +487,7 @@ placement, ideal clocks, placement parasitics, slow corner):
    * - lane z through the join test and the merged bounds into ``z2``,
        the clusterer's worst
      - +56.6
-   * - lane phi into ``z2``, the synthesis worst path above
+   * - lane phi into ``z2``, where the synthesis worst path starts and ends
      - +69.8
    * - into ``z_high``
      - +126.2
