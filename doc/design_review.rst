@@ -476,7 +476,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        fails too. With layers 1 and 2 as in DR-11 and layers 3 and 4 as 16
        columns of four hits every 22 from phi 490, the search ends 191
        cycles after the last lane word, past the 176-cycle rotation. Of 400
-       drawn crossings of that kind 56 end past 168, the longest at 180. The
+       drawn crossings of that kind 55 end past 168, the longest at 177,
+       and the first crossing found takes 180. The
        one-cluster clusterer of 05d0dcb gives 189 on the same crossing, so
        the fault is older than the change.
      - high

@@ -2131,10 +2131,10 @@ open at this revision:
   (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
-  more than the estimate allows. In ``make search-bound`` 56 of 400
+  more than the estimate allows. In ``make search-bound`` 55 of 400
   crossings with random layers 3 and 4 end their search more than 168
-  cycles after the last lane word, up to 180, and layers 3 and 4 in clumps
-  of four take up to 191 (sections Drain at the crossing end and Where the
+  cycles after the last lane word, up to 177, a directed one takes 180, and
+  layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
   search time goes, DR-29). The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
   174 holds. A single search of 180 cycles brings it to 134 (DR-17).
