@@ -11,8 +11,10 @@ output order, the extension stages and the clusterers. Rows DR-23 to DR-26
 come from the review of oldest-first merging, worked from the requirements
 and the changed plan alone. The cases that held there are listed after the
 table. Rows DR-27 to DR-34 come from the review of the order-free
-clusterer's specification (its first revision). Rows DR-35 to DR-40 come from the
-review of the left channel run on past the notch, worked in the same way.
+clusterer's specification (its first revision). Rows DR-35 to DR-40 come
+from the review of the left channel run on past the notch, worked in the
+same way, and rows DR-41 to DR-49 from the review of the clusterer's second
+revision.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -614,6 +616,91 @@ at the edge of the requirements, and low when only a margin is wrong.
      - Correct the figures in the plan.
      - None, a statement.
      - fixed in the plan
+   * - DR-41
+     - One layer sends DR-19's ending at phi 112, then (200, 500) and, as
+       its last word, (200, 600). Eight records are left after the last
+       word's cycle (d = 6), where the list of parts that defined ``p``
+       gave p = 1 and d = 0, so the stated bound was 6 cycles short.
+     - medium
+     - ``p`` is defined only as the records left in places and store at the
+       end of the last word's cycle, in the plan and the interface, with a
+       table of measured cases.
+     - Engine-alone simulation of both cases (p = 8 and p = 4); not in the
+       bench.
+     - fixed in the specification
+   * - DR-42
+     - Crossing k ends lane 0 with p = 8, crossings k+1 to k+7 send one word
+       each, and the first word of k+8, (0, 10), arrives with k's eighth
+       drain write. The drain assertion could fire on this legal input, or
+       the new cluster could hold k's last record back.
+     - medium
+     - None needed in the design. While the drain runs every place counts
+       as closed and writes still go to k's buffer. The rule and the
+       assertion now read that no word arrives while more than one record of
+       the earlier crossing is left.
+     - Engine-alone simulation: both lists match the reference model, and
+       the assertion fired when the gap was cut to six cycles, which the
+       distributor cannot produce. Not in the bench.
+     - fixed in the specification
+   * - DR-43
+     - The interface promised no buffer wait up to 140 cycles of lateness,
+       but with a 180-cycle search (DR-29) a lane 135 cycles late already
+       waits.
+     - medium
+     - The interface gives 140 cycles only while every search meets
+       2N + 40 + d, 134 for a single 180-cycle search, and no bound when
+       such searches follow each other on one engine.
+     - None; a statement that rests on DR-29.
+     - fixed in the specification
+   * - DR-44
+     - The search start, the sample counts and the close rule disagreed
+       across the plan, and ``p`` of 0 or 1 had no close rule.
+     - low
+     - Figures measured on the RTL. The search starts 5 + d cycles after
+       the port cycle of the last word, and the close reaches the buffer
+       control at T + max(2, p).
+     - Engine-alone simulation at p = 1, 2, 3, 4 and 8.
+     - fixed in the specification
+   * - DR-45
+     - The lateness chain counted seven register stages from the pins to
+       the engine port, the reset section eight.
+     - low
+     - Eight, as in the RTL (four input stages, the FIFO, the dispatch
+       register and two broadcast stages). The chain gives 140 cycles with
+       the drain and no cycle to spare.
+     - None; counted in the RTL.
+     - fixed in the specification
+   * - DR-46
+     - DR-24's margin and the order of service's 2N + 40 + 4 were not
+       restated with the drain. With d = 6 the order of service gives 178
+       cycles, past the 176-cycle rotation.
+     - low
+     - Both restated with d.
+     - None.
+     - fixed in the specification
+   * - DR-47
+     - N was defined as hits per layer, as the larger of N1 and N2, and as
+       the largest record count.
+     - low
+     - N is the hits on the crossing's largest layer. The assertion keeps
+       the record count, which is never larger, so it is never looser.
+     - None.
+     - fixed in the specification
+   * - DR-48
+     - The plan said that write-out never feeds the join, but the
+       clusterer's worst path runs through the leaving place and the free
+       place into a place's bounds.
+     - low
+     - The text names that path and gives its placed slack (+56.6 ps).
+     - Placement of the engine.
+     - fixed in the specification
+   * - DR-49
+     - Size, growth and scan-enable figures were stale after the change.
+     - low
+     - Corrected from synthesis (engine 41,683 cells, top 37,700, 11,505
+       scan enables at the top).
+     - Synthesis.
+     - fixed in the specification
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the
