@@ -28,6 +28,41 @@ file mkdir $report_dir
 # The clocks and scan_en, which is held by case analysis, are left out.
 buffer_ports
 
+# LANE 0 AND 1 PORT BUFFERS
+# A port buffer goes to the free site nearest its pin. For lanes 0 and 1 that is the left channel
+# beside the notch's corner, across the engine from their port stage, so each of these wires
+# crossed the engine twice and one reached 551 ps of slew after routing. The buffers are moved
+# into the port stage's region, below their pins, and legalized there.
+set block [ord::get_db_block]
+set group [$block findGroup lane_low_ports]
+set port_box [lindex [[$block findRegion lane_low_ports] getBoundaries] 0]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane[01]_} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin_x [[$bterm getBBox] xCenter]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match input* [$inst getName]]} {
+      error "[$bterm getName] drives [$inst getName], not its port buffer"
+    }
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$port_box xMin]), [$port_box xMax] - $width)}]
+    $inst setLocation $x [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    $group addInst $inst
+    incr moved
+  }
+}
+if {$moved != 64} {
+  error "moved $moved lane 0 and 1 port buffers, expected 64"
+}
+detailed_placement
+
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
