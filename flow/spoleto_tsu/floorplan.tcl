@@ -9,16 +9,12 @@ link_design spoleto_tsu
 
 # GRID OF ENGINES
 # Three columns and three rows of engines, less the top-left slot that the link receiver takes.
-# A strip along the south edge takes the pins of the lower row, which faces it, and a strip along
-# the west edge of the lower band lies under the notch.
+# A strip along the south edge takes the pins of the lower row, which faces it.
 set grid [engine_grid]
 dict with grid {}
-puts [format "die %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% of the width, %.1f%% of the height)" \
-  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] \
-  [expr {100 * $notch_x / $die_width}] [expr {100 * ($die_height - $notch_y) / $die_height}]]
-puts [format "channels %.3f (vertical) %.3f (spine), strips %.3f (south) %.3f (north) %.3f (west)" \
-  [expr {$column_pitch - $engine_width}] [expr {$middle_y - $lower_y - $engine_height}] $lower_y \
-  [expr {$die_height - $upper_y - $engine_height}] $column_x]
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, channels %.3f (vertical) %.3f (spine), strips %.3f (south) %.3f (north)" \
+  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] [expr {$column_pitch - $engine_width}] \
+  [expr {$middle_y - $lower_y - $engine_height}] $lower_y [expr {$die_height - $upper_y - $engine_height}]]
 
 # OUTLINE
 set outline [list 0 0 $die_width 0 $die_width $die_height $notch_x $die_height $notch_x $notch_y 0 $notch_y]

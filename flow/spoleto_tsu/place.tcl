@@ -26,9 +26,8 @@ set grid [engine_grid]
 set block [ord::get_db_block]
 dict with grid {}
 set spine_low [expr {$lower_y + $engine_height}]
-set middle_x [expr {$column_x + $column_pitch}]
 set port_box [list [expr {$notch_x - $low_lane_pins}] [expr {$spine_low + $engine_halo}] \
-  [expr {$middle_x - $engine_halo}] [expr {$middle_y - $engine_halo}]]
+  [expr {$column_pitch - $engine_halo}] [expr {$middle_y - $engine_halo}]]
 set region [odb::dbRegion_create $block lane_low_ports]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $port_box {dbu $value}]
@@ -40,40 +39,19 @@ if {[llength [$group getInsts]] != 64} {
   error "lane 0 and 1 port stage has [llength [$group getInsts]] registers, expected 64"
 }
 
-# WEST STRIP
-# The registers of the AHB slave, both reset synchronizers and the crossing-number port stage are
-# held in the strip beside their pins. The configuration master stays free: its bus and count reads
-# to the engines and the distributor, held in the strip as well, overflowed the strip's mouth into
-# the spine, where the register bridge alone crosses.
-set west_box [list 0 0 [expr {$column_x - $engine_halo}] [expr {$notch_y - $engine_halo}]]
-set region [odb::dbRegion_create $block west_strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $west_box {dbu $value}]
-set group [odb::dbGroup_create $region west_strip]
-foreach unit $west_strip_units {
-  set cells [get_cells -quiet $unit.*]
-  if {[llength $cells] == 0} {
-    error "no cells of $unit for the west strip"
-  }
-  foreach inst $cells {
-    $group addInst [sta::sta_to_db_inst $inst]
-  }
-}
-puts "west strip: [llength [$group getInsts]] registers of $west_strip_units"
-
 # CHANNEL DENSITY
 # Cells in the spine and the vertical channels take the tracks that the engine pins need,
 # so these carry a partial blockage and the strips take the rest. The lane 0 and 1 port stage
 # is left out of it, because the detailed placer does not fit a fenced group under one. The
 # blockages act on global placement alone: the detailed placer takes them as hard, taps included.
 set channel_blockages {}
-set trunk_x [expr {$middle_x + $engine_width}]
+set trunk_x [expr {$column_pitch + $engine_width}]
 foreach {box density} [list \
-  [list $column_x $spine_low [lindex $port_box 0] $middle_y] $channel_density \
+  [list 0 $spine_low [lindex $port_box 0] $middle_y] $channel_density \
   [list [lindex $port_box 2] $spine_low $die_width $middle_y] $channel_density \
-  [list $notch_x $lower_y $middle_x $spine_low] $channel_density \
-  [list $notch_x $middle_y $middle_x $notch_y] $channel_density \
-  [list $trunk_x $lower_y [expr {$middle_x + $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
+  [list $engine_width $lower_y $column_pitch $spine_low] $channel_density \
+  [list $engine_width $middle_y $column_pitch $notch_y] $channel_density \
+  [list $trunk_x $lower_y [expr {2 * $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setMaxDensity [expr {100 * $density}]

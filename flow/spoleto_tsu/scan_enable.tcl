@@ -1,7 +1,7 @@
 # SCAN ENABLE TREE
 # scan_en reaches every SE pin of the top and the scan_en pin of each engine through buffers
 # alone. Taps run in a chain along the centre lines of the spine, the two vertical channels and
-# the three strips, at most scan_enable_tap_pitch apart. Each tap drives the next, the leaves of the
+# the two strips, at most scan_enable_tap_pitch apart. Each tap drives the next, the leaves of the
 # flops nearest to it in its own region, and the engine pins on that stretch. Every wire of the
 # tree then stays inside a channel or a strip, and none has to cross an engine.
 
@@ -44,9 +44,8 @@ proc build_scan_enable_tree {report_path} {
   set spine_y [expr {($lower_y + $engine_height + $middle_y) / 2}]
   set south_y [expr {$lower_y / 2}]
   set north_y [expr {($core_top + $die_height) / 2}]
-  set west_x [expr {$column_x / 2}]
-  set left_x [expr {$column_x + ($engine_width + $column_pitch) / 2}]
-  set trunk_x [expr {$column_x + ($column_pitch + $engine_width + 2 * $column_pitch) / 2}]
+  set left_x [expr {($engine_width + $column_pitch) / 2}]
+  set trunk_x [expr {($column_pitch + $engine_width + 2 * $column_pitch) / 2}]
   set middle_x [expr {($left_x + $trunk_x) / 2}]
 
   # LOADS
@@ -70,11 +69,9 @@ proc build_scan_enable_tree {report_path} {
       set region north
     } elseif {$y >= $lower_y + $engine_height - $margin && $y <= $middle_y + $margin} {
       set region spine
-    } elseif {$x <= $column_x} {
-      set region west
-    } elseif {$x >= $column_x + $engine_width && $x <= $column_x + $column_pitch} {
+    } elseif {$x >= $engine_width && $x <= $column_pitch} {
       set region left
-    } elseif {$x >= $column_x + $column_pitch + $engine_width && $x <= $column_x + 2 * $column_pitch} {
+    } elseif {$x >= $column_pitch + $engine_width && $x <= 2 * $column_pitch} {
       set region trunk
     } else {
       error "scan_en load [$inst getName]/[[$iterm getMTerm] getName] at ($x, $y) lies in no channel or strip"
@@ -87,8 +84,6 @@ proc build_scan_enable_tree {report_path} {
   set open 1e9
   set lines [list \
     [list spine root 0 $spine_y $die_width $spine_y spine -$open $open] \
-    [list west_low spine $west_x $spine_y $west_x $lower_y west -$open $spine_y] \
-    [list west_high spine $west_x $spine_y $west_x $notch_y west $spine_y $open] \
     [list left_low spine $left_x $spine_y $left_x $lower_y left -$open $spine_y] \
     [list left_high spine $left_x $spine_y $left_x $core_top left $spine_y $open] \
     [list trunk_low spine $trunk_x $spine_y $trunk_x $lower_y trunk -$open $spine_y] \

@@ -5,7 +5,6 @@ set spine_channel 12.0               ;# upper bound, snapped down to whole rows
 set upper_row_gap 4.0
 set top_strip 26.0
 set bottom_strip 21.6                ;# along the die's south edge, faced by the lower row
-set west_strip 26.352                ;# along the lower band's west edge, so that the notch takes 35% of the width
 set min_routing_layer M2
 set max_routing_layer M7
 set engine_pin_grid 0.432            ;# sites of 0.054 and M5 tracks of 0.048
@@ -47,7 +46,6 @@ set tie_group_size 16
 
 # PLACEMENT
 set place_density 0.6
-set west_strip_units {u_ahb u_core_reset u_fabric_reset u_crossing_port}
 set channel_density 0.4              ;# most cell area in the spine and the left channel
 set trunk_density 0.15               ;# the trunk also carries everything between the strips
 set corner SS
