@@ -149,17 +149,22 @@ with the lanes.
 Placement
 ---------
 
-- The link receiver occupies the top-left corner of the bounding box, 156.9
-  by 109.6 um of the 494.7 by 302.4 um box.
+- The block's outline is a 551.988 by 331.56 um box less the notch, 161,996
+  um² in all. The link receiver occupies the notch, the top-left corner of
+  the box, 176.148 by 119.34 um (31.9% of the box's width and 36.0% of its
+  height). Its inner corner stands at (176.148, 212.22) um from the block's
+  bottom-left corner.
 - Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
   its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
-  beside the top strip in the top 25.9 um of the block. Each lane pin stands
+  beside the top strip, in the top 25.92 um of the block. Each lane pin stands
   0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and
   right engine columns.
-- AHB, the crossing number and the clocks enter on the left edge.
+- AHB, the crossing number, the clocks and the resets enter on the left
+  edge on M4, and scan on M6, between 110.97 and 122.85 um from the bottom
+  edge.
 - The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
   the chip's bumps, and the block's static drop limit of 2% is counted from
   there.
@@ -188,7 +193,7 @@ SPEF hold the eight engines as instances of ``tsu_engine``.
    * - file
      - contents
    * - ``spoleto_tsu.lef``
-     - abstract of the L-shaped block in its 494.748 by 302.4 um bounding
+     - abstract of the L-shaped block in its 551.988 by 331.56 um bounding
        box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
        stubs on the west and east edges), and an obstruction on every layer
        from the wells to M9

@@ -1398,7 +1398,11 @@ floorplan now sizes the free core in the same way, for the synthesized cell
 area grown by the 6.4% that r05 added from synthesis to the final layout.
 With DR-13's index that gives a 154.8 by 77.5 um core (156.9 by 79.7 um die,
 12,499 um²) and 51.7% in run r14 (147.4 by 73.7 um and 51.9% without it, in
-run r08). The frozen pins keep their x and move to
+run r08). The order-free clusterer of DR-14 brings the netlist to 41,287
+cells and 6,773.6 um² with the scan twins, which gives a 173.988 by 87.21 um
+core and a 176.148 by 89.37 um die (15,742 um², 1.97:1). The layout of
+88424e3 reads 51.3% on its final database (44,868 standard cells on
+13,899 um²). The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
@@ -1444,21 +1448,93 @@ With DR-13's larger engine two such nets broke the slew limit at sign-off
 route (run r16). The notch now ends at the left column's east edge, so the
 left channel runs on along its inner edge to the top strip, and the nets
 between the two halves of the distributor and the two engine bands stay in
-channels. The notch gives up 11.988 um of its width for this, so it takes
-31.7% of the box's width instead of 34.1%, against about 35% in the
-requirements, and 36.2% of its height against about 40%. That shortfall is
-open (DR-36).
+channels. The notch gives up 11.988 um of its width for this. With DR-14's
+engine (176.148 by 89.37 um, columns 187.92 um apart) the box is 551.988 by
+331.56 um and the notch 176.148 by 119.34 um, so the notch takes 31.9% of
+the box's width and 36.0% of its height, against about 35% and 40% in the
+requirements. That shortfall is open (DR-36).
 
-The notch's lower edge now lies on the left column's middle engine. Lanes 0
+We tried a strip along the west edge of the lower band, below the notch, so
+that the notch spans the strip and the left column and the left channel
+stays where it is (commit 6bfec73, whose settings hold the last of the
+variants below). With the engine width W, the column pitch P and the strip
+width s, the notch takes (s + W) / (s + 2P + W) of the width. A share of 35% needs s = (0.35 (2P + W) - W) / 0.65 = 26.23 um, and
+the pin grid of 0.432 um gives 26.352 um and 35.0%. The notch's height is
+the gap, the upper row and the top strip, 93.42 um + T against 305.64 um + T
+for the box, so 40% needs a top strip T of 48.06 um. We placed and globally
+routed three variants with the strip, and routed none of them further,
+because each ended with more overflow than the die without it:
+
+.. list-table:: West strip trials, global routing of the top
+   :header-rows: 1
+
+   * - variant
+     - notch share, width and height
+     - worst setup slack after placement (ps)
+     - overflow (tracks)
+     - tightest place
+   * - no strip (layout of 88424e3)
+     - 31.9%, 36.0%
+     - +141.5
+     - 483
+     - the spine at the left channel's foot (122%)
+   * - strip with a 48.06 um top strip, the AHB slave, the configuration
+       master, both reset synchronizers and the crossing-number port stage
+       held in the strip
+     - 35.0%, 40.0%
+     - +97.1
+     - 7,048
+     - the strip's mouth into the spine (144%), and the left channel
+       beside engine 4
+   * - the same with the 25.92 um top strip
+     - 35.0%, 36.0%
+     - +145.0
+     - 2,121
+     - the strip's mouth into the spine (135%)
+   * - the same with the configuration master free and the lane 0 and 1
+       port buffers held in the spine (layout of 7436430)
+     - 35.0%, 36.0%
+     - +90.7
+     - 1,559
+     - the spine at the left channel's foot (123%)
+   * - no strip, the lane 0 and 1 port buffers held in the spine (layout
+       of de3e02f, as built)
+     - 31.9%, 36.0%
+     - +141.5
+     - 57
+     - the spine at the lane 0 and 1 port stage (104%)
+
+- The taller top strip drew 872 registers of the lanes 0 and 1 half and
+  most of the odd merge node up out of the lower band, so that their wires
+  ran along the left channel beside engine 4.
+- With the configuration master in the strip, its bus to the engines and
+  the count reads from the distributor entered the spine at the strip's
+  east edge, where nothing else leaves the strip.
+- With only the register bridge crossing there, the overflow moved back to
+  the foot of the left channel, where it stayed 27 times that of the die
+  without the strip and with the same port buffers. The slack after
+  placement varied by 55 ps between the variants with no clear cause, so it
+  did not decide.
+
+The strip is therefore not built. Closing DR-36 needs the block owner's
+agreement to the present shares or a floorplan that does not load the
+spine.
+
+The notch's lower edge lies on the left column's middle engine. Lanes 0
 and 1 keep to it, beside the corner, as M7 pins on tracks clear of the
 engine's M7 straps. Their wires cross that engine on M7 to the spine, where
-their port stage is held, next to the foot of the left channel. Lanes 2 and
-3 stay on the inner edge beside the top strip.
+their port stage is held, next to the foot of the left channel. Their port
+buffers are held there too. Left to themselves, they stood at the free
+sites nearest the pins, beside the notch's corner above the engine, so each
+lane wire crossed the engine twice and ``lane0_data[9]`` reached 553 ps of
+slew at sign-off against 320 ps (layout of 88424e3). With the buffers held
+in the spine (layout of de3e02f) the sign-off's slack and electrical checks
+pass, with a worst slew of 287 ps, setup +156.1 ps at SS and hold +9.6 ps at
+FF, and global routing ends with 57 tracks of overflow instead of 483.
+Lanes 2 and 3 stay on the inner edge beside the top strip.
 
-The table gives the regions as built with DR-13's engine (156.924 by
-79.65 um, columns 168.912 um apart). The units named are where most of
-their registers were placed at run r06, and the left channel's upper part
-at run r18.
+The table gives the regions as built with DR-14's engine. The units named
+are where most of their registers were placed in the layout of 88424e3.
 
 .. list-table:: Top regions (origin at the bottom-left corner, um)
    :header-rows: 1
@@ -1468,50 +1544,51 @@ at run r18.
      - y
      - holds
    * - south strip
-     - 0 to 494.748
+     - 0 to 551.988
      - 0 to 21.6
-     - six of the seven merge nodes with the root beside the trunk's mouth,
-       the broadcast repeaters of the lower row, the crossing-number queue,
-       the AHB slave, the configuration master and the resets
+     - the merge nodes of the lower band with the root beside the trunk's
+       mouth, the lanes 0 and 1 half, the crossing-number queue and part of
+       the broadcast repeaters
    * - lower row, mirrored, pins south
-     - 0 to 494.748, three engines
-     - 21.6 to 101.25
+     - 0 to 551.988, three engines
+     - 21.6 to 110.97
      - engines 0, 2 and 1
    * - spine
-     - 0 to 494.748
-     - 101.25 to 113.13
-     - the broadcast repeaters of the middle row, part of the lanes 0 and 1
-       half, and their port stage beside the left channel (16 um west of it)
+     - 0 to 551.988
+     - 110.97 to 122.85
+     - the AHB slave, the configuration master and the resets in its west
+       half, most of the broadcast repeaters, the odd merge node, and the
+       lane 0 and 1 port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
-     - 0 to 494.748, three engines
-     - 113.13 to 192.78
+     - 0 to 551.988, three engines
+     - 122.85 to 212.22
      - engines 4, 6 and 5
    * - gap
-     - 168.912 to 494.748
-     - 192.78 to 196.83
+     - 187.92 to 551.988
+     - 212.22 to 216.27
      - no rows
    * - upper row, R0, pins north
-     - 168.912 to 494.748, two engines
-     - 196.83 to 276.48
+     - 187.92 to 551.988, two engines
+     - 216.27 to 305.64
      - engines 3 and 7
    * - top strip
-     - 156.924 to 494.748
-     - 276.48 to 302.4
-     - the lanes 2 and 3 half, most of both lane input pipelines, part of
-       the lanes 0 and 1 half, the upper pair's merge node
+     - 176.148 to 551.988
+     - 305.64 to 331.56
+     - the lanes 2 and 3 half with its input pipeline and the upper pair's
+       merge node
    * - left vertical channel
-     - 156.924 to 168.912
-     - 21.6 to 276.48
+     - 176.148 to 187.92
+     - 21.6 to 305.64
      - part of the lanes 0 and 1 half and of its input pipeline, and the
        wires between the two halves and between the distributor and the
        upper row
    * - trunk
-     - 325.836 to 337.824
-     - 21.6 to 276.48
+     - 364.068 to 375.84
+     - 21.6 to 305.64
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 156.924
-     - 192.78 to 302.4
+     - 0 to 176.148
+     - 212.22 to 331.56
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
@@ -1532,7 +1609,7 @@ at run r18.
 
 The top strip holds about 1,100 um² of cells (the lanes 2 and 3 half, the
 upper pair's node and its repeaters) in 7,070 um², about 16% (run r06; the
-strip is 8,756 um² with DR-13's engine). The spine is
+strip is 9,742 um² with DR-14's engine, and the die 161,996 um²). The spine is
 the routing risk. Horizontal wires of the top can run only in the spine, the
 strip and the gap, because engines are crossed only vertically. Across the
 spine's busiest cut, between the left and middle columns, we count about 360
@@ -1711,17 +1788,19 @@ VDD strap was 3.5 um away and its share dropped 12.3 mV there.
 
 The rails of a vertical channel are 9.5 um long between the engines' halos,
 and 0.018 um of M1 has 70 ohm per um. A clock buffer of 21 uA at the far end
-of a rail fed from one edge drops 11.6 mV (run r06). With DR-13's engine the
-left channel's second pair stands 4.0 um from the channel's east row end,
-and so does the trunk's first pair from its west row end, which gives about
-5.8 mV on M1 alone for the same buffer and half that with the M2 rail. Rail
-stacks within 0.2 um of a block pin are removed, because the router cannot
-reach the pin past their landings. Beside the lane 2 and 3 pins on the
-notch's inner edge the channel's first pair stands 0.6 um away, and its
-stacks are removed up to 1.7 um east of the pins, so those rows are fed from
-the second pair, 6.2 um (VSS) and 6.8 um (VDD) from the row ends. Run r18,
-with the lane 0 and 1 pins there as well, read the worst drop of the die in
-those rows at the corner, 0.73% on VDD and 0.76% on VSS, within 1.3%.
+of a rail fed from one edge drops 11.6 mV (run r06). With DR-14's engine
+(rail pair offsets 8.992 and 2.42 um) the trunk's first pair stands just
+inside its west row end and the left channel's second pair just inside its
+east row end. The other pair of each channel has its two straps 4.6 and
+5.1 um from the far row end, which gives about 7.5 mV on M1 alone for the
+same buffer and half that with the M2 rail. Rail stacks within 0.2 um of a
+block pin are removed, because the router cannot reach the pin past their
+landings, and beside the lane 2 and 3 pins on the notch's inner edge up to
+1.7 um east of the pins. The top strip's first pair now stands 5.6 um east
+of that edge, so no pair loses its stacks there. Run r18, with the smaller
+engine and the first pair 0.6 um from the pins, read the worst drop of the
+die in those rows at the corner, 0.73% on VDD and 0.76% on VSS, within 1.3%.
+The drop of the present die has not been analysed.
 
 Open items
 ----------
