@@ -496,8 +496,8 @@ placement, ideal clocks, placement parasitics, slow corner):
 
 The engine's placement, with the floorplan sized from this netlist at 52%,
 gives a 176.1 by 89.4 um die (from 156.9 by 79.7 um) and 50.0% utilization
-by the project's measure. The top's grid is drawn for the smaller engine
-and has not been redrawn.
+by the project's measure. The top's grid follows the engine's size, and
+section Floorplan gives the top as laid out on this engine.
 
 Synthesized alone, a clusterer has 3,248 cells and 431.0 um², so the four
 take about 31% of the engine's cells, 21% of its flops and 26% of its
