@@ -297,16 +297,8 @@ module spoleto_tsu_tb;
   int widest_open = 0;                            // largest index distance from an opening crossing to the oldest open one
   int open_at_reset [$];                          // crossings discarded open at the last core reset
 
-  // While eight crossings are open and share_check is set, the least share of each engine in every
-  // SHARE_WINDOW words in a row is measured. The merge nodes pass the older crossing first, so no share is
-  // promised and the figure is only printed.
-  localparam int SHARE_WINDOW = 32;
-  bit share_check = 0;
   bit record_engines = 0;
   int word_engine [$];                            // engine of each word while record_engines is set
-  int share_engine [$];                           // engine of each word since all eight opened
-  int share_windows = 0;
-  int share_least = SHARE_WINDOW;
   int engine_crossings [8];
   int engine_seeds [8];
   int engine_truncated [8];
@@ -459,26 +451,6 @@ module spoleto_tsu_tb;
     return count;
   endfunction
 
-  task automatic check_share(int engine);
-    int count [8];
-    if (open_count() < 8) begin
-      share_engine.delete();
-      return;
-    end
-    share_engine.push_back(engine);
-    if (share_engine.size() < SHARE_WINDOW)
-      return;
-    for (int e = 0; e < 8; e++)
-      count[e] = 0;
-    foreach (share_engine[position])
-      count[share_engine[position]]++;
-    share_windows++;
-    for (int e = 0; e < 8; e++)
-      if (count[e] < share_least)
-        share_least = count[e];
-    void'(share_engine.pop_front());
-  endtask
-
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
     int index;
@@ -520,8 +492,6 @@ module spoleto_tsu_tb;
 
     // the next word of an open crossing
     crossing = sent[index];
-    if (share_check)
-      check_share(sent_engine[index]);
     if (record_engines)
       word_engine.push_back(sent_engine[index]);
     position = sent_word[index];

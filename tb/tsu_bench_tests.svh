@@ -672,6 +672,7 @@
   task automatic late_doublets();
     tsu_config cfg = new();
     tsu_crossing crossing;
+    int first;
     cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
     cfg.write(ADDR_STAGE2_HALF_WIDTH, 30);
     cfg.write(ADDR_STAGE3_HALF_WIDTH, 30);
@@ -683,15 +684,32 @@
       send(crossing);
     end
     $display("review: late doublets, the model gives %0d seeds", crossing.seed_count());
-    for (int variant = 0; variant < 3; variant++)
+    first = next_index();
+    for (int variant = 0; variant < 4; variant++)
       for (int k = 0; k < 2; k++)
         send(late_doublet_drain(variant));
     wait_drained();
+    for (int index = first; index < next_index(); index++)
+      report_span(index, $sformatf("late doublets, drain variant %0d", (index - first) / 2));
   endtask
 
-  // The late doublets with records left to write at a lane's last word (DR-17): layer 4 ends on four
-  // single hits in one column (two cycles of drain), layers 3 and 4 end on DR-19's long cluster through
-  // column 912 (eight records left, six cycles), or layer 1 ends on four single hits in one column.
+  // Cycles from the crossing's last lane word at the engine port to its closing word at the seed port,
+  // against the engine's bound of 2N + 40. The span also holds the seed path from the engine to the pins,
+  // so it lies a few cycles above the search time that the engine's own assertion holds to the bound.
+  task automatic report_span(int index, string what);
+    int records = 0;
+    int span = sent_close[index] - sent_last_word[index] - LANE_TO_ENGINE;
+    for (int layer = 0; layer < 4; layer++)
+      if (sent[index].lists[layer].size() > records)
+        records = sent[index].lists[layer].size();
+    $display("review: %s, crossing %0d: N = %0d, %0d cycles from the last lane word to the closing word, bound %0d",
+             what, index, records, span, 2 * records + 40);
+  endtask
+
+  // The late doublets with records left to write at a lane's last word (DR-17, DR-29): layer 4 ends on
+  // four single hits in one column (two cycles of drain), layers 3 and 4 end on DR-19's long cluster
+  // through column 912 (eight records left, six cycles), layer 1 ends on four single hits in one column,
+  // or layer 4 alone ends on the long cluster.
   function automatic tsu_crossing late_doublet_drain(int variant);
     tsu_crossing crossing = new();
     for (int i = 0; i < 64; i++)
@@ -705,10 +723,11 @@
     for (int j = 0; j < 16; j++)
       crossing.add_word(1, make_hit(508 + 20 * j, 2048, 15));
     for (int layer = 2; layer < 4; layer++) begin
-      int count = variant == 1 ? 38 : (variant == 0 && layer == 3 ? 60 : 64);
+      bit long_end = variant == 1 || (variant == 3 && layer == 3);
+      int count = long_end ? 38 : (variant == 0 && layer == 3 ? 60 : 64);
       for (int i = 0; i < count; i++)
         crossing.add_word(layer, make_hit(502 + 5 * i, 2048, 15));
-      if (variant == 1)
+      if (long_end)
         add_long_cluster(crossing, layer, 900, 912);
       if (variant == 0 && layer == 3)
         for (int z = 0; z < 4; z++)
@@ -909,10 +928,11 @@
     wait_drained();
   endtask
 
-  // Stage 2 with ratio 0, so each window is its key plus or minus 15. The first candidate (key 1000) scores
-  // seven layer-3 records from 990 to 1002 and retires on 1016. The second (key 1004) finds the same seven
-  // in its history, so its count is at the cap when it reaches the head, and 1016 ends it with loss.
-  task automatic cap_at_head();
+  // Stages 2 and 3 with ratio 0, so each window is its key plus or minus 15. In the given stage the first
+  // candidate (key 1000) scores seven records from 990 to 1002 and retires on 1016. The second (key 1004)
+  // finds the same seven in its history, so its count is at the cap when it reaches the head, and 1016
+  // ends it with loss. The other extension stage sees one record at 1002.
+  task automatic cap_at_head(int stage);
     tsu_config cfg = new();
     for (int bin = 0; bin < 16; bin++)
       for (int stage = 1; stage <= 3; stage++)
@@ -929,13 +949,18 @@
       crossing.add_word(0, make_hit(500, 2048, 15));
       crossing.add_word(0, make_hit(502, 2048, 15));
       crossing.add_word(1, make_hit(501, 2048, 15));
-      for (int j = 0; j < 7; j++)
-        crossing.add_word(2, make_hit(495 + j, j % 2 == 0 ? 2048 : 2052, 15));
-      crossing.add_word(2, make_hit(508, 2048, 15));
-      crossing.add_word(3, make_hit(501, 2048, 15));
+      for (int layer = 2; layer < 4; layer++)
+        if (layer == stage) begin
+          for (int j = 0; j < 7; j++)
+            crossing.add_word(layer, make_hit(495 + j, j % 2 == 0 ? 2048 : 2052, 15));
+          crossing.add_word(layer, make_hit(508, 2048, 15));
+        end else begin
+          crossing.add_word(layer, make_hit(501, 2048, 15));
+        end
       send(crossing);
       if (!crossing.window_loss || !crossing.words[crossing.words.size() - 1][10])
-        fail($sformatf("review: a count at the cap at the head gives window loss %0d", crossing.window_loss));
+        fail($sformatf("review: a count at the cap at the head of stage %0d gives window loss %0d", stage,
+                       crossing.window_loss));
     end
     wait_drained();
   endtask
@@ -1241,6 +1266,93 @@
     wait_drained();
   endtask
 
+  // PLACE LIMIT AND DRAIN CASES
+
+  // The same hits on every layer, given as phi and z, with every z moved up by shift.
+  function automatic tsu_crossing layer_hits(int phi [$], int z [$], int shift);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      foreach (phi[h])
+        crossing.add_word(layer, make_hit(phi[h], z[h] + shift, 15));
+    return crossing;
+  endfunction
+
+  function automatic bit last_record_z2(tsu_crossing crossing, int z2);
+    int size = crossing.lists[0].size();
+    return size > 0 && record_z2(crossing.lists[0][size - 1]) == z2;
+  endfunction
+
+  // Sends a case once to every engine and checks the model's records against the rule of the interface.
+  task automatic send_row(tsu_crossing crossing, string what, int records, bit truncated);
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing copy = copy_lanes(crossing);
+      send(copy);
+      if (k == 0) begin
+        $display("review: %s gives %0d records a layer, truncated %0d, hit lost %0d, %0d seeds", what,
+                 copy.lists[0].size(), copy.truncated, copy.cluster_lost, copy.seed_count());
+        if (copy.lists[0].size() != records || copy.truncated != truncated)
+          fail($sformatf("review: %s gives %0d records and truncated %0d in the model, the interface gives %0d and %0d",
+                         what, copy.lists[0].size(), copy.truncated, records, truncated));
+      end
+    end
+  endtask
+
+  // DR-27, DR-28, DR-32 and DR-33 on every layer, first at the rows of the hits under the physics
+  // configuration, where only the truncated flag shows, then moved up by 1100 rows under exact windows,
+  // where every record seeds. DR-33's first order loses (6,12) at the place limit and gives z2 21 for
+  // column 6. The second loses nothing and gives z2 22, so the two orders differ, as the interface allows
+  // once a hit is lost.
+  task automatic place_limit_rows();
+    int shifts [2] = '{0, 1100};
+    foreach (shifts[pass]) begin
+      int shift = shifts[pass];
+      tsu_crossing crossing;
+      int phi [$];
+      int z [$];
+      if (pass == 0)
+        load_physics();
+      else
+        held_back_config();
+
+      // DR-27: the three clusters that (200, 500) closes leave in its cycle
+      crossing = new();
+      for (int layer = 0; layer < 4; layer++) begin
+        for (int column = 100; column <= 112; column++) begin
+          crossing.add_word(layer, make_hit(column, 50 + shift, 15));
+          crossing.add_word(layer, make_hit(column, (column % 2 == 0 ? 1000 : 1010) + shift, 15));
+        end
+        crossing.add_word(layer, make_hit(200, 500 + shift, 15));
+      end
+      send_row(crossing, $sformatf("DR-27 with rows moved by %0d", shift), 15, 0);
+
+      // DR-32: four clusters in column 10, all closed by (500, 100)
+      phi = '{10, 10, 10, 10, 500};
+      z = '{100, 200, 300, 400, 100};
+      send_row(layer_hits(phi, z, shift), $sformatf("DR-32 with rows moved by %0d", shift), 5, 0);
+
+      // DR-28: the last hit closes three clusters, so four records are left at the last word
+      phi = '{10, 10, 10, 12};
+      z = '{100, 200, 300, 500};
+      send_row(layer_hits(phi, z, shift), $sformatf("DR-28 with rows moved by %0d", shift), 4, 0);
+
+      // DR-33 in both orders within column 6
+      phi = '{5, 5, 5, 6, 6, 6};
+      z = '{100, 200, 300, 10, 12, 11};
+      crossing = layer_hits(phi, z, shift);
+      send_row(crossing, $sformatf("DR-33, order 10, 12, 11, rows moved by %0d", shift), 4, 1);
+      crossing.evaluate(active_cfg);
+      if (!crossing.cluster_lost || !last_record_z2(crossing, 21 + 2 * shift))
+        fail("review: DR-33's order 10, 12, 11 does not lose (6,12) with z2 21 in the model");
+      z = '{100, 200, 300, 10, 11, 12};
+      crossing = layer_hits(phi, z, shift);
+      send_row(crossing, $sformatf("DR-33, order 10, 11, 12, rows moved by %0d", shift), 4, 0);
+      crossing.evaluate(active_cfg);
+      if (!last_record_z2(crossing, 22 + 2 * shift))
+        fail("review: DR-33's order 10, 11, 12 does not give z2 22 in the model");
+      wait_drained();
+    end
+  endtask
+
   // COLUMN ORDER
 
   // The same crossing with the hits of every phi column in a new random order.
@@ -1314,6 +1426,8 @@
   task automatic column_order();
     int changed = 0;
     int truncated = 0;
+    int lost = 0;
+    int lost_changed = 0;
     load_physics();
     for (int k = 0; k < 16; k++) begin
       tsu_crossing original = column_crossing();
@@ -1321,7 +1435,11 @@
       for (int turn = 0; turn < 4; turn++) begin
         tsu_crossing shuffled = shuffle_columns(original);
         send(shuffled);
-        if (original.truncated || shuffled.truncated) begin
+        if (original.cluster_lost || shuffled.cluster_lost) begin
+          lost++;
+          if (!same_records(original, shuffled))
+            lost_changed++;
+        end else if (original.truncated || shuffled.truncated) begin
           truncated++;
         end else if (!same_records(original, shuffled) || shuffled.words.size() != original.words.size()) begin
           changed++;
@@ -1333,8 +1451,10 @@
       end
     end
     wait_drained();
-    $display("review: 16 crossings in five hit orders each, %0d orders changed records or seeds, %0d truncated", changed,
-             truncated);
+    $display("review: 16 crossings in five hit orders each, %0d orders changed records or seeds, %0d truncated by the list limit",
+             changed, truncated);
+    $display("review: %0d orders lost a hit at the place limit and are not held to equal records, %0d of them changed records",
+             lost, lost_changed);
     if (changed > 0)
       fail($sformatf("review: %0d hit orders within the columns changed records or seeds", changed));
   endtask
@@ -1375,10 +1495,12 @@
     jump_index();
     stalled_cap();
     history_loss();
-    cap_at_head();
+    cap_at_head(2);
+    cap_at_head(3);
     shared_columns();
     column_order();
     clusterer_limits();
+    place_limit_rows();
     for (int lane = 0; lane < 4; lane++)
       one_lane_drop(lane);
     check_counters("review", 0);
@@ -1510,48 +1632,67 @@
     check_counters("resets: after both resets", 0);
   endtask
 
-  // Engines 0 to 7 each hold a crossing of 64 seeds behind a stalled output, numbered 40 up in steps of
-  // 32, and the core reset comes after 96 words, with the crossings that have opened by then still open.
-  // The 16 crossings after the reset reuse the same eight numbers, so a word left over from before the
-  // reset would be taken into one of them.
+  // Crossing k gives three seeds, at phi 100, 300 and 4000 on every layer, with FILLER[k] single hits
+  // between the last two on the layer of lane OPEN_LANE[k], which match nothing. The engine holds each
+  // result until the next one is known, so the first seed leaves early and the second waits for the third.
+  // The search passes the filler one record a cycle, so each crossing stays open at the seed port for
+  // about as many cycles as its filler. The heavy lanes turn so that the eight crossings reach their
+  // engines close together, and each gap covers the time until the last crossing has sent its first seed.
+  localparam int OPEN_LANE [8] = '{0, 1, 2, 3, 3, 2, 1, 0};
+  localparam int FILLER [8] = '{50, 48, 46, 44, 24, 22, 20, 18};
+
+  function automatic tsu_crossing open_gap_crossing(int k);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++) begin
+      crossing.add_word(layer, make_hit(100, 2048, 15));
+      crossing.add_word(layer, make_hit(300, 2048, 15));
+      if (layer == OPEN_LANE[k])
+        for (int f = 0; f < FILLER[k]; f++)
+          crossing.add_word(layer, make_hit(400 + 60 * f, 2048, 15));
+      crossing.add_word(layer, make_hit(4000, 2048, 15));
+    end
+    return crossing;
+  endfunction
+
+  // Engines 0 to 7 each have a crossing open at the seed port when the core reset comes, numbered 40 up
+  // in steps of 32. The 16 crossings after the reset reuse the same eight numbers, so a word left over
+  // from before the reset would be taken into one of them.
   task automatic reset_with_open_crossings();
+    tsu_config cfg = new();
     int waited = 0;
     int closed_before;
-    int words_before;
     core_reset();
     wait_core_ready();
-    load_physics(60, 100, 150);
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
     number_next = 40;
     number_stride = 32;
-    ready_low_cycles = 700;
+    ready_percent = 100;
     for (int k = 0; k < 8; k++) begin
-      tsu_crossing crossing = dense_tracks(64, 125, 15);
-      send(crossing);
-      expect_seeds(crossing, 64, "resets: open crossings");
+      tsu_crossing crossing = open_gap_crossing(k);
+      send(crossing, 1);
+      if (crossing.words.size() != 3)
+        fail($sformatf("resets: open crossing %0d gives %0d words in the model, the case needs 3", k, crossing.words.size()));
     end
     number_stride = 1;
-    while (ready_low_cycles > 0)
-      @(negedge clk);
-    words_before = words_seen;
-    share_check = 1;
-    while (words_seen - words_before < 96 && waited < 400) begin
+    while (open_count() < 8 && waited < 600) begin
       @(negedge clk);
       waited++;
     end
-    share_check = 0;
-    $display("resets: %0d windows of %0d words with eight crossings open, each engine at least %0d words in each",
-             share_windows, SHARE_WINDOW, share_least);
 
-    // The earliest crossings take the output while their words wait, so only two of the eight open here.
     core_reset();
-    if (open_at_reset.size() < 2)
-      fail($sformatf("resets: %0d crossings were open at the core reset, expected at least 2", open_at_reset.size()));
-    begin
-      string line = "";
-      foreach (open_at_reset[position])
-        line = {line, $sformatf(" %0d", sent_word[open_at_reset[position]])};
-      $display("resets: %0d crossings open at the core reset, after these words:%s", open_at_reset.size(), line);
-    end
+    $display("resets: %0d crossings open at the core reset, %0d cycles after the first was sent", open_at_reset.size(),
+             waited);
+    if (open_at_reset.size() < 8)
+      fail($sformatf("resets: %0d crossings were open at the core reset, expected 8", open_at_reset.size()));
 
     // the same numbers again, with the output interleaving them
     closed_before = completed;
@@ -1572,14 +1713,19 @@
   endtask
 
   // Two engines hold a crossing each behind a stalled output, while the other engines give one empty word
-  // each, numbered just after the first of the two so that they are younger than both. Once the output
+  // each, numbered just after the first of the two so that they are younger than both. With lead set, that
+  // many empty crossings go first, so that every engine's count of closing words has moved. Once the output
   // runs with seed_ready high ready percent of the time, the engine of every word of the two is recorded
   // in the order of the seed port.
   task automatic pair_stall(int engine_a, int engine_b, int seeds_a, int seeds_b, int number_a, int number_b,
-                            int ready, output int pair_words [$]);
+                            int ready, output int pair_words [$], input int lead = 0);
     core_reset();
     wait_core_ready();
     load_physics(60, 100, 150);
+    for (int k = 0; k < lead; k++)
+      send(traffic.empty_crossing(), 8);
+    if (lead > 0)
+      wait_drained();
     ready_low_cycles = 700;
     for (int k = 0; k < 8; k++) begin
       tsu_crossing crossing;
@@ -1659,6 +1805,13 @@
     check_older_run(pair_words, 3, 7, "(3,7) node, crossing 7 older by its field");
     pair_stall(0, 1, 12, 10, 68, 64, 50, pair_words);
     check_older_run(pair_words, 0, 1, "root, crossing 1 older by its field");
+
+    // The tag's count of closing words at 1 and at 33 on every engine, so that a count bit stuck at
+    // either value turns the order of the two crossings.
+    pair_stall(0, 1, 12, 10, 68, 64, 50, pair_words, 8);
+    check_older_run(pair_words, 0, 1, "root after one crossing per engine");
+    pair_stall(0, 1, 12, 10, 68, 64, 50, pair_words, 264);
+    check_older_run(pair_words, 0, 1, "root after 33 crossings per engine");
   endtask
 
   // One reset or both at each fabric cycle of a core register write or read.
