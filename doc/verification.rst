@@ -239,33 +239,39 @@ column names the row of the Spoleto-TSU design review that the run covers.
        for each lane in turn a crossing of 64 words on that lane and one or
        two on the others while its FIFO is full; the DR-23 sequence of 24
        crossings of clean tracks, once numbered up and once down from 0, and
-       eight periods of DR-24's three 64-hit crossings and six of one hit
+       eight periods of DR-24's three 64-hit crossings and six of one hit;
+       the place-limit and drain cases of DR-27, DR-28, DR-32 and DR-33 on
+       every layer and every engine
      - every word or dropped word, the counters, no drop in the output
        pattern, the window-loss mark on the last or empty word and in
        ``ENGINE_WINDOW_LOSS``, the hit-order cases below, and no drop and the
-       same cycle from slot to close for every crossing in both numberings
-     - DR-11 to DR-14, DR-16, DR-17, DR-19, DR-20, DR-23, DR-24
+       same cycle from slot to close for every crossing in both numberings;
+       the model's records of the review rows against the interface rule
+     - DR-11 to DR-14, DR-16, DR-17, DR-19, DR-20, DR-23, DR-24, DR-27 to
+       DR-29, DR-32, DR-33
    * - ``resets``
      - both resets at their least length from the start state; each reset
        alone and both together in mid-traffic; a crossing and an AHB access in
        the first cycle after each release; stray lane words before the first
-       ``crossing_valid``; eight crossings of 64 seeds, numbered from 40 in
-       steps of 32, held behind ``seed_ready`` low for 700 cycles, then 96
-       words with all eight open and a core reset, then 16 crossings with
-       the same eight numbers and ``seed_ready`` high 70% of the time;
+       ``crossing_valid``; eight crossings of three seeds each, numbered
+       from 40 in steps of 32, whose searches pass 18 to 50 filler records
+       between the second and third seed, and a core reset once all eight
+       are open, then 16 crossings with the same eight numbers and
+       ``seed_ready`` high 70% of the time;
        crossings on engines 3 and 7 and empty ones on the others behind a
        stalled output, then the output running, three times (12 and 10
        seeds with fields 128 apart, with consecutive numbers, and with the
        field of crossing 7 five below that of crossing 3), and crossings on
        engines 0 and 1 with the field of crossing 1 four below, the last
-       three with ``seed_ready`` high half the time;
+       three with ``seed_ready`` high half the time, and the root case again
+       after one and after 33 crossings on every engine;
        a reset at every ``fabric_clk`` cycle of a core register write and
        read
      - configuration and counters at their reset values, ``STATUS``, ERROR
        during the core reset, ``SCRATCH`` and the configuration kept across
        the resets that must keep them, ``LANE_DISCARDED``, ``hreadyout``
-       during the fabric reset, and a normal access after every reset; at
-       least two crossings open at the reset, every word of the 16 crossings
+       during the fabric reset, and a normal access after every reset; all
+       eight crossings open at the reset, every word of the 16 crossings
        after it, and at the (3,7) node and at the root the earlier crossing
        index leaving in one run that no word of the later one interrupts,
        whatever the fields
@@ -393,6 +399,29 @@ interface specification of this revision says:
 - DR-20: a cluster at z 50 over columns 96 to 101, a single hit at z 1000 in
   column 99, a word below ``TOT_THRESHOLD`` in column 105 and a hit in
   column 106 must give the records 197, 198 and 212 in that order.
+- DR-29: the late-doublet crossing with layer 4 alone ending on DR-19's long
+  cluster through column 912 joins the three drain crossings of DR-17. Every
+  one of the eight drain crossings prints the cycles from its last lane word
+  at the engine port to its closing word at the seed port against 2N + 40.
+- The place-limit rows are sent once to every engine, on every layer, first
+  at the rows of the review and under the physics configuration, where only
+  ``truncated`` shows at the port, and then moved up by 1100 rows under the
+  exact windows of the held-back crossings, where every record seeds. The
+  model's records must follow the interface rule, and the design must give
+  the model's words. DR-27 (DR-19's layer through column 112, 26 hits, then
+  a hit at (200, 500)) must keep all 15 records. DR-32 (four hits in column
+  10, then (500, 100)) must keep all five. DR-28 (three hits in column 10,
+  then the last at (12, 500)) leaves four records to write after the last
+  word and must keep them.
+- DR-33: hits (5,100), (5,200) and (5,300), then (6,10), (6,12) and (6,11)
+  must lose (6,12), mark the crossing truncated and give the column-6
+  record z2 = 21. The order (6,10), (6,11), (6,12) must lose nothing and
+  give z2 = 22. Both orders are held to the model. The permutation check
+  no longer folds a lost hit into its truncated count. It prints the orders
+  that lost a hit at the place limit, which it does not hold to equal
+  records, and how many of them changed records.
+- The stage-3 count at the cap at the head repeats the stage-2 case on
+  layer 4, with one record at 1002 on layer 3, once on every engine.
 
 Results
 -------
@@ -614,8 +643,190 @@ the assertion in the root node at 5,222 ns:
    [5222000] %Error: tsu_merge_node.sv:145: Assertion failed in spoleto_tsu_tb.dut.u_merge_root: 'assert' failed.
 
 The sources of the branch were not changed for this. The DR-23 case of
-``review`` has not been run on the RTL before the tag, so it has not been
-seen to fail.
+``review`` was later seen to fail on the RTL before the tag (see Clusterer
+review rows and the crossing tag).
+
+Clusterer review rows and the crossing tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases for DR-27 to DR-29, DR-32, DR-33 and the DR-23 left-overs were
+run by the sign-off's ``bench`` check in the run folder
+``build/ib_function``, on the RTL of commit 0dbe5fa. All twelve runs
+passed. Only ``review`` and ``resets`` changed. The other ten runs give the
+cycles and crossings of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - ``clk`` cycles
+     - crossings
+     - notes
+   * - ``review``
+     - pass
+     - 81,955
+     - 734
+     - the review rows below hold on every engine, no hit order changed a
+       record or seed, and no order of the 16 permutation crossings lost a
+       hit at the place limit; 80 crossings dropped around the lane
+       overloads, 46 with window loss
+   * - ``resets``
+     - pass
+     - 113,934
+     - 408 announced, 391 completed
+     - all eight crossings open at the core reset, 137 cycles after the
+       first was sent; the older crossing leaves in one run at the root after
+       one and after 33 crossings per engine (0 words of engine 1 before
+       it, 10 after)
+
+The model gives these records for the review rows, on every layer, and the
+design gives the model's words for each on all eight engines. Each case was
+also sent with its rows moved up by 1100, where every record seeds, and gave
+the same records and one seed per record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - hits
+     - records
+     - truncated
+   * - DR-27
+     - DR-19's layer through column 112, then (200, 500)
+     - 15
+     - no
+   * - DR-32
+     - (10,100), (10,200), (10,300), (10,400), then (500,100)
+     - 5
+     - no
+   * - DR-28
+     - (10,100), (10,200), (10,300), then the last at (12,500)
+     - 4
+     - no
+   * - DR-33
+     - (5,100), (5,200), (5,300), (6,10), (6,12), (6,11)
+     - 4, column 6 at z2 21
+     - yes, (6,12) lost
+   * - DR-33
+     - (5,100), (5,200), (5,300), (6,10), (6,11), (6,12)
+     - 4, column 6 at z2 22
+     - no
+
+The RTL that this branch carries therefore keeps the hits of DR-27 and DR-32
+and writes DR-28's four records, as the current place-limit rule says. DR-33
+shows the order dependence that the interface allows once a hit is lost.
+
+The drain crossings of DR-17 and DR-29 give these spans at the seed port,
+from the last lane word at the engine port to the closing word, with
+``seed_ready`` high. Each was sent twice, on two engines, and both gave the
+same span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - late-doublet crossing (N = 64, bound 168)
+     - span at the port
+     - search time
+   * - layer 4 ends on four single hits in one column
+     - 164
+     - 155
+   * - layers 3 and 4 end on DR-19's cluster through column 912
+     - 163
+     - 154
+   * - layer 1 ends on four single hits in one column
+     - 161
+     - 152
+   * - layer 4 alone ends on DR-19's cluster through column 912
+     - 168
+     - 159
+
+The search times come from a copy of the sources with one added line that
+prints the engine's search time and limit at the end of every search. The
+copy was built on its own and deleted, and the branch was not changed for
+it. All twelve runs passed on the copy. Over the twelve runs the smallest
+margin is 7 cycles, on two crossings: DR-32 moved into the exact windows
+(43 of 50 cycles, five records a layer, on every engine) and a held-back
+crossing of ``random`` (51 of 58, as before). At N = 64 the smallest margin
+is 9 cycles, on the late-doublet crossing whose layer 4 alone ends on
+DR-19's cluster (159 of 168). The plan's estimate for that ending is 174
+cycles, so its search runs 15 cycles under the estimate, and the seed path
+adds 9 cycles between the end of the search and the closing word at the
+port.
+
+.. list-table:: Smallest search-bound margin of each run (copy with the print)
+   :header-rows: 1
+
+   * - run
+     - searches
+     - smallest margin
+     - search time and bound
+   * - ``workload``
+     - 912
+     - 14
+     - 130 of 144
+   * - ``dr1_dense``
+     - 134
+     - 16
+     - 40 of 56
+   * - ``dr2_sparse``
+     - 104
+     - 14
+     - 70 of 84
+   * - ``dr3_core_reset``
+     - 1,118
+     - 24
+     - 78 of 102
+   * - ``dr4_stall``
+     - 223
+     - 15
+     - 57 of 72
+   * - ``dr5_sequence``
+     - 66
+     - 14
+     - 56 of 70
+   * - ``dr6_burst``
+     - 57
+     - 17
+     - 43 of 60
+   * - ``dr8_residual``
+     - 53
+     - 14
+     - 38 of 52
+   * - ``review``
+     - 654
+     - 7
+     - 43 of 50
+   * - ``resets``
+     - 394
+     - 14
+     - 56 of 70
+   * - ``ahb``
+     - 24
+     - 19
+     - 49 of 68
+   * - ``random``
+     - 304
+     - 7
+     - 51 of 58
+
+The DR-23 sequence was run on the RTL without the tag. A copy of the
+repository at 0dbe5fa took the top and the merge node from the release line
+(the nodes compare the 8-bit crossing field), was built on its own, ran
+``review`` and was deleted. The numbering counting down drops two crossings
+and closes 19 of the 24 at another cycle of their slot than counting up:
+
+.. code-block:: text
+
+   ERROR 14971 ns: crossing 134 (number 234) came back dropped
+   ERROR 14972 ns: crossing 135 (number 233) came back dropped
+   review: DR-23 sequence, largest lateness 126 cycles counting up and 126 counting down, slot to close at most 464 cycles
+   ERROR 15018 ns: review: 19 of 24 crossings of the DR-23 sequence close at another cycle when numbers count down
+   BENCH FAIL 3 errors in test review
+
+With the tag the same case passes, with 333 cycles at most from slot to
+close in both numberings. The other cases of that ``review`` run passed on
+the copy.
 
 Mutation and coverage
 ---------------------
@@ -752,6 +963,80 @@ order only on the first crossings after a reset. A stall case placed after
 some 32 crossings per engine should catch it, but has not been written.
 The other new survivor, ``next_count`` bit 2 of stage 3 in an engine
 (``tsu_search_stage.sv``), has not been analysed.
+
+The draw on this branch, with the order-free clusterer, the crossing tag and
+the cases for the review rows (run folder ``build/ib_function``, default
+draw, commit 0dbe5fa), gave these figures. The draw differs from that of
+``build/d23_function2`` because the clusterer's RTL differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - ``build/ib_function``
+   * - top mutants, all modules
+     - 26 of 30
+     - 27 of 30 (one of them caught by a hang)
+   * - top mutants, control logic
+     - 14 of 20
+     - 14 of 20
+   * - top line coverage
+     - 90%
+     - 99.8% (1,206 of 1,208)
+   * - top branch coverage
+     - 90%
+     - 99.6% (504 of 506)
+
+The two survivors of the tag's draw were analysed and each got a case:
+
+- Bit 5 of engine 1's count of closing words held at 1 at the adder input
+  (``engine_closed``, ``spoleto_tsu.sv``). The count then reads the true
+  count plus 32 (modulo 64) from that engine's second crossing to its 33rd
+  of every 64, and is exact for the others. That moves its tag by 256,
+  which turns the sign of the difference at every node, so engine 1's words
+  pass ahead of earlier crossings and behind later ones. The port stalls of
+  ``resets`` read the order only in the first crossing of each engine after
+  a reset, where the count is 0 and the mutant changes nothing. The root
+  stall is now also run after one crossing on every engine (tags 8 and 9,
+  which the mutant makes 8 and 265), where engine 1's crossing leaves first
+  and the run fails, and after 33 crossings on every engine, where the true
+  count has bit 5 set and a bit held at 0 would turn the order. The draw
+  of ``build/ib_function`` drew the same mutant, and ``resets`` caught it.
+- ``next_count`` bit 2 of stage 3 held at 0 (``tsu_search_stage.sv``, one
+  engine). This is the count of history records inside the next
+  candidate's window, which becomes the head's count when it takes over.
+  Counts of 4 to 7 read as 0 to 3, so the cap test fails and the head takes
+  up to four records past the cap. The loss mark of a capped window is then
+  lost, and a record beyond the cap can be scored. Stage 3 reached such a
+  count at the handover only by chance. The stage-2 case of a count at the
+  cap at the head is now also run on stage 3, once on every engine, where
+  the second head finds seven records in its history and must retire on
+  1016 with loss. This mutant was not in the draw of ``build/ib_function``.
+  We put the mutant into a copy of the sources by hand, on stage 3 of every
+  engine, and ran ``review`` there. The stage-3 case failed on all eight
+  crossings, with the loss mark missing from the second seed, and the
+  stage-2 case before it passed:
+
+  .. code-block:: text
+
+     ERROR 48433 ns: crossing 284 (number 124) word 1 of 2:
+         expected f7800ff80020001f657c (n=124 last=1 empty=0 trunc=1 phi1=1004 z1=4096 z0=0 dphi=-2 dz=0 res3=-2 res4=-2)
+         seen     f7800ff80020001f617c (n=124 last=1 empty=0 trunc=0 phi1=1004 z1=4096 z0=0 dphi=-2 dz=0 res3=-2 res4=-2)
+
+  The copy was deleted and the branch was not changed for it.
+
+The remaining survivors of ``build/ib_function`` are those of the
+order-free clusterer draws below (``pending`` bit 3, the store's ``move``
+and ``goes_ahead[3]``, two compares of ``phi2_below`` in the key order and
+the write test, and the z-window clock gate's test enable), the capture of
+the AHB bridge registers and ``below_head`` of stage 1, argued in the
+tables above and below, and one new one: bit 17 of the word behind the
+head in the root's odd skid buffer inverted (``next_head``,
+``tsu_fifo.sv``). It is equivalent. The merge node reads only the tag bits
+(88 to 80) of ``next_head`` for its decision, and the data bits of that
+output go nowhere, so bit 17 changes no output. The sign-off did not try
+to prove this because the design is too large for its analysis.
 
 Each survivor of the earlier draws got a test:
 
@@ -1131,9 +1416,11 @@ Misses and open points
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
-- The twelve runs take 43 seconds together in the sign-off's ``bench``
-  check, over its 40-second guide, mostly because of the clusterer cases
-  added to ``review`` and ``random``.
+- The twelve runs take 56 seconds together in the sign-off's ``bench``
+  check of ``build/ib_function``, over its 40-second guide. The review rows
+  added 24,081 cycles to ``review`` (82,000 in all), and ``resets`` runs
+  114,000 cycles, most of them in the pair stalls and the resets across a
+  transfer. Neither was shortened at this revision.
 - A dropped word is given to the oldest waiting crossing that it fits,
   first among those whose engine has closed its previous crossing. Where
   a lost number equals the number of another crossing in flight, as the
@@ -1157,12 +1444,34 @@ Misses and open points
 - The held-cap case of ``review`` depends on the depth of the output path.
   A change that deepens it by more than four words moves the waiting head
   out of the swept range, and the case then passes without testing it.
-- The order of service is read at the seed port only in the four stalls of
+- The order of service is read at the seed port only in the six stalls of
   ``resets`` and, as closing cycles, in the two numberings of the DR-23
   sequence. Elsewhere it rests on the nodes' own assertion. The tag's
   window of 176 crossings is derived in the Spoleto-TSU plan, not checked.
-- The reset with open crossings (DR-21) now has two crossings open at the
-  reset instead of eight. The engine share is printed, not checked.
+- The reset with open crossings (DR-21) has all eight crossings open
+  again, because each crossing's search leaves a gap between its second
+  and third seed. The gaps are sized from the lane arrival order by hand.
+  A change to the search or seed path that passes filler records faster
+  than one a cycle closes crossings early, and the run then fails on its
+  count of eight, not silently.
+- The stall cases after one and 33 crossings per engine test bit 5 of the
+  count of closing words on engines 0 and 1 only. The other engines' counts
+  are read at the port only as far as the DR-23 sequence reaches them.
+- DR-29 passes under the assertion of 2N + 40 with 9 cycles to spare at
+  N = 64, but that rests on these crossings. The plan's estimate for a
+  layer-4 drain of six cycles is 174 cycles, above the bound, and no
+  argument shows that another arrangement of records cannot reach it.
+- DR-27 and DR-32 were written against the place-limit rule as it stands,
+  in which clusters that a hit closes leave in its cycle. They pass on this
+  RTL. They say nothing of the hardware of the reviewed revision.
+- The DR-29 spans are measured at the seed port and hold the seed path as
+  well as the search. The exact search times were read once on a copy of
+  the RTL that prints them (see Clusterer review rows below). A testbench
+  of the sign-off cannot reach inside the design, so no run prints them.
+- The place-limit rows are small crossings that check records, the
+  truncated flag and the seeds. They do not load the search, and their
+  words come back to back, so no run sends them with gaps between the
+  words.
 - The root's and the (3,7) node's survivors of the earlier draw are gone
   with the code they named. The tag counter's survivor above is a listed
   miss.
