@@ -230,9 +230,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - Four places of open clusters per layer, merged when a hit joins two,
        a four-record store sorted by key, and write-out of the least closed
        record below the bound of every open cluster (the Spoleto-TSU plan,
-       section Clusterer). The engine grows from 30,946 to 41,287 synthesized
+       section Clusterer). The engine grows from 30,946 to 41,683 synthesized
        cells, about 2,600 a clusterer against an aim of 1,500, and its
-       placed die from 156.9 by 79.7 to 176.1 by 89.4 um.
+       die from 156.924 by 79.65 to 176.148 by 89.37 um (run r20).
      - These four hits in all four orders within their columns, expecting two
        two-pixel records on every layer. Two clusters merged by one hit, in
        six orders. 16 random crossings with shared columns, each in four more
@@ -240,7 +240,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        on the one-cluster rule (63 of 64 orders changed). 64 crossings of
        long and short clusters in run ``random`` in which every record
        seeds.
-     - fixed in the design (run ``review`` passes)
+     - fixed in the design (run r21)
    * - DR-15
      - A lane word, ``crossing_valid`` or AHB transfer presented in the first
        cycle after a reset's release reached logic still held by the
@@ -287,9 +287,10 @@ at the edge of the requirements, and low when only a margin is wrong.
        d = max(0, p - 2) <= 6, the estimate is 2N + 46, the lateness bound
        141 cycles, and the interface gives 2N + 40 + d. The requirement of
        2N + 40 rests on the assertion, which holds on every crossing: the
-       drain cases take 152 to 155 cycles against 168, and the smallest
-       margin over the twelve runs is 7 cycles, on a crossing of nine
-       records a layer with a long drain
+       drain cases take 152 to 159 cycles against 168, and the smallest
+       margin over the twelve runs is 7 cycles. The search-bound check finds
+       crossings past 168 (DR-29), and with the eighth register stage of
+       DR-45 the lateness bound is 140 cycles with no cycle to spare
    * - DR-18
      - With ``WINDOW_CAP`` at 7, a queue of depth 6 is one entry short of the
        cap. By the plan's rule of two cycles for each missing entry on each
@@ -401,9 +402,10 @@ at the edge of the requirements, and low when only a margin is wrong.
        requires every crossing to close in the same cycle of its slot, with
        no drop. The ``resets`` stalls require the earlier index first
        whatever the fields.
-     - fixed in the design (sign-off run ``build/d23_function2``: both
-       passes identical, lateness 126 cycles, no drop). The case was not
-       run on the RTL before the tag, so it has not been seen to fail
+     - fixed in the design (run r21: both passes identical, lateness 126
+       cycles, no drop). On the merge nodes of 05d0dcb, without the tag, the
+       same run drops crossings 134 and 135 and closes 19 of the 24 in
+       another cycle
    * - DR-24
      - The plan states that a search never waits on a full seed queue under
        oldest-first merging. With three 64-hit crossings and six of one hit
@@ -416,8 +418,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        margin by crossing size.
      - Run ``review`` sends eight periods of the sequence under the
        search-bound assertions, with no drop allowed.
-     - open. The case passes (``build/d23_function2``, lateness 126 cycles),
-       but a 64-hit crossing closes up to 274 cycles after its last lane
+     - open. The case passes (run r21, lateness 126 cycles), but with the
+       drain the lateness chain has no cycle to spare (DR-45), and a 64-hit
+       crossing closes up to 274 cycles after its last lane
        word at the engine, and the plan neither bounds that wait nor adds
        it to the lateness chain
    * - DR-25
@@ -457,9 +460,12 @@ at the edge of the requirements, and low when only a margin is wrong.
      - medium
      - Measure the held-back records against every cluster open after the
        previous hit, or let a place freed in a cycle take that cycle's hit.
-     - To be added: this layer against the reference model.
-     - open. The rule was changed after the review (clusters that the hit
-       closes now leave in its cycle); the case has not been run since
+     - This layer on every layer of every engine in run ``review``, once as
+       given and once under exact windows so that every record seeds (15
+       records, none lost). An engine-alone simulation agreed with the
+       reference model on 60,000 random dense layers.
+     - fixed in the design: clusters that a hit closes leave in its cycle,
+       and the interface's rule counts them so (run r21)
    * - DR-28
      - The drain count ``p`` leaves out clusters that the last hit itself
        closes and records it releases. Hits (10,100), (10,200), (10,300) and
@@ -468,8 +474,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - Define p as the records still in places or in the store once the
        last word is taken.
-     - To be added: this layer with the per-crossing bound check.
-     - open
+     - This layer in run ``review`` under the bound assertion (four
+       records, nothing lost).
+     - fixed in the specification (run r21)
    * - DR-29
      - The DR-11 crossing (64 records on layers 1 and 2) with layer 4 ending
        on four single hits in one column takes 170 cycles by the plan's
@@ -504,15 +511,18 @@ at the edge of the requirements, and low when only a margin is wrong.
      - Settle the cost rule, recompute depths 6 and 7, and state the lost
        range or remove it with the fix of DR-29.
      - None at depth 8.
-     - open
+     - fixed in the specification: depths 7 to 16 give 168 cycles, or 174
+       with the longest drain, and depth 6 gives 172 or 178, outside the
+       rotation. These rest on the estimate that DR-29 breaks
    * - DR-31
      - The size table and the scan chain figures were not updated for the
        change: four places and a four-record store add about 1,150 flops.
      - low
      - Add the clusterer to the size table and resize the engine, the top
        grid and the scan figures.
-     - Synthesis: 41,287 engine cells against 30,946 before.
-     - open
+     - Synthesis (41,683 engine cells against 30,946 before) and the
+       layout of the larger engine (run r20).
+     - fixed in the specification and the layout (run r21)
    * - DR-32
      - Hits (10,100), (10,200), (10,300), (10,400), then (500,100). All
        four places still hold the clusters that the fifth hit closes, so the
@@ -520,9 +530,9 @@ at the edge of the requirements, and low when only a margin is wrong.
      - medium
      - Let a place written or moved in a cycle take that cycle's hit, or
        state the limit and measure how often it occurs.
-     - To be added: this layer against the reference model.
-     - open. The change after the review that lets closing clusters leave in
-       the hit's cycle may remove it; not run
+     - This layer on every layer of every engine in run ``review``, as
+       given and under exact windows (five records, none lost).
+     - fixed in the design (run r21)
    * - DR-33
      - Hits (5,100), (5,200), (5,300), then (6,10), (6,12), (6,11) lose
        (6,12) and give z2 = 21, while the order (6,10), (6,11), (6,12) loses
@@ -531,16 +541,21 @@ at the edge of the requirements, and low when only a margin is wrong.
      - low
      - Test it and state it beside the order-free claim, which holds only
        while no hit is lost.
-     - To be added.
-     - open
+     - Both orders in run ``review``. The first loses (6,12), marks the
+       crossing truncated and gives z2 = 21, the second gives 22. The
+       hit-order check reports orders that lost a hit apart.
+     - fixed in the specification (run r21)
    * - DR-34
      - A ``TOT_THRESHOLD`` write that lands while a crossing is loading has
        no stated outcome, and some crossing is always loading.
      - low
      - Sample the threshold at each crossing's first word, or state that
        any mix may result.
-     - None.
-     - open
+     - Each list buffer keeps the threshold of the cycle before its
+       crossing's first word. An engine-alone simulation with a write in
+       mid-load and one lane late gave 20 records on every layer (13, 13, 13
+       and 10 before). Not in the bench.
+     - fixed in the design (run r21)
 
    * - DR-35
      - With the notch ended at the left column's east edge, all 136 lane pins
@@ -558,19 +573,25 @@ at the edge of the requirements, and low when only a margin is wrong.
        0 and 1 80 um from the corner, and the layout through sign-off.
      - fixed in the design (run r19)
    * - DR-36
-     - The notch takes 156.924 of 494.748 um, 31.7% of the bounding box's
-       width, against about 35%, and 109.62 of 302.4 um, 36.2% of its height,
-       against about 40%. The receiver gets 17,202 um², 82% of the 20,946 um²
-       that the figures of the requirements give.
+     - The notch takes 176.148 of 551.988 um, 31.9% of the bounding box's
+       width, against about 35%, and 119.34 of 331.56 um, 36.0% of its
+       height, against about 40% (156.924 of 494.748 and 109.62 of 302.4 um
+       before the engine grew for DR-14).
      - high
      - None in the design at this revision. Keeping the notch at the column
        pitch brings back the crossings of both engine rows that failed slew
-       in runs r15 and r16. A narrower notch needs the block owner's
-       agreement, or a wider die with a strip west of the lower band. The
-       floorplan check now measures the share against the requirements'
-       figures, within five points.
-     - The floorplan check, which refuses a notch of 14.3% of the width.
-     - open
+       in runs r15 and r16. A strip of 26.352 um along the lower band's west
+       edge gives 35.0% of the width, with the AHB slave, the reset
+       synchronizers and the crossing-number port stage placed in it, and a
+       top strip of 48.06 um gives 40.0% of the height. Three such layouts
+       were placed and globally routed in run r20 and each overflowed more
+       than the layout without the strip (1,559 to 7,048 tracks against
+       483, and 57 once the lane port buffers were held in the spine), so
+       none was routed. The notch's size needs the block owner's agreement,
+       or a floorplan that keeps the strip's traffic out of the spine.
+     - The floorplan check, which measures both shares within five points
+       and refuses a notch of 14.3% of the width.
+     - open (run r21 reads 31.9% and 36.0%)
    * - DR-37
      - The rail stacks beside the lane pins on the notch's inner edge are
        removed up to 1.7 um east of the pins, and the extra M7 pair that fed
