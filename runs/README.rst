@@ -287,6 +287,17 @@ the fix.
      - 0
      - 
      - `r19_release`_
+   * - r20
+     - 88424e3
+     - both
+     - route, sign-off timing (slew fail, then pass); west strip to global route
+     - +19.4 engine, +156.1 top
+     - 0
+     - +9.4 engine, +9.6 top
+     - 483, then 57 tracks (top); 1,559 to 7,048 with the strip
+     - 0
+     - 
+     - `r20_engine_growth`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -307,3 +318,4 @@ the fix.
 .. _r17_release: r17_release.rst
 .. _r18_notch_channel: r18_notch_channel.rst
 .. _r19_release: r19_release.rst
+.. _r20_engine_growth: r20_engine_growth.rst
