@@ -426,15 +426,17 @@ interface specification of this revision says:
 Results
 -------
 
-These are the results of this testbench on the RTL of this revision
-(oldest-first merge nodes and the extension window of DR-13 with its
-forward jump, with one open cluster per layer), built with Verilator 5.046
-and run from the repository root with ``+period_ns=1.134``. The sign-off's
-``bench`` check passed the same twelve runs in the run folder
-``build/d12_function2``. Against the round-robin tree, only ``workload``,
+The table below gives the results of this testbench on the RTL with
+oldest-first merge nodes and the extension window of DR-13, before the
+order-free clusterer and the crossing tag, built with Verilator 5.046 and
+run from the repository root with ``+period_ns=1.134`` (run folder
+``build/d12_function2``). Against the round-robin tree, only ``workload``,
 ``review``, ``dr4_stall`` and ``resets`` changed, and ``dr2_sparse`` has at
-most 3 crossings open at once where it had 4. The other runs give exactly
-the figures of the round-robin tree.
+most 3 crossings open at once where it had 4. The order-free clusterer, the
+crossing tag and the cases of the later review rows changed ``review`` and
+``resets`` only, as section Clusterer review rows and the crossing tag gives.
+The other ten runs give the figures of this table on the RTL of the release
+run r21.
 
 The simulator named in the tools notes ran the twelve runs from
 ``tb/files.f`` on the revision without the jump and gave the same
@@ -1370,8 +1372,54 @@ result as the run's own log.
      - pass, 17 chains, top shares of 682 and 683 flops
      - pass, 17 chains, 4,382 cycles
 
+Search bound on dense crossings
+-------------------------------
+
+``make search-bound`` runs the engine alone in the simulator named in the
+tools notes, on crossings that the testbench's twelve runs cannot afford:
+the late-doublet crossing of DR-11 twice, the first 180-cycle crossing found
+in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
+as 64 single hits two apart, and 400 crossings whose layers 3 and 4 are
+drawn around the layer-1 keys by a fixed generator. It prints each search
+time against its bound and fails when any search ends past it, when the
+RTL's own bound assertions fire, or when a crossing ends no search. It is
+part of ``make signoff`` and not of CI, because it fails at this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - search time (cycles from the last lane word)
+     - bound
+   * - late doublets, layers 3 and 4 of 64 single hits
+     - 153
+     - 168
+   * - late doublets, layer 4 ending on DR-19's cluster
+     - 163
+     - 168
+   * - the first crossing found in review
+     - 180
+     - 168
+   * - 16 columns of four hits every 22, and every 20
+     - 191
+     - 168
+   * - 64 single hits two apart
+     - 178
+     - 168
+   * - 400 drawn crossings
+     - 55 over, longest 177
+     - 168
+
+These figures come from the run of this check on commit 1a2d220, and the
+release run r21 repeats it. The same crossings on the one-cluster
+clusterer of 05d0dcb give 189 at most and 161 searches over, so the miss
+is older than the order-free clusterer (DR-29).
+
 Misses and open points
 ----------------------
+
+- The search bound of 2N + 40 is missed on dense crossings at N = 64, by up
+  to 23 cycles, and ``make search-bound`` fails (DR-29).
 
 - ``ENGINE_TRUNCATED`` is checked on the reading that a dropped crossing,
   whose word has ``truncated`` set, counts as truncated too.
@@ -1457,10 +1505,10 @@ Misses and open points
 - The stall cases after one and 33 crossings per engine test bit 5 of the
   count of closing words on engines 0 and 1 only. The other engines' counts
   are read at the port only as far as the DR-23 sequence reaches them.
-- DR-29 passes under the assertion of 2N + 40 with 9 cycles to spare at
-  N = 64, but that rests on these crossings. The plan's estimate for a
-  layer-4 drain of six cycles is 174 cycles, above the bound, and no
-  argument shows that another arrangement of records cannot reach it.
+- DR-29 passes in the testbench under the assertion of 2N + 40 with 9
+  cycles to spare at N = 64, but only on these crossings. The search-bound
+  check below finds crossings that end their search 191 cycles after the
+  last lane word, and it is a listed miss.
 - DR-27 and DR-32 were written against the place-limit rule as it stands,
   in which clusters that a hit closes leave in its cycle. They pass on this
   RTL. They say nothing of the hardware of the reviewed revision.
