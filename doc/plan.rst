@@ -1179,19 +1179,158 @@ crossings still miss the bound (the latest at 170 cycles), the dense
 crossing takes 174 and the worst clump crossing still takes 191.
 
 None of these changes is sound, so the design is unchanged and DR-29 stays
-open. A fix has to bound the work of stages 2 and 3 after their first
-candidate by what stage 1 has left. Two forms might do it. Neither has a
-derived bound yet, and both change the architecture, so they go through the
-design review first:
+open. The two forms that this section went on to propose, a second scoring
+lane in stages 2 and 3 and a walk of the layer-3 and layer-4 lists against
+the layer-1 keys from the start of the search, do not bound every input
+either (section Reads in sequence). Until a design does, the serial bound of
+section Where the argument fails (410 cycles at 64 records a layer) is the
+only one we can prove.
 
-- retiring two candidates a cycle at the list end or above the next window,
-  with a second scoring lane in stages 2 and 3
-- walking the layer-3 and layer-4 lists against the layer-1 keys from the
-  start of the search, so that each candidate's start position is known
-  when it arrives
+Reads in sequence
+~~~~~~~~~~~~~~~~~
 
-Until then the serial bound of section Where the argument fails (410
-cycles at 64 records a layer) is the only one we can prove.
+Every stage is a two-pointer merge that walks its list in order and reads
+one record a cycle. A crossing can make the reads of the three stages follow
+one another, and then no change to retirement or skipping brings the search
+within 2N + 40. Only reading records ahead of the candidates does.
+
+We worked this with a cycle model of the search unit (the layer-1 fetch,
+the three stages, their queues and the result buffer), kept outside the
+repository. It takes each candidate's window and score from a simulation of
+the engine and models the stage controls register by register. At this
+revision it gives the search time of the RTL exactly, to the cycle, on all
+406 crossings of ``make search-bound`` and on 300 further crossings drawn
+with all four layers at random (8 to 64 hits, columns of up to four, phi
+steps of 2 to 40). The RTL figures below come from the engine alone in the
+simulator with the settings of ``make search-bound``, outside the project's
+checks. Each crossing has 64 records on every layer, so its budget is 168
+cycles from the last lane word and 162 from the start of the search.
+
+.. list-table:: Crossings with the reads in sequence
+   :header-rows: 1
+
+   * - crossing
+     - layers (phi of the lane words)
+     - search end after the last word
+   * - gap
+     - layer 1 has 63 keys from 500 in steps of 2 and one at 900. Layer 2
+       has 63 records below the first key window and one at 900. Layers 3
+       and 4 have 63 records between the key windows, from 650 in steps of
+       3, and one at 900.
+     - 214
+   * - chain
+     - layer 1 has 48 early keys from 100 in steps of 4, eight keys B from
+       1000 and eight keys C from 1128, all 16 apart. Layer 2 has one
+       record at each early key with z 4000, which makes no doublet, and
+       one at each B and C key. Layer 3 has seven records in the columns
+       around each B key (k - 3 to k + 3, z apart) and one at each C key.
+       Layer 4 has one at each B key and seven around each C key.
+     - 235
+   * - late keys
+     - layer 1 has eight keys from 100 in steps of 40, 48 keys from 500 in
+       steps of 4 with no layer-2 record near them, and eight late keys
+       from 1000 in steps of 16. Layer 2 has seven records around each of
+       the first eight keys (z 4000 and 3700, no doublet) and one at each
+       late key. Layer 3 has seven around each late key and eight low
+       records, and layer 4 one at each late key and 56 low records.
+     - 203
+
+The chain crossing bounds every design of this form from below:
+
+- Stage 1 reads the 48 early records, each inside an early key window,
+  before it reads the record of the first B key. The first B doublet
+  cannot exist before the 49th read.
+- Stage 2 takes no record for a B doublet before that doublet arrives. It
+  reads the 56 records of the B windows and the record of the first C key
+  before the first C triplet exists, 57 reads.
+- Stage 3 then reads the 56 records of the C windows.
+
+These 162 reads follow one another. The latencies of section Search time
+add 3 cycles before the first read and 17 between and after them, so the
+search takes at least 182 cycles against its 162, or 156 after a drain of
+6. The RTL takes 230. The argument does not depend on how many candidates
+retire in a cycle, so a second scoring lane alone does not help. The chain
+has no passes, so a walk against the layer-1 keys removes nothing. Letting
+stage 3 extend every doublet beside stage 2 breaks the chain of three, but
+it changes the search rules, and the late-keys crossing is a chain of two.
+There stage 1 takes 56 records for its first eight keys and retires the 48
+empty keys one a cycle, and stage 2 takes its 56 records only after the
+late doublets arrive.
+
+A stage that reads up to F records ahead of its candidates takes F reads
+off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
+with a drain of 6. The reads in sequence can approach N2 + N3 + N4, so a
+bound for every input at N = 64 and a drain of 6 needs 192 + 20 - 2F <= 156,
+that is F >= 28 in stages 2 and 3, and a stage must then work through its
+buffer faster than one record a cycle.
+
+We ran an idealized form of the model on 710 crossings (those of ``make
+search-bound``, the 300 drawn ones and the three above). A stage acts in
+the order that the RTL gives, reads one record a cycle up to F ahead and
+takes up to W actions a cycle, each a pass, a take or a retirement. A
+candidate reaches the next stage's head 6 cycles after its retirement, and
+the search ends 5 cycles after the last one. The model leaves out queue
+holds, the skip rule and the front end's one candidate a cycle, so its
+figures are lower bounds for each structure, not checks of it.
+
+.. list-table:: Idealized search time from the start, 710 crossings
+   :header-rows: 1
+
+   * - W
+     - F
+     - over 2N + 34
+     - over 2N + 28
+     - largest excess
+     - chain
+     - late keys
+   * - 1
+     - 0
+     - 7
+     - 27
+     - 45
+     - 183
+     - 188
+   * - 2
+     - 0
+     - 4
+     - 4
+     - 19
+     - 181
+     - 163
+   * - any
+     - 0
+     - 1
+     - 1
+     - 18
+     - 180
+     - 139
+   * - 2
+     - 16
+     - 0
+     - 2
+     - -5
+     - 147
+     - 145
+   * - 2
+     - 32
+     - 0
+     - 0
+     - -19
+     - 123
+     - 130
+
+Two actions a cycle and 32 records of look-ahead in every stage is the
+smallest structure that met every crossing here, and it still has no
+derived bound. We count its cost by hand. The look-ahead buffers hold 3 x 32
+records of 27 bits, 2,592 flops, and at the 3.9 cells a flop that the jump
+index cost (run r09) about 10,000 cells. The second action lane adds a
+second set of window compares, a history that shifts by two and a second
+scoring lane per stage, about 1,000 to 1,500 cells a stage. That is 13,000
+to 15,000 cells on an engine of 41,683. With look-ahead the list address
+becomes a read pointer that advances while the buffer has room, so no
+compare of read data reaches the address mux. The recurrence moves to the
+buffer head, where two records are compared with two windows and the
+buffer pops zero, one or two entries. It has not been timed.
 
 Lane lateness and overflow
 --------------------------
@@ -2214,9 +2353,16 @@ open at this revision:
   crossings with random layers 3 and 4 end their search more than 168
   cycles after the last lane word, up to 177, a directed one takes 180, and
   layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
-  search time goes, DR-29). The lateness bound meets the 140 cycles of the
-  integration notes with no cycle to spare, and only while the estimate of
-  174 holds. A single search of 180 cycles brings it to 134 (DR-17).
+  search time goes, DR-29). Crossings whose list reads must follow one
+  another take up to 235 cycles, and no design that reads one record a
+  cycle without reading ahead can meet the bound on them (section Reads in
+  sequence). The smallest structure that met every crossing of the
+  idealized model there, two actions a cycle and 32 records of look-ahead
+  in each stage, has no derived bound and costs about 13,000 to 15,000
+  cells by hand count, so no fix is specified. The lateness bound meets the
+  140 cycles of the integration notes with no cycle to spare, and only
+  while the estimate of 174 holds. A single search of 180 cycles brings it
+  to 134 (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine synthesizes to 41,683 cells against the 26,500 planned (57%
