@@ -1192,7 +1192,8 @@ Reads in sequence
 Every stage is a two-pointer merge that walks its list in order and reads
 one record a cycle. A crossing can make the reads of the three stages follow
 one another, and then no change to retirement or skipping brings the search
-within 2N + 40. Only reading records ahead of the candidates does.
+within 2N + 40. Short of a change to the search rules, only reading records
+ahead of the candidates does.
 
 We worked this with a cycle model of the search unit (the layer-1 fetch,
 the three stages, their queues and the result buffer), kept outside the
@@ -1255,19 +1256,24 @@ stage 3 extend every doublet beside stage 2 breaks the chain of three, but
 it changes the search rules, and the late-keys crossing is a chain of two.
 There stage 1 takes 56 records for its first eight keys and retires the 48
 empty keys one a cycle, and stage 2 takes its 56 records only after the
-late doublets arrive.
+late doublets arrive. The gap crossing is the one that a walk against the
+layer-1 keys would shorten, because the reads of stages 2 and 3 there are
+passes.
 
 A stage that reads up to F records ahead of its candidates takes F reads
 off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
-with a drain of 6. The reads in sequence can approach N2 + N3 + N4, so a
-bound for every input at N = 64 and a drain of 6 needs 192 + 20 - 2F <= 156,
-that is F >= 28 in stages 2 and 3, and a stage must then work through its
-buffer faster than one record a cycle.
+with a drain of 6. The reads in sequence never exceed N2 + N3 + N4, and
+the chain comes within 30 of that. Look-ahead of F >= 28 in stages 2 and 3
+covers even the full sum at N = 64 and a drain of 6 (192 + 20 - 2F <=
+156), provided that a stage also works through its buffer faster than one
+record a cycle.
 
 We ran an idealized form of the model on 710 crossings (those of ``make
-search-bound``, the 300 drawn ones and the three above). A stage acts in
+search-bound``, the 300 drawn ones and the three above, gap in two
+spacings). A stage acts in
 the order that the RTL gives, reads one record a cycle up to F ahead and
-takes up to W actions a cycle, each a pass, a take or a retirement. A
+takes up to W actions a cycle (any means no limit), each a pass, a take or
+a retirement. A
 candidate reaches the next stage's head 6 cycles after its retirement, and
 the search ends 5 cycles after the last one. The model leaves out queue
 holds, the skip rule and the front end's one candidate a cycle, so its
