@@ -1327,12 +1327,36 @@ figures are lower bounds for each structure, not checks of it.
 
 Two actions a cycle and 32 records of look-ahead in every stage is the
 smallest structure that met every crossing here, and it still has no
-derived bound. We count its cost by hand. The look-ahead buffers hold 3 x 32
-records of 27 bits, 2,592 flops, and at the 3.9 cells a flop that the jump
-index cost (run r09) about 10,000 cells. The second action lane adds a
-second set of window compares, a history that shifts by two and a second
-scoring lane per stage, about 1,000 to 1,500 cells a stage. That is 13,000
-to 15,000 cells on an engine of 41,683. With look-ahead the list address
+derived bound. We sized its parts by synthesizing existing modules alone
+with the engine's synthesis script at this revision (a clock of 1134 ps,
+100 ps at the ports, ideal clocks, before repair), as trial builds outside
+the project's checks:
+
+.. list-table:: Parts of a look-ahead search
+   :header-rows: 1
+
+   * - part
+     - stand-in synthesized
+     - cells
+   * - look-ahead of 32 records, each stage
+     - ``tsu_candidate_queue``, 27 bits by 32
+     - 3,625
+   * - look-ahead of 16 records, each stage
+     - ``tsu_candidate_queue``, 27 bits by 16
+     - 1,826
+   * - second scoring lane, stage 1
+     - ``tsu_doublet_score``
+     - 2,522
+   * - second scoring lane, stages 2 and 3
+     - ``tsu_extension_score``
+     - 1,651
+
+Three buffers of 32 and the three second scoring lanes come to 16,700
+cells, before the second set of window compares, a history that shifts by
+two and the retired-candidate copies that a second lane needs, which we
+count by hand at 500 to 1,000 cells a stage. That is about 18,000 to 19,000
+cells on an engine of 41,683, or 13,000 to 14,000 with buffers of 16, which
+met every crossing without a drain. With look-ahead the list address
 becomes a read pointer that advances while the buffer has room, so no
 compare of read data reaches the address mux. The recurrence moves to the
 buffer head, where two records are compared with two windows and the
@@ -2364,8 +2388,8 @@ open at this revision:
   cycle without reading ahead can meet the bound on them (section Reads in
   sequence). The smallest structure that met every crossing of the
   idealized model there, two actions a cycle and 32 records of look-ahead
-  in each stage, has no derived bound and costs about 13,000 to 15,000
-  cells by hand count, so no fix is specified. The lateness bound meets the
+  in each stage, has no derived bound and costs about 18,000 to 19,000
+  cells by trial synthesis of its parts, so no fix is specified. The lateness bound meets the
   140 cycles of the integration notes with no cycle to spare, and only
   while the estimate of 174 holds. A single search of 180 cycles brings it
   to 134 (DR-17).
