@@ -2384,15 +2384,16 @@ open at this revision:
   cycles after the last lane word, up to 177, a directed one takes 180, and
   layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
   search time goes, DR-29). Crossings whose list reads must follow one
-  another take up to 235 cycles, and no design that reads one record a
-  cycle without reading ahead can meet the bound on them (section Reads in
-  sequence). The smallest structure that met every crossing of the
-  idealized model there, two actions a cycle and 32 records of look-ahead
-  in each stage, has no derived bound and costs about 18,000 to 19,000
-  cells by trial synthesis of its parts, so no fix is specified. The lateness bound meets the
-  140 cycles of the integration notes with no cycle to spare, and only
-  while the estimate of 174 holds. A single search of 180 cycles brings it
-  to 134 (DR-17).
+  another take up to 235 cycles. Under the present search rules no design
+  that reads one record a cycle without reading ahead can meet the bound
+  on them (section Reads in sequence). The smallest structure that met
+  every crossing of the idealized model there, two actions a cycle and 32
+  records of look-ahead in each stage, has no derived bound and costs
+  about 18,000 to 19,000 cells by trial synthesis of its parts, so no fix
+  is specified. The three crossings of that section are not yet in ``make
+  search-bound``. The lateness bound meets the 140 cycles of the
+  integration notes with no cycle to spare, and only while the estimate of
+  174 holds. A single search of 180 cycles brings it to 134 (DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine synthesizes to 41,683 cells against the 26,500 planned (57%
