@@ -1249,8 +1249,8 @@ The chain crossing bounds every design of this form from below:
 These 162 reads follow one another. The latencies of section Search time
 add 3 cycles before the first read and 17 between and after them, so the
 search takes at least 182 cycles against its 162, or 156 after a drain of
-6. Even with no latency at all the reads end in cycle 165. The RTL takes
-230. The argument does not depend on how many candidates
+6. Without the 17 cycles between and after the reads, they still end in
+cycle 165. The RTL takes 230. The argument does not depend on how many candidates
 retire in a cycle, so a second scoring lane alone does not help. The chain
 has no passes, so a walk against the layer-1 keys removes nothing. Letting
 stage 3 extend every doublet beside stage 2 breaks the chain of three, but
