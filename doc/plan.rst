@@ -1232,9 +1232,10 @@ cycles from the last lane word and 162 from the start of the search.
        steps of 4 with no layer-2 record near them, and eight late keys
        from 1000 in steps of 16. Layer 2 has seven records around each of
        the first eight keys (z 4000 and 3700, no doublet) and one at each
-       late key. Layer 3 has seven around each late key and eight low
-       records, and layer 4 one at each late key and 56 low records.
-     - 203
+       late key. Layer 3 has eight low records from 10 in steps of 4 and seven
+       around each late key, and layer 4 has 56 low records from 10 in
+       steps of 4 and one at each late key.
+     - 195
 
 The chain crossing bounds every design of this form from below:
 
@@ -1289,7 +1290,7 @@ figures are lower bounds for each structure, not checks of it.
      - over 2N + 28
      - largest excess
      - chain
-     - late keys
+     - late keys, unordered
    * - 1
      - 0
      - 7
@@ -1325,6 +1326,12 @@ figures are lower bounds for each structure, not checks of it.
      - -19
      - 123
      - 130
+
+The late-keys crossing of this table, and of the 710, carried its low
+records of layers 3 and 4 after the others, out of phi order, which no lane
+carries. In that form the RTL took 203 cycles. The ordered crossing of the
+table above takes 195 and was not run in the idealized model, so the
+column and the counts above it hold for the unordered form only.
 
 Two actions a cycle and 32 records of look-ahead in every stage is the
 smallest structure that met every crossing here, and it still has no
@@ -2391,7 +2398,7 @@ open at this revision:
   every crossing of the idealized model there, two actions a cycle and 32
   records of look-ahead in each stage, has no derived bound and costs
   about 18,000 to 19,000 cells by trial synthesis of its parts, so no fix
-  is specified. The three crossings of that section are not yet in ``make
+  is specified. The three crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
   174 holds. A single search of 180 cycles brings it to 134 (DR-17).
