@@ -500,9 +500,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        against the cycle trace and none bounds every input. A second scoring
        lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
        keys from the start, needs its own review.
-     - ``make search-bound``, the engine alone on 406 dense crossings, which
-       fails with 59 over the bound (signoff/pending, ``search_bound``).
-     - open
+     - ``make search-bound``, the engine alone on 409 dense crossings, which
+       fails with 62 over the bound, the chain crossing of the Spoleto-TSU
+       plan (section Reads in sequence) at 235 cycles (signoff/pending,
+       ``search_bound``).
+     - open. Under the present search rules no design that reads one
+       record a cycle without reading ahead meets the bound on that
+       crossing. The fix needs look-ahead of about 28 records in stages 2
+       and 3 (about 18,000 cells by trial synthesis) or a change to the
+       search rules, and with it the block owner's view
    * - DR-30
      - The queue-depth figures contradict the plan's own cost rule, and with
        the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle

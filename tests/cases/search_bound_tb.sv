@@ -189,6 +189,57 @@ module search_bound_tb;
     send_crossing($sformatf("dense from %0d every %0d", first, step));
   endtask
 
+  // Layers 3 and 4 between the key windows, and one late key of each layer at 900.
+  task automatic gap_crossing();
+    clear_crossing();
+    for (int i = 0; i < 63; i++) hit(0, 500 + 2 * i, 2048);
+    hit(0, 900, 2048);
+    for (int i = 0; i < 63; i++) hit(1, 10 + 2 * i, 2048);
+    hit(1, 900, 2048);
+    for (int l = 2; l < 4; l++) begin
+      for (int i = 0; i < 63; i++) hit(l, 650 + 3 * i, 2048);
+      hit(l, 900, 2048);
+    end
+    send_crossing("gap");
+  endtask
+
+  // Seven records in the columns around a key, z apart so that none join.
+  task automatic window_of_seven(int layer, int key, int z_apart);
+    for (int d = -3; d <= 3; d++) hit(layer, key + d, d == 0 ? 2048 : (d % 2 != 0 ? 2048 + z_apart : 2048 - z_apart));
+  endtask
+
+  // Reads that must follow one another: 48 early keys with no doublet, then eight keys B whose
+  // layer-3 windows hold seven records each, then eight keys C whose layer-4 windows do.
+  task automatic chain_crossing();
+    clear_crossing();
+    for (int i = 0; i < 48; i++) hit(0, 100 + 4 * i, 2048);
+    for (int j = 0; j < 16; j++) hit(0, 1000 + 16 * j, 2048);
+    for (int i = 0; i < 48; i++) hit(1, 100 + 4 * i, 4000);
+    for (int j = 0; j < 16; j++) hit(1, 1000 + 16 * j, 2048);
+    for (int j = 0; j < 8; j++) window_of_seven(2, 1000 + 16 * j, 300);
+    for (int j = 8; j < 16; j++) hit(2, 1000 + 16 * j, 2048);
+    for (int j = 0; j < 8; j++) hit(3, 1000 + 16 * j, 2048);
+    for (int j = 8; j < 16; j++) window_of_seven(3, 1000 + 16 * j, 300);
+    send_crossing("chain");
+  endtask
+
+  // Eight early keys with full layer-2 windows and no doublet, 48 keys with nothing near them, and
+  // eight late keys whose layer-3 windows hold seven records each.
+  task automatic late_keys_crossing();
+    clear_crossing();
+    for (int i = 0; i < 8; i++) hit(0, 100 + 40 * i, 2048);
+    for (int i = 0; i < 48; i++) hit(0, 500 + 4 * i, 2048);
+    for (int j = 0; j < 8; j++) hit(0, 1000 + 16 * j, 2048);
+    for (int i = 0; i < 8; i++)
+      for (int d = -3; d <= 3; d++) hit(1, 100 + 40 * i + d, d % 2 != 0 ? 4000 : 3700);
+    for (int j = 0; j < 8; j++) hit(1, 1000 + 16 * j, 2048);
+    for (int i = 0; i < 8; i++) hit(2, 10 + 4 * i, 2048);
+    for (int j = 0; j < 8; j++) window_of_seven(2, 1000 + 16 * j, 300);
+    for (int i = 0; i < 56; i++) hit(3, 10 + 4 * i, 2048);
+    for (int j = 0; j < 8; j++) hit(3, 1000 + 16 * j, 2048);
+    send_crossing("late keys");
+  endtask
+
   // The longest search of the first drawn crossings, 180 cycles.
   task automatic review_crossing();
     int layer3 [][] = '{
@@ -236,6 +287,9 @@ module search_bound_tb;
     clump_crossing(490, 22);
     clump_crossing(510, 20);
     dense_crossing(490, 2);
+    gap_crossing();
+    chain_crossing();
+    late_keys_crossing();
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
 
