@@ -13,8 +13,9 @@ and the changed plan alone. The cases that held there are listed after the
 table. Rows DR-27 to DR-34 come from the review of the order-free
 clusterer's specification (its first revision). Rows DR-35 to DR-40 come
 from the review of the left channel run on past the notch, worked in the
-same way, and rows DR-41 to DR-49 from the review of the clusterer's second
-revision.
+same way, rows DR-41 to DR-49 from the review of the clusterer's second
+revision, and rows DR-50 to DR-54 from the review of the search-time
+argument of DR-29.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -500,13 +501,14 @@ at the edge of the requirements, and low when only a margin is wrong.
        against the cycle trace and none bounds every input. A second scoring
        lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
        keys from the start, needs its own review.
-     - ``make search-bound``, the engine alone on 409 dense crossings, which
-       fails with 62 over the bound, the chain crossing of the Spoleto-TSU
-       plan (section Reads in sequence) at 235 cycles (signoff/pending,
-       ``search_bound``).
+     - ``make search-bound``, the engine alone on 410 dense crossings, which
+       fails with 63 over the bound, the chain crossing with no pass of the
+       Spoleto-TSU plan (section Reads in sequence) at 239 cycles
+       (signoff/pending, ``search_bound``).
      - open. Under the present search rules no design that reads one
-       record a cycle without reading ahead meets the bound on that
-       crossing. The fix needs look-ahead of about 28 records in stages 2
+       record a cycle without reading ahead, and searches closed lists one
+       crossing at a time, meets the bound on that crossing (DR-50,
+       DR-51). The fix needs look-ahead of about 28 records in stages 2
        and 3 (about 18,000 cells by trial synthesis) or a change to the
        search rules, and with it the block owner's view
    * - DR-30
@@ -728,6 +730,56 @@ at the edge of the requirements, and low when only a margin is wrong.
        scan enables at the top).
      - Synthesis.
      - fixed in the specification
+   * - DR-50
+     - The plan's lower bound of 182 cycles on the chain crossing adds this
+       RTL's own latencies to the reads in sequence. With a one-cycle
+       hand-off between stages, the chain needs about 166 cycles from the
+       search start, within 168 from the last lane word, so it does not by
+       itself show that every design misses.
+     - medium
+     - A variant with no pass (47 early keys, eight B and nine C keys, 49,
+       57 and 63 reads in sequence) needs about 171 cycles with one-cycle
+       hand-offs, past 168 even with the first read at the last lane word.
+       The plan gives the argument on it.
+     - The variant in ``make search-bound``, 239 cycles in the RTL.
+     - fixed in the specification
+   * - DR-51
+     - The claim that no one-read-a-cycle design meets the bound assumes
+       that no record is read before the crossing closes. The chain's early
+       records are written at least 16 cycles before its last word, so a
+       design that searches while loading could end about 120 cycles after
+       it.
+     - medium
+     - The claim is stated for designs that search closed lists one crossing
+       at a time, and the plan names the cost of the other way (a path past
+       the loader to the list RAM, seeds held until the crossing closes).
+     - None, a statement.
+     - fixed in the specification
+   * - DR-52
+     - The chain's reads in sequence are 164 (50, 58 and 56, counted to the
+       read that closes each window), not 162.
+     - low
+     - Corrected in the plan.
+     - None.
+     - fixed in the specification
+   * - DR-53
+     - The chain's 235 cycles from the last lane word and its "230 cycles"
+       from the search start disagree by one cycle with the start rule of
+       5 + d cycles.
+     - low
+     - The plan gives 229 cycles from the search start, with no drain.
+     - None.
+     - fixed in the specification
+   * - DR-54
+     - Three keys with 61 layer-2 records below the first window and layers
+       3 and 4 between the windows give 193 cycles in an ideal model, so
+       the chain is not the longest case under the pass-one-a-cycle rule.
+       Its reads are all passes, which an index could skip with the same
+       results.
+     - low
+     - None at this revision. It belongs to the fix of DR-29.
+     - Not yet in ``make search-bound``.
+     - open
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -1193,7 +1193,11 @@ Every stage is a two-pointer merge that walks its list in order and reads
 one record a cycle. A crossing can make the reads of the three stages follow
 one another, and then no change to retirement or skipping brings the search
 within 2N + 40. Short of a change to the search rules, only reading records
-ahead of the candidates does.
+ahead of the candidates does. This holds for a design that searches closed
+lists, one crossing at a time. A design that reads the records already
+written while the crossing still loads could start stage 1 before the last
+lane word, at the cost of a path past the loader to the list RAM and of
+holding the seeds until the crossing closes with no drop marker.
 
 We worked this with a cycle model of the search unit (the layer-1 fetch,
 the three stages, their queues and the result buffer), kept outside the
@@ -1237,7 +1241,7 @@ cycles from the last lane word and 162 from the start of the search.
        steps of 4 and one at each late key.
      - 195
 
-The chain crossing bounds every design of this form from below:
+The chain crossing shows the order of the reads:
 
 - Stage 1 reads the 48 early records, each inside an early key window,
   before it reads the record of the first B key. The first B doublet
@@ -1247,11 +1251,22 @@ The chain crossing bounds every design of this form from below:
   before the first C triplet exists, 57 reads.
 - Stage 3 then reads the 56 records of the C windows.
 
-These 162 reads follow one another. The latencies of section Search time
-add 3 cycles before the first read and 17 between and after them, so the
-search takes at least 182 cycles against its 162, or 156 after a drain of
-6. Without the 17 cycles between and after the reads, they still end in
-cycle 165. The RTL takes 230. The argument does not depend on how many candidates
+Counted to the read that closes each window, 50, 58 and 56 reads follow
+one another, 164 in all. With the latencies of section Search time (3
+cycles before the first read and 17 between and after them) that is at
+least 184 cycles against 162 from the search start. Those latencies belong
+to this RTL, though. With a one-cycle hand-off between stages, which any
+registered design needs, the chain takes about 166 cycles, within the 168
+counted from the last lane word. A variant without passes carries the
+argument for any such design: layer 1 with 47 early keys, eight B keys from
+1000 and nine C keys from 1128, all 16 apart; layer 2 with one record at
+each key, those at the early keys with z 4000; layer 3 with seven records
+around each of B0 to B6, six around B7 and one at each C key; layer 4 with
+one record at phi 10 and seven around each C key. Its 49, 57 and 63 reads
+follow one another, 169 in all, and with one-cycle hand-offs the search
+needs about 171 cycles, past 168 even if the first read were issued with
+the last lane word. The chain crossing itself ends 235 cycles after its
+last lane word in the RTL (229 from the search start, with no drain). The argument does not depend on how many candidates
 retire in a cycle, so a second scoring lane alone does not help. The chain
 has no passes, so a walk against the layer-1 keys removes nothing. Letting
 stage 3 extend every doublet beside stage 2 breaks the chain of three, but
@@ -2392,13 +2407,13 @@ open at this revision:
   cycles after the last lane word, up to 177, a directed one takes 180, and
   layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
   search time goes, DR-29). Crossings whose list reads must follow one
-  another take up to 235 cycles. Under the present search rules no design
-  that reads one record a cycle without reading ahead can meet the bound
-  on them (section Reads in sequence). The smallest structure that met
+  another take up to 239 cycles. Under the present search rules no design
+  that reads one record a cycle without reading ahead, and searches closed
+  lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32
   records of look-ahead in each stage, has no derived bound and costs
   about 18,000 to 19,000 cells by trial synthesis of its parts, so no fix
-  is specified. The three crossings of that section are in ``make
+  is specified. The four crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
   174 holds. A single search of 180 cycles brings it to 134 (DR-17).

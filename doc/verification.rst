@@ -1379,7 +1379,7 @@ Search bound on dense crossings
 tools notes, on crossings that the testbench's twelve runs cannot afford:
 the late-doublet crossing of DR-11 twice, the first 180-cycle crossing found
 in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
-as 64 single hits two apart, the gap, chain and late-keys crossings of the
+as 64 single hits two apart, the gap, chain, chain with no pass and late-keys crossings of the
 Spoleto-TSU plan (section Reads in sequence), and 400 crossings whose layers 3 and 4 are
 drawn around the layer-1 keys by a fixed generator. It prints each search
 time against its bound and fails when any search ends past it, when the
@@ -1407,8 +1407,8 @@ part of ``make signoff`` and not of CI, because it fails at this revision.
    * - 64 single hits two apart
      - 178
      - 168
-   * - gap, chain, late keys
-     - 214, 235, 195
+   * - gap, chain, chain with no pass, late keys
+     - 214, 235, 239, 195
      - 168
    * - 400 drawn crossings
      - 55 over, longest 177
@@ -1416,7 +1416,7 @@ part of ``make signoff`` and not of CI, because it fails at this revision.
 
 The first six rows come from the run of this check on commit 1a2d220, which
 the release run r21 repeats, and the gap, chain and late-keys rows from its
-run on the commit that added them, after r21. The first 406 crossings on the
+runs on the commits that added them, after r21. The first 406 crossings on the
 one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
 the miss is older than the order-free clusterer (DR-29).
 
@@ -1424,7 +1424,7 @@ Misses and open points
 ----------------------
 
 - The search bound of 2N + 40 is missed on dense crossings at N = 64, by up
-  to 67 cycles, and ``make search-bound`` fails (DR-29).
+  to 71 cycles, and ``make search-bound`` fails (DR-29).
 
 - ``ENGINE_TRUNCATED`` is checked on the reading that a dropped crossing,
   whose word has ``truncated`` set, counts as truncated too.

@@ -223,6 +223,21 @@ module search_bound_tb;
     send_crossing("chain");
   endtask
 
+  // The chain with no pass: 47 early keys, eight keys B and nine keys C, every read a take.
+  task automatic full_chain_crossing();
+    clear_crossing();
+    for (int i = 0; i < 47; i++) hit(0, 100 + 4 * i, 2048);
+    for (int j = 0; j < 17; j++) hit(0, 1000 + 16 * j, 2048);
+    for (int i = 0; i < 47; i++) hit(1, 100 + 4 * i, 4000);
+    for (int j = 0; j < 17; j++) hit(1, 1000 + 16 * j, 2048);
+    for (int j = 0; j < 7; j++) window_of_seven(2, 1000 + 16 * j, 300);
+    for (int d = -3; d <= 2; d++) hit(2, 1112 + d, d == 0 ? 2048 : (d % 2 != 0 ? 2348 : 1748));
+    for (int j = 8; j < 17; j++) hit(2, 1000 + 16 * j, 2048);
+    hit(3, 10, 2048);
+    for (int j = 8; j < 17; j++) window_of_seven(3, 1000 + 16 * j, 300);
+    send_crossing("chain with no pass");
+  endtask
+
   // Eight early keys with full layer-2 windows and no doublet, 48 keys with nothing near them, and
   // eight late keys whose layer-3 windows hold seven records each.
   task automatic late_keys_crossing();
@@ -289,6 +304,7 @@ module search_bound_tb;
     dense_crossing(490, 2);
     gap_crossing();
     chain_crossing();
+    full_chain_crossing();
     late_keys_crossing();
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
