@@ -581,7 +581,7 @@ at the edge of the requirements, and low when only a margin is wrong.
        0 and 1 80 um from the corner, and the layout through sign-off.
      - fixed in the design (run r19)
    * - DR-36
-     - The notch takes 176.148 of 551.988 um, 31.9% of the bounding box's
+     - The notch takes 176.418 of 553.122 um, 31.9% of the bounding box's
        width, against about 35%, and 119.34 of 331.56 um, 36.0% of its
        height, against about 40% (156.924 of 494.748 and 109.62 of 302.4 um
        before the engine grew for DR-14).

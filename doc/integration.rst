@@ -152,10 +152,10 @@ with the lanes.
 Placement
 ---------
 
-- The block's outline is a 551.988 by 331.56 um box less the notch, 161,996
+- The block's outline is a 553.122 by 331.56 um box less the notch, 162,339
   um² in all. The link receiver occupies the notch, the top-left corner of
-  the box, 176.148 by 119.34 um (31.9% of the box's width and 36.0% of its
-  height). Its inner corner stands at (176.148, 212.22) um from the block's
+  the box, 176.418 by 119.34 um (31.9% of the box's width and 36.0% of its
+  height). Its inner corner stands at (176.418, 212.22) um from the block's
   bottom-left corner.
 - Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
   its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
@@ -196,7 +196,7 @@ SPEF hold the eight engines as instances of ``tsu_engine``.
    * - file
      - contents
    * - ``spoleto_tsu.lef``
-     - abstract of the L-shaped block in its 551.988 by 331.56 um bounding
+     - abstract of the L-shaped block in its 553.122 by 331.56 um bounding
        box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
        stubs on the west and east edges), and an obstruction on every layer
        from the wells to M9

@@ -1973,11 +1973,11 @@ floorplan now sizes the free core in the same way, for the synthesized cell
 area grown by the 6.4% that r05 added from synthesis to the final layout.
 With DR-13's index that gives a 154.8 by 77.5 um core (156.9 by 79.7 um die,
 12,499 um²) and 51.7% in run r14 (147.4 by 73.7 um and 51.9% without it, in
-run r08). The order-free clusterer of DR-14 brings the netlist to 41,287
-cells and 6,773.6 um² with the scan twins, which gives a 173.988 by 87.21 um
-core and a 176.148 by 89.37 um die (15,742 um², 1.97:1). The layout of
-88424e3 reads 51.3% on its final database (44,868 standard cells on
-13,899 um²). The frozen pins keep their x and move to
+run r08). The order-free clusterer of DR-14 brings the netlist to 41,683
+cells and 6,797.3 um² with the scan twins (with the per-crossing threshold
+of DR-34), which gives a 174.258 by 87.21 um core and a 176.418 by 89.37 um
+die (15,766 um², 1.97:1). The release run r21 reads 51.5% on its final
+database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
@@ -2024,8 +2024,8 @@ route (run r16). The notch now ends at the left column's east edge, so the
 left channel runs on along its inner edge to the top strip, and the nets
 between the two halves of the distributor and the two engine bands stay in
 channels. The notch gives up 11.988 um of its width for this. With DR-14's
-engine (176.148 by 89.37 um, columns 187.92 um apart) the box is 551.988 by
-331.56 um and the notch 176.148 by 119.34 um, so the notch takes 31.9% of
+engine (176.418 by 89.37 um, columns 188.352 um apart) the box is 553.122 by
+331.56 um and the notch 176.418 by 119.34 um, so the notch takes 31.9% of
 the box's width and 36.0% of its height, against about 35% and 40% in the
 requirements. That shortfall is open (DR-36).
 
@@ -2108,8 +2108,9 @@ pass, with a worst slew of 287 ps, setup +156.1 ps at SS and hold +9.6 ps at
 FF, and global routing ends with 57 tracks of overflow instead of 483.
 Lanes 2 and 3 stay on the inner edge beside the top strip.
 
-The table gives the regions as built with DR-14's engine. The units named
-are where most of their registers were placed in the layout of 88424e3.
+The table gives the regions as built with DR-14's engine in run r21. The
+units named are where most of their registers were placed in the layout of
+88424e3, whose engine was 0.27 um narrower.
 
 .. list-table:: Top regions (origin at the bottom-left corner, um)
    :header-rows: 1
@@ -2119,50 +2120,50 @@ are where most of their registers were placed in the layout of 88424e3.
      - y
      - holds
    * - south strip
-     - 0 to 551.988
+     - 0 to 553.122
      - 0 to 21.6
      - the merge nodes of the lower band with the root beside the trunk's
        mouth, the lanes 0 and 1 half, the crossing-number queue and part of
        the broadcast repeaters
    * - lower row, mirrored, pins south
-     - 0 to 551.988, three engines
+     - 0 to 553.122, three engines
      - 21.6 to 110.97
      - engines 0, 2 and 1
    * - spine
-     - 0 to 551.988
+     - 0 to 553.122
      - 110.97 to 122.85
      - the AHB slave, the configuration master and the resets in its west
        half, most of the broadcast repeaters, the odd merge node, and the
        lane 0 and 1 port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
-     - 0 to 551.988, three engines
+     - 0 to 553.122, three engines
      - 122.85 to 212.22
      - engines 4, 6 and 5
    * - gap
-     - 187.92 to 551.988
+     - 188.352 to 553.122
      - 212.22 to 216.27
      - no rows
    * - upper row, R0, pins north
-     - 187.92 to 551.988, two engines
+     - 188.352 to 553.122, two engines
      - 216.27 to 305.64
      - engines 3 and 7
    * - top strip
-     - 176.148 to 551.988
+     - 176.418 to 553.122
      - 305.64 to 331.56
      - the lanes 2 and 3 half with its input pipeline and the upper pair's
        merge node
    * - left vertical channel
-     - 176.148 to 187.92
+     - 176.418 to 188.352
      - 21.6 to 305.64
      - part of the lanes 0 and 1 half and of its input pipeline, and the
        wires between the two halves and between the distributor and the
        upper row
    * - trunk
-     - 364.068 to 375.84
+     - 364.77 to 376.704
      - 21.6 to 305.64
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 176.148
+     - 0 to 176.418
      - 212.22 to 331.56
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
@@ -2184,7 +2185,7 @@ are where most of their registers were placed in the layout of 88424e3.
 
 The top strip holds about 1,100 um² of cells (the lanes 2 and 3 half, the
 upper pair's node and its repeaters) in 7,070 um², about 16% (run r06; the
-strip is 9,742 um² with DR-14's engine, and the die 161,996 um²). The spine is
+strip is 9,742 um² with DR-14's engine, and the die 162,339 um²). The spine is
 the routing risk. Horizontal wires of the top can run only in the spine, the
 strip and the gap, because engines are crossed only vertically. Across the
 spine's busiest cut, between the left and middle columns, we count about 360
