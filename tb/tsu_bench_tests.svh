@@ -990,17 +990,19 @@
   endtask
 
   // Stage 2 with its window in bucket 19, which starts at 9728. Eight layer-3 records from 9610 to 9680
-  // lie below the edge, the exact match at 9780 is the first record above it, at position 8, and two more
-  // lie above the window. The jump lands on the match only if entry 19 of the index reads 8.
-  function automatic tsu_crossing far_bucket_crossing();
+  // lie below the edge, the exact match at 9780 is the first record above it, at position 8, and two or
+  // three more lie above the window. The jump lands on the match only if entry 19 of the index reads 8.
+  // The third record above ends the layer-3 lane one cycle later, so the search reads the entry one
+  // cycle later after its write.
+  function automatic tsu_crossing far_bucket_crossing(int above = 2);
     tsu_crossing crossing = new();
     crossing.add_word(0, make_hit(4850, 2048, 15));
     crossing.add_word(1, make_hit(4890, 2048, 15));
     for (int j = 0; j < 8; j++)
       crossing.add_word(2, make_hit(4805 + 5 * j, 2048, 15));
     crossing.add_word(2, make_hit(4890, 2048, 15));
-    crossing.add_word(2, make_hit(4925, 2048, 15));
-    crossing.add_word(2, make_hit(4930, 2048, 15));
+    for (int j = 0; j < above; j++)
+      crossing.add_word(2, make_hit(4925 + 5 * j, 2048, 15));
     crossing.add_word(3, make_hit(4890, 2048, 15));
     return crossing;
   endfunction
@@ -1025,9 +1027,9 @@
     tsu_crossing crossing;
     load_window_test_config();
 
-    // twice on every engine, so both buffers
-    for (int k = 0; k < 16; k++) begin
-      crossing = far_bucket_crossing();
+    // twice on every engine, so both buffers, in both read phases
+    for (int k = 0; k < 32; k++) begin
+      crossing = far_bucket_crossing(k < 16 ? 2 : 3);
       send(crossing);
       if (crossing.seed_count() != 1 || crossing.window_loss || crossing.words[0][74:70] != 5'd0)
         fail($sformatf("review: the stage-2 jump in bucket 19 gives %0d seeds, window loss %0d and %s",
@@ -1266,6 +1268,44 @@
     wait_drained();
   endtask
 
+  // Singles held back beside an open long cluster in a higher place than its own. The long cluster runs
+  // at row 1500 from column first to first + 3, behind as many singles in the column before as its place.
+  // Three singles at first + 2 take the other places and close at first + 4 above its bound, so they
+  // wait in the store until the hit at first + 6 closes the long cluster, whose record comes first.
+  // The hits at first + 4 build one cluster over four rows and keep the long cluster open meanwhile.
+  function automatic tsu_crossing held_place_crossing(int first, int place);
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    for (int k = 0; k < place; k++)
+      words.push_back(make_hit(first - 1, 1800 + 10 * k, 15));
+    for (int column = first; column <= first + 3; column++) begin
+      words.push_back(make_hit(column, 1500, 15));
+      if (column == first + 2)
+        for (int k = 0; k < 3; k++)
+          words.push_back(make_hit(column, 1600 + 10 * k, 15));
+    end
+    for (int k = 0; k < 4; k++)
+      words.push_back(make_hit(first + 4, 1900 + k, 15));
+    words.push_back(make_hit(first + 6, 2000, 15));
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
+  task automatic held_places();
+    held_back_config();
+    for (int place = 0; place < 3; place++)
+      for (int k = 0; k < 8; k++) begin
+        tsu_crossing crossing = held_place_crossing(3000 + 40 * k, place);
+        send(crossing);
+        if (crossing.truncated || crossing.seed_count() != crossing.lists[0].size() || crossing.lists[0].size() != 6 + place)
+          fail($sformatf("review: the singles held beside the long cluster in place %0d give %0d seeds for %0d records",
+                         place, crossing.seed_count(), crossing.lists[0].size()));
+      end
+    wait_drained();
+  endtask
+
   // PLACE LIMIT AND DRAIN CASES
 
   // The same hits on every layer, given as phi and z, with every z moved up by shift.
@@ -1500,6 +1540,7 @@
     shared_columns();
     column_order();
     clusterer_limits();
+    held_places();
     place_limit_rows();
     for (int lane = 0; lane < 4; lane++)
       one_lane_drop(lane);
