@@ -1040,6 +1040,33 @@ head in the root's odd skid buffer inverted (``next_head``,
 output go nowhere, so bit 17 changes no output. The sign-off did not try
 to prove this because the design is too large for its analysis.
 
+The engine draw of the release run r21 (the default draw) caught 25 of 30
+against the bar of 26 and left five survivors. The lost reset of
+``drop_request`` and the lower residual test of stage 3 change no port
+behaviour under inputs that the interface specification allows (see the
+table below). Cases were added to ``review`` for the other three, and the
+engine's mutant check on them (run folder ``build/mut_engine``, commit
+4c1f7e2) caught 26 of 30, with 20 of 20 in control logic:
+
+- Bit 1 of entry 19 of the layer-3 jump index in buffer 0 inverted at its
+  register output (``position``, ``tsu_list_ram.sv``): caught. The inverted
+  output also feeds the hold path, so the stored bit flips in every cycle
+  after the write, and the stage-2 jump in bucket 19 read it in the phase
+  where it holds the true value. Half of the bucket-19 sends now carry a
+  third layer-3 record above the window, which ends the lane one cycle later
+  and moves the read into the other phase.
+- ``take[2]`` inverted as the write condition of store entry 2 on layer 3
+  (``tsu_cluster_store.sv``): still a survivor.
+- One compare of ``phi2_below`` held at 1 on layer 2 (``tsu_clusterer.sv``):
+  still a survivor.
+
+The last two were aimed at by one case, sent on every engine: a long
+cluster in place 0, 1 or 2, and three singles that take the other places,
+close above the long cluster's bound and wait in the store while four hits
+at one column keep it open. Neither mutant was caught, so the case does not
+reach the state that each needs, and both stay listed misses. The case was
+not run on a copy of the RTL with either mutant, so the reason is not known.
+
 Each survivor of the earlier draws got a test:
 
 .. list-table::
@@ -1105,7 +1132,9 @@ The survivors that remain have no test, for these reasons:
    * - engine, all
      - the reset of ``drop_request`` lost (``tsu_buffer_control.sv``)
      - No difference at the ports is possible under a core reset of the
-       least length. In the second cycle of the engine's reset the seed
+       least length. It does show under a core reset of one cycle, which the
+       interface specification does not allow, because ``drop_request`` then
+       outlives the reset and pushes a dropped word into the emptied queue. In the second cycle of the engine's reset the seed
        queue is empty, so a pending dropped word is pushed and its
        ``drop_done`` clears ``drop_request`` through the normal path, which
        cannot set it again while the buffers are cleared. The engine's reset
@@ -1118,16 +1147,10 @@ The survivors that remain have no test, for these reasons:
        a record is scored only at or above ``lo``, and ``lo`` is at least
        ``pe - lim``, so every scored record already meets the lower residual
        limit. The history lanes that reach the test are exactly those inside
-       the candidate's window.
-   * - engine, all
-     - bit 1 of entry 19 of the stage-2 jump index in buffer 0 inverted at
-       its register output (``position``, ``tsu_list_ram.sv``)
-     - Not equivalent, and not yet tested. The inverted output also feeds
-       the register's hold path, so the stored bit flips in every cycle
-       without a write. The stage-2 jump in bucket 19 reads the entry in
-       the same phase on every send, where it holds the true value. A case
-       that reads it in both phases, for example with one record more on
-       layer 3 in half of the sends, should catch it, but has not been run.
+       the candidate's window. A write to ``STAGE3_RESIDUAL_LIMIT`` during
+       the search can make the window and the score use different limits,
+       but the interface specification then allows any mix of old and new
+       values, and every result of the mutant matches the old limit.
    * - top, control
      - ``below_head`` taken as 0 in the retire condition of stage 1
        (``tsu_search_stage.sv``)
