@@ -298,6 +298,17 @@ the fix.
      - 0
      - 
      - `r20_engine_growth`_
+   * - r21
+     - bdba9ea
+     - both
+     - sign-off from a clean checkout (engine FAIL on mutants, top FAIL on levels alone)
+     - +34.5 engine, +153.0 top
+     - 0
+     - +10.2 engine, +6.3 top
+     - 167 tracks (top)
+     - 0
+     - 
+     - `r21_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -319,3 +330,4 @@ the fix.
 .. _r18_notch_channel: r18_notch_channel.rst
 .. _r19_release: r19_release.rst
 .. _r20_engine_growth: r20_engine_growth.rst
+.. _r21_release: r21_release.rst
