@@ -1,5 +1,5 @@
 r21: the order-free clusterer and the crossing tag, both levels from a clean checkout
-====================================================================================
+=====================================================================================
 
 ``make -k signoff SIGNOFF_FLAGS=--record`` on a fresh clone of bdba9ea with an
 empty ``build/``. The sources carry DR-14's order-free clusterer, DR-23's
