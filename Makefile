@@ -97,9 +97,12 @@ signoff: signoff-levels signoff-scripts
 
 # SIGNOFF_FLAGS=--record writes the figures of a release run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# The top runs even when the engine fails, so that one release shows every miss at both levels.
 signoff-levels: all
-	$(SIGNOFF) run signoff/tsu_engine.toml -j 4 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4 $(SIGNOFF_FLAGS)
+	status=0; \
+	$(SIGNOFF) run signoff/tsu_engine.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/spoleto_tsu.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 signoff-scripts: all
 	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound
