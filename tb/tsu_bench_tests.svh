@@ -1306,6 +1306,75 @@
     wait_drained();
   endtask
 
+  // Three records in the store at once, the last of them inserted ahead of the other two without a pop,
+  // so that the entries behind it move down. The long cluster at row 1500 runs from first to first + 7
+  // and holds every other record back. The cluster at row 1510 over first + 1 to first + 5 closes at
+  // first + 7 with phi2 2 first + 6, after the singles at rows 1520 and 1530 of first + 4 have entered the
+  // store with phi2 2 first + 8. The second hit at first + 6 gives the second single its own cycle.
+  function automatic tsu_crossing store_shift_crossing(int first);
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    for (int column = first; column <= first + 7; column++) begin
+      words.push_back(make_hit(column, 1500, 15));
+      if (column >= first + 1 && column <= first + 5)
+        words.push_back(make_hit(column, 1510, 15));
+      if (column == first + 4) begin
+        words.push_back(make_hit(column, 1520, 15));
+        words.push_back(make_hit(column, 1530, 15));
+      end
+      if (column == first + 6)
+        words.push_back(make_hit(column, 1499, 15));
+    end
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
+  // A single that closes above the bound of an open cluster in the place just below its own. The long
+  // cluster at row 1500 opens at first behind as many two-column clusters as lower, and the single at
+  // row 1520 of first + 2 takes the next place. The far hit at first + 4 closes the single with phi2
+  // 2 first + 4 while the long cluster is open with bound 2 first + 3, so the single must wait and follow
+  // the long cluster's record. The two hits at first + 3 let the lower clusters leave first.
+  function automatic tsu_crossing next_place_crossing(int first, int lower);
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    for (int column = first; column <= first + 3; column++) begin
+      if (column <= first + 1)
+        for (int k = 0; k < lower; k++)
+          words.push_back(make_hit(column, 2000 + 10 * k, 15));
+      words.push_back(make_hit(column, 1500, 15));
+      if (column == first + 2)
+        words.push_back(make_hit(column, 1520, 15));
+    end
+    words.push_back(make_hit(first + 3, 1501, 15));
+    words.push_back(make_hit(first + 4, 1800, 15));
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
+  task automatic store_order();
+    held_back_config();
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = store_shift_crossing(5000 + 40 * k);
+      send(crossing);
+      if (crossing.truncated || crossing.seed_count() != 4 || crossing.lists[0].size() != 4)
+        fail($sformatf("review: the store shift case gives %0d seeds for %0d records", crossing.seed_count(),
+                       crossing.lists[0].size()));
+    end
+    for (int lower = 0; lower < 3; lower++)
+      for (int k = 0; k < 8; k++) begin
+        tsu_crossing crossing = next_place_crossing(6000 + 40 * k + 400 * lower, lower);
+        send(crossing);
+        if (crossing.truncated || crossing.seed_count() != lower + 3 || crossing.lists[0].size() != lower + 3)
+          fail($sformatf("review: the single held above place %0d gives %0d seeds for %0d records", lower,
+                         crossing.seed_count(), crossing.lists[0].size()));
+      end
+    wait_drained();
+  endtask
+
   // PLACE LIMIT AND DRAIN CASES
 
   // The same hits on every layer, given as phi and z, with every z moved up by shift.
@@ -1541,6 +1610,7 @@
     column_order();
     clusterer_limits();
     held_places();
+    store_order();
     place_limit_rows();
     for (int lane = 0; lane < 4; lane++)
       one_lane_drop(lane);
