@@ -399,6 +399,20 @@ interface specification of this revision says:
 - DR-20: a cluster at z 50 over columns 96 to 101, a single hit at z 1000 in
   column 99, a word below ``TOT_THRESHOLD`` in column 105 and a hit in
   column 106 must give the records 197, 198 and 212 in that order.
+- The store-order cases run under the exact windows of the held-back
+  crossings, where every record seeds, each sent once to every engine. In
+  the store shift, a long cluster at row 1500 over columns c to c + 7 holds
+  every other record back. The singles at rows 1520 and 1530 of column
+  c + 4 enter the store with ``phi2`` 2c + 8, and the cluster at row 1510
+  over columns c + 1 to c + 5 then closes at column c + 7 with ``phi2``
+  2c + 6. It is not below the long cluster's bound, also 2c + 6, so it is
+  inserted ahead of both without a pop, and the store holds three records.
+  In the next-place case, a long cluster at row 1500 over columns c to
+  c + 3 opens behind none, one or two two-column clusters, so it lands in
+  place 0, 1 or 2, and a single at row 1520 of column c + 2 takes the next
+  place. A far hit at column c + 4 closes the single with ``phi2`` 2c + 4
+  while the long cluster is open with bound 2c + 3, so the single must wait
+  and follow the long cluster's record.
 - DR-29: the late-doublet crossing with layer 4 alone ending on DR-19's long
   cluster through column 912 joins the three drain crossings of DR-17. Every
   one of the eight drain crossings prints the cycles from its last lane word
@@ -1060,12 +1074,108 @@ engine's mutant check on them (run folder ``build/mut_engine``, commit
 - One compare of ``phi2_below`` held at 1 on layer 2 (``tsu_clusterer.sv``):
   still a survivor.
 
-The last two were aimed at by one case, sent on every engine: a long
-cluster in place 0, 1 or 2, and three singles that take the other places,
-close above the long cluster's bound and wait in the store while four hits
-at one column keep it open. Neither mutant was caught, so the case does not
-reach the state that each needs, and both stay listed misses. The case was
-not run on a copy of the RTL with either mutant, so the reason is not known.
+The last two were aimed at by the held-places case: a long cluster in
+place 0, 1 or 2, and three singles that take the other places, close above
+the long cluster's bound and wait in the store while four hits at one
+column keep it open. We put each mutant by hand into a copy of the RTL, in
+that lane of every engine, and found why the case passes on both:
+
+- The draw's netlist inverts ``take[2]`` only where it gates the move of
+  entry 2. With the mutant, entry 2 keeps its old record in a cycle where
+  it should take the record of entry 1, which happens when a record is
+  inserted ahead of entry 1 without a pop. Entry 2 still takes the
+  candidate when ``take[2]`` is set. In the held-places case the three
+  singles enter the store in key order, each behind the last, and every
+  later insertion comes with a pop, where the move brings entry 2 its own
+  record. Read at the source, the mutant would write the candidate into
+  entry 2 in every other cycle. We ran that version as well. It stops in
+  the late doublets at the start of ``review`` on an assertion of stage 2,
+  which is on in our build and absent from the draw's netlist, so its
+  effect at the ports was not seen.
+- The compare is the one of places 1 and 2 on layer 2, so a closed cluster
+  in place 2 counts as below an open one in place 1 whenever their ``phi2``
+  differ. With the long cluster in place 1, the single in place 2 closes
+  second, after the single of place 0 has entered the store with a lower
+  key. It therefore goes into the store behind that one whatever the
+  compare says, and is never written ahead of the long cluster.
+
+The store-order cases of ``review`` (see Runs) answer both. On the
+mutant copies the store shift failed on all eight engines, with the seed of
+the single at row 1530 missing, and the next-place case failed on all eight
+engines with the long cluster in place 1, where the single's seed came
+first and the long cluster's was missing. The rest of ``review``, with the
+held places, passed on both copies, and the whole run passed on the real
+RTL. The first failures were:
+
+.. code-block:: text
+
+   ERROR 70076 ns: crossing 434 (number 18) word 2 of 4:
+       expected 00000002f817c138c012 (n=18 last=0 empty=0 trunc=0 phi1=10008 z1=3040 z0=-1056 dphi=0 dz=0 res3=0 res4=0)
+       seen     00000002f817c138c112 (n=18 last=1 empty=0 trunc=0 phi1=10008 z1=3040 z0=-1056 dphi=0 dz=0 res3=0 res4=0)
+   ERROR 70076 ns: crossing 434 (number 18): closed after 3 of 4 words
+
+.. code-block:: text
+
+   ERROR 70463 ns: crossing 450 (number 34) word 1 of 4:
+       expected 00000002ee5773901822 (n=34 last=0 empty=0 trunc=0 phi1=12803 z1=3001 z0=-1095 dphi=0 dz=0 res3=0 res4=0)
+       seen     00000002f817c1902022 (n=34 last=0 empty=0 trunc=0 phi1=12804 z1=3040 z0=-1056 dphi=0 dz=0 res3=0 res4=0)
+
+The copies were built and run as the sign-off builds and runs the bench,
+with the simulator at four jobs. They were deleted, and the branch was not
+changed for them. The model's own count check of the next-place case was
+seen to fail once, on a copy that also sent the case behind three
+two-column clusters, where the single finds no place.
+
+With the store-order cases we ran the engine's mutant check, then the
+top's bench, coverage and mutant checks, on the working tree at commit
+cabd266 (run folders ``build/mut_engine2`` and ``build/mut_top2``). These
+are runs of single checks, not a release, and lock was not applicable in
+the working tree. "Before" is the engine's run of ``build/mut_engine`` and
+the top's figures of the release run r21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - before
+     - ``build/mut_engine2``, ``build/mut_top2``
+   * - engine mutants, all modules
+     - 26 of 30
+     - 26 of 30
+     - 28 of 30
+   * - engine mutants, control logic
+     - 14 of 20
+     - 20 of 20
+     - 20 of 20
+   * - top mutants, all modules
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 14 of 20
+     - 15 of 20
+   * - top line coverage
+     - 90%
+     - not read
+     - 99.8% (1,230 of 1,232)
+   * - top branch coverage
+     - 90%
+     - not read
+     - 99.6% (512 of 514)
+
+Both engine draws also proved one mutant equivalent. The engine's
+survivors are now only the lost reset of ``drop_request`` and the lower
+residual test of stage 3. The top's draw differs from r21's because the
+testbench differs. Its survivors are ``pending`` bit 3, the store's
+``move`` and ``goes_ahead[3]``, the compare of ``phi2_below`` in the write
+test, the z-window clock gate's test enable, ``below_head`` of stage 1,
+the capture of the AHB bridge registers and bit 17 of ``next_head``, all
+argued in this document, and one not analysed: ``lane_buffer[1]`` of
+engine 5 taken as 0 where the next buffer of lane 1 is formed
+(``tsu_engine.sv``). It is a listed miss. The uncovered lines and branches
+are the two ``default`` arms of the read decoder in ``tsu_engine_config``.
 
 Each survivor of the earlier draws got a test:
 
@@ -1492,11 +1602,19 @@ Misses and open points
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
-- The twelve runs take 56 seconds together in the sign-off's ``bench``
-  check of ``build/ib_function``, over its 40-second guide. The review rows
-  added 24,081 cycles to ``review`` (82,000 in all), and ``resets`` runs
-  114,000 cycles, most of them in the pair stalls and the resets across a
-  transfer. Neither was shortened at this revision.
+- The twelve runs take 66 seconds together in the sign-off's ``bench``
+  check of ``build/mut_engine2``, over its 40-second guide (65 seconds in
+  ``build/mut_engine``, before the store-order cases, and 54 seconds in the
+  top's run of ``build/mut_top2``). Those cases added
+  2,956 cycles to ``review`` (92,389 in all), and ``resets`` runs 113,934
+  cycles, most of them in the pair stalls and the resets across a transfer.
+  Neither was shortened at this revision.
+- The store-order cases rest on the clusterer moving one closed record a
+  cycle and allocating the lowest free place. A change to either can move
+  the records out of the states that the cases were built for, and the
+  cases would then pass without testing them. Only entry 2 of the layer-3
+  store and the compare of places 1 and 2 on layer 2 were run as mutants.
+  The other entries, layers and place pairs that the cases reach were not.
 - A dropped word is given to the oldest waiting crossing that it fits,
   first among those whose engine has closed its previous crossing. Where
   a lost number equals the number of another crossing in flight, as the
@@ -1512,11 +1630,10 @@ Misses and open points
   initialises an automatic variable. The testbench sets such arrays element
   by element. Before this was found, the lanes 1 to 3 of ``dr3_core_reset``
   carried one word where one to four were meant.
-- The mutants listed above as survivors have no test. Two of the three
-  engine survivors rest on the arguments given there, which the sign-off's
-  own proof did not decide. The third, in the jump index, can be shown and
-  is a listed miss. The top's ``--seed 2`` draw
-  and the engine's check were not run with oldest-first merging.
+- The mutants listed above as survivors have no test. The two engine
+  survivors of ``build/mut_engine2`` rest on the arguments given there,
+  which the sign-off's own proof did not decide. The top's ``--seed 2`` draw
+  was not run with oldest-first merging.
 - The held-cap case of ``review`` depends on the depth of the output path.
   A change that deepens it by more than four words moves the waiting head
   out of the swept range, and the case then passes without testing it.
