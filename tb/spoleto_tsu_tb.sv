@@ -143,6 +143,7 @@ module spoleto_tsu_tb;
 
   tsu_crossing sent [$];
   bit sent_drop_ok [$];
+  tsu_crossing sent_alternative [$];              // words also accepted, or null
   int sent_slot [$];
   int sent_engine [$];
   int sent_state [$];
@@ -158,6 +159,7 @@ module spoleto_tsu_tb;
   tsu_crossing schedule [$];
   int schedule_slot [$];
   bit schedule_drop_ok [$];
+  tsu_crossing schedule_alternative [$];
   lane_entry_t lane_queue [4][$];
   int next_slot = 0;
   int reset_start = 0;
@@ -172,6 +174,7 @@ module spoleto_tsu_tb;
   tsu_crossing link_crossing;
   int link_slot = 0;
   bit link_drop_ok = 0;
+  tsu_crossing link_alternative;
   lane_entry_t link_entry = '0;
 
   function automatic bit core_in_reset();
@@ -194,6 +197,7 @@ module spoleto_tsu_tb;
         link_crossing = schedule.pop_front();
         link_slot = schedule_slot.pop_front();
         link_drop_ok = schedule_drop_ok.pop_front();
+        link_alternative = schedule_alternative.pop_front();
         crossing_valid <= 1'b1;
         crossing_number <= link_crossing.number;
         for (int layer = 0; layer < 4; layer++)
@@ -205,7 +209,7 @@ module spoleto_tsu_tb;
             link_entry.index = announced;
             lane_queue[layer].push_back(link_entry);
           end
-        expect_crossing(link_crossing, link_slot, link_drop_ok);
+        expect_crossing(link_crossing, link_slot, link_drop_ok, link_alternative);
         announced++;
       end
       for (int layer = 0; layer < 4; layer++) begin
@@ -230,16 +234,27 @@ module spoleto_tsu_tb;
     end
   end
 
-  // The link announces a crossing in its slot, and the lanes send its words from then on.
-  task automatic send(tsu_crossing crossing, int gap = 22, bit drop_ok = 0);
+  // The link announces a crossing in its slot, and the lanes send its words from then on. With
+  // other_cfg given, the words that configuration gives are accepted as well.
+  task automatic send(tsu_crossing crossing, int gap = 22, bit drop_ok = 0, tsu_config other_cfg = null);
+    tsu_crossing alternative = null;
     if (next_slot < cycle + 1)
       next_slot = cycle + 1;
     crossing.number = 8'(number_next);
     number_next += number_stride;
     crossing.evaluate(active_cfg);
+    if (other_cfg != null) begin
+      alternative = new();
+      for (int layer = 0; layer < 4; layer++)
+        for (int index = 0; index < crossing.word_count(layer); index++)
+          alternative.add_word(layer, crossing.lane_words[layer][index]);
+      alternative.number = crossing.number;
+      alternative.evaluate(other_cfg);
+    end
     schedule.push_back(crossing);
     schedule_slot.push_back(next_slot);
     schedule_drop_ok.push_back(drop_ok);
+    schedule_alternative.push_back(alternative);
     next_slot += gap;
   endtask
 
@@ -256,6 +271,7 @@ module spoleto_tsu_tb;
     schedule.delete();
     schedule_slot.delete();
     schedule_drop_ok.delete();
+    schedule_alternative.delete();
     for (int layer = 0; layer < 4; layer++)
       lane_queue[layer].delete();
   endtask
@@ -307,9 +323,10 @@ module spoleto_tsu_tb;
   bit previous_stall = 0;
   logic [79:0] previous_data = '0;
 
-  task automatic expect_crossing(tsu_crossing crossing, int slot, bit drop_ok);
+  task automatic expect_crossing(tsu_crossing crossing, int slot, bit drop_ok, tsu_crossing alternative);
     sent.push_back(crossing);
     sent_drop_ok.push_back(drop_ok);
+    sent_alternative.push_back(alternative);
     sent_slot.push_back(slot);
     sent_engine.push_back(since_reset % 8);
     sent_state.push_back(WAITING);
@@ -451,6 +468,20 @@ module spoleto_tsu_tb;
     return count;
   endfunction
 
+  // A crossing with a second set of words changes to it at the first word that only that set gives,
+  // provided the words before agree.
+  function automatic bit takes_alternative(int index, int position, logic [79:0] word);
+    tsu_crossing other = sent_alternative[index];
+    if (other == null || position >= other.words.size() || word !== other.words[position])
+      return 0;
+    for (int earlier = 0; earlier < position; earlier++)
+      if (other.words[earlier] !== sent[index].words[earlier])
+        return 0;
+    sent[index] = other;
+    sent_alternative[index] = null;
+    return 1;
+  endfunction
+
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
     int index;
@@ -495,6 +526,8 @@ module spoleto_tsu_tb;
     if (record_engines)
       word_engine.push_back(sent_engine[index]);
     position = sent_word[index];
+    if (position < crossing.words.size() && word !== crossing.words[position] && takes_alternative(index, position, word))
+      crossing = sent[index];
     if (position >= crossing.words.size()) begin
       fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));
     end else if (word !== crossing.words[position]) begin

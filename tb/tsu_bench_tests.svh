@@ -2034,6 +2034,64 @@
 
   // REGISTERS
 
+  // Eight single-pixel tracks above 48 single hits on layer 2 (lane 1), so that the tracks reach the
+  // engine late in the crossing. Every other track has one more hit in its next column with tot 3, on
+  // layer 1 or on layer 2. Under a threshold of 3 these hits widen their records and move the seeds,
+  // under 4 they are ignored.
+  function automatic tsu_crossing threshold_crossing();
+    tsu_track tracks [$];
+    tsu_crossing crossing = new();
+    for (int t = 0; t < 8; t++) begin
+      tsu_track track = traffic.line_track(3000 + 500 * t, random.range(-15, 15), 1);
+      track.edge_tot[t % 2] = 3;
+      tracks.push_back(track);
+    end
+    for (int layer = 0; layer < 4; layer++) begin
+      logic [31:0] words [$];
+      if (layer == 1)
+        for (int index = 0; index < 48; index++)
+          words.push_back(make_hit(100 + 10 * index, 2048, 15));
+      foreach (tracks[t])
+        void'(traffic.add_track_hits(words, tracks[t], layer));
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    end
+    crossing.close_lanes();
+    return crossing;
+  endfunction
+
+  // TOT_THRESHOLD turns between 3 and 4 by a write that starts once a crossing's first lane words have
+  // reached the engine, on both list buffers of every engine. The crossing must give the seeds of the old value or
+  // of the new one on all layers, and a lane that takes the new value while the others keep the old one
+  // gives neither.
+  task automatic threshold_during_loading();
+    tsu_config other = new();
+    for (int k = 0; k < 16; k++) begin
+      tsu_crossing crossing = threshold_crossing();
+      tsu_crossing alternative;
+      int value = active_cfg.tot_threshold() == 3 ? 4 : 3;
+      int slot = next_slot < cycle + 1 ? cycle + 1 : next_slot;
+      bit differ = 0;
+      other.copy_from(active_cfg);
+      other.write(ADDR_TOT_THRESHOLD, 32'(value));
+      send(crossing, 200, 0, other);
+      alternative = schedule_alternative[schedule_alternative.size() - 1];
+      if (alternative.words.size() != crossing.words.size())
+        differ = 1;
+      else
+        foreach (crossing.words[index])
+          if (crossing.words[index] !== alternative.words[index])
+            differ = 1;
+      if (!differ)
+        fail("ahb: the threshold case gives the same seeds under both values");
+      while (cycle < slot + LANE_TO_ENGINE + 1)
+        @(posedge clk);
+      write_register(ADDR_TOT_THRESHOLD, 32'(value));
+      active_cfg.write(ADDR_TOT_THRESHOLD, 32'(value));
+    end
+    wait_drained();
+  endtask
+
   task automatic test_ahb();
     logic [11:0] addresses [$];
     logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h214, 12'h21C, 12'h2FC, 12'h324,
@@ -2172,6 +2230,7 @@
       wait_cycles(60);
     end
     wait_drained();
+    threshold_during_loading();
     check_counters("ahb", max_lateness <= NO_WAIT_LATENESS);
     ahb_access(0, ADDR_STATUS, '0, data, error);
     if (error || data !== 32'h0)
