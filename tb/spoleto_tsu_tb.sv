@@ -810,24 +810,63 @@ module spoleto_tsu_tb;
       addresses.push_back(12'(address));
   endfunction
 
+  // Runs the queued transfers back to back and reports any that did not end OKAY.
+  task automatic ahb_run_checked(string what);
+    ahb_run();
+    foreach (ahb_write[index])
+      if (ahb_error[index] || ahb_abandoned[index])
+        fail($sformatf("%s: %s of 0x%03h got ERROR", what, ahb_write[index] ? "write" : "read", ahb_address[index]));
+  endtask
+
   task automatic check_config(string what);
     logic [11:0] addresses [$];
     config_addresses(addresses);
+    ahb_clear();
     foreach (addresses[index])
-      expect_register(addresses[index], active_cfg.read(addresses[index]), what);
+      ahb_add(0, addresses[index]);
+    ahb_run_checked(what);
+    foreach (addresses[index])
+      if (ahb_rdata[index] !== active_cfg.read(addresses[index]))
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addresses[index], ahb_rdata[index],
+                       active_cfg.read(addresses[index])));
   endtask
 
-  // Writes the registers that differ from the values in use, takes the values for the model and reads
-  // every register back. The reads come before the traffic on purpose, so that an engine that takes a
-  // read for a write spoils the seeds that follow.
+  tsu_config read_back [$];                       // configurations read back in this run
+
+  function automatic bit was_read_back(tsu_config cfg);
+    logic [11:0] addresses [$];
+    config_addresses(addresses);
+    foreach (read_back[k]) begin
+      bit same = 1;
+      foreach (addresses[index])
+        if (read_back[k].read(addresses[index]) != cfg.read(addresses[index]))
+          same = 0;
+      if (same)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Writes the registers that differ from the values in use and takes the values for the model. The
+  // first load of each configuration in a run reads every register back, before the traffic on purpose,
+  // so that an engine that takes a read for a write spoils the seeds that follow. Later loads of the same
+  // values skip the read-back, which would repeat the same reads.
   task automatic load_config(tsu_config cfg);
     logic [11:0] addresses [$];
     config_addresses(addresses);
+    ahb_clear();
     foreach (addresses[index])
       if (cfg.read(addresses[index]) != active_cfg.read(addresses[index]))
-        write_register(addresses[index], cfg.read(addresses[index]));
+        ahb_add(1, addresses[index], cfg.read(addresses[index]));
+    if (ahb_write.size() > 0)
+      ahb_run_checked("loading");
     active_cfg.copy_from(cfg);
-    check_config("read-back after loading");
+    if (ahb_write.size() > 0 && !was_read_back(cfg)) begin
+      tsu_config copy = new();
+      copy.copy_from(cfg);
+      read_back.push_back(copy);
+      check_config("read-back after loading");
+    end
   endtask
 
   // STATUS COUNTERS
@@ -845,22 +884,19 @@ module spoleto_tsu_tb;
   endtask
 
   task automatic read_counters(output logic [31:0] values [$]);
-    logic [31:0] data;
     values.delete();
+    ahb_clear();
     for (int engine = 0; engine < 8; engine++)
-      for (int offset = 0; offset < 16; offset += 4) begin
-        read_register(12'('h200 + 32 * engine + offset), data);
-        values.push_back(data);
-      end
+      for (int offset = 0; offset < 16; offset += 4)
+        ahb_add(0, 12'('h200 + 32 * engine + offset));
     for (int address = 'h300; address <= 'h33C; address += 4)
-      if (address < 'h324 || address >= 'h330) begin
-        read_register(12'(address), data);
-        values.push_back(data);
-      end
-    for (int engine = 0; engine < 8; engine++) begin
-      read_register(12'(ADDR_ENGINE_WINDOW_LOSS + 32 * engine), data);
-      values.push_back(data);
-    end
+      if (address < 'h324 || address >= 'h330)
+        ahb_add(0, 12'(address));
+    for (int engine = 0; engine < 8; engine++)
+      ahb_add(0, 12'(ADDR_ENGINE_WINDOW_LOSS + 32 * engine));
+    ahb_run_checked("counters");
+    foreach (ahb_rdata[index])
+      values.push_back(ahb_rdata[index]);
   endtask
 
   // Compares the counters with what the seed port showed; drops only bound the lane counters.
