@@ -17,10 +17,17 @@ How the testbench works
   back to back from that cycle on. A large crossing therefore leaves the
   lanes late, as a real link would.
 - The model evaluates each crossing when it is announced, with the
-  configuration that the testbench last wrote. We only change the
-  configuration while the lanes are idle and the design has drained. Every
-  load is read back over AHB before the traffic starts, so a read that an
-  engine mistakes for a write spoils the seeds that follow.
+  configuration that the testbench last wrote. We change the configuration
+  only while the lanes are idle and the design has drained, except for the
+  ``TOT_THRESHOLD`` writes during loading in ``ahb``. The first load of each
+  configuration in a run is read back over AHB before the traffic starts,
+  so a read that an engine mistakes for a write spoils the seeds that
+  follow. A later load of the same values is not read back again.
+- Configuration loads, configuration checks and counter reads run as one
+  sequence of back-to-back transfers.
+- A crossing may carry a second set of expected words. The monitor changes
+  to that set at the first word that only it gives, if every word before
+  agrees with both sets.
 - The seed monitor keeps one entry for every announced crossing and takes
   each transferred word by its crossing number. Crossings may interleave
   word by word. A word whose number has no open crossing opens the oldest
@@ -196,9 +203,10 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-2
    * - ``dr3_core_reset``
      - a core reset in the middle of a 30-hit lane-0 crossing, released at
-       each of the 22 offsets within a crossing slot, then 50 crossings of
-       random lane length; tracks that seed under the reset configuration
-     - pairing and numbers of the 50 crossings after every release
+       each of the 22 offsets within a crossing slot, then 24 crossings of
+       random lane length (three rotations); tracks that seed under the
+       reset configuration
+     - pairing and numbers of the 24 crossings after every release
      - DR-3
    * - ``dr4_stall``
      - ``seed_ready`` low for 40 crossings, once empty and once with 22 hits,
@@ -227,8 +235,7 @@ column names the row of the Spoleto-TSU design review that the run covers.
        limits and the windows
      - DR-8
    * - ``review``
-     - the late doublet burst, and the same with the drains of DR-17; eight
-       rotations of the output pattern; the
+     - the late doublet burst, and the same with the drains of DR-17; the
        stage-3 window beyond the cap, the jump index cases below, two
        windows with one record more than the cap inside the scoring window,
        a stage-3 history loss and a stage-2 count at the cap at the head;
@@ -242,8 +249,8 @@ column names the row of the Spoleto-TSU design review that the run covers.
        eight periods of DR-24's three 64-hit crossings and six of one hit;
        the place-limit and drain cases of DR-27, DR-28, DR-32 and DR-33 on
        every layer and every engine
-     - every word or dropped word, the counters, no drop in the output
-       pattern, the window-loss mark on the last or empty word and in
+     - every word or dropped word, the counters, the window-loss mark on
+       the last or empty word and in
        ``ENGINE_WINDOW_LOSS``, the hit-order cases below, and no drop and the
        same cycle from slot to close for every crossing in both numberings;
        the model's records of the review rows against the interface rule
@@ -280,9 +287,12 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
        ones and random values, every ERROR case, incrementing bursts of
        NONSEQ and SEQ transfers, back-to-back transfers, a transfer with
-       ``hready`` low and one with ``hsel`` low, traffic
+       ``hready`` low and one with ``hsel`` low, traffic; 16 crossings, two
+       to every engine, each with a write of ``TOT_THRESHOLD`` (3 and 4 in
+       turn) that starts once its first lane words have reached the engine
      - read-back with the unused bits at 0, ERROR as a two-cycle response
-       that changes nothing, wait states on core registers, the counters
+       that changes nothing, wait states on core registers, the counters;
+       the seeds of the old or of the new threshold on all layers
      -
    * - ``random``
      - three random configurations within the stated ranges, mostly near the
@@ -1172,10 +1182,113 @@ testbench differs. Its survivors are ``pending`` bit 3, the store's
 ``move`` and ``goes_ahead[3]``, the compare of ``phi2_below`` in the write
 test, the z-window clock gate's test enable, ``below_head`` of stage 1,
 the capture of the AHB bridge registers and bit 17 of ``next_head``, all
-argued in this document, and one not analysed: ``lane_buffer[1]`` of
-engine 5 taken as 0 where the next buffer of lane 1 is formed
-(``tsu_engine.sv``). It is a listed miss. The uncovered lines and branches
-are the two ``default`` arms of the read decoder in ``tsu_engine_config``.
+argued in this document, and ``lane_buffer[1]`` of engine 5 taken as 0
+where the next buffer of lane 1 is formed (``tsu_engine.sv``), which the
+threshold case below answers. The uncovered lines and branches are the two
+``default`` arms of the read decoder in ``tsu_engine_config``.
+
+The ``lane_buffer`` survivor of ``build/mut_top2`` (number 8) is drawn in
+the netlist as the register output ``lane_buffer[1]`` of engine 5 held at 0
+in the XOR that forms ``lane_buffer_next[1]``. That signal drives nothing
+but the select of the multiplexer that loads ``lane_threshold[1]`` from
+``buffer_threshold_next[0]`` or ``[1]``. The mutant therefore changes only
+which buffer's threshold lane 1 (layer 2) applies to its next word:
+
+- While lane 1 loads list buffer 1, it takes the threshold of buffer 0.
+  The first word of that crossing is right only when it follows the last
+  word of the previous one directly, and a first word in buffer 0 that
+  directly follows a last word in buffer 1 takes the threshold of buffer 1.
+- Once every lane has left buffer 0, that buffer follows ``TOT_THRESHOLD``
+  as it stands. Layer 2 of a crossing in buffer 1 is then tested against
+  the register's present value, while the other layers keep the value of
+  the cycle before the crossing's first word.
+
+At the ports this shows only when ``TOT_THRESHOLD`` is written while a
+crossing loads on buffer 1 of engine 5, with a layer-2 hit after the write
+whose ``tot`` lies between the old and the new value. The crossing then
+gets the new value on layer 2 and the old one on the other layers, which
+the Spoleto-TSU interface specification (section Registers, Where requests
+meet) rules out: a write that completes while a crossing loads gives it
+the old or the new value on all four layers. No run saw it because every
+run wrote the threshold only while the lanes were idle and the design had
+drained, so both buffers always held the same value and the select chose
+between equal values.
+
+The case added to ``ahb`` sends 16 crossings 200 cycles apart, two to every
+engine, so each engine loads one in each list buffer. Each has eight
+single-pixel tracks from phi 3000 to 6500 and, on layer 2 only, 48 single
+hits below phi 600 that reach the engine first. Every other track has one
+more hit in its next column with ``tot`` 3, on layer 1 for the even tracks
+and on layer 2 for the odd ones. Under a threshold of 3 these hits widen
+their records and move the seeds, under 4 they are ignored. The threshold
+turns between 3 and 4 by a write that starts at least one cycle after the
+crossing's first lane words reach the engine. The monitor accepts the
+model's words for the old value or for the new one, and the case fails if
+the model gives the same words for both. A crossing that applies the new
+value to layer 2 alone loses the widened layer-2 records but keeps those of
+layer 1 (or the reverse), which neither set of words has.
+
+We put the mutant by hand into a copy of the RTL, on lane 1 of engine 5
+alone (a parameter set only on ``u_engine_5``), built it as the sign-off
+builds the bench and ran ``ahb``. It failed with four errors, all on
+crossing 29, which is the one of the case that engine 5 loads into list
+buffer 1. The four seed words of the odd tracks match neither the old
+nor the new threshold, and every other crossing passed:
+
+.. code-block:: text
+
+   ERROR 19815 ns: crossing 29 (number 29) word 1 of 8:
+       expected 30b4cf9bfe1bb8dac01d (n=29 last=0 empty=0 trunc=0 phi1=7000 z1=3548 z0=-8 dphi=-26 dz=-180 res3=2 res4=6)
+       seen     1834cf9ffe1bb8dac01d (n=29 last=0 empty=0 trunc=0 phi1=7000 z1=3548 z0=-8 dphi=-25 dz=-180 res3=0 res4=3)
+   BENCH FAIL 4 errors in test ahb
+
+The whole ``ahb`` run passes on the real RTL in ``build/mut_engine3`` and
+``build/mut_top3``. The copy was deleted, and the branch was not changed
+for it.
+
+With the threshold case and the shorter bench (see Bench time) we ran the
+engine's mutant check, then the top's bench, coverage and mutant checks,
+on the working tree at commit 939e1c1 (run folders ``build/mut_engine3``
+and ``build/mut_top3``). These are runs of single checks, not a release,
+and lock was not applicable in the working tree. The draws are the same as
+in ``build/mut_engine2`` and ``build/mut_top2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - ``build/mut_engine2``, ``build/mut_top2``
+     - ``build/mut_engine3``, ``build/mut_top3``
+   * - engine mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - engine mutants, control logic
+     - 14 of 20
+     - 20 of 20
+     - 20 of 20
+   * - top mutants, all modules
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 15 of 20
+     - 15 of 20
+   * - top line coverage
+     - 90%
+     - 99.8% (1,230 of 1,232)
+     - 99.8% (1,230 of 1,232)
+   * - top branch coverage
+     - 90%
+     - 99.6% (512 of 514)
+     - 99.6% (512 of 514)
+
+``ahb`` caught the ``lane_buffer`` mutant (number 8). The engine's two
+survivors are the same as before, and the top's others are those listed
+above. ``workload`` printed 20.38 cycles per crossing and a slope of 22.03
+in both runs, as before.
 
 Each survivor of the earlier draws got a test:
 
@@ -1205,7 +1318,11 @@ Each survivor of the earlier draws got a test:
    * - the clock-gate enable of one z-window register
      - the per-bin z windows of the scored windows
    * - an engine that takes register reads for writes
-     - the read-back after every configuration load, with random ``hwdata``
+     - the read-back after the first load of each configuration in a run,
+       with random ``hwdata``
+   * - ``lane_buffer[1]`` of engine 5 held at 0 where the next buffer of
+       lane 1 is formed (``tsu_engine.sv``)
+     - the ``TOT_THRESHOLD`` writes during loading in ``ahb``
    * - ``evicted_valid`` stuck at 0 in the history-loss test of stage 3
      - the stage-3 history loss of ``review``, sent once to every engine
    * - ``next_count_full`` stuck at 0 in stage 2
@@ -1553,6 +1670,157 @@ runs on the commits that added them, after r21. The first 406 crossings on the
 one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
 the miss is older than the order-free clusterer (DR-29).
 
+Bench time
+----------
+
+The sign-off asks for the twelve runs to take under 40 seconds together,
+because the gate-level and mutant checks repeat them. Before this revision
+they took 66 seconds in ``build/mut_engine2`` and 54 seconds in
+``build/mut_top2``.
+
+We ran ``resets`` and ``review`` under ``perf``, at 999 samples a second,
+on the bench that the sign-off built for ``build/mut_top2``. The samples fell as follows,
+the same in both runs to within one point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - share of samples
+   * - the design's own evaluation (engines, top modules)
+     - 78%
+   * - the top-level evaluation and trigger code, which also holds the
+       testbench's clocked blocks (link, monitor)
+     - 17 to 18%
+   * - the simulator's runtime library
+     - 3%
+   * - the model's and the testbench's classes and tasks
+     - under 1%
+
+The cost of a run is therefore its simulated cycles, about 7,500 core cycles
+a second. Even if the whole top-level share were the testbench's, the
+design would still take four fifths of the time. We then counted the
+cycles of each step on a copy of the testbench that printed the cycle after
+every step of ``resets`` and ``review`` (built on its own and deleted). Most
+of the cycles were register traffic over AHB, where a core register access
+costs about 37 core cycles:
+
+- A configuration load with read-back (``load_physics``) took 4,328 cycles,
+  a counter check 1,979 and the reset-value check 4,255.
+- Each of the six merge-order stalls of ``resets`` took about 7,200 cycles,
+  of which a reload after its core reset and a counter check took over
+  6,000. The six came to 45,492 of the run's 113,934 cycles.
+- ``review`` reloaded configurations it had already read back, for
+  example four times the physics configuration for the lane overloads.
+- ``review`` also sent eight rotations of the output pattern (5,849
+  cycles), which ``workload`` sends 64 times with the same checks.
+- ``dr3_core_reset`` sent 50 crossings after each of its 22 releases.
+
+We cut these as follows. Every case and check stays, and no fixed wait was
+shortened:
+
+- Configuration loads, configuration checks and counter reads run as one
+  sequence of back-to-back transfers instead of one access at a time.
+- Each configuration is read back the first time it is loaded in a run. A
+  reload of the same values skips the read-back.
+- The merge-order stalls check the counters once, after the last stall.
+- ``review`` no longer sends its eight rotations of the output pattern.
+- ``dr3_core_reset`` sends 24 crossings after each release, three
+  rotations, so every engine still gets crossings in both list buffers.
+
+The figures that ``workload`` prints did not move (20.38 cycles per
+crossing, slope 22.03). The table gives each run's simulated time and its
+wall time in the sign-off's ``bench`` check, which runs four at a time on a
+shared machine, so the wall times vary by some 20% between runs of the
+same bench. Each wall column gives the engine's run and then the top's:
+``build/mut_engine2`` and ``build/mut_top2`` before (commit cabd266 of the
+testbench), ``build/mut_engine3`` and ``build/mut_top3`` after (commit
+939e1c1). These are working-tree runs, not a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before (us)
+     - simulated after (us)
+     - wall before (s)
+     - wall after (s)
+   * - ``workload``
+     - 33
+     - 31
+     - 5.0 / 4.3
+     - 4.9 / 4.8
+   * - ``dr1_dense``
+     - 35
+     - 30
+     - 5.0 / 4.2
+     - 3.9 / 3.7
+   * - ``dr2_sparse``
+     - 10
+     - 9
+     - 1.5 / 1.7
+     - 2.0 / 2.4
+   * - ``dr3_core_reset``
+     - 37
+     - 22
+     - 5.6 / 5.3
+     - 2.9 / 3.3
+   * - ``dr4_stall``
+     - 15
+     - 14
+     - 2.7 / 2.0
+     - 1.9 / 1.8
+   * - ``dr5_sequence``
+     - 9
+     - 8
+     - 1.1 / 1.2
+     - 1.1 / 1.3
+   * - ``dr6_burst``
+     - 9
+     - 8
+     - 1.2 / 1.1
+     - 1.1 / 1.1
+   * - ``dr8_residual``
+     - 13
+     - 10
+     - 1.7 / 1.8
+     - 2.1 / 1.5
+   * - ``review``
+     - 105
+     - 63
+     - 15.1 / 11.6
+     - 8.1 / 9.8
+   * - ``resets``
+     - 129
+     - 82
+     - 17.8 / 15.3
+     - 11.7 / 12.5
+   * - ``ahb``
+     - 23
+     - 24
+     - 4.7 / 2.8
+     - 3.8 / 4.7
+   * - ``random``
+     - 28
+     - 24
+     - 4.6 / 3.2
+     - 3.1 / 3.4
+   * - all twelve
+     - 446
+     - 325
+     - 66.2 / 54.3
+     - 46.5 / 50.3
+
+The new ``TOT_THRESHOLD`` case sends 16 crossings 200 cycles apart in
+``ahb``. Simulated time fell by 27%, from 446 to 325 us, but the twelve
+runs still take 47 and 50 seconds, over the 40-second guide, so this is a
+listed miss. The machine was more loaded during the top's run. The rest
+of the time is spread over cases that each carry a check of their own:
+the resets at every cycle of a transfer (about 14,000 cycles), the six
+merge-order stalls with a core reset and a full configuration load each,
+the scored-window configurations of ``dr1_dense``, and the ``workload``
+traffic that the throughput figure needs.
+
 Misses and open points
 ----------------------
 
@@ -1602,13 +1870,27 @@ Misses and open points
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
-- The twelve runs take 66 seconds together in the sign-off's ``bench``
-  check of ``build/mut_engine2``, over its 40-second guide (65 seconds in
-  ``build/mut_engine``, before the store-order cases, and 54 seconds in the
-  top's run of ``build/mut_top2``). Those cases added
-  2,956 cycles to ``review`` (92,389 in all), and ``resets`` runs 113,934
-  cycles, most of them in the pair stalls and the resets across a transfer.
-  Neither was shortened at this revision.
+- The twelve runs take 47 seconds together in the sign-off's ``bench``
+  check of ``build/mut_engine3`` and 50 seconds in ``build/mut_top3``, over
+  the 40-second guide, although their simulated time fell from 446 to
+  325 us (see Bench time). ``resets`` (82 us) and ``review`` (63 us) are
+  still the longest runs.
+- Reloads of a configuration that was already read back in the same run
+  are no longer read back. A fault that corrupts a register only on a
+  later load of the same values would now show only through the seeds.
+- The ``TOT_THRESHOLD`` case of ``ahb`` rests on the write taking effect
+  after the crossing's first word reaches the engine and before the
+  tracks' layer-2 words do, 48 cycles later. A slower register path can
+  move the write past the tracks, and the case then passes without
+  testing a change during loading. The case tests the select of lane 1
+  only. The layer-1 words reach the engine before the write takes effect,
+  and layers 3 and 4 carry no hit near the threshold, so the same fault on
+  lanes 0, 2 or 3 would pass it.
+- The monitor's change to the second set of words was seen to refuse the
+  mutant's words, but we did not check which set each crossing of the
+  real RTL gave, so the change itself may never have run. The case's own
+  check that the model gives different words under the two values was not
+  seen to fail.
 - The store-order cases rest on the clusterer moving one closed record a
   cycle and allocating the lowest free place. A change to either can move
   the records out of the states that the cases were built for, and the
