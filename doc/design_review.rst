@@ -183,9 +183,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        assembles crossings by number (the Spoleto-TSU interface, section
        Seed output).
      - The ``workload`` run holds this pattern for 64 rotations with no drop
-       and gives the rate that the design sustains, and ``review`` holds it
-       for eight. The ``resets`` run reads the node order at the seed port,
-       and every node asserts it in simulation.
+       and gives the rate that the design sustains. The ``resets`` run reads
+       the node order at the seed port, and every node asserts it in
+       simulation.
      - fixed in the design. No crossing is dropped in 64 rotations, and the
        rate that the design sustains reads 20.38 cycles a crossing in
        ``workload`` against 22 (sign-off run ``build/d12_function2``, 22.00

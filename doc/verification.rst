@@ -203,10 +203,10 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-2
    * - ``dr3_core_reset``
      - a core reset in the middle of a 30-hit lane-0 crossing, released at
-       each of the 22 offsets within a crossing slot, then 24 crossings of
-       random lane length (three rotations); tracks that seed under the
+       each of the 22 offsets within a crossing slot, then 50 crossings of
+       random lane length; tracks that seed under the
        reset configuration
-     - pairing and numbers of the 24 crossings after every release
+     - pairing and numbers of the 50 crossings after every release
      - DR-3
    * - ``dr4_stall``
      - ``seed_ready`` low for 40 crossings, once empty and once with 22 hits,
@@ -1715,6 +1715,7 @@ costs about 37 core cycles:
 - ``review`` also sent eight rotations of the output pattern (5,849
   cycles), which ``workload`` sends 64 times with the same checks.
 - ``dr3_core_reset`` sent 50 crossings after each of its 22 releases.
+  DR-3's case asks for 50, so that run keeps them.
 
 We cut these as follows. Every case and check stays, and no fixed wait was
 shortened:
@@ -1725,8 +1726,6 @@ shortened:
   reload of the same values skips the read-back.
 - The merge-order stalls check the counters once, after the last stall.
 - ``review`` no longer sends its eight rotations of the output pattern.
-- ``dr3_core_reset`` sends 24 crossings after each release, three
-  rotations, so every engine still gets crossings in both list buffers.
 
 The figures that ``workload`` prints did not move (20.38 cycles per
 crossing, slope 22.03). The table gives each run's simulated time and its

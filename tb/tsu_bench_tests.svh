@@ -456,8 +456,8 @@
 
   // CORE RESET AT EVERY OFFSET
 
-  // Three rotations after each release give every engine crossings in both list buffers and once more.
-  localparam int RESTART_CROSSINGS = 24;
+  // The pairing and numbers of the next 50 crossings after each release, as DR-3's case asks.
+  localparam int RESTART_CROSSINGS = 50;
 
   task automatic test_dr3();
     number_stride = 7;
