@@ -1810,6 +1810,14 @@ testbench), ``build/mut_engine3`` and ``build/mut_top3`` after (commit
      - 66.2 / 54.3
      - 46.5 / 50.3
 
+The table's "after" column sent 24 crossings after each release in
+``dr3_core_reset``. DR-3's case asks for the next 50, so commit d210049
+sends 50 again. On that commit (working-tree runs ``build/mut_engine4`` and
+``build/mut_top4``) ``dr3_core_reset`` takes 5.9 and 4.2 s, the twelve runs
+take 46 s in each check, and the mutant figures are 28 of 30 and 20 of 20
+at the engine, 27 of 30 and 15 of 20 at the top, with 99.8% of lines and
+99.6% of branches.
+
 The new ``TOT_THRESHOLD`` case sends 16 crossings 200 cycles apart in
 ``ahb``. Simulated time fell by 27%, from 446 to 325 us, but the twelve
 runs still take 47 and 50 seconds, over the 40-second guide, so this is a
@@ -1869,8 +1877,8 @@ Misses and open points
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
-- The twelve runs take 47 seconds together in the sign-off's ``bench``
-  check of ``build/mut_engine3`` and 50 seconds in ``build/mut_top3``, over
+- The twelve runs take 46 seconds together in the sign-off's ``bench``
+  checks of ``build/mut_engine4`` and ``build/mut_top4``, over
   the 40-second guide, although their simulated time fell from 446 to
   325 us (see Bench time). ``resets`` (82 us) and ``review`` (63 us) are
   still the longest runs.
