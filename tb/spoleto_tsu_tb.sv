@@ -143,6 +143,7 @@ module spoleto_tsu_tb;
 
   tsu_crossing sent [$];
   bit sent_drop_ok [$];
+  tsu_crossing sent_alternative [$];              // words also accepted, or null
   int sent_slot [$];
   int sent_engine [$];
   int sent_state [$];
@@ -158,6 +159,7 @@ module spoleto_tsu_tb;
   tsu_crossing schedule [$];
   int schedule_slot [$];
   bit schedule_drop_ok [$];
+  tsu_crossing schedule_alternative [$];
   lane_entry_t lane_queue [4][$];
   int next_slot = 0;
   int reset_start = 0;
@@ -172,6 +174,7 @@ module spoleto_tsu_tb;
   tsu_crossing link_crossing;
   int link_slot = 0;
   bit link_drop_ok = 0;
+  tsu_crossing link_alternative;
   lane_entry_t link_entry = '0;
 
   function automatic bit core_in_reset();
@@ -194,6 +197,7 @@ module spoleto_tsu_tb;
         link_crossing = schedule.pop_front();
         link_slot = schedule_slot.pop_front();
         link_drop_ok = schedule_drop_ok.pop_front();
+        link_alternative = schedule_alternative.pop_front();
         crossing_valid <= 1'b1;
         crossing_number <= link_crossing.number;
         for (int layer = 0; layer < 4; layer++)
@@ -205,7 +209,7 @@ module spoleto_tsu_tb;
             link_entry.index = announced;
             lane_queue[layer].push_back(link_entry);
           end
-        expect_crossing(link_crossing, link_slot, link_drop_ok);
+        expect_crossing(link_crossing, link_slot, link_drop_ok, link_alternative);
         announced++;
       end
       for (int layer = 0; layer < 4; layer++) begin
@@ -230,16 +234,27 @@ module spoleto_tsu_tb;
     end
   end
 
-  // The link announces a crossing in its slot, and the lanes send its words from then on.
-  task automatic send(tsu_crossing crossing, int gap = 22, bit drop_ok = 0);
+  // The link announces a crossing in its slot, and the lanes send its words from then on. With
+  // other_cfg given, the words that configuration gives are accepted as well.
+  task automatic send(tsu_crossing crossing, int gap = 22, bit drop_ok = 0, tsu_config other_cfg = null);
+    tsu_crossing alternative = null;
     if (next_slot < cycle + 1)
       next_slot = cycle + 1;
     crossing.number = 8'(number_next);
     number_next += number_stride;
     crossing.evaluate(active_cfg);
+    if (other_cfg != null) begin
+      alternative = new();
+      for (int layer = 0; layer < 4; layer++)
+        for (int index = 0; index < crossing.word_count(layer); index++)
+          alternative.add_word(layer, crossing.lane_words[layer][index]);
+      alternative.number = crossing.number;
+      alternative.evaluate(other_cfg);
+    end
     schedule.push_back(crossing);
     schedule_slot.push_back(next_slot);
     schedule_drop_ok.push_back(drop_ok);
+    schedule_alternative.push_back(alternative);
     next_slot += gap;
   endtask
 
@@ -256,6 +271,7 @@ module spoleto_tsu_tb;
     schedule.delete();
     schedule_slot.delete();
     schedule_drop_ok.delete();
+    schedule_alternative.delete();
     for (int layer = 0; layer < 4; layer++)
       lane_queue[layer].delete();
   endtask
@@ -307,9 +323,10 @@ module spoleto_tsu_tb;
   bit previous_stall = 0;
   logic [79:0] previous_data = '0;
 
-  task automatic expect_crossing(tsu_crossing crossing, int slot, bit drop_ok);
+  task automatic expect_crossing(tsu_crossing crossing, int slot, bit drop_ok, tsu_crossing alternative);
     sent.push_back(crossing);
     sent_drop_ok.push_back(drop_ok);
+    sent_alternative.push_back(alternative);
     sent_slot.push_back(slot);
     sent_engine.push_back(since_reset % 8);
     sent_state.push_back(WAITING);
@@ -451,6 +468,20 @@ module spoleto_tsu_tb;
     return count;
   endfunction
 
+  // A crossing with a second set of words changes to it at the first word that only that set gives,
+  // provided the words before agree.
+  function automatic bit takes_alternative(int index, int position, logic [79:0] word);
+    tsu_crossing other = sent_alternative[index];
+    if (other == null || position >= other.words.size() || word !== other.words[position])
+      return 0;
+    for (int earlier = 0; earlier < position; earlier++)
+      if (other.words[earlier] !== sent[index].words[earlier])
+        return 0;
+    sent[index] = other;
+    sent_alternative[index] = null;
+    return 1;
+  endfunction
+
   task automatic check_word(logic [79:0] word);
     tsu_crossing crossing;
     int index;
@@ -495,6 +526,8 @@ module spoleto_tsu_tb;
     if (record_engines)
       word_engine.push_back(sent_engine[index]);
     position = sent_word[index];
+    if (position < crossing.words.size() && word !== crossing.words[position] && takes_alternative(index, position, word))
+      crossing = sent[index];
     if (position >= crossing.words.size()) begin
       fail($sformatf("crossing %0d (number %0d): extra word %0d %s", index, crossing.number, position, describe(word)));
     end else if (word !== crossing.words[position]) begin
@@ -777,24 +810,63 @@ module spoleto_tsu_tb;
       addresses.push_back(12'(address));
   endfunction
 
+  // Runs the queued transfers back to back and reports any that did not end OKAY.
+  task automatic ahb_run_checked(string what);
+    ahb_run();
+    foreach (ahb_write[index])
+      if (ahb_error[index] || ahb_abandoned[index])
+        fail($sformatf("%s: %s of 0x%03h got ERROR", what, ahb_write[index] ? "write" : "read", ahb_address[index]));
+  endtask
+
   task automatic check_config(string what);
     logic [11:0] addresses [$];
     config_addresses(addresses);
+    ahb_clear();
     foreach (addresses[index])
-      expect_register(addresses[index], active_cfg.read(addresses[index]), what);
+      ahb_add(0, addresses[index]);
+    ahb_run_checked(what);
+    foreach (addresses[index])
+      if (ahb_rdata[index] !== active_cfg.read(addresses[index]))
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addresses[index], ahb_rdata[index],
+                       active_cfg.read(addresses[index])));
   endtask
 
-  // Writes the registers that differ from the values in use, takes the values for the model and reads
-  // every register back. The reads come before the traffic on purpose, so that an engine that takes a
-  // read for a write spoils the seeds that follow.
+  tsu_config read_back [$];                       // configurations read back in this run
+
+  function automatic bit was_read_back(tsu_config cfg);
+    logic [11:0] addresses [$];
+    config_addresses(addresses);
+    foreach (read_back[k]) begin
+      bit same = 1;
+      foreach (addresses[index])
+        if (read_back[k].read(addresses[index]) != cfg.read(addresses[index]))
+          same = 0;
+      if (same)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Writes the registers that differ from the values in use and takes the values for the model. The
+  // first load of each configuration in a run reads every register back, before the traffic on purpose,
+  // so that an engine that takes a read for a write spoils the seeds that follow. Later loads of the same
+  // values skip the read-back, which would repeat the same reads.
   task automatic load_config(tsu_config cfg);
     logic [11:0] addresses [$];
     config_addresses(addresses);
+    ahb_clear();
     foreach (addresses[index])
       if (cfg.read(addresses[index]) != active_cfg.read(addresses[index]))
-        write_register(addresses[index], cfg.read(addresses[index]));
+        ahb_add(1, addresses[index], cfg.read(addresses[index]));
+    if (ahb_write.size() > 0)
+      ahb_run_checked("loading");
     active_cfg.copy_from(cfg);
-    check_config("read-back after loading");
+    if (ahb_write.size() > 0 && !was_read_back(cfg)) begin
+      tsu_config copy = new();
+      copy.copy_from(cfg);
+      read_back.push_back(copy);
+      check_config("read-back after loading");
+    end
   endtask
 
   // STATUS COUNTERS
@@ -812,22 +884,19 @@ module spoleto_tsu_tb;
   endtask
 
   task automatic read_counters(output logic [31:0] values [$]);
-    logic [31:0] data;
     values.delete();
+    ahb_clear();
     for (int engine = 0; engine < 8; engine++)
-      for (int offset = 0; offset < 16; offset += 4) begin
-        read_register(12'('h200 + 32 * engine + offset), data);
-        values.push_back(data);
-      end
+      for (int offset = 0; offset < 16; offset += 4)
+        ahb_add(0, 12'('h200 + 32 * engine + offset));
     for (int address = 'h300; address <= 'h33C; address += 4)
-      if (address < 'h324 || address >= 'h330) begin
-        read_register(12'(address), data);
-        values.push_back(data);
-      end
-    for (int engine = 0; engine < 8; engine++) begin
-      read_register(12'(ADDR_ENGINE_WINDOW_LOSS + 32 * engine), data);
-      values.push_back(data);
-    end
+      if (address < 'h324 || address >= 'h330)
+        ahb_add(0, 12'(address));
+    for (int engine = 0; engine < 8; engine++)
+      ahb_add(0, 12'(ADDR_ENGINE_WINDOW_LOSS + 32 * engine));
+    ahb_run_checked("counters");
+    foreach (ahb_rdata[index])
+      values.push_back(ahb_rdata[index]);
   endtask
 
   // Compares the counters with what the seed port showed; drops only bound the lane counters.
