@@ -309,6 +309,17 @@ the fix.
      - 0
      - 
      - `r21_release`_
+   * - r22
+     - f2def09
+     - both
+     - sign-off from a clean checkout (SIGNOFF PASS at both levels; search-bound fails)
+     - +34.5 engine, +153.0 top
+     - 0
+     - +10.2 engine, +6.3 top
+     - 167 tracks (top)
+     - 0
+     - 
+     - `r22_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -331,3 +342,4 @@ the fix.
 .. _r19_release: r19_release.rst
 .. _r20_engine_growth: r20_engine_growth.rst
 .. _r21_release: r21_release.rst
+.. _r22_release: r22_release.rst
