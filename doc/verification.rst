@@ -1070,7 +1070,9 @@ against the bar of 26 and left five survivors. The lost reset of
 behaviour under inputs that the interface specification allows (see the
 table below). Cases were added to ``review`` for the other three, and the
 engine's mutant check on them (run folder ``build/mut_engine``, commit
-4c1f7e2) caught 26 of 30, with 20 of 20 in control logic:
+4c1f7e2) caught 26 of 30, with 20 of 20 in control logic. The release run
+r22 (f2def09, which carries these cases) read the same, 26 of 30 and 20 of
+20, and the top's draw in r22 read 26 of 30 and 15 of 20. The cases:
 
 - Bit 1 of entry 19 of the layer-3 jump index in buffer 0 inverted at its
   register output (``position``, ``tsu_list_ram.sv``): caught. The inverted
