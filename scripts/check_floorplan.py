@@ -21,8 +21,10 @@ EPS = 1e-3
 ROW_HEIGHT = 0.27
 NOTCH_PIN_INSET = 0.072
 # The link receiver's corner: about 35% of the bounding box's width and 40% of its height
+# The notch may be larger than that share, by up to five points, but no smaller than half a point below it.
 NOTCH_SHARE = (0.35, 0.40)
-NOTCH_SHARE_TOLERANCE = 0.05
+NOTCH_SHARE_SHORT = 0.005
+NOTCH_SHARE_OVER = 0.05
 # Lanes 0 and 1 enter beside the notch's corner, at the mouth of the left channel
 LOW_LANE_REACH = 20.0
 
@@ -78,7 +80,7 @@ def read_def(path):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
-    design = {"components": [], "pins": [], "blockages": [], "layer_blockages": []}
+    design = {"components": [], "pins": [], "blockages": [], "layer_blockages": [], "rows": []}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         raise Unreadable(f"{path}: no UNITS")
@@ -91,6 +93,9 @@ def read_def(path):
         (lx, ly), (ux, uy) = points
         points = [(lx, ly), (ux, ly), (ux, uy), (lx, uy)]
     design["die"] = points
+
+    for name, x, y, count, step in re.findall(r"^ROW (\S+) \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale, int(y) / scale + ROW_HEIGHT))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -262,8 +267,14 @@ def check_top(design, settings, sizes, report):
     report.check(notch_x <= die[2] / 2 and notch_y >= die[3] / 2, f"notch at the top-left, {notch_x:.2f} x {die[3] - notch_y:.2f} um")
     shares = ((notch_x - die[0]) / (die[2] - die[0]), (die[3] - notch_y) / (die[3] - die[1]))
     for share, wanted, side in zip(shares, NOTCH_SHARE, ("width", "height")):
-        report.check(abs(share - wanted) <= NOTCH_SHARE_TOLERANCE + EPS,
+        report.check(wanted - NOTCH_SHARE_SHORT - EPS <= share <= wanted + NOTCH_SHARE_OVER + EPS,
                      f"notch takes {100 * share:.1f}% of the box's {side}, about {100 * wanted:.0f}% wanted")
+    # The west strip and the north margin that widen the notch hold no rows.
+    if not design["rows"]:
+        raise Unreadable("no ROW statements")
+    row_top = max(row[3] for row in design["rows"])
+    row_west = min(row[0] for row in design["rows"])
+    print(f"INFO rows start {row_west - die[0]:.3f} um from the west edge and end {die[3] - row_top:.3f} um below the north edge")
     report.check(any(inside((notch[0], notch[1] + 0.5, notch[2] - 0.5, notch[3]), b["box"]) for b in design["blockages"] if not b["soft"]),
                  "notch is a placement blockage")
     for layer in ROUTING_LAYERS:
@@ -293,7 +304,7 @@ def check_top(design, settings, sizes, report):
         regions = [
             ("south strip under the lower row", rows[0] - die[1], "bottom_strip"),
             ("gap between the middle and upper rows", rows[2] - rows[1] - height, "upper_row_gap"),
-            ("top strip over the upper row", die[3] - rows[2] - height, "top_strip"),
+            ("top strip over the upper row", row_top - rows[2] - height, "top_strip"),
         ]
         for where, size, name in regions:
             wanted = float(settings[name])
@@ -322,7 +333,7 @@ def check_top(design, settings, sizes, report):
         low_lanes = (notch_x - reach, notch_x)
         mouth_seed = (columns[1] + width, columns[2])
         spine = (rows[0] + height, rows[1])
-        strip = (rows[2] + height, die[3])
+        strip = (rows[2] + height, row_top)
 
         # A pin lies on the die side of its edge (inward is +1 where the die lies at greater x or y)
         # with its near end exactly the inset away from the edge.

@@ -14,15 +14,18 @@ dict with grid {}
 # Engines that share a merge node sit in one column: (0,4), (2,6) and (1,5) in the lower band, with
 # the lower row mirrored to face the south strip and the middle row mirrored to face the spine;
 # (3,7) in the upper row, facing the north strip.
+set left_x $column_x
+set middle_x [expr {$column_x + $column_pitch}]
+set right_x [expr {$column_x + 2 * $column_pitch}]
 set slots [dict create \
-  0 [list 0 $lower_y $lower_orientation] \
-  4 [list 0 $middle_y $middle_orientation] \
-  2 [list $column_pitch $lower_y $lower_orientation] \
-  6 [list $column_pitch $middle_y $middle_orientation] \
-  1 [list [expr {2 * $column_pitch}] $lower_y $lower_orientation] \
-  5 [list [expr {2 * $column_pitch}] $middle_y $middle_orientation] \
-  3 [list $column_pitch $upper_y $upper_orientation] \
-  7 [list [expr {2 * $column_pitch}] $upper_y $upper_orientation]]
+  0 [list $left_x $lower_y $lower_orientation] \
+  4 [list $left_x $middle_y $middle_orientation] \
+  2 [list $middle_x $lower_y $lower_orientation] \
+  6 [list $middle_x $middle_y $middle_orientation] \
+  1 [list $right_x $lower_y $lower_orientation] \
+  5 [list $right_x $middle_y $middle_orientation] \
+  3 [list $middle_x $upper_y $upper_orientation] \
+  7 [list $right_x $upper_y $upper_orientation]]
 
 set placed {}
 foreach inst [$block getInsts] {
@@ -46,7 +49,7 @@ if {[llength $placed] != 8} {
 # The gap between the middle and upper rows holds no cells, so its rows are taken out. The left
 # channel keeps its rows where it passes the gap.
 cut_rows -halo_width_x $engine_halo -halo_width_y $engine_halo
-set channel_end [dbu [expr {$column_pitch - $engine_halo}]]
+set channel_end [dbu [expr {$middle_x - $engine_halo}]]
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]

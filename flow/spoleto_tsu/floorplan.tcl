@@ -12,9 +12,12 @@ link_design spoleto_tsu
 # A strip along the south edge takes the pins of the lower row, which faces it.
 set grid [engine_grid]
 dict with grid {}
-puts [format "die %.3f x %.3f um, notch %.3f x %.3f um, channels %.3f (vertical) %.3f (spine), strips %.3f (south) %.3f (north)" \
-  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] [expr {$column_pitch - $engine_width}] \
-  [expr {$middle_y - $lower_y - $engine_height}] $lower_y [expr {$die_height - $upper_y - $engine_height}]]
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% of the width, %.1f%% of the height)" \
+  $die_width $die_height $notch_x [expr {$die_height - $notch_y}] \
+  [expr {100 * $notch_x / $die_width}] [expr {100 * ($die_height - $notch_y) / $die_height}]]
+puts [format "channels %.3f (vertical) %.3f (spine), strips %.3f (south) %.3f (north), margins %.3f (west) %.3f (north)" \
+  [expr {$column_pitch - $engine_width}] [expr {$middle_y - $lower_y - $engine_height}] $lower_y \
+  [expr {$cell_top - $upper_y - $engine_height}] $column_x [expr {$die_height - $cell_top}]]
 
 # OUTLINE
 set outline [list 0 0 $die_width 0 $die_width $die_height $notch_x $die_height $notch_x $notch_y 0 $notch_y]
@@ -42,6 +45,33 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $row_site $start [$box yMin] $orient HORIZONTAL $sites $site_step
   puts [format "row %s cut back to start at %.3f um" $name [microns $start]]
 }
+
+# MARGINS
+# The west strip and the north margin take no cells. Rows above the top strip are removed, and
+# rows of the lower band start at the west strip's east edge.
+set removed 0
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu $cell_top]} {
+    odb::dbRow_destroy $row
+    incr removed
+    continue
+  }
+  if {[$box xMin] >= [dbu $column_x]} {
+    continue
+  }
+  set row_site [$row getSite]
+  set site_step [$row_site getWidth]
+  set start [expr {int(ceil(double([dbu $column_x]) / $site_step)) * $site_step}]
+  set sites [expr {([$box xMax] - $start) / $site_step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $start [$box yMin] $orient HORIZONTAL $sites $site_step
+  incr cut
+}
+puts "$removed rows removed from the north margin, $cut rows cut back to the west strip's edge"
 
 # LINK RECEIVER
 # The notch lies outside the die, and is blocked for placement and on every routing layer as well,

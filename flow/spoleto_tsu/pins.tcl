@@ -82,21 +82,22 @@ proc place_pin_row {names layer_name low high edge side {step 2} {inset 0} {avoi
 set pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
 set strap_offset [expr {fmod($engine_width / 2 - ($m7_strap_width + $m7_strap_spacing) / 2, $engine_m7_pitch)}]
 set straps {}
-for {set centre $strap_offset} {$centre < $engine_width} {set centre [expr {$centre + $engine_m7_pitch}]} {
+for {set centre [expr {$column_x + $strap_offset}]} {$centre < $notch_x} {set centre [expr {$centre + $engine_m7_pitch}]} {
   set left [expr {$centre - $m7_strap_width / 2}]
   lappend straps [list [expr {$left - $lane_pin_strap_margin}] [expr {$left + $pair_width + $lane_pin_strap_margin}]]
 }
 set lanes_low [ports_matching {lane0_* lane1_*}]
 place_pin_row $lanes_low M7 [expr {$notch_x - $low_lane_pins}] $notch_x $notch_y down 2 $notch_pin_inset $straps
 set lanes_high [ports_matching {lane2_* lane3_*}]
-place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $die_height $notch_x right 2 $notch_pin_inset
+place_pin_row $lanes_high M4 [expr {$upper_y + $engine_height}] $cell_top $notch_x right 2 $notch_pin_inset
 
 # SEEDS
 set seeds [ports_matching {seed_*}]
-place_pin_row $seeds M5 [expr {$column_pitch + $engine_width}] [expr {2 * $column_pitch}] 0 up
+place_pin_row $seeds M5 [expr {$column_x + $column_pitch + $engine_width}] [expr {$column_x + 2 * $column_pitch}] 0 up
 
 # LEFT EDGE
-# AHB, the crossing number, clocks and resets take M4 at the mouth of the spine, scan takes M6 there.
+# AHB, the crossing number, clocks and resets take M4 at the height of the spine, scan takes M6
+# there. Their wires cross the west strip to the spine.
 set left [ports_matching {clk fabric_clk rst_n fabric_rst_n crossing_* h*}]
 set spine_low [expr {$lower_y + $engine_height}]
 place_pin_row $left M4 $spine_low $middle_y 0 right

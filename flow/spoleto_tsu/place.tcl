@@ -26,8 +26,9 @@ set grid [engine_grid]
 set block [ord::get_db_block]
 dict with grid {}
 set spine_low [expr {$lower_y + $engine_height}]
+set middle_x [expr {$column_x + $column_pitch}]
 set port_box [list [expr {$notch_x - $low_lane_pins}] [expr {$spine_low + $engine_halo}] \
-  [expr {$column_pitch - $engine_halo}] [expr {$middle_y - $engine_halo}]]
+  [expr {$middle_x - $engine_halo}] [expr {$middle_y - $engine_halo}]]
 set region [odb::dbRegion_create $block lane_low_ports]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $port_box {dbu $value}]
@@ -45,13 +46,13 @@ if {[llength [$group getInsts]] != 64} {
 # is left out of it, because the detailed placer does not fit a fenced group under one. The
 # blockages act on global placement alone: the detailed placer takes them as hard, taps included.
 set channel_blockages {}
-set trunk_x [expr {$column_pitch + $engine_width}]
+set trunk_x [expr {$middle_x + $engine_width}]
 foreach {box density} [list \
-  [list 0 $spine_low [lindex $port_box 0] $middle_y] $channel_density \
+  [list $column_x $spine_low [lindex $port_box 0] $middle_y] $channel_density \
   [list [lindex $port_box 2] $spine_low $die_width $middle_y] $channel_density \
-  [list $engine_width $lower_y $column_pitch $spine_low] $channel_density \
-  [list $engine_width $middle_y $column_pitch $notch_y] $channel_density \
-  [list $trunk_x $lower_y [expr {2 * $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
+  [list $notch_x $lower_y $middle_x $spine_low] $channel_density \
+  [list $notch_x $middle_y $middle_x $notch_y] $channel_density \
+  [list $trunk_x $lower_y [expr {$middle_x + $column_pitch}] [expr {$upper_y + $engine_height}]] $trunk_density] {
   lassign $box x1 y1 x2 y2
   set blockage [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
   $blockage setMaxDensity [expr {100 * $density}]

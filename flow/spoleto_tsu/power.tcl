@@ -13,6 +13,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 set grid [engine_grid]
+set column_x [dict get $grid column_x]
 set column_pitch [dict get $grid column_pitch]
 set engine_width [dict get $grid engine_width]
 set block [ord::get_db_block]
@@ -26,8 +27,8 @@ set block [ord::get_db_block]
 set left_edges {}
 set right_edges {}
 foreach column {1 2} {
-  set left [expr {($column - 1) * $column_pitch + $engine_width + $engine_halo}]
-  set right [expr {$column * $column_pitch - $engine_halo}]
+  set left [expr {$column_x + ($column - 1) * $column_pitch + $engine_width + $engine_halo}]
+  set right [expr {$column_x + $column * $column_pitch - $engine_halo}]
   lappend left_edges [expr {fmod($left, $m7_strap_pitch)}]
   lappend right_edges [expr {fmod($right, $m7_strap_pitch)}]
 }
@@ -73,7 +74,7 @@ set engine_offset [expr {fmod($centre - ($m7_strap_width + $m7_strap_spacing) / 
 foreach column {0 1 2} {
   set names {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $engine_master && [lindex [$inst getOrigin] 0] == [dbu [expr {$column * $column_pitch}]]} {
+    if {[[$inst getMaster] getName] eq $engine_master && [lindex [$inst getOrigin] 0] == [dbu [expr {$column_x + $column * $column_pitch}]]} {
       lappend names [$inst getName]
     }
   }

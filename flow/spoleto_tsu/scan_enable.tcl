@@ -43,9 +43,9 @@ proc build_scan_enable_tree {report_path} {
   set core_top [expr {$upper_y + $engine_height}]
   set spine_y [expr {($lower_y + $engine_height + $middle_y) / 2}]
   set south_y [expr {$lower_y / 2}]
-  set north_y [expr {($core_top + $die_height) / 2}]
-  set left_x [expr {($engine_width + $column_pitch) / 2}]
-  set trunk_x [expr {($column_pitch + $engine_width + 2 * $column_pitch) / 2}]
+  set north_y [expr {($core_top + $cell_top) / 2}]
+  set left_x [expr {$column_x + ($engine_width + $column_pitch) / 2}]
+  set trunk_x [expr {$column_x + ($column_pitch + $engine_width + 2 * $column_pitch) / 2}]
   set middle_x [expr {($left_x + $trunk_x) / 2}]
 
   # LOADS
@@ -69,9 +69,9 @@ proc build_scan_enable_tree {report_path} {
       set region north
     } elseif {$y >= $lower_y + $engine_height - $margin && $y <= $middle_y + $margin} {
       set region spine
-    } elseif {$x >= $engine_width && $x <= $column_pitch} {
+    } elseif {$x >= $column_x + $engine_width && $x <= $column_x + $column_pitch} {
       set region left
-    } elseif {$x >= $column_pitch + $engine_width && $x <= 2 * $column_pitch} {
+    } elseif {$x >= $column_x + $column_pitch + $engine_width && $x <= $column_x + 2 * $column_pitch} {
       set region trunk
     } else {
       error "scan_en load [$inst getName]/[[$iterm getMTerm] getName] at ($x, $y) lies in no channel or strip"
@@ -83,12 +83,12 @@ proc build_scan_enable_tree {report_path} {
   # name, parent line, start, end, region, and the half-open stretch of the line's axis that it serves
   set open 1e9
   set lines [list \
-    [list spine root 0 $spine_y $die_width $spine_y spine -$open $open] \
+    [list spine root $column_x $spine_y $die_width $spine_y spine -$open $open] \
     [list left_low spine $left_x $spine_y $left_x $lower_y left -$open $spine_y] \
     [list left_high spine $left_x $spine_y $left_x $core_top left $spine_y $open] \
     [list trunk_low spine $trunk_x $spine_y $trunk_x $lower_y trunk -$open $spine_y] \
     [list trunk_high spine $trunk_x $spine_y $trunk_x $core_top trunk $spine_y $open] \
-    [list south_west left_low $left_x $south_y 0 $south_y south -$open $left_x] \
+    [list south_west left_low $left_x $south_y $column_x $south_y south -$open $left_x] \
     [list south_left left_low $left_x $south_y $middle_x $south_y south $left_x $middle_x] \
     [list south_right trunk_low $trunk_x $south_y $middle_x $south_y south $middle_x $trunk_x] \
     [list south_east trunk_low $trunk_x $south_y $die_width $south_y south $trunk_x $open] \
@@ -98,8 +98,9 @@ proc build_scan_enable_tree {report_path} {
   # ROOT
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
   set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-  set root_net [scan_enable_buffer scan_enable_root $scan_enable_root_cell 1.0 $port_y $port_net]
-  set taps [dict create root [list [list 1.0 $port_y $root_net]]]
+  set root_x [expr {$column_x + 1.0}]
+  set root_net [scan_enable_buffer scan_enable_root $scan_enable_root_cell $root_x $port_y $port_net]
+  set taps [dict create root [list [list $root_x $port_y $root_net]]]
 
   # TAPS AND LEAVES
   set tap_count 0

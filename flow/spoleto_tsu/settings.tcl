@@ -5,6 +5,8 @@ set spine_channel 12.0               ;# upper bound, snapped down to whole rows
 set upper_row_gap 4.0
 set top_strip 26.0
 set bottom_strip 21.6                ;# along the die's south edge, faced by the lower row
+set notch_width_share 0.35           ;# the link receiver's corner of the bounding box
+set notch_height_share 0.40
 set min_routing_layer M2
 set max_routing_layer M7
 set engine_pin_grid 0.432            ;# sites of 0.054 and M5 tracks of 0.048

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN spoleto_tsu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 163600 ) ( 142000 163600 ) ( 142000 268600 ) ( 420000 268600 ) ( 420000 0 ) ;
+ROW ROW_0 asap7sc7p5t 0 21600 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 142000 268330 N DO 100 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
     - u_engine_0 tsu_engine + FIXED ( 0 21600 ) N ;
     - u_engine_2 tsu_engine + FIXED ( 142000 21600 ) FS ;
