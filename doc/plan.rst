@@ -2027,18 +2027,30 @@ channels. The notch gives up 11.988 um of its width for this. With DR-14's
 engine (176.418 by 89.37 um, columns 188.352 um apart) the box is 553.122 by
 331.56 um and the notch 176.418 by 119.34 um, so the notch takes 31.9% of
 the box's width and 36.0% of its height, against about 35% and 40% in the
-requirements. That shortfall is open (DR-36).
+requirements. The engine grid alone leaves the notch short, so two margins
+that hold no cells make up the difference (DR-36).
 
-We tried a strip along the west edge of the lower band, below the notch, so
-that the notch spans the strip and the left column and the left channel
-stays where it is (commit 6bfec73, whose settings hold the last of the
-variants below). With the engine width W, the column pitch P and the strip
-width s, the notch takes (s + W) / (s + 2P + W) of the width. A share of 35% needs s = (0.35 (2P + W) - W) / 0.65 = 26.23 um, and
-the pin grid of 0.432 um gives 26.352 um and 35.0%. The notch's height is
-the gap, the upper row and the top strip, 93.42 um + T against 305.64 um + T
-for the box, so 40% needs a top strip T of 48.06 um. We placed and globally
-routed three variants with the strip, and routed none of them further,
-because each ended with more overflow than the die without it:
+- A west strip under the notch, along the lower band's west edge. With the
+  engine width W, the column pitch P and the strip width s, the notch takes
+  (s + W) / (s + 2P + W) of the width, so 35% needs
+  s = (0.35 (2P + W) - W) / 0.65 = 26.42 um, which the engine pin grid of
+  0.432 um rounds up to 26.784 um.
+- A north margin above the top strip, to the right of the notch. The notch's
+  height is the gap, the upper row, the top strip and the margin m, 119.34 um
+  + m against 331.56 um + m for the box, so 40% needs m = 22.14 um, 82 rows.
+
+The box is then 579.906 by 353.7 um and the notch 203.202 by 141.48 um,
+35.0% of the width and 40.0% of the height, and the die is 176,364 um². The
+geometry script derives both margins from the two shares in the settings,
+and removes the rows in them, so that the placer keeps every cell where it
+stood without them. The pins on the left edge stay at the height of the
+spine, and their wires cross the west strip.
+
+The margins hold no cells because each trial that placed cells in a west
+strip overflowed (commit 6bfec73 holds the last of them). We placed and
+globally routed three such variants, with the 26.352 um strip (34.99%) and
+the AHB slave, the reset synchronizers and the crossing-number port stage
+held in the strip, and routed none of them further:
 
 .. list-table:: West strip trials, global routing of the top
    :header-rows: 1
@@ -2073,11 +2085,21 @@ because each ended with more overflow than the die without it:
      - 1,559
      - the spine at the left channel's foot (123%)
    * - no strip, the lane 0 and 1 port buffers held in the spine (layout
-       of de3e02f, as built)
+       of de3e02f)
      - 31.9%, 36.0%
      - +141.5
      - 57
      - the spine at the lane 0 and 1 port stage (104%)
+   * - the same, layout of run r22 (final global route)
+     - 31.9%, 36.0%
+     - +93.6
+     - 167
+     - 
+   * - empty west strip and north margin (run r23, final global route)
+     - 35.0%, 40.0%
+     - +170.1
+     - 35
+     - 
 
 - The taller top strip drew 872 registers of the lanes 0 and 1 half and
   most of the odd merge node up out of the lower band, so that their wires
@@ -2086,14 +2108,11 @@ because each ended with more overflow than the die without it:
   the count reads from the distributor entered the spine at the strip's
   east edge, where nothing else leaves the strip.
 - With only the register bridge crossing there, the overflow moved back to
-  the foot of the left channel, where it stayed 27 times that of the die
-  without the strip and with the same port buffers. The slack after
-  placement varied by 55 ps between the variants with no clear cause, so it
-  did not decide.
-
-The strip is therefore not built. Closing DR-36 needs the block owner's
-agreement to the present shares or a floorplan that does not load the
-spine.
+  the foot of the left channel.
+- With the margins empty, the distributor is placed as without them, and the
+  spine gains the strip's tracks at its west end. The slack after placement
+  varies by tens of picoseconds between layouts with no clear cause, so it
+  does not decide.
 
 The notch's lower edge lies on the left column's middle engine. Lanes 0
 and 1 keep to it, beside the corner, as M7 pins on tracks clear of the
@@ -2108,9 +2127,9 @@ pass, with a worst slew of 287 ps, setup +156.1 ps at SS and hold +9.6 ps at
 FF, and global routing ends with 57 tracks of overflow instead of 483.
 Lanes 2 and 3 stay on the inner edge beside the top strip.
 
-The table gives the regions as built with DR-14's engine in run r21. The
-units named are where most of their registers were placed in the layout of
-88424e3, whose engine was 0.27 um narrower.
+The table gives the regions as built in run r23. The units named are where
+most of their registers were placed in the layout of 88424e3, whose engine
+was 0.27 um narrower.
 
 .. list-table:: Top regions (origin at the bottom-left corner, um)
    :header-rows: 1
@@ -2119,52 +2138,60 @@ units named are where most of their registers were placed in the layout of
      - x
      - y
      - holds
+   * - west strip
+     - 0 to 26.784
+     - 0 to 212.22
+     - no rows, the wires of the left-edge pins
    * - south strip
-     - 0 to 553.122
+     - 26.784 to 579.906
      - 0 to 21.6
      - the merge nodes of the lower band with the root beside the trunk's
        mouth, the lanes 0 and 1 half, the crossing-number queue and part of
        the broadcast repeaters
    * - lower row, mirrored, pins south
-     - 0 to 553.122, three engines
+     - 26.784 to 579.906, three engines
      - 21.6 to 110.97
      - engines 0, 2 and 1
    * - spine
-     - 0 to 553.122
+     - 26.784 to 579.906
      - 110.97 to 122.85
      - the AHB slave, the configuration master and the resets in its west
        half, most of the broadcast repeaters, the odd merge node, and the
        lane 0 and 1 port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
-     - 0 to 553.122, three engines
+     - 26.784 to 579.906, three engines
      - 122.85 to 212.22
      - engines 4, 6 and 5
    * - gap
-     - 188.352 to 553.122
+     - 215.136 to 579.906
      - 212.22 to 216.27
      - no rows
    * - upper row, R0, pins north
-     - 188.352 to 553.122, two engines
+     - 215.136 to 579.906, two engines
      - 216.27 to 305.64
      - engines 3 and 7
    * - top strip
-     - 176.418 to 553.122
+     - 203.202 to 579.906
      - 305.64 to 331.56
      - the lanes 2 and 3 half with its input pipeline and the upper pair's
        merge node
+   * - north margin
+     - 203.202 to 579.906
+     - 331.56 to 353.7
+     - no rows
    * - left vertical channel
-     - 176.418 to 188.352
+     - 203.202 to 215.136
      - 21.6 to 305.64
      - part of the lanes 0 and 1 half and of its input pipeline, and the
        wires between the two halves and between the distributor and the
        upper row
    * - trunk
-     - 364.77 to 376.704
+     - 391.554 to 403.488
      - 21.6 to 305.64
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 176.418
-     - 212.22 to 331.56
+     - 0 to 203.202
+     - 212.22 to 353.7
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
@@ -2176,7 +2203,7 @@ units named are where most of their registers were placed in the layout of
   and right columns (lower and middle rows) and in the upper row.
 - Seeds leave the bottom edge at the mouth of the trunk, below the root.
 - AHB, the crossing number and the clocks enter on the left edge at the
-  mouth of the spine.
+  height of the spine, and cross the west strip to it.
 - The middle and upper rows stand back to back and have no pins on the
   facing edges. The 4 um gap keeps their halos apart.
 - The top routes up to M7 and crosses engines only vertically on M7. Every
@@ -2185,7 +2212,7 @@ units named are where most of their registers were placed in the layout of
 
 The top strip holds about 1,100 um² of cells (the lanes 2 and 3 half, the
 upper pair's node and its repeaters) in 7,070 um², about 16% (run r06; the
-strip is 9,742 um² with DR-14's engine, and the die 162,339 um²). The spine is
+strip is 9,742 um² with DR-14's engine, and the die 176,364 um²). The spine is
 the routing risk. Horizontal wires of the top can run only in the spine, the
 strip and the gap, because engines are crossed only vertically. Across the
 spine's busiest cut, between the left and middle columns, we count about 360
