@@ -152,14 +152,17 @@ with the lanes.
 Placement
 ---------
 
-- The block's outline is a 553.122 by 331.56 um box less the notch, 162,339
+- The block's outline is a 579.906 by 353.7 um box less the notch, 176,364
   um² in all. The link receiver occupies the notch, the top-left corner of
-  the box, 176.418 by 119.34 um (31.9% of the box's width and 36.0% of its
-  height). Its inner corner stands at (176.418, 212.22) um from the block's
+  the box, 203.202 by 141.48 um (35.0% of the box's width and 40.0% of its
+  height). Its inner corner stands at (203.202, 212.22) um from the block's
   bottom-left corner.
+- A 26.784 um strip along the left edge below the notch and a 22.14 um
+  margin along the top edge right of it hold no cells. They carry the
+  block's own wires and its supply mesh, and must not be used by the chip.
 - Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
   its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
-  beside the top strip, in the top 25.92 um of the block. Each lane pin stands
+  beside the top strip, between 305.64 and 331.56 um from the bottom edge. Each lane pin stands
   0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
@@ -167,7 +170,7 @@ Placement
   right engine columns.
 - AHB, the crossing number, the clocks and the resets enter on the left
   edge on M4, and scan on M6, between 110.97 and 122.85 um from the bottom
-  edge.
+  edge. Their wires cross the empty strip to the spine.
 - The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
   the chip's bumps, and the block's static drop limit of 2% is counted from
   there.
@@ -196,7 +199,7 @@ SPEF hold the eight engines as instances of ``tsu_engine``.
    * - file
      - contents
    * - ``spoleto_tsu.lef``
-     - abstract of the L-shaped block in its 553.122 by 331.56 um bounding
+     - abstract of the L-shaped block in its 579.906 by 353.7 um bounding
        box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
        stubs on the west and east edges), and an obstruction on every layer
        from the wells to M9
