@@ -320,6 +320,17 @@ the fix.
      - 0
      - 
      - `r22_release`_
+   * - r23
+     - 6ebf9b6
+     - top
+     - final database in a working tree, no sign-off (notch 35.0% / 40.0%)
+     - +91.0
+     - 0
+     - +10.5 (FF)
+     - 35 tracks
+     - 0 (router)
+     - 176,364
+     - `r23_notch_margins`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -343,3 +354,4 @@ the fix.
 .. _r20_engine_growth: r20_engine_growth.rst
 .. _r21_release: r21_release.rst
 .. _r22_release: r22_release.rst
+.. _r23_notch_margins: r23_notch_margins.rst
