@@ -267,8 +267,8 @@ def check_top(design, settings, sizes, report):
     report.check(notch_x <= die[2] / 2 and notch_y >= die[3] / 2, f"notch at the top-left, {notch_x:.2f} x {die[3] - notch_y:.2f} um")
     shares = ((notch_x - die[0]) / (die[2] - die[0]), (die[3] - notch_y) / (die[3] - die[1]))
     for share, wanted, side in zip(shares, NOTCH_SHARE, ("width", "height")):
-        report.check(wanted - NOTCH_SHARE_SHORT - EPS <= share <= wanted + NOTCH_SHARE_OVER + EPS,
-                     f"notch takes {100 * share:.1f}% of the box's {side}, about {100 * wanted:.0f}% wanted")
+        report.check(wanted - NOTCH_SHARE_SHORT - 1e-6 <= share <= wanted + NOTCH_SHARE_OVER + 1e-6,
+                     f"notch takes {100 * share:.2f}% of the box's {side}, about {100 * wanted:.0f}% wanted")
     # The west strip and the north margin that widen the notch hold no rows.
     if not design["rows"]:
         raise Unreadable("no ROW statements")
@@ -326,6 +326,10 @@ def check_top(design, settings, sizes, report):
         height = max(box[3] - box[1] for box in boxes.values())
         # The notch ends at the left column's east edge, so that the left channel runs on along it to
         # the top strip and no net between the channel and the strip has to cross the engines.
+        # The west strip under the notch holds no rows.
+        lower_west = min((row[0] for row in design["rows"] if row[1] < notch_y - EPS), default=columns[0])
+        report.check(lower_west >= columns[0] - EPS,
+                     f"rows below the notch's lower edge start at {lower_west:.3f} um, at or east of the left column at {columns[0]:.3f} um")
         report.check(abs(notch_x - (columns[0] + width)) < EPS,
                      f"notch's inner edge at {notch_x:.3f} um, on the left column's east edge at {columns[0] + width:.3f} um")
         reach = float(settings["low_lane_pins"])

@@ -1,0 +1,81 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN spoleto_tsu ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 0 163600 ) ( 162000 163600 ) ( 162000 268600 ) ( 440000 268600 ) ( 440000 0 ) ;
+ROW ROW_0 asap7sc7p5t 0 21600 N DO 100 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 162000 268330 N DO 100 BY 1 STEP 54 0 ;
+COMPONENTS 8 ;
+    - u_engine_0 tsu_engine + FIXED ( 20000 21600 ) N ;
+    - u_engine_2 tsu_engine + FIXED ( 162000 21600 ) FS ;
+    - u_engine_1 tsu_engine + FIXED ( 304000 21600 ) FS ;
+    - u_engine_4 tsu_engine + FIXED ( 20000 98600 ) FS ;
+    - u_engine_6 tsu_engine + FIXED ( 162000 98600 ) FS ;
+    - u_engine_5 tsu_engine + FIXED ( 304000 98600 ) FS ;
+    - u_engine_3 tsu_engine + FIXED ( 162000 167600 ) N ;
+    - u_engine_7 tsu_engine + FIXED ( 310000 167600 ) N ;
+END COMPONENTS
+PINS 10 ;
+    - lane0_valid + NET lane0_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -250 ) ( 12 250 )
+        + PLACED ( 156500 163350 ) N ;
+    - lane1_valid + NET lane1_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -250 ) ( 12 250 )
+        + PLACED ( 157000 163278 ) N ;
+    - lane2_valid + NET lane2_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -250 -12 ) ( 250 12 )
+        + PLACED ( 162350 251000 ) N ;
+    - lane3_valid + NET lane3_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -250 -12 ) ( 250 12 )
+        + PLACED ( 162322 250000 ) N ;
+    - seed_valid + NET seed_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -250 ) ( 12 250 )
+        + PLACED ( 120000 250 ) N ;
+    - seed_ready + NET seed_ready + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -250 ) ( 12 250 )
+        + PLACED ( 298000 250 ) N ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -250 -12 ) ( 250 12 )
+        + PLACED ( 20250 92000 ) N ;
+    - hsel + NET hsel + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -250 -12 ) ( 250 12 )
+        + PLACED ( 20250 92096 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER M9 ( -850 -850 ) ( 850 850 )
+        + FIXED ( 220000 100000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER M9 ( -850 -850 ) ( 850 850 )
+        + FIXED ( 220000 110000 ) N ;
+END PINS
+BLOCKAGES 9 ;
+    - PLACEMENT
+      RECT ( 0 163600 ) ( 142000 268600 ) ;
+    - LAYER M1
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M2
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M3
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M4
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M5
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M6
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M8
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+    - LAYER M9
+      RECT ( 0 163800 ) ( 141800 268600 ) ;
+END BLOCKAGES
+END DESIGN
