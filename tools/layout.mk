@@ -140,8 +140,10 @@ test-floorplan:
 	expect 1 "FAIL channel 18.000 um east of u_engine_3" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL notch's inner edge at 142.000 um, on the left column's east edge at 130.000 um" $$bad $$settings spoleto_tsu; \
 	expect 1 "FAIL lane pins set in 0.1 um from the notch" $$bad $$settings spoleto_tsu; \
-	expect 1 "FAIL notch takes 14.3% of the box's width" tests/cases/floorplan_top_small_notch.def $$settings spoleto_tsu; \
-	expect 1 "FAIL notch takes 33.8% of the box's width" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL notch takes 14.29% of the box's width" tests/cases/floorplan_top_small_notch.def $$settings spoleto_tsu; \
+	expect 1 "FAIL notch takes 33.81% of the box's width" $$bad $$settings spoleto_tsu; \
+	expect 1 "FAIL notch takes 34.45% of the box's width" tests/cases/floorplan_top_near_notch.def $$settings spoleto_tsu; \
+	expect 1 "FAIL rows below the notch's lower edge start at 0.000 um" tests/cases/floorplan_top_west_rows.def $$settings spoleto_tsu; \
 	expect 2 "no ROW statements" tests/cases/floorplan_top_no_rows.def $$settings spoleto_tsu; \
 	expect 1 "FAIL lanes 0 and 1 within 80.0 um of the notch's corner" $$bad tests/cases/floorplan_top_far_lanes.tcl spoleto_tsu; \
 	expect 1 "FAIL 2 pins /lane\[01\]_/ .*such as lane0_valid" $$bad $$settings spoleto_tsu; \
