@@ -14,8 +14,9 @@ table. Rows DR-27 to DR-34 come from the review of the order-free
 clusterer's specification (its first revision). Rows DR-35 to DR-40 come
 from the review of the left channel run on past the notch, worked in the
 same way, rows DR-41 to DR-49 from the review of the clusterer's second
-revision, and rows DR-50 to DR-54 from the review of the search-time
-argument of DR-29.
+revision, rows DR-50 to DR-54 from the review of the search-time
+argument of DR-29, and rows DR-55 to DR-60 from the review of the margins
+that widen the notch for DR-36.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -586,20 +587,21 @@ at the edge of the requirements, and low when only a margin is wrong.
        height, against about 40% (156.924 of 494.748 and 109.62 of 302.4 um
        before the engine grew for DR-14).
      - high
-     - None in the design at this revision. Keeping the notch at the column
-       pitch brings back the crossings of both engine rows that failed slew
-       in runs r15 and r16. A strip of 26.352 um along the lower band's west
-       edge gives 35.0% of the width, with the AHB slave, the reset
-       synchronizers and the crossing-number port stage placed in it, and a
-       top strip of 48.06 um gives 40.0% of the height. Three such layouts
-       were placed and globally routed in run r20 and each overflowed more
-       than the layout without the strip (1,559 to 7,048 tracks against
-       483, and 57 once the lane port buffers were held in the spine), so
-       none was routed. The notch's size needs the block owner's agreement,
-       or a floorplan that keeps the strip's traffic out of the spine.
-     - The floorplan check, which measures both shares within five points
-       and refuses a notch of 14.3% of the width.
-     - open (run r21 reads 31.9% and 36.0%)
+     - Two margins without rows make up the shares: a 26.784 um strip along
+       the lower band's west edge, under the notch, and a 22.14 um margin
+       above the top strip, both derived from the shares in the geometry
+       script. The notch is 203.202 by 141.48 um of a 579.906 by 353.7 um
+       box, 35.0% and 40.0%. Keeping the notch at the column pitch brings
+       back the crossings of both engine rows that failed slew in runs r15
+       and r16, and a west strip that held cells overflowed global routing
+       in all three trials of run r20 (1,559 to 7,048 tracks). With the
+       margins empty the final global route ends with 35 tracks of
+       overflow (run r23). The die grows from 162,339 to 176,364 um².
+     - The floorplan check, which wants each share no more than half a
+       point under the requirement and refuses the 34.45%, 33.81% and
+       14.29% notches of its bad inputs, and the top's layout through
+       sign-off.
+     - fixed in the design (run r23, sign-off in run r24)
    * - DR-37
      - The rail stacks beside the lane pins on the notch's inner edge are
        removed up to 1.7 um east of the pins, and the extra M7 pair that fed
@@ -780,6 +782,68 @@ at the edge of the requirements, and low when only a margin is wrong.
      - None at this revision. It belongs to the fix of DR-29.
      - Not yet in ``make search-bound``.
      - open
+   * - DR-55
+     - The west strip is 5.184 um modulo the 10.8 um strap pitch, and the
+       rail pair offsets are taken from the die's west edge, so the pairs
+       moved against the channels (offsets 10.126 and 1.988 um against
+       9.694 and 2.852). A channel row end lies up to 6.87 um from the
+       nearest strap of its net (10.1 mV on M1 for a 21 uA buffer, 8.2 mV
+       before), and the top strip's first pair stands 1.2 um east of the
+       notch's inner edge, so 140 rail vias beside the lane 2 and 3 pins
+       are removed (5 before).
+     - low
+     - None at this revision. Taking the offsets from the left column's west
+       edge restores the pairs of run r22. The worst drop of the die moved
+       to a clock buffer in the trunk and fell to 0.47% on VDD and 0.64% on
+       VSS, within 1.3%.
+     - The static drop at sign-off (runs r23 and r24).
+     - open
+   * - DR-56
+     - The integration notes gave the old outline, notch and lane band, and
+       the lane 0 and 1 pins (x 188.16 to 200.416 um) fell outside the notch
+       that they described.
+     - medium
+     - The notes give the 579.906 by 353.7 um box, the 203.202 by 141.48 um
+       notch with its corner at (203.202, 212.22) um, the lane 2 and 3 band
+       and the empty margins. The top's views are written again by the
+       release run.
+     - The hand-off stage of run r24, whose abstract is 579.906 by 353.7 um.
+     - fixed in the documents
+   * - DR-57
+     - The bump pattern is anchored to the die, so the engines moved
+       26.784 um against it and the left column's centre line is 20.49 um
+       from the nearest VDD bump column (18.39 um at most before). The
+       notes ask for a moved pattern to be analysed again.
+     - low
+     - Analysed: the drop is 0.47% on VDD and 0.64% on VSS, the worst at a
+       clock buffer in the trunk, not at the engines.
+     - The static drop at sign-off (runs r23 and r24).
+     - fixed, analysed
+   * - DR-58
+     - The floorplan check passed a DEF whose lower-band rows ran on into
+       the west strip.
+     - low
+     - The check refuses a row under the notch that starts west of the left
+       column.
+     - ``make test-floorplan``, case floorplan_top_west_rows.
+     - fixed in the check
+   * - DR-59
+     - The shares were compared with a tolerance meant for microns, so a
+       34.41% notch passed, and the printout at one decimal could not tell
+       34.41% from 34.38%.
+     - low
+     - The shares are compared as fractions and printed to two decimals.
+     - ``make test-floorplan``, case floorplan_top_near_notch (34.45%).
+     - fixed in the check
+   * - DR-60
+     - The plan put the scan-enable root at the pin and asked ``scan_en``
+       to settle 1.1 ns, where the root stands 27.8 um from the pin and the
+       latest SE pin switches 1.26 ns after it.
+     - low
+     - The plan gives the root's place, the 1,263.6 ps of run r23 and a
+       1.3 ns settling time within the 10 ns shift period.
+     - The shift simulation through all 17 chains (run r24).
+     - fixed in the specification
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the
@@ -850,3 +914,20 @@ It did not reach these:
   176-crossing window also rests
 - the widths of ``pe``, ``lo`` and ``hi`` when ``pe`` lies outside 0 to
   16383
+
+The review of the margins that widen the notch worked these cases through
+the changed plan and the layout of run r23, and they held:
+
+- The notch takes 203.202 of 579.906 um (35.04%) and 141.48 of 353.7 um
+  (40.0%). The strip of 26.42 um rounds up to 62 pin grid steps, and the
+  margin of 22.14 um is 82 rows.
+- Lanes 0 and 1 enter on the notch's lower edge and lanes 2 and 3 on its
+  inner edge, seeds on the full-width bottom edge, and AHB, the crossing
+  number, the clocks and the resets on the left edge, the short edge that
+  meets the notch.
+- The 26.784 um of M4 across the west strip adds about 1.4 ps to the
+  crossing-number and AHB inputs, against budgets of 450 ps and 2.0 ns. The
+  lane pins did not move against their port stages.
+
+It did not reach DRC in the empty margins, which hold no fill (run r24
+reads it), and it notes that the margins add 14,024 um² to the die, 8.6%.

@@ -2311,7 +2311,8 @@ eight engines. Every flop of the top's synthesized netlist at this revision
 is one of the 11,505 ``DFFHQN`` cells, and each becomes a scan flop. The placement stage builds a buffer tree for it once the flops
 are placed and legalized, and the later repairs leave that tree alone.
 
-- A root buffer stands at the pin, at the mouth of the spine.
+- A root buffer stands at the mouth of the spine, 1 um east of the west
+  strip, which the wire from the pin crosses.
 - Taps stand in chains along the centre lines of the spine, the two vertical
   channels and the two strips, at most 36 um apart. The spine feeds both
   channels where they meet it. The left channel feeds the south strip west of
@@ -2354,7 +2355,9 @@ built 1 root, 53 taps and 491 leaves
 (545 buffers), with a largest fanout of 34. On its global routes at SS the
 worst slew at an SE pin is 168.4 ps, and the latest SE pin switches 1.08 ns
 after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
-1.01 ns. ``scan_en`` must therefore settle 1.1 ns before the next clock edge
+1.01 ns. With the larger engine the latest SE pin switches 1.26 ns after the
+pin on the global routes (1,261.6 ps in run r22, 1,263.6 ps in run r23, 614
+buffers). ``scan_en`` must therefore settle 1.3 ns before the next clock edge
 after it changes, which a 10 ns shift period allows.
 
 Power grid
@@ -2395,18 +2398,28 @@ VDD strap was 3.5 um away and its share dropped 12.3 mV there.
 The rails of a vertical channel are 9.5 um long between the engines' halos,
 and 0.018 um of M1 has 70 ohm per um. A clock buffer of 21 uA at the far end
 of a rail fed from one edge drops 11.6 mV (run r06). With DR-14's engine
-(rail pair offsets 8.992 and 2.42 um) the trunk's first pair stands just
+(rail pair offsets 8.992 and 2.42 um) the trunk's first pair stood just
 inside its west row end and the left channel's second pair just inside its
-east row end. The other pair of each channel has its two straps 4.6 and
-5.1 um from the far row end, which gives about 7.5 mV on M1 alone for the
-same buffer and half that with the M2 rail. Rail stacks within 0.2 um of a
-block pin are removed, because the router cannot reach the pin past their
-landings, and beside the lane 2 and 3 pins on the notch's inner edge up to
-1.7 um east of the pins. The top strip's first pair now stands 5.6 um east
-of that edge, so no pair loses its stacks there. Run r18, with the smaller
-engine and the first pair 0.6 um from the pins, read the worst drop of the
-die in those rows at the corner, 0.73% on VDD and 0.76% on VSS, within 1.3%.
-The drop of the present die has not been analysed.
+east row end, and the other pair of each channel had its two straps 4.6 and
+5.1 um from the far row end, about 7.5 mV on M1 alone for the same buffer
+and half that with the M2 rail. Rail stacks within 0.2 um of a block pin
+are removed, because the router cannot reach the pin past their landings,
+and beside the lane 2 and 3 pins on the notch's inner edge up to 1.7 um
+east of the pins.
+
+The offsets are taken modulo the strap pitch from the die's west edge, so
+the west strip of 26.784 um (5.184 um modulo 10.8 um) moved the pairs
+against the channels. The offsets are now 10.126 and 1.988 um. A channel row
+end can lie 6.9 um from the nearest strap of its net (VSS at the left
+channel's east end, VDD at the trunk's west end), and the top strip's first
+pair stands 1.2 um east of the notch's inner edge, within the 1.7 um
+clearance, so 140 rail vias are removed beside the lane 2 and 3 pins (5 in
+run r22). The worst drop of the die is now at a clock buffer in the trunk
+(``clkbuf_4_2_0_clk``), 0.47% on VDD and 0.64% on VSS against 1.3%, where
+run r22 read 1.06% and 0.88% at the centre lines of the outer columns' engines
+(sign-off subset of run r23). Taking the offsets relative to the left
+column's west edge would restore the pairs of run r22. That is open
+(DR-55).
 
 Open items
 ----------
