@@ -178,12 +178,12 @@ Placement
   each supply every 43.2 um in both directions over the block, the VSS bumps
   offset by half a pitch from the VDD bumps, each fed on the M9 straps of
   its net that lie under the pad. The sign-off configuration lists the
-  points. With it the top drops 1.10% on VDD and 1.03% on VSS against its
-  1.3% share, and each engine 0.43% and 0.45% against its 0.7% (run r07).
-  The worst VDD points are the centre lines of the engines in the outer
-  columns, 19 to 21 um from the nearest VDD bump, where those of the middle
-  column lie 1 um from one. A sparser pattern, or one shifted against the
-  engines, must be analysed again before it is accepted.
+  points. With it the top drops 0.47% on VDD and 0.64% on VSS against its
+  1.3% share, the worst at a clock buffer in the trunk channel (run r23).
+  The pattern is anchored to the block's bottom-left corner, so the
+  engines' centre lines stand 7 to 20 um from the nearest bump column of
+  each net. A sparser pattern, or one shifted against the engines, must be
+  analysed again before it is accepted.
 
 Hand-off views
 --------------
