@@ -1321,18 +1321,69 @@
     return crossing;
   endfunction
 
-  // A single that closes above the bound of an open cluster in the place just below its own. The long
-  // cluster at row 1500 opens at first behind as many two-column clusters as lower, and the single at
-  // row 1520 of first + 2 takes the next place. The far hit at first + 4 closes the single with phi2
-  // 2 first + 4 while the long cluster is open with bound 2 first + 3, so the single must wait and follow
-  // the long cluster's record. The two hits at first + 3 let the lower clusters leave first.
-  function automatic tsu_crossing next_place_crossing(int first, int lower);
+  // Four singles held in a full store and a fifth closed record that waits in its place until the first
+  // single leaves, then enters behind the other three in the same cycle. The long cluster at row 1500
+  // runs from first to first + 40. The singles at rows 1600 to 1630 of first + 10, + 12, + 14 and + 16
+  // close two columns on, above its bound, and the one at row 1640 of first + 18 closes at first + 20
+  // with the store full. The long cluster's hit at first + 21 lets the single of first + 10 out, and
+  // the waiting record has the largest key of the five.
+  function automatic tsu_crossing full_store_crossing(int first);
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    for (int column = first; column <= first + 40; column++) begin
+      words.push_back(make_hit(column, 1500, 15));
+      if (column >= first + 10 && column <= first + 18 && column % 2 == first % 2)
+        words.push_back(make_hit(column, 1600 + 5 * (column - first - 10), 15));
+    end
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
+  // A single that closes above the bound of an open cluster in a lower place. The long cluster at row
+  // 1500 opens at first behind as many two-column clusters as lower and ahead of as many as above, so
+  // it takes place lower and the single at row 1520 of first + 2 takes place lower + above + 1. The far
+  // hit at first + 4 closes the single with phi2 2 first + 4 while the long cluster is open with bound
+  // 2 first + 3, so the single must wait and follow the long cluster's record. The two hits at first + 3
+  // let the two-column clusters leave first.
+  function automatic tsu_crossing next_place_crossing(int first, int lower, int above = 0);
     tsu_crossing crossing = new();
     logic [31:0] words [$];
     for (int column = first; column <= first + 3; column++) begin
       if (column <= first + 1)
         for (int k = 0; k < lower; k++)
           words.push_back(make_hit(column, 2000 + 10 * k, 15));
+      words.push_back(make_hit(column, 1500, 15));
+      if (column <= first + 1)
+        for (int k = 0; k < above; k++)
+          words.push_back(make_hit(column, 2100 + 10 * k, 15));
+      if (column == first + 2)
+        words.push_back(make_hit(column, 1520, 15));
+    end
+    words.push_back(make_hit(first + 3, 1501, 15));
+    words.push_back(make_hit(first + 4, 1800, 15));
+    for (int layer = 0; layer < 4; layer++)
+      foreach (words[index])
+        crossing.add_word(layer, words[index]);
+    return crossing;
+  endfunction
+
+  // A single in a place below that of an open cluster, closing above the cluster's bound. Two-column
+  // clusters at first and first + 1 take places 0 to closed - 1, one-column clusters at first take the
+  // places up to open - 1, and the long cluster at row 1500 takes place open. The one-column clusters
+  // close at first + 2 and leave, so the single at row 1520 of first + 2 takes place closed. From there
+  // the case runs as next_place_crossing.
+  function automatic tsu_crossing lower_place_crossing(int first, int closed, int open);
+    tsu_crossing crossing = new();
+    logic [31:0] words [$];
+    for (int column = first; column <= first + 3; column++) begin
+      if (column <= first + 1)
+        for (int k = 0; k < closed; k++)
+          words.push_back(make_hit(column, 2000 + 10 * k, 15));
+      if (column == first)
+        for (int k = closed; k < open; k++)
+          words.push_back(make_hit(column, 2100 + 10 * k, 15));
       words.push_back(make_hit(column, 1500, 15));
       if (column == first + 2)
         words.push_back(make_hit(column, 1520, 15));
@@ -1354,14 +1405,26 @@
         fail($sformatf("review: the store shift case gives %0d seeds for %0d records", crossing.seed_count(),
                        crossing.lists[0].size()));
     end
-    for (int lower = 0; lower < 3; lower++)
-      for (int k = 0; k < 8; k++) begin
-        tsu_crossing crossing = next_place_crossing(6000 + 40 * k + 400 * lower, lower);
-        send(crossing);
-        if (crossing.truncated || crossing.seed_count() != lower + 3 || crossing.lists[0].size() != lower + 3)
-          fail($sformatf("review: the single held above place %0d gives %0d seeds for %0d records", lower,
-                         crossing.seed_count(), crossing.lists[0].size()));
-      end
+    for (int k = 0; k < 8; k++) begin
+      tsu_crossing crossing = full_store_crossing(7400 + 50 * k);
+      send(crossing);
+      if (crossing.truncated || crossing.seed_count() != 6 || crossing.lists[0].size() != 6)
+        fail($sformatf("review: the full store case gives %0d seeds for %0d records", crossing.seed_count(),
+                       crossing.lists[0].size()));
+    end
+    for (int closed = 0; closed < 4; closed++)
+      for (int open = 0; open < 4; open++)
+        if (open != closed)
+          for (int k = 0; k < 8; k++) begin
+            int first = 3000 + 40 * k + 320 * (4 * closed + open);
+            int records = closed > open ? closed + 2 : open + 3;
+            tsu_crossing crossing = closed > open ? next_place_crossing(first, open, closed - open - 1)
+                                                  : lower_place_crossing(first, closed, open);
+            send(crossing);
+            if (crossing.truncated || crossing.seed_count() != records || crossing.lists[0].size() != records)
+              fail($sformatf("review: the single in place %0d held by place %0d gives %0d seeds for %0d records",
+                             closed, open, crossing.seed_count(), crossing.lists[0].size()));
+          end
     wait_drained();
   endtask
 
