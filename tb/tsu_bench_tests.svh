@@ -2086,23 +2086,23 @@
 
   // REGISTERS
 
-  // Eight single-pixel tracks above 48 single hits on layer 2 (lane 1), so that the tracks reach the
-  // engine late in the crossing. Every other track has one more hit in its next column with tot 3, on
-  // layer 1 or on layer 2. Under a threshold of 3 these hits widen their records and move the seeds,
-  // under 4 they are ignored.
+  // Eight single-pixel tracks above 48 single hits on every layer, so that the tracks reach the engine
+  // late in the crossing on all four lanes. The single hits lie at a different z on each layer, which
+  // keeps them from pairing. Track t has one more hit in its next column with tot 3 on layer t mod 4.
+  // Under a threshold of 3 these hits widen their records and move the seeds, under 4 they are ignored.
   function automatic tsu_crossing threshold_crossing();
     tsu_track tracks [$];
     tsu_crossing crossing = new();
+    int filler_z [4] = '{300, 2048, 3800, 300};
     for (int t = 0; t < 8; t++) begin
       tsu_track track = traffic.line_track(3000 + 500 * t, random.range(-15, 15), 1);
-      track.edge_tot[t % 2] = 3;
+      track.edge_tot[t % 4] = 3;
       tracks.push_back(track);
     end
     for (int layer = 0; layer < 4; layer++) begin
       logic [31:0] words [$];
-      if (layer == 1)
-        for (int index = 0; index < 48; index++)
-          words.push_back(make_hit(100 + 10 * index, 2048, 15));
+      for (int index = 0; index < 48; index++)
+        words.push_back(make_hit(100 + 10 * index, filler_z[layer], 15));
       foreach (tracks[t])
         void'(traffic.add_track_hits(words, tracks[t], layer));
       foreach (words[index])
