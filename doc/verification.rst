@@ -417,12 +417,14 @@ interface specification of this revision says:
   over columns c + 1 to c + 5 then closes at column c + 7 with ``phi2``
   2c + 6. It is not below the long cluster's bound, also 2c + 6, so it is
   inserted ahead of both without a pop, and the store holds three records.
-  In the next-place case, a long cluster at row 1500 over columns c to
-  c + 3 opens behind none, one or two two-column clusters, so it lands in
-  place 0, 1 or 2, and a single at row 1520 of column c + 2 takes the next
-  place. A far hit at column c + 4 closes the single with ``phi2`` 2c + 4
-  while the long cluster is open with bound 2c + 3, so the single must wait
-  and follow the long cluster's record.
+  In the held-single case, a long cluster at row 1500 over columns c to
+  c + 3 and a single at row 1520 of column c + 2 take every ordered pair of
+  places, set by the short clusters opened around them (see Survivors of
+  the working-tree draw). A far hit at column c + 4 closes the single with
+  ``phi2`` 2c + 4 while the long cluster is open with bound 2c + 3, so the
+  single must wait and follow the long cluster's record. In the full-store
+  case a record that waits in its place enters a full store in the cycle
+  of a pop.
 - DR-29: the late-doublet crossing with layer 4 alone ending on DR-19's long
   cluster through column 912 joins the three drain crossings of DR-17. Every
   one of the eight drain crossings prints the cycles from its last lane word
@@ -1228,7 +1230,9 @@ crossing's first lane words reach the engine. The monitor accepts the
 model's words for the old value or for the new one, and the case fails if
 the model gives the same words for both. A crossing that applies the new
 value to layer 2 alone loses the widened layer-2 records but keeps those of
-layer 1 (or the reverse), which neither set of words has.
+layer 1 (or the reverse), which neither set of words has. This was the
+first form of the case. It now sends the single hits and the hits at the
+threshold edge on every layer (see Survivors of the working-tree draw).
 
 We put the mutant by hand into a copy of the RTL, on lane 1 of engine 5
 alone (a parameter set only on ``u_engine_5``), built it as the sign-off
@@ -1520,8 +1524,9 @@ The survivors of the last draw in the new code, and why:
        when the store is full, writes its head and takes a candidate larger
        than all four entries in the same cycle. That needs five held-back
        records at once in the one lane of the one engine that is mutated,
-       which the clusterer crossings of ``random`` did not reach. It is a
-       listed miss.
+       which the clusterer crossings of ``random`` did not reach. The
+       full-store case of ``review`` now does (see Survivors of the
+       working-tree draw).
    * - the compare of one pair of places in the key order or the write test
        (``phi2_below``, ``tsu_clusterer.sv``, two mutants)
      - Not equivalent, and not tested. Each sits in one unrolled pair of
@@ -1530,9 +1535,11 @@ The survivors of the last draw in the new code, and why:
        their ``phi2`` deciding the write. The same kind of mutant in another
        pair was caught in one draw and survived in the next as the random
        crossings changed, so the clusterer crossings reach such pairs only
-       by chance. They are listed misses. A directed case that puts a
-       held-back record and its long cluster in every pair of places on
-       every engine would answer them.
+       by chance. The held-single case of ``review`` now puts a held-back
+       record and its long cluster in every pair of places on every engine
+       (see Survivors of the working-tree draw), which reaches the write
+       test of every pair. The key order of two places that close together
+       is still reached only by chance, and remains a listed miss.
    * - the test enable of one z-window clock gate held at 0
        (``tsu_clock_gate.sv``)
      - It shows only with ``scan_en`` high, which the testbench holds at 0.
@@ -1545,6 +1552,231 @@ capture of the AHB bridge registers, are argued in the tables above.
 Coverage reaches every line and branch of the clusterer and the store. The
 only code that no run reaches is still the two ``default`` arms of the
 read decoder in ``tsu_engine_config``.
+
+Survivors of the working-tree draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's draw in ``build/mut_top4`` (commit d210049, 27 of 30 and 15 of 20)
+left eight survivors. We read each one in the RTL and in the netlist that
+the draw mutates before writing a case. Six cannot change any port under
+inputs that the interface specification allows, and one shows only in scan
+shift. The compare of two clusterer places got a case, and so did a store
+fault next to one of the six. The numbers are the draw's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - mutant
+     - why the runs miss it
+     - answer
+   * - 4 (all)
+     - ``pending`` bit 3 taken as 0 where ``total`` is formed, layer 2 of
+       engine 3 (``tsu_clusterer.sv``)
+     - ``total`` is the records written plus those still pending, which
+       are the occupied places and the stored records. ``pending`` reaches
+       8 only with all four places occupied and four records in the store,
+       in the middle of a crossing. ``close_count`` and
+       ``close_truncated`` are registered from ``total`` in every cycle,
+       but the buffer control reads them only with ``close_valid``, which
+       is registered from ``close_now`` in the same cycle, and
+       ``close_now`` needs ``pending`` of 2 or less. Neither the 64-record
+       limit, the truncated flag nor a counter can see bit 3.
+     - equivalent, no case
+   * - 11 (all)
+     - bit 17 inverted where ``next_head`` of the root's input-1 skid
+       buffer is read from storage (``tsu_fifo.sv``)
+     - Bit 17 of the 89-bit entry is bit 6 of the ``phi1`` field of the
+       seed word. The mutant changes only ``next_head``, and the merge
+       node reads only the tag bits (88 to 80) of ``next_head`` for its
+       order decision. The word that leaves is read through ``head``,
+       which the mutant does not touch, so every seed carries the right
+       bit whether the output is stalled or not.
+     - equivalent, no case
+   * - 20 (all)
+     - the test enable of one z-window clock gate held at 0
+       (``tsu_clock_gate.sv``)
+     - The test enable matters only with ``scan_en`` high. The interface
+       specification holds ``scan_en`` at 0 in functional operation, and
+       ``scan_out`` then carries nothing. The scan flops are put in during
+       layout, so the RTL has no chain to shift, and only the gate-level
+       shift simulation can show a broken gate.
+     - no functional port behaviour can change, listed as a survivor
+   * - 92 (control)
+     - ``below_head`` taken as 0 in the retire condition of stage 1,
+       engine 7 (``tsu_search_stage.sv``)
+     - The lists are written in key order, and stage 1's history holds
+       only records read before the pointer. When the pointer's record lies
+       below the head window, so does every history record, and
+       ``count_full`` is 0. The term then cannot retire the head.
+     - equivalent on sorted lists, no case
+   * - 95 (control)
+     - ``shifted[2]`` held at 1 in the move of store entry 3, layer 1 of
+       engine 7 (``tsu_cluster_store.sv``)
+     - The move differs only in a cycle that inserts with ``shifted[2]``
+       low. Entry 3 then takes the candidate anyway when ``shifted[3]`` is
+       high, because a take wins over a move. ``shifted[3]`` is low only
+       for a full store without a pop, and the clusterer inserts into a
+       full store only in the cycle of a pop.
+     - equivalent, no case
+   * - 99 (control)
+     - the capture of ``bridge_addr`` taken in every cycle without a
+       synchronized acknowledge (``tsu_ahb_slave.sv``)
+     - In state ``CORE`` the slave holds ``hreadyout`` low, so the address
+       phase register holds and a reload gives the same value. Outside
+       ``CORE`` the address may follow the bus, but the core side takes
+       each request by the fourth ``clk`` edge after ``bridge_req`` rises
+       (4.5 ns), and the address can change only at the second
+       ``fabric_clk`` edge after the rise (8 ns), even when a fabric reset
+       ends the request at the first. This holds on a bus that gives the
+       slave its own ``hreadyout`` as ``hready`` during its data phase, as
+       AHB-Lite does.
+     - equivalent at the specified clocks, no case
+   * - 103 (control)
+     - ``goes_ahead[3]`` held at 1 where ``shifted[3]`` is formed without
+       a pop, layer 4 of engine 4 (``tsu_cluster_store.sv``)
+     - Without a pop ``goes_ahead[3]`` is low only for a full store, and
+       the clusterer then does not insert, so ``take`` and ``move`` are
+       unchanged.
+     - equivalent. The full-store case below tests the same term after a
+       pop
+   * - 105 (control)
+     - place 3 taken as below an open place 0 in the write test, layer 2 of
+       engine 7 (``tsu_clusterer.sv``)
+     - The next-place case put the single only in the place just above the
+       long cluster's, which covers the pairs (1, 0), (2, 1) and (3, 2).
+       The clusterer crossings of ``random`` reach the other pairs only by
+       chance.
+     - the held single in every pair of places, in ``review``
+
+The arguments for 4, 11, 92, 95, 99 and 103 were not given to a formal
+tool. As a check of the reading we put each mutant by hand into a copy of
+the RTL and ran the runs that reach it. Every copy passed: 4 (lane 1 of
+engine 3) in ``review`` and ``random``, 11 (input 1 of the root) in
+``resets``, ``dr4_stall``, ``workload`` and ``review``, 92 (stage 1 of
+every engine) in ``dr1_dense``, ``dr2_sparse``, ``dr5_sequence``,
+``dr8_residual``, ``review`` and ``random``, 95 (layer 1 of engine 7) and
+103 (layer 4 of engine 4) in ``review`` and ``random``, and 99 in ``ahb``
+and ``resets``.
+
+The store-order cases of ``review`` now do the following, each crossing
+sent once to every engine and the same on every layer:
+
+- The held single sits in every ordered pair of places, twelve in all. For
+  a single above the long cluster, two-column clusters opened before the
+  long cluster take the places below it, and one-column clusters opened
+  after it in the same column take the places between. For a single below
+  it, two-column clusters take the places below the single and one-column
+  clusters the places up to the long cluster's. The one-column clusters
+  close at column c + 2 and leave, and the single takes the lowest free
+  place. The long cluster's bound is then 2c + 3 and the single's
+  ``phi2`` 2c + 4, so the single must follow the long cluster's record.
+- In the full-store case a long cluster at row 1500 runs over columns c to
+  c + 40. Singles at rows 1600 to 1630 of columns c + 10 to c + 16 close
+  above its bound and fill the store. A single at row 1640 of column
+  c + 18 closes at c + 20 with the store full and waits in its place.
+  When the long cluster's ``phi2`` passes the first single's, that single
+  leaves and the waiting record enters behind the other three in the same
+  cycle.
+
+We put the mutant of 105 by hand into a copy of the RTL, in the same lane
+of the same engine, and ran ``review``. It failed on the new pair (3, 0)
+with the single's seed ahead of the long cluster's:
+
+.. code-block:: text
+
+   ERROR 46724 ns: crossing 463 (number 111) word 2 of 5:
+       expected 00000002ee5773b8186f (n=111 last=0 empty=0 trunc=0 phi1=14083 z1=3001 z0=-1095 dphi=0 dz=0 res3=0 res4=0)
+       seen     00000002f817c1b8206f (n=111 last=0 empty=0 trunc=0 phi1=14084 z1=3040 z0=-1056 dphi=0 dz=0 res3=0 res4=0)
+
+Copies with the same fault on the pairs (0, 3), (1, 2), (0, 1) and (2, 0)
+also failed ``review``, each on its own pair. The pair (0, 1) also failed on
+the held-places case. A copy with ``goes_ahead[3]`` held at 1 after a pop
+(``shifted[2]``, layer 4 of engine 4) failed on the full-store case, where
+the waiting record's seed came ahead of the fourth single's, and later on a
+place-limit row:
+
+.. code-block:: text
+
+   ERROR 44748 ns: crossing 380 (number 28) word 3 of 6:
+       expected 000000032f1979d5c01c (n=28 last=0 empty=0 trunc=0 phi1=15032 z1=3260 z0=-836 dphi=0 dz=0 res3=0 res4=0)
+       seen     000000033419a1d5e01c (n=28 last=0 empty=0 trunc=0 phi1=15036 z1=3280 z0=-816 dphi=0 dz=0 res3=0 res4=0)
+
+The threshold case of ``ahb`` now sends the 48 single hits on every layer,
+at z 300, 2048, 3800 and 300 so that they do not pair, and gives track t its
+hit at the threshold edge on layer t mod 4. The tracks then reach the engine
+after the write on all four lanes, and a lane that takes the wrong buffer's
+threshold gives a mix that neither set of words has. Copies with
+``lane_buffer`` taken as 0 on lane 0 of engine 5, lane 1 of engine 5,
+lane 2 of engine 2 and lane 3 of engine 6 each failed ``ahb`` on that
+engine's crossing in list buffer 1, for example lane 3:
+
+.. code-block:: text
+
+   ERROR 20118 ns: crossing 30 (number 30) word 3 of 8:
+       expected 08370f9be29bb519401e (n=30 last=0 empty=0 trunc=0 phi1=9000 z1=3546 z0=-118 dphi=-26 dz=-144 res3=0 res4=1)
+       seen     00370f9be29bb519401e (n=30 last=0 empty=0 trunc=0 phi1=9000 z1=3546 z0=-118 dphi=-26 dz=-144 res3=0 res4=0)
+
+The case's own check that the model gives different words under the two
+values failed on a copy of the testbench without the threshold-edge hits.
+The record counts of the new ``review`` cases failed on a copy that added a
+seventh record to the full-store case and left out the far hit of the
+lower-place case. Every copy was built and run as the sign-off builds and
+runs the bench, with the simulator at four threads, and all passed on the
+real RTL. The copies were deleted, and the branch was not changed for them.
+
+With these cases we ran the engine's mutant check, then the top's bench,
+coverage and mutant checks, on the working tree at commit a23f2cc (run
+folders ``build/mut_engine5`` and ``build/mut_top5``). These are runs of
+single checks from a working tree, not a release, and lock was not
+applicable there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bar
+     - ``build/mut_engine4``, ``build/mut_top4``
+     - ``build/mut_engine5``, ``build/mut_top5``
+   * - engine mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - engine mutants, control logic
+     - 14 of 20
+     - 20 of 20
+     - 20 of 20
+   * - top mutants, all modules
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - top mutants, control logic
+     - 14 of 20
+     - 15 of 20
+     - 16 of 20
+   * - top line coverage
+     - 90%
+     - 99.8% (1,230 of 1,232)
+     - 99.8% (1,230 of 1,232)
+   * - top branch coverage
+     - 90%
+     - 99.6% (512 of 514)
+     - 99.6% (512 of 514)
+   * - the twelve runs, wall time
+     - 40 s
+     - 46.0 s, 45.8 s
+     - 48.5 s, 46.3 s
+
+The draws are the same as before. ``review`` caught number 105 at the top,
+and the other seven survivors are those of the table above. The engine's
+two survivors are still the lost reset of ``drop_request`` and the lower
+residual test of stage 3, argued above. ``review`` grew from 63 to 64 us
+of simulated time and ``ahb`` stayed at 24 us. The wall times vary by some
+20% with the load of the shared machine, so most of the 2.5 s that the
+engine's check gained is load.
+``workload`` printed 20.38 cycles per crossing and a slope of 22.03 in both
+checks, as before. The sign-off did not try the top's survivors for
+differences that no output uses, because the design is too large for that.
 
 Scan
 ----
@@ -1869,20 +2101,23 @@ Misses and open points
   crossings of ``random``. Their lane words come back to back, so no run
   sends a held-back record count at the store's limit together with gaps
   between the words, which the rule says must not matter.
-- Three clusterer mutants of the last draw have no test: the store's
-  insertion behind a full store with a pop, and two compares of one pair of
-  places (see Order-free clusterer draws). The control draw passes at its
-  bar, 14 of 20, with no margin.
+- Six survivors of ``build/mut_top4`` are argued equivalent from the RTL
+  (see Survivors of the working-tree draw). The arguments were not given to
+  a formal tool, and the hand copies that passed are evidence, not proof.
+  The argument for ``below_head`` rests on the lists being in key order,
+  and the one for the bridge address on the clock frequencies of the
+  interface specification and on ``hready`` following ``hreadyout`` during
+  the slave's data phase.
 - The clusterer was not checked by the gate-level runs, by equivalence or
   by the simulator named in the tools notes at this revision.
 - ``LANE_WAITED`` is expected to be 0 up to a lateness of 116 cycles, the
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
-- The twelve runs take 46 seconds together in the sign-off's ``bench``
-  checks of ``build/mut_engine4`` and ``build/mut_top4``, over
+- The twelve runs take 48.5 and 46.3 seconds together in the sign-off's
+  ``bench`` checks of ``build/mut_engine5`` and ``build/mut_top5``, over
   the 40-second guide, although their simulated time fell from 446 to
-  325 us (see Bench time). ``resets`` (82 us) and ``review`` (63 us) are
+  340 us (see Bench time). ``resets`` (82 us) and ``review`` (64 us) are
   still the longest runs.
 - Reloads of a configuration that was already read back in the same run
   are no longer read back. A fault that corrupts a register only on a
@@ -1891,21 +2126,18 @@ Misses and open points
   after the crossing's first word reaches the engine and before the
   tracks' layer-2 words do, 48 cycles later. A slower register path can
   move the write past the tracks, and the case then passes without
-  testing a change during loading. The case tests the select of lane 1
-  only. The layer-1 words reach the engine before the write takes effect,
-  and layers 3 and 4 carry no hit near the threshold, so the same fault on
-  lanes 0, 2 or 3 would pass it.
+  testing a change during loading. Since the filler hits went onto every
+  lane the same holds for all four lanes.
 - The monitor's change to the second set of words was seen to refuse the
   mutant's words, but we did not check which set each crossing of the
-  real RTL gave, so the change itself may never have run. The case's own
-  check that the model gives different words under the two values was not
-  seen to fail.
+  real RTL gave, so the change itself may never have run.
 - The store-order cases rest on the clusterer moving one closed record a
   cycle and allocating the lowest free place. A change to either can move
   the records out of the states that the cases were built for, and the
-  cases would then pass without testing them. Only entry 2 of the layer-3
-  store and the compare of places 1 and 2 on layer 2 were run as mutants.
-  The other entries, layers and place pairs that the cases reach were not.
+  cases would then pass without testing them. As mutants we ran entry 2 of
+  the layer-3 store, the shift of entry 2 after a pop on layer 4, and the
+  compare of six pairs of places on layer 2. The other entries, layers and
+  place pairs that the cases reach were not run.
 - A dropped word is given to the oldest waiting crossing that it fits,
   first among those whose engine has closed its previous crossing. Where
   a lost number equals the number of another crossing in flight, as the
