@@ -1721,9 +1721,11 @@ The case's own check that the model gives different words under the two
 values failed on a copy of the testbench without the threshold-edge hits.
 The record counts of the new ``review`` cases failed on a copy that added a
 seventh record to the full-store case and left out the far hit of the
-lower-place case. Every copy was built and run as the sign-off builds and
-runs the bench, with the simulator at four threads, and all passed on the
-real RTL. The copies were deleted, and the branch was not changed for them.
+lower-place case. Every copy was built from ``tb/files.f`` with the
+sign-off's bench options and the simulator at four threads, and run with
+the sign-off's plusargs. The same build of the real RTL passed ``review``
+and ``ahb``, and the sign-off's ``bench`` check passed all twelve runs. The copies were deleted, and the branch was not changed for
+them.
 
 With these cases we ran the engine's mutant check, then the top's bench,
 coverage and mutant checks, on the working tree at commit a23f2cc (run
