@@ -792,10 +792,12 @@ at the edge of the requirements, and low when only a margin is wrong.
        notch's inner edge, so 140 rail vias beside the lane 2 and 3 pins
        are removed (5 before).
      - low
-     - None at this revision. Taking the offsets from the left column's west
-       edge restores the pairs of run r22. The worst drop of the die moved
-       to a clock buffer in the trunk and fell to 0.47% on VDD and 0.64% on
-       VSS, within 1.3%.
+     - None at this revision. The worst drop of the die moved to a clock
+       buffer in the trunk and fell to 0.47% on VDD and 0.64% on VSS, within
+       1.3%. Taking the offsets from the left column's west edge restores
+       the pairs of run r22 (offsets 4.078 and 8.036 um, 5 rail vias
+       removed), and a layout of it in a working tree reads 0.47% and 0.53%
+       at the sign-off's drop check, not yet in a release.
      - The static drop at sign-off (runs r23 and r24).
      - open
    * - DR-56
