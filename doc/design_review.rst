@@ -792,13 +792,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        notch's inner edge, so 140 rail vias beside the lane 2 and 3 pins
        are removed (5 before).
      - low
-     - None at this revision. The worst drop of the die moved to a clock
-       buffer in the trunk and fell to 0.47% on VDD and 0.64% on VSS, within
-       1.3%. Taking the offsets from the left column's west edge restores
-       the pairs of run r22 (offsets 4.078 and 8.036 um, 5 rail vias
-       removed), and a layout of it in a working tree reads 0.47% and 0.53%
-       at the sign-off's drop check, not yet in a release.
-     - The static drop at sign-off (runs r23 and r24).
+     - None at this revision. The drop stays within its share, 1.07% on
+       VDD and 0.96% on VSS at the engines' centre lines (run r24). Taking
+       the offsets from the left column's west edge restores the pairs of
+       run r22 (offsets 4.078 and 8.036 um, 5 rail vias removed) in a
+       working-tree layout, whose drop has not been measured with the
+       engines' current.
+     - The static drop at sign-off (run r24).
      - open
    * - DR-56
      - The integration notes gave the old outline, notch and lane band, and
@@ -817,9 +817,10 @@ at the edge of the requirements, and low when only a margin is wrong.
        from the nearest VDD bump column (18.39 um at most before). The
        notes ask for a moved pattern to be analysed again.
      - low
-     - Analysed: the drop is 0.47% on VDD and 0.64% on VSS, the worst at a
-       clock buffer in the trunk, not at the engines.
-     - The static drop at sign-off (runs r23 and r24).
+     - Analysed: the drop is 1.07% on VDD at engine 0's centre line in the
+       left column and 0.96% on VSS at engine 3, within 1.3% (1.06% and
+       0.88% before).
+     - The static drop at sign-off (run r24).
      - fixed, analysed
    * - DR-58
      - The floorplan check passed a DEF whose lower-band rows ran on into

@@ -2414,12 +2414,11 @@ end can lie 6.9 um from the nearest strap of its net (VSS at the left
 channel's east end, VDD at the trunk's west end), and the top strip's first
 pair stands 1.2 um east of the notch's inner edge, within the 1.7 um
 clearance, so 140 rail vias are removed beside the lane 2 and 3 pins (5 in
-run r22). The worst drop of the die is now at a clock buffer in the trunk
-(``clkbuf_4_2_0_clk``), 0.47% on VDD and 0.64% on VSS against 1.3%, where
-run r22 read 1.06% and 0.88% at the centre lines of the outer columns' engines
-(sign-off subset of run r23). Taking the offsets relative to the left
-column's west edge would restore the pairs of run r22. That is open
-(DR-55).
+run r22). The worst drop of the die stays at the engines' centre lines,
+1.07% on VDD at engine 0 in the left column and 0.96% on VSS at engine 3,
+against 1.3% (run r24, 1.06% and 0.88% in run r22). Taking the offsets
+relative to the left column's west edge would restore the pairs of run r22.
+That is open (DR-55).
 
 Open items
 ----------
