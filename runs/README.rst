@@ -331,6 +331,17 @@ the fix.
      - 0 (router)
      - 176,364
      - `r23_notch_margins`_
+   * - r24
+     - 716e5d8
+     - both
+     - sign-off from a clean checkout (SIGNOFF PASS at both levels; search-bound fails)
+     - +34.5 engine, +97.7 top
+     - 0
+     - +10.2 engine, +11.2 top
+     - 35 tracks (top)
+     - 0
+     - 15,766 engine, 176,364 top
+     - `r24_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -355,3 +366,4 @@ the fix.
 .. _r21_release: r21_release.rst
 .. _r22_release: r22_release.rst
 .. _r23_notch_margins: r23_notch_margins.rst
+.. _r24_release: r24_release.rst
