@@ -1074,7 +1074,10 @@ table below). Cases were added to ``review`` for the other three, and the
 engine's mutant check on them (run folder ``build/mut_engine``, commit
 4c1f7e2) caught 26 of 30, with 20 of 20 in control logic. The release run
 r22 (f2def09, which carries these cases) read the same, 26 of 30 and 20 of
-20, and the top's draw in r22 read 26 of 30 and 15 of 20. The cases:
+20, and the top's draw in r22 read 26 of 30 and 15 of 20. The release run
+r24 (716e5d8, which also carries the store-order and lane-select cases)
+read 28 of 30 and 20 of 20 at the engine and 27 of 30 and 15 of 20 at the
+top, with the same draws as the working-tree runs. The cases:
 
 - Bit 1 of entry 19 of the layer-3 jump index in buffer 0 inverted at its
   register output (``position``, ``tsu_list_ram.sv``): caught. The inverted
