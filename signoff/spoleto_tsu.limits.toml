@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000                     # ceiling: twice the planned 16,000 top-level instances
+cells = 32000                     # twice the planned 16,000 top-level instances; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 1.3                 # the top's share of the 2% static drop
@@ -63,3 +63,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_crossing"
 max = 22.0                        # one crossing every 22 core cycles, sustained
+
+[[goal]]
+figure = "die_area_um2"
+max = 205113                      # the 579.906 by 353.7 um bounding box of the L, notch included

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000                     # ceiling: twice the planned 26,000 instances
+cells = 52000                     # twice the planned 26,000 instances; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 0.7                 # the engine's share of the 2% static drop
@@ -21,3 +21,7 @@ uncertainty_ns = [0.008, 0.034]
 
 [routing]
 top_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 15767                       # the 176.418 by 89.37 um outline that gives 52% utilization
