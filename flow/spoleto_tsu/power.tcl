@@ -27,8 +27,8 @@ set block [ord::get_db_block]
 set left_edges {}
 set right_edges {}
 foreach column {1 2} {
-  set left [expr {$column_x + ($column - 1) * $column_pitch + $engine_width + $engine_halo}]
-  set right [expr {$column_x + $column * $column_pitch - $engine_halo}]
+  set left [expr {($column - 1) * $column_pitch + $engine_width + $engine_halo}]
+  set right [expr {$column * $column_pitch - $engine_halo}]
   lappend left_edges [expr {fmod($left, $m7_strap_pitch)}]
   lappend right_edges [expr {fmod($right, $m7_strap_pitch)}]
 }
@@ -38,6 +38,9 @@ set rail_offsets [list \
   [expr {fmod([tcl::mathfunc::max {*}$left_edges] + $m7_rail_strap_inset + $half_strap, $m7_strap_pitch)}] \
   [expr {fmod([tcl::mathfunc::min {*}$right_edges] + $m7_strap_pitch - $m7_rail_strap_inset - $half_strap \
     - $m7_rail_strap_width - $m7_rail_strap_spacing, $m7_strap_pitch)}]]
+# The edges above are taken from the left column's west edge, so the pairs keep their place in the
+# channels whatever the west strip's width.
+set rail_offsets [lmap offset $rail_offsets {expr {fmod($offset + $column_x, $m7_strap_pitch)}}]
 puts "rail pair offsets: [join [lmap offset $rail_offsets {format %.3f $offset}] { }] um"
 
 # CORE GRID
