@@ -212,6 +212,21 @@ handoff-engine: final-engine
 	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_TT.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
 	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_FF.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
 	@test -s $(HANDOFF)/tsu_engine.lef && test -s $(HANDOFF)/tsu_engine.v || { echo "tsu_engine hand-off: no abstract or netlist"; exit 1; }
+	$(call handoff_files,tsu_engine,)
+
+# $(call handoff_files,LEVEL,EXTRA VIEWS)
+# Each mode's constraints are written resolved from a session of their own. The GDS, the approved
+# cell list and its generator join the views, so the folder is the whole hand-off.
+define handoff_files
+	$(call layout_run,$(1),handoff_sdc_func,flow/handoff_sdc.tcl,$(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final_SS.spef $(2) $(LAYOUT_SDC),$(LAYOUT_BUILD)/$(1)/handoff/$(1).func.sdc,HANDOFF_LEVEL=$(1) HANDOFF_MODE=func)
+	$(call layout_run,$(1),handoff_sdc_shift,flow/handoff_sdc.tcl,$(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final_SS.spef $(2) $(LAYOUT_SDC),$(LAYOUT_BUILD)/$(1)/handoff/$(1).shift.sdc,HANDOFF_LEVEL=$(1) HANDOFF_MODE=shift)
+	@ln -f $(LAYOUT_BUILD)/$(1)/final.gds $(LAYOUT_BUILD)/$(1)/handoff/$(1).gds
+	@cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/approved_cells.py $(LAYOUT_BUILD)/$(1)/handoff/
+	@cd $(LAYOUT_BUILD)/$(1)/handoff && for view in $(1).gds $(1).lef $(1).v $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib \
+	    $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1).func.sdc $(1).shift.sdc approved.txt dont_use.txt approved_cells.py; do \
+	  test -s $$view || { echo "$(1) hand-off: no $$view"; exit 1; }; \
+	done; echo "$(1) hand-off: $$(ls | wc -l) files in $(LAYOUT_BUILD)/$(1)/handoff"
+endef
 
 # TOP
 route-top: place-top handoff-engine
@@ -238,3 +253,4 @@ handoff-top: final-top
 	$(call layout_run,spoleto_tsu,handoff_FF,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_FF.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_FF.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_FF.lib,VIEW_CORNER=FF)
 	@test -s $(TOP_HANDOFF)/spoleto_tsu.lef && test -s $(TOP_HANDOFF)/spoleto_tsu.v || { echo "spoleto_tsu hand-off: no abstract or netlist"; exit 1; }
 	@grep -h -E '^(timing model|spoleto_tsu)' $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_SS.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_TT.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_FF.log
+	$(call handoff_files,spoleto_tsu,$(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib)
