@@ -1383,7 +1383,11 @@ met every crossing without a drain. With look-ahead the list address
 becomes a read pointer that advances while the buffer has room, so no
 compare of read data reaches the address mux. The recurrence moves to the
 buffer head, where two records are compared with two windows and the
-buffer pops zero, one or two entries. It has not been timed.
+buffer pops zero, one or two entries. It has not been timed. The count
+is within the size check, which allows 1.5 times the engine's setting of
+52,000 synthesized cells, so about 60,000 would pass it. The outline of
+15,767 um² is the tighter limit, and no placement of such an engine was
+tried.
 
 Lane lateness and overflow
 --------------------------
@@ -2452,8 +2456,11 @@ open at this revision:
   lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32
   records of look-ahead in each stage, has no derived bound and costs
-  about 18,000 to 19,000 cells by trial synthesis of its parts, so no fix
-  is specified. The four crossings of that section are in ``make
+  about 18,000 to 19,000 cells by trial synthesis of its parts. The cell
+  count alone does not rule it out: the size check allows 1.5 times the
+  engine's setting of 52,000, and an engine of about 60,000 synthesized
+  cells passes it. The structure is untimed, has no bound and would have
+  to fit the engine's outline of 15,767 um², so no fix is specified. The four crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
   174 holds. A single search of 180 cycles brings it to 134 (DR-17).
