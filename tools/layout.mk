@@ -221,11 +221,14 @@ define handoff_files
 	$(call layout_run,$(1),handoff_sdc_func,flow/handoff_sdc.tcl,$(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final_SS.spef $(2) $(LAYOUT_SDC),$(LAYOUT_BUILD)/$(1)/handoff/$(1).func.sdc,HANDOFF_LEVEL=$(1) HANDOFF_MODE=func)
 	$(call layout_run,$(1),handoff_sdc_shift,flow/handoff_sdc.tcl,$(LAYOUT_COMMON) $(LAYOUT_BUILD)/$(1)/final.def $(LAYOUT_BUILD)/$(1)/final_SS.spef $(2) $(LAYOUT_SDC),$(LAYOUT_BUILD)/$(1)/handoff/$(1).shift.sdc,HANDOFF_LEVEL=$(1) HANDOFF_MODE=shift)
 	@ln -f $(LAYOUT_BUILD)/$(1)/final.gds $(LAYOUT_BUILD)/$(1)/handoff/$(1).gds
-	@cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt scripts/approved_cells.py $(LAYOUT_BUILD)/$(1)/handoff/
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/handoff/cells
+	@cp $(addprefix $(CELLS)/,approved.txt dont_use.txt slvt.txt physical.txt summary.txt) \
+	  scripts/approved_cells.py scripts/check_cells.py $(LAYOUT_BUILD)/$(1)/handoff/cells/
 	@cd $(LAYOUT_BUILD)/$(1)/handoff && for view in $(1).gds $(1).lef $(1).v $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib \
-	    $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1).func.sdc $(1).shift.sdc approved.txt dont_use.txt approved_cells.py; do \
+	    $(1)_SS.spef $(1)_TT.spef $(1)_FF.spef $(1).func.sdc $(1).shift.sdc \
+	    cells/approved.txt cells/dont_use.txt cells/slvt.txt cells/physical.txt cells/approved_cells.py cells/check_cells.py; do \
 	  test -s $$view || { echo "$(1) hand-off: no $$view"; exit 1; }; \
-	done; echo "$(1) hand-off: $$(ls | wc -l) files in $(LAYOUT_BUILD)/$(1)/handoff"
+	done; echo "$(1) hand-off: $$(find . -type f | wc -l) files in $(LAYOUT_BUILD)/$(1)/handoff"
 endef
 
 # TOP
