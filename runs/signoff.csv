@@ -1,19 +1,19 @@
 name,figure,value
 spoleto_tsu,bench_completion_slope,22.03
 spoleto_tsu,bench_cycles_per_crossing,20.38
-spoleto_tsu,cell_area_um2,7750.09
+spoleto_tsu,cell_area_um2,7769.54
 spoleto_tsu,core_area_um2,183393
 spoleto_tsu,die_area_um2,205113
 spoleto_tsu,excepted_endpoints,376
 spoleto_tsu,exceptions,7
-spoleto_tsu,hold_slack_ns,0.011216
+spoleto_tsu,hold_slack_ns,0.011252
 spoleto_tsu,max_delays_ns,11.134
 spoleto_tsu,period_ns,1.134
 spoleto_tsu,power_mw,305.304
-spoleto_tsu,setup_slack_ns,0.097746
+spoleto_tsu,setup_slack_ns,0.156997
 spoleto_tsu,synth_cells,37692
 spoleto_tsu,timed_endpoints,49076
-spoleto_tsu,wire_length_um,751917
+spoleto_tsu,wire_length_um,755358
 tsu_engine,bench_completion_slope,22.03
 tsu_engine,bench_cycles_per_crossing,20.38
 tsu_engine,cell_area_um2,7171.52
