@@ -86,6 +86,84 @@ pattern is anchored to the die's corner, so the west strip moved the
 engines 26.784 um against it. The channels' rail pairs also moved against
 the channels (DR-55, open, low).
 
+Setup slack between r22 and r24
+-------------------------------
+
+We timed the top's final database of r22 and of r24 at SS in func mode, each
+with its own SPEF, the engine's hand-off views and the flow's libraries and
+constraints, in the router's timer. We then replayed the top's route stage in
+memory on each run's clock-tree database, stopping after global routing, after
+the setup repair and after the hold repair. Our slacks sit a few ps from the
+sign-off's, which extracts the final DEF itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r22
+     - r24
+   * - top setup at SS, ours / sign-off
+     - +147.0 / +153.0 ps
+     - +91.0 / +97.7 ps
+   * - worst path
+     - ``seed_ready`` to ``u_merge_root.out_valid``
+     - ``u_lane_pipe_low.stages[3][62]`` to ``u_dist_low.g_lane[1].u_lane.pending[15]``
+   * - ``u_merge_root.out_valid`` / ``pending[15]``
+     - +147.0 / +261.8 ps
+     - +143.7 / +91.0 ps
+   * - r24 worst pair, before the route stage's repairs
+     - +251.8 ps
+     - +316.5 ps
+   * - the pair after setup repair, after hold repair, final
+     - +400.8, +400.8, +407.9 ps
+     - +157.1, +96.9, +91.0 ps
+   * - counter logic on the pair (final)
+     - 21 cells, all SL, 541.6 ps
+     - 20 cells (14 L, 4 R, 2 SL), 727.4 ps
+   * - hold buffers on the pair
+     - none
+     - 2, 78.0 ps
+   * - net from the stage-3 register's inverter to the counter
+     - 1.9 um
+     - 38.7 um
+   * - clock reconvergence credit on the pair
+     - 54.8 ps
+     - 20.4 ps
+   * - cells resized by the route stage's setup repair
+     - 1575
+     - 3055
+   * - ``u_dist_low`` registers, box and centroid
+     - 153.7 by 279.4 um at (153.5, 44.4)
+     - 154.7 by 281.9 um at (178.4, 45.7)
+
+The loss is not placement spread. The distributor half kept its size and moved
+25 um east with the engines, and the r24 worst pair still had 316.5 ps before
+the route stage's repairs, more than in r22. The router's setup repair before
+detailed routing does not stop at the failing paths. Once an endpoint fails,
+it resizes cells across the whole top for slack and area. In r24 it had four
+failing endpoints to clear, three of them on the engines' ``hit_data`` inputs
+(worst -47.4 ps, against two at -8.2 ps in r22), and it put the carry chain of
+lane 1's ``pending`` counter on L and R cells, where the r22 repair had put it
+on SL. With the 19 R and L cells of the pair set to SL in place, r24's worst
+pair gains 183 ps.
+
+The rest comes from where the counter and the scan chain ended up. The
+counter's logic now sits just above the notch corner, 36 um north of the
+stage-3 register that feeds it, so the pair takes a 38.7 um net and clock
+branches that part after the fourth buffer. The scan chains are stitched by
+location, and that register's scan successor is now
+``u_group_left.load_ready[3]``. The hold repair of that scan link put two
+buffers on the register's output ahead of the branch to the counter, which
+therefore takes them too.
+
+r22's ten worst endpoints all run from ``seed_ready`` into the merge root.
+Only ``out_valid`` lost slack in r24 (3.3 ps), and the other nine gained 4 to
+29 ps. Six endpoints lead r24's list, each 47 to 199 ps worse than in r22, and
+the path to ``u_numbers.missing[15]`` shows the same move from SL to L and R
+cells as the lane 1 counter. Why the engine inputs missed by 47.4 ps before
+the repair was not traced, and a route stage whose setup repair changes only
+the cells of failing paths was not tried.
+
 Mutants
 -------
 
