@@ -238,3 +238,72 @@ handoff-top: final-top
 	$(call layout_run,spoleto_tsu,handoff_FF,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_FF.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_FF.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_FF.lib,VIEW_CORNER=FF)
 	@test -s $(TOP_HANDOFF)/spoleto_tsu.lef && test -s $(TOP_HANDOFF)/spoleto_tsu.v || { echo "spoleto_tsu hand-off: no abstract or netlist"; exit 1; }
 	@grep -h -E '^(timing model|spoleto_tsu)' $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_SS.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_TT.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_FF.log
+
+# HAND-OFF QA
+# The timing models are timed against the routed blocks, one corner per session, and the abstracts are
+# held to the final DEF and GDS. It runs on the stages built, so a view left from an older layout fails here.
+QA_DIR := $(LAYOUT_BUILD)/spoleto_tsu/qa
+QA_SESSIONS := routed_SS routed_FF model_SS model_FF flat_SS flat_FF
+
+.PHONY: handoff-qa test-handoff-qa
+handoff-qa: handoff-engine handoff-top
+	@mkdir -p $(QA_DIR); rm -f $(QA_DIR)/*.txt; status=0; start=$$(date +%s); \
+	for run in $(QA_SESSIONS); do \
+	  QA_SESSION=$${run%_*} QA_CORNER=$${run#*_} QA_DIR=$(QA_DIR) $(LAYOUT_TOOL) flow/handoff_qa.tcl > $(QA_DIR)/$$run.log 2>&1 \
+	    || { grep -m 3 -E '^(Error|\[ERROR)' $(QA_DIR)/$$run.log; echo "hand-off QA $$run: failed, see $(QA_DIR)/$$run.log"; status=1; }; \
+	done; \
+	seen=0; $(PYTHON) scripts/compare_timing.py --results $(addprefix $(QA_DIR)/,$(addsuffix .txt,$(QA_SESSIONS))) \
+	  --top-report $(TOP_HANDOFF)/qa_timing.rpt --engine-report $(HANDOFF)/qa_timing.rpt \
+	  --top-copy $(TOP_HANDOFF)/spoleto_tsu.v $(LAYOUT_BUILD)/spoleto_tsu/final.v \
+	  $(foreach corner,SS TT FF,--top-copy $(TOP_HANDOFF)/spoleto_tsu_$(corner).spef $(LAYOUT_BUILD)/spoleto_tsu/final_$(corner).spef) \
+	  --engine-copy $(HANDOFF)/tsu_engine.v $(LAYOUT_BUILD)/tsu_engine/final.v \
+	  $(foreach corner,SS TT FF,--engine-copy $(HANDOFF)/tsu_engine_$(corner).spef $(LAYOUT_BUILD)/tsu_engine/final_$(corner).spef) \
+	  || seen=$$?; \
+	[ $$seen -eq 0 ] || status=1; \
+	for level in tsu_engine spoleto_tsu; do \
+	  seen=0; $(PYTHON) scripts/check_abstract.py --lef $(LAYOUT_BUILD)/$$level/handoff/$$level.lef \
+	    --def $(LAYOUT_BUILD)/$$level/final.def --gds $(LAYOUT_BUILD)/$$level/final.gds --layer-map $(KLAYOUT_TECH) \
+	    > $(LAYOUT_BUILD)/$$level/handoff/qa_abstract.rpt 2>&1 || seen=$$?; \
+	  cat $(LAYOUT_BUILD)/$$level/handoff/qa_abstract.rpt; \
+	  [ $$seen -eq 0 ] || status=1; \
+	done; \
+	echo "hand-off QA: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# Each bad input in tests/cases must be refused, for the reason it was written for, and the good block
+# must pass. The GDS of the small block is written from its DEF at test time.
+ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --layer-map $(KLAYOUT_TECH)
+TIMING_COMPARE = $(PYTHON) scripts/compare_timing.py
+
+test-handoff-qa:
+	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
+	$(PYTHON) tests/cases/abstract_gds.py --def tests/cases/abstract_block.def --out $$out/block.gds \
+	  && $(PYTHON) tests/cases/abstract_gds.py --def tests/cases/abstract_block.def --out $$out/renamed.gds --cell abstract_other \
+	  && $(PYTHON) tests/cases/abstract_gds.py --def tests/cases/abstract_block.def --out $$out/overhang.gds --overhang 0.05 \
+	  || { echo "cannot write the test GDS"; exit 1; }; \
+	expect() { \
+	  local code=$$1 pattern=$$2 seen=0; shift 2; \
+	  "$$@" > $$out/log 2>&1 || seen=$$?; \
+	  if [ $$seen -eq $$code ] && grep -qF -- "$$pattern" $$out/log; then \
+	    echo "as expected (exit $$code): $$pattern"; \
+	  else \
+	    echo "NOT as expected: $$* (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/log; status=1; \
+	  fi; \
+	}; \
+	def=tests/cases/abstract_block.def; \
+	expect 0 "abstract_block abstract: 0 check(s) failed" $(ABSTRACT_CHECK) --lef tests/cases/abstract_block.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL 5 LEF pins, 6 DEF pins; not in the LEF: data_in[1]" $(ABSTRACT_CHECK) --lef tests/cases/abstract_missing_pin.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL SIZE 20.000 by 12.000, DIEAREA bounding box 20.000 by 10.000" $(ABSTRACT_CHECK) --lef tests/cases/abstract_wrong_size.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL directions of 6 pins; differ: data_out (INPUT against OUTPUT)" $(ABSTRACT_CHECK) --lef tests/cases/abstract_wrong_size.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL pin layers of 6 pins; differ: clk (M4 against M5)" $(ABSTRACT_CHECK) --lef tests/cases/abstract_open_layer.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL every layer the DEF routes on is obstructed in the LEF; open: M3" $(ABSTRACT_CHECK) --lef tests/cases/abstract_open_layer.lef --def $$def --gds $$out/block.gds; \
+	expect 1 "FAIL GDS top cell abstract_other, design abstract_block" $(ABSTRACT_CHECK) --lef tests/cases/abstract_block.lef --def $$def --gds $$out/renamed.gds; \
+	expect 1 "beyond the die: west 50 nm, south 50 nm" $(ABSTRACT_CHECK) --lef tests/cases/abstract_block.lef --def $$def --gds $$out/overhang.gds; \
+	expect 2 "no PINS" $(ABSTRACT_CHECK) --lef tests/cases/abstract_block.lef --def tests/cases/abstract_no_pins.def; \
+	expect 2 "no such file" $(ABSTRACT_CHECK) --lef tests/cases/abstract_block.lef --def $$def --gds tests/cases/abstract_missing.gds; \
+	results=tests/cases/handoff_qa_results.txt; \
+	expect 1 "FAIL model optimistic by more than 20 ps: spoleto_tsu lanes setup" $(TIMING_COMPARE) --results $$results --top-report $$out/top.rpt --engine-report $$out/engine.rpt; \
+	expect 1 "FAIL tests/cases/abstract_block.lef differs from tests/cases/abstract_wrong_size.lef" $(TIMING_COMPARE) --results $$results --top-report $$out/top.rpt --engine-report $$out/engine.rpt --top-copy tests/cases/abstract_block.lef tests/cases/abstract_wrong_size.lef; \
+	expect 2 "handoff_qa_unparsed.txt:3: cannot read" $(TIMING_COMPARE) --results tests/cases/handoff_qa_unparsed.txt --top-report $$out/top.rpt --engine-report $$out/engine.rpt; \
+	grep -v "^slack	model	spoleto_tsu	-	ahb_out	hold" $$results > $$out/missing_group.txt; \
+	expect 2 "no model slack for spoleto_tsu - ahb_out hold FF" $(TIMING_COMPARE) --results $$out/missing_group.txt --top-report $$out/top.rpt --engine-report $$out/engine.rpt; \
+	exit $$status
