@@ -95,9 +95,9 @@ def engine_report(slacks, tolerance):
     instances = sorted({key[2] for key in slacks if key[1] == "tsu_engine"}, key=lambda name: (len(name), name))
     if not instances:
         raise Unreadable("no engine slacks")
-    lines = ["tsu_engine: engine timing model in the routed top against the engines timed flat", "",
-             f"{'group':<11}{'check':<7}{'corner':<8}{'instance':<12}{'model':>9}{'flat':>9}{'difference':>12}  verdict"]
-    summary = ["", "worst instance of each group (by flat slack), and the largest difference over the instances", "",
+    title = ["tsu_engine: engine timing model in the routed top against the engines timed flat", ""]
+    lines = [f"{'group':<11}{'check':<7}{'corner':<8}{'instance':<12}{'model':>9}{'flat':>9}{'difference':>12}  verdict"]
+    summary = ["worst instance of each group (by flat slack), and the largest difference over the instances", "",
                f"{'group':<11}{'check':<7}{'corner':<8}{'worst':<12}{'model':>9}{'flat':>9}{'difference':>12}"
                f"{'largest':>10}  at"]
     failures = []
@@ -119,7 +119,7 @@ def engine_report(slacks, tolerance):
             summary.append(f"{group:<11}{check:<7}{corner:<8}{worst[0]:<12}{worst[1]:>9.2f}{worst[2]:>9.2f}"
                            f"{worst[3]:>12.2f}{largest[3]:>10.2f}  {largest[0]}")
     lines += ["", "slack in ps, difference = model - flat"]
-    return summary[1:] + [""] + lines, failures
+    return title + summary + ["", "every instance", ""] + lines, failures
 
 
 def main():
