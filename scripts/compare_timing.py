@@ -13,13 +13,14 @@ ENGINE_GROUPS = ["hits", "crossing", "seeds", "config_in", "config_out"]
 CHECKS = [("setup", "SS"), ("hold", "FF")]
 SESSIONS = {"routed", "model", "flat"}
 LEFT_OUT = [
-    "The top's model folds the clock insertion into its arcs and carries the tree only as min and max paths, "
-    "so the budgets are placed at the routed block's reference register (the reference lines above).",
-    "The model knows no common clock path with the registers outside, so an output keeps the pessimism that "
-    "the routed top removes between its launch register and the reference register.",
-    "Each input's wire is a lumped capacitance on the model's pin, without its resistance.",
-    "The engines' insides come from their own models, and the list RAM's typical-only view with its doubled derate "
-    "is inside those arcs.",
+    "The top's model folds the clock insertion into its arcs and gives the tree only as its shortest and longest "
+    "paths, not the mean arrival that the budgets count from, so the wrapper takes the routed top's reference "
+    "register (the reference lines above).",
+    "An output path of the model keeps the pessimism that the routed top removes on the clock path it shares "
+    "with the reference register.",
+    "An input's wire is a lumped capacitance on the model's pin, without its resistance.",
+    "Both sides of the top's table take the engines from their own models; the engine's table compares those "
+    "models, with the list RAM's doubled derate inside their arcs, against the flat netlist.",
 ]
 
 
