@@ -105,4 +105,4 @@ signoff-levels: all
 	exit $$status
 
 signoff-scripts: all
-	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound
+	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound handoff-qa
