@@ -62,6 +62,7 @@ module spoleto_tsu_tb;
   logic scan_en = 1'b0;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
+  bit scan_shift = 0;                             // port monitors off while a stitched netlist shifts
 
   assign hready = hreadyout & ~bus_stall;
 
@@ -583,7 +584,9 @@ module spoleto_tsu_tb;
       dropped_seen = 0;
       lost_seen = 0;
     end
-    if (core_in_reset()) begin
+    if (scan_shift) begin
+      previous_stall = 0;
+    end else if (core_in_reset()) begin
       if (cycle >= reset_start + RESET_GRACE_CYCLES && seed_valid !== 1'b0)
         fail("seed_valid is not low during the core reset");
       previous_stall = 0;
@@ -631,9 +634,9 @@ module spoleto_tsu_tb;
     if (fabric_cycle == fabric_reset_start)
       fabric_reset_time = $realtime;
     if (fabric_in_reset()) begin
-      if (fabric_cycle >= fabric_reset_start + 5 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      if (fabric_cycle >= fabric_reset_start + 5 && !scan_shift && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail("hreadyout is not high with OKAY during the fabric reset");
-    end else if ($isunknown({hreadyout, hresp})) begin
+    end else if (!scan_shift && $isunknown({hreadyout, hresp})) begin
       fail("hreadyout or hresp is unknown");
     end
   end

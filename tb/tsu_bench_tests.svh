@@ -2287,6 +2287,129 @@
     ahb_access(0, ADDR_STATUS, '0, data, error);
     if (error || data !== 32'h0)
       fail("ahb: STATUS after traffic");
+
+    scan_mode_gates();
+  endtask
+
+  // SCAN MODE
+
+  localparam int SCAN_PROBE_CYCLES = 5000;       // an engine chain holds 4,607 flops
+  localparam logic [15:0] SCAN_PATTERN = 16'h07CC;
+
+  // A track of constant phi whose layer-1 z lies in z bin zbin and that seeds under SCAN_PATTERN in every
+  // register, where the ratios of all stages are equal and the z windows run from -208 to 28. Stage 1
+  // takes the track back to z0 and stages 2 and 3 forward, so z falls on the outer layers. Returns null
+  // for a bin where no such track exists.
+  function automatic tsu_crossing scan_track(int zbin, int phi);
+    int ratio1 = int'(SCAN_PATTERN[9:0]);
+    int ratio = int'(SCAN_PATTERN[11:0]);
+    int z0_limit = int'(SCAN_PATTERN[10:0]);
+    int dz_lo = 4 * int'($signed(SCAN_PATTERN[7:0]));
+    int dz_hi = 4 * int'($signed(SCAN_PATTERN[15:8]));
+    for (int z1 = 512 * zbin + 510; z1 >= 512 * zbin; z1 -= 2)
+      for (int dz = dz_lo + (dz_lo & 1); dz <= dz_hi; dz += 2) begin
+        int z2 = z1 + dz;
+        int z0 = (z1 * (256 + ratio1) - z2 * ratio1) >>> 8;
+        int z_outer = (z1 + ((dz * ratio) >>> 8)) >>> 1;
+        if (z2 >= 0 && z2 <= 8190 && absolute(z0 - 4096) <= z0_limit && z_outer >= 0 && z_outer <= 4095) begin
+          tsu_crossing crossing = new();
+          int z [4] = '{z1 / 2, z2 / 2, z_outer, z_outer};
+          for (int layer = 0; layer < 4; layer++)
+            crossing.add_word(layer, make_hit(phi, z[layer], 15));
+          crossing.close_lanes();
+          return crossing;
+        end
+      end
+    return null;
+  endfunction
+
+  // With scan_en high every configuration gate opens, so each register loads the engine's request
+  // word whatever its write enable. The registers of every engine start from the complement of
+  // SCAN_PATTERN, in which every z window is closed, and must all hold the pattern after a few cycles
+  // of scan_en. Engine 0 is read back, and in every engine each z bin that a track can reach must pass
+  // one through its open windows.
+  //
+  // A stitched netlist shifts its chains instead and scrambles its state, so the case first shifts ones
+  // in and watches scan_out, with the port monitors off, and both resets follow. The rest runs only on
+  // a design whose scan_out stays low.
+  task automatic scan_mode_gates();
+    tsu_config old_cfg = new();
+    tsu_config scan_cfg = new();
+    logic [11:0] addresses [$];
+    bit chains = 0;
+    int reached [$];
+
+    // chain probe
+    $assertoff;
+    scan_shift = 1;
+    @(negedge clk);
+    scan_in = '1;
+    scan_en = 1'b1;
+    repeat (SCAN_PROBE_CYCLES) begin
+      @(negedge clk);
+      if (scan_out !== '0)
+        chains = 1;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    fork
+      core_reset();
+      fabric_reset();
+    join
+    wait_core_ready();
+    scan_shift = 0;
+    $asserton;
+    if (chains) begin
+      $display("scan: the chains shift on this netlist, so the gated registers are not checked in scan mode here");
+      return;
+    end
+
+    // closed windows, then the pattern as the last request word
+    config_addresses(addresses);
+    foreach (addresses[index]) begin
+      old_cfg.write(addresses[index], 32'(~SCAN_PATTERN));
+      scan_cfg.write(addresses[index], 32'(SCAN_PATTERN));
+    end
+    ahb_clear();
+    foreach (addresses[index])
+      ahb_add(1, addresses[index], old_cfg.read(addresses[index]));
+    ahb_add(1, ADDR_STAGE1_ZWIN, 32'(SCAN_PATTERN));
+    ahb_run_checked("scan: loading");
+
+    // gates open in scan mode
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    active_cfg.copy_from(scan_cfg);
+    check_config("scan: registers after scan_en");
+
+    // every engine, every reachable z bin
+    for (int zbin = 0; zbin < 16; zbin++) begin
+      tsu_config closed_cfg = new();
+      closed_cfg.copy_from(scan_cfg);
+      closed_cfg.write(closed_cfg.zwin_address(2, zbin), 32'(~SCAN_PATTERN));
+      if (scan_track(zbin, 0) == null)
+        continue;
+      reached.push_back(zbin);
+      for (int engine = 0; engine < 8; engine++) begin
+        tsu_crossing crossing = scan_track(zbin, 400 + 900 * engine);
+        tsu_crossing closed = copy_lanes(crossing);
+        closed.evaluate(closed_cfg);
+        send(crossing);
+        expect_seeds(crossing, 1, "scan");
+        if (closed.seed_count() == crossing.seed_count())
+          fail($sformatf("scan: a closed stage-2 window in z bin %0d does not change the seeds", zbin));
+      end
+    end
+    wait_drained();
+    if (reached.size() == 0)
+      fail("scan: no z bin can take a track");
+    else if (reached[0] > 2 || reached[reached.size() - 1] < 12)
+      fail($sformatf("scan: tracks reach z bins %0d to %0d only", reached[0], reached[reached.size() - 1]));
+    else
+      $display("scan: a track in each of z bins %0d to %0d on every engine after scan_en", reached[0],
+               reached[reached.size() - 1]);
   endtask
 
   // RANDOM
