@@ -2297,7 +2297,7 @@
   localparam logic [15:0] SCAN_PATTERN = 16'h07CC;
 
   // A track of constant phi whose layer-1 z lies in z bin zbin and that seeds under SCAN_PATTERN in every
-  // register, where the ratios of all stages are equal and the z windows run from -208 to 28. Stage 1
+  // register, where stages 2 and 3 have the same ratio and the z windows run from -208 to 28. Stage 1
   // takes the track back to z0 and stages 2 and 3 forward, so z falls on the outer layers. Returns null
   // for a bin where no such track exists.
   function automatic tsu_crossing scan_track(int zbin, int phi);
