@@ -289,10 +289,16 @@ column names the row of the Spoleto-TSU design review that the run covers.
        NONSEQ and SEQ transfers, back-to-back transfers, a transfer with
        ``hready`` low and one with ``hsel`` low, traffic; 16 crossings, two
        to every engine, each with a write of ``TOT_THRESHOLD`` (3 and 4 in
-       turn) that starts once its first lane words have reached the engine
+       turn) that starts once its first lane words have reached the engine;
+       then 5,000 cycles of ``scan_en`` with ones on ``scan_in``, both
+       resets, closed z windows everywhere and four cycles of ``scan_en``
+       with 0x07CC as the request word, and a track in z bins 2 to 12 on
+       every engine
      - read-back with the unused bits at 0, ERROR as a two-cycle response
        that changes nothing, wait states on core registers, the counters;
-       the seeds of the old or of the new threshold on all layers
+       the seeds of the old or of the new threshold on all layers; every
+       configuration register at 0x07CC after ``scan_en`` (engine 0 read
+       back, the others through their seeds)
      -
    * - ``random``
      - three random configurations within the stated ranges, mostly near the
@@ -1783,6 +1789,186 @@ engine's check gained is load.
 checks, as before. The sign-off did not try the top's survivors for
 differences that no output uses, because the design is too large for that.
 
+Survivors of the release run r24
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run r24 left seven survivors at the top (numbers 4, 11, 20, 92,
+95, 99 and 103 of its draw) and two at the engine (3 and 12). Number 105
+already had its case. We answered 20 with a testbench case. Each of the
+others was written by hand into a copy of the RTL, in the one instance that
+the draw names, and given to the equivalence checker against the RTL as it
+stands.
+
+The test enable of a configuration clock gate (20) matters only with
+``scan_en`` high. The gate is then open whatever the write enable, so in the
+RTL and in the synthesized netlist every configuration register loads the
+engine's request word in each cycle. A case at the end of ``ahb`` now does
+the following:
+
+- It writes the complement of 0x07CC to every configuration register, which
+  closes every z window, and then 0x07CC to one register, so that 0x07CC is
+  the last request word in every engine.
+- It holds ``scan_en`` high for four cycles. Every register of every engine
+  must then hold 0x07CC, masked to its width, and engine 0 is read back.
+- The other engines can be seen only through their seeds. Under 0x07CC the
+  ratios of stages 2 and 3 are equal and the z windows run from -208 to 28,
+  so a track of constant phi whose z falls on the outer layers seeds in z
+  bins 2 to 12. Every engine gets one such track in each of these bins, and
+  the case checks in the model that a closed stage-2 window in that bin
+  would lose the seed.
+
+A stitched netlist shifts its chains with ``scan_en`` high instead, which
+scrambles its state. The case therefore starts with 5,000 cycles of
+``scan_en`` high and ones on ``scan_in``, longer than the engine's chains of
+4,607 flops, with the port monitors and assertions off, and then applies
+both resets. Only a design whose ``scan_out`` stayed low is checked further.
+
+We forced the test enable of ``u_engine_2.u_config.g_stage[1].g_entry[2]``
+to 0 in a copy of the RTL, the gate that the draw named. The copy failed
+``ahb`` on engine 2's track in z bin 2, whose seed came back as an empty
+closing word:
+
+.. code-block:: text
+
+   ERROR 33889 ns: crossing 42 (number 42) word 0 of 1:
+       expected 0033c002398bfc89812a (n=42 last=1 empty=0 trunc=0 phi1=4400 z1=1534 z0=-1818 dphi=0 dz=-196 res3=0 res4=0)
+       seen     0000000000000000032a (n=42 last=1 empty=1 trunc=0 phi1=0 z1=0 z0=0 dphi=0 dz=0 res3=0 res4=0)
+
+The same build of the real RTL passed. The sign-off's ``bench`` check on
+commit bb76f45 (run folder ``build/bench_s20``) passed all twelve runs in
+50.3 s together, of which ``ahb`` took 5.7 s for 36 us of simulated time,
+up from 24 us. We also ran ``ahb`` (seed 1, random start) on r24's final
+netlists of both levels, as the sign-off flattens them, with this testbench.
+Both passed and took the branch for a stitched netlist. The synthesized
+netlists and the other gate-level starts were not run.
+
+``make equiv-mutants`` runs the equivalence jobs (see ``tools/``). Each job
+reads the RTL and the mutant copy the same way and compares them from a
+reset, with the registers free to be paired by behaviour and the list RAMs
+compared at their pins. ``scan_en`` is left free. The reset is held for 2
+cycles at a module and for 31 at the engine, the least that the engine sees
+of the interface's 32-cycle pulse. At the top, with two clocks, the checker
+applied both resets at once without counting ticks, as its verdict line
+says. Control jobs without a mutant passed at the clusterer, the engine (in
+28 s) and the top. A mutant is proved at the smallest level whose own ports
+do not show it. In trial runs the cluster store alone showed 95 and 103,
+and the clusterer alone showed 4, because ``close_count`` is one of its
+outputs, so these went up a level. The engine jobs ran at one
+or two threads of the checker beside other work, and the budgets are those
+of the job files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - level
+     - change
+     - method
+     - outcome
+     - case or job
+   * - top 4
+     - engine (the draw's lane 1)
+     - ``pending`` bit 3 taken as 0 in ``total`` (``tsu_clusterer.sv``)
+     - equivalence from reset
+     - undecided after 3,273 s of 3,600 (exit 2). At the clusterer the
+       checker finds ``close_count`` different.
+     - ``top4_pending``, still a survivor
+   * - top 11
+     - merge node, root
+     - bit 17 of entry 2 inverted in ``next_head`` of input 1
+       (``tsu_fifo.sv``)
+     - equivalence from reset
+     - proved (exit 0)
+     - ``top11_next_head``
+   * - top 20
+     - top
+     - test enable of one z-window clock gate held at 0
+       (``tsu_clock_gate.sv``)
+     - testbench
+     - the scan-mode case of ``ahb`` fails on the copy
+     - ``ahb``
+   * - top 92
+     - engine
+     - ``below_head`` taken as 0 in ``retire`` of stage 1
+       (``tsu_search_stage.sv``)
+     - equivalence from reset
+     - undecided after 1,665 s of 1,800 (exit 2)
+     - ``top92_below_head``, still a survivor
+   * - top 95
+     - clusterer
+     - ``shifted[2]`` held at 1 in the move of store entry 3
+       (``tsu_cluster_store.sv``)
+     - equivalence from reset
+     - proved (exit 0). The store alone is different.
+     - ``top95_shifted``
+   * - top 99
+     - top, engines as boxes
+     - capture of the bridge registers in every cycle without an
+       acknowledge (``tsu_ahb_slave.sv``)
+     - equivalence from reset, both clocks
+     - different (exit 1), at engine 0's ``cfg_wdata`` bit 27 in frame 93
+     - ``top99_bridge_capture``, still a survivor
+   * - top 103
+     - clusterer
+     - ``goes_ahead[3]`` held at 1 where ``shifted[3]`` is formed without a
+       pop (``tsu_cluster_store.sv``)
+     - equivalence from reset
+     - proved (exit 0). The store alone is different.
+     - ``top103_goes_ahead``
+   * - engine 3
+     - engine, behind a filter that stretches every reset pulse to 31 cycles
+     - reset of ``drop_request`` lost (``tsu_buffer_control.sv``)
+     - equivalence from reset
+     - undecided after 3,266 s of 3,600 (exit 2). The engine without the
+       filter is different after a reset of one cycle.
+     - ``engine3_drop_request_reset``, still a survivor
+   * - engine 12
+     - stage 3, then engine
+     - ``phi_residual >= limit_neg`` held true for history lane 7
+       (``tsu_extension_score.sv``)
+     - equivalence from reset
+     - undecided at stage 3 after 1,476 s of 1,800 and at the engine
+       after 1,655 s of 1,800 (exit 2)
+     - ``engine12_lower_residual.stage``, ``engine12_lower_residual``,
+       still a survivor
+
+Only 11, 95 and 103 are proved. An undecided job is not a pass, and
+``make equiv-mutants`` fails on it.
+
+- For 4 and 92 the checker found runs in which paired registers differ,
+  but none that reaches a port, and no relation between the registers
+  within its budget. Both rest on the arguments of Survivors of the
+  working-tree draw. A second run of 4 that lets the registers without a
+  reset take any value after it (``unset_registers: chosen_after_reset``, a
+  weaker claim) was also undecided, after 1,650 s of 1,800. A first run of
+  that kind was stopped at 1,700 s to free cores.
+- For engine 3 without the filter, the checker's trace holds ``rst_n`` low
+  for the 31 cycles of the job's reset and drops it again for one cycle six
+  cycles after the release. The engine is then in reset for one cycle, and
+  the lost reset of ``drop_request`` reaches ``seed_valid``. The interface
+  asks for 32 cycles, so no testbench case may apply that pulse, and the job
+  with the filter is the one that counts. It found no run in which the
+  designs part, and no proof.
+- For 99 the checker ticks both clocks together. Its trace is marked
+  incomplete and shows no transfer taken by the slave in the frames we
+  read, so we could not turn it into a case. The argument for 99 rests on
+  the clock periods of the interface specification, which the checker does
+  not know, and the testbench must run at those periods.
+- For 12 the checker found, at stage 3 alone, a state that the mutant can
+  reach in which ``lane_ok`` of history lane 7 differs, but no run that
+  carries the difference to a port. At the engine it found runs in which
+  paired registers differ, but none that reaches a port. It rests on the
+  window argument given for it earlier in this section.
+
+These runs lie in ``build/eq_mutants``, one folder a job, with engine 3
+behind the filter in ``engine3_min_reset`` and the weaker run of 4 in
+``top4_car2``. The trial runs at the store and the clusterer lie in
+``build/eq/runs``. The make target, which writes to
+``build/equivalence_mutants``, was not run from start to end. Each job ran
+by itself through the same script and job file, and the target was run on
+the jobs for the clusterer control, 95 and 11, which passed, and on 4 at a
+level that its job file does not name, which failed it.
+
 Scan
 ----
 
@@ -2106,19 +2292,28 @@ Misses and open points
   crossings of ``random``. Their lane words come back to back, so no run
   sends a held-back record count at the store's limit together with gaps
   between the words, which the rule says must not matter.
-- Six survivors of ``build/mut_top4`` are argued equivalent from the RTL
-  (see Survivors of the working-tree draw). The arguments were not given to
-  a formal tool, and the hand copies that passed are evidence, not proof.
-  The argument for ``below_head`` rests on the lists being in key order,
-  and the one for the bridge address on the clock frequencies of the
-  interface specification and on ``hready`` following ``hreadyout`` during
-  the slave's data phase.
+- Of the six survivors of ``build/mut_top4`` that are argued equivalent
+  from the RTL (see Survivors of the working-tree draw), the equivalence
+  checker proved 11, 95 and 103 (see Survivors of the release run r24). It
+  left 4 and 92 undecided and found 99 different with both clocks ticking
+  together, so these three, and the engine's 3 and 12, which it also left
+  undecided, are still survivors resting on arguments. ``make
+  equiv-mutants`` fails on them. The argument for ``below_head`` rests on
+  the lists being in key order, and the one for the bridge address on the
+  clock frequencies of the interface specification and on ``hready``
+  following ``hreadyout`` during the slave's data phase.
+- The scan-mode case of ``ahb`` checks engines 1 to 7 only through the
+  z windows of bins 2 to 12 and the registers that a seed in those bins
+  needs. On a stitched netlist it checks only that the chains shift and
+  that both resets recover the design.
 - The clusterer was not checked by the gate-level runs, by equivalence or
   by the simulator named in the tools notes at this revision.
 - ``LANE_WAITED`` is expected to be 0 up to a lateness of 116 cycles, the
   figure of the bound without the clusterers' drain. With the longest drain
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
+- With the scan-mode case the twelve runs took 50.3 seconds together in
+  the top's ``bench`` check of ``build/bench_s20`` (``ahb`` 5.7 s).
 - The twelve runs take 48.5 and 46.3 seconds together in the sign-off's
   ``bench`` checks of ``build/mut_engine5`` and ``build/mut_top5``, over
   the 40-second guide, although their simulated time fell from 446 to
