@@ -9,7 +9,7 @@ spoleto_tsu,exceptions,7
 spoleto_tsu,hold_slack_ns,0.011252
 spoleto_tsu,max_delays_ns,11.134
 spoleto_tsu,period_ns,1.134
-spoleto_tsu,power_mw,305.304
+spoleto_tsu,power_mw,305.476
 spoleto_tsu,setup_slack_ns,0.156997
 spoleto_tsu,synth_cells,37692
 spoleto_tsu,timed_endpoints,49076
