@@ -792,14 +792,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        notch's inner edge, so 140 rail vias beside the lane 2 and 3 pins
        are removed (5 before).
      - low
-     - None at this revision. The drop stays within its share, 1.07% on
-       VDD and 0.96% on VSS at the engines' centre lines (run r24). Taking
-       the offsets from the left column's west edge restores the pairs of
-       run r22 (offsets 4.078 and 8.036 um, 5 rail vias removed) in a
-       working-tree layout, whose drop has not been measured with the
-       engines' current.
-     - The static drop at sign-off (run r24).
-     - open
+     - The offsets are taken from the left column's west edge, which
+       restores the pairs of run r22 (offsets 4.078 and 8.036 um, 5 rail
+       vias removed beside block pins). With the engines' current the
+       drop is 1.07% on VDD and 0.96% on VSS at the same engine centre
+       lines as in run r24, and at most 0.53% and 0.55% at the top's own
+       cells (run r25).
+     - The static drop at sign-off (run r25), and the power stage's log
+       line of the offsets.
+     - fixed
    * - DR-56
      - The integration notes gave the old outline, notch and lane band, and
        the lane 0 and 1 pins (x 188.16 to 200.416 um) fell outside the notch

@@ -2411,18 +2411,16 @@ are removed, because the router cannot reach the pin past their landings,
 and beside the lane 2 and 3 pins on the notch's inner edge up to 1.7 um
 east of the pins.
 
-The offsets are taken modulo the strap pitch from the die's west edge, so
-the west strip of 26.784 um (5.184 um modulo 10.8 um) moved the pairs
-against the channels. The offsets are now 10.126 and 1.988 um. A channel row
-end can lie 6.9 um from the nearest strap of its net (VSS at the left
-channel's east end, VDD at the trunk's west end), and the top strip's first
-pair stands 1.2 um east of the notch's inner edge, within the 1.7 um
-clearance, so 140 rail vias are removed beside the lane 2 and 3 pins (5 in
-run r22). The worst drop of the die stays at the engines' centre lines,
-1.07% on VDD at engine 0 in the left column and 0.96% on VSS at engine 3,
-against 1.3% (run r24, 1.06% and 0.88% in run r22). Taking the offsets
-relative to the left column's west edge would restore the pairs of run r22.
-That is open (DR-55).
+The channel edges, and with them the offsets, are taken relative to the
+left column's west edge and then reduced modulo the strap pitch from the
+die's west edge. The west strip of 26.784 um (5.184 um modulo 10.8 um)
+therefore leaves the pairs where they stood against the channels in run
+r22, at offsets of 4.078 and 8.036 um, and 5 rail vias are removed beside
+block pins. Taken from the die's edge instead, as in run r24, the pairs
+moved, a channel row end lay 6.9 um from its strap and 140 vias were
+removed (DR-55). The worst drop of the die is at the engines' centre lines,
+1.07% on VDD at engine 0 and 0.96% on VSS at engine 3 against 1.3%, as in
+run r24, and the top's own cells drop at most 0.53% and 0.55% (run r25).
 
 Open items
 ----------
@@ -2470,5 +2468,10 @@ open at this revision:
   more) and the top to 37,700 against 16,500, 371,164 cells in all against
   about 224,000 in the requirements (section Size). The merge tree's skid buffers and the lane FIFOs are the
   largest shares at the top.
+- The top's GDS reaches 27 nm below its die and 9 nm above it, past the
+  LEF's outline, because the bottom row's rails and the grid's vias over
+  them straddle the south edge and the M9 straps end past both edges (the
+  hand-off QA of run r25). An integrator must keep that margin free until
+  the rows and straps are pulled inside the die.
 - Sizes, times and margins in this note are derived by hand unless a run is
   named beside them.
