@@ -188,30 +188,204 @@ Placement
 Hand-off views
 --------------
 
-``make all`` writes the top's views to build/spoleto_tsu/handoff/ from the
-final database (``make handoff-top`` alone), next to the engine's in
-build/tsu_engine/handoff/. The chip needs both, because the top's netlist and
-SPEF hold the eight engines as instances of ``tsu_engine``.
+``make all`` builds every view of both levels from a clean checkout into
+build/tsu_engine/handoff/ and build/spoleto_tsu/handoff/. The chip needs both
+folders, because the top's netlist, SPEF and GDS hold the eight engines as
+instances of ``tsu_engine``. The views below come from the release run
+r25 on commit 2d92d06, whose sign-off figures the README gives.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
+   * - file (NAME is ``tsu_engine`` or ``spoleto_tsu``)
+     - corner and mode
      - contents
-   * - ``spoleto_tsu.lef``
-     - abstract of the L-shaped block in its 579.906 by 353.7 um bounding
-       box: the 352 signal pins, VDD and VSS on the M9 straps (with M8 and M1
-       stubs on the west and east edges), and an obstruction on every layer
-       from the wells to M9
-   * - ``spoleto_tsu_SS.lib``, ``spoleto_tsu_TT.lib``, ``spoleto_tsu_FF.lib``
+   * - ``NAME.gds``
+     - 
+     - the final layout with the kit's cells as instances. The top's holds
+       the engine's GDS, and the list RAM is drawn as the metal of its LEF
+       pins, since the kit has no layout for it.
+   * - ``NAME.lef``
+     - 
+     - abstract: size, signal and supply pins, and obstructions
+   * - ``NAME.v``
+     - 
+     - final netlist without fill, scan and hold buffers included
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - SS, TT, FF
+     - parasitics of that level alone. The PDK has one set of extraction
+       rules, so the three files are the same.
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - SS, TT, FF, func with ``scan_en`` free
      - timing model of each corner
-   * - ``spoleto_tsu_SS.spef``, ``spoleto_tsu_TT.spef``, ``spoleto_tsu_FF.spef``
-     - parasitics of the top level. The PDK has one set of extraction rules,
-       so the three files are the same.
-   * - ``spoleto_tsu.v``
-     - the final netlist without fill
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - func, shift
+     - the constraints of each mode as the sign-off applies them, written
+       out resolved, with the port budgets referred to the clock arrival at
+       the block's port registers
+   * - ``cells/``
+     - 
+     - the approved cell list as generated at build time, with its
+       generator ``approved_cells.py`` and the netlist check
+       ``check_cells.py``
 
-We wrote them as follows:
+The power, drop and timing figures that involve the list RAM rest on its
+typical-only Liberty view with a 10% derate, so they are estimates.
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+The top's 352 signal pins, as built in run r25. Positions are along the
+edge from the block's bottom-left corner, in um. ``scripts/pin_table.py``
+writes this table from the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - layer
+     - pins
+     - span along the edge (um)
+   * - notch, inner vertical edge
+     - lanes 2 and 3
+     - M4
+     - 68
+     - 315.372 to 321.804
+   * - notch, lower edge
+     - lanes 0 and 1
+     - M7
+     - 68
+     - 188.176 to 200.400
+   * - south
+     - seeds
+     - M5
+     - 82
+     - 393.612 to 401.388
+   * - west
+     - AHB-Lite
+     - M4
+     - 86
+     - 113.340 to 121.500
+   * - west
+     - clocks and resets
+     - M4
+     - 4
+     - 112.188 to 121.596
+   * - west
+     - crossing number
+     - M4
+     - 9
+     - 112.284 to 113.052
+   * - west
+     - scan
+     - M6
+     - 35
+     - 114.640 to 118.992
+
+VDD and VSS are pins on the M9 straps over the whole block.
+
+Power
+~~~~~
+
+The static drop limit of 2% is shared as 1.3% at the top and 0.7% in each
+engine, since the drops add. The top's share is analysed on the bump pattern
+of the Placement section above: a 16 um bump of each supply every 43.2 um
+both ways, VSS offset by half a pitch, anchored to the block's bottom-left
+corner. In run r25 the top drops 1.07% on VDD and 0.96% on VSS, worst at the
+centre lines of engines 0 and 3, and each engine 0.45% in its own run, with
+the engines' own current from their workload run. The two add to 1.52%
+against 2%. These are estimates,
+because the RAMs' power rests on their typical-only view. A different bump
+pattern must be analysed again.
+
+Clocks and resets at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements of the section Clocks and resets hold unchanged: ``clk``
+and ``fabric_clk`` have no phase relation, ``rst_n`` must stay low for at
+least 32 ``clk`` cycles and ``fabric_rst_n`` for at least 8 ``fabric_clk``
+cycles, with both clocks running. The SDC files time ``rst_n`` and
+``fabric_rst_n`` by a maximum delay alone, since both are synchronized inside.
+
+What must not change
+~~~~~~~~~~~~~~~~~~~~
+
+- The engine's pins, outline and orientation in each of its eight places.
+  The top's routing, clock tree and timing are closed to them.
+- The M8 and M9 grid of the top and its straps. The drop figures rest on
+  them and on the bump pattern.
+- The keep-outs: the empty west strip and north margin, the channels between
+  the engines, and the notch, which belongs to the link receiver.
+- The netlist of either level. An ECO needs a new sign-off run.
+
+Approved cells
+~~~~~~~~~~~~~~
+
+The list is made from the installed ASAP7 Liberty and LEF files. To make it
+and hold a netlist to it::
+
+    python3 cells/approved_cells.py --lib-dir $PLATFORM/lib/NLDM --lef-dir $PLATFORM/lef lists
+    python3 cells/check_cells.py --cells lists --allow fakeram7_64x28 --allow tsu_engine NETLIST.v
+
+where ``$PLATFORM`` is the ASAP7 platform folder. The check fails on any
+cell that the list leaves out and on an SLVT share over 28% of the standard
+cells. In run r25 the list holds 435 cells (159 RVT, 159 LVT and 117 SLVT) of the kit's 835 with a Liberty view, and 34 physical cells from the LEF.
+
+Hand-off QA
+~~~~~~~~~~~
+
+``make handoff-qa`` times each model against the layout it stands for, one
+corner a session, and holds each abstract to the final DEF and GDS. The top's
+model sits in a wrapper under the functional port budgets, counted from the
+routed top's reference register at the same corner, and the engine's model is
+read at each engine's pins in the routed top against the flat netlist. On run
+r25's build it gives these worst slacks (ps, setup at SS and hold at FF,
+difference = model less layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, model / routed
+     - hold, model / routed
+   * - lanes
+     - 237.0 / 250.6
+     - 25.4 / 26.0
+   * - crossing number
+     - 309.3 / 309.4
+     - 30.6 / 30.9
+   * - ``seed_ready``
+     - 160.2 / 159.9
+     - 19.6 / 20.1
+   * - ``seed_valid``, ``seed_data``
+     - 199.7 / 215.2
+     - 16.5 / 25.1
+   * - AHB inputs
+     - 1551.0 / 1551.0
+     - 13.6 / 13.9
+   * - AHB outputs
+     - 1137.3 / 1157.4
+     - 68.3 / 76.1
+
+The top's model is pessimistic where it differs. On outputs it keeps up to
+19.1 ps of clock pessimism that the routed top removes on the clock path
+shared with the reference register, and on the lanes it takes the port's
+wire as a lumped load (13.6 ps). It folds the clock insertion into its arcs
+and gives no mean arrival, which the table above supplies. The engine's model
+agrees with the flat netlist within 0.9 ps in every port group of all eight
+engines.
+
+The abstracts match the DEFs in size, pins, directions, layers and shapes,
+and obstruct every routed layer. The engine's GDS lies exactly on its die.
+The top's GDS reaches 27 nm below its die and 9 nm above it: the bottom
+row's M1 and M2 rails straddle the south edge, the grid's via stacks and M5
+to M7 straps over them reach 27 nm, and the M9 straps end 9 nm past both
+edges. The chip must keep that margin at the south and north edges, or the
+grid must be pulled in (open).
+
+Writing the views
+~~~~~~~~~~~~~~~~~
 
 - Each Liberty view comes from a session of its own, with one corner's cell
   libraries and the engine's view of that corner. With several corners
@@ -242,31 +416,35 @@ and 30 of every ``laneN_data``.
 
 Clock-to-output includes the block's own clock insertion delay, which the
 views carry as clock tree path arcs on ``clk`` and ``fabric_clk``. The port
-budgets count from the mean arrival at the registers, so the chip's clock
-tree must bring ``clk`` to the block's pin earlier, by this insertion, than
-to the registers that the ports face outside. These figures are read from
-the views of the run r09 database, at 20 ps input slew and 5 fF load:
+budgets count from the mean arrival at the block's port registers, so the
+chip's clock tree must bring ``clk`` to the block's pin earlier, by this
+insertion, than to the registers that the ports face outside. These figures
+are read from the views of run r25 at 20 ps input slew and 5 fF load by
+``scripts/view_figures.py``. The insertion is given as the tree's shortest
+and longest path, and the mean arrival at the port registers lies between
+them (417.3 to 480.3 ps at SS at the lane registers' reference, from the
+hand-off QA).
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` insertion, rising (ps)
+     - ``clk`` insertion, rising, min / max (ps)
      - ``clk`` to ``seed_valid``, max / min (ps)
      - ``fabric_clk`` to ``hreadyout`` (ps)
      - ``seed_ready`` setup / hold (ps)
    * - SS
-     - 484.9
-     - 645.7 / 606.6
-     - 697.8
-     - -76.9 / 331.3
+     - 400.4 / 487.3
+     - 658.7 / 634.3
+     - 799.2
+     - -115.6 / 330.9
    * - TT
-     - 373.2
-     - 472.3 / 448.5
-     - 477.7
-     - -84.3 / 259.9
+     - 310.6 / 379.5
+     - 486.0 / 469.2
+     - 545.7
+     - -108.0 / 270.9
    * - FF
-     - 310.1
-     - 373.8 / 358.0
-     - 353.4
-     - -85.1 / 224.7
+     - 260.0 / 316.4
+     - 387.9 / 375.1
+     - 404.2
+     - -98.0 / 235.7
