@@ -1839,8 +1839,16 @@ commit bb76f45 (run folder ``build/bench_s20``) passed all twelve runs in
 50.3 s together, of which ``ahb`` took 5.7 s for 36 us of simulated time,
 up from 24 us. We also ran ``ahb`` (seed 1, random start) on r24's final
 netlists of both levels, as the sign-off flattens them, with this testbench.
-Both passed and took the branch for a stitched netlist. The synthesized
-netlists and the other gate-level starts were not run.
+Both passed and took the branch for a stitched netlist. The sign-off's
+``gatesim`` check with this testbench then passed 24 of 24 at the top and at
+the engine, on the synthesized and final netlists of the layout of release
+run r25, from three random starts and from all ones (working-tree runs
+``build/so_s20_gatesim`` and ``build/so_s20_engine_gatesim``, 832 s and
+3,621 s). Its ``mutants`` check at the top read 28 of 30 and 16 of 20 with
+20 and 105 caught (``build/so_s20_mutants``). The release run r25, built
+from 2d92d06 with the case, gives the same figures: 24 of 24 gate-level
+runs at each level, 28 of 30 and 16 of 20 at the top and 28 of 30 and 20
+of 20 at the engine.
 
 ``make equiv-mutants`` runs the equivalence jobs (see ``tools/``). Each job
 reads the RTL and the mutant copy the same way and compares them from a
@@ -2313,7 +2321,10 @@ Misses and open points
   the derived figure is 110 cycles, so the ``workload`` run, whose largest
   lateness is 116, now rests on its own drains being short.
 - With the scan-mode case the twelve runs took 50.3 seconds together in
-  the top's ``bench`` check of ``build/bench_s20`` (``ahb`` 5.7 s).
+  the top's ``bench`` check of ``build/bench_s20`` (``ahb`` 5.7 s). In the
+  release run r25 the same testbench took 21.9 s at the engine and 22.2 s
+  at the top (the sign-off's ``rtl_simulation_s``). Why the figure halved
+  was not traced.
 - The twelve runs take 48.5 and 46.3 seconds together in the sign-off's
   ``bench`` checks of ``build/mut_engine5`` and ``build/mut_top5``, over
   the 40-second guide, although their simulated time fell from 446 to
