@@ -342,6 +342,17 @@ the fix.
      - 0
      - 15,766 engine, 176,364 top
      - `r24_release`_
+   * - r25
+     - 2d92d06
+     - both
+     - release 1.0 from a clean checkout with the release bars (SIGNOFF PASS at both levels; search-bound and the top's GDS extent in the hand-off QA fail)
+     - +34.5 engine, +157.0 top
+     - 0
+     - +10.2 engine, +11.3 top
+     - 55 tracks (top)
+     - 0
+     - 15,766 engine, 176,364 top
+     - `r25_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -367,3 +378,4 @@ the fix.
 .. _r22_release: r22_release.rst
 .. _r23_notch_margins: r23_notch_margins.rst
 .. _r24_release: r24_release.rst
+.. _r25_release: r25_release.rst
