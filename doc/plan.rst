@@ -1981,7 +1981,9 @@ run r08). The order-free clusterer of DR-14 brings the netlist to 41,683
 cells and 6,797.3 um² with the scan twins (with the per-crossing threshold
 of DR-34), which gives a 174.258 by 87.21 um core and a 176.418 by 89.37 um
 die (15,766 um², 1.97:1). The release run r21 reads 51.5% on its final
-database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The frozen pins keep their x and move to
+database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The sign-off
+counts the taps and the RAMs as well, over the whole core, and reads 52.2%
+on the same layout in release run r25. The README gives that figure. The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
