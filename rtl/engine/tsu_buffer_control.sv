@@ -2,6 +2,7 @@
 module tsu_buffer_control (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_next,             // rst in the next cycle
     input  logic [3:0]  close_valid,
     input  logic [3:0]  close_buffer,
     input  logic [27:0] close_count,          // lane l on bits 7l+6:7l
@@ -98,8 +99,11 @@ module tsu_buffer_control (
     end
 
     // LOAD READY
+    // Follows the reset one cycle ahead, so that it is low in exactly the cycles of the reset.
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst_next) begin
+            load_ready <= 2'b00;
+        end else if (rst) begin
             load_ready <= 2'b11;
         end else begin
             for (int b = 0; b < 2; b++) begin

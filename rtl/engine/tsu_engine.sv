@@ -234,6 +234,7 @@ module tsu_engine #(
     tsu_buffer_control u_buffer_control (
         .clk                (clk),
         .rst                (rst),
+        .rst_next           (~reset_stage),
         .close_valid        (close_valid),
         .close_buffer       (close_buffer),
         .close_count        (close_count),
