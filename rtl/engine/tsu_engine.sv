@@ -174,7 +174,6 @@ module tsu_engine #(
     // lane's copy is registered from the next cycle's values to keep a mux out of the hit test.
     logic [1:0] buffer_waiting;               // no word of the buffer's next crossing yet
     logic [1:0] buffer_entered;
-    logic [1:0] buffer_left;                  // every lane loads the other buffer
     logic [3:0] buffer_threshold [2];
     logic [3:0] buffer_threshold_next [2];
     logic [3:0] lane_buffer_next;
@@ -182,13 +181,9 @@ module tsu_engine #(
     always_comb begin
         for (int b = 0; b < 2; b++) begin
             buffer_entered[b] = 1'b0;
-            buffer_left[b] = 1'b1;
             for (int l = 0; l < 4; l++) begin
                 if (lane_valid[l] && lane_buffer[l] == b[0]) begin
                     buffer_entered[b] = 1'b1;
-                end
-                if (lane_buffer[l] == b[0]) begin
-                    buffer_left[b] = 1'b0;
                 end
             end
             buffer_threshold_next[b] = buffer_threshold[b];
@@ -205,7 +200,7 @@ module tsu_engine #(
         if (rst) begin
             buffer_waiting <= 2'b11;
         end else begin
-            buffer_waiting <= (buffer_waiting | buffer_left) & ~buffer_entered;
+            buffer_waiting <= (buffer_waiting | ~load_ready) & ~buffer_entered;
         end
     end
 
