@@ -107,13 +107,29 @@ module tsu_ahb_slave (
 
     state_t      state;
     logic [31:0] core_rdata;
+    logic        captured;       // the held registers carry this access
+    logic [1:0]  captured_age;   // cycles since the capture, up to 3
+    logic        capture;
+    logic        request;
+
+    // A write's request waits until its data has been held for four edges. A fabric reset that
+    // fell before the capture has then passed the three-flop synchronizer and cleared the state,
+    // so data driven in reset never reaches the core. A read carries no data and goes at once.
+    assign capture = (state == CORE) & ~captured & ~bridge_req & ~ack;
+    assign request = phase_write ? (captured & (captured_age == 2'd3) & ~bridge_req) : capture;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
             bridge_req <= 1'b0;
+            captured <= 1'b0;
             scratch <= '0;
         end else begin
+            if (state != CORE) begin
+                captured <= 1'b0;
+            end else if (capture) begin
+                captured <= 1'b1;
+            end
             case (state)
                 IDLE: begin
                     if (phase_valid && refused) begin
@@ -131,7 +147,7 @@ module tsu_ahb_slave (
                     end else if (bridge_req && ack) begin
                         state <= DONE;
                         bridge_req <= 1'b0;
-                    end else if (!bridge_req && !ack) begin
+                    end else if (request) begin
                         bridge_req <= 1'b1;
                     end
                 end
@@ -147,10 +163,13 @@ module tsu_ahb_slave (
 
     // Held for the core side from the request until the acknowledge, and not reset.
     always_ff @(posedge clk) begin
-        if (state == CORE && !bridge_req && !ack) begin
+        if (capture) begin
             bridge_addr <= phase_addr[11:2];
             bridge_write <= phase_write;
             bridge_wdata <= hwdata;
+            captured_age <= '0;
+        end else if (captured_age != 2'd3) begin
+            captured_age <= captured_age + 1'b1;
         end
         if (state == CORE && bridge_req && ack) begin
             core_rdata <= bridge_rdata;
