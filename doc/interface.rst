@@ -246,7 +246,7 @@ Window procedure
       - In stages 2 and 3, after the candidate's first taken record, with
         ``b = 512 * floor(lo / 512)`` and ``t`` the position of the first
         record with ``phi2 >= b`` (the list length if there is none): if the
-        window is not empty and ``t >= ptr + 7``, the candidate jumps.
+        window is not empty and ``t >= ptr + 6``, the candidate jumps.
         ``ptr`` becomes ``t``, the count grows by one and the skip mark
         becomes ``b``. The records jumped over are neither taken nor
         scored.
@@ -270,9 +270,11 @@ Window procedure
    lie between ``lo`` and ``ptr``. A jump happens only where the cap would
    otherwise end the candidate with loss on a record below ``b``. With
    ``a`` records from the first taken one up to ``b`` and ``c`` records
-   from ``b`` up to ``hi``, a candidate with ``a >= 8`` jumps and then
+   from ``b`` up to ``hi``, a candidate with ``a >= 7`` jumps and then
    loses records when ``c > 5``. It holds no history record in its window,
-   since such a record lies at or above ``b``. A later candidate whose ``lo`` lies below the skip mark is
+   since such a record lies at or above ``b``. Records from ``b`` up to
+   below ``lo`` are walked and counted, so seven of them end a candidate
+   with loss before it reaches ``lo``. A later candidate whose ``lo`` lies below the skip mark is
    marked whether or not it needed a record that was jumped over. These
    tests may mark a candidate that would have found nothing more. A record
    that lies beyond ``khi`` or below ``klo`` is never scored and its absence

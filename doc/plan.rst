@@ -583,12 +583,13 @@ For a head with bucket edge ``b = 512 * floor(lo / 512)``, which never lies
 above ``lo``, the target ``t`` is the index entry of ``b``. In the cycle
 after the head has taken its first record from the list, with ``ptr`` as
 that record left it, the head jumps when its scoring window is not empty
-and ``t >= ptr + WINDOW_CAP``.
+and ``t >= ptr + WINDOW_CAP - 1``.
 
 A history record inside the window lies at or above ``b``, so a head that
 holds one has already passed ``t`` and never jumps. A head that jumps has
 therefore counted its first record only, and the walk would fill the cap
-with the next ``WINDOW_CAP - 1`` records, all below ``b``. A jump sets the
+with the next ``WINDOW_CAP - 1`` records, all below ``b``, before it
+reached ``b``. A jump sets the
 pointer to ``t``, adds one to the count and takes that cycle, which leaves
 the head ``WINDOW_CAP - 2`` records from ``b`` on. The records jumped over lie below ``b`` and so below ``lo``, and the
 head would never have scored them. They enter no history. The stage keeps
@@ -610,7 +611,7 @@ compare still selects last and the merge recurrence keeps its one compare.
 
 The walk from the first taken record to ``t`` would take every record on
 the way, since all lie from ``klo`` up to below ``b``. When
-``t >= ptr + WINDOW_CAP``, the cap is full on such a record, which is at or
+``t >= ptr + WINDOW_CAP - 1``, the cap is full on such a record, which is at or
 below ``hi``, and without the jump the head retires with loss. A head
 therefore jumps only where it would otherwise have lost records, and a
 crossing without window loss gives the same words as without the index.
@@ -650,17 +651,30 @@ starts:
   when more than 8 records lie between ``lo`` and the pointer.
 - Jump. Take h history records in the window, a records from the head's
   first taken record up to ``b``, and c records from ``b`` up to ``hi``.
-  With a >= 8 (h is then 0) the head jumps, and loses records when c > 5.
+  With a >= 7 (h is then 0) the head jumps, and loses records when c > 5.
   Otherwise it walks, and loses records when a + c + h > 7 as before. The
-  span from ``b`` to ``hi`` holds at most 511 + 2R + 1 values.
+  span from ``b`` to ``hi`` holds at most 511 + 2R + 1 values. The records
+  from ``b`` up to below ``lo`` are walked and counted, so seven of them
+  end the head with loss before it reaches ``lo`` (DR-13, open).
 - Skip mark. A later candidate whose ``lo`` lies below the mark is flagged,
   whether or not a record it needed was jumped over.
 
 The window loss case of the design review (DR-13) has h = 0, a = 8 and
 c = 1. The head takes 910, jumps from position 1 to position 8 and scores
 1080, so the crossing gives its seed without loss. With seven records below
-``lo`` instead of eight (a = 7), the head walks and retires on the cap
-before 1080, and the crossing is flagged.
+``lo`` instead of eight (a = 7), the head takes 920 and jumps from position
+1 to position 7, and the crossing gives the same seed.
+
+Seven records from ``b`` up to below ``lo`` (``phi2`` 1030 to 1054 with
+``lo`` at 1065) still fill the cap, and that crossing is flagged and gives
+no seed. Counting only the scored records would find the seed, but a head
+would then walk every record from ``b`` up to ``lo``, which no jump or skip
+removes. On a crossing whose single late doublet finds 62 such records in
+layer 3 and again in layer 4 (half-widths 200, residual limits 15, see
+Sizes) the search took 255 cycles in the simulator, against 184 with the
+cap as it stands and above the 239 cycles of ``make search-bound``. A jump
+that lands on ``lo`` itself needs a finer index or a search of the list,
+and is not designed.
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -2440,10 +2454,9 @@ open at this revision:
   (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump over records that
   the cap cannot reach and mark every window loss on the crossing. A head
-  still loses its best match, flagged, when the records below the bucket
-  edge under its ``lo`` are too few to jump over but fill the cap together
-  with its window, as with seven records below 1024 in the review case
-  (DR-13).
+  still loses its best match, flagged, when records from the bucket edge
+  up to below its ``lo`` fill the cap, as with seven records from 1024 up
+  to below 1065 in the review case (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. In ``make search-bound`` 55 of 400
