@@ -1710,9 +1710,10 @@ Any pulse of a few cycles settles the pipelines.
   seventh edge after the pin rises at the latest. The first word then passes
   the FIFO, the dispatch register and two broadcast stages, and reaches an
   engine's boundary register at the ninth edge at the earliest, two cycles
-  after the engine's reset has ended. The engines should also hold
-  ``load_ready`` low while in reset, so that this does not rest on a count
-  of pipeline stages.
+  after the engine's reset has ended. The engines also hold
+  ``load_ready`` low in every cycle of their own reset and raise it in the
+  first cycle after, so that this does not rest on a count of pipeline
+  stages.
 
 The bridge sets the length. A register access in flight must end with
 ERROR and the request must be low before the core side leaves reset, so that
@@ -1752,6 +1753,15 @@ passed the fabric synchronizer. Otherwise a new request could meet the old
 acknowledge and take the old answer. Waiting for the acknowledge to be low is
 not enough on its own, because an access under way may not have raised it
 yet.
+
+A master in reset drives only ``htrans`` IDLE, so ``hwdata`` sampled after
+``fabric_rst_n`` falls means nothing. The slave captures a core write's
+data once and raises the request only four ``fabric_clk`` edges later. A
+reset pin that fell before the capture has passed the three-flop
+synchronizer by then, at the fourth edge at the latest, and the
+synchronized reset clears the slave in the same edge, so such data never
+reaches the core. This adds four ``fabric_clk`` cycles to every core write.
+Reads carry no data and are requested at once.
 
 .. list-table:: Fabric reset, worst case from the synchronized reset
    :header-rows: 1
