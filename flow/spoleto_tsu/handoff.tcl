@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
+source flow/handoff_check.tcl
 source flow/spoleto_tsu/settings.tcl
 
 # One corner per session: with several loaded, the fast view takes the slow clock-to-output.
@@ -172,48 +173,4 @@ if {$view_corner eq "SS"} {
 }
 
 # VIEW CHECK
-# The view is read back, and every port must have an arc from a clock, and both clocks must launch and
-# capture. Inputs that nothing reads are the exception, found from the netlist.
-read_liberty $handoff_dir/spoleto_tsu_$view_corner.lib
-set model [get_lib_cells spoleto_tsu_$view_corner/spoleto_tsu]
-set arc_ports {}
-set launch_clocks {}
-set capture_clocks {}
-foreach arc_set [$model timing_arc_sets] {
-  set from [[$arc_set from] name]
-  set to [[$arc_set to] name]
-  set role [$arc_set role]
-  if {$from ne $to} {
-    lappend arc_ports $to
-  }
-  if {$role eq "setup"} {
-    lappend capture_clocks $from
-  } elseif {$role eq "Reg Clk to Q"} {
-    lappend launch_clocks $from
-  }
-}
-
-set clocks {clk fabric_clk}
-set missing {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $clocks} {
-    continue
-  }
-  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
-    continue
-  }
-  if {$name ni $arc_ports} {
-    lappend missing $name
-  }
-}
-foreach clock $clocks {
-  if {$clock ni $launch_clocks || $clock ni $capture_clocks} {
-    lappend missing "$clock (launch or capture)"
-  }
-}
-if {[llength $missing] > 0} {
-  error "spoleto_tsu_$view_corner.lib has no arc for [llength $missing] port(s): [join [lrange $missing 0 9] {, }]"
-}
-puts "spoleto_tsu_$view_corner.lib: [llength [$model timing_arc_sets]] arc sets, every read port and both clocks covered"
+check_view spoleto_tsu_$view_corner spoleto_tsu $handoff_dir/spoleto_tsu_$view_corner.lib {clk fabric_clk}
