@@ -171,6 +171,8 @@ GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L
   $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 HANDOFF := $(LAYOUT_BUILD)/tsu_engine/handoff
 HANDOFF_VIEWS := $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib $(HANDOFF)/tsu_engine_FF.lib
+# Each stage that writes a timing view reads it back with this check.
+VIEW_CHECK := flow/handoff_check.tcl
 
 # $(call gds_merge,LEVEL,EXTRA LEFS,EXTRA GDS)
 define gds_merge
@@ -208,9 +210,9 @@ final-engine: route-engine
 
 # Each corner's view is written in a session of its own.
 handoff-engine: final-engine
-	$(call layout_run,tsu_engine,handoff_SS,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_SS.lib,VIEW_CORNER=SS)
-	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_TT.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
-	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_FF.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
+	$(call layout_run,tsu_engine,handoff_SS,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(VIEW_CHECK) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_SS.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_SS.lib,VIEW_CORNER=SS)
+	$(call layout_run,tsu_engine,handoff_TT,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(VIEW_CHECK) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_TT.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,tsu_engine,handoff_FF,flow/tsu_engine/handoff.tcl,$(ENGINE_FLOW) $(VIEW_CHECK) $(LAYOUT_BUILD)/tsu_engine/final.def $(LAYOUT_BUILD)/tsu_engine/final_FF.spef $(LAYOUT_SDC),$(HANDOFF)/tsu_engine_FF.lib,VIEW_CORNER=FF)
 	@test -s $(HANDOFF)/tsu_engine.lef && test -s $(HANDOFF)/tsu_engine.v || { echo "tsu_engine hand-off: no abstract or netlist"; exit 1; }
 	$(call handoff_files,tsu_engine,)
 
@@ -251,9 +253,9 @@ TOP_HANDOFF := $(LAYOUT_BUILD)/spoleto_tsu/handoff
 TOP_FINAL_DEF := $(LAYOUT_BUILD)/spoleto_tsu/final.def
 
 handoff-top: final-top
-	$(call layout_run,spoleto_tsu,handoff_SS,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_SS.lib,VIEW_CORNER=SS)
-	$(call layout_run,spoleto_tsu,handoff_TT,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_TT.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_TT.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_TT.lib,VIEW_CORNER=TT)
-	$(call layout_run,spoleto_tsu,handoff_FF,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_FF.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_FF.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_FF.lib,VIEW_CORNER=FF)
+	$(call layout_run,spoleto_tsu,handoff_SS,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(VIEW_CHECK) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_SS.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_SS.lib,VIEW_CORNER=SS)
+	$(call layout_run,spoleto_tsu,handoff_TT,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(VIEW_CHECK) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_TT.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_TT.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_TT.lib,VIEW_CORNER=TT)
+	$(call layout_run,spoleto_tsu,handoff_FF,flow/spoleto_tsu/handoff.tcl,$(TOP_FLOW) $(VIEW_CHECK) $(TOP_FINAL_DEF) $(LAYOUT_BUILD)/spoleto_tsu/final_FF.spef $(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_FF.lib $(LAYOUT_SDC),$(TOP_HANDOFF)/spoleto_tsu_FF.lib,VIEW_CORNER=FF)
 	@test -s $(TOP_HANDOFF)/spoleto_tsu.lef && test -s $(TOP_HANDOFF)/spoleto_tsu.v || { echo "spoleto_tsu hand-off: no abstract or netlist"; exit 1; }
 	@grep -h -E '^(timing model|spoleto_tsu)' $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_SS.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_TT.log $(LAYOUT_BUILD)/spoleto_tsu/logs/handoff_FF.log
 	$(call handoff_files,spoleto_tsu,$(HANDOFF)/tsu_engine.lef $(HANDOFF)/tsu_engine_SS.lib)
@@ -292,6 +294,29 @@ handoff-qa: handoff-engine handoff-top
 # must pass. The GDS of the small block is written from its DEF at test time.
 ABSTRACT_CHECK = $(PYTHON) scripts/check_abstract.py --layer-map $(KLAYOUT_TECH)
 TIMING_COMPARE = $(PYTHON) scripts/compare_timing.py
+
+# The view check must refuse a view written with scan_en held, and one with a setup arc but no hold
+# arc on it, and must pass the view written with scan_en free.
+.PHONY: test-handoff-check
+test-handoff-check:
+	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
+	expect() { \
+	  local code=$$1 pattern=$$2 seen=0; shift 2; \
+	  env "$$@" $(LAYOUT_TOOL) tests/cases/handoff_check.tcl > $$out/log 2>&1 || seen=$$?; \
+	  if [ $$seen -eq $$code ] && grep -qF -- "$$pattern" $$out/log; then \
+	    echo "as expected (exit $$code): $$pattern"; \
+	  else \
+	    echo "NOT as expected: $$* (exit $$seen, wanted $$code and '$$pattern')"; cat $$out/log; status=1; \
+	  fi; \
+	}; \
+	expect 1 "held.lib has no arc for 3 port(s): scan_en, scan_en (setup against clk), scan_en (hold against clk)" \
+	  HANDOFF_CHECK_FREE=0 HANDOFF_CHECK_VIEW=$$out/held.lib; \
+	expect 0 "free.lib: 16 arc sets, every read port, clk and scan_en covered" \
+	  HANDOFF_CHECK_FREE=1 HANDOFF_CHECK_VIEW=$$out/free.lib; \
+	sed '/pin("scan_en")/,/^    }$$/ s/hold_rising/setup_rising/' $$out/free.lib > $$out/no_hold.lib; \
+	expect 1 "no_hold.lib has no arc for 1 port(s): scan_en (hold against clk)" \
+	  HANDOFF_CHECK_WRITE=0 HANDOFF_CHECK_VIEW=$$out/no_hold.lib; \
+	exit $$status
 
 test-handoff-qa:
 	@out=$$(mktemp -d); trap 'rm -rf $$out' EXIT; status=0; \
