@@ -1051,14 +1051,16 @@
     crossing.add_word(0, make_hit(6125, 2048, 15));
     crossing.add_word(1, make_hit(6165, 2048, 15));
     crossing.add_word(2, make_hit(6165, 2048, 15));
-    for (int j = 0; j < 7; j++)
+    for (int j = 0; j < 6; j++)
       crossing.add_word(3, make_hit(6080 + 5 * j, 2048, 15));
+    crossing.add_word(3, make_hit(6144, 2060, 15));
     crossing.add_word(3, make_hit(6145, 2048, 15));
     crossing.add_word(3, make_hit(6150, 2048, 15));
     return crossing;
   endfunction
 
   // The head must keep its pointer on 12290 while it waits for room, and retire on the cap with loss.
+  // Six records lie below the bucket edge at 12288 and one on it, too few to jump over.
   // It waits there only when the tracks before it just fill the output path, which takes 24 of them at
   // this revision, so a range around that is swept.
   localparam int STALLED_CAP_FIRST = 20;
