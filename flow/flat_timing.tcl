@@ -218,6 +218,36 @@ foreach {direction pins} [list "into the engines" $inputs "out of the engines" [
 report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -digits 1 >> $report
 report_checks -path_delay min -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack -digits 1 >> $report
 
+# SCAN ENABLE SETTLING
+# Case analysis holds scan_en in both modes, so it is released only here, after every check above,
+# to time it into the scan flops and clock gates of both levels. Its ends are the timing checks it
+# reaches, so the engines' own scan enable trees are counted up to their SE and test enable pins.
+unset_case_analysis [get_ports scan_en]
+set scan_ends [get_fanout -from [get_ports scan_en] -endpoints_only -flat]
+set end_counts [dict create top 0 engines 0]
+set latest [dict create top {0 {}} engines {0 {}}]
+foreach pin $scan_ends {
+  set name [get_full_name $pin]
+  set level [expr {[owner_of $name] eq "top" ? "top" : "engines"}]
+  dict incr end_counts $level
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  if {![string is double -strict $arrival]} {
+    error "scan_en has no arrival at $name"
+  }
+  if {$arrival > [lindex [dict get $latest $level] 0]} {
+    dict set latest $level [list $arrival $name]
+  }
+}
+dict for {level count} $end_counts {
+  if {$count == 0} {
+    error "scan_en reaches no timing check in the $level"
+  }
+}
+lassign [dict get $latest top] top_arrival top_pin
+lassign [dict get $latest engines] engine_arrival engine_pin
+puts [format "settling flat %s %s scan_en: latest %.1f ps after the pin at %s (%d ends in the engines), %.1f ps at %s (%d ends in the top)" \
+  $mode $corner $engine_arrival $engine_pin [dict get $end_counts engines] $top_arrival $top_pin [dict get $end_counts top]]
+
 if {$misses > 0} {
   error "flat timing misses $misses of 2 checks in $mode at $corner"
 }
