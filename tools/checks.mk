@@ -79,7 +79,7 @@ flat-timing:
 	    FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FINAL_ENGINE_NETLIST) \
 	    FLAT_TOP_SPEF=$${top_spef//CORNER/$$corner} FLAT_ENGINE_SPEF=$${engine_spef//CORNER/$$corner} \
 	      $(CHECK_ROUTER) flow/flat_timing.tcl > $$log 2>&1 || seen=$$?; \
-	    grep -E "^(PASS|FAIL|crossing|clock|parasitics|Error)" $$log >> $(FLAT_DIR)/summary.txt || true; \
+	    grep -E "^(PASS|FAIL|crossing|clock|settling|parasitics|Error)" $$log >> $(FLAT_DIR)/summary.txt || true; \
 	    checks=$$(grep -cE "^(PASS|FAIL) flat" $$log || true); \
 	    if [ $$seen -ne 0 ] || [ "$$checks" != 2 ]; then \
 	      echo "flat timing $$mode $$corner: failed (exit $$seen, $$checks checks read), see $$log" >> $(FLAT_DIR)/summary.txt; status=1; \
