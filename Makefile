@@ -83,7 +83,7 @@ ci-function:
 	$(SIGNOFF) run signoff/tsu_engine.toml --only lock,design --out $(CI_OUT)/engine_function
 	$(SIGNOFF) run signoff/spoleto_tsu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
-ci-layout: test-cells test-floorplan test-scan test-handoff-qa place-engine check-floorplan-engine check-scan-engine scan-sim-engine \
+ci-layout: test-cells test-floorplan test-scan test-handoff-qa test-handoff-check place-engine check-floorplan-engine check-scan-engine scan-sim-engine \
 	test-flow-checks equiv-engine-placed synth-top check-cells
 
 ci-early: place-engine views-engine synth-top
