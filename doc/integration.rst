@@ -394,9 +394,15 @@ Writing the views
 - The functional constraints are read with the clocks propagated and
   without the drivers on the input ports, because the model would otherwise
   fold the clock port's driver into every arc.
-- ``scan_en`` is released from its case analysis, so that it gets setup and
-  hold arcs against both clocks. The scan inputs and outputs have arcs in
-  either case. Releasing it changed no other arc of the SS view.
+- ``scan_en`` is released from its case analysis at both levels, so that it
+  gets setup and hold arcs against every clock of the level: ``clk`` in the
+  engine, both clocks at the top. The top's arcs on ``scan_en`` against
+  ``clk`` then reach through each engine's own tree to its scan flops and
+  clock gates. On the flow test build of h/flow this raised the top's SS
+  setup arc on ``scan_en`` from 832.0 to 1,329.5 ps and its hold arc from
+  286.9 to 348.8 ps (rising, at the smallest slews). The scan inputs and
+  outputs have arcs in either case. Releasing it changed no other arc of the
+  views of either level.
 - The model leaves out exceptions given with ``-to``, which are the bounds
   between the two clocks. No port path crosses between the clocks: every
   data port has arcs to one clock only, and ``scan_en``, which reaches both,
@@ -410,9 +416,12 @@ Writing the views
 - ``rst_n`` and ``fabric_rst_n`` have setup arcs only, because the
   constraints cut hold on them.
 
-The stage reads each view back and stops when a port or either clock has no
-arc. Only the inputs that nothing reads are exempt: ``htrans[0]`` and bits 29
-and 30 of every ``laneN_data``.
+Each level's stage reads every view back. It stops when a port has no arc,
+when a clock of the level does not both launch and capture, or when
+``scan_en`` lacks a setup or a hold arc against one of those clocks. Only the
+inputs that nothing reads are exempt, which at the top are ``htrans[0]`` and
+bits 29 and 30 of every ``laneN_data``. ``make test-handoff-check`` shows the
+check refusing a view written with ``scan_en`` held.
 
 Clock-to-output includes the block's own clock insertion delay, which the
 views carry as clock tree path arcs on ``clk`` and ``fabric_clk``. The port
