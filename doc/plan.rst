@@ -2363,8 +2363,14 @@ worst slew at an SE pin is 168.4 ps, and the latest SE pin switches 1.08 ns
 after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
 1.01 ns. With the larger engine the latest SE pin switches 1.26 ns after the
 pin on the global routes (1,261.6 ps in run r22, 1,263.6 ps in run r23, 614
-buffers). ``scan_en`` must therefore settle 1.3 ns before the next clock edge
-after it changes, which a 10 ns shift period allows.
+buffers). These figures stop at the engines' ``scan_en`` pins.
+``make flat-timing`` times the extracted netlists of both levels together up
+to every SE pin and clock gate test enable, and on the flow test build of
+h/flow the latest of them switches 1.69 ns after the pin, inside
+``u_engine_7`` (1,690.5 ps at SS). The top's own SE pins switch by 1,190.3 ps
+there, and by 1,272.6 ps on the global routes of the same build. ``scan_en``
+must therefore settle 1.7 ns before the next clock edge after it changes,
+which a 10 ns shift period allows.
 
 Power grid
 ----------
