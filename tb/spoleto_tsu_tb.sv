@@ -17,6 +17,8 @@ module spoleto_tsu_tb;
   logic fabric_clk = 1'b0;
   logic rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
+  logic fabric_fall_early = 1'b0;                 // the pin falls between the edges, ahead of fabric_rst_n
+  wire fabric_rst_pin_n = fabric_rst_n & !fabric_fall_early;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -70,7 +72,7 @@ module spoleto_tsu_tb;
     .clk             (clk),
     .fabric_clk      (fabric_clk),
     .rst_n           (rst_n),
-    .fabric_rst_n    (fabric_rst_n),
+    .fabric_rst_n    (fabric_rst_pin_n),
     .lane0_valid     (lane_valid[0]),
     .lane0_last      (lane_last[0]),
     .lane0_data      (lane_data[0]),
@@ -692,6 +694,12 @@ module spoleto_tsu_tb;
     htrans = 2'b00;
   endtask
 
+  // A master in reset drives IDLE, and its data register resets, from the fall of the pin on.
+  always @(negedge fabric_rst_pin_n) begin
+    htrans = 2'b00;
+    hwdata = '0;
+  end
+
   // Runs the queued transfers back to back. The master drives and samples at the falling edge, half a
   // cycle away from the slave, so it never races the slave's own edge in any simulator.
   task automatic ahb_run(bit immediate = 0);
@@ -982,6 +990,18 @@ module spoleto_tsu_tb;
   task automatic fabric_reset(int cycles = FABRIC_RESET_CYCLES);
     fabric_reset_until_release(cycles);
     @(negedge fabric_clk);
+  endtask
+
+  // The pin falls now, between the edges, and the reset then lasts as one that fell at the next edge.
+  // Returns at the negative edge before the release.
+  task automatic fabric_reset_between_edges(int cycles = FABRIC_RESET_CYCLES);
+    fabric_reset_start = fabric_cycle;
+    fabric_reset_release = fabric_cycle + cycles;
+    fabric_fall_early = 1'b1;
+    @(negedge fabric_clk);
+    fabric_fall_early = 1'b0;
+    while (fabric_cycle < fabric_reset_release)
+      @(negedge fabric_clk);
   endtask
 
   task automatic wait_core_ready();
