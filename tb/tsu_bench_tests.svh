@@ -2144,6 +2144,51 @@
     wait_drained();
   endtask
 
+  // fabric_rst_n falls a quarter cycle after the master drives the data of a write to STAGE3_ZWIN[11],
+  // in each cycle of the data phase and in the four cycles after it. The master then drives IDLE and
+  // hwdata 0. The register must keep its old value or take the new one, and the new one if the write
+  // completed before the fall.
+  task automatic fabric_reset_in_core_write();
+    logic [11:0] address = ADDR_STAGE3_ZWIN + 12'h02C;
+    logic [31:0] data;
+    int data_cycles;
+    int kept = 0;
+    write_register(address, 32'h0000_59EB);
+    ahb_clear();
+    ahb_add(1, address, 32'h0000_5B9A);
+    ahb_run();
+    data_cycles = ahb_waits[0] + 1;
+    for (int offset = 0; offset < data_cycles + 4; offset++) begin
+      bit completed;
+      write_register(address, 32'h0000_59EB);
+      fork
+        begin
+          ahb_clear();
+          ahb_add(1, address, 32'h0000_5B9A);
+          ahb_run();
+          completed = !ahb_abandoned[0] && !ahb_error[0];
+        end
+        begin
+          // the address phase, then offset cycles into the data phase
+          repeat (offset + 2) @(negedge fabric_clk);
+          #1.0;
+          fabric_reset_between_edges();
+          @(negedge fabric_clk);
+        end
+      join
+      read_register(address, data);
+      if (data === 32'h0000_5B9A)
+        kept++;
+      if (data !== 32'h0000_5B9A && (completed || data !== 32'h0000_59EB))
+        fail($sformatf("ahb: a fabric reset in cycle %0d of a core write's %0d-cycle data phase (%s) left 0x%03h at 0x%08h",
+                       offset + 1, data_cycles, completed ? "completed" : "abandoned", address, data));
+    end
+    $display("ahb: fabric resets in %0d cycles from the first of a core write's data phase, the write kept in %0d",
+             data_cycles + 4, kept);
+    write_register(address, 32'h0000_59EB);
+    active_cfg.write(address, 32'h0000_59EB);
+  endtask
+
   task automatic test_ahb();
     logic [11:0] addresses [$];
     logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h214, 12'h21C, 12'h2FC, 12'h324,
@@ -2272,6 +2317,7 @@
     htrans = 2'b00;
     @(negedge fabric_clk);
     expect_register(ADDR_SCRATCH, 32'hCAFE_0001, "ahb: SCRATCH after transfers not for this slave");
+    fabric_reset_in_core_write();
 
     // counters against the seed port
     load_physics();
