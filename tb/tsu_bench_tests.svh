@@ -979,6 +979,70 @@
     wait_drained();
   endtask
 
+  // Seven records below lo and at or above klo fill the cap before the exact match at pe. They lie from
+  // klo up to the bucket edge at 1024 (the head takes them all, since a jump needs eight), or between the
+  // edge and lo, and they sit on layer 4 for stage 3 or on layer 3 for stage 2. The track has key
+  // key, dphi 20, dz 0 and zero residuals (ratios of 512 and 1024).
+  function automatic tsu_crossing cap_before_match_crossing(int stage, bit above_edge, output int key);
+    tsu_crossing crossing = new();
+    int below [7] = '{460, 465, 470, 475, 480, 485, 490};
+    int above [7] = '{515, 517, 520, 522, 525, 527, 530};
+    int phi = stage == 2 && above_edge ? 530 : 500;
+    key = 2 * phi;
+    crossing.add_word(0, make_hit(phi, 2048, 15));
+    crossing.add_word(1, make_hit(phi + 10, 2048, 15));
+    for (int layer = 2; layer < 4; layer++) begin
+      if (layer == stage)
+        for (int j = 0; j < 7; j++)
+          crossing.add_word(layer, make_hit(above_edge ? above[j] : below[j], 2048, 15));
+      crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
+    end
+    return crossing;
+  endfunction
+
+  // The model's words are checked against the seed by hand, and the design is then held to that seed.
+  task automatic cap_before_match();
+    tsu_config cfg = new();
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RATIO, 512);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 1024);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+
+    // once on every engine
+    for (int shape = 0; shape < 4; shape++)
+      for (int k = 0; k < 8; k++) begin
+        int stage = shape < 2 ? 3 : 2;
+        bit above_edge = shape % 2;
+        int key;
+        tsu_crossing crossing = cap_before_match_crossing(stage, above_edge, key);
+        candidate_t track = '0;
+        seed_word_t seed;
+        send(crossing);
+        track.p1 = key;
+        track.z1 = 4096;
+        track.dphi = 20;
+        seed = pack_seed(track);
+        seed[7:0] = crossing.number;
+        seed[8] = 1'b1;
+        if (k == 0 && (crossing.words.size() != 1 || crossing.words[0] !== seed))
+          fail($sformatf("review: stage %0d, seven records %s the bucket edge before the match: the model gives %0d words\n    expected %s\n    model    %s",
+                         stage, above_edge ? "above" : "below", crossing.words.size(), describe(seed),
+                         describe(crossing.words[0])));
+        crossing.words.delete();
+        crossing.words.push_back(seed);
+        crossing.window_loss = 0;
+      end
+    wait_drained();
+  endtask
+
   // Stage 2 with its window in bucket 19, which starts at 9728. Eight layer-3 records from 9610 to 9680
   // lie below the edge, the exact match at 9780 is the first record above it, at position 8, and two or
   // three more lie above the window. The jump lands on the match only if entry 19 of the index reads 8.
@@ -1653,6 +1717,7 @@
     link_numbering();
     period_nine();
     window_beyond_cap();
+    cap_before_match();
     jump_index();
     stalled_cap();
     history_loss();
