@@ -2254,6 +2254,45 @@
     active_cfg.write(address, 32'h0000_59EB);
   endtask
 
+  // Lane 3 carries 64 words a crossing and the other lanes one, so on every engine lane 3 ends a crossing
+  // only after lanes 0 to 2 have closed the next one, far beyond the lateness bound. No cycle then has all
+  // four lanes on the other buffer. With the lanes stopped, TOT_THRESHOLD goes from 15 to 0, and the
+  // crossings that follow within the bound carry hits with tot 0 to 14, ten seeds each under 0 and none
+  // under 15, twice on every engine.
+  task automatic threshold_after_late_lane();
+    tsu_config cfg = new();
+    int dropped = dropped_seen;
+    cfg.write(ADDR_TOT_THRESHOLD, 15);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    load_config(cfg);
+    for (int k = 0; k < 24; k++) begin
+      tsu_crossing crossing = new();
+      for (int layer = 0; layer < 3; layer++)
+        crossing.add_word(layer, make_hit(100, 2048, 15));
+      for (int h = 0; h < 64; h++)
+        crossing.add_word(3, make_hit(100 + 4 * h, 2048, 15));
+      send(crossing, 22, 1);
+    end
+    wait_drained(40000);
+    $display("ahb: lane 3 late by up to %0d cycles, %0d crossings came back dropped", max_lateness,
+             dropped_seen - dropped);
+
+    write_register(ADDR_TOT_THRESHOLD, 32'h0);
+    active_cfg.write(ADDR_TOT_THRESHOLD, 32'h0);
+    expect_register(ADDR_TOT_THRESHOLD, 32'h0, "ahb: TOT_THRESHOLD after the late lane");
+    for (int k = 0; k < 16; k++) begin
+      tsu_crossing crossing = new();
+      for (int layer = 0; layer < 4; layer++)
+        for (int h = 0; h < 10; h++)
+          crossing.add_word(layer, make_hit(200 + 10 * h + 200 * (k % 8), 2048, 14 * h / 9));
+      send(crossing);
+      if (crossing.seed_count() != 10)
+        fail($sformatf("ahb: the model gives %0d seeds after the late lane, the case needs 10", crossing.seed_count()));
+    end
+    wait_drained();
+    check_counters("ahb: after the late lane", 0);
+  endtask
+
   task automatic test_ahb();
     logic [11:0] addresses [$];
     logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h214, 12'h21C, 12'h2FC, 12'h324,
@@ -2395,6 +2434,7 @@
     wait_drained();
     threshold_during_loading();
     check_counters("ahb", max_lateness <= NO_WAIT_LATENESS);
+    threshold_after_late_lane();
     ahb_access(0, ADDR_STATUS, '0, data, error);
     if (error || data !== 32'h0)
       fail("ahb: STATUS after traffic");
