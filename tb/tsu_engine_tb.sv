@@ -1,0 +1,383 @@
+// Engine alone through its resets and a threshold change, with every answer held to the model.
+`timescale 1ns / 1ps
+
+module tsu_engine_tb;
+  import tsu_model_pkg::*;
+  import tsu_bench_pkg::*;
+
+  localparam int RESET_CYCLES = 32;
+  localparam int ANSWER_TIMEOUT = 3000;
+  localparam int REPORT_LIMIT = 30;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] hit_valid = '0;
+  logic [3:0] hit_last = '0;
+  logic [127:0] hit_data = '0;
+  logic crossing_valid = 1'b0;
+  logic [7:0] crossing_number = '0;
+  logic crossing_lost = 1'b0;
+  logic [1:0] load_ready;
+  logic seed_valid;
+  logic [79:0] seed_data;
+  logic seed_ready = 1'b1;
+  logic cfg_valid = 1'b0;
+  logic cfg_write = 1'b0;
+  logic cfg_select = 1'b0;
+  logic [9:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [1:0] scan_in = '0;
+  logic [1:0] scan_out;
+
+  tsu_engine dut (.*);
+
+  always #0.567 clk = ~clk;
+
+  // CHECKS
+
+  int errors = 0;
+  int checks = 0;
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+      $display("ERROR %0d ns, cycle %0d: %s", $time, cycle, message);
+  endtask
+
+  task automatic expect_true(bit condition, string message);
+    checks++;
+    if (!condition)
+      fail(message);
+  endtask
+
+  // SEED MONITOR
+
+  // Words of the crossings sent since the last reset, in buffer order.
+  seed_word_t expected [$];
+  bit output_ignored = 1'b1;                      // while rst_n is low
+  int words_seen = 0;
+  int load_ready_low [2] = '{0, 0};              // cycles with the buffer busy, outside a reset
+
+  always @(posedge clk) begin
+    if (!output_ignored) begin
+      for (int b = 0; b < 2; b++)
+        if (load_ready[b] === 1'b0)
+          load_ready_low[b]++;
+      if ($isunknown(seed_valid))
+        fail("seed_valid is unknown");
+      else if (seed_valid && seed_ready) begin
+        words_seen++;
+        if (expected.size() == 0)
+          fail($sformatf("word of no crossing sent: %s", describe(seed_data)));
+        else if (seed_data !== expected[0])
+          fail($sformatf("word of crossing %0d:\n    expected %s\n    seen     %s", expected[0][7:0],
+                         describe(expected[0]), describe(seed_data)));
+        if (expected.size() > 0)
+          void'(expected.pop_front());
+      end
+    end
+  end
+
+  task automatic wait_answered(string what);
+    int waited = 0;
+    while (expected.size() > 0 && waited < ANSWER_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    expect_true(expected.size() == 0, $sformatf("%s: %0d words never came, the next one %s", what, expected.size(),
+                                                expected.size() > 0 ? describe(expected[0]) : ""));
+    expected.delete();
+  endtask
+
+  // REGISTER PORT
+
+  tsu_config engine_cfg = new();
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = address[11:2];
+    cfg_wdata = data;
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    repeat (4) @(negedge clk);
+    engine_cfg.write(address, data);
+  endtask
+
+  // cfg_rdata carries the value in the third cycle after the request.
+  task automatic expect_register(logic [11:0] address, string what);
+    logic [31:0] data;
+    @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_select = 1'b1;
+    cfg_addr = address[11:2];
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_select = 1'b0;
+    repeat (2) @(negedge clk);
+    data = cfg_rdata;
+    expect_true(data === engine_cfg.read(address), $sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what,
+                                                             address, data, engine_cfg.read(address)));
+    repeat (2) @(negedge clk);
+  endtask
+
+  // LANES
+
+  // Each lane sends its words of the given crossings back to back, one a cycle, into the buffers in
+  // turn. A lane holds a word while its buffer's load_ready is low or while it has closed that buffer
+  // since load_ready last fell, as the distributor does. crossing_valid announces crossing i in the
+  // cycle of its first word on any lane, and no lane starts a crossing before it is announced.
+  bit lane_buffer [4] = '{0, 0, 0, 0};
+  bit lane_closed [4][2];
+  bit stop_lanes = 1'b0;
+  bit lanes_busy = 1'b0;
+  int next_number = 0;
+
+  always @(posedge clk)
+    for (int b = 0; b < 2; b++)
+      if (load_ready[b] === 1'b0)
+        for (int l = 0; l < 4; l++)
+          lane_closed[l][b] = 1'b0;
+
+  function automatic void clear_lanes();
+    for (int l = 0; l < 4; l++) begin
+      lane_buffer[l] = 1'b0;
+      lane_closed[l][0] = 1'b0;
+      lane_closed[l][1] = 1'b0;
+    end
+  endfunction
+
+  // Numbers the crossings, takes the model's words for them and sends them from this negative edge.
+  task automatic stream(tsu_crossing crossings [$]);
+    int position [4] = '{0, 0, 0, 0};
+    int current [4] = '{0, 0, 0, 0};
+    int announced = 0;
+    bit done = 0;
+    foreach (crossings[i]) begin
+      crossings[i].number = 8'(next_number);
+      next_number++;
+      crossings[i].evaluate(engine_cfg);
+      foreach (crossings[i].words[w])
+        expected.push_back(crossings[i].words[w]);
+    end
+    lanes_busy = 1'b1;
+    while (!done && !stop_lanes) begin
+      bit announce = 0;
+      hit_valid = '0;
+      hit_last = '0;
+      crossing_valid = 1'b0;
+
+      // the earliest crossing that a lane may start now
+      for (int l = 0; l < 4; l++)
+        if (current[l] < crossings.size() && current[l] == announced && position[l] == 0
+            && load_ready[lane_buffer[l]] === 1'b1 && !lane_closed[l][lane_buffer[l]])
+          announce = 1;
+      if (announce) begin
+        crossing_valid = 1'b1;
+        crossing_number = crossings[announced].number;
+        announced++;
+      end
+
+      for (int l = 0; l < 4; l++)
+        if (current[l] < announced && load_ready[lane_buffer[l]] === 1'b1 && !lane_closed[l][lane_buffer[l]]) begin
+          tsu_crossing crossing = crossings[current[l]];
+          hit_valid[l] = 1'b1;
+          hit_data[32 * l +: 32] = crossing.lane_words[l][position[l]];
+          position[l]++;
+          if (position[l] == crossing.word_count(l)) begin
+            hit_last[l] = 1'b1;
+            lane_closed[l][lane_buffer[l]] = 1'b1;
+            lane_buffer[l] = !lane_buffer[l];
+            position[l] = 0;
+            current[l]++;
+          end
+        end
+      @(negedge clk);
+      done = 1;
+      for (int l = 0; l < 4; l++)
+        if (current[l] < crossings.size())
+          done = 0;
+    end
+    hit_valid = '0;
+    hit_last = '0;
+    crossing_valid = 1'b0;
+    lanes_busy = 1'b0;
+  endtask
+
+  // CROSSINGS
+
+  // Hits at z 2048 in the same columns on every layer, one seed each under the reset configuration
+  // and under the identity configuration.
+  function automatic tsu_crossing column_crossing(int hits, int first, int step, int tot = 15);
+    tsu_crossing crossing = new();
+    for (int layer = 0; layer < 4; layer++)
+      for (int h = 0; h < hits; h++)
+        crossing.add_word(layer, make_hit(first + step * h, 2048, tot));
+    return crossing;
+  endfunction
+
+  // RESET
+
+  // rst_n is low for RESET_CYCLES cycles from this negative edge, or from the start at power-up.
+  // The engine registers rst_n twice and load_ready once more, so load_ready must read 0 from the
+  // third cycle of the pulse on. It must still read 0 in the cycle after the release, while the
+  // engine's own reset lasts, and read 2'b11 by the third cycle after the release. Returns at the
+  // negative edge of the release.
+  task automatic reset_pulse(string what);
+    int high = 0;
+    int first_high = 0;
+    output_ignored = 1'b1;
+    stop_lanes = 1'b1;
+    wait (!lanes_busy);
+    stop_lanes = 1'b0;
+    rst_n = 1'b0;
+    expected.delete();
+    clear_lanes();
+    for (int k = 1; k <= RESET_CYCLES; k++) begin
+      @(negedge clk);
+      if (k >= 3 && load_ready !== 2'b00) begin
+        if (high == 0)
+          first_high = k;
+        high++;
+      end
+    end
+    expect_true(high == 0, $sformatf("%s: load_ready is not 2'b00 in %0d of cycles 3 to %0d of the reset, from cycle %0d",
+                                     what, high, RESET_CYCLES, first_high));
+    rst_n = 1'b1;
+    engine_cfg.clear();
+  endtask
+
+  // From the release on, the first cycle in which load_ready reads 2'b11, then delay cycles more. The
+  // crossing and its number go out in that cycle.
+  task automatic send_after_reset(string what, tsu_crossing crossing, int delay);
+    tsu_crossing crossings [$];
+    int after = 0;
+    int fell;
+    while (load_ready !== 2'b11 && after < 8) begin
+      @(negedge clk);
+      after++;
+      if (after == 1)
+        expect_true(load_ready === 2'b00, $sformatf("%s: load_ready reads %b in the first cycle after the release",
+                                                    what, load_ready));
+    end
+    expect_true(after >= 2 && after <= 3, $sformatf("%s: load_ready first reads 2'b11 %0d cycles after the release",
+                                                    what, after));
+    $display("engine_bench: %s: load_ready reads 2'b11 %0d cycles after the release", what, after);
+    output_ignored = 1'b0;
+    repeat (delay) @(negedge clk);
+    fell = load_ready_low[0];
+    crossings.push_back(crossing);
+    stream(crossings);
+    wait_answered($sformatf("%s, crossing sent %0d cycles after load_ready rose", what, delay));
+    expect_true(load_ready_low[0] > fell, $sformatf("%s: load_ready of buffer A never fell for the crossing", what));
+  endtask
+
+  // A crossing searched, the next one half loaded, and the reset in the middle of it.
+  task automatic reset_while_loading(string what);
+    tsu_crossing crossings [$];
+    crossings.push_back(column_crossing(3, 1000, 1500));
+    crossings.push_back(column_crossing(30, 100, 200));
+    fork
+      stream(crossings);
+    join_none
+    repeat (12) @(posedge clk);
+    reset_pulse(what);
+  endtask
+
+  // THRESHOLD PER CROSSING
+
+  // Under TOT_THRESHOLD 15, lanes 0 to 2 close buffer b and then the other buffer, and are back on b
+  // while lane 3 still loads b with 50 words, so no cycle has all four lanes on the other buffer.
+  // After a write of 0 the next crossing into b must be clustered with 0: ten seeds, not one empty word.
+  task automatic threshold_after_apart(int parity);
+    tsu_crossing crossings [$];
+    tsu_crossing first = new();
+    tsu_crossing second = column_crossing(1, 100, 0);
+    tsu_crossing after_write = new();
+    string what = $sformatf("threshold per crossing, lanes apart on buffer %s", parity == 0 ? "A" : "B");
+
+    // the other buffer first for buffer B
+    if (parity == 1) begin
+      crossings.push_back(column_crossing(1, 3000, 0));
+      stream(crossings);
+      wait_answered({what, ", lead crossing"});
+      crossings.delete();
+    end
+
+    write_register(ADDR_TOT_THRESHOLD, 15);
+    expect_register(ADDR_TOT_THRESHOLD, what);
+    for (int layer = 0; layer < 3; layer++)
+      first.add_word(layer, make_hit(100, 2048, 15));
+    for (int h = 0; h < 50; h++)
+      first.add_word(3, make_hit(100 + 4 * h, 2048, 15));
+    crossings.push_back(first);
+    crossings.push_back(second);
+    stream(crossings);
+    expect_true(first.seed_count() == 1 && second.seed_count() == 1,
+                $sformatf("%s: the model gives %0d and %0d seeds before the write", what, first.seed_count(),
+                          second.seed_count()));
+    wait_answered({what, ", before the write"});
+
+    write_register(ADDR_TOT_THRESHOLD, 0);
+    expect_register(ADDR_TOT_THRESHOLD, what);
+    for (int layer = 0; layer < 4; layer++)
+      for (int h = 0; h < 10; h++)
+        after_write.add_word(layer, make_hit(200 + 10 * h, 2048, 14 * h / 9));
+    crossings.delete();
+    crossings.push_back(after_write);
+    stream(crossings);
+    expect_true(after_write.seed_count() == 10, $sformatf("%s: the model gives %0d seeds after the write", what,
+                                                          after_write.seed_count()));
+    wait_answered({what, ", after the write"});
+  endtask
+
+  // RUN
+
+  initial begin
+    // power-up, then a reset while crossings load, with the crossing 0 to 4 cycles after load_ready rises
+    reset_pulse("power-up");
+    send_after_reset("power-up", column_crossing(3, 1000, 1500), 0);
+    for (int delay = 1; delay <= 4; delay++) begin
+      string what = $sformatf("reset while loading (%0d)", delay);
+      reset_while_loading(what);
+      send_after_reset(what, column_crossing(3, 1000 + 100 * delay, 1500), delay);
+    end
+    reset_while_loading("reset while loading, first cycle");
+    send_after_reset("reset while loading, first cycle", column_crossing(3, 700, 1500), 0);
+
+    // identity configuration: every layer-1 record pairs with its copies
+    reset_pulse("reset before the threshold cases");
+    repeat (8) @(negedge clk);
+    output_ignored = 1'b0;
+    write_register(ADDR_Z0_LIMIT, 2047);
+    expect_register(ADDR_Z0_LIMIT, "identity configuration");
+    threshold_after_apart(0);
+    threshold_after_apart(1);
+
+    repeat (20) @(negedge clk);
+    expect_true(words_seen > 0 && expected.size() == 0, "words left over at the end");
+    $display("engine_bench: %0d checks, %0d words, %0d errors", checks, words_seen, errors);
+    if (errors == 0) begin
+      $display("ENGINE BENCH PASS");
+      $finish;
+    end
+    $display("ENGINE BENCH FAIL");
+    $fatal(1, "engine bench: %0d errors", errors);
+  end
+
+  initial begin
+    #200000;
+    $display("ENGINE BENCH FAIL watchdog");
+    $fatal(1, "engine bench: watchdog");
+  end
+
+endmodule
