@@ -170,3 +170,21 @@ search-bound:
 	echo "$${summary:-search_bound: no summary line in $(SEARCH_BOUND_DIR)/run.log}"; \
 	if [ $$seen -eq 0 ] && echo "$$summary" | grep -q ", 0 over their bound,"; then echo "search-bound: PASS"; \
 	else echo "search-bound: FAIL (exit $$seen)"; grep -m 5 "over their bound\|ERROR\|FATAL" $(SEARCH_BOUND_DIR)/run.log; exit 1; fi
+
+# ENGINE BENCH
+# The engine alone through resets at power-up and while crossings load, and through a threshold change
+# with its lanes a crossing apart. The simulator's exit code and the summary line both decide.
+ENGINE_BENCH_DIR := $(BUILD)/engine_bench
+ENGINE_BENCH_SOURCES := $(sort $(wildcard rtl/common/*.sv rtl/engine/*.sv)) model/fakeram7_64x28.sv \
+  model/tsu_model_pkg.sv tb/tsu_bench_pkg.sv tb/tsu_engine_tb.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: engine-bench
+engine-bench:
+	@mkdir -p $(ENGINE_BENCH_DIR); seen=0; \
+	$(CHECK_SIM) --top tsu_engine_tb $(ENGINE_BENCH_SOURCES) > $(ENGINE_BENCH_DIR)/run.log 2>&1 || seen=$$?; \
+	summary=$$(grep "^engine_bench: [0-9]* checks" $(ENGINE_BENCH_DIR)/run.log); \
+	echo "$${summary:-engine_bench: no summary line in $(ENGINE_BENCH_DIR)/run.log}"; \
+	if [ $$seen -eq 0 ] && echo "$$summary" | grep -q ", 0 errors$$" && grep -q "^ENGINE BENCH PASS$$" $(ENGINE_BENCH_DIR)/run.log; then \
+	  echo "engine-bench: PASS"; \
+	else echo "engine-bench: FAIL (exit $$seen)"; grep -m 12 "^ERROR\|^    expected\|^    seen\|^FATAL" $(ENGINE_BENCH_DIR)/run.log; exit 1; fi
