@@ -70,7 +70,9 @@ How the testbench works
   the slave's own edge. Resets, the lanes and ``seed_ready`` are driven from
   ``always`` blocks on ``clk`` and ``fabric_clk`` for the same reason. In the
   data phase of a read the master drives a random ``hwdata``, which must
-  change nothing.
+  change nothing. From the fall of ``fabric_rst_n`` until the end of the
+  reset the master drives ``htrans`` IDLE and ``hwdata`` 0, as a master
+  whose data register is reset would.
 - The traffic comes from a generator of its own (xorshift, seeded by
   ``+seed``). ``seed_ready`` and the read-phase ``hwdata`` have generators of
   their own, and every draw is a statement of its own, because the order in
@@ -236,7 +238,8 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - DR-8
    * - ``review``
      - the late doublet burst, and the same with the drains of DR-17; the
-       stage-3 window beyond the cap, the jump index cases below, two
+       stage-3 window beyond the cap, seven records below ``lo`` ahead of the
+       exact match in stages 2 and 3, the jump index cases below, two
        windows with one record more than the cap inside the scoring window,
        a stage-3 history loss and a stage-2 count at the cap at the head;
        two particles in the same columns in four orders; two clusters that
@@ -251,7 +254,8 @@ column names the row of the Spoleto-TSU design review that the run covers.
        every layer and every engine
      - every word or dropped word, the counters, the window-loss mark on
        the last or empty word and in
-       ``ENGINE_WINDOW_LOSS``, the hit-order cases below, and no drop and the
+       ``ENGINE_WINDOW_LOSS``, the seed of the exact match against fields
+       given by hand, the hit-order cases below, and no drop and the
        same cycle from slot to close for every crossing in both numberings;
        the model's records of the review rows against the interface rule
      - DR-11 to DR-14, DR-16, DR-17, DR-19, DR-20, DR-23, DR-24, DR-27 to
@@ -287,16 +291,23 @@ column names the row of the Spoleto-TSU design review that the run covers.
      - ``ID``, ``STATUS``, ``SCRATCH``, every configuration register with all
        ones and random values, every ERROR case, incrementing bursts of
        NONSEQ and SEQ transfers, back-to-back transfers, a transfer with
-       ``hready`` low and one with ``hsel`` low, traffic; 16 crossings, two
+       ``hready`` low and one with ``hsel`` low, a fabric reset falling
+       between the edges in every cycle of a core write's data phase and in
+       the four cycles after it, traffic; 16 crossings, two
        to every engine, each with a write of ``TOT_THRESHOLD`` (3 and 4 in
        turn) that starts once its first lane words have reached the engine;
-       then 5,000 cycles of ``scan_en`` with ones on ``scan_in``, both
+       24 crossings of 64 words on lane 3 and one on the others under
+       ``TOT_THRESHOLD`` 15, then a write of 0 and 16 crossings with ``tot``
+       from 0 to 14; then 5,000 cycles of ``scan_en`` with ones on ``scan_in``, both
        resets, closed z windows everywhere and four cycles of ``scan_en``
        with 0x07CC as the request word, and a track in z bins 2 to 12 on
        every engine
      - read-back with the unused bits at 0, ERROR as a two-cycle response
-       that changes nothing, wait states on core registers, the counters;
-       the seeds of the old or of the new threshold on all layers; every
+       that changes nothing, wait states on core registers, the old or the
+       new value after each fabric reset (the new one if the write
+       completed), the counters; the seeds of the old or of the new
+       threshold on all layers, and of the threshold 0 on every engine
+       after the late lane 3; every
        configuration register at 0x07CC after ``scan_en`` (engine 0 read
        back, the others through their seeds)
      -
@@ -454,6 +465,14 @@ interface specification of this revision says:
   records, and how many of them changed records.
 - The stage-3 count at the cap at the head repeats the stage-2 case on
   layer 4, with one record at 1002 on layer 3, once on every engine.
+- Seven records below ``lo`` ahead of the exact match: key 1000, ``dphi``
+  20, ratios of 512 and 1024, stage-1 half-width 20, and the seven records
+  either from 920 to 980 (below the bucket edge at 1024) or from 1030 to
+  1060 (between the edge and ``lo`` at 1065), on layer 4 and then on layer
+  3 (key 1060 for the second case there). Each is sent once to every engine
+  and must give one seed with ``z0``, ``dz``, ``res3`` and ``res4`` at 0 and
+  no ``truncated`` flag. The model's words are checked against that seed,
+  and the design is then held to the seed itself.
 
 Results
 -------
@@ -2102,6 +2121,28 @@ the release run r21 repeats, and the gap, chain and late-keys rows from its
 runs on the commits that added them, after r21. The first 406 crossings on the
 one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
 the miss is older than the order-free clusterer (DR-29).
+
+Engine bench
+------------
+
+``make engine-bench`` runs the engine alone (``tb/tsu_engine_tb.sv``) in
+the simulator named in the tools notes and holds every word to the model. It
+checks what the top's distributor hides, and it runs in CI and in ``make
+signoff``. The simulator's exit code and the summary line decide.
+
+- ``rst_n`` is held low for 32 cycles at power-up, five times while one
+  crossing is searched and the next one loads, and once with the engine
+  idle. ``load_ready`` must read 0 from the third cycle of the pulse to the
+  first cycle after the release, and 2'b11 two or three cycles after it.
+- After each of the first six resets a crossing of three hits a lane and
+  its ``crossing_valid`` go out in the first cycle in which ``load_ready``
+  reads 2'b11, or one to four cycles later. ``load_ready`` of buffer A
+  must fall for it, and it must give the model's three seeds.
+- Under ``TOT_THRESHOLD`` 15 and a configuration in which every layer-1
+  record pairs only with its copies, lanes 0 to 2 close one crossing and
+  the next one while lane 3 still loads the first with 50 words. After a
+  write of 0 and its read-back, ten hits a lane with ``tot`` from 0 to 14
+  must give ten seeds. This runs once into each list buffer.
 
 Bench time
 ----------
