@@ -229,9 +229,7 @@ module tsu_engine_tb;
 
   // rst_n is low for RESET_CYCLES cycles from this negative edge, or from the start at power-up.
   // The engine registers rst_n twice and load_ready once more, so load_ready must read 0 from the
-  // third cycle of the pulse on. It must still read 0 in the cycle after the release, while the
-  // engine's own reset lasts, and read 2'b11 by the third cycle after the release. Returns at the
-  // negative edge of the release.
+  // third cycle of the pulse on. Returns at the negative edge of the release.
   task automatic reset_pulse(string what);
     int high = 0;
     int first_high = 0;
@@ -256,8 +254,9 @@ module tsu_engine_tb;
     engine_cfg.clear();
   endtask
 
-  // From the release on, the first cycle in which load_ready reads 2'b11, then delay cycles more. The
-  // crossing and its number go out in that cycle.
+  // The engine's own reset ends at the second edge after the release, and load_ready must rise with
+  // it. The crossing and its number go out in the first cycle in which load_ready reads 2'b11, or delay
+  // cycles later.
   task automatic send_after_reset(string what, tsu_crossing crossing, int delay);
     tsu_crossing crossings [$];
     int after = 0;
@@ -269,8 +268,7 @@ module tsu_engine_tb;
         expect_true(load_ready === 2'b00, $sformatf("%s: load_ready reads %b in the first cycle after the release",
                                                     what, load_ready));
     end
-    expect_true(after >= 2 && after <= 3, $sformatf("%s: load_ready first reads 2'b11 %0d cycles after the release",
-                                                    what, after));
+    expect_true(after == 2, $sformatf("%s: load_ready first reads 2'b11 %0d cycles after the release", what, after));
     $display("engine_bench: %s: load_ready reads 2'b11 %0d cycles after the release", what, after);
     output_ignored = 1'b0;
     repeat (delay) @(negedge clk);
