@@ -979,10 +979,10 @@
     wait_drained();
   endtask
 
-  // Seven records below lo and at or above klo fill the cap before the exact match at pe. They lie from
-  // klo up to the bucket edge at 1024 (the head takes them all, since a jump needs eight), or between the
-  // edge and lo, and they sit on layer 4 for stage 3 or on layer 3 for stage 2. The track has key
-  // key, dphi 20, dz 0 and zero residuals (ratios of 512 and 1024).
+  // Seven records below lo and at or above klo lie ahead of the exact match at pe, from klo up to the
+  // bucket edge at 1024 or between the edge and lo, on layer 4 for stage 3 or on layer 3 for stage 2.
+  // Taken one by one they fill the cap. The track has key key, dphi 20, dz 0 and zero residuals
+  // (ratios of 512 and 1024).
   function automatic tsu_crossing cap_before_match_crossing(int stage, bit above_edge, output int key);
     tsu_crossing crossing = new();
     int below [7] = '{460, 465, 470, 475, 480, 485, 490};
