@@ -2133,7 +2133,8 @@ signoff``. The simulator's exit code and the summary line decide.
 - ``rst_n`` is held low for 32 cycles at power-up, five times while one
   crossing is searched and the next one loads, and once with the engine
   idle. ``load_ready`` must read 0 from the third cycle of the pulse to the
-  first cycle after the release, and 2'b11 two or three cycles after it.
+  first cycle after the release, and first read 2'b11 in the second cycle
+  after it, when the engine's own reset has ended.
 - After each of the first six resets a crossing of three hits a lane and
   its ``crossing_valid`` go out in the first cycle in which ``load_ready``
   reads 2'b11, or one to four cycles later. ``load_ready`` of buffer A
@@ -2328,10 +2329,13 @@ Misses and open points
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
-- The exact match beyond the cap (DR-13) is asserted only where the
-  forward jump reaches it. A window with seven records between its first
-  taken record and the bucket edge still loses the match, flagged, as the
-  interface specification allows.
+- The exact match beyond the cap (DR-13) is asserted where the forward
+  jump reaches it, which now includes seven records from ``klo`` up to the
+  bucket edge in stages 2 and 3. With seven records between the edge and
+  ``lo`` the design and the model still lose the match, flagged, as the
+  interface specification describes. The ``review`` run expects the seed
+  there, as the best-matching hit of the requirements, and fails on these
+  two cases. This is a listed miss.
 - The permutation check compares the model's records across orders and
   holds the design to the model in each order, so a fault that the model
   and the clusterer share would pass it. The directed DR-14, overlap and
