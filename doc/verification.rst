@@ -2375,6 +2375,11 @@ Misses and open points
   the 40-second guide, although their simulated time fell from 446 to
   340 us (see Bench time). ``resets`` (82 us) and ``review`` (64 us) are
   still the longest runs.
+- The fabric resets in a core write and the late lane 3 add 12 us of
+  simulated time to ``ahb`` (52 us), and the cap cases 9 us to ``review``
+  (81 us). The twelve runs took 39.5 s together in the ``bench`` check of
+  the working-tree run ``build/bench_rtl``, with ``review`` failing on the
+  miss above.
 - Reloads of a configuration that was already read back in the same run
   are no longer read back. A fault that corrupts a register only on a
   later load of the same values would now show only through the seeds.
