@@ -979,6 +979,70 @@
     wait_drained();
   endtask
 
+  // Seven records below lo and at or above klo lie ahead of the exact match at pe, from klo up to the
+  // bucket edge at 1024 or between the edge and lo, on layer 4 for stage 3 or on layer 3 for stage 2.
+  // Taken one by one they fill the cap. The track has key key, dphi 20, dz 0 and zero residuals
+  // (ratios of 512 and 1024).
+  function automatic tsu_crossing cap_before_match_crossing(int stage, bit above_edge, output int key);
+    tsu_crossing crossing = new();
+    int below [7] = '{460, 465, 470, 475, 480, 485, 490};
+    int above [7] = '{515, 517, 520, 522, 525, 527, 530};
+    int phi = stage == 2 && above_edge ? 530 : 500;
+    key = 2 * phi;
+    crossing.add_word(0, make_hit(phi, 2048, 15));
+    crossing.add_word(1, make_hit(phi + 10, 2048, 15));
+    for (int layer = 2; layer < 4; layer++) begin
+      if (layer == stage)
+        for (int j = 0; j < 7; j++)
+          crossing.add_word(layer, make_hit(above_edge ? above[j] : below[j], 2048, 15));
+      crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
+    end
+    return crossing;
+  endfunction
+
+  // The model's words are checked against the seed by hand, and the design is then held to that seed.
+  task automatic cap_before_match();
+    tsu_config cfg = new();
+    for (int bin = 0; bin < 16; bin++)
+      for (int stage = 1; stage <= 3; stage++)
+        cfg.write(cfg.zwin_address(stage, bin), 32'h0000_7F81);
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RATIO, 512);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 1024);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+
+    // once on every engine
+    for (int shape = 0; shape < 4; shape++)
+      for (int k = 0; k < 8; k++) begin
+        int stage = shape < 2 ? 3 : 2;
+        bit above_edge = shape % 2;
+        int key;
+        tsu_crossing crossing = cap_before_match_crossing(stage, above_edge, key);
+        candidate_t track = '0;
+        seed_word_t seed;
+        send(crossing);
+        track.p1 = key;
+        track.z1 = 4096;
+        track.dphi = 20;
+        seed = pack_seed(track);
+        seed[7:0] = crossing.number;
+        seed[8] = 1'b1;
+        if (k == 0 && (crossing.words.size() != 1 || crossing.words[0] !== seed))
+          fail($sformatf("review: stage %0d, seven records %s the bucket edge before the match: the model gives %0d words\n    expected %s\n    model    %s",
+                         stage, above_edge ? "above" : "below", crossing.words.size(), describe(seed),
+                         describe(crossing.words[0])));
+        crossing.words.delete();
+        crossing.words.push_back(seed);
+        crossing.window_loss = 0;
+      end
+    wait_drained();
+  endtask
+
   // Stage 2 with its window in bucket 19, which starts at 9728. Eight layer-3 records from 9610 to 9680
   // lie below the edge, the exact match at 9780 is the first record above it, at position 8, and two or
   // three more lie above the window. The jump lands on the match only if entry 19 of the index reads 8.
@@ -1655,6 +1719,7 @@
     link_numbering();
     period_nine();
     window_beyond_cap();
+    cap_before_match();
     jump_index();
     stalled_cap();
     history_loss();
@@ -2146,6 +2211,90 @@
     wait_drained();
   endtask
 
+  // fabric_rst_n falls a quarter cycle after the master drives the data of a write to STAGE3_ZWIN[11],
+  // in each cycle of the data phase and in the four cycles after it. The master then drives IDLE and
+  // hwdata 0. The register must keep its old value or take the new one, and the new one if the write
+  // completed before the fall.
+  task automatic fabric_reset_in_core_write();
+    logic [11:0] address = ADDR_STAGE3_ZWIN + 12'h02C;
+    logic [31:0] data;
+    int data_cycles;
+    int kept = 0;
+    write_register(address, 32'h0000_59EB);
+    ahb_clear();
+    ahb_add(1, address, 32'h0000_5B9A);
+    ahb_run();
+    data_cycles = ahb_waits[0] + 1;
+    for (int offset = 0; offset < data_cycles + 4; offset++) begin
+      bit completed;
+      write_register(address, 32'h0000_59EB);
+      fork
+        begin
+          ahb_clear();
+          ahb_add(1, address, 32'h0000_5B9A);
+          ahb_run();
+          completed = !ahb_abandoned[0] && !ahb_error[0];
+        end
+        begin
+          // the address phase, then offset cycles into the data phase
+          repeat (offset + 2) @(negedge fabric_clk);
+          #1.0;
+          fabric_reset_between_edges();
+          @(negedge fabric_clk);
+        end
+      join
+      read_register(address, data);
+      if (data === 32'h0000_5B9A)
+        kept++;
+      if (data !== 32'h0000_5B9A && (completed || data !== 32'h0000_59EB))
+        fail($sformatf("ahb: a fabric reset in cycle %0d of a core write's %0d-cycle data phase (%s) left 0x%03h at 0x%08h",
+                       offset + 1, data_cycles, completed ? "completed" : "abandoned", address, data));
+    end
+    $display("ahb: fabric resets in %0d cycles from the first of a core write's data phase, the write kept in %0d",
+             data_cycles + 4, kept);
+    write_register(address, 32'h0000_59EB);
+    active_cfg.write(address, 32'h0000_59EB);
+  endtask
+
+  // Lane 3 carries 64 words a crossing and the other lanes one, so on every engine lane 3 ends a crossing
+  // only after lanes 0 to 2 have closed the next one, far beyond the lateness bound. No cycle then has all
+  // four lanes on the other buffer. With the lanes stopped, TOT_THRESHOLD goes from 15 to 0, and the
+  // crossings that follow within the bound carry hits with tot 0 to 14, ten seeds each under 0 and none
+  // under 15, twice on every engine.
+  task automatic threshold_after_late_lane();
+    tsu_config cfg = new();
+    int dropped = dropped_seen;
+    cfg.write(ADDR_TOT_THRESHOLD, 15);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    load_config(cfg);
+    for (int k = 0; k < 24; k++) begin
+      tsu_crossing crossing = new();
+      for (int layer = 0; layer < 3; layer++)
+        crossing.add_word(layer, make_hit(100, 2048, 15));
+      for (int h = 0; h < 64; h++)
+        crossing.add_word(3, make_hit(100 + 4 * h, 2048, 15));
+      send(crossing, 22, 1);
+    end
+    wait_drained(40000);
+    $display("ahb: lane 3 late by up to %0d cycles, %0d crossings came back dropped", max_lateness,
+             dropped_seen - dropped);
+
+    write_register(ADDR_TOT_THRESHOLD, 32'h0);
+    active_cfg.write(ADDR_TOT_THRESHOLD, 32'h0);
+    expect_register(ADDR_TOT_THRESHOLD, 32'h0, "ahb: TOT_THRESHOLD after the late lane");
+    for (int k = 0; k < 16; k++) begin
+      tsu_crossing crossing = new();
+      for (int layer = 0; layer < 4; layer++)
+        for (int h = 0; h < 10; h++)
+          crossing.add_word(layer, make_hit(200 + 10 * h + 200 * (k % 8), 2048, 14 * h / 9));
+      send(crossing);
+      if (crossing.seed_count() != 10)
+        fail($sformatf("ahb: the model gives %0d seeds after the late lane, the case needs 10", crossing.seed_count()));
+    end
+    wait_drained();
+    check_counters("ahb: after the late lane", 0);
+  endtask
+
   task automatic test_ahb();
     logic [11:0] addresses [$];
     logic [11:0] unmapped [$] = '{12'h00C, 12'h0FC, 12'h128, 12'h13C, 12'h214, 12'h21C, 12'h2FC, 12'h324,
@@ -2274,6 +2423,7 @@
     htrans = 2'b00;
     @(negedge fabric_clk);
     expect_register(ADDR_SCRATCH, 32'hCAFE_0001, "ahb: SCRATCH after transfers not for this slave");
+    fabric_reset_in_core_write();
 
     // counters against the seed port
     load_physics();
@@ -2286,6 +2436,7 @@
     wait_drained();
     threshold_during_loading();
     check_counters("ahb", max_lateness <= NO_WAIT_LATENESS);
+    threshold_after_late_lane();
     ahb_access(0, ADDR_STATUS, '0, data, error);
     if (error || data !== 32'h0)
       fail("ahb: STATUS after traffic");
