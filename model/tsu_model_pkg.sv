@@ -461,6 +461,7 @@ package tsu_model_pkg;
         bit first = 1;
         int bucket_edge;
         int count = 0;
+        int walked = 0;
         bit found = 0;
         int best_score = 0;
         candidate_t best;
@@ -496,18 +497,28 @@ package tsu_model_pkg;
             pointer++;
             continue;
           end
-          if (count >= WINDOW_CAP) begin
-            lost |= !empty;
-            break;
-          end
-          count++;
           if (phi2 >= lo) begin
+            if (count >= WINDOW_CAP) begin
+              lost |= !empty;
+              break;
+            end
+            count++;
             score(cfg, stage, candidate, list[pointer], compatible, score_value, result);
             if (compatible && (!found || score_value < best_score)) begin
               found = 1;
               best_score = score_value;
               best = result;
             end
+          end else if (walked >= WINDOW_CAP) begin
+            // seek lo once the walk below it is full
+            if (empty)
+              break;
+            pointer = first_at_or_above(list, lo);
+            have_skip = 1;
+            skip_mark = lo;
+            continue;
+          end else begin
+            walked++;
           end
           history.push_back(pointer);
           if (history.size() > HISTORY_DEPTH) begin
@@ -521,7 +532,7 @@ package tsu_model_pkg;
             int target = first_at_or_above(list, bucket_edge);
             if (target >= pointer + WINDOW_CAP - 1) begin
               pointer = target;
-              count++;
+              walked++;
               have_skip = 1;
               skip_mark = bucket_edge;
             end

@@ -69,6 +69,7 @@ module tsu_search_stage #(
   logic [13:0]               head_key_lo;
   logic                      head_empty;
   logic                      count_full;
+  logic                      walk_full;    // the head has taken WINDOW_CAP records below lo
   logic                      head_take;
   logic                      retire;
 
@@ -95,13 +96,18 @@ module tsu_search_stage #(
   logic        finished;
   logic        jump;          // the head moves its pointer to its index entry this cycle
   logic [6:0]  jump_target;
+  logic        seek_start;    // the head's cap filled below lo, so it searches its list for lo
+  logic        seeking;       // the record read is a probe of that search
+  logic        seek_end;      // the search ends and the pointer moves this cycle
+  logic [6:0]  seek_target;
+  logic [6:0]  seek_addr;     // the next probe, or the new pointer at the end
 
   // Only the window compares on the registered read data may reach the
   // address mux, because that path closes the one-cycle SRAM recurrence.
   assign below_head = list_data[13:0] < head_lo;
   assign above_head = list_data[13:0] > head_hi;
   assign below_next = list_data[13:0] < next_lo;
-  assign step_ok = data_valid && !at_end;
+  assign step_ok = data_valid && !at_end && !seeking;
 
   // A record taken from the key window is pushed into the history; in stage 1
   // that is exactly a scored record.
@@ -130,15 +136,18 @@ module tsu_search_stage #(
     logic under_head_key;
     logic under_next_key;
 
-    // A full head retires on the record at its pointer, which lies at or above
-    // its key window's low edge, with loss unless the record is above the window.
+    // A head with its cap of scored records full retires on the record at its pointer, which
+    // then lies at or above lo, with loss unless it is above the window. A head that has taken
+    // WINDOW_CAP records below lo seeks lo at the next one, or retires if its window is empty.
     assign above_next = list_data[13:0] > next_hi;
     assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && count_full && !above_head && !head_empty;
-    assign retire = head_valid && room && (at_end || (data_valid && (above_head || count_full)));
+    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty;
+    assign retire = head_valid && room
+                 && (at_end || (data_valid && !seeking && (above_head || count_full || (walk_full && head_empty))));
     // A jump comes from registers alone, so it only masks the record compares.
-    assign pass = step_ok && !jump && ((head_valid && below_head && !count_full) || (head_vacant && below_next));
+    assign pass = step_ok && !jump && ((head_valid && below_head && !count_full && !walk_full) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
     assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
 
@@ -146,7 +155,8 @@ module tsu_search_stage #(
     assign under_head_key = list_data[13:0] < head_key_lo;
     assign under_next_key = list_data[13:0] < next_key_lo;
     assign take_next = step_ok && head_vacant && next_valid && !next_full && !above_next && !under_next_key;
-    assign take_head = step_ok && !jump && head_valid && !count_full && !above_head && !under_head_key;
+    assign take_head = step_ok && !jump && head_valid && !count_full && !above_head && !under_head_key
+                    && !(walk_full && below_head);
     assign take = take_head || take_next;
   end
   assign score = score_head || score_next;
@@ -155,7 +165,7 @@ module tsu_search_stage #(
 
   assign ptr_next = ptr + 7'd1;
   assign end_next = (ptr_next == list_count);
-  assign list_addr = advance ? ptr_next[5:0] : (jump ? jump_target[5:0] : ptr[5:0]);
+  assign list_addr = advance ? ptr_next[5:0] : ((seek_start || seeking) ? seek_addr[5:0] : (jump ? jump_target[5:0] : ptr[5:0]));
   assign list_read = running;
   assign finished = upstream_drained && !in_valid && !head_valid && !front_busy;
 
@@ -177,6 +187,9 @@ module tsu_search_stage #(
     end else if (jump) begin
       ptr <= jump_target;
       at_end <= (jump_target == list_count);
+    end else if (seek_end) begin
+      ptr <= seek_target;
+      at_end <= (seek_target == list_count);
     end
   end
 
@@ -279,6 +292,12 @@ module tsu_search_stage #(
     assign head_empty = 1'b0;
     assign jump = 1'b0;
     assign jump_target = ptr;
+    assign seek_start = 1'b0;
+    assign walk_full = 1'b0;
+    assign seeking = 1'b0;
+    assign seek_end = 1'b0;
+    assign seek_target = ptr;
+    assign seek_addr = ptr;
     assign next_skip_loss = 1'b0;
 
     // The history is in list order and holds only scored records, so the
@@ -403,12 +422,15 @@ module tsu_search_stage #(
     logic [15:0]           retired_zwin_q;
     logic [6:0]            next_target;
     logic [6:0]            head_target;
+    logic [5:0]            next_bucket_after;
+    logic [6:0]            next_bound;    // first record of the bucket after lo's, or the list end
+    logic [6:0]            head_bound;
     logic                  head_fresh;    // the head has taken no record from the list
     logic                  next_far;
     logic                  head_far;
     logic                  jump_q;
     logic                  skip_valid;
-    logic [4:0]            skip_bucket;   // records below this bucket may have been jumped over
+    logic [13:0]           skip_mark;     // records below this phi2 may have been jumped over
 
     assign prepare_move = prepare_valid && (!next_valid || head_take);
     assign pop = in_valid && (!prepare_valid || prepare_move);
@@ -484,6 +506,8 @@ module tsu_search_stage #(
     assign head_far = !head_empty && ({1'b0, head_target} > {1'b0, ptr} + 8'(WINDOW_CAP - 1));
     assign jump = jump_q;
     assign jump_target = head_target;
+    assign next_bucket_after = {1'b0, next_lo[13:9]} + 6'd1;
+    assign next_bound = (next_bucket_after <= {1'b0, list_last}) ? {1'b0, list_position[6 * next_bucket_after[4:0] +: 6]} : list_count;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
@@ -500,25 +524,97 @@ module tsu_search_stage #(
       end
     end
 
-    // SKIP MARK
-    always_ff @(posedge clk) begin
-      if (rst || start) begin
-        skip_valid <= 1'b0;
-      end else if (jump) begin
-        skip_valid <= 1'b1;
-      end
-      if (jump) begin
-        skip_bucket <= head_lo[13:9];
+    // SEEK
+    // A head whose cap filled below lo halves the span from the record after its pointer to the
+    // first record of the next bucket until it finds the first record at or above lo. Both
+    // outcomes of a probe are formed from registers, so the record compare only selects one.
+    logic       seek_run;
+    logic [6:0] seek_low;
+    logic [6:0] seek_high;
+    logic [6:0] seek_mid;          // the position that the probe in flight reads
+    logic [7:0] first_sum;
+    logic [7:0] below_sum;
+    logic [7:0] above_sum;
+    logic       first_done;
+    logic       below_done;
+    logic       above_done;
+    logic       seek_done;
+    logic [6:0] new_low;
+    logic [6:0] new_high;
+    logic [6:0] new_mid;
+
+    assign first_sum = {1'b0, ptr_next} + {1'b0, head_bound};
+    assign below_sum = {1'b0, seek_mid} + 8'd1 + {1'b0, seek_high};
+    assign above_sum = {1'b0, seek_low} + {1'b0, seek_mid};
+    assign first_done = (ptr_next == head_bound);
+    assign below_done = (seek_mid + 7'd1 == seek_high);
+    assign above_done = (seek_low == seek_mid);
+
+    always_comb begin
+      if (!seek_run) begin
+        new_low = ptr_next;
+        new_high = head_bound;
+        new_mid = first_sum[7:1];
+        seek_done = first_done;
+      end else if (below_head) begin
+        new_low = seek_mid + 7'd1;
+        new_high = seek_high;
+        new_mid = below_sum[7:1];
+        seek_done = below_done;
+      end else begin
+        new_low = seek_low;
+        new_high = seek_mid;
+        new_mid = above_sum[7:1];
+        seek_done = above_done;
       end
     end
 
-    assign next_skip_loss = skip_valid && (next_lo[13:9] < skip_bucket);
+    assign seeking = seek_run;
+    assign seek_end = (seek_start || seek_run) && seek_done;
+    assign seek_target = new_low;
+    assign seek_addr = seek_done ? new_low : new_mid;
+
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        seek_run <= 1'b0;
+      end else begin
+        seek_run <= (seek_start || seek_run) && !seek_end;
+      end
+      seek_low <= new_low;
+      seek_high <= new_high;
+      seek_mid <= new_mid;
+    end
+
+    // SKIP MARK
+    // A jump passes records below the bucket edge, a seek those below lo.
+    always_ff @(posedge clk) begin
+      if (rst || start) begin
+        skip_valid <= 1'b0;
+      end else if (jump || seek_start) begin
+        skip_valid <= 1'b1;
+      end
+      if (jump) begin
+        skip_mark <= {head_lo[13:9], 9'd0};
+      end else if (seek_start) begin
+        skip_mark <= head_lo;
+      end
+    end
+
+    assign next_skip_loss = skip_valid && (next_lo < skip_mark);
+
+    // COUNTS
+    // The count holds the scored records, history ones included. Records taken below lo and a
+    // jump are walked, and a walk of WINDOW_CAP ends in a seek.
+    logic [2:0] walk;
+    logic [3:0] walk_next;
 
     always_comb begin
       if (head_take) begin
-        count_next = next_count + 4'(take_next);
+        count_next = next_count + 4'(score_next);
+        walk_next = 4'(take_next && !score_next);
       end else begin
-        count_next = count + 4'(take) + 4'(jump);
+        count_next = count + 4'(score_head);
+        walk_next = {1'b0, walk} + 4'(take_head && !score_head) + 4'(jump);
       end
     end
 
@@ -557,12 +653,15 @@ module tsu_search_stage #(
         head_empty <= next_empty;
         head_evict_loss <= next_evict_loss;
         head_target <= next_target;
+        head_bound <= next_bound;
         member <= next_member;
       end else begin
         member <= member_now;
       end
       count <= count_next;
       count_full <= (head_take && next_stop) || (!head_take && count_full) || (count_next >= 4'(WINDOW_CAP));
+      walk <= walk_next[2:0];
+      walk_full <= walk_next >= 4'(WINDOW_CAP);
       if (retire) begin
         retired_data_q <= head_data;
         retired_aux_q <= head_aux;
@@ -747,6 +846,9 @@ module tsu_search_stage #(
   always_ff @(posedge clk) begin
     if (!rst && jump) begin
       assert (head_valid && !advance && !retire && !take && jump_target > ptr);
+    end
+    if (!rst && (seek_start || seeking)) begin
+      assert (head_valid && !advance && !retire && !take && !jump);
     end
     if (!rst && head_valid) begin
       for (int j = 0; j < HISTORY_DEPTH; j++) begin
