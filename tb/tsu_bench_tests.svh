@@ -1105,8 +1105,8 @@
   endtask
 
   // Stage 3 while the seed port is held. Straight tracks 210 apart in phi2 come first and fill the output
-  // path. Then a head with key 12250 and window 12315 to 12345 counts seven layer-4 records from 12160 to
-  // 12220 and reaches the cap on 12290, below its window, with nothing in the window.
+  // path. Then a head with key 12250 and window 12315 to 12345 scores seven layer-4 records from 12316 to
+  // 12340 and reaches the cap on 12344.
   function automatic tsu_crossing stalled_cap_crossing(int tracks);
     tsu_crossing crossing = new();
     for (int layer = 0; layer < 4; layer++)
@@ -1115,16 +1115,14 @@
     crossing.add_word(0, make_hit(6125, 2048, 15));
     crossing.add_word(1, make_hit(6165, 2048, 15));
     crossing.add_word(2, make_hit(6165, 2048, 15));
-    for (int j = 0; j < 6; j++)
-      crossing.add_word(3, make_hit(6080 + 5 * j, 2048, 15));
-    crossing.add_word(3, make_hit(6144, 2060, 15));
-    crossing.add_word(3, make_hit(6145, 2048, 15));
-    crossing.add_word(3, make_hit(6150, 2048, 15));
+    for (int j = 0; j < 7; j++)
+      crossing.add_word(3, make_hit(6158 + 2 * j, 2060, 15));
+    crossing.add_word(3, make_hit(6172, 2048, 15));
     return crossing;
   endfunction
 
-  // The head must keep its pointer on 12290 while it waits for room, and retire on the cap with loss.
-  // Six records lie below the bucket edge at 12288 and one on it, too few to jump over.
+  // The head must keep its pointer on 12344 while it waits for room, and retire on the cap with loss.
+  // The seven records have a z that no window takes, so only the record at 12344 would match.
   // It waits there only when the tracks before it just fill the output path, which takes 24 of them at
   // this revision, so a range around that is swept.
   localparam int STALLED_CAP_FIRST = 20;
