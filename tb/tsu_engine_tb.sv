@@ -338,6 +338,73 @@ module tsu_engine_tb;
     wait_answered({what, ", after the write"});
   endtask
 
+  // A stage-3 head with key 1000, window 1065 to 1095 and bucket edge 1024 first walks seven of ten
+  // records from 1026 to 1062 and then seeks lo, so the match at 1080 must give its seed. Without the
+  // match the seek ends at the list end and the crossing gives one empty word without loss. A stage-2
+  // head with window 1145 to 1175 does the same over ten records from 1100 to 1136.
+  task automatic seek_cases();
+    tsu_crossing crossings [$];
+    tsu_crossing stage3 = new();
+    tsu_crossing nothing = new();
+    tsu_crossing stage2 = new();
+
+    write_register(ADDR_STAGE1_HALF_WIDTH, 100);
+    write_register(ADDR_STAGE1_RATIO, 0);
+    write_register(ADDR_Z0_LIMIT, 2047);
+    write_register(ADDR_STAGE2_HALF_WIDTH, 200);
+    write_register(ADDR_STAGE2_RATIO, 512);
+    write_register(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    write_register(ADDR_STAGE3_HALF_WIDTH, 100);
+    write_register(ADDR_STAGE3_RATIO, 1024);
+    write_register(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(ADDR_STAGE1_ZWIN + 4 * bin, 32'h7F81);
+      write_register(ADDR_STAGE2_ZWIN + 4 * bin, 32'h7F81);
+      write_register(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
+    end
+
+    // stage 3
+    stage3.add_word(0, make_hit(500, 2048, 15));
+    stage3.add_word(1, make_hit(510, 2048, 15));
+    stage3.add_word(2, make_hit(520, 2048, 15));
+    nothing.add_word(0, make_hit(500, 2048, 15));
+    nothing.add_word(1, make_hit(510, 2048, 15));
+    nothing.add_word(2, make_hit(520, 2048, 15));
+    for (int h = 0; h < 10; h++) begin
+      stage3.add_word(3, make_hit(513 + 2 * h, 2048, 15));
+      nothing.add_word(3, make_hit(513 + 2 * h, 2048, 15));
+    end
+    stage3.add_word(3, make_hit(540, 2048, 15));
+
+    // stage 2: dphi 80, so pe is 1160 at stage 2 and 1320 at stage 3
+    stage2.add_word(0, make_hit(500, 2048, 15));
+    stage2.add_word(1, make_hit(540, 2048, 15));
+    for (int h = 0; h < 10; h++)
+      stage2.add_word(2, make_hit(550 + 2 * h, 2048, 15));
+    stage2.add_word(2, make_hit(580, 2048, 15));
+    stage2.add_word(3, make_hit(660, 2048, 15));
+
+    crossings.push_back(stage3);
+    crossings.push_back(nothing);
+    stream(crossings);
+    wait_answered("seek in stage 3");
+    expect_true(stage3.seed_count() == 1 && !stage3.window_loss && stage3.words[0][9] == 1'b0,
+                $sformatf("seek in stage 3: the model gives %0d seeds, window loss %0d", stage3.seed_count(),
+                          stage3.window_loss));
+    expect_true(nothing.seed_count() == 0 && !nothing.window_loss,
+                $sformatf("seek to the list end: the model gives %0d seeds, window loss %0d", nothing.seed_count(),
+                          nothing.window_loss));
+
+    write_register(ADDR_STAGE3_HALF_WIDTH, 400);
+    crossings.delete();
+    crossings.push_back(stage2);
+    stream(crossings);
+    wait_answered("seek in stage 2");
+    expect_true(stage2.seed_count() == 1 && !stage2.window_loss,
+                $sformatf("seek in stage 2: the model gives %0d seeds, window loss %0d", stage2.seed_count(),
+                          stage2.window_loss));
+  endtask
+
   // RUN
 
   initial begin
@@ -360,6 +427,7 @@ module tsu_engine_tb;
     expect_register(ADDR_Z0_LIMIT, "identity configuration");
     threshold_after_apart(0);
     threshold_after_apart(1);
+    seek_cases();
 
     repeat (20) @(negedge clk);
     expect_true(words_seen > 0 && expected.size() == 0, "words left over at the end");
