@@ -275,6 +275,27 @@ module search_bound_tb;
     send_crossing("review crossing");
   endtask
 
+  // One late doublet whose layer-3 and layer-4 windows lie above 62 records each, all within one
+  // bucket, so that stage 2 and then stage 3 walk seven of them and seek. It runs last, with
+  // half-widths of 200.
+  task automatic walk_crossing();
+    write_register(12'h110, 200);
+    write_register(12'h11C, 200);
+    clear_crossing();
+    for (int i = 0; i < 64; i++) hit(0, 900 + 2 * i, 2048);
+    for (int i = 0; i < 63; i++) hit(1, 10 + 2 * i, 4000);
+    hit(1, 1026, 2048);
+    for (int l = 2; l < 4; l++) begin
+      for (int c = 0; c < 31; c++) begin
+        hit(l, 922 + 2 * c, 1000);
+        hit(l, 922 + 2 * c, 3000);
+      end
+      hit(l, 1016, 2048);
+      hit(l, 1026, 2048);
+    end
+    send_crossing("walk below lo");
+  endtask
+
   // RUN
   initial begin
     repeat (6) @(negedge clk);
@@ -308,6 +329,7 @@ module search_bound_tb;
     late_keys_crossing();
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
+    walk_crossing();
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
              searches, over, worst_time, worst_limit, worst_name);
