@@ -213,13 +213,14 @@ at the edge of the requirements, and low when only a margin is wrong.
        on how far the idle skip moved the pointer.
      - This window as a directed case in run ``review``, expecting one seed
        with ``res4`` = 0, no ``truncated`` flag and no window loss.
-     - fixed in the design (run ``review`` passes), and a head now also
-       jumps with seven records from its first taken one up to the bucket
-       edge. Seven records from the bucket edge up to below ``lo`` still
-       fill the cap, and the match beyond is lost, flagged. Counting only
-       scored records would find it but let a crafted crossing search for
-       255 cycles (the Spoleto-TSU plan, section Window loss), so this
-       part stays open. The index adds about 800 flops and grows the
+     - fixed in the design (run ``review`` passes). A head now also jumps
+       with seven records from its first taken one up to the bucket edge,
+       the cap counts scored records only, and a head that has walked seven
+       records below ``lo`` seeks ``lo`` within its bucket, so records below
+       ``lo`` never cost the match. The ``review`` run holds the design to
+       the seed with seven records on either side of the bucket edge, and
+       the engine bench with ten records between the edge and ``lo`` in
+       stages 2 and 3. The index adds about 800 flops and grows the
        engine to about 156.9 by 79.7 um. The top routes clean with that
        engine only when its rail straps are kept 0.54 um off the engines'
        north and south edges, which the top's grid now does (run r14). Both

@@ -226,7 +226,9 @@ Window procedure
    ``hi = khi``. Stages 2 and 3 use the extrapolation ``pe`` below and the
    stage's ``RESIDUAL_LIMIT``, written ``lim``:
    ``hi = min(pe + lim, khi)`` and ``lo = min(max(pe - lim, klo), hi + 1)``.
-   The window is empty when ``lo = hi + 1``.
+   The window is empty when ``lo = hi + 1``. Each candidate counts the
+   records it scores and, in stages 2 and 3, walks: the records it takes
+   below ``lo``.
 
    #. The candidate has lost records if its window is not empty and either
       a record has left the history with ``phi2`` at least ``lo``, or the
@@ -238,18 +240,23 @@ Window procedure
 
       - ``r > hi`` ends the candidate.
       - ``r < klo`` is passed (``ptr`` advances).
-      - Otherwise, if the count has reached ``WINDOW_CAP``, the candidate
-        ends, and has lost records unless its window is empty.
-      - Otherwise the record is taken: it is scored if ``r >= lo``, counted,
-        pushed into the history (the oldest entry leaves when it holds
-        ``HISTORY_DEPTH``) and passed.
+      - ``r >= lo``: if the count has reached ``WINDOW_CAP``, the candidate
+        ends and has lost records. Otherwise the record is taken: it is
+        scored, counted, pushed into the history (the oldest entry leaves
+        when it holds ``HISTORY_DEPTH``) and passed.
+      - ``r < lo`` (stages 2 and 3): if the walk has reached
+        ``WINDOW_CAP``, a candidate with an empty window ends, and any
+        other seeks: ``ptr`` becomes the position of the first record with
+        ``phi2 >= lo`` (the list length if there is none) and the skip
+        mark becomes ``lo``. Otherwise the record is taken without being
+        scored: it adds one to the walk and is pushed and passed.
       - In stages 2 and 3, after the candidate's first taken record, with
         ``b = 512 * floor(lo / 512)`` and ``t`` the position of the first
         record with ``phi2 >= b`` (the list length if there is none): if the
         window is not empty and ``t >= ptr + 6``, the candidate jumps.
-        ``ptr`` becomes ``t``, the count grows by one and the skip mark
-        becomes ``b``. The records jumped over are neither taken nor
-        scored.
+        ``ptr`` becomes ``t``, the walk grows by one and the skip mark
+        becomes ``b``. The records jumped or sought over are neither taken
+        nor scored.
 
    #. Of the scored records that are compatible, the one with the least
       score is kept, the earliest in list order on a tie. A candidate with a
@@ -264,18 +271,15 @@ Window procedure
 
    Loss then starts at these occupancies. The cap ends a candidate with
    loss when the history records in its scoring window, together with the
-   records at or above ``klo`` from ``ptr`` up to ``hi``, number more than
-   7. Every record from ``lo`` (at least ``klo``) up to ``ptr`` has been
-   pushed, so the history test finds loss exactly when more than 8 records
-   lie between ``lo`` and ``ptr``. A jump happens only where the cap would
-   otherwise end the candidate with loss on a record below ``b``. With
-   ``a`` records from the first taken one up to ``b`` and ``c`` records
-   from ``b`` up to ``hi``, a candidate with ``a >= 7`` jumps and then
-   loses records when ``c > 5``. It holds no history record in its window,
-   since such a record lies at or above ``b``. Records from ``b`` up to
-   below ``lo`` are walked and counted, so seven of them end a candidate
-   with loss before it reaches ``lo``. A later candidate whose ``lo`` lies below the skip mark is
-   marked whether or not it needed a record that was jumped over. These
+   records from ``ptr`` up to ``hi`` that lie at or above ``lo``, number
+   more than 7. Every record from ``lo`` (at least ``klo``) up to ``ptr``
+   has been pushed, so the history test finds loss exactly when more than 8
+   records lie between ``lo`` and ``ptr``. Records below ``lo`` never end a
+   candidate with loss of its own: it walks at most seven of them, a jump
+   counting as one, and then seeks ``lo``. A jump passes the records below
+   ``b`` and a seek those below ``lo``, and a later candidate whose ``lo``
+   lies below the skip mark is marked whether or not it needed a record
+   that was passed over. These
    tests may mark a candidate that would have found nothing more. A record
    that lies beyond ``khi`` or below ``klo`` is never scored and its absence
    is not marked, so the half-widths must cover ``pe`` plus or minus

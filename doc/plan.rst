@@ -540,13 +540,16 @@ R from ``pe`` can never be accepted, so the scoring window is ``pe - R`` to
 - ``lo = min(max(pe - R, klo), hi + 1)``, so the window is empty when
   ``lo = hi + 1``
 
-With a head present, a record below ``klo`` is passed. A record from ``klo``
-up to ``hi`` is taken: it is pushed into the history and counted, scored if
-it lies at or above ``lo``, and passed. A record below ``lo`` is taken too,
-because a later candidate with a lower ``pe`` may need it. The count starts
-at the number of history records inside the scoring window. Once it has
-reached ``WINDOW_CAP``, the next record at or below ``hi`` retires the head.
-A record above ``hi``, or the end of the list, retires it as well. When the
+With a head present, a record below ``klo`` is passed. A record from ``lo``
+up to ``hi`` is taken: it is scored, counted, pushed into the history and
+passed. A record from ``klo`` up to below ``lo`` is taken too, because a
+later candidate with a lower ``pe`` may need it: it is pushed and passed
+without being scored, and adds one to the head's walk. The count starts at
+the number of history records inside the scoring window. Once it has
+reached ``WINDOW_CAP``, the next record from ``lo`` up to ``hi`` retires the
+head. Once the walk has reached ``WINDOW_CAP``, the next record below ``lo``
+starts a seek (section Forward jump and seek). A record above ``hi``, or
+the end of the list, retires the head as well. When the
 head retires on a record above its window, the next candidate compares the
 same record with its own window in the same cycle and passes or takes it
 there (DR-11).
@@ -565,12 +568,13 @@ stage 1, since ``pe`` needs the ratio product: a candidate leaves the queue
 with its products into a prepare register, and its ``pe``, ``lo``, ``hi``
 and ``klo`` are registered in the next cycle.
 
-Forward jump
-~~~~~~~~~~~~
+Forward jump and seek
+~~~~~~~~~~~~~~~~~~~~~
 
-A head whose ``lo`` lies far above the pointer would spend its cap on
-records below ``lo`` and retire before it reaches ``pe``. Stages 2 and 3
-therefore jump over such records with a coarse index of their list. The
+A head whose ``lo`` lies far above the pointer would walk every record
+below ``lo`` before it reaches ``pe``. Stages 2 and 3 therefore jump over
+such records with a coarse index of their list, and seek ``lo`` within its
+bucket. The
 index cuts ``phi2`` into 32 buckets of 512 values (``phi2[13:9]``), and
 entry k holds the position of the first record at or above 512k, or the
 list length when there is none. Each list of layers 3 and 4 has its own
@@ -587,14 +591,28 @@ and ``t >= ptr + WINDOW_CAP - 1``.
 
 A history record inside the window lies at or above ``b``, so a head that
 holds one has already passed ``t`` and never jumps. A head that jumps has
-therefore counted its first record only, and the walk would fill the cap
-with the next ``WINDOW_CAP - 1`` records, all below ``b``, before it
-reached ``b``. A jump sets the
-pointer to ``t``, adds one to the count and takes that cycle, which leaves
-the head ``WINDOW_CAP - 2`` records from ``b`` on. The records jumped over lie below ``b`` and so below ``lo``, and the
-head would never have scored them. They enter no history. The stage keeps
-``b`` as its skip mark, and a later candidate whose window is not empty and
-whose ``lo`` lies below the mark has lost records, as after an eviction.
+therefore walked its first record only, and the walk would reach
+``WINDOW_CAP`` with the next ``WINDOW_CAP - 1`` records, all below ``b``,
+before it reached ``b``. A jump sets the pointer to ``t``, adds one to the
+walk and takes that cycle. The records jumped over lie below ``b`` and so
+below ``lo``, and the head would never have scored them. They enter no
+history. The stage keeps ``b`` as its skip mark, and a later candidate
+whose window is not empty and whose ``lo`` lies below the mark has lost
+records, as after an eviction.
+
+A head whose walk has reached ``WINDOW_CAP`` with the record at its pointer
+still below ``lo`` seeks ``lo``, unless its window is empty, in which case
+it retires. The seek looks for the first record at or above ``lo`` by
+halving the span from the position after the pointer to the index entry
+of the bucket after ``lo``'s (the list length past the last bucket). Every
+record from that entry on lies at or above ``b + 512`` and so above
+``lo``. Each cycle reads the middle of the span, and the record compare
+keeps the upper or the lower half, so a span of n positions takes
+ceil(log2(n + 1)) cycles, at most 7. The pointer then moves to the record
+found and the skip mark becomes ``lo``. The records sought over lie below
+``lo``, enter no history, and mark a later candidate whose ``lo`` lies
+below the mark, as after a jump. A head seeks at most once, because every
+record after the one found lies at or above its ``lo``.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on
@@ -604,17 +622,23 @@ pointer. After that record ``ptr`` and the count are the same in any
 timing, and ``t`` is an index entry. A candidate reads its entry into a
 register when it reaches the head, with its registered ``lo`` as the
 select. The decision is registered in the cycle of the first take, from
-that register and the pointer, so the jump itself is a flop. The address is
+that register and the pointer, so the jump itself is a flop. A seek starts
+on the walk, which counts only records taken from there, and its probes
+read the list, so it does not depend on timing either. The address is
 ``ptr + 1`` when the record compare advances the pointer, ``t`` in a jump
-cycle and ``ptr`` otherwise. The jump only masks the compares, so the
-compare still selects last and the merge recurrence keeps its one compare.
+cycle, the next probe or the position found during a seek, and ``ptr``
+otherwise. Both outcomes of a probe, the next position and whether the
+seek ends, are formed from registers, and the record compare only selects
+one. The jump and the seek mask the other compares, so the compare still
+selects last and the merge recurrence keeps its one compare.
 
 The walk from the first taken record to ``t`` would take every record on
 the way, since all lie from ``klo`` up to below ``b``. When
-``t >= ptr + WINDOW_CAP - 1``, the cap is full on such a record, which is at or
-below ``hi``, and without the jump the head retires with loss. A head
-therefore jumps only where it would otherwise have lost records, and a
-crossing without window loss gives the same words as without the index.
+``t >= ptr + WINDOW_CAP - 1``, the walk is full on such a record and the
+head would seek from there. The jump saves that walk. A seek starts only
+where the earlier rule, which counted walked records against the cap,
+retired the head with loss, so a crossing without window loss under that
+rule gives the same words and takes the same time.
 
 Window loss
 ~~~~~~~~~~~
@@ -643,38 +667,35 @@ starts:
 
 - Cap. A head loses records when the history records in its scoring window
   and the records from the pointer up to ``hi`` that lie at or above
-  ``klo`` number more than 7. When the pointer already stands at ``lo``,
+  ``lo`` number more than 7. When the pointer already stands at ``lo``,
   which is the usual case behind a candidate with a higher ``pe``, this is
   more than 7 records within the 2R + 1 values of ``phi2`` around ``pe``.
 - History. Every record from ``lo`` up to the pointer has been pushed, in
   list order, so the last evicted record lies at or above ``lo`` exactly
   when more than 8 records lie between ``lo`` and the pointer.
-- Jump. Take h history records in the window, a records from the head's
-  first taken record up to ``b``, and c records from ``b`` up to ``hi``.
-  With a >= 7 (h is then 0) the head jumps, and loses records when c > 5.
-  Otherwise it walks, and loses records when a + c + h > 7 as before. The
-  span from ``b`` to ``hi`` holds at most 511 + 2R + 1 values. The records
-  from ``b`` up to below ``lo`` are walked and counted, so seven of them
-  end the head with loss before it reaches ``lo`` (DR-13, open).
+- Jump and seek. Records below ``lo`` never make a head lose records of
+  its own window. It walks at most 7 of them, a jump counting as one, and
+  then seeks ``lo``.
 - Skip mark. A later candidate whose ``lo`` lies below the mark is flagged,
-  whether or not a record it needed was jumped over.
+  whether or not a record it needed was jumped or sought over.
 
 The window loss case of the design review (DR-13) has h = 0, a = 8 and
 c = 1. The head takes 910, jumps from position 1 to position 8 and scores
 1080, so the crossing gives its seed without loss. With seven records below
 ``lo`` instead of eight (a = 7), the head takes 920 and jumps from position
-1 to position 7, and the crossing gives the same seed.
+1 to position 7, and the crossing gives the same seed. With seven records
+from ``b`` up to below ``lo`` instead (``phi2`` 1030 to 1054, ``lo`` at
+1065), the head walks them and scores 1080 with a count of one, and with
+an eighth it seeks from that record to 1080.
 
-Seven records from ``b`` up to below ``lo`` (``phi2`` 1030 to 1054 with
-``lo`` at 1065) still fill the cap, and that crossing is flagged and gives
-no seed. Counting only the scored records would find the seed, but a head
-would then walk every record from ``b`` up to ``lo``, which no jump or skip
-removes. On a crossing whose single late doublet finds 62 such records in
-layer 3 and again in layer 4 (half-widths 200, residual limits 15, see
-Sizes) the search took 255 cycles in the simulator, against 184 with the
-cap as it stands and above the 239 cycles of ``make search-bound``. A jump
-that lands on ``lo`` itself needs a finer index or a search of the list,
-and is not designed.
+Counting only the scored records, with no limit on the walk, would find
+these seeds too, but a head would then walk every record from ``b`` up to
+``lo``, which no jump or skip removes. On a crossing whose single late
+doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
+200, residual limits 15) that search took 255 cycles in the simulator,
+above the 239 cycles of ``make search-bound``. With the walk limited and
+the seek it takes 181 cycles, and 184 under the earlier rule, which lost
+the seed. ``make search-bound`` carries that crossing.
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -698,59 +719,29 @@ Sizes
   2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives ``WINDOW_CAP`` <= 7.
   A clusterer drain of d cycles takes d / 2 off that, so on a crossing with
   a drain the cap of 7 rests on the bound assertion.
-- The cap counts every record a head takes from the key window, passed ones
-  included. Counting only the scored records would let one late candidate
-  pass up to 64 records below ``lo``, which no skip can remove (see the
-  next section).
+- The cap counts the records a head scores, and the walk those it takes
+  below ``lo``, each up to ``WINDOW_CAP``. Without a limit on the walk one
+  late candidate could pass up to 64 records below ``lo``, which no skip
+  can remove (see section Scoring near the extrapolation). With it a head
+  walks at most 7 and then seeks.
 - The best pick scores a head's records from the history at retirement, so
-  the history must hold every record the head counted, at least
+  the history must hold every record the head scored, at least
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
 
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
-the z product). The cap itself costs a 3-bit counter per stage.
+the z product). The cap and the walk cost a counter each per stage, and
+the seek three 7-bit positions.
 
-The bucket size of the jump index sets how far a head still walks after a
-jump. It then holds 2 counts and must take every record from ``b`` up to
-``hi``, a span of up to S + 2R values for buckets of S values, so it loses
-records when more than 5 lie in the span. We take N records spread evenly
-over the 16,383 values of ``phi2``, R = 15 and a Poisson count in the span,
-with ``lo`` at the top of its bucket or anywhere in it:
-
-.. list-table:: Jump index bucket
-   :header-rows: 1
-
-   * - bucket S
-     - entries
-     - flops an index
-     - loss after a jump, N = 64, ``lo`` at the top
-     - the same, ``lo`` anywhere
-     - the same at N = 22
-   * - 256
-     - 64
-     - 390
-     - 0.10%
-     - 0.019%
-     - below 0.001%
-   * - 512
-     - 32
-     - 197
-     - 2.1%
-     - 0.41%
-     - 0.002%
-   * - 1024
-     - 16
-     - 100
-     - 23%
-     - 5.6%
-     - 0.058%
-
-We take 512. Buckets of 1024 lose about one jumped head in eighteen in a
-full crossing, and buckets of 256 double the index where 512 already keeps
-the loss below 0.5%. An index holds a 6-bit position for each bucket and the 5-bit bucket of the
-last record written, which tells the filled entries from the rest. The four
-indexes (layers 3 and 4, two buffers) hold 788 flops, and each extension
-stage adds a 7-bit target, a skip mark of 6 bits and 2 control flops. Track
-hits cluster, so the losses in the table are estimates.
+The bucket size of the jump index sets how far a jump lands below ``lo``.
+Since the seek, the records from ``b`` up to ``lo`` cost a head at most a
+walk of 7 and a seek of 7 cycles and no longer any loss, so the bucket
+size affects the time alone. We keep buckets of 512 values (32 entries),
+chosen when the walk still counted against the cap. An index holds a 6-bit
+position for each bucket and the 5-bit bucket of the last record written,
+which tells the filled entries from the rest. The four indexes (layers 3
+and 4, two buffers) hold 788 flops. Each extension stage adds a 7-bit jump
+target and a 7-bit seek bound, a 14-bit skip mark, the seek's three 7-bit
+positions and a few control flops.
 
 Synthesis and placement of the engine with the jump, against the release
 sources (run r09), with the same settings as below:
@@ -848,14 +839,14 @@ candidates from the start, so it takes a step every cycle unless its output
 queue is full. It passes each layer-2 record at most once
 and retires each layer-1 record once, so it needs at most N1 + N2 steps.
 
-For stages 2 and 3 the plan relies on the cap and the skip rule. A head takes
-at most ``WINDOW_CAP`` records from its key window before it retires, passed
-and scored ones alike, and passes records below the key window as an idle
-stage would skip them. A jump counts as one of those records and takes one
-cycle, and it happens only where the walk would have taken
-``WINDOW_CAP - 1`` more records, so it never costs more cycles than the
-walk it replaces. An idle stage skips ahead of the candidates still to
-come. The argument is that these keep
+For stages 2 and 3 the plan relies on the cap, the walk and the skip rule.
+A head scores at most ``WINDOW_CAP`` records of its window and walks at
+most ``WINDOW_CAP`` below it before it retires or seeks, and passes records
+below the key window as an idle stage would skip them. A jump counts as one
+walked record and takes one cycle, and it happens only where the walk would
+have taken ``WINDOW_CAP - 1`` more records, so it never costs more cycles
+than the walk it replaces. An idle stage skips ahead of the candidates
+still to come. The argument is that these keep
 stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
 one capped window after stage 1, and stage 3 at most one after stage 2. With
 the pipeline latencies below, the search ends within
@@ -1008,8 +999,8 @@ lanes can carry (DR-22).
 Stages 2 and 3 now begin their scoring at ``lo`` rather than at ``klo``, and
 the records between the two are passed by the head. The skip rule cannot
 pass them for an idle stage, because it knows only the keys still to come,
-not their ``pe``. Had the cap counted scored records only, this crossing
-would break the bound:
+not their ``pe``. Had the walk below ``lo`` no limit, this crossing would
+break the bound:
 
 - layer 1: 64 single hits, two in each of the 32 columns K / 2 - 62 to
   K / 2 in steps of two and far apart in z, so the keys run from K - 124 to
@@ -1023,17 +1014,18 @@ candidates, 128 steps, and its one doublet leaves at the end. Stage 2 has been i
 its skip bound at most K - ``hw2`` the whole time, since that bound moves
 only with the keys, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
-about 128 + 64 + 26 = 218 cycles against 168. With the cap counting passed
-records, the head retires after 7 of them and marks the crossing, and the
-search stays within the argument above. Where more than a cap of those
-records lies below the bucket edge under ``lo``, the head jumps over them
-in one cycle instead (see Forward jump).
+about 128 + 64 + 26 = 218 cycles against 168. With the walk limited, the
+head walks 7 of them and seeks ``lo`` in at most 7 cycles. Where more than
+a walk of those records lies below the bucket edge under ``lo``, the head
+jumps over them in one cycle first (see Forward jump and seek).
 
-The argument is still an estimate. A head takes at most ``WINDOW_CAP``
-records of its key window, and records below it are the ones an idle stage
-would have skipped, so the per-candidate work is what it was with windows
-centred on the key. What the change adds is the one-cycle prepare register
-in stages 2 and 3, which is in the latency table. The bound stays asserted
+The argument is still an estimate. A head walks at most ``WINDOW_CAP``
+records of its key window below ``lo`` and scores at most ``WINDOW_CAP``,
+and records below ``klo`` are the ones an idle stage would have skipped.
+What the windows around ``pe`` add is the one-cycle prepare register in
+stages 2 and 3, which is in the latency table, and up to 7 cycles of a
+seek where a head used to retire on its cap, which the estimate does not
+count. The bound stays asserted
 on every crossing of every testbench run, this crossing included once the
 testbench carries it.
 
@@ -2468,11 +2460,10 @@ open at this revision:
 - A search can wait on its seed queue behind earlier crossings' seeds with
   ``seed_ready`` high, and the lateness chain does not count that wait
   (DR-24).
-- Stages 2 and 3 score around the extrapolation, jump over records that
-  the cap cannot reach and mark every window loss on the crossing. A head
-  still loses its best match, flagged, when records from the bucket edge
-  up to below its ``lo`` fill the cap, as with seven records from 1024 up
-  to below 1065 in the review case (DR-13).
+- Stages 2 and 3 score around the extrapolation, jump or seek over
+  records below ``lo`` and mark every window loss on the crossing. A seek
+  adds up to 7 cycles where a head used to retire on its cap, which the
+  search estimate does not count (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. In ``make search-bound`` 55 of 400

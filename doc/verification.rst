@@ -2329,13 +2329,13 @@ Misses and open points
 - The seed port is not a separate term of the figure. With the output
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
-- The exact match beyond the cap (DR-13) is asserted where the forward
-  jump reaches it, which now includes seven records from ``klo`` up to the
-  bucket edge in stages 2 and 3. With seven records between the edge and
-  ``lo`` the design and the model still lose the match, flagged, as the
-  interface specification describes. The ``review`` run expects the seed
-  there, as the best-matching hit of the requirements, and fails on these
-  two cases. This is a listed miss.
+- The exact match beyond records below ``lo`` (DR-13) is asserted with
+  seven or eight records below the bucket edge, where the head jumps, and
+  with seven between the edge and ``lo``, where it walks them. No directed
+  case has more than seven records between the edge and ``lo``, where the
+  head seeks, and only the reference model's agreement over ``random``
+  covers the seek on other crossings. The engine bench and
+  ``make search-bound`` carry crafted seek crossings as well.
 - The permutation check compares the model's records across orders and
   holds the design to the model in each order, so a fault that the model
   and the clusterer share would pass it. The directed DR-14, overlap and
@@ -2377,9 +2377,9 @@ Misses and open points
   still the longest runs.
 - The fabric resets in a core write and the late lane 3 add 12 us of
   simulated time to ``ahb`` (52 us), and the cap cases 9 us to ``review``
-  (81 us). The twelve runs took 39.5 s together in the ``bench`` check of
-  the working-tree run ``build/bench_rtl``, with ``review`` failing on the
-  miss above.
+  (81 us). The twelve runs took 39.5 s together in a working-tree run of
+  the ``bench`` check before the seek, with ``review`` failing on the two
+  cases that the seek now passes.
 - Reloads of a configuration that was already read back in the same run
   are no longer read back. A fault that corrupts a register only on a
   later load of the same values would now show only through the seeds.
