@@ -85,11 +85,15 @@ a - (t0 + 22k + i), where ``a`` is the cycle in which it is presented and t0
 is the latest cycle for which no word has negative lateness. **The
 lateness of every word must stay at or below 140 cycles.** The bound assumes
 at most 64 words a lane in a crossing, and every further word takes one cycle
-off it. Within the bound no lane word and no crossing number is lost. The
-bound rests on the engines' search time, which the testbench asserts on
-every crossing but which the Spoleto-TSU plan derives only as an estimate
-(section Where the argument fails). A crossing whose search ran past it
-would take the difference off the margin.
+off it. Within the bound no lane word and no crossing number is lost while
+every search ends within ``2N + 40 + d`` cycles of its crossing's last lane
+word, as the Spoleto-TSU interface requires of the engines (section
+Throughput and overflow). The design's searches run longer on some dense
+crossings. A single search past 174 cycles, the requirement at 64 hits with
+the longest drain, takes each further cycle off the bound, and searches over
+176 cycles in a row on one engine leave no bound. The interface gives the
+design's worst search and the lateness that holds with it. With the searches
+that the design makes today, no lateness is guaranteed.
 
 Beyond it the block stays framed and numbered but drops whole crossings. Each
 dropped crossing returns one word with ``empty``, ``truncated`` and ``last``

@@ -48,13 +48,14 @@ Fabric reset alone
    that was in progress on the core side completes there, and its answer is
    discarded.
 
-While a reset pin is low, no port accepts a transfer: lane words and
-``crossing_valid`` are ignored, ``seed_valid`` is low, and ``hreadyout`` is
-high with an OKAY response. Each of these takes effect once the reset has
-passed its synchronizer: by the 8th ``clk`` cycle after ``rst_n`` falls for
-``seed_valid``, and by the 5th ``fabric_clk`` cycle after ``fabric_rst_n``
-falls for ``hreadyout``, which also ends a transfer under way without a
-response.
+While a reset pin is low, the block takes no transfer. Lane words and
+``crossing_valid`` are ignored, except in the last ``clk`` cycle before
+``rst_n`` rises, where they can be taken (the link receiver keeps them low).
+``seed_valid`` is low, and ``hreadyout`` is high with an OKAY response. Each
+of these takes effect once the reset has passed its synchronizer. For
+``seed_valid`` that is by the 8th ``clk`` cycle after ``rst_n`` falls, and
+for ``hreadyout`` by the 5th ``fabric_clk`` cycle after ``fabric_rst_n``
+falls, which also ends a transfer under way without a response.
 
 Restart after a core reset
    The link receiver shares ``rst_n``. It keeps every ``laneN_valid`` and
@@ -220,11 +221,10 @@ Window procedure
    Stages 2 and 3 also keep a skip mark (none at the start of a search).
    ``WINDOW_CAP`` is 7. For each candidate in order, with the stage's
    half-width ``hw``, ``klo = key - hw`` and ``khi = key + hw``, the stage
-   sets a scoring window ``lo`` to ``hi``. Records have ``phi2`` from 0 to
-   16382, so ``klo`` and ``khi`` may equally be taken as clipped to 0 and
-   16383. Stage 1 uses ``lo = klo`` and
-   ``hi = khi``. Stages 2 and 3 use the extrapolation ``pe`` below and the
-   stage's ``RESIDUAL_LIMIT``, written ``lim``:
+   sets a scoring window ``lo`` to ``hi``. ``klo`` and ``khi`` are clipped to
+   0 and 16383. Stage 1 uses ``lo = klo`` and ``hi = khi``. Stages 2 and 3
+   use the extrapolation ``pe`` below and the stage's ``RESIDUAL_LIMIT``,
+   written ``lim``:
    ``hi = min(pe + lim, khi)`` and ``lo = min(max(pe - lim, klo), hi + 1)``.
    The window is empty when ``lo = hi + 1``.
 
@@ -451,17 +451,19 @@ it. Each crossing's lists still hold exactly its own records.
 The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
-input at N = 64 (the Spoleto-TSU plan, section Drain at the crossing end,
-gives crossings of up to 180 cycles).
+input at N = 64. Its worst search in the search-bound check (``make
+search-bound``) of release run r25 ends 239 cycles after the crossing's last
+lane word.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``
 cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
-slot. With the searches that the design makes today this holds up to 134
-cycles for a single search of 180 cycles. A run of searches over 176 cycles
-on one engine lets the wait grow from one rotation to the next, and for such
-traffic no lateness bound holds (the Spoleto-TSU plan, section Lane lateness
-and overflow).
+slot. With a single search of the worst length above, and the searches
+around it within that bound, no lane word or crossing number is lost up to a
+lateness of 75 cycles. Searches over 176 cycles can follow one another on
+one engine, and then the wait grows from one rotation to the next. With the
+searches that the design makes today, no lateness is therefore guaranteed
+(the Spoleto-TSU plan, section Lane lateness and overflow).
 
 Each lane has a 32-word FIFO in the distributor. A word waits there until
 its engine's buffer is free. When a word finds its FIFO full, its crossing is

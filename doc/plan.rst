@@ -1432,11 +1432,17 @@ bound is 146 cycles. The drain takes all six cycles that were kept for
 broadcast stages that the top's layout may still add.
 
 The chain holds only while every search meets its estimate. The design
-does not (section Drain at the crossing end, DR-29). A single search of 180
-cycles from the last lane word, six over the 174 above, gives
-W = Λ - 103 and a bound of Λ <= 134 cycles. Searches over 176 cycles that
-follow one another on the same engine break the induction, so for them the
-chain gives no bound at all.
+does not (section Drain at the crossing end, DR-29). Let the search of
+crossing ``j`` alone take T cycles from its last lane word, T over 174,
+with the engine's other searches within 174. Then
+S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
+W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
+engine each end two cycles closer to their own bound, so the first
+crossing that waits for its buffer waits longest. With the design's worst
+search (section Open items) the bound is 75 cycles. Searches over 176
+cycles that follow one another on the same engine break the induction, and
+the link may send such crossings to one engine in a row, so with the
+searches of this revision the chain guarantees no lateness at all.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -2463,7 +2469,8 @@ open at this revision:
   to fit the engine's outline of 15,767 um², so no fix is specified. The four crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
-  174 holds. A single search of 180 cycles brings it to 134 (DR-17).
+  174 holds. With searches of the length above, no lateness is guaranteed
+  (section Lane lateness and overflow, DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine synthesizes to 41,683 cells against the 26,500 planned (57%
