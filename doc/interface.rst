@@ -27,6 +27,9 @@ Clocks and resets
    * - ``scan_en``
      - scan shift enable, 0 in functional operation
 
+``clk`` and ``fabric_clk`` run at these frequencies, with any phase between
+them. Other frequencies are not supported.
+
 Each reset is synchronized in its own domain by three flops and then acts
 synchronously. The least pulse is 32 ``clk`` cycles for ``rst_n`` and 8
 ``fabric_clk`` cycles for ``fabric_rst_n``. Both clocks must run during a
@@ -36,11 +39,12 @@ Core reset alone
    The distributor, the engines and the merge tree are cleared. Crossings in
    flight are lost without a closing word. Configuration registers return to
    their reset values (all zero). The fabric side sees the core reset within
-   20 ns of ``rst_n`` falling (three ``clk`` flops, two ``fabric_clk`` flops
-   and a register). From then until the bridge has returned to idle after the
-   reset ends, it answers every access to a core register with an ERROR
-   response, and ``STATUS`` bit 0 is set. A core access that completes before
-   the fabric side sees the reset completes normally.
+   20 ns of ``rst_n`` falling, and its end within 20 ns of ``rst_n`` rising
+   (three ``clk`` flops, two ``fabric_clk`` flops and a register). In between,
+   ``STATUS`` bit 0 is set and every access to a core register gets an ERROR
+   response. Once the bit clears, core registers answer normally again. A
+   core access that completes before the fabric side sees the reset
+   completes normally.
 
 Fabric reset alone
    The AHB slave and the fabric half of the bridge are cleared. The engines,
@@ -53,9 +57,10 @@ While a reset pin is low, the block takes no transfer. Lane words and
 ``rst_n`` rises, where they can be taken (the link receiver keeps them low).
 ``seed_valid`` is low, and ``hreadyout`` is high with an OKAY response. Each
 of these takes effect once the reset has passed its synchronizer. For
-``seed_valid`` that is by the 8th ``clk`` cycle after ``rst_n`` falls, and
-for ``hreadyout`` by the 5th ``fabric_clk`` cycle after ``fabric_rst_n``
-falls, which also ends a transfer under way without a response.
+``seed_valid`` that is from the 8th rising ``clk`` edge after ``rst_n``
+falls, and for ``hreadyout`` from the 5th rising ``fabric_clk`` edge after
+``fabric_rst_n`` falls, which also ends a transfer under way without a
+response.
 
 Restart after a core reset
    The link receiver shares ``rst_n``. It keeps every ``laneN_valid`` and
@@ -73,7 +78,8 @@ Restart after a fabric reset
    high is captured, and its data phase is held with ``hreadyout`` low until
    the synchronized fabric reset has ended. It then completes normally. The
    AHB master keeps ``htrans`` at IDLE while ``fabric_rst_n`` is low, as the
-   AHB-Lite protocol requires.
+   AHB-Lite protocol requires. Its other outputs, ``hwdata`` included, are
+   free while ``fabric_rst_n`` is low.
 
 Hit lanes
 ---------
@@ -681,10 +687,10 @@ The AHB-Lite port is a 32-bit slave on ``fabric_clk``. Byte addresses are
 address. An access of another size, to an address that is not a word
 address, to an address not listed, or a write to a read-only register,
 gets an ERROR response and changes nothing. Registers from 0x100 up live in
-the core domain. Their accesses take wait states while the request crosses
-to ``clk`` and back, and get an ERROR response while the core is in reset.
-Writes to configuration registers go to all engines at once, and reads of
-them return engine 0's copy.
+the core domain. Their accesses take at most 16 ``fabric_clk`` wait states
+while the request crosses to ``clk`` and back, and get an ERROR response
+while the core is in reset. Writes to configuration registers go to all
+engines at once, and reads of them return engine 0's copy.
 
 .. list-table::
    :header-rows: 1

@@ -1734,6 +1734,16 @@ spare. The core side also waits for the request to be low after its reset
 before it takes a new one, so a short pulse delays the first access rather
 than corrupting it.
 
+The fabric side sees the end of the core reset over the same path as its
+start, the first two rows of the table, where the second row ends at the
+register that holds ``STATUS`` bit 0. With the crossing to ``fabric_clk``,
+bounded at one ``clk`` period, that is 4.5 + 1.1 + 12 = 17.7 ns for either
+edge, and the interface gives 20 ns. A metastable first sample adds no
+period, because it occurs only when the level changes close to that edge.
+After the pin rises the bit also waits for the bridge to be idle, which it
+is by 20.5 ns after the pin falls (the first three rows), well within the
+least pulse.
+
 Fabric reset
 ~~~~~~~~~~~~
 
@@ -2271,6 +2281,27 @@ Only these paths cross between the clocks:
   synchronizer, for ``STATUS`` and the ERROR responses.
 - ``rst_n`` and ``fabric_rst_n``, each into its own three-flop synchronizer.
 
+A core register access takes at most 9 ``fabric_clk`` wait states, and the
+interface allows 16. We count from the first cycle of the data phase:
+
+- The slave decodes the access and enters its core state, and raises the
+  request at the second edge. Behind another core access it waits one more
+  edge, because the previous acknowledge can reach the fabric synchronizer
+  low as late as 5.7 ns after the request falls (two crossings and three
+  ``clk`` periods).
+- The request crosses within one ``clk`` period and is sampled within one
+  more. The second flop, the accept edge and the configuration master's
+  fixed read capture take 10 ``clk`` cycles to the acknowledge, and the
+  acknowledge crosses within one more period. That is 13 ``clk`` cycles
+  (14.7 ns), less than four ``fabric_clk`` periods.
+- The fabric synchronizer samples the acknowledge within four edges of the
+  request, its second flop follows, and at the next edge the slave leaves
+  its core state and completes in the cycle after.
+
+That gives 8 wait states, or 9 behind another core access. An access
+presented in the first cycle after ``fabric_rst_n`` rises is held up to two
+cycles more until the synchronized fabric reset ends.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -2482,5 +2513,13 @@ open at this revision:
   them straddle the south edge and the M9 straps end past both edges (the
   hand-off QA of run r25). An integrator must keep that margin free until
   the rows and straps are pulled inside the die.
+- A core write whose data phase is under way when ``fabric_rst_n`` falls
+  can take ``hwdata`` after the fall, because the slave sees the reset only
+  three or four cycles later, and the core then applies that word. The
+  interface leaves ``hwdata`` free while ``fabric_rst_n`` is low, so the
+  register can receive any value. We found this by reading the RTL and saw
+  it in a directed simulation outside the project's checks, where a write
+  to ``TOT_THRESHOLD`` took the value driven after the fall at each of 12
+  fall times within the first two cycles of its data phase.
 - Sizes, times and margins in this note are derived by hand unless a run is
   named beside them.
