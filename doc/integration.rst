@@ -76,8 +76,9 @@ For every crossing the receiver must send:
 - at least one word on every lane, an empty word with ``laneN_last`` set for
   a layer without hits
 - the words of each lane in non-decreasing phi
-- ``crossing_valid`` no later than the first word of the crossing on any
-  lane, and no more than eight crossings ahead of it
+- ``crossing_valid`` of crossing k no later than the first word of
+  crossing k on any lane, and no earlier than the first word of crossing
+  k - 8 on every lane
 
 The lanes may run late after large crossings, within a bound. Word ``i`` of
 crossing ``k`` on a lane (both from 0 after the reset) has lateness

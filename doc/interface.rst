@@ -108,9 +108,9 @@ Hit lanes
 
 The lanes are valid-only. Every crossing has at least one word on every
 lane. The words of one crossing are in non-decreasing phi order.
-``crossing_valid`` comes no later than the first word of the same crossing
-on any lane, and no more than eight crossings ahead of the lane that is
-furthest behind.
+``crossing_valid`` of crossing k comes no later than the first word of
+crossing k on any lane, and no earlier than the first word of crossing
+k - 8 on every lane.
 
 .. list-table:: Lane word
    :header-rows: 1
@@ -490,7 +490,8 @@ Engine interface
 The engine is a hardened partition placed eight times. Every data and
 control input is registered at its boundary, and every output comes from a
 register. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
-registered.
+registered. A signal is in cycle c when it is held from ``clk`` edge c to
+edge c + 1.
 
 .. list-table::
    :header-rows: 1
@@ -584,11 +585,14 @@ Lane words
    In ``hit_data`` a word with bit 31 and bit 30 set is a drop marker, made
    by the distributor; it always has its ``hit_last`` bit set. Each lane
    fills the engine's buffers in turn, A then B, switching after each word
-   with ``hit_last``.
+   with ``hit_last``. A lane's first word of a crossing comes at least 8
+   cycles after its last word of the engine's previous crossing.
 
 Crossing numbers
    ``crossing_valid`` pulses once for each crossing of this engine, in the
-   same buffer order, no later than the crossing's first lane word.
+   same buffer order, no later than the crossing's first lane word. It comes
+   only while ``load_ready`` of that buffer is high, once each time it has
+   risen.
 
 Buffers
    ``load_ready`` is low while the engine is in reset and rises with it.
@@ -608,7 +612,8 @@ Seed port
 Register port
    Writes are broadcast to every engine. For a read, the top sets
    ``cfg_select`` of one engine only. Accesses come at most one every four
-   cycles.
+   cycles. An engine answers the counter addresses of every e with its own
+   counters. A write to an address that holds no register changes nothing.
 
 AHB-Lite and scan ports
 -----------------------
