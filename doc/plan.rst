@@ -2281,7 +2281,7 @@ Only these paths cross between the clocks:
   synchronizer, for ``STATUS`` and the ERROR responses.
 - ``rst_n`` and ``fabric_rst_n``, each into its own three-flop synchronizer.
 
-A core register access takes at most 9 ``fabric_clk`` wait states, and the
+A core register access takes at most 10 ``fabric_clk`` wait states, and the
 interface allows 16. We count from the first cycle of the data phase:
 
 - The slave decodes the access and enters its core state, and raises the
@@ -2300,7 +2300,8 @@ interface allows 16. We count from the first cycle of the data phase:
 
 That gives 8 wait states, or 9 behind another core access. An access
 presented in the first cycle after ``fabric_rst_n`` rises is held up to two
-cycles more until the synchronized fabric reset ends.
+cycles more until the synchronized fabric reset ends. No core access is
+then under way, so it takes at most 10.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
