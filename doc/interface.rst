@@ -27,6 +27,9 @@ Clocks and resets
    * - ``scan_en``
      - scan shift enable, 0 in functional operation
 
+``clk`` and ``fabric_clk`` run at these frequencies, with any phase between
+them. Other frequencies are not supported.
+
 Each reset is synchronized in its own domain by three flops and then acts
 synchronously. The least pulse is 32 ``clk`` cycles for ``rst_n`` and 8
 ``fabric_clk`` cycles for ``fabric_rst_n``. Both clocks must run during a
@@ -36,11 +39,12 @@ Core reset alone
    The distributor, the engines and the merge tree are cleared. Crossings in
    flight are lost without a closing word. Configuration registers return to
    their reset values (all zero). The fabric side sees the core reset within
-   20 ns of ``rst_n`` falling (three ``clk`` flops, two ``fabric_clk`` flops
-   and a register). From then until the bridge has returned to idle after the
-   reset ends, it answers every access to a core register with an ERROR
-   response, and ``STATUS`` bit 0 is set. A core access that completes before
-   the fabric side sees the reset completes normally.
+   20 ns of ``rst_n`` falling, and its end within 20 ns of ``rst_n`` rising
+   (three ``clk`` flops, two ``fabric_clk`` flops and a register). In between,
+   ``STATUS`` bit 0 is set and every access to a core register gets an ERROR
+   response. Once the bit clears, core registers answer normally again. A
+   core access that completes before the fabric side sees the reset
+   completes normally.
 
 Fabric reset alone
    The AHB slave and the fabric half of the bridge are cleared. The engines,
@@ -48,12 +52,14 @@ Fabric reset alone
    that was in progress on the core side completes there, and its answer is
    discarded.
 
-While a reset pin is low, no port accepts a transfer: lane words and
-``crossing_valid`` are ignored, ``seed_valid`` is low, and ``hreadyout`` is
-high with an OKAY response. Each of these takes effect once the reset has
-passed its synchronizer: by the 8th ``clk`` cycle after ``rst_n`` falls for
-``seed_valid``, and by the 5th ``fabric_clk`` cycle after ``fabric_rst_n``
-falls for ``hreadyout``, which also ends a transfer under way without a
+While a reset pin is low, the block takes no transfer. Lane words and
+``crossing_valid`` are ignored, except in the last ``clk`` cycle before
+``rst_n`` rises, where they can be taken (the link receiver keeps them low).
+``seed_valid`` is low, and ``hreadyout`` is high with an OKAY response. Each
+of these takes effect once the reset has passed its synchronizer. For
+``seed_valid`` that is from the 8th rising ``clk`` edge after ``rst_n``
+falls, and for ``hreadyout`` from the 5th rising ``fabric_clk`` edge after
+``fabric_rst_n`` falls, which also ends a transfer under way without a
 response.
 
 Restart after a core reset
@@ -72,7 +78,8 @@ Restart after a fabric reset
    high is captured, and its data phase is held with ``hreadyout`` low until
    the synchronized fabric reset has ended. It then completes normally. The
    AHB master keeps ``htrans`` at IDLE while ``fabric_rst_n`` is low, as the
-   AHB-Lite protocol requires.
+   AHB-Lite protocol requires. Its other outputs, ``hwdata`` included, are
+   free while ``fabric_rst_n`` is low.
 
 Hit lanes
 ---------
@@ -101,9 +108,9 @@ Hit lanes
 
 The lanes are valid-only. Every crossing has at least one word on every
 lane. The words of one crossing are in non-decreasing phi order.
-``crossing_valid`` comes no later than the first word of the same crossing
-on any lane, and no more than eight crossings ahead of the lane that is
-furthest behind.
+``crossing_valid`` of crossing k comes no later than the first word of
+crossing k on any lane, and no earlier than the first word of crossing
+k - 8 on every lane.
 
 .. list-table:: Lane word
    :header-rows: 1
@@ -220,11 +227,10 @@ Window procedure
    Stages 2 and 3 also keep a skip mark (none at the start of a search).
    ``WINDOW_CAP`` is 7. For each candidate in order, with the stage's
    half-width ``hw``, ``klo = key - hw`` and ``khi = key + hw``, the stage
-   sets a scoring window ``lo`` to ``hi``. Records have ``phi2`` from 0 to
-   16382, so ``klo`` and ``khi`` may equally be taken as clipped to 0 and
-   16383. Stage 1 uses ``lo = klo`` and
-   ``hi = khi``. Stages 2 and 3 use the extrapolation ``pe`` below and the
-   stage's ``RESIDUAL_LIMIT``, written ``lim``:
+   sets a scoring window ``lo`` to ``hi``. ``klo`` and ``khi`` are clipped to
+   0 and 16383. Stage 1 uses ``lo = klo`` and ``hi = khi``. Stages 2 and 3
+   use the extrapolation ``pe`` below and the stage's ``RESIDUAL_LIMIT``,
+   written ``lim``:
    ``hi = min(pe + lim, khi)`` and ``lo = min(max(pe - lim, klo), hi + 1)``.
    The window is empty when ``lo = hi + 1``. Each candidate counts the
    records it scores and, in stages 2 and 3, walks: the records it takes
@@ -457,17 +463,19 @@ it. Each crossing's lists still hold exactly its own records.
 The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
-input at N = 64 (the Spoleto-TSU plan, section Drain at the crossing end,
-gives crossings of up to 180 cycles).
+input at N = 64. Its worst search in the search-bound check (``make
+search-bound``) of release run r25 ends 239 cycles after the crossing's last
+lane word.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``
 cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
-slot. With the searches that the design makes today this holds up to 134
-cycles for a single search of 180 cycles. A run of searches over 176 cycles
-on one engine lets the wait grow from one rotation to the next, and for such
-traffic no lateness bound holds (the Spoleto-TSU plan, section Lane lateness
-and overflow).
+slot. With a single search of the worst length above, and the searches
+around it within that bound, no lane word or crossing number is lost up to a
+lateness of 75 cycles. Searches over 176 cycles can follow one another on
+one engine, and then the wait grows from one rotation to the next. With the
+searches that the design makes today, no lateness is therefore guaranteed
+(the Spoleto-TSU plan, section Lane lateness and overflow).
 
 Each lane has a 32-word FIFO in the distributor. A word waits there until
 its engine's buffer is free. When a word finds its FIFO full, its crossing is
@@ -488,7 +496,8 @@ Engine interface
 The engine is a hardened partition placed eight times. Every data and
 control input is registered at its boundary, and every output comes from a
 register. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
-registered.
+registered. A signal is in cycle c when it is held from ``clk`` edge c to
+edge c + 1.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +591,14 @@ Lane words
    In ``hit_data`` a word with bit 31 and bit 30 set is a drop marker, made
    by the distributor; it always has its ``hit_last`` bit set. Each lane
    fills the engine's buffers in turn, A then B, switching after each word
-   with ``hit_last``.
+   with ``hit_last``. A lane's first word of a crossing comes at least 8
+   cycles after its last word of the engine's previous crossing.
 
 Crossing numbers
    ``crossing_valid`` pulses once for each crossing of this engine, in the
-   same buffer order, no later than the crossing's first lane word.
+   same buffer order, no later than the crossing's first lane word. It comes
+   only while ``load_ready`` of that buffer is high, once each time it has
+   risen.
 
 Buffers
    ``load_ready`` is low while the engine is in reset and rises with it.
@@ -606,7 +618,8 @@ Seed port
 Register port
    Writes are broadcast to every engine. For a read, the top sets
    ``cfg_select`` of one engine only. Accesses come at most one every four
-   cycles.
+   cycles. An engine answers the counter addresses of every e with its own
+   counters. A write to an address that holds no register changes nothing.
 
 AHB-Lite and scan ports
 -----------------------
@@ -685,10 +698,10 @@ The AHB-Lite port is a 32-bit slave on ``fabric_clk``. Byte addresses are
 address. An access of another size, to an address that is not a word
 address, to an address not listed, or a write to a read-only register,
 gets an ERROR response and changes nothing. Registers from 0x100 up live in
-the core domain. Their accesses take wait states while the request crosses
-to ``clk`` and back, and get an ERROR response while the core is in reset.
-Writes to configuration registers go to all engines at once, and reads of
-them return engine 0's copy.
+the core domain. Their accesses take at most 16 ``fabric_clk`` wait states
+while the request crosses to ``clk`` and back, and get an ERROR response
+while the core is in reset. Writes to configuration registers go to all
+engines at once, and reads of them return engine 0's copy.
 
 .. list-table::
    :header-rows: 1

@@ -1438,11 +1438,17 @@ bound is 146 cycles. The drain takes all six cycles that were kept for
 broadcast stages that the top's layout may still add.
 
 The chain holds only while every search meets its estimate. The design
-does not (section Drain at the crossing end, DR-29). A single search of 180
-cycles from the last lane word, six over the 174 above, gives
-W = Λ - 103 and a bound of Λ <= 134 cycles. Searches over 176 cycles that
-follow one another on the same engine break the induction, so for them the
-chain gives no bound at all.
+does not (section Drain at the crossing end, DR-29). Let the search of
+crossing ``j`` alone take T cycles from its last lane word, T over 174,
+with the engine's other searches within 174. Then
+S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
+W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
+engine each end two cycles closer to their own bound, so the first
+crossing that waits for its buffer waits longest. With the design's worst
+search (section Open items) the bound is 75 cycles. Searches over 176
+cycles that follow one another on the same engine break the induction, and
+the link may send such crossings to one engine in a row, so with the
+searches of this revision the chain guarantees no lateness at all.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -1734,6 +1740,16 @@ sample on each synchronizer in the chain and leave about two fabric cycles
 spare. The core side also waits for the request to be low after its reset
 before it takes a new one, so a short pulse delays the first access rather
 than corrupting it.
+
+The fabric side sees the end of the core reset over the same path as its
+start, the first two rows of the table, where the second row ends at the
+register that holds ``STATUS`` bit 0. With the crossing to ``fabric_clk``,
+bounded at one ``clk`` period, that is 4.5 + 1.1 + 12 = 17.7 ns for either
+edge, and the interface gives 20 ns. A metastable first sample adds no
+period, because it occurs only when the level changes close to that edge.
+After the pin rises the bit also waits for the bridge to be idle, which it
+is by 20.5 ns after the pin falls (the first three rows), well within the
+least pulse.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -2281,6 +2297,28 @@ Only these paths cross between the clocks:
   synchronizer, for ``STATUS`` and the ERROR responses.
 - ``rst_n`` and ``fabric_rst_n``, each into its own three-flop synchronizer.
 
+A core register access takes at most 10 ``fabric_clk`` wait states, and the
+interface allows 16. We count from the first cycle of the data phase:
+
+- The slave decodes the access and enters its core state, and raises the
+  request at the second edge. Behind another core access it waits one more
+  edge, because the previous acknowledge can reach the fabric synchronizer
+  low as late as 5.7 ns after the request falls (two crossings and three
+  ``clk`` periods).
+- The request crosses within one ``clk`` period and is sampled within one
+  more. The second flop, the accept edge and the configuration master's
+  fixed read capture take 10 ``clk`` cycles to the acknowledge, and the
+  acknowledge crosses within one more period. That is 13 ``clk`` cycles
+  (14.7 ns), less than four ``fabric_clk`` periods.
+- The fabric synchronizer samples the acknowledge within four edges of the
+  request, its second flop follows, and at the next edge the slave leaves
+  its core state and completes in the cycle after.
+
+That gives 8 wait states, or 9 behind another core access. An access
+presented in the first cycle after ``fabric_rst_n`` rises is held up to two
+cycles more until the synchronized fabric reset ends. No core access is
+then under way, so it takes at most 10.
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -2483,7 +2521,8 @@ open at this revision:
   to fit the engine's outline of 15,767 um², so no fix is specified. The four crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
-  174 holds. A single search of 180 cycles brings it to 134 (DR-17).
+  174 holds. With searches of the length above, no lateness is guaranteed
+  (section Lane lateness and overflow, DR-17).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine synthesizes to 41,683 cells against the 26,500 planned (57%
@@ -2495,5 +2534,13 @@ open at this revision:
   them straddle the south edge and the M9 straps end past both edges (the
   hand-off QA of run r25). An integrator must keep that margin free until
   the rows and straps are pulled inside the die.
+- A core write whose data phase is under way when ``fabric_rst_n`` falls
+  can take ``hwdata`` after the fall, because the slave sees the reset only
+  three or four cycles later, and the core then applies that word. The
+  interface leaves ``hwdata`` free while ``fabric_rst_n`` is low, so the
+  register can receive any value. We found this by reading the RTL and saw
+  it in a directed simulation outside the project's checks, where a write
+  to ``TOT_THRESHOLD`` took the value driven after the fall at each of 12
+  fall times within the first two cycles of its data phase.
 - Sizes, times and margins in this note are derived by hand unless a run is
   named beside them.
