@@ -683,8 +683,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        waits.
      - medium
      - The interface gives 140 cycles only while every search meets
-       2N + 40 + d, 134 for a single 180-cycle search, and no bound when
-       such searches follow each other on one engine.
+       2N + 40 + d, 314 - T for a single search of T cycles (75 for the
+       worst search of 239 cycles), and no bound when such searches follow
+       each other on one engine.
      - None; a statement that rests on DR-29.
      - fixed in the specification
    * - DR-44

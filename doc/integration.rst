@@ -108,8 +108,9 @@ AHB master
 - Keep ``htrans`` at IDLE while ``fabric_rst_n`` is low.
 - Make every access a word (``hsize`` = 2) on a word address. Anything else
   gets an ERROR response and changes nothing.
-- Registers from 0x100 up are in the core domain. Their accesses take wait
-  states, and they get ERROR while the core is in reset. Read ``STATUS``
+- Registers from 0x100 up are in the core domain. Their accesses take at
+  most 16 ``fabric_clk`` wait states, and they get ERROR while the core is
+  in reset. Read ``STATUS``
   before configuring after a core reset.
 - Write the configuration before the lanes start, or while they are stopped.
   A write that completes before a crossing's first word reaches an engine

@@ -50,7 +50,9 @@ Fabric reset alone
    The AHB slave and the fabric half of the bridge are cleared. The engines,
    their configuration and all traffic keep running. A core register access
    that was in progress on the core side completes there, and its answer is
-   discarded.
+   discarded. A core write that the reset interrupts either completes with
+   the data of its data phase or changes nothing. Data driven after
+   ``fabric_rst_n`` falls never reaches a register.
 
 While a reset pin is low, the block takes no transfer. Lane words and
 ``crossing_valid`` are ignored, except in the last ``clk`` cycle before

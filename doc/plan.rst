@@ -1452,8 +1452,9 @@ searches of this revision the chain guarantees no lateness at all.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
-crossings is the most that can wait. The other 8 entries let
-``crossing_valid`` run up to eight crossings ahead of the lane words.
+crossings is the most that can wait. The other 8 entries allow
+``crossing_valid`` of crossing k as early as the first word of crossing
+k - 8 on every lane.
 
 Beyond the bound, whole crossings are dropped as the Spoleto-TSU interface
 describes in its section Throughput and overflow. Framing and numbering are
@@ -2297,11 +2298,13 @@ Only these paths cross between the clocks:
   synchronizer, for ``STATUS`` and the ERROR responses.
 - ``rst_n`` and ``fabric_rst_n``, each into its own three-flop synchronizer.
 
-A core register access takes at most 10 ``fabric_clk`` wait states, and the
+A core register access takes at most 14 ``fabric_clk`` wait states, and the
 interface allows 16. We count from the first cycle of the data phase:
 
 - The slave decodes the access and enters its core state, and raises the
-  request at the second edge. Behind another core access it waits one more
+  request of a read at the second edge. A write's request follows four
+  edges after its data capture, at the sixth (section Fabric reset).
+  Behind another core access it waits one more
   edge, because the previous acknowledge can reach the fabric synchronizer
   low as late as 5.7 ns after the request falls (two crossings and three
   ``clk`` periods).
@@ -2314,10 +2317,11 @@ interface allows 16. We count from the first cycle of the data phase:
   request, its second flop follows, and at the next edge the slave leaves
   its core state and completes in the cycle after.
 
-That gives 8 wait states, or 9 behind another core access. An access
-presented in the first cycle after ``fabric_rst_n`` rises is held up to two
-cycles more until the synchronized fabric reset ends. No core access is
-then under way, so it takes at most 10.
+That gives 8 wait states for a read and 12 for a write, or one more behind
+another core access. An access presented in the first cycle after
+``fabric_rst_n`` rises is held up to two cycles more until the synchronized
+fabric reset ends. No core access is then under way, so it takes at most
+14.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2534,13 +2538,5 @@ open at this revision:
   them straddle the south edge and the M9 straps end past both edges (the
   hand-off QA of run r25). An integrator must keep that margin free until
   the rows and straps are pulled inside the die.
-- A core write whose data phase is under way when ``fabric_rst_n`` falls
-  can take ``hwdata`` after the fall, because the slave sees the reset only
-  three or four cycles later, and the core then applies that word. The
-  interface leaves ``hwdata`` free while ``fabric_rst_n`` is low, so the
-  register can receive any value. We found this by reading the RTL and saw
-  it in a directed simulation outside the project's checks, where a write
-  to ``TOT_THRESHOLD`` took the value driven after the fall at each of 12
-  fall times within the first two cycles of its data phase.
 - Sizes, times and margins in this note are derived by hand unless a run is
   named beside them.

@@ -113,11 +113,11 @@ Numbers used by the checks
      - 32 ``clk`` and 8 ``fabric_clk`` cycles
      - the least pulse of the interface specification, used at every start
    * - ``seed_valid`` low after ``rst_n`` falls
-     - from the 8th ``clk`` cycle
+     - from the 8th rising ``clk`` edge
      - three synchronizer flops, the engine's reset pipeline and the output
        register
    * - ``hreadyout`` high with OKAY after ``fabric_rst_n`` falls
-     - from the 5th ``fabric_clk`` cycle
+     - from the 5th rising ``fabric_clk`` edge
      - three synchronizer flops and the response register
    * - a core access across a core reset
      - ERROR if it ends more than 20 ns after ``rst_n`` fell
