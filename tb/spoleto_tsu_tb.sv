@@ -8,6 +8,7 @@ module spoleto_tsu_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int RESET_GRACE_CYCLES = 8;          // synchronizer and output register after a reset edge
   localparam int AHB_TIMEOUT_CYCLES = 200;
+  localparam int CORE_WAIT_LIMIT = 16;          // wait states of a core register access
   localparam int REPORT_LIMIT = 20;
 
   // CLOCKS AND RESETS
@@ -739,6 +740,8 @@ module spoleto_tsu_tb;
             fail($sformatf("ERROR response to 0x%03h ended with OKAY", ahb_address[data_phase]));
           if (ahb_address[data_phase] >= 12'h100 && ahb_waits[data_phase] > max_core_waits)
             max_core_waits = ahb_waits[data_phase];
+          if (ahb_waits[data_phase] > CORE_WAIT_LIMIT)
+            fail($sformatf("access to 0x%03h took %0d wait states", ahb_address[data_phase], ahb_waits[data_phase]));
         end
         data_phase = pending;
         error_cycle = 0;
