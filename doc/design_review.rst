@@ -849,8 +849,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        to settle 1.1 ns, where the root stands 27.8 um from the pin and the
        latest SE pin switches 1.26 ns after it.
      - low
-     - The plan gives the root's place, the 1,263.6 ps of run r23 and a
-       1.3 ns settling time within the 10 ns shift period.
+     - The plan gives the root's place and a settling time within the 10 ns
+       shift period, 1.7 ns since the flat timing reaches the SE pins
+       inside the engines (1,609.3 ps in run r26).
      - The shift simulation through all 17 chains (run r24).
      - fixed in the specification
 

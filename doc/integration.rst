@@ -404,11 +404,12 @@ Writing the views
   gets setup and hold arcs against every clock of the level: ``clk`` in the
   engine, both clocks at the top. The top's arcs on ``scan_en`` against
   ``clk`` then reach through each engine's own tree to its scan flops and
-  clock gates. On the flow test build of h/flow this raised the top's SS
-  setup arc on ``scan_en`` from 832.0 to 1,329.5 ps and its hold arc from
-  286.9 to 348.8 ps (rising, at the smallest slews). The scan inputs and
-  outputs have arcs in either case. Releasing it changed no other arc of the
-  views of either level.
+  clock gates. In run r26 the top's SS view gives ``scan_en`` a setup arc
+  of 1,308.1 ps and a hold arc of 349.3 ps against ``clk`` (rising, at the
+  smallest slews), against 832.0 and 286.9 ps when the engine's views carry
+  no ``scan_en`` arcs, as measured on a trial build of the same flow. The
+  scan inputs and outputs have arcs in either case. In that trial,
+  releasing it changed no other arc of the views of either level.
 - The model leaves out exceptions given with ``-to``, which are the bounds
   between the two clocks. No port path crosses between the clocks: every
   data port has arcs to one clock only, and ``scan_en``, which reaches both,

@@ -2423,12 +2423,11 @@ after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
 pin on the global routes (1,261.6 ps in run r22, 1,263.6 ps in run r23, 614
 buffers). These figures stop at the engines' ``scan_en`` pins.
 ``make flat-timing`` times the extracted netlists of both levels together up
-to every SE pin and clock gate test enable, and on the flow test build of
-h/flow the latest of them switches 1.69 ns after the pin, inside
-``u_engine_7`` (1,690.5 ps at SS). The top's own SE pins switch by 1,190.3 ps
-there, and by 1,272.6 ps on the global routes of the same build. ``scan_en``
-must therefore settle 1.7 ns before the next clock edge after it changes,
-which a 10 ns shift period allows.
+to every SE pin and clock gate test enable. In run r26 the latest of them
+switches 1.61 ns after the pin, inside ``u_engine_7`` (1,609.3 ps at SS,
+859.6 ps at FF), and the top's own SE pins switch by 1,135.3 ps.
+``scan_en`` must therefore settle 1.7 ns before the next clock edge after
+it changes, which a 10 ns shift period allows.
 
 Power grid
 ----------
