@@ -981,8 +981,8 @@
 
   // Seven records below lo and at or above klo lie ahead of the exact match at pe, from klo up to the
   // bucket edge at 1024 or between the edge and lo, on layer 4 for stage 3 or on layer 3 for stage 2.
-  // Taken one by one they fill the cap. The track has key key, dphi 20, dz 0 and zero residuals
-  // (ratios of 512 and 1024).
+  // Counted against the cap they would end the head before the match. The track has key key, dphi 20,
+  // dz 0 and zero residuals (ratios of 512 and 1024).
   function automatic tsu_crossing cap_before_match_crossing(int stage, bit above_edge, output int key);
     tsu_crossing crossing = new();
     int below [7] = '{460, 465, 470, 475, 480, 485, 490};
