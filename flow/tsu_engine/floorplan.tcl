@@ -25,8 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # CORE
-# The free core, less the RAM stacks and their hard halos as the utilization measure counts them, is
-# sized for the cell area that the final layout will hold at the target utilization.
+# The free core is the core less the RAM stacks and their hard halos, as the utilization measure
+# counts it. The expected utilization is that of the cells that the final layout will hold.
 set site [find_site $site_name]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -35,18 +35,18 @@ set ram_width [microns [$master getWidth]]
 set ram_height [microns [$master getHeight]]
 set stack_height [expr {4 * $ram_height + 3 * $ram_gap + 2 * $macro_halo}]
 set stack_area [expr {2 * ($ram_width + $macro_halo) * $stack_height}]
-set free_area [expr {$cell_area * $layout_growth / $utilization}]
-set core_area [expr {$free_area + $stack_area}]
-puts [format "free area %.1f um2 for the cells, %.1f um2 under the RAM stacks" $free_area $stack_area]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
+set free_area [expr {$core_width * $core_height - $stack_area}]
 puts [format "core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
+puts [format "free area %.1f um2, %.1f um2 under the RAM stacks, expected utilization %.1f%% (sized for %.0f%%)" \
+  $free_area $stack_area [expr {100.0 * $cell_area * $layout_growth / $free_area}] [expr {100.0 * $utilization}]]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -1,7 +1,10 @@
 # FLOORPLAN
+# The outline is fixed by the limits. It was sized for the target utilization from the netlist of the
+# freeze, with the growth of run r05 from synthesis to the final layout.
+set die_width 176.418
+set die_height 89.37
 set utilization 0.52
 set layout_growth 1.064              ;# final over synthesized cell area, scan twins counted, in run r05
-set aspect_ratio 0.5                 ;# core height over width
 set core_margin 1.08                 ;# four rows, twenty sites
 set min_routing_layer M2
 set max_routing_layer M6
