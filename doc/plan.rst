@@ -2016,7 +2016,10 @@ of DR-34), which gives a 174.258 by 87.21 um core and a 176.418 by 89.37 um
 die (15,766 um², 1.97:1). The release run r21 reads 51.5% on its final
 database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The sign-off
 counts the taps and the RAMs as well, over the whole core, and reads 52.2%
-on the same layout in release run r25. The README gives that figure. The frozen pins keep their x and move to
+on the same layout in release run r25. That outline is now fixed by the
+limits, and the floorplan takes it as given. The seek of DR-13 adds about
+1,000 cells (42,768 synthesized), so the stage expects 52.8% of the free
+core, and the README gives the sign-off's figure of run r26. The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
