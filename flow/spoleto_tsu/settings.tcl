@@ -66,6 +66,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60                ;# ps, above the 50 or so that the tree keeps back for routing
 set hold_margin 4                    ;# ps
+# Hold repair may take setup slack down to this. Without it the hold buffers on the shared seed_ready
+# logic of the merge root left 1.4 ps of setup, within the spread between the flow's and the sign-off's
+# extraction.
+set setup_margin 10                  ;# ps
 
 # ROUTING
 set min_clock_layer M4
