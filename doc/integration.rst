@@ -198,7 +198,7 @@ Hand-off views
 build/tsu_engine/handoff/ and build/spoleto_tsu/handoff/. The chip needs both
 folders, because the top's netlist, SPEF and GDS hold the eight engines as
 instances of ``tsu_engine``. The views below come from the release run
-r25 on commit 2d92d06, whose sign-off figures the README gives.
+r26 on commit 7eec964, whose sign-off figures the README gives.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ typical-only Liberty view with a 10% derate, so they are estimates.
 Pins of the top
 ~~~~~~~~~~~~~~~
 
-The top's 352 signal pins, as built in run r25. Positions are along the
+The top's 352 signal pins, as built in run r26 (the same as in r25). Positions are along the
 edge from the block's bottom-left corner, in um. ``scripts/pin_table.py``
 writes this table from the final DEF.
 
@@ -336,7 +336,7 @@ and hold a netlist to it::
 
 where ``$PLATFORM`` is the ASAP7 platform folder. The check fails on any
 cell that the list leaves out and on an SLVT share over 28% of the standard
-cells. In run r25 the list holds 435 cells (159 RVT, 159 LVT and 117 SLVT) of the kit's 835 with a Liberty view, and 34 physical cells from the LEF.
+cells. In run r26 the list holds 435 cells (159 RVT, 159 LVT and 117 SLVT) of the kit's 835 with a Liberty view, and 34 physical cells from the LEF.
 
 Hand-off QA
 ~~~~~~~~~~~
@@ -346,7 +346,7 @@ corner a session, and holds each abstract to the final DEF and GDS. The top's
 model sits in a wrapper under the functional port budgets, counted from the
 routed top's reference register at the same corner, and the engine's model is
 read at each engine's pins in the routed top against the flat netlist. On run
-r25's build it gives these worst slacks (ps, setup at SS and hold at FF,
+r26's build it gives these worst slacks (ps, setup at SS and hold at FF,
 difference = model less layout):
 
 .. list-table::
@@ -356,31 +356,31 @@ difference = model less layout):
      - setup, model / routed
      - hold, model / routed
    * - lanes
-     - 237.0 / 250.6
-     - 25.4 / 26.0
+     - 215.1 / 214.6
+     - 24.0 / 21.5
    * - crossing number
-     - 309.3 / 309.4
-     - 30.6 / 30.9
+     - 305.8 / 305.9
+     - 27.3 / 25.7
    * - ``seed_ready``
-     - 160.2 / 159.9
-     - 19.6 / 20.1
+     - 28.9 / 28.5
+     - 51.9 / 52.5
    * - ``seed_valid``, ``seed_data``
-     - 199.7 / 215.2
-     - 16.5 / 25.1
+     - 162.8 / 184.2
+     - 14.4 / 26.5
    * - AHB inputs
-     - 1551.0 / 1551.0
-     - 13.6 / 13.9
+     - 1542.9 / 1543.1
+     - 9.8 / 9.8
    * - AHB outputs
-     - 1137.3 / 1157.4
-     - 68.3 / 76.1
+     - 1118.2 / 1139.5
+     - 72.8 / 84.9
 
-The top's model is pessimistic where it differs. On outputs it keeps up to
-19.1 ps of clock pessimism that the routed top removes on the clock path
-shared with the reference register, and on the lanes it takes the port's
-wire as a lumped load (13.6 ps). It folds the clock insertion into its arcs
-and gives no mean arrival, which the table above supplies. The engine's model
-agrees with the flat netlist within 0.9 ps in every port group of all eight
-engines.
+The top's model is pessimistic on the outputs, where it keeps up to 21.5 ps
+of clock pessimism that the routed top removes on the clock path shared with
+the reference register. On the lane and crossing-number inputs it reads hold
+up to 2.5 ps better than the routed top. It folds the clock insertion into
+its arcs and gives no mean arrival, which the table above supplies. The
+engine's model agrees with the flat netlist within 1.5 ps in every port
+group of all eight engines.
 
 The abstracts match the DEFs in size, pins, directions, layers and shapes,
 and obstruct every routed layer. The engine's GDS lies exactly on its die.
@@ -435,11 +435,10 @@ views carry as clock tree path arcs on ``clk`` and ``fabric_clk``. The port
 budgets count from the mean arrival at the block's port registers, so the
 chip's clock tree must bring ``clk`` to the block's pin earlier, by this
 insertion, than to the registers that the ports face outside. These figures
-are read from the views of run r25 at 20 ps input slew and 5 fF load by
+are read from the views of run r26 at 20 ps input slew and 5 fF load by
 ``scripts/view_figures.py``. The insertion is given as the tree's shortest
-and longest path, and the mean arrival at the port registers lies between
-them (417.3 to 480.3 ps at SS at the lane registers' reference, from the
-hand-off QA).
+and longest path. The hand-off QA's reference register, at the merge root,
+sees the clock 449.1 ps early and 519.4 ps late at SS.
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +449,17 @@ hand-off QA).
      - ``fabric_clk`` to ``hreadyout`` (ps)
      - ``seed_ready`` setup / hold (ps)
    * - SS
-     - 400.4 / 487.3
-     - 658.7 / 634.3
-     - 799.2
-     - -115.6 / 330.9
+     - 454.2 / 518.4
+     - 707.5 / 679.4
+     - 762.4
+     - -27.7 / 320.3
    * - TT
-     - 310.6 / 379.5
-     - 486.0 / 469.2
-     - 545.7
-     - -108.0 / 270.9
+     - 346.3 / 404.4
+     - 512.6 / 493.4
+     - 529.7
+     - -50.6 / 249.5
    * - FF
-     - 260.0 / 316.4
-     - 387.9 / 375.1
-     - 404.2
-     - -98.0 / 235.7
+     - 284.7 / 339.4
+     - 402.1 / 388.0
+     - 399.5
+     - -60.1 / 217.5
