@@ -298,10 +298,10 @@ The static drop limit of 2% is shared as 1.3% at the top and 0.7% in each
 engine, since the drops add. The top's share is analysed on the bump pattern
 of the Placement section above: a 16 um bump of each supply every 43.2 um
 both ways, VSS offset by half a pitch, anchored to the block's bottom-left
-corner. In run r25 the top drops 1.07% on VDD and 0.96% on VSS, worst at the
-centre lines of engines 0 and 3, and each engine 0.45% in its own run, with
+corner. In run r26 the top drops 1.06% on VDD and 0.96% on VSS, worst at the
+centre lines of engines 0 and 3, and each engine 0.46% in its own run, with
 the engines' own current from their workload run. The two add to 1.52%
-against 2%. These are estimates,
+against 2%. The top's own cells drop at most 0.58% on VDD and 0.54% on VSS. These are estimates,
 because the RAMs' power rests on their typical-only view. A different bump
 pattern must be analysed again.
 
