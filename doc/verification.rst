@@ -2303,6 +2303,37 @@ merge-order stalls with a core reset and a full configuration load each,
 the scored-window configurations of ``dr1_dense``, and the ``workload``
 traffic that the throughput figure needs.
 
+Release run r26
+---------------
+
+Release run r26 builds commit 7eec964, which adds these checks:
+
+- The engine bench (``tb/tsu_engine_tb.sv``, ``make engine-bench``) drives
+  the engine alone through seven 32-cycle resets and holds ``load_ready`` to
+  0 from the third cycle of each pulse until the engine's own reset ends,
+  and to both buffers free after it. It sends a crossing 0 to 4 cycles after
+  the rise, runs the threshold case with the lanes a crossing apart on both
+  buffers, and runs three seek cases. It compares every word with the model
+  and ends on a summary line. It passed with 51 checks and 0 errors in the
+  working tree of this commit. On the RTL before the mends it failed the
+  reset, first-crossing and threshold checks, and on the design before the
+  seek it failed the three seek checks.
+- ``ahb`` sweeps a fabric reset over every data-phase cycle of a core write
+  and the four cycles after it, with the master driving IDLE and ``hwdata``
+  0 from the fall. It also runs the threshold change after lane 3 falls a
+  crossing behind at the top. Every AHB access of every run must end within
+  16 wait states. Core writes take 12 and the check fails at a limit of 11.
+- ``review`` holds the design to the hand-written seed with seven records
+  below ``lo`` on either side of the bucket edge, in stages 2 and 3. The
+  held-cap case now fills its cap with seven scored records that no
+  z-window takes.
+
+In r26 the sign-off's ``bench`` check passed all twelve runs at both levels
+(16 items at the top), ``gatesim`` passed 24 of 24 at each level, and
+``mutants`` read 27 of 30 and 20 of 20 at the engine and 28 of 30 and 17 of
+20 at the top. Coverage read 99.8% of lines and 99.5% of branches at the
+engine and 99.8% and 99.6% at the top. The twelve runs took 35.0 s at the engine and 47.0 s at the top, over the 40-second guide, while the top's DRC and mutant jobs ran beside it.
+
 Misses and open points
 ----------------------
 

@@ -353,6 +353,17 @@ the fix.
      - 0
      - 15,766 engine, 176,364 top
      - `r25_release`_
+   * - r26
+     - 7eec964
+     - both
+     - release 1.1 from a clean checkout with the release bars (SIGNOFF PASS at both levels; search-bound and the top's GDS extent in the hand-off QA fail)
+     - +28.4 engine, +27.9 top
+     - 0
+     - +8.2 engine, +9.8 top
+     - 26 tracks (top)
+     - 0
+     - 15,766 engine, 176,364 top
+     - `r26_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -379,3 +390,4 @@ the fix.
 .. _r23_notch_margins: r23_notch_margins.rst
 .. _r24_release: r24_release.rst
 .. _r25_release: r25_release.rst
+.. _r26_release: r26_release.rst
