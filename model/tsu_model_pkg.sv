@@ -530,7 +530,7 @@ package tsu_model_pkg;
           // jump when the walk would fill the cap below lo's bucket
           if (stage != 1 && first && !empty) begin
             int target = first_at_or_above(list, bucket_edge);
-            if (target >= pointer + WINDOW_CAP - 1) begin
+            if (target >= pointer + WINDOW_CAP) begin
               pointer = target;
               walked++;
               have_skip = 1;

@@ -405,6 +405,65 @@ module tsu_engine_tb;
                           stage2.window_loss));
   endtask
 
+  // Head A (key 1000, window 1093 to 1107, bucket edge 1024) comes first with seven records from 996
+  // to 1008 below the edge and one at 1200. A walks the seven and retires on 1200 without loss, so
+  // head B (key 1002, window 995 to 1009) scores all seven from the history and forwards the exact
+  // match at 1002. A jump of A over the seven would leave B marked and without its best record. The
+  // first crossing has the seven in layer 3, the second in layer 4.
+  task automatic history_cases();
+    tsu_crossing crossings [$];
+    tsu_crossing layer3 = new();
+    tsu_crossing layer4 = new();
+
+    write_register(ADDR_TOT_THRESHOLD, 0);
+    write_register(ADDR_STAGE1_HALF_WIDTH, 200);
+    write_register(ADDR_STAGE1_RATIO, 0);
+    write_register(ADDR_Z0_LIMIT, 2047);
+    write_register(ADDR_STAGE2_HALF_WIDTH, 300);
+    write_register(ADDR_STAGE2_RATIO, 256);
+    write_register(ADDR_STAGE2_RESIDUAL_LIMIT, 7);
+    write_register(ADDR_STAGE3_HALF_WIDTH, 300);
+    write_register(ADDR_STAGE3_RATIO, 256);
+    write_register(ADDR_STAGE3_RESIDUAL_LIMIT, 7);
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(ADDR_STAGE1_ZWIN + 4 * bin, 32'h0000);
+      write_register(ADDR_STAGE2_ZWIN + 4 * bin, 32'h7F81);
+      write_register(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      tsu_crossing crossing = (c == 0) ? layer3 : layer4;
+      int seven_layer = 2 + c;
+      int other_layer = 3 - c;
+      crossing.add_word(0, make_hit(500, 1500, 15));
+      crossing.add_word(0, make_hit(501, 2100, 15));
+      crossing.add_word(1, make_hit(501, 2100, 15));
+      crossing.add_word(1, make_hit(550, 1500, 15));
+      for (int phi = 498; phi <= 504; phi++)
+        crossing.add_word(seven_layer, make_hit(phi, (phi % 2 == 0) ? 2100 : 2160, 15));
+      crossing.add_word(seven_layer, make_hit(600, 2100, 15));
+      crossing.add_word(other_layer, make_hit(501, 2100, 15));
+      if (c == 1)
+        crossing.add_word(other_layer, make_hit(550, 1500, 15));
+    end
+
+    // one at a time, since the lanes here are shorter than the 8-cycle gap between crossings
+    crossings.push_back(layer3);
+    crossings.push_back(layer4);
+    foreach (crossings[c]) begin
+      tsu_crossing single [$] = '{crossings[c]};
+      stream(single);
+      wait_answered($sformatf("history in layer %0d", 3 + c));
+    end
+    foreach (crossings[c]) begin
+      seed_word_t word = crossings[c].words[crossings[c].words.size() - 1];
+      expect_true(crossings[c].seed_count() == 1 && !crossings[c].window_loss && word[10] == 1'b0
+                  && word[24:11] == 14'd1002 && word[74:70] == 5'd0 && word[79:75] == 5'd0,
+                  $sformatf("history in layer %0d: the model gives %0d seeds, window loss %0d, last word %s", 3 + c,
+                            crossings[c].seed_count(), crossings[c].window_loss, describe(word)));
+    end
+  endtask
+
   // RUN
 
   initial begin
@@ -428,6 +487,7 @@ module tsu_engine_tb;
     threshold_after_apart(0);
     threshold_after_apart(1);
     seek_cases();
+    history_cases();
 
     repeat (20) @(negedge clk);
     expect_true(words_seen > 0 && expected.size() == 0, "words left over at the end");

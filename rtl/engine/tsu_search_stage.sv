@@ -502,8 +502,8 @@ module tsu_search_stage #(
     // The test is taken in the cycle of the first take, against the pointer before it, so
     // that the jump itself is a register.
     assign next_target = (next_lo[13:9] <= list_last) ? {1'b0, list_position[6 * next_lo[13:9] +: 6]} : list_count;
-    assign next_far = !next_empty && ({1'b0, next_target} > {1'b0, ptr} + 8'(WINDOW_CAP - 1));
-    assign head_far = !head_empty && ({1'b0, head_target} > {1'b0, ptr} + 8'(WINDOW_CAP - 1));
+    assign next_far = !next_empty && ({1'b0, next_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
+    assign head_far = !head_empty && ({1'b0, head_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
     assign jump = jump_q;
     assign jump_target = head_target;
     assign next_bucket_after = {1'b0, next_lo[13:9]} + 6'd1;
