@@ -70,6 +70,7 @@ module tsu_search_stage #(
   logic                      head_empty;
   logic                      count_full;
   logic                      walk_full;    // the head has taken WINDOW_CAP records below lo
+  logic                      seek_used;    // a head of this search has sought lo
   logic                      head_take;
   logic                      retire;
 
@@ -139,13 +140,17 @@ module tsu_search_stage #(
     // A head with its cap of scored records full retires on the record at its pointer, which
     // then lies at or above lo, with loss unless it is above the window. A head that has taken
     // WINDOW_CAP records below lo seeks lo at the next one, or retires if its window is empty.
+    // Only the first such head of a search seeks, so that seeks add at most one window of probes
+    // and one of scoring to the stage; a later one retires with loss.
     assign above_next = list_data[13:0] > next_hi;
     assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
-    assign cap_hit = step_ok && head_valid && count_full && !above_head && !head_empty;
-    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty;
+    assign cap_hit = step_ok && head_valid && !head_empty
+                  && ((count_full && !above_head) || (walk_full && below_head && seek_used));
+    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty && !seek_used;
     assign retire = head_valid && room
-                 && (at_end || (data_valid && !seeking && (above_head || count_full || (walk_full && head_empty))));
+                 && (at_end || (data_valid && !seeking
+                                && (above_head || count_full || (walk_full && (head_empty || (below_head && seek_used))))));
     // A jump comes from registers alone, so it only masks the record compares.
     assign pass = step_ok && !jump && ((head_valid && below_head && !count_full && !walk_full) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
@@ -294,6 +299,7 @@ module tsu_search_stage #(
     assign jump_target = ptr;
     assign seek_start = 1'b0;
     assign walk_full = 1'b0;
+    assign seek_used = 1'b0;
     assign seeking = 1'b0;
     assign seek_end = 1'b0;
     assign seek_target = ptr;
@@ -577,8 +583,10 @@ module tsu_search_stage #(
     always_ff @(posedge clk) begin
       if (rst || start) begin
         seek_run <= 1'b0;
+        seek_used <= 1'b0;
       end else begin
         seek_run <= (seek_start || seek_run) && !seek_end;
+        seek_used <= seek_used || seek_start;
       end
       seek_low <= new_low;
       seek_high <= new_high;

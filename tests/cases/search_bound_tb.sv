@@ -4,6 +4,7 @@
 module search_bound_tb;
 
   localparam int RANDOM_CROSSINGS = 400;
+  localparam int STATED_WORST = 239;   // the longest search that the interface gives
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -38,12 +39,14 @@ module search_bound_tb;
   int worst_limit = 0;
   int searches = 0;
   int over = 0;
+  int over_worst = 0;
 
   always @(posedge clk) begin
     if (dut.search_done) begin
       searches++;
       $display("search_bound: %s took %0d cycles, bound %0d", current_name, dut.search_time, dut.search_limit);
       if (dut.search_time > dut.search_limit) over++;
+      if (dut.search_time > STATED_WORST) over_worst++;
       if (dut.search_time > worst_time) begin
         worst_time = dut.search_time;
         worst_limit = dut.search_limit;
@@ -296,6 +299,43 @@ module search_bound_tb;
     send_crossing("walk below lo");
   endtask
 
+  // Eight late doublets, keys K(m) = 1100 + 50m, whose windows each lie above eight records of one
+  // bucket: keys 0 to 3 in layer 3 and keys 4 to 7 in layer 4. Each of those heads walks seven
+  // records below lo, meets an eighth and scores the seven records around pe, one window after
+  // another. It runs last, with its own configuration.
+  task automatic seek_pattern(int layer, int half_key);
+    for (int j = 0; j < 7; j++) hit(layer, half_key - 20 + 2 * j, 2048);
+    hit(layer, half_key - 6, 2048);
+    for (int j = -3; j <= 3; j++) hit(layer, half_key + j, (j % 2 == 0) ? 2048 : 2100);
+  endtask
+
+  task automatic seek_chain_crossing();
+    write_register(12'h100, 0);
+    write_register(12'h104, 20);
+    write_register(12'h108, 0);
+    write_register(12'h10C, 2047);
+    for (int stage = 0; stage < 2; stage++) begin
+      write_register(12'h110 + 12 * stage, 200);
+      write_register(12'h114 + 12 * stage, 256);
+      write_register(12'h118 + 12 * stage, 7);
+    end
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(12'h140 + 4 * bin, 32'h0000);
+      write_register(12'h180 + 4 * bin, 32'h7F81);
+      write_register(12'h1C0 + 4 * bin, 32'h7F81);
+    end
+    clear_crossing();
+    for (int i = 0; i < 48; i++) hit(0, 100 + 4 * i, 2048);
+    for (int m = 0; m < 8; m++) hit(0, 550 + 25 * m, 2048);
+    for (int i = 0; i < 48; i++) hit(1, 100 + 4 * i, 4000);
+    for (int m = 0; m < 8; m++) hit(1, 550 + 25 * m, 2048);
+    for (int m = 0; m < 4; m++) seek_pattern(2, 550 + 25 * m);
+    for (int m = 4; m < 8; m++) hit(2, 550 + 25 * m, 2048);
+    for (int m = 0; m < 4; m++) hit(3, 550 + 25 * m, 2048);
+    for (int m = 4; m < 8; m++) seek_pattern(3, 550 + 25 * m);
+    send_crossing("seek after seek");
+  endtask
+
   // RUN
   initial begin
     repeat (6) @(negedge clk);
@@ -330,9 +370,12 @@ module search_bound_tb;
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
     walk_crossing();
+    seek_chain_crossing();
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
              searches, over, worst_time, worst_limit, worst_name);
+    $display("search_worst: %0d searches, %0d over the stated worst of %0d cycles, longest %0d cycles (%s)",
+             searches, over_worst, STATED_WORST, worst_time, worst_name);
     if (searches != crossings_sent) $error("search_bound: %0d crossings sent, %0d searches seen", crossings_sent, searches);
     if (over != 0) $error("search_bound: %0d searches over their bound", over);
     $finish;
