@@ -35,8 +35,9 @@ module tsu_dist_half #(
     assign started = started_seen | crossing_valid;
 
     // LOAD_READY COPY
-    // Dispatch waits a few cycles after the reset, so that load_ready reflects engines that have
-    // left their own, later reset.
+    // Dispatch starts 15 cycles after the reset. The engines hold load_ready low through their
+    // own, later reset, so the wait is not needed for that. It only delays the first dispatch, which
+    // the lane FIFOs absorb, and is kept so that the restart timing stays as it was.
     logic [3:0] wake_count;
 
     always_ff @(posedge clk) begin
