@@ -347,6 +347,7 @@ module tsu_engine_tb;
     tsu_crossing stage3 = new();
     tsu_crossing nothing = new();
     tsu_crossing stage2 = new();
+    tsu_crossing second = new();
 
     write_register(ADDR_STAGE1_HALF_WIDTH, 100);
     write_register(ADDR_STAGE1_RATIO, 0);
@@ -394,6 +395,25 @@ module tsu_engine_tb;
     expect_true(nothing.seed_count() == 0 && !nothing.window_loss,
                 $sformatf("seek to the list end: the model gives %0d seeds, window loss %0d", nothing.seed_count(),
                           nothing.window_loss));
+
+    // The same track twice, 2000 apart in phi2 and so in another bucket: the first head seeks and
+    // gives its seed, the second fills its walk after the stage's one seek and retires with loss.
+    for (int track = 0; track < 2; track++) begin
+      second.add_word(0, make_hit(500 + 1000 * track, 2048, 15));
+      second.add_word(1, make_hit(510 + 1000 * track, 2048, 15));
+      second.add_word(2, make_hit(520 + 1000 * track, 2048, 15));
+      for (int h = 0; h < 10; h++)
+        second.add_word(3, make_hit(513 + 1000 * track + 2 * h, 2048, 15));
+      second.add_word(3, make_hit(540 + 1000 * track, 2048, 15));
+    end
+    crossings.delete();
+    crossings.push_back(second);
+    stream(crossings);
+    wait_answered("second seek in stage 3");
+    expect_true(second.seed_count() == 1 && second.window_loss && second.words[0][24:11] == 14'd1000
+                && second.words[0][79:75] == 5'd0 && second.words[0][10] == 1'b1,
+                $sformatf("second seek in stage 3: the model gives %0d seeds, window loss %0d, first word %s",
+                          second.seed_count(), second.window_loss, describe(second.words[0])));
 
     write_register(ADDR_STAGE3_HALF_WIDTH, 400);
     crossings.delete();
