@@ -213,14 +213,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        on how far the idle skip moved the pointer.
      - This window as a directed case in run ``review``, expecting one seed
        with ``res4`` = 0, no ``truncated`` flag and no window loss.
-     - fixed in the design (run ``review`` passes). A head now also jumps
-       with seven records from its first taken one up to the bucket edge,
-       the cap counts scored records only, and a head that has walked seven
-       records below ``lo`` seeks ``lo`` within its bucket, so records below
-       ``lo`` never cost the match. The ``review`` run holds the design to
-       the seed with seven records on either side of the bucket edge, and
-       the engine bench with ten records between the edge and ``lo`` in
-       stages 2 and 3. The index adds about 800 flops and grows the
+     - fixed in the design (run ``review`` passes). The cap counts scored
+       records only. A head walks at most seven records below ``lo``, and
+       the first head of a search in each stage whose walk fills seeks
+       ``lo`` within its bucket, so those records do not cost it the match.
+       A later one retires with loss, so that seeks cost each stage at most
+       one window. The ``review`` run holds the design to the seed with
+       seven records on either side of the bucket edge, and the engine
+       bench with ten records between the edge and ``lo`` in stages 2 and
+       3. The index adds about 800 flops and grows the
        engine to about 156.9 by 79.7 um. The top routes clean with that
        engine only when its rail straps are kept 0.54 um off the engines'
        north and south edges, which the top's grid now does (run r14). Both

@@ -253,15 +253,17 @@ Window procedure
         scored, counted, pushed into the history (the oldest entry leaves
         when it holds ``HISTORY_DEPTH``) and passed.
       - ``r < lo`` (stages 2 and 3): if the walk has reached
-        ``WINDOW_CAP``, a candidate with an empty window ends, and any
-        other seeks: ``ptr`` becomes the position of the first record with
-        ``phi2 >= lo`` (the list length if there is none) and the skip
-        mark becomes ``lo``. Otherwise the record is taken without being
-        scored: it adds one to the walk and is pushed and passed.
+        ``WINDOW_CAP``, a candidate with an empty window ends. Otherwise
+        the first such candidate of the stage in a search seeks: ``ptr``
+        becomes the position of the first record with ``phi2 >= lo`` (the
+        list length if there is none) and the skip mark becomes ``lo``. A
+        later one ends and has lost records. With the walk below
+        ``WINDOW_CAP`` the record is taken without being scored: it adds
+        one to the walk and is pushed and passed.
       - In stages 2 and 3, after the candidate's first taken record, with
         ``b = 512 * floor(lo / 512)`` and ``t`` the position of the first
         record with ``phi2 >= b`` (the list length if there is none): if the
-        window is not empty and ``t >= ptr + 6``, the candidate jumps.
+        window is not empty and ``t >= ptr + 7``, the candidate jumps.
         ``ptr`` becomes ``t``, the walk grows by one and the skip mark
         becomes ``b``. The records jumped or sought over are neither taken
         nor scored.
@@ -282,9 +284,10 @@ Window procedure
    records from ``ptr`` up to ``hi`` that lie at or above ``lo``, number
    more than 7. Every record from ``lo`` (at least ``klo``) up to ``ptr``
    has been pushed, so the history test finds loss exactly when more than 8
-   records lie between ``lo`` and ``ptr``. Records below ``lo`` never end a
-   candidate with loss of its own: it walks at most seven of them, a jump
-   counting as one, and then seeks ``lo``. A jump passes the records below
+   records lie between ``lo`` and ``ptr``. A candidate walks at most seven
+   records below ``lo``, a jump counting as one. The first one in a stage
+   and search whose walk fills then seeks ``lo``, and any later one ends
+   there with loss. A jump passes the records below
    ``b`` and a seek those below ``lo``, and a later candidate whose ``lo``
    lies below the skip mark is marked whether or not it needed a record
    that was passed over. These
@@ -466,8 +469,8 @@ The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
 input at N = 64. Its worst search in the search-bound check (``make
-search-bound``) of release run r25 ends 239 cycles after the crossing's last
-lane word.
+search-bound``) ends 239 cycles after the crossing's last lane word, and
+``make search-worst`` fails on any crossing of that check that takes longer.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``

@@ -587,22 +587,24 @@ For a head with bucket edge ``b = 512 * floor(lo / 512)``, which never lies
 above ``lo``, the target ``t`` is the index entry of ``b``. In the cycle
 after the head has taken its first record from the list, with ``ptr`` as
 that record left it, the head jumps when its scoring window is not empty
-and ``t >= ptr + WINDOW_CAP - 1``.
+and ``t >= ptr + WINDOW_CAP``.
 
 A history record inside the window lies at or above ``b``, so a head that
 holds one has already passed ``t`` and never jumps. A head that jumps has
-therefore walked its first record only, and the walk would reach
-``WINDOW_CAP`` with the next ``WINDOW_CAP - 1`` records, all below ``b``,
-before it reached ``b``. A jump sets the pointer to ``t``, adds one to the
-walk and takes that cycle. The records jumped over lie below ``b`` and so
+therefore walked its first record only. The next ``WINDOW_CAP`` records
+all lie below ``b``, so the walk would fill on the first
+``WINDOW_CAP - 1`` of them with another record below ``lo`` at the
+pointer. A jump sets the pointer to ``t``, adds one to the walk and takes
+that cycle. The records jumped over lie below ``b`` and so
 below ``lo``, and the head would never have scored them. They enter no
 history. The stage keeps ``b`` as its skip mark, and a later candidate
 whose window is not empty and whose ``lo`` lies below the mark has lost
 records, as after an eviction.
 
 A head whose walk has reached ``WINDOW_CAP`` with the record at its pointer
-still below ``lo`` seeks ``lo``, unless its window is empty, in which case
-it retires. The seek looks for the first record at or above ``lo`` by
+still below ``lo`` retires if its window is empty. Otherwise the first such
+head of a search in each stage seeks ``lo``, and any later one retires with
+loss. The seek looks for the first record at or above ``lo`` by
 halving the span from the position after the pointer to the index entry
 of the bucket after ``lo``'s (the list length past the last bucket). Every
 record from that entry on lies at or above ``b + 512`` and so above
@@ -613,6 +615,15 @@ found and the skip mark becomes ``lo``. The records sought over lie below
 ``lo``, enter no history, and mark a later candidate whose ``lo`` lies
 below the mark, as after a jump. A head seeks at most once, because every
 record after the one found lies at or above its ``lo``.
+
+A seek costs up to 7 probe cycles, and the head then scores a window that
+the earlier rule gave up. Where windows must be read one after another
+(section Reads in sequence), heads that each sought would add this up in
+turn, in stage 2 and again in stage 3, so a stage seeks once a search. The
+first head that fills its walk below ``lo`` keeps its match, which is the
+case of the design review (DR-13), and a later one loses records as it did
+under the earlier rule. A stage keeps one flag for this, cleared at the
+start of each search.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on
@@ -634,11 +645,14 @@ selects last and the merge recurrence keeps its one compare.
 
 The walk from the first taken record to ``t`` would take every record on
 the way, since all lie from ``klo`` up to below ``b``. When
-``t >= ptr + WINDOW_CAP - 1``, the walk is full on such a record and the
-head would seek from there. The jump saves that walk. A seek starts only
-where the earlier rule, which counted walked records against the cap,
-retired the head with loss, so a crossing without window loss under that
-rule gives the same words and takes the same time.
+``t >= ptr + WINDOW_CAP``, the walk is full with a record below ``b`` at
+the pointer, and the head would seek or retire with loss there. The jump
+saves that walk. A jump or a seek happens only where the earlier rule,
+which counted walked records against the cap, retired the head with loss,
+so a crossing without window loss under that rule gives the same words and
+takes the same time. A jump on fewer records would break this: the records
+that the jump passes enter no history, and a later head whose window holds
+them is marked by the skip mark and can lose its best record.
 
 Window loss
 ~~~~~~~~~~~
@@ -673,17 +687,18 @@ starts:
 - History. Every record from ``lo`` up to the pointer has been pushed, in
   list order, so the last evicted record lies at or above ``lo`` exactly
   when more than 8 records lie between ``lo`` and the pointer.
-- Jump and seek. Records below ``lo`` never make a head lose records of
-  its own window. It walks at most 7 of them, a jump counting as one, and
-  then seeks ``lo``.
+- Jump and seek. A head walks at most 7 records below ``lo``, a jump
+  counting as one. The first head of a search in each stage whose walk
+  fills then seeks ``lo`` and loses nothing of its window. A later one
+  loses records.
 - Skip mark. A later candidate whose ``lo`` lies below the mark is flagged,
   whether or not a record it needed was jumped or sought over.
 
 The window loss case of the design review (DR-13) has h = 0, a = 8 and
 c = 1. The head takes 910, jumps from position 1 to position 8 and scores
 1080, so the crossing gives its seed without loss. With seven records below
-``lo`` instead of eight (a = 7), the head takes 920 and jumps from position
-1 to position 7, and the crossing gives the same seed. With seven records
+``lo`` instead of eight (a = 7), the head takes 920, walks the six records
+up to 980 and scores 1080, and the crossing gives the same seed. With seven records
 from ``b`` up to below ``lo`` instead (``phi2`` 1030 to 1054, ``lo`` at
 1065), the head walks them and scores 1080 with a count of one, and with
 an eighth it seeks from that record to 1080.
@@ -695,7 +710,13 @@ doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
 200, residual limits 15) that search took 255 cycles in the simulator,
 above the 239 cycles of ``make search-bound``. With the walk limited and
 the seek it takes 181 cycles, and 184 under the earlier rule, which lost
-the seed. ``make search-bound`` carries that crossing.
+the seed. On a crossing whose eight late doublets each walk seven records
+below ``lo``, meet an eighth and then find seven records around ``pe``, in
+layer 3 for the first four and in layer 4 for the last four, a seek for
+every such head took more than 255 cycles. With one seek a stage and search
+it takes 213 cycles, against 181 under the earlier rule. ``make
+search-bound`` carries both crossings, and ``make search-worst`` holds
+each of its crossings to the 239 cycles of its longest search.
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -723,7 +744,8 @@ Sizes
   below ``lo``, each up to ``WINDOW_CAP``. Without a limit on the walk one
   late candidate could pass up to 64 records below ``lo``, which no skip
   can remove (see section Scoring near the extrapolation). With it a head
-  walks at most 7 and then seeks.
+  walks at most 7, and then seeks or, after its stage's one seek of the
+  search, retires with loss.
 - The best pick scores a head's records from the history at retirement, so
   the history must hold every record the head scored, at least
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
@@ -733,10 +755,10 @@ the z product). The cap and the walk cost a counter each per stage, and
 the seek three 7-bit positions.
 
 The bucket size of the jump index sets how far a jump lands below ``lo``.
-Since the seek, the records from ``b`` up to ``lo`` cost a head at most a
-walk of 7 and a seek of 7 cycles and no longer any loss, so the bucket
-size affects the time alone. We keep buckets of 512 values (32 entries),
-chosen when the walk still counted against the cap. An index holds a 6-bit
+The records from ``b`` up to ``lo`` cost a head at most a walk of 7 and a
+seek of 7 cycles, and cost records only to a head after its stage's one
+seek of the search. We keep buckets of 512 values (32 entries), chosen
+when the walk still counted against the cap. An index holds a 6-bit
 position for each bucket and the 5-bit bucket of the last record written,
 which tells the filled entries from the rest. The four indexes (layers 3
 and 4, two buffers) hold 788 flops. Each extension stage adds a 7-bit jump
@@ -845,7 +867,7 @@ most ``WINDOW_CAP`` below it before it retires or seeks, and passes records
 below the key window as an idle stage would skip them. A jump counts as one
 walked record and takes one cycle, and it happens only where the walk would
 have taken ``WINDOW_CAP - 1`` more records, so it never costs more cycles
-than the walk it replaces. An idle stage skips ahead of the candidates
+than the walk it replaces. Each stage seeks at most once a search. An idle stage skips ahead of the candidates
 still to come. The argument is that these keep
 stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
 one capped window after stage 1, and stage 3 at most one after stage 2. With
@@ -1015,7 +1037,8 @@ its skip bound at most K - ``hw2`` the whole time, since that bound moves
 only with the keys, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
 about 128 + 64 + 26 = 218 cycles against 168. With the walk limited, the
-head walks 7 of them and seeks ``lo`` in at most 7 cycles. Where more than
+head walks 7 of them and seeks ``lo`` in at most 7 cycles, if no head
+before it in that stage has sought. Where more than
 a walk of those records lies below the bucket edge under ``lo``, the head
 jumps over them in one cycle first (see Forward jump and seek).
 
@@ -1023,9 +1046,9 @@ The argument is still an estimate. A head walks at most ``WINDOW_CAP``
 records of its key window below ``lo`` and scores at most ``WINDOW_CAP``,
 and records below ``klo`` are the ones an idle stage would have skipped.
 What the windows around ``pe`` add is the one-cycle prepare register in
-stages 2 and 3, which is in the latency table, and up to 7 cycles of a
-seek where a head used to retire on its cap, which the estimate does not
-count. The bound stays asserted
+stages 2 and 3, which is in the latency table, and in each of these stages
+one seek of up to 7 cycles and the window it then scores, where a head used
+to retire on its cap, which the estimate does not count. The bound stays asserted
 on every crossing of every testbench run, this crossing included once the
 testbench carries it.
 
@@ -2505,9 +2528,10 @@ open at this revision:
   ``seed_ready`` high, and the lateness chain does not count that wait
   (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump or seek over
-  records below ``lo`` and mark every window loss on the crossing. A seek
-  adds up to 7 cycles where a head used to retire on its cap, which the
-  search estimate does not count (DR-13).
+  records below ``lo`` and mark every window loss on the crossing. Each of
+  them seeks at most once a search, which adds up to 7 cycles and one
+  scored window where a head used to retire on its cap, and the search
+  estimate does not count it (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. In ``make search-bound`` 55 of 400

@@ -2082,8 +2082,9 @@ tools notes, on crossings that the testbench's twelve runs cannot afford:
 the late-doublet crossing of DR-11 twice, the first 180-cycle crossing found
 in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
 as 64 single hits two apart, the gap, chain, chain with no pass and late-keys crossings of the
-Spoleto-TSU plan (section Reads in sequence), and 400 crossings whose layers 3 and 4 are
-drawn around the layer-1 keys by a fixed generator. It prints each search
+Spoleto-TSU plan (section Reads in sequence), 400 crossings whose layers 3 and 4 are
+drawn around the layer-1 keys by a fixed generator, and the walk-below-lo and seek-after-seek
+crossings of the plan (section Window loss), which run last with their own configuration. It prints each search
 time against its bound and fails when any search ends past it, when the
 RTL's own bound assertions fire, or when a crossing ends no search. It is
 part of ``make signoff`` and not of CI, because it fails at this revision.
@@ -2115,12 +2116,27 @@ part of ``make signoff`` and not of CI, because it fails at this revision.
    * - 400 drawn crossings
      - 55 over, longest 177
      - 168
+   * - walk below lo, seek after seek
+     - 181, 213
+     - 168
 
 The first six rows come from the run of this check on commit 1a2d220, which
 the release run r21 repeats, and the gap, chain and late-keys rows from its
 runs on the commits that added them, after r21. The first 406 crossings on the
 one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
-the miss is older than the order-free clusterer (DR-29).
+the miss is older than the order-free clusterer (DR-29). The last row comes
+from the check's run on commit e3639b2, where the other 411 times are those
+of the rows above.
+
+``make search-worst`` runs the same crossings and fails when any search
+takes longer than 239 cycles, the longest search that the interface
+specification states and on which its lateness figure rests, or when the
+log shows an error other than the two 2N + 40 bound assertions and the
+testbench's count of them. It is part of CI and of ``make signoff``. With
+a seek for every head that fills its walk below ``lo`` it failed on the
+seek-after-seek crossing, whose search time then stopped at the 255 of the
+engine's 8-bit count. With one seek a stage and search it passes, and its
+longest search is the chain with no pass at 239 cycles.
 
 Engine bench
 ------------
@@ -2144,6 +2160,23 @@ signoff``. The simulator's exit code and the summary line decide.
   the next one while lane 3 still loads the first with 50 words. After a
   write of 0 and its read-back, ten hits a lane with ``tot`` from 0 to 14
   must give ten seeds. This runs once into each list buffer.
+- Four seek cases: a stage-3 head and a stage-2 head that walk seven of ten
+  records between the bucket edge and ``lo`` and then seek, each with one
+  seed, the stage-3 case without its match, which gives one empty word
+  without loss, and the stage-3 case twice in one crossing, 2000 apart in
+  ``phi2``. There the first head seeks and gives its seed, and the second
+  fills its walk after the stage's one seek and retires with loss, so the
+  crossing gives one seed with ``truncated`` set. With a seek for every
+  head that case failed with two seeds.
+- Two history cases: head A (window 1093 to 1107) first walks seven records
+  from 996 to 1008 below its bucket edge and retires on 1200, and head B
+  (window 995 to 1009) must then score them from the history. The seven lie
+  in layer 3 in one crossing and in layer 4 in the other, and each must give
+  the hand-written seed of B with ``phi1`` 1002, both residuals 0,
+  ``truncated`` clear and no window loss. With the jump at six records both
+  failed with ``res`` -6 and ``truncated`` set. These crossings go out one at
+  a time, because the stream task does not keep the interface's 8-cycle gap
+  between a lane's crossings.
 
 Bench time
 ----------
@@ -2361,12 +2394,13 @@ Misses and open points
   pattern the port carries 169 words in every 176 cycles, a margin of 4%
   that the engine figure does not show.
 - The exact match beyond records below ``lo`` (DR-13) is asserted with
-  seven or eight records below the bucket edge, where the head jumps, and
-  with seven between the edge and ``lo``, where it walks them. No directed
-  case has more than seven records between the edge and ``lo``, where the
-  head seeks, and only the reference model's agreement over ``random``
-  covers the seek on other crossings. The engine bench and
-  ``make search-bound`` carry crafted seek crossings as well.
+  eight records below the bucket edge, where the head jumps, with seven,
+  where it walks them, and with seven between the edge and ``lo``, where it
+  walks them too. In the top's testbench no directed case has more than
+  seven records between the edge and ``lo``, where the head seeks. The
+  engine bench seeks over ten in stages 2 and 3, ``make search-bound``
+  carries two seek crossings, and beyond these only the reference model's
+  agreement over ``random`` covers the seek.
 - The permutation check compares the model's records across orders and
   holds the design to the model in each order, so a fault that the model
   and the clusterer share would pass it. The directed DR-14, overlap and
