@@ -348,6 +348,7 @@ module tsu_engine_tb;
     tsu_crossing nothing = new();
     tsu_crossing stage2 = new();
     tsu_crossing second = new();
+    int spans [3] = '{8, 9, 20};
 
     write_register(ADDR_STAGE1_HALF_WIDTH, 100);
     write_register(ADDR_STAGE1_RATIO, 0);
@@ -395,6 +396,26 @@ module tsu_engine_tb;
     expect_true(nothing.seed_count() == 0 && !nothing.window_loss,
                 $sformatf("seek to the list end: the model gives %0d seeds, window loss %0d", nothing.seed_count(),
                           nothing.window_loss));
+
+    // The stage-3 case with 8, 9 and 20 records from 1026 up between the edge and lo, one phi2
+    // apart and z apart so that none join: the seek's first probe finds 1080, a probe a step
+    // ahead finds it, and the probes step ahead past records and then halve the span.
+    foreach (spans[i]) begin
+      tsu_crossing crossing = new();
+      crossing.add_word(0, make_hit(500, 2048, 15));
+      crossing.add_word(1, make_hit(510, 2048, 15));
+      crossing.add_word(2, make_hit(520, 2048, 15));
+      for (int h = 0; h < spans[i]; h++)
+        crossing.add_word(3, make_hit(513 + h, (h % 2 == 0) ? 2048 : 2348, 15));
+      crossing.add_word(3, make_hit(540, 2048, 15));
+      crossings.delete();
+      crossings.push_back(crossing);
+      stream(crossings);
+      wait_answered($sformatf("seek over %0d records", spans[i]));
+      expect_true(crossing.seed_count() == 1 && !crossing.window_loss && crossing.words[0][79:75] == 5'd0,
+                  $sformatf("seek over %0d records: the model gives %0d seeds, window loss %0d, first word %s",
+                            spans[i], crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
+    end
 
     // The same track twice, 2000 apart in phi2 and so in another bucket: the first head seeks and
     // gives its seed, the second fills its walk after the stage's one seek and retires with loss.

@@ -99,7 +99,9 @@ module tsu_search_stage #(
   logic [6:0]  jump_target;
   logic        seek_start;    // the head's cap filled below lo, so it searches its list for lo
   logic        seeking;       // the record read is a probe of that search
-  logic        seek_end;      // the search ends and the pointer moves this cycle
+  logic        seek_end;      // the search ends this cycle
+  logic        seek_move;     // the pointer moves to the next probe, or to the record found
+  logic        seek_adjacent; // the probe in flight follows the last record found below lo
   logic [6:0]  seek_target;
   logic [6:0]  seek_addr;     // the next probe, or the new pointer at the end
 
@@ -108,7 +110,8 @@ module tsu_search_stage #(
   assign below_head = list_data[13:0] < head_lo;
   assign above_head = list_data[13:0] > head_hi;
   assign below_next = list_data[13:0] < next_lo;
-  assign step_ok = data_valid && !at_end && !seeking;
+  // A probe that follows the last record below lo is a normal step when it lies at or above lo.
+  assign step_ok = data_valid && !at_end && (!seeking || seek_adjacent);
 
   // A record taken from the key window is pushed into the history; in stage 1
   // that is exactly a scored record.
@@ -146,11 +149,12 @@ module tsu_search_stage #(
     assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && !head_empty
-                  && ((count_full && !above_head) || (walk_full && below_head && seek_used));
+                  && ((count_full && !above_head) || (walk_full && below_head && seek_used && !seeking));
     assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty && !seek_used;
     assign retire = head_valid && room
-                 && (at_end || (data_valid && !seeking
-                                && (above_head || count_full || (walk_full && (head_empty || (below_head && seek_used))))));
+                 && (at_end || (data_valid && (!seeking || seek_adjacent)
+                                && (above_head || count_full
+                                    || (walk_full && !seeking && (head_empty || (below_head && seek_used))))));
     // A jump comes from registers alone, so it only masks the record compares.
     assign pass = step_ok && !jump && ((head_valid && below_head && !count_full && !walk_full) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
@@ -192,7 +196,7 @@ module tsu_search_stage #(
     end else if (jump) begin
       ptr <= jump_target;
       at_end <= (jump_target == list_count);
-    end else if (seek_end) begin
+    end else if (seek_move) begin
       ptr <= seek_target;
       at_end <= (seek_target == list_count);
     end
@@ -302,6 +306,8 @@ module tsu_search_stage #(
     assign seek_used = 1'b0;
     assign seeking = 1'b0;
     assign seek_end = 1'b0;
+    assign seek_move = 1'b0;
+    assign seek_adjacent = 1'b0;
     assign seek_target = ptr;
     assign seek_addr = ptr;
     assign next_skip_loss = 1'b0;
@@ -531,54 +537,49 @@ module tsu_search_stage #(
     end
 
     // SEEK
-    // A head whose cap filled below lo halves the span from the record after its pointer to the
-    // first record of the next bucket until it finds the first record at or above lo. Both
-    // outcomes of a probe are formed from registers, so the record compare only selects one.
+    // A head whose walk filled below lo searches from the record after its pointer up to the first
+    // record of the next bucket for the first record at or above lo. Probes first step 1, 2, 4 and
+    // so on ahead of the last record found below lo, then halve the span. The pointer follows each
+    // probe, so a probe that lands on that first record is scored in its own cycle. Both outcomes
+    // of a probe are formed from registers, and the record compare only selects one.
     logic       seek_run;
-    logic [6:0] seek_low;
-    logic [6:0] seek_high;
-    logic [6:0] seek_mid;          // the position that the probe in flight reads
-    logic [7:0] first_sum;
+    logic       seek_grow;         // the probes still step ahead
+    logic [6:0] seek_low;          // the last position found below lo
+    logic [6:0] seek_high;         // a position at or above lo, or the bound
+    logic [6:0] seek_step;
+    logic [7:0] grow_sum;
     logic [7:0] below_sum;
     logic [7:0] above_sum;
-    logic       first_done;
     logic       below_done;
-    logic       above_done;
-    logic       seek_done;
-    logic [6:0] new_low;
-    logic [6:0] new_high;
-    logic [6:0] new_mid;
+    logic       below_grow;
+    logic [6:0] below_next;
+    logic [6:0] above_next;
 
-    assign first_sum = {1'b0, ptr_next} + {1'b0, head_bound};
-    assign below_sum = {1'b0, seek_mid} + 8'd1 + {1'b0, seek_high};
-    assign above_sum = {1'b0, seek_low} + {1'b0, seek_mid};
-    assign first_done = (ptr_next == head_bound);
-    assign below_done = (seek_mid + 7'd1 == seek_high);
-    assign above_done = (seek_low == seek_mid);
+    assign grow_sum = {1'b0, ptr} + {1'b0, seek_step};
+    assign below_sum = {1'b0, ptr} + {1'b0, seek_high};
+    assign above_sum = {1'b0, seek_low} + {1'b0, ptr};
+    assign below_done = (ptr_next == seek_high);
+    assign below_grow = seek_grow && (grow_sum < {1'b0, seek_high});
+    assign below_next = below_grow ? grow_sum[6:0] : below_sum[7:1];
+    assign above_next = above_sum[7:1];
+    assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
 
     always_comb begin
       if (!seek_run) begin
-        new_low = ptr_next;
-        new_high = head_bound;
-        new_mid = first_sum[7:1];
-        seek_done = first_done;
+        seek_addr = ptr_next;
+        seek_end = seek_start && (ptr_next == head_bound);
       end else if (below_head) begin
-        new_low = seek_mid + 7'd1;
-        new_high = seek_high;
-        new_mid = below_sum[7:1];
-        seek_done = below_done;
+        seek_addr = below_done ? seek_high : below_next;
+        seek_end = below_done;
       end else begin
-        new_low = seek_low;
-        new_high = seek_mid;
-        new_mid = above_sum[7:1];
-        seek_done = above_done;
+        seek_addr = seek_adjacent ? ptr : above_next;
+        seek_end = seek_adjacent;
       end
     end
 
     assign seeking = seek_run;
-    assign seek_end = (seek_start || seek_run) && seek_done;
-    assign seek_target = new_low;
-    assign seek_addr = seek_done ? new_low : new_mid;
+    assign seek_move = seek_start || (seek_run && !(seek_adjacent && !below_head));
+    assign seek_target = seek_addr;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
@@ -588,9 +589,19 @@ module tsu_search_stage #(
         seek_run <= (seek_start || seek_run) && !seek_end;
         seek_used <= seek_used || seek_start;
       end
-      seek_low <= new_low;
-      seek_high <= new_high;
-      seek_mid <= new_mid;
+      if (!seek_run) begin
+        seek_grow <= 1'b1;
+        seek_low <= ptr;
+        seek_high <= head_bound;
+        seek_step <= 7'd2;
+      end else if (below_head) begin
+        seek_grow <= below_grow;
+        seek_low <= ptr;
+        seek_step <= {seek_step[5:0], 1'b0};
+      end else begin
+        seek_grow <= 1'b0;
+        seek_high <= ptr;
+      end
     end
 
     // SKIP MARK
@@ -855,7 +866,7 @@ module tsu_search_stage #(
     if (!rst && jump) begin
       assert (head_valid && !advance && !retire && !take && jump_target > ptr);
     end
-    if (!rst && (seek_start || seeking)) begin
+    if (!rst && (seek_start || (seeking && !(seek_adjacent && !below_head)))) begin
       assert (head_valid && !advance && !retire && !take && !jump);
     end
     if (!rst && head_valid) begin
