@@ -4,7 +4,7 @@
 module search_bound_tb;
 
   localparam int RANDOM_CROSSINGS = 400;
-  localparam int STATED_WORST = 239;   // the longest search that the interface gives
+  localparam int STATED_WORST = 242;   // the longest search that the interface gives
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -336,6 +336,44 @@ module search_bound_tb;
     send_crossing("seek after seek");
   endtask
 
+  // The chain crossings shifted up 32 columns, so that layers 3 and 4 lie in one bucket from B0's
+  // key window up, with eight records below lo in front of B0's window in layer 3 and of C0's in
+  // layer 4, in place of the last window of each layer. B0 and C0 walk seven of them and seek.
+  task automatic low_eight(int layer, int first);
+    for (int i = 0; i < 8; i++) hit(layer, first + i, (i % 2 == 0) ? 2048 : 2348);
+  endtask
+
+  task automatic chain_seek_crossing();
+    clear_crossing();
+    for (int i = 0; i < 48; i++) hit(0, 132 + 4 * i, 2048);
+    for (int j = 0; j < 16; j++) hit(0, 1032 + 16 * j, 2048);
+    for (int i = 0; i < 48; i++) hit(1, 132 + 4 * i, 4000);
+    for (int j = 0; j < 16; j++) hit(1, 1032 + 16 * j, 2048);
+    low_eight(2, 1017);
+    for (int j = 0; j < 6; j++) window_of_seven(2, 1032 + 16 * j, 300);
+    for (int d = -3; d <= 2; d++) hit(2, 1128 + d, d == 0 ? 2048 : (d % 2 != 0 ? 2348 : 1748));
+    for (int j = 8; j < 16; j++) hit(2, 1032 + 16 * j, 2048);
+    for (int j = 0; j < 7; j++) hit(3, 1032 + 16 * j, 2048);
+    low_eight(3, 1145);
+    for (int j = 8; j < 15; j++) window_of_seven(3, 1032 + 16 * j, 300);
+    send_crossing("chain with seeks");
+  endtask
+
+  task automatic full_chain_seek_crossing();
+    clear_crossing();
+    for (int i = 0; i < 47; i++) hit(0, 132 + 4 * i, 2048);
+    for (int j = 0; j < 17; j++) hit(0, 1032 + 16 * j, 2048);
+    for (int i = 0; i < 47; i++) hit(1, 132 + 4 * i, 4000);
+    for (int j = 0; j < 17; j++) hit(1, 1032 + 16 * j, 2048);
+    low_eight(2, 1017);
+    for (int j = 0; j < 6; j++) window_of_seven(2, 1032 + 16 * j, 300);
+    for (int d = -3; d <= 1; d++) hit(2, 1128 + d, d == 0 ? 2048 : (d % 2 != 0 ? 2348 : 1748));
+    for (int j = 8; j < 17; j++) hit(2, 1032 + 16 * j, 2048);
+    low_eight(3, 1145);
+    for (int j = 8; j < 16; j++) window_of_seven(3, 1032 + 16 * j, 300);
+    send_crossing("chain with no pass, with seeks");
+  endtask
+
   // RUN
   initial begin
     repeat (6) @(negedge clk);
@@ -367,6 +405,8 @@ module search_bound_tb;
     chain_crossing();
     full_chain_crossing();
     late_keys_crossing();
+    chain_seek_crossing();
+    full_chain_seek_crossing();
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
     walk_crossing();
