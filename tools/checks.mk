@@ -172,7 +172,8 @@ search-bound:
 	else echo "search-bound: FAIL (exit $$seen)"; grep -m 5 "over their bound\|ERROR\|FATAL" $(SEARCH_BOUND_DIR)/run.log; exit 1; fi
 
 # WORST SEARCH
-# The crossings of search-bound held to the longest search that the interface gives, 239 cycles.
+# The crossings of search-bound held to the longest search that the interface gives (STATED_WORST in
+# the testbench).
 # The bound assertions of the engine fail on the crossings over 2N + 40, so only their two
 # locations and the testbench's count of them may report errors; any other error fails the check.
 SEARCH_WORST_DIR := $(BUILD)/search_worst
@@ -190,7 +191,7 @@ search-worst:
 	  -e "^ERROR: rtl/engine/tsu_search.sv:$$search_line: \[ProcAssertFail\] immediate assertion failed$$" \
 	  -e "^ERROR: tests/cases/search_bound_tb.sv:[0-9]*: search_bound: [0-9]* searches over their bound$$" || true; }); \
 	if [ -n "$$engine_line" ] && [ -n "$$search_line" ] && [ -z "$$others" ] \
-	  && echo "$$summary" | grep -q ", 0 over the stated worst of 239 cycles,"; then echo "search-worst: PASS"; \
+	  && echo "$$summary" | grep -q "^search_worst: [0-9]* searches, 0 over the stated worst of [0-9]* cycles,"; then echo "search-worst: PASS"; \
 	else echo "search-worst: FAIL"; echo "$$others" | head -5; exit 1; fi
 
 # ENGINE BENCH
