@@ -15,8 +15,9 @@ clusterer's specification (its first revision). Rows DR-35 to DR-40 come
 from the review of the left channel run on past the notch, worked in the
 same way, rows DR-41 to DR-49 from the review of the clusterer's second
 revision, rows DR-50 to DR-54 from the review of the search-time
-argument of DR-29, and rows DR-55 to DR-60 from the review of the margins
-that widen the notch for DR-36.
+argument of DR-29, rows DR-55 to DR-60 from the review of the margins
+that widen the notch for DR-36, and rows DR-61 to DR-66 from the review of
+the rule that lets one head of a search seek in each extension stage.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -507,9 +508,10 @@ at the edge of the requirements, and low when only a margin is wrong.
        against the cycle trace and none bounds every input. A second scoring
        lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
        keys from the start, needs its own review.
-     - ``make search-bound``, the engine alone on 410 dense crossings, which
-       fails with 63 over the bound, the chain crossing with no pass of the
-       Spoleto-TSU plan (section Reads in sequence) at 239 cycles
+     - ``make search-bound``, the engine alone on 414 dense crossings, which
+       fails with 67 over the bound, the chain crossing with no pass
+       of the Spoleto-TSU plan (section Reads in sequence), with a seek in
+       each extension stage, at 242 cycles
        (signoff/pending, ``search_bound``).
      - open. Under the present search rules no design that reads one
        record a cycle without reading ahead, and searches closed lists one
@@ -684,8 +686,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        waits.
      - medium
      - The interface gives 140 cycles only while every search meets
-       2N + 40 + d, 314 - T for a single search of T cycles (75 for the
-       worst search of 239 cycles), and no bound when such searches follow
+       2N + 40 + d, 314 - T for a single search of T cycles (72 for the
+       worst search of 242 cycles), and no bound when such searches follow
        each other on one engine.
      - None; a statement that rests on DR-29.
      - fixed in the specification
@@ -854,6 +856,71 @@ at the edge of the requirements, and low when only a margin is wrong.
        shift period, 1.9 ns since the flat timing reaches the SE pins
        inside the engines (1,808.1 ps in run r26).
      - The shift simulation through all 17 chains (run r24).
+     - fixed in the specification
+   * - DR-61
+     - A later head of a stage fills its walk below ``lo`` after the stage's
+       one seek, for example with layer-3 records from 910 to 980, 1030 to
+       1058, 1080, 1100 to 1128 and 1180, a head with ``pe`` 1080 and then
+       one with ``pe`` 1180. It retires before 1180, but the plan's list of
+       loss tests had no entry for that retirement.
+     - high
+     - The plan lists it as a fourth loss test. The design and the model
+       already marked it.
+     - The engine bench's second-seek case (one seed, ``truncated`` set).
+     - fixed in the specification
+   * - DR-62
+     - The chain crossings shifted into one bucket, with eight records below
+       ``lo`` in front of the first window of layers 3 and 4, make the first
+       head of each stage seek. With the seek halving its span from the
+       start they took 250 and 254 cycles, past the 239 stated as the
+       longest search, and 236 and 240 under the rule without a seek.
+     - high
+     - The seek steps ahead of the walk by 1, 2, 4 and so on before it
+       halves, and a probe that lands on the record found is scored in its
+       own cycle, so it costs at most one cycle more than reading the
+       records it passes. The crossings take 238 and 242. The longest search
+       stated is 242 and the lateness figure 72 cycles. No rule meets 239
+       here, since the rule without a seek takes 240.
+     - ``make search-bound`` carries both crossings, ``make search-worst``
+       holds every crossing to 242.
+     - fixed in the design
+   * - DR-63
+     - The plan read the jump target into a register when a candidate
+       reaches the head but decided the jump in the cycle of the first
+       take, which can be that same cycle, where the register still holds
+       the previous head's target.
+     - medium
+     - The plan says that a first take in the cycle of arrival decides from
+       the entry that the waiting candidate's ``lo`` selects, as the
+       design does.
+     - No directed case. The design takes that decision from the waiting
+       candidate's entry.
+     - fixed in the specification
+   * - DR-64
+     - The plan did not say which earlier rule the seek and the jump leave
+       unchanged. Against the jump at six records, heads with keys 487 and
+       ``pe`` 545 and 520 over records 481 to 514 give a new loss.
+     - low
+     - The plan names the earlier rule as the cap over walked and scored
+       records together with the jump at seven records.
+     - The engine bench's history cases.
+     - fixed in the specification
+   * - DR-65
+     - A head that has already lost records to the history or the skip
+       mark could take the stage's one seek from a later head.
+     - low
+     - None needed. Such a head's pointer stands above a record at or above
+       its ``lo``, so it never walks below ``lo`` and never seeks. The plan
+       says so.
+     - None.
+     - not a fault
+   * - DR-66
+     - The seek's bound of 7 probes was loose, since a seek starts seven
+       positions or more into the bucket.
+     - low
+     - The seek now steps ahead and then halves, at most 12 cycles in all
+       and at most one more than reading the records it passes.
+     - ``make search-bound`` (walk below lo, 187 cycles).
      - fixed in the specification
 
 The testbench runs named here were run on the RTL of the commit that

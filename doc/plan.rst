@@ -604,26 +604,38 @@ records, as after an eviction.
 A head whose walk has reached ``WINDOW_CAP`` with the record at its pointer
 still below ``lo`` retires if its window is empty. Otherwise the first such
 head of a search in each stage seeks ``lo``, and any later one retires with
-loss. The seek looks for the first record at or above ``lo`` by
-halving the span from the position after the pointer to the index entry
-of the bucket after ``lo``'s (the list length past the last bucket). Every
-record from that entry on lies at or above ``b + 512`` and so above
-``lo``. Each cycle reads the middle of the span, and the record compare
-keeps the upper or the lower half, so a span of n positions takes
-ceil(log2(n + 1)) cycles, at most 7. The pointer then moves to the record
-found and the skip mark becomes ``lo``. The records sought over lie below
-``lo``, enter no history, and mark a later candidate whose ``lo`` lies
-below the mark, as after a jump. A head seeks at most once, because every
-record after the one found lies at or above its ``lo``.
+loss. The seek looks for the first record at or above ``lo`` between the
+position after the pointer and the index entry of the bucket after
+``lo``'s (the list length past the last bucket). Every record from that
+entry on lies at or above ``b + 512`` and so above ``lo``. The seek reads
+one position a cycle. It first steps ahead of the last record found below
+``lo``, by 1, 2, 4 and so on, so that its probes fall 1, 3, 7, 15, 31 and
+63 positions after the walk's last record, until a probe lands at or above
+``lo`` or the next step would reach the entry. It then halves the span
+between the last record found below ``lo`` and the first position known at
+or above it. The record found is the position after the last one below
+``lo``. When the last probe read it, the head scores it in that cycle.
+Otherwise the pointer moves there and the record is read again. The skip
+mark becomes ``lo``. The records sought over lie below ``lo``, enter no
+history, and mark a later candidate whose ``lo`` lies below the mark, as
+after a jump. A head seeks at most once, because every record after the
+one found lies at or above its ``lo``.
 
-A seek costs up to 7 probe cycles, and the head then scores a window that
-the earlier rule gave up. Where windows must be read one after another
-(section Reads in sequence), heads that each sought would add this up in
-turn, in stage 2 and again in stage 3, so a stage seeks once a search. The
-first head that fills its walk below ``lo`` keeps its match, which is the
-case of the design review (DR-13), and a later one loses records as it did
-under the earlier rule. A stage keeps one flag for this, cleared at the
-start of each search.
+A seek to a record d positions ahead takes at most one cycle more than
+reading the d records one by one, fewer once d passes 5, and at most 12
+cycles in all. It takes
+nothing extra when ``lo`` follows the walk (d = 1), since the first probe
+is the read that a pass would make. The head then scores a window that the
+earlier rule gave up. Where windows must be read one after another
+(section Reads in sequence), heads that each sought would add those windows
+up in turn, in stage 2 and again in stage 3, so a stage seeks once a
+search. The first head that fills its walk below ``lo`` keeps its match,
+which is the case of the design review (DR-13), and a later one loses
+records as it did under the earlier rule. A stage keeps one flag for this,
+cleared at the start of each search. A head that has already lost records
+to the history or the skip mark never walks below ``lo``, because the
+pointer then stands above a record at or above its ``lo``, so it never
+takes the seek from a later head.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on
@@ -633,7 +645,10 @@ pointer. After that record ``ptr`` and the count are the same in any
 timing, and ``t`` is an index entry. A candidate reads its entry into a
 register when it reaches the head, with its registered ``lo`` as the
 select. The decision is registered in the cycle of the first take, from
-that register and the pointer, so the jump itself is a flop. A seek starts
+that register and the pointer, so the jump itself is a flop. When the
+first take falls in the cycle in which the candidate reaches the head, the
+decision uses the entry that it selects from the waiting candidate's
+registered ``lo`` in that cycle instead. A seek starts
 on the walk, which counts only records taken from there, and its probes
 read the list, so it does not depend on timing either. The address is
 ``ptr + 1`` when the record compare advances the pointer, ``t`` in a jump
@@ -648,7 +663,8 @@ the way, since all lie from ``klo`` up to below ``b``. When
 ``t >= ptr + WINDOW_CAP``, the walk is full with a record below ``b`` at
 the pointer, and the head would seek or retire with loss there. The jump
 saves that walk. A jump or a seek happens only where the earlier rule,
-which counted walked records against the cap, retired the head with loss,
+which counted walked records against the cap and jumped at the same seven
+records, retired the head with loss,
 so a crossing without window loss under that rule gives the same words and
 takes the same time. A jump on fewer records would break this: the records
 that the jump passes enter no history, and a later head whose window holds
@@ -657,7 +673,7 @@ them is marked by the skip mark and can lose its best record.
 Window loss
 ~~~~~~~~~~~
 
-A head has lost records, in any stage, when either of these holds:
+A head has lost records, in any stage, when any of these holds:
 
 - it retires on the cap, that is with ``WINDOW_CAP`` counted and a record at
   the pointer at or below its window's high edge
@@ -666,6 +682,9 @@ A head has lost records, in any stage, when either of these holds:
   head
 - in stages 2 and 3, its ``lo`` lies below the skip mark when it reaches the
   head
+- in stages 2 and 3, its window is not empty, its walk is full and the
+  record at the pointer lies below ``lo`` after its stage has sought once in
+  the search
 
 Each stage keeps the ``phi2`` of the last evicted record for the second test.
 A candidate whose scoring window is empty has nothing to lose and never
@@ -708,15 +727,16 @@ these seeds too, but a head would then walk every record from ``b`` up to
 ``lo``, which no jump or skip removes. On a crossing whose single late
 doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
 200, residual limits 15) that search took 255 cycles in the simulator,
-above the 239 cycles of ``make search-bound``. With the walk limited and
-the seek it takes 181 cycles, and 184 under the earlier rule, which lost
+above most searches of ``make search-bound``. With the walk limited and
+the seek it takes 187 cycles, and 184 under the earlier rule, which lost
 the seed. On a crossing whose eight late doublets each walk seven records
 below ``lo``, meet an eighth and then find seven records around ``pe``, in
 layer 3 for the first four and in layer 4 for the last four, a seek for
 every such head took more than 255 cycles. With one seek a stage and search
-it takes 213 cycles, against 181 under the earlier rule. ``make
+it takes 210 cycles, against 181 under the earlier rule. ``make
 search-bound`` carries both crossings, and ``make search-worst`` holds
-each of its crossings to the 239 cycles of its longest search.
+each of its crossings to the 242 cycles of its longest search (section
+Reads in sequence).
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -752,18 +772,19 @@ Sizes
 
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
 the z product). The cap and the walk cost a counter each per stage, and
-the seek three 7-bit positions.
+the seek three 7-bit registers (the last position below ``lo``, the first
+known at or above it, and the step) and a flag.
 
 The bucket size of the jump index sets how far a jump lands below ``lo``.
 The records from ``b`` up to ``lo`` cost a head at most a walk of 7 and a
-seek of 7 cycles, and cost records only to a head after its stage's one
+seek of 12 cycles, and cost records only to a head after its stage's one
 seek of the search. We keep buckets of 512 values (32 entries), chosen
 when the walk still counted against the cap. An index holds a 6-bit
 position for each bucket and the 5-bit bucket of the last record written,
 which tells the filled entries from the rest. The four indexes (layers 3
 and 4, two buffers) hold 788 flops. Each extension stage adds a 7-bit jump
 target and a 7-bit seek bound, a 14-bit skip mark, the seek's three 7-bit
-positions and a few control flops.
+registers and a few control flops.
 
 Synthesis and placement of the engine with the jump, against the release
 sources (run r09), with the same settings as below:
@@ -1037,7 +1058,7 @@ its skip bound at most K - ``hw2`` the whole time, since that bound moves
 only with the keys, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
 about 128 + 64 + 26 = 218 cycles against 168. With the walk limited, the
-head walks 7 of them and seeks ``lo`` in at most 7 cycles, if no head
+head walks 7 of them and seeks ``lo`` in at most 12 cycles, if no head
 before it in that stage has sought. Where more than
 a walk of those records lies below the bucket edge under ``lo``, the head
 jumps over them in one cycle first (see Forward jump and seek).
@@ -1047,8 +1068,9 @@ records of its key window below ``lo`` and scores at most ``WINDOW_CAP``,
 and records below ``klo`` are the ones an idle stage would have skipped.
 What the windows around ``pe`` add is the one-cycle prepare register in
 stages 2 and 3, which is in the latency table, and in each of these stages
-one seek of up to 7 cycles and the window it then scores, where a head used
-to retire on its cap, which the estimate does not count. The bound stays asserted
+one seek, at most one cycle longer than reading the records it passes, and
+the window it then scores, where a head used to retire on its cap. The
+estimate does not count these. The bound stays asserted
 on every crossing of every testbench run, this crossing included once the
 testbench carries it.
 
@@ -1306,6 +1328,18 @@ late doublets arrive. The gap crossing is the one that a walk against the
 layer-1 keys would shorten, because the reads of stages 2 and 3 there are
 passes.
 
+The seek adds to such a chain. We shifted both chain crossings up 32
+columns, so that layers 3 and 4 lie in one bucket from B0's key window up,
+and put eight records below ``lo`` in front of B0's window in layer 3 (in
+place of B7's window and a record of B6's) and in front of C0's window in
+layer 4 (in place of C7's window and B7's record). B0 and C0 then walk
+seven of them and seek, the first probe finds the window, and both keep
+their candidates. The chain ends 238 cycles after its last lane word and
+the chain with no pass 242, the longest search of ``make search-bound``.
+Under the rule without a seek, where B0 and C0 retire with loss and give no
+candidate, they take 236 and 240, so this crossing is longer than 239
+cycles under either rule.
+
 A stage that reads up to F records ahead of its candidates takes F reads
 off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
 with a drain of 6. The reads in sequence never exceed N2 + N3 + N4, and
@@ -1468,7 +1502,7 @@ S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
 W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
 engine each end two cycles closer to their own bound, so the first
 crossing that waits for its buffer waits longest. With the design's worst
-search (section Open items) the bound is 75 cycles. Searches over 176
+search (section Open items) the bound is 72 cycles. Searches over 176
 cycles that follow one another on the same engine break the induction, and
 the link may send such crossings to one engine in a row, so with the
 searches of this revision the chain guarantees no lateness at all.
@@ -2529,9 +2563,9 @@ open at this revision:
   (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump or seek over
   records below ``lo`` and mark every window loss on the crossing. Each of
-  them seeks at most once a search, which adds up to 7 cycles and one
-  scored window where a head used to retire on its cap, and the search
-  estimate does not count it (DR-13).
+  them seeks at most once a search, which costs at most one cycle more than
+  reading the records passed, and then scores a window where a head used to
+  retire on its cap. The search estimate does not count it (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. In ``make search-bound`` 55 of 400
@@ -2539,7 +2573,7 @@ open at this revision:
   cycles after the last lane word, up to 177, a directed one takes 180, and
   layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
   search time goes, DR-29). Crossings whose list reads must follow one
-  another take up to 239 cycles. Under the present search rules no design
+  another take up to 242 cycles. Under the present search rules no design
   that reads one record a cycle without reading ahead, and searches closed
   lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32

@@ -2082,7 +2082,8 @@ tools notes, on crossings that the testbench's twelve runs cannot afford:
 the late-doublet crossing of DR-11 twice, the first 180-cycle crossing found
 in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
 as 64 single hits two apart, the gap, chain, chain with no pass and late-keys crossings of the
-Spoleto-TSU plan (section Reads in sequence), 400 crossings whose layers 3 and 4 are
+Spoleto-TSU plan (section Reads in sequence) and the two chains with a seek in each extension
+stage, 400 crossings whose layers 3 and 4 are
 drawn around the layer-1 keys by a fixed generator, and the walk-below-lo and seek-after-seek
 crossings of the plan (section Window loss), which run last with their own configuration. It prints each search
 time against its bound and fails when any search ends past it, when the
@@ -2113,30 +2114,34 @@ part of ``make signoff`` and not of CI, because it fails at this revision.
    * - gap, chain, chain with no pass, late keys
      - 214, 235, 239, 195
      - 168
+   * - chain and chain with no pass, each with a seek in stages 2 and 3
+     - 238, 242
+     - 168
    * - 400 drawn crossings
      - 55 over, longest 177
      - 168
    * - walk below lo, seek after seek
-     - 181, 213
+     - 187, 210
      - 168
 
 The first six rows come from the run of this check on commit 1a2d220, which
 the release run r21 repeats, and the gap, chain and late-keys rows from its
 runs on the commits that added them, after r21. The first 406 crossings on the
 one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
-the miss is older than the order-free clusterer (DR-29). The last row comes
-from the check's run on commit e3639b2, where the other 411 times are those
-of the rows above.
+the miss is older than the order-free clusterer (DR-29). The rows with
+seeks come from the check's run on commit d871879, where the other 410
+times are those of the rows above, and 67 of the 414 searches end past
+their bound.
 
 ``make search-worst`` runs the same crossings and fails when any search
-takes longer than 239 cycles, the longest search that the interface
+takes longer than 242 cycles, the longest search that the interface
 specification states and on which its lateness figure rests, or when the
 log shows an error other than the two 2N + 40 bound assertions and the
 testbench's count of them. It is part of CI and of ``make signoff``. With
 a seek for every head that fills its walk below ``lo`` it failed on the
 seek-after-seek crossing, whose search time then stopped at the 255 of the
 engine's 8-bit count. With one seek a stage and search it passes, and its
-longest search is the chain with no pass at 239 cycles.
+longest search is the chain with no pass, with seeks, at 242 cycles.
 
 Engine bench
 ------------
@@ -2160,10 +2165,13 @@ signoff``. The simulator's exit code and the summary line decide.
   the next one while lane 3 still loads the first with 50 words. After a
   write of 0 and its read-back, ten hits a lane with ``tot`` from 0 to 14
   must give ten seeds. This runs once into each list buffer.
-- Four seek cases: a stage-3 head and a stage-2 head that walk seven of ten
+- Seven seek cases: a stage-3 head and a stage-2 head that walk seven of ten
   records between the bucket edge and ``lo`` and then seek, each with one
   seed, the stage-3 case without its match, which gives one empty word
-  without loss, and the stage-3 case twice in one crossing, 2000 apart in
+  without loss, the stage-3 case with 8, 9 and 20 records between the edge
+  and ``lo`` (the first probe finds the match, a probe after one step finds
+  it, and the probes step ahead and then halve), each with its exact seed,
+  and the stage-3 case twice in one crossing, 2000 apart in
   ``phi2``. There the first head seeks and gives its seed, and the second
   fills its walk after the stage's one seek and retires with loss, so the
   crossing gives one seed with ``truncated`` set. With a seek for every
