@@ -1712,12 +1712,63 @@
     wait_drained();
   endtask
 
+  // A track with key 2 * phi and dphi 20, whose match at pe lies behind n records between the bucket
+  // edge at 1024 and lo, one phi2 apart and z apart, on layer 4 for stage 3 (key 1000, lo 1065) or on
+  // layer 3 for stage 2 (key 1060, lo 1085). The head walks seven of them and seeks lo. With two tracks,
+  // the second 1000 columns further on, only the first seeks and the second retires with loss.
+  function automatic tsu_crossing seek_crossing(int stage, int n, int tracks);
+    tsu_crossing crossing = new();
+    for (int t = 0; t < tracks; t++) begin
+      int phi = (stage == 2 ? 530 : 500) + 1000 * t;
+      crossing.add_word(0, make_hit(phi, 2048, 15));
+      crossing.add_word(1, make_hit(phi + 10, 2048, 15));
+      for (int layer = 2; layer < 4; layer++) begin
+        if (layer == stage)
+          for (int h = 0; h < n; h++)
+            crossing.add_word(layer, make_hit(513 + 1000 * t + h, (h % 2 == 0) ? 2048 : 2348, 15));
+        crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
+      end
+    end
+    return crossing;
+  endfunction
+
+  // The configuration of cap_before_match. Each shape runs once on every engine, the model's words are
+  // checked against the seed by hand, and the design is then held to that seed.
+  task automatic seek_cases();
+    int spans [3] = '{8, 10, 20};
+    for (int shape = 0; shape < 7; shape++)
+      for (int k = 0; k < 8; k++) begin
+        int stage = (shape < 3 || shape == 6) ? 3 : 2;
+        int n = shape < 6 ? spans[shape % 3] : 10;
+        int tracks = shape == 6 ? 2 : 1;
+        tsu_crossing crossing = seek_crossing(stage, n, tracks);
+        candidate_t track = '0;
+        seed_word_t seed;
+        send(crossing);
+        track.p1 = stage == 2 ? 1060 : 1000;
+        track.z1 = 4096;
+        track.dphi = 20;
+        seed = pack_seed(track);
+        seed[7:0] = crossing.number;
+        seed[8] = 1'b1;
+        seed[10] = tracks == 2;
+        if (k == 0 && (crossing.words.size() != 1 || crossing.words[0] !== seed))
+          fail($sformatf("review: stage %0d seek over %0d records, %0d tracks: the model gives %0d words\n    expected %s\n    model    %s",
+                         stage, n, tracks, crossing.words.size(), describe(seed), describe(crossing.words[0])));
+        crossing.words.delete();
+        crossing.words.push_back(seed);
+        crossing.window_loss = tracks == 2;
+      end
+    wait_drained();
+  endtask
+
   task automatic test_review();
     late_doublets();
     link_numbering();
     period_nine();
     window_beyond_cap();
     cap_before_match();
+    seek_cases();
     jump_index();
     stalled_cap();
     history_loss();
