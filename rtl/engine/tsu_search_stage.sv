@@ -143,8 +143,8 @@ module tsu_search_stage #(
     // A head with its cap of scored records full retires on the record at its pointer, which
     // then lies at or above lo, with loss unless it is above the window. A head that has taken
     // WINDOW_CAP records below lo seeks lo at the next one, or retires if its window is empty.
-    // Only the first such head of a search seeks, so that seeks add at most one window of probes
-    // and one of scoring to the stage; a later one retires with loss.
+    // Only the first such head of a search seeks, so that seeks add at most one seek and one scored
+    // window to the stage; a later one retires with loss.
     assign above_next = list_data[13:0] > next_hi;
     assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
