@@ -1715,18 +1715,25 @@
   // A track with key 2 * phi and dphi 20, whose match at pe lies behind n records between the bucket
   // edge at 1024 and lo, one phi2 apart and z apart, on layer 4 for stage 3 (key 1000, lo 1065) or on
   // layer 3 for stage 2 (key 1060, lo 1085). The head walks seven of them and seeks lo. With two tracks,
-  // the second 1000 columns further on, only the first seeks and the second retires with loss.
-  function automatic tsu_crossing seek_crossing(int stage, int n, int tracks);
+  // the second 1000 columns further on, only the first seeks and the second retires with loss. With
+  // open_end the seek layer has no match and ten records below klo in front, so the walk's eighth
+  // record is the list's last, at position 17, the seek's span is empty and the crossing gives its
+  // empty word.
+  function automatic tsu_crossing seek_crossing(int stage, int n, int tracks, bit open_end = 0);
     tsu_crossing crossing = new();
     for (int t = 0; t < tracks; t++) begin
       int phi = (stage == 2 ? 530 : 500) + 1000 * t;
       crossing.add_word(0, make_hit(phi, 2048, 15));
       crossing.add_word(1, make_hit(phi + 10, 2048, 15));
       for (int layer = 2; layer < 4; layer++) begin
+        if (layer == stage && open_end)
+          for (int h = 0; h < 10; h++)
+            crossing.add_word(layer, make_hit(100 + 2 * h, 2048, 15));
         if (layer == stage)
           for (int h = 0; h < n; h++)
             crossing.add_word(layer, make_hit(513 + 1000 * t + h, (h % 2 == 0) ? 2048 : 2348, 15));
-        crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
+        if (layer != stage || !open_end)
+          crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
       end
     end
     return crossing;
@@ -1736,21 +1743,23 @@
   // checked against the seed by hand, and the design is then held to that seed.
   task automatic seek_cases();
     int spans [3] = '{8, 10, 20};
-    for (int shape = 0; shape < 7; shape++)
+    for (int shape = 0; shape < 9; shape++)
       for (int k = 0; k < 8; k++) begin
-        int stage = (shape < 3 || shape == 6) ? 3 : 2;
-        int n = shape < 6 ? spans[shape % 3] : 10;
+        int stage = (shape < 3 || shape == 6 || shape == 7) ? 3 : 2;
+        int n = shape < 6 ? spans[shape % 3] : (shape == 6 ? 10 : 8);
         int tracks = shape == 6 ? 2 : 1;
-        tsu_crossing crossing = seek_crossing(stage, n, tracks);
+        bit open_end = shape >= 7;
+        tsu_crossing crossing = seek_crossing(stage, n, tracks, open_end);
         candidate_t track = '0;
         seed_word_t seed;
         send(crossing);
         track.p1 = stage == 2 ? 1060 : 1000;
         track.z1 = 4096;
         track.dphi = 20;
-        seed = pack_seed(track);
+        seed = open_end ? '0 : pack_seed(track);
         seed[7:0] = crossing.number;
         seed[8] = 1'b1;
+        seed[9] = open_end;
         seed[10] = tracks == 2;
         if (k == 0 && (crossing.words.size() != 1 || crossing.words[0] !== seed))
           fail($sformatf("review: stage %0d seek over %0d records, %0d tracks: the model gives %0d words\n    expected %s\n    model    %s",
