@@ -91,7 +91,7 @@ place-top: synth-top views-engine
 	$(call layout_run,spoleto_tsu,pins,flow/spoleto_tsu/pins.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/engines.def,$(LAYOUT_BUILD)/spoleto_tsu/pins.def)
 	$(call layout_run,spoleto_tsu,power,flow/spoleto_tsu/power.tcl,$(TOP_FLOW) $(LAYOUT_BUILD)/spoleto_tsu/pins.def,$(LAYOUT_BUILD)/spoleto_tsu/power.def)
 	$(call layout_run,spoleto_tsu,taps,flow/spoleto_tsu/taps.tcl,$(TOP_FLOW) flow/scan_swap.tcl $(LAYOUT_BUILD)/spoleto_tsu/power.def,$(LAYOUT_BUILD)/spoleto_tsu/taps.def)
-	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) $(TOP_HOOK) flow/scan_stitch.tcl flow/spoleto_tsu/scan_enable.tcl $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def,ROUTER_HOOK=$(TOP_HOOK))
+	$(call layout_run,spoleto_tsu,place,flow/spoleto_tsu/place.tcl,$(TOP_FLOW) $(TOP_HOOK) flow/scan_stitch.tcl flow/spoleto_tsu/scan_enable.tcl $(LAYOUT_BUILD)/spoleto_tsu/taps.def $(TOP_VIEWS) $(LAYOUT_SDC) $(DONT_USE),$(LAYOUT_BUILD)/spoleto_tsu/placed.def,ROUTER_HOOK=$(TOP_HOOK))
 	$(call layout_image,spoleto_tsu,placed,$(ENGINE_VIEWS)/tsu_engine.lef)
 	@cat $(LAYOUT_BUILD)/spoleto_tsu/reports/place_wns.rpt $(LAYOUT_BUILD)/spoleto_tsu/reports/place_tns.rpt
 
