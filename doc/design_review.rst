@@ -853,8 +853,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        latest SE pin switches 1.26 ns after it.
      - low
      - The plan gives the root's place and a settling time within the 10 ns
-       shift period, 1.9 ns since the flat timing reaches the SE pins
-       inside the engines (1,808.1 ps in run r26).
+       shift period, 2.1 ns since the flat timing reaches the SE pins
+       inside the engines (2,039.2 ps in run r27).
      - The shift simulation through all 17 chains (run r24).
      - fixed in the specification
    * - DR-61

@@ -2483,10 +2483,10 @@ after the pin, 21 buffers deep. The extracted layout reads 157.6 ps and
 pin on the global routes (1,261.6 ps in run r22, 1,263.6 ps in run r23, 614
 buffers). These figures stop at the engines' ``scan_en`` pins.
 ``make flat-timing`` times the extracted netlists of both levels together up
-to every SE pin and clock gate test enable. In run r26 the latest of them
-switches 1.81 ns after the pin, inside ``u_engine_7`` (1,808.1 ps at SS,
-953.3 ps at FF), and the top's own SE pins switch by 1,147.6 ps.
-``scan_en`` must therefore settle 1.9 ns before the next clock edge after
+to every SE pin and clock gate test enable. In run r27 the latest of them
+switches 2.04 ns after the pin, inside ``u_engine_7`` (2,039.2 ps at SS,
+1,103.4 ps at FF), and the top's own SE pins switch by 1,174.3 ps.
+``scan_en`` must therefore settle 2.1 ns before the next clock edge after
 it changes, which a 10 ns shift period allows.
 
 Power grid

@@ -364,6 +364,17 @@ the fix.
      - 0
      - 15,766 engine, 176,364 top
      - `r26_release`_
+   * - r27
+     - 59f9ebc
+     - both
+     - release 1.2 from a clean checkout with the release bars (SIGNOFF PASS at the engine; the top's DRC, goals and record checks had not ended when this row was written; search-bound and the top's GDS extent in the hand-off QA fail)
+     - +30.6 engine, +73.6 top
+     - 0
+     - +8.5 engine, +12.6 top
+     - 50 tracks (top, working-tree build of the same sources)
+     - 0
+     - 15,766 engine, 176,364 top
+     - `r27_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -391,3 +402,4 @@ the fix.
 .. _r24_release: r24_release.rst
 .. _r25_release: r25_release.rst
 .. _r26_release: r26_release.rst
+.. _r27_release: r27_release.rst
