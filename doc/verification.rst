@@ -2375,6 +2375,29 @@ In r26 the sign-off's ``bench`` check passed all twelve runs at both levels
 20 at the top. Coverage read 99.8% of lines and 99.5% of branches at the
 engine and 99.8% and 99.6% at the top. The twelve runs took 35.0 s at the engine and 47.0 s at the top, over the 40-second guide, while the top's DRC and mutant jobs ran beside it.
 
+Release run r27
+---------------
+
+Release run r27 builds commit 59f9ebc, which adds these checks:
+
+- ``make search-worst``, in CI and in ``make signoff`` (section Search bound
+  on dense crossings). It passed on 414 crossings with the longest search
+  at 242 cycles.
+- The engine bench's history cases, its seek cases over 8, 9 and 20 records
+  and its second seek in one crossing. It passed with 63 checks and 0
+  errors.
+- ``review`` runs the seek on every engine in stages 2 and 3 over 8, 10 and
+  20 records between the bucket edge and ``lo``, and with two such tracks in
+  one crossing, each held to a hand-written seed. Commit 9f763fb, after the
+  run, adds the case with the walk's eighth record last in the list.
+
+In r27 the sign-off's ``bench`` check passed all twelve runs at both levels,
+``gatesim`` passed 24 of 24 at each level, and ``mutants`` read 26 of 30
+and 19 of 20 at the engine and 28 of 30 and 17 of 20 at the top. Coverage
+read 99.8% of lines and 99.5% of branches at the engine. The twelve runs
+took 48.3 s at the engine and 49 s at the top. The top's DRC had not ended
+when these notes were written.
+
 Misses and open points
 ----------------------
 
