@@ -2394,9 +2394,9 @@ Release run r27 builds commit 59f9ebc, which adds these checks:
 In r27 the sign-off's ``bench`` check passed all twelve runs at both levels,
 ``gatesim`` passed 24 of 24 at each level, and ``mutants`` read 26 of 30
 and 19 of 20 at the engine and 28 of 30 and 17 of 20 at the top. Coverage
-read 99.8% of lines and 99.5% of branches at the engine. The twelve runs
-took 48.3 s at the engine and 49 s at the top. The top's DRC had not ended
-when these notes were written.
+read 99.8% of lines and 99.5% of branches at the engine and 99.8% and 99.6%
+at the top. The twelve runs took 48.3 s at the engine and 49.2 s at the
+top.
 
 Misses and open points
 ----------------------

@@ -367,7 +367,7 @@ the fix.
    * - r27
      - 59f9ebc
      - both
-     - release 1.2 from a clean checkout with the release bars (SIGNOFF PASS at the engine; the top's DRC, goals and record checks had not ended when this row was written; search-bound and the top's GDS extent in the hand-off QA fail)
+     - release 1.2 from a clean checkout with the release bars (SIGNOFF PASS at both levels; search-bound and the top's GDS extent in the hand-off QA fail)
      - +30.6 engine, +73.6 top
      - 0
      - +8.5 engine, +12.6 top

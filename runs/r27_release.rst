@@ -4,20 +4,19 @@ r27: release 1.2, the window-cap mend reworked (jump at seven records, one stepp
 ``make -k signoff SIGNOFF_FLAGS=--release`` on a fresh clone of 59f9ebc with
 an empty ``build/``, started at 06:30. Against release 1.1 (r26) the run
 carries the changes below, each with a test that fails before it and passes
-after.
+after. The run ended at 10:24, 3 hours 53 minutes in all, with the top's
+DRC (418 windows, 137 minutes), the gate-level runs and the mutants taking
+most of it.
 
-The engine reads SIGNOFF PASS under the release bars, with every one of its
-29 checks passed. At the top, 24 checks had passed when this record was
-written (10:00), with mutants done and the DRC deck on 286 of its 418
-windows. The top's DRC, goals and record checks and the make's own run of
-the project's scripts had not ended. The scripts ran in full with
-``make -k signoff-scripts`` on a copy of the run's build (``build/`` of the
-same checkout, copied after ``make all``), while the top's DRC ran. They
-passed except ``search-bound`` (DR-29) and ``handoff-qa``, which fails on the
-top's GDS extent as in r25 and r26. The design is not signed off::
+Both levels read SIGNOFF PASS under the release bars, with every check of
+the engine's 29 and the top's 30 passed, the record checks included. Of the
+project's scripts, the floorplan, scan, shift simulation, four-state reset,
+flat timing, measures, worst-search and engine bench checks passed.
+``search-bound`` fails as before (DR-29), and ``handoff-qa`` fails on the
+top's GDS extent as in r25 and r26, so the design is not signed off::
 
   SIGNOFF PASS tsu_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  PASS  mutants      2 of 2 items passed, 5313 s      (top)
+  SIGNOFF PASS spoleto_tsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   search_bound: 414 searches, 67 over their bound, longest 242 cycles against 168 (chain with no pass, with seeks)
   search_worst: 414 searches, 0 over the stated worst of 242 cycles, longest 242 cycles (chain with no pass, with seeks)
   engine_bench: 63 checks, 52 words, 0 errors
@@ -70,9 +69,9 @@ What changed
   kept the top's placement from the previous engine, because that stage did
   not list the engine's timing views among its inputs, and the figures in
   runs/signoff.csv for the top come from that build. The clean build of
-  this run placed the top afresh: 48,196 cells against 48,656 and setup
-  +73.6 ps against +66.0 ps in the sign-off's reports. The stage now lists
-  the views (e013391, after this run).
+  this run placed the top afresh: setup +73.6 ps against +66.0 ps and a
+  cell area of 7,671.2 against 7,668.5 um², within the record check's 2%.
+  The stage now lists the views (e013391, after this run).
 
 Results
 -------
@@ -94,7 +93,7 @@ which runs/signoff.csv was recorded. The top's is not (see above).
      - ``u_stage2_half_width`` to stage 2's ``next_lo``
    * - top setup SS / hold FF
      - +27.9 / +9.8 ps
-     - +73.6 / +12.6 ps (timing reports of the sign-off's slack check)
+     - +73.6 / +12.6 ps
    * - top worst setup path
      - ``seed_ready`` to ``u_merge_root.b_first``
      - ``seed_ready`` to ``u_merge_root.out_valid``
@@ -122,12 +121,18 @@ which runs/signoff.csv was recorded. The top's is not (see above).
    * - top mutants, all / control
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
-   * - engine coverage, lines and branches
-     - 99.8 and 99.5%
-     - 99.8 and 99.5%
+   * - coverage, engine / top, lines and branches
+     - 99.8 and 99.5% / 99.8 and 99.6%
+     - 99.8 and 99.5% / 99.8 and 99.6%
+   * - top power (estimate)
+     - 304.1 mW
+     - 304.0 mW
+   * - top placed cells, worst slew
+     - 48,587, 282 ps
+     - 48,188, 217 ps
    * - simulation time of the twelve bench runs, engine / top
      - 35.0 / 47.0 s
-     - 48.3 / 49 s
+     - 48.3 / 49.2 s
    * - flat timing, SS setup / FF hold
      - +17.1 / +8.4 ps
      - +20.3 / +9.2 ps
@@ -171,8 +176,7 @@ Not covered by this run
 
 - The search bound (DR-29), which the run measures but the design does not
   meet.
-- The top's DRC, goals and record checks had not ended when this record
-  was written, so the top's verdict is not given here.
+- The DRC deck ran on 36 of the engine's 162 windows and on 418 of the top's 2,088, as the sign-off draws them.
 - Power and drop rest on the SRAM's typical-only view, so they are
   estimates.
 - ``make equiv-mutants`` was not run.
