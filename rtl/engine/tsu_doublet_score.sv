@@ -70,10 +70,17 @@ module tsu_doublet_score #(
 
   logic [HISTORY_DEPTH-1:0]       lane_ok;
   logic [HISTORY_DEPTH-1:0][11:0] lane_z0;
+  logic [HISTORY_DEPTH-1:0][9:0]  lane_phi2;
+  logic [HISTORY_DEPTH-1:0][9:0]  lane_z;
 
+  // The history can shift under the half trees, so the lanes' coordinates are copied here.
   always_ff @(posedge clk) begin
     lane_ok <= lane_ok_d;
     lane_z0 <= lane_z0_d;
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
+      lane_phi2[j] <= hist_phi2[j][9:0];
+      lane_z[j] <= hist_z[j][9:0];
+    end
   end
 
   // HALF TREES
@@ -86,8 +93,8 @@ module tsu_doublet_score #(
       lanes[j].ok = lane_ok[j];
       lanes[j].score = lane_z0[j][11] ? 11'(-lane_z0[j]) : lane_z0[j][10:0];
       lanes[j].z0 = lane_z0[j];
-      lanes[j].phi2 = hist_phi2[j][9:0];
-      lanes[j].z = hist_z[j][9:0];
+      lanes[j].phi2 = lane_phi2[j];
+      lanes[j].z = lane_z[j];
     end
     for (int width = HALF; width > 1; width = width / 2) begin
       for (int i = 0; i < width / 2; i++) begin

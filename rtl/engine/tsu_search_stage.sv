@@ -102,6 +102,7 @@ module tsu_search_stage #(
   logic        seek_end;      // the search ends this cycle
   logic        seek_move;     // the pointer moves to the next probe, or to the record found
   logic        seek_adjacent; // the probe in flight follows the last record found below lo
+  logic        seek_found;    // that probe lies at or above the target, so the search ends on it
   logic [6:0]  seek_target;
   logic [6:0]  seek_addr;     // the next probe, or the new pointer at the end
 
@@ -110,8 +111,8 @@ module tsu_search_stage #(
   assign below_head = list_data[13:0] < head_lo;
   assign above_head = list_data[13:0] > head_hi;
   assign below_next = list_data[13:0] < next_lo;
-  // A probe that follows the last record below lo is a normal step when it lies at or above lo.
-  assign step_ok = data_valid && !at_end && (!seeking || seek_adjacent);
+  // A probe that follows the last record below the target is a normal step when it lies at or above it.
+  assign step_ok = data_valid && !at_end && (!seeking || seek_found);
 
   // A record taken from the key window is pushed into the history; in stage 1
   // that is exactly a scored record.
@@ -120,19 +121,26 @@ module tsu_search_stage #(
   logic take_next;
   logic scored;
 
-  if (KIND == 1) begin : g_head_only
-    // Stage 1 does not act for the next candidate in the cycle the head
-    // leaves, because its final pick still reads the history a cycle after
-    // the lane checks.
+  if (KIND == 1) begin : g_doublet_step
+    logic above_next;
+    logic next_full;
+    logic head_vacant;
+
+    // The next candidate passes or scores the record at the pointer in the cycle the head
+    // leaves. The doublet pick keeps its own copy of the history lanes, since this take
+    // shifts the history while the retired head is still being scored.
+    assign above_next = list_data[13:0] > next_hi;
+    assign next_full = next_member[WINDOW_CAP-1];
+    assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
     assign retire = head_valid && room
                  && (at_end || (data_valid && !below_head && (above_head || count_full)));
-    assign pass = step_ok && (head_valid ? below_head : below_next);
+    assign pass = step_ok && ((head_valid && below_head) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
-    assign score_next = 1'b0;
+    assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
     assign take_head = score_head;
-    assign take = score_head;
-    assign take_next = 1'b0;
+    assign take_next = score_next;
+    assign take = score_head || score_next;
   end else begin : g_merged
     logic above_next;
     logic next_full;
@@ -152,7 +160,7 @@ module tsu_search_stage #(
                   && ((count_full && !above_head) || (walk_full && below_head && seek_used && !seeking));
     assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty && !seek_used;
     assign retire = head_valid && room
-                 && (at_end || (data_valid && (!seeking || seek_adjacent)
+                 && (at_end || (data_valid && (!seeking || seek_found)
                                 && (above_head || count_full
                                     || (walk_full && !seeking && (head_empty || (below_head && seek_used))))));
     // A jump comes from registers alone, so it only masks the record compares.
@@ -303,11 +311,12 @@ module tsu_search_stage #(
     assign jump_target = ptr;
     assign seek_start = 1'b0;
     assign walk_full = 1'b0;
-    assign seek_used = 1'b0;
     assign seeking = 1'b0;
     assign seek_end = 1'b0;
     assign seek_move = 1'b0;
     assign seek_adjacent = 1'b0;
+    assign seek_found = 1'b0;
+    assign seek_used = 1'b0;
     assign seek_target = ptr;
     assign seek_addr = ptr;
     assign next_skip_loss = 1'b0;
@@ -542,19 +551,26 @@ module tsu_search_stage #(
     // so on ahead of the last record found below lo, then halve the span. The pointer follows each
     // probe, so a probe that lands on that first record is scored in its own cycle. Both outcomes
     // of a probe are formed from registers, and the record compare only selects one.
-    logic       seek_run;
-    logic       seek_grow;         // the probes still step ahead
-    logic [6:0] seek_low;          // the last position found below lo
-    logic [6:0] seek_high;         // a position at or above lo, or the bound
-    logic [6:0] seek_step;
-    logic [7:0] grow_sum;
-    logic [7:0] below_sum;
-    logic [7:0] above_sum;
-    logic       below_done;
-    logic       below_grow;
-    logic [6:0] below_next;
-    logic [6:0] above_next;
+    // A stage without a candidate that passes a record below its skip bound searches the same way
+    // for the first record at or above that bound. Its target is latched, since a later candidate's
+    // klo never lies below it.
+    logic        seek_run;
+    logic        seek_idle;         // a pass with no candidate starts a search for the skip bound
+    logic        seek_grow;         // the probes still step ahead
+    logic [13:0] seek_lo;           // the target
+    logic [6:0]  seek_low;          // the last position found below the target
+    logic [6:0]  seek_high;         // a position at or above the target, or the bound
+    logic [6:0]  seek_step;
+    logic [7:0]  grow_sum;
+    logic [7:0]  below_sum;
+    logic [7:0]  above_sum;
+    logic        below_seek;
+    logic        below_done;
+    logic        below_grow;
+    logic [6:0]  below_next;
+    logic [6:0]  above_next;
 
+    assign below_seek = list_data[13:0] < seek_lo;
     assign grow_sum = {1'b0, ptr} + {1'b0, seek_step};
     assign below_sum = {1'b0, ptr} + {1'b0, seek_high};
     assign above_sum = {1'b0, seek_low} + {1'b0, ptr};
@@ -563,12 +579,14 @@ module tsu_search_stage #(
     assign below_next = below_grow ? grow_sum[6:0] : below_sum[7:1];
     assign above_next = above_sum[7:1];
     assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
+    assign seek_found = seek_adjacent && !below_seek;
+    assign seek_idle = pass && !head_valid && !next_valid && (ptr_next != next_bound);
 
     always_comb begin
       if (!seek_run) begin
         seek_addr = ptr_next;
         seek_end = seek_start && (ptr_next == head_bound);
-      end else if (below_head) begin
+      end else if (below_seek) begin
         seek_addr = below_done ? seek_high : below_next;
         seek_end = below_done;
       end else begin
@@ -578,7 +596,7 @@ module tsu_search_stage #(
     end
 
     assign seeking = seek_run;
-    assign seek_move = seek_start || (seek_run && !(seek_adjacent && !below_head));
+    assign seek_move = seek_start || (seek_run && !seek_found);
     assign seek_target = seek_addr;
 
     always_ff @(posedge clk) begin
@@ -586,15 +604,16 @@ module tsu_search_stage #(
         seek_run <= 1'b0;
         seek_used <= 1'b0;
       end else begin
-        seek_run <= (seek_start || seek_run) && !seek_end;
+        seek_run <= (seek_start || seek_idle || seek_run) && !seek_end;
         seek_used <= seek_used || seek_start;
       end
       if (!seek_run) begin
         seek_grow <= 1'b1;
+        seek_lo <= seek_start ? head_lo : next_lo;
         seek_low <= ptr;
-        seek_high <= head_bound;
+        seek_high <= seek_start ? head_bound : next_bound;
         seek_step <= 7'd2;
-      end else if (below_head) begin
+      end else if (below_seek) begin
         seek_grow <= below_grow;
         seek_low <= ptr;
         seek_step <= {seek_step[5:0], 1'b0};
@@ -866,8 +885,11 @@ module tsu_search_stage #(
     if (!rst && jump) begin
       assert (head_valid && !advance && !retire && !take && jump_target > ptr);
     end
-    if (!rst && (seek_start || (seeking && !(seek_adjacent && !below_head)))) begin
+    if (!rst && seek_start) begin
       assert (head_valid && !advance && !retire && !take && !jump);
+    end
+    if (!rst && seeking && !seek_found) begin
+      assert (!advance && !retire && !take && !jump);
     end
     if (!rst && head_valid) begin
       for (int j = 0; j < HISTORY_DEPTH; j++) begin

@@ -4,7 +4,7 @@
 module search_bound_tb;
 
   localparam int RANDOM_CROSSINGS = 400;
-  localparam int STATED_WORST = 242;   // the longest search that the interface gives
+  localparam int STATED_WORST = 239;   // the search time on which the interface's lateness rests
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -299,6 +299,23 @@ module search_bound_tb;
     send_crossing("walk below lo");
   endtask
 
+  // The gap crossing's layers 1 and 2, so that stage 1 takes all its steps before its one doublet
+  // leaves, with 57 records below lo and seven around pe in layer 3 and again in layer 4. The head
+  // walks seven, seeks and scores its window in stage 2 and then in stage 3. It runs after the walk
+  // crossing, with its half-widths of 200.
+  task automatic gap_seek_crossing();
+    clear_crossing();
+    for (int i = 0; i < 63; i++) hit(0, 500 + 2 * i, 2048);
+    hit(0, 900, 2048);
+    for (int i = 0; i < 63; i++) hit(1, 10 + 2 * i, 2048);
+    hit(1, 900, 2048);
+    for (int l = 2; l < 4; l++) begin
+      for (int i = 0; i < 57; i++) hit(l, 820 + 2 * (i / 4), 1000 + 400 * (i % 4));
+      window_of_seven(l, 900, 300);
+    end
+    send_crossing("gap, then a seek in each stage");
+  endtask
+
   // Eight late doublets, keys K(m) = 1100 + 50m, whose windows each lie above eight records of one
   // bucket: keys 0 to 3 in layer 3 and keys 4 to 7 in layer 4. Each of those heads walks seven
   // records below lo, meets an eighth and scores the seven records around pe, one window after
@@ -410,6 +427,7 @@ module search_bound_tb;
 
     for (int n = 0; n < RANDOM_CROSSINGS; n++) random_crossing(n);
     walk_crossing();
+    gap_seek_crossing();
     seek_chain_crossing();
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
