@@ -449,7 +449,6 @@ package tsu_model_pkg;
       int evicted = 0;
       bit have_skip = 0;
       int skip_mark = 0;
-      bit sought = 0;
       outputs = {};
       foreach (inputs[c]) begin
         candidate_t candidate = inputs[c];
@@ -511,17 +510,12 @@ package tsu_model_pkg;
               best = result;
             end
           end else if (walked >= WINDOW_CAP) begin
-            // seek lo once the walk below it is full, in the first such candidate only
+            // seek lo once the walk below it is full
             if (empty)
               break;
-            if (sought) begin
-              lost = 1;
-              break;
-            end
             pointer = first_at_or_above(list, lo);
             have_skip = 1;
             skip_mark = lo;
-            sought = 1;
             continue;
           end else begin
             walked++;

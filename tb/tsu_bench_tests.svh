@@ -1715,14 +1715,13 @@
   // A track with key 2 * phi and dphi 20, whose match at pe lies behind n records between the bucket
   // edge at 1024 and lo, one phi2 apart and z apart, on layer 4 for stage 3 (key 1000, lo 1065) or on
   // layer 3 for stage 2 (key 1060, lo 1085). The head walks seven of them and seeks lo. With two tracks,
-  // the second 1000 columns further on, only the first seeks and the second retires with loss. With
-  // open_end the seek layer has no match and ten records below klo in front, so the walk's eighth
-  // record is the list's last, at position 17, the seek's span is empty and the crossing gives its
-  // empty word.
+  // the second 1024 columns further on, both heads seek and both give their seeds. With open_end the
+  // seek layer has no match and ten records below klo in front, so the walk's eighth record is the
+  // list's last, at position 17, the seek's span is empty and the crossing gives its empty word.
   function automatic tsu_crossing seek_crossing(int stage, int n, int tracks, bit open_end = 0);
     tsu_crossing crossing = new();
     for (int t = 0; t < tracks; t++) begin
-      int phi = (stage == 2 ? 530 : 500) + 1000 * t;
+      int phi = (stage == 2 ? 530 : 500) + 1024 * t;
       crossing.add_word(0, make_hit(phi, 2048, 15));
       crossing.add_word(1, make_hit(phi + 10, 2048, 15));
       for (int layer = 2; layer < 4; layer++) begin
@@ -1731,7 +1730,7 @@
             crossing.add_word(layer, make_hit(100 + 2 * h, 2048, 15));
         if (layer == stage)
           for (int h = 0; h < n; h++)
-            crossing.add_word(layer, make_hit(513 + 1000 * t + h, (h % 2 == 0) ? 2048 : 2348, 15));
+            crossing.add_word(layer, make_hit(513 + 1024 * t + h, (h % 2 == 0) ? 2048 : 2348, 15));
         if (layer != stage || !open_end)
           crossing.add_word(layer, make_hit(phi + 10 * (layer == 2 ? 2 : 4), 2048, 15));
       end
@@ -1743,30 +1742,38 @@
   // checked against the seed by hand, and the design is then held to that seed.
   task automatic seek_cases();
     int spans [3] = '{8, 10, 20};
-    for (int shape = 0; shape < 9; shape++)
+    for (int shape = 0; shape < 10; shape++)
       for (int k = 0; k < 8; k++) begin
         int stage = (shape < 3 || shape == 6 || shape == 7) ? 3 : 2;
-        int n = shape < 6 ? spans[shape % 3] : (shape == 6 ? 10 : 8);
-        int tracks = shape == 6 ? 2 : 1;
-        bit open_end = shape >= 7;
+        int n = shape < 6 ? spans[shape % 3] : ((shape == 6 || shape == 9) ? 10 : 8);
+        int tracks = (shape == 6 || shape == 9) ? 2 : 1;
+        bit open_end = shape == 7 || shape == 8;
         tsu_crossing crossing = seek_crossing(stage, n, tracks, open_end);
-        candidate_t track = '0;
-        seed_word_t seed;
+        seed_word_t seeds [$];
+        bit same;
         send(crossing);
-        track.p1 = stage == 2 ? 1060 : 1000;
-        track.z1 = 4096;
-        track.dphi = 20;
-        seed = open_end ? '0 : pack_seed(track);
-        seed[7:0] = crossing.number;
-        seed[8] = 1'b1;
-        seed[9] = open_end;
-        seed[10] = tracks == 2;
-        if (k == 0 && (crossing.words.size() != 1 || crossing.words[0] !== seed))
+        for (int t = 0; t < tracks; t++) begin
+          candidate_t track = '0;
+          seed_word_t seed;
+          track.p1 = (stage == 2 ? 1060 : 1000) + 2048 * t;
+          track.z1 = 4096;
+          track.dphi = 20;
+          seed = open_end ? '0 : pack_seed(track);
+          seed[7:0] = crossing.number;
+          seed[8] = t == tracks - 1;
+          seed[9] = open_end;
+          seeds.push_back(seed);
+        end
+        same = crossing.words.size() == seeds.size();
+        foreach (seeds[w])
+          if (same && crossing.words[w] !== seeds[w])
+            same = 0;
+        if (k == 0 && !same)
           fail($sformatf("review: stage %0d seek over %0d records, %0d tracks: the model gives %0d words\n    expected %s\n    model    %s",
-                         stage, n, tracks, crossing.words.size(), describe(seed), describe(crossing.words[0])));
-        crossing.words.delete();
-        crossing.words.push_back(seed);
-        crossing.window_loss = tracks == 2;
+                         stage, n, tracks, crossing.words.size(), describe(seeds[tracks - 1]),
+                         describe(crossing.words[crossing.words.size() - 1])));
+        crossing.words = seeds;
+        crossing.window_loss = 0;
       end
     wait_drained();
   endtask

@@ -417,8 +417,8 @@ module tsu_engine_tb;
                             spans[i], crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
     end
 
-    // The same track twice, 2000 apart in phi2 and so in another bucket: the first head seeks and
-    // gives its seed, the second fills its walk after the stage's one seek and retires with loss.
+    // The same track twice, 2000 apart in phi2 and so in another bucket: both heads seek and give
+    // their seeds.
     for (int track = 0; track < 2; track++) begin
       second.add_word(0, make_hit(500 + 1000 * track, 2048, 15));
       second.add_word(1, make_hit(510 + 1000 * track, 2048, 15));
@@ -431,8 +431,9 @@ module tsu_engine_tb;
     crossings.push_back(second);
     stream(crossings);
     wait_answered("second seek in stage 3");
-    expect_true(second.seed_count() == 1 && second.window_loss && second.words[0][24:11] == 14'd1000
-                && second.words[0][79:75] == 5'd0 && second.words[0][10] == 1'b1,
+    expect_true(second.seed_count() == 2 && !second.window_loss && second.words[0][24:11] == 14'd1000
+                && second.words[1][24:11] == 14'd3000 && second.words[0][79:75] == 5'd0
+                && second.words[1][79:75] == 5'd0 && second.words[0][10] == 1'b0 && second.words[1][10] == 1'b0,
                 $sformatf("second seek in stage 3: the model gives %0d seeds, window loss %0d, first word %s",
                           second.seed_count(), second.window_loss, describe(second.words[0])));
 
@@ -505,6 +506,61 @@ module tsu_engine_tb;
     end
   endtask
 
+  // Two tracks at B = 1124 and 3172, each with eight records from B - 90 to B - 20 between klo and
+  // lo, above the bucket edge. In stage 3 (pe B + 80, window B + 65 to B + 95) every head walks seven
+  // of them, seeks and scores its one exact match. The stage-2 form puts the eight and the match at
+  // B + 40 in layer 3 and the layer-4 hit at B + 80. Each crossing gives both seeds: phi1 B, z1
+  // 4096, z0 0, dphi 20, dz 0, both residuals 0, not truncated.
+  task automatic later_head_cases();
+    tsu_crossing crossings [$];
+
+    write_register(ADDR_TOT_THRESHOLD, 0);
+    write_register(ADDR_STAGE1_HALF_WIDTH, 20);
+    write_register(ADDR_STAGE1_RATIO, 0);
+    write_register(ADDR_Z0_LIMIT, 2047);
+    write_register(ADDR_STAGE2_HALF_WIDTH, 100);
+    write_register(ADDR_STAGE2_RATIO, 512);
+    write_register(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    write_register(ADDR_STAGE3_HALF_WIDTH, 100);
+    write_register(ADDR_STAGE3_RATIO, 1024);
+    write_register(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(ADDR_STAGE1_ZWIN + 4 * bin, 32'h0000);
+      write_register(ADDR_STAGE2_ZWIN + 4 * bin, 32'h7F81);
+      write_register(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
+    end
+
+    for (int stage = 3; stage >= 2; stage--) begin
+      tsu_crossing crossing = new();
+      for (int track = 0; track < 2; track++) begin
+        int base = 562 + 1024 * track;
+        crossing.add_word(0, make_hit(base, 2048, 15));
+        crossing.add_word(1, make_hit(base + 10, 2048, 15));
+        if (stage == 3)
+          crossing.add_word(2, make_hit(base + 20, 2048, 15));
+        for (int h = 0; h < 8; h++)
+          crossing.add_word(stage, make_hit(base - 45 + 5 * h, 2048, 15));
+        crossing.add_word(stage, make_hit(base + 20 * (stage - 1), 2048, 15));
+        if (stage == 2)
+          crossing.add_word(3, make_hit(base + 40, 2048, 15));
+      end
+      crossings.delete();
+      crossings.push_back(crossing);
+      stream(crossings);
+      wait_answered($sformatf("later head in stage %0d", stage));
+      expect_true(crossing.seed_count() == 2 && !crossing.window_loss,
+                  $sformatf("later head in stage %0d: the model gives %0d seeds, window loss %0d", stage,
+                            crossing.seed_count(), crossing.window_loss));
+      for (int w = 0; w < crossing.words.size() && w < 2; w++) begin
+        seed_word_t word = crossing.words[w];
+        expect_true(word[24:11] == 14'(1124 + 2048 * w) && word[37:25] == 13'd4096 && word[49:38] == 12'd0
+                    && word[59:50] == 10'd20 && word[69:60] == 10'd0 && word[74:70] == 5'd0
+                    && word[79:75] == 5'd0 && word[10] == 1'b0,
+                    $sformatf("later head in stage %0d: seed %0d is %s", stage, w, describe(word)));
+      end
+    end
+  endtask
+
   // RUN
 
   initial begin
@@ -529,6 +585,7 @@ module tsu_engine_tb;
     threshold_after_apart(1);
     seek_cases();
     history_cases();
+    later_head_cases();
 
     repeat (20) @(negedge clk);
     expect_true(words_seen > 0 && expected.size() == 0, "words left over at the end");

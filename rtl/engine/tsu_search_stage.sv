@@ -70,7 +70,6 @@ module tsu_search_stage #(
   logic                      head_empty;
   logic                      count_full;
   logic                      walk_full;    // the head has taken WINDOW_CAP records below lo
-  logic                      seek_used;    // a head of this search has sought lo
   logic                      head_take;
   logic                      retire;
 
@@ -151,18 +150,16 @@ module tsu_search_stage #(
     // A head with its cap of scored records full retires on the record at its pointer, which
     // then lies at or above lo, with loss unless it is above the window. A head that has taken
     // WINDOW_CAP records below lo seeks lo at the next one, or retires if its window is empty.
-    // Only the first such head of a search seeks, so that seeks add at most one seek and one scored
-    // window to the stage; a later one retires with loss.
     assign above_next = list_data[13:0] > next_hi;
     assign next_full = next_stop || next_count_full;
     assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && !head_empty
-                  && ((count_full && !above_head) || (walk_full && below_head && seek_used && !seeking));
-    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty && !seek_used;
+                  && count_full && !above_head;
+    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty;
     assign retire = head_valid && room
                  && (at_end || (data_valid && (!seeking || seek_found)
                                 && (above_head || count_full
-                                    || (walk_full && !seeking && (head_empty || (below_head && seek_used))))));
+                                    || (walk_full && !seeking && head_empty))));
     // A jump comes from registers alone, so it only masks the record compares.
     assign pass = step_ok && !jump && ((head_valid && below_head && !count_full && !walk_full) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
@@ -316,7 +313,6 @@ module tsu_search_stage #(
     assign seek_move = 1'b0;
     assign seek_adjacent = 1'b0;
     assign seek_found = 1'b0;
-    assign seek_used = 1'b0;
     assign seek_target = ptr;
     assign seek_addr = ptr;
     assign next_skip_loss = 1'b0;
@@ -602,10 +598,8 @@ module tsu_search_stage #(
     always_ff @(posedge clk) begin
       if (rst || start) begin
         seek_run <= 1'b0;
-        seek_used <= 1'b0;
       end else begin
         seek_run <= (seek_start || seek_idle || seek_run) && !seek_end;
-        seek_used <= seek_used || seek_start;
       end
       if (!seek_run) begin
         seek_grow <= 1'b1;
