@@ -215,14 +215,13 @@ at the edge of the requirements, and low when only a margin is wrong.
      - This window as a directed case in run ``review``, expecting one seed
        with ``res4`` = 0, no ``truncated`` flag and no window loss.
      - fixed in the design (run ``review`` passes). The cap counts scored
-       records only. A head walks at most seven records below ``lo``, and
-       the first head of a search in each stage whose walk fills seeks
-       ``lo`` within its bucket, so those records do not cost it the match.
-       A later one retires with loss, so that seeks cost each stage at most
-       one window. The ``review`` run holds the design to the seed with
-       seven records on either side of the bucket edge, and the engine
-       bench with ten records between the edge and ``lo`` in stages 2 and
-       3. The index adds about 800 flops and grows the
+       records only. A head walks at most seven records below ``lo`` and
+       then seeks ``lo`` within its bucket, whichever head of the stage it
+       is, so those records do not cost it the match. The ``review`` run
+       holds the design to the seed with seven records on either side of
+       the bucket edge and to both seeds of two such tracks in stages 2
+       and 3, and the engine bench to the seeds of two tracks with eight
+       records between ``klo`` and ``lo`` in each stage. The index adds about 800 flops and grows the
        engine to about 156.9 by 79.7 um. The top routes clean with that
        engine only when its rail straps are kept 0.54 um off the engines'
        north and south edges, which the top's grid now does (run r14). Both
@@ -864,10 +863,11 @@ at the edge of the requirements, and low when only a margin is wrong.
        one with ``pe`` 1180. It retires before 1180, but the plan's list of
        loss tests had no entry for that retirement.
      - high
-     - The plan lists it as a fourth loss test. The design and the model
-       already marked it.
-     - The engine bench's second-seek case (one seed, ``truncated`` set).
-     - fixed in the specification
+     - Every head whose walk fills below ``lo`` now seeks, so the head
+       keeps its match and the fourth loss test is gone (release 1.3).
+     - The engine bench's second-seek and later-head cases and the review
+       run's two-track seek cases, each held to both hand-written seeds.
+     - fixed in the design
    * - DR-62
      - The chain crossings shifted into one bucket, with eight records below
        ``lo`` in front of the first window of layers 3 and 4, make the first
@@ -878,11 +878,13 @@ at the edge of the requirements, and low when only a margin is wrong.
      - The seek steps ahead of the walk by 1, 2, 4 and so on before it
        halves, and a probe that lands on the record found is scored in its
        own cycle, so it costs at most one cycle more than reading the
-       records it passes. The crossings take 238 and 242. The longest search
-       stated is 242 and the lateness figure 72 cycles. No rule meets 239
-       here, since the rule without a seek takes 240.
+       records it passes. Release 1.3 also lets stage 1 act for the next
+       candidate in its head's retire cycle and lets an idle extension
+       stage seek its skip bound. The crossings now take 191 and 196 cycles
+       with every head seeking, and the longest search of the check is 202.
+       The lateness figure stays 75 cycles, on 239.
      - ``make search-bound`` carries both crossings, ``make search-worst``
-       holds every crossing to 242.
+       holds every crossing to 239.
      - fixed in the design
    * - DR-63
      - The plan read the jump target into a register when a candidate

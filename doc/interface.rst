@@ -254,12 +254,11 @@ Window procedure
         when it holds ``HISTORY_DEPTH``) and passed.
       - ``r < lo`` (stages 2 and 3): if the walk has reached
         ``WINDOW_CAP``, a candidate with an empty window ends. Otherwise
-        the first such candidate of the stage in a search seeks: ``ptr``
-        becomes the position of the first record with ``phi2 >= lo`` (the
-        list length if there is none) and the skip mark becomes ``lo``. A
-        later one ends and has lost records. With the walk below
-        ``WINDOW_CAP`` the record is taken without being scored: it adds
-        one to the walk and is pushed and passed.
+        it seeks: ``ptr`` becomes the position of the first record with
+        ``phi2 >= lo`` (the list length if there is none) and the skip mark
+        becomes ``lo``. With the walk below ``WINDOW_CAP`` the record is
+        taken without being scored: it adds one to the walk and is pushed
+        and passed.
       - In stages 2 and 3, after the candidate's first taken record, with
         ``b = 512 * floor(lo / 512)`` and ``t`` the position of the first
         record with ``phi2 >= b`` (the list length if there is none): if the
@@ -285,12 +284,11 @@ Window procedure
    more than 7. Every record from ``lo`` (at least ``klo``) up to ``ptr``
    has been pushed, so the history test finds loss exactly when more than 8
    records lie between ``lo`` and ``ptr``. A candidate walks at most seven
-   records below ``lo``, a jump counting as one. The first one in a stage
-   and search whose walk fills then seeks ``lo``, and any later one ends
-   there with loss. A jump passes the records below
-   ``b`` and a seek those below ``lo``, and a later candidate whose ``lo``
-   lies below the skip mark is marked whether or not it needed a record
-   that was passed over. These
+   records below ``lo``, a jump counting as one, and then seeks ``lo``, so
+   the records below its own ``lo`` never cost a candidate its window. A
+   jump passes the records below ``b`` and a seek those below ``lo``, and a
+   later candidate whose ``lo`` lies below the skip mark is marked whether
+   or not it needed a record that was passed over. These
    tests may mark a candidate that would have found nothing more. A record
    that lies beyond ``khi`` or below ``klo`` is never scored and its absence
    is not marked, so the half-widths must cover ``pe`` plus or minus
@@ -469,15 +467,16 @@ The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
 input at N = 64. Its worst search in the search-bound check (``make
-search-bound``) ends 242 cycles after the crossing's last lane word, and
-``make search-worst`` fails on any crossing of that check that takes longer.
+search-bound``) ends 202 cycles after the crossing's last lane word.
+``make search-worst`` fails on any crossing of that check that takes longer
+than 239 cycles, the search time on which the lateness below rests.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``
 cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
-slot. With a single search of the worst length above, and the searches
+slot. With a single search of up to 239 cycles, and the searches
 around it within that bound, no lane word or crossing number is lost up to a
-lateness of 72 cycles. Searches over 176 cycles can follow one another on
+lateness of 75 cycles. Searches over 176 cycles can follow one another on
 one engine, and then the wait grows from one rotation to the next. With the
 searches that the design makes today, no lateness is therefore guaranteed
 (the Spoleto-TSU plan, section Lane lateness and overflow).

@@ -552,7 +552,10 @@ starts a seek (section Forward jump and seek). A record above ``hi``, or
 the end of the list, retires the head as well. When the
 head retires on a record above its window, the next candidate compares the
 same record with its own window in the same cycle and passes or takes it
-there (DR-11).
+there (DR-11). Stage 1 does the same. Its doublet pick reads the history
+lanes a cycle after the lane checks, and a take in the retire cycle shifts
+the history in between, so the lane checks keep a copy of the lanes'
+``phi2`` and z for the pick.
 
 A stage without a head candidate passes every record below the oldest key
 still on its way to it, less its own half-width. The oldest key is the
@@ -560,7 +563,10 @@ upstream stage's head, its scoring pipeline, the queue between them, or a
 candidate waiting for its window. No later candidate can reach such a
 record, because keys arrive in non-decreasing order and ``lo`` never lies
 below ``klo`` unless the window is empty. For the same reason a skip bound
-that is one cycle old is safe, and we register it.
+that is one cycle old is safe, and we register it. In stages 2 and 3, a
+stage with no candidate at all that passes such a record goes on to seek
+the first record at or above the bound (section Forward jump and seek)
+instead of passing one record a cycle.
 
 The window bounds of the next candidate are computed into registers before
 it reaches the head. In stages 2 and 3 this takes one cycle more than in
@@ -602,9 +608,8 @@ whose window is not empty and whose ``lo`` lies below the mark has lost
 records, as after an eviction.
 
 A head whose walk has reached ``WINDOW_CAP`` with the record at its pointer
-still below ``lo`` retires if its window is empty. Otherwise the first such
-head of a search in each stage seeks ``lo``, and any later one retires with
-loss. The seek looks for the first record at or above ``lo`` between the
+still below ``lo`` retires if its window is empty. Otherwise it seeks
+``lo``. The seek looks for the first record at or above ``lo`` between the
 position after the pointer and the index entry of the bucket after
 ``lo``'s (the list length past the last bucket). Every record from that
 entry on lies at or above ``b + 512`` and so above ``lo``. The seek reads
@@ -626,16 +631,23 @@ reading the d records one by one, fewer once d passes 5, and at most 12
 cycles in all. It takes
 nothing extra when ``lo`` follows the walk (d = 1), since the first probe
 is the read that a pass would make. The head then scores a window that the
-earlier rule gave up. Where windows must be read one after another
-(section Reads in sequence), heads that each sought would add those windows
-up in turn, in stage 2 and again in stage 3, so a stage seeks once a
-search. The first head that fills its walk below ``lo`` keeps its match,
-which is the case of the design review (DR-13), and a later one loses
-records as it did under the earlier rule. A stage keeps one flag for this,
-cleared at the start of each search. A head that has already lost records
-to the history or the skip mark never walks below ``lo``, because the
-pointer then stands above a record at or above its ``lo``, so it never
-takes the seek from a later head.
+earlier rule gave up. Every head that fills its walk below ``lo`` seeks, so
+the records below its own ``lo`` never cost a head its match, whichever
+head of the stage it is (DR-13, DR-67). Where windows must be read one
+after another (section Reads in sequence), heads that each seek add those
+windows up in turn, in stage 2 and again in stage 3. The search time of
+such crossings is in section Window loss.
+
+A stage with no head and no waiting candidate that passes a record below
+its skip bound seeks in the same way, for the first record at or above the
+bound, up to the index entry of the bucket after the bound's. It latches the
+bound as its target, because the bound moves on while the seek runs and
+every candidate that arrives meanwhile has a ``klo`` at or above the
+latched one. The records sought over lie below every later ``klo``, so they
+enter no history and set no skip mark. A candidate that arrives during the
+seek waits for it to end, at most 12 cycles. The idle seek changes no
+result, only the time an idle stage needs to pass the records that no
+candidate can reach.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on
@@ -682,9 +694,6 @@ A head has lost records, in any stage, when any of these holds:
   head
 - in stages 2 and 3, its ``lo`` lies below the skip mark when it reaches the
   head
-- in stages 2 and 3, its window is not empty, its walk is full and the
-  record at the pointer lies below ``lo`` after its stage has sought once in
-  the search
 
 Each stage keeps the ``phi2`` of the last evicted record for the second test.
 A candidate whose scoring window is empty has nothing to lose and never
@@ -707,11 +716,12 @@ starts:
   list order, so the last evicted record lies at or above ``lo`` exactly
   when more than 8 records lie between ``lo`` and the pointer.
 - Jump and seek. A head walks at most 7 records below ``lo``, a jump
-  counting as one. The first head of a search in each stage whose walk
-  fills then seeks ``lo`` and loses nothing of its window. A later one
-  loses records.
+  counting as one, and then seeks ``lo`` and loses nothing of its window.
 - Skip mark. A later candidate whose ``lo`` lies below the mark is flagged,
-  whether or not a record it needed was jumped or sought over.
+  whether or not a record it needed was jumped or sought over. A seek
+  passes the records between the walk and ``lo`` without pushing them, so a
+  later head with a lower ``pe`` whose window reaches back into them loses
+  them, as after a jump.
 
 The window loss case of the design review (DR-13) has h = 0, a = 8 and
 c = 1. The head takes 910, jumps from position 1 to position 8 and scores
@@ -728,15 +738,12 @@ these seeds too, but a head would then walk every record from ``b`` up to
 doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
 200, residual limits 15) that search took 255 cycles in the simulator,
 above most searches of ``make search-bound``. With the walk limited and
-the seek it takes 187 cycles, and 184 under the earlier rule, which lost
-the seed. On a crossing whose eight late doublets each walk seven records
-below ``lo``, meet an eighth and then find seven records around ``pe``, in
-layer 3 for the first four and in layer 4 for the last four, a seek for
-every such head took more than 255 cycles. With one seek a stage and search
-it takes 210 cycles, against 181 under the earlier rule. ``make
+the seek it takes 186 cycles. On a crossing whose eight late doublets each
+walk seven records below ``lo``, meet an eighth and then find seven records
+around ``pe``, in layer 3 for the first four and in layer 4 for the last
+four, every such head seeks and the search takes 196 cycles. ``make
 search-bound`` carries both crossings, and ``make search-worst`` holds
-each of its crossings to the 242 cycles of its longest search (section
-Reads in sequence).
+each of its crossings to 239 cycles (section Reads in sequence).
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -764,21 +771,20 @@ Sizes
   below ``lo``, each up to ``WINDOW_CAP``. Without a limit on the walk one
   late candidate could pass up to 64 records below ``lo``, which no skip
   can remove (see section Scoring near the extrapolation). With it a head
-  walks at most 7, and then seeks or, after its stage's one seek of the
-  search, retires with loss.
+  walks at most 7, and then seeks.
 - The best pick scores a head's records from the history at retirement, so
   the history must hold every record the head scored, at least
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
 
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
-the z product). The cap and the walk cost a counter each per stage, and
-the seek three 7-bit registers (the last position below ``lo``, the first
-known at or above it, and the step) and a flag.
+the z product). Stage 1's lane checks keep a 20-bit copy of each lane for
+the pick (160 flops). The cap and the walk cost a counter each per stage,
+and the seek three 7-bit registers (the last position below the target, the
+first known at or above it, and the step), a 14-bit target and a flag.
 
 The bucket size of the jump index sets how far a jump lands below ``lo``.
 The records from ``b`` up to ``lo`` cost a head at most a walk of 7 and a
-seek of 12 cycles, and cost records only to a head after its stage's one
-seek of the search. We keep buckets of 512 values (32 entries), chosen
+seek of 12 cycles, and never cost it records. We keep buckets of 512 values (32 entries), chosen
 when the walk still counted against the cap. An index holds a 6-bit
 position for each bucket and the 5-bit bucket of the last record written,
 which tells the filled entries from the rest. The four indexes (layers 3
@@ -888,8 +894,9 @@ most ``WINDOW_CAP`` below it before it retires or seeks, and passes records
 below the key window as an idle stage would skip them. A jump counts as one
 walked record and takes one cycle, and it happens only where the walk would
 have taken ``WINDOW_CAP - 1`` more records, so it never costs more cycles
-than the walk it replaces. Each stage seeks at most once a search. An idle stage skips ahead of the candidates
-still to come. The argument is that these keep
+than the walk it replaces. A seek costs at most one cycle more than reading
+the records it passes. An idle stage skips ahead of the candidates still to
+come, by a seek of its skip bound. The argument is that these keep
 stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
 one capped window after stage 1, and stage 3 at most one after stage 2. With
 the pipeline latencies below, the search ends within
@@ -1006,16 +1013,18 @@ In that form the stages needed about 180 steps where the argument allows 144
 word, against a bound of 168 and beyond the 176-cycle rotation. This was
 DR-11 of the Spoleto-TSU design review.
 
-The design now closes it in stages 2 and 3. When the head retires on a
+The design closes it in every stage. When the head retires on a
 record above its window, the next candidate compares the same record with
 its own window in the same cycle and passes or scores it there, so a
 retirement no longer costs a step of its own. Stage 2 then takes one step a
 doublet in this crossing, 64 steps from step 50, and ends near step 114,
 with stage 3 a few steps behind. The unit's own bench measures 146 cycles
 against its 2N + 34 = 162, and the testbench's ``review`` run passes this
-crossing under the engine's bound assertion. Stage 1 keeps the two-step
-form, because its best pick still reads the history a cycle after the lane
-checks, and its N1 + N2 steps are the base of the bound in any case.
+crossing under the engine's bound assertion. Stage 1 kept a two-step form
+until release 1.3, because its best pick read the history a cycle after the
+lane checks. Its pick now keeps a copy of the lanes, and stage 1 acts for
+the next candidate in its head's retire cycle too, so a layer-1 key whose
+window holds one new record costs one step, not two.
 
 What still holds from this:
 
@@ -1078,8 +1087,12 @@ Where the search time goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We counted every cycle of each stage in the simulator on the crossings of
-``make search-bound`` at this revision, with a monitor of the stage controls
-that is not kept in the repository. A stage cycle falls in one of these
+``make search-bound`` at the release 1.1 sources, with a monitor of the
+stage controls that is not kept in the repository. The counts below are of
+those sources, in which stage 1 still took a step of its own for each
+retirement and an idle stage passed one record a cycle. Release 1.3 changed
+both (section Reads in sequence), and the review crossing still ends 180
+cycles after its last lane word. A stage cycle falls in one of these
 classes:
 
 - a record step (a pass or a take) with the head kept
@@ -1229,8 +1242,9 @@ holds. With it the review crossing takes 167 cycles, 8 of the 400 drawn
 crossings still miss the bound (the latest at 170 cycles), the dense
 crossing takes 174 and the worst clump crossing still takes 191.
 
-None of these changes is sound, so the design is unchanged and DR-29 stays
-open. The two forms that this section went on to propose, a second scoring
+None of these changes is sound on its own, and DR-29 stays open. The
+first of them, stage 1 acting for the next candidate, was built in release
+1.3 for the chain crossings (section Reads in sequence). The two forms that this section went on to propose, a second scoring
 lane in stages 2 and 3 and a walk of the layer-3 and layer-4 lists against
 the layer-1 keys from the start of the search, do not bound every input
 either (section Reads in sequence). Until a design does, the serial bound of
@@ -1253,27 +1267,31 @@ holding the seeds until the crossing closes with no drop marker.
 We worked this with a cycle model of the search unit (the layer-1 fetch,
 the three stages, their queues and the result buffer), kept outside the
 repository. It takes each candidate's window and score from a simulation of
-the engine and models the stage controls register by register. At this
-revision it gives the search time of the RTL exactly, to the cycle, on all
+the engine and models the stage controls register by register. At the release
+1.1 sources it gave the search time of the RTL exactly, to the cycle, on all
 406 crossings of ``make search-bound`` and on 300 further crossings drawn
 with all four layers at random (8 to 64 hits, columns of up to four, phi
 steps of 2 to 40). The RTL figures below come from the engine alone in the
-simulator with the settings of ``make search-bound``, outside the project's
-checks. Each crossing has 64 records on every layer, so its budget is 168
-cycles from the last lane word and 162 from the start of the search.
+simulator with the settings of ``make search-bound``, and the same
+crossings are in that check. Each crossing has 64 records on every layer, so
+its budget is 168 cycles from the last lane word and 162 from the start of
+the search. The last two columns give the search end after the last lane
+word with the stages of release 1.2 and of release 1.3 (runs r27 and r30).
 
 .. list-table:: Crossings with the reads in sequence
    :header-rows: 1
 
    * - crossing
      - layers (phi of the lane words)
-     - search end after the last word
+     - 1.2
+     - 1.3
    * - gap
      - layer 1 has 63 keys from 500 in steps of 2 and one at 900. Layer 2
        has 63 records below the first key window and one at 900. Layers 3
        and 4 have 63 records between the key windows, from 650 in steps of
        3, and one at 900.
      - 214
+     - 163
    * - chain
      - layer 1 has 48 early keys from 100 in steps of 4, eight keys B from
        1000 and eight keys C from 1128, all 16 apart. Layer 2 has one
@@ -1282,6 +1300,7 @@ cycles from the last lane word and 162 from the start of the search.
        around each B key (k - 3 to k + 3, z apart) and one at each C key.
        Layer 4 has one at each B key and seven around each C key.
      - 235
+     - 188
    * - late keys
      - layer 1 has eight keys from 100 in steps of 40, 48 keys from 500 in
        steps of 4 with no layer-2 record near them, and eight late keys
@@ -1291,6 +1310,7 @@ cycles from the last lane word and 162 from the start of the search.
        around each late key, and layer 4 has 56 low records from 10 in
        steps of 4 and one at each late key.
      - 195
+     - 186
 
 The chain crossing shows the order of the reads:
 
@@ -1316,8 +1336,10 @@ around each of B0 to B6, six around B7 and one at each C key; layer 4 with
 one record at phi 10 and seven around each C key. Its 49, 57 and 63 reads
 follow one another, 169 in all, and with one-cycle hand-offs the search
 needs about 171 cycles, past 168 even if the first read were issued with
-the last lane word. The chain crossing itself ends 235 cycles after its
-last lane word in the RTL (229 from the search start, with no drain). The argument does not depend on how many candidates
+the last lane word. In release 1.2 the chain crossing itself ended 235
+cycles after its last lane word (229 from the search start, with no drain),
+because stage 1 took two steps for each of the 48 early keys. The argument
+does not depend on how many candidates
 retire in a cycle, so a second scoring lane alone does not help. The chain
 has no passes, so a walk against the layer-1 keys removes nothing. Letting
 stage 3 extend every doublet beside stage 2 breaks the chain of three, but
@@ -1334,11 +1356,25 @@ and put eight records below ``lo`` in front of B0's window in layer 3 (in
 place of B7's window and a record of B6's) and in front of C0's window in
 layer 4 (in place of C7's window and B7's record). B0 and C0 then walk
 seven of them and seek, the first probe finds the window, and both keep
-their candidates. The chain ends 238 cycles after its last lane word and
-the chain with no pass 242, the longest search of ``make search-bound``.
-Under the rule without a seek, where B0 and C0 retire with loss and give no
-candidate, they take 236 and 240, so this crossing is longer than 239
-cycles under either rule.
+their candidates. In release 1.2 the chain ended 238 cycles after its last
+lane word and the chain with no pass 242.
+
+Release 1.3 takes the stages' own waste out of these sequences. Stage 1
+acts for the next candidate in its head's retire cycle (section Search
+stages), so each early key of the chain costs one step, and an idle stage
+seeks its skip bound instead of passing one record a cycle, so the 63
+passes of stage 2 in the gap crossing take a few probes. The chain with no
+pass now ends 193 cycles after its last lane word, within 4 cycles of its
+169 reads and the latencies, and with the seeks 196. The longest search of
+``make search-bound`` is a crossing built for these stages: the gap
+crossing's layers 1 and 2, so that stage 1 takes all its 128 steps before
+its one doublet leaves, and in layers 3 and 4 (half-widths 200) 57 records
+below ``lo`` and seven around ``pe``. The head walks, seeks and scores its
+window in stage 2 and then in stage 3, and the search ends 202 cycles after
+the last lane word. Stage 1's steps, one walk, seek and window in each of
+the other stages and the latencies add up to about that, so we know of no
+shape that reaches 239 cycles, the search time on which the lane lateness
+rests. ``make search-worst`` fails on any crossing of the check that does.
 
 A stage that reads up to F records ahead of its candidates takes F reads
 off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
@@ -1501,8 +1537,10 @@ with the engine's other searches within 174. Then
 S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
 W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
 engine each end two cycles closer to their own bound, so the first
-crossing that waits for its buffer waits longest. With the design's worst
-search (section Open items) the bound is 72 cycles. Searches over 176
+crossing that waits for its buffer waits longest. ``make search-worst``
+holds every crossing of the search-bound check to T = 239 cycles, which
+gives a bound of 75 cycles. The longest search of that check, 202 cycles
+(section Reads in sequence), would allow 112. Searches over 176
 cycles that follow one another on the same engine break the induction, and
 the link may send such crossings to one engine in a row, so with the
 searches of this revision the chain guarantees no lateness at all.
@@ -2562,18 +2600,19 @@ open at this revision:
   ``seed_ready`` high, and the lateness chain does not count that wait
   (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump or seek over
-  records below ``lo`` and mark every window loss on the crossing. Each of
-  them seeks at most once a search, which costs at most one cycle more than
-  reading the records passed, and then scores a window where a head used to
-  retire on its cap. The search estimate does not count it (DR-13).
+  records below ``lo`` and mark every window loss on the crossing. A seek
+  costs at most one cycle more than reading the records passed, and the
+  head then scores a window where it used to retire on its cap. The search
+  estimate does not count it (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
-  more than the estimate allows. In ``make search-bound`` 55 of 400
-  crossings with random layers 3 and 4 end their search more than 168
+  more than the estimate allows. In ``make search-bound`` (run r30) 18 of
+  400 crossings with random layers 3 and 4 end their search more than 168
   cycles after the last lane word, up to 177, a directed one takes 180, and
-  layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing end and Where the
-  search time goes, DR-29). Crossings whose list reads must follow one
-  another take up to 242 cycles. Under the present search rules no design
+  layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing
+  end and Where the search time goes, DR-29). Crossings whose list reads
+  must follow one another take up to 202 cycles, and every crossing of the
+  check is held to 239. Under the present search rules no design
   that reads one record a cycle without reading ahead, and searches closed
   lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32
@@ -2582,7 +2621,7 @@ open at this revision:
   count alone does not rule it out: the size check allows 1.5 times the
   engine's setting of 52,000, and an engine of about 60,000 synthesized
   cells passes it. The structure is untimed, has no bound and would have
-  to fit the engine's outline of 15,767 um², so no fix is specified. The four crossings of that section are in ``make
+  to fit the engine's outline of 15,767 um², so no fix is specified. The crossings of that section are in ``make
   search-bound``. The lateness bound meets the 140 cycles of the
   integration notes with no cycle to spare, and only while the estimate of
   174 holds. With searches of the length above, no lateness is guaranteed

@@ -2084,64 +2084,78 @@ in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
 as 64 single hits two apart, the gap, chain, chain with no pass and late-keys crossings of the
 Spoleto-TSU plan (section Reads in sequence) and the two chains with a seek in each extension
 stage, 400 crossings whose layers 3 and 4 are
-drawn around the layer-1 keys by a fixed generator, and the walk-below-lo and seek-after-seek
-crossings of the plan (section Window loss), which run last with their own configuration. It prints each search
-time against its bound and fails when any search ends past it, when the
-RTL's own bound assertions fire, or when a crossing ends no search. It is
-part of ``make signoff`` and not of CI, because it fails at this revision.
+drawn around the layer-1 keys by a fixed generator, and the walk-below-lo,
+gap-then-seek and seek-after-seek crossings of the plan (sections Window
+loss and Reads in sequence), which run last with their own configuration. It
+prints each search time against its bound and fails when any search ends
+past it, when the RTL's own bound assertions fire, or when a crossing ends
+no search. It is part of ``make signoff`` and not of CI, because it fails
+at this revision.
+
+The table gives the search times with the stages of release 1.2 (check run
+on 04514de) and of release 1.3 (check run on 4414c63, which the release
+run r30 repeats).
 
 .. list-table::
    :header-rows: 1
 
    * - crossing
-     - search time (cycles from the last lane word)
+     - 1.2
+     - 1.3
      - bound
    * - late doublets, layers 3 and 4 of 64 single hits
      - 153
+     - 140
      - 168
    * - late doublets, layer 4 ending on DR-19's cluster
      - 163
+     - 156
      - 168
    * - the first crossing found in review
+     - 180
      - 180
      - 168
    * - 16 columns of four hits every 22, and every 20
      - 191
+     - 191
      - 168
    * - 64 single hits two apart
      - 178
+     - 174
      - 168
    * - gap, chain, chain with no pass, late keys
      - 214, 235, 239, 195
+     - 163, 188, 193, 186
      - 168
    * - chain and chain with no pass, each with a seek in stages 2 and 3
      - 238, 242
+     - 191, 196
      - 168
    * - 400 drawn crossings
      - 55 over, longest 177
+     - 18 over, longest 177
      - 168
    * - walk below lo, seek after seek
      - 187, 210
+     - 186, 196
+     - 168
+   * - gap, then a seek in each stage
+     -
+     - 202
      - 168
 
-The first six rows come from the run of this check on commit 1a2d220, which
-the release run r21 repeats, and the gap, chain and late-keys rows from its
-runs on the commits that added them, after r21. The first 406 crossings on the
-one-cluster clusterer of 05d0dcb give 189 at most and 161 searches over, so
-the miss is older than the order-free clusterer (DR-29). The rows with
-seeks come from the check's run on commit d871879, where the other 410
-times are those of the rows above, and 67 of the 414 searches end past
-their bound.
+In release 1.3, 30 of the 415 searches end past their bound. The
+seek-after-seek crossing took 210 cycles in release 1.2 only because every
+head after the first seek of its stage retired with loss. With a seek for
+every head and the stages of release 1.2 it took 243.
 
 ``make search-worst`` runs the same crossings and fails when any search
-takes longer than 242 cycles, the longest search that the interface
-specification states and on which its lateness figure rests, or when the
-log shows an error other than the two 2N + 40 bound assertions and the
-testbench's count of them. It is part of CI and of ``make signoff``. With
-a seek for every head that fills its walk below ``lo`` it failed on the
-seek-after-seek crossing, whose search time then stopped at the 255 of the
-engine's 8-bit count. With one seek a stage and search it passes, and its
-longest search is the chain with no pass, with seeks, at 242 cycles.
+takes longer than 239 cycles, the search time on which the interface's
+lateness figure rests, or when the log shows an error other than the two
+2N + 40 bound assertions and the testbench's count of them. It is part of
+CI and of ``make signoff``. It fails on the sources of release 1.2, whose
+chain with no pass, with seeks, takes 242 cycles, and passes on those of
+release 1.3, whose longest search is the gap-then-seek crossing at 202.
 
 Engine bench
 ------------
@@ -2171,11 +2185,15 @@ signoff``. The simulator's exit code and the summary line decide.
   without loss, the stage-3 case with 8, 9 and 20 records between the edge
   and ``lo`` (the first probe finds the match, a probe after one step finds
   it, and the probes step ahead and then halve), each with its exact seed,
-  and the stage-3 case twice in one crossing, 2000 apart in
-  ``phi2``. There the first head seeks and gives its seed, and the second
-  fills its walk after the stage's one seek and retires with loss, so the
-  crossing gives one seed with ``truncated`` set. With a seek for every
-  head that case failed with two seeds.
+  and the stage-3 case twice in one crossing, 2000 apart in ``phi2``. Both
+  heads seek, and the crossing must give both seeds, neither truncated.
+  Release 1.2's sources gave one seed with ``truncated`` set.
+- Two later-head cases, in stage 3 and in stage 2: two tracks with
+  ``phi1`` 1124 and 3172, each with eight records from B - 90 to B - 20
+  between ``klo`` and ``lo`` in the layer searched and one exact match.
+  Each crossing must give both hand-written seeds (z1 4096, z0 0, dphi 20,
+  dz 0, both residuals 0, not truncated). Release 1.2's sources gave the
+  seed of the first track only, with ``truncated`` set.
 - Two history cases: head A (window 1093 to 1107) first walks seven records
   from 996 to 1008 below its bucket edge and retires on 1200, and head B
   (window 995 to 1009) must then score them from the history. The seven lie
