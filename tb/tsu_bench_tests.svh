@@ -1928,11 +1928,8 @@
   endtask
 
   // Crossing k gives three seeds, at phi 100, 300 and 4000 on every layer, with FILLER[k] single hits
-  // between the last two on the layer of lane OPEN_LANE[k], which match nothing. The engine holds each
-  // result until the next one is known, so the first seed leaves early and the second waits for the third.
-  // The search passes the filler one record a cycle, so each crossing stays open at the seed port for
-  // about as many cycles as its filler. The heavy lanes turn so that the eight crossings reach their
-  // engines close together, and each gap covers the time until the last crossing has sent its first seed.
+  // between the last two on the layer of lane OPEN_LANE[k], which match nothing. The heavy lanes turn so
+  // that the eight crossings reach their engines close together.
   localparam int OPEN_LANE [8] = '{0, 1, 2, 3, 3, 2, 1, 0};
   localparam int FILLER [8] = '{50, 48, 46, 44, 24, 22, 20, 18};
 
@@ -1949,12 +1946,15 @@
     return crossing;
   endfunction
 
-  // Engines 0 to 7 each have a crossing open at the seed port when the core reset comes, numbered 40 up
-  // in steps of 32. The 16 crossings after the reset reuse the same eight numbers, so a word left over
-  // from before the reset would be taken into one of them.
+  // Engines 0 to 7 each hold the words of a crossing, numbered 40 up in steps of 32, when the core reset
+  // comes. The output is held until every search has ended and then runs until the first word has left,
+  // so one crossing is open at the seed port and the words of all eight are inside the block. The 16
+  // crossings after the reset reuse the same eight numbers, so a word left over from before the reset
+  // would be taken into one of them.
   task automatic reset_with_open_crossings();
     tsu_config cfg = new();
     int waited = 0;
+    int held = 0;
     int closed_before;
     core_reset();
     wait_core_ready();
@@ -1971,6 +1971,7 @@
     number_next = 40;
     number_stride = 32;
     ready_percent = 100;
+    ready_low_cycles = 100000;
     for (int k = 0; k < 8; k++) begin
       tsu_crossing crossing = open_gap_crossing(k);
       send(crossing, 1);
@@ -1978,16 +1979,22 @@
         fail($sformatf("resets: open crossing %0d gives %0d words in the model, the case needs 3", k, crossing.words.size()));
     end
     number_stride = 1;
-    while (open_count() < 8 && waited < 600) begin
+    repeat (400) @(negedge clk);
+    ready_low_cycles = 0;
+    while (open_count() < 1 && waited < 100) begin
       @(negedge clk);
       waited++;
     end
+    for (int index = sent.size() - 8; index < sent.size(); index++)
+      if (sent_state[index] == WAITING || sent_state[index] == OPEN)
+        held++;
 
     core_reset();
-    $display("resets: %0d crossings open at the core reset, %0d cycles after the first was sent", open_at_reset.size(),
-             waited);
-    if (open_at_reset.size() < 8)
-      fail($sformatf("resets: %0d crossings were open at the core reset, expected 8", open_at_reset.size()));
+    $display("resets: %0d crossings held and %0d of them open at the core reset, %0d cycles after the output ran",
+             held, open_at_reset.size(), waited);
+    if (held != 8 || open_at_reset.size() < 1)
+      fail($sformatf("resets: %0d crossings were held and %0d open at the core reset, expected 8 and at least 1",
+                     held, open_at_reset.size()));
 
     // the same numbers again, with the output interleaving them
     closed_before = completed;

@@ -102,6 +102,10 @@ module tsu_search_stage #(
   logic        seek_move;     // the pointer moves to the next probe, or to the record found
   logic        seek_adjacent; // the probe in flight follows the last record found below lo
   logic        seek_found;    // that probe lies at or above the target, so the search ends on it
+  logic        seek_pass;     // a pass starts a search for a bound that no later candidate lies below
+  logic [13:0] seek_pass_lo;
+  logic [6:0]  seek_pass_bound;
+  logic [6:0]  seek_head_bound;
   logic [6:0]  seek_target;
   logic [6:0]  seek_addr;     // the next probe, or the new pointer at the end
 
@@ -133,7 +137,7 @@ module tsu_search_stage #(
     assign head_vacant = !head_valid || retire;
     assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
     assign retire = head_valid && room
-                 && (at_end || (data_valid && !below_head && (above_head || count_full)));
+                 && (at_end || (data_valid && (!seeking || seek_found) && !below_head && (above_head || count_full)));
     assign pass = step_ok && ((head_valid && below_head) || (head_vacant && below_next));
     assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
     assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
@@ -204,6 +208,78 @@ module tsu_search_stage #(
     end else if (seek_move) begin
       ptr <= seek_target;
       at_end <= (seek_target == list_count);
+    end
+  end
+
+  // SEEK
+  // A head whose walk filled below lo searches from the record after its pointer up to the first
+  // record of the next bucket for the first record at or above lo. A pass below the bound that
+  // no later candidate can reach starts the same search for that bound. Probes first step 1, 2,
+  // 4 and so on ahead of the last record found below the target, then halve the span. The pointer
+  // follows each probe, so a probe that lands on the record found is taken in its own cycle. Both
+  // outcomes of a probe are formed from registers, and the record compare only selects one.
+  logic        seek_run;
+  logic        seek_grow;         // the probes still step ahead
+  logic [13:0] seek_lo;           // the target
+  logic [6:0]  seek_low;          // the last position found below the target
+  logic [6:0]  seek_high;         // a position at or above the target, or the bound
+  logic [6:0]  seek_step;
+  logic [7:0]  grow_sum;
+  logic [7:0]  below_sum;
+  logic [7:0]  above_sum;
+  logic        below_seek;
+  logic        below_done;
+  logic        below_grow;
+  logic [6:0]  below_step;
+  logic [6:0]  above_step;
+
+  assign below_seek = list_data[13:0] < seek_lo;
+  assign grow_sum = {1'b0, ptr} + {1'b0, seek_step};
+  assign below_sum = {1'b0, ptr} + {1'b0, seek_high};
+  assign above_sum = {1'b0, seek_low} + {1'b0, ptr};
+  assign below_done = (ptr_next == seek_high);
+  assign below_grow = seek_grow && (grow_sum < {1'b0, seek_high});
+  assign below_step = below_grow ? grow_sum[6:0] : below_sum[7:1];
+  assign above_step = above_sum[7:1];
+  assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
+  assign seek_found = seek_adjacent && !below_seek;
+
+  always_comb begin
+    if (!seek_run) begin
+      seek_addr = ptr_next;
+      seek_end = seek_start && (ptr_next == seek_head_bound);
+    end else if (below_seek) begin
+      seek_addr = below_done ? seek_high : below_step;
+      seek_end = below_done;
+    end else begin
+      seek_addr = seek_adjacent ? ptr : above_step;
+      seek_end = seek_adjacent;
+    end
+  end
+
+  assign seeking = seek_run;
+  assign seek_move = seek_start || (seek_run && !seek_found);
+  assign seek_target = seek_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      seek_run <= 1'b0;
+    end else begin
+      seek_run <= (seek_start || seek_pass || seek_run) && !seek_end;
+    end
+    if (!seek_run) begin
+      seek_grow <= 1'b1;
+      seek_lo <= seek_start ? head_lo : seek_pass_lo;
+      seek_low <= ptr;
+      seek_high <= seek_start ? seek_head_bound : seek_pass_bound;
+      seek_step <= 7'd2;
+    end else if (below_seek) begin
+      seek_grow <= below_grow;
+      seek_low <= ptr;
+      seek_step <= {seek_step[5:0], 1'b0};
+    end else begin
+      seek_grow <= 1'b0;
+      seek_high <= ptr;
     end
   end
 
@@ -308,14 +384,15 @@ module tsu_search_stage #(
     assign jump_target = ptr;
     assign seek_start = 1'b0;
     assign walk_full = 1'b0;
-    assign seeking = 1'b0;
-    assign seek_end = 1'b0;
-    assign seek_move = 1'b0;
-    assign seek_adjacent = 1'b0;
-    assign seek_found = 1'b0;
-    assign seek_target = ptr;
-    assign seek_addr = ptr;
     assign next_skip_loss = 1'b0;
+
+    // Every pass in stage 1 lies below the klo of the candidate that makes it, and no later klo
+    // is lower, so each one starts a seek for that klo. Layer 2 has no index, so the list end
+    // bounds it.
+    assign seek_pass = pass && (ptr_next != list_count);
+    assign seek_pass_lo = (head_valid && !retire) ? head_lo : next_lo;
+    assign seek_pass_bound = list_count;
+    assign seek_head_bound = list_count;
 
     // The history is in list order and holds only scored records, so the
     // lanes lanes_in a window are always the newest ones, and the window holds
@@ -541,81 +618,12 @@ module tsu_search_stage #(
       end
     end
 
-    // SEEK
-    // A head whose walk filled below lo searches from the record after its pointer up to the first
-    // record of the next bucket for the first record at or above lo. Probes first step 1, 2, 4 and
-    // so on ahead of the last record found below lo, then halve the span. The pointer follows each
-    // probe, so a probe that lands on that first record is scored in its own cycle. Both outcomes
-    // of a probe are formed from registers, and the record compare only selects one.
-    // A stage without a candidate that passes a record below its skip bound searches the same way
-    // for the first record at or above that bound. Its target is latched, since a later candidate's
-    // klo never lies below it.
-    logic        seek_run;
-    logic        seek_idle;         // a pass with no candidate starts a search for the skip bound
-    logic        seek_grow;         // the probes still step ahead
-    logic [13:0] seek_lo;           // the target
-    logic [6:0]  seek_low;          // the last position found below the target
-    logic [6:0]  seek_high;         // a position at or above the target, or the bound
-    logic [6:0]  seek_step;
-    logic [7:0]  grow_sum;
-    logic [7:0]  below_sum;
-    logic [7:0]  above_sum;
-    logic        below_seek;
-    logic        below_done;
-    logic        below_grow;
-    logic [6:0]  below_next;
-    logic [6:0]  above_next;
-
-    assign below_seek = list_data[13:0] < seek_lo;
-    assign grow_sum = {1'b0, ptr} + {1'b0, seek_step};
-    assign below_sum = {1'b0, ptr} + {1'b0, seek_high};
-    assign above_sum = {1'b0, seek_low} + {1'b0, ptr};
-    assign below_done = (ptr_next == seek_high);
-    assign below_grow = seek_grow && (grow_sum < {1'b0, seek_high});
-    assign below_next = below_grow ? grow_sum[6:0] : below_sum[7:1];
-    assign above_next = above_sum[7:1];
-    assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
-    assign seek_found = seek_adjacent && !below_seek;
-    assign seek_idle = pass && !head_valid && !next_valid && (ptr_next != next_bound);
-
-    always_comb begin
-      if (!seek_run) begin
-        seek_addr = ptr_next;
-        seek_end = seek_start && (ptr_next == head_bound);
-      end else if (below_seek) begin
-        seek_addr = below_done ? seek_high : below_next;
-        seek_end = below_done;
-      end else begin
-        seek_addr = seek_adjacent ? ptr : above_next;
-        seek_end = seek_adjacent;
-      end
-    end
-
-    assign seeking = seek_run;
-    assign seek_move = seek_start || (seek_run && !seek_found);
-    assign seek_target = seek_addr;
-
-    always_ff @(posedge clk) begin
-      if (rst || start) begin
-        seek_run <= 1'b0;
-      end else begin
-        seek_run <= (seek_start || seek_idle || seek_run) && !seek_end;
-      end
-      if (!seek_run) begin
-        seek_grow <= 1'b1;
-        seek_lo <= seek_start ? head_lo : next_lo;
-        seek_low <= ptr;
-        seek_high <= seek_start ? head_bound : next_bound;
-        seek_step <= 7'd2;
-      end else if (below_seek) begin
-        seek_grow <= below_grow;
-        seek_low <= ptr;
-        seek_step <= {seek_step[5:0], 1'b0};
-      end else begin
-        seek_grow <= 1'b0;
-        seek_high <= ptr;
-      end
-    end
+    // A pass with no candidate at all starts a seek for the skip bound. The target is latched,
+    // since every candidate that arrives meanwhile has a klo at or above it.
+    assign seek_pass = pass && !head_valid && !next_valid && (ptr_next != next_bound);
+    assign seek_pass_lo = next_lo;
+    assign seek_pass_bound = next_bound;
+    assign seek_head_bound = head_bound;
 
     // SKIP MARK
     // A jump passes records below the bucket edge, a seek those below lo.
