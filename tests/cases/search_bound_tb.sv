@@ -72,6 +72,19 @@ module search_bound_tb;
     lane_z[layer].push_back(z);
   endtask
 
+  // Lanes carry their hits in phi order, and in z order within a column.
+  task automatic sort_lanes();
+    for (int l = 0; l < 4; l++) begin
+      int key [$];
+      foreach (lane_phi[l][i]) key.push_back(lane_phi[l][i] * 8192 + lane_z[l][i]);
+      key.sort();
+      foreach (key[i]) begin
+        lane_phi[l][i] = key[i] / 8192;
+        lane_z[l][i] = key[i] % 8192;
+      end
+    end
+  endtask
+
   task automatic write_register(int address, int value);
     @(negedge clk);
     cfg_valid = 1'b1;
@@ -316,6 +329,46 @@ module search_bound_tb;
     send_crossing("gap, then a seek in each stage");
   endtask
 
+  // Records in pairs of z, two a column from column top down, until count are written.
+  task automatic column_pairs(int layer, int top, int count);
+    for (int c = top; c > top - (count + 1) / 2; c--)
+      for (int k = 0; k < 2; k++)
+        if (2 * (top - c) + k < count) hit(layer, c, (c % 2 == 0) ? 1000 + 400 * k : 1800 + 400 * k);
+  endtask
+
+  // Stage 1 passes 63 layer-2 records and retires 60 empty keys before four late keys K (2080 to 2200,
+  // 40 apart) share one layer-2 record. In layer 3 each K has nine records from K - 12 to K - 8 and
+  // seven at K - 3 to K + 3, which match only for the last K, so each head walks, seeks and scores in
+  // stage 2. In layer 4 the one triplet walks seven of 57 records below lo, seeks over the rest and
+  // scores seven. It runs after the seek-after-seek crossing, with its own configuration.
+  task automatic late_heads_crossing();
+    int keys [4] = '{2080, 2120, 2160, 2200};
+    write_register(12'h104, 200);
+    write_register(12'h108, 0);
+    write_register(12'h10C, 2047);
+    write_register(12'h110, 200);
+    write_register(12'h114, 0);
+    write_register(12'h118, 15);
+    write_register(12'h11C, 140);
+    write_register(12'h120, 0);
+    write_register(12'h124, 15);
+    for (int bin = 0; bin < 16; bin++) write_register(12'h140 + 4 * bin, 32'h7F81);
+    clear_crossing();
+    for (int i = 0; i < 60; i++) hit(0, 500 + 2 * i, 2048);
+    foreach (keys[j]) hit(0, keys[j], 2048);
+    for (int i = 0; i < 63; i++) hit(1, 10 + 2 * i, 2048);
+    hit(1, 2140, 2048);
+    foreach (keys[j]) begin
+      column_pairs(2, keys[j] - 8, 9);
+      for (int d = -3; d <= 3; d++)
+        hit(2, keys[j] + d, (j == 3) ? (d % 2 == 0 ? 2048 : 2348) : (d % 2 == 0 ? 3500 : 3900));
+    end
+    column_pairs(3, 2192, 57);
+    for (int d = -3; d <= 3; d++) hit(3, 2200 + d, d % 2 == 0 ? 2048 : 2348);
+    sort_lanes();
+    send_crossing("late heads behind stage 1's passes");
+  endtask
+
   // Eight late doublets, keys K(m) = 1100 + 50m, whose windows each lie above eight records of one
   // bucket: keys 0 to 3 in layer 3 and keys 4 to 7 in layer 4. Each of those heads walks seven
   // records below lo, meets an eighth and scores the seven records around pe, one window after
@@ -429,6 +482,7 @@ module search_bound_tb;
     walk_crossing();
     gap_seek_crossing();
     seek_chain_crossing();
+    late_heads_crossing();
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
              searches, over, worst_time, worst_limit, worst_name);
