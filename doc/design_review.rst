@@ -16,8 +16,10 @@ from the review of the left channel run on past the notch, worked in the
 same way, rows DR-41 to DR-49 from the review of the clusterer's second
 revision, rows DR-50 to DR-54 from the review of the search-time
 argument of DR-29, rows DR-55 to DR-60 from the review of the margins
-that widen the notch for DR-36, and rows DR-61 to DR-66 from the review of
-the rule that lets one head of a search seek in each extension stage.
+that widen the notch for DR-36, rows DR-61 to DR-66 from the review of
+the rule that lets one head of a search seek in each extension stage, and
+rows DR-67 onwards from the reviews of release 1.3's search, in which every
+head seeks and passes that no later candidate needs are sought over.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -881,7 +883,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        records it passes. Release 1.3 also lets stage 1 act for the next
        candidate in its head's retire cycle and lets an idle extension
        stage seek its skip bound. The crossings now take 191 and 196 cycles
-       with every head seeking, and the longest search of the check is 202.
+       with every head seeking, and the longest search of the check is 196
+       (DR-67).
        The lateness figure stays 75 cycles, on 239.
      - ``make search-bound`` carries both crossings, ``make search-worst``
        holds every crossing to 239.
@@ -924,6 +927,26 @@ at the edge of the requirements, and low when only a margin is wrong.
        and at most one more than reading the records it passes.
      - ``make search-bound`` (walk below lo, 187 cycles).
      - fixed in the specification
+
+   * - DR-67
+     - With every head seeking and idle extension stages seeking their skip
+       bound, stage 1 still passed one record a cycle. Stage 1 passes 63
+       layer-2 records and retires 60 empty keys, four late keys share one
+       layer-2 record, each of their doublets walks seven of nine records
+       below ``lo``, seeks and scores in stage 2, and the one triplet seeks
+       over 50 records in stage 3: 242 cycles, past the 239 on which the
+       lateness rests.
+     - high
+     - Every pass in stage 1 starts a seek for the ``klo`` of the candidate
+       that makes it, since no later ``klo`` lies below it. The crossing
+       takes 191 cycles and the longest search of the check 196.
+     - ``make search-bound`` and ``make search-worst`` carry the crossing
+       (late heads behind stage 1's passes). On the sources before the fix
+       (4414c63), about 285,000 random crossings of the engine alone against
+       the model gave no differing word, and 9,000 crossings run under the
+       rule of release 1.2 and under that one gave the same words wherever
+       the older rule lost nothing. The fix changes only timing.
+     - fixed in the design
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

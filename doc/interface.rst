@@ -467,7 +467,7 @@ The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
 input at N = 64. Its worst search in the search-bound check (``make
-search-bound``) ends 202 cycles after the crossing's last lane word.
+search-bound``) ends 196 cycles after the crossing's last lane word.
 ``make search-worst`` fails on any crossing of that check that takes longer
 than 239 cycles, the search time on which the lateness below rests.
 

@@ -566,7 +566,8 @@ below ``klo`` unless the window is empty. For the same reason a skip bound
 that is one cycle old is safe, and we register it. In stages 2 and 3, a
 stage with no candidate at all that passes such a record goes on to seek
 the first record at or above the bound (section Forward jump and seek)
-instead of passing one record a cycle.
+instead of passing one record a cycle. In stage 1 every pass starts such a
+seek, for the ``klo`` of the candidate that makes it.
 
 The window bounds of the next candidate are computed into registers before
 it reaches the head. In stages 2 and 3 this takes one cycle more than in
@@ -638,16 +639,20 @@ after another (section Reads in sequence), heads that each seek add those
 windows up in turn, in stage 2 and again in stage 3. The search time of
 such crossings is in section Window loss.
 
-A stage with no head and no waiting candidate that passes a record below
-its skip bound seeks in the same way, for the first record at or above the
-bound, up to the index entry of the bucket after the bound's. It latches the
-bound as its target, because the bound moves on while the seek runs and
-every candidate that arrives meanwhile has a ``klo`` at or above the
-latched one. The records sought over lie below every later ``klo``, so they
-enter no history and set no skip mark. A candidate that arrives during the
-seek waits for it to end, at most 12 cycles. The idle seek changes no
-result, only the time an idle stage needs to pass the records that no
-candidate can reach.
+A pass that no later candidate can need starts a seek in the same way, for
+the first record at or above a target that every later ``klo`` lies at or
+above. In stages 2 and 3 that is a pass by a stage with no head and no
+waiting candidate, below its skip bound, and the seek ends at the latest at
+the index entry of the bucket after the bound's. In stage 1 it is every
+pass, below the ``klo`` of the head or, in the cycle the head leaves, of the
+next candidate (the skip bound when there is none), and the list end bounds
+the seek, since layer 2 has no index. The target is latched, because the
+skip bound moves on while the seek runs, and every candidate that arrives
+meanwhile has a ``klo`` at or above it. The records sought over lie below
+every later ``klo``, so they enter no history and set no skip mark. A head
+or a candidate that arrives during the seek waits for it to end, at most 12
+cycles. These seeks change no result, only the time that a stage needs to
+pass the records that no candidate can reach.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on
@@ -738,7 +743,7 @@ these seeds too, but a head would then walk every record from ``b`` up to
 doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
 200, residual limits 15) that search took 255 cycles in the simulator,
 above most searches of ``make search-bound``. With the walk limited and
-the seek it takes 186 cycles. On a crossing whose eight late doublets each
+the seek it takes 134 cycles. On a crossing whose eight late doublets each
 walk seven records below ``lo``, meet an eighth and then find seven records
 around ``pe``, in layer 3 for the first four and in layer 4 for the last
 four, every such head seeks and the search takes 196 cycles. ``make
@@ -1090,8 +1095,8 @@ We counted every cycle of each stage in the simulator on the crossings of
 ``make search-bound`` at the release 1.1 sources, with a monitor of the
 stage controls that is not kept in the repository. The counts below are of
 those sources, in which stage 1 still took a step of its own for each
-retirement and an idle stage passed one record a cycle. Release 1.3 changed
-both (section Reads in sequence), and the review crossing still ends 180
+retirement and every stage passed one record a cycle. Release 1.3 changed
+both (section Reads in sequence), and the review crossing now ends 143
 cycles after its last lane word. A stage cycle falls in one of these
 classes:
 
@@ -1291,7 +1296,7 @@ word with the stages of release 1.2 and of release 1.3 (runs r27 and r30).
        and 4 have 63 records between the key windows, from 650 in steps of
        3, and one at 900.
      - 214
-     - 163
+     - 112
    * - chain
      - layer 1 has 48 early keys from 100 in steps of 4, eight keys B from
        1000 and eight keys C from 1128, all 16 apart. Layer 2 has one
@@ -1361,20 +1366,24 @@ lane word and the chain with no pass 242.
 
 Release 1.3 takes the stages' own waste out of these sequences. Stage 1
 acts for the next candidate in its head's retire cycle (section Search
-stages), so each early key of the chain costs one step, and an idle stage
-seeks its skip bound instead of passing one record a cycle, so the 63
-passes of stage 2 in the gap crossing take a few probes. The chain with no
-pass now ends 193 cycles after its last lane word, within 4 cycles of its
-169 reads and the latencies, and with the seeks 196. The longest search of
-``make search-bound`` is a crossing built for these stages: the gap
-crossing's layers 1 and 2, so that stage 1 takes all its 128 steps before
-its one doublet leaves, and in layers 3 and 4 (half-widths 200) 57 records
-below ``lo`` and seven around ``pe``. The head walks, seeks and scores its
-window in stage 2 and then in stage 3, and the search ends 202 cycles after
-the last lane word. Stage 1's steps, one walk, seek and window in each of
-the other stages and the latencies add up to about that, so we know of no
-shape that reaches 239 cycles, the search time on which the lane lateness
-rests. ``make search-worst`` fails on any crossing of the check that does.
+stages), so each early key of the chain costs one step, and a pass that no
+later candidate can need starts a seek (section Forward jump and seek), so
+the passes of stage 1 and of an idle stage 2 or 3 take a few probes. The
+chain with no pass now ends 193 cycles after its last lane word, within 4
+cycles of its 169 reads and the latencies, and with the seeks 196, the
+longest search of ``make search-bound``. Two crossings in the check were
+built against the intermediate forms of release 1.3. In the first, stage 1
+passes 63 records and retires 63 empty keys before its one doublet leaves,
+and that doublet then walks seven of 57 records below ``lo``, seeks and
+scores seven in stage 2 and again in stage 3. In the second, 60 empty keys
+come before four late keys that each walk, seek and score in stage 2, and
+the one triplet seeks over 50 records in stage 3. With the passes of stage
+1 read one a cycle they took 202 and 242 cycles. They now take 151 and 191.
+What is still paid one cycle at a time is a candidate, a scored record and
+a walk of at most seven records below ``lo``, so the longest searches are
+the chains, whose reads follow one another. ``make search-worst`` fails on
+any crossing of the check that takes longer than 239 cycles, the search time
+on which the lane lateness rests.
 
 A stage that reads up to F records ahead of its candidates takes F reads
 off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
@@ -1539,8 +1548,8 @@ W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
 engine each end two cycles closer to their own bound, so the first
 crossing that waits for its buffer waits longest. ``make search-worst``
 holds every crossing of the search-bound check to T = 239 cycles, which
-gives a bound of 75 cycles. The longest search of that check, 202 cycles
-(section Reads in sequence), would allow 112. Searches over 176
+gives a bound of 75 cycles. The longest search of that check, 196 cycles
+(section Reads in sequence), would allow 118. Searches over 176
 cycles that follow one another on the same engine break the induction, and
 the link may send such crossings to one engine in a row, so with the
 searches of this revision the chain guarantees no lateness at all.
@@ -2606,13 +2615,12 @@ open at this revision:
   estimate does not count it (DR-13).
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
-  more than the estimate allows. In ``make search-bound`` (run r30) 18 of
-  400 crossings with random layers 3 and 4 end their search more than 168
-  cycles after the last lane word, up to 177, a directed one takes 180, and
-  layers 3 and 4 in clumps of four take 191 (sections Drain at the crossing
-  end and Where the search time goes, DR-29). Crossings whose list reads
-  must follow one another take up to 202 cycles, and every crossing of the
-  check is held to 239. Under the present search rules no design
+  more than the estimate allows. In ``make search-bound`` (run r30) the 400
+  crossings with random layers 3 and 4 end their search within 140 cycles of
+  the last lane word, and the directed review and clump crossings within
+  154, but the six crossings whose list reads must follow one another take
+  186 to 196 cycles (sections Drain at the crossing end and Reads in
+  sequence, DR-29). Every crossing of the check is held to 239. Under the present search rules no design
   that reads one record a cycle without reading ahead, and searches closed
   lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32
