@@ -103,6 +103,8 @@ module tsu_search_stage #(
   logic        seek_adjacent; // the probe in flight follows the last record found below lo
   logic        seek_found;    // that probe lies at or above the target, so the search ends on it
   logic        seek_pass;     // a pass starts a search for a bound that no later candidate lies below
+  logic [2:0]  pass_run;      // passes in a row, up to WINDOW_CAP - 1
+  logic        run_full;      // this pass is the WINDOW_CAP-th in a row
   logic [13:0] seek_pass_lo;
   logic [6:0]  seek_pass_bound;
   logic [6:0]  seek_head_bound;
@@ -213,11 +215,13 @@ module tsu_search_stage #(
 
   // SEEK
   // A head whose walk filled below lo searches from the record after its pointer up to the first
-  // record of the next bucket for the first record at or above lo. A pass below the bound that
-  // no later candidate can reach starts the same search for that bound. Probes first step 1, 2,
-  // 4 and so on ahead of the last record found below the target, then halve the span. The pointer
-  // follows each probe, so a probe that lands on the record found is taken in its own cycle. Both
-  // outcomes of a probe are formed from registers, and the record compare only selects one.
+  // record of the next bucket for the first record at or above lo. The WINDOW_CAP-th pass in a row
+  // below a bound that no later candidate can reach starts the same search for that bound, so that
+  // a seek, which can cost a cycle more than reading, follows a walk as in a head. Probes first
+  // step 1, 2, 4 and so on ahead of the last record found below the target, then halve the span.
+  // The pointer follows each probe, so a probe that lands on the record found is taken in its own
+  // cycle. Both outcomes of a probe are formed from registers, and the record compare only selects
+  // one.
   logic        seek_run;
   logic        seek_grow;         // the probes still step ahead
   logic [13:0] seek_lo;           // the target
@@ -243,6 +247,7 @@ module tsu_search_stage #(
   assign above_step = above_sum[7:1];
   assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
   assign seek_found = seek_adjacent && !below_seek;
+  assign run_full = (pass_run == 3'(WINDOW_CAP - 1));
 
   always_comb begin
     if (!seek_run) begin
@@ -264,8 +269,14 @@ module tsu_search_stage #(
   always_ff @(posedge clk) begin
     if (rst || start) begin
       seek_run <= 1'b0;
+      pass_run <= '0;
     end else begin
       seek_run <= (seek_start || seek_pass || seek_run) && !seek_end;
+      if (!pass || seek_pass) begin
+        pass_run <= '0;
+      end else if (!run_full) begin
+        pass_run <= pass_run + 3'd1;
+      end
     end
     if (!seek_run) begin
       seek_grow <= 1'b1;
@@ -387,9 +398,9 @@ module tsu_search_stage #(
     assign next_skip_loss = 1'b0;
 
     // Every pass in stage 1 lies below the klo of the candidate that makes it, and no later klo
-    // is lower, so each one starts a seek for that klo. Layer 2 has no index, so the list end
-    // bounds it.
-    assign seek_pass = pass && (ptr_next != list_count);
+    // is lower, so a run of passes may end in a seek for that klo. Layer 2 has no index, so the
+    // list end bounds it.
+    assign seek_pass = pass && run_full && (ptr_next != list_count);
     assign seek_pass_lo = (head_valid && !retire) ? head_lo : next_lo;
     assign seek_pass_bound = list_count;
     assign seek_head_bound = list_count;
@@ -620,7 +631,7 @@ module tsu_search_stage #(
 
     // A pass with no candidate at all starts a seek for the skip bound. The target is latched,
     // since every candidate that arrives meanwhile has a klo at or above it.
-    assign seek_pass = pass && !head_valid && !next_valid && (ptr_next != next_bound);
+    assign seek_pass = pass && run_full && !head_valid && !next_valid && (ptr_next != next_bound);
     assign seek_pass_lo = next_lo;
     assign seek_pass_bound = next_bound;
     assign seek_head_bound = head_bound;
