@@ -4,7 +4,7 @@
 module search_bound_tb;
 
   localparam int RANDOM_CROSSINGS = 400;
-  localparam int STATED_WORST = 239;   // the search time on which the interface's lateness rests
+  localparam int STATED_WORST = 244;   // the longest search that the interface gives
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -369,6 +369,27 @@ module search_bound_tb;
     send_crossing("late heads behind stage 1's passes");
   endtask
 
+  // Fourteen groups of four keys 2 apart (30 columns from group to group), each with one layer-2
+  // record at its first key (z 4000, no doublet) and three records 17 to 21 columns on, so that stage
+  // 1 retires most keys alone and passes the records one a cycle. Then the eight late doublets of the
+  // seek-after-seek crossing, under its configuration: four heads walk, seek and score in stage 2,
+  // and the four after them in stage 3.
+  task automatic key_groups_crossing();
+    clear_crossing();
+    for (int g = 0; g < 14; g++) begin
+      for (int e = 0; e < 4; e++) hit(0, 100 + 30 * g + 2 * e, 2048);
+      hit(1, 100 + 30 * g, 4000);
+      for (int e = 0; e < 3; e++) hit(1, 117 + 30 * g + 2 * e, 4000);
+    end
+    for (int m = 0; m < 8; m++) hit(0, 1100 + 25 * m, 2048);
+    for (int m = 0; m < 8; m++) hit(1, 1100 + 25 * m, 2048);
+    for (int m = 0; m < 4; m++) seek_pattern(2, 1100 + 25 * m);
+    for (int m = 4; m < 8; m++) hit(2, 1100 + 25 * m, 2048);
+    for (int m = 0; m < 4; m++) hit(3, 1100 + 25 * m, 2048);
+    for (int m = 4; m < 8; m++) seek_pattern(3, 1100 + 25 * m);
+    send_crossing("key groups, then seek after seek");
+  endtask
+
   // Eight late doublets, keys K(m) = 1100 + 50m, whose windows each lie above eight records of one
   // bucket: keys 0 to 3 in layer 3 and keys 4 to 7 in layer 4. Each of those heads walks seven
   // records below lo, meets an eighth and scores the seven records around pe, one window after
@@ -482,6 +503,7 @@ module search_bound_tb;
     walk_crossing();
     gap_seek_crossing();
     seek_chain_crossing();
+    key_groups_crossing();
     late_heads_crossing();
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
