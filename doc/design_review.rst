@@ -883,8 +883,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        records it passes. Release 1.3 also lets stage 1 act for the next
        candidate in its head's retire cycle and lets an idle extension
        stage seek its skip bound. The crossings now take 191 and 196 cycles
-       with every head seeking, and the longest search of the check is 196
-       (DR-67).
+       with every head seeking. The longest search of the check is 244
+       cycles (DR-68), and the lateness figure 70 cycles.
        The lateness figure stays 75 cycles, on 239.
      - ``make search-bound`` carries both crossings, ``make search-worst``
        holds every crossing to 239.
@@ -939,7 +939,8 @@ at the edge of the requirements, and low when only a margin is wrong.
      - high
      - Every pass in stage 1 starts a seek for the ``klo`` of the candidate
        that makes it, since no later ``klo`` lies below it. The crossing
-       takes 191 cycles and the longest search of the check 196.
+       takes 191 cycles (195 once the seek waits for a run of seven passes,
+       DR-68).
      - ``make search-bound`` and ``make search-worst`` carry the crossing
        (late heads behind stage 1's passes). On the sources before the fix
        (4414c63), about 285,000 random crossings of the engine alone against
@@ -947,6 +948,28 @@ at the edge of the requirements, and low when only a margin is wrong.
        rule of release 1.2 and under that one gave the same words wherever
        the older rule lost nothing. The fix changes only timing.
      - fixed in the design
+
+   * - DR-68
+     - Each stage-1 pass started a seek, and a seek two records short of
+       its target probes +1, +3 and +2, a cycle more than reading. Groups
+       of three keys with three layer-2 records each, 18 of them, in front
+       of the seek-after-seek chain took 254 cycles. Without that cost the
+       same family still reaches 244 (14 groups of four keys), because
+       stage 1 retires most keys alone and reads every record, and then
+       four heads in stage 2 and four in stage 3 each walk, seek and score
+       seven records in turn.
+     - high
+     - A seek started by passes waits for the seventh pass in a row. The
+       244 cycles are the reads themselves: with every head keeping its
+       window, one read a cycle and no reading ahead, no rule brings this
+       chain under 239. Release 1.2's rule takes 226 there by losing the
+       later heads' windows. The longest search stated is 244 and the
+       lateness figure 70 cycles.
+     - ``make search-bound`` and ``make search-worst`` carry the crossing
+       (key groups, then seek after seek). Random crossings of the engine
+       alone (144,000) and the top's runs gave no word that differs from
+       the model, on 479834f.
+     - open (DR-29)
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -467,16 +467,15 @@ The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
 input at N = 64. Its worst search in the search-bound check (``make
-search-bound``) ends 196 cycles after the crossing's last lane word.
-``make search-worst`` fails on any crossing of that check that takes longer
-than 239 cycles, the search time on which the lateness below rests.
+search-bound``) ends 244 cycles after the crossing's last lane word, and
+``make search-worst`` fails on any crossing of that check that takes longer.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``
 cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
-slot. With a single search of up to 239 cycles, and the searches
+slot. With a single search of the worst length above, and the searches
 around it within that bound, no lane word or crossing number is lost up to a
-lateness of 75 cycles. Searches over 176 cycles can follow one another on
+lateness of 70 cycles. Searches over 176 cycles can follow one another on
 one engine, and then the wait grows from one rotation to the next. With the
 searches that the design makes today, no lateness is therefore guaranteed
 (the Spoleto-TSU plan, section Lane lateness and overflow).

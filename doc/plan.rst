@@ -639,14 +639,17 @@ after another (section Reads in sequence), heads that each seek add those
 windows up in turn, in stage 2 and again in stage 3. The search time of
 such crossings is in section Window loss.
 
-A pass that no later candidate can need starts a seek in the same way, for
-the first record at or above a target that every later ``klo`` lies at or
-above. In stages 2 and 3 that is a pass by a stage with no head and no
-waiting candidate, below its skip bound, and the seek ends at the latest at
-the index entry of the bucket after the bound's. In stage 1 it is every
-pass, below the ``klo`` of the head or, in the cycle the head leaves, of the
-next candidate (the skip bound when there is none), and the list end bounds
-the seek, since layer 2 has no index. The target is latched, because the
+A run of passes that no later candidate can need ends in a seek in the same
+way, for the first record at or above a target that every later ``klo``
+lies at or above. The seek starts on the seventh pass in a row, as a head's
+seek follows its walk of seven, because a seek can cost a cycle more than
+reading and shorter runs would pay it often. In stages 2 and 3 the passes
+are those of a stage with no head and no waiting candidate, below its skip
+bound, and the seek ends at the latest at the index entry of the bucket
+after the bound's. In stage 1 they are every pass, below the ``klo`` of the
+head or, in the cycle the head leaves, of the next candidate (the skip bound
+when there is none), and the list end bounds the seek, since layer 2 has no
+index. The target is latched, because the
 skip bound moves on while the seek runs, and every candidate that arrives
 meanwhile has a ``klo`` at or above it. The records sought over lie below
 every later ``klo``, so they enter no history and set no skip mark. A head
@@ -743,12 +746,12 @@ these seeds too, but a head would then walk every record from ``b`` up to
 doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
 200, residual limits 15) that search took 255 cycles in the simulator,
 above most searches of ``make search-bound``. With the walk limited and
-the seek it takes 134 cycles. On a crossing whose eight late doublets each
+the seek it takes 139 cycles. On a crossing whose eight late doublets each
 walk seven records below ``lo``, meet an eighth and then find seven records
 around ``pe``, in layer 3 for the first four and in layer 4 for the last
 four, every such head seeks and the search takes 196 cycles. ``make
 search-bound`` carries both crossings, and ``make search-worst`` holds
-each of its crossings to 239 cycles (section Reads in sequence).
+each of its crossings to 244 cycles (section Reads in sequence).
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -1096,7 +1099,7 @@ We counted every cycle of each stage in the simulator on the crossings of
 stage controls that is not kept in the repository. The counts below are of
 those sources, in which stage 1 still took a step of its own for each
 retirement and every stage passed one record a cycle. Release 1.3 changed
-both (section Reads in sequence), and the review crossing now ends 143
+both (section Reads in sequence), and the review crossing now ends 149
 cycles after its last lane word. A stage cycle falls in one of these
 classes:
 
@@ -1296,7 +1299,7 @@ word with the stages of release 1.2 and of release 1.3 (runs r27 and r30).
        and 4 have 63 records between the key windows, from 650 in steps of
        3, and one at 900.
      - 214
-     - 112
+     - 167
    * - chain
      - layer 1 has 48 early keys from 100 in steps of 4, eight keys B from
        1000 and eight keys C from 1128, all 16 apart. Layer 2 has one
@@ -1366,24 +1369,36 @@ lane word and the chain with no pass 242.
 
 Release 1.3 takes the stages' own waste out of these sequences. Stage 1
 acts for the next candidate in its head's retire cycle (section Search
-stages), so each early key of the chain costs one step, and a pass that no
-later candidate can need starts a seek (section Forward jump and seek), so
-the passes of stage 1 and of an idle stage 2 or 3 take a few probes. The
-chain with no pass now ends 193 cycles after its last lane word, within 4
-cycles of its 169 reads and the latencies, and with the seeks 196, the
-longest search of ``make search-bound``. Two crossings in the check were
-built against the intermediate forms of release 1.3. In the first, stage 1
-passes 63 records and retires 63 empty keys before its one doublet leaves,
-and that doublet then walks seven of 57 records below ``lo``, seeks and
-scores seven in stage 2 and again in stage 3. In the second, 60 empty keys
-come before four late keys that each walk, seek and score in stage 2, and
-the one triplet seeks over 50 records in stage 3. With the passes of stage
-1 read one a cycle they took 202 and 242 cycles. They now take 151 and 191.
-What is still paid one cycle at a time is a candidate, a scored record and
-a walk of at most seven records below ``lo``, so the longest searches are
-the chains, whose reads follow one another. ``make search-worst`` fails on
-any crossing of the check that takes longer than 239 cycles, the search time
-on which the lane lateness rests.
+stages), so each early key of the chain costs one step, and a run of seven
+or more passes that no later candidate can need ends in a seek (section
+Forward jump and seek), so long runs of passes in stage 1 and in an idle
+stage 2 or 3 take a few probes. The chain with no pass now ends 193 cycles
+after its last lane word, within 4 cycles of its 169 reads and the
+latencies, and with the seeks 196. Two crossings in the check were built
+against intermediate forms of release 1.3, in which passes were read one a
+cycle. In the first, stage 1 passes 63 records and retires 63 empty keys
+before its one doublet leaves, and that doublet walks seven of 57 records
+below ``lo``, seeks and scores seven in stage 2 and again in stage 3. In the
+second, 60 empty keys come before four late keys that each walk, seek and
+score in stage 2, and the one triplet seeks over 50 records in stage 3. They
+took 202 and 242 cycles and now take 155 and 195.
+
+What is still paid one cycle at a time is a candidate, a record that a head
+walks or scores, and a pass in a run of fewer than seven. Now that every
+head keeps its window, a chain can make each stage read a whole layer for
+its heads in turn. The longest search of ``make search-bound`` is such a
+chain: 14 groups of four keys 2 apart, each group with one layer-2 record at
+its first key (no doublet) and three more 17 to 21 columns on, so that stage
+1 retires most keys alone and reads every layer-2 record, and then the eight
+late doublets of the seek-after-seek crossing, whose first four walk, seek
+and score seven records each in stage 2 and whose last four do so in stage
+3. Stage 1 ends after about 110 cycles, each extension stage reads about 60
+records for its four heads, and the search ends 244 cycles after the last
+lane word. Release 1.2's rule, under which the later heads of each stage
+lose their windows, takes 226 cycles on it. The reads follow one another in
+the three stages, so no rule that keeps every head's window and reads one
+record a cycle brings this crossing under 239 cycles. ``make search-worst``
+holds every crossing of the check to 244.
 
 A stage that reads up to F records ahead of its candidates takes F reads
 off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
@@ -1547,9 +1562,9 @@ S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
 W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
 engine each end two cycles closer to their own bound, so the first
 crossing that waits for its buffer waits longest. ``make search-worst``
-holds every crossing of the search-bound check to T = 239 cycles, which
-gives a bound of 75 cycles. The longest search of that check, 196 cycles
-(section Reads in sequence), would allow 118. Searches over 176
+holds every crossing of the search-bound check to T = 244 cycles, its
+longest search (section Reads in sequence), which gives a bound of 70
+cycles. Searches over 176
 cycles that follow one another on the same engine break the induction, and
 the link may send such crossings to one engine in a row, so with the
 searches of this revision the chain guarantees no lateness at all.
@@ -2616,11 +2631,11 @@ open at this revision:
 - The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
   cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
   more than the estimate allows. In ``make search-bound`` (run r30) the 400
-  crossings with random layers 3 and 4 end their search within 140 cycles of
+  crossings with random layers 3 and 4 end their search within 146 cycles of
   the last lane word, and the directed review and clump crossings within
-  154, but the six crossings whose list reads must follow one another take
-  186 to 196 cycles (sections Drain at the crossing end and Reads in
-  sequence, DR-29). Every crossing of the check is held to 239. Under the present search rules no design
+  160, but the seven crossings whose list reads must follow one another take
+  186 to 244 cycles (sections Drain at the crossing end and Reads in
+  sequence, DR-29, DR-68). Under the present search rules no design
   that reads one record a cycle without reading ahead, and searches closed
   lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
   every crossing of the idealized model there, two actions a cycle and 32

@@ -2093,7 +2093,7 @@ no search. It is part of ``make signoff`` and not of CI, because it fails
 at this revision.
 
 The table gives the search times with the stages of release 1.2 (check run
-on 04514de) and of release 1.3 (check run on 3763e64, which the release run
+on 04514de) and of release 1.3 (check run on 659cfd6, which the release run
 r30 repeats).
 
 .. list-table::
@@ -2105,27 +2105,27 @@ r30 repeats).
      - bound
    * - late doublets, layers 3 and 4 of 64 single hits
      - 153
-     - 103
+     - 109
      - 168
    * - late doublets, layer 4 ending on DR-19's cluster
      - 163
-     - 119
+     - 125
      - 168
    * - the first crossing found in review
      - 180
-     - 143
+     - 149
      - 168
    * - 16 columns of four hits every 22, and every 20
      - 191
-     - 154, 154
+     - 160, 160
      - 168
    * - 64 single hits two apart
      - 178
-     - 137
+     - 143
      - 168
    * - gap, chain, chain with no pass, late keys
      - 214, 235, 239, 195
-     - 112, 188, 193, 186
+     - 167, 188, 193, 186
      - 168
    * - chain and chain with no pass, each with a seek in stages 2 and 3
      - 238, 242
@@ -2133,37 +2133,42 @@ r30 repeats).
      - 168
    * - 400 drawn crossings
      - 55 over, longest 177
-     - none over, longest 140
+     - none over, longest 146
      - 168
    * - walk below lo, seek after seek
      - 187, 210
-     - 135, 196
+     - 139, 196
      - 168
    * - gap, then a seek in each stage
      -
-     - 151
+     - 155
+     - 168
+   * - key groups, then seek after seek
+     - 226
+     - 244
      - 168
    * - late heads behind stage 1's passes
      -
-     - 191
+     - 195
      - 168
 
-In release 1.3, 6 of the 416 searches end past their bound, all of them
+In release 1.3, 8 of the 417 searches end past their bound, all of them
 chains whose reads must follow one another. The seek-after-seek crossing
 took 210 cycles in release 1.2 only because every head after the first seek
-of its stage retired with loss. The last two crossings were built against
+of its stage retired with loss, and the key-group crossing 226 for the same
+reason. The gap-then-seek and late-heads crossings were built against
 intermediate sources of release 1.3, in which stage 1 still passed one
 record a cycle. On 4414c63 they took 202 and 242 cycles, and the latter
-failed ``make search-worst``.
+failed a limit of 239.
 
 ``make search-worst`` runs the same crossings and fails when any search
-takes longer than 239 cycles, the search time on which the interface's
-lateness figure rests, or when the log shows an error other than the two
-2N + 40 bound assertions and the testbench's count of them. It is part of
-CI and of ``make signoff``. It fails on the sources of release 1.2, whose
-chain with no pass, with seeks, takes 242 cycles, and passes on those of
-release 1.3, whose longest searches are the chain with no pass, with seeks,
-and the seek-after-seek crossing, at 196.
+takes longer than 244 cycles, the longest search that the interface states
+and on which its lateness figure rests, or when the log shows an error other
+than the two 2N + 40 bound assertions and the testbench's count of them. It
+is part of CI and of ``make signoff``. Release 1.2 stated 242 and release
+1.1 239. The key-group crossing takes 244 cycles with every head keeping its
+window (Spoleto-TSU plan, section Reads in sequence), so the figure is that
+crossing's.
 
 Engine bench
 ------------
