@@ -509,11 +509,11 @@ at the edge of the requirements, and low when only a margin is wrong.
        against the cycle trace and none bounds every input. A second scoring
        lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
        keys from the start, needs its own review.
-     - ``make search-bound``, the engine alone on 414 dense crossings, which
-       fails with 67 over the bound, the chain crossing with no pass
-       of the Spoleto-TSU plan (section Reads in sequence), with a seek in
-       each extension stage, at 242 cycles
-       (signoff/pending, ``search_bound``).
+     - ``make search-bound``, the engine alone on 417 dense crossings, which
+       fails with 8 over the bound, all chains whose reads follow one
+       another, the longest the key-group crossing of the Spoleto-TSU plan
+       (section Reads in sequence) at 244 cycles (signoff/pending,
+       ``search_bound``).
      - open. Under the present search rules no design that reads one
        record a cycle without reading ahead, and searches closed lists one
        crossing at a time, meets the bound on that crossing (DR-50,
@@ -687,8 +687,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        waits.
      - medium
      - The interface gives 140 cycles only while every search meets
-       2N + 40 + d, 314 - T for a single search of T cycles (72 for the
-       worst search of 242 cycles), and no bound when such searches follow
+       2N + 40 + d, 314 - T for a single search of T cycles (70 for the
+       worst search of 244 cycles), and no bound when such searches follow
        each other on one engine.
      - None; a statement that rests on DR-29.
      - fixed in the specification
@@ -885,9 +885,8 @@ at the edge of the requirements, and low when only a margin is wrong.
        stage seek its skip bound. The crossings now take 191 and 196 cycles
        with every head seeking. The longest search of the check is 244
        cycles (DR-68), and the lateness figure 70 cycles.
-       The lateness figure stays 75 cycles, on 239.
      - ``make search-bound`` carries both crossings, ``make search-worst``
-       holds every crossing to 239.
+       holds every crossing to 244.
      - fixed in the design
    * - DR-63
      - The plan read the jump target into a register when a candidate

@@ -265,10 +265,10 @@ column names the row of the Spoleto-TSU design review that the run covers.
        alone and both together in mid-traffic; a crossing and an AHB access in
        the first cycle after each release; stray lane words before the first
        ``crossing_valid``; eight crossings of three seeds each, numbered
-       from 40 in steps of 32, whose searches pass 18 to 50 filler records
-       between the second and third seed, and a core reset once all eight
-       are open, then 16 crossings with the same eight numbers and
-       ``seed_ready`` high 70% of the time;
+       from 40 in steps of 32, with ``seed_ready`` held low for 400 cycles
+       and then high until a word leaves, and a core reset with the words
+       of all eight inside the block, then 16 crossings with the same eight
+       numbers and ``seed_ready`` high 70% of the time;
        crossings on engines 3 and 7 and empty ones on the others behind a
        stalled output, then the output running, three times (12 and 10
        seeds with fields 128 apart, with consecutive numbers, and with the
@@ -282,7 +282,8 @@ column names the row of the Spoleto-TSU design review that the run covers.
        during the core reset, ``SCRATCH`` and the configuration kept across
        the resets that must keep them, ``LANE_DISCARDED``, ``hreadyout``
        during the fabric reset, and a normal access after every reset; all
-       eight crossings open at the reset, every word of the 16 crossings
+       eight crossings held and at least one open at the reset, every word
+       of the 16 crossings
        after it, and at the (3,7) node and at the root the earlier crossing
        index leaving in one run that no word of the later one interrupts,
        whatever the fields
