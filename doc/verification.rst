@@ -2430,6 +2430,28 @@ read 99.8% of lines and 99.5% of branches at the engine and 99.8% and 99.6%
 at the top. The twelve runs took 48.3 s at the engine and 49.2 s at the
 top.
 
+Release run r30
+---------------
+
+Release run r30 builds commit a7e70f8, which adds these checks:
+
+- The engine bench's two later-head cases and both seeds of its second
+  seek in one crossing. It passed with 71 checks and 0 errors.
+- ``review`` holds every engine to both seeds of two seek tracks in stage 3
+  and in stage 2.
+- ``make search-bound`` carries the gap-then-seek, key-group and late-heads
+  crossings, and ``make search-worst`` holds its 417 crossings to 244
+  cycles. It passed, with the key-group crossing at 244.
+- ``resets`` holds the output through the searches of its eight crossings
+  before the core reset, with all eight held and two open at the reset.
+
+In r30 the sign-off's ``bench`` check passed all twelve runs at both levels,
+``gatesim`` passed 24 of 24 at each level, and ``mutants`` read 26 of 30
+and 19 of 20 at the engine and 28 of 30 and 17 of 20 at the top. Coverage
+read 99.8% of lines and 99.5% of branches at the engine and 99.8% and 99.6%
+at the top. The twelve runs took 49.8 s at the engine and 46.2 s at the top,
+over the 40-second guide.
+
 Misses and open points
 ----------------------
 

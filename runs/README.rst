@@ -375,6 +375,17 @@ the fix.
      - 0
      - 15,766 engine, 176,364 top
      - `r27_release`_
+   * - r30
+     - a7e70f8
+     - both
+     - release 1.3 from a clean checkout with the release bars (SIGNOFF PASS at both levels; search-bound and the top's GDS extent in the hand-off QA fail)
+     - +63.0 engine, +105.5 top
+     - 0
+     - +8.4 engine, +9.2 top
+     - 22 tracks (top)
+     - 0
+     - 15,766 engine, 176,364 top
+     - `r30_release`_
 
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
@@ -403,3 +414,4 @@ the fix.
 .. _r25_release: r25_release.rst
 .. _r26_release: r26_release.rst
 .. _r27_release: r27_release.rst
+.. _r30_release: r30_release.rst
