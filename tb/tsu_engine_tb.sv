@@ -561,6 +561,105 @@ module tsu_engine_tb;
     end
   endtask
 
+
+  // Two dense crossings of 64 hits a layer, sent four lanes together, one word a cycle, to an idle
+  // engine. In the first the reads of the three stages follow one another: 47 early keys without a
+  // doublet, eight keys B with seven layer-3 records around each (six around the last) and nine
+  // keys C with seven layer-4 records around each. In the second, 14 groups of four keys read every
+  // layer-2 record, then four late heads walk, seek and score seven records in stage 2 and four more
+  // in stage 3. The engine's bound assertions hold both searches to 2N + 40, and the words must
+  // match the model; the second gives eight seeds with no loss.
+  task automatic window_of_seven(tsu_crossing crossing, int layer, int key, int count);
+    for (int d = -3; d < count - 3; d++)
+      crossing.add_word(layer, make_hit(key + d, d == 0 ? 2048 : (d % 2 != 0 ? 2348 : 1748), 15));
+  endtask
+
+  task automatic seek_pattern(tsu_crossing crossing, int layer, int key);
+    for (int j = 0; j < 7; j++)
+      crossing.add_word(layer, make_hit(key - 20 + 2 * j, 2048, 15));
+    crossing.add_word(layer, make_hit(key - 6, 2048, 15));
+    for (int j = -3; j <= 3; j++)
+      crossing.add_word(layer, make_hit(key + j, (j % 2 == 0) ? 2048 : 2100, 15));
+  endtask
+
+  task automatic dense_cases();
+    tsu_crossing crossings [$];
+    tsu_crossing chain = new();
+    tsu_crossing groups = new();
+
+    write_register(ADDR_TOT_THRESHOLD, 0);
+    write_register(ADDR_STAGE1_HALF_WIDTH, 20);
+    write_register(ADDR_STAGE1_RATIO, 0);
+    write_register(ADDR_Z0_LIMIT, 0);
+    write_register(ADDR_STAGE2_HALF_WIDTH, 30);
+    write_register(ADDR_STAGE2_RATIO, 0);
+    write_register(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    write_register(ADDR_STAGE3_HALF_WIDTH, 30);
+    write_register(ADDR_STAGE3_RATIO, 0);
+    write_register(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(ADDR_STAGE1_ZWIN + 4 * bin, 32'h0000);
+      write_register(ADDR_STAGE2_ZWIN + 4 * bin, 32'h0000);
+      write_register(ADDR_STAGE3_ZWIN + 4 * bin, 32'h0000);
+    end
+    for (int i = 0; i < 47; i++)
+      chain.add_word(0, make_hit(100 + 4 * i, 2048, 15));
+    for (int j = 0; j < 17; j++)
+      chain.add_word(0, make_hit(1000 + 16 * j, 2048, 15));
+    for (int i = 0; i < 47; i++)
+      chain.add_word(1, make_hit(100 + 4 * i, 4000, 15));
+    for (int j = 0; j < 17; j++)
+      chain.add_word(1, make_hit(1000 + 16 * j, 2048, 15));
+    for (int j = 0; j < 8; j++)
+      window_of_seven(chain, 2, 1000 + 16 * j, j < 7 ? 7 : 6);
+    for (int j = 8; j < 17; j++)
+      chain.add_word(2, make_hit(1000 + 16 * j, 2048, 15));
+    chain.add_word(3, make_hit(10, 2048, 15));
+    for (int j = 8; j < 17; j++)
+      window_of_seven(chain, 3, 1000 + 16 * j, 7);
+    crossings.push_back(chain);
+    stream(crossings);
+    wait_answered("dense chain with no pass");
+
+    write_register(ADDR_Z0_LIMIT, 2047);
+    write_register(ADDR_STAGE2_HALF_WIDTH, 200);
+    write_register(ADDR_STAGE2_RATIO, 256);
+    write_register(ADDR_STAGE2_RESIDUAL_LIMIT, 7);
+    write_register(ADDR_STAGE3_HALF_WIDTH, 200);
+    write_register(ADDR_STAGE3_RATIO, 256);
+    write_register(ADDR_STAGE3_RESIDUAL_LIMIT, 7);
+    for (int bin = 0; bin < 16; bin++) begin
+      write_register(ADDR_STAGE2_ZWIN + 4 * bin, 32'h7F81);
+      write_register(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
+    end
+    for (int g = 0; g < 14; g++) begin
+      for (int e = 0; e < 4; e++)
+        groups.add_word(0, make_hit(100 + 30 * g + 2 * e, 2048, 15));
+      groups.add_word(1, make_hit(100 + 30 * g, 4000, 15));
+      for (int e = 0; e < 3; e++)
+        groups.add_word(1, make_hit(117 + 30 * g + 2 * e, 4000, 15));
+    end
+    for (int m = 0; m < 8; m++) begin
+      groups.add_word(0, make_hit(1100 + 25 * m, 2048, 15));
+      groups.add_word(1, make_hit(1100 + 25 * m, 2048, 15));
+    end
+    for (int m = 0; m < 4; m++)
+      seek_pattern(groups, 2, 1100 + 25 * m);
+    for (int m = 4; m < 8; m++)
+      groups.add_word(2, make_hit(1100 + 25 * m, 2048, 15));
+    for (int m = 0; m < 4; m++)
+      groups.add_word(3, make_hit(1100 + 25 * m, 2048, 15));
+    for (int m = 4; m < 8; m++)
+      seek_pattern(groups, 3, 1100 + 25 * m);
+    crossings.delete();
+    crossings.push_back(groups);
+    stream(crossings);
+    wait_answered("key groups, then seek after seek");
+    expect_true(groups.seed_count() == 8 && !groups.window_loss,
+                $sformatf("key groups, then seek after seek: the model gives %0d seeds, window loss %0d",
+                          groups.seed_count(), groups.window_loss));
+  endtask
+
   // RUN
 
   initial begin
@@ -586,6 +685,7 @@ module tsu_engine_tb;
     seek_cases();
     history_cases();
     later_head_cases();
+    dense_cases();
 
     repeat (20) @(negedge clk);
     expect_true(words_seen > 0 && expected.size() == 0, "words left over at the end");

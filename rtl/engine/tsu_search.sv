@@ -143,7 +143,8 @@ module tsu_search #(
       .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(QUEUE_DEPTH),
       .RATIO_WIDTH(10),
-      .LIMIT_WIDTH(11)
+      .LIMIT_WIDTH(11),
+      .AHEAD_DEPTH(8)
   ) u_stage1 (
       .clk(clk),
       .rst(rst),
@@ -212,7 +213,8 @@ module tsu_search #(
       .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(QUEUE_DEPTH),
       .RATIO_WIDTH(12),
-      .LIMIT_WIDTH(4)
+      .LIMIT_WIDTH(4),
+      .AHEAD_DEPTH(32)
   ) u_stage2 (
       .clk(clk),
       .rst(rst),
@@ -273,7 +275,8 @@ module tsu_search #(
       .HISTORY_DEPTH(HISTORY_DEPTH),
       .DOWN_DEPTH(OUTPUT_DEPTH),
       .RATIO_WIDTH(12),
-      .LIMIT_WIDTH(4)
+      .LIMIT_WIDTH(4),
+      .AHEAD_DEPTH(32)
   ) u_stage3 (
       .clk(clk),
       .rst(rst),

@@ -1,4 +1,4 @@
-// One search stage: walks its sorted list against a stream of candidates and scores each window.
+// One search stage: reads its sorted list ahead of the candidates and scores each window.
 module tsu_search_stage #(
     parameter int KIND = 1,               // 1 scores doublets, 2 extends by one layer
     parameter int IN_WIDTH = 28,
@@ -7,7 +7,8 @@ module tsu_search_stage #(
     parameter int HISTORY_DEPTH = 8,
     parameter int DOWN_DEPTH = 8,
     parameter int RATIO_WIDTH = 10,
-    parameter int LIMIT_WIDTH = 11
+    parameter int LIMIT_WIDTH = 11,
+    parameter int AHEAD_DEPTH = 32        // records held ahead of the pointer, a power of two
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -41,6 +42,8 @@ module tsu_search_stage #(
 
   localparam int AUX_WIDTH = (KIND == 1) ? 22 : 32;
   localparam int PART_WIDTH = (KIND == 1) ? 22 : 28;
+  localparam int DECIDE = 4;              // records decided in one cycle
+  localparam int SLOT_BITS = $clog2(AHEAD_DEPTH);
 
   function automatic logic [13:0] window_low(input logic [13:0] key, input logic [13:0] width);
     return (key > width) ? key - width : 14'd0;
@@ -56,138 +59,372 @@ module tsu_search_stage #(
   logic                      next_valid;
   logic [13:0]               next_lo;      // the next candidate's low bound, or the skip bound without one
   logic [13:0]               next_hi;
+  logic [13:0]               next_key_lo;
+  logic                      next_empty;   // the next window can lose nothing
+  logic                      next_skip_loss;
   logic                      head_valid;
   logic [13:0]               head_lo;
   logic [13:0]               head_hi;
-  logic [HISTORY_DEPTH-1:0]  member;       // history lanes lanes_in the head window
-  logic [HISTORY_DEPTH-1:0]  member_now;   // the same after the pending push
-  logic [HISTORY_DEPTH-1:0]  next_member;  // lanes lanes_in the next window after the pending push
-  logic                      next_empty;   // the next window can lose nothing
-  logic                      next_stop;    // the next window is empty below its key window
-  logic                      next_count_full;
-  logic [13:0]               next_key_lo;
   logic [13:0]               head_key_lo;
   logic                      head_empty;
-  logic                      count_full;
-  logic                      walk_full;    // the head has taken WINDOW_CAP records below lo
+  logic                      head_stop;    // the head's window lies below its key window, so it retires at once
+  logic [6:0]                head_target;  // index entry of lo's bucket
+  logic [6:0]                head_bound;   // index entry of the bucket after lo's, or the list end
   logic                      head_take;
   logic                      retire;
+  logic                      room;
+  logic                      running;
+  logic                      finished;
+  logic                      front_busy;
 
   assign head_take = next_valid && (!head_valid || retire);
 
-  // POINTER
-  logic        running;
-  logic        data_valid;
+  // READ AHEAD
+  // Records are read in list order into slots indexed by position, as far as AHEAD_DEPTH past the
+  // pointer. A read that returns for a position other than the next one expected is dropped,
+  // which discards reads in flight when the pointer moves past the records held.
+  logic [AHEAD_DEPTH-1:0][26:0] slot_data;
   logic [6:0]  ptr;
-  logic [6:0]  ptr_next;
-  logic        end_next;
-  logic        at_end;
-  logic        step_ok;
-  logic        below_head;
-  logic        above_head;
-  logic        below_next;
-  logic        pass;
-  logic        score_head;
-  logic        score_next;
-  logic        score;
-  logic        advance;
-  logic        cap_hit;
-  logic        room;
-  logic        finished;
-  logic        jump;          // the head moves its pointer to its index entry this cycle
-  logic [6:0]  jump_target;
-  logic        seek_start;    // the head's cap filled below lo, so it searches its list for lo
-  logic        seeking;       // the record read is a probe of that search
-  logic        seek_end;      // the search ends this cycle
-  logic        seek_move;     // the pointer moves to the next probe, or to the record found
-  logic        seek_adjacent; // the probe in flight follows the last record found below lo
-  logic        seek_found;    // that probe lies at or above the target, so the search ends on it
-  logic        seek_pass;     // a pass starts a search for a bound that no later candidate lies below
-  logic [2:0]  pass_run;      // passes in a row, up to WINDOW_CAP - 1
-  logic        run_full;      // this pass is the WINDOW_CAP-th in a row
-  logic [13:0] seek_pass_lo;
-  logic [6:0]  seek_pass_bound;
-  logic [6:0]  seek_head_bound;
-  logic [6:0]  seek_target;
-  logic [6:0]  seek_addr;     // the next probe, or the new pointer at the end
+  logic [6:0]  filled;          // records from ptr up to here are in the slots
+  logic [6:0]  read_pos;        // next position to read in sequence
+  logic        fetch;
+  logic        fetch_late;
+  logic [6:0]  fetch_pos;
+  logic        arrive;
+  logic [6:0]  filled_arrive;
+  logic        gallop_run;
+  logic [6:0]  probe_addr;
 
-  // Only the window compares on the registered read data may reach the
-  // address mux, because that path closes the one-cycle SRAM recurrence.
-  assign below_head = list_data[13:0] < head_lo;
-  assign above_head = list_data[13:0] > head_hi;
-  assign below_next = list_data[13:0] < next_lo;
-  // A probe that follows the last record below the target is a normal step when it lies at or above it.
-  assign step_ok = data_valid && !at_end && (!seeking || seek_found);
+  assign fetch = running && !start && !gallop_run && (read_pos != list_count)
+              && ({1'b0, read_pos} < {1'b0, ptr} + 8'(AHEAD_DEPTH));
+  assign arrive = fetch_late && (fetch_pos == filled);
+  assign filled_arrive = filled + 7'(arrive);
+  assign list_read = fetch || gallop_run;
+  assign list_addr = gallop_run ? probe_addr[5:0] : read_pos[5:0];
 
-  // A record taken from the key window is pushed into the history; in stage 1
-  // that is exactly a scored record.
-  logic take;
-  logic take_head;
-  logic take_next;
-  logic scored;
-
-  if (KIND == 1) begin : g_doublet_step
-    logic above_next;
-    logic next_full;
-    logic head_vacant;
-
-    // The next candidate passes or scores the record at the pointer in the cycle the head
-    // leaves. The doublet pick keeps its own copy of the history lanes, since this take
-    // shifts the history while the retired head is still being scored.
-    assign above_next = list_data[13:0] > next_hi;
-    assign next_full = next_member[WINDOW_CAP-1];
-    assign head_vacant = !head_valid || retire;
-    assign cap_hit = step_ok && head_valid && !below_head && !above_head && count_full;
-    assign retire = head_valid && room
-                 && (at_end || (data_valid && (!seeking || seek_found) && !below_head && (above_head || count_full)));
-    assign pass = step_ok && ((head_valid && below_head) || (head_vacant && below_next));
-    assign score_head = step_ok && head_valid && !below_head && !above_head && !count_full;
-    assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
-    assign take_head = score_head;
-    assign take_next = score_next;
-    assign take = score_head || score_next;
-  end else begin : g_merged
-    logic above_next;
-    logic next_full;
-    logic head_vacant;
-    logic under_head_key;
-    logic under_next_key;
-
-    // A head with its cap of scored records full retires on the record at its pointer, which
-    // then lies at or above lo, with loss unless it is above the window. A head that has taken
-    // WINDOW_CAP records below lo seeks lo at the next one, or retires if its window is empty.
-    assign above_next = list_data[13:0] > next_hi;
-    assign next_full = next_stop || next_count_full;
-    assign head_vacant = !head_valid || retire;
-    assign cap_hit = step_ok && head_valid && !head_empty
-                  && count_full && !above_head;
-    assign seek_start = step_ok && head_valid && walk_full && below_head && !head_empty;
-    assign retire = head_valid && room
-                 && (at_end || (data_valid && (!seeking || seek_found)
-                                && (above_head || count_full
-                                    || (walk_full && !seeking && head_empty))));
-    // A jump comes from registers alone, so it only masks the record compares.
-    assign pass = step_ok && !jump && ((head_valid && below_head && !count_full && !walk_full) || (head_vacant && below_next));
-    assign score_head = step_ok && head_valid && !count_full && !below_head && !above_head;
-    assign score_next = step_ok && head_vacant && next_valid && !next_full && !below_next && !above_next;
-
-    // These compares only feed the history push, never the address.
-    assign under_head_key = list_data[13:0] < head_key_lo;
-    assign under_next_key = list_data[13:0] < next_key_lo;
-    assign take_next = step_ok && head_vacant && next_valid && !next_full && !above_next && !under_next_key;
-    assign take_head = step_ok && !jump && head_valid && !count_full && !above_head && !under_head_key
-                    && !(walk_full && below_head);
-    assign take = take_head || take_next;
+  always_ff @(posedge clk) begin
+    fetch_late <= !rst && !start && fetch;
+    fetch_pos <= read_pos;
+    if (arrive) begin
+      slot_data[fetch_pos[SLOT_BITS-1:0]] <= list_data;
+    end
   end
-  assign score = score_head || score_next;
-  assign scored = score;
-  assign advance = pass || score;
 
-  assign ptr_next = ptr + 7'd1;
-  assign end_next = (ptr_next == list_count);
-  assign list_addr = advance ? ptr_next[5:0] : ((seek_start || seeking) ? seek_addr[5:0] : (jump ? jump_target[5:0] : ptr[5:0]));
-  assign list_read = running;
-  assign finished = upstream_drained && !in_valid && !head_valid && !front_busy;
+  // WINDOW REGISTERS
+  // The records at ptr to ptr + 3 are kept in registers, so the decision reads no slot mux. After
+  // the pointer moves to a new place the registers are stale for a cycle and load from the slots.
+  logic [DECIDE-1:0][26:0]   window;
+  logic [DECIDE-1:0]         window_valid;
+  logic                      stale;
+  logic [DECIDE-1:0][26:0]   slot_read;
+  logic [2*DECIDE-1:0][26:0] view;          // records at ptr to ptr + 7 after this cycle's return
+  logic [2*DECIDE-1:0]       view_valid;
+  logic [DECIDE-1:0][26:0]   stale_view;
+  logic [DECIDE-1:0]         stale_valid;
+  logic [DECIDE-1:0]         window_end;    // the list ends at this entry
+
+  // The four positions read lie in four different banks of slots (position modulo 4), so each
+  // bank needs one narrow multiplexer and the outputs are rotated by the pointer.
+  logic [DECIDE-1:0][26:0] bank_read;
+
+  always_comb begin
+    for (int b = 0; b < DECIDE; b++) begin
+      logic [7:0] read_at;
+      read_at = {1'b0, ptr} + (stale ? 8'd0 : 8'(DECIDE)) + 8'(2'(b - ptr[1:0]));
+      bank_read[b] = slot_data[{read_at[SLOT_BITS-1:2], 2'(b)}];
+    end
+    for (int k = 0; k < DECIDE; k++) begin
+      slot_read[k] = bank_read[2'(ptr[1:0] + k)];
+      window_end[k] = ({1'b0, ptr} + 8'(k) == {1'b0, list_count});
+    end
+    for (int k = 0; k < 2 * DECIDE; k++) begin
+      logic [7:0] position;
+      position = {1'b0, ptr} + 8'(k);
+      view_valid[k] = position < {1'b0, filled_arrive};
+      if (arrive && {1'b0, fetch_pos} == position) begin
+        view[k] = list_data;
+      end else if (k < DECIDE) begin
+        view[k] = window[k];
+      end else begin
+        view[k] = slot_read[k-DECIDE];
+      end
+    end
+    for (int k = 0; k < DECIDE; k++) begin
+      logic [7:0] position;
+      position = {1'b0, ptr} + 8'(k);
+      stale_valid[k] = position < {1'b0, filled_arrive};
+      stale_view[k] = (arrive && {1'b0, fetch_pos} == position) ? list_data : slot_read[k];
+    end
+  end
+
+  // DECISION
+  // The head works through the window in list order as one record a cycle would: records below
+  // its key window are passed, records below lo are walked and pushed, records from lo to hi are
+  // scored and pushed, and it stops on a record above hi, the list end, the cap, a full walk or a
+  // jump. Passes all come before the first push, so the records pushed are contiguous.
+  logic [3:0]              count;        // scored records, history members included
+  logic [3:0]              walk;         // records taken below lo, a jump counting one
+  logic                    head_fresh;   // the head has pushed no record
+  logic [DECIDE-1:0]       below_key;
+  logic [DECIDE-1:0]       below_lo;
+  logic [DECIDE-1:0]       above_hi;
+  logic [DECIDE-1:0]       far;          // a first push here leaves the index entry a walk away
+  logic [DECIDE-1:0]       below_skip;
+  logic [2:0]              head_used;
+  logic [2:0]              idle_used;
+  logic [2:0]              used;         // records leaving the window
+  logic [2:0]              pushed;       // the last of them, pushed into the history
+  logic [DECIDE-1:0]       scored_entry;
+  logic [3:0]              count_after;
+  logic [3:0]              walk_after;
+  logic                    fresh_after;
+  logic                    cap_loss;
+  logic                    seek_start;
+  logic                    jump;
+  logic                    seek_hit;
+  logic [6:0]              found_pos;
+  logic                    starved;      // the window ran out of records read
+
+  always_comb begin
+    for (int i = 0; i < DECIDE; i++) begin
+      below_key[i] = window[i][13:0] < head_key_lo;
+      below_lo[i] = window[i][13:0] < head_lo;
+      above_hi[i] = head_stop || window[i][13:0] > head_hi;
+      far[i] = {1'b0, head_target} >= {1'b0, ptr} + 8'(i + 1 + WINDOW_CAP);
+      below_skip[i] = window[i][13:0] < next_lo;
+    end
+  end
+
+  always_comb begin
+    logic stop;
+    count_after = count;
+    walk_after = walk;
+    fresh_after = head_fresh;
+    stop = !head_valid || stale || gallop_run;
+    starved = 1'b0;
+    head_used = 3'd0;
+    pushed = 3'd0;
+    scored_entry = '0;
+    retire = 1'b0;
+    cap_loss = 1'b0;
+    seek_start = 1'b0;
+    jump = 1'b0;
+    for (int i = 0; i < DECIDE; i++) begin
+      if (!stop) begin
+        if (window_end[i]) begin
+          retire = room;
+          stop = 1'b1;
+        end else if (!window_valid[i]) begin
+          starved = 1'b1;
+          stop = 1'b1;
+        end else if (above_hi[i]) begin
+          retire = room;
+          stop = 1'b1;
+        end else if (below_key[i]) begin
+          head_used = head_used + 3'd1;
+        end else if (!below_lo[i]) begin
+          if (count_after >= 4'(WINDOW_CAP)) begin
+            retire = room;
+            cap_loss = !head_empty;
+            stop = 1'b1;
+          end else begin
+            count_after = count_after + 4'd1;
+            head_used = head_used + 3'd1;
+            pushed = pushed + 3'd1;
+            scored_entry[i] = 1'b1;
+            fresh_after = 1'b0;
+          end
+        end else if (walk_after >= 4'(WINDOW_CAP)) begin
+          retire = head_empty && room;
+          seek_start = !head_empty;
+          stop = 1'b1;
+        end else begin
+          walk_after = walk_after + 4'd1;
+          head_used = head_used + 3'd1;
+          pushed = pushed + 3'd1;
+          if (KIND != 1 && fresh_after && !head_empty && far[i]) begin
+            jump = 1'b1;
+            stop = 1'b1;
+          end
+          fresh_after = 1'b0;
+        end
+      end
+    end
+
+    // A stage with no candidate passes what lies below its skip bound.
+    stop = head_valid || next_valid || stale || gallop_run;
+    idle_used = 3'd0;
+    for (int i = 0; i < DECIDE; i++) begin
+      if (!stop && !window_end[i] && window_valid[i] && below_skip[i]) begin
+        idle_used = idle_used + 3'd1;
+      end else begin
+        starved = starved || (!stop && !window_end[i] && !window_valid[i]);
+        stop = 1'b1;
+      end
+    end
+    used = head_valid ? head_used : idle_used;
+  end
+
+  // PASS SEEK
+  // A run of WINDOW_CAP passes that empties the window goes on as a probe search for the first
+  // record at or above a bound that no later candidate lies below: the head's klo, or the skip
+  // bound of a stage with no candidate. Passes push nothing, so the records sought over enter no
+  // history and set no skip mark.
+  logic [2:0]  pass_run;       // passes in a row, up to WINDOW_CAP
+  logic [3:0]  pass_total;
+  logic        pass_seek;
+  logic [13:0] pass_lo;
+  logic [7:0]  pass_end;
+
+  assign pass_total = {1'b0, pass_run} + {1'b0, used};
+  assign pass_lo = head_valid ? head_key_lo : next_lo;
+  assign pass_end = {1'b0, ptr} + 8'(used);
+  assign pass_seek = starved && (pushed == 3'd0) && (used != 3'd0) && (pass_total >= 4'(WINDOW_CAP))
+                  && (head_valid || !next_valid) && (pass_end < {1'b0, list_count});
+
+  always_ff @(posedge clk) begin
+    if (rst || start || pushed != 3'd0 || head_take) begin
+      pass_run <= '0;
+    end else if (pass_total >= 4'(WINDOW_CAP)) begin
+      pass_run <= 3'(WINDOW_CAP);
+    end else begin
+      pass_run <= pass_total[2:0];
+    end
+  end
+
+  // SEEK
+  // A head whose walk is full with a record below lo still at the pointer looks for the first
+  // record at or above lo. When the slots hold it, or hold every record up to the index entry of
+  // the bucket after lo's, the pointer moves there at once. Otherwise the search probes the list
+  // from the last record held, stepping 1, 2, 4 and so on ahead, then halving the span. Both
+  // outcomes of a probe are formed from registers, and the compare of the read only selects one.
+  logic               gallop_first;
+  logic               gallop_grow;
+  logic [13:0]        gallop_lo;
+  logic [6:0]         gallop_low;   // a position below the target
+  logic [6:0]         gallop_high;  // a position at or above the target, or the bound
+  logic [6:0]         gallop_probe; // the position read last cycle
+  logic [6:0]         gallop_step;
+  logic               gallop_below;
+  logic               gallop_done;
+  logic [6:0]         gallop_result;
+  logic [6:0]         gallop_low_next;
+  logic [6:0]         gallop_high_next;
+  logic               gallop_grow_next;
+  logic [7:0]         grow_addr;
+  logic [7:0]         mid_below;
+  logic [7:0]         mid_above;
+
+  if (KIND == 1) begin : g_no_seek
+    assign found_pos = ptr;
+    assign seek_hit = 1'b0;
+  end else begin : g_seek
+    // Held records are in list order from the pointer, so those below lo end at one slot. That
+    // slot is found by its edge, which is faster than counting them.
+    logic [AHEAD_DEPTH-1:0] slot_low;
+    logic [AHEAD_DEPTH-1:0] slot_edge;
+    logic [SLOT_BITS-1:0]   edge_slot;
+    logic [SLOT_BITS-1:0]   edge_offset;
+    logic [6:0]             held;
+
+    assign held = filled - ptr;
+
+    always_comb begin
+      for (int s = 0; s < AHEAD_DEPTH; s++) begin
+        logic [SLOT_BITS-1:0] offset;
+        offset = SLOT_BITS'(s) - ptr[SLOT_BITS-1:0];
+        slot_low[s] = ({2'b0, offset} < held) && slot_data[s][13:0] < head_lo;
+      end
+      edge_slot = '0;
+      for (int s = 0; s < AHEAD_DEPTH; s++) begin
+        slot_edge[s] = slot_low[s] && !slot_low[(s + 1) % AHEAD_DEPTH];
+        if (slot_edge[s]) begin
+          edge_slot = edge_slot | SLOT_BITS'(s);
+        end
+      end
+    end
+
+    assign edge_offset = edge_slot - ptr[SLOT_BITS-1:0];
+
+    always_comb begin
+      if (slot_edge != '0) begin
+        found_pos = ptr + 7'(edge_offset) + 7'd1;
+      end else if (slot_low[ptr[SLOT_BITS-1:0]]) begin
+        found_pos = filled;
+      end else begin
+        found_pos = ptr;
+      end
+    end
+
+    assign seek_hit = (found_pos < filled) || (found_pos >= head_bound);
+  end
+
+  assign gallop_below = list_data[13:0] < gallop_lo;
+  assign grow_addr = {1'b0, gallop_probe} + {1'b0, gallop_step};
+  assign mid_below = {1'b0, gallop_probe} + {1'b0, gallop_high};
+  assign mid_above = {1'b0, gallop_low} + {1'b0, gallop_probe};
+  assign gallop_low_next = gallop_below ? gallop_probe : gallop_low;
+  assign gallop_high_next = gallop_below ? gallop_high : gallop_probe;
+  assign gallop_grow_next = gallop_grow && gallop_below && (grow_addr < {1'b0, gallop_high});
+  assign gallop_result = gallop_high_next;
+
+  always_comb begin
+    if (gallop_first) begin
+      gallop_done = 1'b0;
+      probe_addr = gallop_low + 7'd1;
+    end else if (gallop_below) begin
+      gallop_done = (gallop_probe + 7'd1 == gallop_high);
+      probe_addr = gallop_grow_next ? grow_addr[6:0] : mid_below[7:1];
+    end else begin
+      gallop_done = (gallop_low + 7'd1 == gallop_probe);
+      probe_addr = mid_above[7:1];
+    end
+    gallop_done = gallop_done && gallop_run;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      gallop_run <= 1'b0;
+    end else begin
+      gallop_run <= (seek_start && !seek_hit) || pass_seek || (gallop_run && !gallop_done);
+    end
+    if (!gallop_run) begin
+      gallop_first <= 1'b1;
+      gallop_grow <= 1'b1;
+      gallop_step <= 7'd2;
+      if (pass_seek) begin
+        gallop_lo <= pass_lo;
+        gallop_low <= pass_end[6:0] - 7'd1;
+        gallop_high <= list_count;
+      end else begin
+        gallop_lo <= head_lo;
+        gallop_low <= filled - 7'd1;
+        gallop_high <= head_bound;
+      end
+    end else begin
+      gallop_first <= 1'b0;
+      if (!gallop_first) begin
+        gallop_grow <= gallop_grow_next;
+        gallop_low <= gallop_low_next;
+        gallop_high <= gallop_high_next;
+        if (gallop_grow_next) begin
+          gallop_step <= {gallop_step[5:0], 1'b0};
+        end
+      end
+    end
+    gallop_probe <= probe_addr;
+  end
+
+  // POINTER
+  // A jump, a seek and the end of a probe search move the pointer to a new place. Records held
+  // from there on stay, and past them reading starts afresh.
+  logic       restart;
+  logic [6:0] restart_pos;
+  logic [7:0] step_pos;
+
+  assign restart = jump || (seek_start && seek_hit) || gallop_done;
+  assign restart_pos = gallop_done ? gallop_result : (jump ? head_target : found_pos);
+  assign step_pos = {1'b0, ptr} + 8'(used);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,160 +434,141 @@ module tsu_search_stage #(
     end else if (finished) begin
       running <= 1'b0;
     end
-    data_valid <= !rst && !start && running;
     if (start) begin
       ptr <= 7'd0;
-      at_end <= (list_count == 7'd0);
-    end else if (advance) begin
-      ptr <= ptr_next;
-      at_end <= end_next;
-    end else if (jump) begin
-      ptr <= jump_target;
-      at_end <= (jump_target == list_count);
-    end else if (seek_move) begin
-      ptr <= seek_target;
-      at_end <= (seek_target == list_count);
-    end
-  end
-
-  // SEEK
-  // A head whose walk filled below lo searches from the record after its pointer up to the first
-  // record of the next bucket for the first record at or above lo. The WINDOW_CAP-th pass in a row
-  // below a bound that no later candidate can reach starts the same search for that bound, so that
-  // a seek, which can cost a cycle more than reading, follows a walk as in a head. Probes first
-  // step 1, 2, 4 and so on ahead of the last record found below the target, then halve the span.
-  // The pointer follows each probe, so a probe that lands on the record found is taken in its own
-  // cycle. Both outcomes of a probe are formed from registers, and the record compare only selects
-  // one.
-  logic        seek_run;
-  logic        seek_grow;         // the probes still step ahead
-  logic [13:0] seek_lo;           // the target
-  logic [6:0]  seek_low;          // the last position found below the target
-  logic [6:0]  seek_high;         // a position at or above the target, or the bound
-  logic [6:0]  seek_step;
-  logic [7:0]  grow_sum;
-  logic [7:0]  below_sum;
-  logic [7:0]  above_sum;
-  logic        below_seek;
-  logic        below_done;
-  logic        below_grow;
-  logic [6:0]  below_step;
-  logic [6:0]  above_step;
-
-  assign below_seek = list_data[13:0] < seek_lo;
-  assign grow_sum = {1'b0, ptr} + {1'b0, seek_step};
-  assign below_sum = {1'b0, ptr} + {1'b0, seek_high};
-  assign above_sum = {1'b0, seek_low} + {1'b0, ptr};
-  assign below_done = (ptr_next == seek_high);
-  assign below_grow = seek_grow && (grow_sum < {1'b0, seek_high});
-  assign below_step = below_grow ? grow_sum[6:0] : below_sum[7:1];
-  assign above_step = above_sum[7:1];
-  assign seek_adjacent = seek_run && (seek_low + 7'd1 == ptr);
-  assign seek_found = seek_adjacent && !below_seek;
-  assign run_full = (pass_run == 3'(WINDOW_CAP - 1));
-
-  always_comb begin
-    if (!seek_run) begin
-      seek_addr = ptr_next;
-      seek_end = seek_start && (ptr_next == seek_head_bound);
-    end else if (below_seek) begin
-      seek_addr = below_done ? seek_high : below_step;
-      seek_end = below_done;
+      filled <= 7'd0;
+      read_pos <= 7'd0;
+    end else if (restart) begin
+      ptr <= restart_pos;
+      if (restart_pos <= filled_arrive) begin
+        filled <= filled_arrive;
+        read_pos <= read_pos + 7'(fetch);
+      end else begin
+        filled <= restart_pos;
+        read_pos <= (fetch && read_pos == restart_pos) ? restart_pos + 7'd1 : restart_pos;
+      end
     end else begin
-      seek_addr = seek_adjacent ? ptr : above_step;
-      seek_end = seek_adjacent;
+      ptr <= step_pos[6:0];
+      filled <= filled_arrive;
+      read_pos <= read_pos + 7'(fetch);
     end
   end
-
-  assign seeking = seek_run;
-  assign seek_move = seek_start || (seek_run && !seek_found);
-  assign seek_target = seek_addr;
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      seek_run <= 1'b0;
-      pass_run <= '0;
-    end else begin
-      seek_run <= (seek_start || seek_pass || seek_run) && !seek_end;
-      if (!pass || seek_pass) begin
-        pass_run <= '0;
-      end else if (!run_full) begin
-        pass_run <= pass_run + 3'd1;
+    stale <= rst || start || restart;
+    for (int i = 0; i < DECIDE; i++) begin
+      if (rst || start || restart) begin
+        window_valid[i] <= 1'b0;
+      end else if (stale) begin
+        window_valid[i] <= stale_valid[i];
+      end else begin
+        window_valid[i] <= view_valid[32'(used) + i];
+      end
+      if (stale) begin
+        window[i] <= stale_view[i];
+      end else begin
+        window[i] <= view[32'(used) + i];
       end
     end
-    if (!seek_run) begin
-      seek_grow <= 1'b1;
-      seek_lo <= seek_start ? head_lo : seek_pass_lo;
-      seek_low <= ptr;
-      seek_high <= seek_start ? seek_head_bound : seek_pass_bound;
-      seek_step <= 7'd2;
-    end else if (below_seek) begin
-      seek_grow <= below_grow;
-      seek_low <= ptr;
-      seek_step <= {seek_step[5:0], 1'b0};
-    end else begin
-      seek_grow <= 1'b0;
-      seek_high <= ptr;
-    end
-  end
-
-  // RECORD REGISTER
-  logic        record_push;
-  logic        record_scored;
-  logic [26:0] record;
-
-  always_ff @(posedge clk) begin
-    record_push <= !rst && !start && take;
-    record_scored <= scored;
-    record <= list_data;
   end
 
   // HISTORY
+  // The newest pushes go to lane 0. The last record to leave the history is the newest of those
+  // pushed out.
   logic [HISTORY_DEPTH-1:0]       hist_valid;
   logic [HISTORY_DEPTH-1:0][13:0] hist_phi2;
   logic [HISTORY_DEPTH-1:0][12:0] hist_z;
+  logic [HISTORY_DEPTH-1:0]       member;        // lanes inside the head window
+  logic [HISTORY_DEPTH-1:0]       member_after;
+  logic [HISTORY_DEPTH-1:0]       next_member;   // lanes inside the next window after this cycle's pushes
+  logic [3:0]                     next_count;
   logic                           evicted_valid;
-  logic [13:0]                    evicted;      // phi2 of the last record to leave the history
-  logic                           evicting;
-  logic                           evicted_valid_now;
-  logic [13:0]                    evicted_now;
+  logic [13:0]                    evicted;
+  logic                           evicted_valid_after;
+  logic [13:0]                    evicted_after;
   logic                           next_evict_loss;
-  logic                           next_skip_loss;
+  logic                           head_evict_loss;
+  logic [HISTORY_DEPTH-1:0]       next_in_hist;
+  logic [DECIDE-1:0]              next_in_window;
+  logic [HISTORY_DEPTH-1:0]       evicted_reach;
 
-  assign evicting = record_push && hist_valid[HISTORY_DEPTH-1];
+  always_comb begin
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
+      next_in_hist[j] = hist_valid[j] && hist_phi2[j] >= next_lo && hist_phi2[j] <= next_hi;
+      evicted_reach[j] = hist_phi2[j] >= next_lo;
+    end
+    for (int i = 0; i < DECIDE; i++) begin
+      next_in_window[i] = window[i][13:0] >= next_lo && window[i][13:0] <= next_hi;
+    end
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
+      if (j < 32'(pushed)) begin
+        next_member[j] = next_in_window[32'(used) - 1 - j];
+        member_after[j] = scored_entry[32'(used) - 1 - j];
+      end else begin
+        next_member[j] = next_in_hist[j - 32'(pushed)];
+        member_after[j] = member[j - 32'(pushed)];
+      end
+    end
+    if (next_empty) begin
+      next_member = '0;
+    end
+    next_count = '0;
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
+      next_count = next_count + 4'(next_member[j]);
+    end
+    evicted_valid_after = evicted_valid;
+    evicted_after = evicted;
+    next_evict_loss = evicted_valid && evicted >= next_lo;
+    if (pushed != 3'd0 && hist_valid[HISTORY_DEPTH - 32'(pushed)]) begin
+      evicted_valid_after = 1'b1;
+      evicted_after = hist_phi2[HISTORY_DEPTH - 32'(pushed)];
+      next_evict_loss = evicted_reach[HISTORY_DEPTH - 32'(pushed)];
+    end
+    next_evict_loss = !next_empty && (next_evict_loss || next_skip_loss);
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       hist_valid <= '0;
       evicted_valid <= 1'b0;
-    end else if (record_push) begin
-      hist_valid <= {hist_valid[HISTORY_DEPTH-2:0], 1'b1};
-      evicted_valid <= evicted_valid || hist_valid[HISTORY_DEPTH-1];
+    end else begin
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        hist_valid[j] <= (j < 32'(pushed)) ? 1'b1 : hist_valid[j - 32'(pushed)];
+      end
+      evicted_valid <= evicted_valid_after;
     end
-    if (record_push) begin
-      hist_phi2 <= {hist_phi2[HISTORY_DEPTH-2:0], record[13:0]};
-      hist_z <= {hist_z[HISTORY_DEPTH-2:0], record[26:14]};
+    for (int j = 0; j < HISTORY_DEPTH; j++) begin
+      if (j < 32'(pushed)) begin
+        hist_phi2[j] <= window[32'(used) - 1 - j][13:0];
+        hist_z[j] <= window[32'(used) - 1 - j][26:14];
+      end else begin
+        hist_phi2[j] <= hist_phi2[j - 32'(pushed)];
+        hist_z[j] <= hist_z[j - 32'(pushed)];
+      end
     end
-    if (evicting) begin
-      evicted <= hist_phi2[HISTORY_DEPTH-1];
-    end
+    evicted <= evicted_after;
   end
 
-  // The next candidate sees the history after the pending push.
-  assign evicted_valid_now = evicted_valid || evicting;
-  assign evicted_now = evicting ? hist_phi2[HISTORY_DEPTH-1] : evicted;
-  assign next_evict_loss = !next_empty && ((evicted_valid_now && evicted_now >= next_lo) || next_skip_loss);
-
-  // WINDOW MEMBERSHIP
-  // The record register is pushed in the same cycle as a head load, so both
-  // masks are taken on the history after that push.
-  assign member_now = record_push ? {member[HISTORY_DEPTH-2:0], record_scored} : member;
+  // HEAD COUNTS
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      count <= next_count;
+      walk <= 4'd0;
+      head_fresh <= 1'b1;
+      member <= next_member;
+      head_evict_loss <= next_evict_loss;
+    end else begin
+      count <= count_after;
+      walk <= walk_after + 4'(jump);
+      head_fresh <= fresh_after;
+      member <= member_after;
+    end
+  end
 
   // CANDIDATE FRONT ENDS
   logic                      retire_late;
   logic                      cap_late;
   logic                      evict_late;
-  logic                      head_evict_loss;
   logic [HISTORY_DEPTH-1:0]  retire_member;
   logic [PART_WIDTH-1:0]     take_part;
   logic [IN_WIDTH-1:0]       retired_data;    // the candidate that retired a cycle ago
@@ -358,12 +576,10 @@ module tsu_search_stage #(
   logic [15:0]               retired_zwin;
   logic                      front_pending_valid;
   logic [13:0]               front_pending_key;
-  logic                      front_busy;
 
   if (KIND == 1) begin : g_key_front
-    // The head and next windows move on the compare of this cycle. Candidate
-    // payloads follow one cycle later, so the queue pop, the products and the
-    // copies stay off the list_data path.
+    // Candidate payloads follow the windows one cycle later, so the queue pop, the products and
+    // the copies stay off the decision.
     logic                  pop_pending;
     logic                  take_valid;
     logic [13:0]           take_key;
@@ -378,7 +594,6 @@ module tsu_search_stage #(
     logic [15:0]           head_zwin;
     logic                  next_data_valid;
     logic                  head_data_valid;
-    logic [HISTORY_DEPTH-1:0] reached;
 
     assign take_valid = pop_pending ? in_second_valid : in_valid;
     assign take_key = pop_pending ? in_second_key : in_data[14:1];
@@ -386,40 +601,13 @@ module tsu_search_stage #(
     assign next_take = take_valid && (!next_valid || head_take);
     assign in_pop = pop_pending;
     assign next_empty = 1'b0;
-    assign next_stop = 1'b0;
-    assign next_count_full = 1'b0;
     assign next_key_lo = next_lo;
+    assign next_skip_loss = 1'b0;
     assign head_key_lo = head_lo;
     assign head_empty = 1'b0;
-    assign jump = 1'b0;
-    assign jump_target = ptr;
-    assign seek_start = 1'b0;
-    assign walk_full = 1'b0;
-    assign next_skip_loss = 1'b0;
-
-    // Every pass in stage 1 lies below the klo of the candidate that makes it, and no later klo
-    // is lower, so a run of passes may end in a seek for that klo. Layer 2 has no index, so the
-    // list end bounds it.
-    assign seek_pass = pass && run_full && (ptr_next != list_count);
-    assign seek_pass_lo = (head_valid && !retire) ? head_lo : next_lo;
-    assign seek_pass_bound = list_count;
-    assign seek_head_bound = list_count;
-
-    // The history is in list order and holds only scored records, so the
-    // lanes lanes_in a window are always the newest ones, and the window holds
-    // WINDOW_CAP records exactly when that lane is lanes_in.
-    assign count_full = member_now[WINDOW_CAP-1];
-
-    always_comb begin
-      for (int j = 0; j < HISTORY_DEPTH; j++) begin
-        reached[j] = hist_valid[j] && hist_phi2[j] >= next_lo;
-      end
-      if (record_push) begin
-        next_member = {reached[HISTORY_DEPTH-2:0], record[13:0] >= next_lo};
-      end else begin
-        next_member = reached;
-      end
-    end
+    assign head_stop = 1'b0;
+    assign head_target = 7'd0;
+    assign head_bound = 7'd0;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
@@ -440,10 +628,6 @@ module tsu_search_stage #(
       if (head_take) begin
         head_lo <= next_lo;
         head_hi <= next_hi;
-        member <= next_member;
-        head_evict_loss <= next_evict_loss;
-      end else begin
-        member <= member_now;
       end
     end
 
@@ -469,7 +653,7 @@ module tsu_search_stage #(
     end
 
     // Products are kept modulo 2^22. A compatible pair has |dz| <= 512, so
-    // z0 - 4096 lies lanes_now 14 signed bits and the low 22 bits decide it.
+    // z0 - 4096 lies in 14 signed bits and the low 22 bits decide it.
     assign take_part = 22'({13'd0, in_data[27:15]} * {16'd0, ratio});
     assign next_aux = {next_data[27:15], 8'd0} + next_part - 22'h100000;
 
@@ -518,24 +702,15 @@ module tsu_search_stage #(
     logic [15:0]           head_zwin;
     logic signed [21:0]    phi_product;
     logic signed [21:0]    z_product;
-    logic [3:0]            count;
-    logic [3:0]            next_count;
-    logic [3:0]            count_next;
-    logic [HISTORY_DEPTH-1:0] lanes_in;
     logic [IN_WIDTH-1:0]   retired_data_q;
     logic [AUX_WIDTH-1:0]  retired_aux_q;
     logic [15:0]           retired_zwin_q;
     logic [6:0]            next_target;
-    logic [6:0]            head_target;
     logic [5:0]            next_bucket_after;
-    logic [6:0]            next_bound;    // first record of the bucket after lo's, or the list end
-    logic [6:0]            head_bound;
-    logic                  head_fresh;    // the head has taken no record from the list
-    logic                  next_far;
-    logic                  head_far;
-    logic                  jump_q;
+    logic [6:0]            next_bound;
+    logic                  next_stop;
     logic                  skip_valid;
-    logic [13:0]           skip_mark;     // records below this phi2 may have been jumped over
+    logic [13:0]           skip_mark;     // records below this phi2 may have been jumped or sought over
 
     assign prepare_move = prepare_valid && (!next_valid || head_take);
     assign pop = in_valid && (!prepare_valid || prepare_move);
@@ -582,59 +757,11 @@ module tsu_search_stage #(
 
     assign skip_lo = oldest_valid ? window_low(oldest_key, half_width) : 14'd0;
 
-    // MEMBERSHIP AND COUNT
-    always_comb begin
-      logic [HISTORY_DEPTH-1:0] lanes_now;
-      for (int j = 0; j < HISTORY_DEPTH; j++) begin
-        lanes_now[j] = hist_valid[j] && hist_phi2[j] >= next_lo && hist_phi2[j] <= next_hi;
-      end
-      if (record_push) begin
-        lanes_in = {lanes_now[HISTORY_DEPTH-2:0], record[13:0] >= next_lo && record[13:0] <= next_hi};
-      end else begin
-        lanes_in = lanes_now;
-      end
-      next_member = next_empty ? '0 : lanes_in;
-      next_count = '0;
-      for (int j = 0; j < HISTORY_DEPTH; j++) begin
-        next_count = next_count + 4'(next_member[j]);
-      end
-    end
-
-    assign next_count_full = next_count >= 4'(WINDOW_CAP);
-
-    // JUMP
+    // JUMP INDEX
     // An entry past the last record's bucket is not filled, and stands for the list end.
-    // The test is taken in the cycle of the first take, against the pointer before it, so
-    // that the jump itself is a register.
     assign next_target = (next_lo[13:9] <= list_last) ? {1'b0, list_position[6 * next_lo[13:9] +: 6]} : list_count;
-    assign next_far = !next_empty && ({1'b0, next_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
-    assign head_far = !head_empty && ({1'b0, head_target} > {1'b0, ptr} + 8'(WINDOW_CAP));
-    assign jump = jump_q;
-    assign jump_target = head_target;
     assign next_bucket_after = {1'b0, next_lo[13:9]} + 6'd1;
     assign next_bound = (next_bucket_after <= {1'b0, list_last}) ? {1'b0, list_position[6 * next_bucket_after[4:0] +: 6]} : list_count;
-
-    always_ff @(posedge clk) begin
-      if (rst || start) begin
-        jump_q <= 1'b0;
-      end else if (head_take) begin
-        jump_q <= take_next && next_far;
-      end else begin
-        jump_q <= head_fresh && take_head && head_far;
-      end
-      if (head_take) begin
-        head_fresh <= !take_next;
-      end else if (take_head) begin
-        head_fresh <= 1'b0;
-      end
-    end
-
-    // A pass with no candidate at all starts a seek for the skip bound. The target is latched,
-    // since every candidate that arrives meanwhile has a klo at or above it.
-    assign seek_pass = pass && run_full && !head_valid && !next_valid && (ptr_next != next_bound);
-    assign seek_pass_lo = next_lo;
-    assign seek_pass_bound = next_bound;
-    assign seek_head_bound = head_bound;
 
     // SKIP MARK
     // A jump passes records below the bucket edge, a seek those below lo.
@@ -652,22 +779,6 @@ module tsu_search_stage #(
     end
 
     assign next_skip_loss = skip_valid && (next_lo < skip_mark);
-
-    // COUNTS
-    // The count holds the scored records, history ones included. Records taken below lo and a
-    // jump are walked, and a walk of WINDOW_CAP ends in a seek.
-    logic [2:0] walk;
-    logic [3:0] walk_next;
-
-    always_comb begin
-      if (head_take) begin
-        count_next = next_count + 4'(score_next);
-        walk_next = 4'(take_next && !score_next);
-      end else begin
-        count_next = count + 4'(score_head);
-        walk_next = {1'b0, walk} + 4'(take_head && !score_head) + 4'(jump);
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
@@ -702,17 +813,10 @@ module tsu_search_stage #(
         head_hi <= next_hi;
         head_key_lo <= next_key_lo;
         head_empty <= next_empty;
-        head_evict_loss <= next_evict_loss;
+        head_stop <= next_stop;
         head_target <= next_target;
         head_bound <= next_bound;
-        member <= next_member;
-      end else begin
-        member <= member_now;
       end
-      count <= count_next;
-      count_full <= (head_take && next_stop) || (!head_take && count_full) || (count_next >= 4'(WINDOW_CAP));
-      walk <= walk_next[2:0];
-      walk_full <= walk_next >= 4'(WINDOW_CAP);
       if (retire) begin
         retired_data_q <= head_data;
         retired_aux_q <= head_aux;
@@ -747,15 +851,17 @@ module tsu_search_stage #(
     end
   end
 
+  assign finished = upstream_drained && !in_valid && !head_valid && !front_busy;
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
       retire_late <= 1'b0;
     end else begin
       retire_late <= retire;
     end
-    cap_late <= cap_hit;
+    cap_late <= cap_loss;
     evict_late <= head_evict_loss;
-    retire_member <= member_now;
+    retire_member <= member_after;
   end
 
   // SCORING PIPELINE
@@ -801,13 +907,21 @@ module tsu_search_stage #(
 
   if (KIND == 1) begin : g_doublet
     logic [HISTORY_DEPTH-1:0][21:0] hist_product;
-    logic [21:0]                 record_product;
+    logic [DECIDE-1:0][21:0]        window_product;
 
-    assign record_product = 22'({13'd0, record[26:14]} * {16'd0, ratio});
+    always_comb begin
+      for (int i = 0; i < DECIDE; i++) begin
+        window_product[i] = 22'({13'd0, window[i][26:14]} * {16'd0, ratio});
+      end
+    end
 
     always_ff @(posedge clk) begin
-      if (record_push) begin
-        hist_product <= {hist_product[HISTORY_DEPTH-2:0], record_product};
+      for (int j = 0; j < HISTORY_DEPTH; j++) begin
+        if (j < 32'(pushed)) begin
+          hist_product[j] <= window_product[32'(used) - 1 - j];
+        end else begin
+          hist_product[j] <= hist_product[j - 32'(pushed)];
+        end
       end
     end
 
@@ -895,19 +1009,26 @@ module tsu_search_stage #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst && jump) begin
-      assert (head_valid && !advance && !retire && !take && jump_target > ptr);
+    if (!rst && !start && running) begin
+      assert ({1'b0, filled} <= {1'b0, ptr} + 8'(AHEAD_DEPTH));
+      assert (filled <= list_count);
     end
     if (!rst && seek_start) begin
-      assert (head_valid && !advance && !retire && !take && !jump);
+      assert (head_valid && !retire && !jump && !pass_seek);
     end
-    if (!rst && seeking && !seek_found) begin
-      assert (!advance && !retire && !take && !jump);
+    if (!rst && gallop_run) begin
+      assert (!retire && !jump && used == 3'd0);
+    end
+    if (!rst && !start && !stale) begin
+      for (int i = 0; i < DECIDE; i++) begin
+        if (window_valid[i]) begin
+          assert (window[i] == slot_data[SLOT_BITS'({1'b0, ptr} + 8'(i))]);
+        end
+      end
     end
     if (!rst && head_valid) begin
       for (int j = 0; j < HISTORY_DEPTH; j++) begin
-        assert (member[j] == (hist_valid[j] && !head_empty && hist_phi2[j] >= head_lo
-                              && (KIND == 1 || hist_phi2[j] <= head_hi)));
+        assert (member[j] == (hist_valid[j] && !head_empty && hist_phi2[j] >= head_lo && hist_phi2[j] <= head_hi));
       end
     end
   end

@@ -4,7 +4,6 @@
 module search_bound_tb;
 
   localparam int RANDOM_CROSSINGS = 400;
-  localparam int STATED_WORST = 244;   // the longest search that the interface gives
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -39,14 +38,12 @@ module search_bound_tb;
   int worst_limit = 0;
   int searches = 0;
   int over = 0;
-  int over_worst = 0;
 
   always @(posedge clk) begin
     if (dut.search_done) begin
       searches++;
       $display("search_bound: %s took %0d cycles, bound %0d", current_name, dut.search_time, dut.search_limit);
       if (dut.search_time > dut.search_limit) over++;
-      if (dut.search_time > STATED_WORST) over_worst++;
       if (dut.search_time > worst_time) begin
         worst_time = dut.search_time;
         worst_limit = dut.search_limit;
@@ -508,8 +505,6 @@ module search_bound_tb;
 
     $display("search_bound: %0d searches, %0d over their bound, longest %0d cycles against %0d (%s)",
              searches, over, worst_time, worst_limit, worst_name);
-    $display("search_worst: %0d searches, %0d over the stated worst of %0d cycles, longest %0d cycles (%s)",
-             searches, over_worst, STATED_WORST, worst_time, worst_name);
     if (searches != crossings_sent) $error("search_bound: %0d crossings sent, %0d searches seen", crossings_sent, searches);
     if (over != 0) $error("search_bound: %0d searches over their bound", over);
     $finish;
