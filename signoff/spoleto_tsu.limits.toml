@@ -66,4 +66,5 @@ max = 22.0                        # one crossing every 22 core cycles, sustained
 
 [[goal]]
 figure = "die_area_um2"
-max = 205113                      # the 579.906 by 353.7 um bounding box of the L, notch included
+max = 285900                      # the bounding box of the L, notch included, that the engine grid gives for an
+                                  # engine of 22,820 um2 (690.0 by 414.3 um; 579.906 by 353.7 um for release 1.3's engine)

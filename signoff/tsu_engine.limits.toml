@@ -24,4 +24,6 @@ top_layer = "M6"
 
 [[goal]]
 figure = "die_area_um2"
-max = 15767                       # the 176.418 by 89.37 um outline that gives 52% utilization
+max = 22820                       # the 176.418 by 89.37 um outline scaled by 1.203, which gives 52% utilization
+                                  # to an engine of about 62,500 synthesized cells (43,476 in release 1.3, and about
+                                  # 19,000 for a search that reads records ahead)
