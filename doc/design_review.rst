@@ -18,8 +18,9 @@ revision, rows DR-50 to DR-54 from the review of the search-time
 argument of DR-29, rows DR-55 to DR-60 from the review of the margins
 that widen the notch for DR-36, rows DR-61 to DR-66 from the review of
 the rule that lets one head of a search seek in each extension stage, and
-rows DR-67 onwards from the reviews of release 1.3's search, in which every
-head seeks and passes that no later candidate needs are sought over.
+rows DR-67 and DR-68 from the reviews of release 1.3's search, in which every
+head seeks and passes that no later candidate needs are sought over, and
+rows DR-69 onwards from the review of the search that reads its lists ahead.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -499,27 +500,20 @@ at the edge of the requirements, and low when only a margin is wrong.
        one-cluster clusterer of 05d0dcb gives 189 on the same crossing, so
        the fault is older than the change.
      - high
-     - None at this revision. Stage 2 cannot start before stage 1 has passed
-       the layer-2 records below the first key, and it then takes a step
-       for each record and for most retirements while a full queue to stage
-       3 holds it, so it ends more than a capped window after stage 1 (the
-       Spoleto-TSU plan, section Where the search time goes). A deeper queue,
-       stage 1 acting for its next candidate, handing the cycle on at the cap
-       or the list's end, and a wider skip in stage 3 were each worked
-       against the cycle trace and none bounds every input. A second scoring
-       lane in stages 2 and 3, or walking layers 3 and 4 against the layer-1
-       keys from the start, needs its own review.
-     - ``make search-bound``, the engine alone on 417 dense crossings, which
-       fails with 8 over the bound, all chains whose reads follow one
-       another, the longest the key-group crossing of the Spoleto-TSU plan
-       (section Reads in sequence) at 244 cycles (signoff/pending,
-       ``search_bound``).
-     - open. Under the present search rules no design that reads one
-       record a cycle without reading ahead, and searches closed lists one
-       crossing at a time, meets the bound on that crossing (DR-50,
-       DR-51). The fix needs look-ahead of about 28 records in stages 2
-       and 3 (about 18,000 cells by trial synthesis) or a change to the
-       search rules, and with it the block owner's view
+     - Stages 2 and 3 read their lists ahead of their candidates, up to 32
+       records past the pointer, and every stage decides up to four records
+       a cycle with the results of one record a cycle (the Spoleto-TSU
+       plan, sections Reading ahead and Reads in sequence). A stage that
+       waits for the stage before it has its windows read when the
+       candidates come.
+     - ``make search-bound``, the engine alone on 417 dense crossings: every
+       search within its bound, the longest at 167 cycles against 168 (the
+       key groups crossing at 163). The engine bench carries the chain with
+       no pass and the key groups crossing under the bound assertions, with
+       every word held to the model. Both fail on the sources before the
+       change (bound assertions), and the check failed with 8 of 417 over.
+     - fixed in the design. The bound rests on these runs and on the
+       estimate, not on a proof for every input
    * - DR-30
      - The queue-depth figures contradict the plan's own cost rule, and with
        the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
@@ -882,11 +876,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        own cycle, so it costs at most one cycle more than reading the
        records it passes. Release 1.3 also lets stage 1 act for the next
        candidate in its head's retire cycle and lets an idle extension
-       stage seek its skip bound. The crossings now take 191 and 196 cycles
-       with every head seeking. The longest search of the check is 244
-       cycles (DR-68), and the lateness figure 70 cycles.
-     - ``make search-bound`` carries both crossings, ``make search-worst``
-       holds every crossing to 244.
+       stage seek its skip bound. With the look-ahead search of DR-29 the
+       two crossings take 135 and 138 cycles.
+     - ``make search-bound`` carries both crossings.
      - fixed in the design
    * - DR-63
      - The plan read the jump target into a register when a candidate
@@ -940,8 +932,9 @@ at the edge of the requirements, and low when only a margin is wrong.
        that makes it, since no later ``klo`` lies below it. The crossing
        takes 191 cycles (195 once the seek waits for a run of seven passes,
        DR-68).
-     - ``make search-bound`` and ``make search-worst`` carry the crossing
-       (late heads behind stage 1's passes). On the sources before the fix
+     - ``make search-bound`` carries the crossing
+       (late heads behind stage 1's passes, 167 cycles with the look-ahead
+       search). On the sources before the fix
        (4414c63), about 285,000 random crossings of the engine alone against
        the model gave no differing word, and 9,000 crossings run under the
        rule of release 1.2 and under that one gave the same words wherever
@@ -958,17 +951,13 @@ at the edge of the requirements, and low when only a margin is wrong.
        four heads in stage 2 and four in stage 3 each walk, seek and score
        seven records in turn.
      - high
-     - A seek started by passes waits for the seventh pass in a row. The
-       244 cycles are the reads themselves: with every head keeping its
-       window, one read a cycle and no reading ahead, no rule brings this
-       chain under 239. Release 1.2's rule takes 226 there by losing the
-       later heads' windows. The longest search stated is 244 and the
-       lateness figure 70 cycles.
-     - ``make search-bound`` and ``make search-worst`` carry the crossing
-       (key groups, then seek after seek). Random crossings of the engine
-       alone (144,000) and the top's runs gave no word that differs from
-       the model, on 479834f.
-     - open (DR-29)
+     - A seek started by passes waits for the seventh pass in a row, and the
+       look-ahead search of DR-29 reads the windows of such a chain while
+       the stages wait.
+     - ``make search-bound`` carries the crossing (key groups, then seek
+       after seek): 163 cycles. The engine bench carries it with the words
+       held to the model (eight seeds, no loss).
+     - fixed in the design
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -89,12 +89,11 @@ at most 64 words a lane in a crossing, and every further word takes one cycle
 off it. Within the bound no lane word and no crossing number is lost while
 every search ends within ``2N + 40 + d`` cycles of its crossing's last lane
 word, as the Spoleto-TSU interface requires of the engines (section
-Throughput and overflow). The design's searches run longer on some dense
-crossings. A single search past 174 cycles, the requirement at 64 hits with
-the longest drain, takes each further cycle off the bound, and searches over
-176 cycles in a row on one engine leave no bound. The interface gives the
-design's worst search and the lateness that holds with it. With the searches
-that the design makes today, no lateness is guaranteed.
+Throughput and overflow). The engines are held to that on every crossing
+that the project simulates, with one cycle to spare on the longest, but the
+bound is not proven for every input. A single search past 174 cycles, the
+requirement at 64 hits with the longest drain, would take each further cycle
+off the bound.
 
 Beyond it the block stays framed and numbered but drops whole crossings. Each
 dropped crossing returns one word with ``empty``, ``truncated`` and ``last``
@@ -158,24 +157,24 @@ with the lanes.
 Placement
 ---------
 
-- The block's outline is a 579.906 by 353.7 um box less the notch, 176,364
+- The block's outline is a 670.302 by 402.3 um box less the notch, 231,871
   um² in all. The link receiver occupies the notch, the top-left corner of
-  the box, 203.202 by 141.48 um (35.0% of the box's width and 40.0% of its
-  height). Its inner corner stands at (203.202, 212.22) um from the block's
+  the box, 234.846 by 160.92 um (35.0% of the box's width and 40.0% of its
+  height). Its inner corner stands at (234.846, 241.38) um from the block's
   bottom-left corner.
-- A 26.784 um strip along the left edge below the notch and a 22.14 um
+- A 28.944 um strip along the left edge below the notch and a 27.0 um
   margin along the top edge right of it hold no cells. They carry the
   block's own wires and its supply mesh, and must not be used by the chip.
 - Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
   its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
-  beside the top strip, between 305.64 and 331.56 um from the bottom edge. Each lane pin stands
+  beside the top strip, between 349.38 and 375.3 um from the bottom edge. Each lane pin stands
   0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and
   right engine columns.
 - AHB, the crossing number, the clocks and the resets enter on the left
-  edge on M4, and scan on M6, between 110.97 and 122.85 um from the bottom
+  edge on M4, and scan on M6, between 125.55 and 137.43 um from the bottom
   edge. Their wires cross the empty strip to the spine.
 - The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
   the chip's bumps, and the block's static drop limit of 2% is counted from

@@ -383,11 +383,10 @@ The DR-11 crossing (N1 = N2 = 64) whose layer-4 lane ends on four single
 hits in one column takes 128 + 14 + 26 + 2 = 170 cycles by the estimate,
 and 174 with layer 4 ending as DR-19's case at phi 112 (p = 8, d = 6).
 
-The estimate of the search itself does not hold either (DR-29). ``make
-search-bound`` simulates the engine alone, outside the testbench, on the
-DR-11 crossing with half-widths 20, 30 and 30 and residual limits of 15, layers 1
-and 2 as in section Where the argument fails, and layers 3 and 4 drawn at
-random around the layer-1 keys:
+``make search-bound`` simulates the engine alone, outside the testbench, on
+the DR-11 crossing with half-widths 20, 30 and 30 and residual limits of 15,
+layers 1 and 2 as in section Where the argument fails, and layers 3 and 4
+drawn at random around the layer-1 keys:
 
 - up to four single hits a column, columns 2 to 7 apart, the first between
   phi 497 and 503
@@ -395,31 +394,11 @@ random around the layer-1 keys:
   in four columns, or on DR-19's long cluster over 13 columns
 - 64 hits on every layer, all four lanes ending in the same cycle
 
-It runs 400 such crossings after three directed ones. At this revision 55 of the 400 end their search more than 168 cycles after
-the last lane word, the latest at 177. The directed crossing below ends at
-180, beyond the 176-cycle rotation. Its layer 4 ends on DR-19's long
-cluster (d = 6), so ``search_start`` comes 11 cycles after its last word,
-and the search ends 169 cycles later, against 163 by the estimate.
-
-A cycle trace of the 180-cycle crossing shows where the estimate fails.
-Layers 3 and 4 lie from phi 497 to 731 and 497 to 609, below most of the
-layer-1 keys, with up to four records a column. Stage 1 takes its 128 steps
-over 152 cycles, because it is held for 24 cycles by a full stage-2 queue.
-Stage 2 is held in turn by a full stage-3 queue. Stage 3 takes a step for
-each of its 52 records and for each of its 48 triplets, 20 of them in the
-same cycle, and cannot skip any record while the first keys are still on
-their way. The stages therefore do not follow stage 1 within one capped
-window each. Their steps add up behind the first 48 passes of stage 1. A
-deeper queue does not remove it. The crossings of ``make search-bound``
-run at ``QUEUE_DEPTH`` = 16 (a trial outside the project's checks) still
-give 8 of 400 above 168 and a latest search of 170 cycles, with 167 for
-the directed crossing. The fault lies in the search, so no change to the
-drain alone brings the engine within 2N + 40. Starting the
-search once layers 1 and 2 and the number are in would hide a drain of
-layers 3 and 4. It would also start searches whose layer 3 or 4 can still
-close with a drop marker, which the seed output cannot take back. The
-requirement of 2N + 40 is asserted on every crossing of every testbench
-run, and it fails on these crossings.
+It runs 400 such crossings among directed ones. With the look-ahead search
+the 400 end their search within 116 cycles of the last lane word, and the
+review crossing, whose layer 4 ends on DR-19's long cluster (d = 6), within
+114. The requirement of 2N + 40 is asserted on every crossing of every
+testbench run.
 
 Sizes
 ~~~~~
@@ -517,13 +496,17 @@ are from placement, before the clock tree, hold repair and routing.
 Search stages
 -------------
 
-The three stages are one design with two scoring rules. Each cycle a stage
-compares the record at its pointer with the window of its head candidate,
-moves the pointer or retires the head, and pushes the records it takes into
-a history of ``HISTORY_DEPTH`` entries. When a candidate reaches the head,
-the history records inside its window are scored in parallel, so a head
-change costs no cycle. Every record a head scores stays in the history until
-it retires, and the best pick reads them there.
+The three stages are one design with two scoring rules. Each stage reads its
+sorted list ahead of its candidates, and a head candidate works through the
+records at the stage's pointer. It passes records below its window, takes the
+records it needs into a history of ``HISTORY_DEPTH`` entries, and retires.
+When a candidate reaches the head, the history records inside its window are
+scored in parallel. Every record a head scores stays in the history until it
+retires, and the best pick reads them there.
+
+The window procedure below is defined record by record, in list order, and
+its results never depend on timing. The hardware applies it to up to
+``DECIDE_WIDTH`` = 4 records a cycle (section Reading ahead).
 
 Stage 1 scores its key window, key plus or minus the half-width (``klo`` to
 ``khi``). A record below it is passed. A record inside it is scored and
@@ -540,22 +523,17 @@ R from ``pe`` can never be accepted, so the scoring window is ``pe - R`` to
 - ``lo = min(max(pe - R, klo), hi + 1)``, so the window is empty when
   ``lo = hi + 1``
 
-With a head present, a record below ``klo`` is passed. A record from ``lo``
-up to ``hi`` is taken: it is scored, counted, pushed into the history and
-passed. A record from ``klo`` up to below ``lo`` is taken too, because a
-later candidate with a lower ``pe`` may need it: it is pushed and passed
-without being scored, and adds one to the head's walk. The count starts at
-the number of history records inside the scoring window. Once it has
-reached ``WINDOW_CAP``, the next record from ``lo`` up to ``hi`` retires the
-head. Once the walk has reached ``WINDOW_CAP``, the next record below ``lo``
-starts a seek (section Forward jump and seek). A record above ``hi``, or
-the end of the list, retires the head as well. When the
-head retires on a record above its window, the next candidate compares the
-same record with its own window in the same cycle and passes or takes it
-there (DR-11). Stage 1 does the same. Its doublet pick reads the history
-lanes a cycle after the lane checks, and a take in the retire cycle shifts
-the history in between, so the lane checks keep a copy of the lanes'
-``phi2`` and z for the pick.
+A record below ``klo`` is passed. A record from ``lo`` up to ``hi`` is taken:
+it is scored, counted, pushed into the history and passed. A record from
+``klo`` up to below ``lo`` is taken too, because a later candidate with a
+lower ``pe`` may need it: it is pushed and passed without being scored, and
+adds one to the head's walk. The count starts at the number of history
+records inside the scoring window. Once it has reached ``WINDOW_CAP``, the
+next record from ``lo`` up to ``hi`` retires the head. Once the walk has
+reached ``WINDOW_CAP``, the next record below ``lo`` starts a seek (section
+Forward jump and seek), or retires a head whose window is empty. A record
+above ``hi``, or the end of the list, retires the head as well. A head whose
+window lies wholly below its key window (``pe + R < klo``) retires at once.
 
 A stage without a head candidate passes every record below the oldest key
 still on its way to it, less its own half-width. The oldest key is the
@@ -563,11 +541,7 @@ upstream stage's head, its scoring pipeline, the queue between them, or a
 candidate waiting for its window. No later candidate can reach such a
 record, because keys arrive in non-decreasing order and ``lo`` never lies
 below ``klo`` unless the window is empty. For the same reason a skip bound
-that is one cycle old is safe, and we register it. In stages 2 and 3, a
-stage with no candidate at all that passes such a record goes on to seek
-the first record at or above the bound (section Forward jump and seek)
-instead of passing one record a cycle. In stage 1 every pass starts such a
-seek, for the ``klo`` of the candidate that makes it.
+that is one cycle old is safe, and we register it.
 
 The window bounds of the next candidate are computed into registers before
 it reaches the head. In stages 2 and 3 this takes one cycle more than in
@@ -575,118 +549,113 @@ stage 1, since ``pe`` needs the ratio product: a candidate leaves the queue
 with its products into a prepare register, and its ``pe``, ``lo``, ``hi``
 and ``klo`` are registered in the next cycle.
 
+Reading ahead
+~~~~~~~~~~~~~
+
+Each stage reads its list RAM in list order, one record a cycle, into
+``AHEAD_DEPTH`` slots indexed by position. It reads as long as the list has
+records and the position read lies less than ``AHEAD_DEPTH`` past the
+pointer, whether a candidate is present or not. Stages 2 and 3 hold 32
+records and stage 1 holds 8. A stage that waits for its candidates
+therefore has up to 32 records of its list read when they come, and no
+longer reads them one after another behind the stage before it (section
+Reads in sequence).
+
+The four records from the pointer on are kept in window registers. Each
+cycle the head applies the window procedure to them in list order: it
+passes, walks or scores each in turn, and stops at a record above ``hi``,
+the end of the list, the cap, a full walk with a record below ``lo`` still
+at the pointer, a jump, or a record not yet read. The pointer moves past the
+records used, and the window registers load the next four from the window
+and the slots. Passes all come before the first take, since the list is
+sorted, so the records a head pushes in one cycle are consecutive and the
+history shifts by up to four. A stage with no candidate passes up to four
+records below its skip bound a cycle in the same way.
+
+At most one head retires in a cycle. The next candidate becomes the head in
+the cycle after, with its count and its loss tests taken on the history as
+that cycle's pushes leave it, and works from where the pointer stands.
+Scoring reads the history in the cycle after the retirement, when it holds
+the retired head's last pushes and none of the next head's.
+
+A record read returns the cycle after its address. A returned record for a
+position other than the next one expected is dropped, which discards a read
+in flight when the pointer has moved past the records held. When the
+pointer moves to a new place (a jump or the end of a seek), the slots keep
+the records from there on, the window registers load from the slots in the
+next cycle, and the stage decides nothing in that cycle. If the new place
+lies past the records held, reading starts there afresh.
+
 Forward jump and seek
 ~~~~~~~~~~~~~~~~~~~~~
 
 A head whose ``lo`` lies far above the pointer would walk every record
 below ``lo`` before it reaches ``pe``. Stages 2 and 3 therefore jump over
 such records with a coarse index of their list, and seek ``lo`` within its
-bucket. The
-index cuts ``phi2`` into 32 buckets of 512 values (``phi2[13:9]``), and
-entry k holds the position of the first record at or above 512k, or the
-list length when there is none. Each list of layers 3 and 4 has its own
-index in each buffer. Records are written in ``phi2`` order, so the write
-to position p sets the entries from the bucket after the previous record's
-up to the record's own bucket to p, and the write to position 0 starts the
-index afresh.
+bucket. The index cuts ``phi2`` into 32 buckets of 512 values
+(``phi2[13:9]``), and entry k holds the position of the first record at or
+above 512k, or the list length when there is none. Each list of layers 3
+and 4 has its own index in each buffer. Records are written in ``phi2``
+order, so the write to position p sets the entries from the bucket after
+the previous record's up to the record's own bucket to p, and the write to
+position 0 starts the index afresh.
 
 For a head with bucket edge ``b = 512 * floor(lo / 512)``, which never lies
-above ``lo``, the target ``t`` is the index entry of ``b``. In the cycle
-after the head has taken its first record from the list, with ``ptr`` as
-that record left it, the head jumps when its scoring window is not empty
-and ``t >= ptr + WINDOW_CAP``.
+above ``lo``, the target ``t`` is the index entry of ``b``. When the head
+pushes its first record, and with ``ptr`` the position after it, the head
+jumps if its scoring window is not empty and ``t >= ptr + WINDOW_CAP``. The
+jump ends that cycle's decision, sets the pointer to ``t`` and adds one to
+the walk. The records jumped over lie below ``b`` and so below ``lo``, and
+the head would never have scored them. They enter no history. The stage
+keeps ``b`` as its skip mark, and a later candidate whose window is not
+empty and whose ``lo`` lies below the mark has lost records, as after an
+eviction.
 
 A history record inside the window lies at or above ``b``, so a head that
 holds one has already passed ``t`` and never jumps. A head that jumps has
-therefore walked its first record only. The next ``WINDOW_CAP`` records
-all lie below ``b``, so the walk would fill on the first
-``WINDOW_CAP - 1`` of them with another record below ``lo`` at the
-pointer. A jump sets the pointer to ``t``, adds one to the walk and takes
-that cycle. The records jumped over lie below ``b`` and so
-below ``lo``, and the head would never have scored them. They enter no
-history. The stage keeps ``b`` as its skip mark, and a later candidate
-whose window is not empty and whose ``lo`` lies below the mark has lost
-records, as after an eviction.
+therefore taken one record only, and the records up to ``t`` all lie below
+``b``, so the walk would fill on them with another record below ``lo`` at
+the pointer.
 
-A head whose walk has reached ``WINDOW_CAP`` with the record at its pointer
-still below ``lo`` retires if its window is empty. Otherwise it seeks
-``lo``. The seek looks for the first record at or above ``lo`` between the
-position after the pointer and the index entry of the bucket after
-``lo``'s (the list length past the last bucket). Every record from that
-entry on lies at or above ``b + 512`` and so above ``lo``. The seek reads
-one position a cycle. It first steps ahead of the last record found below
-``lo``, by 1, 2, 4 and so on, so that its probes fall 1, 3, 7, 15, 31 and
-63 positions after the walk's last record, until a probe lands at or above
-``lo`` or the next step would reach the entry. It then halves the span
-between the last record found below ``lo`` and the first position known at
-or above it. The record found is the position after the last one below
-``lo``. When the last probe read it, the head scores it in that cycle.
-Otherwise the pointer moves there and the record is read again. The skip
-mark becomes ``lo``. The records sought over lie below ``lo``, enter no
-history, and mark a later candidate whose ``lo`` lies below the mark, as
-after a jump. A head seeks at most once, because every record after the
-one found lies at or above its ``lo``.
+A head whose walk has reached ``WINDOW_CAP`` with a record below ``lo``
+still at the pointer seeks the first record at or above ``lo``. Every record
+from the index entry of the bucket after ``lo``'s (the list length past the
+last bucket) lies at or above ``b + 512`` and so above ``lo``, so that
+entry bounds the seek. In the cycle the walk fills, each slot compares its
+record with ``lo``. The records held are in list order from the pointer, so
+those below ``lo`` end at one slot, found by its edge. When a record at or
+above ``lo`` is held, or every record up to the bound, the pointer moves to
+it at once. Otherwise the stage probes the list RAM from the last record
+held, one position a cycle: first 1, 3, 7, 15 and so on positions after it,
+until a probe lands at or above ``lo`` or the next would reach the bound,
+then halving the span between the last record known below ``lo`` and the
+first position known at or above it. Reading starts again at the record
+found. The skip mark becomes ``lo``. The records sought over lie below
+``lo``, enter no history, and mark a later candidate whose ``lo`` lies below
+the mark, as after a jump. A head seeks at most once, because every record
+after the one found lies at or above its ``lo``.
 
-A seek to a record d positions ahead takes at most one cycle more than
-reading the d records one by one, fewer once d passes 5, and at most 12
-cycles in all. It takes
-nothing extra when ``lo`` follows the walk (d = 1), since the first probe
-is the read that a pass would make. The head then scores a window that the
-earlier rule gave up. Every head that fills its walk below ``lo`` seeks, so
-the records below its own ``lo`` never cost a head its match, whichever
-head of the stage it is (DR-13, DR-67). Where windows must be read one
-after another (section Reads in sequence), heads that each seek add those
-windows up in turn, in stage 2 and again in stage 3. The search time of
-such crossings is in section Window loss.
-
-A run of passes that no later candidate can need ends in a seek in the same
-way, for the first record at or above a target that every later ``klo``
-lies at or above. The seek starts on the seventh pass in a row, as a head's
-seek follows its walk of seven, because a seek can cost a cycle more than
-reading and shorter runs would pay it often. In stages 2 and 3 the passes
-are those of a stage with no head and no waiting candidate, below its skip
-bound, and the seek ends at the latest at the index entry of the bucket
-after the bound's. In stage 1 they are every pass, below the ``klo`` of the
-head or, in the cycle the head leaves, of the next candidate (the skip bound
-when there is none), and the list end bounds the seek, since layer 2 has no
-index. The target is latched, because the
-skip bound moves on while the seek runs, and every candidate that arrives
-meanwhile has a ``klo`` at or above it. The records sought over lie below
-every later ``klo``, so they enter no history and set no skip mark. A head
-or a candidate that arrives during the seek waits for it to end, at most 12
-cycles. These seeks change no result, only the time that a stage needs to
-pass the records that no candidate can reach.
+A run of passes can end in the same probe search. When seven passes in a
+row leave the window empty, with records still to read, the stage probes
+for the first record at or above a bound that every later candidate's
+``klo`` lies at or above: the head's own ``klo``, or the skip bound of a
+stage with no candidate. The list end bounds this search, the target is
+latched, and a candidate that arrives meanwhile waits for it to end. The
+records sought over lie below every later ``klo``, so they enter no history
+and set no skip mark. These searches change no result, only the time that a
+stage needs to pass records that no candidate can reach.
 
 The decision does not depend on timing. Before its first take a head's
-pointer may stand anywhere among the records below ``klo``, depending on
-how far the stage skipped while idle, but its first taken record is the
-first one at or above ``klo`` from where the previous candidate left the
-pointer. After that record ``ptr`` and the count are the same in any
-timing, and ``t`` is an index entry. A candidate reads its entry into a
-register when it reaches the head, with its registered ``lo`` as the
-select. The decision is registered in the cycle of the first take, from
-that register and the pointer, so the jump itself is a flop. When the
-first take falls in the cycle in which the candidate reaches the head, the
-decision uses the entry that it selects from the waiting candidate's
-registered ``lo`` in that cycle instead. A seek starts
-on the walk, which counts only records taken from there, and its probes
-read the list, so it does not depend on timing either. The address is
-``ptr + 1`` when the record compare advances the pointer, ``t`` in a jump
-cycle, the next probe or the position found during a seek, and ``ptr``
-otherwise. Both outcomes of a probe, the next position and whether the
-seek ends, are formed from registers, and the record compare only selects
-one. The jump and the seek mask the other compares, so the compare still
-selects last and the merge recurrence keeps its one compare.
+pointer may stand anywhere among the records below ``klo``, depending on how
+far the stage skipped while idle, but its first taken record is the first
+one at or above ``klo`` from where the previous candidate left the pointer.
+After that record the pointer, the count and the walk are the same in any
+timing, and ``t`` is an index entry. A seek starts on the walk, which counts
+only records taken from there, and it ends on the first record at or above
+``lo``, however it is found.
 
-The walk from the first taken record to ``t`` would take every record on
-the way, since all lie from ``klo`` up to below ``b``. When
-``t >= ptr + WINDOW_CAP``, the walk is full with a record below ``b`` at
-the pointer, and the head would seek or retire with loss there. The jump
-saves that walk. A jump or a seek happens only where the earlier rule,
-which counted walked records against the cap and jumped at the same seven
-records, retired the head with loss,
-so a crossing without window loss under that rule gives the same words and
-takes the same time. A jump on fewer records would break this: the records
+The jump and the seek happen only where a head would otherwise fill its
+walk below ``lo``. A jump on fewer records would break this: the records
 that the jump passes enter no history, and a later head whose window holds
 them is marked by the skip mark and can lose its best record.
 
@@ -742,16 +711,12 @@ an eighth it seeks from that record to 1080.
 
 Counting only the scored records, with no limit on the walk, would find
 these seeds too, but a head would then walk every record from ``b`` up to
-``lo``, which no jump or skip removes. On a crossing whose single late
-doublet finds 62 such records in layer 3 and again in layer 4 (half-widths
-200, residual limits 15) that search took 255 cycles in the simulator,
-above most searches of ``make search-bound``. With the walk limited and
-the seek it takes 139 cycles. On a crossing whose eight late doublets each
-walk seven records below ``lo``, meet an eighth and then find seven records
-around ``pe``, in layer 3 for the first four and in layer 4 for the last
-four, every such head seeks and the search takes 196 cycles. ``make
-search-bound`` carries both crossings, and ``make search-worst`` holds
-each of its crossings to 244 cycles (section Reads in sequence).
+``lo``, which no jump or skip removes. ``make search-bound`` carries two such
+crossings: a single late doublet that finds 62 such records in layer 3 and
+again in layer 4 (half-widths 200, residual limits 15), and eight late
+doublets that each walk seven records below ``lo``, meet an eighth and then
+find seven records around ``pe``, in layer 3 for the first four and in layer
+4 for the last four (section Reads in sequence).
 
 In stage 1 loss starts at more than 7 records in the key window, or more
 than 8 records between ``klo`` and the pointer.
@@ -768,13 +733,12 @@ Sizes
 ~~~~~
 
 ``WINDOW_CAP`` is 7 and the history holds 8 records (``HISTORY_DEPTH``).
-``QUEUE_DEPTH`` is 8.
+``QUEUE_DEPTH`` is 8. ``AHEAD_DEPTH`` is 32 in stages 2 and 3 and 8 in
+stage 1, and ``DECIDE_WIDTH`` is 4.
 
-- The cap sets how far a head may hold its stage, and enters the search
-  time below as two caps. With the latencies of 26 cycles, N1 + N2 +
-  2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives ``WINDOW_CAP`` <= 7.
-  A clusterer drain of d cycles takes d / 2 off that, so on a crossing with
-  a drain the cap of 7 rests on the bound assertion.
+- The cap sets how far a head may hold its stage. With the latencies of 26
+  cycles, N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives
+  ``WINDOW_CAP`` <= 7.
 - The cap counts the records a head scores, and the walk those it takes
   below ``lo``, each up to ``WINDOW_CAP``. Without a limit on the walk one
   late candidate could pass up to 64 records below ``lo``, which no skip
@@ -783,131 +747,80 @@ Sizes
 - The best pick scores a head's records from the history at retirement, so
   the history must hold every record the head scored, at least
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
+- Stages 2 and 3 must hold enough of their lists to meet the bound on
+  crossings whose reads follow one another (section Reads in sequence). 32
+  records meet every crossing of ``make search-bound``, and 16 leave five
+  of them over the bound, the longest at 203 cycles. Stage 1 has all its
+  candidates from the start and reads its list at the rate it uses it, so 8
+  records, two windows of four, are enough.
+- Four records a cycle let a head that walks seven records, seeks and
+  scores seven take five cycles, and let a stage use the records it has
+  read ahead faster than it reads more.
 
 Each history entry is one scoring lane (``phi2``, ``z2``, and in stage 1
-the z product). Stage 1's lane checks keep a 20-bit copy of each lane for
-the pick (160 flops). The cap and the walk cost a counter each per stage,
-and the seek three 7-bit registers (the last position below the target, the
-first known at or above it, and the step), a 14-bit target and a flag.
+the z product). Stage 1 computes the product of each of its four window
+records, and the doublet pick keeps a copy of the lanes' ``phi2`` and z,
+since the history moves on under it. A slot and a window register hold a
+27-bit record. The index cuts ``phi2`` into buckets of 512 values (32
+entries) and holds a 6-bit position for each bucket and the 5-bit bucket of
+the last record written. The four indexes (layers 3 and 4, two buffers)
+hold 788 flops.
 
-The bucket size of the jump index sets how far a jump lands below ``lo``.
-The records from ``b`` up to ``lo`` cost a head at most a walk of 7 and a
-seek of 12 cycles, and never cost it records. We keep buckets of 512 values (32 entries), chosen
-when the walk still counted against the cap. An index holds a 6-bit
-position for each bucket and the 5-bit bucket of the last record written,
-which tells the filled entries from the rest. The four indexes (layers 3
-and 4, two buffers) hold 788 flops. Each extension stage adds a 7-bit jump
-target and a 7-bit seek bound, a 14-bit skip mark, the seek's three 7-bit
-registers and a few control flops.
-
-Synthesis and placement of the engine with the jump, against the release
-sources (run r09), with the same settings as below:
-
-.. list-table:: Jump index size
-   :header-rows: 1
-
-   * - item
-     - before
-     - after
-   * - list RAM flops, layers 3 and 4
-     - 4
-     - 792
-   * - stage 2 flops
-     - 915
-     - 930
-   * - stage 3 flops
-     - 925
-     - 940
-   * - engine flops
-     - 6,886
-     - 7,704
-   * - engine cells
-     - 27,745
-     - 30,946
-   * - worst slack after synthesis (ps)
-     - -60.5
-     - -65.4
-   * - worst slack after placement (ps)
-     - 16.9
-     - 17.5
-   * - engine die (um)
-     - 149.6 x 75.9
-     - 156.9 x 79.7
-
-Each index flop has a load multiplexer and an inverter beside it, so the
-818 flops bring 3,201 cells. The floorplan sizes the die from the cell area,
-which grows by 12%. The worst path after synthesis is still the stage-2
-ratio product into the prepare register. The merge recurrence now shows at
--58 ps before repair, from ``next_lo`` through the history compares and the
-count to the SRAM address. After placement the worst path runs from the
-stage-2 queue's read index into the prepare register.
-
-Synthesis of the engine at this change, against the same synthesis of the
-engine before it (slow corner, ideal clocks and fan-out wires, before
-repair), gives the size of the change. Logic cells are flattened, so only
-flops can be read per unit:
+Synthesis of the engine with the engine's synthesis script at the commit
+that brought the look-ahead search, against the same synthesis of the
+engine before it (slow corner, before layout):
 
 .. list-table:: Search unit size
    :header-rows: 1
 
    * - item
-     - before
-     - after
+     - one record a cycle
+     - read ahead
    * - stage 1 flops
-     - 900
-     - 919
+     - 1,119
+     - 1,451
    * - stage 2 flops
-     - 663
-     - 915
+     - 990
+     - 1,965
    * - stage 3 flops
-     - 663
-     - 925
-   * - configuration and status flops
-     - 1,090
-     - 1,122
-   * - seed output flops
-     - 813
-     - 823
+     - 1,000
+     - 1,975
    * - engine flops
-     - 6,310
-     - 6,886
+     - 9,534
+     - 11,816
    * - engine cells
-     - 25,561
-     - 27,745
-   * - worst slack (ps)
-     - -54.2
-     - -60.5
+     - 43,484
+     - 60,172
+   * - engine cell area (um²)
+     - 6,964
+     - 9,262
 
-The change adds 576 flops and 1,608 other cells, 2,184 in all, against a
-hand count of about 350 flops and 1,350 cells. Most of the difference is
-the retired-candidate copy that scoring reads in stages 2 and 3 (payload,
-``pe``, ``ze`` and z window, about 125 flops a stage), because the head now
-takes its payload in the cycle it arrives. Before the change the worst path
-ran from the stage-3 head to its lane checks. After it, the worst path runs
-from the stage-2 queue's read index through the ratio products into the
-prepare register.
+The slots of stages 2 and 3 (864 flops each) and the window registers are
+most of the new flops. Each slot is written from the list RAM's read data
+only, and the four reads from the slots use one 8-to-1 multiplexer per bank
+of slots (positions modulo 4) and a rotation, rather than four 32-to-1
+multiplexers. The engine outline grows with the cell area (section
+Floorplan).
 
 Search time
 ~~~~~~~~~~~
 
-N1 to N4 are the record counts of the four layers. We call a cycle in which
-a stage passes a record or retires its head a step. Stage 1 has all its
-candidates from the start, so it takes a step every cycle unless its output
-queue is full. It passes each layer-2 record at most once
-and retires each layer-1 record once, so it needs at most N1 + N2 steps.
+N1 to N4 are the record counts of the four layers. Stage 1 has all its
+candidates from the start. It reads each layer-2 record once, uses up to
+four a cycle, and retires at most one layer-1 record a cycle, so it needs
+at most N1 + N2 cycles unless its output queue is full, and about the larger
+of N1 and N2 when its keys and records interleave.
 
-For stages 2 and 3 the plan relies on the cap, the walk and the skip rule.
-A head scores at most ``WINDOW_CAP`` records of its window and walks at
-most ``WINDOW_CAP`` below it before it retires or seeks, and passes records
-below the key window as an idle stage would skip them. A jump counts as one
-walked record and takes one cycle, and it happens only where the walk would
-have taken ``WINDOW_CAP - 1`` more records, so it never costs more cycles
-than the walk it replaces. A seek costs at most one cycle more than reading
-the records it passes. An idle stage skips ahead of the candidates still to
-come, by a seek of its skip bound. The argument is that these keep
-stage 2 in the same sweep of ``phi2`` as stage 1, so that stage 2 ends at most
-one capped window after stage 1, and stage 3 at most one after stage 2. With
-the pipeline latencies below, the search ends within
+For stages 2 and 3 the plan relies on the cap, the walk, the skip rule and
+reading ahead. A head scores at most ``WINDOW_CAP`` records of its window
+and walks at most ``WINDOW_CAP`` below it before it retires or seeks, and
+passes records below the key window as an idle stage would skip them. A
+stage that waits for its candidates reads up to 32 records of its list in
+the meantime and then uses four a cycle, so it catches up with the stage
+before it. The argument is that these keep stage 2 in the same sweep of
+``phi2`` as stage 1, so that stage 2 ends at most one capped window after
+stage 1, and stage 3 at most one after stage 2. With the pipeline latencies
+below, the search ends within
 
    N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 cycles
 
@@ -978,9 +891,14 @@ The estimate from the last lane word is then 2N + 40 + 4m + d, with d <= 6.
 Depths 7 to 16 keep the 176-cycle rotation by the estimate, and depth 6
 does not once a drain is counted. The requirements expect 2N + 48 at six
 entries. By the rule above it is 2N + 44 without a drain, but the drain
-takes it past the rotation (DR-18, DR-30). We keep depth 8. Note that the
-estimate itself is exceeded by the crossings of section Drain at the
-crossing end, so these figures hold only as far as that estimate does.
+takes it past the rotation (DR-18, DR-30). We keep depth 8.
+
+The estimate is not a proof (section Where the argument fails). Every
+search of every testbench run is held to 2N + 40 + d by the engine's
+assertions, and ``make search-bound`` runs 417 crossings of 64 hits a layer:
+the 400 with random layers 3 and 4 end within 116 cycles of their last lane
+word, and the directed ones within 167, the longest with one cycle to spare
+(section Reads in sequence).
 
 The bound is counted from the later of the crossing's last lane word at the
 engine and the end of the engine's previous search, and it leaves out cycles
@@ -1021,18 +939,14 @@ In that form the stages needed about 180 steps where the argument allows 144
 word, against a bound of 168 and beyond the 176-cycle rotation. This was
 DR-11 of the Spoleto-TSU design review.
 
-The design closes it in every stage. When the head retires on a
-record above its window, the next candidate compares the same record with
-its own window in the same cycle and passes or scores it there, so a
-retirement no longer costs a step of its own. Stage 2 then takes one step a
-doublet in this crossing, 64 steps from step 50, and ends near step 114,
-with stage 3 a few steps behind. The unit's own bench measures 146 cycles
-against its 2N + 34 = 162, and the testbench's ``review`` run passes this
-crossing under the engine's bound assertion. Stage 1 kept a two-step form
-until release 1.3, because its best pick read the history a cycle after the
-lane checks. Its pick now keeps a copy of the lanes, and stage 1 acts for
-the next candidate in its head's retire cycle too, so a layer-1 key whose
-window holds one new record costs one step, not two.
+The design closes it in every stage. A head takes the records of its
+window and retires on the record above it in one cycle, as long as they lie
+among the four at the pointer, and the next candidate is the head in the
+cycle after. Stage 2 then takes one cycle a doublet in this crossing, and
+stage 3 follows a few cycles behind. Stage 1 passes the 48 low records by a
+probe search after its first seven. The testbench's ``review`` run passes
+this crossing under the engine's bound assertion, and ``make search-bound``
+carries it (114 cycles after the last lane word).
 
 What still holds from this:
 
@@ -1042,8 +956,8 @@ What still holds from this:
   engine keeps no hit count, so the assertion takes the largest record
   count of the four layers for N. Records never outnumber hits, so the
   asserted bound is never looser than the requirement. The argument above
-  is an estimate, not a proof: the smallest margin seen over random traffic
-  in the unit's bench is 6 cycles.
+  is an estimate, not a proof: the smallest margin in ``make search-bound``
+  is one cycle.
 - The only bound we can prove today is the serial one. In every cycle some
   stage takes a step or a latency is running, so a search ends within
   (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 + d cycles, 410 at 64 records a
@@ -1075,442 +989,114 @@ its skip bound at most K - ``hw2`` the whole time, since that bound moves
 only with the keys, so the doublet's head then
 passes all 64 layer-3 records before its window, and the search takes
 about 128 + 64 + 26 = 218 cycles against 168. With the walk limited, the
-head walks 7 of them and seeks ``lo`` in at most 12 cycles, if no head
-before it in that stage has sought. Where more than
-a walk of those records lies below the bucket edge under ``lo``, the head
-jumps over them in one cycle first (see Forward jump and seek).
+head walks 7 of them and seeks ``lo``, among the records it holds or by at
+most 12 probes. Where more than a walk of those records lies below the
+bucket edge under ``lo``, the head jumps over them first (see Forward jump
+and seek).
 
 The argument is still an estimate. A head walks at most ``WINDOW_CAP``
 records of its key window below ``lo`` and scores at most ``WINDOW_CAP``,
 and records below ``klo`` are the ones an idle stage would have skipped.
 What the windows around ``pe`` add is the one-cycle prepare register in
 stages 2 and 3, which is in the latency table, and in each of these stages
-one seek, at most one cycle longer than reading the records it passes, and
-the window it then scores, where a head used to retire on its cap. The
-estimate does not count these. The bound stays asserted
-on every crossing of every testbench run, this crossing included once the
-testbench carries it.
-
-Where the search time goes
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-We counted every cycle of each stage in the simulator on the crossings of
-``make search-bound`` at the release 1.1 sources, with a monitor of the
-stage controls that is not kept in the repository. The counts below are of
-those sources, in which stage 1 still took a step of its own for each
-retirement and every stage passed one record a cycle. Release 1.3 changed
-both (section Reads in sequence), and the review crossing now ends 149
-cycles after its last lane word. A stage cycle falls in one of these
-classes:
-
-- a record step (a pass or a take) with the head kept
-- a retirement merged with the next candidate's step on the same record
-- a retirement alone, for one of the reasons in the table below
-- a wait with no candidate, on a record that the skip rule may not pass
-- a hold, where the head would retire but the queue below has no room
-
-The review crossing of that testbench, the 180-cycle crossing of section
-Drain at the crossing end, ends its search 180 cycles after its last lane
-word.
-The search starts 11 cycles after that word (d = 6 on layer 4) and takes
-169 cycles.
-
-.. list-table:: Stage cycles of the review crossing
-   :header-rows: 1
-
-   * - class
-     - stage 1
-     - stage 2
-     - stage 3
-   * - wait with no candidate
-     - 2
-     - 57
-     - 67
-   * - passes below the window
-     - 48
-     - 0
-     - 0
-   * - takes into the window with the head kept
-     - 16
-     - 24
-     - 32
-   * - retirements merged with a step
-     - 0
-     - 40
-     - 20
-   * - alone, record above the next window too
-     - 45
-     - 5
-     - 2
-   * - alone, next candidate would have acted (stage 1)
-     - 15
-     - 0
-     - 0
-   * - alone, next window full
-     - 0
-     - 0
-     - 1
-   * - alone, at the list end
-     - 4
-     - 19
-     - 25
-   * - alone, on the cap
-     - 0
-     - 0
-     - 0
-   * - held by a full queue
-     - 24
-     - 18
-     - 0
-   * - idle before its first read, after its last retirement, or between
-       candidates at the list end
-     - 15
-     - 6
-     - 22
-   * - last retirement (cycle of the search)
-     - 154
-     - 163
-     - 153
-
-Stage 2 sets the end. Its first record (996) lies inside the key window of
-the first key (970 to 1030), so it waits until the first doublet reaches it
-in cycle 58, after the 48 passes of stage 1. From then on it is never
-without a candidate. Its 106 cycles up to its last retirement in cycle 163
-are 88 steps and 18 cycles held by the stage-3 queue. The scoring pipeline
-and the drained flags add 6 cycles. Stage 3 walks its 52 records from cycle
-68 to 122 at one record a cycle and fills its queue, which is where the 18
-held cycles of stage 2 come from. Stage 1 is held for 24 cycles because
-stage 2 takes its doublets more slowly than stage 1 makes them.
-
-The 56 drawn crossings over the bound show the same cost in another order.
-Stage 2 starts in cycle 58 in all of them and takes 84 to 97 steps, on
-average 28.5 takes with the head kept, 26.9 merged retirements, 33.3
-retirements at the list end, 3.3 on a record above the next window and 0.4
-on the cap. It walks its records while stage 1 is held for 14 to 24 cycles
-by the full stage-2 queue, and reaches its list end well before stage 1
-ends. From there it retires the rest one a cycle behind stage 1, and it
-retires last, 7 to 9 cycles after stage 1, in every one of them. The end is
-then stage 1's 128 steps plus the cycles it was held while stage 2 walked.
-
-The cost is therefore stage 2's own work, which begins only after the
-passes of stage 1 that yield no doublet. With P such passes, R records
-stepped in stage 2, C candidates and M merged retirements, stage 2 ends no
-earlier than about P + 9 + R + C - M cycles into the search (57 + 88 = 145
-in the review crossing, 163 with its holds). The stage-1 base of the
-estimate is N1 + N2, of which N1 + N2 - P steps remain once stage 2 can
-start. Nothing bounds R + C - M by N1 + N2 - P, and in the review crossing
-it is 88 against 80.
-
-Two crossings of our own make the gap wider. Both keep layers 1 and 2 of
-the review crossing, with 64 hits on every layer:
-
-- Clumps. Layers 3 and 4 each hold 16 columns of four single hits, z 100
-  apart, with the columns 14 to 26 apart in phi and the first at phi 490 to
-  510. All 42 such crossings miss the bound, the latest at 191 cycles
-  (search start 7 cycles after the last word). There stage 2 takes 112
-  steps after its wait (48 takes with the head kept, 16 merged, 45 alone
-  above the next window and 3 at the list end). Stage 3 takes another 112
-  (64 takes with the head kept, none merged, 30 alone above the next
-  window, 15 with no next candidate and 3 at the list end). Stage 3
-  retires last in 29 of the 42 and stage 2 in the rest.
-- Dense singles. Layers 3 and 4 each hold 64 single hits 2 apart in phi from
-  phi 490. The search ends 178 cycles after the last word. Stage 2 takes
-  its 64 records in the windows of the first 22 doublets and then retires
-  42 candidates at the list end.
-
-We checked three small changes against these counts before building any of
-them:
-
-- Stage 1 acting for the next candidate in the cycle its head leaves, as
-  stages 2 and 3 do. It removes at most the 15 retirements of that class,
-  all after the 48 passes. In the review crossing stage 2 still has 19
-  candidates to retire when it reaches its list end in cycle 145, and
-  retires them one a cycle, so the end does not move. In the drawn
-  crossings stage 1 sets the end, and the retirements of this class after
-  its last hold would cover the excess in 52 of the 56 by this count (not
-  simulated). It does nothing for the worst clump crossing, whose stage 3
-  retires last, 28 cycles after stage 1.
-- A retirement on the cap or at the list end handing its cycle to the next
-  candidate. In stages 2 and 3 a head retiring on the cap already lets the
-  next candidate take or pass the same record, and no such retirement stood
-  alone in the review crossing. At the list end there is no record to hand
-  on, and the queue pop, the window registers and the scoring pipeline
-  move one candidate a cycle, so these retirements already run at the rate
-  the front end allows. In the drawn crossings they follow stage 1 by the
-  latency of one queue.
-- A skip rule that lets stage 3 pass records sooner. The record at the
-  pointer of stage 3 during its 67 idle cycles (994) lies inside the first
-  key's window, and stage 3 passes no record in the review or clump
-  crossings, so no rule that keeps the records a later key can reach would
-  pass anything. Stage 3 also does not end the search in any drawn
-  crossing over the bound.
-
-A queue depth of 16, which the requirements allow, removes most of the
-holds. With it the review crossing takes 167 cycles, 8 of the 400 drawn
-crossings still miss the bound (the latest at 170 cycles), the dense
-crossing takes 174 and the worst clump crossing still takes 191.
-
-None of these changes is sound on its own, and DR-29 stays open. The
-first of them, stage 1 acting for the next candidate, was built in release
-1.3 for the chain crossings (section Reads in sequence). The two forms that this section went on to propose, a second scoring
-lane in stages 2 and 3 and a walk of the layer-3 and layer-4 lists against
-the layer-1 keys from the start of the search, do not bound every input
-either (section Reads in sequence). Until a design does, the serial bound of
-section Where the argument fails (410 cycles at 64 records a layer) is the
-only one we can prove.
+the seeks and the windows scored after them. The estimate does not count
+these. The bound stays asserted on every crossing of every testbench run.
 
 Reads in sequence
 ~~~~~~~~~~~~~~~~~
 
-Every stage is a two-pointer merge that walks its list in order and reads
-one record a cycle. A crossing can make the reads of the three stages follow
-one another, and then no change to retirement or skipping brings the search
-within 2N + 40. Short of a change to the search rules, only reading records
-ahead of the candidates does. This holds for a design that searches closed
-lists, one crossing at a time. A design that reads the records already
-written while the crossing still loads could start stage 1 before the last
-lane word, at the cost of a path past the loader to the list RAM and of
-holding the seeds until the crossing closes with no drop marker.
+Every stage is a two-pointer merge that walks its list in order. A crossing
+can make the stages' work on their lists follow one another: stage 2 can use
+no record of a window before the doublet of that window exists, and stage 3
+none before the triplet. When each stage also read its list one record a
+cycle as its candidates needed it, the reads of the three stages added up,
+towards N2 + N3 + N4 = 192 at N = 64, and no change to retirement or
+skipping brought the search within 2N + 40. The chain crossing of ``make
+search-bound`` shows the order:
 
-We worked this with a cycle model of the search unit (the layer-1 fetch,
-the three stages, their queues and the result buffer), kept outside the
-repository. It takes each candidate's window and score from a simulation of
-the engine and models the stage controls register by register. At the release
-1.1 sources it gave the search time of the RTL exactly, to the cycle, on all
-406 crossings of ``make search-bound`` and on 300 further crossings drawn
-with all four layers at random (8 to 64 hits, columns of up to four, phi
-steps of 2 to 40). The RTL figures below come from the engine alone in the
-simulator with the settings of ``make search-bound``, and the same
-crossings are in that check. Each crossing has 64 records on every layer, so
-its budget is 168 cycles from the last lane word and 162 from the start of
-the search. The last two columns give the search end after the last lane
-word with the stages of release 1.2 and of release 1.3 (runs r27 and r30).
+- layer 1 has 48 early keys from 100 in steps of 4, eight keys B from 1000
+  and eight keys C from 1128, all 16 apart
+- layer 2 has one record at each early key with z 4000, which makes no
+  doublet, and one at each B and C key
+- layer 3 has seven records in the columns around each B key (k - 3 to
+  k + 3, z apart) and one at each C key
+- layer 4 has one at each B key and seven around each C key
+
+Stage 1 reads the 48 early records before the record of the first B key, so
+the first B doublet cannot exist before its 49th read. Stage 2 then needs
+the 56 records of the B windows and the record of the first C key before
+the first C triplet exists, and stage 3 then needs the 56 records of the C
+windows. Read one after another, 50, 58 and 56 reads come to 164, which
+with the latencies is past the 162 cycles that the bound leaves after the
+search start. The chain with no pass (47 early keys, eight keys B and nine
+keys C, the last B window six records) needs 49, 57 and 63, and the key
+groups crossing below needs more.
+
+Reading ahead removes the sequence. Stages 2 and 3 read their lists while
+they wait, up to 32 records past the pointer, so when the doublets of the B
+keys arrive stage 2 already holds most of their windows, and stage 3 holds
+most of the C windows when their triplets arrive. A head then uses up to
+four held records a cycle, so a stage catches up with its reading. What is
+left in sequence is the part of each window beyond the 32 records held,
+read one a cycle. Stage 1 has its candidates from the start and reads its
+list as it uses it.
+
+The crossings of ``make search-bound`` whose reads follow one another, with
+their search end after the last lane word (bound 168, at the commit that
+brought the look-ahead search):
 
 .. list-table:: Crossings with the reads in sequence
    :header-rows: 1
 
    * - crossing
-     - layers (phi of the lane words)
-     - 1.2
-     - 1.3
-   * - gap
-     - layer 1 has 63 keys from 500 in steps of 2 and one at 900. Layer 2
-       has 63 records below the first key window and one at 900. Layers 3
-       and 4 have 63 records between the key windows, from 650 in steps of
-       3, and one at 900.
-     - 214
-     - 167
-   * - chain
-     - layer 1 has 48 early keys from 100 in steps of 4, eight keys B from
-       1000 and eight keys C from 1128, all 16 apart. Layer 2 has one
-       record at each early key with z 4000, which makes no doublet, and
-       one at each B and C key. Layer 3 has seven records in the columns
-       around each B key (k - 3 to k + 3, z apart) and one at each C key.
-       Layer 4 has one at each B key and seven around each C key.
-     - 235
-     - 188
+     - what follows what
+     - cycles
+   * - chain, chain with no pass
+     - as above
+     - 130, 135
+   * - chain with seeks, and with no pass
+     - the chains shifted up 32 columns, with eight records below ``lo`` in
+       front of the first window of layers 3 and 4, so that B0 and C0 walk
+       seven, seek and score
+     - 133, 138
    * - late keys
-     - layer 1 has eight keys from 100 in steps of 40, 48 keys from 500 in
-       steps of 4 with no layer-2 record near them, and eight late keys
-       from 1000 in steps of 16. Layer 2 has seven records around each of
-       the first eight keys (z 4000 and 3700, no doublet) and one at each
-       late key. Layer 3 has eight low records from 10 in steps of 4 and seven
-       around each late key, and layer 4 has 56 low records from 10 in
-       steps of 4 and one at each late key.
-     - 195
-     - 186
-
-The chain crossing shows the order of the reads:
-
-- Stage 1 reads the 48 early records, each inside an early key window,
-  before it reads the record of the first B key. The first B doublet
-  cannot exist before the 49th read.
-- Stage 2 takes no record for a B doublet before that doublet arrives. It
-  reads the 56 records of the B windows and the record of the first C key
-  before the first C triplet exists, 57 reads.
-- Stage 3 then reads the 56 records of the C windows.
-
-Counted to the read that closes each window, 50, 58 and 56 reads follow
-one another, 164 in all. With the latencies of section Search time (3
-cycles before the first read and 17 between and after them) that is at
-least 184 cycles against 162 from the search start. Those latencies belong
-to this RTL, though. With a one-cycle hand-off between stages, which any
-registered design needs, the chain takes about 166 cycles, within the 168
-counted from the last lane word. A variant without passes carries the
-argument for any such design: layer 1 with 47 early keys, eight B keys from
-1000 and nine C keys from 1128, all 16 apart; layer 2 with one record at
-each key, those at the early keys with z 4000; layer 3 with seven records
-around each of B0 to B6, six around B7 and one at each C key; layer 4 with
-one record at phi 10 and seven around each C key. Its 49, 57 and 63 reads
-follow one another, 169 in all, and with one-cycle hand-offs the search
-needs about 171 cycles, past 168 even if the first read were issued with
-the last lane word. In release 1.2 the chain crossing itself ended 235
-cycles after its last lane word (229 from the search start, with no drain),
-because stage 1 took two steps for each of the 48 early keys. The argument
-does not depend on how many candidates
-retire in a cycle, so a second scoring lane alone does not help. The chain
-has no passes, so a walk against the layer-1 keys removes nothing. Letting
-stage 3 extend every doublet beside stage 2 breaks the chain of three, but
-it changes the search rules, and the late-keys crossing is a chain of two.
-There stage 1 takes 56 records for its first eight keys and retires the 48
-empty keys one a cycle, and stage 2 takes its 56 records only after the
-late doublets arrive. The gap crossing is the one that a walk against the
-layer-1 keys would shorten, because the reads of stages 2 and 3 there are
-passes.
-
-The seek adds to such a chain. We shifted both chain crossings up 32
-columns, so that layers 3 and 4 lie in one bucket from B0's key window up,
-and put eight records below ``lo`` in front of B0's window in layer 3 (in
-place of B7's window and a record of B6's) and in front of C0's window in
-layer 4 (in place of C7's window and B7's record). B0 and C0 then walk
-seven of them and seek, the first probe finds the window, and both keep
-their candidates. In release 1.2 the chain ended 238 cycles after its last
-lane word and the chain with no pass 242.
-
-Release 1.3 takes the stages' own waste out of these sequences. Stage 1
-acts for the next candidate in its head's retire cycle (section Search
-stages), so each early key of the chain costs one step, and a run of seven
-or more passes that no later candidate can need ends in a seek (section
-Forward jump and seek), so long runs of passes in stage 1 and in an idle
-stage 2 or 3 take a few probes. The chain with no pass now ends 193 cycles
-after its last lane word, within 4 cycles of its 169 reads and the
-latencies, and with the seeks 196. Two crossings in the check were built
-against intermediate forms of release 1.3, in which passes were read one a
-cycle. In the first, stage 1 passes 63 records and retires 63 empty keys
-before its one doublet leaves, and that doublet walks seven of 57 records
-below ``lo``, seeks and scores seven in stage 2 and again in stage 3. In the
-second, 60 empty keys come before four late keys that each walk, seek and
-score in stage 2, and the one triplet seeks over 50 records in stage 3. They
-took 202 and 242 cycles and now take 155 and 195.
-
-What is still paid one cycle at a time is a candidate, a record that a head
-walks or scores, and a pass in a run of fewer than seven. Now that every
-head keeps its window, a chain can make each stage read a whole layer for
-its heads in turn. The longest search of ``make search-bound`` is such a
-chain: 14 groups of four keys 2 apart, each group with one layer-2 record at
-its first key (no doublet) and three more 17 to 21 columns on, so that stage
-1 retires most keys alone and reads every layer-2 record, and then the eight
-late doublets of the seek-after-seek crossing, whose first four walk, seek
-and score seven records each in stage 2 and whose last four do so in stage
-3. Stage 1 ends after about 110 cycles, each extension stage reads about 60
-records for its four heads, and the search ends 244 cycles after the last
-lane word. Release 1.2's rule, under which the later heads of each stage
-lose their windows, takes 226 cycles on it. The reads follow one another in
-the three stages, so no rule that keeps every head's window and reads one
-record a cycle brings this crossing under 239 cycles. ``make search-worst``
-holds every crossing of the check to 244.
-
-A stage that reads up to F records ahead of its candidates takes F reads
-off its share of the sequence. In the chain this needs F2 + F3 >= 20, or 26
-with a drain of 6. The reads in sequence never exceed N2 + N3 + N4, and
-the chain comes within 30 of that. Look-ahead of F >= 28 in stages 2 and 3
-covers even the full sum at N = 64 and a drain of 6 (192 + 20 - 2F <=
-156), provided that a stage also works through its buffer faster than one
-record a cycle.
-
-We ran an idealized form of the model on 710 crossings (those of ``make
-search-bound``, the 300 drawn ones and the three above, gap in two
-spacings). A stage acts in
-the order that the RTL gives, reads one record a cycle up to F ahead and
-takes up to W actions a cycle (any means no limit), each a pass, a take or
-a retirement. A
-candidate reaches the next stage's head 6 cycles after its retirement, and
-the search ends 5 cycles after the last one. The model leaves out queue
-holds, the skip rule and the front end's one candidate a cycle, so its
-figures are lower bounds for each structure, not checks of it.
-
-.. list-table:: Idealized search time from the start, 710 crossings
-   :header-rows: 1
-
-   * - W
-     - F
-     - over 2N + 34
-     - over 2N + 28
-     - largest excess
-     - chain
-     - late keys, unordered
-   * - 1
-     - 0
-     - 7
-     - 27
-     - 45
-     - 183
-     - 188
-   * - 2
-     - 0
-     - 4
-     - 4
-     - 19
-     - 181
+     - eight keys with full layer-2 windows and no doublet, 48 keys with
+       nothing near them, eight late keys with seven layer-3 records each
+     - 156
+   * - gap, then a seek in each stage
+     - stage 1 passes 63 records and retires 63 empty keys before its one
+       doublet, which walks seven of 57 records below ``lo``, seeks and
+       scores seven in stage 2 and again in stage 3
+     - 150
+   * - seek after seek
+     - 48 early keys, then eight late doublets: four walk, seek and score
+       seven records in stage 2, and the four after them in stage 3
+     - 142
+   * - key groups, then seek after seek
+     - 14 groups of four keys 2 apart, each group with one layer-2 record at
+       its first key (no doublet) and three more 17 to 21 columns on, so
+       that stage 1 retires most keys alone and reads every layer-2 record,
+       then the eight late doublets of seek after seek
      - 163
-   * - any
-     - 0
-     - 1
-     - 1
-     - 18
-     - 180
-     - 139
-   * - 2
-     - 16
-     - 0
-     - 2
-     - -5
-     - 147
-     - 145
-   * - 2
-     - 32
-     - 0
-     - 0
-     - -19
-     - 123
-     - 130
+   * - late heads behind stage 1's passes
+     - stage 1 passes 63 records and retires 60 empty keys before four late
+       keys, each of which walks, seeks and scores in stage 2, and the one
+       triplet walks seven of 57 records below ``lo`` in stage 3
+     - 167
 
-The late-keys crossing of this table, and of the 710, carried its low
-records of layers 3 and 4 after the others, out of phi order, which no lane
-carries. In that form the RTL took 203 cycles. The ordered crossing of the
-table above takes 195 and was not run in the idealized model, so the
-column and the counts above it hold for the unordered form only.
+The last two are the longest. In the last, stage 1 retires its 60 empty keys
+one a cycle after its probe search over the passes, and stage 2 holds only
+the first 32 of the 64 layer-3 records that its four heads need when their
+doublets arrive, so it reads the rest one a cycle. 16 records held in stages
+2 and 3 leave five of these crossings over the bound (section Sizes).
 
-Two actions a cycle and 32 records of look-ahead in every stage is the
-smallest structure that met every crossing here, and it still has no
-derived bound. We sized its parts by synthesizing existing modules alone
-with the engine's synthesis script at this revision (a clock of 1134 ps,
-100 ps at the ports, ideal clocks, before repair), as trial builds outside
-the project's checks:
-
-.. list-table:: Parts of a look-ahead search
-   :header-rows: 1
-
-   * - part
-     - stand-in synthesized
-     - cells
-   * - look-ahead of 32 records, each stage
-     - ``tsu_candidate_queue``, 27 bits by 32
-     - 3,625
-   * - look-ahead of 16 records, each stage
-     - ``tsu_candidate_queue``, 27 bits by 16
-     - 1,826
-   * - second scoring lane, stage 1
-     - ``tsu_doublet_score``
-     - 2,522
-   * - second scoring lane, stages 2 and 3
-     - ``tsu_extension_score``
-     - 1,651
-
-Three buffers of 32 and the three second scoring lanes come to 16,700
-cells, before the second set of window compares, a history that shifts by
-two and the retired-candidate copies that a second lane needs, which we
-count by hand at 500 to 1,000 cells a stage. That is about 18,000 to 19,000
-cells on an engine of 41,683, or 13,000 to 14,000 with buffers of 16, which
-met every crossing without a drain. With look-ahead the list address
-becomes a read pointer that advances while the buffer has room, so no
-compare of read data reaches the address mux. The recurrence moves to the
-buffer head, where two records are compared with two windows and the
-buffer pops zero, one or two entries. It has not been timed. The count
-is within the size check, which allows 1.5 times the engine's setting of
-52,000 synthesized cells, so about 60,000 would pass it. The outline of
-15,767 um² is the tighter limit, and no placement of such an engine was
-tried.
+What is still paid one cycle at a time is a head, which retires at most one
+a cycle, a record read, and a probe. A crossing that needs more than 32
+records of one list read after its last candidates of the stage before
+arrive, and 64 candidates of stage 1 before them, could still exceed the
+bound. We have no proof that none does. Each search of every testbench run is held to its bound by the
+engine's assertions, and ``make search-bound`` runs 417 dense crossings
+(section Search time).
 
 Lane lateness and overflow
 --------------------------
@@ -1554,20 +1140,13 @@ cycles of the link receiver, so the margin is zero. Without the drain the
 bound is 146 cycles. The drain takes all six cycles that were kept for
 broadcast stages that the top's layout may still add.
 
-The chain holds only while every search meets its estimate. The design
-does not (section Drain at the crossing end, DR-29). Let the search of
-crossing ``j`` alone take T cycles from its last lane word, T over 174,
-with the engine's other searches within 174. Then
-S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the same steps give
-W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches after it on that
-engine each end two cycles closer to their own bound, so the first
-crossing that waits for its buffer waits longest. ``make search-worst``
-holds every crossing of the search-bound check to T = 244 cycles, its
-longest search (section Reads in sequence), which gives a bound of 70
-cycles. Searches over 176
-cycles that follow one another on the same engine break the induction, and
-the link may send such crossings to one engine in a row, so with the
-searches of this revision the chain guarantees no lateness at all.
+The chain rests on every search meeting 2N + 40 + d. The design asserts
+that on every crossing of every testbench run, and ``make search-bound``
+holds 417 dense crossings to it, but it is not proven for every input
+(section Search time). A search that took T cycles from its last lane word,
+T over 174, with the engine's other searches within 174, would give
+S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, W = Λ + T - 283 and a bound of
+Λ <= 314 - T, so each cycle over the bound costs one cycle of lateness.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -1655,8 +1234,8 @@ queue, and the crossing closes 4 cycles after its search ends. Its engine is bus
   latencies, which gives about 19.75
 
 With the longest drain the bound no longer shows that the output keeps
-pace, because 178 cycles exceed the rotation, and the search itself can
-exceed the bound (DR-29). The figure in section Open items is measured.
+pace, because 178 cycles exceed the rotation. The figure in section Open
+items is measured.
 
 The small crossings take the cycles that the large one leaves free. Its
 search makes a seed about every second cycle, so each small crossing of
@@ -1915,15 +1494,26 @@ should assert that budget.
 Timing
 ------
 
-Merge recurrence
-~~~~~~~~~~~~~~~~
+Search decision
+~~~~~~~~~~~~~~~
 
-The recurrence of each search stage sets the engine clock. The registered
-SRAM read goes through the window compare and the pointer mux to the SRAM
-address, in one cycle. It starts and ends at the clock pin of the same macro,
-so clock skew does not enter it.
+Each stage's decision is a one-cycle loop: from the window registers, the
+head's registered bounds and counts, through the compares of the four window
+records with ``klo``, ``lo`` and ``hi``, the count and walk chain over the
+four, to the number of records used, which moves the pointer, loads the
+window registers and shifts the history. Every input of the loop is a
+register, so the list RAM is off it: the RAM's read address is the next
+position in sequence, formed from registers, and its read data only fills a
+slot. The head's seek adds the slots' compares with ``lo`` and the edge
+search over the slots, which move the pointer in the same cycle.
 
-.. list-table:: Recurrence budget at the slow corner
+The probe search keeps a loop through the RAM: the read data of a probe is
+compared with the target, and the compare selects one of two next addresses
+formed from registers, in one cycle. That is the budget below, which starts
+and ends at the clock pin of the same macro, so clock skew does not enter
+it.
+
+.. list-table:: Probe loop budget at the slow corner
    :header-rows: 1
 
    * - item
@@ -1945,18 +1535,22 @@ so clock skew does not enter it.
 The macro has a typical view only. A real SRAM would slow from typical to the
 slow corner much as logic does. The kit's inverters slow by 1.4 to 1.6
 times. At 1.4 the clock-to-output is 305 ps, 320 ps with OCV, which leaves
-730 ps, or 695 ps of logic and wire at library delay. We design to 690 ps.
+730 ps, or 695 ps of logic and wire at library delay.
 
-Only the decision path is kept on the recurrence: ``phi2`` compared with the
-registered ``lo`` and ``hi``, the registered cap flag, a mux between the held
-and the incremented pointer (both formed ahead) and the AND-OR address mux.
-These are kept off it:
+These are kept off both loops:
 
 - the z0 product, the extrapolation products and every z check, which are
   pipelined behind the pointer
 - history scoring and the best-record select
-- the window bounds and skip bound, computed into registers a cycle ahead
-- queue and head control, which only loads registers that the compare reads
+- the window bounds, the jump target, the seek bound and the skip bound,
+  computed into registers a cycle ahead
+- queue and head control, which only loads registers that the decision
+  reads
+
+After placement of the engine at the commit that brought the look-ahead
+search, the worst paths run from the stage-3 queue's read index into the
+prepare register (+15.1 ps) and from the head's ``lo`` through the slot
+compares to the read position (+21.3 ps).
 
 Size
 ----
@@ -2135,10 +1729,12 @@ of DR-34), which gives a 174.258 by 87.21 um core and a 176.418 by 89.37 um
 die (15,766 um², 1.97:1). The release run r21 reads 51.5% on its final
 database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The sign-off
 counts the taps and the RAMs as well, over the whole core, and reads 52.2%
-on the same layout in release run r25. That outline is now fixed by the
-limits, and the floorplan takes it as given. The seek of DR-13 adds about
-1,000 cells (42,768 synthesized), so the stage expects 52.8% of the free
-core, and the README gives the sign-off's figure of run r26. The frozen pins keep their x and move to
+on the same layout in release run r25. The look-ahead search brings the netlist to 60,172 cells, 9,521.6 um² with
+the scan twins. Sized in the same way for 52%, with the growth of release
+1.3 over the synthesized cell area (8.2%, taps included), it gives a
+203.742 by 101.79 um core and a 205.902 by 103.95 um die (21,404 um²,
+1.98:1), inside the specification's limit of 22,820 um². The floorplan
+stage expects 52.0% of the free core. The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
@@ -2200,8 +1796,12 @@ that hold no cells make up the difference (DR-36).
   height is the gap, the upper row, the top strip and the margin m, 119.34 um
   + m against 331.56 um + m for the box, so 40% needs m = 22.14 um, 82 rows.
 
-The box is then 579.906 by 353.7 um and the notch 203.202 by 141.48 um,
-35.0% of the width and 40.0% of the height, and the die is 176,364 um². The
+With that engine the box was 579.906 by 353.7 um. With the look-ahead
+search's engine (205.902 by 103.95 um, columns 217.728 um apart and
+vertical channels of 11.826 um) the same rule gives a 28.944 um west strip
+and a 27.0 um north margin, a 670.302 by 402.3 um box (269,662 um², within
+the specification's 285,900) and a 234.846 by 160.92 um notch, 35.0% of the
+width and 40.0% of the height, and the die is 231,871 um². The
 geometry script derives both margins from the two shares in the settings,
 and removes the rows in them, so that the placer keeps every cell where it
 stood without them. The pins on the left edge stay at the height of the
@@ -2300,59 +1900,59 @@ was 0.27 um narrower.
      - y
      - holds
    * - west strip
-     - 0 to 26.784
-     - 0 to 212.22
+     - 0 to 28.944
+     - 0 to 241.38
      - no rows, the wires of the left-edge pins
    * - south strip
-     - 26.784 to 579.906
+     - 28.944 to 670.302
      - 0 to 21.6
      - the merge nodes of the lower band with the root beside the trunk's
        mouth, the lanes 0 and 1 half, the crossing-number queue and part of
        the broadcast repeaters
    * - lower row, mirrored, pins south
-     - 26.784 to 579.906, three engines
-     - 21.6 to 110.97
+     - 28.944 to 670.302, three engines
+     - 21.6 to 125.55
      - engines 0, 2 and 1
    * - spine
-     - 26.784 to 579.906
-     - 110.97 to 122.85
+     - 28.944 to 670.302
+     - 125.55 to 137.43
      - the AHB slave, the configuration master and the resets in its west
        half, most of the broadcast repeaters, the odd merge node, and the
        lane 0 and 1 port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
-     - 26.784 to 579.906, three engines
-     - 122.85 to 212.22
+     - 28.944 to 670.302, three engines
+     - 137.43 to 241.38
      - engines 4, 6 and 5
    * - gap
-     - 215.136 to 579.906
-     - 212.22 to 216.27
+     - 246.672 to 670.302
+     - 241.38 to 245.43
      - no rows
    * - upper row, R0, pins north
-     - 215.136 to 579.906, two engines
-     - 216.27 to 305.64
+     - 246.672 to 670.302, two engines
+     - 245.43 to 349.38
      - engines 3 and 7
    * - top strip
-     - 203.202 to 579.906
-     - 305.64 to 331.56
+     - 234.846 to 670.302
+     - 349.38 to 375.3
      - the lanes 2 and 3 half with its input pipeline and the upper pair's
        merge node
    * - north margin
-     - 203.202 to 579.906
-     - 331.56 to 353.7
+     - 234.846 to 670.302
+     - 375.3 to 402.3
      - no rows
    * - left vertical channel
-     - 203.202 to 215.136
-     - 21.6 to 305.64
+     - 234.846 to 246.672
+     - 21.6 to 349.38
      - part of the lanes 0 and 1 half and of its input pipeline, and the
        wires between the two halves and between the distributor and the
        upper row
    * - trunk
-     - 391.554 to 403.488
-     - 21.6 to 305.64
+     - 452.574 to 464.4
+     - 21.6 to 349.38
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 203.202
-     - 212.22 to 353.7
+     - 0 to 234.846
+     - 241.38 to 402.3
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
@@ -2616,45 +2216,28 @@ The Spoleto-TSU design review lists every finding with its test. These are
 open at this revision:
 
 - The output keeps pace with one 64-track crossing in eight for 64
-  rotations with no drop. With oldest-first merging the rate that the
-  design sustains reads 20.38 cycles a crossing in the ``workload`` run of
-  sign-off run ``build/d12_function2``, against 22 (DR-12, 22.00 with the
-  round-robin tree in run r13).
+  rotations with no drop. The rate that the design sustains reads 18.00
+  cycles a crossing in the ``workload`` run against 22 (DR-12, run r30).
 - A search can wait on its seed queue behind earlier crossings' seeds with
   ``seed_ready`` high, and the lateness chain does not count that wait
   (DR-24).
 - Stages 2 and 3 score around the extrapolation, jump or seek over
   records below ``lo`` and mark every window loss on the crossing. A seek
-  costs at most one cycle more than reading the records passed, and the
-  head then scores a window where it used to retire on its cap. The search
-  estimate does not count it (DR-13).
-- The engine misses 2N + 40 at N = 64. The clusterer's drain adds up to 6
-  cycles to the start of the search, and stages 2 and 3 can lag stage 1 by
-  more than the estimate allows. In ``make search-bound`` (run r30) the 400
-  crossings with random layers 3 and 4 end their search within 146 cycles of
-  the last lane word, and the directed review and clump crossings within
-  160, but the seven crossings whose list reads must follow one another take
-  186 to 244 cycles (sections Drain at the crossing end and Reads in
-  sequence, DR-29, DR-68). Under the present search rules no design
-  that reads one record a cycle without reading ahead, and searches closed
-  lists one crossing at a time, can meet the bound on them (section Reads in sequence). The smallest structure that met
-  every crossing of the idealized model there, two actions a cycle and 32
-  records of look-ahead in each stage, has no derived bound and costs
-  about 18,000 to 19,000 cells by trial synthesis of its parts. The cell
-  count alone does not rule it out: the size check allows 1.5 times the
-  engine's setting of 52,000, and an engine of about 60,000 synthesized
-  cells passes it. The structure is untimed, has no bound and would have
-  to fit the engine's outline of 15,767 um², so no fix is specified. The crossings of that section are in ``make
-  search-bound``. The lateness bound meets the 140 cycles of the
-  integration notes with no cycle to spare, and only while the estimate of
-  174 holds. With searches of the length above, no lateness is guaranteed
-  (section Lane lateness and overflow, DR-17).
+  passes the records between the walk and ``lo`` without pushing them, so a
+  later head with a lower ``pe`` whose window reaches back into them loses
+  them and is flagged (DR-13, section Window loss).
+- The search bound 2N + 40 + d is met on every crossing that the project
+  runs, the 417 dense crossings of ``make search-bound`` included, with one
+  cycle to spare on the longest (section Reads in sequence). It rests on an
+  estimate and on these runs, not on a proof for every input (sections
+  Search time and Where the argument fails). The lateness bound of 140
+  cycles in the integration notes rests on it, with no cycle to spare.
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
-- The engine synthesizes to 41,683 cells against the 26,500 planned (57%
-  more) and the top to 37,700 against 16,500, 371,164 cells in all against
-  about 224,000 in the requirements (section Size). The merge tree's skid buffers and the lane FIFOs are the
-  largest shares at the top.
+- The engine synthesizes to 60,172 cells against the 26,500 planned, most
+  of the difference in the search stages and their look-ahead, and the top
+  to about 38,300 against 16,500 (section Size). The merge tree's skid
+  buffers and the lane FIFOs are the largest shares at the top.
 - The top's GDS reaches 27 nm below its die and 9 nm above it, past the
   LEF's outline, because the bottom row's rails and the grid's vias over
   them straddle the south edge and the M9 straps end past both edges (the

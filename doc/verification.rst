@@ -2082,94 +2082,52 @@ Search bound on dense crossings
 tools notes, on crossings that the testbench's twelve runs cannot afford:
 the late-doublet crossing of DR-11 twice, the first 180-cycle crossing found
 in review, layers 3 and 4 as 16 columns of four hits (twice), layers 3 and 4
-as 64 single hits two apart, the gap, chain, chain with no pass and late-keys crossings of the
-Spoleto-TSU plan (section Reads in sequence) and the two chains with a seek in each extension
-stage, 400 crossings whose layers 3 and 4 are
-drawn around the layer-1 keys by a fixed generator, and the walk-below-lo,
-gap-then-seek and seek-after-seek crossings of the plan (sections Window
-loss and Reads in sequence), which run last with their own configuration. It
-prints each search time against its bound and fails when any search ends
-past it, when the RTL's own bound assertions fire, or when a crossing ends
-no search. It is part of ``make signoff`` and not of CI, because it fails
-at this revision.
+as 64 single hits two apart, the gap, chain, chain with no pass and late-keys
+crossings of the Spoleto-TSU plan (section Reads in sequence) and the two
+chains with a seek in each extension stage, 400 crossings whose layers 3 and
+4 are drawn around the layer-1 keys by a fixed generator, and the
+walk-below-lo, gap-then-seek, seek-after-seek, key-group and late-heads
+crossings of the plan (sections Window loss and Reads in sequence), which
+run last with their own configurations. It prints each search time against
+its bound and fails when any search ends past it, when the RTL's own bound
+assertions fire, or when a crossing ends no search. It runs in CI and in
+``make signoff``.
 
-The table gives the search times with the stages of release 1.2 (check run
-on 04514de) and of release 1.3 (check run on 659cfd6, which the release run
-r30 repeats).
+The search times below are from the check run on commit 1c32736, in cycles
+from the crossing's last lane word. Every bound is 168.
 
 .. list-table::
    :header-rows: 1
 
    * - crossing
-     - 1.2
-     - 1.3
-     - bound
+     - cycles
    * - late doublets, layers 3 and 4 of 64 single hits
-     - 153
      - 109
-     - 168
    * - late doublets, layer 4 ending on DR-19's cluster
-     - 163
-     - 125
-     - 168
+     - 117
    * - the first crossing found in review
-     - 180
-     - 149
-     - 168
+     - 114
    * - 16 columns of four hits every 22, and every 20
-     - 191
-     - 160, 160
-     - 168
+     - 128, 128
    * - 64 single hits two apart
-     - 178
-     - 143
-     - 168
+     - 117
    * - gap, chain, chain with no pass, late keys
-     - 214, 235, 239, 195
-     - 167, 188, 193, 186
-     - 168
+     - 129, 130, 135, 156
    * - chain and chain with no pass, each with a seek in stages 2 and 3
-     - 238, 242
-     - 191, 196
-     - 168
+     - 133, 138
    * - 400 drawn crossings
-     - 55 over, longest 177
-     - none over, longest 146
-     - 168
-   * - walk below lo, seek after seek
-     - 187, 210
-     - 139, 196
-     - 168
-   * - gap, then a seek in each stage
-     -
-     - 155
-     - 168
-   * - key groups, then seek after seek
-     - 226
-     - 244
-     - 168
+     - 105 to 116
+   * - walk below lo, gap then seek
+     - 138, 150
+   * - seek after seek, key groups then seek after seek
+     - 142, 163
    * - late heads behind stage 1's passes
-     -
-     - 195
-     - 168
+     - 167
 
-In release 1.3, 8 of the 417 searches end past their bound, all of them
-chains whose reads must follow one another. The seek-after-seek crossing
-took 210 cycles in release 1.2 only because every head after the first seek
-of its stage retired with loss, and the key-group crossing 226 for the same
-reason. The gap-then-seek and late-heads crossings were built against
-intermediate sources of release 1.3, in which stage 1 still passed one
-record a cycle. On 4414c63 they took 202 and 242 cycles, and the latter
-failed a limit of 239.
-
-``make search-worst`` runs the same crossings and fails when any search
-takes longer than 244 cycles, the longest search that the interface states
-and on which its lateness figure rests, or when the log shows an error other
-than the two 2N + 40 bound assertions and the testbench's count of them. It
-is part of CI and of ``make signoff``. Release 1.2 stated 242 and release
-1.1 239. The key-group crossing takes 244 cycles with every head keeping its
-window (Spoleto-TSU plan, section Reads in sequence), so the figure is that
-crossing's.
+The check was seen to fail on the sources before the look-ahead search
+(0f33983): 8 of its 417 searches ended past the bound, the longest at 244
+cycles. With 16 records held in stages 2 and 3 instead of 32, five end past
+it, the longest at 203 (a trial build outside the project's checks).
 
 Engine bench
 ------------
@@ -2217,6 +2175,16 @@ signoff``. The simulator's exit code and the summary line decide.
   failed with ``res`` -6 and ``truncated`` set. These crossings go out one at
   a time, because the stream task does not keep the interface's 8-cycle gap
   between a lane's crossings.
+- Two dense cases of 64 hits a layer, the four lanes sent together one word
+  a cycle to an idle engine: the chain with no pass (reads that follow one
+  another through the three stages) and the key groups crossing (stage 1
+  reads every layer-2 record, then four heads walk, seek and score seven
+  records in stage 2 and four more in stage 3). Every word is held to the
+  model, the second crossing must give eight seeds with no loss, and the
+  engine's bound assertions hold both searches to 2N + 40. On the sources
+  before the look-ahead search (0f33983) both searches fail the bound
+  assertion and the bench exits with an error. The bench then reads 74
+  checks and 74 words.
 
 Bench time
 ----------
