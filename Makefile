@@ -80,7 +80,7 @@ ci: ci-function ci-layout ci-early
 # The engine is tested where it stands, by the top's testbench, so one run of the bench, its
 # coverage and its mutants serves both levels; the engine's own run checks its configuration and lock.
 # The engine's own bench covers what the top hides from its ports.
-ci-function: engine-bench search-bound
+ci-function: engine-bench search-worst
 	$(SIGNOFF) run signoff/tsu_engine.toml --only lock,design --out $(CI_OUT)/engine_function
 	$(SIGNOFF) run signoff/spoleto_tsu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
@@ -106,4 +106,4 @@ signoff-levels: all
 	exit $$status
 
 signoff-scripts: all
-	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound engine-bench handoff-qa
+	$(MAKE) check-floorplan check-scan scan-sim-engine scan-sim-top xcheck-final flat-timing measures search-bound search-worst engine-bench handoff-qa

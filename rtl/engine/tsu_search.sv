@@ -79,32 +79,127 @@ module tsu_search #(
   end
 
   // LAYER-1 FETCH
-  logic [6:0] fetch_ptr;
-  logic       fetch_inflight;
-  logic       fetch_issue;
-  logic       fetch_drained;
-  logic [2:0] prefetch_used;
-  logic       prefetch_valid;
+  // A key whose window lies wholly between stage 1's newest history record and the record at its
+  // pointer can give nothing, and neither can any key after it whose window ends below that record.
+  // Such a key is not queued, and the fetch probes the list for the first key that reaches the
+  // record: 1, 3, 7 and so on positions on, then halving, one probe a cycle.
+  logic [6:0]  fetch_ptr;
+  logic        fetch_inflight;
+  logic [6:0]  fetch_pos;
+  logic        fetch_issue;
+  logic        fetch_drained;
+  logic        fetch_push;
+  logic [2:0]  prefetch_used;
+  logic        prefetch_valid;
   logic [27:0] prefetch_data;
-  logic       prefetch_pop;
-  logic       prefetch_second_valid;
+  logic        prefetch_pop;
+  logic        prefetch_second_valid;
   logic [13:0] prefetch_second_key;
+  logic        clear_valid;
+  logic        clear_end;
+  logic [13:0] clear_hi;
+  logic        clear_lo_valid;
+  logic [13:0] clear_lo;
+  logic [13:0] fetched_key;
+  logic        key_clear;
+  logic        skip_start;
+  logic        skip_run;
+  logic        skip_first;
+  logic        skip_grow;
+  logic [13:0] skip_key;        // the first key to keep lies at or above this
+  logic [6:0]  skip_low;        // a position below the target
+  logic [6:0]  skip_high;       // a position at or above it, or the list end
+  logic [6:0]  skip_probe;
+  logic [6:0]  skip_step;
+  logic        skip_below;
+  logic        skip_done;
+  logic [6:0]  skip_addr;
+  logic [7:0]  skip_grow_addr;
+  logic [7:0]  skip_mid_below;
+  logic [7:0]  skip_mid_above;
+  logic        skip_grow_next;
 
-  assign fetch_issue = busy && !start && (fetch_ptr != count1)
+  function automatic logic [13:0] key_low(input logic [13:0] key, input logic [13:0] width);
+    return (key > width) ? key - width : 14'd0;
+  endfunction
+
+  function automatic logic [13:0] key_high(input logic [13:0] key, input logic [13:0] width);
+    logic [14:0] sum;
+    sum = {1'b0, key} + {1'b0, width};
+    return sum[14] ? 14'h3fff : sum[13:0];
+  endfunction
+
+  assign fetch_issue = busy && !start && !skip_run && (fetch_ptr != count1)
                     && (prefetch_used + 3'(fetch_inflight) < 3'(PREFETCH_DEPTH));
-  assign fetch_drained = busy && !start && (fetch_ptr == count1) && !fetch_inflight;
+  assign fetch_drained = busy && !start && (fetch_ptr == count1) && !fetch_inflight && !skip_run;
+
+  assign fetched_key = list_data1[13:0];
+  assign key_clear = clear_valid && (clear_end || key_high(fetched_key, stage1_half_width) < clear_hi)
+                  && (!clear_lo_valid || key_low(fetched_key, stage1_half_width) > clear_lo);
+  assign skip_start = fetch_inflight && !skip_run && key_clear;
+  assign fetch_push = fetch_inflight && !skip_run && !key_clear;
+
+  assign skip_below = list_data1[13:0] < skip_key;
+  assign skip_grow_addr = {1'b0, skip_probe} + {1'b0, skip_step};
+  assign skip_mid_below = {1'b0, skip_probe} + {1'b0, skip_high};
+  assign skip_mid_above = {1'b0, skip_low} + {1'b0, skip_probe};
+  assign skip_grow_next = skip_grow && skip_below && (skip_grow_addr < {1'b0, skip_high});
+
+  always_comb begin
+    if (skip_first) begin
+      skip_done = (skip_low + 7'd1 == skip_high);
+      skip_addr = skip_low + 7'd1;
+    end else if (skip_below) begin
+      skip_done = (skip_probe + 7'd1 == skip_high);
+      skip_addr = skip_grow_next ? skip_grow_addr[6:0] : skip_mid_below[7:1];
+    end else begin
+      skip_done = (skip_low + 7'd1 == skip_probe);
+      skip_addr = skip_mid_above[7:1];
+    end
+    skip_done = skip_done && skip_run;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      skip_run <= 1'b0;
+    end else begin
+      skip_run <= skip_start || (skip_run && !skip_done);
+    end
+    if (!skip_run) begin
+      skip_first <= 1'b1;
+      skip_grow <= 1'b1;
+      skip_step <= 7'd2;
+      skip_key <= clear_end ? 14'h3fff : (clear_hi > stage1_half_width ? clear_hi - stage1_half_width : 14'd0);
+      skip_low <= fetch_pos;
+      skip_high <= count1;
+    end else begin
+      skip_first <= 1'b0;
+      if (!skip_first) begin
+        skip_grow <= skip_grow_next;
+        skip_low <= skip_below ? skip_probe : skip_low;
+        skip_high <= skip_below ? skip_high : skip_probe;
+        if (skip_grow_next) begin
+          skip_step <= {skip_step[5:0], 1'b0};
+        end
+      end
+    end
+    skip_probe <= skip_addr;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       fetch_ptr <= 7'd0;
+    end else if (skip_done) begin
+      fetch_ptr <= (skip_first || !skip_below) ? (skip_first ? skip_high : skip_probe) : skip_high;
     end else if (fetch_issue) begin
       fetch_ptr <= fetch_ptr + 7'd1;
     end
     fetch_inflight <= !rst && !start && fetch_issue;
+    fetch_pos <= fetch_ptr;
   end
 
-  assign list_read[0] = fetch_issue;
-  assign list_addr1 = fetch_ptr[5:0];
+  assign list_read[0] = fetch_issue || skip_run;
+  assign list_addr1 = skip_run ? skip_addr[5:0] : fetch_ptr[5:0];
 
   tsu_candidate_queue #(
       .WIDTH(28),
@@ -112,7 +207,7 @@ module tsu_search #(
   ) u_prefetch (
       .clk(clk),
       .rst(rst || start),
-      .push(fetch_inflight),
+      .push(fetch_push),
       .push_data({list_data1[26:0], 1'b0}),
       .pop(prefetch_pop),
       .front_valid(prefetch_valid),
@@ -144,7 +239,7 @@ module tsu_search #(
       .DOWN_DEPTH(QUEUE_DEPTH),
       .RATIO_WIDTH(10),
       .LIMIT_WIDTH(11),
-      .AHEAD_DEPTH(8)
+      .AHEAD_DEPTH(32)
   ) u_stage1 (
       .clk(clk),
       .rst(rst),
@@ -168,6 +263,11 @@ module tsu_search #(
       .list_last(5'd0),
       .down_used(5'(queue2_used)),
       .lost(stage_lost[0]),
+      .clear_valid(clear_valid),
+      .clear_end(clear_end),
+      .clear_hi(clear_hi),
+      .clear_lo_valid(clear_lo_valid),
+      .clear_lo(clear_lo),
       .out_valid(stage1_out_valid),
       .out_data(stage1_out_data),
       .half_width(stage1_half_width),
@@ -238,6 +338,13 @@ module tsu_search #(
       .list_last(list_last3),
       .down_used(5'(queue3_used)),
       .lost(stage_lost[1]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .clear_valid(),
+      .clear_end(),
+      .clear_hi(),
+      .clear_lo_valid(),
+      .clear_lo(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .out_valid(stage2_out_valid),
       .out_data(stage2_out_data),
       .half_width(stage2_half_width),
@@ -302,6 +409,13 @@ module tsu_search #(
       .list_last(list_last4),
       .down_used(5'(output_used)),
       .lost(stage_lost[2]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .clear_valid(),
+      .clear_end(),
+      .clear_hi(),
+      .clear_lo_valid(),
+      .clear_lo(),
+      /* verilator lint_on PINCONNECTEMPTY */
       .out_valid(stage3_out_valid),
       .out_data(stage3_out_data),
       .half_width(stage3_half_width),

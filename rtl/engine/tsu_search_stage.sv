@@ -34,6 +34,11 @@ module tsu_search_stage #(
     output logic                  out_valid,
     output logic [OUT_WIDTH-1:0]  out_data,
     output logic                  lost,             // a retired candidate lost window records
+    output logic                  clear_valid,      // the record at the pointer is known
+    output logic                  clear_end,        // the pointer stands at the list end
+    output logic [13:0]           clear_hi,         // phi2 of the record at the pointer
+    output logic                  clear_lo_valid,
+    output logic [13:0]           clear_lo,         // phi2 of the newest history record
     input  logic [13:0]           half_width,
     input  logic [RATIO_WIDTH-1:0] ratio,
     input  logic [LIMIT_WIDTH-1:0] limit,
@@ -269,7 +274,7 @@ module tsu_search_stage #(
   // A run of WINDOW_CAP passes that empties the window goes on as a probe search for the first
   // record at or above a bound that no later candidate lies below: the head's klo, or the skip
   // bound of a stage with no candidate. Passes push nothing, so the records sought over enter no
-  // history and set no skip mark.
+  // history and set no skip mark. A record that returns at or above the bound ends the run instead.
   logic [2:0]  pass_run;       // passes in a row, up to WINDOW_CAP
   logic [3:0]  pass_total;
   logic        pass_seek;
@@ -280,7 +285,8 @@ module tsu_search_stage #(
   assign pass_lo = head_valid ? head_key_lo : next_lo;
   assign pass_end = {1'b0, ptr} + 8'(used);
   assign pass_seek = starved && (pushed == 3'd0) && (used != 3'd0) && (pass_total >= 4'(WINDOW_CAP))
-                  && (head_valid || !next_valid) && (pass_end < {1'b0, list_count});
+                  && (head_valid || !next_valid) && (pass_end < {1'b0, list_count})
+                  && !(arrive && list_data[13:0] >= pass_lo);
 
   always_ff @(posedge clk) begin
     if (rst || start || pushed != 3'd0 || head_take) begin
@@ -974,6 +980,16 @@ module tsu_search_stage #(
   end
 
   assign out_valid = late_valid[LATE_STAGES-1] && hit;
+
+  // CANDIDATES WITH NOTHING IN REACH
+  // Every record between the newest history record and the record at the pointer was passed below
+  // an earlier candidate's klo, so a later candidate whose window lies wholly between the two scores
+  // nothing and loses nothing.
+  assign clear_valid = !stale && !gallop_run && (window_valid[0] || window_end[0]);
+  assign clear_end = window_end[0];
+  assign clear_hi = window[0][13:0];
+  assign clear_lo_valid = hist_valid[0];
+  assign clear_lo = hist_phi2[0];
 
   // UPSTREAM VIEW FOR THE NEXT STAGE
   logic        pending_valid_d;
