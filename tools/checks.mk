@@ -171,6 +171,29 @@ search-bound:
 	if [ $$seen -eq 0 ] && echo "$$summary" | grep -q ", 0 over their bound,"; then echo "search-bound: PASS"; \
 	else echo "search-bound: FAIL (exit $$seen)"; grep -m 5 "over their bound\|ERROR\|FATAL" $(SEARCH_BOUND_DIR)/run.log; exit 1; fi
 
+# WORST SEARCH
+# The crossings of search-bound held to the longest search that the interface gives (STATED_WORST in
+# the testbench).
+# The bound assertions of the engine fail on the crossings over 2N + 40, so only their two
+# locations and the testbench's count of them may report errors; any other error fails the check.
+SEARCH_WORST_DIR := $(BUILD)/search_worst
+
+.PHONY: search-worst
+search-worst:
+	@mkdir -p $(SEARCH_WORST_DIR); \
+	$(CHECK_SIM) --top search_bound_tb $(SEARCH_BOUND_SOURCES) > $(SEARCH_WORST_DIR)/run.log 2>&1 || true; \
+	engine_line=$$({ grep -n "search_within_bound : assert" rtl/engine/tsu_engine.sv || true; } | cut -d: -f1); \
+	search_line=$$({ grep -n "assert ({1'b0, elapsed} < bound)" rtl/engine/tsu_search.sv || true; } | cut -d: -f1); \
+	summary=$$(grep "^search_worst: [0-9]* searches" $(SEARCH_WORST_DIR)/run.log || true); \
+	echo "$${summary:-search_worst: no summary line in $(SEARCH_WORST_DIR)/run.log}"; \
+	others=$$({ grep "ERROR\|FATAL\|Error" $(SEARCH_WORST_DIR)/run.log || true; } | { grep -v \
+	  -e "^ERROR: rtl/engine/tsu_engine.sv:$$engine_line: \[ProcAssertFail\] concurrent assertion failed$$" \
+	  -e "^ERROR: rtl/engine/tsu_search.sv:$$search_line: \[ProcAssertFail\] immediate assertion failed$$" \
+	  -e "^ERROR: tests/cases/search_bound_tb.sv:[0-9]*: search_bound: [0-9]* searches over their bound$$" || true; }); \
+	if [ -n "$$engine_line" ] && [ -n "$$search_line" ] && [ -z "$$others" ] \
+	  && echo "$$summary" | grep -q "^search_worst: [0-9]* searches, 0 over the stated worst of [0-9]* cycles,"; then echo "search-worst: PASS"; \
+	else echo "search-worst: FAIL"; echo "$$others" | head -5; exit 1; fi
+
 # ENGINE BENCH
 # The engine alone through resets at power-up and while crossings load, and through a threshold change
 # with its lanes a crossing apart. The simulator's exit code and the summary line both decide.
