@@ -360,23 +360,20 @@ sources.VSS = [
   ["M9", 550.8, 210.0], ["M9", 550.8, 216.0], ["M9", 550.8, 222.0], ["M9", 583.2, 210.0], ["M9", 583.2, 216.0], ["M9", 583.2, 222.0],
   ["M9", 588.6, 210.0], ["M9", 588.6, 216.0], ["M9", 588.6, 222.0], ["M9", 594.0, 210.0], ["M9", 594.0, 216.0], ["M9", 594.0, 222.0],
   ["M9", 626.4, 210.0], ["M9", 626.4, 216.0], ["M9", 626.4, 222.0], ["M9", 631.8, 210.0], ["M9", 631.8, 216.0], ["M9", 631.8, 222.0],
-  ["M9", 637.2, 210.0], ["M9", 637.2, 216.0], ["M9", 637.2, 222.0], ["M9", 237.6, 253.2], ["M9", 237.6, 259.2], ["M9", 237.6, 265.2],
-  ["M9", 243.0, 253.2], ["M9", 243.0, 259.2], ["M9", 243.0, 265.2], ["M9", 248.4, 253.2], ["M9", 248.4, 259.2], ["M9", 248.4, 265.2],
-  ["M9", 280.8, 253.2], ["M9", 280.8, 259.2], ["M9", 280.8, 265.2], ["M9", 286.2, 253.2], ["M9", 286.2, 259.2], ["M9", 286.2, 265.2],
-  ["M9", 291.6, 253.2], ["M9", 291.6, 259.2], ["M9", 291.6, 265.2], ["M9", 324.0, 253.2], ["M9", 324.0, 259.2], ["M9", 324.0, 265.2],
-  ["M9", 329.4, 253.2], ["M9", 329.4, 259.2], ["M9", 329.4, 265.2], ["M9", 334.8, 253.2], ["M9", 334.8, 259.2], ["M9", 334.8, 265.2],
-  ["M9", 367.2, 253.2], ["M9", 367.2, 259.2], ["M9", 367.2, 265.2], ["M9", 372.6, 253.2], ["M9", 372.6, 259.2], ["M9", 372.6, 265.2],
-  ["M9", 378.0, 253.2], ["M9", 378.0, 259.2], ["M9", 378.0, 265.2], ["M9", 410.4, 253.2], ["M9", 410.4, 259.2], ["M9", 410.4, 265.2],
-  ["M9", 415.8, 253.2], ["M9", 415.8, 259.2], ["M9", 415.8, 265.2], ["M9", 421.2, 253.2], ["M9", 421.2, 259.2], ["M9", 421.2, 265.2],
-  ["M9", 453.6, 253.2], ["M9", 453.6, 259.2], ["M9", 453.6, 265.2], ["M9", 459.0, 253.2], ["M9", 459.0, 259.2], ["M9", 459.0, 265.2],
-  ["M9", 464.4, 253.2], ["M9", 464.4, 259.2], ["M9", 464.4, 265.2], ["M9", 496.8, 253.2], ["M9", 496.8, 259.2], ["M9", 496.8, 265.2],
-  ["M9", 502.2, 253.2], ["M9", 502.2, 259.2], ["M9", 502.2, 265.2], ["M9", 507.6, 253.2], ["M9", 507.6, 259.2], ["M9", 507.6, 265.2],
-  ["M9", 540.0, 253.2], ["M9", 540.0, 259.2], ["M9", 540.0, 265.2], ["M9", 545.4, 253.2], ["M9", 545.4, 259.2], ["M9", 545.4, 265.2],
-  ["M9", 550.8, 253.2], ["M9", 550.8, 259.2], ["M9", 550.8, 265.2], ["M9", 583.2, 253.2], ["M9", 583.2, 259.2], ["M9", 583.2, 265.2],
-  ["M9", 588.6, 253.2], ["M9", 588.6, 259.2], ["M9", 588.6, 265.2], ["M9", 594.0, 253.2], ["M9", 594.0, 259.2], ["M9", 594.0, 265.2],
-  ["M9", 626.4, 253.2], ["M9", 626.4, 259.2], ["M9", 626.4, 265.2], ["M9", 631.8, 253.2], ["M9", 631.8, 259.2], ["M9", 631.8, 265.2],
-  ["M9", 637.2, 253.2], ["M9", 637.2, 259.2], ["M9", 637.2, 265.2], ["M9", 237.6, 296.4], ["M9", 237.6, 302.4], ["M9", 237.6, 308.4],
-  ["M9", 243.0, 296.4], ["M9", 243.0, 302.4], ["M9", 243.0, 308.4], ["M9", 248.4, 296.4], ["M9", 248.4, 302.4], ["M9", 248.4, 308.4],
+  ["M9", 637.2, 210.0], ["M9", 637.2, 216.0], ["M9", 637.2, 222.0], ["M9", 280.8, 253.2], ["M9", 280.8, 259.2], ["M9", 280.8, 265.2],
+  ["M9", 286.2, 253.2], ["M9", 286.2, 259.2], ["M9", 286.2, 265.2], ["M9", 291.6, 253.2], ["M9", 291.6, 259.2], ["M9", 291.6, 265.2],
+  ["M9", 324.0, 253.2], ["M9", 324.0, 259.2], ["M9", 324.0, 265.2], ["M9", 329.4, 253.2], ["M9", 329.4, 259.2], ["M9", 329.4, 265.2],
+  ["M9", 334.8, 253.2], ["M9", 334.8, 259.2], ["M9", 334.8, 265.2], ["M9", 367.2, 253.2], ["M9", 367.2, 259.2], ["M9", 367.2, 265.2],
+  ["M9", 372.6, 253.2], ["M9", 372.6, 259.2], ["M9", 372.6, 265.2], ["M9", 378.0, 253.2], ["M9", 378.0, 259.2], ["M9", 378.0, 265.2],
+  ["M9", 410.4, 253.2], ["M9", 410.4, 259.2], ["M9", 410.4, 265.2], ["M9", 415.8, 253.2], ["M9", 415.8, 259.2], ["M9", 415.8, 265.2],
+  ["M9", 421.2, 253.2], ["M9", 421.2, 259.2], ["M9", 421.2, 265.2], ["M9", 453.6, 253.2], ["M9", 453.6, 259.2], ["M9", 453.6, 265.2],
+  ["M9", 459.0, 253.2], ["M9", 459.0, 259.2], ["M9", 459.0, 265.2], ["M9", 464.4, 253.2], ["M9", 464.4, 259.2], ["M9", 464.4, 265.2],
+  ["M9", 496.8, 253.2], ["M9", 496.8, 259.2], ["M9", 496.8, 265.2], ["M9", 502.2, 253.2], ["M9", 502.2, 259.2], ["M9", 502.2, 265.2],
+  ["M9", 507.6, 253.2], ["M9", 507.6, 259.2], ["M9", 507.6, 265.2], ["M9", 540.0, 253.2], ["M9", 540.0, 259.2], ["M9", 540.0, 265.2],
+  ["M9", 545.4, 253.2], ["M9", 545.4, 259.2], ["M9", 545.4, 265.2], ["M9", 550.8, 253.2], ["M9", 550.8, 259.2], ["M9", 550.8, 265.2],
+  ["M9", 583.2, 253.2], ["M9", 583.2, 259.2], ["M9", 583.2, 265.2], ["M9", 588.6, 253.2], ["M9", 588.6, 259.2], ["M9", 588.6, 265.2],
+  ["M9", 594.0, 253.2], ["M9", 594.0, 259.2], ["M9", 594.0, 265.2], ["M9", 626.4, 253.2], ["M9", 626.4, 259.2], ["M9", 626.4, 265.2],
+  ["M9", 631.8, 253.2], ["M9", 631.8, 259.2], ["M9", 631.8, 265.2], ["M9", 637.2, 253.2], ["M9", 637.2, 259.2], ["M9", 637.2, 265.2],
   ["M9", 280.8, 296.4], ["M9", 280.8, 302.4], ["M9", 280.8, 308.4], ["M9", 286.2, 296.4], ["M9", 286.2, 302.4], ["M9", 286.2, 308.4],
   ["M9", 291.6, 296.4], ["M9", 291.6, 302.4], ["M9", 291.6, 308.4], ["M9", 324.0, 296.4], ["M9", 324.0, 302.4], ["M9", 324.0, 308.4],
   ["M9", 329.4, 296.4], ["M9", 329.4, 302.4], ["M9", 329.4, 308.4], ["M9", 334.8, 296.4], ["M9", 334.8, 302.4], ["M9", 334.8, 308.4],
@@ -390,23 +387,20 @@ sources.VSS = [
   ["M9", 550.8, 296.4], ["M9", 550.8, 302.4], ["M9", 550.8, 308.4], ["M9", 583.2, 296.4], ["M9", 583.2, 302.4], ["M9", 583.2, 308.4],
   ["M9", 588.6, 296.4], ["M9", 588.6, 302.4], ["M9", 588.6, 308.4], ["M9", 594.0, 296.4], ["M9", 594.0, 302.4], ["M9", 594.0, 308.4],
   ["M9", 626.4, 296.4], ["M9", 626.4, 302.4], ["M9", 626.4, 308.4], ["M9", 631.8, 296.4], ["M9", 631.8, 302.4], ["M9", 631.8, 308.4],
-  ["M9", 637.2, 296.4], ["M9", 637.2, 302.4], ["M9", 637.2, 308.4], ["M9", 237.6, 339.6], ["M9", 237.6, 345.6], ["M9", 237.6, 351.6],
-  ["M9", 243.0, 339.6], ["M9", 243.0, 345.6], ["M9", 243.0, 351.6], ["M9", 248.4, 339.6], ["M9", 248.4, 345.6], ["M9", 248.4, 351.6],
-  ["M9", 280.8, 339.6], ["M9", 280.8, 345.6], ["M9", 280.8, 351.6], ["M9", 286.2, 339.6], ["M9", 286.2, 345.6], ["M9", 286.2, 351.6],
-  ["M9", 291.6, 339.6], ["M9", 291.6, 345.6], ["M9", 291.6, 351.6], ["M9", 324.0, 339.6], ["M9", 324.0, 345.6], ["M9", 324.0, 351.6],
-  ["M9", 329.4, 339.6], ["M9", 329.4, 345.6], ["M9", 329.4, 351.6], ["M9", 334.8, 339.6], ["M9", 334.8, 345.6], ["M9", 334.8, 351.6],
-  ["M9", 367.2, 339.6], ["M9", 367.2, 345.6], ["M9", 367.2, 351.6], ["M9", 372.6, 339.6], ["M9", 372.6, 345.6], ["M9", 372.6, 351.6],
-  ["M9", 378.0, 339.6], ["M9", 378.0, 345.6], ["M9", 378.0, 351.6], ["M9", 410.4, 339.6], ["M9", 410.4, 345.6], ["M9", 410.4, 351.6],
-  ["M9", 415.8, 339.6], ["M9", 415.8, 345.6], ["M9", 415.8, 351.6], ["M9", 421.2, 339.6], ["M9", 421.2, 345.6], ["M9", 421.2, 351.6],
-  ["M9", 453.6, 339.6], ["M9", 453.6, 345.6], ["M9", 453.6, 351.6], ["M9", 459.0, 339.6], ["M9", 459.0, 345.6], ["M9", 459.0, 351.6],
-  ["M9", 464.4, 339.6], ["M9", 464.4, 345.6], ["M9", 464.4, 351.6], ["M9", 496.8, 339.6], ["M9", 496.8, 345.6], ["M9", 496.8, 351.6],
-  ["M9", 502.2, 339.6], ["M9", 502.2, 345.6], ["M9", 502.2, 351.6], ["M9", 507.6, 339.6], ["M9", 507.6, 345.6], ["M9", 507.6, 351.6],
-  ["M9", 540.0, 339.6], ["M9", 540.0, 345.6], ["M9", 540.0, 351.6], ["M9", 545.4, 339.6], ["M9", 545.4, 345.6], ["M9", 545.4, 351.6],
-  ["M9", 550.8, 339.6], ["M9", 550.8, 345.6], ["M9", 550.8, 351.6], ["M9", 583.2, 339.6], ["M9", 583.2, 345.6], ["M9", 583.2, 351.6],
-  ["M9", 588.6, 339.6], ["M9", 588.6, 345.6], ["M9", 588.6, 351.6], ["M9", 594.0, 339.6], ["M9", 594.0, 345.6], ["M9", 594.0, 351.6],
-  ["M9", 626.4, 339.6], ["M9", 626.4, 345.6], ["M9", 626.4, 351.6], ["M9", 631.8, 339.6], ["M9", 631.8, 345.6], ["M9", 631.8, 351.6],
-  ["M9", 637.2, 339.6], ["M9", 637.2, 345.6], ["M9", 637.2, 351.6], ["M9", 237.6, 382.8], ["M9", 237.6, 388.8], ["M9", 237.6, 394.8],
-  ["M9", 243.0, 382.8], ["M9", 243.0, 388.8], ["M9", 243.0, 394.8], ["M9", 248.4, 382.8], ["M9", 248.4, 388.8], ["M9", 248.4, 394.8],
+  ["M9", 637.2, 296.4], ["M9", 637.2, 302.4], ["M9", 637.2, 308.4], ["M9", 280.8, 339.6], ["M9", 280.8, 345.6], ["M9", 280.8, 351.6],
+  ["M9", 286.2, 339.6], ["M9", 286.2, 345.6], ["M9", 286.2, 351.6], ["M9", 291.6, 339.6], ["M9", 291.6, 345.6], ["M9", 291.6, 351.6],
+  ["M9", 324.0, 339.6], ["M9", 324.0, 345.6], ["M9", 324.0, 351.6], ["M9", 329.4, 339.6], ["M9", 329.4, 345.6], ["M9", 329.4, 351.6],
+  ["M9", 334.8, 339.6], ["M9", 334.8, 345.6], ["M9", 334.8, 351.6], ["M9", 367.2, 339.6], ["M9", 367.2, 345.6], ["M9", 367.2, 351.6],
+  ["M9", 372.6, 339.6], ["M9", 372.6, 345.6], ["M9", 372.6, 351.6], ["M9", 378.0, 339.6], ["M9", 378.0, 345.6], ["M9", 378.0, 351.6],
+  ["M9", 410.4, 339.6], ["M9", 410.4, 345.6], ["M9", 410.4, 351.6], ["M9", 415.8, 339.6], ["M9", 415.8, 345.6], ["M9", 415.8, 351.6],
+  ["M9", 421.2, 339.6], ["M9", 421.2, 345.6], ["M9", 421.2, 351.6], ["M9", 453.6, 339.6], ["M9", 453.6, 345.6], ["M9", 453.6, 351.6],
+  ["M9", 459.0, 339.6], ["M9", 459.0, 345.6], ["M9", 459.0, 351.6], ["M9", 464.4, 339.6], ["M9", 464.4, 345.6], ["M9", 464.4, 351.6],
+  ["M9", 496.8, 339.6], ["M9", 496.8, 345.6], ["M9", 496.8, 351.6], ["M9", 502.2, 339.6], ["M9", 502.2, 345.6], ["M9", 502.2, 351.6],
+  ["M9", 507.6, 339.6], ["M9", 507.6, 345.6], ["M9", 507.6, 351.6], ["M9", 540.0, 339.6], ["M9", 540.0, 345.6], ["M9", 540.0, 351.6],
+  ["M9", 545.4, 339.6], ["M9", 545.4, 345.6], ["M9", 545.4, 351.6], ["M9", 550.8, 339.6], ["M9", 550.8, 345.6], ["M9", 550.8, 351.6],
+  ["M9", 583.2, 339.6], ["M9", 583.2, 345.6], ["M9", 583.2, 351.6], ["M9", 588.6, 339.6], ["M9", 588.6, 345.6], ["M9", 588.6, 351.6],
+  ["M9", 594.0, 339.6], ["M9", 594.0, 345.6], ["M9", 594.0, 351.6], ["M9", 626.4, 339.6], ["M9", 626.4, 345.6], ["M9", 626.4, 351.6],
+  ["M9", 631.8, 339.6], ["M9", 631.8, 345.6], ["M9", 631.8, 351.6], ["M9", 637.2, 339.6], ["M9", 637.2, 345.6], ["M9", 637.2, 351.6],
   ["M9", 280.8, 382.8], ["M9", 280.8, 388.8], ["M9", 280.8, 394.8], ["M9", 286.2, 382.8], ["M9", 286.2, 388.8], ["M9", 286.2, 394.8],
   ["M9", 291.6, 382.8], ["M9", 291.6, 388.8], ["M9", 291.6, 394.8], ["M9", 324.0, 382.8], ["M9", 324.0, 388.8], ["M9", 324.0, 394.8],
   ["M9", 329.4, 382.8], ["M9", 329.4, 388.8], ["M9", 329.4, 394.8], ["M9", 334.8, 382.8], ["M9", 334.8, 388.8], ["M9", 334.8, 394.8],

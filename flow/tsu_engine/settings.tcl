@@ -2,8 +2,8 @@
 # The outline keeps the aspect of the first engine and is sized for the target utilization from the
 # synthesized cell area, with the growth of release 1.3 from synthesis to the final layout (taps
 # included), less a small margin for the repair of the wider search.
-set die_width 205.902
-set die_height 103.95
+set die_width 209.196
+set die_height 105.84
 set utilization 0.52
 set layout_growth 1.064              ;# final over synthesized cell area, scan twins counted, in run r05
 set core_margin 1.08                 ;# four rows, twenty sites
