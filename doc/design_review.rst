@@ -20,7 +20,8 @@ that widen the notch for DR-36, rows DR-61 to DR-66 from the review of
 the rule that lets one head of a search seek in each extension stage, and
 rows DR-67 and DR-68 from the reviews of release 1.3's search, in which every
 head seeks and passes that no later candidate needs are sought over, and
-rows DR-69 onwards from the review of the search that reads its lists ahead.
+rows DR-69 onwards from the review of the search that reads its lists ahead
+and from a random search of that design against the model for long searches.
 
 A finding is high when legal traffic gives wrong, lost or late results, or a
 requirement is missed. It is medium when the failure needs traffic or a mode
@@ -500,20 +501,22 @@ at the edge of the requirements, and low when only a margin is wrong.
        one-cluster clusterer of 05d0dcb gives 189 on the same crossing, so
        the fault is older than the change.
      - high
-     - Stages 2 and 3 read their lists ahead of their candidates, up to 32
-       records past the pointer, and every stage decides up to four records
-       a cycle with the results of one record a cycle (the Spoleto-TSU
-       plan, sections Reading ahead and Reads in sequence). A stage that
-       waits for the stage before it has its windows read when the
-       candidates come.
-     - ``make search-bound``, the engine alone on 417 dense crossings: every
-       search within its bound, the longest at 167 cycles against 168 (the
-       key groups crossing at 163). The engine bench carries the chain with
-       no pass and the key groups crossing under the bound assertions, with
-       every word held to the model. Both fail on the sources before the
-       change (bound assertions), and the check failed with 8 of 417 over.
-     - fixed in the design. The bound rests on these runs and on the
-       estimate, not on a proof for every input
+     - Every stage reads its list ahead of its candidates, up to 32 records
+       past the pointer, and decides up to four records a cycle with the
+       results of one record a cycle, and the layer-1 fetch passes over keys
+       that can give nothing (the Spoleto-TSU plan, sections Reading ahead,
+       Forward jump and seek, and Reads in sequence). Holding all 64
+       records in stages 2 and 3 meets every crossing tried but does not fit
+       the outline at 52%.
+     - ``make search-bound``, the engine alone on 422 dense crossings: one
+       over, a crossing found by a random search, at 181 cycles; the chain
+       with no pass takes 135 and the key groups crossing 163. ``make
+       search-worst`` holds every crossing to 181 in CI. The engine bench
+       carries the chain with no pass and the key groups crossing under the
+       bound assertions, with every word held to the model. Before the
+       look-ahead search the check had 8 of 417 over, the longest at 244.
+     - open at 181 cycles (signoff/pending, ``search_bound``). The bound
+       rests on these runs, not on a proof
    * - DR-30
      - The queue-depth figures contradict the plan's own cost rule, and with
        the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
@@ -958,6 +961,65 @@ at the edge of the requirements, and low when only a margin is wrong.
        after seek): 163 cycles. The engine bench carries it with the words
        held to the model (eight seeds, no loss).
      - fixed in the design
+   * - DR-69
+     - Stage 1 reads 56 layer-2 records for eight keys without a doublet,
+       then retires 52 keys with nothing in reach one a cycle, before four
+       late keys whose stage-2 heads need all 64 layer-3 records; the last
+       triplet walks seven of 57 records below ``lo`` and probes. Counted
+       by the plan's rules about 185 cycles from the last lane word (187
+       simulated), and about 171 with a stage-3 half-width of 30 (172).
+     - high
+     - The layer-1 fetch drops a key whose window lies between stage 1's
+       newest history record and the record at its pointer, and probes
+       layer 1 for the first key that reaches that record.
+     - ``make search-bound`` (late tail, stage-3 half-widths 100 and 30):
+       152 and 137 cycles.
+     - fixed in the design
+   * - DR-70
+     - After seven passes the pass seek probed even when the record
+       returning was already at or above its bound, then lost a cycle to
+       the move. Eight groups of seven low records and one key record give
+       stage 1 about 10 cycles a group instead of 8.
+     - medium
+     - The pass seek waits when the record returning in that cycle reaches
+       its bound. The cycle after the move of the pointer remains.
+     - ``make search-bound`` and the engine bench (times only, results
+       unchanged).
+     - fixed in the design
+   * - DR-71
+     - The timing section still budgeted the one-record loop through the
+       list RAM, and gave no budget for the four-record decision or the
+       probe loop. The size and floorplan sections disagreed on whether the
+       outline is fixed, and the serial bound left out probes and the cycle
+       after a move.
+     - medium
+     - The plan's sections Search decision, Sizes and Floorplan describe the
+       loops and the grown outline, and the serial bound is withdrawn.
+     - Placement of the engine at 209.196 by 105.84 um (+11.6 ps); the
+       release run.
+     - fixed in the specification
+   * - DR-72
+     - A random search of the engine alone against the model (about 2.6
+       million crossings, then a hill climb on search time) found no word
+       that differs from the model, and three crossings over the bound: wide
+       key windows whose stage-2 heads walk and seek while the full queue to
+       stage 2 holds stage 1 (196 cycles), and chains in which each stage
+       reads most of its list after the stage before ends (214 cycles).
+     - high
+     - Stage 1 holds 32 records ahead like stages 2 and 3, so it reads on
+       while its queue is full: 163 and 181 cycles. The second stays over
+       the bound (DR-29).
+     - ``make search-bound`` (found crossings).
+     - open (DR-29)
+   * - DR-73
+     - An index entry holds 6 bits and cannot hold the list length 64; the
+       plan did not say where the list end comes from, and no test seeks to
+       the end of a full list.
+     - low
+     - An entry past the last record's bucket stands for the list length,
+       which the search takes from its own 7-bit count.
+     - None yet for a seek to the end of a full list.
+     - open
 
 The testbench runs named here were run on the RTL of the commit that
 changed this table, and all twelve pass. A row moves to "fixed in the

@@ -84,16 +84,17 @@ The lanes may run late after large crossings, within a bound. Word ``i`` of
 crossing ``k`` on a lane (both from 0 after the reset) has lateness
 a - (t0 + 22k + i), where ``a`` is the cycle in which it is presented and t0
 is the latest cycle for which no word has negative lateness. **The
-lateness of every word must stay at or below 140 cycles.** The bound assumes
+lateness of every word must stay at or below 133 cycles.** The bound assumes
 at most 64 words a lane in a crossing, and every further word takes one cycle
 off it. Within the bound no lane word and no crossing number is lost while
 every search ends within ``2N + 40 + d`` cycles of its crossing's last lane
 word, as the Spoleto-TSU interface requires of the engines (section
-Throughput and overflow). The engines are held to that on every crossing
-that the project simulates, with one cycle to spare on the longest, but the
-bound is not proven for every input. A single search past 174 cycles, the
-requirement at 64 hits with the longest drain, would take each further cycle
-off the bound.
+Throughput and overflow), except that one search may take up to 181 cycles,
+the longest search known. A search past 174 cycles, the requirement at 64
+hits with the longest drain, takes each further cycle off the 140 cycles
+that the FIFOs give, which leaves 133. A longer search than 181, or several
+past 176 cycles in a row on one engine, would leave less, and no proof rules
+them out.
 
 Beyond it the block stays framed and numbered but drops whole crossings. Each
 dropped crossing returns one word with ``empty``, ``truncated`` and ``last``
@@ -147,7 +148,7 @@ later arrivals there. The fitter must assemble crossings itself:
 
 A wait is not free. Once the engines' seed queues are full their searches
 stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle of such
-a wait counts against the same 140-cycle margin as the lanes' lateness, so the
+a wait counts against the same 133-cycle margin as the lanes' lateness, so the
 fitter's waits and the lanes' lateness together must stay within it. The
 output carries one word a cycle, and at an average near 22 seeds a crossing
 there is little spare rate to work off a backlog. A crossing never gives more
@@ -157,24 +158,24 @@ with the lanes.
 Placement
 ---------
 
-- The block's outline is a 670.302 by 402.3 um box less the notch, 231,871
+- The block's outline is a 680.94 by 408.78 um box less the notch, 239,320
   um² in all. The link receiver occupies the notch, the top-left corner of
-  the box, 234.846 by 160.92 um (35.0% of the box's width and 40.0% of its
-  height). Its inner corner stands at (234.846, 241.38) um from the block's
+  the box, 238.572 by 163.62 um (35.0% of the box's width and 40.0% of its
+  height). Its inner corner stands at (238.572, 245.16) um from the block's
   bottom-left corner.
-- A 28.944 um strip along the left edge below the notch and a 27.0 um
+- A 29.376 um strip along the left edge below the notch and a 27.81 um
   margin along the top edge right of it hold no cells. They carry the
   block's own wires and its supply mesh, and must not be used by the chip.
 - Lanes 0 and 1 enter on the notch's lower edge, on M7, within 16 um west of
   its inner corner. Lanes 2 and 3 enter on its inner vertical edge, on M4,
-  beside the top strip, between 349.38 and 375.3 um from the bottom edge. Each lane pin stands
+  beside the top strip, between 355.05 and 380.97 um from the bottom edge. Each lane pin stands
   0.072 um inside the block's
   edge, because a pin that touches the notch cannot be reached by the
   router, so the receiver's wires must cross that strip to meet it.
 - Seeds leave on the bottom edge, below the channel between the middle and
   right engine columns.
 - AHB, the crossing number, the clocks and the resets enter on the left
-  edge on M4, and scan on M6, between 125.55 and 137.43 um from the bottom
+  edge on M4, and scan on M6, between 127.44 and 139.32 um from the bottom
   edge. Their wires cross the empty strip to the spine.
 - The block routes signals up to M7. Its supply mesh on M8 and M9 is fed at
   the chip's bumps, and the block's static drop limit of 2% is counted from

@@ -555,8 +555,8 @@ Reading ahead
 Each stage reads its list RAM in list order, one record a cycle, into
 ``AHEAD_DEPTH`` slots indexed by position. It reads as long as the list has
 records and the position read lies less than ``AHEAD_DEPTH`` past the
-pointer, whether a candidate is present or not. Stages 2 and 3 hold 32
-records and stage 1 holds 8. A stage that waits for its candidates
+pointer, whether a candidate is present or not. Every stage holds 32
+records. A stage that waits for its candidates
 therefore has up to 32 records of its list read when they come, and no
 longer reads them one after another behind the stage before it (section
 Reads in sequence).
@@ -636,7 +636,8 @@ the mark, as after a jump. A head seeks at most once, because every record
 after the one found lies at or above its ``lo``.
 
 A run of passes can end in the same probe search. When seven passes in a
-row leave the window empty, with records still to read, the stage probes
+row leave the window empty, with records still to read and the record
+returning in that cycle, if any, still below the bound, the stage probes
 for the first record at or above a bound that every later candidate's
 ``klo`` lies at or above: the head's own ``klo``, or the skip bound of a
 stage with no candidate. The list end bounds this search, the target is
@@ -644,6 +645,18 @@ latched, and a candidate that arrives meanwhile waits for it to end. The
 records sought over lie below every later ``klo``, so they enter no history
 and set no skip mark. These searches change no result, only the time that a
 stage needs to pass records that no candidate can reach.
+
+Stage 1 has a last shortcut, for keys that can give nothing. Every record
+of layer 2 between stage 1's newest history record and the record at its
+pointer was passed below the ``klo`` of an earlier key. A key whose window
+lies wholly between those two records therefore has no record in reach, now
+or later: the keys before it can push only records inside their own
+windows, and there are none there. It scores nothing, loses nothing and
+would retire at once. The layer-1 fetch tests each key it reads against the
+two records and does not queue such a key. It then probes layer 1, as a
+seek probes a list, for the first key whose window reaches the record at
+the pointer, and fetches on from there. Every key passed over lies between
+the two records as well.
 
 The decision does not depend on timing. Before its first take a head's
 pointer may stand anywhere among the records below ``klo``, depending on how
@@ -733,8 +746,8 @@ Sizes
 ~~~~~
 
 ``WINDOW_CAP`` is 7 and the history holds 8 records (``HISTORY_DEPTH``).
-``QUEUE_DEPTH`` is 8. ``AHEAD_DEPTH`` is 32 in stages 2 and 3 and 8 in
-stage 1, and ``DECIDE_WIDTH`` is 4.
+``QUEUE_DEPTH`` is 8. ``AHEAD_DEPTH`` is 32 in every stage, and
+``DECIDE_WIDTH`` is 4.
 
 - The cap sets how far a head may hold its stage. With the latencies of 26
   cycles, N1 + N2 + 2 ``WINDOW_CAP`` + 26 <= 2N + 40 at N = 64 gives
@@ -747,12 +760,14 @@ stage 1, and ``DECIDE_WIDTH`` is 4.
 - The best pick scores a head's records from the history at retirement, so
   the history must hold every record the head scored, at least
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
-- Stages 2 and 3 must hold enough of their lists to meet the bound on
-  crossings whose reads follow one another (section Reads in sequence). 32
-  records meet every crossing of ``make search-bound``, and 16 leave five
-  of them over the bound, the longest at 203 cycles. Stage 1 has all its
-  candidates from the start and reads its list at the rate it uses it, so 8
-  records, two windows of four, are enough.
+- The stages must hold enough of their lists to meet the bound on
+  crossings whose reads follow one another (section Reads in sequence).
+  With 32 records in every stage one crossing of ``make search-bound`` is
+  over the bound, at 181 cycles. With 8 in stage 1 three are, the longest
+  at 214, because a full queue can hold stage 1 while stage 2 works and
+  stage 1 then reads its list one record a cycle. With 64 in stages 2 and
+  3 none is, but the engine synthesizes to 71,826 cells (10,849 um²),
+  which no outline within the specification's 22,820 um² holds at 52%.
 - Four records a cycle let a head that walks seven records, seeks and
   scores seven take five cycles, and let a stage use the records it has
   read ahead faster than it reads more.
@@ -767,8 +782,8 @@ the last record written. The four indexes (layers 3 and 4, two buffers)
 hold 788 flops.
 
 Synthesis of the engine with the engine's synthesis script at the commit
-that brought the look-ahead search, against the same synthesis of the
-engine before it (slow corner, before layout):
+that brought 32 records ahead in stage 1, against the same synthesis of the
+engine before the look-ahead search (slow corner, before layout):
 
 .. list-table:: Search unit size
    :header-rows: 1
@@ -778,7 +793,7 @@ engine before it (slow corner, before layout):
      - read ahead
    * - stage 1 flops
      - 1,119
-     - 1,451
+     - 2,099
    * - stage 2 flops
      - 990
      - 1,965
@@ -787,16 +802,16 @@ engine before it (slow corner, before layout):
      - 1,975
    * - engine flops
      - 9,534
-     - 11,816
+     - 12,516
    * - engine cells
      - 43,484
-     - 60,172
+     - 62,555
    * - engine cell area (um²)
      - 6,964
-     - 9,262
+     - 9,666
 
-The slots of stages 2 and 3 (864 flops each) and the window registers are
-most of the new flops. Each slot is written from the list RAM's read data
+The slots (864 flops in each stage) and the window registers are most of
+the new flops. Each slot is written from the list RAM's read data
 only, and the four reads from the slots use one 8-to-1 multiplexer per bank
 of slots (positions modulo 4) and a rotation, rather than four 32-to-1
 multiplexers. The engine outline grows with the cell area (section
@@ -895,10 +910,11 @@ takes it past the rotation (DR-18, DR-30). We keep depth 8.
 
 The estimate is not a proof (section Where the argument fails). Every
 search of every testbench run is held to 2N + 40 + d by the engine's
-assertions, and ``make search-bound`` runs 417 crossings of 64 hits a layer:
-the 400 with random layers 3 and 4 end within 116 cycles of their last lane
-word, and the directed ones within 167, the longest with one cycle to spare
-(section Reads in sequence).
+assertions, and ``make search-bound`` runs 422 crossings of 64 hits a layer
+or close to it: the 400 with random layers 3 and 4 end within 116 cycles of
+their last lane word, and every directed one but one within 163. The one
+over, at 181 cycles, is a crossing found by a random search (section Reads
+in sequence).
 
 The bound is counted from the later of the crossing's last lane word at the
 engine and the end of the engine's previous search, and it leaves out cycles
@@ -958,10 +974,10 @@ What still holds from this:
   asserted bound is never looser than the requirement. The argument above
   is an estimate, not a proof: the smallest margin in ``make search-bound``
   is one cycle.
-- The only bound we can prove today is the serial one. In every cycle some
-  stage takes a step or a latency is running, so a search ends within
-  (N1 + N2) + (N1 + N3) + (N1 + N4) + 26 + d cycles, 410 at 64 records a
-  layer without a drain.
+- No bound is proven. A serial count, in which every cycle some stage uses
+  a record, retires a head, probes or waits on a latency, would also have
+  to count the probes of every seek and the cycle after each move of a
+  pointer, and has not been derived.
 
 Scoring near the extrapolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1042,8 +1058,8 @@ read one a cycle. Stage 1 has its candidates from the start and reads its
 list as it uses it.
 
 The crossings of ``make search-bound`` whose reads follow one another, with
-their search end after the last lane word (bound 168, at the commit that
-brought the look-ahead search):
+their search end after the last lane word (bound 168 unless given, at the
+commit that brought 32 records ahead in stage 1):
 
 .. list-table:: Crossings with the reads in sequence
    :header-rows: 1
@@ -1062,12 +1078,12 @@ brought the look-ahead search):
    * - late keys
      - eight keys with full layer-2 windows and no doublet, 48 keys with
        nothing near them, eight late keys with seven layer-3 records each
-     - 156
+     - 125
    * - gap, then a seek in each stage
      - stage 1 passes 63 records and retires 63 empty keys before its one
        doublet, which walks seven of 57 records below ``lo``, seeks and
        scores seven in stage 2 and again in stage 3
-     - 150
+     - 106
    * - seek after seek
      - 48 early keys, then eight late doublets: four walk, seek and score
        seven records in stage 2, and the four after them in stage 3
@@ -1082,21 +1098,39 @@ brought the look-ahead search):
      - stage 1 passes 63 records and retires 60 empty keys before four late
        keys, each of which walks, seeks and scores in stage 2, and the one
        triplet walks seven of 57 records below ``lo`` in stage 3
-     - 167
+     - 126
+   * - late tail, stage-3 half-width 100 and 30
+     - stage 1 reads 56 layer-2 records for eight keys without a doublet and
+       52 empty keys follow; four late keys then need all 64 layer-3 records
+       in stage 2, and the one triplet walks and seeks in layer 4
+     - 152, 137
+   * - found crossing, stage 2 holding stage 1 (bound 166)
+     - wide key windows whose heads walk and seek in stage 2 while the full
+       queue holds stage 1
+     - 163
+   * - found crossing, stages in turn
+     - stage 1 reads its whole list for one wide key, then the late doublets
+       need most of layer 3 and their triplets most of layer 4
+     - 181
 
-The last two are the longest. In the last, stage 1 retires its 60 empty keys
-one a cycle after its probe search over the passes, and stage 2 holds only
-the first 32 of the 64 layer-3 records that its four heads need when their
-doublets arrive, so it reads the rest one a cycle. 16 records held in stages
-2 and 3 leave five of these crossings over the bound (section Sizes).
+The last two, and a third that stays within its bound, were found by a
+random search of the engine alone against the model for long searches, and
+cut down while they stayed over the bound on an earlier form of this
+design. In the last, stage 1 cannot finish before it has read its 64
+records, and stages 2 and 3 each hold only the first 32 of the records that
+their heads need when the candidates arrive, so each reads about 30 more one
+a cycle, in turn. That crossing misses the bound by 13 cycles, the longest
+search known. Holding every record of layers 3 and 4 (64 in stages 2 and 3)
+brings it to 134 cycles, but the engine then does not fit the
+specification's outline at 52% (section Sizes).
 
 What is still paid one cycle at a time is a head, which retires at most one
 a cycle, a record read, and a probe. A crossing that needs more than 32
-records of one list read after its last candidates of the stage before
-arrive, and 64 candidates of stage 1 before them, could still exceed the
-bound. We have no proof that none does. Each search of every testbench run is held to its bound by the
-engine's assertions, and ``make search-bound`` runs 417 dense crossings
-(section Search time).
+records of one list read after the last candidates of the stage before
+arrive, and 64 records of stage 1 before them, can exceed the bound, and we
+have no proof that 181 cycles is the longest. Each search of every
+testbench run is held to its bound by the engine's assertions, and ``make
+search-worst`` holds every crossing of ``make search-bound`` to 181 cycles.
 
 Lane lateness and overflow
 --------------------------
@@ -1135,18 +1169,21 @@ words enter at most one a cycle and leave one a cycle once free. A word
 therefore leaves within W + 1 cycles of entering, and the FIFO never holds
 more than W + 1 words. With 32 words no word is lost while W <= 31, that is
 while Λ <= 140 cycles. Each further FIFO word buys one cycle and each cycle
-of search time costs one. The Spoleto-TSU integration notes require 140
-cycles of the link receiver, so the margin is zero. Without the drain the
-bound is 146 cycles. The drain takes all six cycles that were kept for
+of search time costs one. Without the drain the bound is 146 cycles. The drain takes all six cycles that were kept for
 broadcast stages that the top's layout may still add.
 
-The chain rests on every search meeting 2N + 40 + d. The design asserts
-that on every crossing of every testbench run, and ``make search-bound``
-holds 417 dense crossings to it, but it is not proven for every input
-(section Search time). A search that took T cycles from its last lane word,
-T over 174, with the engine's other searches within 174, would give
-S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, W = Λ + T - 283 and a bound of
-Λ <= 314 - T, so each cycle over the bound costs one cycle of lateness.
+The chain rests on every search meeting 2N + 40 + d, and the design does
+not (section Reads in sequence, DR-29). Let the search of crossing ``j``
+alone take T cycles from its last lane word, T over 174, with the engine's
+other searches within 174. Then S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the
+same steps give W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches
+after it on that engine each end two cycles closer to their own bound, so
+the first crossing that waits for its buffer waits longest. ``make
+search-worst`` holds every crossing of the search-bound check to T = 181
+cycles, the longest search known, which gives a bound of 133 cycles. The
+Spoleto-TSU integration notes require 133 cycles of the link receiver.
+Searches over 176 cycles that follow one another on the same engine would
+break the induction; none is known, but no proof rules it out.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -1278,9 +1315,9 @@ queue with ``seed_ready`` high. With three 64-hit crossings and six of one
 hit in every nine (22 hits a crossing on average, lateness 126 cycles) the
 later large crossings wait behind the earlier one's seeds (DR-24). The
 lateness chain counts no such wait, so every cycle of it comes out of the
-margin between the bound derived there and the 140 cycles that the
-integration notes require. That margin is 6 cycles without a drain (146)
-and none with the longest drain (140).
+margin between the bound derived there and the lateness that the
+integration notes require, and there is none (section Lane lateness and
+overflow).
 
 Crossing tag
 """"""""""""
@@ -1729,12 +1766,11 @@ of DR-34), which gives a 174.258 by 87.21 um core and a 176.418 by 89.37 um
 die (15,766 um², 1.97:1). The release run r21 reads 51.5% on its final
 database (45,521 standard cells on 7,171.5 of 13,922.6 um²). The sign-off
 counts the taps and the RAMs as well, over the whole core, and reads 52.2%
-on the same layout in release run r25. The look-ahead search brings the netlist to 60,172 cells, 9,521.6 um² with
-the scan twins. Sized in the same way for 52%, with the growth of release
-1.3 over the synthesized cell area (8.2%, taps included), it gives a
-203.742 by 101.79 um core and a 205.902 by 103.95 um die (21,404 um²,
-1.98:1), inside the specification's limit of 22,820 um². The floorplan
-stage expects 52.0% of the free core. The frozen pins keep their x and move to
+on the same layout in release run r25. The look-ahead search brings the netlist to 62,555 cells, 9,976.5 um² with
+the scan twins. Sized for 52% by the sign-off's measure, with the growth of
+release 1.3 over the synthesized cell area (8.2%, taps included), it gives
+a 207.036 by 103.68 um core and a 209.196 by 105.84 um die (22,141 um²,
+1.98:1), inside the specification's limit of 22,820 um². The frozen pins keep their x and move to
 the north edge of the outline. The RAMs of a stack stand 4.8 um apart (a 10.8 um pitch, 38.4 um a stack),
 so that no RAM pin wire runs into the spacing of the RAM below and each RAM
 has a strap pair across it.
@@ -1797,11 +1833,11 @@ that hold no cells make up the difference (DR-36).
   + m against 331.56 um + m for the box, so 40% needs m = 22.14 um, 82 rows.
 
 With that engine the box was 579.906 by 353.7 um. With the look-ahead
-search's engine (205.902 by 103.95 um, columns 217.728 um apart and
-vertical channels of 11.826 um) the same rule gives a 28.944 um west strip
-and a 27.0 um north margin, a 670.302 by 402.3 um box (269,662 um², within
-the specification's 285,900) and a 234.846 by 160.92 um notch, 35.0% of the
-width and 40.0% of the height, and the die is 231,871 um². The
+search's engine (209.196 by 105.84 um, columns 221.184 um apart and
+vertical channels of 11.988 um) the same rule gives a 29.376 um west strip
+and a 27.81 um north margin, a 680.94 by 408.78 um box (278,355 um², within
+the specification's 285,900) and a 238.572 by 163.62 um notch, 35.0% of the
+width and 40.0% of the height, and the die is 239,320 um². The
 geometry script derives both margins from the two shares in the settings,
 and removes the rows in them, so that the placer keeps every cell where it
 stood without them. The pins on the left edge stay at the height of the
@@ -1900,59 +1936,59 @@ was 0.27 um narrower.
      - y
      - holds
    * - west strip
-     - 0 to 28.944
-     - 0 to 241.38
+     - 0 to 29.376
+     - 0 to 245.16
      - no rows, the wires of the left-edge pins
    * - south strip
-     - 28.944 to 670.302
+     - 29.376 to 680.94
      - 0 to 21.6
      - the merge nodes of the lower band with the root beside the trunk's
        mouth, the lanes 0 and 1 half, the crossing-number queue and part of
        the broadcast repeaters
    * - lower row, mirrored, pins south
-     - 28.944 to 670.302, three engines
-     - 21.6 to 125.55
+     - 29.376 to 680.94, three engines
+     - 21.6 to 127.44
      - engines 0, 2 and 1
    * - spine
-     - 28.944 to 670.302
-     - 125.55 to 137.43
+     - 29.376 to 680.94
+     - 127.44 to 139.32
      - the AHB slave, the configuration master and the resets in its west
        half, most of the broadcast repeaters, the odd merge node, and the
        lane 0 and 1 port stage beside the left channel (16 um west of it)
    * - middle row, mirrored, pins south
-     - 28.944 to 670.302, three engines
-     - 137.43 to 241.38
+     - 29.376 to 680.94, three engines
+     - 139.32 to 245.16
      - engines 4, 6 and 5
    * - gap
-     - 246.672 to 670.302
-     - 241.38 to 245.43
+     - 250.56 to 680.94
+     - 245.16 to 249.21
      - no rows
    * - upper row, R0, pins north
-     - 246.672 to 670.302, two engines
-     - 245.43 to 349.38
+     - 250.56 to 680.94, two engines
+     - 249.21 to 355.05
      - engines 3 and 7
    * - top strip
-     - 234.846 to 670.302
-     - 349.38 to 375.3
+     - 238.572 to 680.94
+     - 355.05 to 380.97
      - the lanes 2 and 3 half with its input pipeline and the upper pair's
        merge node
    * - north margin
-     - 234.846 to 670.302
-     - 375.3 to 402.3
+     - 238.572 to 680.94
+     - 380.97 to 408.78
      - no rows
    * - left vertical channel
-     - 234.846 to 246.672
-     - 21.6 to 349.38
+     - 238.572 to 250.56
+     - 21.6 to 355.05
      - part of the lanes 0 and 1 half and of its input pipeline, and the
        wires between the two halves and between the distributor and the
        upper row
    * - trunk
-     - 452.574 to 464.4
-     - 21.6 to 349.38
+     - 459.756 to 471.744
+     - 21.6 to 355.05
      - repeaters between the strips, with the seed pins at its mouth
    * - notch (link receiver)
-     - 0 to 234.846
-     - 241.38 to 402.3
+     - 0 to 238.572
+     - 245.16 to 408.78
      - blocked for placement, and on every routing layer from 0.2 um inside
        its edges
 
@@ -2226,15 +2262,17 @@ open at this revision:
   passes the records between the walk and ``lo`` without pushing them, so a
   later head with a lower ``pe`` whose window reaches back into them loses
   them and is flagged (DR-13, section Window loss).
-- The search bound 2N + 40 + d is met on every crossing that the project
-  runs, the 417 dense crossings of ``make search-bound`` included, with one
-  cycle to spare on the longest (section Reads in sequence). It rests on an
-  estimate and on these runs, not on a proof for every input (sections
-  Search time and Where the argument fails). The lateness bound of 140
-  cycles in the integration notes rests on it, with no cycle to spare.
+- The engine misses 2N + 40 at N = 64 on one crossing of ``make
+  search-bound``, found by a random search, at 181 cycles (DR-29, section
+  Reads in sequence). Every other crossing of the check meets it, the
+  chains whose reads follow one another included, and the 400 drawn ones
+  end within 116 cycles. Holding all of layers 3 and 4 ahead meets it on
+  every crossing tried, but does not fit the outline at 52%. The bound rests
+  on these runs, not on a proof, and the lateness bound of 133 cycles in the
+  integration notes rests on the longest search known.
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
-- The engine synthesizes to 60,172 cells against the 26,500 planned, most
+- The engine synthesizes to 62,555 cells against the 26,500 planned, most
   of the difference in the search stages and their look-ahead, and the top
   to about 38,300 against 16,500 (section Size). The merge tree's skid
   buffers and the lane FIFOs are the largest shares at the top.
