@@ -508,15 +508,15 @@ at the edge of the requirements, and low when only a margin is wrong.
        Forward jump and seek, and Reads in sequence). Holding all 64
        records in stages 2 and 3 meets every crossing tried but does not fit
        the outline at 52%.
-     - ``make search-bound``, the engine alone on 422 dense crossings: one
-       over, a crossing found by a random search, at 181 cycles; the chain
-       with no pass takes 135 and the key groups crossing 163. ``make
-       search-worst`` holds every crossing to 181 in CI. The engine bench
+     - ``make search-bound``, the engine alone on 423 dense crossings: two
+       over, found by searches against the model, at 181 and 190 cycles;
+       the chain with no pass takes 135 and the key groups crossing 163.
+       ``make search-worst`` holds every crossing to 224 in CI. The engine bench
        carries the chain with no pass and the key groups crossing under the
        bound assertions, with every word held to the model. Before the
        look-ahead search the check had 8 of 417 over, the longest at 244.
-     - open at 181 cycles (signoff/pending, ``search_bound``). The bound
-       rests on these runs, not on a proof
+     - open: 190 cycles in the check, and 224 cycles known (DR-72;
+       signoff/pending, ``search_bound``). No bound is proven
    * - DR-30
      - The queue-depth figures contradict the plan's own cost rule, and with
        the drain a depth of 6 gives 178 or 182 cycles, beyond the 176-cycle
@@ -1008,8 +1008,12 @@ at the edge of the requirements, and low when only a margin is wrong.
      - high
      - Stage 1 holds 32 records ahead like stages 2 and 3, so it reads on
        while its queue is full: 163 and 181 cycles. The second stays over
-       the bound (DR-29).
-     - ``make search-bound`` (found crossings).
+       the bound. A hill climb of search time on this design (about 2.2
+       million crossings of at most 64 hits a layer, no word differing from
+       the model) then reached 224 cycles with wide key windows in every
+       stage and was still rising; the same crossing with its lanes sent
+       together takes 190.
+     - ``make search-bound`` (found crossings and the climbed crossing).
      - open (DR-29)
    * - DR-73
      - An index entry holds 6 bits and cannot hold the list length 64; the

@@ -84,17 +84,18 @@ The lanes may run late after large crossings, within a bound. Word ``i`` of
 crossing ``k`` on a lane (both from 0 after the reset) has lateness
 a - (t0 + 22k + i), where ``a`` is the cycle in which it is presented and t0
 is the latest cycle for which no word has negative lateness. **The
-lateness of every word must stay at or below 133 cycles.** The bound assumes
+lateness of every word must stay at or below 140 cycles.** The bound assumes
 at most 64 words a lane in a crossing, and every further word takes one cycle
 off it. Within the bound no lane word and no crossing number is lost while
 every search ends within ``2N + 40 + d`` cycles of its crossing's last lane
 word, as the Spoleto-TSU interface requires of the engines (section
-Throughput and overflow), except that one search may take up to 181 cycles,
-the longest search known. A search past 174 cycles, the requirement at 64
-hits with the longest drain, takes each further cycle off the 140 cycles
-that the FIFOs give, which leaves 133. A longer search than 181, or several
-past 176 cycles in a row on one engine, would leave less, and no proof rules
-them out.
+Throughput and overflow). The design's searches run longer on some dense
+crossings. A single search past 174 cycles, the requirement at 64 hits with
+the longest drain, takes each further cycle off the bound, and searches over
+176 cycles in a row on one engine leave no bound. The interface gives the
+design's longest search known (224 cycles) and the lateness that holds with
+it (90 cycles). With the searches that the design makes today, no lateness
+is guaranteed.
 
 Beyond it the block stays framed and numbered but drops whole crossings. Each
 dropped crossing returns one word with ``empty``, ``truncated`` and ``last``
@@ -148,7 +149,7 @@ later arrivals there. The fitter must assemble crossings itself:
 
 A wait is not free. Once the engines' seed queues are full their searches
 stop, the list buffers stay busy, and the lane FIFOs fill. Each cycle of such
-a wait counts against the same 133-cycle margin as the lanes' lateness, so the
+a wait counts against the same 140-cycle margin as the lanes' lateness, so the
 fitter's waits and the lanes' lateness together must stay within it. The
 output carries one word a cycle, and at an average near 22 seeds a crossing
 there is little spare rate to work off a backlog. A crossing never gives more

@@ -466,17 +466,22 @@ it. Each crossing's lists still hold exactly its own records.
 The requirement is ``2N + 40``. The design asserts it on every crossing
 with its largest record count in place of N, which is never looser because
 a record holds at least one hit. The design does not meet it for every
-input at N = 64. Its worst search in the search-bound check (``make
-search-bound``) ends 181 cycles after the crossing's last lane word, and
-``make search-worst`` fails on any crossing of that check that takes longer.
+input at N = 64. The longest search known ends 224 cycles after the
+crossing's last lane word, on a crossing of 64 hits a layer with wide key
+windows in every stage, found by a hill climb of search time; with its four
+lanes sent together it takes 190 cycles, the longest in the search-bound
+check (``make search-bound``). ``make search-worst`` fails on any crossing
+of that check that takes longer than 224 cycles.
 
 Every list buffer is free before the first word of its next crossing
 reaches the engine, as long as every search ends within ``2N + 40 + d``
 cycles and no lane runs more than 140 cycles behind its crossing's 22-cycle
 slot. With a single search of the worst length above, and the searches
 around it within that bound, no lane word or crossing number is lost up to a
-lateness of 133 cycles (the Spoleto-TSU plan, section Lane lateness and
-overflow).
+lateness of 90 cycles. Searches over 176 cycles can follow one another on
+one engine, and then the wait grows from one rotation to the next. With the
+searches that the design makes today, no lateness is therefore guaranteed
+(the Spoleto-TSU plan, section Lane lateness and overflow).
 
 Each lane has a 32-word FIFO in the distributor. A word waits there until
 its engine's buffer is free. When a word finds its FIFO full, its crossing is

@@ -762,7 +762,7 @@ Sizes
   ``WINDOW_CAP``. The pick is a tree of pairs, so we take 8.
 - The stages must hold enough of their lists to meet the bound on
   crossings whose reads follow one another (section Reads in sequence).
-  With 32 records in every stage one crossing of ``make search-bound`` is
+  With 32 records in every stage the chain found by a random search is
   over the bound, at 181 cycles. With 8 in stage 1 three are, the longest
   at 214, because a full queue can hold stage 1 while stage 2 works and
   stage 1 then reads its list one record a cycle. With 64 in stages 2 and
@@ -910,11 +910,11 @@ takes it past the rotation (DR-18, DR-30). We keep depth 8.
 
 The estimate is not a proof (section Where the argument fails). Every
 search of every testbench run is held to 2N + 40 + d by the engine's
-assertions, and ``make search-bound`` runs 422 crossings of 64 hits a layer
+assertions, and ``make search-bound`` runs 423 crossings of 64 hits a layer
 or close to it: the 400 with random layers 3 and 4 end within 116 cycles of
-their last lane word, and every directed one but one within 163. The one
-over, at 181 cycles, is a crossing found by a random search (section Reads
-in sequence).
+their last lane word, and every directed one but two within 163. The two
+over, at 181 and 190 cycles, were found by searches of the engine against
+the model for long searches (section Reads in sequence).
 
 The bound is counted from the later of the crossing's last lane word at the
 engine and the end of the engine's previous search, and it leaves out cycles
@@ -1112,6 +1112,12 @@ commit that brought 32 records ahead in stage 1):
      - stage 1 reads its whole list for one wide key, then the late doublets
        need most of layer 3 and their triplets most of layer 4
      - 181
+   * - climbed crossing
+     - 64 hits a layer, key windows of 425, 457 and 926 in ``phi2``: stage 1
+       retires its keys while its full queue waits on stage 2, whose heads
+       walk and seek, and the one triplet then passes and seeks through
+       layer 4
+     - 190
 
 The last two, and a third that stays within its bound, were found by a
 random search of the engine alone against the model for long searches, and
@@ -1119,18 +1125,22 @@ cut down while they stayed over the bound on an earlier form of this
 design. In the last, stage 1 cannot finish before it has read its 64
 records, and stages 2 and 3 each hold only the first 32 of the records that
 their heads need when the candidates arrive, so each reads about 30 more one
-a cycle, in turn. That crossing misses the bound by 13 cycles, the longest
-search known. Holding every record of layers 3 and 4 (64 in stages 2 and 3)
+a cycle, in turn. That crossing misses the bound by 13 cycles. Holding every record of layers 3 and 4 (64 in stages 2 and 3)
 brings it to 134 cycles, but the engine then does not fit the
 specification's outline at 52% (section Sizes).
 
 What is still paid one cycle at a time is a head, which retires at most one
 a cycle, a record read, and a probe. A crossing that needs more than 32
 records of one list read after the last candidates of the stage before
-arrive, and 64 records of stage 1 before them, can exceed the bound, and we
-have no proof that 181 cycles is the longest. Each search of every
-testbench run is held to its bound by the engine's assertions, and ``make
-search-worst`` holds every crossing of ``make search-bound`` to 181 cycles.
+arrive, and 64 records of stage 1 before them, can exceed the bound, and so
+can wide key windows in every stage, where the stages wait on one another's
+queues. A hill climb of search time on the engine alone (about 2.2 million
+crossings of at most 64 hits a layer, against the model, with no word that
+differs) reached 224 cycles on the climbed crossing with its lanes skewed,
+and was still rising when stopped. We have no proof of any bound. Each
+search of every testbench run is held to 2N + 40 + d by the engine's
+assertions, and ``make search-worst`` holds every crossing of ``make
+search-bound`` to 224 cycles.
 
 Lane lateness and overflow
 --------------------------
@@ -1179,11 +1189,13 @@ other searches within 174. Then S\ :sub:`j` <= t0 + 22j + Λ + 71 + T, and the
 same steps give W = Λ + T - 283 and a bound of Λ <= 314 - T. The searches
 after it on that engine each end two cycles closer to their own bound, so
 the first crossing that waits for its buffer waits longest. ``make
-search-worst`` holds every crossing of the search-bound check to T = 181
-cycles, the longest search known, which gives a bound of 133 cycles. The
-Spoleto-TSU integration notes require 133 cycles of the link receiver.
-Searches over 176 cycles that follow one another on the same engine would
-break the induction; none is known, but no proof rules it out.
+search-worst`` holds every crossing of the search-bound check to T = 224
+cycles, the longest search known, which gives a bound of 90 cycles. Searches
+over 176 cycles that follow one another on the same engine break the
+induction, and the link may send such crossings to one engine in a row, so
+with the searches of this revision the chain guarantees no lateness at all.
+The Spoleto-TSU integration notes require 140 cycles, the bound with every
+search within 2N + 40 + d.
 
 The crossing-number queue holds 40 numbers. Numbers leave under the same rule
 as the words, so within the lateness bound a full FIFO of 32 one-word
@@ -2262,14 +2274,16 @@ open at this revision:
   passes the records between the walk and ``lo`` without pushing them, so a
   later head with a lower ``pe`` whose window reaches back into them loses
   them and is flagged (DR-13, section Window loss).
-- The engine misses 2N + 40 at N = 64 on one crossing of ``make
-  search-bound``, found by a random search, at 181 cycles (DR-29, section
-  Reads in sequence). Every other crossing of the check meets it, the
+- The engine misses 2N + 40 at N = 64 on two crossings of ``make
+  search-bound``, found by searches against the model, at 181 and 190
+  cycles (DR-29, section Reads in sequence). Every other crossing of the check meets it, the
   chains whose reads follow one another included, and the 400 drawn ones
   end within 116 cycles. Holding all of layers 3 and 4 ahead meets it on
-  every crossing tried, but does not fit the outline at 52%. The bound rests
-  on these runs, not on a proof, and the lateness bound of 133 cycles in the
-  integration notes rests on the longest search known.
+  every crossing tried, but does not fit the outline at 52%. A hill climb
+  of search time on the engine alone found a crossing of 64 hits a layer,
+  with wide key windows in every stage, that takes 224 cycles with its
+  lanes skewed (190 in the check), and it was still finding longer ones when
+  stopped. No lateness is guaranteed (section Lane lateness and overflow).
 - The spine overflowed on the horizontal layers in the top's first routing
   run (run r06 records the cause and the floorplan change).
 - The engine synthesizes to 62,555 cells against the 26,500 planned, most

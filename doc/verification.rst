@@ -2094,7 +2094,7 @@ its bound and fails when any search ends past it, when the RTL's own bound
 assertions fire, or when a crossing ends no search. It is part of ``make
 signoff`` and not of CI, because it fails at this revision.
 
-The search times below are from the check run on commit 77862d4, in cycles
+The search times below are from the check run on the commit that adds the climbed crossing, in cycles
 from the crossing's last lane word. Every bound is 168 unless given.
 
 .. list-table::
@@ -2129,8 +2129,10 @@ from the crossing's last lane word. Every bound is 168 unless given.
    * - found crossings: least (bound 138), stage 2 holding stage 1 (bound
        166), stages in turn (DR-72)
      - 107, 163, 181 (over)
+   * - climbed crossing (DR-72)
+     - 190 (over)
 
-The check fails on the last crossing, as signoff/pending lists. On the
+The check fails on the last two crossings, as signoff/pending lists. On the
 sources before the look-ahead search (0f33983) 8 of the first 417 searches
 ended past the bound, the longest at 244 cycles, and with 8 records ahead in
 stage 1 (ee15e87) three of the found crossings did, the longest at 214.
@@ -2138,9 +2140,11 @@ stage 1 (ee15e87) three of the found crossings did, the longest at 214.
 ``make search-worst`` runs the same crossings and fails when any search
 takes longer than the longest search that the interface states, or when the
 log shows an error other than the two 2N + 40 bound assertions and the
-testbench's count of them. It is part of CI and of ``make signoff``. It was
-seen to fail on ee15e87's sources, where the found crossing took 214 cycles
-against its figure of 181.
+testbench's count of them. It is part of CI and of ``make signoff``. The
+figure is 224 cycles, the longest search known: the climbed crossing with
+its lanes skewed, on the engine alone in a hill climb of search time. The
+check was seen to fail on ee15e87's sources against a figure of 181, where
+a found crossing took 214 cycles.
 
 Engine bench
 ------------
