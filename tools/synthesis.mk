@@ -93,7 +93,9 @@ equiv-engine: $(ENGINE_SYNTH)/tsu_engine.v
 # PLACED ENGINE EQUIVALENCE
 # The last netlist of the placement flow carries the stitched chains. With scan_en held at 0 the chains
 # do nothing, so scan_out is taken off the reference and off a copy of the netlist, and the tap cells,
-# which have no function, are dropped from that copy.
+# which have no function, are dropped from that copy. The synthesis stages go along as hints, since the
+# search alone finds no relation between the registers of the look-ahead slots; the certificate is
+# checked all the same.
 EQ_PLACED_DIR = $(realpath $(BUILD))/tsu_engine/eqcheck_placed
 PLACED_ENGINE_NETLIST = $(BUILD)/tsu_engine/scan/tsu_engine.v
 
@@ -108,12 +110,13 @@ equiv-engine-placed: scan-netlist-engine
 	    text=re.sub(r"^\s*output\s+\[1:0\]\s+scan_out;", " wire [1:0] scan_out;", text, count=1, flags=re.M); \
 	    open(sys.argv[2], "w").write(text)' $(PLACED_ENGINE_NETLIST) $(EQ_PLACED_DIR)/inputs/netlist.v
 	@! grep -q "TAPCELL\|output \[1:0\] scan_out" $(EQ_PLACED_DIR)/inputs/netlist.v || { echo "netlist copy not stripped"; exit 1; }
+	@cp -r $(ENGINE_SYNTH)/stages $(EQ_PLACED_DIR)/inputs/stages
 	@$(GATESYN) ref --top tsu_engine $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
 	    $(addprefix -G ,$(ENGINE_PARAMETERS)) --findings $(EQ_PLACED_DIR)/inputs/reference.findings \
 	    -o $(EQ_PLACED_DIR)/inputs/reference.v $(abspath $(ENGINE_RTL)) > $(EQ_PLACED_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_PLACED_DIR)/reference.log; exit 1; }
 	@sed -e 's|@TOP@|tsu_engine|g' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(abspath $(SYNTH_LIBS)),'$(lib)',)|" -e 's|,\]|]|' \
-	    -e '/^hints:/d' tools/equivalence/job.yaml.in > $(EQ_PLACED_DIR)/job.yaml
+	    tools/equivalence/job.yaml.in > $(EQ_PLACED_DIR)/job.yaml
 	@cd $(EQ_PLACED_DIR); status=0; $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	    grep -h "Verdict" eqcheck.out || echo "no verdict in $(EQ_PLACED_DIR)/eqcheck.out"; exit $$status
