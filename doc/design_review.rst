@@ -1008,7 +1008,7 @@ at the edge of the requirements, and low when only a margin is wrong.
      - high
      - Stage 1 holds 32 records ahead like stages 2 and 3, so it reads on
        while its queue is full: 163 and 181 cycles. The second stays over
-       the bound. A hill climb of search time on this design (about 2.2
+       the bound. A hill climb of search time on this design (about 3
        million crossings of at most 64 hits a layer, no word differing from
        the model) then reached 224 cycles with wide key windows in every
        stage and was still rising; the same crossing with its lanes sent

@@ -1134,7 +1134,7 @@ a cycle, a record read, and a probe. A crossing that needs more than 32
 records of one list read after the last candidates of the stage before
 arrive, and 64 records of stage 1 before them, can exceed the bound, and so
 can wide key windows in every stage, where the stages wait on one another's
-queues. A hill climb of search time on the engine alone (about 2.2 million
+queues. A hill climb of search time on the engine alone (about 3 million
 crossings of at most 64 hits a layer, against the model, with no word that
 differs) reached 224 cycles on the climbed crossing with its lanes skewed,
 and was still rising when stopped. We have no proof of any bound. Each
