@@ -1778,6 +1778,114 @@
     wait_drained();
   endtask
 
+
+  // LOOK-AHEAD SEARCH
+  // Stage 3 with ratio 1024: head A (key 2000, doublet slope 60) extrapolates to 2240, above its key
+  // window, so its scoring window is empty and it walks seven of eight records from 1900 to 1998 and
+  // retires. Its first record lies more than a walk from the index entry of its lo's bucket, which an
+  // empty window must not jump to. Head C (key 2010) then scores 1998 and its match at 2010 with none
+  // of A's seven history records inside its window. Only C gives a seed, with no loss.
+  function automatic tsu_crossing empty_walk_crossing();
+    tsu_crossing crossing = new();
+    crossing.add_word(0, make_hit(1000, 2048, 15));
+    crossing.add_word(0, make_hit(1005, 1030, 15));
+    crossing.add_word(1, make_hit(1005, 1030, 15));
+    crossing.add_word(1, make_hit(1030, 2048, 15));
+    crossing.add_word(2, make_hit(1005, 1030, 15));
+    crossing.add_word(2, make_hit(1030, 2048, 15));
+    for (int h = 0; h < 8; h++)
+      crossing.add_word(3, make_hit(950 + 7 * h, 1500, 15));
+    crossing.add_word(3, make_hit(1005, 1030, 15));
+    crossing.add_word(3, make_hit(1150, 1500, 15));
+    return crossing;
+  endfunction
+
+  // Stage 1 reads 56 layer-2 records for eight keys without a doublet, then 52 keys with nothing in
+  // reach follow before four late keys whose stage-2 heads need all 64 layer-3 records, and the last
+  // triplet walks seven of 57 layer-4 records below lo and seeks. The engine's bound assertion holds
+  // the search to 2N + 40 only while the layer-1 fetch passes over the 52 keys.
+  function automatic tsu_crossing late_tail_crossing();
+    tsu_crossing crossing = new();
+    int keys [4] = '{1075, 1120, 1165, 1210};
+    for (int g = 0; g < 8; g++)
+      crossing.add_word(0, make_hit(100 + 50 * g, 2048, 15));
+    for (int j = 0; j < 52; j++)
+      crossing.add_word(0, make_hit(500 + 2 * j, 2048, 15));
+    foreach (keys[k])
+      crossing.add_word(0, make_hit(keys[k], 2048, 15));
+    for (int g = 0; g < 8; g++)
+      for (int e = -3; e <= 3; e++)
+        crossing.add_word(1, make_hit(100 + 50 * g + 2 * e, 4000, 15));
+    foreach (keys[k])
+      crossing.add_word(1, make_hit(keys[k], 2048, 15));
+    for (int e = 0; e < 4; e++)
+      crossing.add_word(1, make_hit(1500 + 2 * e, 2048, 15));
+    for (int i = 0; i < 7; i++)
+      crossing.add_word(2, make_hit(1060 + i, (i % 2 == 0) ? 1000 : 1300, 15));
+    for (int i = 0; i < 7; i++)
+      crossing.add_word(2, make_hit(1068 + i, (i % 2 == 0) ? 4000 : 3700, 15));
+    for (int k = 1; k < 3; k++) begin
+      for (int i = 0; i < 6; i++)
+        crossing.add_word(2, make_hit(keys[k] - 30 + i, (i % 2 == 0) ? 1000 : 1300, 15));
+      for (int i = 0; i < 7; i++)
+        crossing.add_word(2, make_hit(keys[k] - 15 + i, (i % 2 == 0) ? 1000 : 1300, 15));
+      for (int i = 0; i < 7; i++)
+        crossing.add_word(2, make_hit(keys[k] - 7 + i, (i % 2 == 0) ? 4000 : 3700, 15));
+    end
+    for (int i = 0; i < 3; i++)
+      crossing.add_word(2, make_hit(1180 + i, (i % 2 == 0) ? 1000 : 1300, 15));
+    for (int i = 0; i < 6; i++)
+      crossing.add_word(2, make_hit(1195 + i, (i % 2 == 0) ? 1000 : 1300, 15));
+    crossing.add_word(2, make_hit(1210, 2048, 15));
+    for (int i = 0; i < 57; i++)
+      crossing.add_word(3, make_hit(1160 + 2 * (i / 3) - ((i / 3) > 15 ? 2 * ((i / 3) - 15) : 0), 600 + 900 * (i % 3), 15));
+    for (int i = 0; i < 7; i++)
+      crossing.add_word(3, make_hit(1203 + i, (i % 2 == 0) ? 2048 : 2348, 15));
+    for (int l = 0; l < 4; l++)
+      sort_by_phi(crossing.lane_words[l]);
+    return crossing;
+  endfunction
+
+  task automatic look_ahead_cases();
+    tsu_config cfg = new();
+    tsu_crossing crossing;
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE2_RATIO, 256);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 1024);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+    for (int k = 0; k < 8; k++) begin
+      crossing = empty_walk_crossing();
+      send(crossing);
+      if (crossing.seed_count() != 1 || crossing.window_loss || crossing.words[0][24:11] != 14'd2010)
+        fail($sformatf("review: the empty walk in stage 3 gives %0d seeds, window loss %0d and %s",
+                       crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
+    end
+    wait_drained();
+
+    cfg = new();
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 30);
+    cfg.write(ADDR_STAGE2_RATIO, 256);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 256);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    for (int bin = 0; bin < 16; bin++) begin
+      cfg.write(ADDR_STAGE2_ZWIN + 4 * bin, 32'h7F81);
+      cfg.write(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
+    end
+    load_config(cfg);
+    crossing = late_tail_crossing();
+    send(crossing);
+    wait_drained();
+  endtask
+
   task automatic test_review();
     late_doublets();
     link_numbering();
@@ -1785,6 +1893,7 @@
     window_beyond_cap();
     cap_before_match();
     seek_cases();
+    look_ahead_cases();
     jump_index();
     stalled_cap();
     history_loss();
