@@ -1846,9 +1846,36 @@
     return crossing;
   endfunction
 
+
+  // Stage 3 with ratio 256: head B (key 3000) walks seven records from 2970 to 2982 and scores seven
+  // from 2986 to 2998, so the history holds eight records, all below the lo of head C (key 3100,
+  // window 3085 to 3115). C then scores its own seven records from 3090 to 3102 and retires on 3200
+  // with a count of exactly seven: no history record may count, or C would retire on its cap with loss.
+  function automatic tsu_crossing full_history_crossing();
+    tsu_crossing crossing = new();
+    crossing.add_word(0, make_hit(1500, 2048, 15));
+    crossing.add_word(0, make_hit(1550, 2048, 15));
+    crossing.add_word(1, make_hit(1500, 2048, 15));
+    crossing.add_word(1, make_hit(1550, 2048, 15));
+    crossing.add_word(2, make_hit(1500, 2048, 15));
+    crossing.add_word(2, make_hit(1550, 2048, 15));
+    for (int h = 0; h < 14; h++)
+      crossing.add_word(3, make_hit(1485 + h, (h % 2 == 0) ? 2048 : 2348, 15));
+    for (int h = 0; h < 7; h++)
+      crossing.add_word(3, make_hit(1545 + h, (h % 2 == 0) ? 2348 : 2048, 15));
+    crossing.add_word(3, make_hit(1600, 2048, 15));
+    return crossing;
+  endfunction
+
+  // Cycles from an engine's end of search to the closing word at the pins, through the merge tree, as
+  // the late doublets of the review run show them (117 to 124 cycles against searches of 109 to 117).
+  localparam int SEED_PATH = 10;
+
   task automatic look_ahead_cases();
     tsu_config cfg = new();
     tsu_crossing crossing;
+    int first;
+    int span;
     cfg.write(ADDR_STAGE1_HALF_WIDTH, 100);
     cfg.write(ADDR_Z0_LIMIT, 2047);
     cfg.write(ADDR_STAGE2_HALF_WIDTH, 100);
@@ -1868,6 +1895,25 @@
     wait_drained();
 
     cfg = new();
+    cfg.write(ADDR_STAGE1_HALF_WIDTH, 50);
+    cfg.write(ADDR_Z0_LIMIT, 2047);
+    cfg.write(ADDR_STAGE2_HALF_WIDTH, 50);
+    cfg.write(ADDR_STAGE2_RATIO, 256);
+    cfg.write(ADDR_STAGE2_RESIDUAL_LIMIT, 15);
+    cfg.write(ADDR_STAGE3_HALF_WIDTH, 100);
+    cfg.write(ADDR_STAGE3_RATIO, 256);
+    cfg.write(ADDR_STAGE3_RESIDUAL_LIMIT, 15);
+    load_config(cfg);
+    for (int k = 0; k < 8; k++) begin
+      crossing = full_history_crossing();
+      send(crossing);
+      if (crossing.seed_count() != 2 || crossing.window_loss)
+        fail($sformatf("review: the full history in stage 3 gives %0d seeds, window loss %0d and %s",
+                       crossing.seed_count(), crossing.window_loss, describe(crossing.words[0])));
+    end
+    wait_drained();
+
+    cfg = new();
     cfg.write(ADDR_STAGE1_HALF_WIDTH, 20);
     cfg.write(ADDR_Z0_LIMIT, 2047);
     cfg.write(ADDR_STAGE2_HALF_WIDTH, 30);
@@ -1881,9 +1927,14 @@
       cfg.write(ADDR_STAGE3_ZWIN + 4 * bin, 32'h7F81);
     end
     load_config(cfg);
+    first = next_index();
     crossing = late_tail_crossing();
     send(crossing);
     wait_drained();
+    report_span(first, "late tail");
+    span = sent_close[first] - sent_last_word[first] - LANE_TO_ENGINE;
+    if (span > 2 * 64 + 40 + SEED_PATH)
+      fail($sformatf("review: the late tail closes %0d cycles after its last lane word, over 2N + 40 and the seed path", span));
   endtask
 
   task automatic test_review();
