@@ -185,11 +185,9 @@ Placement
   each supply every 43.2 um in both directions over the block, the VSS bumps
   offset by half a pitch from the VDD bumps, each fed on the M9 straps of
   its net that lie under the pad. The sign-off configuration lists the
-  points. With it the top drops 1.07% on VDD and 0.96% on VSS against its
-  1.3% share (run r24). The pattern is anchored to the block's bottom-left
-  corner, and the worst points are the engines' centre lines farthest from
-  a bump column of their net, 20.5 um for VDD in the left column and
-  17.1 um for VSS in the middle column. A sparser pattern, or one shifted against the engines, must be
+  points. With it the top drops 0.79% on VDD and 0.91% on VSS against its
+  1.3% share (run r31, read from the check's node voltages). The pattern is
+  anchored to the block's bottom-left corner. A sparser pattern, or one shifted against the engines, must be
   analysed again before it is accepted.
 
 Hand-off views

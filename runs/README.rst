@@ -387,6 +387,18 @@ the fix.
      - 15,766 engine, 176,364 top
      - `r30_release`_
 
+   * - r31
+     - 57aab34
+     - both
+     - release 1.4 from a clean checkout with the release bars; the engine reads SIGNOFF FAIL (mutants, 26 of 30 after the run's test changes, and the record check against release 1.3's file); the top's run was stopped after 25 passed checks, with DRC and mutants unfinished
+     - +34.7 engine, +54.4 top
+     - 0
+     - +8.9 engine, +6.7 top
+     - not read
+     - 0 (engine; the top's not seen)
+     - 22,141 engine, 278,355 top
+     - `r31_release`_
+
 .. _r01_first_synthesis: r01_first_synthesis.rst
 .. _r02_first_placement: r02_first_placement.rst
 .. _r03_search_pipeline: r03_search_pipeline.rst
@@ -415,3 +427,4 @@ the fix.
 .. _r26_release: r26_release.rst
 .. _r27_release: r27_release.rst
 .. _r30_release: r30_release.rst
+.. _r31_release: r31_release.rst
